@@ -1,0 +1,44 @@
+# fpin_part: the histogram partition, hardened and placed four times.
+# Limits of the specification; port budgets follow from the top's.
+kind = "block"
+kit = "asap7"
+cells = 50000                      # ceiling: twice the planned 25,000
+
+[limits]
+ir_drop_pct = 1.0                  # this level's share of the 3% per rail
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power.macro_mw]
+fakeregfile_128x64 = 1.2
+
+[[timing.clock]]
+name = "clk_core"
+modes = ["func"]
+period_ns = 1.176                  # 850 MHz
+uncertainty_ns = [0.008, 0.035]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0                   # scan shift at 100 MHz
+uncertainty_ns = [0.008, 0.035]
+
+[[timing.clock]]
+name = "*"
+uncertainty_ns = [0.008, 0.035]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[goal]]
+figure = "bench_updates_per_cycle"
+min = 4.0
+
+[[goal]]
+figure = "bench_max_sample_to_write_cycles"
+max = 7
