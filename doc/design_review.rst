@@ -1,0 +1,166 @@
+..
+   ---------------------------------------------------------------------------
+   design_review.rst  Faults found in the plan and their answers
+   ---------------------------------------------------------------------------
+
+=============
+Design review
+=============
+
+1 Method
+========
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each worked concrete cases through it and
+reported only faults that a case shows. A second reading of the plan and the
+requirements added cases 11 to 15. The plan and the interface specification
+were corrected for every case below.
+
+2 Findings
+==========
+
+The following table gives each case, its severity, the fix and the test or
+run that covers it. Bench runs are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - With ``ntf_*`` registered at both ends of the corridor, the partition
+       sees a ready one cycle late, and a two-entry skid buffer refuses a word
+       already counted as sent. One or two notifications are lost per stall.
+     - serious
+     - Credit flow control with ``ntf_credit``, a four-entry buffer per
+       partition at the top and four initial credits.
+     - ``backpressure``: ``els_desc_ready`` low for 200 cycles or more while
+       every port of every partition raises notifications. The scoreboard
+       expects one descriptor or one suppressed count per registered device
+       per notification.
+   * - 2
+     - One pending bit per class merges link integrity types. An event that
+       flags three types at threshold minus one sends one notification.
+     - serious
+     - Eight pending bits per port, one for each link integrity type,
+       congestion and peer congestion.
+     - ``notify``: that event gives three notifications and three
+       descriptors per registered device, also with ``els_desc_ready`` low.
+   * - 3
+     - An alarm followed one period later by a clear inside the pacing
+       interval suppresses the clear, and the device keeps the alarm.
+     - serious
+     - A congestion clear is never suppressed. A paced alarm is raised again
+       at the next period end.
+     - ``pacing``: interval of three periods, alarm then clear one period
+       later, the clear descriptor arrives.
+   * - 4
+     - Record and pacing memories are never initialized. Random registration
+       bits and pacing times give wrong or suppressed descriptors, and an X
+       decision in four-state simulation.
+     - serious
+     - Both tables are cleared after the core reset in 256 cycles, accesses
+       wait, and ``CTRL.NTF_ENABLE`` resets to 0.
+     - ``pacing``: core reset alone after a descriptor to device 700, then a
+       notification gives a descriptor. Four-state reset simulation with one
+       record written and one notification.
+   * - 5
+     - Closed clock gates keep idle units out of the synchronous reset.
+     - serious
+     - Every gate enable is the OR of the functional enable, the domain's
+       synchronized reset and ``scan_en``.
+     - Four-state reset simulation from all-X with no traffic during reset:
+       ``ll_cong_level``, ``ntf_valid``, ``els_desc_valid`` and every counter
+       read back known and zero.
+   * - 6
+     - A transaction that outlives an AXI reset answers the next access, and
+       every later access is answered one behind. After a core reset alone
+       the AXI side waits forever.
+     - serious
+     - One-bit sequence tag per hand-off with mismatched responses
+       discarded, readies low after an AXI reset until the core side is idle,
+       SLVERR for a transaction outstanding when the core enters reset.
+     - ``reset_sweep``: ``rst_axi_n`` at its minimum length in each cycle of
+       a bin read that waits on the bank clear, then a register write and
+       read back. The mirror case with ``rst_core_n``.
+   * - 7
+     - With pins at the middle of each partition's north edge, about 367
+       wires cross the east half of P1 against about 300 tracks.
+     - serious
+     - Pins at each partition's east end, copies unflipped, one request bus
+       shared by all partitions, a 12 um corridor.
+     - Top global route: nets across each corridor cut, corridor overflow
+       and usage per layer.
+   * - 8
+     - A descriptor cut between its beats by a core reset leaves a first beat
+       that the receiver joins to the next descriptor.
+     - minor
+     - The ELS transmit path shares ``rst_core_n``, stated in the
+       integration notes.
+     - ``reset_core``: the receiver model flags a first beat after a first
+       beat, with a core reset in each cycle of a descriptor.
+   * - 9
+     - The cell plan has no room for port buffers, corridor repeaters and
+       macro hold buffers.
+     - minor
+     - Lines added to the cell plan, hold-buffer room in the bank channels,
+       queue depth set from the first count.
+     - First synthesis and placement of the partition, cells by type against
+       the plan.
+   * - 10
+     - The region widths add to 576 um, not 585.
+     - minor
+     - Die about 576 x 109 um, each level's starting utilization stated.
+     - CI floorplan check on each level's placed utilization.
+   * - 11
+     - Cleared pacing state reads as a descriptor sent at time 0, so for the
+       first interval after a core reset every descriptor is suppressed.
+     - serious
+     - Time 0 means never sent or expired and never suppresses. The time base
+       skips 0 and the ageing sweep writes 0 to stale entries.
+     - ``pacing``: records written, a long interval, processing enabled
+       after reset, the first link failure gives a descriptor at once.
+   * - 12
+     - Register requests with valid and ready across a corridor registered at
+       both ends can execute twice. A bin write then erases a sample counted
+       between the two writes, and a second response is returned.
+     - serious
+     - ``csr_req_ready`` is removed. ``csr_req_valid`` is a one-cycle strobe
+       that the partition captures and holds until served, and one request
+       is outstanding in the whole block.
+     - ``regmap``: bin writes under traffic on the same bin, the count
+       afterwards is the written value plus later samples, and every AXI
+       access gets exactly one response.
+   * - 13
+     - The top's power analysis lists only its own memories, so the top's
+       mesh could be checked without the partitions' current.
+     - serious
+     - Each partition copy loads the top's grid with the power of its own
+       sign-off run, and the levels' drops are added per rail. The check
+       fails when a partition's power is missing or zero.
+     - Top sign-off run (``ir``) and the project's IR sum of both levels.
+       Not run yet.
+   * - 14
+     - Two 128-bit beats cannot hold an FC-LS link integrity descriptor
+       (320 bits before its port list, plus the destination ID) or a peer
+       congestion descriptor (288 bits).
+     - serious
+     - Beats per descriptor follow from its fields and the destination ID:
+       three for link integrity and peer congestion, two for congestion,
+       with ``els_desc_last`` on the last. The output FIFO holds 12 beats.
+     - ``notify`` and ``backpressure``: every descriptor checked byte for
+       byte against the reference model, with its beat count.
+   * - 15
+     - Repeated link error thresholds merge into one pending bit while the
+       ELS path is held, and the errors of the second crossing are recorded
+       nowhere.
+     - serious
+     - A link error counter restarts only when its notification leaves the
+       partition, counts on until then, and the notification carries the
+       count.
+     - ``notify``: 200 errors against a threshold of 100 with the ELS path
+       held, the event counts of the descriptors add up to 200.

@@ -1,0 +1,79 @@
+..
+   ---------------------------------------------------------------------------
+   integration.rst  Notes for the switch top owner
+   ---------------------------------------------------------------------------
+
+=================
+Integration notes
+=================
+
+1 Deliverables
+==============
+
+The block is handed over as ``fpin_top`` with the views in the following
+table. All are built by ``make handoff`` from a clean checkout into
+``build/handoff/``.
+
+==================  ===========================================================
+View                Content
+==================  ===========================================================
+GDS                 ``fpin_top.gds``, partitions and macros merged
+LEF                 ``fpin_top.lef``, abstract with pins and obstructions
+Liberty             ``fpin_top_slow.lib``, ``fpin_top_fast.lib``,
+                    ``fpin_top_typical.lib``, each written from one corner
+Netlist             ``fpin_top.v`` and ``fpin_part.v``, with scan
+SPEF                ``fpin_top_CORNER.spef`` and ``fpin_part_CORNER.spef``
+SDC                 ``fpin_top_func.sdc`` and ``fpin_top_shift.sdc``
+==================  ===========================================================
+
+2 Memory release
+================
+
+The block uses only macros of the installed memory release. The histogram
+banks, sized on the withdrawn 256x64 two-port macro, are now two
+``fakeregfile_128x64`` each, split by depth. Latency, update rate and the
+histogram register map are those of the 256x64 release. The new macro map is
+given in the following table.
+
+==========================================  =====  ========================
+Instance                                    Macro  Content
+==========================================  =====  ========================
+``u_partP/u_bankL/u_ram_a``                 A      rows 0 to 127, ports 0
+                                                   to 7 of lane L
+``u_partP/u_bankL/u_ram_b``                 B      rows 128 to 255, ports 8
+                                                   to 15 of lane L
+``u_lookup/u_rec_ram[M]``                   rec    devices with login bits
+                                                   1 to 0 equal to M
+``u_lookup/u_pace_ram[M]``                  pace   same devices as rec M
+==========================================  =====  ========================
+
+Instance paths are confirmed against the final netlist at hand-off.
+
+3 Clocks and resets
+===================
+
+``clk_axi`` must be divided from ``clk_core`` so that each of its rising edges
+coincides with a rising edge of ``clk_core``. Paths between the two clocks are
+timed as synchronous paths, and the block has no synchronizer between them.
+
+The ELS transmit path must share ``rst_core_n``. A descriptor cut between its
+beats by a core reset is dropped by the block, and the receiver must drop its
+part too, or it would join a first beat to the next descriptor.
+
+Each reset must be held low for at least its minimum length (interface
+specification, section 2.2).
+
+4 Floorplan and pins
+====================
+
+The block is a strip of about 576 x 109 um. The link layer abuts the south
+edge, with its port order from west to east, and the ELS transmit path the
+north edge. AXI4-Lite and scan pins are on the west edge. Signals use M1 to M7.
+M8 and M9 carry the power mesh, which the chip's grid joins from above.
+
+5 Power
+=======
+
+The static IR-drop limit of 3% per rail is shared as 1% inside each partition
+and 2% from the top's M9 feed points. The chip's grid must hold its own drop to
+the block's M9 to the remainder of the chip's budget.

@@ -1,0 +1,372 @@
+..
+   ---------------------------------------------------------------------------
+   specification.rst  Architecture, floorplan, clocking and budgets
+   ---------------------------------------------------------------------------
+
+===================================
+Bakerite-FPIN design specification
+===================================
+
+1 Design
+========
+
+Bakerite-FPIN is the fabric performance impact notification engine of a
+64-port 64GFC Fibre Channel switch. It bins frame transit, exchange
+completion and credit-zero samples into per-port histograms, counts link
+errors and credit stalls, and sends link integrity, congestion and peer
+congestion descriptors to the ELS transmit path, paced per destination
+device.
+
+The block is built in two levels on ASAP7. The partition ``fpin_part`` is
+hardened once and placed four times (``u_part0`` to ``u_part3``), each copy
+serving 16 ports. The top ``fpin_top`` holds the four partitions, the
+notification merge, the device and pacing tables, the descriptor path and the
+AXI4-Lite slave. The top is the block handed to chip integration.
+
+Ports, registers and behaviour are specified in the interface specification
+(``doc/interface.rst``). This document gives the structure behind them, the
+memory map of the new release, the floorplan, clocking and the budgets.
+
+2 Clocks, modes and resets
+==========================
+
+``clk_core`` runs at 850 MHz (1.176 ns) and is the switch core's clock.
+``clk_axi`` runs at 425 MHz (2.352 ns). It is divided from ``clk_core`` outside
+the block, and its rising edges coincide with every other rising edge of
+``clk_core``, so paths between the two are timed as synchronous paths. The
+partitions run on ``clk_core`` alone.
+
+The two modes are listed in the following table.
+
+=========  ============================================  ====================
+Mode       Clocks                                        ``scan_en``
+=========  ============================================  ====================
+``func``   ``clk_core`` 1.176 ns, ``clk_axi`` 2.352 ns   0
+``shift``  both 10 ns from the tester                    1
+=========  ============================================  ====================
+
+Resets are synchronous inside the design, because the kit's scan flops have no
+asynchronous reset. ``rst_core_n`` passes a two-flop synchronizer in the top,
+whose output is registered again for each partition's ``rst_n`` and once more
+inside the partition. ``rst_axi_n`` has its own synchronizer on ``clk_axi``.
+Every clock gate's enable is the OR of its functional enable, the synchronized
+reset of its domain and ``scan_en``, so a synchronous reset reaches every flop
+behind a gate. The minimum reset lengths of the interface specification
+(section 2.2) cover the synchronizer, the partition's two register stages and
+one cycle for the gate to open, with margin.
+
+3 Partition
+===========
+
+3.1 Data flow
+-------------
+
+Each port's event is captured in a flop at the south edge, binned and written
+to the queue of its kind. Four lanes take samples from the queues by round
+robin and update the histogram banks, one update per lane per cycle. Link
+error, credit-zero and latency counters sit in flops beside the queues. The
+pending notification bits are scanned onto ``ntf_*`` against credits, and the
+register block answers ``csr_*`` requests.
+
+3.2 Update pipeline
+-------------------
+
+The sample-to-write latency follows from the pipeline in the following table.
+Edge 0 is the rising edge that captures a valid sample at the port.
+
+====  =========  ===========================================================
+Edge  Stage      Work
+====  =========  ===========================================================
+0     capture    port flop
+1     bin        octave and sub-bin, write to the kind's queue
+2     arbitrate  round robin over the lane's queues, row, half and macro
+                 select registered
+3     read       both macros' read address sampled, read enable on the
+                 selected macro only
+4     write      read data, A/B select, half select, forward, increment,
+                 write with mask
+====  =========  ===========================================================
+
+That is four cycles against a limit of seven. Up to three stages can be added
+ahead of the read stage where placed timing asks for them. A stage inside the
+read-to-write loop would lose counts, so the loop closes in one cycle.
+
+3.3 Banks and the new macro map
+-------------------------------
+
+The histograms were sized on the previous release's 256x64 two-port macro,
+which the new release withdraws. Each lane's bank is now two
+``fakeregfile_128x64`` macros split by depth, with the same latency, update
+rate and register map. A bank holds 256 rows of two 32-bit bins.
+
+The bin index within a bank is ``{port-in-lane, bin}``, nine bits. Its upper
+eight bits are the row and its lowest bit the half. Row bit 7 selects macro A
+(rows 0 to 127) or macro B (rows 128 to 255). The following table gives the
+macro map.
+
+======  =====================  ===============  ==========  =================
+Lane    Bins                   Port in lane     Bin bits    Macros
+======  =====================  ===============  ==========  =================
+0       frame transit, even    ``port[3:1]``    6           ``bank0_a/b``
+1       frame transit, odd     ``port[3:1]``    6           ``bank1_a/b``
+2       exchange completion    ``port[3:0]``    5           ``bank2_a/b``
+3       credit-zero            ``port[3:0]``    5           ``bank3_a/b``
+======  =====================  ===============  ==========  =================
+
+Row bit 7 is ``port[3]`` in every lane, so ports 0 to 7 live in macro A and
+ports 8 to 15 in macro B. Writes use the 64-bit write mask on the selected half, so no
+read of the other half is needed.
+
+3.4 Read-increment-write loop
+-----------------------------
+
+The write stage takes the selected macro's read data, picks the half, and adds
+one with saturation at 2^32-1. A forward register holds the bin and value
+written at the last edge. When the bin in the write stage equals it, the
+forwarded value replaces the read data, because the macro's read in the same
+edge as that write returns the old value. A read one edge later sees the
+written value. Back-to-back updates of one bin, and the A, B, A pattern,
+therefore count every sample.
+
+A register access to a bin takes one lane slot ahead of waiting samples and
+passes through the same forwarding. A bin write replaces the value in the
+write stage and loads the forward register.
+
+3.5 Counters and notifications
+------------------------------
+
+Each port has six 16-bit link error counters, a 24-bit credit-zero sum for the
+current period, a 16-bit latency count and a 16-bit drop counter, all in
+flops. A link error counter restarts only when its notification leaves the
+partition, and the notification carries its count, so repeated threshold
+crossings while the top is busy lose no errors. Eight pending bits per port
+are scanned by round robin onto ``ntf_*``. The partition starts with four
+credits, one for each entry of the top's buffer.
+
+3.6 Bank clear
+--------------
+
+After ``rst_n`` ends, each bank writes zero to its 256 rows in 128 cycles,
+both macros at once.
+
+4 Top
+=====
+
+4.1 Notification path
+---------------------
+
+The top takes notifications from four four-entry buffers by round robin. A
+notification for global port ``g`` concerns the 16 devices that can log in on
+that port. The device index is ``{g, login}``, so record macro ``login[1:0]``
+at row ``{g, login[3:2]}`` holds device ``login``, and one notification is
+fanned out in four reads of all four record macros and all four pacing
+macros. Each read gives four devices, which are decided in parallel and
+emitted one descriptor at a time into the output FIFO.
+
+4.2 Pacing
+----------
+
+Pacing state is 32 bits per device, the time of the last descriptor sent
+(24 bits in units of 1,024 cycles) and a suppressed count. Time 0 is reserved
+for never sent or expired, and the time base skips it, so the first
+descriptor after a core reset is never suppressed. An ageing sweep visits one
+row per step of the time base and clears times older than half a wrap.
+
+4.3 Descriptors
+---------------
+
+Descriptor lengths follow from the FC-LS FPIN descriptors (FC-LS-5, Fabric
+Performance Impact Notification descriptors) plus a word holding the
+destination N_Port ID. Link integrity needs 44 bytes and peer congestion 40,
+so both take three 128-bit beats. Congestion needs 24 bytes and takes two.
+The output FIFO holds 12 beats, four of the longest descriptor, so one
+lookup read of four devices always fits once the FIFO has drained to room
+for four.
+
+4.4 Register access
+-------------------
+
+The AXI4-Lite slave runs on ``clk_axi`` and hands one transaction at a time to
+``clk_core`` with a one-bit sequence tag. A response whose tag does not match
+the outstanding request is discarded. Partition registers and bins are reached
+over one request bus shared by the four partitions, with one strobe per
+partition, and one request outstanding in the whole block.
+
+5 Memories
+==========
+
+Every SRAM, clock gate and synchronizer sits behind a wrapper
+(``fpin_hist_ram``, ``fpin_rec_ram``, ``fpin_pace_ram``, ``fpin_clock_gate``,
+``fpin_sync``). The project's own model of ``fakeregfile_128x64`` is used,
+because the kit's model has the wrong ports. The macros are listed in the
+following table.
+
+======================  ============  =====  ================  ==============
+Macro                   Size (um)     Count  Use               Power for IR
+======================  ============  =====  ================  ==============
+``fakeregfile_128x64``  8.36 x 33.6   32     histogram banks   1.2 mW each
+``fakeram_256x128``     16.72 x 84    4      device records    1.5 mW each
+``fakeram7_256x32``     8.36 x 42     4      pacing state      0.6 mW each
+======================  ============  =====  ================  ==============
+
+The macros' clock-to-output is 218 ps at the slow corner, 240 ps with the 10%
+derate of a view that exists at one corner only. Figures that rest on these
+views are estimates.
+
+6 Size
+======
+
+The planned size is 25,000 cells per partition and 16,000 for the top's own
+logic, 116,000 in all. The cell plan before synthesis is given in the
+following table. It includes a buffer at every switching port, the corridor
+repeaters and three to five hold buffers on each register-driven macro input
+at the fast corner.
+
+==================================  ======  =============================  ======
+Partition unit                      Cells   Top unit                       Cells
+==================================  ======  =============================  ======
+ingress and binning                 2,400   AXI slave and hand-off         1,500
+event queues (depth 4)              3,500   registers and time base        1,500
+lane arbiters                       1,200   notification merge             800
+histogram banks                     2,800   device lookup and pacing       4,500
+link error counters                 6,500   descriptor build and FIFO      4,000
+credit-stall and peer monitors      5,000   partition access               1,200
+notifications, registers, clear     3,600   port buffers                   2,000
+port buffers                        550     corridor repeaters             1,000
+macro hold buffers                  1,000   macro hold buffers             1,200
+==================================  ======  =============================  ======
+
+``EVENT_QUEUE_DEPTH`` (2 to 6, planned 4) moves size most and is set from the
+first synthesis to come nearest the planned size. The update rate does not
+depend on it. The burst that a port absorbs while its lane serves other ports
+does.
+
+7 Floorplan
+===========
+
+7.1 Outline
+-----------
+
+The link layer to the south and the switching core to the north fix a shallow
+strip. About 32,400 um^2 of cells and macros at a starting utilization of 52%
+give about 62,800 um^2, which at about 5.3:1 is a die of 576 x 109 um. A
+partition then starts near 60% (51% of the area outside its macros) and the
+top's own logic near 40%. The regions from west to east are given in the
+following table.
+
+==================  ==========  ==============================================
+Region              Width (um)  Content
+==================  ==========  ==============================================
+west margin         5           AXI and scan pins, routes north to the corridor
+P0, P1              102 each    partitions, 95 um tall, 2 um above the south
+                                edge, 8 um apart
+gap                 8           top routing
+center              126         record and pacing macros, top logic, ELS pins
+gap, P2, P3         as west     mirror of the west side
+east margin         5
+==================  ==========  ==============================================
+
+A 2 um strip under the partitions holds the top's south port buffers, each
+under its partition pin. A 12 um corridor above the partitions carries the
+AXI bus, the register and notification buses, scan, reset and the clock trunk,
+with repeaters. Channels between partitions are at most 12 um.
+
+7.2 Partition
+-------------
+
+The eight macros stand in a row 4 um below the north edge, in four facing
+pairs, one pair per lane. Macro A is flipped (MY), so its pins face macro B's
+across a 7 um channel that holds the bank's select, forward, increment and
+write registers and room for the macros' hold buffers. The ingress flops sit
+along the south edge under their pins, with binning and queues above them and
+the arbiters and counters between them and the banks. The south pins (about
+430) are grouped by port in the link layer's port order, port 0 at the west
+end. The north pins for ``csr_*``, ``ntf_*``, scan, clock and reset sit at the
+east end of the north edge. All four copies are placed unflipped so that the
+south port order holds.
+
+7.3 Corridor capacity
+---------------------
+
+The partitions use M1 to M6, and the top's only extra signal layer, M7, runs
+north-south, so buses cannot cross a partition horizontally over it. Across P1
+the corridor carries P0's buses, the AXI bus and scan, about 265 wires. Across
+P2 it carries P2's and P3's buses, about 240. With about 27 usable tracks per
+um on M4 and M6 over 80% of 12 um, the corridor offers about 260 tracks. The
+top's first global route confirms this with the corridor's overflow and usage
+per layer.
+
+7.4 Center
+----------
+
+The four record macros stand in two facing pairs with a pin channel each, and
+the four pacing macros in two stacked pairs facing the lookup logic between
+the groups. The output FIFO sits at the north edge under the ``els_`` pins.
+Every macro's pin edge faces a logic channel.
+
+8 Power
+=======
+
+The grid uses M1 and M2 rails and M5 and M6 straps in every region, with the
+partitions' supply pins on M6. The top adds an M8 and M9 mesh over the whole
+die, joined down to the partitions' M6 pins through M7. M8 and M9 carry power
+only.
+
+The static IR limit of 3% per rail is shared out between the levels, because
+their drops add. It is 1% inside a partition and 2% from the top's M9 feed
+points to every top cell and partition pin. Each partition copy loads the
+top's grid with the power of its own sign-off workload, and the two levels'
+drops are added per rail.
+
+9 Timing
+========
+
+9.1 Budgets
+-----------
+
+Port budgets count from the mean clock arrival at the port registers. The
+outside delays are given in the following table. Every period carries 35 ps of
+setup and 8 ps of hold uncertainty and 5% OCV, at SS (0.63 V, 100 C) and FF.
+
+=====================  =========  ===============  ===========================
+Ports                  Clock      Outside (ns)     Level
+=====================  =========  ===============  ===========================
+``ll_*``               clk_core   0.470            top
+``els_*``              clk_core   0.530            top
+``axi_*``              clk_axi    1.100            top
+``ll_*``               clk_core   0.500            partition (top buffer added)
+``csr_*``, ``ntf_*``   clk_core   0.600            partition (registered
+                                                   corridor)
+every port, shift      both       3.0              both
+=====================  =========  ===============  ===========================
+
+9.2 Bin loop
+------------
+
+The read-increment-write loop starts at the macro's clock edge and ends at its
+write data pins. Of the 1,141 ps left after setup uncertainty, the macro's
+clock-to-output takes 240 ps, the A/B and half muxes and the forward mux about
+90 ps, the 32-bit saturating increment about 250 ps and the macro's setup 50
+ps, about 650 ps in all. The mux sits between the two macros' pin edges, in
+the bank channel.
+
+9.3 Corridor
+------------
+
+The corridor buses are registered at both ends. A partition bus of about
+300 um with repeaters fits in one cycle.
+
+9.4 Threshold voltages
+----------------------
+
+LVT is the base flavour. SLVT is used only where timing needs it, for at most
+35% of cells, to stay within the chip's leakage budget. RVT is allowed.
+
+10 Test
+=======
+
+Scan is mux-D. Flops are swapped to scan flops after the floorplan and the
+chains are stitched by location, one clock domain per chain: four chains in
+each partition and three ``clk_core`` chains and one ``clk_axi`` chain in the
+top, 20 in all. ``scan_en`` gets a buffer tree. Clock gates take ``scan_en``
+on their test enable.

@@ -1,0 +1,42 @@
+# ---------------------------------------------------------------------------
+# fpin_part.toml  Sign-off configuration of the partition
+# ---------------------------------------------------------------------------
+
+include = "signoff/fpin_part.limits.toml"
+design  = "designs/fpin_part.json"
+
+[files]
+synth = "build/fpin_part/synth/fpin_part.v"
+def   = "build/fpin_part/final/fpin_part.def"
+gds   = "build/fpin_part/final/fpin_part.gds"
+
+# ---------------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/fpin_part_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/fpin_part_shift.sdc"]
+
+# ---------------------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------------------
+
+# The kit's model of this register file has other pin names than its views
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["tb/macros/fpin_macro_log_pkg.sv", "tb/macros/fakeregfile_128x64.sv"]
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped after the floorplan and chains stitched after placement"

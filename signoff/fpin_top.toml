@@ -1,0 +1,63 @@
+# ---------------------------------------------------------------------------
+# fpin_top.toml  Sign-off configuration of the top
+# ---------------------------------------------------------------------------
+
+include = "signoff/fpin_top.limits.toml"
+design  = "design.json"
+related_clocks = [["clk_core", "clk_axi"]]
+
+[files]
+synth = "build/fpin_top/synth/fpin_top.v"
+def   = "build/fpin_top/final/fpin_top.def"
+gds   = "build/fpin_top/final/fpin_top.gds"
+
+# ---------------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/fpin_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/fpin_top_shift.sdc"]
+
+# ---------------------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["tb/macros/fakeram7_256x32.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["tb/macros/fpin_macro_log_pkg.sv", "tb/macros/fakeregfile_128x64.sv"]
+
+# Partition views from its own sign-off build
+[[macro]]
+name = "fpin_part"
+lef  = "build/fpin_part/views/fpin_part.lef"
+gds  = "build/fpin_part/final/fpin_part.gds"
+lib  = { slow = "build/fpin_part/views/fpin_part_slow.lib", fast = "build/fpin_part/views/fpin_part_fast.lib", typical = "build/fpin_part/views/fpin_part_typical.lib" }
+
+# ---------------------------------------------------------------------------
+# Resets and scan
+# ---------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_axi_n"]
+modes  = ["func"]
+reason = "outside pins, each synchronized by two flops on its own clock"
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped after the floorplan and chains stitched after placement"
