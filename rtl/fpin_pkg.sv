@@ -6,7 +6,7 @@ package fpin_pkg;
 
   // Sizing
   // Queue entries per port and kind, the one parameter that moves size (2 to 6)
-  localparam int EVENT_QUEUE_DEPTH = 4;
+  localparam int EVENT_QUEUE_DEPTH = 2;
 
   localparam int PARTITIONS        = 4;
   localparam int PART_PORTS        = 16;
