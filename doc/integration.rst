@@ -38,9 +38,9 @@ given in the following table.
 ==========================================  =====  ========================
 Instance                                    Macro  Content
 ==========================================  =====  ========================
-``u_partP/u_bankL/u_ram_a``                 A      rows 0 to 127, ports 0
+``u_partP/u_laneL/u_bank/u_ram_a``          A      rows 0 to 127, ports 0
                                                    to 7 of lane L
-``u_partP/u_bankL/u_ram_b``                 B      rows 128 to 255, ports 8
+``u_partP/u_laneL/u_bank/u_ram_b``          B      rows 128 to 255, ports 8
                                                    to 15 of lane L
 ``u_lookup/u_rec_ram[M]``                   rec    devices with login bits
                                                    1 to 0 equal to M

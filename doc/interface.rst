@@ -356,9 +356,10 @@ that of the 256x64 memory release. Where a bin lives in the memories is
 invisible at the ports.
 
 Each sample is also queued per port and kind. A queue holds
-``EVENT_QUEUE_DEPTH`` samples (parameter of ``fpin_pkg``, 2 to 6). A sample
-that finds its queue full is dropped and counted in the port's
-``DROP_COUNT``. Four update lanes empty the queues, one sample per lane per
+``EVENT_QUEUE_DEPTH`` samples (parameter of ``fpin_pkg``, 2 to 6, set to 2).
+A sample that finds its queue full is dropped and counted in the port's
+``DROP_COUNT``. A full queue from which a sample leaves at the same edge is
+not full. Four update lanes empty the queues, one sample per lane per
 cycle:
 
 ======  ======================================  =============================
@@ -540,8 +541,8 @@ Bytes                  Content
 0xC000 to 0xCFFF       pacing state: device ``addr[11:2]``
 0xD000 to 0xDFFF       partition registers: partition ``addr[11:10]``, 1 KB
                        each
-0xE000 to 0xE03F       top registers
-0xE040 to 0xFFFF       nothing (SLVERR)
+0xE000 to 0xE02F       top registers
+0xE030 to 0xFFFF       nothing (SLVERR)
 =====================  =======================================================
 
 Histogram bins read and write whole 32-bit values.
@@ -584,7 +585,8 @@ Offset  Name                Type  Reset         Content
 
 Each partition's registers are listed in the following table. Offsets are from
 0xD000 plus 0x400 times the partition. The per-port block of port ``p`` starts
-at 0x200 plus 0x20 times ``p``. Offsets 0x040 to 0x1FF map to nothing.
+at 0x200 plus 0x20 times ``p``. Offsets marked (none) and offsets 0x040 to
+0x1FF map to nothing.
 
 =============  ==============  ====  ======  ================================
 Offset         Name            Type  Reset   Content
@@ -640,7 +642,7 @@ notifications of several partitions      round robin, order between them
                                          free
 lookup and software write of one         order free, either before or after
 device's record or pacing state          the lookup step
-lookup and ageing sweep on one row       lookup first, sweep waits
+lookup and ageing sweep on one row       order free, same outcome
 table access during the table clear      waits for its end
 AXI access while the core is in reset    SLVERR, no effect
 core reset during an AXI transaction     SLVERR
