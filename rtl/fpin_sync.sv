@@ -1,0 +1,18 @@
+// ---------------------------------------------------------------------------
+// fpin_sync.sv  Two-flop synchronizer
+// ---------------------------------------------------------------------------
+
+module fpin_sync (
+  input  logic clk,
+  input  logic d,
+  output logic q
+);
+
+  logic stage;
+
+  always_ff @(posedge clk) begin
+    stage <= d;
+    q     <= stage;
+  end
+
+endmodule
