@@ -23,6 +23,42 @@ name = "shift"
 sdc  = ["constraints/fpin_part_shift.sdc"]
 
 # ---------------------------------------------------------------------------
+# Port budgets
+# ---------------------------------------------------------------------------
+# The top's 470 ps at its ll_ pins plus its south port buffer leave 500 ps
+# outside the partition. The corridor buses are registered at both ends, so
+# the top's flop, wire and repeaters take 600 ps outside the north pins.
+
+[[timing.port]]
+name      = "ll_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name      = "csr_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.600]
+output_ns = [0.0, 0.600]
+
+[[timing.port]]
+name      = "ntf_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.600]
+output_ns = [0.0, 0.600]
+
+[[timing.port]]
+name      = "rst_n"
+modes     = ["func"]
+input_ns  = [0.0, 0.600]
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+# ---------------------------------------------------------------------------
 # Macros
 # ---------------------------------------------------------------------------
 

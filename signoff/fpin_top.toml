@@ -24,6 +24,18 @@ name = "shift"
 sdc  = ["constraints/fpin_top_shift.sdc"]
 
 # ---------------------------------------------------------------------------
+# Port budgets beyond the specification's
+# ---------------------------------------------------------------------------
+# Scan ports carry no data in functional mode, where they keep the ELS
+# edge's budget for their hold checks.
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.530]
+output_ns = [0.0, 0.530]
+
+# ---------------------------------------------------------------------------
 # Macros
 # ---------------------------------------------------------------------------
 

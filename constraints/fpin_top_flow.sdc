@@ -1,0 +1,12 @@
+# ---------------------------------------------------------------------------
+# fpin_top_flow.sdc  Top timing read by the layout flow
+# ---------------------------------------------------------------------------
+
+# scan_en stays free here, so that placement and repair also see the shift
+# paths from scan flop to scan flop, at the functional clocks
+source [file join [file dirname [info script]] fpin_top_func.sdc]
+unset_case_analysis [get_ports scan_en]
+
+# scan_en changes only between shift and capture, with test clock cycles to
+# settle, so its setup is timed in shift mode alone
+set_false_path -setup -from [get_ports scan_en]

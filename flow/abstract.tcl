@@ -1,0 +1,21 @@
+# ---------------------------------------------------------------------------
+# abstract.tcl  Partition LEF and one corner's timing view
+# ---------------------------------------------------------------------------
+
+# One corner a session: with several loaded, the fast view would take the
+# slow corner's clock-to-output and hide hold misses at the top
+foreach lib $::env(VIEW_LIBS) {
+    read_liberty $lib
+}
+read_db  $::env(VIEW_ODB)
+read_sdc $::env(VIEW_SDC)
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+estimate_parasitics -placement
+
+# The top counts the clock's source latency itself
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name $::env(VIEW_NAME) $::env(VIEW_LIB)
+
+if {[info exists ::env(VIEW_LEF)]} {
+    write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
+}

@@ -1,0 +1,19 @@
+# ---------------------------------------------------------------------------
+# picture.tcl  Small layout picture of a placed DEF
+# ---------------------------------------------------------------------------
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach lef $::env(PICTURE_LEFS) {
+    read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+# Supply straps would hide the cells, so the picture leaves them out
+save_image -resolution 0.2 \
+    -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
+    $::env(PICTURE_PNG)
