@@ -115,6 +115,8 @@ run that covers it. Bench runs are named by their ``+test`` argument.
      - The region widths add to 576 um, not 585.
      - minor
      - Die about 576 x 109 um, each level's starting utilization stated.
+       The outline was derived again from the first synthesis, giving
+       600 x 109.35 um.
      - CI floorplan check on each level's placed utilization.
    * - 11
      - Cleared pacing state reads as a descriptor sent at time 0, so for the

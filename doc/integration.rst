@@ -66,7 +66,7 @@ specification, section 2.2).
 4 Floorplan and pins
 ====================
 
-The block is a strip of about 576 x 109 um. The link layer abuts the south
+The block is a strip of 600 x 109.35 um. The link layer abuts the south
 edge, with its port order from west to east, and the ELS transmit path the
 north edge. AXI4-Lite and scan pins are on the west edge. Signals use M1 to M7.
 M8 and M9 carry the power mesh, which the chip's grid joins from above.

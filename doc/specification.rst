@@ -248,17 +248,19 @@ does.
 -----------
 
 The link layer to the south and the switching core to the north fix a shallow
-strip. About 32,400 um^2 of cells and macros at a starting utilization of 52%
-give about 62,800 um^2, which at about 5.3:1 is a die of 576 x 109 um. A
-partition then starts near 60% (51% of the area outside its macros) and the
-top's own logic near 40%. The regions from west to east are given in the
-following table.
+strip about 109 um tall. The plan started from about 32,400 um^2 of cells and
+macros at 52% utilization, a die of 576 x 109 um with partitions of 102 x 95
+um. The first synthesis of the partition (28,943 cells, 6,146 um^2 with its
+macros) placed at 73% in 102 um, against a start near 60%, so the partition
+was widened to 108 um, where it places at 70%. The die becomes 600 x 109.35 um
+(5.5:1), and the top's own logic places at 39% of the area outside the
+partitions. The regions from west to east are given in the following table.
 
 ==================  ==========  ==============================================
 Region              Width (um)  Content
 ==================  ==========  ==============================================
 west margin         5           AXI and scan pins, routes north to the corridor
-P0, P1              102 each    partitions, 95 um tall, 2 um above the south
+P0, P1              108 each    partitions, 95 um tall, 2 um above the south
                                 edge, 8 um apart
 gap                 8           top routing
 center              126         record and pacing macros, top logic, ELS pins
@@ -269,7 +271,7 @@ east margin         5
 A 2 um strip under the partitions holds the top's south port buffers, each
 under its partition pin. A 12 um corridor above the partitions carries the
 AXI bus, the register and notification buses, scan, reset and the clock trunk,
-with repeaters. Channels between partitions are at most 12 um.
+with repeaters. Channels between partitions are 8 um, within the 12 um limit.
 
 7.2 Partition
 -------------
@@ -289,12 +291,13 @@ south port order holds.
 ---------------------
 
 The partitions use M1 to M6, and the top's only extra signal layer, M7, runs
-north-south, so buses cannot cross a partition horizontally over it. Across P1
-the corridor carries P0's buses, the AXI bus and scan, about 265 wires. Across
-P2 it carries P2's and P3's buses, about 240. With about 27 usable tracks per
-um on M4 and M6 over 80% of 12 um, the corridor offers about 260 tracks. The
-top's first global route confirms this with the corridor's overflow and usage
-per layer.
+north-south, so buses cannot cross a partition horizontally over it. The plan
+counted about 265 wires across P1 (P0's buses, the AXI bus and scan) and 240
+across P2, against about 260 tracks from about 27 usable tracks per um on M4
+and M6 over 80% of 12 um. The top's first global route counted 139 nets
+across P0, 239 across P1, 193 across P2 and 122 across P3, with corridor
+usage of 37% on M4 and 23% on M6 and one track of overflow on M2 at the east
+end of P1's north pins.
 
 7.4 Center
 ----------
