@@ -56,13 +56,19 @@ Reset            Minimum low time             Clears
 ===============  ===========================  ================================
 
 The partition's ``rst_n`` is synchronous and active low. It is driven by the
-top from the synchronized ``rst_core_n`` and is registered once more inside
-the partition.
+top from the synchronized ``rst_core_n`` through one register, and is
+registered once more inside the partition. The top's own core logic takes the
+same register's output.
+
+A reset thus acts at the third rising edge of ``clk_axi`` after ``rst_axi_n``
+falls, at the fourth of ``clk_core`` in the top's core logic and at the fifth
+in the partitions, and ends the same number of edges after its pin rises.
+Outputs take their reset values at that edge.
 
 2.3 Core reset alone
 --------------------
 
-While the core is in reset:
+While the core reset acts:
 
 * ``ll_ev_valid`` is ignored and ``ll_cong_level`` is 0.
 * ``els_desc_valid`` is low. A descriptor cut between its beats is dropped,
@@ -82,8 +88,8 @@ clear are dropped and counted.
 2.4 AXI reset alone
 -------------------
 
-While ``rst_axi_n`` is low, ``axi_bvalid`` and ``axi_rvalid`` are low and the
-ready outputs are low. A transaction already handed to the core completes
+While the AXI reset acts, ``axi_bvalid``, ``axi_rvalid`` and the ready
+outputs are low. A transaction already handed to the core completes
 there, and its response is discarded. After the reset ends, the ready outputs
 stay low until the core side has no transaction in progress. The core's
 state, histograms and tables are unaffected.

@@ -63,12 +63,12 @@ module fpin_top
     .rst_n       (core_rst_n)
   );
 
-  fpin_reset_sync #(
-    .COPIES (1)
-  ) u_axi_reset (
-    .clk         (clk_axi),
-    .rst_async_n (rst_axi_n),
-    .rst_n       (axi_rst_n)
+  // The AXI domain is small, so its logic takes the synchronizer's output
+  // directly and its outputs fall at the third clk_axi edge of a reset
+  fpin_sync u_axi_reset (
+    .clk (clk_axi),
+    .d   (rst_axi_n),
+    .q   (axi_rst_n)
   );
 
   assign core_in_reset = !core_rst_n[0];

@@ -67,6 +67,15 @@ output_ns = [0.0, 3.0]
 name  = "fakeregfile_128x64"
 model = ["tb/macros/fpin_macro_log_pkg.sv", "tb/macros/fakeregfile_128x64.sv"]
 
+# The bench drives the partition through the top, whose memories these are
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["tb/macros/fakeram7_256x32.sv"]
+
 # ---------------------------------------------------------------------------
 # Scan
 # ---------------------------------------------------------------------------
