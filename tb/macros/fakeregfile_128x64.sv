@@ -27,7 +27,10 @@ module fakeregfile_128x64 (
   always_ff @(posedge wclk) begin
     if (wen_in) begin
       memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
-      fpin_macro_log_pkg::log_hist_write($sformatf("%m"), waddr_in, wmask_in, wdata_in, $time);
+      if (fpin_macro_log_pkg::hist_log_enable)
+        fpin_macro_log_pkg::log_hist_write($sformatf("%m"), waddr_in, wmask_in, wdata_in, $time);
+      else
+        fpin_macro_log_pkg::count_hist_write();
     end
   end
 

@@ -5,17 +5,26 @@
 package fpin_macro_log_pkg;
 
   typedef struct {
-    string       instance_path;
-    int unsigned row;
-    logic [63:0] mask;
-    logic [63:0] data;
-    time         at;
+    string           instance_path;
+    int unsigned     row;
+    logic [63:0]     mask;
+    logic [63:0]     data;
+    time             at;
+    longint unsigned cycle;
   } hist_write_t;
 
   // Logging is off until the bench turns it on, to keep long runs small
   bit          hist_log_enable = 1'b0;
   hist_write_t hist_writes[$];
   longint unsigned hist_write_total = 0;
+
+  // Core cycle stamp, advanced by the bench at each falling edge of clk_core so
+  // that a write at a rising edge reads it without a race
+  longint unsigned core_cycle = 0;
+
+  function automatic void count_hist_write();
+    hist_write_total++;
+  endfunction
 
   function automatic void log_hist_write(string instance_path, int unsigned row,
                                          logic [63:0] mask, logic [63:0] data, time at);
@@ -28,7 +37,20 @@ package fpin_macro_log_pkg;
     entry.mask          = mask;
     entry.data          = data;
     entry.at            = at;
+    entry.cycle         = core_cycle;
     hist_writes.push_back(entry);
+  endfunction
+
+  // Partition of a logged write, from the u_part<N> scope in its path
+  function automatic int partition_of(string instance_path);
+    for (int i = 0; i + 6 < instance_path.len(); i++)
+      if (instance_path.substr(i, i + 5) == "u_part") begin
+        byte digit;
+        digit = instance_path[i + 6];
+        if (digit >= "0" && digit <= "3")
+          return digit - "0";
+      end
+    return -1;
   endfunction
 
 endpackage
