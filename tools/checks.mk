@@ -1,0 +1,384 @@
+# ---------------------------------------------------------------------------
+# checks.mk  The project's own checks beside sign-off
+# ---------------------------------------------------------------------------
+# Included after flow/flow.mk, whose library lists and build folders it uses.
+
+PROJECT_ROOT ?= $(abspath .)
+BUILD_DIR    ?= $(PROJECT_ROOT)/build
+FLOW_HOME    ?= /opt/orfs/flow
+PYTHON       ?= python3
+SIM_EXE      ?= poppy
+PNR_EXE      ?= /usr/local/bin/laypnr
+CHECK_DIR    ?= $(BUILD_DIR)/checks
+CHECK_CASES  = $(PROJECT_ROOT)/tests/cases
+
+.PHONY: checks test-checks
+.PHONY: check-reset-rtl check-reset-netlist test-check-reset
+.PHONY: check-scan-part check-scan-top test-check-scan
+.PHONY: check-vt test-check-vt check-ir-sum test-check-ir-sum check-channels test-check-channels
+.PHONY: check-skew test-check-skew check-flat test-check-flat flat-inputs
+
+checks: check-reset-rtl check-reset-netlist check-scan-part check-scan-top check-vt check-ir-sum check-channels \
+	check-skew check-flat
+test-checks: test-check-reset test-check-scan test-check-vt test-check-ir-sum test-check-channels \
+	test-check-skew test-check-flat
+
+# A file that a check reads must exist, or the check fails
+# $(call check_inputs,files)
+check_inputs = @for file in $(1); do [ -f "$$file" ] || { echo "missing input: $$file" >&2; exit 1; }; done
+
+# ---------------------------------------------------------------------------
+# Simulation
+# ---------------------------------------------------------------------------
+# Four states from X, no timing, the kit's cell models renamed for each Vt
+CHECK_MODELS       = $(CHECK_DIR)/kit_models/asap7_cells.v
+CHECK_MACRO_MODELS = $(addprefix $(PROJECT_ROOT)/tb/macros/,fpin_macro_log_pkg.sv fakeregfile_128x64.sv \
+	fakeram_256x128.sv fakeram7_256x32.sv)
+
+$(CHECK_MODELS): $(PROJECT_ROOT)/scripts/kit_models.sh
+	FLOW_HOME=$(FLOW_HOME) sh $< $(@D)
+
+# $(call check_simulate,top,files,log,plusargs)
+check_simulate = $(SIM_EXE) sim -nospecify -v $(CHECK_MODELS) $(2) --top $(1) --seed 1 $(4) > $(3) 2>&1
+
+# $(call check_bench,top,files,log,plusargs,pass line): a pass needs both the
+# exit code and the bench's pass line, so a run that stops early fails
+check_bench = $(call check_simulate,$(1),$(2),$(3),$(4)) && grep -q '^$(5)' $(3) \
+	|| { grep -v ': warning:' $(3) | tail -n 40; echo "FAILED, see $(3)"; exit 1; }
+
+# $(call check_fails,log,message): a bad input must fail with its own message
+check_fails = grep -q '$(2)' $(1) || { grep -v ': warning:' $(1) | tail -n 40; \
+	echo "the bad input did not fail as it should, see $(1)"; exit 1; }
+
+# RTL files of a level, as its design description lists them
+check_design_files = $(addprefix $(PROJECT_ROOT)/,$(shell $(PYTHON) -c 'import json, sys; \
+	print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1)))
+
+# ---------------------------------------------------------------------------
+# Reset from unknown state
+# ---------------------------------------------------------------------------
+RESET_BENCH        = $(PROJECT_ROOT)/tb/reset/fpin_reset_tb.sv
+RESET_RTL          = $(call check_design_files,$(PROJECT_ROOT)/design.json)
+RESET_TOP_NETLIST  ?= $(BUILD_DIR)/fpin_top/synth/fpin_top.v
+RESET_PART_NETLIST ?= $(BUILD_DIR)/fpin_part/synth/fpin_part.v
+
+# Every bin is read back, on the RTL and on a netlist
+RESET_RTL_BINS     ?= 1
+RESET_NETLIST_BINS ?= 1
+
+check-reset-rtl: $(CHECK_MODELS)
+	@mkdir -p $(CHECK_DIR)/reset_rtl
+	$(call check_bench,fpin_reset_tb,$(RESET_RTL) $(CHECK_MACRO_MODELS) $(RESET_BENCH),\
+		$(CHECK_DIR)/reset_rtl/reset.log,+bin_stride=$(RESET_RTL_BINS),RESET PASS)
+	@grep '^NOTE\|^RESET' $(CHECK_DIR)/reset_rtl/reset.log
+
+check-reset-netlist: $(CHECK_MODELS)
+	$(call check_inputs,$(RESET_TOP_NETLIST) $(RESET_PART_NETLIST))
+	@mkdir -p $(CHECK_DIR)/reset_netlist
+	$(call check_bench,fpin_reset_tb,$(RESET_TOP_NETLIST) $(RESET_PART_NETLIST) $(CHECK_MACRO_MODELS) $(RESET_BENCH),\
+		$(CHECK_DIR)/reset_netlist/reset.log,+bin_stride=$(RESET_NETLIST_BINS),RESET PASS)
+	@grep '^NOTE\|^RESET' $(CHECK_DIR)/reset_netlist/reset.log
+
+# Clock gates without the reset term leave idle counters unknown
+test-check-reset: $(CHECK_MODELS)
+	@mkdir -p $(CHECK_DIR)/test_reset
+	! $(call check_simulate,fpin_reset_tb,$(filter-out %/fpin_clock_gate.sv,$(RESET_RTL)) \
+		$(CHECK_CASES)/reset_gate_without_reset.sv $(CHECK_MACRO_MODELS) $(RESET_BENCH),\
+		$(CHECK_DIR)/test_reset/reset.log,+bin_stride=16)
+	@$(call check_fails,$(CHECK_DIR)/test_reset/reset.log,^RESET FAIL)
+	@grep -m 5 'reads.*expected' $(CHECK_DIR)/test_reset/reset.log
+	@echo "reset check failed on its bad input, as it should"
+
+# ---------------------------------------------------------------------------
+# Scan shift
+# ---------------------------------------------------------------------------
+# Each level's final netlist once it exists, its placed one until then
+SCAN_CHECKER      = $(PROJECT_ROOT)/tb/scan/fpin_scan_checker.sv
+SCAN_PART_NETLIST ?= $(firstword $(wildcard $(BUILD_DIR)/fpin_part/final/fpin_part.v) $(BUILD_DIR)/fpin_part/fpin_part_placed.v)
+SCAN_TOP_NETLIST  ?= $(firstword $(wildcard $(BUILD_DIR)/fpin_top/final/fpin_top.v) $(BUILD_DIR)/fpin_top/fpin_top_placed.v)
+SCAN_PART_LOG     ?= $(BUILD_DIR)/fpin_part/logs/asap7/fpin_part/base/3_3_place_gp.log
+SCAN_TOP_LOG      ?= $(BUILD_DIR)/fpin_top/logs/asap7/fpin_top/base/3_3_place_gp.log
+
+# $(call check_trace_chains,top,chains,netlists,stitch logs,folder)
+check_trace_chains = $(PYTHON) $(PROJECT_ROOT)/scripts/scan_chains.py --top $(1) --chains $(2) \
+	$(addprefix --netlist ,$(3)) $(addprefix --stitch-log ,$(4)) \
+	--models $(CHECK_MODELS) $(addprefix --models ,$(CHECK_MACRO_MODELS)) \
+	--bench $(5)/chains.txt --report $(5)/chains.rpt
+
+check-scan-part: $(CHECK_MODELS)
+	$(call check_inputs,$(SCAN_PART_NETLIST) $(SCAN_PART_LOG))
+	@rm -rf $(CHECK_DIR)/scan_part
+	@mkdir -p $(CHECK_DIR)/scan_part
+	$(call check_trace_chains,fpin_part,4,$(SCAN_PART_NETLIST),$(SCAN_PART_LOG),$(CHECK_DIR)/scan_part)
+	$(call check_bench,fpin_scan_part_tb,$(SCAN_PART_NETLIST) $(CHECK_MACRO_MODELS) $(SCAN_CHECKER) \
+		$(PROJECT_ROOT)/tb/scan/fpin_scan_part_tb.sv,$(CHECK_DIR)/scan_part/shift.log,\
+		+chains=$(CHECK_DIR)/scan_part/chains.txt,SCAN PASS)
+	@grep '^NOTE\|^SCAN' $(CHECK_DIR)/scan_part/shift.log
+
+check-scan-top: $(CHECK_MODELS)
+	$(call check_inputs,$(SCAN_TOP_NETLIST) $(SCAN_PART_NETLIST) $(SCAN_TOP_LOG))
+	@rm -rf $(CHECK_DIR)/scan_top
+	@mkdir -p $(CHECK_DIR)/scan_top
+	$(call check_trace_chains,fpin_top,20,$(SCAN_TOP_NETLIST) $(SCAN_PART_NETLIST),$(SCAN_TOP_LOG),$(CHECK_DIR)/scan_top)
+	$(call check_bench,fpin_scan_top_tb,$(SCAN_TOP_NETLIST) $(SCAN_PART_NETLIST) $(CHECK_MACRO_MODELS) $(SCAN_CHECKER) \
+		$(PROJECT_ROOT)/tb/scan/fpin_scan_top_tb.sv,$(CHECK_DIR)/scan_top/shift.log,\
+		+chains=$(CHECK_DIR)/scan_top/chains.txt,SCAN PASS)
+	@grep '^NOTE\|^SCAN' $(CHECK_DIR)/scan_top/shift.log
+
+# A chain through a logic gate, a flop that shift never clocks, and a chain
+# table one flop too long
+test-check-scan: $(CHECK_MODELS)
+	@rm -rf $(CHECK_DIR)/test_scan
+	@mkdir -p $(CHECK_DIR)/test_scan/broken $(CHECK_DIR)/test_scan/unclocked
+	! $(call check_trace_chains,fpin_part,4,$(CHECK_CASES)/scan_broken_part.v,,$(CHECK_DIR)/test_scan/broken) \
+		> $(CHECK_DIR)/test_scan/broken/trace.log 2>&1
+	@$(call check_fails,$(CHECK_DIR)/test_scan/broken/trace.log,chain broken at chain2_gate)
+	$(call check_trace_chains,fpin_part,4,$(CHECK_CASES)/scan_unclocked_part.v,,$(CHECK_DIR)/test_scan/unclocked)
+	! $(call check_simulate,fpin_scan_part_tb,$(CHECK_CASES)/scan_unclocked_part.v $(SCAN_CHECKER) \
+		$(PROJECT_ROOT)/tb/scan/fpin_scan_part_tb.sv,$(CHECK_DIR)/test_scan/unclocked/shift.log,\
+		+chains=$(CHECK_DIR)/test_scan/unclocked/chains.txt)
+	@$(call check_fails,$(CHECK_DIR)/test_scan/unclocked/shift.log,chain 1 of 3 flops: 0 wrong and 513 unknown)
+	! $(call check_simulate,fpin_scan_part_tb,$(CHECK_CASES)/scan_unclocked_part.v $(SCAN_CHECKER) \
+		$(PROJECT_ROOT)/tb/scan/fpin_scan_part_tb.sv,$(CHECK_DIR)/test_scan/length.log,\
+		+chains=$(CHECK_CASES)/scan_wrong_length.txt)
+	@$(call check_fails,$(CHECK_DIR)/test_scan/length.log,chain 0 of 4 flops.*shifts like a chain of 3 flops)
+	@grep -h 'ERROR' $(CHECK_DIR)/test_scan/broken/trace.log
+	@grep -h -A0 'chain . of' $(CHECK_DIR)/test_scan/unclocked/shift.log $(CHECK_DIR)/test_scan/length.log
+	@echo "scan check failed on each of its bad inputs, as it should"
+
+# ---------------------------------------------------------------------------
+# Layout figures
+# ---------------------------------------------------------------------------
+CHECK_KIT_LEFS      = $(FLOW_HOME)/platforms/asap7/lef
+
+# Each level's final DEF once it exists, its placed DEF until then
+CHECK_PART_LAYOUT   ?= $(firstword $(wildcard $(BUILD_DIR)/fpin_part/final/fpin_part.def) $(BUILD_DIR)/fpin_part/fpin_part_placed.def)
+CHECK_TOP_LAYOUT    ?= $(firstword $(wildcard $(BUILD_DIR)/fpin_top/final/fpin_top.def) $(BUILD_DIR)/fpin_top/fpin_top_placed.def)
+
+# The partition's abstract and timing views, from its final layout once that
+# exists, which is what the top's layout then uses too
+CHECK_PART_VIEWS    ?= $(if $(wildcard $(BUILD_DIR)/fpin_part/final/fpin_part_slow.lib),$(BUILD_DIR)/fpin_part/final,$(BUILD_DIR)/fpin_part/views)
+CHECK_PART_ABSTRACT ?= $(CHECK_PART_VIEWS)/fpin_part.lef
+
+# SLVT at most 35% of cells, the partition alone and the whole block
+VT_LIMIT = 35
+
+check-vt:
+	$(call check_inputs,$(CHECK_PART_LAYOUT) $(CHECK_TOP_LAYOUT))
+	$(PYTHON) $(PROJECT_ROOT)/scripts/vt_mix.py $(CHECK_PART_LAYOUT) --limit $(VT_LIMIT)
+	$(PYTHON) $(PROJECT_ROOT)/scripts/vt_mix.py $(CHECK_TOP_LAYOUT) --block fpin_part=$(CHECK_PART_LAYOUT) --limit $(VT_LIMIT)
+
+test-check-vt:
+	@mkdir -p $(CHECK_DIR)
+	! $(PYTHON) $(PROJECT_ROOT)/scripts/vt_mix.py $(CHECK_CASES)/vt_mix_over.def --limit $(VT_LIMIT) \
+		> $(CHECK_DIR)/test_vt.log 2>&1
+	@$(call check_fails,$(CHECK_DIR)/test_vt.log,FAIL SLVT share 44.4%)
+	@cat $(CHECK_DIR)/test_vt.log
+	@echo "Vt mix failed on its bad input, as it should"
+
+# Static IR drop of the partition and the top added per rail, at most 3%
+IR_LIMIT       = 3.0
+IR_PART_REPORT ?= $(BUILD_DIR)/signoff/fpin_part/report.json
+IR_TOP_REPORT  ?= $(BUILD_DIR)/signoff/fpin_top/report.json
+
+# $(call check_ir_sum,block report,top report)
+check_ir_sum = $(PYTHON) $(PROJECT_ROOT)/scripts/ir_sum.py --block $(1) --top $(2) --block-name fpin_part --limit $(IR_LIMIT)
+
+check-ir-sum:
+	$(call check_ir_sum,$(IR_PART_REPORT),$(IR_TOP_REPORT))
+
+# A sum above the limit, a partition without its power, and a top that
+# leaves the partitions' power out
+test-check-ir-sum:
+	@mkdir -p $(CHECK_DIR)/test_ir
+	! $(call check_ir_sum,$(CHECK_CASES)/ir_sum_block.json,$(CHECK_CASES)/ir_sum_top_over.json) > $(CHECK_DIR)/test_ir/over.log 2>&1
+	@$(call check_fails,$(CHECK_DIR)/test_ir/over.log,VDD .*3.130  FAIL)
+	! $(call check_ir_sum,$(CHECK_CASES)/ir_sum_block_no_power.json,$(CHECK_CASES)/ir_sum_top_over.json) > $(CHECK_DIR)/test_ir/power.log 2>&1
+	@$(call check_fails,$(CHECK_DIR)/test_ir/power.log,power_mw is None)
+	! $(call check_ir_sum,$(CHECK_CASES)/ir_sum_block.json,$(CHECK_CASES)/ir_sum_top_no_block_power.json) > $(CHECK_DIR)/test_ir/top.log 2>&1
+	@$(call check_fails,$(CHECK_DIR)/test_ir/top.log,does not state the power of each fpin_part)
+	@cat $(CHECK_DIR)/test_ir/over.log $(CHECK_DIR)/test_ir/power.log $(CHECK_DIR)/test_ir/top.log
+	@echo "IR sum failed on each of its bad inputs, as it should"
+
+# Channels of at most 12 um beside each partition, and the die's utilization
+# against the starting figure of 52% with the floorplan's band
+CHANNEL_LIMIT   = 12
+DIE_UTILIZATION = 52 10
+
+# $(call check_channel_run,top DEF,partition DEF,partition LEF)
+check_channel_run = $(PYTHON) $(PROJECT_ROOT)/scripts/channels.py --def $(1) --block-def $(2) --block fpin_part \
+	--center fakeram --lef $(CHECK_KIT_LEFS) --lef $(3) --limit $(CHANNEL_LIMIT) --utilization $(DIE_UTILIZATION)
+
+check-channels:
+	$(call check_inputs,$(CHECK_TOP_LAYOUT) $(CHECK_PART_LAYOUT) $(CHECK_PART_ABSTRACT))
+	$(call check_channel_run,$(CHECK_TOP_LAYOUT),$(CHECK_PART_LAYOUT),$(CHECK_PART_ABSTRACT))
+
+test-check-channels:
+	@mkdir -p $(CHECK_DIR)
+	! $(call check_channel_run,$(CHECK_CASES)/channels_wide_top.def,$(CHECK_CASES)/channels_part.def,$(CHECK_CASES)/channels_part.lef) \
+		> $(CHECK_DIR)/test_channels.log 2>&1
+	@$(call check_fails,$(CHECK_DIR)/test_channels.log,FAIL channel  u_part0 | u_part1    14.00)
+	@cat $(CHECK_DIR)/test_channels.log
+	@echo "channels failed on its bad input, as it should"
+
+# ---------------------------------------------------------------------------
+# Flat timing across both levels
+# ---------------------------------------------------------------------------
+# Each level's final netlist and extracted parasitics from its sign-off run,
+# once that exists. Until then the level's latest database gives its netlist
+# and parasitics, extracted when it is routed and estimated from placement
+# before. Clocks are ideal until both levels have their trees.
+FLAT_DIR          = $(CHECK_DIR)/flat
+SIGNOFF_PART_OUT  ?= $(BUILD_DIR)/signoff/fpin_part
+SIGNOFF_TOP_OUT   ?= $(BUILD_DIR)/signoff/fpin_top
+FLAT_MODES        = func shift
+FLAT_CORNERS      = slow fast
+FLAT_INSTANCES    = u_part0 u_part1 u_part2 u_part3
+FLAT_THREADS      ?= 4
+
+# The router's timer takes seconds here. The same script runs in sta too
+# (FLAT_EXE=sta), in about a minute a run.
+FLAT_EXE          ?= $(PNR_EXE)
+
+# $(call check_latest_odb,level): the newest stage after placement, or the
+# placed one, named even where it is missing so that the check can say so
+check_latest_odb = $(firstword $(wildcard $(addprefix $(BUILD_DIR)/$(1)/route/results/asap7/$(1)/base/,6_final.odb \
+	6_1_fill.odb 5_route.odb 5_3_fillcell.odb 5_2_route.odb 5_1_grt.odb 4_cts.odb 4_1_cts.odb)) \
+	$(BUILD_DIR)/$(1)/results/asap7/$(1)/base/3_6_place_repair_timing.odb)
+FLAT_PART_ODB     ?= $(call check_latest_odb,fpin_part)
+FLAT_TOP_ODB      ?= $(call check_latest_odb,fpin_top)
+
+FLAT_PART_SOURCE  ?= $(if $(wildcard $(SIGNOFF_PART_OUT)/layout/final.v),signoff,database)
+FLAT_TOP_SOURCE   ?= $(if $(wildcard $(SIGNOFF_TOP_OUT)/layout/final.v),signoff,database)
+FLAT_PARASITICS   = partition $(FLAT_PART_SOURCE), top $(FLAT_TOP_SOURCE)
+
+# A level has its tree once sign-off has run on it, or past placement
+check_level_tree  = $(if $(filter signoff,$(1)),1,$(if $(findstring /3_6_,$(2)),0,1))
+FLAT_PROPAGATED   ?= $(if $(filter 0,$(call check_level_tree,$(FLAT_PART_SOURCE),$(FLAT_PART_ODB)) \
+	$(call check_level_tree,$(FLAT_TOP_SOURCE),$(FLAT_TOP_ODB))),0,1)
+
+CHECK_MACRO_LIBS  = $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,fakeregfile_128x64.lib fakeram_256x128.lib fakeram7_256x32.lib)
+FLAT_LEFS         = $(addprefix $(CHECK_KIT_LEFS)/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+	asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_128x64.lef \
+	fakeram_256x128.lef fakeram7_256x32.lef)
+FLAT_LIBS_slow    = $(SS_LIBS) $(CHECK_MACRO_LIBS)
+FLAT_LIBS_fast    = $(FF_LIBS) $(CHECK_MACRO_LIBS)
+
+# Sign-off names its parasitics by the kit's corner
+FLAT_SPEF_slow    ?= SS
+FLAT_SPEF_fast    ?= FF
+
+# $(call check_level_netlist,level,source)
+# $(call check_level_spef,level,source,corner)
+check_level_netlist = $(if $(filter signoff,$(2)),$(SIGNOFF_$(1)_OUT)/layout/final.v,$(FLAT_DIR)/$(1).v)
+check_level_spef    = $(if $(filter signoff,$(2)),$(SIGNOFF_$(1)_OUT)/parasitics/$(FLAT_SPEF_$(strip $(3))).spef,$(FLAT_DIR)/$(1).spef)
+SIGNOFF_fpin_part_OUT = $(SIGNOFF_PART_OUT)
+SIGNOFF_fpin_top_OUT  = $(SIGNOFF_TOP_OUT)
+
+FLAT_PART_NETLIST = $(call check_level_netlist,fpin_part,$(FLAT_PART_SOURCE))
+FLAT_TOP_NETLIST  = $(call check_level_netlist,fpin_top,$(FLAT_TOP_SOURCE))
+check_flat_part_spef = $(call check_level_spef,fpin_part,$(FLAT_PART_SOURCE),$(1))
+check_flat_top_spef  = $(call check_level_spef,fpin_top,$(FLAT_TOP_SOURCE),$(1))
+
+# $(call check_level_parasitics,database,libraries,parasitics,netlist,log)
+check_level_parasitics = LEVEL_ODB=$(strip $(1)) LEVEL_LIBS='$(2)' LEVEL_SPEF=$(strip $(3)) LEVEL_NETLIST=$(strip $(4)) \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	$(PNR_EXE) -exit -no_init -threads $(FLAT_THREADS) $(PROJECT_ROOT)/scripts/level_parasitics.tcl > $(5) 2>&1 \
+	|| { tail -n 20 $(5); exit 1; }
+
+flat-inputs:
+	@mkdir -p $(FLAT_DIR)
+ifeq ($(FLAT_PART_SOURCE),signoff)
+	$(call check_inputs,$(FLAT_PART_NETLIST) $(foreach corner,$(FLAT_CORNERS),$(call check_flat_part_spef,$(corner))))
+else
+	$(call check_inputs,$(FLAT_PART_ODB))
+	$(call check_level_parasitics,$(FLAT_PART_ODB),$(FLAT_LIBS_slow),$(FLAT_DIR)/fpin_part.spef,\
+		$(FLAT_DIR)/fpin_part.v,$(FLAT_DIR)/fpin_part_parasitics.log)
+endif
+ifeq ($(FLAT_TOP_SOURCE),signoff)
+	$(call check_inputs,$(FLAT_TOP_NETLIST) $(foreach corner,$(FLAT_CORNERS),$(call check_flat_top_spef,$(corner))))
+else
+	$(call check_inputs,$(FLAT_TOP_ODB) $(CHECK_PART_VIEWS)/fpin_part_slow.lib)
+	$(call check_level_parasitics,$(FLAT_TOP_ODB),$(FLAT_LIBS_slow) $(CHECK_PART_VIEWS)/fpin_part_slow.lib,\
+		$(FLAT_DIR)/fpin_top.spef,$(FLAT_DIR)/fpin_top.v,$(FLAT_DIR)/fpin_top_parasitics.log)
+endif
+
+# $(call check_flat_run,mode,corner,sdc,block parasitics,report)
+check_flat_run = FLAT_MODE=$(strip $(1)) FLAT_CORNER=$(strip $(2)) FLAT_SDC=$(strip $(3)) FLAT_TOP=fpin_top \
+	FLAT_LIBS='$(FLAT_LIBS_$(strip $(2)))' FLAT_LEFS='$(FLAT_LEFS)' \
+	FLAT_NETLISTS='$(FLAT_PART_NETLIST) $(FLAT_TOP_NETLIST)' \
+	FLAT_TOP_SPEF=$(call check_flat_top_spef,$(strip $(2))) FLAT_BLOCK_SPEF=$(strip $(4)) FLAT_BLOCK_INSTANCES='$(FLAT_INSTANCES)' \
+	FLAT_PROPAGATED=$(FLAT_PROPAGATED) FLAT_PARASITICS='$(FLAT_PARASITICS)' FLAT_REPORT=$(strip $(5)) \
+	$(FLAT_EXE) -exit -no_init -threads $(FLAT_THREADS) $(PROJECT_ROOT)/scripts/flat_timing.tcl > $(5).log 2>&1
+
+# $(call check_flat_one,mode,corner,sdc,block parasitics,report): one run, shown
+# and judged by the report's last line
+check_flat_one = mkdir -p $(dir $(5)); $(call check_flat_run,$(1),$(2),$(3),$(4),$(5)) || failed=1; \
+	echo "== $(1) $(2)"; cat $(5) || tail -n 20 $(5).log; \
+	tail -n 1 $(5) | grep -q '^PASS' || failed=1;
+
+# Every mode at both corners, each judged on its own
+check-flat: flat-inputs
+	@echo "flat timing with parasitics of the $(FLAT_PARASITICS)"
+	@failed=0; $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call check_flat_one,$(mode),$(corner),\
+		$(PROJECT_ROOT)/constraints/fpin_top_$(mode).sdc,$(call check_flat_part_spef,$(corner)),$(FLAT_DIR)/$(mode)/$(corner).rpt))) \
+	exit $$failed
+
+# Setup uncertainty beyond the slack, and partitions read without parasitics
+test-check-flat: flat-inputs
+	@failed=0; $(call check_flat_one,func,slow,$(CHECK_CASES)/flat_tight.sdc,$(call check_flat_part_spef,slow),$(FLAT_DIR)/test/tight.rpt) \
+	[ $$failed = 1 ] || { echo "flat timing passed with too little slack"; exit 1; }
+	@failed=0; $(call check_flat_one,func,slow,$(PROJECT_ROOT)/constraints/fpin_top_func.sdc,$(CHECK_CASES)/flat_empty.spef,\
+		$(FLAT_DIR)/test/empty.rpt) \
+	[ $$failed = 1 ] || { echo "flat timing passed without the partitions' parasitics"; exit 1; }
+	@$(call check_fails,$(FLAT_DIR)/test/tight.rpt,setup worst -)
+	@$(call check_fails,$(FLAT_DIR)/test/empty.rpt,of them with a load: [1-9])
+	@echo "flat timing failed on each of its bad inputs, as it should"
+
+# ---------------------------------------------------------------------------
+# Clock insertion at port registers
+# ---------------------------------------------------------------------------
+# Each partition copy's port registers are clocked at its pin and then the
+# partition's own insertion later. That sum is held to the top's mean arrival
+# with the bar that sign-off sets for each level alone: 5% of the period, at
+# least 30 ps. Both levels need a built tree, or the check fails.
+SKEW_DIR      = $(CHECK_DIR)/skew
+SKEW_PART_ODB ?= $(FLAT_PART_ODB)
+SKEW_TOP_ODB  ?= $(FLAT_TOP_ODB)
+SKEW_BAR      = SKEW_SHARE=0.05 SKEW_LEAST_PS=30
+
+# $(call check_port_skew,layout settings,libraries,sdc,groups,block settings,report)
+check_port_skew = $(strip $(1)) SKEW_LIBS='$(2)' SKEW_SDC=$(strip $(3)) SKEW_GROUPS='$(4)' $(strip $(5)) $(SKEW_BAR) \
+	SKEW_REPORT=$(strip $(6)) SKEW_FIGURES=$(strip $(6:.rpt=.figures)) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	$(PNR_EXE) -exit -no_init -threads $(FLAT_THREADS) $(PROJECT_ROOT)/scripts/port_skew.tcl > $(strip $(6:.rpt=.log)) 2>&1; \
+	status=$$?; cat $(6) 2>/dev/null || tail -n 20 $(6:.rpt=.log); [ $$status = 0 ]
+
+# $(call check_skew_levels,corner): the partition, then the top with its figures.
+# The partition is timed by the constraints of its views, which leave out the
+# driver at its clock pin, since the top's tree drives that pin.
+check_skew_levels = $(call check_port_skew,SKEW_ODB=$(SKEW_PART_ODB),$(FLAT_LIBS_$(1)),$(PROJECT_ROOT)/constraints/fpin_part_view.sdc,\
+		ll csr ntf rst,SKEW_BLOCK=,$(SKEW_DIR)/fpin_part_$(1).rpt) && \
+	$(call check_port_skew,SKEW_ODB=$(SKEW_TOP_ODB),$(FLAT_LIBS_$(1)) $(CHECK_PART_VIEWS)/fpin_part_$(1).lib,\
+		$(PROJECT_ROOT)/constraints/fpin_top_func.sdc,ll els axi rst,\
+		SKEW_BLOCK=fpin_part SKEW_BLOCK_FIGURES=$(SKEW_DIR)/fpin_part_$(1).figures,$(SKEW_DIR)/fpin_top_$(1).rpt)
+
+check-skew:
+	$(call check_inputs,$(SKEW_PART_ODB) $(SKEW_TOP_ODB) $(CHECK_PART_VIEWS)/fpin_part_slow.lib $(CHECK_PART_VIEWS)/fpin_part_fast.lib)
+	@mkdir -p $(SKEW_DIR)
+	@echo "partition $(SKEW_PART_ODB), top $(SKEW_TOP_ODB)"
+	@failed=0; ( $(call check_skew_levels,slow) ) || failed=1; ( $(call check_skew_levels,fast) ) || failed=1; exit $$failed
+
+# A clock port on the flops themselves, and a block copy whose own insertion
+# puts its port registers far after the top's mean
+test-check-skew:
+	@mkdir -p $(SKEW_DIR)/test
+	! $(call check_port_skew,SKEW_DEF=$(CHECK_CASES)/skew_no_tree.def SKEW_LEFS='$(CHECK_KIT_LEFS)/asap7_tech_1x_201209.lef \
+		$(CHECK_KIT_LEFS)/asap7sc7p5t_28_R_1x_220121a.lef',$(FLAT_LIBS_slow),$(CHECK_CASES)/skew_no_tree.sdc,ll,SKEW_BLOCK=,\
+		$(SKEW_DIR)/test/no_tree.rpt)
+	@$(call check_fails,$(SKEW_DIR)/test/no_tree.rpt,no clock tree: clk_core drives 3)
+	! $(call check_port_skew,SKEW_DEF=$(CHECK_CASES)/skew_block_late.def SKEW_LEFS='$(CHECK_KIT_LEFS)/asap7_tech_1x_201209.lef \
+		$(CHECK_KIT_LEFS)/asap7sc7p5t_28_R_1x_220121a.lef $(CHECK_CASES)/skew_block.lef',$(FLAT_LIBS_slow) $(CHECK_CASES)/skew_block.lib,\
+		$(CHECK_CASES)/skew_block.sdc,ll,SKEW_BLOCK=fpin_part SKEW_BLOCK_FIGURES=$(CHECK_CASES)/skew_block_late.figures,\
+		$(SKEW_DIR)/test/block_late.rpt)
+	@$(call check_fails,$(SKEW_DIR)/test/block_late.rpt,FAIL ports ll .*u_part0 .*from the mean)
+	@echo "port skew failed on each of its bad inputs, as it should"
