@@ -8,30 +8,46 @@ SIGNOFF      ?= signoff
 SIGNOFF_JOBS ?= 8
 
 include $(PROJECT_ROOT)/flow/flow.mk
+include $(PROJECT_ROOT)/flow/backend.mk
 -include $(PROJECT_ROOT)/tools/checks.mk
 
 .DEFAULT_GOAL := all
-.PHONY: all ci ci-function ci-flow ci-early signoff
+.PHONY: all ci ci-function ci-flow ci-early signoff handoff
 
 # ---------------------------------------------------------------------------
 # Everything that the committed files build
 # ---------------------------------------------------------------------------
-all: check-part equiv-part views-part picture-part check-top picture-top corridor-top
+all: check-part equiv-part picture-part check-top picture-top corridor-top \
+	final-part views-final-part picture-final-part final-top picture-final-top
 
 # ---------------------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------------------
-# Function of both levels, the partition through placement with its
-# equivalence, floorplan and early constraint checks, and the top's early
+# Function of both levels, with coverage and mutants on the top's bench,
+# which drives every partition copy; the partition through placement with its
+# equivalence, floorplan and early constraint checks; and the top's early
 # checks on its synthesized netlist.
 ci: ci-function ci-flow ci-early
 
 ci-function:
 	$(SIGNOFF) run signoff/fpin_part.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD_DIR)/signoff/ci_part
-	$(SIGNOFF) run signoff/fpin_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD_DIR)/signoff/ci_top
+	$(SIGNOFF) run signoff/fpin_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/ci_top
 
 ci-flow: check-part equiv-part test-check-floorplan
 
 ci-early: repair-part synth-top
 	$(SIGNOFF) run signoff/fpin_part.toml -j $(SIGNOFF_JOBS) --early $(PART_DEF) --out $(BUILD_DIR)/signoff/early_part
 	$(SIGNOFF) run signoff/fpin_top.toml -j $(SIGNOFF_JOBS) --early $(TOP_NETLIST) --out $(BUILD_DIR)/signoff/early_top
+
+# ---------------------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------------------
+# Both levels from a clean checkout to GDS, the sign-off of each, partition
+# first, then the project's own checks. Every part runs, and any failure
+# fails the target.
+signoff: all
+	status=0; \
+	$(SIGNOFF) run signoff/fpin_part.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run signoff/fpin_top.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status

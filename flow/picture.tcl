@@ -12,8 +12,10 @@ foreach lef $::env(PICTURE_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-# Supply straps would hide the cells, so the picture leaves them out
-save_image -resolution 0.2 \
+# Supply straps would hide the cells, so the picture leaves them out. The
+# resolution is in um per pixel.
+set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.2}]
+save_image -resolution $resolution \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     $::env(PICTURE_PNG)

@@ -7,3 +7,12 @@ run,level,stage,outline_um,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,not
 06,fpin_top,global route,600 x 109,207.8,0,7.5,5,,50628,13164,5 tracks over above P1's north pins
 07,fpin_part,placement repair,108 x 95,70.9,0,1.1,,,6841,30859,north pins 8 tracks apart and 2 um from the east edge
 08,fpin_top,global route,600 x 109,218.9,0,10.4,1,,50640,13334,with run 07's partition; 1 track over at the same spot
+09,fpin_part,detailed route,108 x 95,63.0,0,15.0,0,1431,6997,32535,macros of lanes 1-3 off the 0.432 um track grid; tree figures
+10,fpin_part,final,108 x 95,52.0,0,13.2,0,0,7021,32230,aligned macros; 184 clock buffers; 1253 + 152 hold buffers
+11,fpin_part,sign-off,108 x 95,59.5,0,12.8,0,0,7021,32234,FAIL: bench did not build without the top's memories
+12,fpin_part,sign-off,108 x 95,59.5,0,12.8,0,0,7021,32234,FAIL: bench reset_axi and reset_sweep; mutants 83.3%
+13,fpin_top,clock tree,600 x 109,122.6,0,12.7,,,,17558,balance overshot to 461 ps; 4084 hold buffers at the cap
+14,fpin_top,global route,600 x 109,63.5,0,15.0,4,,51089,18811,balance closed at 353 ps; hold margin 15 ps
+15,fpin_top,global route,600 x 109,148.6,0,11.5,8,,51110,18298,hold margin 5 ps
+16,fpin_top,detailed route,600 x 109,153.8,0,9.6,2,0,51100,18196,track reserve 20%
+17,fpin_top,final,600 x 109,126.7,0,8.8,4,0,50925,16392,new top RTL; cells without taps and fill

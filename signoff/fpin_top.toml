@@ -51,12 +51,12 @@ model = ["tb/macros/fakeram7_256x32.sv"]
 name  = "fakeregfile_128x64"
 model = ["tb/macros/fpin_macro_log_pkg.sv", "tb/macros/fakeregfile_128x64.sv"]
 
-# Partition views from its own sign-off build
+# Partition views from its own sign-off build, written from the routed partition
 [[macro]]
 name = "fpin_part"
-lef  = "build/fpin_part/views/fpin_part.lef"
+lef  = "build/fpin_part/final/fpin_part.lef"
 gds  = "build/fpin_part/final/fpin_part.gds"
-lib  = { slow = "build/fpin_part/views/fpin_part_slow.lib", fast = "build/fpin_part/views/fpin_part_fast.lib", typical = "build/fpin_part/views/fpin_part_typical.lib" }
+lib  = { slow = "build/fpin_part/final/fpin_part_slow.lib", fast = "build/fpin_part/final/fpin_part_fast.lib", typical = "build/fpin_part/final/fpin_part_typical.lib" }
 
 # ---------------------------------------------------------------------------
 # Resets and scan

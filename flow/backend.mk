@@ -1,0 +1,205 @@
+# ---------------------------------------------------------------------------
+# backend.mk  Clock trees, routing, fill, GDS and views of both levels
+# ---------------------------------------------------------------------------
+
+include $(PROJECT_ROOT)/tools/layout_stages.mk
+
+.PHONY: cts-part grt-part route-part final-part views-final-part picture-final-part
+
+# Filler cells only: decap cells that come after routing can meet its wires
+FILL_CELLS_ALL = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+
+# Settings that the stages after placement share at both levels
+backend_settings = LAYOUT_SESSION_TCL=$(LAYOUT_SESSION_TCL) \
+	STAGE_REPORT_TCL=$(PROJECT_ROOT)/flow/stage_report.tcl \
+	SKIP_CTS_REPAIR_TIMING=1 SKIP_REPORT_METRICS=1 \
+	CTS_ARGS='$(tree_args)' \
+	PRE_GLOBAL_ROUTE_TCL=$(LAYOUT_SESSION_TCL) \
+	POST_GLOBAL_ROUTE_TCL=$(PROJECT_ROOT)/flow/stage_report.tcl \
+	PRE_DETAIL_ROUTE_TCL=$(LAYOUT_SESSION_TCL) \
+	POST_FINAL_REPORT_TCL=$(PROJECT_ROOT)/flow/final_timing.tcl \
+	FILL_CELLS='$(FILL_CELLS_ALL)'
+
+# Keys hash the scripts and the settings that a level's stages run with
+backend_scripts = $(PROJECT_ROOT)/tools/layout_stages.mk $(PROJECT_ROOT)/tools/layout_session.tcl \
+	$(PROJECT_ROOT)/flow/stage_report.tcl $(PROJECT_ROOT)/flow/final_timing.tcl
+
+# ---------------------------------------------------------------------------
+# Partition
+# ---------------------------------------------------------------------------
+# The stages after placement work in a folder of their own, which a new
+# floorplan of the placement stages leaves alone
+PART_ROUTE_DIR     = $(PART_DIR)/route
+PART_ROUTE_RESULTS = $(PART_ROUTE_DIR)/results/asap7/fpin_part/base
+PART_ROUTE_REPORTS = $(PART_ROUTE_DIR)/reports/asap7/fpin_part/base
+PART_ROUTE_LOGS    = $(PART_ROUTE_DIR)/logs/asap7/fpin_part/base
+PART_FINAL         = $(PART_DIR)/final
+
+# Hold margin for the histogram macros' 50 ps hold, which the flow's
+# placement estimates read a few ps better than extraction does
+PART_HOLD_MARGIN  = 15
+PART_SETUP_MARGIN = 10
+
+part_backend = $(call layout,$(PART_CONFIG),$(1) WORK_HOME=$(PART_ROUTE_DIR) $(backend_settings) \
+	CTS_SDC_FILE=$(PROJECT_ROOT)/constraints/fpin_part_flow.sdc \
+	PRE_CTS_TCL=$(PROJECT_ROOT)/flow/fpin_part/cts.tcl \
+	POST_CTS_TCL=$(PROJECT_ROOT)/flow/fpin_part/post_cts.tcl \
+	HOLD_SLACK_MARGIN=$(PART_HOLD_MARGIN) SETUP_SLACK_MARGIN=$(PART_SETUP_MARGIN))
+
+cts-part:           $(PART_ROUTE_DIR)/cts.done
+grt-part:           $(PART_ROUTE_DIR)/grt.done
+route-part:         $(PART_ROUTE_DIR)/route.done
+final-part:         $(PART_ROUTE_DIR)/final.done
+views-final-part:   $(PART_ROUTE_DIR)/views.done
+picture-final-part: $(PART_FINAL)/fpin_part.png
+
+# Clock tree and timing repair on it, from the repaired placement
+$(PART_ROUTE_DIR)/cts.key: $(PART_DIR)/repair.done FORCE
+	$(call write_key,$(PART_DIR)/repair.key $(backend_scripts) $(PROJECT_ROOT)/flow/fpin_part/cts.tcl \
+		$(PROJECT_ROOT)/flow/fpin_part/post_cts.tcl $(PROJECT_ROOT)/constraints/fpin_part_flow.sdc \
+		$(PROJECT_ROOT)/constraints/fpin_part_func.sdc,$(FLOW_THREADS) $(PNR_DONT_USE) $(subst ',,$(backend_settings)) \
+		$(PART_HOLD_MARGIN) $(PART_SETUP_MARGIN))
+
+$(PART_ROUTE_DIR)/cts.done: $(PART_ROUTE_DIR)/cts.key
+	rm -rf $(PART_ROUTE_DIR)/results $(PART_ROUTE_DIR)/logs $(PART_ROUTE_DIR)/reports $(PART_ROUTE_DIR)/objects
+	mkdir -p $(PART_ROUTE_RESULTS)
+	cp $(PART_RESULTS)/3_6_place_repair_timing.odb $(PART_ROUTE_RESULTS)/3_place.odb
+	cp $(PART_RESULTS)/3_place.sdc $(PART_ROUTE_RESULTS)/3_place.sdc
+	$(call part_backend,do-4_1_cts do-4_cts STAGE_REPORT=4_cts_timing)
+	touch $@
+
+# Global route with repair on its parasitics
+$(PART_ROUTE_DIR)/grt.key: $(PART_ROUTE_DIR)/cts.done FORCE
+	$(call write_key,$(PART_ROUTE_DIR)/cts.key,$(FLOW_THREADS))
+
+$(PART_ROUTE_DIR)/grt.done: $(PART_ROUTE_DIR)/grt.key
+	$(call part_backend,do-5_1_grt STAGE_REPORT=5_1_grt_timing)
+	touch $@
+
+# Detailed route and filler cells
+$(PART_ROUTE_DIR)/route.key: $(PART_ROUTE_DIR)/grt.done FORCE
+	$(call write_key,$(PART_ROUTE_DIR)/grt.key,$(FLOW_THREADS))
+
+$(PART_ROUTE_DIR)/route.done: $(PART_ROUTE_DIR)/route.key
+	$(call part_backend,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	touch $@
+
+# Extraction, final DEF, netlist and GDS, copied where sign-off reads them
+$(PART_ROUTE_DIR)/final.key: $(PART_ROUTE_DIR)/route.done FORCE
+	$(call write_key,$(PART_ROUTE_DIR)/route.key $(PROJECT_ROOT)/flow/gds_own_vias.py,$(FLOW_THREADS))
+
+$(PART_ROUTE_DIR)/final.done: $(PART_ROUTE_DIR)/final.key
+	$(call part_backend,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds STAGE_REPORT=6_final_timing)
+	mkdir -p $(PART_FINAL)
+	cp $(PART_ROUTE_RESULTS)/6_final.def $(PART_FINAL)/fpin_part.def
+	$(PYTHON) $(PROJECT_ROOT)/flow/gds_own_vias.py $(PART_ROUTE_RESULTS)/6_final.gds $(PART_FINAL)/fpin_part.gds fpin_part
+	cp $(PART_ROUTE_RESULTS)/6_final.v $(PART_FINAL)/fpin_part.v
+	touch $@
+
+# The routed partition's LEF and a timing view of each corner, for the top
+part_final_view = VIEW_LIBS='$(2) $(PART_MACROS)' VIEW_ODB=$(PART_ROUTE_RESULTS)/6_final.odb \
+	VIEW_SPEF=$(PART_ROUTE_RESULTS)/6_final.spef VIEW_SDC=$(PROJECT_ROOT)/constraints/fpin_part_view.sdc \
+	VIEW_NAME=fpin_part_$(1) VIEW_LIB=$(PART_FINAL)/fpin_part_$(1).lib $(3) \
+	$(call layout_script,$(PROJECT_ROOT)/flow/fpin_part/views.tcl,$(PART_FINAL)/views_$(1).log)
+
+$(PART_ROUTE_DIR)/views.done: $(PART_ROUTE_DIR)/final.done $(PROJECT_ROOT)/flow/fpin_part/views.tcl \
+		$(PROJECT_ROOT)/constraints/fpin_part_view.sdc $(PROJECT_ROOT)/constraints/fpin_part_func.sdc
+	$(call part_final_view,slow,$(SS_LIBS),VIEW_LEF=$(PART_FINAL)/fpin_part.lef)
+	$(call part_final_view,typical,$(TT_LIBS))
+	$(call part_final_view,fast,$(FF_LIBS))
+	touch $@
+
+# Picture of the routed partition
+$(PART_FINAL)/fpin_part.png: $(PART_ROUTE_DIR)/final.done $(PROJECT_ROOT)/flow/picture.tcl
+	cd $(PART_FINAL) && QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PART_FINAL)/fpin_part.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.25 \
+		PICTURE_LEFS='$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef' \
+		openroad -exit -no_init -threads $(FLOW_THREADS) $(PROJECT_ROOT)/flow/picture.tcl > $(PART_FINAL)/picture.log 2>&1
+
+# ---------------------------------------------------------------------------
+# Top
+# ---------------------------------------------------------------------------
+.PHONY: cts-top grt-top route-top final-top picture-final-top
+
+TOP_ROUTE_DIR     = $(TOP_DIR)/route
+TOP_ROUTE_RESULTS = $(TOP_ROUTE_DIR)/results/asap7/fpin_top/base
+TOP_ROUTE_REPORTS = $(TOP_ROUTE_DIR)/reports/asap7/fpin_top/base
+TOP_FINAL         = $(TOP_DIR)/final
+
+# The partition's sign-off read hold within 0.4 ps of the flow's figure at
+# the fast corner, so the top keeps a smaller margin: at 15 ps the hold
+# repair put 5,400 buffers into a top of 8,800 cells and crowded the corridor
+TOP_HOLD_MARGIN  = 5
+TOP_SETUP_MARGIN = 10
+
+# From the tree on, the partitions are timed by the routed partition's
+# views, and its GDS goes into the top's. The flow's own drop analysis
+# stops on the mesh's M8 and M9, which the platform gives no resistance;
+# sign-off judges the drop.
+top_backend = $(call layout,$(TOP_CONFIG),$(1) WORK_HOME=$(TOP_ROUTE_DIR) $(backend_settings) \
+	PART_VIEWS=$(PART_FINAL) PART_VIEW_SLOW=$(PART_FINAL)/fpin_part_slow.lib \
+	CTS_SDC_FILE=$(PROJECT_ROOT)/constraints/fpin_top_flow.sdc \
+	PRE_CTS_TCL=$(PROJECT_ROOT)/flow/fpin_top/cts.tcl \
+	POST_CTS_TCL=$(PROJECT_ROOT)/flow/fpin_top/post_cts.tcl \
+	PRE_GLOBAL_ROUTE_TCL=$(PROJECT_ROOT)/flow/fpin_top/pre_grt.tcl \
+	POST_GLOBAL_ROUTE_TCL=$(PROJECT_ROOT)/flow/fpin_top/post_grt.tcl \
+	HOLD_SLACK_MARGIN=$(TOP_HOLD_MARGIN) SETUP_SLACK_MARGIN=$(TOP_SETUP_MARGIN) \
+	ADDITIONAL_GDS=$(PART_FINAL)/fpin_part.gds GDS_ALLOW_EMPTY='fake.*' \
+	PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES=)
+
+top_scripts = $(PROJECT_ROOT)/flow/fpin_top/cts.tcl $(PROJECT_ROOT)/flow/fpin_top/post_cts.tcl \
+	$(PROJECT_ROOT)/flow/fpin_top/post_grt.tcl $(PROJECT_ROOT)/flow/fpin_top/corridor_usage.tcl \
+	$(PROJECT_ROOT)/constraints/fpin_top_flow.sdc $(PROJECT_ROOT)/constraints/fpin_top_func.sdc
+
+cts-top:           $(TOP_ROUTE_DIR)/cts.done
+grt-top:           $(TOP_ROUTE_DIR)/grt.done
+route-top:         $(TOP_ROUTE_DIR)/route.done
+final-top:         $(TOP_ROUTE_DIR)/final.done
+picture-final-top: $(TOP_FINAL)/fpin_top.png
+
+# Trees, corridor trunk and balance, and timing repair on them
+$(TOP_ROUTE_DIR)/cts.key: $(TOP_DIR)/repair.done $(PART_ROUTE_DIR)/views.done FORCE
+	$(call write_key,$(TOP_DIR)/repair.key $(PART_FINAL)/fpin_part.lef $(PART_FINAL)/fpin_part_slow.lib \
+		$(PART_FINAL)/fpin_part_fast.lib $(backend_scripts) $(top_scripts),$(FLOW_THREADS) $(PNR_DONT_USE) \
+		$(subst ',,$(backend_settings)) $(TOP_HOLD_MARGIN) $(TOP_SETUP_MARGIN))
+
+$(TOP_ROUTE_DIR)/cts.done: $(TOP_ROUTE_DIR)/cts.key
+	rm -rf $(TOP_ROUTE_DIR)/results $(TOP_ROUTE_DIR)/logs $(TOP_ROUTE_DIR)/reports $(TOP_ROUTE_DIR)/objects
+	mkdir -p $(TOP_ROUTE_RESULTS)
+	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_ROUTE_RESULTS)/3_place.odb
+	cp $(TOP_RESULTS)/3_place.sdc $(TOP_ROUTE_RESULTS)/3_place.sdc
+	$(call top_backend,do-4_1_cts do-4_cts STAGE_REPORT=4_cts_timing)
+	touch $@
+
+# Global route with repair on its parasitics, and the corridor's load
+$(TOP_ROUTE_DIR)/grt.key: $(TOP_ROUTE_DIR)/cts.done FORCE
+	$(call write_key,$(TOP_ROUTE_DIR)/cts.key $(PROJECT_ROOT)/flow/fpin_top/pre_grt.tcl,$(FLOW_THREADS))
+
+$(TOP_ROUTE_DIR)/grt.done: $(TOP_ROUTE_DIR)/grt.key
+	$(call top_backend,do-5_1_grt STAGE_REPORT=5_1_grt_timing)
+	touch $@
+
+# Detailed route and filler cells
+$(TOP_ROUTE_DIR)/route.key: $(TOP_ROUTE_DIR)/grt.done FORCE
+	$(call write_key,$(TOP_ROUTE_DIR)/grt.key,$(FLOW_THREADS))
+
+$(TOP_ROUTE_DIR)/route.done: $(TOP_ROUTE_DIR)/route.key
+	$(call top_backend,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	touch $@
+
+# Extraction, final DEF and netlist, and the GDS with the partition's merged
+$(TOP_ROUTE_DIR)/final.key: $(TOP_ROUTE_DIR)/route.done $(PART_ROUTE_DIR)/final.done FORCE
+	$(call write_key,$(TOP_ROUTE_DIR)/route.key $(PART_FINAL)/fpin_part.gds,$(FLOW_THREADS))
+
+$(TOP_ROUTE_DIR)/final.done: $(TOP_ROUTE_DIR)/final.key
+	$(call top_backend,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds STAGE_REPORT=6_final_timing)
+	mkdir -p $(TOP_FINAL)
+	cp $(TOP_ROUTE_RESULTS)/6_final.def $(TOP_FINAL)/fpin_top.def
+	cp $(TOP_ROUTE_RESULTS)/6_final.gds $(TOP_FINAL)/fpin_top.gds
+	cp $(TOP_ROUTE_RESULTS)/6_final.v $(TOP_FINAL)/fpin_top.v
+	touch $@
+
+# Picture of the routed top
+$(TOP_FINAL)/fpin_top.png: $(TOP_ROUTE_DIR)/final.done $(PROJECT_ROOT)/flow/picture.tcl
+	cd $(TOP_FINAL) && QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_FINAL)/fpin_top.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.5 \
+		PICTURE_LEFS='$(TOP_MACRO_LEFS) $(PART_FINAL)/fpin_part.lef' \
+		openroad -exit -no_init -threads $(FLOW_THREADS) $(PROJECT_ROOT)/flow/picture.tcl > $(TOP_FINAL)/picture.log 2>&1

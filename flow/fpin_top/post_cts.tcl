@@ -1,0 +1,325 @@
+# ---------------------------------------------------------------------------
+# post_cts.tcl  Corridor trunk, memory taps and clock balance of the top
+# ---------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# The registers' mean latency counts from the built trees
+set ::clock_tree_built 1
+source $::env(CTS_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# ---------------------------------------------------------------------------
+# Helpers
+# ---------------------------------------------------------------------------
+proc to_dbu {microns} {
+    expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+# A clock buffer at x y um that takes input_net and drives a new net. The
+# net's name differs from the buffer's, since a netlist can't hold both.
+proc clock_buffer {name master x y input_net} {
+    set block [ord::get_db_block]
+    set inst  [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    $inst setLocation [to_dbu $x] [to_dbu $y]
+    $inst setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_out]
+    $output setSigType CLOCK
+    [$inst findITerm A] connect $input_net
+    [$inst findITerm Y] connect $output
+    return $output
+}
+
+# A buffer between a net and some of its loads, which then see the edge
+# later; returns the net that the buffer drives
+proc delay_loads {name master net loads} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    lassign [[lindex $loads 0] getAvgXY] found x y
+    set output [clock_buffer $name $master [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 0.6}] $net]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    return $output
+}
+
+# Clock latency at a pin, mid-way between early and late, at one corner
+proc clock_arrival {pin corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+    if {![regexp {\(\S+ \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+        error "post cts: no clock arrival at [get_full_name $pin]"
+    }
+    expr {($early + $late) / 2.0}
+}
+
+proc mean {values} {
+    expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+# ---------------------------------------------------------------------------
+# Memory taps
+# ---------------------------------------------------------------------------
+# Each memory's clock pin joins the net that feeds the register tree's
+# nearest leaf buffer. On the leaf net itself its load and wire put it 40 to
+# 85 ps after the registers, which cost hold buffers on its inputs; a level
+# up it sees the edge a little before the registers that launch its inputs.
+proc tree_leaves {net} {
+    set leaves {}
+    set registers 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[string match BUF* $master]} {
+            lappend leaves {*}[tree_leaves [[[$iterm getInst] findITerm Y] getNet]]
+        } elseif {[string match SDF* $master]} {
+            incr registers
+        }
+    }
+    if {$registers} {
+        lappend leaves $net
+    }
+    return $leaves
+}
+
+set core_clock [[$block findBTerm clk_core] getNet]
+set leaves [tree_leaves $core_clock]
+
+foreach pin $::memory_clock_pins {
+    set iterm [sta::sta_to_db_pin [get_pins $pin]]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set nearest ""
+    foreach leaf $leaves {
+        foreach driver [$leaf getITerms] {
+            if {![$driver isOutputSignal]} {
+                continue
+            }
+            lassign [$driver getAvgXY] found x y
+            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            if {$nearest eq "" || $distance < $best} {
+                set nearest $leaf
+                set best $distance
+            }
+        }
+    }
+    foreach driver [$nearest getITerms] {
+        if {[$driver isOutputSignal]} {
+            set feed [[[$driver getInst] findITerm A] getNet]
+        }
+    }
+    $iterm connect $feed
+    puts [format "post cts: %s on %s, whose leaf stands %.1f um away" $pin [$feed getName] [expr {$best / double($dbu)}]]
+}
+
+# ---------------------------------------------------------------------------
+# Corridor trunk
+# ---------------------------------------------------------------------------
+# One root buffer at the clk_core pin feeds the register trees and a trunk
+# along the middle of the corridor. Each half of the trunk runs to a tap
+# midway between its two partitions' clock pins, at the east end of each
+# partition's north edge. A leaf buffer drives each pin from the gap just
+# east of the partition, since the pin field's own corner is the corridor's
+# tightest spot.
+set trunk_buffer BUFx12f_ASAP7_75t_L
+set leaf_buffer  BUFx8_ASAP7_75t_L
+set root_buffer  BUFx16f_ASAP7_75t_L
+
+set partition_top 0
+set pins {}
+foreach pin $::partition_clock_pins {
+    set iterm [sta::sta_to_db_pin [get_pins $pin]]
+    lassign [$iterm getAvgXY] found x y
+    set box [[$iterm getInst] getBBox]
+    set partition_top [expr {max($partition_top, [$box yMax])}]
+    lappend pins [list [expr {$x / double($dbu)}] $pin [expr {[$box xMax] / double($dbu) + 1.5}]]
+}
+set pins [lsort -real -index 0 $pins]
+set trunk_y [expr {($partition_top + [[$block getDieArea] yMax]) / 2.0 / $dbu}]
+set leaf_y  [expr {$partition_top / double($dbu) + 1.0}]
+
+set port_x [expr {[[[$block findBTerm clk_core] getBBox] xMin] / double($dbu)}]
+
+# Root: the port's only load, ahead of the register trees and the trunk
+set root_net [clock_buffer clk_core_root $root_buffer $port_x [expr {$trunk_y + 2.0}] $core_clock]
+set tree_loads {}
+foreach iterm [$core_clock getITerms] {
+    if {[[$iterm getInst] getName] ne "clk_core_root" && ![$iterm isOutputSignal]} {
+        $iterm disconnect
+        $iterm connect $root_net
+        lappend tree_loads $iterm
+    }
+}
+
+# Halves of the trunk, west and east of the pin
+foreach side {west east} pair [list [lrange $pins 0 1] [lrange $pins 2 3]] {
+    set tap_x [expr {([lindex $pair 0 2] + [lindex $pair 1 2]) / 2.0}]
+    set mid_x [expr {($port_x + $tap_x) / 2.0}]
+    set mid_net [clock_buffer clk_core_${side}_trunk $trunk_buffer $mid_x $trunk_y $root_net]
+    set tap_net [clock_buffer clk_core_${side}_tap $trunk_buffer $tap_x $trunk_y $mid_net]
+    foreach entry $pair {
+        lassign $entry x pin leaf_x
+        set partition [lindex [split $pin /] 0]
+        set leaf_net [clock_buffer ${partition}_clk_core $leaf_buffer $leaf_x $leaf_y $tap_net]
+        [sta::sta_to_db_pin [get_pins $pin]] connect $leaf_net
+        puts [format "post cts: %s from the %s tap at %.1f um, leaf at %.1f %.1f" $pin $side $tap_x $leaf_x $leaf_y]
+    }
+}
+
+detailed_placement
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------------------
+# Balance against the partitions' latency
+# ---------------------------------------------------------------------------
+# A partition's registers see the edge at its pin plus the latency of its
+# own tree, which its timing view gives as the clock tree path. The east
+# half of the trunk is longer, so the west half first waits for it; then
+# the top's registers are held to the partitions' mean at the slow corner
+# by buffers ahead of whichever side is early.
+proc view_latency {lib_file slew} {
+    set channel [open $lib_file]
+    set text [read $channel]
+    close $channel
+    set latency {}
+    foreach kind {min max} {
+        set at_arc      [string first "timing_type : ${kind}_clock_tree_path;" $text]
+        if {$at_arc < 0 || ![regexp -start $at_arc {cell_rise\((\w+)\)[^"]*"([^"]*)"} $text -> template values]} {
+            error "post cts: $lib_file has no ${kind}_clock_tree_path table"
+        }
+        set at_template [string first "lu_table_template($template)" $text]
+        regexp -start $at_template {index_1\("([^"]*)"} $text -> slews
+        set slews  [split $slews ,]
+        set values [split $values ,]
+        set at [lindex $values end]
+        for {set i 1} {$i < [llength $slews]} {incr i} {
+            set low  [lindex $slews [expr {$i - 1}]]
+            set high [lindex $slews $i]
+            if {$slew <= $high} {
+                set share [expr {($slew - $low) / ($high - $low)}]
+                set at [expr {[lindex $values [expr {$i - 1}]] + $share * ([lindex $values $i] - [lindex $values [expr {$i - 1}]])}]
+                break
+            }
+        }
+        lappend latency $at
+    }
+    mean $latency
+}
+
+proc pin_arrivals {pins} {
+    lmap pin $pins {clock_arrival [get_pins $pin] slow}
+}
+
+set pin_slew      [tcl::mathfunc::max {*}[lmap pin $::partition_clock_pins {get_property [get_pins $pin] slew_max}]]
+set view_latency  [view_latency $::env(PART_VIEW_SLOW) $pin_slew]
+
+# A BUFx4 step adds about 24 ps, so a gap within half of that is closed
+set balance_cell  BUFx4_ASAP7_75t_L
+set trunk_cell    BUFx12f_ASAP7_75t_L
+set balance_limit 12.0
+set west_pins [lmap entry [lrange $pins 0 1] {lindex $entry 1}]
+set east_pins [lmap entry [lrange $pins 2 3] {lindex $entry 1}]
+
+set report [open $::env(REPORTS_DIR)/$::env(STAGE_REPORT)_balance.rpt w]
+puts $report [format "partition tree latency, slow view   %6.1f ps at a pin slew of %.1f ps" $view_latency $pin_slew]
+
+# Halves of the trunk
+set west_net [[[$block findInst clk_core_west_trunk] findITerm A] getNet]
+for {set step 0} {$step < 6} {incr step} {
+    set gap [expr {[mean [pin_arrivals $east_pins]] - [mean [pin_arrivals $west_pins]]}]
+    puts $report [format "trunk halves  step %d  east later by %6.1f ps" $step $gap]
+    if {$gap <= $balance_limit} {
+        break
+    }
+    set west_net [delay_loads clk_core_west_delay_$step $balance_cell $west_net \
+        [list [[$block findInst clk_core_west_trunk] findITerm A]]]
+    detailed_placement
+    estimate_parasitics -placement
+}
+
+# Trunk against the register trees
+set trunk_loads {}
+foreach iterm [$root_net getITerms] {
+    if {![$iterm isOutputSignal] && [lsearch -exact $tree_loads $iterm] < 0} {
+        lappend trunk_loads $iterm
+    }
+}
+set tree_net  $root_net
+set trunk_net $root_net
+set last_gap 0.0
+for {set step 0} {$step < 12} {incr step} {
+    set partitions [expr {[mean [pin_arrivals $::partition_clock_pins]] + $view_latency}]
+    set registers  [mean_clock_arrival clk_core slow]
+    set gap [expr {$partitions - $registers}]
+    puts $report [format "trees  step %2d  partition registers %6.1f ps  top registers %6.1f ps  gap %6.1f ps" \
+        $step $partitions $registers $gap]
+    if {abs($gap) <= $balance_limit || $gap * $last_gap < 0} {
+        break
+    }
+    set last_gap $gap
+    if {$gap > 0} {
+        set tree_net [delay_loads clk_core_tree_delay_$step $balance_cell $tree_net $tree_loads]
+    } else {
+        set trunk_net [delay_loads clk_core_trunk_delay_$step $trunk_cell $trunk_net $trunk_loads]
+    }
+    detailed_placement
+    estimate_parasitics -placement
+}
+
+foreach pin $::partition_clock_pins {
+    puts $report [format "%-22s %6.1f ps at the pin, slow" $pin [clock_arrival [get_pins $pin] slow]]
+}
+foreach pin $::memory_clock_pins {
+    puts $report [format "%-44s %6.1f ps, slow" $pin [clock_arrival [get_pins $pin] slow]]
+}
+
+# ---------------------------------------------------------------------------
+# clk_axi against clk_core
+# ---------------------------------------------------------------------------
+# The AXI slave hands its transactions to the core access block and takes
+# the responses back, so clk_axi's tree is held to the latency of the core
+# access registers, by buffers at its root while it is early
+set axi_net  [[$block findBTerm clk_axi] getNet]
+set axi_loads {}
+foreach iterm [$axi_net getITerms] {
+    lappend axi_loads $iterm
+}
+set handoff_pins [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" u_core_access.*] -filter "name == CLK"]
+for {set step 0} {$step < 16} {incr step} {
+    set core_side [mean [lmap pin $handoff_pins {clock_arrival $pin slow}]]
+    set axi_side  [mean_clock_arrival clk_axi slow]
+    set gap [expr {$core_side - $axi_side}]
+    puts $report [format "clk_axi  step %2d  core access %6.1f ps  clk_axi registers %6.1f ps  gap %6.1f ps" \
+        $step $core_side $axi_side $gap]
+    if {$gap <= $balance_limit} {
+        break
+    }
+    set axi_net [delay_loads clk_axi_tree_delay_$step $balance_cell $axi_net $axi_loads]
+    detailed_placement
+    estimate_parasitics -placement
+}
+close $report
+
+# ---------------------------------------------------------------------------
+# Timing repair on the trees
+# ---------------------------------------------------------------------------
+# The trunk, taps and balance buffers are fixed from here on, and the
+# constraints are read again for the port budgets of the final latency
+foreach inst [$block getInsts] {
+    if {[string match clk_core_* [$inst getName]] || [string match clk_axi_* [$inst getName]]
+        || [string match *_clk_core [$inst getName]]} {
+        set_dont_touch [get_cells [$inst getName]]
+    }
+}
+global_connect
+
+source $::env(CTS_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+estimate_parasitics -placement
+
+source $::env(STAGE_REPORT_TCL)

@@ -1,0 +1,17 @@
+name,figure,value
+fpin_part,bench_sample_to_write_cycles,4
+fpin_part,bench_updates_per_cycle,4
+fpin_part,bench_workload_window_end_ns,2876.5
+fpin_part,bench_workload_window_start_ns,524.5
+fpin_part,cell_area_um2,4679.06
+fpin_part,core_area_um2,9835.43
+fpin_part,die_area_um2,10269.5
+fpin_part,excepted_endpoints,8
+fpin_part,exceptions,4
+fpin_part,hold_slack_ns,0.012775
+fpin_part,period_ns,1.176
+fpin_part,power_mw,23.9541
+fpin_part,setup_slack_ns,0.059498
+fpin_part,synth_cells,28935
+fpin_part,timed_endpoints,24516
+fpin_part,wire_length_um,219185
