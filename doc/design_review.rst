@@ -66,16 +66,18 @@ run that covers it. Bench runs are named by their ``+test`` argument.
      - Both tables are cleared after the core reset in 256 cycles, accesses
        wait, and ``CTRL.NTF_ENABLE`` resets to 0.
      - ``pacing``: core reset alone after a descriptor to device 700, then a
-       notification gives a descriptor. Four-state reset simulation with one
-       record written and one notification.
+       notification gives a descriptor. ``make check-reset-rtl`` and
+       ``check-reset-netlist``: four-state reset simulation with one record
+       written and one notification.
    * - 5
      - Closed clock gates keep idle units out of the synchronous reset.
      - serious
      - Every gate enable is the OR of the functional enable, the domain's
        synchronized reset and ``scan_en``.
-     - Four-state reset simulation from all-X with no traffic during reset:
-       ``ll_cong_level``, ``ntf_valid``, ``els_desc_valid`` and every counter
-       read back known and zero.
+     - ``make check-reset-rtl`` and ``check-reset-netlist``: four-state reset
+       simulation from all-X with no traffic during reset, every control
+       output known and every counter and bin read back known and zero. It
+       was seen to fail with a clock gate whose enable lacks the reset.
    * - 6
      - A transaction that outlives an AXI reset answers the next access, and
        every later access is answered one behind. After a core reset alone
@@ -144,8 +146,9 @@ run that covers it. Bench runs are named by their ``+test`` argument.
      - Each partition copy loads the top's grid with the power of its own
        sign-off run, and the levels' drops are added per rail. The check
        fails when a partition's power is missing or zero.
-     - Top sign-off run (``ir``) and the project's IR sum of both levels.
-       Not run yet.
+     - Top sign-off run (``ir``), which loads each partition copy with its
+       own run's power, and ``make check-ir-sum``, which adds the levels'
+       drops per rail and fails on a missing or zero partition power.
    * - 14
      - Two 128-bit beats cannot hold an FC-LS link integrity descriptor
        (320 bits before its port list, plus the destination ID) or a peer
