@@ -177,10 +177,11 @@
       drops_seen[port] = drops_before;
     end
 
-    // A write clears DROP_COUNT
-    for (int i = 0; i < 6; i++) begin
-      int unsigned port;
-      port = 10 * i + random.below(4);
+    // A write clears DROP_COUNT, on every port, each of which dropped above
+    for (int port = 0; port < 64; port++) begin
+      reg_read(port_address(port, PORT_DROP_COUNT), data);
+      if (data == 0)
+        fail($sformatf("port %0d DROP_COUNT is 0 before its clear", port));
       reg_write(port_address(port, PORT_DROP_COUNT), random.next());
       reg_expect(port_address(port, PORT_DROP_COUNT), 0, $sformatf("port %0d DROP_COUNT after a write", port));
     end
