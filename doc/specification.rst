@@ -373,3 +373,11 @@ chains are stitched by location, one clock domain per chain: four chains in
 each partition and three ``clk_core`` chains and one ``clk_axi`` chain in the
 top, 20 in all. ``scan_en`` gets a buffer tree. Clock gates take ``scan_en``
 on their test enable.
+
+11 RTL freeze
+=============
+
+The RTL of both levels is frozen at commit ``d2b915b``. A later change to a
+file under ``rtl/`` needs a reason from a sign-off report, a review case or a
+failing test, named in its commit message, and is followed by a new layout
+of every level that it touches.
