@@ -177,6 +177,49 @@
       drops_seen[port] = drops_before;
     end
 
+    // The same on every queue of one partition, four lanes at a time. Each
+    // round streams four different ports, one per lane, while an access to
+    // each lane takes a slot.
+    for (int round = 0; round < 16; round++) begin
+      int unsigned partition;
+      int unsigned ports [4];
+      int unsigned kinds [4];
+      logic [31:0] drops_before [4];
+      partition = seed % 4;
+      ports[0]  = 16 * partition + 2 * (round % 8);
+      ports[1]  = 16 * partition + 2 * (round % 8) + 1;
+      ports[2]  = 16 * partition + (2 * (round % 8) + 2 + round / 8) % 16;
+      ports[3]  = 16 * partition + (2 * (round % 8) + 4 + round / 8) % 16;
+      kinds     = '{0, 0, 1, 2};
+      for (int lane = 0; lane < 4; lane++)
+        reg_read(port_address(ports[lane], PORT_DROP_COUNT), drops_before[lane]);
+      fork
+        repeat (160) begin
+          for (int lane = 0; lane < 4; lane++)
+            post_event(ports[lane], 2'(kinds[lane]),
+                       fpin_binning::value_for_bin(burst_bins[ports[lane]][kinds[lane]][2], random));
+          @(posedge clk_core);
+        end
+        begin
+          core_cycles(12);
+          for (int lane = 0; lane < 4; lane++) begin
+            int unsigned other;
+            other = (lane < 2) ? 16 * partition + (ports[lane] % 16 + 2) % 16
+                               : 16 * partition + (ports[lane] % 16 + 1) % 16;
+            reg_read(hist_address(other, target_bins[other][kinds[lane]]), data);
+          end
+        end
+      join
+      settle_samples();
+      for (int lane = 0; lane < 4; lane++) begin
+        reg_expect(port_address(ports[lane], PORT_DROP_COUNT), drops_before[lane],
+                   $sformatf("port %0d kind %0d DROP_COUNT after a stream with an access to its lane",
+                             ports[lane], kinds[lane]));
+        check_bin(ports[lane], burst_bins[ports[lane]][kinds[lane]][2]);
+        drops_seen[ports[lane]] = drops_before[lane];
+      end
+    end
+
     // A write clears DROP_COUNT, on every port, each of which dropped above
     for (int port = 0; port < 64; port++) begin
       reg_read(port_address(port, PORT_DROP_COUNT), data);
