@@ -68,6 +68,21 @@ from   = ["rst_core_n", "rst_axi_n"]
 modes  = ["func"]
 reason = "outside pins, each synchronized by two flops on its own clock"
 
+# In functional mode scan_en holds every scan flop on its D input, so the
+# partitions' scan inputs reach no register there
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["u_part*.scan_in"]
+modes  = ["func"]
+reason = "scan_in is false for setup in functional mode, and scan_en low keeps it out of every register"
+
+# AXI4-Lite responses are OKAY (0) or SLVERR (2), so their low bit never rises
+[[allow]]
+what   = "constant_output"
+names  = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the slave answers only OKAY and SLVERR, whose codes share a zero low bit"
+
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
