@@ -230,7 +230,8 @@ $(TOP_DIR)/repair.done: $(TOP_DIR)/repair.key
 	touch $@
 
 # Global route of the placed top, for the corridor's load
-$(TOP_DIR)/corridor.done: $(TOP_DIR)/repair.done $(PROJECT_ROOT)/flow/fpin_top/corridor.tcl
+$(TOP_DIR)/corridor.done: $(TOP_DIR)/repair.done $(PROJECT_ROOT)/flow/fpin_top/corridor.tcl \
+		$(PROJECT_ROOT)/flow/fpin_top/corridor_usage.tcl
 	rm -rf $(TOP_DIR)/corridor
 	mkdir -p $(TOP_DIR)/corridor
 	CORRIDOR_ODB=$(TOP_RESULTS)/3_6_place_repair_timing.odb CORRIDOR_DIR=$(TOP_DIR)/corridor \

@@ -3,9 +3,9 @@
    06_partition_macro_pins.rst  First routed partition and macro pin access
    ---------------------------------------------------------------------------
 
-============================================
+===============================================
 Run 09: first clock tree and route of fpin_part
-============================================
+===============================================
 
 The placed partition of run 07 got its clock tree, timing repair on the
 tree, global and detailed routing. Two choices of this run were undone.

@@ -3,9 +3,9 @@
    08_partition_signoff.rst  Whole sign-off of the routed fpin_part
    ---------------------------------------------------------------------------
 
-====================================
-Runs 11 and 12: sign-off of fpin_part
-====================================
+=========================================
+Runs 11, 12 and 19: sign-off of fpin_part
+=========================================
 
 ``signoff run signoff/fpin_part.toml -j 8`` ran whole on the routed
 partition of run 10 (final DEF and GDS in ``build/fpin_part/final``).
@@ -68,3 +68,17 @@ placed cells              32,234
 
 The flow's own final figures were +52.0 ps and +13.2 ps, so its hold at
 the fast corner read 0.4 ps better than sign-off's.
+
+Run 19
+======
+
+Run 19 judged the same layout with the top's new RTL and with the
+partition's via cells renamed in its GDS (run 18). The bench, coverage,
+gate simulation, power and IR drop passed, and only mutants failed::
+
+   FAIL  mutants      1 of 2 items passed, 790 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+   SIGNOFF FAIL fpin_part (not signed off): 27 passed; failed: mutants
+
+The surviving mutants are listed in ``signoff/pending``. The layout's
+figures are those of run 12.

@@ -52,9 +52,9 @@ With these changes the trees balanced in five steps::
 
 The memories came within -35 and +51 ps of the registers' mean of 353 ps.
 Hold repair needed 3,630 buffers at the tree and 1,788 more at global
-route, most on the partitions' ll_ inputs and on scan paths. The
-partitions' registers see the edge 365 ps after the pin, so 5% of derate
-on that latency asks about 40 ps of delay between an ll_ port with no
+route, most on the partitions' ``ll_`` inputs and on scan paths. The
+partitions' registers see the edge 365 ps after the clk_core pin, so 5% of derate
+on that latency asks about 40 ps of delay between an ``ll_`` port with no
 minimum input delay and the partition's first flop.
 
 A leaf buffer right above each partition pin stood among the pins of the

@@ -16,3 +16,6 @@ run,level,stage,outline_um,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,not
 15,fpin_top,global route,600 x 109,148.6,0,11.5,8,,51110,18298,hold margin 5 ps
 16,fpin_top,detailed route,600 x 109,153.8,0,9.6,2,0,51100,18196,track reserve 20%
 17,fpin_top,final,600 x 109,126.7,0,8.8,4,0,50925,16392,new top RTL; cells without taps and fill
+18,fpin_top,sign-off,600 x 109,139.9,0,8.4,,0,50925,16394,FAIL: net names equal to buffer names; partition vias merged with the top's
+19,fpin_part,sign-off,108 x 95,59.5,0,12.8,0,0,7021,32234,FAIL: mutants 83.3% only; via cells renamed in the GDS
+20,fpin_top,sign-off,600 x 109,139.9,0,8.4,,0,50925,16394,FAIL: constant AXI response bits; scan_in crossings; partition not passed
