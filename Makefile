@@ -9,6 +9,7 @@ SIGNOFF_JOBS ?= 8
 
 include $(PROJECT_ROOT)/flow/flow.mk
 include $(PROJECT_ROOT)/flow/backend.mk
+include $(PROJECT_ROOT)/flow/handoff.mk
 -include $(PROJECT_ROOT)/tools/checks.mk
 
 .DEFAULT_GOAL := all
@@ -17,7 +18,7 @@ include $(PROJECT_ROOT)/flow/backend.mk
 # ---------------------------------------------------------------------------
 # Everything that the committed files build
 # ---------------------------------------------------------------------------
-all: check-part equiv-part picture-part check-top picture-top corridor-top \
+all: check-part equiv-part picture-part check-top picture-top corridor-top handoff \
 	final-part views-final-part picture-final-part final-top picture-final-top
 
 # ---------------------------------------------------------------------------

@@ -19,12 +19,18 @@ View                Content
 ==================  ===========================================================
 GDS                 ``fpin_top.gds``, partitions and macros merged
 LEF                 ``fpin_top.lef``, abstract with pins and obstructions
-Liberty             ``fpin_top_slow.lib``, ``fpin_top_fast.lib``,
-                    ``fpin_top_typical.lib``, each written from one corner
+Liberty             ``fpin_top_slow.lib``, ``fpin_top_typical.lib``,
+                    ``fpin_top_fast.lib``, each written in a session with that
+                    corner alone and without the ports' driving cell
 Netlist             ``fpin_top.v`` and ``fpin_part.v``, with scan
-SPEF                ``fpin_top_CORNER.spef`` and ``fpin_part_CORNER.spef``
+SPEF                ``fpin_top.spef`` and ``fpin_part.spef``, one set of
+                    extraction rules for every corner of the kit
 SDC                 ``fpin_top_func.sdc`` and ``fpin_top_shift.sdc``
 ==================  ===========================================================
+
+The Liberty views time paths through the partitions by the partitions' own
+views and memories by their typical views with a 10% derate, so their figures
+are estimates at the memories.
 
 2 Memory release
 ================
