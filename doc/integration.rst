@@ -41,19 +41,19 @@ banks, sized on the withdrawn 256x64 two-port macro, are now two
 histogram register map are those of the 256x64 release. The new macro map is
 given in the following table.
 
-==========================================  =====  ========================
-Instance                                    Macro  Content
-==========================================  =====  ========================
-``u_partP/u_laneL/u_bank/u_ram_a``          A      rows 0 to 127, ports 0
-                                                   to 7 of lane L
-``u_partP/u_laneL/u_bank/u_ram_b``          B      rows 128 to 255, ports 8
-                                                   to 15 of lane L
-``u_lookup/u_rec_ram[M]``                   rec    devices with login bits
-                                                   1 to 0 equal to M
-``u_lookup/u_pace_ram[M]``                  pace   same devices as rec M
-==========================================  =====  ========================
+==============================================  =====  ====================
+Instance                                        Macro  Content
+==============================================  =====  ====================
+``u_partP.u_laneL.u_bank.u_ram_a.u_macro``      A      rows 0 to 127, ports
+                                                       0 to 7 of lane L
+``u_partP.u_laneL.u_bank.u_ram_b.u_macro``      B      rows 128 to 255,
+                                                       ports 8 to 15
+``u_lookup.g_ram[M].u_rec_ram.u_macro``         rec    devices whose login
+                                                       bits 1 to 0 equal M
+``u_lookup.g_ram[M].u_pace_ram.u_macro``        pace   the same devices
+==============================================  =====  ====================
 
-Instance paths are confirmed against the final netlist at hand-off.
+The instance paths are those of the final netlists.
 
 3 Clocks and resets
 ===================
