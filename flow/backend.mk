@@ -31,12 +31,10 @@ backend_scripts = $(PROJECT_ROOT)/tools/layout_stages.mk $(PROJECT_ROOT)/tools/l
 # floorplan of the placement stages leaves alone
 PART_ROUTE_DIR     = $(PART_DIR)/route
 PART_ROUTE_RESULTS = $(PART_ROUTE_DIR)/results/asap7/fpin_part/base
-PART_ROUTE_REPORTS = $(PART_ROUTE_DIR)/reports/asap7/fpin_part/base
-PART_ROUTE_LOGS    = $(PART_ROUTE_DIR)/logs/asap7/fpin_part/base
 PART_FINAL         = $(PART_DIR)/final
 
-# Hold margin for the histogram macros' 50 ps hold, which the flow's
-# placement estimates read a few ps better than extraction does
+# The partition keeps 15 ps of hold in hand, for its macros' 50 ps hold and
+# for the few ps that flat timing across both levels reads worse
 PART_HOLD_MARGIN  = 15
 PART_SETUP_MARGIN = 10
 
@@ -122,12 +120,11 @@ $(PART_FINAL)/fpin_part.png: $(PART_ROUTE_DIR)/final.done $(PROJECT_ROOT)/flow/p
 
 TOP_ROUTE_DIR     = $(TOP_DIR)/route
 TOP_ROUTE_RESULTS = $(TOP_ROUTE_DIR)/results/asap7/fpin_top/base
-TOP_ROUTE_REPORTS = $(TOP_ROUTE_DIR)/reports/asap7/fpin_top/base
 TOP_FINAL         = $(TOP_DIR)/final
 
 # The partition's sign-off read hold within 0.4 ps of the flow's figure at
-# the fast corner, so the top keeps a smaller margin: at 15 ps the hold
-# repair put 5,400 buffers into a top of 8,800 cells and crowded the corridor
+# the fast corner, so the top keeps a smaller margin. Its hold repair put
+# 5,400 buffers into a top of 8,800 cells at 15 ps, and 4,900 at 5 ps.
 TOP_HOLD_MARGIN  = 5
 TOP_SETUP_MARGIN = 10
 

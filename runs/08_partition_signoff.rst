@@ -3,9 +3,9 @@
    08_partition_signoff.rst  Whole sign-off of the routed fpin_part
    ---------------------------------------------------------------------------
 
-=========================================
-Runs 11, 12 and 19: sign-off of fpin_part
-=========================================
+=============================================
+Runs 11, 12, 19 and 22: sign-off of fpin_part
+=============================================
 
 ``signoff run signoff/fpin_part.toml -j 8`` ran whole on the routed
 partition of run 10 (final DEF and GDS in ``build/fpin_part/final``).
@@ -82,3 +82,15 @@ gate simulation, power and IR drop passed, and only mutants failed::
 
 The surviving mutants are listed in ``signoff/pending``. The layout's
 figures are those of run 12.
+
+Run 22
+======
+
+With the bench's newer tests, run 21 caught 26 of the 30 mutants (86.7%,
+at least 85%) and failed only on the pending row that no longer covered a
+miss. With that row gone, run 22 passed::
+
+   PASS  mutants      2 of 2 items passed
+   SIGNOFF PASS fpin_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The layout's figures are those of run 12.

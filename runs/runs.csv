@@ -19,3 +19,6 @@ run,level,stage,outline_um,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,not
 18,fpin_top,sign-off,600 x 109,139.9,0,8.4,,0,50925,16394,FAIL: net names equal to buffer names; partition vias merged with the top's
 19,fpin_part,sign-off,108 x 95,59.5,0,12.8,0,0,7021,32234,FAIL: mutants 83.3% only; via cells renamed in the GDS
 20,fpin_top,sign-off,600 x 109,139.9,0,8.4,,0,50925,16394,FAIL: constant AXI response bits; scan_in crossings; partition not passed
+21,fpin_part,sign-off,108 x 95,59.5,0,12.8,0,0,7021,32234,FAIL only on a stale pending row; mutants 86.7%
+22,fpin_part,sign-off,108 x 95,59.5,0,12.8,0,0,7021,32234,SIGNOFF PASS
+23,fpin_top,sign-off,600 x 109,139.9,0,8.4,,0,50925,16394,SIGNOFF PASS

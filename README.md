@@ -8,54 +8,77 @@ congestion descriptors to the ELS transmit path, paced per device. It is built
 on ASAP7 at 850 MHz as four hardened partitions (`fpin_part`) under a top
 (`fpin_top`), with 40 SRAM macros.
 
-![fpin_top placed](doc/img/fpin_top_placed.png)
+![fpin_top routed](doc/img/fpin_top_routed.png)
 
-The placed top of 600 x 109 um: the four partitions, with the record and
-pacing memories in the center (run 08, drawn by `flow/picture.tcl`).
+The routed top of 600 x 109 um: the four partitions as abstracts, with the
+record and pacing memories and the top logic in the center (run 17, drawn by
+`flow/picture.tcl`).
 
 ## Targets and results
 
-The design is **not signed off**. No level has had a whole sign-off run yet.
-The following table gives the targets against what has been measured, with the
-run in `runs/` that measured each figure. Figures come from commit `0daae7e`
-unless stated otherwise.
+**Both levels are signed off.** The machine's `signoff` command gave SIGNOFF
+PASS for `fpin_part` (run 22) and then for `fpin_top` (run 23), and the
+project's own checks (`make checks`) pass on the same layouts.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Core clock, placed setup WNS at SS, partition | 850 MHz, WNS >= 0 at sign-off | +70.9 ps (ideal clock) | 07 |
-| Core clock, placed setup WNS at SS, top | 850 MHz | +218.9 ps (ideal clock) | 08 |
-| AXI clock, placed setup WNS at SS, top | 425 MHz | +360.5 ps (ideal clock) | 08 |
-| Placed hold WNS at FF, partition and top | >= 0 | +1.1 ps, +10.4 ps (ideal clock) | 07, 08 |
-| Cells per partition, synthesis | about 25,000 (ceiling 50,000) | 28,943 | 01 |
-| Cells per partition, placed | | 30,859 | 07 |
-| Top's own cells, synthesis | about 16,000 (ceiling 32,000) | 8,805 | 04 |
-| Placed cells in all | about 116,000 | 136,770 (4 x 30,859 + 13,334) | 07, 08 |
-| `EVENT_QUEUE_DEPTH` | 2 to 6, nearest the planned size | 2 | 01 |
-| Outline | about 5.5:1 | 600 x 109.35 um (5.5:1) | 02 |
-| Starting utilization | 52% die, partition near 60% | partition 69.6%, top's own 38.9%, die 56.2% | 07, 08 |
-| Channels between partitions | at most 12 um | 8 um | 08 |
-| Corridor overflow at global route | 0 | 1 track on M2 | 08 |
-| SLVT share of cells | at most 35% | 2.8% partition, 2.7% whole design (placed) | own script |
-| Updates per cycle per partition | at least 4.00 | not measured yet | |
-| Sample-to-write latency | at most 7 cycles | not measured yet | |
-| Static IR drop | 3% per rail (1% partition, 2% top) | not measured yet | |
-| Setup and hold with parasitics, SS and FF, both modes | no violation | not measured yet | |
+The following table gives the targets against the measured results, each
+with the run in `runs/` that measured it. Sign-off figures are from
+runs 22 and 23, made on commit `dcc8aca` with the layouts that a clean clone
+rebuilt with the same DEF and netlists.
+
+| Target | Limit | fpin_part | fpin_top | Run |
+|---|---|---|---|---|
+| `clk_core` setup slack at SS, extracted, both modes | >= 0 at 850 MHz | +59.5 ps | +139.9 ps | 22, 23 |
+| Hold slack at FF, extracted, both modes | >= 0 | +12.8 ps | +8.4 ps | 22, 23 |
+| Flat setup at SS and hold at FF across the hierarchy, both modes | >= 0 | | +59.2 ps, +8.4 ps | own check |
+| Updates per cycle per partition (bench) | at least 4.00 | 4.00 | 4.00 | 22, 23 |
+| Sample-to-write latency (bench) | at most 7 cycles | 4 | 4 | 22, 23 |
+| Histogram register map | unchanged | `regmap` run passes | | 22, 23 |
+| Static IR drop | 1% + 2% = 3% per rail | 0.38% | 0.77%, 1.15% with the partition's on the worse rail | 22, 23, own check |
+| SLVT share of cells | at most 35% | 1.8% | 1.7% (whole block) | own check |
+| Channels between partitions | at most 12 um | | 8.0 to 9.2 um | own check |
+| Router and DRC violations | 0 | 0 | 0 | 22, 23 |
+| Clock slew at registers, TT | at most 60 ps | 42.7 ps | 43.5 ps | 22, 23 |
+| Cells, first synthesis | 25,000 and 16,000 planned | 28,943 | 8,805 | 01, 04 |
+| Cells, placed before the tree | | 30,859 | 13,334 | 07, 08 |
+| Cells, routed | 116,000 in all planned | 32,234 | 16,394 | 22, 23 |
+| Cells in all levels | | | 124,490 counted by sign-off | 23 |
+| `EVENT_QUEUE_DEPTH` | 2 to 6, nearest the planned size | 2 | | 01 |
+| Outline | about 5.5:1 | 108 x 95 um | 600 x 109.35 um (5.5:1) | 02, 08 |
+| Utilization at placement | die 52%, partition near 60%, top's own near 40% | 69.6% | 38.9% own, 56.2% die | 07, 08 |
+| Corridor overflow, global route | 0 | | 4 tracks at P1's north-east corner, cleared by detailed route | 08, 17 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 26 and 20 | 28 and 17 | 22, 23 |
+| Coverage of lines and branches | 90% | passes | passes | 23 |
+
+The placed partition is 16% above its planned size at the smallest queue
+depth. The partition's and top's memories have typical-only views, derated by
+10%, so figures that rest on them are estimates.
 
 ## Status
 
 Closed:
-- The interface specification, design specification and review table
-  (`doc/`).
-- The RTL of both levels, at full size.
-- Synthesis, floorplan, power grid, scan swap and stitching, placement and
-  placement repair of both levels, at 850 MHz.
-- The placed partition is equivalent to its RTL (run 03).
+- Interface and design specifications, review table and integration notes
+  (`doc/`). The RTL is frozen at `d2b915b`.
+- The RTL of both levels at full size, and the bench's twelve runs with
+  coverage and mutants.
+- Synthesis, floorplan, power grid, scan, placement, clock trees, routing and
+  GDS of both levels, built by `make` from a clean checkout.
+- The project's own checks (`make checks`): scan shift through all 20 chains,
+  four-state reset simulation, flat timing, port skew, SLVT share, channels
+  and the IR sum of both levels.
 
-Open:
-- The testbench's runs on the RTL, coverage and mutants.
-- Clock trees, routing, GDS and the whole sign-off of both levels.
-- The last track of corridor overflow.
-- The partition is 16% above its planned size with the smallest queue depth.
+Open, none of which a sign-off check fails:
+- The partition is 16% above its planned size at the smallest queue depth,
+  and all levels come to 124,490 cells against about 116,000 planned. The
+  link error counters and the congestion monitor are the largest units.
+- The top's global route left 4 tracks of overflow, which detailed routing
+  cleared without a violation.
+- The top's hold is +8.4 ps at FF, and partitions 2 and 3 sit 57.2 ps from
+  the mean clock arrival at the port registers against 58.8 ps allowed.
+- Synthesis chose RVT for most cells where timing allowed, although LVT is
+  read first.
+- Mutant survivors: round-robin pointers whose order the specification
+  leaves free, clock-gate enables stuck at one, a 16-bit counter's
+  saturation after 64,512 events and a forward register's reset value.
 
 ## Use
 
@@ -67,8 +90,10 @@ each step.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: function checks of both levels, the partition through placement with its equivalence and floorplan checks, and the early constraint checks of both levels |
-| `make` | every stage that the committed files build |
+| `make ci` | the test command: function, coverage and mutants of the bench, the partition through placement with its equivalence and floorplan checks, and the early constraint checks of both levels |
+| `make` | both levels from RTL to GDS with the partition's views |
+| `make signoff` | `make`, then the whole sign-off of the partition and the top and the project's own checks |
+| `make checks` | the project's own checks on the built layouts |
 
 `build/` must be a link to a folder outside the checkout, for example
 `ln -s /var/cache/fpin/build build`. A stage is redone when the content of
@@ -79,12 +104,12 @@ its inputs changes.
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog of both levels, one module per file |
-| `tb/`, `model/` | self-checking testbench and its reference model |
+| `tb/`, `model/` | self-checking testbench and its reference model, reset and scan benches |
 | `constraints/` | SDC by level and mode |
-| `flow/` | floorplan, power grid, scan and layout scripts by level |
+| `flow/` | floorplan, power grid, scan, clock tree and layout scripts by level |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence programs |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configurations and limits |
+| `signoff/` | sign-off configurations, limits and the pending list |
 | `doc/` | specifications, review and integration notes |
 | `runs/` | the runs table and a record of each run that decided something |
 | `tests/cases/` | inputs that the project's checks were seen to fail on |
