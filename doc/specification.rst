@@ -254,7 +254,22 @@ um. The first synthesis of the partition (28,943 cells, 6,146 um^2 with its
 macros) placed at 73% in 102 um, against a start near 60%, so the partition
 was widened to 108 um, where it places at 70%. The die becomes 600 x 109.35 um
 (5.5:1), and the top's own logic places at 39% of the area outside the
-partitions. The regions from west to east are given in the following table.
+partitions.
+
+The outline is frozen with the RTL. The plan's 32,400 um^2 at the starting
+utilization of 52% gives 62,300 um^2, which the 576 x 109 um die held. The
+wider partitions add 24 um, and the row height of 0.27 um rounds the strip to
+109.35 um. The frozen figures are given in the following table, with the
+limits on die area that they set.
+
+==========  =====================  ===========  =============
+Level       Die (um)               Area (um^2)  Limit (um^2)
+==========  =====================  ===========  =============
+fpin_top    600.21 x 109.35        65,633       65,700
+fpin_part   108.054 x 95.04        10,269       10,300
+==========  =====================  ===========  =============
+
+The regions from west to east are given in the following table.
 
 ==================  ==========  ==============================================
 Region              Width (um)  Content

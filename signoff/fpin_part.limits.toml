@@ -42,3 +42,7 @@ min = 4.0
 [[goal]]
 figure = "bench_max_sample_to_write_cycles"
 max = 7
+
+[[goal]]
+figure = "die_area_um2"
+max = 10300                       # partition outline frozen at RTL freeze: 108 x 95.09 um

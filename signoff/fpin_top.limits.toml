@@ -74,3 +74,7 @@ min = 4.0
 [[goal]]
 figure = "bench_max_sample_to_write_cycles"
 max = 7
+
+[[goal]]
+figure = "die_area_um2"
+max = 65700                       # outline frozen at RTL freeze: 600 x 109.35 um, from 52% starting utilization
