@@ -56,6 +56,6 @@ simulate_netlist = $(SIM_EXE) sim -nospecify -f $(1) --top $(2) --seed $(3) $(4)
 reference = $(SYNTH_EXE) ref --top $(1) $(addprefix --lib ,$(4)) -o $(2) --findings $(2).findings \
 	--remove-port $(3) --threads $(FLOW_THREADS) $(5)
 
-# $(call equivalence,folder,job): the checker refuses paths through links,
-# so it runs in the folder's real path, with its inputs one folder below
-equivalence = cd $(1) && cd "$$(pwd -P)" && $(EQUIV_EXE) --config $(2)
+# $(call equivalence,folder,job,log): the checker refuses paths through
+# links, so it runs in the folder's real path, with its inputs one folder below
+equivalence = cd $(1) && cd "$$(pwd -P)" && $(EQUIV_EXE) --config $(2) > $(3) 2>&1
