@@ -132,7 +132,7 @@ $(PART_DIR)/equiv.done: $(PART_DIR)/repair.done $(PROJECT_ROOT)/tools/equiv_job.
 	$(PYTHON) $(PROJECT_ROOT)/tools/equiv_job.py --top fpin_part --reference equiv/ref.v --netlist equiv/net.v \
 		--hints synth/stages $(addprefix --lib ,$(SS_LIBS) $(PART_MACROS)) --clock clk_core \
 		--constant scan_en=0 --reset rst_n=0 --threads $(FLOW_THREADS) --output $(PART_DIR)/equiv/job.yaml
-	$(call equivalence,$(PART_DIR),equiv/job.yaml) > $(PART_DIR)/equiv/eqcheck.out 2>&1
+	$(call equivalence,$(PART_DIR),equiv/job.yaml,$(PART_DIR)/equiv/equivalence.log)
 	touch $@
 
 # The placed partition's LEF and a timing view of each corner, for the top
