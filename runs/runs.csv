@@ -22,3 +22,7 @@ run,level,stage,outline_um,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,not
 21,fpin_part,sign-off,108 x 95,59.5,0,12.8,0,0,7021,32234,FAIL only on a stale pending row; mutants 86.7%
 22,fpin_part,sign-off,108 x 95,59.5,0,12.8,0,0,7021,32234,SIGNOFF PASS
 23,fpin_top,sign-off,600 x 109,139.9,0,8.4,,0,50925,16394,SIGNOFF PASS
+24,fpin_top,global route,600 x 109,126.4,0,8.5,4,,,16392,rebuild of run 17 at 27f40e7; overflow at P1's north-east corner
+25,fpin_top,global route,600 x 109,111.3,0,9.6,0,,,18276,corridor blockage at P1 and P2
+26,fpin_top,global route,600 x 109,68.7,0,8.8,0,,,15893,corridor blockage at P1 over 16 rows only
+27,fpin_top,final,600 x 109,127.9,0,8.1,0,0,,17019,corridor blockage at P1; global route overflow 0

@@ -197,6 +197,45 @@ foreach name $west_names {
     set y [expr {$y - $west_pitch}]
 }
 
+# ---------------------------------------------------------------------------
+# Corridor at the inner partitions' pins
+# ---------------------------------------------------------------------------
+# P1's and P2's buses rise from the east end of their north edges and join
+# the end partitions' buses on the way to the center. The placer spread the
+# notification buffers from the center (31% full) into the corridor there,
+# and their pins took the M2 tracks that the turning buses need: global
+# routing overflowed at P1's north-east corner. A partial blockage holds the
+# corridor from those pins to the center to a low density, which leaves
+# room for the bus registers and repeaters only.
+set corridor_y0      [expr {$part_y + [[[lindex $parts 0 1] getMaster] getHeight] / double($dbu)}]
+set corridor_density 20
+foreach entry [lrange $parts 1 1] {
+    set inst [lindex $entry 1]
+    set origin_x [lindex [$inst getOrigin] 0]
+    set pins_x0 1e9
+    set pins_x1 -1e9
+    foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND} || [string match ll_* [$mterm getName]]} {
+            continue
+        }
+        set box [$mterm getBBox]
+        set pins_x0 [expr {min($pins_x0, ($origin_x + [$box xMin]) / double($dbu))}]
+        set pins_x1 [expr {max($pins_x1, ($origin_x + [$box xMax]) / double($dbu))}]
+    }
+    if {$pins_x0 < $center_x} {
+        set x0 $pins_x0
+        set x1 $center_x
+    } else {
+        set x0 [expr {$center_x + $center_width}]
+        set x1 $pins_x1
+    }
+    set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($corridor_y0 * $dbu)}] \
+        [expr {round($x1 * $dbu)}] [expr {round($die_height * $dbu)}]]
+    $blockage setMaxDensity $corridor_density
+    $blockage setSoft
+    puts [format "floorplan: corridor at %.1f to %.1f um held to %d%%" $x0 $x1 $corridor_density]
+}
+
 # Every signal port must now have its place
 foreach bterm [$block getBTerms] {
     if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
