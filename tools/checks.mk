@@ -15,13 +15,14 @@ CHECK_CASES  = $(PROJECT_ROOT)/tests/cases
 .PHONY: checks test-checks
 .PHONY: check-reset-rtl check-reset-netlist test-check-reset
 .PHONY: check-scan-part check-scan-top test-check-scan
+.PHONY: check-clock-gating test-check-clock-gating
 .PHONY: check-vt test-check-vt check-ir-sum test-check-ir-sum check-channels test-check-channels
 .PHONY: check-skew test-check-skew check-flat test-check-flat flat-inputs
 
-checks: check-reset-rtl check-reset-netlist check-scan-part check-scan-top check-vt check-ir-sum check-channels \
-	check-skew check-flat
-test-checks: test-check-reset test-check-scan test-check-vt test-check-ir-sum test-check-channels \
-	test-check-skew test-check-flat
+checks: check-reset-rtl check-reset-netlist check-scan-part check-scan-top check-clock-gating check-vt check-ir-sum \
+	check-channels check-skew check-flat
+test-checks: test-check-reset test-check-scan test-check-clock-gating test-check-vt test-check-ir-sum \
+	test-check-channels test-check-skew test-check-flat
 
 # A file that a check reads must exist, or the check fails
 # $(call check_inputs,files)
@@ -145,6 +146,41 @@ test-check-scan: $(CHECK_MODELS)
 	@grep -h 'ERROR' $(CHECK_DIR)/test_scan/broken/trace.log
 	@grep -h -A0 'chain . of' $(CHECK_DIR)/test_scan/unclocked/shift.log $(CHECK_DIR)/test_scan/length.log
 	@echo "scan check failed on each of its bad inputs, as it should"
+
+# ---------------------------------------------------------------------------
+# Clock gating
+# ---------------------------------------------------------------------------
+# Every clock gate of the RTL counted at its output: silent in an idle window
+# after reset and another after traffic, but for the listed gates that the
+# time base and the measurement period open, and open at least once under
+# traffic. About half a minute on four threads.
+GATING_BENCH   = $(addprefix $(PROJECT_ROOT)/tb/gating/,fpin_gating_pkg.sv fpin_gate_monitor.sv fpin_gating_tb.sv)
+GATING_RTL     = $(call check_design_files,$(PROJECT_ROOT)/design.json)
+GATING_OPTIONS ?= --threads 4
+
+check-clock-gating: $(CHECK_MODELS)
+	@mkdir -p $(CHECK_DIR)/gating
+	$(call check_bench,fpin_gating_tb,$(GATING_RTL) $(CHECK_MACRO_MODELS) $(GATING_BENCH),\
+		$(CHECK_DIR)/gating/gating.log,$(GATING_OPTIONS),GATING PASS)
+	@grep '^NOTE\|^GATES\|^RUNNING\|^GATING' $(CHECK_DIR)/gating/gating.log
+
+# $(call check_gating_case,replaced RTL file,bad input,log)
+check_gating_case = $(call check_simulate,fpin_gating_tb,$(filter-out %/$(1),$(GATING_RTL)) $(CHECK_CASES)/$(2) \
+	$(CHECK_MACRO_MODELS) $(GATING_BENCH),$(3),$(GATING_OPTIONS))
+
+# A lane gate stuck open, which no output of the block shows, and a counter
+# gate stuck shut
+test-check-clock-gating: $(CHECK_MODELS)
+	@mkdir -p $(CHECK_DIR)/test_gating
+	! $(call check_gating_case,fpin_hist_lane.sv,gating_lane_stuck_open.sv,$(CHECK_DIR)/test_gating/stuck_open.log)
+	@$(call check_fails,$(CHECK_DIR)/test_gating/stuck_open.log,^FAIL u_part0.u_lane0.u_lane_gate: [0-9]* edges in the idle window after reset)
+	@$(call check_fails,$(CHECK_DIR)/test_gating/stuck_open.log,^GATING FAIL)
+	! $(call check_gating_case,fpin_top_regs.sv,gating_suppress_gate_shut.sv,$(CHECK_DIR)/test_gating/shut.log)
+	@$(call check_fails,$(CHECK_DIR)/test_gating/shut.log,^FAIL u_top_regs.u_suppress_count_gate: never opened in the busy window)
+	@$(call check_fails,$(CHECK_DIR)/test_gating/shut.log,^GATING FAIL)
+	@grep -h -m 3 '^FAIL' $(CHECK_DIR)/test_gating/stuck_open.log $(CHECK_DIR)/test_gating/shut.log
+	@grep -h '^NOTE.*toggled\|^GATING' $(CHECK_DIR)/test_gating/stuck_open.log $(CHECK_DIR)/test_gating/shut.log
+	@echo "clock gating check failed on each of its bad inputs, as it should"
 
 # ---------------------------------------------------------------------------
 # Layout figures
