@@ -55,6 +55,22 @@ behind a gate. The minimum reset lengths of the interface specification
 (section 2.2) cover the synchronizer, the partition's two register stages and
 one cycle for the gate to open, with margin.
 
+The design holds 1,098 clock gates (``fpin_clock_gate``), 259 in each
+partition and 62 in the top. In the partition they gate the update lanes, the
+queue entries, the drop, link error, credit-zero and peer counters, the level
+and last period flops, the notification output and the register block's
+request and settings. In the top they gate the AXI slave's address and data
+registers, the register hand-off, the partition access, the top registers and
+counters, the time base, the notification buffers, the lookup's capture and
+write data registers, the descriptor builder and the output FIFO. While the
+block is idle, with no link event, no register access and nothing pending,
+only the time base and the ageing sweep open their gates, once per step of
+1,024 cycles, and where ``PERIOD`` is set the period, credit-zero and peer
+count gates open once per measurement period. ``make checks`` holds this with
+a simulation of the RTL that counts the edges at every gate output over idle
+windows of 8,192 cycles and requires every gate to open at least once under
+traffic.
+
 3 Partition
 ===========
 
