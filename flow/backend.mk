@@ -4,7 +4,7 @@
 
 include $(PROJECT_ROOT)/tools/layout_stages.mk
 
-.PHONY: cts-part grt-part route-part final-part views-final-part picture-final-part
+.PHONY: cts-part grt-part route-part eco-part final-part views-final-part picture-final-part
 
 # Filler cells only: decap cells that come after routing can meet its wires
 FILL_CELLS_ALL = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
@@ -19,6 +19,11 @@ backend_settings = LAYOUT_SESSION_TCL=$(LAYOUT_SESSION_TCL) \
 	PRE_DETAIL_ROUTE_TCL=$(LAYOUT_SESSION_TCL) \
 	POST_FINAL_REPORT_TCL=$(PROJECT_ROOT)/flow/final_timing.tcl \
 	FILL_CELLS='$(FILL_CELLS_ALL)'
+
+# The post-route repair works on the layout's own extraction, which sign-off
+# reads within a few ps, so it repairs only what misses by that much
+ECO_SETUP_MARGIN = 0
+ECO_HOLD_MARGIN  = 2
 
 # Keys hash the scripts and the settings that a level's stages run with
 backend_scripts = $(PROJECT_ROOT)/tools/layout_stages.mk $(PROJECT_ROOT)/tools/layout_session.tcl \
@@ -47,6 +52,7 @@ part_backend = $(call layout,$(PART_CONFIG),$(1) WORK_HOME=$(PART_ROUTE_DIR) $(b
 cts-part:           $(PART_ROUTE_DIR)/cts.done
 grt-part:           $(PART_ROUTE_DIR)/grt.done
 route-part:         $(PART_ROUTE_DIR)/route.done
+eco-part:           $(PART_ROUTE_DIR)/eco.done
 final-part:         $(PART_ROUTE_DIR)/final.done
 views-final-part:   $(PART_ROUTE_DIR)/views.done
 picture-final-part: $(PART_FINAL)/fpin_part.png
@@ -83,8 +89,20 @@ $(PART_ROUTE_DIR)/route.done: $(PART_ROUTE_DIR)/route.key
 	touch $@
 
 # Extraction, final DEF, netlist and GDS, copied where sign-off reads them
-$(PART_ROUTE_DIR)/final.key: $(PART_ROUTE_DIR)/route.done FORCE
-	$(call write_key,$(PART_ROUTE_DIR)/route.key $(PROJECT_ROOT)/flow/gds_own_vias.py,$(FLOW_THREADS))
+# Timing repair on the routed layout's own extraction. New and changed cells
+# are placed, their nets routed again, and the result replaces the routed
+# database that the final stage reads.
+$(PART_ROUTE_DIR)/eco.key: $(PART_ROUTE_DIR)/route.done FORCE
+	$(call write_key,$(PART_ROUTE_DIR)/route.key $(PROJECT_ROOT)/flow/eco.tcl,$(FLOW_THREADS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
+
+$(PART_ROUTE_DIR)/eco.done: $(PART_ROUTE_DIR)/eco.key
+	$(call part_backend,run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+		ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN))
+	cp $(PART_ROUTE_RESULTS)/5_4_eco.odb $(PART_ROUTE_RESULTS)/5_route.odb
+	touch $@
+
+$(PART_ROUTE_DIR)/final.key: $(PART_ROUTE_DIR)/eco.done FORCE
+	$(call write_key,$(PART_ROUTE_DIR)/eco.key $(PROJECT_ROOT)/flow/gds_own_vias.py,$(FLOW_THREADS))
 
 $(PART_ROUTE_DIR)/final.done: $(PART_ROUTE_DIR)/final.key
 	$(call part_backend,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds STAGE_REPORT=6_final_timing)
@@ -116,7 +134,7 @@ $(PART_FINAL)/fpin_part.png: $(PART_ROUTE_DIR)/final.done $(PROJECT_ROOT)/flow/p
 # ---------------------------------------------------------------------------
 # Top
 # ---------------------------------------------------------------------------
-.PHONY: cts-top grt-top route-top final-top picture-final-top
+.PHONY: cts-top grt-top route-top eco-top final-top picture-final-top
 
 TOP_ROUTE_DIR     = $(TOP_DIR)/route
 TOP_ROUTE_RESULTS = $(TOP_ROUTE_DIR)/results/asap7/fpin_top/base
@@ -150,6 +168,7 @@ top_scripts = $(PROJECT_ROOT)/flow/fpin_top/cts.tcl $(PROJECT_ROOT)/flow/fpin_to
 cts-top:           $(TOP_ROUTE_DIR)/cts.done
 grt-top:           $(TOP_ROUTE_DIR)/grt.done
 route-top:         $(TOP_ROUTE_DIR)/route.done
+eco-top:           $(TOP_ROUTE_DIR)/eco.done
 final-top:         $(TOP_ROUTE_DIR)/final.done
 picture-final-top: $(TOP_FINAL)/fpin_top.png
 
@@ -184,8 +203,18 @@ $(TOP_ROUTE_DIR)/route.done: $(TOP_ROUTE_DIR)/route.key
 	touch $@
 
 # Extraction, final DEF and netlist, and the GDS with the partition's merged
-$(TOP_ROUTE_DIR)/final.key: $(TOP_ROUTE_DIR)/route.done $(PART_ROUTE_DIR)/final.done FORCE
-	$(call write_key,$(TOP_ROUTE_DIR)/route.key $(PART_FINAL)/fpin_part.gds,$(FLOW_THREADS))
+# Timing repair on the routed layout's own extraction, as at the partition
+$(TOP_ROUTE_DIR)/eco.key: $(TOP_ROUTE_DIR)/route.done FORCE
+	$(call write_key,$(TOP_ROUTE_DIR)/route.key $(PROJECT_ROOT)/flow/eco.tcl,$(FLOW_THREADS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
+
+$(TOP_ROUTE_DIR)/eco.done: $(TOP_ROUTE_DIR)/eco.key
+	$(call top_backend,run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+		ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN))
+	cp $(TOP_ROUTE_RESULTS)/5_4_eco.odb $(TOP_ROUTE_RESULTS)/5_route.odb
+	touch $@
+
+$(TOP_ROUTE_DIR)/final.key: $(TOP_ROUTE_DIR)/eco.done $(PART_ROUTE_DIR)/final.done FORCE
+	$(call write_key,$(TOP_ROUTE_DIR)/eco.key $(PART_FINAL)/fpin_part.gds,$(FLOW_THREADS))
 
 $(TOP_ROUTE_DIR)/final.done: $(TOP_ROUTE_DIR)/final.key
 	$(call top_backend,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds STAGE_REPORT=6_final_timing)
