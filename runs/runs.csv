@@ -26,3 +26,5 @@ run,level,stage,outline_um,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,not
 25,fpin_top,global route,600 x 109,111.3,0,9.6,0,,,18276,corridor blockage at P1 and P2
 26,fpin_top,global route,600 x 109,68.7,0,8.8,0,,,15893,corridor blockage at P1 over 16 rows only
 27,fpin_top,final,600 x 109,127.9,0,8.1,0,0,,17019,corridor blockage at P1; global route overflow 0
+28,fpin_part,post-route repair,108 x 95,52.0,0,13.2,,0,,,no repair needed; fpin_top likewise (127.9 and 8.1 ps)
+29,fpin_part,post-route repair,108 x 95,51.7,0,20.0,,0,,,trial at a 20 ps hold margin; 1008 hold buffers routed clean
