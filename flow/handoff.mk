@@ -2,32 +2,133 @@
 # handoff.mk  Views of the routed top for chip integration
 # ---------------------------------------------------------------------------
 
-.PHONY: handoff
+.PHONY: handoff test-check-handoff
 
-HANDOFF_DIR = $(BUILD_DIR)/handoff
+HANDOFF_DIR          = $(BUILD_DIR)/handoff
+HANDOFF_LOGS         = $(HANDOFF_DIR)/logs
+HANDOFF_CORNERS      = slow typical fast
+HANDOFF_MODES        = func shift
+HANDOFF_SUPPLY_LAYER = M9
 
-handoff: $(HANDOFF_DIR)/handoff.done
+HANDOFF_COPIES     = $(addprefix $(HANDOFF_DIR)/,fpin_top.gds fpin_top.v fpin_part.v fpin_top.spef fpin_part.spef \
+	$(foreach mode,$(HANDOFF_MODES),fpin_top_$(mode).sdc))
+HANDOFF_FUNC_LIBS  = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/fpin_top_$(corner).lib)
+HANDOFF_SHIFT_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/fpin_top_shift_$(corner).lib)
+HANDOFF_VIEWS      = $(HANDOFF_COPIES) $(HANDOFF_DIR)/fpin_top.lef $(HANDOFF_FUNC_LIBS) $(HANDOFF_SHIFT_LIBS)
 
-# The top's timing views leave out the ports' driving cell, which the chip's
-# own drivers replace; the SDC without it is made here from the functional one
-top_view = VIEW_LIBS='$(2) $(PART_MACROS) $(TOP_MACRO_LIBS) $(PART_FINAL)/fpin_part_$(1).lib' \
+handoff: $(HANDOFF_DIR)/MANIFEST.txt
+
+# ---------------------------------------------------------------------------
+# Layout, netlists, parasitics and constraints as built
+# ---------------------------------------------------------------------------
+# The top's GDS already holds the partition's, merged by the final stage
+$(HANDOFF_DIR)/fpin_top.gds $(HANDOFF_DIR)/fpin_top.v: $(HANDOFF_DIR)/%: $(TOP_ROUTE_DIR)/final.done
+	@mkdir -p $(@D)
+	cp $(TOP_FINAL)/$* $@
+
+$(HANDOFF_DIR)/fpin_part.v: $(PART_ROUTE_DIR)/final.done
+	@mkdir -p $(@D)
+	cp $(PART_FINAL)/fpin_part.v $@
+
+$(HANDOFF_DIR)/fpin_top.spef: $(TOP_ROUTE_DIR)/final.done
+	@mkdir -p $(@D)
+	cp $(TOP_ROUTE_RESULTS)/6_final.spef $@
+
+$(HANDOFF_DIR)/fpin_part.spef: $(PART_ROUTE_DIR)/final.done
+	@mkdir -p $(@D)
+	cp $(PART_ROUTE_RESULTS)/6_final.spef $@
+
+$(HANDOFF_DIR)/fpin_top_%.sdc: $(PROJECT_ROOT)/constraints/fpin_top_%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+# ---------------------------------------------------------------------------
+# Abstract
+# ---------------------------------------------------------------------------
+$(HANDOFF_DIR)/fpin_top.lef: $(TOP_ROUTE_DIR)/final.done $(PROJECT_ROOT)/flow/handoff_lef.tcl
+	@mkdir -p $(HANDOFF_LOGS)
+	LEF_ODB=$(TOP_ROUTE_RESULTS)/6_final.odb LEF_SUPPLY_NETS='VDD VSS' LEF_SUPPLY_LAYER=$(HANDOFF_SUPPLY_LAYER) \
+		LEF_OUT=$@ $(call layout_script,$(PROJECT_ROOT)/flow/handoff_lef.tcl,$(HANDOFF_LOGS)/fpin_top_lef.log) \
+		|| { tail -n 20 $(HANDOFF_LOGS)/fpin_top_lef.log; exit 1; }
+
+# ---------------------------------------------------------------------------
+# Timing views
+# ---------------------------------------------------------------------------
+# One session for each corner and mode. The views leave out the ports'
+# driving cell, which the chip's own drivers replace, so they are written
+# from copies of the mode's SDC without it.
+$(HANDOFF_LOGS)/view_%.sdc: $(PROJECT_ROOT)/constraints/fpin_top_%.sdc
+	@mkdir -p $(@D)
+	sed '/^set_driving_cell/d' $< > $@
+
+handoff_corner_libs = $(if $(filter slow,$(1)),$(SS_LIBS),$(if $(filter typical,$(1)),$(TT_LIBS),$(FF_LIBS)))
+
+# $(call handoff_view,mode,corner): the partitions are timed by their own
+# view of the same corner
+handoff_view = VIEW_LIBS='$(call handoff_corner_libs,$(2)) $(TOP_MACRO_LIBS) $(PART_FINAL)/fpin_part_$(2).lib' \
 	VIEW_ODB=$(TOP_ROUTE_RESULTS)/6_final.odb VIEW_SPEF=$(TOP_ROUTE_RESULTS)/6_final.spef \
-	VIEW_SDC=$(HANDOFF_DIR)/fpin_top_view.sdc VIEW_NAME=fpin_top_$(1) VIEW_LIB=$(HANDOFF_DIR)/fpin_top_$(1).lib $(3) \
-	$(call layout_script,$(PROJECT_ROOT)/flow/fpin_part/views.tcl,$(HANDOFF_DIR)/views_$(1).log)
+	VIEW_SDC=$(HANDOFF_LOGS)/view_$(1).sdc VIEW_NAME=$(basename $(@F)) VIEW_LIB=$@ \
+	$(call layout_script,$(PROJECT_ROOT)/flow/fpin_part/views.tcl,$(HANDOFF_LOGS)/$(basename $(@F)).log) \
+	|| { tail -n 20 $(HANDOFF_LOGS)/$(basename $(@F)).log; exit 1; }
 
-$(HANDOFF_DIR)/handoff.done: $(TOP_ROUTE_DIR)/final.done $(PART_ROUTE_DIR)/views.done \
-		$(PROJECT_ROOT)/flow/fpin_part/views.tcl $(PROJECT_ROOT)/constraints/fpin_top_func.sdc \
-		$(PROJECT_ROOT)/constraints/fpin_top_shift.sdc
-	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_DIR)
-	cp $(TOP_FINAL)/fpin_top.gds $(TOP_FINAL)/fpin_top.v $(HANDOFF_DIR)/
-	cp $(PART_FINAL)/fpin_part.v $(HANDOFF_DIR)/
-	cp $(TOP_ROUTE_RESULTS)/6_final.spef $(HANDOFF_DIR)/fpin_top.spef
-	cp $(PART_ROUTE_RESULTS)/6_final.spef $(HANDOFF_DIR)/fpin_part.spef
-	cp $(PROJECT_ROOT)/constraints/fpin_top_func.sdc $(PROJECT_ROOT)/constraints/fpin_top_shift.sdc $(HANDOFF_DIR)/
-	sed '/^set_driving_cell/d' $(PROJECT_ROOT)/constraints/fpin_top_func.sdc > $(HANDOFF_DIR)/fpin_top_view.sdc
-	$(call top_view,slow,$(SS_LIBS),VIEW_LEF=$(HANDOFF_DIR)/fpin_top.lef)
-	$(call top_view,typical,$(TT_LIBS))
-	$(call top_view,fast,$(FF_LIBS))
-	rm -f $(HANDOFF_DIR)/fpin_top_view.sdc
-	touch $@
+handoff_view_inputs = $(TOP_ROUTE_DIR)/final.done $(PART_ROUTE_DIR)/views.done $(PROJECT_ROOT)/flow/fpin_part/views.tcl
+
+$(HANDOFF_FUNC_LIBS): $(HANDOFF_DIR)/fpin_top_%.lib: $(HANDOFF_LOGS)/view_func.sdc $(handoff_view_inputs)
+	$(call handoff_view,func,$*)
+
+$(HANDOFF_SHIFT_LIBS): $(HANDOFF_DIR)/fpin_top_shift_%.lib: $(HANDOFF_LOGS)/view_shift.sdc $(handoff_view_inputs)
+	$(call handoff_view,shift,$*)
+
+# ---------------------------------------------------------------------------
+# Content check and manifest
+# ---------------------------------------------------------------------------
+# Port edges and layers from the specification's floorplan. In functional
+# mode scan_en is held low and scan_in is false for setup, the resets are
+# bounded for setup only, and the responses' low bits are constant.
+HANDOFF_EDGES = 'll_*=S:M3' 'els_*=N:M3' 'clk_*=N:M3' 'rst_*=N:M3' 'axi_*=W:M4' 'scan_*=W:M4'
+HANDOFF_ARCS  = --no-arcs 'func:scan_en' 'func:axi_bresp[[]0]' 'func:axi_rresp[[]0]' 'shift:axi_bresp[[]0]' \
+		'shift:axi_rresp[[]0]' 'shift:scan_en' \
+	--setup-only 'func:rst_*' 'shift:rst_*' --hold-only 'func:scan_in*'
+
+# $(call check_handoff,folder,top,block,block GDS,die,extra options)
+check_handoff = $(PYTHON) $(PROJECT_ROOT)/flow/handoff_check.py --folder $(1) --top $(2) --block $(3) \
+	--block-count 4 $(if $(4),--block-gds $(4)) --die $(5) --supply VDD=POWER VSS=GROUND \
+	--supply-layer $(HANDOFF_SUPPLY_LAYER) --obs-layers M1 M2 M3 M4 M5 M6 M7 M8 M9 $(6)
+
+$(HANDOFF_DIR)/check.txt: $(HANDOFF_VIEWS) $(HANDOFF_LOGS)/view_func.sdc $(HANDOFF_LOGS)/view_shift.sdc \
+		$(PART_ROUTE_DIR)/final.done $(PROJECT_ROOT)/flow/handoff_check.py
+	$(call check_handoff,$(HANDOFF_DIR),fpin_top,fpin_part,$(PART_FINAL)/fpin_part.gds,600.21x109.35,\
+		--corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) --clocks clk_core clk_axi --edge $(HANDOFF_EDGES) $(HANDOFF_ARCS) \
+		--macro fakeram_256x128:top:4 fakeram7_256x32:top:4 fakeregfile_128x64:block:8 \
+		--view-sdc $(HANDOFF_LOGS)/view_func.sdc $(HANDOFF_LOGS)/view_shift.sdc) > $@.new 2>&1 \
+		|| { cat $@.new; exit 1; }
+	mv $@.new $@
+	@cat $@
+
+$(HANDOFF_DIR)/MANIFEST.txt: $(HANDOFF_DIR)/check.txt $(PROJECT_ROOT)/flow/handoff_manifest.py
+	$(PYTHON) $(PROJECT_ROOT)/flow/handoff_manifest.py $(HANDOFF_VIEWS) $(HANDOFF_DIR)/check.txt --output $@ \
+		--commit "$$(git -C $(PROJECT_ROOT) rev-parse --short HEAD 2>/dev/null || echo unknown)$$(git -C $(PROJECT_ROOT) \
+		diff --quiet HEAD 2>/dev/null || echo ' with changes not committed')"
+
+# ---------------------------------------------------------------------------
+# Bad inputs of the check
+# ---------------------------------------------------------------------------
+# A small top whose LEF has supply pins off M9 and a pin on the wrong edge,
+# and whose fast view was written with the slow corner loaded
+HANDOFF_CASES = $(PROJECT_ROOT)/tests/cases/handoff
+
+test-check-handoff:
+	@mkdir -p $(BUILD_DIR)/checks
+	! $(call check_handoff,$(HANDOFF_CASES),tiny_top,tiny_part,,20x10,--views lef liberty \
+		--corners slow fast --modes func --clocks clk_core --edge 'ev_*=S:M3' 'clk_*=N:M3' 'cfg_*=W:M4') \
+		> $(BUILD_DIR)/checks/test_handoff.log 2>&1
+	@$(call check_fails,$(BUILD_DIR)/checks/test_handoff.log,FAIL  supply pin VDD shapes on .*M1.*M9)
+	@$(call check_fails,$(BUILD_DIR)/checks/test_handoff.log,FAIL  supply pin VSS USE SIGNAL)
+	@$(call check_fails,$(BUILD_DIR)/checks/test_handoff.log,FAIL  OBS .*none on ..M7)
+	@$(call check_fails,$(BUILD_DIR)/checks/test_handoff.log,FAIL  every signal pin on its edge.*cfg_in)
+	@$(call check_fails,$(BUILD_DIR)/checks/test_handoff.log,FAIL  fast: port arcs.*ev_data\[1\] setup True hold False)
+	@$(call check_fails,$(BUILD_DIR)/checks/test_handoff.log,FAIL  func: clock-to-output falls)
+	@cat $(BUILD_DIR)/checks/test_handoff.log
+	@echo "hand-off check failed on its bad inputs, as it should"
+
+test-checks: test-check-handoff

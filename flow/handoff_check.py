@@ -1,0 +1,448 @@
+#!/usr/bin/env python3
+# ---------------------------------------------------------------------------
+# handoff_check.py  Content checks of the hand-off views
+# ---------------------------------------------------------------------------
+
+import argparse
+import fnmatch
+import os
+import re
+import sys
+
+
+class Checks:
+    def __init__(self):
+        self.failures = 0
+
+    def result(self, ok, text):
+        print(f"{'PASS' if ok else 'FAIL'}  {text}")
+        if not ok:
+            self.failures += 1
+        return ok
+
+    def note(self, text):
+        print(f"NOTE  {text}")
+
+
+def read(path):
+    with open(path, errors="replace") as handle:
+        return handle.read()
+
+
+def bits(name):
+    return re.sub(r"\[\d+\]$", "", name)
+
+
+# ---------------------------------------------------------------------------
+# Netlist ports
+# ---------------------------------------------------------------------------
+DECLARATION = re.compile(r"^\s*(input|output|inout)\s*(?:\[(\d+):(\d+)\])?\s*([^;]+);")
+
+
+def netlist_ports(path, module):
+    ports = {}
+    inside = False
+    with open(path, errors="replace") as handle:
+        for line in handle:
+            if not inside:
+                inside = re.match(rf"\s*module\s+{re.escape(module)}\b", line) is not None
+                continue
+            if line.strip().startswith("endmodule"):
+                break
+            found = DECLARATION.match(line)
+            if not found:
+                continue
+            direction, high, low, names = found.groups()
+            for name in (part.strip() for part in names.split(",")):
+                if high is None:
+                    ports[name] = direction
+                    continue
+                step = 1 if int(low) <= int(high) else -1
+                for index in range(int(low), int(high) + step, step):
+                    ports[f"{name}[{index}]"] = direction
+    return ports
+
+
+def instances(path, cell):
+    pattern = re.compile(rf"^\s*{re.escape(cell)}\s+(\S+)\s*\(")
+    with open(path, errors="replace") as handle:
+        return [found.group(1) for found in map(pattern.match, handle) if found]
+
+
+# ---------------------------------------------------------------------------
+# LEF
+# ---------------------------------------------------------------------------
+def lef_macro(path, top):
+    text = read(path)
+    macro = re.search(rf"\nMACRO {re.escape(top)}\n(.*?)\nEND {re.escape(top)}\n", text, re.S)
+    if not macro:
+        return None
+    body = macro.group(1)
+    size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+    pins = {}
+    for name, pin in re.findall(r"\n  PIN (\S+)\n(.*?)\n  END \1(?=\n)", body, re.S):
+        shapes = []
+        layer = None
+        for line in pin.splitlines():
+            found = re.match(r"\s*LAYER (\S+)", line)
+            if found:
+                layer = found.group(1)
+                continue
+            found = re.match(r"\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", line)
+            if found:
+                shapes.append((layer, *map(float, found.groups())))
+        use = re.search(r"USE (\w+)", pin)
+        direction = re.search(r"DIRECTION (\w+)", pin)
+        pins[name] = {"use": use.group(1) if use else None,
+                      "direction": direction.group(1) if direction else None, "shapes": shapes}
+    obstruction = re.search(r"\n  OBS\n(.*?)\n  END\b", body, re.S)
+    obs_layers = set(re.findall(r"LAYER (\S+)", obstruction.group(1))) if obstruction else set()
+    return {"size": tuple(map(float, size.groups())) if size else None, "pins": pins, "obs": obs_layers}
+
+
+def pin_edge(shape, width, height, tolerance=0.001):
+    _, x1, y1, x2, y2 = shape
+    if x1 <= tolerance:
+        return "W"
+    if x2 >= width - tolerance:
+        return "E"
+    if y1 <= tolerance:
+        return "S"
+    if y2 >= height - tolerance:
+        return "N"
+    return "inside"
+
+
+def check_lef(checks, args, ports):
+    path = os.path.join(args.folder, f"{args.top}.lef")
+    macro = lef_macro(path, args.top)
+    if not checks.result(macro is not None, f"LEF {path} holds MACRO {args.top}"):
+        return
+    width, height = macro["size"]
+    die = tuple(map(float, args.die.split("x")))
+    checks.result((width, height) == die, f"LEF size {width} x {height} um, the die {die[0]} x {die[1]} um")
+
+    supplies = dict(item.split("=") for item in args.supply)
+    signal_pins = {name: pin for name, pin in macro["pins"].items() if name not in supplies}
+    missing = sorted(set(ports) - set(signal_pins))
+    extra = sorted(set(signal_pins) - set(ports))
+    checks.result(not missing and not extra,
+                  f"LEF signal pins equal the netlist's {len(ports)} ports"
+                  + (f" (missing {missing[:5]}, extra {extra[:5]})" if missing or extra else ""))
+
+    # Edges and layers by port group
+    rules = []
+    for rule in args.edge:
+        pattern, place = rule.split("=")
+        edge, layer = place.split(":")
+        rules.append((pattern, edge, layer))
+    counts = {}
+    wrong = []
+    for name, pin in sorted(signal_pins.items()):
+        rule = next((rule for rule in rules if fnmatch.fnmatchcase(name, rule[0])), None)
+        if rule is None:
+            wrong.append(f"{name} has no edge rule")
+            continue
+        places = {(pin_edge(shape, width, height), shape[0]) for shape in pin["shapes"]}
+        if places != {(rule[1], rule[2])}:
+            wrong.append(f"{name} on {sorted(places)}, not {rule[1]}:{rule[2]}")
+        key = (rule[1], rule[2])
+        counts[key] = counts.get(key, 0) + 1
+    checks.result(not wrong, "every signal pin on its edge and layer"
+                  + (f": {len(wrong)} not, e.g. {wrong[:3]}" if wrong else ""))
+    for (edge, layer), count in sorted(counts.items()):
+        checks.note(f"edge {edge} layer {layer}: {count} pins")
+
+    # Supply pins
+    for name, use in supplies.items():
+        pin = macro["pins"].get(name)
+        if not checks.result(pin is not None, f"supply pin {name} in the LEF"):
+            continue
+        layers = sorted({shape[0] for shape in pin["shapes"]})
+        checks.result(pin["use"] == use, f"supply pin {name} USE {pin['use']}, expected {use}")
+        checks.result(layers == [args.supply_layer],
+                      f"supply pin {name} shapes on {layers}, expected {args.supply_layer} alone "
+                      f"({len(pin['shapes'])} shapes)")
+
+    # Obstructions
+    absent = [layer for layer in args.obs_layers if layer not in macro["obs"]]
+    checks.result(not absent, f"OBS on every layer the block uses, {args.obs_layers[0]} to {args.obs_layers[-1]}"
+                  + (f": none on {absent}" if absent else ""))
+    others = sorted(macro["obs"] - set(args.obs_layers))
+    if others:
+        checks.note(f"OBS also on {', '.join(others)}")
+
+
+# ---------------------------------------------------------------------------
+# Liberty
+# ---------------------------------------------------------------------------
+def first_value(group):
+    found = re.search(r'values\s*\(\s*"([^"]+)"', group)
+    return float(found.group(1).split(",")[0]) if found else None
+
+
+def liberty(path, top):
+    text = read(path)
+    library = re.search(r"^\s*library\s*\(\s*\"?([^\")\s]+)", text, re.M)
+    voltage = re.search(r"nom_voltage\s*:\s*([\d.]+)", text)
+    cell = text.find(f'cell ("{top}")')
+    if cell < 0:
+        return None
+    pins = {}
+    for block in re.split(r'\n\s*pin\s*\(\s*"', text[cell:])[1:]:
+        name = block[:block.find('"')]
+        direction = re.search(r"direction\s*:\s*(\w+)", block)
+        arcs = []
+        for timing in re.split(r"\n\s*timing\s*\(\s*\)\s*\{", block)[1:]:
+            kind = re.search(r"timing_type\s*:\s*(\w+)", timing)
+            related = re.search(r'related_pin\s*:\s*"([^"]+)"', timing)
+            rise = re.search(r"(?:cell_rise|rise_constraint)\s*\([^)]*\)\s*\{([^}]*)\}", timing)
+            arcs.append({"type": kind.group(1) if kind else "combinational",
+                         "related": related.group(1) if related else None,
+                         "rise": first_value(rise.group(1)) if rise else None})
+        pins[name] = {"direction": direction.group(1) if direction else None,
+                      "clock": re.search(r"clock\s*:\s*true", block) is not None, "arcs": arcs}
+    return {"name": library.group(1) if library else None,
+            "voltage": float(voltage.group(1)) if voltage else None, "pins": pins}
+
+
+def matches(name, patterns):
+    return any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)
+
+
+def mode_patterns(items, mode):
+    return [item.split(":", 1)[1] for item in items if item.split(":", 1)[0] == mode]
+
+
+def check_liberty_mode(checks, args, ports, mode):
+    views = {}
+    for corner in args.corners:
+        suffix = corner if mode == args.modes[0] else f"{mode}_{corner}"
+        path = os.path.join(args.folder, f"{args.top}_{suffix}.lib")
+        view = liberty(path, args.top) if os.path.exists(path) else None
+        if not checks.result(view is not None, f"Liberty {path} holds cell {args.top}"):
+            continue
+        views[corner] = view
+        checks.result(view["name"] == f"{args.top}_{suffix}", f"library name {view['name']}")
+
+        missing = sorted(set(ports) - set(view["pins"]))
+        checks.result(not missing, f"{suffix}: every netlist port is a Liberty pin"
+                      + (f" (missing {missing[:5]})" if missing else ""))
+
+        # Clock pins carry the tree's latency
+        for clock in args.clocks:
+            pin = view["pins"].get(clock, {"clock": False, "arcs": []})
+            types = {arc["type"] for arc in pin["arcs"]}
+            checks.result(pin["clock"] and {"min_clock_tree_path", "max_clock_tree_path"} <= types,
+                          f"{suffix}: {clock} is a clock pin with its tree's latency")
+            latency = {arc["type"]: arc["rise"] for arc in pin["arcs"] if arc["type"].endswith("clock_tree_path")}
+            if len(latency) == 2:
+                checks.note(f"{suffix}: {clock} latency {latency['min_clock_tree_path']:.1f} to "
+                            f"{latency['max_clock_tree_path']:.1f} ps (rise, at the smallest input slew)")
+
+        # Port arcs and checks
+        bare = mode_patterns(args.no_arcs, mode)
+        setup_only = mode_patterns(args.setup_only, mode)
+        hold_only = mode_patterns(args.hold_only, mode)
+        faults = []
+        for name, direction in sorted(ports.items()):
+            if name in args.clocks or name not in view["pins"]:
+                continue
+            arcs = view["pins"][name]["arcs"]
+            types = {arc["type"] for arc in arcs}
+            related = {arc["related"] for arc in arcs} - {None}
+            if matches(name, bare):
+                if arcs:
+                    faults.append(f"{name} has arcs {sorted(types)}, expected none")
+                continue
+            if not related or not related <= set(args.clocks):
+                faults.append(f"{name} related to {sorted(related)}")
+            if direction == "output":
+                if "rising_edge" not in types:
+                    faults.append(f"{name} has no clock-to-output arc")
+                continue
+            setup = any(kind.startswith("setup") for kind in types)
+            hold = any(kind.startswith("hold") for kind in types)
+            expected = (True, False) if matches(name, setup_only) else \
+                (False, True) if matches(name, hold_only) else (True, True)
+            if (setup, hold) != expected:
+                faults.append(f"{name} setup {setup} hold {hold}, expected setup {expected[0]} hold {expected[1]}")
+        checks.result(not faults, f"{suffix}: port arcs as the mode's constraints give them"
+                      + (f": {len(faults)} faults, e.g. {faults[:3]}" if faults else ""))
+
+    # Each corner its own: a view written with several corners loaded takes
+    # the slow clock-to-output at every corner
+    if len(views) == len(args.corners):
+        voltages = [views[corner]["voltage"] for corner in args.corners]
+        checks.result(voltages == sorted(set(voltages)),
+                      f"{mode}: nominal voltages {voltages} rise from {args.corners[0]} to {args.corners[-1]}")
+        slower = []
+        compared = 0
+        for name, pin in views[args.corners[0]]["pins"].items():
+            if pin["direction"] != "output":
+                continue
+            delays = []
+            for corner in args.corners:
+                values = [arc["rise"] for arc in views[corner]["pins"].get(name, {"arcs": []})["arcs"]
+                          if arc["type"] == "rising_edge" and arc["rise"] is not None]
+                delays.append(max(values) if values else None)
+            if None in delays:
+                continue
+            compared += 1
+            if delays != sorted(delays, reverse=True) or len(set(delays)) != len(delays):
+                slower.append(f"{name} {delays}")
+        checks.result(compared > 0 and not slower,
+                      f"{mode}: clock-to-output falls from {args.corners[0]} to {args.corners[-1]} on "
+                      f"{compared} outputs" + (f", not on {slower[:3]}" if slower else ""))
+
+
+# ---------------------------------------------------------------------------
+# GDS
+# ---------------------------------------------------------------------------
+def cell_digest(layout, cell):
+    shapes = {}
+    for index in layout.layer_indexes():
+        count = cell.shapes(index).size()
+        if count:
+            info = layout.get_info(index)
+            shapes[(info.layer, info.datatype)] = count
+    return shapes, cell.bbox().to_s(), cell.child_instances()
+
+
+def check_gds(checks, args):
+    try:
+        import klayout.db as db
+    except ImportError as error:
+        checks.result(False, f"GDS not read: {error}")
+        return
+    path = os.path.join(args.folder, f"{args.top}.gds")
+    merged = db.Layout()
+    merged.read(path)
+    tops = [cell.name for cell in merged.top_cells()]
+    checks.result(tops == [args.top], f"GDS {path} has the single top cell {tops}")
+
+    block = db.Layout()
+    block.read(args.block_gds)
+    block_top = block.cell(args.block)
+    if not checks.result(block_top is not None, f"{args.block_gds} holds cell {args.block}"):
+        return
+    own = [block_top.cell_index()] + list(block_top.called_cells())
+    differ = []
+    for index in own:
+        cell = block.cell(index)
+        twin = merged.cell(cell.name)
+        if twin is None or cell_digest(merged, twin) != cell_digest(block, cell):
+            differ.append(cell.name)
+    checks.result(not differ, f"the {len(own)} cells of {args.block} in the merged GDS equal its own GDS"
+                  + (f", not {differ[:5]}" if differ else ""))
+
+    placed = sum(1 for instance in merged.cell(args.top).each_inst() if instance.cell.name == args.block)
+    checks.result(placed == args.block_count, f"{placed} instances of {args.block} in {args.top}, "
+                  f"expected {args.block_count}")
+
+    hollow = sorted(cell.name for cell in merged.each_cell()
+                    if not cell.child_instances() and not cell_digest(merged, cell)[0])
+    if hollow:
+        checks.note(f"cells without layout in the GDS: {', '.join(hollow)}")
+
+
+# ---------------------------------------------------------------------------
+# Netlists, parasitics and constraints
+# ---------------------------------------------------------------------------
+def check_netlists(checks, args):
+    top = os.path.join(args.folder, f"{args.top}.v")
+    block = os.path.join(args.folder, f"{args.block}.v")
+    ports = netlist_ports(top, args.top)
+    checks.result(bool(ports), f"{top} defines module {args.top} with {len(ports)} port bits")
+    copies = instances(top, args.block)
+    checks.result(len(copies) == args.block_count, f"{args.top} holds {len(copies)} {args.block} "
+                  f"({', '.join(copies)}), expected {args.block_count}")
+    block_ports = netlist_ports(block, args.block)
+    checks.result(bool(block_ports), f"{block} defines module {args.block} with {len(block_ports)} port bits")
+    for macro in args.macro:
+        name, netlist, count = macro.split(":")
+        path = top if netlist == "top" else block
+        found = len(instances(path, name))
+        checks.result(found == int(count), f"{found} {name} in {os.path.basename(path)}, expected {count}")
+    return ports
+
+
+def check_parasitics(checks, args):
+    for design in (args.top, args.block):
+        path = os.path.join(args.folder, f"{design}.spef")
+        name = None
+        nets = 0
+        with open(path, errors="replace") as handle:
+            for line in handle:
+                if line.startswith("*DESIGN "):
+                    name = line.split('"')[1]
+                elif line.startswith("*D_NET "):
+                    nets += 1
+        checks.result(name == design and nets > 0, f"{path}: design {name}, {nets} nets with parasitics")
+
+
+def check_constraints(checks, args):
+    for mode in args.modes:
+        path = os.path.join(args.folder, f"{args.top}_{mode}.sdc")
+        text = read(path) if os.path.exists(path) else ""
+        clocks = set(re.findall(r"create_clock\s+-name\s+(\S+)", text))
+        checks.result(set(args.clocks) <= clocks, f"{path} creates {sorted(clocks)}")
+    for path in args.view_sdc:
+        text = read(path)
+        checks.result("set_driving_cell" not in text and "create_clock" in text,
+                      f"{os.path.basename(path)}, from which the views were written, has clocks and no driving cell")
+
+
+VIEWS = ["lef", "liberty", "gds", "spef", "sdc"]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Check the hand-off views of a hardened top")
+    parser.add_argument("--folder", required=True)
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--block", required=True)
+    parser.add_argument("--block-count", type=int, required=True)
+    parser.add_argument("--block-gds")
+    parser.add_argument("--die", required=True, help="WIDTHxHEIGHT in um")
+    parser.add_argument("--corners", nargs="+", required=True, help="slowest first")
+    parser.add_argument("--modes", nargs="+", required=True, help="the first has views without a mode name")
+    parser.add_argument("--clocks", nargs="+", required=True)
+    parser.add_argument("--supply", nargs="+", required=True, help="NET=USE")
+    parser.add_argument("--supply-layer", required=True)
+    parser.add_argument("--obs-layers", nargs="+", required=True)
+    parser.add_argument("--edge", nargs="+", required=True, help="PATTERN=EDGE:LAYER")
+    parser.add_argument("--macro", nargs="*", default=[], help="CELL:top|block:COUNT")
+    parser.add_argument("--no-arcs", nargs="*", default=[], help="MODE:PATTERN")
+    parser.add_argument("--setup-only", nargs="*", default=[], help="MODE:PATTERN")
+    parser.add_argument("--hold-only", nargs="*", default=[], help="MODE:PATTERN")
+    parser.add_argument("--view-sdc", nargs="*", default=[])
+    parser.add_argument("--views", nargs="+", default=VIEWS, choices=VIEWS,
+                        help="views to check besides the netlists, which give the ports")
+    args = parser.parse_args()
+
+    checks = Checks()
+    try:
+        ports = check_netlists(checks, args)
+        if "lef" in args.views:
+            check_lef(checks, args, ports)
+        if "liberty" in args.views:
+            for mode in args.modes:
+                check_liberty_mode(checks, args, ports, mode)
+        if "gds" in args.views:
+            check_gds(checks, args)
+        if "spef" in args.views:
+            check_parasitics(checks, args)
+        if "sdc" in args.views:
+            check_constraints(checks, args)
+    except (OSError, ValueError, AttributeError, IndexError) as error:
+        checks.result(False, f"check stopped: {error}")
+
+    if checks.failures:
+        print(f"HANDOFF FAIL: {checks.failures} checks failed")
+        return 1
+    print("HANDOFF PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,4 @@
+// Partition of the small top
+module tiny_part (clk);
+ input clk;
+endmodule
