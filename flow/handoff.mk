@@ -85,10 +85,13 @@ $(HANDOFF_SHIFT_LIBS): $(HANDOFF_DIR)/fpin_top_shift_%.lib: $(HANDOFF_LOGS)/view
 # Port edges and layers from the specification's floorplan. In functional
 # mode scan_en is held low and scan_in is false for setup, the resets are
 # bounded for setup only, and the responses' low bits are constant.
+# The partitions' own views are functional, so in shift the partitions'
+# chains (scan_in 0 to 15) keep their hold checks and lose their setup.
 HANDOFF_EDGES = 'll_*=S:M3' 'els_*=N:M3' 'clk_*=N:M3' 'rst_*=N:M3' 'axi_*=W:M4' 'scan_*=W:M4'
 HANDOFF_ARCS  = --no-arcs 'func:scan_en' 'func:axi_bresp[[]0]' 'func:axi_rresp[[]0]' 'shift:axi_bresp[[]0]' \
 		'shift:axi_rresp[[]0]' 'shift:scan_en' \
-	--setup-only 'func:rst_*' 'shift:rst_*' --hold-only 'func:scan_in*'
+	--setup-only 'func:rst_*' 'shift:rst_*' \
+	--hold-only 'func:scan_in*' 'shift:scan_in[[]?]' 'shift:scan_in[[]1[0-5]]'
 
 # $(call check_handoff,folder,top,block,block GDS,die,extra options)
 check_handoff = $(PYTHON) $(PROJECT_ROOT)/flow/handoff_check.py --folder $(1) --top $(2) --block $(3) \

@@ -245,6 +245,7 @@ def check_liberty_mode(checks, args, ports, mode):
         setup_only = mode_patterns(args.setup_only, mode)
         hold_only = mode_patterns(args.hold_only, mode)
         faults = []
+        partial = {"hold only": 0, "setup only": 0, "no arc": 0}
         for name, direction in sorted(ports.items()):
             if name in args.clocks or name not in view["pins"]:
                 continue
@@ -252,6 +253,7 @@ def check_liberty_mode(checks, args, ports, mode):
             types = {arc["type"] for arc in arcs}
             related = {arc["related"] for arc in arcs} - {None}
             if matches(name, bare):
+                partial["no arc"] += 1
                 if arcs:
                     faults.append(f"{name} has arcs {sorted(types)}, expected none")
                 continue
@@ -265,10 +267,15 @@ def check_liberty_mode(checks, args, ports, mode):
             hold = any(kind.startswith("hold") for kind in types)
             expected = (True, False) if matches(name, setup_only) else \
                 (False, True) if matches(name, hold_only) else (True, True)
+            if expected == (True, False):
+                partial["setup only"] += 1
+            elif expected == (False, True):
+                partial["hold only"] += 1
             if (setup, hold) != expected:
                 faults.append(f"{name} setup {setup} hold {hold}, expected setup {expected[0]} hold {expected[1]}")
         checks.result(not faults, f"{suffix}: port arcs as the mode's constraints give them"
                       + (f": {len(faults)} faults, e.g. {faults[:3]}" if faults else ""))
+        checks.note(f"{suffix}: ports by rule with " + ", ".join(f"{kind} {count}" for kind, count in partial.items()))
 
     # Each corner its own: a view written with several corners loaded takes
     # the slow clock-to-output at every corner
@@ -299,14 +306,24 @@ def check_liberty_mode(checks, args, ports, mode):
 # ---------------------------------------------------------------------------
 # GDS
 # ---------------------------------------------------------------------------
-def cell_digest(layout, cell):
-    shapes = {}
+def same_cell(layout, cell, other_layout, other):
+    # Shapes are compared as merged regions per layer, since the merge can
+    # repeat a kit cell's shapes where both levels bring that cell
+    import klayout.db as db
+    if cell.bbox() != other.bbox() or cell.child_instances() != other.child_instances():
+        return False
     for index in layout.layer_indexes():
-        count = cell.shapes(index).size()
-        if count:
-            info = layout.get_info(index)
-            shapes[(info.layer, info.datatype)] = count
-    return shapes, cell.bbox().to_s(), cell.child_instances()
+        info = layout.get_info(index)
+        mine = db.Region(cell.shapes(index))
+        twin = other_layout.find_layer(info.layer, info.datatype)
+        theirs = db.Region(other.shapes(twin)) if twin is not None else db.Region()
+        if not (mine ^ theirs).is_empty():
+            return False
+    for index in other_layout.layer_indexes():
+        info = other_layout.get_info(index)
+        if layout.find_layer(info.layer, info.datatype) is None and not other.shapes(index).is_empty():
+            return False
+    return True
 
 
 def check_gds(checks, args):
@@ -331,7 +348,7 @@ def check_gds(checks, args):
     for index in own:
         cell = block.cell(index)
         twin = merged.cell(cell.name)
-        if twin is None or cell_digest(merged, twin) != cell_digest(block, cell):
+        if twin is None or not same_cell(block, cell, merged, twin):
             differ.append(cell.name)
     checks.result(not differ, f"the {len(own)} cells of {args.block} in the merged GDS equal its own GDS"
                   + (f", not {differ[:5]}" if differ else ""))
@@ -341,7 +358,7 @@ def check_gds(checks, args):
                   f"expected {args.block_count}")
 
     hollow = sorted(cell.name for cell in merged.each_cell()
-                    if not cell.child_instances() and not cell_digest(merged, cell)[0])
+                    if not cell.child_instances() and cell.is_empty())
     if hollow:
         checks.note(f"cells without layout in the GDS: {', '.join(hollow)}")
 
