@@ -7,79 +7,427 @@
 Integration notes
 =================
 
-1 Deliverables
+1 Design
+========
+
+``fpin_top`` is handed over as a hardened block of 600.21 x 109.35 um on
+ASAP7. It holds four copies of the hardened partition ``fpin_part``
+(``u_part0`` to ``u_part3``), eight record and pacing memories and its own
+logic, and runs ``clk_core`` at 850 MHz (1.176 ns) and ``clk_axi`` at
+425 MHz (2.352 ns). Its ports and registers are those of the interface
+specification.
+
+Every figure below names its source. Sign-off figures come from run 22
+(``fpin_part``) and run 23 (``fpin_top``), both SIGNOFF PASS, whose reports
+are ``build/signoff/fpin_part/report.json`` and
+``build/signoff/fpin_top/report.json``. Figures read from the hand-off views
+come from ``make handoff`` at commit ``79aa694`` on the same layouts (the GDS
+and DEF hashes equal those that runs 22 and 23 read). The memories have
+typical views only, derated by 10% at the slow and fast corners, so figures
+that rest on them are estimates and are marked so.
+
+2 Deliverables
 ==============
 
-The block is handed over as ``fpin_top`` with the views in the following
-table. All are built by ``make handoff`` from a clean checkout into
-``build/handoff/``.
+2.1 Files
+---------
 
-==================  ===========================================================
-View                Content
-==================  ===========================================================
-GDS                 ``fpin_top.gds``, partitions and macros merged
-LEF                 ``fpin_top.lef``, abstract with pins and obstructions
-Liberty             ``fpin_top_slow.lib``, ``fpin_top_typical.lib``,
-                    ``fpin_top_fast.lib``, each written in a session with that
-                    corner alone and without the ports' driving cell
-Netlist             ``fpin_top.v`` and ``fpin_part.v``, with scan
-SPEF                ``fpin_top.spef`` and ``fpin_part.spef``, one set of
-                    extraction rules for every corner of the kit
-SDC                 ``fpin_top_func.sdc`` and ``fpin_top_shift.sdc``
-==================  ===========================================================
+``make handoff`` builds every view from a clean checkout into
+``build/handoff/``, redoing only the views whose inputs changed. The
+following table lists the files, where each came from and what the
+integrator does with it.
 
-The Liberty views time paths through the partitions by the partitions' own
-views and memories by their typical views with a 10% derate, so their figures
-are estimates at the memories.
+================================  ==================================  =========================================
+File                              Made by                             Use
+================================  ==================================  =========================================
+``fpin_top.gds``                  top's final stage, layout of        stream into the chip, with the
+                                  run 23                              partitions' GDS merged in and the
+                                                                      memories to be added (section 2.3)
+``fpin_top.lef``                  ``make handoff``, commit            place and route the chip around the
+                                  ``79aa694``                         block
+``fpin_top_slow.lib``,            ``make handoff``, commit            time the chip in functional mode at SS,
+``fpin_top_typical.lib``,         ``79aa694``, one session each       TT and FF
+``fpin_top_fast.lib``
+``fpin_top_shift_slow.lib``,      ``make handoff``, commit            time scan shift at the chip
+``fpin_top_shift_typical.lib``,   ``79aa694``, one session each
+``fpin_top_shift_fast.lib``
+``fpin_top.v``,                   final stages, layouts of runs 23    chip netlist, LVS, gate simulation and
+``fpin_part.v``                   and 22                              scan pattern generation
+``fpin_top.spef``,                final stages, layouts of runs 23    flat timing of the chip with the block's
+``fpin_part.spef``                and 22                              netlists (``read_spef -path`` for each
+                                                                      partition copy)
+``fpin_top_func.sdc``,            ``constraints/``, the files that    port budgets and exceptions of each mode
+``fpin_top_shift.sdc``            run 23 read
+``check.txt``                     ``make handoff``                    what the content check found
+``MANIFEST.txt``                  ``make handoff``                    size and sha256 of each file above, and
+                                                                      the commit that wrote it
+================================  ==================================  =========================================
 
-2 Memory release
-================
+The Liberty views are written with the partitions timed by their own view of
+the same corner and the memories by their typical views with the 10% derate.
+Each corner is written in a session of its own, because with several corners
+loaded every view takes the slow clock-to-output. The views leave out the
+ports' driving cell (``BUFx2_ASAP7_75t_L`` in sign-off), which the chip's own
+drivers replace.
 
-The block uses only macros of the installed memory release. The histogram
-banks, sized on the withdrawn 256x64 two-port macro, are now two
-``fakeregfile_128x64`` each, split by depth. Latency, update rate and the
-histogram register map are those of the 256x64 release. The new macro map is
-given in the following table.
+2.2 Content check
+-----------------
 
-==============================================  =====  ====================
-Instance                                        Macro  Content
-==============================================  =====  ====================
-``u_partP.u_laneL.u_bank.u_ram_a.u_macro``      A      rows 0 to 127, ports
-                                                       0 to 7 of lane L
-``u_partP.u_laneL.u_bank.u_ram_b.u_macro``      B      rows 128 to 255,
-                                                       ports 8 to 15
-``u_lookup.g_ram[M].u_rec_ram.u_macro``         rec    devices whose login
-                                                       bits 1 to 0 equal M
-``u_lookup.g_ram[M].u_pace_ram.u_macro``        pace   the same devices
-==============================================  =====  ====================
+``make handoff`` fails unless ``flow/handoff_check.py`` passes on the views.
+It checks the following:
 
-The instance paths are those of the final netlists.
+* The LEF's signal pins equal the netlist's ports, and each lies on its edge
+  and layer as section 4 gives them. ``VDD`` (USE POWER) and ``VSS`` (USE
+  GROUND) have shapes on M9 only, and there are obstructions on M1 to M9.
+* Each Liberty view has one cell, both clock pins with their tree's latency,
+  a clock-to-output arc on each output and setup and hold arcs on each input,
+  except where the mode's constraints remove them (section 4.4). Its clock-to-
+  output falls from the slow to the fast corner on every output.
+* The top cell of the GDS holds four ``fpin_part``, and every cell of the
+  partition's own GDS is in it with the same shapes on every layer.
+* The netlists hold four partitions, eight top memories and eight memories in
+  the partition, and each SPEF names its design and carries parasitics.
+
+The views' timing figures were not compared here with a timing run on the
+netlists and SPEF, and LVS and DRC of the GDS are not run by ``make
+handoff``. Sign-off ran both on the same GDS in run 23, which passed with no
+DRC marker.
+
+2.3 Open points of the views
+----------------------------
+
+The kit has no layout for its memories, so ``fakeram_256x128``,
+``fakeram7_256x32`` and ``fakeregfile_128x64`` are empty cells in the GDS,
+and the chip's GDS must take them from the memory release.
+
+The SDC files source the sign-off helper ``/opt/signoff/sdc.tcl`` for
+``at_mean_arrival``, which sets each budget against the register at the
+mean clock arrival of the port registers. Outside this machine the budgets of
+section 4.2 apply against the clock latency of section 3.2.
+
+The partitions' own views are written in functional mode, where their scan
+inputs carry hold arcs only. The shift views, and the top's sign-off in
+shift, therefore time no setup from ``scan_in[0]`` to ``scan_in[15]`` into the
+partitions. Those paths have the 10 ns shift period less the 3.0 ns outside
+delay, untimed.
+
+The LEF's supply pins are cut down to the M9 stripes in the hand-off session.
+The power grid also leaves supply pins where its M1, M2, M6 and M8 shapes meet
+the die edge, which stay in the database and the DEF.
 
 3 Clocks and resets
 ===================
 
-``clk_axi`` must be divided from ``clk_core`` so that each of its rising edges
-coincides with a rising edge of ``clk_core``. Paths between the two clocks are
-timed as synchronous paths, and the block has no synchronizer between them.
+3.1 Hookup
+----------
+
+``clk_axi`` must be divided by two from ``clk_core`` so that each of its
+rising edges coincides with a rising edge of ``clk_core``. Paths between the
+two clocks are timed as synchronous paths, and the block has no synchronizer
+between them. Both clock pins sit at the center of the north edge. In scan
+shift both clocks run at 100 MHz with their edges together.
+
+Both resets are asynchronous and active low at the pins, and each passes a
+two-flop synchronizer on its own clock. The Liberty views bound each reset
+pin to its first stage by one period of its clock (1176 ps for
+``rst_core_n``, 2352 ps for ``rst_axi_n``) and give it no hold check. ``rst_core_n``
+must be held low for at least 8 cycles of ``clk_core`` and ``rst_axi_n`` for
+at least 4 cycles of ``clk_axi`` (interface specification, section 2.2).
 
 The ELS transmit path must share ``rst_core_n``. A descriptor cut between its
 beats by a core reset is dropped by the block, and the receiver must drop its
 part too, or it would join a first beat to the next descriptor.
 
-Each reset must be held low for at least its minimum length (interface
-specification, section 2.2).
+3.2 Clock latency
+-----------------
 
-4 Floorplan and pins
-====================
+The Liberty views carry the latency from each clock pin to the registers,
+the partitions' included, as their minimum and maximum clock tree paths. The
+following table gives them at 0 ps input slew, rising edge, with the mean
+arrival at the port registers that sign-off measured in run 23.
 
-The block is a strip of 600 x 109.35 um. The link layer abuts the south
-edge, with its port order from west to east, and the ELS transmit path the
-north edge. AXI4-Lite and scan pins are on the west edge. Signals use M1 to M7.
-M8 and M9 carry the power mesh, which the chip's grid joins from above.
+========  ==========  =================  ========================  ==========================
+Corner    Clock       Liberty min (ps)   Liberty max (ps)          Mean at port registers (ps)
+========  ==========  =================  ========================  ==========================
+SS        clk_core    310.1              383.3                     351.1
+SS        clk_axi     335.9              351.8                     354.0
+TT        clk_core    230.2              277.9                     260.1
+TT        clk_axi     252.9              265.0                     267.7
+FF        clk_core    184.8              224.8                     208.8
+FF        clk_axi     204.1              214.7                     217.2
+========  ==========  =================  ========================  ==========================
 
-5 Power
+The chip's tree must balance its own sinks against these latencies at the
+block's pins. Run 23 measured a port skew of 32.3 ps on ``clk_core`` and
+2.2 ps on ``clk_axi`` at SS, against 58.8 ps and 117.6 ps allowed, and a
+clock skew of 53.1 ps over the top's registers.
+
+4 Pins and port budgets
+=======================
+
+4.1 Edges
+---------
+
+Every signal pin lies on the die edge. The following table gives the ports
+by edge, with their layer and clock.
+
+=====  ========================================================  =====  ===========
+Edge   Ports                                                     Layer  Clock
+=====  ========================================================  =====  ===========
+south  ``ll_ev_valid``, ``ll_ev_data``, ``ll_cong_level``        M3     clk_core
+north  ``els_desc_*``                                            M3     clk_core
+north  ``clk_core``, ``clk_axi``, ``rst_core_n``, ``rst_axi_n``  M3
+west   ``axi_*``                                                 M4     clk_axi
+west   ``scan_en``, ``scan_in``, ``scan_out``                    M4     chain's
+=====  ========================================================  =====  ===========
+
+On the north edge the pins run from west to east as ``els_desc_data[0]`` to
+``[63]``, ``els_desc_valid``, ``els_desc_ready``, ``els_desc_last``,
+``clk_core``, ``rst_core_n``, ``clk_axi``, ``rst_axi_n`` and
+``els_desc_data[64]`` to ``[127]``, between x = 285.6 and 314.6 um. On the
+west edge the AXI4-Lite pins run down from y = 108.3 um to 75.8 um, then
+``scan_en``, ``scan_in[0]`` to ``[19]`` and ``scan_out[0]`` to ``[19]``
+down to y = 64.0 um. The LEF gives every pin's shape.
+
+4.2 Budgets
+-----------
+
+Port budgets count from the mean clock arrival at the port registers, with
+35 ps of setup and 8 ps of hold uncertainty. The outside delay is the chip's
+share of the period, and the block keeps the rest. The following table gives
+the functional budgets, which ``fpin_top_func.sdc`` sets and run 23 met.
+
+=======================  ========  ============  ============  ===========
+Ports                    Clock     Outside max   Outside min   Load
+=======================  ========  ============  ============  ===========
+``ll_*``                 clk_core  470 ps        0             5 fF
+``els_*``                clk_core  530 ps        0             5 fF
+``axi_*``                clk_axi   1100 ps       0             10 fF
+``scan_*``               chain's   530 ps        0             5 fF
+=======================  ========  ============  ============  ===========
+
+In functional mode the scan ports carry hold checks only. In shift every port
+has an outside delay of 3.0 ns against a 10 ns period
+(``fpin_top_shift.sdc``). Run 23 found the worst output setup slack at
+290 ps (``els_desc_data[33]``, SS) and the worst output hold slack at 51 ps
+(``els_desc_data[31]``, FF).
+
+4.3 Link layer pin order
+------------------------
+
+Each port's 27 pins form one group on the south edge, at a pitch of
+0.216 um, in the order ``ll_ev_valid[p]``, ``ll_ev_data[24p]`` to
+``ll_ev_data[24p+23]``, ``ll_cong_level[2p]`` and ``ll_cong_level[2p+1]``
+from west to east. Groups follow in ascending port order, 6.732 or 6.768 um
+apart, each under its partition's own pins. The following table gives each
+partition's span.
+
+=========  ======  ====================================
+Partition  Ports   x of first and last pin (um)
+=========  ======  ====================================
+u_part0    0-15    5.625 to 112.509
+u_part1    16-31   121.653 to 228.537
+u_part2    32-47   371.673 to 478.557
+u_part3    48-63   487.737 to 594.621
+=========  ======  ====================================
+
+4.4 Arcs in the views
+---------------------
+
+The functional views give ``scan_en`` no arc (it is held low), the scan
+inputs hold arcs only, the resets setup arcs only, and ``axi_bresp[0]`` and
+``axi_rresp[0]`` no arc, since both bits are always 0. The shift views give
+``scan_en`` no arc (it is held high) and ``scan_in[0]`` to ``[15]`` hold arcs
+only (section 2.3). Every other input has setup and hold arcs and every other
+output a clock-to-output arc on its clock.
+
+5 Scan
+======
+
+Scan is mux-D with ``scan_en`` high in shift, 20 chains in all. Chain
+``4p+c`` is chain ``c`` of partition ``p`` and runs from ``scan_in[4p+c]`` to
+``scan_out[4p+c]``. Chains 16 to 18 are the top's ``clk_core`` chains and
+chain 19 its ``clk_axi`` chain. The following table gives the chains as
+``make check-scan-top`` traced and shifted them through the final netlists
+in the hand-off build (SCAN PASS on all 20).
+
+======================  =========  =====  =========
+Chains                  Clock      Flops  Inverting
+======================  =========  =====  =========
+0, 4, 8, 12             clk_core   1,344  no
+1-3, 5-7, 9-11, 13-15   clk_core   1,345  yes
+16, 17                  clk_core   1,301  yes
+18                      clk_core   1,302  no
+19                      clk_axi    95     yes
+======================  =========  =====  =========
+
+The chains hold 25,515 flops, and the longest 1,345.
+
+6 Power
 =======
 
-The static IR-drop limit of 3% per rail is shared as 1% inside each partition
-and 2% from the top's M9 feed points. The chip's grid must hold its own drop to
-the block's M9 to the remainder of the chip's budget.
+The static IR limit of 3% per rail is shared as 1% inside each partition and
+2% from the top's M9 feed points. Each partition copy loads the top's grid
+with the power of its own sign-off workload. The following table gives the
+power and drop per rail from the workload runs (TT, functional mode, 0.70 V),
+with ``make check-ir-sum`` adding the two levels. All figures are estimates,
+because the memories' power rests on their typical views and the
+specification's per-macro figures.
+
+=====  =========  =======  ==================  ============  =======  =====
+Rail   Power      Current  Partition (run 22)  Top (run 23)  Sum      Limit
+=====  =========  =======  ==================  ============  =======  =====
+VDD    124.5 mW   178 mA   0.356%              0.769%        1.125%   3%
+VSS    124.5 mW   178 mA   0.376%              0.770%        1.146%   3%
+=====  =========  =======  ==================  ============  =======  =====
+
+Of the 124.5 mW, each partition copy draws 23.95 mW (run 22), of which its
+memories 21.1 mW, and the top's own cells and memories the remaining
+28.7 mW. The top's worst drop is 5.4 mV, under ``u_part0`` on VDD and
+``u_part2`` on VSS. The chip's grid must hold its own drop to the block's M9
+within the rest of the chip's budget.
+
+7 Memories
+==========
+
+The block uses only macros of the installed memory release. The histogram
+banks, sized on the withdrawn 256x64 two-port macro, are now two
+``fakeregfile_128x64`` each, split by depth. Latency, update rate and the
+histogram register map are those of the 256x64 release.
+
+Each partition has four lanes, and lane ``L`` has its own bank ``L``: lane 0
+takes frame transit samples of even ports, lane 1 of odd ports, lane 2
+exchange completion and lane 3 credit-zero samples. Half A holds bank rows 0
+to 127 (``port[3]`` = 0) and half B rows 128 to 255. The following table
+gives every partition macro with its global ports. Instance paths are those
+of the final netlists, where each partition's memory is one flat name below
+its partition instance.
+
+==========================================  ==========  ==================  ==============
+Instance                                    Lane, bank  Half                Global ports
+==========================================  ==========  ==================  ==============
+``u_part0/u_lane0.u_bank.u_ram_a.u_macro``  0           A, rows 0 to 127    0, 2, 4, 6
+``u_part0/u_lane0.u_bank.u_ram_b.u_macro``  0           B, rows 128 to 255  8, 10, 12, 14
+``u_part0/u_lane1.u_bank.u_ram_a.u_macro``  1           A, rows 0 to 127    1, 3, 5, 7
+``u_part0/u_lane1.u_bank.u_ram_b.u_macro``  1           B, rows 128 to 255  9, 11, 13, 15
+``u_part0/u_lane2.u_bank.u_ram_a.u_macro``  2           A, rows 0 to 127    0 to 7
+``u_part0/u_lane2.u_bank.u_ram_b.u_macro``  2           B, rows 128 to 255  8 to 15
+``u_part0/u_lane3.u_bank.u_ram_a.u_macro``  3           A, rows 0 to 127    0 to 7
+``u_part0/u_lane3.u_bank.u_ram_b.u_macro``  3           B, rows 128 to 255  8 to 15
+``u_part1/u_lane0.u_bank.u_ram_a.u_macro``  0           A, rows 0 to 127    16, 18, 20, 22
+``u_part1/u_lane0.u_bank.u_ram_b.u_macro``  0           B, rows 128 to 255  24, 26, 28, 30
+``u_part1/u_lane1.u_bank.u_ram_a.u_macro``  1           A, rows 0 to 127    17, 19, 21, 23
+``u_part1/u_lane1.u_bank.u_ram_b.u_macro``  1           B, rows 128 to 255  25, 27, 29, 31
+``u_part1/u_lane2.u_bank.u_ram_a.u_macro``  2           A, rows 0 to 127    16 to 23
+``u_part1/u_lane2.u_bank.u_ram_b.u_macro``  2           B, rows 128 to 255  24 to 31
+``u_part1/u_lane3.u_bank.u_ram_a.u_macro``  3           A, rows 0 to 127    16 to 23
+``u_part1/u_lane3.u_bank.u_ram_b.u_macro``  3           B, rows 128 to 255  24 to 31
+``u_part2/u_lane0.u_bank.u_ram_a.u_macro``  0           A, rows 0 to 127    32, 34, 36, 38
+``u_part2/u_lane0.u_bank.u_ram_b.u_macro``  0           B, rows 128 to 255  40, 42, 44, 46
+``u_part2/u_lane1.u_bank.u_ram_a.u_macro``  1           A, rows 0 to 127    33, 35, 37, 39
+``u_part2/u_lane1.u_bank.u_ram_b.u_macro``  1           B, rows 128 to 255  41, 43, 45, 47
+``u_part2/u_lane2.u_bank.u_ram_a.u_macro``  2           A, rows 0 to 127    32 to 39
+``u_part2/u_lane2.u_bank.u_ram_b.u_macro``  2           B, rows 128 to 255  40 to 47
+``u_part2/u_lane3.u_bank.u_ram_a.u_macro``  3           A, rows 0 to 127    32 to 39
+``u_part2/u_lane3.u_bank.u_ram_b.u_macro``  3           B, rows 128 to 255  40 to 47
+``u_part3/u_lane0.u_bank.u_ram_a.u_macro``  0           A, rows 0 to 127    48, 50, 52, 54
+``u_part3/u_lane0.u_bank.u_ram_b.u_macro``  0           B, rows 128 to 255  56, 58, 60, 62
+``u_part3/u_lane1.u_bank.u_ram_a.u_macro``  1           A, rows 0 to 127    49, 51, 53, 55
+``u_part3/u_lane1.u_bank.u_ram_b.u_macro``  1           B, rows 128 to 255  57, 59, 61, 63
+``u_part3/u_lane2.u_bank.u_ram_a.u_macro``  2           A, rows 0 to 127    48 to 55
+``u_part3/u_lane2.u_bank.u_ram_b.u_macro``  2           B, rows 128 to 255  56 to 63
+``u_part3/u_lane3.u_bank.u_ram_a.u_macro``  3           A, rows 0 to 127    48 to 55
+``u_part3/u_lane3.u_bank.u_ram_b.u_macro``  3           B, rows 128 to 255  56 to 63
+==========================================  ==========  ==================  ==============
+
+The top's record and pacing memories are given in the following table.
+Device ``d`` is login ``d[3:0]`` of global port ``d[9:4]``, and its row in
+both memories is ``d[9:2]``.
+
+========================================  ===================  ======================================
+Instance                                  Macro                Content (row ``d[9:2]``)
+========================================  ===================  ======================================
+``u_lookup.g_ram[0].u_rec_ram.u_macro``   ``fakeram_256x128``  records of devices with ``d[1:0]`` = 0
+``u_lookup.g_ram[0].u_pace_ram.u_macro``  ``fakeram7_256x32``  pacing state of the same devices
+``u_lookup.g_ram[1].u_rec_ram.u_macro``   ``fakeram_256x128``  records of devices with ``d[1:0]`` = 1
+``u_lookup.g_ram[1].u_pace_ram.u_macro``  ``fakeram7_256x32``  pacing state of the same devices
+``u_lookup.g_ram[2].u_rec_ram.u_macro``   ``fakeram_256x128``  records of devices with ``d[1:0]`` = 2
+``u_lookup.g_ram[2].u_pace_ram.u_macro``  ``fakeram7_256x32``  pacing state of the same devices
+``u_lookup.g_ram[3].u_rec_ram.u_macro``   ``fakeram_256x128``  records of devices with ``d[1:0]`` = 3
+``u_lookup.g_ram[3].u_pace_ram.u_macro``  ``fakeram7_256x32``  pacing state of the same devices
+========================================  ===================  ======================================
+
+8 Abstract and layers
+=====================
+
+The block's signals are routed on M2 to M7, and M8 and M9 carry the power
+mesh. The LEF obstructs M1 to M9 over the whole block, so the chip routes no
+wire across it. ``VDD`` and ``VSS`` pins are the 56 M9 stripes of each net,
+1.6 um wide at a 10.8 um pitch across the full height, which the chip's grid
+joins from above.
+
+9 Post-route repair stage
+=========================
+
+After detailed routing and before the final stage, make runs the post-route
+repair stage (``flow/eco.tcl``) on the routed database of each level. It
+repairs the setup and hold paths that remain after extraction with sized
+cells and new buffers, reroutes only the nets that it touched and extracts
+again, so that the final stage and the views start from the repaired layout.
+Its figures are to be filled in from the final run, as in the following
+table.
+
+=====================================  ==============  ==============
+Figure                                 fpin_part       fpin_top
+=====================================  ==============  ==============
+setup slack at SS before and after     final run       final run
+hold slack at FF before and after      final run       final run
+cells added and resized                final run       final run
+nets rerouted                          final run       final run
+=====================================  ==============  ==============
+
+10 Functional ECO
+=================
+
+No functional ECO has been made. This section gives the way one runs, so that
+a change after hand-off keeps the signed-off layout.
+
+The frozen design's RTL (commit ``d2b915b``) and the layout scripts stay as
+they are, so that ``make`` still rebuilds the routed database that was signed
+off. An ECO is a patch in ``eco/``, which make applies to a copy of the
+frozen RTL in the build folder and synthesizes, so the frozen files never
+change. No tool computes the functional patch: the changed registers' fan-in
+cones are taken from the new synthesis into the routed database, where
+register names match, and the gates left dead are swept.
+
+The ECO itself is a script on the routed database of the level it touches.
+The new cells are placed with every unchanged cell locked, the nets whose pins
+changed lose their wires and are routed again incrementally (global routing
+started and ended incrementally around the edits, then detailed routing), and
+the layout is filled and extracted again. Antenna repair and detailed routing
+may need to be repeated ahead of fill for nets rerouted over long distances.
+
+Each ECO has its own sign-off configuration beside the frozen one, which
+includes the same limits file and names the ECO's netlist, DEF and GDS, with
+the new synthesis as ``files.synth`` for the equivalence check. Its
+``[frozen]`` table compares the ECO's layout with the frozen start:
+
+=========  ===================================================================
+Key        Content
+=========  ===================================================================
+start      the frozen routed DEF or database of the level
+keep       what must not change, among ``ports``, ``netlist``, ``clock_tree``,
+           ``logic``, ``placement``, ``base_layers``, ``pins``, ``pin_order``
+           and ``outline``, for example ``ports``, ``pins``, ``pin_order``,
+           ``outline`` and ``placement`` for a change that the LEF must not
+           see
+layers     layers whose wires, vias and fill must stay, such as the M8 and M9
+           mesh
+except     cells that may differ, named as the failure prints them, such as
+           a removed cell or an added flop, with a reason
+=========  ===================================================================
+
+The check reports the cells added, removed, resized and moved and the nets
+rerouted. The ECO has make targets of its own that build its layout, its
+hand-off views and its sign-off, while the frozen targets keep building the
+signed-off layout.
