@@ -233,29 +233,63 @@ views are estimates.
 ======
 
 The planned size is 25,000 cells per partition and 16,000 for the top's own
-logic, 116,000 in all. The cell plan before synthesis is given in the
-following table. It includes a buffer at every switching port, the corridor
-repeaters and three to five hold buffers on each register-driven macro input
-at the fast corner.
+logic, about 116,000 in all. The plan's estimate by unit is given below with
+the measured counts at synthesis and after routing, both at
+``EVENT_QUEUE_DEPTH`` 2, from ``scripts/unit_cells.py``. A register belongs
+to its unit by name, and a logic cell to the unit of the first register in
+its fan-out, so the binning logic counts with the queues that it feeds.
+The figures come from the build of commit ``f9db844`` (runs 27 and 28).
 
-==================================  ======  =============================  ======
-Partition unit                      Cells   Top unit                       Cells
-==================================  ======  =============================  ======
-ingress and binning                 2,400   AXI slave and hand-off         1,500
-event queues (depth 4)              3,500   registers and time base        1,500
-lane arbiters                       1,200   notification merge             800
-histogram banks                     2,800   device lookup and pacing       4,500
-link error counters                 6,500   descriptor build and FIFO      4,000
-credit-stall and peer monitors      5,000   partition access               1,200
-notifications, registers, clear     3,600   port buffers                   2,000
-port buffers                        550     corridor repeaters             1,000
-macro hold buffers                  1,000   macro hold buffers             1,200
-==================================  ======  =============================  ======
+=====================================  ======  ==========  ======
+Partition unit                         Plan    Synthesis   Routed
+=====================================  ======  ==========  ======
+ingress, binning and event queues      5,900   5,089       5,009
+lane arbiters and histogram banks      4,000   2,242       2,219
+link error counters                    6,500   7,387       7,377
+credit-stall and peer monitors         5,000   6,954       6,846
+notifications, registers, clear        3,600   7,120       7,057
+logic that reaches only ports                  142         146
+port buffers                           550                 546
+hold buffers                           1,000               1,419
+timing repair buffers                                      1,431
+clock tree                                                 184
+total                                  26,550  28,934      32,234
+=====================================  ======  ==========  ======
 
-``EVENT_QUEUE_DEPTH`` (2 to 6, planned 4) moves size most and is set from the
-first synthesis to come nearest the planned size. The update rate does not
+=====================================  ======  ==========  ======
+Top unit                               Plan    Synthesis   Routed
+=====================================  ======  ==========  ======
+AXI slave, hand-off and resets         1,500   802         847
+registers and time base                1,500   729         696
+notification merge                     800     1,107       1,109
+device lookup and pacing               4,500   2,427       2,426
+descriptor build and FIFO              4,000   2,997       2,997
+partition access                       1,200   244         253
+logic that reaches only ports                  472         466
+port buffers                           2,000               1,958
+repair buffers and corridor repeaters  1,000               2,444
+hold buffers                           1,200               3,662
+clock tree                                                 163
+total                                  17,700  8,778       17,021
+=====================================  ======  ==========  ======
+
+The estimate was low for the units that hold state for every port and read
+or scan it. The notification scan and the register block have 673
+registers and 7,120 cells, because the round robins over 16 ports of eight
+pending bits and the read multiplexers over every port's counters are
+logic, not flops. The link error counters and the credit-stall monitor came
+to about five cells per register with the scan flop, enable, saturation and
+threshold compare. The plan also left out the repair buffers of the layout.
+The top's own logic came in under its estimate, but the hold buffers on the
+partitions' and macros' inputs at the fast corner and the repeaters on the
+corridor buses more than doubled it. At all levels this gives 124,490 logic
+cells as sign-off counts them (four partitions of 28,930 and a top of 8,770)
+and 145,957 placed cells.
+
+``EVENT_QUEUE_DEPTH`` (2 to 6, planned 4) moves size most and is set to 2,
+the end of its range nearest the planned size. The update rate does not
 depend on it. The burst that a port absorbs while its lane serves other ports
-does.
+does. No logic was added or removed to move the count.
 
 7 Floorplan
 ===========
@@ -330,6 +364,14 @@ across P0, 239 across P1, 193 across P2 and 122 across P3, with corridor
 usage of 37% on M4 and 23% on M6 and one track of overflow on M2 at the east
 end of P1's north pins.
 
+The placer had spread the notification buffers from the center into the
+corridor between P1's north pins and the center, where their pins took the
+M2 tracks of the turning buses. The corridor there is held to 20% placement
+density by a partial blockage, which leaves room for the bus registers and
+repeaters, and the global route ends with no overflow. It counts 143 nets
+across P0, 254 across P1, 194 across P2 and 123 across P3, and corridor
+usage of 26% on M2, 37% on M4 and 26% on M6 (run 27).
+
 7.4 Center
 ----------
 
@@ -393,8 +435,20 @@ The corridor buses are registered at both ends. A partition bus of about
 9.4 Threshold voltages
 ----------------------
 
-LVT is the base flavour. SLVT is used only where timing needs it, for at most
-35% of cells, to stay within the chip's leakage budget. RVT is allowed.
+Clock tree buffers are LVT. Synthesis and the layout's repairs choose the
+flavour of every other cell by slack, and take RVT
+wherever timing allows, since RVT leaks least. SLVT is used only where timing needs it, for at most
+35% of cells, to stay within the chip's leakage budget. No limit applies to
+RVT or LVT. ``make check-vt`` counts the flavours on the routed layouts. The
+build of commit ``f9db844`` gave the following shares.
+
+==========  =======  ======  ======  ======
+Level       Cells    LVT     RVT     SLVT
+==========  =======  ======  ======  ======
+fpin_part   32,234   3.4%    94.9%   1.8%
+fpin_top    17,021   4.0%    92.7%   3.3%
+all levels  145,957  3.4%    94.6%   1.9%
+==========  =======  ======  ======  ======
 
 10 Test
 =======
