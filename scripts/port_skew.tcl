@@ -62,8 +62,12 @@ foreach net [[ord::get_db_block] getNets] {
         break
     }
 }
+# The timer sees an extraction only once it is read back from SPEF
 if {$routed} {
+    set spef [file rootname $::env(SKEW_REPORT)].spef
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
     say "layout $layout, parasitics extracted from its routes"
 } else {
     estimate_parasitics -placement
