@@ -17,3 +17,15 @@ check_placement -verbose -report_file_name $::env(REPORTS_DIR)/3_5_place_violati
 foreach net {VDD VSS} {
     check_power_grid -net $net -error_file $::env(REPORTS_DIR)/3_5_grid_$net.rpt
 }
+
+# ---------------------------------------------------------------------------
+# Density blockages
+# ---------------------------------------------------------------------------
+# A blockage that holds a region to a density serves global placement only.
+# It must be soft for the taps under it, and DEF can't carry one that is
+# both soft and partial, so it is removed before any DEF is written.
+foreach blockage [[ord::get_db_block] getBlockages] {
+    if {[$blockage isSoft] && [$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
