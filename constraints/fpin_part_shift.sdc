@@ -9,6 +9,9 @@ create_clock -name clk_core -period 10000 [get_ports clk_core]
 set_clock_uncertainty -setup 35 [get_clocks clk_core]
 set_clock_uncertainty -hold  8  [get_clocks clk_core]
 
+# Sign-off's 60 ps at the clock pins at typical, carried to the slow corner
+set_max_transition -clock_path 75 [all_clocks]
+
 # The tester holds scan_en high through the shift
 set_case_analysis 1 [get_ports scan_en]
 
