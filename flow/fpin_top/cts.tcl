@@ -38,3 +38,45 @@ if {[llength $::partition_clock_pins] != 4 || [llength $::memory_clock_pins] != 
         memory clock pins on clk_core, expected 4 and 8"
 }
 puts "cts: [llength $::partition_clock_pins] partition and [llength $::memory_clock_pins] memory clock pins set aside"
+
+# ---------------------------------------------------------------------------
+# Memory clock drivers
+# ---------------------------------------------------------------------------
+# Each memory's clock pin loads 25 fF. Two of them on one tree net took it
+# to 123 ps of slew at the slow corner and 147 ps at the leaf buffers beside
+# them, so each memory gets a BUFx8 of its own beside its pin edge, whose
+# input then takes the tap (post_cts.tcl).
+set memory_driver [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set gap           [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
+set memory_pins   $::memory_clock_pins
+set ::memory_clock_pins {}
+set index 0
+foreach pin $memory_pins {
+    set iterm [sta::sta_to_db_pin [get_pins $pin]]
+    set box   [[$iterm getInst] getBBox]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+        set x [expr {[$box xMin] - $gap - [$memory_driver getWidth]}]
+    } else {
+        set x [expr {[$box xMax] + $gap}]
+    }
+    set driver [odb::dbInst_create $block $memory_driver clk_core_memory_$index]
+    $driver setLocation $x $pin_y
+    $driver setPlacementStatus PLACED
+    set output [odb::dbNet_create $block clk_core_memory_${index}_out]
+    $output setSigType CLOCK
+    [$driver findITerm Y] connect $output
+    $iterm connect $output
+    lappend ::memory_clock_pins clk_core_memory_$index/A
+    incr index
+}
+detailed_placement
+
+# ---------------------------------------------------------------------------
+# Tree spans
+# ---------------------------------------------------------------------------
+# The tree's top net ran 332 um across the die from one BUFx16f, and its
+# loads read 65 ps at 50 um, 80 ps at 96 um and 98 ps at 165 um at the slow
+# corner. At most 80 um between two cells of the tree keeps every load under
+# the clock-path limit of 75 ps.
+set_cts_config -distance_between_buffers 80
