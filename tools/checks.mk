@@ -17,11 +17,12 @@ CHECK_CASES  = $(PROJECT_ROOT)/tests/cases
 .PHONY: check-scan-part check-scan-top test-check-scan
 .PHONY: check-vt test-check-vt check-ir-sum test-check-ir-sum check-channels test-check-channels
 .PHONY: check-skew test-check-skew check-flat test-check-flat flat-inputs
+.PHONY: check-clock-slew test-check-clock-slew
 
 checks: check-reset-rtl check-reset-netlist check-scan-part check-scan-top check-vt check-ir-sum check-channels \
-	check-skew check-flat
+	check-skew check-flat check-clock-slew
 test-checks: test-check-reset test-check-scan test-check-vt test-check-ir-sum test-check-channels \
-	test-check-skew test-check-flat
+	test-check-skew test-check-flat test-check-clock-slew
 
 # A file that a check reads must exist, or the check fails
 # $(call check_inputs,files)
@@ -382,3 +383,65 @@ test-check-skew:
 		$(SKEW_DIR)/test/block_late.rpt)
 	@$(call check_fails,$(SKEW_DIR)/test/block_late.rpt,FAIL ports ll .*u_part0 .*from the mean)
 	@echo "port skew failed on each of its bad inputs, as it should"
+
+# ---------------------------------------------------------------------------
+# Clock tree slew
+# ---------------------------------------------------------------------------
+# Every pin of each level's final tree against the clock-path limit of each
+# mode's constraints, one corner and mode a session. The kit has one set of
+# RC rules, so the flow's extraction serves every corner.
+SLEW_DIR        = $(CHECK_DIR)/clock_slew
+SLEW_MODES      = func shift
+SLEW_CORNERS    = slow typical fast
+SLEW_SDC_DIR    ?= $(PROJECT_ROOT)/constraints
+SLEW_PART_ODB   ?= $(BUILD_DIR)/fpin_part/route/results/asap7/fpin_part/base/6_final.odb
+SLEW_TOP_ODB    ?= $(BUILD_DIR)/fpin_top/route/results/asap7/fpin_top/base/6_final.odb
+SLEW_LIBS_slow    = $(SS_LIBS) $(CHECK_MACRO_LIBS)
+SLEW_LIBS_typical = $(TT_LIBS) $(CHECK_MACRO_LIBS)
+SLEW_LIBS_fast    = $(FF_LIBS) $(CHECK_MACRO_LIBS)
+
+# The top times each partition copy by the view of the same corner
+slew_libs_fpin_part = $(SLEW_LIBS_$(1))
+slew_libs_fpin_top  = $(SLEW_LIBS_$(1)) $(CHECK_PART_VIEWS)/fpin_part_$(1).lib
+SLEW_ODB_fpin_part  = $(SLEW_PART_ODB)
+SLEW_ODB_fpin_top   = $(SLEW_TOP_ODB)
+
+# $(call check_slew_run,level,mode,corner,sdc,parasitics,report)
+check_slew_run = SLEW_LEVEL=$(1) SLEW_MODE=$(2) SLEW_CORNER=$(3) SLEW_SDC=$(strip $(4)) SLEW_ODB=$(SLEW_ODB_$(1)) \
+	SLEW_SPEF=$(strip $(5)) SLEW_LIBS='$(call slew_libs_$(1),$(3))' SLEW_REPORT=$(strip $(6)) \
+	$(PNR_EXE) -exit -no_init -threads $(FLAT_THREADS) $(PROJECT_ROOT)/scripts/clock_slew.tcl > $(strip $(6:.rpt=.log)) 2>&1
+
+# $(call check_slew_one,level,mode,corner,sdc,parasitics,report): one run,
+# shown and judged by the report's last line
+check_slew_one = mkdir -p $(dir $(strip $(6))); $(call check_slew_run,$(1),$(2),$(3),$(4),$(5),$(6)) || failed=1; \
+	echo "== $(1) $(2) $(3)"; cat $(6) 2>/dev/null || tail -n 20 $(strip $(6:.rpt=.log)); \
+	tail -n 1 $(6) 2>/dev/null | grep -q '^PASS' || failed=1;
+
+check-clock-slew:
+	$(call check_inputs,$(SLEW_PART_ODB) $(SLEW_PART_ODB:.odb=.spef) $(SLEW_TOP_ODB) $(SLEW_TOP_ODB:.odb=.spef) \
+		$(foreach corner,$(SLEW_CORNERS),$(CHECK_PART_VIEWS)/fpin_part_$(corner).lib))
+	@failed=0; $(foreach level,fpin_part fpin_top,$(foreach mode,$(SLEW_MODES),$(foreach corner,$(SLEW_CORNERS),\
+		$(call check_slew_one,$(level),$(mode),$(corner),$(SLEW_SDC_DIR)/$(level)_$(mode).sdc,$(SLEW_ODB_$(level):.odb=.spef),\
+		$(SLEW_DIR)/$(level)/$(mode)_$(corner).rpt)))) \
+	exit $$failed
+
+# A limit below the built tree, constraints without a limit, a clock with
+# no source, and a tree read without its parasitics, all on the partition
+test-check-clock-slew:
+	$(call check_inputs,$(SLEW_PART_ODB) $(SLEW_PART_ODB:.odb=.spef))
+	@mkdir -p $(SLEW_DIR)/test
+	! $(call check_slew_run,fpin_part,func,slow,$(CHECK_CASES)/clock_slew_tight.sdc,$(SLEW_PART_ODB:.odb=.spef),\
+		$(SLEW_DIR)/test/tight.rpt)
+	@$(call check_fails,$(SLEW_DIR)/test/tight.rpt,FAIL [0-9]* clock tree pins over the limit)
+	! $(call check_slew_run,fpin_part,func,slow,$(CHECK_CASES)/clock_slew_no_limit.sdc,$(SLEW_PART_ODB:.odb=.spef),\
+		$(SLEW_DIR)/test/no_limit.rpt)
+	@$(call check_fails,$(SLEW_DIR)/test/no_limit.rpt,FAIL clock clk_core has no clock-path slew limit)
+	! $(call check_slew_run,fpin_part,func,slow,$(CHECK_CASES)/clock_slew_no_source.sdc,$(SLEW_PART_ODB:.odb=.spef),\
+		$(SLEW_DIR)/test/no_source.rpt)
+	@$(call check_fails,$(SLEW_DIR)/test/no_source.rpt,FAIL no clock tree pins)
+	! $(call check_slew_run,fpin_part,func,slow,$(SLEW_SDC_DIR)/fpin_part_func.sdc,$(CHECK_CASES)/flat_empty.spef,\
+		$(SLEW_DIR)/test/no_parasitics.rpt)
+	@$(call check_fails,$(SLEW_DIR)/test/no_parasitics.rpt,FAIL [0-9]* tree drivers have no parasitics)
+	@grep -h -m 3 'FAIL' $(SLEW_DIR)/test/tight.rpt $(SLEW_DIR)/test/no_limit.rpt $(SLEW_DIR)/test/no_source.rpt \
+		$(SLEW_DIR)/test/no_parasitics.rpt
+	@echo "clock slew failed on each of its bad inputs, as it should"
