@@ -380,6 +380,54 @@ The corridor buses are registered at both ends. A partition bus of about
 LVT is the base flavour. SLVT is used only where timing needs it, for at most
 35% of cells, to stay within the chip's leakage budget. RVT is allowed.
 
+9.5 Clock slew
+--------------
+
+Every pin of the clock trees is held to a transition of at most 75 ps: the
+clock ports, the inputs and outputs of the tree's buffers and clock gates,
+and the register, memory and partition clock pins. The constraints of both
+levels set the limit by ``set_max_transition -clock_path`` in both modes. It
+binds at every corner, and the slow corner, with the slowest edges, is the
+binding case.
+
+The limit carries sign-off's bar of 60 ps at the register clock pins at the
+typical corner over to the slow corner. The tree's LVT buffers, BUFx4 to
+BUFx16f, give 1.43 to 1.52 times their typical output transition at the slow
+corner, for outputs of 40 to 80 ps. At the clock pins of the routed layouts
+part of each edge comes from the wire, whose resistance and capacitance are
+the same at every corner, so the ratio is smaller there. Among the register
+clock pins over 50 ps at the slow corner it was 1.43 in the middle and 1.30
+at the least. 60 ps times 1.30 is 78 ps, which is rounded down to 75 ps. The
+flops' and clock gates' tables are characterized at clock transitions of 5,
+10, 20, 40, 80, 160 and 320 ps, so every clock pin within the limit is timed
+on or below the step from 40 to 80 ps. Above it the scan flop's hold
+requirement at the slow corner climbs fast: for a data transition of 20 ps
+it is 3 ps at a clock transition of 80 ps and 17 ps at 160 ps.
+
+The tree builder aims at 60 ps at the register clock pins at the slow
+corner. At the top each memory clock pin, which loads 25 fF, has a clock
+buffer of its own, and no two cells of the tree stand more than 80 um apart.
+Before these two rules the top's tree reached 147 ps at the leaf buffers
+that shared a net with two memories, and 98 ps at the far end of its 332 um
+top net.
+
+The worst transitions of the final layouts are given in the following
+table, first for the layouts from which the limit was derived and then for
+those built to it. The functional and shift modes read the same.
+
+=========  =======  ==============  =========  ==============  =========
+Level      Corner   Derivation                 Built to the limit
+---------  -------  -------------------------  -------------------------
+\                   Registers (ps)  Tree (ps)  Registers (ps)  Tree (ps)
+=========  =======  ==============  =========  ==============  =========
+partition  slow     59.3            59.3       59.8            62.8
+partition  typical  43.8            43.8       42.5            50.6
+partition  fast     37.6            37.6       34.5            45.7
+top        slow     62.6            147.5      58.0            58.0
+top        typical  45.8            110.1      40.8            50.1
+top        fast     38.1            92.2       33.4            48.3
+=========  =======  ==============  =========  ==============  =========
+
 10 Test
 =======
 
