@@ -2,6 +2,13 @@
 # fpin_part_flow.sdc  Partition timing read by the layout flow
 # ---------------------------------------------------------------------------
 
+# Until the tree builder runs the clock nets are ideal, and a clock-path
+# limit would only weigh their unbuffered slew in placement and its repairs.
+# The tree step reads these constraints again, with the limit (cts.tcl).
+if {![info exists ::clock_tree_built] && ![info exists ::clock_tree_building]} {
+    set ideal_clocks 1
+}
+
 # scan_en stays free here, so that placement and repair also see the shift
 # paths from scan flop to scan flop, at the functional clock
 source [file join [file dirname [info script]] fpin_part_func.sdc]

@@ -13,8 +13,11 @@ create_clock -name clk_axi  -period 2352 [get_ports clk_axi]
 set_clock_uncertainty -setup 35 [get_clocks {clk_core clk_axi}]
 set_clock_uncertainty -hold  8  [get_clocks {clk_core clk_axi}]
 
-# Sign-off's 60 ps at the clock pins at typical, carried to the slow corner
-set_max_transition -clock_path 75 [all_clocks]
+# Sign-off's 60 ps at the clock pins at typical, carried to the slow corner.
+# The layout flow leaves it out while the clocks are ideal.
+if {![info exists ideal_clocks]} {
+    set_max_transition -clock_path 75 [all_clocks]
+}
 
 # Scan shift is timed in its own mode
 set_case_analysis 0 [get_ports scan_en]
