@@ -8,6 +8,11 @@ source $::env(LAYOUT_SESSION_TCL)
 # platform's figure for clocks, since the tree is routed from M4 up
 set_wire_rc -clock -layer M5
 
+# Placement's constraints leave out the clock-path limit, so the tree builder
+# reads them again with it, still with the port budgets of ideal clocks
+set ::clock_tree_building 1
+source $::env(CTS_SDC_FILE)
+
 # ---------------------------------------------------------------------------
 # Lane clocks
 # ---------------------------------------------------------------------------

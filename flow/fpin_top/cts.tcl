@@ -8,6 +8,11 @@ source $::env(LAYOUT_SESSION_TCL)
 # platform's figure for clocks, since the trees are routed from M4 up
 set_wire_rc -clock -layer M5
 
+# Placement's constraints leave out the clock-path limit, so the tree builder
+# reads them again with it, still with the port budgets of ideal clocks
+set ::clock_tree_building 1
+source $::env(CTS_SDC_FILE)
+
 # ---------------------------------------------------------------------------
 # Sinks that the trunk and the register trees take later
 # ---------------------------------------------------------------------------
@@ -71,12 +76,3 @@ foreach pin $memory_pins {
     incr index
 }
 detailed_placement
-
-# ---------------------------------------------------------------------------
-# Tree spans
-# ---------------------------------------------------------------------------
-# The tree's top net ran 332 um across the die from one BUFx16f, and its
-# loads read 65 ps at 50 um, 80 ps at 96 um and 98 ps at 165 um at the slow
-# corner. At most 80 um between two cells of the tree keeps every load under
-# the clock-path limit of 75 ps.
-set_cts_config -distance_between_buffers 80
