@@ -404,12 +404,13 @@ on or below the step from 40 to 80 ps. Above it the scan flop's hold
 requirement at the slow corner climbs fast: for a data transition of 20 ps
 it is 3 ps at a clock transition of 80 ps and 17 ps at 160 ps.
 
-The tree builder aims at 60 ps at the register clock pins at the slow
-corner. At the top each memory clock pin, which loads 25 fF, has a clock
-buffer of its own, and no two cells of the tree stand more than 80 um apart.
-Before these two rules the top's tree reached 147 ps at the leaf buffers
-that shared a net with two memories, and 98 ps at the far end of its 332 um
-top net.
+The layout flow gives the tree builder the limit with the rest of the
+constraints, and leaves it out of placement, where the clock nets are still
+ideal. The builder aims at 60 ps at the register clock pins at the slow
+corner and holds the nets above them to the limit. At the top each memory
+clock pin, which loads 25 fF, has a clock buffer of its own. Before these
+rules the top's tree reached 147 ps at the leaf buffers that shared a net
+with two memories, and 98 ps at the far end of its 332 um top net.
 
 The worst transitions of the final layouts are given in the following
 table, first for the layouts from which the limit was derived and then for
@@ -420,12 +421,12 @@ Level      Corner   Derivation                 Built to the limit
 ---------  -------  -------------------------  -------------------------
 \                   Registers (ps)  Tree (ps)  Registers (ps)  Tree (ps)
 =========  =======  ==============  =========  ==============  =========
-partition  slow     59.3            59.3       59.8            62.8
-partition  typical  43.8            43.8       42.5            50.6
-partition  fast     37.6            37.6       34.5            45.7
-top        slow     62.6            147.5      58.0            58.0
-top        typical  45.8            110.1      40.8            50.1
-top        fast     38.1            92.2       33.4            48.3
+partition  slow     59.3            59.3       54.7            54.7
+partition  typical  43.8            43.8       39.3            39.3
+partition  fast     37.6            37.6       33.6            34.2
+top        slow     62.6            147.5      58.2            58.6
+top        typical  45.8            110.1      43.3            53.7
+top        fast     38.1            92.2       36.6            52.5
 =========  =======  ==============  =========  ==============  =========
 
 10 Test
