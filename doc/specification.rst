@@ -450,6 +450,55 @@ fpin_top    17,021   4.0%    92.7%   3.3%
 all levels  145,957  3.4%    94.6%   1.9%
 ==========  =======  ======  ======  ======
 
+9.5 Clock slew
+--------------
+
+Every pin of the clock trees is held to a transition of at most 75 ps: the
+clock ports, the inputs and outputs of the tree's buffers and clock gates,
+and the register, memory and partition clock pins. The constraints of both
+levels set the limit by ``set_max_transition -clock_path`` in both modes. It
+binds at every corner, and the slow corner, with the slowest edges, is the
+binding case.
+
+The limit carries sign-off's bar of 60 ps at the register clock pins at the
+typical corner over to the slow corner. The tree's LVT buffers, BUFx4 to
+BUFx16f, give 1.43 to 1.52 times their typical output transition at the slow
+corner, for outputs of 40 to 80 ps. At the clock pins of the routed layouts
+part of each edge comes from the wire, whose resistance and capacitance are
+the same at every corner, so the ratio is smaller there. Among the register
+clock pins over 50 ps at the slow corner it was 1.43 in the middle and 1.30
+at the least. 60 ps times 1.30 is 78 ps, which is rounded down to 75 ps. The
+flops' and clock gates' tables are characterized at clock transitions of 5,
+10, 20, 40, 80, 160 and 320 ps, so every clock pin within the limit is timed
+on or below the step from 40 to 80 ps. Above it the scan flop's hold
+requirement at the slow corner climbs fast: for a data transition of 20 ps
+it is 3 ps at a clock transition of 80 ps and 17 ps at 160 ps.
+
+The layout flow gives the tree builder the limit with the rest of the
+constraints, and leaves it out of placement, where the clock nets are still
+ideal. The builder aims at 60 ps at the register clock pins at the slow
+corner and holds the nets above them to the limit. At the top each memory
+clock pin, which loads 25 fF, has a clock buffer of its own. Before these
+rules the top's tree reached 147 ps at the leaf buffers that shared a net
+with two memories, and 98 ps at the far end of its 332 um top net.
+
+The worst transitions of the final layouts are given in the following
+table, first for the layouts from which the limit was derived and then for
+those built to it. The functional and shift modes read the same.
+
+=========  =======  ==============  =========  ==============  =========
+Level      Corner   Derivation                 Built to the limit
+---------  -------  -------------------------  -------------------------
+\                   Registers (ps)  Tree (ps)  Registers (ps)  Tree (ps)
+=========  =======  ==============  =========  ==============  =========
+partition  slow     59.3            59.3       54.7            54.7
+partition  typical  43.8            43.8       39.3            39.3
+partition  fast     37.6            37.6       33.6            34.2
+top        slow     62.6            147.5      58.2            58.6
+top        typical  45.8            110.1      43.3            53.7
+top        fast     38.1            92.2       36.6            52.5
+=========  =======  ==============  =========  ==============  =========
+
 10 Test
 =======
 
