@@ -484,7 +484,8 @@ with two memories, and 98 ps at the far end of its 332 um top net.
 
 The worst transitions of the final layouts are given in the following
 table, first for the layouts from which the limit was derived and then for
-those built to it. The functional and shift modes read the same.
+those built to it at commit ``5238aae`` (``make check-clock-slew``). The
+functional and shift modes read the same.
 
 =========  =======  ==============  =========  ==============  =========
 Level      Corner   Derivation                 Built to the limit
@@ -494,9 +495,9 @@ Level      Corner   Derivation                 Built to the limit
 partition  slow     59.3            59.3       54.7            54.7
 partition  typical  43.8            43.8       39.3            39.3
 partition  fast     37.6            37.6       33.6            34.2
-top        slow     62.6            147.5      58.2            58.6
-top        typical  45.8            110.1      43.3            53.7
-top        fast     38.1            92.2       36.6            52.5
+top        slow     62.6            147.5      62.5            62.5
+top        typical  45.8            110.1      48.5            49.1
+top        fast     38.1            92.2       42.8            47.6
 =========  =======  ==============  =========  ==============  =========
 
 10 Test
