@@ -29,3 +29,5 @@ run,level,stage,outline_um,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,not
 28,fpin_part,post-route repair,108 x 95,52.0,0,13.2,,0,,,no repair needed; fpin_top likewise (127.9 and 8.1 ps)
 29,fpin_part,post-route repair,108 x 95,51.7,0,20.0,,0,,,trial at a 20 ps hold margin; 1008 hold buffers routed clean
 30,fpin_top,own check,600 x 109,,,,,,,,port skew check now reads its extraction; P2 and P3 4.0 and 5.6 ps from the mean at SS
+31,fpin_part,final,108 x 95,71.5,0,13.7,,0,,32347,clock-path slew limit 75 ps; worst tree pin 54.7 ps at SS
+32,fpin_top,final,600 x 109,207.5,0,8.2,0,0,,17288,clock-path slew limit 75 ps; memory clock buffers; worst tree pin 62.5 ps at SS
