@@ -371,20 +371,25 @@ joins from above.
 
 After detailed routing and before the final stage, make runs the post-route
 repair stage (``flow/eco.tcl``) on the routed database of each level. It
-repairs the setup and hold paths that remain after extraction with sized
-cells and new buffers, reroutes only the nets that it touched and extracts
-again, so that the final stage and the views start from the repaired layout.
-Its figures are to be filled in from the final run, as in the following
-table.
+extracts the routed layout and compares setup at SS and hold at FF with its
+margins of 0 and 2 ps. Where a level misses them, it repairs the paths with
+sized cells and new buffers, routes again only the nets that it touched and
+extracts again, so that the final stage and the views start from the repaired
+layout. A layout that meets both margins passes unchanged. The figures of the
+build at commit ``5238aae`` (run 31) are given in the following table.
 
 =====================================  ==============  ==============
 Figure                                 fpin_part       fpin_top
 =====================================  ==============  ==============
-setup slack at SS before and after     final run       final run
-hold slack at FF before and after      final run       final run
-cells added and resized                final run       final run
-nets rerouted                          final run       final run
+setup slack at SS on the extraction    +71.5 ps        +207.5 ps
+hold slack at FF on the extraction     +13.7 ps        +8.2 ps
+cells added, resized or moved          none            none
+nets routed again                      none            none
 =====================================  ==============  ==============
+
+A trial at a hold margin of 20 ps on the partition (run 29) inserted 1,008
+hold buffers and routed 2,192 nets again with no violation, which shows the
+repair path at work. That layout was not kept.
 
 10 Functional ECO
 =================
