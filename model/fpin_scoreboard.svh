@@ -13,6 +13,17 @@ class fpin_scoreboard;
   // Ascending login order per notification, only while nothing is suppressed
   bit strict_order;
 
+  // Checked descriptors in arrival order, kept on request
+  typedef struct {
+    int unsigned device;
+    logic [1:0]  notification_class;
+    logic [3:0]  event_type;
+    logic [15:0] value;
+  } arrival_t;
+
+  bit       keep_arrivals;
+  arrival_t arrivals[$];
+
   // Accounting by device, class and type (congestion: level 0, 1, or 2 for 2 and 3)
   int unsigned     received [DEVICES][3][6];
   longint unsigned li_value_sum [DEVICES][6];
@@ -24,6 +35,7 @@ class fpin_scoreboard;
     this.devices  = devices;
     this.expected = new();
     strict_order  = 0;
+    keep_arrivals = 0;
     clear_fields();
     clear_accounting();
   endfunction
@@ -145,6 +157,8 @@ class fpin_scoreboard;
         li_value_min[device][event_type] = value;
     end
     total++;
+    if (keep_arrivals)
+      arrivals.push_back('{device, notification_class, event_type, value});
     return "";
   endfunction
 

@@ -159,8 +159,6 @@ module fpin_tb;
 
   // Watchdog
   initial begin
-    longint unsigned watchdog_cycles;
-    watchdog_cycles = 60_000;
     void'($value$plusargs("watchdog_cycles=%d", watchdog_cycles));
     forever begin
       @(posedge clk_core);

@@ -58,6 +58,9 @@ package fpin_tb_pkg;
   int unsigned failure_limit = 400;
   bit          stop_request  = 0;
 
+  // Watchdog limit in core cycles, raised by the long phases
+  longint unsigned watchdog_cycles = 60_000;
+
   function automatic void fail(string message);
     failures++;
     if (failures <= print_limit)

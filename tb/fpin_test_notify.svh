@@ -245,4 +245,251 @@
     reg_read(top_address(TOP_STATUS), data);
     if (data !== 32'h2)
       fail($sformatf("STATUS reads %08h when idle", data));
+
+    // Scan and saturation, from a fresh reset with one device on every port
+    register_every_port();
+    notification_scan_bound();
+    link_counter_saturation();
+  endtask
+
+  // =========================================================================
+  // Scan under continuous errors
+  // =========================================================================
+
+  localparam int unsigned LE_SATURATED = 65_535;
+
+  // One error of every type on every port in each of a number of cycles
+  task error_stream(int unsigned cycles);
+    repeat (cycles) begin
+      for (int port = 0; port < 64; port++)
+        post_event(port, 2'd3, 22'h3F);
+      @(posedge clk_core);
+    end
+    core_cycles(8);
+  endtask
+
+  // Core reset, then one device registered for link integrity on every port.
+  // The devices share a port name, so only word 0 of the staging register
+  // changes from one to the next.
+  task register_every_port();
+    logic [63:0] port_name;
+    pulse_core_reset(CORE_RESET_MIN);
+    core_cycles(12);
+    wait_clears(1);
+    scoreboard.clear_accounting();
+    clear_offered();
+    program_fields();
+    port_name = {random.next(), random.next()};
+    for (int port = 0; port < 64; port++) begin
+      int unsigned  device;
+      logic [127:0] record;
+      device         = 16 * port + random.below(16);
+      record         = make_record(device, 3'b001);
+      record[95:32]  = port_name;
+      record[127:96] = '0;
+      write_record(device, record);
+    end
+  endtask
+
+  // With every link integrity bit of a partition set, a bit is sent before at
+  // most 6 x 16 - 1 others. A bit is set again within two cycles of leaving,
+  // in which at most two others can leave.
+  task notification_scan_bound();
+    localparam int unsigned SCAN_BOUND = 6 * 16 - 1 + 2;
+    int          last_seen [4][16][6];
+    int unsigned sent [4];
+    int unsigned longest;
+    int unsigned stream_cycles;
+
+    for (int p = 0; p < 4; p++)
+      for (int t = 0; t < 6; t++)
+        set_le_thresh(p, t, 1);
+    scoreboard.arrivals.delete();
+    scoreboard.keep_arrivals = 1;
+    set_ntf_enable(1);
+
+    // About 130 notifications of each partition, four partitions sharing one
+    // lookup of some 12 cycles each
+    stream_cycles = 130 * 4 * 12;
+    error_stream(stream_cycles);
+    wait_descriptors_idle();
+    scoreboard.keep_arrivals = 0;
+
+    // Others sent between two notifications of one bit, or before its first
+    for (int p = 0; p < 4; p++) begin
+      sent[p] = 0;
+      for (int local_port = 0; local_port < 16; local_port++)
+        for (int t = 0; t < 6; t++)
+          last_seen[p][local_port][t] = -1;
+    end
+    longest = 0;
+    foreach (scoreboard.arrivals[i]) begin
+      int unsigned port;
+      int unsigned partition;
+      int unsigned t;
+      int unsigned others;
+      port      = scoreboard.arrivals[i].device / 16;
+      partition = port / 16;
+      t         = scoreboard.arrivals[i].event_type;
+      if (scoreboard.arrivals[i].notification_class != 0 || t > 5) begin
+        fail($sformatf("scan: device %0d got class %0d type %0d under link errors alone", scoreboard.arrivals[i].device,
+                       scoreboard.arrivals[i].notification_class, t));
+        continue;
+      end
+      others = sent[partition] - 32'(last_seen[partition][port % 16][t] + 1);
+      if (others > longest)
+        longest = others;
+      if (others > SCAN_BOUND)
+        fail($sformatf("scan: port %0d type %0d sent after %0d others of its partition, bound %0d",
+                       port, t, others, SCAN_BOUND));
+      last_seen[partition][port % 16][t] = int'(sent[partition]);
+      sent[partition]++;
+    end
+    for (int p = 0; p < 4; p++) begin
+      if (sent[p] <= SCAN_BOUND + 16)
+        fail($sformatf("scan: partition %0d sent only %0d notifications, too few to judge the bound", p, sent[p]));
+      for (int local_port = 0; local_port < 16; local_port++)
+        for (int t = 0; t < 6; t++)
+          if (last_seen[p][local_port][t] < 0)
+            fail($sformatf("scan: port %0d type %0d never sent", 16 * p + local_port, t));
+    end
+    $display("FIGURE ntf_scan_wait_max %0d", longest);
+    note($sformatf("scan: %0d, %0d, %0d and %0d notifications, at most %0d others before a bit", sent[0], sent[1],
+                   sent[2], sent[3], longest));
+
+    // Every error reported once, and no counter left above its threshold of 1
+    for (int port = 0; port < 64; port++)
+      for (int t = 0; t < 6; t++)
+        if (reported_sum(port, t) != link_errors[port][t])
+          fail($sformatf("scan: port %0d type %0d reported %0d of %0d errors", port, t, reported_sum(port, t),
+                         link_errors[port][t]));
+    for (int p = 0; p < 4; p++)
+      check_error_totals(16 * p + random.below(16), "scan under continuous errors");
+  endtask
+
+  // =========================================================================
+  // Counters past saturation
+  // =========================================================================
+
+  // Counters and pending bits of a port after a number of errors of each type
+  task check_saturating_port(int unsigned port, longint unsigned errors, logic [15:0] thresholds [6], string what);
+    logic [15:0] count;
+    logic [31:0] expected;
+    count = (errors > LE_SATURATED) ? 16'(LE_SATURATED) : 16'(errors);
+    reg_expect(port_address(port, PORT_LE_COUNT01), {count, count}, $sformatf("%s: port %0d LE_COUNT01", what, port));
+    reg_expect(port_address(port, PORT_LE_COUNT23), {count, count}, $sformatf("%s: port %0d LE_COUNT23", what, port));
+    reg_expect(port_address(port, PORT_LE_COUNT45), {count, count}, $sformatf("%s: port %0d LE_COUNT45", what, port));
+    expected = '0;
+    for (int t = 0; t < 6; t++)
+      if (thresholds[t] != 0 && count >= thresholds[t])
+        expected[8 + t] = 1'b1;
+    reg_expect(port_address(port, PORT_STATUS), expected, $sformatf("%s: port %0d PORT_STATUS", what, port));
+  endtask
+
+  // Every counter of every port runs past 65,535 errors while its
+  // notification waits for a credit. Four notifications of each partition
+  // fill its buffer in the top first, where they stay while CTRL.NTF_ENABLE
+  // is 0, so the partition has no credit left.
+  task link_counter_saturation();
+    int unsigned     filler [4];
+    int unsigned     watched [4];
+    int unsigned     early;
+    int unsigned     late;
+    logic [15:0]     thresholds [6];
+    longint unsigned errors;
+    longint unsigned stops [5];
+    int unsigned     earlier_count [64][6];
+    longint unsigned earlier_sum [64][6];
+    longint unsigned started;
+    logic [31:0]     taken;
+
+    watchdog_cycles = fpin_macro_log_pkg::core_cycle + 100_000;
+    started         = fpin_macro_log_pkg::core_cycle;
+    account_samples = 0;
+    set_ntf_enable(0);
+    reg_read(top_address(TOP_NTF_COUNT), taken);
+    for (int port = 0; port < 64; port++)
+      for (int t = 0; t < 6; t++) begin
+        earlier_count[port][t] = scoreboard.received[devices.devices_of(port, 2'd0)[0]][0][t];
+        earlier_sum[port][t]   = scoreboard.li_value_sum[devices.devices_of(port, 2'd0)[0]][t];
+      end
+
+    // Four notifications of types 0 to 3 from a filler port of each partition
+    for (int p = 0; p < 4; p++) begin
+      watched[p] = 16 * p + random.below(16);
+      filler[p]  = 16 * p + (watched[p] % 16 + 1 + random.below(15)) % 16;
+      for (int t = 0; t < 6; t++)
+        set_le_thresh(p, t, (t < 4) ? 16'd1 : 16'd0);
+    end
+    for (int p = 0; p < 4; p++)
+      post_event(filler[p], 2'd3, 22'h0F);
+    @(posedge clk_core);
+    core_cycles(40);
+    for (int p = 0; p < 4; p++) begin
+      reg_expect(port_address(filler[p], PORT_LE_COUNT01), 0, $sformatf("filler port %0d LE_COUNT01 after its notifications left", filler[p]));
+      reg_expect(port_address(filler[p], PORT_LE_COUNT23), 0, $sformatf("filler port %0d LE_COUNT23 after its notifications left", filler[p]));
+      reg_expect(port_address(filler[p], PORT_STATUS), 0, $sformatf("filler port %0d PORT_STATUS after its notifications left", filler[p]));
+    end
+
+    // One type at a threshold met only at saturation, one early, the rest at random
+    late  = random.below(6);
+    early = (late + 1 + random.below(5)) % 6;
+    for (int t = 0; t < 6; t++)
+      thresholds[t] = 16'(random.range(2, LE_SATURATED - 1));
+    thresholds[late]  = 16'(LE_SATURATED);
+    thresholds[early] = 16'(random.range(200, 2000));
+    for (int p = 0; p < 4; p++)
+      for (int t = 0; t < 6; t++)
+        set_le_thresh(p, t, thresholds[t]);
+    note($sformatf("saturation: thresholds %0d %0d %0d %0d %0d %0d, watched ports %0d %0d %0d %0d",
+                   thresholds[0], thresholds[1], thresholds[2], thresholds[3], thresholds[4], thresholds[5],
+                   watched[0], watched[1], watched[2], watched[3]));
+
+    // Just below and at the early threshold, just below and at saturation,
+    // and past it
+    errors = 0;
+    stops  = '{thresholds[early] - 1, thresholds[early], LE_SATURATED - 1, LE_SATURATED, LE_SATURATED + 64 + random.below(64)};
+    foreach (stops[i]) begin
+      error_stream(int'(stops[i] - errors));
+      errors = stops[i];
+      for (int p = 0; p < 4; p++)
+        check_saturating_port(watched[p], errors, thresholds, $sformatf("%0d errors", errors));
+    end
+
+    for (int p = 0; p < 4; p++)
+      check_saturating_port(filler[p], errors, thresholds, "saturated");
+    reg_expect(top_address(TOP_NTF_COUNT), taken, "NTF_COUNT while CTRL.NTF_ENABLE was 0");
+
+    // Each notification carries the count it leaves with, which shows every
+    // counter held at saturation, and restarts its counter
+    set_ntf_enable(1);
+    wait_notifications(taken + 16 + 64 * 6, "notifications of saturated counters", 20_000);
+    core_cycles(100);
+    reg_expect(top_address(TOP_NTF_COUNT), taken + 16 + 64 * 6, "NTF_COUNT after the saturated counters were sent");
+    for (int port = 0; port < 64; port++) begin
+      int unsigned device;
+      bit          is_filler;
+      device    = devices.devices_of(port, 2'd0)[0];
+      is_filler = (port == filler[port / 16]);
+      for (int t = 0; t < 6; t++) begin
+        int unsigned     got;
+        longint unsigned sum;
+        got = scoreboard.received[device][0][t] - earlier_count[port][t];
+        sum = scoreboard.li_value_sum[device][t] - earlier_sum[port][t];
+        if (is_filler && t < 4) begin
+          if (got != 2 || sum != LE_SATURATED + 1)
+            fail($sformatf("filler port %0d type %0d: %0d descriptors with counts adding up to %0d, expected 1 and %0d",
+                           port, t, got, sum, LE_SATURATED));
+        end
+        else if (got != 1 || sum != LE_SATURATED)
+          fail($sformatf("port %0d type %0d: %0d descriptors with counts adding up to %0d, expected one of %0d",
+                         port, t, got, sum, LE_SATURATED));
+      end
+    end
+    for (int p = 0; p < 4; p++) begin
+      check_saturating_port(watched[p], 0, thresholds, "after the notifications left");
+      check_saturating_port(filler[p], 0, thresholds, "after the notifications left");
+    end
+    note($sformatf("saturation phase took %0d core cycles", fpin_macro_log_pkg::core_cycle - started));
+    account_samples = 1;
   endtask

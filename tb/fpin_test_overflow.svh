@@ -90,9 +90,10 @@
       end
     end
 
-    // Overload, one kind per port in each round: every port drops, and what it
-    // counted and dropped adds up to what it was offered
-    for (int round = 0; round < 2; round++) begin
+    // Overload, one kind per port in each round and every kind of every port
+    // over the rounds: every port drops, and what it counted and dropped adds
+    // up to what it was offered
+    for (int round = 0; round < 3; round++) begin
       account_samples = 0;
       for (int port = 0; port < 64; port++)
         for (int k = 0; k < 3; k++)
@@ -241,11 +242,12 @@
     end
     release_core_reset();
     core_cycles(16);
-    repeat (40) begin
+    // Every kind on every port, each kind on its own cycles
+    for (int cycle = 0; cycle < 42; cycle++) begin
       for (int port = 0; port < 64; port++)
         if (random.chance(50)) begin
           int unsigned kind;
-          kind = random.below(2);
+          kind = (cycle + port) % 3;
           post_event(port, 2'(kind), fpin_binning::value_for_bin(target_bins[port][kind], random));
           offered[port][kind]++;
         end
@@ -253,14 +255,13 @@
     end
     account_samples = 1;
     wait_clears(0);
-    for (int i = 0; i < 16; i++) begin
-      int unsigned     port;
+    for (int port = 0; port < 64; port++) begin
       longint unsigned total_offered;
-      port          = 4 * i + random.below(4);
       total_offered = offered[port][0] + offered[port][1] + offered[port][2];
       reg_expect(port_address(port, PORT_DROP_COUNT), 32'(total_offered), $sformatf("port %0d drops during the bank clear", port));
-      for (int k = 0; k < 2; k++)
-        check_bin(port, target_bins[port][k]);
+      if (port % 4 == seed % 4)
+        for (int k = 0; k < 3; k++)
+          check_bin(port, target_bins[port][k]);
     end
 
     // Conservation again after the clear, the drops of the clear included

@@ -182,6 +182,7 @@
         if (login % 5 == 0 || login == 15) begin
           reg_expect(record_address(16 * armed[i] + login, 0), 0, "record word 0 after the core reset");
           reg_expect(record_address(16 * armed[i] + login, 1), 0, "record word 1 after the core reset");
+          reg_expect(record_address(16 * armed[i] + login, 3), 0, "record word 3 after the core reset");
           reg_expect(pace_address(16 * armed[i] + login), 0, "pacing entry after the core reset");
         end
     for (int i = 0; i < 8; i++)
@@ -198,6 +199,106 @@
     core_reset_in_descriptor(1);
     note($sformatf("%0d descriptors cut by a core reset, %0d beats that did not start a descriptor, %0d first beats repeated",
                    cut_by_reset, malformed, first_repeated));
+
+    partition_reads_at_release();
+    writes_during_table_clear();
+  endtask
+
+  // Reads around the end of a core reset. The counts are not cleared in the
+  // task that raises them, because Verilator 5.046 then reads them as zero
+  // after its loop.
+  int unsigned release_reads_answered = 0;
+  int unsigned release_reads_refused  = 0;
+
+  // A read of PART_STATUS accepted in each core cycle around the end of a core
+  // reset is refused, or answered once with its own value: CLEAR_BUSY, as the
+  // bank clear has just begun. The first sample on the bin at index 0 of each
+  // lane then counts once.
+  task partition_reads_at_release();
+    for (int p = 0; p < 4; p++)
+      for (int offset = 0; offset < 14; offset++) begin
+        axi_result_t result;
+        assert_core_reset();
+        core_cycles(CORE_RESET_MIN);
+        fork
+          begin
+            core_cycles(6);
+            release_core_reset();
+          end
+        join_none
+        core_cycles(offset);
+        axi_read(part_address(p, PART_STATUS), result);
+        if (!result.done)
+          fail($sformatf("PART_STATUS of partition %0d read %0d cycles into the end of a core reset did not complete", p, offset));
+        else if (result.resp === SLVERR && result.data === 0)
+          release_reads_refused++;
+        else if (result.resp === OKAY && result.data === 32'h1)
+          release_reads_answered++;
+        else
+          fail($sformatf("PART_STATUS of partition %0d read %0d cycles into the end of a core reset answered %02b data %08h, expected SLVERR and 0 or OKAY and 1",
+                         p, offset, result.resp, result.data));
+        core_cycles(24);
+      end
+    note($sformatf("partition reads around the end of a core reset: %0d refused, %0d answered",
+                   release_reads_refused, release_reads_answered));
+    if (release_reads_answered == 0 || release_reads_refused == 0)
+      fail("partition reads around the end of a core reset were not both refused and answered");
+    wait_clears(0);
+
+    for (int p = 0; p < 4; p++) begin
+      post_event(16 * p, 2'd0, 22'd0);
+      post_event(16 * p + 1, 2'd0, 22'd0);
+      @(posedge clk_core);
+      post_event(16 * p, 2'd1, 22'd0);
+      @(posedge clk_core);
+      post_event(16 * p, 2'd2, 22'd0);
+      @(posedge clk_core);
+    end
+    settle_samples();
+    for (int p = 0; p < 4; p++) begin
+      check_bin(16 * p, 0);
+      check_bin(16 * p + 1, 0);
+      check_bin(16 * p, 64);
+      check_bin(16 * p, 96);
+    end
+  endtask
+
+  // Register writes, the record staging register's among them, while the
+  // table clear runs leave every record and pacing entry zero
+  task writes_during_table_clear();
+    logic [31:0] status;
+    int unsigned writes;
+    int unsigned device;
+    pulse_core_reset(CORE_RESET_MIN);
+    core_cycles(8);
+    writes = 0;
+    device = random.below(1024);
+    do begin
+      case (writes % 4)
+        0: reg_write(top_address(TOP_LI_THRESHOLD), random.next() | 32'h8000_0001);
+        1: reg_write(record_address(device, 0), random.next() | 32'h0100_0001);
+        2: reg_write(part_address(writes % 3, PART_CZ_WARN), random.next() | 32'h1);
+        default: reg_write(record_address(device, 1 + writes % 2), random.next() | 32'h1);
+      endcase
+      writes++;
+      reg_read(top_address(TOP_STATUS), status);
+    end while (status[0] === 1'b1 && writes < 64);
+    note($sformatf("%0d register writes during the table clear", writes));
+    staging_known = 0;
+    scoreboard.fields.li_threshold_time = 0;
+    if (writes < 4)
+      fail($sformatf("only %0d register writes fit in the table clear", writes));
+    wait_clears(0);
+    for (int row = 255; row >= 192; row -= 9)
+      for (int m = 0; m < 4; m++)
+        for (int w = 0; w < 4; w++)
+          reg_expect(record_address(4 * row + m, w), 0, $sformatf("device %0d record word %0d after writes during the table clear", 4 * row + m, w));
+    for (int i = 0; i < 8; i++) begin
+      int unsigned other;
+      other = random.below(1024);
+      reg_expect(record_address(other, 3), 0, $sformatf("device %0d record word 3 after writes during the table clear", other));
+      reg_expect(pace_address(other), 0, $sformatf("device %0d pacing entry after writes during the table clear", other));
+    end
   endtask
 
   // The receiver shares the core reset; a cut descriptor must leave nothing behind

@@ -53,4 +53,28 @@ package fpin_macro_log_pkg;
     return -1;
   endfunction
 
+  // Lane of a logged write, from the u_lane<N> scope in its path
+  function automatic int lane_of(string instance_path);
+    for (int i = 0; i + 6 < instance_path.len(); i++)
+      if (instance_path.substr(i, i + 5) == "u_lane") begin
+        byte digit;
+        digit = instance_path[i + 6];
+        if (digit >= "0" && digit <= "3")
+          return digit - "0";
+      end
+    return -1;
+  endfunction
+
+  // Macro of a logged write within its bank, 0 for u_ram_a and 1 for u_ram_b
+  function automatic int macro_of(string instance_path);
+    for (int i = 0; i + 6 < instance_path.len(); i++)
+      if (instance_path.substr(i, i + 5) == "u_ram_") begin
+        if (instance_path[i + 6] == "a")
+          return 0;
+        if (instance_path[i + 6] == "b")
+          return 1;
+      end
+    return -1;
+  endfunction
+
 endpackage
