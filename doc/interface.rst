@@ -384,7 +384,16 @@ cycle on one lane never drops.
 
 The sample-to-write latency is four cycles. With cycle 0 the rising edge that
 captures a valid sample at ``ll_ev_valid``, an uncontended sample is written
-into its bin at edge 4. It may never exceed seven cycles.
+into its bin at edge 4. It may never exceed seven cycles while uncontended.
+
+Under load a sample also waits for the other queues of its lane. It needs one
+turn of its queue for each sample ahead of it and one for itself, at most
+``EVENT_QUEUE_DEPTH`` (``D``) turns, and the lane serves each of its other
+``Q`` - 1 queues at most once before each turn. A sample is thus written by
+edge ``D*Q + 3`` after its capture, later by one cycle for each bin access
+that takes a slot of its lane meanwhile. With ``D`` = 2 the bound is 19
+cycles on lanes 0 and 1 and 35 on lanes 2 and 3, which a lane with every queue
+full reaches.
 
 5.3 Link error counters
 -----------------------
@@ -435,7 +444,10 @@ carries its port's state when it leaves: the link error counter for bits 0
 to 5, the level of the latest period end and ``LAST_PERIOD`` for bits 6 and 7.
 A round robin over the 128 bits sends one notification per cycle while a
 credit is left, and clears the bit. The order between bits is free, and every
-set bit is sent.
+set bit is sent. While a bit is set, at most ``n*P - 1`` other notifications
+of its partition are sent before it, where ``P`` is the number of ports with a
+bit set meanwhile and ``n`` the number of bits of its own port set meanwhile,
+so at most 127.
 
 One event that flags three link error types at their thresholds thus gives
 three notifications.

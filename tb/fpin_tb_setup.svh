@@ -75,6 +75,7 @@
     congestion.reset_all();
     devices.clear();
     scoreboard.clear_fields();
+    scoreboard.restart_order();
     staging_known = 0;
     pace_interval = 0;
   endfunction
