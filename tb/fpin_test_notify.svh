@@ -256,8 +256,6 @@
   // Scan under continuous errors
   // =========================================================================
 
-  localparam int unsigned LE_SATURATED = 65_535;
-
   // One error of every type on every port in each of a number of cycles
   task error_stream(int unsigned cycles);
     repeat (cycles) begin
@@ -309,7 +307,7 @@
     set_ntf_enable(1);
 
     // About 130 notifications of each partition, four partitions sharing one
-    // lookup of some 12 cycles each
+    // lookup of at most 12 cycles each
     stream_cycles = 130 * 4 * 12;
     error_stream(stream_cycles);
     wait_descriptors_idle();
@@ -370,6 +368,8 @@
   // =========================================================================
   // Counters past saturation
   // =========================================================================
+
+  localparam int unsigned LE_SATURATED = 65_535;
 
   // Counters and pending bits of a port after a number of errors of each type
   task check_saturating_port(int unsigned port, longint unsigned errors, logic [15:0] thresholds [6], string what);
