@@ -30,11 +30,17 @@
   // at the rising edge after
   task post_event(int unsigned port, logic [1:0] kind, logic [21:0] value);
     drive_point();
+    post_event_now(port, kind, value);
+  endtask
+
+  // The same without the wait for the drive point, for loops that post many
+  // events in one cycle after one call of drive_point
+  function void post_event_now(int unsigned port, logic [1:0] kind, logic [21:0] value);
     if (next_valid[port])
       fail($sformatf("bench posted two events for port %0d in one cycle", port));
     next_valid[port] = 1;
     next_word[port]  = {kind, value};
-  endtask
+  endfunction
 
   // Events of the next cycle, called by the top at each falling edge
   function void apply_events(longint unsigned cycle, output logic [63:0] valid, inout logic [1535:0] data);

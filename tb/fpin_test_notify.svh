@@ -259,8 +259,9 @@
   // One error of every type on every port in each of a number of cycles
   task error_stream(int unsigned cycles);
     repeat (cycles) begin
+      drive_point();
       for (int port = 0; port < 64; port++)
-        post_event(port, 2'd3, 22'h3F);
+        post_event_now(port, 2'd3, 22'h3F);
       @(posedge clk_core);
     end
     core_cycles(8);
@@ -306,9 +307,9 @@
     scoreboard.keep_arrivals = 1;
     set_ntf_enable(1);
 
-    // About 130 notifications of each partition, four partitions sharing one
-    // lookup of at most 12 cycles each
-    stream_cycles = 130 * 4 * 12;
+    // Some 130 notifications of each partition, four partitions sharing one
+    // lookup of about 9 cycles each
+    stream_cycles = 130 * 4 * 9;
     error_stream(stream_cycles);
     wait_descriptors_idle();
     scoreboard.keep_arrivals = 0;

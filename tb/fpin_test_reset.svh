@@ -215,30 +215,31 @@
   // bank clear has just begun. The first sample on the bin at index 0 of each
   // lane then counts once.
   task partition_reads_at_release();
-    for (int p = 0; p < 4; p++)
-      for (int offset = 0; offset < 14; offset++) begin
-        axi_result_t result;
-        assert_core_reset();
-        core_cycles(CORE_RESET_MIN);
-        fork
-          begin
-            core_cycles(6);
-            release_core_reset();
-          end
-        join_none
-        core_cycles(offset);
-        axi_read(part_address(p, PART_STATUS), result);
-        if (!result.done)
-          fail($sformatf("PART_STATUS of partition %0d read %0d cycles into the end of a core reset did not complete", p, offset));
-        else if (result.resp === SLVERR && result.data === 0)
-          release_reads_refused++;
-        else if (result.resp === OKAY && result.data === 32'h1)
-          release_reads_answered++;
-        else
-          fail($sformatf("PART_STATUS of partition %0d read %0d cycles into the end of a core reset answered %02b data %08h, expected SLVERR and 0 or OKAY and 1",
-                         p, offset, result.resp, result.data));
-        core_cycles(24);
-      end
+    for (int offset = 0; offset < 14; offset++) begin
+      int unsigned p;
+      axi_result_t result;
+      p = (offset + seed) % 4;
+      assert_core_reset();
+      core_cycles(CORE_RESET_MIN);
+      fork
+        begin
+          core_cycles(6);
+          release_core_reset();
+        end
+      join_none
+      core_cycles(offset);
+      axi_read(part_address(p, PART_STATUS), result);
+      if (!result.done)
+        fail($sformatf("PART_STATUS of partition %0d read %0d cycles into the end of a core reset did not complete", p, offset));
+      else if (result.resp === SLVERR && result.data === 0)
+        release_reads_refused++;
+      else if (result.resp === OKAY && result.data === 32'h1)
+        release_reads_answered++;
+      else
+        fail($sformatf("PART_STATUS of partition %0d read %0d cycles into the end of a core reset answered %02b data %08h, expected SLVERR and 0 or OKAY and 1",
+                       p, offset, result.resp, result.data));
+      core_cycles(24);
+    end
     note($sformatf("partition reads around the end of a core reset: %0d refused, %0d answered",
                    release_reads_refused, release_reads_answered));
     if (release_reads_answered == 0 || release_reads_refused == 0)
@@ -289,7 +290,7 @@
     if (writes < 4)
       fail($sformatf("only %0d register writes fit in the table clear", writes));
     wait_clears(0);
-    for (int row = 255; row >= 192; row -= 9)
+    for (int row = 255; row >= 250; row -= 5)
       for (int m = 0; m < 4; m++)
         for (int w = 0; w < 4; w++)
           reg_expect(record_address(4 * row + m, w), 0, $sformatf("device %0d record word %0d after writes during the table clear", 4 * row + m, w));

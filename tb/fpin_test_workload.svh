@@ -213,8 +213,9 @@
       int unsigned tag;
       kind = cycle % 3;
       tag  = (kind == 0) ? (cycle / 3) % 64 : (cycle / 3) % 32;
+      drive_point();
       for (int port = 0; port < 64; port++)
-        post_event(port, 2'(kind), fpin_binning::value_for_bin((kind == 0) ? tag : 32 + 32 * kind + tag, random));
+        post_event_now(port, 2'(kind), fpin_binning::value_for_bin((kind == 0) ? tag : 32 + 32 * kind + tag, random));
       @(posedge clk_core);
       offered_at[kind][cycle / 3] = capture_cycle[0];
     end
