@@ -276,7 +276,10 @@
     device = random.below(1024);
     do begin
       case (writes % 4)
-        0: reg_write(top_address(TOP_LI_THRESHOLD), random.next() | 32'h8000_0001);
+        0: begin
+          scoreboard.fields.li_threshold_time = random.next() | 32'h8000_0001;
+          reg_write(top_address(TOP_LI_THRESHOLD), scoreboard.fields.li_threshold_time);
+        end
         1: reg_write(record_address(device, 0), random.next() | 32'h0100_0001);
         2: reg_write(part_address(writes % 3, PART_CZ_WARN), random.next() | 32'h1);
         default: reg_write(record_address(device, 1 + writes % 2), random.next() | 32'h1);
@@ -286,7 +289,6 @@
     end while (status[0] === 1'b1 && writes < 64);
     note($sformatf("%0d register writes during the table clear", writes));
     staging_known = 0;
-    scoreboard.fields.li_threshold_time = 0;
     if (writes < 4)
       fail($sformatf("only %0d register writes fit in the table clear", writes));
     wait_clears(0);
