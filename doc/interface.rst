@@ -388,12 +388,12 @@ into its bin at edge 4. It may never exceed seven cycles while uncontended.
 
 Under load a sample also waits for the other queues of its lane. It needs one
 turn of its queue for each sample ahead of it and one for itself, at most
-``EVENT_QUEUE_DEPTH`` (``D``) turns, and the lane serves each of its other
-``Q`` - 1 queues at most once before each turn. A sample is thus written by
-edge ``D*Q + 3`` after its capture, later by one cycle for each bin access
-that takes a slot of its lane meanwhile. With ``D`` = 2 the bound is 19
-cycles on lanes 0 and 1 and 35 on lanes 2 and 3, which a lane with every queue
-full reaches.
+``EVENT_QUEUE_DEPTH`` (``D``) turns, and before each turn the lane serves each
+of its other queues at most once, ``Q`` - 1 of them with ``Q`` the lane's
+queues in the table above. A sample is thus written by edge ``D*Q + 3`` after
+its capture, later by one cycle for each bin access that takes a slot of its
+lane meanwhile. With ``D`` = 2 the bound is 19 cycles on lanes 0 and 1 and 35
+on lanes 2 and 3, which a lane with every queue full reaches.
 
 5.3 Link error counters
 -----------------------
