@@ -41,9 +41,12 @@ with ``CTRL.NTF_ENABLE`` at 0, so no partition holds a credit. One type's
 per partition are read just below and at both thresholds, and 64 to 127
 errors past saturation. With ``NTF_ENABLE`` back at 1 every port sends six
 notifications, and the descriptor of each must carry 65,535. The counters
-then read 0. Mutant 4 failed at the last read::
+then read 0. Mutant 4 failed at the read of partition 0's filler port, which
+was port 4, and in the descriptors of local port 4 of every partition::
 
    BENCH FAIL at core cycle 92438: saturated: port 4 LE_COUNT01 at d280 reads fffffbff, expected ffffffff
+   BENCH FAIL at core cycle 101758: port 20 type 0: 1 descriptors with counts adding up to 64511,
+       expected one of 65535
 
 A port delivers one event per cycle, so the phase cannot be shorter than the
 65,535 cycles of its stream. It took 78,540 cycles in all, some 10 s of the
