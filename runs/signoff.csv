@@ -3,32 +3,32 @@ fpin_part,bench_sample_to_write_cycles,4
 fpin_part,bench_updates_per_cycle,4
 fpin_part,bench_workload_window_end_ns,2876.5
 fpin_part,bench_workload_window_start_ns,524.5
-fpin_part,cell_area_um2,4679.06
+fpin_part,cell_area_um2,4681.42
 fpin_part,core_area_um2,9835.43
 fpin_part,die_area_um2,10269.5
 fpin_part,excepted_endpoints,8
 fpin_part,exceptions,4
-fpin_part,hold_slack_ns,0.012775
+fpin_part,hold_slack_ns,0.013627
 fpin_part,period_ns,1.176
-fpin_part,power_mw,23.9541
-fpin_part,setup_slack_ns,0.059498
+fpin_part,power_mw,23.9658
+fpin_part,setup_slack_ns,0.07835
 fpin_part,synth_cells,28935
 fpin_part,timed_endpoints,24516
-fpin_part,wire_length_um,219185
+fpin_part,wire_length_um,218848
 fpin_top,bench_sample_to_write_cycles,4
 fpin_top,bench_updates_per_cycle,4
 fpin_top,bench_workload_window_end_ns,2876.5
 fpin_top,bench_workload_window_start_ns,524.5
-fpin_top,cell_area_um2,2622.45
+fpin_top,cell_area_um2,2744.25
 fpin_top,core_area_um2,65633
 fpin_top,die_area_um2,65633
 fpin_top,excepted_endpoints,48
 fpin_top,exceptions,12
-fpin_top,hold_slack_ns,0.008415
+fpin_top,hold_slack_ns,0.008032
 fpin_top,max_delays_ns,13.528
 fpin_top,period_ns,1.176
-fpin_top,power_mw,124.464
-fpin_top,setup_slack_ns,0.139918
+fpin_top,power_mw,124.582
+fpin_top,setup_slack_ns,0.211696
 fpin_top,synth_cells,8778
 fpin_top,timed_endpoints,21754
-fpin_top,wire_length_um,258183
+fpin_top,wire_length_um,269150
