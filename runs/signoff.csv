@@ -1,4 +1,7 @@
 name,figure,value
+fpin_part,bench_full_load_wait_coarse_cycles,35
+fpin_part,bench_full_load_wait_frame_cycles,19
+fpin_part,bench_ntf_scan_wait_max,95
 fpin_part,bench_sample_to_write_cycles,4
 fpin_part,bench_updates_per_cycle,4
 fpin_part,bench_workload_window_end_ns,2876.5
@@ -10,11 +13,14 @@ fpin_part,excepted_endpoints,8
 fpin_part,exceptions,4
 fpin_part,hold_slack_ns,0.013627
 fpin_part,period_ns,1.176
-fpin_part,power_mw,23.9658
+fpin_part,power_mw,24.8315
 fpin_part,setup_slack_ns,0.07835
 fpin_part,synth_cells,28935
 fpin_part,timed_endpoints,24516
 fpin_part,wire_length_um,218848
+fpin_top,bench_full_load_wait_coarse_cycles,35
+fpin_top,bench_full_load_wait_frame_cycles,19
+fpin_top,bench_ntf_scan_wait_max,95
 fpin_top,bench_sample_to_write_cycles,4
 fpin_top,bench_updates_per_cycle,4
 fpin_top,bench_workload_window_end_ns,2876.5
@@ -27,7 +33,7 @@ fpin_top,exceptions,12
 fpin_top,hold_slack_ns,0.008032
 fpin_top,max_delays_ns,13.528
 fpin_top,period_ns,1.176
-fpin_top,power_mw,124.582
+fpin_top,power_mw,124.602
 fpin_top,setup_slack_ns,0.211696
 fpin_top,synth_cells,8778
 fpin_top,timed_endpoints,21754
