@@ -41,8 +41,9 @@ Function checks (runs 36 and 37)
 After the bench phases of record 13, both levels ran lock, design, bench,
 coverage (top), mutants, gatesim, power and IR with ``--record`` at
 commit d9ed5a2. All passed. Gate-level simulation of the twelve runs took
-280 s at the top and 542 s at the partition, and the bench's twelve runs
-stayed under the 40 s that design.json gives them.
+280 s at the top and 542 s at the partition. The time of the twelve RTL
+runs was not read here; record 13 gives 38.3 s under the top's sign-off,
+against the 40 s that design.json gives them.
 
 The figures are given in the following table.
 
