@@ -17,14 +17,14 @@ logic, and runs ``clk_core`` at 850 MHz (1.176 ns) and ``clk_axi`` at
 425 MHz (2.352 ns). Its ports and registers are those of the interface
 specification.
 
-Every figure below names its source. Sign-off figures come from run 22
-(``fpin_part``) and run 23 (``fpin_top``), both SIGNOFF PASS, whose reports
-are ``build/signoff/fpin_part/report.json`` and
-``build/signoff/fpin_top/report.json``. Figures read from the hand-off views
-come from ``make handoff`` at commit ``79aa694`` on the same layouts (the GDS
-and DEF hashes equal those that runs 22 and 23 read). The memories have
-typical views only, derated by 10% at the slow and fast corners, so figures
-that rest on them are estimates and are marked so.
+Every figure below names its source. Sign-off figures come from runs 33
+(``fpin_part``) and 34 (``fpin_top``), the clean-clone ``make signoff`` of
+commit ``1a7a625``, whose reports are ``build/signoff/fpin_part/report.json``
+and ``build/signoff/fpin_top/report.json``. Figures read from the hand-off
+views come from ``make handoff`` at commit ``5238aae``, whose layouts commit
+``1a7a625`` rebuilds unchanged. The memories have typical views only, derated
+by 10% at the slow and fast corners, so figures that rest on them are
+estimates and are marked so.
 
 2 Deliverables
 ==============
@@ -41,23 +41,23 @@ integrator does with it.
 File                              Made by                             Use
 ================================  ==================================  =========================================
 ``fpin_top.gds``                  top's final stage, layout of        stream into the chip, with the
-                                  run 23                              partitions' GDS merged in and the
+                                  run 34                              partitions' GDS merged in and the
                                                                       memories to be added (section 2.3)
 ``fpin_top.lef``                  ``make handoff``, commit            place and route the chip around the
-                                  ``79aa694``                         block
+                                  ``5238aae``                         block
 ``fpin_top_slow.lib``,            ``make handoff``, commit            time the chip in functional mode at SS,
-``fpin_top_typical.lib``,         ``79aa694``, one session each       TT and FF
+``fpin_top_typical.lib``,         ``5238aae``, one session each       TT and FF
 ``fpin_top_fast.lib``
 ``fpin_top_shift_slow.lib``,      ``make handoff``, commit            time scan shift at the chip
-``fpin_top_shift_typical.lib``,   ``79aa694``, one session each
+``fpin_top_shift_typical.lib``,   ``5238aae``, one session each
 ``fpin_top_shift_fast.lib``
-``fpin_top.v``,                   final stages, layouts of runs 23    chip netlist, LVS, gate simulation and
-``fpin_part.v``                   and 22                              scan pattern generation
-``fpin_top.spef``,                final stages, layouts of runs 23    flat timing of the chip with the block's
-``fpin_part.spef``                and 22                              netlists (``read_spef -path`` for each
+``fpin_top.v``,                   final stages, layouts of runs 34    chip netlist, LVS, gate simulation and
+``fpin_part.v``                   and 33                              scan pattern generation
+``fpin_top.spef``,                final stages, layouts of runs 34    flat timing of the chip with the block's
+``fpin_part.spef``                and 33                              netlists (``read_spef -path`` for each
                                                                       partition copy)
 ``fpin_top_func.sdc``,            ``constraints/``, the files that    port budgets and exceptions of each mode
-``fpin_top_shift.sdc``            run 23 read
+``fpin_top_shift.sdc``            run 34 read
 ``check.txt``                     ``make handoff``                    what the content check found
 ``MANIFEST.txt``                  ``make handoff``                    size and sha256 of each file above, and
                                                                       the commit that wrote it
@@ -90,8 +90,8 @@ It checks the following:
 
 The views' timing figures were not compared here with a timing run on the
 netlists and SPEF, and LVS and DRC of the GDS are not run by ``make
-handoff``. Sign-off ran both on the same GDS in run 23, which passed with no
-DRC marker.
+handoff``. Sign-off ran both on the same GDS in run 34. Its DRC deck ran on
+135 of the die's 671 windows and found no violation.
 
 2.3 Open points of the views
 ----------------------------
@@ -109,7 +109,8 @@ The partitions' own views are written in functional mode, where their scan
 inputs carry hold arcs only. The shift views, and the top's sign-off in
 shift, therefore time no setup from ``scan_in[0]`` to ``scan_in[15]`` into the
 partitions. Those paths have the 10 ns shift period less the 3.0 ns outside
-delay, untimed.
+delay. The flat timing check (``make check-flat``) times the shift mode with
+both levels' netlists and parasitics, so they are timed there.
 
 The LEF's supply pins are cut down to the M9 stripes in the hand-off session.
 The power grid also leaves supply pins where its M1, M2, M6 and M8 shapes meet
@@ -144,23 +145,23 @@ part too, or it would join a first beat to the next descriptor.
 The Liberty views carry the latency from each clock pin to the registers,
 the partitions' included, as their minimum and maximum clock tree paths. The
 following table gives them at 0 ps input slew, rising edge, with the mean
-arrival at the port registers that sign-off measured in run 23.
+arrival at the port registers that sign-off measured in run 34.
 
 ========  ==========  =================  ========================  ==========================
 Corner    Clock       Liberty min (ps)   Liberty max (ps)          Mean at port registers (ps)
 ========  ==========  =================  ========================  ==========================
-SS        clk_core    310.1              383.3                     351.1
-SS        clk_axi     335.9              351.8                     354.0
-TT        clk_core    230.2              277.9                     260.1
-TT        clk_axi     252.9              265.0                     267.7
-FF        clk_core    184.8              224.8                     208.8
-FF        clk_axi     204.1              214.7                     217.2
+SS        clk_core    317.8              369.4                     351.6
+SS        clk_axi     335.4              356.3                     353.9
+TT        clk_core    236.6              276.0                     258.3
+TT        clk_axi     252.0              267.4                     265.9
+FF        clk_core    187.0              228.2                     205.0
+FF        clk_axi     203.6              216.2                     214.6
 ========  ==========  =================  ========================  ==========================
 
 The chip's tree must balance its own sinks against these latencies at the
-block's pins. Run 23 measured a port skew of 32.3 ps on ``clk_core`` and
-2.2 ps on ``clk_axi`` at SS, against 58.8 ps and 117.6 ps allowed, and a
-clock skew of 53.1 ps over the top's registers.
+block's pins. Run 34 measured a port skew of 12.1 ps on ``clk_core`` and
+5.4 ps on ``clk_axi`` at SS, against 58.8 ps and 117.6 ps allowed, and a
+clock skew of 28.4 ps over the top's registers.
 
 4 Pins and port budgets
 =======================
@@ -195,7 +196,7 @@ down to y = 64.0 um. The LEF gives every pin's shape.
 Port budgets count from the mean clock arrival at the port registers, with
 35 ps of setup and 8 ps of hold uncertainty. The outside delay is the chip's
 share of the period, and the block keeps the rest. The following table gives
-the functional budgets, which ``fpin_top_func.sdc`` sets and run 23 met.
+the functional budgets, which ``fpin_top_func.sdc`` sets and run 34 met.
 
 =======================  ========  ============  ============  ===========
 Ports                    Clock     Outside max   Outside min   Load
@@ -208,9 +209,9 @@ Ports                    Clock     Outside max   Outside min   Load
 
 In functional mode the scan ports carry hold checks only. In shift every port
 has an outside delay of 3.0 ns against a 10 ns period
-(``fpin_top_shift.sdc``). Run 23 found the worst output setup slack at
-290 ps (``els_desc_data[33]``, SS) and the worst output hold slack at 51 ps
-(``els_desc_data[31]``, FF).
+(``fpin_top_shift.sdc``). Run 34 found the worst output setup slack at
+298 ps (``els_desc_data[86]``, SS) and the worst output hold slack at 52 ps
+(``els_desc_data[28]``, FF).
 
 4.3 Link layer pin order
 ------------------------
@@ -238,7 +239,8 @@ The functional views give ``scan_en`` no arc (it is held low), the scan
 inputs hold arcs only, the resets setup arcs only, and ``axi_bresp[0]`` and
 ``axi_rresp[0]`` no arc, since both bits are always 0. The shift views give
 ``scan_en`` no arc (it is held high) and ``scan_in[0]`` to ``[15]`` hold arcs
-only (section 2.3). Every other input has setup and hold arcs and every other
+only (section 2.3), and treat the resets and both response bits as the
+functional views do. Every other input has setup and hold arcs and every other
 output a clock-to-output arc on its clock.
 
 5 Scan
@@ -247,9 +249,10 @@ output a clock-to-output arc on its clock.
 Scan is mux-D with ``scan_en`` high in shift, 20 chains in all. Chain
 ``4p+c`` is chain ``c`` of partition ``p`` and runs from ``scan_in[4p+c]`` to
 ``scan_out[4p+c]``. Chains 16 to 18 are the top's ``clk_core`` chains and
-chain 19 its ``clk_axi`` chain. The following table gives the chains as
-``make check-scan-top`` traced and shifted them through the final netlists
-in the hand-off build (SCAN PASS on all 20).
+chain 19 its ``clk_axi`` chain. The following table gives the chains as they
+run through the final netlists of ``make handoff`` at commit ``5238aae``,
+whose layouts commit ``1a7a625`` rebuilds unchanged. ``make check-scan-top``
+traces them and shifts data through them.
 
 ======================  =========  =====  =========
 Chains                  Clock      Flops  Inverting
@@ -269,23 +272,21 @@ The chains hold 25,515 flops, and the longest 1,345.
 The static IR limit of 3% per rail is shared as 1% inside each partition and
 2% from the top's M9 feed points. Each partition copy loads the top's grid
 with the power of its own sign-off workload. The following table gives the
-power and drop per rail from the workload runs (TT, functional mode, 0.70 V),
-with ``make check-ir-sum`` adding the two levels. All figures are estimates,
-because the memories' power rests on their typical views and the
-specification's per-macro figures.
+partition's drop per rail from its workload run (TT, functional mode,
+0.70 V), to which ``make check-ir-sum`` adds the top's drop from run 34. All
+figures are estimates, because the memories' power rests on their typical
+views and the specification's per-macro figures.
 
-=====  =========  =======  ==================  ============  =======  =====
-Rail   Power      Current  Partition (run 22)  Top (run 23)  Sum      Limit
-=====  =========  =======  ==================  ============  =======  =====
-VDD    124.5 mW   178 mA   0.356%              0.769%        1.125%   3%
-VSS    124.5 mW   178 mA   0.376%              0.770%        1.146%   3%
-=====  =========  =======  ==================  ============  =======  =====
+=====  ==================  =====
+Rail   Partition (run 33)  Limit
+=====  ==================  =====
+VDD    0.413%              1%
+VSS    0.415%              1%
+=====  ==================  =====
 
-Of the 124.5 mW, each partition copy draws 23.95 mW (run 22), of which its
-memories 21.1 mW, and the top's own cells and memories the remaining
-28.7 mW. The top's worst drop is 5.4 mV, under ``u_part0`` on VDD and
-``u_part2`` on VSS. The chip's grid must hold its own drop to the block's M9
-within the rest of the chip's budget.
+Each partition copy draws 24.83 mW (run 33), of which its memories 21.9 mW,
+and the top's own cells and memories draw 28.7 mW (run 34). The chip's grid
+must hold its own drop to the block's M9 within the rest of the chip's budget.
 
 7 Memories
 ==========
@@ -376,7 +377,8 @@ margins of 0 and 2 ps. Where a level misses them, it repairs the paths with
 sized cells and new buffers, routes again only the nets that it touched and
 extracts again, so that the final stage and the views start from the repaired
 layout. A layout that meets both margins passes unchanged. The figures of the
-build at commit ``5238aae`` (run 31) are given in the following table.
+build at commit ``5238aae`` (runs 31 and 32) are given in the following
+table.
 
 =====================================  ==============  ==============
 Figure                                 fpin_part       fpin_top
