@@ -36,3 +36,5 @@ run,level,stage,outline_um,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,not
 35,fpin_top,sign-off (all but bench),600 x 109,211.7,0,8.0,0,0,,17290,all layout timing and deck checks pass; goals need the bench
 36,fpin_part,sign-off (function),108 x 95,,,,,,,,bench mutants 29/30 and 20/20 gatesim power IR pass
 37,fpin_top,sign-off (function),600 x 109,,,,,,,,bench coverage mutants 29/30 and 20/20 gatesim power IR pass
+38,fpin_part,sign-off (clean clone),108 x 95,78.4,0,13.6,0,0,4681,32351,SIGNOFF PASS at 1a7a625
+39,fpin_top,sign-off (clean clone),600 x 109,211.7,0,8.0,0,0,2744,17290,FAIL: record power_mw 128.06 against 124.6 recorded with the partition's old power

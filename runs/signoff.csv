@@ -33,7 +33,7 @@ fpin_top,exceptions,12
 fpin_top,hold_slack_ns,0.008032
 fpin_top,max_delays_ns,13.528
 fpin_top,period_ns,1.176
-fpin_top,power_mw,124.602
+fpin_top,power_mw,128.065
 fpin_top,setup_slack_ns,0.211696
 fpin_top,synth_cells,8778
 fpin_top,timed_endpoints,21754
