@@ -17,12 +17,12 @@ logic, and runs ``clk_core`` at 850 MHz (1.176 ns) and ``clk_axi`` at
 425 MHz (2.352 ns). Its ports and registers are those of the interface
 specification.
 
-Every figure below names its source. Sign-off figures come from runs 33
-(``fpin_part``) and 34 (``fpin_top``), the clean-clone ``make signoff`` of
-commit ``1a7a625``, whose reports are ``build/signoff/fpin_part/report.json``
+Every figure below names its source. Sign-off figures come from runs 40
+(``fpin_part``) and 41 (``fpin_top``), the clean-clone ``make signoff`` of
+commit ``1a5f68b``, whose reports are ``build/signoff/fpin_part/report.json``
 and ``build/signoff/fpin_top/report.json``. Figures read from the hand-off
 views come from ``make handoff`` at commit ``5238aae``, whose layouts commit
-``1a7a625`` rebuilds unchanged. The memories have typical views only, derated
+``1a5f68b`` rebuilds unchanged. The memories have typical views only, derated
 by 10% at the slow and fast corners, so figures that rest on them are
 estimates and are marked so.
 
@@ -41,7 +41,7 @@ integrator does with it.
 File                              Made by                             Use
 ================================  ==================================  =========================================
 ``fpin_top.gds``                  top's final stage, layout of        stream into the chip, with the
-                                  run 34                              partitions' GDS merged in and the
+                                  run 41                              partitions' GDS merged in and the
                                                                       memories to be added (section 2.3)
 ``fpin_top.lef``                  ``make handoff``, commit            place and route the chip around the
                                   ``5238aae``                         block
@@ -51,13 +51,13 @@ File                              Made by                             Use
 ``fpin_top_shift_slow.lib``,      ``make handoff``, commit            time scan shift at the chip
 ``fpin_top_shift_typical.lib``,   ``5238aae``, one session each
 ``fpin_top_shift_fast.lib``
-``fpin_top.v``,                   final stages, layouts of runs 34    chip netlist, LVS, gate simulation and
-``fpin_part.v``                   and 33                              scan pattern generation
-``fpin_top.spef``,                final stages, layouts of runs 34    flat timing of the chip with the block's
-``fpin_part.spef``                and 33                              netlists (``read_spef -path`` for each
+``fpin_top.v``,                   final stages, layouts of runs 41    chip netlist, LVS, gate simulation and
+``fpin_part.v``                   and 40                              scan pattern generation
+``fpin_top.spef``,                final stages, layouts of runs 41    flat timing of the chip with the block's
+``fpin_part.spef``                and 40                              netlists (``read_spef -path`` for each
                                                                       partition copy)
 ``fpin_top_func.sdc``,            ``constraints/``, the files that    port budgets and exceptions of each mode
-``fpin_top_shift.sdc``            run 34 read
+``fpin_top_shift.sdc``            run 41 read
 ``check.txt``                     ``make handoff``                    what the content check found
 ``MANIFEST.txt``                  ``make handoff``                    size and sha256 of each file above, and
                                                                       the commit that wrote it
@@ -90,7 +90,7 @@ It checks the following:
 
 The views' timing figures were not compared here with a timing run on the
 netlists and SPEF, and LVS and DRC of the GDS are not run by ``make
-handoff``. Sign-off ran both on the same GDS in run 34. Its DRC deck ran on
+handoff``. Sign-off ran both on the same GDS in run 41. Its DRC deck ran on
 135 of the die's 671 windows and found no violation.
 
 2.3 Open points of the views
@@ -145,7 +145,7 @@ part too, or it would join a first beat to the next descriptor.
 The Liberty views carry the latency from each clock pin to the registers,
 the partitions' included, as their minimum and maximum clock tree paths. The
 following table gives them at 0 ps input slew, rising edge, with the mean
-arrival at the port registers that sign-off measured in run 34.
+arrival at the port registers that sign-off measured in run 41.
 
 ========  ==========  =================  ========================  ==========================
 Corner    Clock       Liberty min (ps)   Liberty max (ps)          Mean at port registers (ps)
@@ -196,7 +196,7 @@ down to y = 64.0 um. The LEF gives every pin's shape.
 Port budgets count from the mean clock arrival at the port registers, with
 35 ps of setup and 8 ps of hold uncertainty. The outside delay is the chip's
 share of the period, and the block keeps the rest. The following table gives
-the functional budgets, which ``fpin_top_func.sdc`` sets and run 34 met.
+the functional budgets, which ``fpin_top_func.sdc`` sets and run 41 met.
 
 =======================  ========  ============  ============  ===========
 Ports                    Clock     Outside max   Outside min   Load
@@ -251,7 +251,7 @@ Scan is mux-D with ``scan_en`` high in shift, 20 chains in all. Chain
 ``scan_out[4p+c]``. Chains 16 to 18 are the top's ``clk_core`` chains and
 chain 19 its ``clk_axi`` chain. The following table gives the chains as they
 run through the final netlists of ``make handoff`` at commit ``5238aae``,
-whose layouts commit ``1a7a625`` rebuilds unchanged. ``make check-scan-top``
+whose layouts commit ``1a5f68b`` rebuilds unchanged. ``make check-scan-top``
 traces them and shifts data through them.
 
 ======================  =========  =====  =========
@@ -271,22 +271,24 @@ The chains hold 25,515 flops, and the longest 1,345.
 
 The static IR limit of 3% per rail is shared as 1% inside each partition and
 2% from the top's M9 feed points. Each partition copy loads the top's grid
-with the power of its own sign-off workload. The following table gives the
-partition's drop per rail from its workload run (TT, functional mode,
-0.70 V), to which ``make check-ir-sum`` adds the top's drop from run 34. All
+with the power of its own sign-off workload. The following table gives each
+level's drop per rail from its workload run (TT, functional mode, 0.70 V)
+and their sum from ``make check-ir-sum`` in the same ``make signoff``. All
 figures are estimates, because the memories' power rests on their typical
 views and the specification's per-macro figures.
 
-=====  ==================  =====
-Rail   Partition (run 33)  Limit
-=====  ==================  =====
-VDD    0.413%              1%
-VSS    0.415%              1%
-=====  ==================  =====
+=====  ==================  ============  =======  =====
+Rail   Partition (run 40)  Top (run 41)  Sum      Limit
+=====  ==================  ============  =======  =====
+VDD    0.413%              0.797%        1.210%   3%
+VSS    0.415%              0.798%        1.214%   3%
+=====  ==================  ============  =======  =====
 
-Each partition copy draws 24.83 mW (run 33), of which its memories 21.9 mW,
-and the top's own cells and memories draw 28.7 mW (run 34). The chip's grid
-must hold its own drop to the block's M9 within the rest of the chip's budget.
+The block draws 128.06 mW in all (run 41), of which each partition copy
+24.83 mW (run 40, with its memories 21.9 mW), and the top's own cells and
+memories the remaining 28.7 mW. The top's worst drop is 5.6 mV. The chip's
+grid must hold its own drop to the block's M9 within the rest of the chip's
+budget.
 
 7 Memories
 ==========

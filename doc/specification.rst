@@ -238,39 +238,39 @@ the measured counts at synthesis and after routing, both at
 ``EVENT_QUEUE_DEPTH`` 2, from ``scripts/unit_cells.py``. A register belongs
 to its unit by name, and a logic cell to the unit of the first register in
 its fan-out, so the binning logic counts with the queues that it feeds.
-The figures come from the build of commit ``f9db844`` (runs 27 and 28).
+The figures come from the release run at commit ``1a5f68b`` (runs 40 and 41).
 
 =====================================  ======  ==========  ======
 Partition unit                         Plan    Synthesis   Routed
 =====================================  ======  ==========  ======
-ingress, binning and event queues      5,900   5,089       5,009
-lane arbiters and histogram banks      4,000   2,242       2,219
-link error counters                    6,500   7,387       7,377
-credit-stall and peer monitors         5,000   6,954       6,846
-notifications, registers, clear        3,600   7,120       7,057
+ingress, binning and event queues      5,900   5,089       5,000
+lane arbiters and histogram banks      4,000   2,242       2,172
+link error counters                    6,500   7,387       7,376
+credit-stall and peer monitors         5,000   6,954       6,816
+notifications, registers, clear        3,600   7,120       6,982
 logic that reaches only ports                  142         146
 port buffers                           550                 546
-hold buffers                           1,000               1,419
-timing repair buffers                                      1,431
-clock tree                                                 184
-total                                  26,550  28,934      32,234
+hold buffers                           1,000               1,540
+timing repair buffers                                      1,596
+clock tree                                                 177
+total                                  26,550  28,934      32,351
 =====================================  ======  ==========  ======
 
 =====================================  ======  ==========  ======
 Top unit                               Plan    Synthesis   Routed
 =====================================  ======  ==========  ======
-AXI slave, hand-off and resets         1,500   802         847
+AXI slave, hand-off and resets         1,500   802         842
 registers and time base                1,500   729         696
 notification merge                     800     1,107       1,109
-device lookup and pacing               4,500   2,427       2,426
-descriptor build and FIFO              4,000   2,997       2,997
-partition access                       1,200   244         253
+device lookup and pacing               4,500   2,427       2,435
+descriptor build and FIFO              4,000   2,997       3,002
+partition access                       1,200   244         252
 logic that reaches only ports                  472         466
 port buffers                           2,000               1,958
 repair buffers and corridor repeaters  1,000               2,444
-hold buffers                           1,200               3,662
-clock tree                                                 163
-total                                  17,700  8,778       17,021
+hold buffers                           1,200               3,873
+clock tree                                                 213
+total                                  17,700  8,778       17,290
 =====================================  ======  ==========  ======
 
 The estimate was low for the units that hold state for every port and read
@@ -284,7 +284,7 @@ The top's own logic came in under its estimate, but the hold buffers on the
 partitions' and macros' inputs at the fast corner and the repeaters on the
 corridor buses more than doubled it. At all levels this gives 124,490 logic
 cells as sign-off counts them (four partitions of 28,930 and a top of 8,770)
-and 145,957 placed cells.
+and 146,694 placed cells.
 
 ``EVENT_QUEUE_DEPTH`` (2 to 6, planned 4) moves size most and is set to 2,
 the end of its range nearest the planned size. The update rate does not
@@ -440,14 +440,14 @@ flavour of every other cell by slack, and take RVT
 wherever timing allows, since RVT leaks least. SLVT is used only where timing needs it, for at most
 35% of cells, to stay within the chip's leakage budget. No limit applies to
 RVT or LVT. ``make check-vt`` counts the flavours on the routed layouts. The
-build of commit ``f9db844`` gave the following shares.
+release run at commit ``1a5f68b`` gave the following shares.
 
 ==========  =======  ======  ======  ======
 Level       Cells    LVT     RVT     SLVT
 ==========  =======  ======  ======  ======
-fpin_part   32,234   3.4%    94.9%   1.8%
-fpin_top    17,021   4.0%    92.7%   3.3%
-all levels  145,957  3.4%    94.6%   1.9%
+fpin_part   32,351   2.9%    95.2%   1.9%
+fpin_top    17,290   4.3%    92.5%   3.2%
+all levels  146,694  3.1%    94.9%   2.1%
 ==========  =======  ======  ======  ======
 
 9.5 Clock slew

@@ -53,6 +53,12 @@ hold WNS, fast (ps)                13.2       13.7       8.1        8.2
 cells without taps and fill        32,230     32,347     17,019     17,288
 =================================  =========  =========  =========  =========
 
+The partition's global route ends with one track of overflow on M3 near
+the bank row (x 93.5, y 70.7 um, 110% of what detailed routing can fill at
+one gcell), as the layout of run 28 did before the change (109%). Detailed
+routing clears it with no violation. Earlier rows of the runs table give 0
+for the partition, and the cause was not traced further.
+
 The "before" slews were read at 4 threads on a layout whose final DEF was
 byte for byte that of the 8-thread build. The check's bad inputs (a 30 ps
 limit, no limit, a virtual clock only and an empty parasitics file) each

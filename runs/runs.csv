@@ -29,12 +29,14 @@ run,level,stage,outline_um,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,not
 28,fpin_part,post-route repair,108 x 95,52.0,0,13.2,,0,,,no repair needed; fpin_top likewise (127.9 and 8.1 ps)
 29,fpin_part,post-route repair,108 x 95,51.7,0,20.0,,0,,,trial at a 20 ps hold margin; 1008 hold buffers routed clean
 30,fpin_top,own check,600 x 109,,,,,,,,port skew check now reads its extraction; P2 and P3 4.0 and 5.6 ps from the mean at SS
-31,fpin_part,final,108 x 95,71.5,0,13.7,,0,,32347,clock-path slew limit 75 ps; worst tree pin 54.7 ps at SS
+31,fpin_part,final,108 x 95,71.5,0,13.7,1,0,,32347,clock-path slew limit 75 ps; worst tree pin 54.7 ps at SS
 32,fpin_top,final,600 x 109,207.5,0,8.2,0,0,,17288,clock-path slew limit 75 ps; memory clock buffers; worst tree pin 62.5 ps at SS
 33,fpin_top,sign-off (layout checks),600 x 109,,,,,,,,FAIL: DEF with a soft partial blockage unreadable; blockage removed after placement
 34,fpin_part,sign-off (all but bench),108 x 95,78.4,0,13.6,,0,,32351,all layout timing and deck checks pass; goals need the bench
 35,fpin_top,sign-off (all but bench),600 x 109,211.7,0,8.0,0,0,,17290,all layout timing and deck checks pass; goals need the bench
 36,fpin_part,sign-off (function),108 x 95,,,,,,,,bench mutants 29/30 and 20/20 gatesim power IR pass
 37,fpin_top,sign-off (function),600 x 109,,,,,,,,bench coverage mutants 29/30 and 20/20 gatesim power IR pass
-38,fpin_part,sign-off (clean clone),108 x 95,78.4,0,13.6,0,0,4681,32351,SIGNOFF PASS at 1a7a625
+38,fpin_part,sign-off (clean clone),108 x 95,78.4,0,13.6,1,0,4681,32351,SIGNOFF PASS at 1a7a625
 39,fpin_top,sign-off (clean clone),600 x 109,211.7,0,8.0,0,0,2744,17290,FAIL: record power_mw 128.06 against 124.6 recorded with the partition's old power
+40,fpin_part,sign-off (release),108 x 95,78.4,0,13.6,1,0,4681,32351,SIGNOFF PASS in one make signoff from a fresh clone of 1a5f68b
+41,fpin_top,sign-off (release),600 x 109,211.7,0,8.0,0,0,2744,17290,SIGNOFF PASS in the same run; make checks pass

@@ -10,75 +10,75 @@ on ASAP7 at 850 MHz as four hardened partitions (`fpin_part`) under a top
 
 ![fpin_top routed](doc/img/fpin_top_routed.png)
 
-The routed top of 600 x 109 um: the four partitions as abstracts, with the
-record and pacing memories and the top logic in the center (run 17, drawn by
-`flow/picture.tcl`).
-
-## Targets and results
-
-**Both levels are signed off.** The machine's `signoff` command gave SIGNOFF
-PASS for `fpin_part` (run 22) and then for `fpin_top` (run 23), and the
-project's own checks (`make checks`) pass on the same layouts.
-
-The following table gives the targets against the measured results, each
-with the run in `runs/` that measured it. Sign-off figures are from
-runs 22 and 23, made on commit `dcc8aca` with the layouts that a clean clone
-rebuilt with the same DEF and netlists.
-
-| Target | Limit | fpin_part | fpin_top | Run |
-|---|---|---|---|---|
-| `clk_core` setup slack at SS, extracted, both modes | >= 0 at 850 MHz | +59.5 ps | +139.9 ps | 22, 23 |
-| Hold slack at FF, extracted, both modes | >= 0 | +12.8 ps | +8.4 ps | 22, 23 |
-| Flat setup at SS and hold at FF across the hierarchy, both modes | >= 0 | | +59.2 ps, +8.4 ps | own check |
-| Updates per cycle per partition (bench) | at least 4.00 | 4.00 | 4.00 | 22, 23 |
-| Sample-to-write latency (bench) | at most 7 cycles | 4 | 4 | 22, 23 |
-| Histogram register map | unchanged | `regmap` run passes | | 22, 23 |
-| Static IR drop | 1% + 2% = 3% per rail | 0.38% | 0.77%, 1.15% with the partition's on the worse rail | 22, 23, own check |
-| SLVT share of cells | at most 35% | 1.8% | 1.7% (whole block) | own check |
-| Channels between partitions | at most 12 um | | 8.0 to 9.2 um | own check |
-| Router and DRC violations | 0 | 0 | 0 | 22, 23 |
-| Clock slew at registers, TT | at most 60 ps | 42.7 ps | 43.5 ps | 22, 23 |
-| Cells, first synthesis | 25,000 and 16,000 planned | 28,943 | 8,805 | 01, 04 |
-| Cells, placed before the tree | | 30,859 | 13,334 | 07, 08 |
-| Cells, routed | 116,000 in all planned | 32,234 | 16,394 | 22, 23 |
-| Cells in all levels | | | 124,490 counted by sign-off | 23 |
-| `EVENT_QUEUE_DEPTH` | 2 to 6, nearest the planned size | 2 | | 01 |
-| Outline | about 5.5:1 | 108 x 95 um | 600 x 109.35 um (5.5:1) | 02, 08 |
-| Utilization at placement | die 52%, partition near 60%, top's own near 40% | 69.6% | 38.9% own, 56.2% die | 07, 08 |
-| Corridor overflow, global route | 0 | | 4 tracks at P1's north-east corner, cleared by detailed route | 08, 17 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 26 and 20 | 28 and 17 | 22, 23 |
-| Coverage of lines and branches | 90% | passes | passes | 23 |
-
-The placed partition is 16% above its planned size at the smallest queue
-depth. The partition's and top's memories have typical-only views, derated by
-10%, so figures that rest on them are estimates.
+The routed top of 600 x 109.35 um: the four partitions as abstracts, with the
+record and pacing memories and the top logic in the center (runs 40 and 41,
+drawn by `flow/picture.tcl`).
 
 ## Status
 
-Closed:
-- Interface and design specifications, review table and integration notes
-  (`doc/`). The RTL is frozen at `d2b915b`.
-- The RTL of both levels at full size, and the bench's twelve runs with
-  coverage and mutants.
-- Synthesis, floorplan, power grid, scan, placement, clock trees, routing and
-  GDS of both levels, built by `make` from a clean checkout.
-- The project's own checks (`make checks`): scan shift through all 20 chains,
-  four-state reset simulation, flat timing, port skew, SLVT share, channels
-  and the IR sum of both levels.
+**Release 1.0. Both levels are signed off.** One `make signoff` from a fresh
+clone of commit `1a5f68b`, with `build/` on an empty folder, gave SIGNOFF PASS
+for `fpin_part` (run 40) and then for `fpin_top` (run 41), and every one of the
+project's own checks passed in the same run. `runs/19_release_signoff.rst`
+gives the summary lines. The release note is `doc/release_1.0.rst`. Commits
+after `1a5f68b` change only documents and run records.
 
-Open, none of which a sign-off check fails:
-- The partition is 16% above its planned size at the smallest queue depth,
-  and all levels come to 124,490 cells against about 116,000 planned. The
-  link error counters and the congestion monitor are the largest units.
-- The top's global route left 4 tracks of overflow, which detailed routing
-  cleared without a violation.
-- The top's hold is +8.4 ps at FF, and partitions 2 and 3 sit 57.2 ps from
-  the mean clock arrival at the port registers against 58.8 ps allowed.
-- Synthesis chose RVT for most cells where timing allowed, although LVT is
-  read first.
-- Mutant survivors: round-robin pointers whose order the specification
-  leaves free, clock-gate enables stuck at one, a 16-bit counter's
-  saturation after 64,512 events and a forward register's reset value.
+## Targets and results
+
+The following table gives the targets against the figures of runs 40 and 41
+(`make signoff` at `1a5f68b`). "Own check" marks a figure of `make checks` in
+the same run.
+
+| Target | Limit | fpin_part | fpin_top |
+|---|---|---|---|
+| `clk_core` setup slack at SS, extracted, both modes | >= 0 at 850 MHz | +78.4 ps | +211.7 ps |
+| Hold slack at FF, extracted, both modes | >= 0 | +13.6 ps | +8.0 ps |
+| Flat timing across both levels, func, SS setup and FF hold (own check) | >= 0 | | +78.3 ps, +6.6 ps |
+| Updates per cycle per partition (bench) | at least 4.00 | 4.00 | 4.00 |
+| Sample-to-write latency (bench) | at most 7 cycles | 4 | 4 |
+| Full-load wait, lanes 0 and 1, lanes 2 and 3 (bench) | 19 and 35 cycles | 19, 35 | 19, 35 |
+| Histogram register map | unchanged | `regmap` run passes | `regmap` run passes |
+| Static IR drop, worst rail | 1% + 2% = 3% | 0.42% | 0.80%; 1.21% with the partition's (own check) |
+| SLVT share of cells | at most 35% | 1.9% | 2.1% of all 146,694 placed cells (own check) |
+| Clock slew at register pins, TT | at most 60 ps | 38.4 ps | 45.7 ps |
+| Clock-path slew at every tree pin, all corners and modes (own check) | at most 75 ps | 54.7 ps | 62.5 ps |
+| Port skew at port registers | at most 58.8 ps | 7.5 ps | 12.1 ps; 6.7 ps SS, 17.7 ps FF across levels (own check) |
+| Channels between partitions (own check) | at most 12 um | | 8.0 to 9.2 um |
+| Global route overflow | 0 | 1 track on M3, which detailed routing clears | 0 (run 32) |
+| Router and DRC violations | 0 | 0 | 0 |
+| Die area (outline frozen with the RTL) | at most 10,300 and 65,700 um^2 | 10,269 um^2 | 65,633 um^2, 5.5:1 |
+| Logic cells (sign-off's count) | 25,000 and 16,000 planned, about 116,000 in all | 28,930 | 8,770; 124,490 in all levels |
+| Placed cells | | 32,351 | 17,290 |
+| `EVENT_QUEUE_DEPTH` | 2 to 6, nearest the planned size | 2 | |
+| Mutants caught, all and control | 85% of 30 and 70% of 20 | 29 and 20 | 29 and 20 |
+| Coverage of lines and branches | 90% | | 99.5%, 99.4% |
+| Clock gates still while idle (own check) | every gate | | all 1,098 gates of both levels, counted at their outputs |
+| Workload power, TT | | 24.83 mW | 128.06 mW with the partitions |
+
+The memories have typical-only views, derated by 10%, so figures that rest on
+them (power, IR drop and the memory paths) are estimates.
+
+## Open items
+
+None of these fails a sign-off check or an own check.
+- Size: the logic is 7% over the planned 116,000 cells at the smallest queue
+  depth (124,490), and the placed layout holds 146,694 cells. The
+  specification's section 6 gives the measured count of each unit and why
+  the plan was low.
+- Two mutants survive: a lane clock-gate enable stuck at one (top 19), which
+  changes no output and which `make check-clock-gating` catches, and a lane
+  arbiter's first pointer after reset (partition 28), which changes only an
+  order that the specification leaves free (`runs/13_top_mutants.rst`).
+- The top's hold slack at FF is +8.0 ps in sign-off and +6.6 ps in flat
+  timing across both levels.
+- The partition's global route leaves one track of overflow on M3 near the
+  bank row (x 93.5, y 70.7 um), which detailed routing clears with no
+  violation. The top's global route ends with none.
+- The hand-off SDC sources the sign-off helper for `at_mean_arrival`, the
+  memories are empty cells in the GDS, and fill is filler cells only, with no
+  decap or metal fill (`doc/integration.rst`, section 2.3).
+- The partitions' timing views are functional, so shift-mode paths into the
+  partitions' scan inputs are timed only by the flat timing check.
 
 ## Use
 
@@ -91,25 +91,28 @@ each step.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: function, coverage and mutants of the bench, the partition through placement with its equivalence and floorplan checks, and the early constraint checks of both levels |
-| `make` | both levels from RTL to GDS with the partition's views |
+| `make` | both levels from RTL to GDS, with the post-route repair stage, the partition's views and the hand-off views |
+| `make handoff` | the views for chip integration in `build/handoff/`, checked and listed in a manifest |
 | `make signoff` | `make`, then the whole sign-off of the partition and the top and the project's own checks |
 | `make checks` | the project's own checks on the built layouts |
+| `make test-checks` | each own check on the bad inputs in `tests/cases/`, where it must fail |
 
 `build/` must be a link to a folder outside the checkout, for example
 `ln -s /var/cache/fpin/build build`. A stage is redone when the content of
-its inputs changes.
+its inputs changes. A clean `make signoff` takes about 32 minutes on 15
+cores.
 
 ## Layout of the repository
 
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog of both levels, one module per file |
-| `tb/`, `model/` | self-checking testbench and its reference model, reset and scan benches |
+| `tb/`, `model/` | self-checking testbench and its reference model, reset, scan and clock gating benches |
 | `constraints/` | SDC by level and mode |
-| `flow/` | floorplan, power grid, scan, clock tree and layout scripts by level |
+| `flow/` | floorplan, power grid, scan, clock tree, repair, layout and hand-off scripts by level |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence programs |
-| `scripts/` | the project's own checks |
-| `signoff/` | sign-off configurations, limits and the pending list |
-| `doc/` | specifications, review and integration notes |
+| `scripts/` | the project's own checks and layout figures |
+| `signoff/` | sign-off configurations and limits |
+| `doc/` | specifications, review, integration notes and release note |
 | `runs/` | the runs table and a record of each run that decided something |
 | `tests/cases/` | inputs that the project's checks were seen to fail on |
