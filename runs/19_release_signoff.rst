@@ -72,5 +72,8 @@ mutants, all and control             29/30, 20/20    29/30, 20/20
 ===================================  ==============  ==============
 
 Not part of this run: ``make test-checks`` (each own check on its bad
-inputs), which passed at 1a7a625 on the same scripts, and CI, which runs
-``make ci`` on the release commit.
+inputs), which passed at 1a7a625 on the same scripts, and CI. ``.ci/run``
+on a fresh clone of 2e76b92, which adds only documents and records to
+1a5f68b, passed in 10 min 58 s at 8 threads, with the partition's placed
+netlist proved equivalent to the RTL and the top's mutants at 29 of 30 and
+20 of 20.
