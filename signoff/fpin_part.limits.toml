@@ -46,3 +46,7 @@ max = 7
 [[goal]]
 figure = "die_area_um2"
 max = 10300                       # partition outline frozen at RTL freeze: 108 x 95.09 um
+
+[[goal]]
+figure = "power_mw"
+max = 19.8                        # release 1.1 power recovery: workload power at TT, at least 20% below release 1.0's 24.83 mW

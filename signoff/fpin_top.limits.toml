@@ -78,3 +78,7 @@ max = 7
 [[goal]]
 figure = "die_area_um2"
 max = 65700                       # outline frozen at RTL freeze: 600 x 109.35 um, from 52% starting utilization
+
+[[goal]]
+figure = "power_mw"
+max = 96.0                        # release 1.1 power recovery: workload power at TT with the partitions, at least 25% below release 1.0's 128.06 mW
