@@ -5,6 +5,7 @@
 module fpin_hist_bank (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
   input  logic        clear_write,
   input  logic [6:0]  clear_row,
   input  logic        select_update,
@@ -96,6 +97,8 @@ module fpin_hist_bank (
 
   fpin_hist_ram u_ram_a (
     .clk          (clk),
+    .reset        (reset),
+    .scan_en      (scan_en),
     .read_enable  (read_a),
     .read_row     (select_index[7:1]),
     .read_data    (read_data_a),
@@ -107,6 +110,8 @@ module fpin_hist_bank (
 
   fpin_hist_ram u_ram_b (
     .clk          (clk),
+    .reset        (reset),
+    .scan_en      (scan_en),
     .read_enable  (read_b),
     .read_row     (select_index[7:1]),
     .read_data    (read_data_b),

@@ -70,6 +70,7 @@ module fpin_hist_lane #(
   fpin_hist_bank u_bank (
     .clk           (lane_clock),
     .reset         (reset),
+    .scan_en       (scan_en),
     .clear_write   (clear_write),
     .clear_row     (clear_row),
     .select_update (select_update),

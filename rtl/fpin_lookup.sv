@@ -291,21 +291,25 @@ module fpin_lookup
 
   for (genvar macro = 0; macro < MACROS; macro++) begin : g_ram
     fpin_rec_ram u_rec_ram (
-      .clk   (clk),
-      .enable (record_enable[macro]),
-      .write (record_write[macro]),
-      .addr  (ram_addr),
-      .wdata (record_wdata),
-      .rdata (record_rdata[macro])
+      .clk     (clk),
+      .reset   (!rst_n),
+      .scan_en (scan_en),
+      .enable  (record_enable[macro]),
+      .write   (record_write[macro]),
+      .addr    (ram_addr),
+      .wdata   (record_wdata),
+      .rdata   (record_rdata[macro])
     );
 
     fpin_pace_ram u_pace_ram (
-      .clk   (clk),
-      .enable (pacing_enable[macro]),
-      .write (pacing_write[macro]),
-      .addr  (ram_addr),
-      .wdata (pacing_wdata[macro]),
-      .rdata (pacing_rdata[macro])
+      .clk     (clk),
+      .reset   (!rst_n),
+      .scan_en (scan_en),
+      .enable  (pacing_enable[macro]),
+      .write   (pacing_write[macro]),
+      .addr    (ram_addr),
+      .wdata   (pacing_wdata[macro]),
+      .rdata   (pacing_rdata[macro])
     );
   end
 

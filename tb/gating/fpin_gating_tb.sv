@@ -70,6 +70,7 @@ module fpin_gating_tb;
   // A gate that the bind missed would go unchecked, so the gates found must
   // number what the RTL's structure gives
   localparam int PART_GATES = LANES                                       // lanes
+                            + LANES * 2 * 2                               // macro read and write clocks
                             + PART_PORTS * LINK_ERROR_TYPES               // link error counters
                             + 1 + 2 * PART_PORTS                          // period, credit-zero, peer
                             + PART_PORTS * (3 * EVENT_QUEUE_DEPTH + 1)    // queue entries, drops
@@ -79,6 +80,7 @@ module fpin_gating_tb;
                             + 1 + PARTITIONS * (1 + NTF_CREDITS)          // merge and buffers
                             + 1 + PARTITIONS                              // partition access
                             + 6                                           // lookup
+                            + 2 * 4                                       // record and pacing memories
                             + 2 + 3                                       // core access, staging
                             + 3                                           // AXI slave
                             + 1                                           // descriptor build
@@ -103,13 +105,15 @@ module fpin_gating_tb;
   // Each may open at most once per step of what paces it. PERIOD is 0 after
   // reset, which stops the period counter, so the congestion gates must be
   // silent in the first idle window.
-  localparam int RUNNING_RULES = 7;
+  localparam int RUNNING_RULES = 8;
 
   running_gate_t RUNNING [RUNNING_RULES] = '{
     '{"u_top_regs.u_time_gate", TIME_BASE,
       "time base steps at every prescaler wrap"},
     '{"u_lookup.u_pacing_capture_gate", TIME_BASE,
       "ageing sweep reads one pacing row per time step"},
+    '{"u_lookup.g_ram*.u_pace_ram.u_clock_gate", TIME_BASE,
+      "ageing sweep reads one row of every pacing memory per time step"},
     '{"u_lookup.u_age_gate", TIME_BASE,
       "ageing sweep ages the row it read"},
     '{"u_lookup.u_pacing_wdata_gate", TIME_BASE,
