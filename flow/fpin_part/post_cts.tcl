@@ -48,7 +48,7 @@ proc clock_sinks {net} {
 
 set block  [ord::get_db_block]
 set report [open $::env(REPORTS_DIR)/$::env(STAGE_REPORT)_macros.rpt w]
-dict for {gate macros} $::lane_gates {
+dict for {gate macro_gates} $::lane_gates {
     set registers {}
     foreach pin [clock_sinks [[[$block findInst $gate] findITerm GCLK] getNet]] {
         set arrival [clock_arrival [get_pins $pin]]
@@ -59,8 +59,9 @@ dict for {gate macros} $::lane_gates {
     set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
     puts $report [format "%-34s registers %5.1f to %5.1f ps, mean %5.1f" $gate \
         [tcl::mathfunc::min {*}$registers] [tcl::mathfunc::max {*}$registers] $mean]
-    foreach macro [dict keys $macros] {
-        puts $report [format "  %-32s %5.1f ps" $macro [clock_arrival [get_pins $macro/rclk]]]
+    foreach pair $macro_gates {
+        lassign $pair macro_gate macro_pin
+        puts $report [format "  %-40s %5.1f ps" $macro_pin [clock_arrival [get_pins $macro_pin]]]
     }
 }
 close $report

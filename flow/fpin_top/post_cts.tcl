@@ -88,8 +88,7 @@ proc tree_leaves {net} {
 set core_clock [[$block findBTerm clk_core] getNet]
 set leaves [tree_leaves $core_clock]
 
-foreach pin $::memory_clock_pins {
-    set iterm [sta::sta_to_db_pin [get_pins $pin]]
+foreach pin $::memory_clock_pins iterm $::memory_clock_iterms {
     lassign [$iterm getAvgXY] found pin_x pin_y
     set nearest ""
     foreach leaf $leaves {
