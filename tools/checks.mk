@@ -169,8 +169,8 @@ check-clock-gating: $(CHECK_MODELS)
 check_gating_case = $(call check_simulate,fpin_gating_tb,$(filter-out %/$(1),$(GATING_RTL)) $(CHECK_CASES)/$(2) \
 	$(CHECK_MACRO_MODELS) $(GATING_BENCH),$(3),$(GATING_OPTIONS))
 
-# A lane gate stuck open, which no output of the block shows, and a counter
-# gate stuck shut
+# A lane gate and a record memory's gate stuck open, which no output of the
+# block shows, and a counter gate stuck shut
 test-check-clock-gating: $(CHECK_MODELS)
 	@mkdir -p $(CHECK_DIR)/test_gating
 	! $(call check_gating_case,fpin_hist_lane.sv,gating_lane_stuck_open.sv,$(CHECK_DIR)/test_gating/stuck_open.log)
@@ -179,8 +179,12 @@ test-check-clock-gating: $(CHECK_MODELS)
 	! $(call check_gating_case,fpin_top_regs.sv,gating_suppress_gate_shut.sv,$(CHECK_DIR)/test_gating/shut.log)
 	@$(call check_fails,$(CHECK_DIR)/test_gating/shut.log,^FAIL u_top_regs.u_suppress_count_gate: never opened in the busy window)
 	@$(call check_fails,$(CHECK_DIR)/test_gating/shut.log,^GATING FAIL)
-	@grep -h -m 3 '^FAIL' $(CHECK_DIR)/test_gating/stuck_open.log $(CHECK_DIR)/test_gating/shut.log
-	@grep -h '^NOTE.*toggled\|^GATING' $(CHECK_DIR)/test_gating/stuck_open.log $(CHECK_DIR)/test_gating/shut.log
+	! $(call check_gating_case,fpin_rec_ram.sv,gating_record_ram_stuck_open.sv,$(CHECK_DIR)/test_gating/record_open.log)
+	@$(call check_fails,$(CHECK_DIR)/test_gating/record_open.log,^FAIL u_lookup.g_ram.0..u_rec_ram.u_clock_gate: [0-9]* edges in the idle window after reset)
+	@$(call check_fails,$(CHECK_DIR)/test_gating/record_open.log,^GATING FAIL)
+	@grep -h -m 3 '^FAIL' $(CHECK_DIR)/test_gating/stuck_open.log $(CHECK_DIR)/test_gating/shut.log $(CHECK_DIR)/test_gating/record_open.log
+	@grep -h '^NOTE.*toggled\|^GATING' $(CHECK_DIR)/test_gating/stuck_open.log $(CHECK_DIR)/test_gating/shut.log \
+		$(CHECK_DIR)/test_gating/record_open.log
 	@echo "clock gating check failed on each of its bad inputs, as it should"
 
 # ---------------------------------------------------------------------------
