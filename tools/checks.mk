@@ -485,3 +485,27 @@ test-check-clock-slew:
 	@grep -h -m 3 'FAIL' $(SLEW_DIR)/test/tight.rpt $(SLEW_DIR)/test/no_limit.rpt $(SLEW_DIR)/test/no_source.rpt \
 		$(SLEW_DIR)/test/no_parasitics.rpt
 	@echo "clock slew failed on each of its bad inputs, as it should"
+
+# ---------------------------------------------------------------------------
+# Memory clocks
+# ---------------------------------------------------------------------------
+# A report, not a check: each memory clock pin's gate enable slack, its clock
+# arrival against the registers that launch into the memory, and the
+# memory's worst input and output slack, on each level's final layout at the
+# slow and fast corners in functional mode
+MEMORY_DIR       = $(CHECK_DIR)/memory_clocks
+MEMORY_BUILD    ?= $(BUILD_DIR)
+MEMORY_CORNERS   = slow fast
+memory_libs_fpin_part = $(SLEW_LIBS_$(1))
+memory_libs_fpin_top  = $(SLEW_LIBS_$(1)) $(MEMORY_BUILD)/fpin_part/final/fpin_part_$(1).lib
+memory_odb = $(MEMORY_BUILD)/$(1)/route/results/asap7/$(1)/base/6_final.odb
+
+report-memory-clocks:
+	@mkdir -p $(MEMORY_DIR)
+	@$(foreach level,fpin_part fpin_top,$(foreach corner,$(MEMORY_CORNERS),\
+		MEMORY_CORNER=$(corner) MEMORY_LIBS='$(call memory_libs_$(level),$(corner))' \
+		MEMORY_ODB=$(call memory_odb,$(level)) MEMORY_SPEF=$(patsubst %.odb,%.spef,$(call memory_odb,$(level))) \
+		MEMORY_SDC=$(PROJECT_ROOT)/constraints/$(level)_func.sdc \
+		$(PNR_EXE) -exit -no_init -threads $(FLAT_THREADS) $(PROJECT_ROOT)/scripts/memory_clocks.tcl \
+		> $(MEMORY_DIR)/$(level)_$(corner).log 2>&1 || { tail -n 20 $(MEMORY_DIR)/$(level)_$(corner).log; exit 1; }; \
+		grep -A 40 '^memory clocks' $(MEMORY_DIR)/$(level)_$(corner).log;))
