@@ -102,27 +102,32 @@ $(HANDOFF_DIR)/check.txt: $(HANDOFF_VIEWS) $(HANDOFF_LOGS)/view_func.sdc $(HANDO
 		$(PART_ROUTE_DIR)/final.done $(PROJECT_ROOT)/flow/handoff_check.py
 	$(call check_handoff,$(HANDOFF_DIR),fpin_top,fpin_part,$(PART_FINAL)/fpin_part.gds,600.21x109.35,\
 		--corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) --clocks clk_core clk_axi --edge $(HANDOFF_EDGES) $(HANDOFF_ARCS) \
-		--macro fakeram_256x128:top:4 fakeram7_256x32:top:4 fakeregfile_128x64:block:8 \
+		--macro fakeram_256x128:top:4 fakeram7_256x32:top:4 fakeregfile_128x64:block:8 --views lef liberty gds spef sdc \
 		--view-sdc $(HANDOFF_LOGS)/view_func.sdc $(HANDOFF_LOGS)/view_shift.sdc) > $@.new 2>&1 \
 		|| { cat $@.new; exit 1; }
 	mv $@.new $@
 	@cat $@
 
+# The manifest is checked for paths of this machine once it is written
 $(HANDOFF_DIR)/MANIFEST.txt: $(HANDOFF_DIR)/check.txt $(PROJECT_ROOT)/flow/handoff_manifest.py
 	$(PYTHON) $(PROJECT_ROOT)/flow/handoff_manifest.py $(HANDOFF_VIEWS) $(HANDOFF_DIR)/check.txt --output $@ \
 		--commit "$$(git -C $(PROJECT_ROOT) rev-parse --short HEAD 2>/dev/null || echo unknown)$$(git -C $(PROJECT_ROOT) \
 		diff --quiet HEAD 2>/dev/null || echo ' with changes not committed')"
+	$(call check_handoff,$(HANDOFF_DIR),fpin_top,fpin_part,,600.21x109.35,--corners $(HANDOFF_CORNERS) \
+		--modes $(HANDOFF_MODES) --clocks clk_core clk_axi --edge $(HANDOFF_EDGES) --views manifest) \
+		> $(HANDOFF_LOGS)/manifest_check.txt 2>&1 || { cat $(HANDOFF_LOGS)/manifest_check.txt; rm -f $@; exit 1; }
 
 # ---------------------------------------------------------------------------
 # Bad inputs of the check
 # ---------------------------------------------------------------------------
 # A small top whose LEF has supply pins off M9 and a pin on the wrong edge,
-# and whose fast view was written with the slow corner loaded
+# and whose fast view was written with the slow corner loaded, with release
+# 1.0's SDC, which sources the sign-off helper, and its manifest
 HANDOFF_CASES = $(PROJECT_ROOT)/tests/cases/handoff
 
 test-check-handoff:
 	@mkdir -p $(BUILD_DIR)/checks
-	! $(call check_handoff,$(HANDOFF_CASES),tiny_top,tiny_part,,20x10,--views lef liberty \
+	! $(call check_handoff,$(HANDOFF_CASES),tiny_top,tiny_part,,20x10,--views lef liberty sdc manifest \
 		--corners slow fast --modes func --clocks clk_core --edge 'ev_*=S:M3' 'clk_*=N:M3' 'cfg_*=W:M4') \
 		> $(BUILD_DIR)/checks/test_handoff.log 2>&1
 	@$(call check_fails,$(BUILD_DIR)/checks/test_handoff.log,FAIL  supply pin VDD shapes on .*M1.*M9)
@@ -131,6 +136,12 @@ test-check-handoff:
 	@$(call check_fails,$(BUILD_DIR)/checks/test_handoff.log,FAIL  every signal pin on its edge.*cfg_in)
 	@$(call check_fails,$(BUILD_DIR)/checks/test_handoff.log,FAIL  fast: port arcs.*ev_data\[1\] setup True hold False)
 	@$(call check_fails,$(BUILD_DIR)/checks/test_handoff.log,FAIL  func: clock-to-output falls)
+	@$(call check_fails,$(BUILD_DIR)/checks/test_handoff.log,FAIL  tiny_top_func.sdc: source: 1 found)
+	@$(call check_fails,$(BUILD_DIR)/checks/test_handoff.log,FAIL  tiny_top_func.sdc: Tcl control flow: 2 found.*(if))
+	@$(call check_fails,$(BUILD_DIR)/checks/test_handoff.log,FAIL  tiny_top_func.sdc: Tcl variables: .*(set))
+	@$(call check_fails,$(BUILD_DIR)/checks/test_handoff.log,FAIL  tiny_top_func.sdc: variable substitution)
+	@$(call check_fails,$(BUILD_DIR)/checks/test_handoff.log,FAIL  tiny_top_func.sdc: 1 paths of the build machine.*/opt/signoff)
+	@$(call check_fails,$(BUILD_DIR)/checks/test_handoff.log,FAIL  MANIFEST.txt: 1 paths of the build machine.*/work/)
 	@cat $(BUILD_DIR)/checks/test_handoff.log
 	@echo "hand-off check failed on its bad inputs, as it should"
 

@@ -5,6 +5,7 @@
 
 import argparse
 import fnmatch
+import glob
 import os
 import re
 import sys
@@ -31,6 +32,27 @@ def read(path):
 
 def bits(name):
     return re.sub(r"\[\d+\]$", "", name)
+
+
+def file_name(path):
+    return os.path.basename(path)
+
+
+# ---------------------------------------------------------------------------
+# Paths of the build machine
+# ---------------------------------------------------------------------------
+# An absolute path into this machine's folders means nothing to the
+# integrator. A hierarchical name such as u_a/tmp/b is no path, since a name
+# character comes before its slash.
+MACHINE_PATH = re.compile(r"(?<![\w.\-/\\])/(?:opt|work|var|home|tmp|root|usr|etc|mnt|srv|scratch|proj|nfs)/"
+                          r"[^\s\"'{}\[\];,)]*")
+
+
+def check_paths(checks, path, found=None):
+    if found is None:
+        found = MACHINE_PATH.findall(read(path))
+    checks.result(not found, f"{file_name(path)}: " + (f"{len(found)} paths of the build machine, e.g. {found[0]}"
+                                                 if found else "no path of the build machine"))
 
 
 # ---------------------------------------------------------------------------
@@ -116,8 +138,9 @@ def pin_edge(shape, width, height, tolerance=0.001):
 def check_lef(checks, args, ports):
     path = os.path.join(args.folder, f"{args.top}.lef")
     macro = lef_macro(path, args.top)
-    if not checks.result(macro is not None, f"LEF {path} holds MACRO {args.top}"):
+    if not checks.result(macro is not None, f"LEF {file_name(path)} holds MACRO {args.top}"):
         return
+    check_paths(checks, path)
     width, height = macro["size"]
     die = tuple(map(float, args.die.split("x")))
     checks.result((width, height) == die, f"LEF size {width} x {height} um, the die {die[0]} x {die[1]} um")
@@ -220,8 +243,9 @@ def check_liberty_mode(checks, args, ports, mode):
         suffix = corner if mode == args.modes[0] else f"{mode}_{corner}"
         path = os.path.join(args.folder, f"{args.top}_{suffix}.lib")
         view = liberty(path, args.top) if os.path.exists(path) else None
-        if not checks.result(view is not None, f"Liberty {path} holds cell {args.top}"):
+        if not checks.result(view is not None, f"Liberty {file_name(path)} holds cell {args.top}"):
             continue
+        check_paths(checks, path)
         views[corner] = view
         checks.result(view["name"] == f"{args.top}_{suffix}", f"library name {view['name']}")
 
@@ -336,12 +360,12 @@ def check_gds(checks, args):
     merged = db.Layout()
     merged.read(path)
     tops = [cell.name for cell in merged.top_cells()]
-    checks.result(tops == [args.top], f"GDS {path} has the single top cell {tops}")
+    checks.result(tops == [args.top], f"GDS {file_name(path)} has the single top cell {tops}")
 
     block = db.Layout()
     block.read(args.block_gds)
     block_top = block.cell(args.block)
-    if not checks.result(block_top is not None, f"{args.block_gds} holds cell {args.block}"):
+    if not checks.result(block_top is not None, f"{file_name(args.block_gds)} holds cell {args.block}"):
         return
     own = [block_top.cell_index()] + list(block_top.called_cells())
     differ = []
@@ -370,12 +394,14 @@ def check_netlists(checks, args):
     top = os.path.join(args.folder, f"{args.top}.v")
     block = os.path.join(args.folder, f"{args.block}.v")
     ports = netlist_ports(top, args.top)
-    checks.result(bool(ports), f"{top} defines module {args.top} with {len(ports)} port bits")
+    checks.result(bool(ports), f"{file_name(top)} defines module {args.top} with {len(ports)} port bits")
+    check_paths(checks, top)
     copies = instances(top, args.block)
     checks.result(len(copies) == args.block_count, f"{args.top} holds {len(copies)} {args.block} "
                   f"({', '.join(copies)}), expected {args.block_count}")
     block_ports = netlist_ports(block, args.block)
-    checks.result(bool(block_ports), f"{block} defines module {args.block} with {len(block_ports)} port bits")
+    checks.result(bool(block_ports), f"{file_name(block)} defines module {args.block} with {len(block_ports)} port bits")
+    check_paths(checks, block)
     for macro in args.macro:
         name, netlist, count = macro.split(":")
         path = top if netlist == "top" else block
@@ -387,30 +413,97 @@ def check_netlists(checks, args):
 def check_parasitics(checks, args):
     for design in (args.top, args.block):
         path = os.path.join(args.folder, f"{design}.spef")
-        name = None
+        named = None
         nets = 0
+        found = []
         with open(path, errors="replace") as handle:
             for line in handle:
                 if line.startswith("*DESIGN "):
-                    name = line.split('"')[1]
+                    named = line.split('"')[1]
                 elif line.startswith("*D_NET "):
                     nets += 1
-        checks.result(name == design and nets > 0, f"{path}: design {name}, {nets} nets with parasitics")
+                found.extend(MACHINE_PATH.findall(line))
+        checks.result(named == design and nets > 0, f"{file_name(path)}: design {named}, {nets} nets with parasitics")
+        check_paths(checks, path, found)
+
+
+# The integrator's timer reads the constraints as SDC, not as a Tcl script
+# of this machine: no sourced file, no control flow, no variable and no
+# substitution of one. Braces keep their text as it stands, so a name such
+# as u_reg$_DFF_P_ in braces is no substitution.
+TCL_WORDS = {
+    "source": ["source"],
+    "Tcl control flow": ["if", "elseif", "for", "foreach", "while", "proc", "switch", "eval", "uplevel", "catch"],
+    "Tcl variables": ["set", "unset", "lappend", "append", "incr", "global", "upvar", "variable"],
+}
+COMMAND_WORD = re.compile(r"(?:^|[;\[])\s*(\w+)(?=[\s;\]]|$)", re.M)
+SUBSTITUTION = re.compile(r"(?<!\\)\$(?=[\w:{(])")
+
+
+def outside_braces(text):
+    kept = []
+    depth = 0
+    escaped = False
+    for character in text:
+        if escaped:
+            escaped = False
+            kept.append("_" if depth else character)
+            continue
+        if character == "\\":
+            escaped = True
+        elif character == "{":
+            depth += 1
+        elif character == "}" and depth:
+            depth -= 1
+            kept.append("}")
+            continue
+        kept.append("_" if depth and character != "\n" else character)
+    return "".join(kept)
+
+
+def check_plain_sdc(checks, path, text):
+    lines = [("" if line.lstrip().startswith("#") else line) for line in text.splitlines()]
+    bare = outside_braces("\n".join(lines)).splitlines()
+    for kind, words in TCL_WORDS.items():
+        found = [f"{number} ({match.group(1)})" for number, line in enumerate(bare, 1)
+                 for match in COMMAND_WORD.finditer(line) if match.group(1) in words]
+        checks.result(not found, f"{file_name(path)}: " + (f"{kind}: {len(found)} found, first at line {found[0]}"
+                                                     if found else f"no {kind}"))
+    found = [str(number) for number, line in enumerate(bare, 1) if SUBSTITUTION.search(line)]
+    checks.result(not found, f"{file_name(path)}: " + (f"variable substitution: {len(found)} lines, first line {found[0]}"
+                                                 if found else "no variable substitution"))
 
 
 def check_constraints(checks, args):
     for mode in args.modes:
         path = os.path.join(args.folder, f"{args.top}_{mode}.sdc")
-        text = read(path) if os.path.exists(path) else ""
+        if not checks.result(os.path.exists(path), f"{file_name(path)} is handed off"):
+            continue
+        text = read(path)
         clocks = set(re.findall(r"create_clock\s+-name\s+(\S+)", text))
-        checks.result(set(args.clocks) <= clocks, f"{path} creates {sorted(clocks)}")
+        checks.result(set(args.clocks) <= clocks, f"{file_name(path)} creates {sorted(clocks)}")
+        check_plain_sdc(checks, path, text)
+        check_paths(checks, path, MACHINE_PATH.findall(text))
+
+
+def check_view_constraints(checks, args):
     for path in args.view_sdc:
         text = read(path)
         checks.result("set_driving_cell" not in text and "create_clock" in text,
                       f"{os.path.basename(path)}, from which the views were written, has clocks and no driving cell")
 
 
-VIEWS = ["lef", "liberty", "gds", "spef", "sdc"]
+# The manifest, and the check reports beside it that it lists
+def check_manifest(checks, args):
+    path = os.path.join(args.folder, "MANIFEST.txt")
+    if not checks.result(os.path.exists(path), f"{file_name(path)} is handed off"):
+        return
+    check_paths(checks, path)
+    for report in sorted(glob.glob(os.path.join(args.folder, "check*.txt"))):
+        check_paths(checks, report)
+
+
+VIEWS = ["lef", "liberty", "gds", "spef", "sdc", "manifest"]
 
 
 def main():
@@ -451,6 +544,9 @@ def main():
             check_parasitics(checks, args)
         if "sdc" in args.views:
             check_constraints(checks, args)
+        check_view_constraints(checks, args)
+        if "manifest" in args.views:
+            check_manifest(checks, args)
     except (OSError, ValueError, AttributeError, IndexError) as error:
         checks.result(False, f"check stopped: {error}")
 

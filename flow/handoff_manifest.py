@@ -32,7 +32,7 @@ def main():
     folder = os.path.dirname(os.path.abspath(args.output))
     names = [os.path.relpath(os.path.abspath(path), folder) for path in args.files]
     width = max(len(name) for name in names)
-    lines = [f"# commit {args.commit}", f"# folder {folder}", f"# {'file':<{width - 2}}  {'bytes':>12}  sha256"]
+    lines = [f"# commit {args.commit}", f"# {'file':<{width - 2}}  {'bytes':>12}  sha256"]
     for name, path in sorted(zip(names, args.files)):
         lines.append(f"{name:<{width}}  {os.path.getsize(path):>12}  {digest(path)}")
 
