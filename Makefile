@@ -13,7 +13,7 @@ include $(PROJECT_ROOT)/flow/handoff.mk
 -include $(PROJECT_ROOT)/tools/checks.mk
 
 .DEFAULT_GOAL := all
-.PHONY: all ci ci-function ci-flow ci-early signoff handoff
+.PHONY: all ci ci-function ci-flow ci-early signoff handoff handoff-signoff
 
 # ---------------------------------------------------------------------------
 # Everything that the committed files build
@@ -44,11 +44,12 @@ ci-early: repair-part synth-top
 # Sign-off
 # ---------------------------------------------------------------------------
 # Both levels from a clean checkout to GDS, the sign-off of each, partition
-# first, then the project's own checks. Every part runs, and any failure
-# fails the target.
+# first, the hand-off views that rest on sign-off's parasitics, then the
+# project's own checks. Every part runs, and any failure fails the target.
 signoff: all
 	status=0; \
 	$(SIGNOFF) run signoff/fpin_part.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(SIGNOFF) run signoff/fpin_top.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory handoff-signoff || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status

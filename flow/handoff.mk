@@ -2,24 +2,35 @@
 # handoff.mk  Views of the routed top for chip integration
 # ---------------------------------------------------------------------------
 
-.PHONY: handoff test-check-handoff
+.PHONY: handoff handoff-signoff test-check-handoff
 
 HANDOFF_DIR          = $(BUILD_DIR)/handoff
 HANDOFF_LOGS         = $(HANDOFF_DIR)/logs
 HANDOFF_CORNERS      = slow typical fast
 HANDOFF_MODES        = func shift
 HANDOFF_SUPPLY_LAYER = M9
+SIGNOFF_PART_OUT     ?= $(BUILD_DIR)/signoff/fpin_part
+SIGNOFF_TOP_OUT      ?= $(BUILD_DIR)/signoff/fpin_top
 
-HANDOFF_COPIES     = $(addprefix $(HANDOFF_DIR)/,fpin_top.gds fpin_top.v fpin_part.v fpin_top.spef fpin_part.spef \
-	$(foreach mode,$(HANDOFF_MODES),fpin_top_$(mode).sdc))
+# Sign-off names its parasitics by the kit's corner
+handoff_kit_corner = $(if $(filter slow,$(1)),SS,$(if $(filter typical,$(1)),TT,FF))
+
+# The views of the layouts alone, and those that rest on the sign-off runs
+HANDOFF_COPIES     = $(addprefix $(HANDOFF_DIR)/,fpin_top.gds fpin_top.v fpin_part.v)
 HANDOFF_FUNC_LIBS  = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/fpin_top_$(corner).lib)
 HANDOFF_SHIFT_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/fpin_top_shift_$(corner).lib)
 HANDOFF_VIEWS      = $(HANDOFF_COPIES) $(HANDOFF_DIR)/fpin_top.lef $(HANDOFF_FUNC_LIBS) $(HANDOFF_SHIFT_LIBS)
+HANDOFF_SPEFS      = $(foreach level,fpin_top fpin_part,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(level)_$(corner).spef))
+HANDOFF_SDCS       = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/fpin_top_$(mode).sdc)
+HANDOFF_SIGNOFF_VIEWS = $(HANDOFF_SPEFS) $(HANDOFF_SDCS)
 
-handoff: $(HANDOFF_DIR)/MANIFEST.txt
+# make builds the first part, and make signoff the second once both sign-off
+# runs are done
+handoff: $(HANDOFF_DIR)/check.txt
+handoff-signoff: $(HANDOFF_DIR)/MANIFEST.txt
 
 # ---------------------------------------------------------------------------
-# Layout, netlists, parasitics and constraints as built
+# Layout and netlists as built
 # ---------------------------------------------------------------------------
 # The top's GDS already holds the partition's, merged by the final stage
 $(HANDOFF_DIR)/fpin_top.gds $(HANDOFF_DIR)/fpin_top.v: $(HANDOFF_DIR)/%: $(TOP_ROUTE_DIR)/final.done
@@ -29,18 +40,6 @@ $(HANDOFF_DIR)/fpin_top.gds $(HANDOFF_DIR)/fpin_top.v: $(HANDOFF_DIR)/%: $(TOP_R
 $(HANDOFF_DIR)/fpin_part.v: $(PART_ROUTE_DIR)/final.done
 	@mkdir -p $(@D)
 	cp $(PART_FINAL)/fpin_part.v $@
-
-$(HANDOFF_DIR)/fpin_top.spef: $(TOP_ROUTE_DIR)/final.done
-	@mkdir -p $(@D)
-	cp $(TOP_ROUTE_RESULTS)/6_final.spef $@
-
-$(HANDOFF_DIR)/fpin_part.spef: $(PART_ROUTE_DIR)/final.done
-	@mkdir -p $(@D)
-	cp $(PART_ROUTE_RESULTS)/6_final.spef $@
-
-$(HANDOFF_DIR)/fpin_top_%.sdc: $(PROJECT_ROOT)/constraints/fpin_top_%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
 
 # ---------------------------------------------------------------------------
 # Abstract
@@ -80,6 +79,39 @@ $(HANDOFF_SHIFT_LIBS): $(HANDOFF_DIR)/fpin_top_shift_%.lib: $(HANDOFF_LOGS)/view
 	$(call handoff_view,shift,$*)
 
 # ---------------------------------------------------------------------------
+# Parasitics and constraints that sign-off timed
+# ---------------------------------------------------------------------------
+# Both levels' parasitics from their sign-off runs, one file a corner, in
+# place of the router's own extraction that the views are written from
+handoff_signoff_spef = $(1)/parasitics/$(call handoff_kit_corner,$(2)).spef
+
+define handoff_spef_rule
+$(HANDOFF_DIR)/$(1)_$(2).spef: $(call handoff_signoff_spef,$(3),$(2))
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_spef_rule,fpin_top,$(corner),$(SIGNOFF_TOP_OUT))))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_spef_rule,fpin_part,$(corner),$(SIGNOFF_PART_OUT))))
+
+# Each mode in one session with every corner loaded, on the routed top with
+# sign-off's parasitics, so that each clock's port delays get one reference
+# register for all corners. The session reads the written file back and
+# fails unless every port times as with the project's constraints.
+HANDOFF_SDC_SPEFS = $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_signoff_spef,$(SIGNOFF_TOP_OUT),$(corner)))
+handoff_sdc_settings = SDC_CORNERS='$(HANDOFF_CORNERS)' SDC_ODB=$(TOP_ROUTE_RESULTS)/6_final.odb \
+	$(foreach corner,$(HANDOFF_CORNERS),SDC_LIBS_$(corner)='$(call handoff_corner_libs,$(corner)) $(TOP_MACRO_LIBS) \
+	$(PART_FINAL)/fpin_part_$(corner).lib' SDC_SPEF_$(corner)=$(call handoff_signoff_spef,$(SIGNOFF_TOP_OUT),$(corner)))
+
+$(HANDOFF_SDCS): $(HANDOFF_DIR)/fpin_top_%.sdc: $(PROJECT_ROOT)/constraints/fpin_top_%.sdc $(PROJECT_ROOT)/flow/handoff_sdc.tcl \
+		$(handoff_view_inputs) $(HANDOFF_SDC_SPEFS)
+	@mkdir -p $(HANDOFF_LOGS)
+	SDC_MODE=$* SDC_IN=$< SDC_OUT=$@.new SDC_REPORT=$(HANDOFF_LOGS)/fpin_top_$*_reference.txt $(handoff_sdc_settings) \
+		$(call layout_script,$(PROJECT_ROOT)/flow/handoff_sdc.tcl,$(HANDOFF_LOGS)/fpin_top_$*_sdc.log) \
+		|| { tail -n 20 $(HANDOFF_LOGS)/fpin_top_$*_sdc.log; exit 1; }
+	mv $@.new $@
+	@cat $(HANDOFF_LOGS)/fpin_top_$*_reference.txt
+
+# ---------------------------------------------------------------------------
 # Content check and manifest
 # ---------------------------------------------------------------------------
 # Port edges and layers from the specification's floorplan. In functional
@@ -98,23 +130,31 @@ check_handoff = $(PYTHON) $(PROJECT_ROOT)/flow/handoff_check.py --folder $(1) --
 	--block-count 4 $(if $(4),--block-gds $(4)) --die $(5) --supply VDD=POWER VSS=GROUND \
 	--supply-layer $(HANDOFF_SUPPLY_LAYER) --obs-layers M1 M2 M3 M4 M5 M6 M7 M8 M9 $(6)
 
+handoff_check_options = --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) --clocks clk_core clk_axi \
+	--edge $(HANDOFF_EDGES) $(HANDOFF_ARCS) --macro fakeram_256x128:top:4 fakeram7_256x32:top:4 fakeregfile_128x64:block:8
+
 $(HANDOFF_DIR)/check.txt: $(HANDOFF_VIEWS) $(HANDOFF_LOGS)/view_func.sdc $(HANDOFF_LOGS)/view_shift.sdc \
 		$(PART_ROUTE_DIR)/final.done $(PROJECT_ROOT)/flow/handoff_check.py
 	$(call check_handoff,$(HANDOFF_DIR),fpin_top,fpin_part,$(PART_FINAL)/fpin_part.gds,600.21x109.35,\
-		--corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) --clocks clk_core clk_axi --edge $(HANDOFF_EDGES) $(HANDOFF_ARCS) \
-		--macro fakeram_256x128:top:4 fakeram7_256x32:top:4 fakeregfile_128x64:block:8 --views lef liberty gds spef sdc \
+		$(handoff_check_options) --views lef liberty gds \
 		--view-sdc $(HANDOFF_LOGS)/view_func.sdc $(HANDOFF_LOGS)/view_shift.sdc) > $@.new 2>&1 \
 		|| { cat $@.new; exit 1; }
 	mv $@.new $@
 	@cat $@
 
+$(HANDOFF_DIR)/check_signoff.txt: $(HANDOFF_SIGNOFF_VIEWS) $(HANDOFF_COPIES) $(PROJECT_ROOT)/flow/handoff_check.py
+	$(call check_handoff,$(HANDOFF_DIR),fpin_top,fpin_part,,600.21x109.35,$(handoff_check_options) --views spef sdc) \
+		> $@.new 2>&1 || { cat $@.new; exit 1; }
+	mv $@.new $@
+	@cat $@
+
 # The manifest is checked for paths of this machine once it is written
-$(HANDOFF_DIR)/MANIFEST.txt: $(HANDOFF_DIR)/check.txt $(PROJECT_ROOT)/flow/handoff_manifest.py
-	$(PYTHON) $(PROJECT_ROOT)/flow/handoff_manifest.py $(HANDOFF_VIEWS) $(HANDOFF_DIR)/check.txt --output $@ \
+$(HANDOFF_DIR)/MANIFEST.txt: $(HANDOFF_DIR)/check.txt $(HANDOFF_DIR)/check_signoff.txt $(PROJECT_ROOT)/flow/handoff_manifest.py
+	$(PYTHON) $(PROJECT_ROOT)/flow/handoff_manifest.py $(HANDOFF_VIEWS) $(HANDOFF_SIGNOFF_VIEWS) $(HANDOFF_DIR)/check.txt \
+		$(HANDOFF_DIR)/check_signoff.txt --output $@ \
 		--commit "$$(git -C $(PROJECT_ROOT) rev-parse --short HEAD 2>/dev/null || echo unknown)$$(git -C $(PROJECT_ROOT) \
 		diff --quiet HEAD 2>/dev/null || echo ' with changes not committed')"
-	$(call check_handoff,$(HANDOFF_DIR),fpin_top,fpin_part,,600.21x109.35,--corners $(HANDOFF_CORNERS) \
-		--modes $(HANDOFF_MODES) --clocks clk_core clk_axi --edge $(HANDOFF_EDGES) --views manifest) \
+	$(call check_handoff,$(HANDOFF_DIR),fpin_top,fpin_part,,600.21x109.35,$(handoff_check_options) --views manifest) \
 		> $(HANDOFF_LOGS)/manifest_check.txt 2>&1 || { cat $(HANDOFF_LOGS)/manifest_check.txt; rm -f $@; exit 1; }
 
 # ---------------------------------------------------------------------------

@@ -410,21 +410,25 @@ def check_netlists(checks, args):
     return ports
 
 
+# One file for each corner, named by it
 def check_parasitics(checks, args):
     for design in (args.top, args.block):
-        path = os.path.join(args.folder, f"{design}.spef")
-        named = None
-        nets = 0
-        found = []
-        with open(path, errors="replace") as handle:
-            for line in handle:
-                if line.startswith("*DESIGN "):
-                    named = line.split('"')[1]
-                elif line.startswith("*D_NET "):
-                    nets += 1
-                found.extend(MACHINE_PATH.findall(line))
-        checks.result(named == design and nets > 0, f"{file_name(path)}: design {named}, {nets} nets with parasitics")
-        check_paths(checks, path, found)
+        for corner in args.corners:
+            path = os.path.join(args.folder, f"{design}_{corner}.spef")
+            if not checks.result(os.path.exists(path), f"{file_name(path)} is handed off"):
+                continue
+            named = None
+            nets = 0
+            found = []
+            with open(path, errors="replace") as handle:
+                for line in handle:
+                    if line.startswith("*DESIGN "):
+                        named = line.split('"')[1]
+                    elif line.startswith("*D_NET "):
+                        nets += 1
+                    found.extend(MACHINE_PATH.findall(line))
+            checks.result(named == design and nets > 0, f"{file_name(path)}: design {named}, {nets} nets with parasitics")
+            check_paths(checks, path, found)
 
 
 # The integrator's timer reads the constraints as SDC, not as a Tcl script
