@@ -18,12 +18,12 @@ CHECK_CASES  = $(PROJECT_ROOT)/tests/cases
 .PHONY: check-clock-gating test-check-clock-gating
 .PHONY: check-vt test-check-vt check-ir-sum test-check-ir-sum check-channels test-check-channels
 .PHONY: check-skew test-check-skew check-flat test-check-flat flat-inputs
-.PHONY: check-clock-slew test-check-clock-slew
+.PHONY: check-clock-slew test-check-clock-slew check-handoff-sdc test-check-handoff-sdc
 
 checks: check-reset-rtl check-reset-netlist check-scan-part check-scan-top check-clock-gating check-vt check-ir-sum \
-	check-channels check-skew check-flat check-clock-slew
+	check-channels check-skew check-flat check-clock-slew check-handoff-sdc
 test-checks: test-check-reset test-check-scan test-check-clock-gating test-check-vt test-check-ir-sum \
-	test-check-channels test-check-skew test-check-flat test-check-clock-slew
+	test-check-channels test-check-skew test-check-flat test-check-clock-slew test-check-handoff-sdc
 
 # A file that a check reads must exist, or the check fails
 # $(call check_inputs,files)
@@ -481,3 +481,73 @@ test-check-clock-slew:
 	@grep -h -m 3 'FAIL' $(SLEW_DIR)/test/tight.rpt $(SLEW_DIR)/test/no_limit.rpt $(SLEW_DIR)/test/no_source.rpt \
 		$(SLEW_DIR)/test/no_parasitics.rpt
 	@echo "clock slew failed on each of its bad inputs, as it should"
+
+# ---------------------------------------------------------------------------
+# Hand-off SDC against the project's
+# ---------------------------------------------------------------------------
+# On sign-off's own layout and parasitics of the top, with the partition's
+# views that its report lists, one session for each mode and corner times
+# every port by the project's SDC, then by the hand-off SDC as written, then
+# by the hand-off SDC with the reference registers that the project's SDC
+# took in that session. The last must give every port's setup and hold slack
+# within the limit. The difference as written is what the common reference
+# register moves, and is reported.
+HANDOFF_SDC_DIR     = $(CHECK_DIR)/handoff_sdc
+HANDOFF_SDC_MODES   = func shift
+HANDOFF_SDC_CORNERS = SS TT FF
+HANDOFF_SDC_LIMIT   = 1
+HANDOFF_SDC_LIBS_SS = $(SS_LIBS) $(CHECK_MACRO_LIBS)
+HANDOFF_SDC_LIBS_TT = $(TT_LIBS) $(CHECK_MACRO_LIBS)
+HANDOFF_SDC_LIBS_FF = $(FF_LIBS) $(CHECK_MACRO_LIBS)
+HANDOFF_SDC_INPUTS  = $(SIGNOFF_TOP_OUT)/report.json $(SIGNOFF_TOP_OUT)/layout/final.odb $(SIGNOFF_TOP_OUT)/layout/final.def \
+	$(foreach corner,$(HANDOFF_SDC_CORNERS),$(SIGNOFF_TOP_OUT)/parasitics/$(corner).spef)
+
+# The partition's LEF and views, as sign-off read them, into part_lef and
+# part_slow, part_typical and part_fast
+handoff_sdc_part_views = views=$$($(PYTHON) $(PROJECT_ROOT)/scripts/signoff_inputs.py $(SIGNOFF_TOP_OUT)/report.json \
+	--root $(PROJECT_ROOT) fpin_part.lef fpin_part_slow.lib fpin_part_typical.lib fpin_part_fast.lib) || exit 1; \
+	set -- $$views; part_lef=$$1; part_slow=$$2; part_typical=$$3; part_fast=$$4
+
+handoff_sdc_view = $(if $(filter SS,$(1)),slow,$(if $(filter TT,$(1)),typical,fast))
+
+# The router reads no database of sign-off's program, whose schema is older,
+# so it reads the DEF that sign-off exported beside that database.
+# $(call check_handoff_sdc_run,mode,corner,hand-off sdc,report)
+check_handoff_sdc_run = COMPARE_LABEL='$(1) $(2)' COMPARE_REPORT=$(4) COMPARE_LIMIT_PS=$(HANDOFF_SDC_LIMIT) \
+	COMPARE_LEFS="$(FLAT_LEFS) $$part_lef" COMPARE_LIBS="$(HANDOFF_SDC_LIBS_$(2)) $$part_$(call handoff_sdc_view,$(2))" \
+	COMPARE_DEF=$(SIGNOFF_TOP_OUT)/layout/final.def COMPARE_SPEF=$(SIGNOFF_TOP_OUT)/parasitics/$(2).spef \
+	COMPARE_SDC=$(PROJECT_ROOT)/constraints/fpin_top_$(1).sdc COMPARE_HANDOFF=$(3) COMPARE_ROOT=$(PROJECT_ROOT) \
+	$(PNR_EXE) -exit -no_init -threads $(FLAT_THREADS) $(PROJECT_ROOT)/scripts/sdc_compare.tcl > $(4:.rpt=.log) 2>&1
+
+# $(call check_handoff_sdc_one,mode,corner,report): one run, shown and
+# judged by the report's last line
+check_handoff_sdc_one = mkdir -p $(dir $(3)); \
+	$(call check_handoff_sdc_run,$(1),$(2),$(HANDOFF_DIR)/fpin_top_$(1).sdc,$(3)) || failed=1; \
+	echo "== $(1) $(2)"; cat $(3) 2>/dev/null || tail -n 20 $(3:.rpt=.log); \
+	tail -n 1 $(3) 2>/dev/null | grep -q '^PASS' || failed=1;
+
+HANDOFF_SDC_REPORTS = $(foreach mode,$(HANDOFF_SDC_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),$(HANDOFF_SDC_DIR)/$(mode)/$(corner).rpt))
+
+check-handoff-sdc: $(HANDOFF_SDC_DIR)/summary.txt
+
+$(HANDOFF_SDC_DIR)/summary.txt: $(HANDOFF_SDCS) $(wildcard $(HANDOFF_SDC_INPUTS)) \
+		$(foreach mode,$(HANDOFF_SDC_MODES),$(PROJECT_ROOT)/constraints/fpin_top_$(mode).sdc) \
+		$(PROJECT_ROOT)/scripts/sdc_compare.tcl $(PROJECT_ROOT)/scripts/signoff_inputs.py
+	$(call check_inputs,$(HANDOFF_SDC_INPUTS))
+	@$(handoff_sdc_part_views); failed=0; \
+	$(foreach mode,$(HANDOFF_SDC_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),\
+		$(call check_handoff_sdc_one,$(mode),$(corner),$(HANDOFF_SDC_DIR)/$(mode)/$(corner).rpt))) \
+	exit $$failed
+	grep -h 'worst difference\|^reference\|PASS\|FAIL' $(HANDOFF_SDC_REPORTS) > $@.new
+	mv $@.new $@
+
+# A hand-off SDC whose output delay on els_desc_last is 5 ps longer
+test-check-handoff-sdc:
+	$(call check_inputs,$(HANDOFF_SDC_INPUTS))
+	@mkdir -p $(HANDOFF_SDC_DIR)/test
+	@$(handoff_sdc_part_views); \
+	! $(call check_handoff_sdc_run,func,SS,$(CHECK_CASES)/handoff_sdc_port_delay.sdc,$(HANDOFF_SDC_DIR)/test/port_delay.rpt)
+	@$(call check_fails,$(HANDOFF_SDC_DIR)/test/port_delay.rpt,same reference setup worst difference  -5.00 ps at els_desc_last)
+	@$(call check_fails,$(HANDOFF_SDC_DIR)/test/port_delay.rpt,FAIL 1 port slacks differ by more than 1 ps)
+	@grep 'worst difference\|FAIL' $(HANDOFF_SDC_DIR)/test/port_delay.rpt
+	@echo "hand-off SDC comparison failed on its bad input, as it should"
