@@ -25,9 +25,9 @@ HANDOFF_SDCS       = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/fpin_top_$(m
 HANDOFF_SIGNOFF_VIEWS = $(HANDOFF_SPEFS) $(HANDOFF_SDCS)
 
 # make builds the first part, and make signoff the second once both sign-off
-# runs are done
+# runs are done, with the comparison of the SDC (check-handoff-sdc)
 handoff: $(HANDOFF_DIR)/check.txt
-handoff-signoff: $(HANDOFF_DIR)/MANIFEST.txt
+handoff-signoff: $(HANDOFF_DIR)/MANIFEST.txt check-handoff-sdc
 
 # ---------------------------------------------------------------------------
 # Layout and netlists as built
