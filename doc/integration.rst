@@ -32,10 +32,13 @@ estimates and are marked so.
 2.1 Files
 ---------
 
-``make handoff`` builds every view from a clean checkout into
+``make handoff`` builds the views of the layouts from a clean checkout into
 ``build/handoff/``, redoing only the views whose inputs changed. The
-following table lists the files, where each came from and what the
-integrator does with it.
+parasitics and constraints rest on the sign-off runs, so ``make
+handoff-signoff`` adds them once both runs are done, compares the constraints
+with the project's and writes the manifest. ``make signoff`` runs it after
+both sign-off runs. The following table lists the files, where each came from
+and what the integrator does with it.
 
 ================================  ==================================  =========================================
 File                              Made by                             Use
@@ -53,13 +56,19 @@ File                              Made by                             Use
 ``fpin_top_shift_fast.lib``
 ``fpin_top.v``,                   final stages, layouts of runs 41    chip netlist, LVS, gate simulation and
 ``fpin_part.v``                   and 40                              scan pattern generation
-``fpin_top.spef``,                final stages, layouts of runs 41    flat timing of the chip with the block's
-``fpin_part.spef``                and 40                              netlists (``read_spef -path`` for each
-                                                                      partition copy)
-``fpin_top_func.sdc``,            ``constraints/``, the files that    port budgets and exceptions of each mode
-``fpin_top_shift.sdc``            run 41 read
-``check.txt``                     ``make handoff``                    what the content check found
-``MANIFEST.txt``                  ``make handoff``                    size and sha256 of each file above, and
+``fpin_top_slow.spef``,           sign-off's extraction in run 41,    flat timing of the chip with the block's
+``fpin_top_typical.spef``,        one file for each corner            netlists at each corner
+``fpin_top_fast.spef``                                                (``read_spef -path`` for each partition
+                                                                      copy)
+``fpin_part_slow.spef``,          sign-off's extraction in run 40,
+``fpin_part_typical.spef``,       one file for each corner
+``fpin_part_fast.spef``
+``fpin_top_func.sdc``,            ``make handoff-signoff``, written   port budgets and exceptions of each mode,
+``fpin_top_shift.sdc``            from ``constraints/`` with every    as plain SDC (section 2.3)
+                                  corner loaded
+``check.txt``,                    ``make handoff``,                   what the content check found
+``check_signoff.txt``             ``make handoff-signoff``
+``MANIFEST.txt``                  ``make handoff-signoff``            size and sha256 of each file above, and
                                                                       the commit that wrote it
 ================================  ==================================  =========================================
 
@@ -70,11 +79,16 @@ loaded every view takes the slow clock-to-output. The views leave out the
 ports' driving cell (``BUFx2_ASAP7_75t_L`` in sign-off), which the chip's own
 drivers replace.
 
+The SPEF files hold the parasitics that sign-off timed. The Liberty views are
+written from the router's own extraction of the same layout. The kit has one
+set of extraction rules, so the three corners' files of each level are the
+same.
+
 2.2 Content check
 -----------------
 
-``make handoff`` fails unless ``flow/handoff_check.py`` passes on the views.
-It checks the following:
+``make handoff`` and ``make handoff-signoff`` fail unless
+``flow/handoff_check.py`` passes on their views. It checks the following:
 
 * The LEF's signal pins equal the netlist's ports, and each lies on its edge
   and layer as section 4 gives them. ``VDD`` (USE POWER) and ``VSS`` (USE
@@ -86,7 +100,18 @@ It checks the following:
 * The top cell of the GDS holds four ``fpin_part``, and every cell of the
   partition's own GDS is in it with the same shapes on every layer.
 * The netlists hold four partitions, eight top memories and eight memories in
-  the partition, and each SPEF names its design and carries parasitics.
+  the partition, and the SPEF of each level and corner names its design and
+  carries parasitics.
+* Each SDC file is plain SDC. It sources no file and holds no Tcl control
+  flow, no variable and no substitution of one.
+* No view, check report or manifest names a path of the build machine, such
+  as one under ``/opt``, ``/work``, ``/var``, ``/home`` or ``/tmp``.
+
+``make checks`` compares the SDC files with the project's constraints
+(``check-handoff-sdc``). It times the top on sign-off's layout and
+parasitics at SS, TT and FF, each mode and corner in one session, and fails
+if any port's setup or hold slack differs by more than 1 ps once both files
+count from the same reference register (section 2.3).
 
 The views' timing figures were not compared here with a timing run on the
 netlists and SPEF, and LVS and DRC of the GDS are not run by ``make
@@ -100,10 +125,38 @@ The kit has no layout for its memories, so ``fakeram_256x128``,
 ``fakeram7_256x32`` and ``fakeregfile_128x64`` are empty cells in the GDS,
 and the chip's GDS must take them from the memory release.
 
-The SDC files source the sign-off helper ``/opt/signoff/sdc.tcl`` for
-``at_mean_arrival``, which sets each budget against the register at the
-mean clock arrival of the port registers. Outside this machine the budgets of
-section 4.2 apply against the clock latency of section 3.2.
+The SDC files are written by the timer from ``constraints/``, in one session
+for each mode with the slow, typical and fast libraries, the partition's
+views and sign-off's parasitics of each corner loaded. Their port delays
+count from the clock's arrival at one reference register
+(``-reference_pin``), which a timer reads on each corner's own tree. The
+project's constraints take the register nearest the mean arrival of the one
+corner that is loaded, a different one at each corner. The hand-off files
+take the register nearest the mean at every corner. The following table gives
+it and how far it lies from the register that each corner alone takes,
+measured by ``make handoff-signoff`` at commit ``b8c513f`` on the layouts and
+sign-off runs of commit ``1a5f68b``.
+
+========  ============================================  =======  =======  =======
+Clock     Reference register                            SS (ps)  TT (ps)  FF (ps)
+========  ============================================  =======  =======  =======
+clk_core  ``u_desc_fifo.g_entry[10].held[53]$_DFF_P_``  +0.12    -0.01    -0.01
+clk_axi   ``u_axi_slave.handoff_addr[3]$_DFF_P_``       -0.11    +0.33    +0.69
+========  ============================================  =======  =======  =======
+
+The timer also credits the clock path that the reference register shares
+with each port's register, so a port's slack depends on which register is the
+reference. Against the project's constraints, which take each corner's own
+register, ``check-handoff-sdc`` found the hand-off files to change the slack
+of up to 173 of the some 4,000 port checks of a mode by more than 1 ps. They
+lower slacks by up to 16.6 ps at SS, 9.8 ps at TT and 8.3 ps at FF, and raise
+them by up to 5.3, 4.2 and 3.8 ps. The largest change is the hold of
+``scan_out[18]`` at SS, whose register shares a clock gate with the register
+that SS alone takes. With the same reference register, every port's slack
+equals that of the project's constraints to 0.01 ps in both modes at all
+three corners. Which register a corner alone takes also depends on the timer.
+For ``clk_core``, sign-off's timer took other registers than the router's
+timer did on the same layout and parasitics, at all three corners.
 
 The partitions' own views are written in functional mode, where their scan
 inputs carry hold arcs only. The shift views, and the top's sign-off in

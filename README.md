@@ -91,9 +91,10 @@ each step.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: function, coverage and mutants of the bench, the partition through placement with its equivalence and floorplan checks, and the early constraint checks of both levels |
-| `make` | both levels from RTL to GDS, with the post-route repair stage, the partition's views and the hand-off views |
-| `make handoff` | the views for chip integration in `build/handoff/`, checked and listed in a manifest |
-| `make signoff` | `make`, then the whole sign-off of the partition and the top and the project's own checks |
+| `make` | both levels from RTL to GDS, with the post-route repair stage, the partition's views and the hand-off views of the layouts |
+| `make handoff` | the views of the layouts for chip integration in `build/handoff/`, checked |
+| `make handoff-signoff` | the hand-off's parasitics and constraints, which rest on both sign-off runs, checked and compared with the project's constraints, and the manifest of all views |
+| `make signoff` | `make`, then the whole sign-off of the partition and the top, `make handoff-signoff` and the project's own checks |
 | `make checks` | the project's own checks on the built layouts |
 | `make test-checks` | each own check on the bad inputs in `tests/cases/`, where it must fail |
 
