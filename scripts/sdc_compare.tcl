@@ -2,9 +2,11 @@
 # sdc_compare.tcl  Port slacks of the hand-off SDC against the project's
 # ---------------------------------------------------------------------------
 
-set label  $::env(COMPARE_LABEL)
-set report $::env(COMPARE_REPORT)
-set limit  $::env(COMPARE_LIMIT_PS)
+set label   $::env(COMPARE_LABEL)
+set report  $::env(COMPARE_REPORT)
+set limit   $::env(COMPARE_LIMIT_PS)
+set corners $::env(COMPARE_CORNERS)
+set signoff [info exists ::env(COMPARE_SIGNOFF_SDC)]
 
 file mkdir [file dirname $report]
 set summary [open $report w]
@@ -27,48 +29,97 @@ proc give_up {text} {
     exit 1
 }
 
-say "$label: [file tail $::env(COMPARE_SDC)] against hand-off [file tail $::env(COMPARE_HANDOFF)]"
+set against [expr {$signoff ? "sign-off's [file tail $::env(COMPARE_SIGNOFF_SDC)]" : [file tail $::env(COMPARE_SDC)]}]
+say "$label: hand-off [file tail $::env(COMPARE_HANDOFF)] against $against at $corners"
 
 # ---------------------------------------------------------------------------
 # Layout, libraries and parasitics
 # ---------------------------------------------------------------------------
 # The router reads no database of sign-off's program, whose schema is older,
-# so the DEF that sign-off exported beside its database is read instead
+# so the DEF that sign-off exported beside its database is read instead.
+# Each corner takes the partition's view and the parasitics of that corner.
+proc read_parasitics {} {
+    foreach corner $::corners {
+        read_spef -corner $corner $::env(COMPARE_SPEF_$corner)
+    }
+}
+
 if {[catch {
+    define_corners {*}$corners
     foreach lef $::env(COMPARE_LEFS) {
         read_lef $lef
     }
-    foreach lib $::env(COMPARE_LIBS) {
-        read_liberty $lib
+    foreach corner $corners {
+        foreach lib $::env(COMPARE_LIBS_$corner) {
+            read_liberty -corner $corner $lib
+        }
     }
     read_def $::env(COMPARE_DEF)
-    read_spef $::env(COMPARE_SPEF)
+    read_parasitics
 } message]} {
     give_up "cannot read the layout: $message"
 }
-say "layout [file tail $::env(COMPARE_DEF)], parasitics [file tail $::env(COMPARE_SPEF)], [llength $::env(COMPARE_LIBS)] libraries"
+say "layout [file tail $::env(COMPARE_DEF)], parasitics [join [lmap corner $corners {file tail $::env(COMPARE_SPEF_$corner)}]]"
 
 # ---------------------------------------------------------------------------
 # Port slacks
 # ---------------------------------------------------------------------------
-# {port {setup hold}} in ps, with an empty value where nothing is timed
-proc port_slacks {} {
+proc timed {value} {
+    expr {[string is double -strict $value] && abs($value) < 1e20}
+}
+
+# {port {corner {setup hold}}} in ps, with an empty value where nothing is
+# timed. Each port must also give the timer's own worst over the corners,
+# which guards the reading of the per-corner reports. With several corners
+# loaded, a clock's source port gets that worst at every corner.
+proc port_slacks {mode} {
+    set scenes [lsort [lmap scene [get_scenes -modes $mode] {$scene name}]]
+    if {$scenes ne [lsort $::corners]} {
+        give_up "mode $mode times the scenes {$scenes}, not the corners {$::corners}"
+    }
     set found [dict create]
+    set astray {}
     foreach port [get_ports *] {
         if {[get_property $port direction] ni {input output}} {
             continue
         }
-        set values {}
-        foreach property {slack_max slack_min} {
-            set slack [get_property $port $property]
-            lappend values [expr {[string is double -strict $slack] && abs($slack) < 1e20 ? $slack : ""}]
+        set name [get_full_name $port]
+        set worst {"" ""}
+        foreach corner $::corners {
+            with_output_to_variable lines {report_slack -scene $corner -digits 6 $port}
+            set values {"" ""}
+            foreach {match early late} [regexp -all -inline {(\S+):(\S+)} $lines] {
+                foreach side {0 1} value [list $late $early] {
+                    set known [lindex $values $side]
+                    if {[timed $value] && ($known eq "" || $value < $known)} {
+                        lset values $side $value
+                    }
+                }
+            }
+            dict set found $name $corner $values
+            foreach side {0 1} value $values {
+                set known [lindex $worst $side]
+                if {$value ne "" && ($known eq "" || $value < $known)} {
+                    lset worst $side $value
+                }
+            }
         }
-        dict set found [get_full_name $port] $values
+        foreach side {0 1} property {slack_max slack_min} {
+            set slack [get_property $port $property]
+            set own [expr {[timed $slack] ? $slack : ""}]
+            set mine [lindex $worst $side]
+            if {($own eq "") != ($mine eq "") || ($own ne "" && abs($own - $mine) > 0.001)} {
+                lappend astray $name
+            }
+        }
+    }
+    if {[llength $astray]} {
+        give_up "the per-corner slacks of [llength $astray] port checks in mode $mode miss the timer's worst: [lrange $astray 0 4]"
     }
     return $found
 }
 
-# {clock pin}: the reference pin of each clock's port delays
+# {clock pins}: the reference pins of each clock's port delays
 proc references {file} {
     set found [dict create]
     set handle [open $file]
@@ -82,94 +133,134 @@ proc references {file} {
     return [dict map {clock pins} $found {lsort -unique $pins}]
 }
 
-# Midway between early and late, as the budgets count
-proc rise_arrival {name} {
-    set pin [get_pins $name]
-    expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}
-}
-
 # ---------------------------------------------------------------------------
-# The project's constraints
+# Constraints to compare with
 # ---------------------------------------------------------------------------
-# The budgets are resolved after the tree, and the parasitics are read again
-# after them, because the timer keeps each net's reduced model from the
-# first arrival asked for, which a later set_load does not reach
-set ::clock_tree_built 1
-set here [pwd]
-if {[catch {
-    cd $::env(COMPARE_ROOT)
-    source $::env(COMPARE_SDC)
-    cd $here
-    set_propagated_clock [all_clocks]
-    read_spef $::env(COMPARE_SPEF)
-} message]} {
-    give_up "cannot read $::env(COMPARE_SDC): $message"
+# The project's constraints are sourced as sign-off reads them. With every
+# corner loaded, at_mean_arrival resolves one register for each clock, as
+# the hand-off writer did. Sign-off's own constraints of one corner, as it
+# wrote them after sourcing, keep the register that it took there.
+# The parasitics are read again after either, because the timer keeps each
+# net's reduced model from the first arrival asked for, which a later
+# set_load does not reach.
+if {$signoff} {
+    # Sign-off writes its constraints in ns without set_units
+    if {[catch {
+        set_cmd_units -time ns
+        read_sdc $::env(COMPARE_SIGNOFF_SDC)
+        set_cmd_units -time ps
+        read_parasitics
+    } message]} {
+        give_up "cannot read $::env(COMPARE_SIGNOFF_SDC): $message"
+    }
+} else {
+    set ::clock_tree_built 1
+    set here [pwd]
+    if {[catch {
+        cd $::env(COMPARE_ROOT)
+        source $::env(COMPARE_SDC)
+        cd $here
+        set_propagated_clock [all_clocks]
+        read_parasitics
+    } message]} {
+        give_up "cannot read $::env(COMPARE_SDC): $message"
+    }
 }
 set own_sdc [file rootname $report]_constraints.sdc
 write_sdc -digits 6 $own_sdc
 set own_references [references $own_sdc]
-set own [port_slacks]
+set own [port_slacks default]
+
+# Sign-off's own report of the output ports' slacks, in ns, which this
+# timer need not repeat on the same constraints
+if {$signoff} {
+    set handle [open $::env(COMPARE_SIGNOFF_SLACKS)]
+    set reported [dict create]
+    foreach line [split [read $handle] \n] {
+        lassign [split $line \t] kind side role is_port slack endpoint
+        if {$kind eq "slack" && $is_port eq "1"} {
+            dict lappend reported [list $endpoint [expr {$side eq "max" ? "setup" : "hold"}]] [expr {$slack * 1000}]
+        }
+    }
+    close $handle
+    if {![dict size $reported]} {
+        give_up "[file tail $::env(COMPARE_SIGNOFF_SLACKS)] reports no port slack"
+    }
+}
+
+proc against_report {name slacks} {
+    set corner [lindex $::corners 0]
+    set worst {0 ""}
+    set over 0
+    set missing 0
+    dict for {key values} $::reported {
+        lassign $key port side
+        set mine ""
+        if {[dict exists $slacks $port $corner]} {
+            set mine [lindex [dict get $slacks $port $corner] [expr {$side eq "setup" ? 0 : 1}]]
+        }
+        if {$mine eq ""} {
+            incr missing
+            continue
+        }
+        set difference [expr {$mine - [tcl::mathfunc::min {*}$values]}]
+        if {abs($difference) > abs([lindex $worst 0])} {
+            set worst [list $difference $key]
+        }
+        incr over [expr {abs($difference) > $::limit}]
+    }
+    say [format "sign-off's report of %d output port checks against %s here: worst %+.2f ps (%s), %d over %s ps, %d not timed" \
+        [dict size $::reported] $name [lindex $worst 0] [join [lindex $worst 1]] $over $::limit $missing]
+}
 
 # ---------------------------------------------------------------------------
 # The hand-off constraints
 # ---------------------------------------------------------------------------
-# Each new mode starts without the constraints before it and takes over the
-# session's scene. The hand-off SDC is timed as written, and again with each
-# clock's reference register replaced by the one that the constraints took
-# here, which leaves only what the written form itself changes.
-proc time_mode {mode file} {
-    if {[catch {
-        set_mode $mode
-        read_sdc $file
-        read_spef $::env(COMPARE_SPEF)
-    } message]} {
-        give_up "cannot read [file tail $file]: $message"
-    }
-    port_slacks
+# The first new mode drops the constraints before it and takes over every
+# corner's scene, which port_slacks confirms
+if {[catch {
+    set_mode handoff
+    read_sdc $::env(COMPARE_HANDOFF)
+    read_parasitics
+} message]} {
+    give_up "cannot read [file tail $::env(COMPARE_HANDOFF)]: $message"
 }
-
 set handoff_references [references $::env(COMPARE_HANDOFF)]
-set written [time_mode handoff $::env(COMPARE_HANDOFF)]
-
-set swaps {}
-foreach clock [lsort [dict keys $own_references]] {
-    set ours [dict get $own_references $clock]
-    if {![dict exists $handoff_references $clock]} {
-        fail "$clock has port delays against [join $ours] here and no reference in the hand-off SDC"
-        continue
-    }
-    set theirs [dict get $handoff_references $clock]
-    if {[llength $ours] != 1 || [llength $theirs] != 1} {
-        fail "$clock has references [join $ours] here and [join $theirs] in the hand-off SDC, one each expected"
-        continue
-    }
-    set ours   [lindex $ours 0]
-    set theirs [lindex $theirs 0]
-    say [format "reference %-8s %s here, %s in the hand-off, %+.2f ps apart" $clock $ours $theirs \
-        [expr {[rise_arrival $theirs] - [rise_arrival $ours]}]]
-    lappend swaps "-reference_pin \[get_pins {$theirs}\]" "-reference_pin \[get_pins {$ours}\]"
+set written [port_slacks handoff]
+if {$signoff} {
+    against_report "its own constraints" $own
+    against_report "the hand-off" $written
 }
-set handle [open $::env(COMPARE_HANDOFF)]
-set text [read $handle]
-close $handle
-set same_sdc [file rootname $report]_same_reference.sdc
-set handle [open $same_sdc w]
-puts -nonewline $handle [string map $swaps $text]
-close $handle
-set same [time_mode same_reference $same_sdc]
+
+# ---------------------------------------------------------------------------
+# Reference registers
+# ---------------------------------------------------------------------------
+foreach clock [lsort [dict keys [dict merge $own_references $handoff_references]]] {
+    set ours   [expr {[dict exists $own_references $clock] ? [dict get $own_references $clock] : {}}]
+    set theirs [expr {[dict exists $handoff_references $clock] ? [dict get $handoff_references $clock] : {}}]
+    if {$signoff} {
+        say [format "reference %-8s %s in sign-off, %s in the hand-off" $clock [join $ours] [join $theirs]]
+    } elseif {[llength $ours] == 1 && $ours eq $theirs} {
+        say [format "reference %-8s %s in both" $clock [lindex $ours 0]]
+    } else {
+        fail "$clock has the reference registers {[join $ours]} here and {[join $theirs]} in the hand-off SDC"
+    }
+}
 
 # ---------------------------------------------------------------------------
 # Comparison
 # ---------------------------------------------------------------------------
-# {side {difference port}} of the largest difference, the ports over the
-# limit and the checks that only one side times
-proc compare {own other} {
+# {side {difference port}} of the largest difference at the corner, the
+# checks over the limit, those that only one side times and {side count}
+# of those timed
+proc compare {corner} {
     set worst [dict create setup {0 ""} hold {0 ""}]
+    set count [dict create setup 0 hold 0]
     set over {}
     set one_way {}
-    dict for {port values} $own {
-        set others [expr {[dict exists $other $port] ? [dict get $other $port] : {"" ""}}]
-        foreach side {setup hold} mine $values theirs $others {
+    dict for {port corners} $::own {
+        set others [expr {[dict exists $::written $port $corner] ? [dict get $::written $port $corner] : {"" ""}}]
+        foreach side {setup hold} mine [dict get $corners $corner] theirs $others {
             if {($mine eq "") != ($theirs eq "")} {
                 lappend one_way "$port $side"
                 continue
@@ -177,6 +268,7 @@ proc compare {own other} {
             if {$mine eq ""} {
                 continue
             }
+            dict incr count $side
             set difference [expr {$theirs - $mine}]
             if {abs($difference) > abs([lindex [dict get $worst $side] 0])} {
                 dict set worst $side [list $difference $port]
@@ -186,65 +278,61 @@ proc compare {own other} {
             }
         }
     }
-    list $worst $over $one_way
+    list $worst $over $one_way $count
 }
 
 # Each port's slacks by the constraints, and the hand-off's differences
-proc cell {mine theirs} {
-    if {$mine eq "" && $theirs eq ""} {
-        return -
-    }
-    if {$mine eq "" || $theirs eq ""} {
-        return ONE
-    }
-    format %+.2f [expr {$theirs - $mine}]
-}
-
 set details [open [file rootname $report].ports w]
-puts $details [format "%-24s %9s %9s %9s  %9s %9s %9s" port setup written same hold written same]
+set heading [format %-24s port]
+foreach corner $corners {
+    append heading [format " %11s %8s %11s %8s" "$corner setup" change "$corner hold" change]
+}
+puts $details $heading
 dict for {port values} $own {
-    set line [format "%-24s" $port]
-    foreach side {0 1} {
-        set mine [lindex $values $side]
-        append line [format " %9s" [expr {$mine eq "" ? "-" : [format %.2f $mine]}]]
-        foreach other [list $written $same] {
-            set theirs [expr {[dict exists $other $port] ? [lindex [dict get $other $port] $side] : ""}]
-            append line [format " %9s" [cell $mine $theirs]]
+    set line [format %-24s $port]
+    foreach corner $corners {
+        set others [expr {[dict exists $written $port $corner] ? [dict get $written $port $corner] : {"" ""}}]
+        foreach mine [dict get $values $corner] theirs $others {
+            if {$mine eq "" && $theirs eq ""} {
+                set change -
+            } elseif {$mine eq "" || $theirs eq ""} {
+                set change ONE
+            } else {
+                set change [format %+.2f [expr {$theirs - $mine}]]
+            }
+            append line [format " %11s %8s" [if {$mine eq ""} {string cat -} {format %.2f $mine}] $change]
         }
-        append line " "
     }
     puts $details [string trimright $line]
 }
 close $details
 
-set timed 0
-dict for {port values} $own {
-    foreach value $values {
-        incr timed [expr {$value ne ""}]
-    }
-}
-say "[dict size $own] ports, $timed port checks timed by the constraints"
-
-# The written form must give the constraints' own slacks. The common
-# reference moves them too, through the common clock path that the timer
-# credits between the reference register and each port's register, and
-# that difference is reported.
-foreach {name slacks} [list "same reference" $same "as written" $written] {
-    lassign [compare $own $slacks] worst over one_way
+# Against the project's constraints every port must time alike at every
+# corner. Against sign-off, which takes each corner's own reference
+# register, the differences are only reported.
+set name [expr {$signoff ? "against sign-off" : "same session"}]
+say "[dict size $own] ports"
+foreach corner $corners {
+    lassign [compare $corner] worst over one_way count
     foreach side {setup hold} {
         lassign [dict get $worst $side] difference port
-        say [format "%-14s %-5s worst difference %+6.2f ps%s, %d over %s ps" $name $side $difference \
-            [expr {$port eq "" ? "" : " at $port"}] [llength [lsearch -all -inline $over "* $side"]] $limit]
+        say [format "%-5s %-2s %-5s %s worst difference %+6.2f ps%s, %d of %d over %s ps" $label $corner $side $name \
+            $difference [expr {$port eq "" ? "" : " at $port"}] [llength [lsearch -all -inline $over "* $side"]] \
+            [dict get $count $side] $limit]
     }
-    if {$name eq "same reference"} {
-        if {[llength $one_way]} {
-            fail "[llength $one_way] port checks timed by one SDC only: [lrange $one_way 0 4]"
+    if {[dict get $count setup] + [dict get $count hold] == 0} {
+        fail "nothing is timed at $corner"
+    }
+    if {[llength $one_way]} {
+        set text "[llength $one_way] port checks at $corner timed by one SDC only: [lrange $one_way 0 4]"
+        if {$signoff} {
+            say $text
+        } else {
+            fail $text
         }
-        if {[llength $over]} {
-            fail "[llength $over] port slacks differ by more than $limit ps, listed in [file tail [file rootname $report]].ports"
-        }
-    } elseif {[llength $one_way]} {
-        fail "[llength $one_way] port checks timed by one SDC only, as written: [lrange $one_way 0 4]"
+    }
+    if {!$signoff && [llength $over]} {
+        fail "[llength $over] port slacks at $corner differ by more than $limit ps, listed in [file tail [file rootname $report]].ports"
     }
 }
 
