@@ -514,12 +514,13 @@ report-memory-clocks:
 # Hand-off SDC against the project's
 # ---------------------------------------------------------------------------
 # On sign-off's own layout and parasitics of the top, with the partition's
-# views that its report lists, one session for each mode and corner times
-# every port by the project's SDC, then by the hand-off SDC as written, then
-# by the hand-off SDC with the reference registers that the project's SDC
-# took in that session. The last must give every port's setup and hold slack
-# within the limit. The difference as written is what the common reference
-# register moves, and is reported.
+# views that its report lists, one session for each mode loads the three
+# corners and times every port by the project's SDC, sourced as sign-off
+# reads it, then by the hand-off SDC. Both must name the same reference
+# registers and give every port's setup and hold slack within the limit at
+# every corner. One session for each mode and corner then times sign-off's
+# own constraints of that corner against the hand-off SDC, which only
+# reports how far the common reference register moves the slacks.
 HANDOFF_SDC_DIR     = $(CHECK_DIR)/handoff_sdc
 HANDOFF_SDC_MODES   = func shift
 HANDOFF_SDC_CORNERS = SS TT FF
@@ -528,7 +529,9 @@ HANDOFF_SDC_LIBS_SS = $(SS_LIBS) $(CHECK_MACRO_LIBS)
 HANDOFF_SDC_LIBS_TT = $(TT_LIBS) $(CHECK_MACRO_LIBS)
 HANDOFF_SDC_LIBS_FF = $(FF_LIBS) $(CHECK_MACRO_LIBS)
 HANDOFF_SDC_INPUTS  = $(SIGNOFF_TOP_OUT)/report.json $(SIGNOFF_TOP_OUT)/layout/final.odb $(SIGNOFF_TOP_OUT)/layout/final.def \
-	$(foreach corner,$(HANDOFF_SDC_CORNERS),$(SIGNOFF_TOP_OUT)/parasitics/$(corner).spef)
+	$(foreach corner,$(HANDOFF_SDC_CORNERS),$(SIGNOFF_TOP_OUT)/parasitics/$(corner).spef) \
+	$(foreach mode,$(HANDOFF_SDC_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),\
+	$(SIGNOFF_TOP_OUT)/timing/$(mode)/$(corner)/effective.sdc $(SIGNOFF_TOP_OUT)/timing/$(mode)/$(corner)/sta.tsv))
 
 # The partition's LEF and views, as sign-off read them, into part_lef and
 # part_slow, part_typical and part_fast
@@ -538,23 +541,30 @@ handoff_sdc_part_views = views=$$($(PYTHON) $(PROJECT_ROOT)/scripts/signoff_inpu
 
 handoff_sdc_view = $(if $(filter SS,$(1)),slow,$(if $(filter TT,$(1)),typical,fast))
 
+# What each session compares with: the project's SDC of the mode, or
+# sign-off's constraints and report of one mode and corner
+handoff_sdc_project = COMPARE_SDC=$(PROJECT_ROOT)/constraints/fpin_top_$(1).sdc COMPARE_ROOT=$(PROJECT_ROOT)
+handoff_sdc_signoff = COMPARE_SIGNOFF_SDC=$(SIGNOFF_TOP_OUT)/timing/$(1)/$(2)/effective.sdc \
+	COMPARE_SIGNOFF_SLACKS=$(SIGNOFF_TOP_OUT)/timing/$(1)/$(2)/sta.tsv
+
 # The router reads no database of sign-off's program, whose schema is older,
 # so it reads the DEF that sign-off exported beside that database.
-# $(call check_handoff_sdc_run,mode,corner,hand-off sdc,report)
-check_handoff_sdc_run = COMPARE_LABEL='$(1) $(2)' COMPARE_REPORT=$(4) COMPARE_LIMIT_PS=$(HANDOFF_SDC_LIMIT) \
-	COMPARE_LEFS="$(FLAT_LEFS) $$part_lef" COMPARE_LIBS="$(HANDOFF_SDC_LIBS_$(2)) $$part_$(call handoff_sdc_view,$(2))" \
-	COMPARE_DEF=$(SIGNOFF_TOP_OUT)/layout/final.def COMPARE_SPEF=$(SIGNOFF_TOP_OUT)/parasitics/$(2).spef \
-	COMPARE_SDC=$(PROJECT_ROOT)/constraints/fpin_top_$(1).sdc COMPARE_HANDOFF=$(3) COMPARE_ROOT=$(PROJECT_ROOT) \
+# $(call check_handoff_sdc_run,mode,corners,hand-off sdc,report,compared with)
+check_handoff_sdc_run = COMPARE_LABEL=$(1) COMPARE_CORNERS='$(2)' COMPARE_REPORT=$(4) COMPARE_LIMIT_PS=$(HANDOFF_SDC_LIMIT) \
+	COMPARE_LEFS="$(FLAT_LEFS) $$part_lef" COMPARE_DEF=$(SIGNOFF_TOP_OUT)/layout/final.def COMPARE_HANDOFF=$(3) $(5) \
+	$(foreach corner,$(2),COMPARE_LIBS_$(corner)="$(HANDOFF_SDC_LIBS_$(corner)) $$part_$(call handoff_sdc_view,$(corner))" \
+	COMPARE_SPEF_$(corner)=$(SIGNOFF_TOP_OUT)/parasitics/$(corner).spef) \
 	$(PNR_EXE) -exit -no_init -threads $(FLAT_THREADS) $(PROJECT_ROOT)/scripts/sdc_compare.tcl > $(4:.rpt=.log) 2>&1
 
-# $(call check_handoff_sdc_one,mode,corner,report): one run, shown and
-# judged by the report's last line
+# $(call check_handoff_sdc_one,mode,corners,report,compared with): one run,
+# shown and judged by the report's last line
 check_handoff_sdc_one = mkdir -p $(dir $(3)); \
-	$(call check_handoff_sdc_run,$(1),$(2),$(HANDOFF_DIR)/fpin_top_$(1).sdc,$(3)) || failed=1; \
+	$(call check_handoff_sdc_run,$(1),$(2),$(HANDOFF_DIR)/fpin_top_$(1).sdc,$(3),$(4)) || failed=1; \
 	echo "== $(1) $(2)"; cat $(3) 2>/dev/null || tail -n 20 $(3:.rpt=.log); \
 	tail -n 1 $(3) 2>/dev/null | grep -q '^PASS' || failed=1;
 
-HANDOFF_SDC_REPORTS = $(foreach mode,$(HANDOFF_SDC_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),$(HANDOFF_SDC_DIR)/$(mode)/$(corner).rpt))
+HANDOFF_SDC_REPORTS = $(foreach mode,$(HANDOFF_SDC_MODES),$(HANDOFF_SDC_DIR)/$(mode)/session.rpt \
+	$(foreach corner,$(HANDOFF_SDC_CORNERS),$(HANDOFF_SDC_DIR)/$(mode)/signoff_$(corner).rpt))
 
 check-handoff-sdc: $(HANDOFF_SDC_DIR)/summary.txt
 
@@ -563,19 +573,28 @@ $(HANDOFF_SDC_DIR)/summary.txt: $(HANDOFF_SDCS) $(wildcard $(HANDOFF_SDC_INPUTS)
 		$(PROJECT_ROOT)/scripts/sdc_compare.tcl $(PROJECT_ROOT)/scripts/signoff_inputs.py
 	$(call check_inputs,$(HANDOFF_SDC_INPUTS))
 	@$(handoff_sdc_part_views); failed=0; \
-	$(foreach mode,$(HANDOFF_SDC_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),\
-		$(call check_handoff_sdc_one,$(mode),$(corner),$(HANDOFF_SDC_DIR)/$(mode)/$(corner).rpt))) \
+	$(foreach mode,$(HANDOFF_SDC_MODES),\
+		$(call check_handoff_sdc_one,$(mode),$(HANDOFF_SDC_CORNERS),$(HANDOFF_SDC_DIR)/$(mode)/session.rpt,\
+		$(call handoff_sdc_project,$(mode))) \
+		$(foreach corner,$(HANDOFF_SDC_CORNERS),$(call check_handoff_sdc_one,$(mode),$(corner),$(HANDOFF_SDC_DIR)/$(mode)/signoff_$(corner).rpt,\
+		$(call handoff_sdc_signoff,$(mode),$(corner))))) \
 	exit $$failed
-	grep -h 'worst difference\|^reference\|PASS\|FAIL' $(HANDOFF_SDC_REPORTS) > $@.new
+	grep -h 'worst\|reference\|PASS\|FAIL' $(HANDOFF_SDC_REPORTS) > $@.new
 	mv $@.new $@
 
-# A hand-off SDC whose output delay on els_desc_last is 5 ps longer
-test-check-handoff-sdc:
+# The built functional hand-off SDC with the max output delay of
+# els_desc_last 5 ps longer
+HANDOFF_SDC_BAD = $(HANDOFF_SDC_DIR)/test/port_delay.sdc
+
+test-check-handoff-sdc: $(HANDOFF_DIR)/fpin_top_func.sdc $(CHECK_CASES)/handoff_sdc_port_delay.py
 	$(call check_inputs,$(HANDOFF_SDC_INPUTS))
 	@mkdir -p $(HANDOFF_SDC_DIR)/test
+	$(PYTHON) $(CHECK_CASES)/handoff_sdc_port_delay.py $< $(HANDOFF_SDC_BAD) --port els_desc_last --longer 5
 	@$(handoff_sdc_part_views); \
-	! $(call check_handoff_sdc_run,func,SS,$(CHECK_CASES)/handoff_sdc_port_delay.sdc,$(HANDOFF_SDC_DIR)/test/port_delay.rpt)
-	@$(call check_fails,$(HANDOFF_SDC_DIR)/test/port_delay.rpt,same reference setup worst difference  -5.00 ps at els_desc_last)
-	@$(call check_fails,$(HANDOFF_SDC_DIR)/test/port_delay.rpt,FAIL 1 port slacks differ by more than 1 ps)
+	! $(call check_handoff_sdc_run,func,$(HANDOFF_SDC_CORNERS),$(HANDOFF_SDC_BAD),$(HANDOFF_SDC_DIR)/test/port_delay.rpt,\
+		$(call handoff_sdc_project,func))
+	@$(foreach corner,$(HANDOFF_SDC_CORNERS),\
+		$(call check_fails,$(HANDOFF_SDC_DIR)/test/port_delay.rpt,func  $(corner) setup same session worst difference  -5.00 ps at els_desc_last);\
+		$(call check_fails,$(HANDOFF_SDC_DIR)/test/port_delay.rpt,FAIL 1 port slacks at $(corner) differ by more than 1 ps);)
 	@grep 'worst difference\|FAIL' $(HANDOFF_SDC_DIR)/test/port_delay.rpt
 	@echo "hand-off SDC comparison failed on its bad input, as it should"
