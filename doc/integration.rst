@@ -108,10 +108,11 @@ same.
   as one under ``/opt``, ``/work``, ``/var``, ``/home`` or ``/tmp``.
 
 ``make checks`` compares the SDC files with the project's constraints
-(``check-handoff-sdc``). It times the top on sign-off's layout and
-parasitics at SS, TT and FF, each mode and corner in one session, and fails
-if any port's setup or hold slack differs by more than 1 ps once both files
-count from the same reference register (section 2.3).
+(``check-handoff-sdc``). For each mode, one session loads sign-off's layout,
+the partition's views and sign-off's parasitics at SS, TT and FF, sources
+``constraints/`` as sign-off reads it and then reads the hand-off file. The
+check fails unless both name the same reference registers and every port's
+setup and hold slack agrees within 1 ps at each corner (section 2.3).
 
 The views' timing figures were not compared here with a timing run on the
 netlists and SPEF, and LVS and DRC of the GDS are not run by ``make
@@ -146,17 +147,42 @@ clk_axi   ``u_axi_slave.handoff_addr[3]$_DFF_P_``       -0.11    +0.33    +0.69
 
 The timer also credits the clock path that the reference register shares
 with each port's register, so a port's slack depends on which register is the
-reference. Against the project's constraints, which take each corner's own
-register, ``check-handoff-sdc`` found the hand-off files to change the slack
-of up to 173 of the some 4,000 port checks of a mode by more than 1 ps. They
-lower slacks by up to 16.6 ps at SS, 9.8 ps at TT and 8.3 ps at FF, and raise
-them by up to 5.3, 4.2 and 3.8 ps. The largest change is the hold of
-``scan_out[18]`` at SS, whose register shares a clock gate with the register
-that SS alone takes. With the same reference register, every port's slack
-equals that of the project's constraints to 0.01 ps in both modes at all
-three corners. Which register a corner alone takes also depends on the timer.
-For ``clk_core``, sign-off's timer took other registers than the router's
-timer did on the same layout and parasitics, at all three corners.
+reference. With the three corners loaded, the project's constraints resolve
+the same registers as the hand-off files, and ``check-handoff-sdc`` found
+every port's setup and hold slack the same to 0.01 ps in both modes at all
+three corners.
+
+Sign-off times one corner in each session and takes the register of that
+corner. Which register that is also depends on the timer. For ``clk_core``,
+sign-off's timer took other registers than the router's timer did on the
+same layout and parasitics, at all three corners. The check therefore also
+times the constraints that sign-off wrote at each corner against the
+hand-off files, one corner in each session, and reports the difference
+without judging it. The following table gives the largest difference at each
+corner, which is the same in both modes, and how many of the some 4,000 port
+checks of each mode moved by more than 1 ps. It was measured by ``make
+check-handoff-sdc`` at commit ``cb7a9df`` on the release 1.0 build, the
+layouts of commit ``1a5f68b`` and their sign-off runs.
+
+======  ==========  ===================  =========  ===================  ===============
+Corner  Setup (ps)  Port                 Hold (ps)  Port                 Over 1 ps
+======  ==========  ===================  =========  ===================  ===============
+SS      -12.82      ``axi_rdata[9]``     -12.59     ``axi_rdata[9]``     78 func, 79 shift
+TT      -9.14       ``axi_rdata[17]``    -9.80      ``axi_rdata[17]``    342 func, 345 shift
+FF      -6.87       ``axi_rdata[16]``    -8.25      ``axi_rdata[16]``    78 func, 79 shift
+======  ==========  ===================  =========  ===================  ===============
+
+At each corner the largest change is on the read data bit whose own register
+sign-off took as the reference of ``clk_axi`` there, so that the port's whole
+clock path was common with the reference.
+
+Sign-off's own timer reports higher output slacks than the router's timer
+does on the same constraints, by up to 45.8 ps at SS, 32.9 ps at TT and
+25.2 ps at FF in functional mode (``ll_cong_level`` setup), and by about as
+much on hold. The check reports this gap too. Against sign-off's own report,
+the hand-off's output slacks as the router times them lie up to 45.5 ps,
+32.6 ps and 25.2 ps lower. Most of that comes from the timers, since the
+router's timer moves no port by more than 12.8 ps between the two files.
 
 The partitions' own views are written in functional mode, where their scan
 inputs carry hold arcs only. The shift views, and the top's sign-off in
