@@ -55,21 +55,31 @@ behind a gate. The minimum reset lengths of the interface specification
 (section 2.2) cover the synchronizer, the partition's two register stages and
 one cycle for the gate to open, with margin.
 
-The design holds 1,098 clock gates (``fpin_clock_gate``), 259 in each
-partition and 62 in the top. In the partition they gate the update lanes, the
-queue entries, the drop, link error, credit-zero and peer counters, the level
-and last period flops, the notification output and the register block's
-request and settings. In the top they gate the AXI slave's address and data
-registers, the register hand-off, the partition access, the top registers and
-counters, the time base, the notification buffers, the lookup's capture and
-write data registers, the descriptor builder and the output FIFO. While the
-block is idle, with no link event, no register access and nothing pending,
-only the time base and the ageing sweep open their gates, once per step of
-1,024 cycles, and where ``PERIOD`` is set the period, credit-zero and peer
-count gates open once per measurement period. ``make checks`` holds this with
-a simulation of the RTL that counts the edges at every gate output over idle
-windows of 8,192 cycles and requires every gate to open at least once under
-traffic.
+The design holds 1,170 clock gates (``fpin_clock_gate``), 275 in each
+partition and 70 in the top. In the partition they gate the update lanes, the
+read and write clocks of every histogram macro, the queue entries, the drop,
+link error, credit-zero and peer counters, the level and last period flops,
+the notification output and the register block's request and settings. In
+the top they gate the clock of every record and pacing memory, the AXI
+slave's address and data registers, the register hand-off, the partition
+access, the top registers and counters, the time base, the notification
+buffers, the lookup's capture and write data registers, the descriptor
+builder and the output FIFO. While the block is idle, with no link event, no
+register access and nothing pending, only the time base and the ageing sweep
+open their gates, once per step of 1,024 cycles, and where ``PERIOD`` is set
+the period, credit-zero and peer count gates open once per measurement
+period. The sweep's gates include the four pacing memories' clocks, since it
+reads one row of each per step. ``make checks`` holds this with a simulation
+of the RTL that counts the edges at every gate output over idle windows of
+8,192 cycles and requires every gate to open at least once under traffic.
+
+Every memory clock pin runs only in the cycles in which its port is used.
+Each histogram macro's ``rclk`` and ``wclk`` have a gate of their own, behind
+the lane's gate, enabled by the macro's read enable and write enable. Each
+record and pacing memory's ``clk`` has a gate enabled by its chip enable.
+Because a gate passes the edge exactly in the cycles in which the enable is
+high, the memories see the same accesses as with a free clock, and the
+read-increment-write loop and its forwarding are unchanged.
 
 3 Partition
 ===========
@@ -516,3 +526,19 @@ The RTL of both levels is frozen at commit ``d2b915b``. A later change to a
 file under ``rtl/`` needs a reason from a sign-off report, a review case or a
 failing test, named in its commit message, and is followed by a new layout
 of every level that it touches.
+
+The changes after the freeze are listed in the following table.
+
+===========  ==============================  ====================================
+Commit       Change                          Reason
+===========  ==============================  ====================================
+``9a38de2``  A clock gate on every memory    The power report of release 1.0 puts
+             clock pin, enabled by the       21.9 of the partition's 24.8 mW in
+             port's enable (section 2)       the histogram macros and 27.7 of the
+                                             top's 128.1 mW in the record and
+                                             pacing memories, most of it energy
+                                             that the macros' views charge at
+                                             every clock edge, while the enables
+                                             are high in 14 to 15% (histogram)
+                                             and about 3% (top) of cycles.
+===========  ==============================  ====================================
