@@ -13,8 +13,10 @@ Design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. Each worked concrete cases through it and
 reported only faults that a case shows. A second reading of the plan and the
-requirements added cases 11 to 15. The plan and the interface specification
-were corrected for every case below.
+requirements added cases 11 to 15, and a reading of the release 1.1 plan
+(memory clock gating and stand-alone hand-off constraints) added cases 16 to
+18. The plan and the interface specification were corrected for every case
+below.
 
 2 Findings
 ==========
@@ -169,3 +171,41 @@ run that covers it. Bench runs are named by their ``+test`` argument.
        count.
      - ``notify``: 200 errors against a threshold of 100 with the ELS path
        held, the event counts of the descriptors add up to 200.
+   * - 16
+     - The ageing sweep reads one pacing row per time step in all four
+       pacing memories, so their new clock gates open about eight times in
+       the 8,192-cycle idle window after reset, and the gating check ends in
+       ``GATING FAIL``.
+     - serious
+     - The pacing memories' gates go under the time base's running rule,
+       with the sweep as its reason. The record and histogram memories'
+       gates stay under the strict rule.
+     - ``make check-clock-gating`` with the new rule (64 edges in each idle
+       window against 72 allowed), and its failing case
+       ``gating_record_ram_stuck_open.sv`` on a record memory's gate.
+   * - 17
+     - The hand-off SDC cannot match sign-off within 1 ps. The budgets'
+       reference register is chosen per corner (three registers in 1.0, up
+       to 1.7 ps apart), the hand-off SPEF is the router's extraction (-5% to
+       +7% per net against sign-off's), and the hand-off holds no partition
+       views.
+     - serious
+     - One reference resolved with all corners loaded and its spread given.
+       The written SDC is compared with the ``constraints/`` SDC in one
+       session on sign-off's database, parasitics and views at each corner
+       and mode. Sign-off's parasitics are handed off.
+     - ``make check-handoff-sdc``, run by ``make handoff-signoff`` and
+       ``make checks``: one session per mode with the three corners loaded,
+       every port's setup and hold slack within 1 ps, and its failing case
+       ``handoff_sdc_port_delay.py`` (one output delay 5 ps longer).
+   * - 18
+     - The clean-clone ``make signoff`` of the 1.1 commit compares its
+       figures with ``runs/signoff.csv`` of 1.0. Power moves by about a
+       quarter against the 2% allowed, so both levels fail their record
+       check.
+     - serious
+     - The figures are recorded first with ``--record``, the partition
+       before the top, and committed. The clean-clone run follows on that
+       commit.
+     - The clean-clone ``make signoff`` of the release commit, whose
+       ``record`` check compares both levels with the committed figures.
