@@ -40,3 +40,6 @@ run,level,stage,outline_um,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,not
 39,fpin_top,sign-off (clean clone),600 x 109,211.7,0,8.0,0,0,2744,17290,FAIL: record power_mw 128.06 against 124.6 recorded with the partition's old power
 40,fpin_part,sign-off (release),108 x 95,78.4,0,13.6,1,0,4681,32351,SIGNOFF PASS in one make signoff from a fresh clone of 1a5f68b
 41,fpin_top,sign-off (release),600 x 109,211.7,0,8.0,0,0,2744,17290,SIGNOFF PASS in the same run; make checks pass
+42,fpin_part,sign-off,108 x 95,37.1,0,9.6,1,0,4701,32365,memory clock gates; FAIL only record: power_mw 19.08 and setup against 1.0's figures
+43,fpin_top,sign-off (--record),600 x 109,142.9,0,4.8,1,0,2683,16710,power 87.27 mW; FAIL only levels: the partition's report of run 42 said FAIL
+44,fpin_part,sign-off (--record),108 x 95,37.1,0,9.6,1,0,4701,32365,SIGNOFF PASS; figures recorded
