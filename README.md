@@ -16,12 +16,13 @@ drawn by `flow/picture.tcl`).
 
 ## Status
 
-**Release 1.0. Both levels are signed off.** One `make signoff` from a fresh
-clone of commit `1a5f68b`, with `build/` on an empty folder, gave SIGNOFF PASS
-for `fpin_part` (run 40) and then for `fpin_top` (run 41), and every one of the
-project's own checks passed in the same run. `runs/19_release_signoff.rst`
-gives the summary lines. The release note is `doc/release_1.0.rst`. Commits
-after `1a5f68b` change only documents and run records.
+**Main is between releases.** Release 1.0 is commit `1a5f68b`, signed off by
+runs 40 and 41 (`doc/release_1.0.rst`). Since then every memory clock pin has
+a clock gate of its own, for the workload power goals of 19.8 mW (partition)
+and 96.0 mW (top), and the hand-off constraints are written as plain SDC.
+Runs 42 and 43 gave 19.08 mW and 87.27 mW with every other sign-off check
+passing (`runs/20_memory_clock_gating.rst`). The table below still gives the
+figures of release 1.0.
 
 ## Targets and results
 
