@@ -404,6 +404,24 @@ points to every top cell and partition pin. Each partition copy loads the
 top's grid with the power of its own sign-off workload, and the two levels'
 drops are added per rail.
 
+Most of the workload power is in the memories, whose views charge energy at
+every clock edge whether the port is enabled or not. Every memory clock pin
+therefore runs only in the cycles in which its port is used (section 2).
+The workload's power at TT is given in the following table, for release 1.0
+with free memory clocks and for the gated clocks of runs 43 and 44, against
+the goals of release 1.1.
+
+==========  ==========  ==========  ==========
+Level       Free (mW)   Gated (mW)  Goal (mW)
+==========  ==========  ==========  ==========
+partition   24.83       19.08       19.8
+top         128.06      87.27       96.0
+==========  ==========  ==========  ==========
+
+The top's figure counts each partition copy at the partition's own power.
+What remains in the memories is mostly their fixed figures of section 5,
+9.6 mW in each partition and 8.4 mW at the top.
+
 9 Timing
 ========
 
@@ -487,10 +505,12 @@ it is 3 ps at a clock transition of 80 ps and 17 ps at 160 ps.
 The layout flow gives the tree builder the limit with the rest of the
 constraints, and leaves it out of placement, where the clock nets are still
 ideal. The builder aims at 60 ps at the register clock pins at the slow
-corner and holds the nets above them to the limit. At the top each memory
-clock pin, which loads 25 fF, has a clock buffer of its own. Before these
-rules the top's tree reached 147 ps at the leaf buffers that shared a net
-with two memories, and 98 ps at the far end of its 332 um top net.
+corner and holds the nets above them to the limit. Each memory clock pin,
+which loads 25 fF, has a BUFx8 of its own between its clock gate and the
+pin, at both levels, since a gate alone would drive it at over 250 ps.
+Before these rules the top's tree reached 147 ps at the leaf buffers that
+shared a net with two memories, and 98 ps at the far end of its 332 um top
+net.
 
 The worst transitions of the final layouts are given in the following
 table, first for the layouts from which the limit was derived and then for
@@ -509,6 +529,10 @@ top        slow     62.6            147.5      62.5            62.5
 top        typical  45.8            110.1      48.5            49.1
 top        fast     38.1            92.2       42.8            47.6
 =========  =======  ==============  =========  ==============  =========
+
+With the memory clock gates, on the layouts of runs 43 and 44, the worst
+tree pin at the slow corner is 59.2 ps in the partition and 66.4 ps at the
+top, at a leaf buffer's input.
 
 10 Test
 =======
