@@ -137,5 +137,17 @@ partition, 8.4 mW at the top).
 Activity was annotated on 100% of the partition's 140,947 pins in 1.0 and of
 its 141,000 pins here, and of the top's 63,367 pins in 1.0 and 62,273 pins here.
 
-Not run here: the own checks of ``make checks`` and the hand-off, which the
-release run covers, and the flat timing across both levels.
+Mutants were drawn as in 1.0 and gave 29 of 30 and 20 of 20 at both
+levels. The survivors are those of 1.0 (partition 28 and top 19, record 13),
+and partition mutant 10, a clock gate's reset term, was again proved
+equivalent. No mutant fell on the new gates.
+
+``make handoff-signoff`` and ``make checks`` then ran on the same build and
+passed. Among their lines::
+
+   GATING PASS 1170 clock gates: none toggled while idle beyond the listed running gates, every one opened under traffic
+   setup worst 37.0 ps, total 0.0 ps             (flat, func, SS)
+   hold  worst 7.4 ps, total 0.0 ps              (flat, func, FF)
+   VSS         0.387    0.614    1.000  PASS (at most 3)
+   worst against its limit: 66.4 ps of 75.0 ps at clkbuf_leaf_6__04896_/A
+   PASS SLVT share 1.8% of 146170 cells, at most 35%
