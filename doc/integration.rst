@@ -17,13 +17,15 @@ logic, and runs ``clk_core`` at 850 MHz (1.176 ns) and ``clk_axi`` at
 425 MHz (2.352 ns). Its ports and registers are those of the interface
 specification.
 
-Every figure below names its source. Sign-off figures come from runs 40
-(``fpin_part``) and 41 (``fpin_top``), the clean-clone ``make signoff`` of
-commit ``1a5f68b``, whose reports are ``build/signoff/fpin_part/report.json``
-and ``build/signoff/fpin_top/report.json``. Figures read from the hand-off
-views come from ``make handoff`` at commit ``5238aae``, whose layouts commit
-``1a5f68b`` rebuilds unchanged. The memories have typical views only, derated
-by 10% at the slow and fast corners, so figures that rest on them are
+Every figure below names its source. Release 1.1 was built and signed off
+by one ``make signoff`` of commit ``9274686`` on a clean clone. Sign-off
+figures come from its runs 45 (``fpin_part``) and 46 (``fpin_top``), whose
+reports are ``build/signoff/fpin_part/report.json`` and
+``build/signoff/fpin_top/report.json``. The hand-off views come from the same
+``make signoff``, written by its ``make handoff`` ahead of the two runs and
+by ``make handoff-signoff`` after them, and so do the figures of the
+project's checks (``make checks``). The memories have typical views only,
+derated by 10% at the slow and fast corners, so figures that rest on them are
 estimates and are marked so.
 
 2 Deliverables
@@ -44,23 +46,23 @@ and what the integrator does with it.
 File                              Made by                             Use
 ================================  ==================================  =========================================
 ``fpin_top.gds``                  top's final stage, layout of        stream into the chip, with the
-                                  run 41                              partitions' GDS merged in and the
+                                  run 46                              partitions' GDS merged in and the
                                                                       memories to be added (section 2.3)
 ``fpin_top.lef``                  ``make handoff``, commit            place and route the chip around the
-                                  ``5238aae``                         block
+                                  ``9274686``                         block
 ``fpin_top_slow.lib``,            ``make handoff``, commit            time the chip in functional mode at SS,
-``fpin_top_typical.lib``,         ``5238aae``, one session each       TT and FF
+``fpin_top_typical.lib``,         ``9274686``, one session each       TT and FF
 ``fpin_top_fast.lib``
 ``fpin_top_shift_slow.lib``,      ``make handoff``, commit            time scan shift at the chip
-``fpin_top_shift_typical.lib``,   ``5238aae``, one session each
+``fpin_top_shift_typical.lib``,   ``9274686``, one session each
 ``fpin_top_shift_fast.lib``
-``fpin_top.v``,                   final stages, layouts of runs 41    chip netlist, LVS, gate simulation and
-``fpin_part.v``                   and 40                              scan pattern generation
-``fpin_top_slow.spef``,           sign-off's extraction in run 41,    flat timing of the chip with the block's
+``fpin_top.v``,                   final stages, layouts of runs 46    chip netlist, LVS, gate simulation and
+``fpin_part.v``                   and 45                              scan pattern generation
+``fpin_top_slow.spef``,           sign-off's extraction in run 46,    flat timing of the chip with the block's
 ``fpin_top_typical.spef``,        one file for each corner            netlists at each corner
 ``fpin_top_fast.spef``                                                (``read_spef -path`` for each partition
                                                                       copy)
-``fpin_part_slow.spef``,          sign-off's extraction in run 40,
+``fpin_part_slow.spef``,          sign-off's extraction in run 45,
 ``fpin_part_typical.spef``,       one file for each corner
 ``fpin_part_fast.spef``
 ``fpin_top_func.sdc``,            ``make handoff-signoff``, written   port budgets and exceptions of each mode,
@@ -116,7 +118,7 @@ setup and hold slack agrees within 1 ps at each corner (section 2.3).
 
 The views' timing figures were not compared here with a timing run on the
 netlists and SPEF, and LVS and DRC of the GDS are not run by ``make
-handoff``. Sign-off ran both on the same GDS in run 41. Its DRC deck ran on
+handoff``. Sign-off ran both on the same GDS in run 46. Its DRC deck ran on
 135 of the die's 671 windows and found no violation.
 
 2.3 Open points of the views
@@ -134,16 +136,18 @@ count from the clock's arrival at one reference register
 project's constraints take the register nearest the mean arrival of the one
 corner that is loaded, a different one at each corner. The hand-off files
 take the register nearest the mean at every corner. The following table gives
-it and how far it lies from the register that each corner alone takes,
-measured by ``make handoff-signoff`` at commit ``b8c513f`` on the layouts and
-sign-off runs of commit ``1a5f68b``.
+it and how far it lies from the register that each corner alone takes, as
+``make handoff-signoff`` measured them in the release 1.1 ``make signoff``.
 
 ========  ============================================  =======  =======  =======
 Clock     Reference register                            SS (ps)  TT (ps)  FF (ps)
 ========  ============================================  =======  =======  =======
-clk_core  ``u_desc_fifo.g_entry[10].held[53]$_DFF_P_``  +0.12    -0.01    -0.01
-clk_axi   ``u_axi_slave.handoff_addr[3]$_DFF_P_``       -0.11    +0.33    +0.69
+clk_core  ``u_desc_fifo.g_entry[9].held[59]$_DFF_P_``   -0.07    -0.01    +0.19
+clk_axi   ``u_axi_slave.handoff_wdata[13]$_DFF_P_``     0.00     +0.07    0.00
 ========  ============================================  =======  =======  =======
+
+At FF the hand-off register of ``clk_axi`` is the one that the corner alone
+takes.
 
 The timer also credits the clock path that the reference register shares
 with each port's register, so a port's slack depends on which register is the
@@ -155,34 +159,41 @@ three corners.
 Sign-off times one corner in each session and takes the register of that
 corner. Which register that is also depends on the timer. For ``clk_core``,
 sign-off's timer took other registers than the router's timer did on the
-same layout and parasitics, at all three corners. The check therefore also
-times the constraints that sign-off wrote at each corner against the
-hand-off files, one corner in each session, and reports the difference
-without judging it. The following table gives the largest difference at each
-corner, which is the same in both modes, and how many of the some 4,000 port
-checks of each mode moved by more than 1 ps. It was measured by ``make
-check-handoff-sdc`` at commit ``cb7a9df`` on the release 1.0 build, the
-layouts of commit ``1a5f68b`` and their sign-off runs.
+same layout and parasitics, at all three corners, and for ``clk_axi`` at SS.
+The check therefore also times the constraints that sign-off wrote at each
+corner against the hand-off files, one corner in each session, and reports
+the difference without judging it. The following table gives the largest
+difference at each corner in functional mode and how many of the some 4,000
+port checks of each mode moved by more than 1 ps. It was measured by ``make
+check-handoff-sdc`` in the release 1.1 ``make signoff``, on the layouts and
+parasitics of runs 45 and 46.
 
-======  ==========  ===================  =========  ===================  ===============
-Corner  Setup (ps)  Port                 Hold (ps)  Port                 Over 1 ps
-======  ==========  ===================  =========  ===================  ===============
-SS      -12.82      ``axi_rdata[9]``     -12.59     ``axi_rdata[9]``     78 func, 79 shift
-TT      -9.14       ``axi_rdata[17]``    -9.80      ``axi_rdata[17]``    342 func, 345 shift
-FF      -6.87       ``axi_rdata[16]``    -8.25      ``axi_rdata[16]``    78 func, 79 shift
-======  ==========  ===================  =========  ===================  ===============
+======  ==========  ======================  =========  ======================  =================
+Corner  Setup (ps)  Port                    Hold (ps)  Port                    Over 1 ps
+======  ==========  ======================  =========  ======================  =================
+SS      +0.02       ``ll_ev_data[1534]``    +0.02      ``els_desc_data[48]``   0 func, 0 shift
+TT      -7.42       ``axi_arready``         -7.56      ``axi_arready``         15 func, 17 shift
+FF      -4.96       ``els_desc_data[104]``  -5.37      ``els_desc_data[60]``   262 func, 264 shift
+======  ==========  ======================  =========  ======================  =================
 
-At each corner the largest change is on the read data bit whose own register
-sign-off took as the reference of ``clk_axi`` there, so that the port's whole
-clock path was common with the reference.
+At SS sign-off took the hand-off's register for ``clk_axi`` and the next bit
+of the same entry (``held[58]``) for ``clk_core``, so no port moved by more
+than 0.02 ps. At TT it took ``u_axi_slave.handoff_write$_DFFE_PP_`` for
+``clk_axi``, and in functional mode the checks that moved by more than 1 ps
+are on the AXI handshake and response outputs and one scan output. At FF it
+took ``u_desc_fifo.g_entry[6].held[82]$_DFF_P_`` for ``clk_core``, and they
+are on the ``els_desc_*`` outputs and two scan outputs. Shift mode gives the
+same figures, except that its largest setup change is -7.42 ps on
+``axi_rvalid`` at TT and +5.51 ps on ``scan_out[18]`` at FF.
 
 Sign-off's own timer reports higher output slacks than the router's timer
-does on the same constraints, by up to 45.8 ps at SS, 32.9 ps at TT and
-25.2 ps at FF in functional mode (``ll_cong_level`` setup), and by about as
-much on hold. The check reports this gap too. Against sign-off's own report,
-the hand-off's output slacks as the router times them lie up to 45.5 ps,
-32.6 ps and 25.2 ps lower. Most of that comes from the timers, since the
-router's timer moves no port by more than 12.8 ps between the two files.
+does on the same constraints, by up to 46.16 ps at SS, 33.72 ps at TT and
+25.71 ps at FF in functional mode, the most on the hold check of
+``scan_out[8]`` at every corner. The check reports this gap too. Against
+sign-off's own report, the hand-off's output slacks as the router times them
+lie up to 46.14 ps, 33.52 ps and 26.09 ps lower. Most of that comes from the
+timers, since the router's timer moves no port by more than 7.56 ps between
+the two files.
 
 The partitions' own views are written in functional mode, where their scan
 inputs carry hold arcs only. The shift views, and the top's sign-off in
@@ -224,23 +235,27 @@ part too, or it would join a first beat to the next descriptor.
 The Liberty views carry the latency from each clock pin to the registers,
 the partitions' included, as their minimum and maximum clock tree paths. The
 following table gives them at 0 ps input slew, rising edge, with the mean
-arrival at the port registers that sign-off measured in run 41.
+arrival at the port registers that sign-off measured in run 46. The Liberty
+figures are those that the content check of ``make handoff`` read from the
+views. Sign-off times the means with its BUFx2 driver on each clock pin
+rather than at 0 ps, so a mean can lie above the Liberty maximum, as on
+``clk_axi`` at FF.
 
 ========  ==========  =================  ========================  ==========================
 Corner    Clock       Liberty min (ps)   Liberty max (ps)          Mean at port registers (ps)
 ========  ==========  =================  ========================  ==========================
-SS        clk_core    317.8              369.4                     351.6
-SS        clk_axi     335.4              356.3                     353.9
-TT        clk_core    236.6              276.0                     258.3
-TT        clk_axi     252.0              267.4                     265.9
-FF        clk_core    187.0              228.2                     205.0
-FF        clk_axi     203.6              216.2                     214.6
+SS        clk_core    320.6              384.0                     360.4
+SS        clk_axi     352.1              373.3                     372.0
+TT        clk_core    241.7              282.7                     264.8
+TT        clk_axi     266.4              280.6                     280.6
+FF        clk_core    190.9              230.6                     210.7
+FF        clk_axi     215.9              226.5                     227.1
 ========  ==========  =================  ========================  ==========================
 
 The chip's tree must balance its own sinks against these latencies at the
-block's pins. Run 34 measured a port skew of 12.1 ps on ``clk_core`` and
-5.4 ps on ``clk_axi`` at SS, against 58.8 ps and 117.6 ps allowed, and a
-clock skew of 28.4 ps over the top's registers.
+block's pins. Run 46 measured a port skew of 10.7 ps on ``clk_core`` and
+6.4 ps on ``clk_axi`` at SS, against 58.8 ps and 117.6 ps allowed, and a
+clock skew of 25.2 ps over the top's registers.
 
 4 Pins and port budgets
 =======================
@@ -275,7 +290,7 @@ down to y = 64.0 um. The LEF gives every pin's shape.
 Port budgets count from the mean clock arrival at the port registers, with
 35 ps of setup and 8 ps of hold uncertainty. The outside delay is the chip's
 share of the period, and the block keeps the rest. The following table gives
-the functional budgets, which ``fpin_top_func.sdc`` sets and run 41 met.
+the functional budgets, which ``fpin_top_func.sdc`` sets and run 46 met.
 
 =======================  ========  ============  ============  ===========
 Ports                    Clock     Outside max   Outside min   Load
@@ -288,9 +303,9 @@ Ports                    Clock     Outside max   Outside min   Load
 
 In functional mode the scan ports carry hold checks only. In shift every port
 has an outside delay of 3.0 ns against a 10 ns period
-(``fpin_top_shift.sdc``). Run 34 found the worst output setup slack at
-298 ps (``els_desc_data[86]``, SS) and the worst output hold slack at 52 ps
-(``els_desc_data[28]``, FF).
+(``fpin_top_shift.sdc``). In functional mode run 46 found the worst output
+setup slack at 290 ps (``ll_cong_level[25]``, SS) and the worst output hold
+slack at 51 ps (``els_desc_data[26]``, FF).
 
 4.3 Link layer pin order
 ------------------------
@@ -329,9 +344,9 @@ Scan is mux-D with ``scan_en`` high in shift, 20 chains in all. Chain
 ``4p+c`` is chain ``c`` of partition ``p`` and runs from ``scan_in[4p+c]`` to
 ``scan_out[4p+c]``. Chains 16 to 18 are the top's ``clk_core`` chains and
 chain 19 its ``clk_axi`` chain. The following table gives the chains as they
-run through the final netlists of ``make handoff`` at commit ``5238aae``,
-whose layouts commit ``1a5f68b`` rebuilds unchanged. ``make check-scan-top``
-traces them and shifts data through them.
+run through the final netlists of runs 45 and 46, which are the hand-off
+netlists. ``make check-scan-top`` traced them and shifted data through them
+in the same ``make signoff``.
 
 ======================  =========  =====  =========
 Chains                  Clock      Flops  Inverting
@@ -357,17 +372,23 @@ figures are estimates, because the memories' power rests on their typical
 views and the specification's per-macro figures.
 
 =====  ==================  ============  =======  =====
-Rail   Partition (run 40)  Top (run 41)  Sum      Limit
+Rail   Partition (run 45)  Top (run 46)  Sum      Limit
 =====  ==================  ============  =======  =====
-VDD    0.413%              0.797%        1.210%   3%
-VSS    0.415%              0.798%        1.214%   3%
+VDD    0.336%              0.613%        0.949%   3%
+VSS    0.387%              0.614%        1.000%   3%
 =====  ==================  ============  =======  =====
 
-The block draws 128.06 mW in all (run 41), of which each partition copy
-24.83 mW (run 40, with its memories 21.9 mW), and the top's own cells and
-memories the remaining 28.7 mW. The top's worst drop is 5.6 mV. The chip's
-grid must hold its own drop to the block's M9 within the rest of the chip's
-budget.
+The block draws 87.27 mW in all (run 46), of which each partition copy
+19.08 mW (run 45, with its memories 16.24 mW), and the top's own cells and
+memories the remaining 10.95 mW. The top's worst drop is 4.29 mV on each
+rail. The chip's grid must hold its own drop to the block's M9 within the
+rest of the chip's budget.
+
+Every memory clock pin is gated by its port's enable (section 7), so a
+memory is clocked only in the cycles in which that port reads or writes. The
+memories' views charge energy at every clock edge, and with the gates what
+remains in the memories is mostly their fixed figures of the specification,
+9.6 mW in each partition and 8.4 mW at the top.
 
 7 Memories
 ==========
@@ -439,6 +460,25 @@ Instance                                  Macro                Content (row ``d[
 ``u_lookup.g_ram[3].u_pace_ram.u_macro``  ``fakeram7_256x32``  pacing state of the same devices
 ========================================  ===================  ======================================
 
+Every memory clock pin has a clock gate of its own, enabled by the enable of
+its port. A histogram macro's ``rclk`` is gated by its read enable and its
+``wclk`` by its write enable, both behind the lane's gate, and a record or
+pacing memory's ``clk`` by its chip enable. A gate passes an edge in exactly
+the cycles in which its enable is high, so the memories see the same accesses
+as with a free clock. A BUFx8 stands between each gate and its pin, because
+the gate alone would drive the pin's 25 fF too slowly. The clock slew check
+(``make check-clock-slew``) of the release 1.1 ``make signoff`` found at most
+24.3 ps at the partition's memory clock pins and 36.0 ps at the top's, at SS,
+against a limit of 75 ps.
+
+Each memory clock pin sees its edge after the registers that launch into the
+memory. ``make report-memory-clocks`` measures this, but it is not part of
+``make signoff`` and was not run on the release 1.1 build. On the build of
+runs 42 to 44, whose final DEFs the release build reproduced exactly, it
+found the memory clock pins 2.2 to 13.5 ps behind the launching registers in
+the partition and 17.9 to 24.5 ps at the top at SS, and 2.6 to 8.9 ps and
+5.4 to 12.8 ps at FF.
+
 8 Abstract and layers
 =====================
 
@@ -458,14 +498,14 @@ margins of 0 and 2 ps. Where a level misses them, it repairs the paths with
 sized cells and new buffers, routes again only the nets that it touched and
 extracts again, so that the final stage and the views start from the repaired
 layout. A layout that meets both margins passes unchanged. The figures of the
-build at commit ``5238aae`` (runs 31 and 32) are given in the following
-table.
+layouts of runs 45 and 46, built by the same ``make signoff`` at commit
+``9274686``, are given in the following table.
 
 =====================================  ==============  ==============
 Figure                                 fpin_part       fpin_top
 =====================================  ==============  ==============
-setup slack at SS on the extraction    +71.5 ps        +207.5 ps
-hold slack at FF on the extraction     +13.7 ps        +8.2 ps
+setup slack at SS on the extraction    +30.4 ps        +143.4 ps
+hold slack at FF on the extraction     +10.4 ps        +7.2 ps
 cells added, resized or moved          none            none
 nets routed again                      none            none
 =====================================  ==============  ==============
@@ -480,13 +520,14 @@ repair path at work. That layout was not kept.
 No functional ECO has been made. This section gives the way one runs, so that
 a change after hand-off keeps the signed-off layout.
 
-The frozen design's RTL (commit ``d2b915b``) and the layout scripts stay as
-they are, so that ``make`` still rebuilds the routed database that was signed
-off. An ECO is a patch in ``eco/``, which make applies to a copy of the
-frozen RTL in the build folder and synthesizes, so the frozen files never
-change. No tool computes the functional patch: the changed registers' fan-in
-cones are taken from the new synthesis into the routed database, where
-register names match, and the gates left dead are swept.
+The signed-off RTL (frozen at commit ``d2b915b``, with the memory clock gates
+of commit ``9a38de2``) and the layout scripts stay as they are, so that
+``make`` still rebuilds the routed database that was signed off. An ECO is a
+patch in ``eco/``, which make applies to a copy of the frozen RTL in the
+build folder and synthesizes, so the frozen files never change. No tool
+computes the functional patch: the changed registers' fan-in cones are taken
+from the new synthesis into the routed database, where register names match,
+and the gates left dead are swept.
 
 The ECO itself is a script on the routed database of the level it touches.
 The new cells are placed with every unchanged cell locked, the nets whose pins
