@@ -237,9 +237,9 @@ the partitions' included, as their minimum and maximum clock tree paths. The
 following table gives them at 0 ps input slew, rising edge, with the mean
 arrival at the port registers that sign-off measured in run 46. The Liberty
 figures are those that the content check of ``make handoff`` read from the
-views. Sign-off times the means with its BUFx2 driver on each clock pin
-rather than at 0 ps, so a mean can lie above the Liberty maximum, as on
-``clk_axi`` at FF.
+views, at 0 ps input slew, while sign-off's means are timed with the
+constraints' BUFx2 driver on the clock pin. On ``clk_axi`` at FF the mean
+lies 0.6 ps above the Liberty maximum.
 
 ========  ==========  =================  ========================  ==========================
 Corner    Clock       Liberty min (ps)   Liberty max (ps)          Mean at port registers (ps)
@@ -472,12 +472,10 @@ the gate alone would drive the pin's 25 fF too slowly. The clock slew check
 against a limit of 75 ps.
 
 Each memory clock pin sees its edge after the registers that launch into the
-memory. ``make report-memory-clocks`` measures this, but it is not part of
-``make signoff`` and was not run on the release 1.1 build. On the build of
-runs 42 to 44, whose final DEFs the release build reproduced exactly, it
-found the memory clock pins 2.2 to 13.5 ps behind the launching registers in
-the partition and 17.9 to 24.5 ps at the top at SS, and 2.6 to 8.9 ps and
-5.4 to 12.8 ps at FF.
+memory. ``make report-memory-clocks``, run on the release 1.1 build after its
+``make signoff``, found the memory clock pins 2.2 to 13.5 ps behind the
+launching registers in the partition and 17.9 to 24.5 ps at the top at SS,
+and 2.6 to 8.9 ps and 5.4 to 12.8 ps at FF.
 
 8 Abstract and layers
 =====================
