@@ -43,3 +43,5 @@ run,level,stage,outline_um,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,not
 42,fpin_part,sign-off,108 x 95,37.1,0,9.6,1,0,4701,32365,memory clock gates; FAIL only record: power_mw 19.08 and setup against 1.0's figures
 43,fpin_top,sign-off (--record),600 x 109,142.9,0,4.8,1,0,2683,16710,power 87.27 mW; FAIL only levels: the partition's report of run 42 said FAIL
 44,fpin_part,sign-off (--record),108 x 95,37.1,0,9.6,1,0,4701,32365,SIGNOFF PASS; figures recorded
+45,fpin_part,sign-off (release 1.1),108 x 95,37.1,0,9.6,1,0,4701,32365,SIGNOFF PASS in one make signoff from a fresh clone of 9274686; record 21 of 21
+46,fpin_top,sign-off (release 1.1),600 x 109,142.9,0,4.8,1,0,2683,16710,SIGNOFF PASS in the same run; make handoff-signoff and make checks pass
