@@ -208,4 +208,5 @@ run that covers it. Bench runs are named by their ``+test`` argument.
        before the top, and committed. The clean-clone run follows on that
        commit.
      - The clean-clone ``make signoff`` of the release commit, whose
-       ``record`` check compares both levels with the committed figures.
+       ``record`` check compares both levels with the committed figures
+       (runs 45 and 46: 21 of 21 items at each level).

@@ -11,50 +11,53 @@ on ASAP7 at 850 MHz as four hardened partitions (`fpin_part`) under a top
 ![fpin_top routed](doc/img/fpin_top_routed.png)
 
 The routed top of 600 x 109.35 um: the four partitions as abstracts, with the
-record and pacing memories and the top logic in the center (runs 40 and 41,
+record and pacing memories and the top logic in the center (runs 45 and 46,
 drawn by `flow/picture.tcl`).
 
 ## Status
 
-**Main is between releases.** Release 1.0 is commit `1a5f68b`, signed off by
-runs 40 and 41 (`doc/release_1.0.rst`). Since then every memory clock pin has
-a clock gate of its own, for the workload power goals of 19.8 mW (partition)
-and 96.0 mW (top), and the hand-off constraints are written as plain SDC.
-Runs 42 and 43 gave 19.08 mW and 87.27 mW with every other sign-off check
-passing (`runs/20_memory_clock_gating.rst`). The table below still gives the
-figures of release 1.0.
+**Release 1.1. Both levels are signed off.** One `make signoff` from a fresh
+clone of commit `9274686`, with `build/` on an empty folder, gave SIGNOFF PASS
+for `fpin_part` (run 45) and then for `fpin_top` (run 46), with the workload
+power goals of 19.8 mW and 96.0 mW, and every one of the project's own checks
+and the hand-off constraints' comparison passed in the same run.
+`runs/21_release_1_1_signoff.rst` gives the summary lines and
+`runs/20_memory_clock_gating.rst` the power recovery. The release note is
+`doc/release_1.1.rst`. Commits after `9274686` change only documents and run
+records. Release 1.0 is commit `1a5f68b` (`doc/release_1.0.rst`).
 
 ## Targets and results
 
-The following table gives the targets against the figures of runs 40 and 41
-(`make signoff` at `1a5f68b`). "Own check" marks a figure of `make checks` in
+The following table gives the targets against the figures of runs 45 and 46
+(`make signoff` at `9274686`). "Own check" marks a figure of `make checks` in
 the same run.
 
 | Target | Limit | fpin_part | fpin_top |
 |---|---|---|---|
-| `clk_core` setup slack at SS, extracted, both modes | >= 0 at 850 MHz | +78.4 ps | +211.7 ps |
-| Hold slack at FF, extracted, both modes | >= 0 | +13.6 ps | +8.0 ps |
-| Flat timing across both levels, func, SS setup and FF hold (own check) | >= 0 | | +78.3 ps, +6.6 ps |
+| `clk_core` setup slack at SS, extracted, both modes | >= 0 at 850 MHz | +37.1 ps | +142.9 ps |
+| Hold slack at FF, extracted, both modes | >= 0 | +9.6 ps | +4.8 ps |
+| Flat timing across both levels, func, SS setup and FF hold (own check) | >= 0 | | +37.0 ps, +7.4 ps |
 | Updates per cycle per partition (bench) | at least 4.00 | 4.00 | 4.00 |
 | Sample-to-write latency (bench) | at most 7 cycles | 4 | 4 |
 | Full-load wait, lanes 0 and 1, lanes 2 and 3 (bench) | 19 and 35 cycles | 19, 35 | 19, 35 |
 | Histogram register map | unchanged | `regmap` run passes | `regmap` run passes |
-| Static IR drop, worst rail | 1% + 2% = 3% | 0.42% | 0.80%; 1.21% with the partition's (own check) |
-| SLVT share of cells | at most 35% | 1.9% | 2.1% of all 146,694 placed cells (own check) |
-| Clock slew at register pins, TT | at most 60 ps | 38.4 ps | 45.7 ps |
-| Clock-path slew at every tree pin, all corners and modes (own check) | at most 75 ps | 54.7 ps | 62.5 ps |
-| Port skew at port registers | at most 58.8 ps | 7.5 ps | 12.1 ps; 6.7 ps SS, 17.7 ps FF across levels (own check) |
+| Workload power at TT | at most 19.8 and 96.0 mW | 19.08 mW (1.0: 24.83) | 87.27 mW with the partitions (1.0: 128.06) |
+| Static IR drop, worst rail | 1% + 2% = 3% | 0.39% | 0.61%; 1.00% with the partition's (own check) |
+| SLVT share of cells | at most 35% | 1.8% | 1.8% of all 146,170 placed cells (own check) |
+| Clock slew at register pins, TT | at most 60 ps | 39.6 ps | 43.3 ps |
+| Clock-path slew at every tree pin, all corners and modes (own check) | at most 75 ps | 59.2 ps | 66.4 ps |
+| Port skew at port registers | at most 58.8 ps | 9.9 ps | 10.7 ps; 10.5 ps SS, 13.2 ps FF across levels (own check) |
 | Channels between partitions (own check) | at most 12 um | | 8.0 to 9.2 um |
-| Global route overflow | 0 | 1 track on M3, which detailed routing clears | 0 (run 32) |
+| Global route overflow | 0 | 1 track on M3, which detailed routing clears | 1 track at one gcell, which detailed routing clears |
 | Router and DRC violations | 0 | 0 | 0 |
 | Die area (outline frozen with the RTL) | at most 10,300 and 65,700 um^2 | 10,269 um^2 | 65,633 um^2, 5.5:1 |
-| Logic cells (sign-off's count) | 25,000 and 16,000 planned, about 116,000 in all | 28,930 | 8,770; 124,490 in all levels |
-| Placed cells | | 32,351 | 17,290 |
+| Logic cells (sign-off's count) | 25,000 and 16,000 planned, about 116,000 in all | 28,694 | 8,815; 123,591 in all levels |
+| Placed cells | | 32,365 | 16,710 |
 | `EVENT_QUEUE_DEPTH` | 2 to 6, nearest the planned size | 2 | |
 | Mutants caught, all and control | 85% of 30 and 70% of 20 | 29 and 20 | 29 and 20 |
-| Coverage of lines and branches | 90% | | 99.5%, 99.4% |
-| Clock gates still while idle (own check) | every gate | | all 1,098 gates of both levels, counted at their outputs |
-| Workload power, TT | | 24.83 mW | 128.06 mW with the partitions |
+| Coverage of lines and branches | 90% | 100%, 100% | 99.5%, 99.4% |
+| Clock gates still while idle (own check) | every gate | | all 1,170 gates of both levels, counted at their outputs |
+| Hand-off SDC against the project's constraints, one session, every corner and mode (own check) | within 1 ps | | 0.00 ps |
 
 The memories have typical-only views, derated by 10%, so figures that rest on
 them (power, IR drop and the memory paths) are estimates.
@@ -63,21 +66,26 @@ them (power, IR drop and the memory paths) are estimates.
 
 None of these fails a sign-off check or an own check.
 - Size: the logic is 7% over the planned 116,000 cells at the smallest queue
-  depth (124,490), and the placed layout holds 146,694 cells. The
+  depth (123,591), and the placed layout holds 146,170 cells. The
   specification's section 6 gives the measured count of each unit and why
   the plan was low.
-- Two mutants survive: a lane clock-gate enable stuck at one (top 19), which
-  changes no output and which `make check-clock-gating` catches, and a lane
-  arbiter's first pointer after reset (partition 28), which changes only an
-  order that the specification leaves free (`runs/13_top_mutants.rst`).
-- The top's hold slack at FF is +8.0 ps in sign-off and +6.6 ps in flat
-  timing across both levels.
-- The partition's global route leaves one track of overflow on M3 near the
-  bank row (x 93.5, y 70.7 um), which detailed routing clears with no
-  violation. The top's global route ends with none.
-- The hand-off SDC sources the sign-off helper for `at_mean_arrival`, the
-  memories are empty cells in the GDS, and fill is filler cells only, with no
-  decap or metal fill (`doc/integration.rst`, section 2.3).
+- Two mutants survive, as in 1.0: a lane clock-gate enable stuck at one (top
+  19), which changes no output and which `make check-clock-gating` catches,
+  and a lane arbiter's first pointer after reset (partition 28), which
+  changes only an order that the specification leaves free
+  (`runs/13_top_mutants.rst`).
+- Margins are thinner than in 1.0 after the new placement: the partition's
+  setup slack at SS is +37.1 ps, on the measurement period counter's
+  compare, and the top's hold slack at FF is +4.8 ps in sign-off and +7.4 ps
+  in flat timing across both levels.
+- Both global routes leave one track of overflow at one gcell, which
+  detailed routing clears with no violation: the partition's on M3 near the
+  bank row, and the top's where the corridor meets partition 1's north edge.
+- The memories are empty cells in the GDS, and fill is filler cells only,
+  with no decap or metal fill (`doc/integration.rst`, section 2.3).
+- Sign-off's timer reports output port slacks up to 46 ps higher than the
+  router's timer on the same constraints and layout, which the hand-off SDC
+  comparison uses (`doc/integration.rst`, section 2.3).
 - The partitions' timing views are functional, so shift-mode paths into the
   partitions' scan inputs are timed only by the flat timing check.
 
@@ -101,7 +109,7 @@ each step.
 
 `build/` must be a link to a folder outside the checkout, for example
 `ln -s /var/cache/fpin/build build`. A stage is redone when the content of
-its inputs changes. A clean `make signoff` takes about 32 minutes on 15
+its inputs changes. A clean `make signoff` takes about 39 minutes on 15
 cores.
 
 ## Layout of the repository
