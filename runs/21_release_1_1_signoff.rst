@@ -64,3 +64,8 @@ Not part of this run: ``make test-checks`` (each own check on its bad
 inputs). Its new parts were run on the working build: the clock gating
 check failed on a record memory's gate stuck open, and the SDC comparison on
 a hand-off file with one output delay 5 ps longer.
+
+``.ci/run`` on a fresh clone of ``db32827``, which adds only documents and
+records to ``9274686``, passed in 12 min 8 s at 8 threads, with the
+partition's placed netlist proved equivalent to the RTL, the top's mutants
+at 29 of 30 and 20 of 20, and the early checks of both levels passing.
