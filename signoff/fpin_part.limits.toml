@@ -50,3 +50,15 @@ max = 10300                       # partition outline frozen at RTL freeze: 108 
 [[goal]]
 figure = "power_mw"
 max = 19.8                        # release 1.1 power recovery: workload power at TT, at least 20% below release 1.0's 24.83 mW
+
+[[goal]]
+figure = "placed_cells"
+max = 31300                       # release 1.2 area recovery: 1.1 placed 32,365 cells, of which about 1,740 hold buffers
+
+[[goal]]
+figure = "cell_area_um2"
+max = 4630                        # release 1.2 area recovery: 1.1's 4,700.7 um^2 less about half its hold buffers' area
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.003                       # release 1.2 area recovery: hold at FF keeps 3 ps beyond the 8 ps uncertainty

@@ -82,3 +82,15 @@ max = 65700                       # outline frozen at RTL freeze: 600 x 109.35 u
 [[goal]]
 figure = "power_mw"
 max = 96.0                        # release 1.1 power recovery: workload power at TT with the partitions, at least 25% below release 1.0's 128.06 mW
+
+[[goal]]
+figure = "placed_cells"
+max = 14500                       # release 1.2 area recovery: 1.1 placed 16,710 cells, of which about 3,400 hold buffers
+
+[[goal]]
+figure = "cell_area_um2"
+max = 2540                        # release 1.2 area recovery: 1.1's 2,683.0 um^2 less about 60% of its hold buffers' area
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.003                       # release 1.2 area recovery: hold at FF keeps 3 ps beyond the 8 ps uncertainty
