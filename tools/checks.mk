@@ -19,11 +19,13 @@ CHECK_CASES  = $(PROJECT_ROOT)/tests/cases
 .PHONY: check-vt test-check-vt check-ir-sum test-check-ir-sum check-channels test-check-channels
 .PHONY: check-skew test-check-skew check-flat test-check-flat flat-inputs
 .PHONY: check-clock-slew test-check-clock-slew check-handoff-sdc test-check-handoff-sdc
+.PHONY: report-memory-clocks report-buffer-census test-check-buffer-census
 
 checks: check-reset-rtl check-reset-netlist check-scan-part check-scan-top check-clock-gating check-vt check-ir-sum \
 	check-channels check-skew check-flat check-clock-slew check-handoff-sdc
 test-checks: test-check-reset test-check-scan test-check-clock-gating test-check-vt test-check-ir-sum \
-	test-check-channels test-check-skew test-check-flat test-check-clock-slew test-check-handoff-sdc
+	test-check-channels test-check-skew test-check-flat test-check-clock-slew test-check-handoff-sdc \
+	test-check-buffer-census
 
 # A file that a check reads must exist, or the check fails
 # $(call check_inputs,files)
@@ -509,6 +511,44 @@ report-memory-clocks:
 		$(PNR_EXE) -exit -no_init -threads $(FLAT_THREADS) $(PROJECT_ROOT)/scripts/memory_clocks.tcl \
 		> $(MEMORY_DIR)/$(level)_$(corner).log 2>&1 || { tail -n 20 $(MEMORY_DIR)/$(level)_$(corner).log; exit 1; }; \
 		grep -A 40 '^memory clocks' $(MEMORY_DIR)/$(level)_$(corner).log;))
+
+# ---------------------------------------------------------------------------
+# Buffer census
+# ---------------------------------------------------------------------------
+# A report, not a check: every buffer, inverter and delay cell that the
+# layout added to each level, by the stage that added it, the repair that
+# named it and the class of path that its loads are on. It fails when a
+# stage database is missing, a name has no kind or a load, or the stages do
+# not account for every added cell of the final database.
+CENSUS_DIR   = $(CHECK_DIR)/buffer_census
+CENSUS_BUILD ?= $(BUILD_DIR)
+
+# $(call census_run,level,stage list or nothing,table,log)
+census_run = CENSUS_LEVEL=$(1) CENSUS_BUILD=$(CENSUS_BUILD) CENSUS_TSV=$(3) \
+	$(if $(2),CENSUS_STAGES=$(2)) $(call layout_script,$(PROJECT_ROOT)/scripts/buffer_census.tcl,$(4))
+
+report-buffer-census:
+	@mkdir -p $(CENSUS_DIR)
+	@$(foreach level,fpin_part fpin_top,\
+		$(call census_run,$(level),,$(CENSUS_DIR)/$(level).tsv,$(CENSUS_DIR)/$(level).log) \
+		|| { tail -n 20 $(CENSUS_DIR)/$(level).log; exit 1; }; \
+		sed -n '/^buffer census/,$$p' $(CENSUS_DIR)/$(level).log;)
+
+# A stage list with a misnamed database, and one that starts at the placed
+# database, on the partition
+CENSUS_PART_ROUTE = $(CENSUS_BUILD)/fpin_part/route/results/asap7/fpin_part/base
+
+test-check-buffer-census:
+	$(call check_inputs,$(CENSUS_PART_ROUTE)/4_cts.odb $(CENSUS_PART_ROUTE)/6_final.odb)
+	@mkdir -p $(CENSUS_DIR)/test
+	! $(call census_run,fpin_part,$(CHECK_CASES)/buffer_census_missing.stages,$(CENSUS_DIR)/test/missing.tsv,\
+		$(CENSUS_DIR)/test/missing.log)
+	@$(call check_fails,$(CENSUS_DIR)/test/missing.log,missing stage database: post-route repair)
+	! $(call census_run,fpin_part,$(CHECK_CASES)/buffer_census_late_start.stages,$(CENSUS_DIR)/test/late_start.tsv,\
+		$(CENSUS_DIR)/test/late_start.log)
+	@$(call check_fails,$(CENSUS_DIR)/test/late_start.log,the stages do not add up)
+	@grep -h 'Error' $(CENSUS_DIR)/test/missing.log $(CENSUS_DIR)/test/late_start.log
+	@echo "buffer census failed on each of its bad inputs, as it should"
 
 # ---------------------------------------------------------------------------
 # Hand-off SDC against the project's
