@@ -19,13 +19,13 @@ CHECK_CASES  = $(PROJECT_ROOT)/tests/cases
 .PHONY: check-vt test-check-vt check-ir-sum test-check-ir-sum check-channels test-check-channels
 .PHONY: check-skew test-check-skew check-flat test-check-flat flat-inputs
 .PHONY: check-clock-slew test-check-clock-slew check-handoff-sdc test-check-handoff-sdc
-.PHONY: report-memory-clocks report-buffer-census test-check-buffer-census
+.PHONY: report-memory-clocks report-buffer-census test-check-buffer-census report-hold-drift test-check-hold-drift
 
 checks: check-reset-rtl check-reset-netlist check-scan-part check-scan-top check-clock-gating check-vt check-ir-sum \
 	check-channels check-skew check-flat check-clock-slew check-handoff-sdc
 test-checks: test-check-reset test-check-scan test-check-clock-gating test-check-vt test-check-ir-sum \
 	test-check-channels test-check-skew test-check-flat test-check-clock-slew test-check-handoff-sdc \
-	test-check-buffer-census
+	test-check-buffer-census test-check-hold-drift
 
 # A file that a check reads must exist, or the check fails
 # $(call check_inputs,files)
@@ -549,6 +549,52 @@ test-check-buffer-census:
 	@$(call check_fails,$(CENSUS_DIR)/test/late_start.log,the stages do not add up)
 	@grep -h 'Error' $(CENSUS_DIR)/test/missing.log $(CENSUS_DIR)/test/late_start.log
 	@echo "buffer census failed on each of its bad inputs, as it should"
+
+# ---------------------------------------------------------------------------
+# Hold drift to sign-off
+# ---------------------------------------------------------------------------
+# A report, not a check: each level's final layout timed at FF by the flow's
+# constraints under the wire model of each repair stage (placement estimates
+# for the tree stage, global-route estimates, the router's extraction) and
+# under sign-off's FF parasitics, and the change of the same endpoints from
+# each stage to sign-off. The stage margins of flow/backend.mk come from it.
+DRIFT_DIR    = $(CHECK_DIR)/hold_drift
+DRIFT_BUILD ?= $(BUILD_DIR)
+DRIFT_LIMIT  = 60
+DRIFT_WINDOW = 20
+drift_libs_fpin_part = $(FLAT_LIBS_fast)
+drift_libs_fpin_top  = $(FLAT_LIBS_fast) $(DRIFT_BUILD)/fpin_part/final/fpin_part_fast.lib
+drift_results = $(DRIFT_BUILD)/$(1)/route/results/asap7/$(1)/base
+drift_spef_fpin_part = $(SIGNOFF_PART_OUT)/parasitics/FF.spef
+drift_spef_fpin_top  = $(SIGNOFF_TOP_OUT)/parasitics/FF.spef
+
+# $(call drift_run,level,model,database,name,more settings)
+drift_run = HOLD_LIBS='$(drift_libs_$(1))' HOLD_SDC=$(PROJECT_ROOT)/constraints/$(1)_flow.sdc \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 HOLD_LIMIT=$(DRIFT_LIMIT) HOLD_ODB=$(3) HOLD_MODEL=$(2) \
+	HOLD_TSV=$(DRIFT_DIR)/$(1)/$(4).tsv $(5) $(PNR_EXE) -exit -no_init -threads $(FLAT_THREADS) \
+	$(PROJECT_ROOT)/scripts/hold_slacks.tcl > $(DRIFT_DIR)/$(1)/$(4).log 2>&1 \
+	|| { tail -n 20 $(DRIFT_DIR)/$(1)/$(4).log; exit 1; }
+
+report-hold-drift:
+	$(call check_inputs,$(foreach level,fpin_part fpin_top,$(call drift_results,$(level))/6_final.odb \
+		$(call drift_results,$(level))/5_1_grt.odb $(drift_spef_$(level))))
+	@$(foreach level,fpin_part fpin_top,mkdir -p $(DRIFT_DIR)/$(level); \
+		$(call drift_run,$(level),placement,$(call drift_results,$(level))/6_final.odb,clock_tree); \
+		$(call drift_run,$(level),global_route,$(call drift_results,$(level))/5_1_grt.odb,global_route); \
+		$(call drift_run,$(level),extraction,$(call drift_results,$(level))/6_final.odb,post_route); \
+		$(call drift_run,$(level),spef,$(call drift_results,$(level))/6_final.odb,signoff,HOLD_SPEF=$(drift_spef_$(level))); \
+		echo "hold drift $(level), FF, $(DRIFT_BUILD)"; \
+		$(PYTHON) $(PROJECT_ROOT)/scripts/hold_drift.py --signoff $(DRIFT_DIR)/$(level)/signoff.tsv \
+			--stage clock_tree=$(DRIFT_DIR)/$(level)/clock_tree.tsv --stage global_route=$(DRIFT_DIR)/$(level)/global_route.tsv \
+			--stage post_route=$(DRIFT_DIR)/$(level)/post_route.tsv --limit $(DRIFT_LIMIT) --window $(DRIFT_WINDOW) \
+			| tee $(DRIFT_DIR)/$(level).rpt;)
+
+# The drift report must stop on a slack file that it cannot read
+test-check-hold-drift:
+	! $(PYTHON) $(PROJECT_ROOT)/scripts/hold_drift.py --signoff $(CHECK_CASES)/hold_drift_bad.tsv \
+		--stage global_route=$(CHECK_CASES)/hold_drift_bad.tsv --limit $(DRIFT_LIMIT) > $(CHECK_DIR)/hold_drift_bad.log 2>&1
+	@$(call check_fails,$(CHECK_DIR)/hold_drift_bad.log,cannot read)
+	@echo "hold drift failed on its bad input, as it should"
 
 # ---------------------------------------------------------------------------
 # Hand-off SDC against the project's
