@@ -14,20 +14,24 @@ backend_settings = LAYOUT_SESSION_TCL=$(LAYOUT_SESSION_TCL) \
 	STAGE_REPORT_TCL=$(PROJECT_ROOT)/flow/stage_report.tcl \
 	SKIP_CTS_REPAIR_TIMING=1 SKIP_REPORT_METRICS=1 \
 	CTS_ARGS='$(tree_args)' \
-	PRE_GLOBAL_ROUTE_TCL=$(LAYOUT_SESSION_TCL) \
+	PRE_GLOBAL_ROUTE_TCL=$(PROJECT_ROOT)/flow/fpin_part/pre_grt.tcl \
+	HOLD_REPAIR_ARGS='$(HOLD_REPAIR_ARGS)' \
 	POST_GLOBAL_ROUTE_TCL=$(PROJECT_ROOT)/flow/stage_report.tcl \
 	PRE_DETAIL_ROUTE_TCL=$(LAYOUT_SESSION_TCL) \
 	POST_FINAL_REPORT_TCL=$(PROJECT_ROOT)/flow/final_timing.tcl \
 	FILL_CELLS='$(FILL_CELLS_ALL)'
 
-# The post-route repair works on the layout's own extraction, which sign-off
-# reads within a few ps, so it repairs only what misses by that much
+# The post-route repair works on the layout's own extraction. Each level's
+# hold margin there is the 3 ps floor of sign-off plus the most that the
+# same endpoints read lower at sign-off than on that extraction (scripts/
+# hold_drift.py on the routed layouts), so no repaired endpoint ends under
+# the floor. Setup keeps no margin there, since the layouts meet it widely.
 ECO_SETUP_MARGIN = 0
-ECO_HOLD_MARGIN  = 2
 
 # Keys hash the scripts and the settings that a level's stages run with
 backend_scripts = $(PROJECT_ROOT)/tools/layout_stages.mk $(PROJECT_ROOT)/tools/layout_session.tcl \
-	$(PROJECT_ROOT)/flow/stage_report.tcl $(PROJECT_ROOT)/flow/final_timing.tcl
+	$(PROJECT_ROOT)/flow/stage_report.tcl $(PROJECT_ROOT)/flow/final_timing.tcl $(PROJECT_ROOT)/flow/hold_repair.tcl \
+	$(PROJECT_ROOT)/flow/fpin_part/pre_grt.tcl
 
 # ---------------------------------------------------------------------------
 # Partition
@@ -38,10 +42,12 @@ PART_ROUTE_DIR     = $(PART_DIR)/route
 PART_ROUTE_RESULTS = $(PART_ROUTE_DIR)/results/asap7/fpin_part/base
 PART_FINAL         = $(PART_DIR)/final
 
-# The partition keeps 15 ps of hold in hand, for its macros' 50 ps hold and
-# for the few ps that flat timing across both levels reads worse
-PART_HOLD_MARGIN  = 15
-PART_SETUP_MARGIN = 10
+# The partition's global route reads 99% of the endpoints near the floor
+# within 8 ps of sign-off, so its repairs keep 11 ps, and the post-route
+# repair, whose extraction reads them within 2.5 ps, keeps 6 ps.
+PART_HOLD_MARGIN     = 11
+PART_SETUP_MARGIN    = 10
+PART_ECO_HOLD_MARGIN = 6
 
 part_backend = $(call layout,$(PART_CONFIG),$(1) WORK_HOME=$(PART_ROUTE_DIR) $(backend_settings) \
 	CTS_SDC_FILE=$(PROJECT_ROOT)/constraints/fpin_part_flow.sdc \
@@ -93,11 +99,11 @@ $(PART_ROUTE_DIR)/route.done: $(PART_ROUTE_DIR)/route.key
 # are placed, their nets routed again, and the result replaces the routed
 # database that the final stage reads.
 $(PART_ROUTE_DIR)/eco.key: $(PART_ROUTE_DIR)/route.done FORCE
-	$(call write_key,$(PART_ROUTE_DIR)/route.key $(PROJECT_ROOT)/flow/eco.tcl,$(FLOW_THREADS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
+	$(call write_key,$(PART_ROUTE_DIR)/route.key $(PROJECT_ROOT)/flow/eco.tcl,$(FLOW_THREADS) $(ECO_SETUP_MARGIN) $(PART_ECO_HOLD_MARGIN))
 
 $(PART_ROUTE_DIR)/eco.done: $(PART_ROUTE_DIR)/eco.key
 	$(call part_backend,run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-		ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN))
+		ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(PART_ECO_HOLD_MARGIN))
 	cp $(PART_ROUTE_RESULTS)/5_4_eco.odb $(PART_ROUTE_RESULTS)/5_route.odb
 	touch $@
 
@@ -140,18 +146,20 @@ TOP_ROUTE_DIR     = $(TOP_DIR)/route
 TOP_ROUTE_RESULTS = $(TOP_ROUTE_DIR)/results/asap7/fpin_top/base
 TOP_FINAL         = $(TOP_DIR)/final
 
-# The partition's sign-off read hold within 0.4 ps of the flow's figure at
-# the fast corner, so the top keeps a smaller margin. Its hold repair put
-# 5,400 buffers into a top of 8,800 cells at 15 ps, and 4,900 at 5 ps.
-TOP_HOLD_MARGIN  = 5
-TOP_SETUP_MARGIN = 10
+# The top's global route reads 99% of the endpoints near the floor within
+# 8 ps of sign-off, so its repairs keep 11 ps. Its post-route extraction
+# puts the partitions' clock pins up to 6.6 ps earlier than sign-off's does,
+# so the post-route repair keeps 10 ps and catches the rest.
+TOP_HOLD_MARGIN     = 11
+TOP_SETUP_MARGIN    = 10
+TOP_ECO_HOLD_MARGIN = 10
 
 # From the tree on, the partitions are timed by the routed partition's
 # views, and its GDS goes into the top's. The flow's own drop analysis
 # stops on the mesh's M8 and M9, which the platform gives no resistance;
 # sign-off judges the drop.
 top_backend = $(call layout,$(TOP_CONFIG),$(1) WORK_HOME=$(TOP_ROUTE_DIR) $(backend_settings) \
-	PART_VIEWS=$(PART_FINAL) PART_VIEW_SLOW=$(PART_FINAL)/fpin_part_slow.lib \
+	PART_VIEWS=$(PART_FINAL) PART_VIEW_SLOW=$(PART_FINAL)/fpin_part_slow.lib PART_VIEW_FAST=$(PART_FINAL)/fpin_part_fast.lib \
 	CTS_SDC_FILE=$(PROJECT_ROOT)/constraints/fpin_top_flow.sdc \
 	PRE_CTS_TCL=$(PROJECT_ROOT)/flow/fpin_top/cts.tcl \
 	POST_CTS_TCL=$(PROJECT_ROOT)/flow/fpin_top/post_cts.tcl \
@@ -205,11 +213,11 @@ $(TOP_ROUTE_DIR)/route.done: $(TOP_ROUTE_DIR)/route.key
 # Extraction, final DEF and netlist, and the GDS with the partition's merged
 # Timing repair on the routed layout's own extraction, as at the partition
 $(TOP_ROUTE_DIR)/eco.key: $(TOP_ROUTE_DIR)/route.done FORCE
-	$(call write_key,$(TOP_ROUTE_DIR)/route.key $(PROJECT_ROOT)/flow/eco.tcl,$(FLOW_THREADS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
+	$(call write_key,$(TOP_ROUTE_DIR)/route.key $(PROJECT_ROOT)/flow/eco.tcl,$(FLOW_THREADS) $(ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN))
 
 $(TOP_ROUTE_DIR)/eco.done: $(TOP_ROUTE_DIR)/eco.key
 	$(call top_backend,run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-		ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN))
+		ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN))
 	cp $(TOP_ROUTE_RESULTS)/5_4_eco.odb $(TOP_ROUTE_RESULTS)/5_route.odb
 	touch $@
 

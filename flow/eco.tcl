@@ -76,7 +76,8 @@ source $::env(PRE_GLOBAL_ROUTE_TCL)
 remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -verbose
-repair_timing -hold -hold_margin $hold_margin -verbose
+source [file join [file dirname [info script]] hold_repair.tcl]
+repair_hold -hold_margin $hold_margin
 detailed_placement
 
 # New, resized, moved and removed cells give the nets to route again

@@ -9,6 +9,7 @@ source $::env(CTS_SDC_FILE)
 set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
+source [file join [file dirname [info script]] .. hold_repair.tcl]
 repair_timing_helper
 detailed_placement
 estimate_parasitics -placement

@@ -3,6 +3,7 @@
 # ---------------------------------------------------------------------------
 
 source $::env(LAYOUT_SESSION_TCL)
+source [file join [file dirname [info script]] .. hold_repair.tcl]
 
 # The corner of the corridor over P1's north pins, where P0's buses pass
 # P1's as they turn into its pins, needed 96% of the tracks that detailed
