@@ -174,10 +174,14 @@ estimate_parasitics -placement
 # Balance against the partitions' latency
 # ---------------------------------------------------------------------------
 # A partition's registers see the edge at its pin plus the latency of its
-# own tree, which its timing view gives as the clock tree path. The east
-# half of the trunk is longer, so the west half first waits for it; then
-# the top's registers are held to the partitions' mean at the slow corner
-# by buffers ahead of whichever side is early.
+# own tree, which its timing view gives as the clock tree path. Hold is
+# judged at FF, where every ll_ bit pays in hold buffers for each ps that
+# the partitions' registers stand after the top's mean, so the trees are
+# balanced there: the partitions' registers at or up to one step before the
+# top's registers. The east half of the trunk is longer, so the west half
+# first waits for it. Setup is judged at SS after the repair.
+set balance_corner fast
+
 proc view_latency {lib_file slew} {
     set channel [open $lib_file]
     set text [read $channel]
@@ -207,14 +211,14 @@ proc view_latency {lib_file slew} {
     mean $latency
 }
 
-proc pin_arrivals {pins} {
-    lmap pin $pins {clock_arrival [get_pins $pin] slow}
+proc pin_arrivals {pins corner} {
+    lmap pin $pins {clock_arrival [get_pins $pin] $corner}
 }
 
 set pin_slew      [tcl::mathfunc::max {*}[lmap pin $::partition_clock_pins {get_property [get_pins $pin] slew_max}]]
-set view_latency  [view_latency $::env(PART_VIEW_SLOW) $pin_slew]
+set view_latency  [view_latency $::env(PART_VIEW_FAST) $pin_slew]
 
-# A BUFx4 step adds about 24 ps, so a gap within half of that is closed
+# A BUFx4 step adds about 13 ps at FF
 set balance_cell  BUFx4_ASAP7_75t_L
 set trunk_cell    BUFx12f_ASAP7_75t_L
 set balance_limit 12.0
@@ -222,12 +226,12 @@ set west_pins [lmap entry [lrange $pins 0 1] {lindex $entry 1}]
 set east_pins [lmap entry [lrange $pins 2 3] {lindex $entry 1}]
 
 set report [open $::env(REPORTS_DIR)/$::env(STAGE_REPORT)_balance.rpt w]
-puts $report [format "partition tree latency, slow view   %6.1f ps at a pin slew of %.1f ps" $view_latency $pin_slew]
+puts $report [format "partition tree latency, fast view   %6.1f ps at a pin slew of %.1f ps" $view_latency $pin_slew]
 
 # Halves of the trunk
 set west_net [[[$block findInst clk_core_west_trunk] findITerm A] getNet]
 for {set step 0} {$step < 6} {incr step} {
-    set gap [expr {[mean [pin_arrivals $east_pins]] - [mean [pin_arrivals $west_pins]]}]
+    set gap [expr {[mean [pin_arrivals $east_pins $balance_corner]] - [mean [pin_arrivals $west_pins $balance_corner]]}]
     puts $report [format "trunk halves  step %d  east later by %6.1f ps" $step $gap]
     if {$gap <= $balance_limit} {
         break
@@ -247,17 +251,15 @@ foreach iterm [$root_net getITerms] {
 }
 set tree_net  $root_net
 set trunk_net $root_net
-set last_gap 0.0
 for {set step 0} {$step < 12} {incr step} {
-    set partitions [expr {[mean [pin_arrivals $::partition_clock_pins]] + $view_latency}]
-    set registers  [mean_clock_arrival clk_core slow]
+    set partitions [expr {[mean [pin_arrivals $::partition_clock_pins $balance_corner]] + $view_latency}]
+    set registers  [mean_clock_arrival clk_core $balance_corner]
     set gap [expr {$partitions - $registers}]
     puts $report [format "trees  step %2d  partition registers %6.1f ps  top registers %6.1f ps  gap %6.1f ps" \
         $step $partitions $registers $gap]
-    if {abs($gap) <= $balance_limit || $gap * $last_gap < 0} {
+    if {$gap <= 0 && $gap >= -$balance_limit} {
         break
     }
-    set last_gap $gap
     if {$gap > 0} {
         set tree_net [delay_loads clk_core_tree_delay_$step $balance_cell $tree_net $tree_loads]
     } else {
@@ -268,10 +270,12 @@ for {set step 0} {$step < 12} {incr step} {
 }
 
 foreach pin $::partition_clock_pins {
-    puts $report [format "%-22s %6.1f ps at the pin, slow" $pin [clock_arrival [get_pins $pin] slow]]
+    puts $report [format "%-22s %6.1f ps at the pin, slow, %6.1f ps fast" $pin [clock_arrival [get_pins $pin] slow] \
+        [clock_arrival [get_pins $pin] fast]]
 }
 foreach pin $::memory_clock_pins {
-    puts $report [format "%-44s %6.1f ps, slow" $pin [clock_arrival [get_pins $pin] slow]]
+    puts $report [format "%-44s %6.1f ps slow, %6.1f ps fast" $pin [clock_arrival [get_pins $pin] slow] \
+        [clock_arrival [get_pins $pin] fast]]
 }
 
 # ---------------------------------------------------------------------------
@@ -287,8 +291,8 @@ foreach iterm [$axi_net getITerms] {
 }
 set handoff_pins [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" u_core_access.*] -filter "name == CLK"]
 for {set step 0} {$step < 16} {incr step} {
-    set core_side [mean [lmap pin $handoff_pins {clock_arrival $pin slow}]]
-    set axi_side  [mean_clock_arrival clk_axi slow]
+    set core_side [mean [lmap pin $handoff_pins {clock_arrival $pin $balance_corner}]]
+    set axi_side  [mean_clock_arrival clk_axi $balance_corner]
     set gap [expr {$core_side - $axi_side}]
     puts $report [format "clk_axi  step %2d  core access %6.1f ps  clk_axi registers %6.1f ps  gap %6.1f ps" \
         $step $core_side $axi_side $gap]
@@ -317,6 +321,7 @@ global_connect
 source $::env(CTS_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+source [file join [file dirname [info script]] .. hold_repair.tcl]
 repair_timing_helper
 detailed_placement
 estimate_parasitics -placement
