@@ -540,8 +540,12 @@ top, at a leaf buffer's input.
 Scan is mux-D. Flops are swapped to scan flops after the floorplan and the
 chains are stitched by location, one clock domain per chain: four chains in
 each partition and three ``clk_core`` chains and one ``clk_axi`` chain in the
-top, 20 in all. ``scan_en`` gets a buffer tree. Clock gates take ``scan_en``
-on their test enable.
+top, 20 in all. Once the clock tree is built, each clock's flops are ordered
+again along it, so that a chain passes every flop of one leaf net before it
+moves on to a leaf of the same branch, with the ports and chain lengths of the
+stitch. A hop between two leaves is a hold path across their skew, and the
+new order leaves about one such hop for each leaf. ``scan_en`` gets a buffer
+tree. Clock gates take ``scan_en`` on their test enable.
 
 11 RTL freeze
 =============

@@ -12,6 +12,7 @@ FILL_CELLS_ALL = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_
 # Settings that the stages after placement share at both levels
 backend_settings = LAYOUT_SESSION_TCL=$(LAYOUT_SESSION_TCL) \
 	STAGE_REPORT_TCL=$(PROJECT_ROOT)/flow/stage_report.tcl \
+	SCAN_ORDER_TCL=$(PROJECT_ROOT)/flow/scan_order.tcl \
 	SKIP_CTS_REPAIR_TIMING=1 SKIP_REPORT_METRICS=1 \
 	CTS_ARGS='$(tree_args)' \
 	PRE_GLOBAL_ROUTE_TCL=$(PROJECT_ROOT)/flow/fpin_part/pre_grt.tcl \
@@ -31,7 +32,7 @@ ECO_SETUP_MARGIN = 0
 # Keys hash the scripts and the settings that a level's stages run with
 backend_scripts = $(PROJECT_ROOT)/tools/layout_stages.mk $(PROJECT_ROOT)/tools/layout_session.tcl \
 	$(PROJECT_ROOT)/flow/stage_report.tcl $(PROJECT_ROOT)/flow/final_timing.tcl $(PROJECT_ROOT)/flow/hold_repair.tcl \
-	$(PROJECT_ROOT)/flow/fpin_part/pre_grt.tcl
+	$(PROJECT_ROOT)/flow/fpin_part/pre_grt.tcl $(PROJECT_ROOT)/flow/scan_order.tcl
 
 # ---------------------------------------------------------------------------
 # Partition

@@ -8,6 +8,15 @@ set ::clock_tree_built 1
 source $::env(CTS_SDC_FILE)
 set_propagated_clock [all_clocks]
 
+# ---------------------------------------------------------------------------
+# Scan chains by clock leaf
+# ---------------------------------------------------------------------------
+# Ahead of the repair, so that it buffers the few hops left between leaves
+source $::env(SCAN_ORDER_TCL)
+
+# ---------------------------------------------------------------------------
+# Timing repair
+# ---------------------------------------------------------------------------
 estimate_parasitics -placement
 source [file join [file dirname [info script]] .. hold_repair.tcl]
 repair_timing_helper

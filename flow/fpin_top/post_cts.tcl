@@ -306,6 +306,12 @@ for {set step 0} {$step < 16} {incr step} {
 close $report
 
 # ---------------------------------------------------------------------------
+# Scan chains by clock leaf
+# ---------------------------------------------------------------------------
+# Ahead of the repair, so that it buffers the few hops left between leaves
+source $::env(SCAN_ORDER_TCL)
+
+# ---------------------------------------------------------------------------
 # Timing repair on the trees
 # ---------------------------------------------------------------------------
 # The trunk, taps and balance buffers are fixed from here on, and the
