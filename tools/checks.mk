@@ -96,12 +96,18 @@ test-check-reset: $(CHECK_MODELS)
 # ---------------------------------------------------------------------------
 # Scan shift
 # ---------------------------------------------------------------------------
-# Each level's final netlist once it exists, its placed one until then
+# Each level's final netlist once it exists, its placed one until then. The
+# clock tree stage orders the chains again, so a final netlist's lengths are
+# read from that stage's log and a placed one's from the stitch's.
 SCAN_CHECKER      = $(PROJECT_ROOT)/tb/scan/fpin_scan_checker.sv
-SCAN_PART_NETLIST ?= $(firstword $(wildcard $(BUILD_DIR)/fpin_part/final/fpin_part.v) $(BUILD_DIR)/fpin_part/fpin_part_placed.v)
-SCAN_TOP_NETLIST  ?= $(firstword $(wildcard $(BUILD_DIR)/fpin_top/final/fpin_top.v) $(BUILD_DIR)/fpin_top/fpin_top_placed.v)
-SCAN_PART_LOG     ?= $(BUILD_DIR)/fpin_part/logs/asap7/fpin_part/base/3_3_place_gp.log
-SCAN_TOP_LOG      ?= $(BUILD_DIR)/fpin_top/logs/asap7/fpin_top/base/3_3_place_gp.log
+SCAN_PART_FINAL   = $(wildcard $(BUILD_DIR)/fpin_part/final/fpin_part.v)
+SCAN_TOP_FINAL    = $(wildcard $(BUILD_DIR)/fpin_top/final/fpin_top.v)
+SCAN_PART_NETLIST ?= $(firstword $(SCAN_PART_FINAL) $(BUILD_DIR)/fpin_part/fpin_part_placed.v)
+SCAN_TOP_NETLIST  ?= $(firstword $(SCAN_TOP_FINAL) $(BUILD_DIR)/fpin_top/fpin_top_placed.v)
+SCAN_PART_LOG     ?= $(if $(SCAN_PART_FINAL),$(BUILD_DIR)/fpin_part/route/logs/asap7/fpin_part/base/4_1_cts.log,\
+	$(BUILD_DIR)/fpin_part/logs/asap7/fpin_part/base/3_3_place_gp.log)
+SCAN_TOP_LOG      ?= $(if $(SCAN_TOP_FINAL),$(BUILD_DIR)/fpin_top/route/logs/asap7/fpin_top/base/4_1_cts.log,\
+	$(BUILD_DIR)/fpin_top/logs/asap7/fpin_top/base/3_3_place_gp.log)
 
 # $(call check_trace_chains,top,chains,netlists,stitch logs,folder)
 check_trace_chains = $(PYTHON) $(PROJECT_ROOT)/scripts/scan_chains.py --top $(1) --chains $(2) \
