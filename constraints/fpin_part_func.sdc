@@ -45,9 +45,14 @@ set_load 5 [all_outputs]
 # ---------------------------------------------------------------------------
 # The top gives the link layer 470 ps outside its ll_ pins and spends about
 # 30 ps in the south port buffer under each partition pin, so the partition's
-# ll_ ports have 500 ps outside. The corridor buses are registered at both
-# ends, so the top's flop, wire and repeaters take 600 ps outside csr_, ntf_,
-# rst_n and the scan ports, which sit beside them at the north edge.
+# ll_ ports have 500 ps outside. At FF that buffer and its wire take at least
+# 12.1 ps in front of every ll_ pin. Across both levels the registers behind
+# the ll_ pins also take the 5% derates on the top's part of the clock path,
+# about 10 ps at FF, which the partition's own timing does not see, so the
+# ll_ inputs count 2 ps as their minimum delay.
+# The corridor buses are registered at both ends, so the top's flop, wire and
+# repeaters take 600 ps outside csr_, ntf_, rst_n and the scan ports, which
+# sit beside them at the north edge.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_core]
 
@@ -55,7 +60,7 @@ set outside [at_mean_arrival clk_core]
 set link_inputs  [get_ports {ll_ev_valid[*] ll_ev_data[*]}]
 set link_outputs [get_ports {ll_cong_level[*]}]
 set_input_delay  {*}$outside -max 500 $link_inputs
-set_input_delay  {*}$outside -min 0   $link_inputs
+set_input_delay  {*}$outside -min 2   $link_inputs
 set_output_delay {*}$outside -max 500 $link_outputs
 set_output_delay {*}$outside -min 0   $link_outputs
 
