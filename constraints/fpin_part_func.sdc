@@ -48,8 +48,9 @@ set_load 5 [all_outputs]
 # ll_ ports have 500 ps outside. At FF that buffer and its wire take at least
 # 12.1 ps in front of every ll_ pin. Across both levels the registers behind
 # the ll_ pins also take the 5% derates on the top's part of the clock path,
-# about 10 ps at FF, which the partition's own timing does not see, so the
-# ll_ inputs count 2 ps as their minimum delay.
+# about 10 ps at FF, which the partition's own timing does not see, and flat
+# timing kept only 2.5 ps of hold on them with a 2 ps budget. The ll_ inputs
+# therefore count no minimum delay.
 # The corridor buses are registered at both ends, so the top's flop, wire and
 # repeaters take 600 ps outside csr_, ntf_, rst_n and the scan ports, which
 # sit beside them at the north edge.
@@ -60,7 +61,7 @@ set outside [at_mean_arrival clk_core]
 set link_inputs  [get_ports {ll_ev_valid[*] ll_ev_data[*]}]
 set link_outputs [get_ports {ll_cong_level[*]}]
 set_input_delay  {*}$outside -max 500 $link_inputs
-set_input_delay  {*}$outside -min 2   $link_inputs
+set_input_delay  {*}$outside -min 0   $link_inputs
 set_output_delay {*}$outside -max 500 $link_outputs
 set_output_delay {*}$outside -min 0   $link_outputs
 

@@ -39,12 +39,9 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_core]
 
-# Tester, every port but the clock. The ll_ inputs pass the top's south
-# port buffer in this mode too, so they take the functional constraints'
-# minimum delay.
+# Tester, every port but the clock
 set tester_inputs [all_inputs -no_clocks]
 set_input_delay  {*}$outside -max 3000 $tester_inputs
 set_input_delay  {*}$outside -min 0    $tester_inputs
-set_input_delay  {*}$outside -min 2    [get_ports {ll_ev_valid[*] ll_ev_data[*]}]
 set_output_delay {*}$outside -max 3000 [all_outputs]
 set_output_delay {*}$outside -min 0    [all_outputs]

@@ -26,15 +26,15 @@ sdc  = ["constraints/fpin_part_shift.sdc"]
 # Port budgets
 # ---------------------------------------------------------------------------
 # The top's 470 ps at its ll_ pins plus its south port buffer leave 500 ps
-# outside the partition. At FF the buffer and its wire give 12.1 ps, less
-# about 10 ps of derate on the top's clock path, which leaves 2 ps.
+# outside the partition. At FF the buffer and its wire give 12.1 ps, which
+# the derates on the top's part of the clock path take up across both levels.
 # The corridor buses are registered at both ends, so the top's flop, wire and
 # repeaters take 600 ps outside the north pins.
 
 [[timing.port]]
 name      = "ll_*"
 modes     = ["func"]
-input_ns  = [0.002, 0.500]
+input_ns  = [0.0, 0.500]
 output_ns = [0.0, 0.500]
 
 [[timing.port]]
@@ -53,12 +53,6 @@ output_ns = [0.0, 0.600]
 name      = "rst_n"
 modes     = ["func"]
 input_ns  = [0.0, 0.600]
-
-[[timing.port]]
-name      = "ll_*"
-modes     = ["shift"]
-input_ns  = [0.002, 3.0]
-output_ns = [0.0, 3.0]
 
 [[timing.port]]
 name      = "*"
