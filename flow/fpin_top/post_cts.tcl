@@ -178,9 +178,15 @@ estimate_parasitics -placement
 # judged at FF, where every ll_ bit pays in hold buffers for each ps that
 # the partitions' registers stand after the top's mean, so the trees are
 # balanced there: the partitions' registers at or up to one step before the
-# top's registers. The east half of the trunk is longer, so the west half
-# first waits for it. Setup is judged at SS after the repair.
+# top's registers, as sign-off reads them. On the placement's estimates the
+# partitions' registers read 8 ps later against the top's at FF than on
+# sign-off's parasitics, so the estimate may show them up to 8 ps late. A
+# step more would put them over 45 ps early at SS, where the port skew
+# across both levels allows 58.8 ps. The east half of the trunk is longer,
+# so the west half first waits for it. Setup is judged at SS after the
+# repair.
 set balance_corner fast
+set estimate_offset 8.0
 
 proc view_latency {lib_file slew} {
     set channel [open $lib_file]
@@ -257,7 +263,7 @@ for {set step 0} {$step < 12} {incr step} {
     set gap [expr {$partitions - $registers}]
     puts $report [format "trees  step %2d  partition registers %6.1f ps  top registers %6.1f ps  gap %6.1f ps" \
         $step $partitions $registers $gap]
-    if {$gap <= 0 && $gap >= -$balance_limit} {
+    if {$gap <= $estimate_offset && $gap >= $estimate_offset - $balance_limit} {
         break
     }
     if {$gap > 0} {
