@@ -61,10 +61,16 @@ proc mean {values} {
 # ---------------------------------------------------------------------------
 # Memory taps
 # ---------------------------------------------------------------------------
-# Each memory's clock pin joins the net that feeds the register tree's
-# nearest leaf buffer. On the leaf net itself its load and wire put it 40 to
-# 85 ps after the registers, which cost hold buffers on its inputs; a level
-# up it sees the edge a little before the registers that launch its inputs.
+# A memory needs 50 ps of hold at its inputs. With its clock pin a few ps
+# after the registers that launch into it, as on the net that feeds the
+# register tree's nearest leaf, that cost 392 hold buffers at FF, while its
+# inputs keep over 600 ps of setup at SS. Each memory's gate therefore takes
+# the edge from the net on the way from that leaf up the register tree that
+# puts the memory's clock pin nearest to memory_lead ps before the mean of
+# its launching registers at FF. An earlier memory clock also gives its
+# outputs more setup, and their hold has the memory's clock-to-output.
+set memory_lead 40.0
+
 proc tree_leaves {net} {
     set leaves {}
     set registers 0
@@ -85,32 +91,98 @@ proc tree_leaves {net} {
     return $leaves
 }
 
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# The memory clock pin behind a memory's gate and the driver beside it
+proc driven_memory_pin {gate} {
+    foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$load isOutputSignal]} {
+            continue
+        }
+        foreach iterm [[[[$load getInst] findITerm Y] getNet] getITerms] {
+            if {[string match fakeram* [[[$iterm getInst] getMaster] getName]]} {
+                return $iterm
+            }
+        }
+    }
+    error "post cts: no memory behind [$gate getName]"
+}
+
+# Nets from a leaf's feed up to the register tree's first net
+proc tree_path {leaf} {
+    set path {}
+    set net [[[[net_driver $leaf] getInst] findITerm A] getNet]
+    while {[net_driver $net] ne ""} {
+        lappend path $net
+        set net [[[[net_driver $net] getInst] findITerm A] getNet]
+    }
+    return $path
+}
+
+proc net_arrival {net corner} {
+    set driver [net_driver $net]
+    clock_arrival [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] $corner
+}
+
 set core_clock [[$block findBTerm clk_core] getNet]
 set leaves [tree_leaves $core_clock]
 
+set tap_report {}
 foreach pin $::memory_clock_pins iterm $::memory_clock_iterms {
     lassign [$iterm getAvgXY] found pin_x pin_y
     set nearest ""
     foreach leaf $leaves {
-        foreach driver [$leaf getITerms] {
-            if {![$driver isOutputSignal]} {
-                continue
-            }
-            lassign [$driver getAvgXY] found x y
-            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-            if {$nearest eq "" || $distance < $best} {
-                set nearest $leaf
-                set best $distance
-            }
+        lassign [[net_driver $leaf] getAvgXY] found x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$nearest eq "" || $distance < $best} {
+            set nearest $leaf
+            set best $distance
         }
     }
-    foreach driver [$nearest getITerms] {
-        if {[$driver isOutputSignal]} {
-            set feed [[[$driver getInst] findITerm A] getNet]
+    set path [tree_path $nearest]
+    $iterm connect [lindex $path 0]
+    estimate_parasitics -placement
+
+    # The memory's own clock pin and its launching registers at FF
+    set gate        [$iterm getInst]
+    set memory_pin  [driven_memory_pin $gate]
+    set memory      [get_cells [[$memory_pin getInst] getName]]
+    set memory_clock [clock_arrival [get_pins "[get_full_name $memory]/[[$memory_pin getMTerm] getName]"] fast]
+    set inputs      [get_pins -of_objects $memory -filter "direction == input"]
+    set launches    {}
+    foreach start [get_fanin -to $inputs -startpoints_only] {
+        if {![get_property $start is_port] && [get_property $start is_register_clock]} {
+            lappend launches [clock_arrival $start fast]
         }
     }
-    $iterm connect $feed
-    puts [format "post cts: %s on %s, whose leaf stands %.1f um away" $pin [$feed getName] [expr {$best / double($dbu)}]]
+    set launch      [mean $launches]
+
+    # Tap on the path whose arrival comes nearest the aim
+    set through [expr {$memory_clock - [net_arrival [lindex $path 0] fast]}]
+    set aim     [expr {$launch - $memory_lead - $through}]
+    set tap     ""
+    foreach net $path {
+        set off [expr {abs([net_arrival $net fast] - $aim)}]
+        if {$tap eq "" || $off < $tap_off} {
+            set tap $net
+            set tap_off $off
+        }
+    }
+    $iterm disconnect
+    $iterm connect $tap
+    lappend tap_report [format "%-44s on %-24s launch %6.1f ps, clock pin aimed at %6.1f ps, %d levels up, FF" \
+        $pin [$tap getName] $launch [expr {[net_arrival $tap fast] + $through}] [lsearch -exact $path $tap]]
+}
+estimate_parasitics -placement
+foreach line $tap_report {
+    puts "post cts: $line"
 }
 
 # ---------------------------------------------------------------------------
