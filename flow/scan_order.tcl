@@ -355,6 +355,7 @@ dict for {clock ports} $::env(SCAN_CHAINS) {
 # ---------------------------------------------------------------------------
 # Relink
 # ---------------------------------------------------------------------------
+set split_buffers 0
 dict for {port order} $chain_order {
     set previous [dict get $chain_entry $port]
     foreach flop $order {
@@ -365,11 +366,37 @@ dict for {port order} $chain_order {
         }
         set previous [[$flop findITerm QN] getNet]
     }
-    set input [[$block findInst scan_out_buffer_$port] findITerm A]
-    if {[$input getNet] ne $previous} {
-        $input disconnect
-        $input connect $previous
+    set buffer [$block findInst scan_out_buffer_$port]
+    set input  [$buffer findITerm A]
+    if {[$input getNet] eq $previous} {
+        continue
     }
+
+    # A repair may have hung logic of the old chain end on its scan_out
+    # buffer. That buffer then stays with the old end for the logic, and
+    # the port gets a buffer of its own from the new end.
+    set output [[$buffer findITerm Y] getNet]
+    set logic_loads [expr {[llength [$output getITerms]] - 1}]
+    if {$logic_loads > 0} {
+        $buffer rename scan_out_logic_$port
+        set port_term [$block findBTerm "scan_out\[$port\]"]
+        set port_net  [odb::dbNet_create $block scan_out_$port]
+        $port_term disconnect
+        $port_term connect $port_net
+        set buffer [odb::dbInst_create $block [$buffer getMaster] scan_out_buffer_$port]
+        $buffer setLocation {*}[[$block findInst scan_out_logic_$port] getLocation]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm Y] connect $port_net
+        set input [$buffer findITerm A]
+        incr split_buffers
+        puts "scan order: scan_out_buffer_$port also drove $logic_loads logic loads, which keep it as scan_out_logic_$port"
+    } else {
+        $input disconnect
+    }
+    $input connect $previous
+}
+if {$split_buffers} {
+    global_connect
 }
 
 # Repair cells of the old hops that now drive nothing
