@@ -352,10 +352,22 @@ dict for {clock ports} $::env(SCAN_CHAINS) {
     }
 }
 
+# Loads of a net, ports included
+proc scan_loads {net} {
+    set loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            incr loads
+        }
+    }
+    return $loads
+}
+
 # ---------------------------------------------------------------------------
 # Relink
 # ---------------------------------------------------------------------------
 set split_buffers 0
+set split_removed 0
 dict for {port order} $chain_order {
     set previous [dict get $chain_entry $port]
     foreach flop $order {
@@ -372,24 +384,52 @@ dict for {port order} $chain_order {
         continue
     }
 
-    # A repair may have hung logic of the old chain end on its scan_out
-    # buffer. That buffer then stays with the old end for the logic, and
-    # the port gets a buffer of its own from the new end.
-    set output [[$buffer findITerm Y] getNet]
-    set logic_loads [expr {[llength [$output getITerms]] - 1}]
+    # Repairs may have put buffers between the scan_out buffer and its port,
+    # and hung logic of the old chain end on that path. Logic loads are the
+    # loads of the path's nets that are not the path's next cell.
+    set port_term [$block findBTerm "scan_out\[$port\]"]
+    set port_net  [$port_term getNet]
+    set path_nets [list $port_net]
+    set net $port_net
+    while {[[scan_driver $net] getInst] ne $buffer} {
+        set repeater [[scan_driver $net] getInst]
+        if {![scan_is_repeater $repeater]} {
+            error "scan order: scan_out\[$port\] is driven through [$repeater getName]"
+        }
+        set net [[$repeater findITerm A] getNet]
+        lappend path_nets $net
+    }
+    set logic_loads [expr {[scan_loads $port_net] - 1}]
+    foreach net [lrange $path_nets 1 end] {
+        incr logic_loads [expr {[scan_loads $net] - 1}]
+    }
+
+    # With logic on the path, the old scan_out buffer and its path stay with
+    # the old chain end for the logic, and the port gets a buffer of its own
+    # from the new end. The path's cells that then drive nothing go.
     if {$logic_loads > 0} {
         $buffer rename scan_out_logic_$port
-        set port_term [$block findBTerm "scan_out\[$port\]"]
-        set port_net  [odb::dbNet_create $block scan_out_$port]
+        set new_net [odb::dbNet_create $block scan_out_$port]
         $port_term disconnect
-        $port_term connect $port_net
-        set buffer [odb::dbInst_create $block [$buffer getMaster] scan_out_buffer_$port]
-        $buffer setLocation {*}[[$block findInst scan_out_logic_$port] getLocation]
+        $port_term connect $new_net
+        set old_buffer $buffer
+        set buffer [odb::dbInst_create $block [$old_buffer getMaster] scan_out_buffer_$port]
+        $buffer setLocation {*}[$old_buffer getLocation]
         $buffer setPlacementStatus PLACED
-        [$buffer findITerm Y] connect $port_net
+        [$buffer findITerm Y] connect $new_net
         set input [$buffer findITerm A]
+        set net $port_net
+        while {[scan_loads $net] == 0 && [scan_driver $net] ne ""} {
+            set dead [[scan_driver $net] getInst]
+            set next [[$dead findITerm A] getNet]
+            odb::dbInst_destroy $dead
+            odb::dbNet_destroy $net
+            incr split_removed
+            set net $next
+        }
         incr split_buffers
-        puts "scan order: scan_out_buffer_$port also drove $logic_loads logic loads, which keep it as scan_out_logic_$port"
+        puts "scan order: scan_out_buffer_$port had $logic_loads logic loads on its path, which keep it as\
+            scan_out_logic_$port"
     } else {
         $input disconnect
     }
@@ -397,19 +437,11 @@ dict for {port order} $chain_order {
 }
 if {$split_buffers} {
     global_connect
+    puts "scan order: $split_buffers scan_out buffers split, $split_removed cells of their paths removed"
 }
+
 
 # Repair cells of the old hops that now drive nothing
-proc scan_loads {net} {
-    set loads [llength [$net getBTerms]]
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} {
-            incr loads
-        }
-    }
-    return $loads
-}
-
 set removed 0
 for {set changed 1} {$changed} {} {
     set changed 0

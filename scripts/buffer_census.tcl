@@ -85,6 +85,7 @@ set kind_prefixes {
     clk_axi_        clock
     u_part*_clk_    clock
     scan_out_buffer other
+    scan_out_logic  other
     remap           other
 }
 set kinds {hold setup port design clock other}
