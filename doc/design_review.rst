@@ -15,8 +15,9 @@ requirements and the plan. Each worked concrete cases through it and
 reported only faults that a case shows. A second reading of the plan and the
 requirements added cases 11 to 15, and a reading of the release 1.1 plan
 (memory clock gating and stand-alone hand-off constraints) added cases 16 to
-18. The plan and the interface specification were corrected for every case
-below.
+18, and a reading of the release 1.2 plan (area recovery at the hold repair)
+with the logs and routed netlists of a 1.1 build added cases 19 to 23. The
+plan and the interface specification were corrected for every case below.
 
 2 Findings
 ==========
@@ -210,3 +211,57 @@ run that covers it. Bench runs are named by their ``+test`` argument.
      - The clean-clone ``make signoff`` of the release commit, whose
        ``record`` check compares both levels with the committed figures
        (runs 45 and 46: 21 of 21 items at each level).
+   * - 19
+     - The plan ranked scan hops as the first cause of the hold buffers.
+       Traced to their loads, most serve the ``ll_`` event path: 1,012 of
+       1,741 in the partition (ingress capture registers) and 1,796 of 3,402
+       at the top (partition ``ll_`` pins). Removing every scan and memory
+       hold buffer could not reach the goals.
+     - serious
+     - The ``ll_`` path is repaired once in the hierarchy, in the partition,
+       with the partitions' registers at or before the top's mean at FF.
+     - ``make report-buffer-census`` before and after (run record 22), and
+       flat timing across both levels.
+   * - 20
+     - The top's trees were balanced at SS within 12 ps, while hold is
+       judged at FF, where the partitions' ``ll_`` registers stood 11.0 to
+       13.2 ps after the top's mean. Every ``ll_`` bit paid for it in hold
+       buffers.
+     - serious
+     - The balance loop works at FF with the partition's fast view, and
+       stops where the partitions' registers are at or just before the
+       top's mean as sign-off reads it, within the port skew at SS.
+     - ``make check-skew`` at FF and SS, and the top's worst hold paths
+       before and after (run record 22).
+   * - 21
+     - Removing the padding that the hold repair keeps past its margin would
+       take sign-off hold at the top from +4.8 ps to about zero, because the
+       same endpoints read about 5 ps lower at sign-off than at global route
+       (+10.0, +7.2 and +4.8 ps at global route, post-route and sign-off).
+     - serious
+     - Each stage's margin is the 3 ps floor plus the measured drift of the
+       same endpoints from that stage to sign-off, the post-route margin
+       raised above its drift first.
+     - ``make report-hold-drift`` (run record 22), and the 3 ps hold floor
+       in sign-off at both levels.
+   * - 22
+     - The goals could be met by spending hold margin alone, since a lower
+       margin cuts buffers and the partition's 15 ps rested on a macro hold
+       that its Liberty view already holds. The first area goal lay within
+       the ``record`` check's 2%.
+     - serious
+     - A locked 3 ps hold floor at each level and in flat timing. Cells saved
+       by margins are counted apart, and the area goals follow from the
+       hold buffers' area.
+     - The ``goals`` check of the release run, and run 52, which repeats the
+       release layout with the 1.1 margins (88 cells more in the partition,
+       114 fewer at the top).
+   * - 23
+     - The goals of the plan were not in the locked limits, so sign-off
+       would not have judged them, and goals added by the project would fail
+       the lock check.
+     - serious
+     - Goals on ``placed_cells``, ``cell_area_um2`` and ``hold_slack_ns``
+       in both locked limits files, refreshed before any other change.
+     - ``signoff lock`` after the refresh, and the ``goals`` check of the
+       release run.

@@ -16,15 +16,10 @@ drawn by `flow/picture.tcl`).
 
 ## Status
 
-**Release 1.1. Both levels are signed off.** One `make signoff` from a fresh
-clone of commit `9274686`, with `build/` on an empty folder, gave SIGNOFF PASS
-for `fpin_part` (run 45) and then for `fpin_top` (run 46), with the workload
-power goals of 19.8 mW and 96.0 mW, and every one of the project's own checks
-and the hand-off constraints' comparison passed in the same run.
-`runs/21_release_1_1_signoff.rst` gives the summary lines and
-`runs/20_memory_clock_gating.rst` the power recovery. The release note is
-`doc/release_1.1.rst`. Commits after `9274686` change only documents and run
-records. Release 1.0 is commit `1a5f68b` (`doc/release_1.0.rst`).
+**Main is between releases.** Release 1.1 is commit `9274686`, signed off
+by runs 45 and 46 (`doc/release_1.1.rst`); the table below gives its
+figures. Work towards release 1.2, area recovery at the hold repair, is on
+main and described in `runs/22_hold_area_recovery.rst`.
 
 ## Targets and results
 
