@@ -248,53 +248,57 @@ the measured counts at synthesis and after routing, both at
 ``EVENT_QUEUE_DEPTH`` 2, from ``scripts/unit_cells.py``. A register belongs
 to its unit by name, and a logic cell to the unit of the first register in
 its fan-out, so the binning logic counts with the queues that it feeds.
-The figures come from the release run at commit ``1a5f68b`` (runs 40 and 41).
+The figures come from the layouts of release 1.2 (runs 53 and 54).
 
 =====================================  ======  ==========  ======
 Partition unit                         Plan    Synthesis   Routed
 =====================================  ======  ==========  ======
-ingress, binning and event queues      5,900   5,089       5,000
-lane arbiters and histogram banks      4,000   2,242       2,172
-link error counters                    6,500   7,387       7,376
-credit-stall and peer monitors         5,000   6,954       6,816
-notifications, registers, clear        3,600   7,120       6,982
+ingress, binning and event queues      5,900   5,072       4,981
+lane arbiters and histogram banks      4,000   2,227       2,169
+link error counters                    6,500   7,155       7,142
+credit-stall and peer monitors         5,000   6,987       6,879
+notifications, registers, clear        3,600   7,115       7,083
 logic that reaches only ports                  142         146
-port buffers                           550                 546
-hold buffers                           1,000               1,540
-timing repair buffers                                      1,596
-clock tree                                                 177
-total                                  26,550  28,934      32,351
+port buffers                           550                 542
+hold buffers                           1,000               418
+timing repair buffers                                      1,475
+clock tree                                                 207
+total                                  26,550  28,698      31,042
 =====================================  ======  ==========  ======
 
 =====================================  ======  ==========  ======
 Top unit                               Plan    Synthesis   Routed
 =====================================  ======  ==========  ======
-AXI slave, hand-off and resets         1,500   802         842
-registers and time base                1,500   729         696
-notification merge                     800     1,107       1,109
-device lookup and pacing               4,500   2,427       2,435
-descriptor build and FIFO              4,000   2,997       3,002
-partition access                       1,200   244         252
-logic that reaches only ports                  472         466
+AXI slave, hand-off and resets         1,500   801         836
+registers and time base                1,500   719         635
+notification merge                     800     1,118       1,117
+device lookup and pacing               4,500   2,474       2,357
+descriptor build and FIFO              4,000   2,999       2,994
+partition access                       1,200   243         255
+logic that reaches only ports                  469         463
 port buffers                           2,000               1,958
-repair buffers and corridor repeaters  1,000               2,444
-hold buffers                           1,200               3,873
-clock tree                                                 213
-total                                  17,700  8,778       17,290
+repair buffers and corridor repeaters  1,000               2,443
+hold buffers                           1,200               150
+clock tree                                                 254
+total                                  17,700  8,823       13,462
 =====================================  ======  ==========  ======
 
 The estimate was low for the units that hold state for every port and read
 or scan it. The notification scan and the register block have 673
-registers and 7,120 cells, because the round robins over 16 ports of eight
-pending bits and the read multiplexers over every port's counters are
+registers and over 7,000 cells, because the round robins over 16 ports of
+eight pending bits and the read multiplexers over every port's counters are
 logic, not flops. The link error counters and the credit-stall monitor came
 to about five cells per register with the scan flop, enable, saturation and
 threshold compare. The plan also left out the repair buffers of the layout.
-The top's own logic came in under its estimate, but the hold buffers on the
-partitions' and macros' inputs at the fast corner and the repeaters on the
-corridor buses more than doubled it. At all levels this gives 124,490 logic
-cells as sign-off counts them (four partitions of 28,930 and a top of 8,770)
-and 146,694 placed cells.
+The top's own logic came in under its estimate. Its hold buffers, 3,873 in
+release 1.0 and 3,402 in 1.1, fell to 150 in 1.2, when the ``ll_`` path was
+repaired once in the partition, the trees were balanced at FF, the memory
+clocks were tapped ahead of their launching registers, the chains were
+ordered along the clock tree and hold repair took the library's hold
+buffers without keeping slack in hand past its margin (section 9.6). The
+partition's fell from 1,741 to 418. Sign-off counts 123,591 logic cells at
+all levels (four partitions of 28,694 and a top of 8,815), and the layouts
+place 31,042 cells in each partition and 13,462 at the top, 137,630 in all.
 
 ``EVENT_QUEUE_DEPTH`` (2 to 6, planned 4) moves size most and is set to 2,
 the end of its range nearest the planned size. The update rate does not
@@ -534,6 +538,52 @@ With the memory clock gates, on the layouts of runs 43 and 44, the worst
 tree pin at the slow corner is 59.2 ps in the partition and 66.4 ps at the
 top, at a leaf buffer's input.
 
+9.6 Hold
+--------
+
+Hold is judged at FF, with 8 ps of uncertainty, and sign-off holds each
+level and flat timing across both levels to at least 3 ps. The repair
+stages keep the following margins, each the floor plus the drift of the
+same endpoints from that stage to sign-off (``make report-hold-drift``,
+endpoints within 20 ps of the floor). The global-route margins were set
+where 99% of these endpoints drifted by at most 8.0 ps in the partition
+(run 47) and 9.4 ps at the top (release 1.1). The post-route repair, whose
+margin covers the
+largest drift of its stage, holds the floor. The drifts of the release
+layouts are given with the margins.
+
+=====================  ==========  ==========  ===================================
+Stage                  Partition   Top         Drift to sign-off, release layouts
+=====================  ==========  ==========  ===================================
+clock tree and         11 ps       11 ps       99% within 8.4 ps (partition) and
+global route                                   17.4 ps (top)
+post-route repair      6 ps        10 ps       at most 2.9 ps (partition) and
+                                               6.8 ps (top)
+=====================  ==========  ==========  ===================================
+
+The top's post-route drift is at the partitions' pins, whose clock the
+router's extraction puts about 6 ps earlier than sign-off's. Hold repair alone may
+use the library's hold buffers (``HB1xp67`` to ``HB4xp67``), which the
+dont-use list otherwise bars with every ``*xp*`` cell, and it keeps nothing
+in hand at endpoints that meet its margin.
+
+Each top memory's clock gate takes the edge from the register tree at the
+net that puts the memory's clock pin nearest 40 ps before the mean of its
+launching registers at FF, two or three levels above the nearest leaf. Its
+inputs then meet the macro's 50 ps hold with few buffers, and keep over
+500 ps of setup at SS.
+
+The top's trees are balanced at FF: the partitions' registers, at their
+pins plus the fast view's tree latency, stand at or just before the top's
+mean. The top's delay chain grows 1.8 times from FF to SS and the
+partitions' clock path 1.6 times, so they then lead by about 22 to 35 ps at
+SS, within the 58.8 ps port skew. The partition's ``ll_`` inputs keep a
+minimum delay of 0. The top's south port buffer and wire give at least
+12.1 ps in front of each pin at FF, but the ingress registers also take the
+5% derates on the top's part of their clock path, about 10 ps, which the
+partition's own timing does not see. So the ``ll_`` path is repaired once,
+in the partition, mostly by sizing its port buffers up to hold buffers.
+
 10 Test
 =======
 
@@ -570,3 +620,5 @@ Commit       Change                          Reason
                                              are high in 14 to 15% (histogram)
                                              and about 3% (top) of cycles.
 ===========  ==============================  ====================================
+
+Release 1.2 changes no file under ``rtl/``.

@@ -45,3 +45,16 @@ run,level,stage,outline_um,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,not
 44,fpin_part,sign-off (--record),108 x 95,37.1,0,9.6,1,0,4701,32365,SIGNOFF PASS; figures recorded
 45,fpin_part,sign-off (release 1.1),108 x 95,37.1,0,9.6,1,0,4701,32365,SIGNOFF PASS in one make signoff from a fresh clone of 9274686; record 21 of 21
 46,fpin_top,sign-off (release 1.1),600 x 109,142.9,0,4.8,1,0,2683,16710,SIGNOFF PASS in the same run; make handoff-signoff and make checks pass
+47,both,slack only,,65.2 / 136.7,0,-3.2 / 2.7,,,,31145 / 14242,hold buffers for hold repair alone; no padding past the margin; FF balance; ll_ budget 10 ps; FAIL shift hold in the partition and top hold 2.7 ps at a pacing memory
+48,both,slack only,,64.1 / 116.6,0,5.1 / 7.0,,,,31170 / 14394,margins from measured drift (11/6 and 11/10 ps); flat hold -2.9 ps at FF on ll_ paths
+49,both,slack only,,30.4 / 135.4,0,6.7 / 7.9,,,,31029 / 13766,scan order by clock leaf; ll_ budget 2 ps; flat hold -10.0 ps at SS and port skew 59.2 ps over 58.8
+50,fpin_top,slack only,,194.1,0,4.8,,,,13902,balance one step less; flat hold +2.5 ps at FF under the 3 ps floor
+51,both,slack only,,30.4 / 106.4,0,7.3 / 4.6,,,,31038 / 13804,ll_ budget 0; flat +5.9 ps FF and +12.8 ps SS hold; port skew across levels 35.2 ps SS
+52,both,layout,,,,,,,,31126 / 13690,run 51 with the 1.1 margins: margins alone moved +88 and -114 cells
+53,fpin_part,sign-off (--record),108 x 95,30.4,0,7.3,0,0,4589,31042,SIGNOFF PASS; placed and area goals met; figures recorded
+54,fpin_top,slack only,,99.9,0,7.0,,,,13460,memory clocks tapped 40 ps before their launching registers at FF; memory hold buffers 392 -> 105
+55,fpin_top,sign-off (--record),600 x 109,,,,1,0,,13460,FAIL equiv: scan order moved logic hung on scan_out_buffer_19 to the new chain end; stopped
+56,both,layout,,,,,,,,31126 / 13454,run 54 with the 1.1 margins: margins alone moved +88 and -6 cells
+57,fpin_top,sign-off (--record),600 x 109,100.1,0,5.5,1,0,2380,13462,scan_out paths with logic kept with the old chain end; FAIL only levels: the partition's GDS was rewritten after run 53
+58,fpin_part,sign-off (--record),108 x 95,30.4,0,7.3,0,0,4589,31042,SIGNOFF PASS on the rewritten GDS; same figures as run 53
+59,fpin_top,sign-off (--record),600 x 109,100.1,0,5.5,1,0,2380,13462,SIGNOFF PASS; power 87.23 mW; placed and area goals met; figures recorded
