@@ -17,16 +17,15 @@ logic, and runs ``clk_core`` at 850 MHz (1.176 ns) and ``clk_axi`` at
 425 MHz (2.352 ns). Its ports and registers are those of the interface
 specification.
 
-Every figure below names its source. Release 1.1 was built and signed off
-by one ``make signoff`` of commit ``9274686`` on a clean clone. Sign-off
-figures come from its runs 45 (``fpin_part``) and 46 (``fpin_top``), whose
-reports are ``build/signoff/fpin_part/report.json`` and
-``build/signoff/fpin_top/report.json``. The hand-off views come from the same
-``make signoff``, written by its ``make handoff`` ahead of the two runs and
-by ``make handoff-signoff`` after them, and so do the figures of the
-project's checks (``make checks``). The memories have typical views only,
-derated by 10% at the slow and fast corners, so figures that rest on them are
-estimates and are marked so.
+Every figure below names its source. Release 1.2 was signed off in runs 58
+(``fpin_part``) and 59 (``fpin_top``), whose reports are
+``build/signoff/fpin_part/report.json`` and
+``build/signoff/fpin_top/report.json``, and the sign-off figures come from
+them. The hand-off views come from the same build, written by ``make
+handoff`` ahead of the two runs and by ``make handoff-signoff`` after them,
+and so do the figures of the project's checks (``make checks``). The
+memories have typical views only, derated by 10% at the slow and fast
+corners, so figures that rest on them are estimates and are marked so.
 
 2 Deliverables
 ==============
@@ -46,23 +45,23 @@ and what the integrator does with it.
 File                              Made by                             Use
 ================================  ==================================  =========================================
 ``fpin_top.gds``                  top's final stage, layout of        stream into the chip, with the
-                                  run 46                              partitions' GDS merged in and the
+                                  run 59                              partitions' GDS merged in and the
                                                                       memories to be added (section 2.3)
-``fpin_top.lef``                  ``make handoff``, commit            place and route the chip around the
-                                  ``9274686``                         block
-``fpin_top_slow.lib``,            ``make handoff``, commit            time the chip in functional mode at SS,
-``fpin_top_typical.lib``,         ``9274686``, one session each       TT and FF
+``fpin_top.lef``                  ``make handoff``, layout of         place and route the chip around the
+                                  run 59                              block
+``fpin_top_slow.lib``,            ``make handoff``, layout of         time the chip in functional mode at SS,
+``fpin_top_typical.lib``,         run 59, one session each            TT and FF
 ``fpin_top_fast.lib``
-``fpin_top_shift_slow.lib``,      ``make handoff``, commit            time scan shift at the chip
-``fpin_top_shift_typical.lib``,   ``9274686``, one session each
+``fpin_top_shift_slow.lib``,      ``make handoff``, layout of         time scan shift at the chip
+``fpin_top_shift_typical.lib``,   run 59, one session each
 ``fpin_top_shift_fast.lib``
-``fpin_top.v``,                   final stages, layouts of runs 46    chip netlist, LVS, gate simulation and
-``fpin_part.v``                   and 45                              scan pattern generation
-``fpin_top_slow.spef``,           sign-off's extraction in run 46,    flat timing of the chip with the block's
+``fpin_top.v``,                   final stages, layouts of runs 59    chip netlist, LVS, gate simulation and
+``fpin_part.v``                   and 58                              scan pattern generation
+``fpin_top_slow.spef``,           sign-off's extraction in run 59,    flat timing of the chip with the block's
 ``fpin_top_typical.spef``,        one file for each corner            netlists at each corner
 ``fpin_top_fast.spef``                                                (``read_spef -path`` for each partition
                                                                       copy)
-``fpin_part_slow.spef``,          sign-off's extraction in run 45,
+``fpin_part_slow.spef``,          sign-off's extraction in run 58,
 ``fpin_part_typical.spef``,       one file for each corner
 ``fpin_part_fast.spef``
 ``fpin_top_func.sdc``,            ``make handoff-signoff``, written   port budgets and exceptions of each mode,
@@ -118,7 +117,7 @@ setup and hold slack agrees within 1 ps at each corner (section 2.3).
 
 The views' timing figures were not compared here with a timing run on the
 netlists and SPEF, and LVS and DRC of the GDS are not run by ``make
-handoff``. Sign-off ran both on the same GDS in run 46. Its DRC deck ran on
+handoff``. Sign-off ran both on the same GDS in run 59. Its DRC deck ran on
 135 of the die's 671 windows and found no violation.
 
 2.3 Open points of the views
@@ -137,17 +136,16 @@ project's constraints take the register nearest the mean arrival of the one
 corner that is loaded, a different one at each corner. The hand-off files
 take the register nearest the mean at every corner. The following table gives
 it and how far it lies from the register that each corner alone takes, as
-``make handoff-signoff`` measured them in the release 1.1 ``make signoff``.
+``make handoff-signoff`` measured them after runs 58 and 59.
 
-========  ============================================  =======  =======  =======
-Clock     Reference register                            SS (ps)  TT (ps)  FF (ps)
-========  ============================================  =======  =======  =======
-clk_core  ``u_desc_fifo.g_entry[9].held[59]$_DFF_P_``   -0.07    -0.01    +0.19
-clk_axi   ``u_axi_slave.handoff_wdata[13]$_DFF_P_``     0.00     +0.07    0.00
-========  ============================================  =======  =======  =======
+========  ================================================================  =======  =======  =======
+Clock     Reference register                                                SS (ps)  TT (ps)  FF (ps)
+========  ================================================================  =======  =======  =======
+clk_core  ``u_ntf_merge.g_buffer[1].u_buffer.g_entry[1].held[24]$_DFF_P_``  +0.06    +0.10    -0.05
+clk_axi   ``u_axi_slave.handoff_wdata[16]$_DFF_P_``                         -0.09    +0.09    +0.11
+========  ================================================================  =======  =======  =======
 
-At FF the hand-off register of ``clk_axi`` is the one that the corner alone
-takes.
+Neither hand-off register is the one that any corner alone takes.
 
 The timer also credits the clock path that the reference register shares
 with each port's register, so a port's slack depends on which register is the
@@ -159,41 +157,46 @@ three corners.
 Sign-off times one corner in each session and takes the register of that
 corner. Which register that is also depends on the timer. For ``clk_core``,
 sign-off's timer took other registers than the router's timer did on the
-same layout and parasitics, at all three corners, and for ``clk_axi`` at SS.
+same layout and parasitics, at all three corners. For ``clk_axi`` both timers
+took the same register at each corner.
 The check therefore also times the constraints that sign-off wrote at each
 corner against the hand-off files, one corner in each session, and reports
 the difference without judging it. The following table gives the largest
 difference at each corner in functional mode and how many of the some 4,000
 port checks of each mode moved by more than 1 ps. It was measured by ``make
-check-handoff-sdc`` in the release 1.1 ``make signoff``, on the layouts and
-parasitics of runs 45 and 46.
+check-handoff-sdc`` on the layouts and parasitics of runs 58 and 59.
 
-======  ==========  ======================  =========  ======================  =================
+======  ==========  ======================  =========  ======================  =======================
 Corner  Setup (ps)  Port                    Hold (ps)  Port                    Over 1 ps
-======  ==========  ======================  =========  ======================  =================
-SS      +0.02       ``ll_ev_data[1534]``    +0.02      ``els_desc_data[48]``   0 func, 0 shift
-TT      -7.42       ``axi_arready``         -7.56      ``axi_arready``         15 func, 17 shift
-FF      -4.96       ``els_desc_data[104]``  -5.37      ``els_desc_data[60]``   262 func, 264 shift
-======  ==========  ======================  =========  ======================  =================
+======  ==========  ======================  =========  ======================  =======================
+SS      -29.93      ``els_desc_data[111]``  -29.85     ``els_desc_data[111]``  261 func, 262 shift
+TT      -8.21       ``axi_rdata[15]``       -8.38      ``axi_rdata[15]``       65 func, 66 shift
+FF      +1.00       ``ll_ev_data[1534]``    +3.49      ``scan_out[18]``        1,879 func, 1,883 shift
+======  ==========  ======================  =========  ======================  =======================
 
-At SS sign-off took the hand-off's register for ``clk_axi`` and the next bit
-of the same entry (``held[58]``) for ``clk_core``, so no port moved by more
-than 0.02 ps. At TT it took ``u_axi_slave.handoff_write$_DFFE_PP_`` for
-``clk_axi``, and in functional mode the checks that moved by more than 1 ps
-are on the AXI handshake and response outputs and one scan output. At FF it
-took ``u_desc_fifo.g_entry[6].held[82]$_DFF_P_`` for ``clk_core``, and they
-are on the ``els_desc_*`` outputs and two scan outputs. Shift mode gives the
-same figures, except that its largest setup change is -7.42 ps on
-``axi_rvalid`` at TT and +5.51 ps on ``scan_out[18]`` at FF.
+At SS sign-off took ``u_desc_fifo.els_desc_data[111]$_DFF_P_`` for
+``clk_core`` and ``u_axi_slave.handoff_wdata[0]$_DFF_P_`` for ``clk_axi``,
+and in functional mode the checks that moved by more than 1 ps are on the
+``els_desc_*`` outputs and one scan output. At TT it took
+``u_ntf_merge.g_buffer[0].u_buffer.g_entry[0].held[9]$_DFF_P_`` for
+``clk_core`` and ``u_axi_slave.axi_rdata[15]$_DFF_P_`` for ``clk_axi``, and
+they are on the ``axi_rdata`` outputs and one scan output. At FF it took
+``u_top_regs.li_threshold[17]$_DFF_P_`` for ``clk_core`` and
+``u_axi_slave.handoff_wdata[10]$_DFF_P_`` for ``clk_axi``. The setup checks
+of the ``ll_ev_*`` inputs and the hold checks of the ``els_desc_*``,
+``ll_cong_level`` and scan outputs then move by just over 1 ps (1.00 ps as
+reported), and only the hold check of ``scan_out[18]`` moves by more. Shift
+mode gives the same largest changes, except that its largest setup change at
+FF is +3.29 ps on ``scan_out[18]``.
 
 Sign-off's own timer reports higher output slacks than the router's timer
-does on the same constraints, by up to 46.16 ps at SS, 33.72 ps at TT and
-25.71 ps at FF in functional mode, the most on the hold check of
+does on the same constraints, by up to 52.43 ps at SS, 38.15 ps at TT and
+30.99 ps at FF in functional mode, the most on the hold check of
 ``scan_out[8]`` at every corner. The check reports this gap too. Against
 sign-off's own report, the hand-off's output slacks as the router times them
-lie up to 46.14 ps, 33.52 ps and 26.09 ps lower. Most of that comes from the
-timers, since the router's timer moves no port by more than 7.56 ps between
-the two files.
+lie up to 52.91 ps, 38.18 ps and 30.15 ps lower. Most of that comes from the
+timers, since the router's timer moves the checks with these largest gaps by
+less than 1 ps between the two files.
 
 The partitions' own views are written in functional mode, where their scan
 inputs carry hold arcs only. The shift views, and the top's sign-off in
@@ -235,27 +238,33 @@ part too, or it would join a first beat to the next descriptor.
 The Liberty views carry the latency from each clock pin to the registers,
 the partitions' included, as their minimum and maximum clock tree paths. The
 following table gives them at 0 ps input slew, rising edge, with the mean
-arrival at the port registers that sign-off measured in run 46. The Liberty
+arrival at the port registers that sign-off measured in run 59. The Liberty
 figures are those that the content check of ``make handoff`` read from the
 views, at 0 ps input slew, while sign-off's means are timed with the
-constraints' BUFx2 driver on the clock pin. On ``clk_axi`` at FF the mean
-lies 0.6 ps above the Liberty maximum.
+constraints' BUFx2 driver on the clock pin. On ``clk_axi`` the mean lies
+0.9 ps, 1.8 ps and 2.1 ps above the Liberty maximum at SS, TT and FF.
 
 ========  ==========  =================  ========================  ==========================
 Corner    Clock       Liberty min (ps)   Liberty max (ps)          Mean at port registers (ps)
 ========  ==========  =================  ========================  ==========================
-SS        clk_core    320.6              384.0                     360.4
-SS        clk_axi     352.1              373.3                     372.0
-TT        clk_core    241.7              282.7                     264.8
-TT        clk_axi     266.4              280.6                     280.6
-FF        clk_core    190.9              230.6                     210.7
-FF        clk_axi     215.9              226.5                     227.1
+SS        clk_core    314.9              412.3                     398.0
+SS        clk_axi     350.9              371.8                     372.7
+TT        clk_core    230.2              300.8                     291.9
+TT        clk_axi     265.5              279.5                     281.3
+FF        clk_core    181.6              238.8                     231.6
+FF        clk_axi     215.3              225.7                     227.8
 ========  ==========  =================  ========================  ==========================
 
 The chip's tree must balance its own sinks against these latencies at the
-block's pins. Run 46 measured a port skew of 10.7 ps on ``clk_core`` and
-6.4 ps on ``clk_axi`` at SS, against 58.8 ps and 117.6 ps allowed, and a
-clock skew of 25.2 ps over the top's registers.
+block's pins. Run 59 measured a port skew of 13.9 ps on ``clk_core`` and
+5.5 ps on ``clk_axi`` at SS, against 58.8 ps and 117.6 ps allowed, and a
+clock skew of 39.9 ps over the top's registers.
+
+The top's trees are balanced at FF. The partitions' ``ll_`` registers see the
+clock 7.5 to 8.8 ps before the mean arrival of the top's ``clk_core`` tree at
+FF and 34.8 to 46.6 ps before it at SS, within the 58.8 ps port skew, as
+``make check-skew`` measured them on the layouts of runs 58 and 59. The
+partition's ``ll_`` inputs carry no minimum input delay.
 
 4 Pins and port budgets
 =======================
@@ -290,7 +299,7 @@ down to y = 64.0 um. The LEF gives every pin's shape.
 Port budgets count from the mean clock arrival at the port registers, with
 35 ps of setup and 8 ps of hold uncertainty. The outside delay is the chip's
 share of the period, and the block keeps the rest. The following table gives
-the functional budgets, which ``fpin_top_func.sdc`` sets and run 46 met.
+the functional budgets, which ``fpin_top_func.sdc`` sets and run 59 met.
 
 =======================  ========  ============  ============  ===========
 Ports                    Clock     Outside max   Outside min   Load
@@ -303,9 +312,9 @@ Ports                    Clock     Outside max   Outside min   Load
 
 In functional mode the scan ports carry hold checks only. In shift every port
 has an outside delay of 3.0 ns against a 10 ns period
-(``fpin_top_shift.sdc``). In functional mode run 46 found the worst output
-setup slack at 290 ps (``ll_cong_level[25]``, SS) and the worst output hold
-slack at 51 ps (``els_desc_data[26]``, FF).
+(``fpin_top_shift.sdc``). In functional mode run 59 found the worst output
+setup slack at 324 ps (``ll_cong_level[25]``, SS) and the worst output hold
+slack at 53 ps (``els_desc_data[26]``, FF).
 
 4.3 Link layer pin order
 ------------------------
@@ -344,9 +353,9 @@ Scan is mux-D with ``scan_en`` high in shift, 20 chains in all. Chain
 ``4p+c`` is chain ``c`` of partition ``p`` and runs from ``scan_in[4p+c]`` to
 ``scan_out[4p+c]``. Chains 16 to 18 are the top's ``clk_core`` chains and
 chain 19 its ``clk_axi`` chain. The following table gives the chains as they
-run through the final netlists of runs 45 and 46, which are the hand-off
+run through the final netlists of runs 58 and 59, which are the hand-off
 netlists. ``make check-scan-top`` traced them and shifted data through them
-in the same ``make signoff``.
+(``make checks``).
 
 ======================  =========  =====  =========
 Chains                  Clock      Flops  Inverting
@@ -367,20 +376,20 @@ The static IR limit of 3% per rail is shared as 1% inside each partition and
 2% from the top's M9 feed points. Each partition copy loads the top's grid
 with the power of its own sign-off workload. The following table gives each
 level's drop per rail from its workload run (TT, functional mode, 0.70 V)
-and their sum from ``make check-ir-sum`` in the same ``make signoff``. All
+and their sum from ``make check-ir-sum`` (``make checks``). All
 figures are estimates, because the memories' power rests on their typical
 views and the specification's per-macro figures.
 
 =====  ==================  ============  =======  =====
-Rail   Partition (run 45)  Top (run 46)  Sum      Limit
+Rail   Partition (run 58)  Top (run 59)  Sum      Limit
 =====  ==================  ============  =======  =====
-VDD    0.336%              0.613%        0.949%   3%
-VSS    0.387%              0.614%        1.000%   3%
+VDD    0.371%              0.612%        0.983%   3%
+VSS    0.385%              0.613%        0.999%   3%
 =====  ==================  ============  =======  =====
 
-The block draws 87.27 mW in all (run 46), of which each partition copy
-19.08 mW (run 45, with its memories 16.24 mW), and the top's own cells and
-memories the remaining 10.95 mW. The top's worst drop is 4.29 mV on each
+The block draws 87.23 mW in all (run 59), of which each partition copy
+19.08 mW (run 58, with its memories 16.24 mW), and the top's own cells and
+memories the remaining 10.91 mW. The top's worst drop is 4.29 mV on each
 rail. The chip's grid must hold its own drop to the block's M9 within the
 rest of the chip's budget.
 
@@ -467,8 +476,8 @@ pacing memory's ``clk`` by its chip enable. A gate passes an edge in exactly
 the cycles in which its enable is high, so the memories see the same accesses
 as with a free clock. A BUFx8 stands between each gate and its pin, because
 the gate alone would drive the pin's 25 fF too slowly. The clock slew check
-(``make check-clock-slew``) of the release 1.1 ``make signoff`` found at most
-24.3 ps at the partition's memory clock pins and 36.0 ps at the top's, at SS,
+(``make check-clock-slew``) on the layouts of runs 58 and 59 found at most
+23.4 ps at the partition's memory clock pins and 36.0 ps at the top's, at SS,
 against a limit of 75 ps.
 
 Each memory clock pin sees its edge after the registers that launch into the
@@ -492,20 +501,24 @@ joins from above.
 After detailed routing and before the final stage, make runs the post-route
 repair stage (``flow/eco.tcl``) on the routed database of each level. It
 extracts the routed layout and compares setup at SS and hold at FF with its
-margins of 0 and 2 ps. Where a level misses them, it repairs the paths with
+margins, 0 ps for setup and 6 ps (partition) or 10 ps (top) for hold
+(``flow/backend.mk``). Where a level misses them, it repairs the paths with
 sized cells and new buffers, routes again only the nets that it touched and
 extracts again, so that the final stage and the views start from the repaired
-layout. A layout that meets both margins passes unchanged. The figures of the
-layouts of runs 45 and 46, built by the same ``make signoff`` at commit
-``9274686``, are given in the following table.
+layout. A layout that meets both margins passes unchanged. Both layouts of
+runs 58 and 59 missed the hold margin and were repaired. The stage's figures
+on the router's extraction (``5_4_eco.rpt``) are given in the following
+table.
 
 =====================================  ==============  ==============
 Figure                                 fpin_part       fpin_top
 =====================================  ==============  ==============
-setup slack at SS on the extraction    +30.4 ps        +143.4 ps
-hold slack at FF on the extraction     +10.4 ps        +7.2 ps
-cells added, resized or moved          none            none
-nets routed again                      none            none
+setup slack at SS before repair        +24.6 ps        +130.3 ps
+hold slack at FF before repair         +4.6 ps         +7.9 ps
+cells new, resized, moved or removed   1               2
+nets routed again                      2               4
+setup slack at SS after repair         +24.6 ps        +92.0 ps
+hold slack at FF after repair          +6.5 ps         +11.2 ps
 =====================================  ==============  ==============
 
 A trial at a hold margin of 20 ps on the partition (run 29) inserted 1,008
