@@ -17,8 +17,10 @@ logic, and runs ``clk_core`` at 850 MHz (1.176 ns) and ``clk_axi`` at
 425 MHz (2.352 ns). Its ports and registers are those of the interface
 specification.
 
-Every figure below names its source. Release 1.2 was signed off in runs 58
-(``fpin_part``) and 59 (``fpin_top``), whose reports are
+Every figure below names its source. Release 1.2 was built and signed off
+by one ``make signoff`` of commit ``0ccd7dd`` on a clean clone, and the
+figures come from its runs 60 (``fpin_part``) and 61 (``fpin_top``), whose
+reports are
 ``build/signoff/fpin_part/report.json`` and
 ``build/signoff/fpin_top/report.json``, and the sign-off figures come from
 them. The hand-off views come from the same build, written by ``make
@@ -45,23 +47,23 @@ and what the integrator does with it.
 File                              Made by                             Use
 ================================  ==================================  =========================================
 ``fpin_top.gds``                  top's final stage, layout of        stream into the chip, with the
-                                  run 59                              partitions' GDS merged in and the
+                                  run 61                              partitions' GDS merged in and the
                                                                       memories to be added (section 2.3)
 ``fpin_top.lef``                  ``make handoff``, layout of         place and route the chip around the
-                                  run 59                              block
+                                  run 61                              block
 ``fpin_top_slow.lib``,            ``make handoff``, layout of         time the chip in functional mode at SS,
-``fpin_top_typical.lib``,         run 59, one session each            TT and FF
+``fpin_top_typical.lib``,         run 61, one session each            TT and FF
 ``fpin_top_fast.lib``
 ``fpin_top_shift_slow.lib``,      ``make handoff``, layout of         time scan shift at the chip
-``fpin_top_shift_typical.lib``,   run 59, one session each
+``fpin_top_shift_typical.lib``,   run 61, one session each
 ``fpin_top_shift_fast.lib``
-``fpin_top.v``,                   final stages, layouts of runs 59    chip netlist, LVS, gate simulation and
-``fpin_part.v``                   and 58                              scan pattern generation
-``fpin_top_slow.spef``,           sign-off's extraction in run 59,    flat timing of the chip with the block's
+``fpin_top.v``,                   final stages, layouts of runs 61    chip netlist, LVS, gate simulation and
+``fpin_part.v``                   and 60                              scan pattern generation
+``fpin_top_slow.spef``,           sign-off's extraction in run 61,    flat timing of the chip with the block's
 ``fpin_top_typical.spef``,        one file for each corner            netlists at each corner
 ``fpin_top_fast.spef``                                                (``read_spef -path`` for each partition
                                                                       copy)
-``fpin_part_slow.spef``,          sign-off's extraction in run 58,
+``fpin_part_slow.spef``,          sign-off's extraction in run 60,
 ``fpin_part_typical.spef``,       one file for each corner
 ``fpin_part_fast.spef``
 ``fpin_top_func.sdc``,            ``make handoff-signoff``, written   port budgets and exceptions of each mode,
@@ -117,7 +119,7 @@ setup and hold slack agrees within 1 ps at each corner (section 2.3).
 
 The views' timing figures were not compared here with a timing run on the
 netlists and SPEF, and LVS and DRC of the GDS are not run by ``make
-handoff``. Sign-off ran both on the same GDS in run 59. Its DRC deck ran on
+handoff``. Sign-off ran both on the same GDS in run 61. Its DRC deck ran on
 135 of the die's 671 windows and found no violation.
 
 2.3 Open points of the views
@@ -136,7 +138,7 @@ project's constraints take the register nearest the mean arrival of the one
 corner that is loaded, a different one at each corner. The hand-off files
 take the register nearest the mean at every corner. The following table gives
 it and how far it lies from the register that each corner alone takes, as
-``make handoff-signoff`` measured them after runs 58 and 59.
+``make handoff-signoff`` measured them after runs 60 and 61.
 
 ========  ================================================================  =======  =======  =======
 Clock     Reference register                                                SS (ps)  TT (ps)  FF (ps)
@@ -164,7 +166,7 @@ corner against the hand-off files, one corner in each session, and reports
 the difference without judging it. The following table gives the largest
 difference at each corner in functional mode and how many of the some 4,000
 port checks of each mode moved by more than 1 ps. It was measured by ``make
-check-handoff-sdc`` on the layouts and parasitics of runs 58 and 59.
+check-handoff-sdc`` on the layouts and parasitics of runs 60 and 61.
 
 ======  ==========  ======================  =========  ======================  =======================
 Corner  Setup (ps)  Port                    Hold (ps)  Port                    Over 1 ps
@@ -238,7 +240,7 @@ part too, or it would join a first beat to the next descriptor.
 The Liberty views carry the latency from each clock pin to the registers,
 the partitions' included, as their minimum and maximum clock tree paths. The
 following table gives them at 0 ps input slew, rising edge, with the mean
-arrival at the port registers that sign-off measured in run 59. The Liberty
+arrival at the port registers that sign-off measured in run 61. The Liberty
 figures are those that the content check of ``make handoff`` read from the
 views, at 0 ps input slew, while sign-off's means are timed with the
 constraints' BUFx2 driver on the clock pin. On ``clk_axi`` the mean lies
@@ -256,14 +258,14 @@ FF        clk_axi     215.3              225.7                     227.8
 ========  ==========  =================  ========================  ==========================
 
 The chip's tree must balance its own sinks against these latencies at the
-block's pins. Run 59 measured a port skew of 13.9 ps on ``clk_core`` and
+block's pins. Run 61 measured a port skew of 13.9 ps on ``clk_core`` and
 5.5 ps on ``clk_axi`` at SS, against 58.8 ps and 117.6 ps allowed, and a
 clock skew of 39.9 ps over the top's registers.
 
 The top's trees are balanced at FF. The partitions' ``ll_`` registers see the
 clock 7.5 to 8.8 ps before the mean arrival of the top's ``clk_core`` tree at
 FF and 34.8 to 46.6 ps before it at SS, within the 58.8 ps port skew, as
-``make check-skew`` measured them on the layouts of runs 58 and 59. The
+``make check-skew`` measured them on the layouts of runs 60 and 61. The
 partition's ``ll_`` inputs carry no minimum input delay.
 
 4 Pins and port budgets
@@ -299,7 +301,7 @@ down to y = 64.0 um. The LEF gives every pin's shape.
 Port budgets count from the mean clock arrival at the port registers, with
 35 ps of setup and 8 ps of hold uncertainty. The outside delay is the chip's
 share of the period, and the block keeps the rest. The following table gives
-the functional budgets, which ``fpin_top_func.sdc`` sets and run 59 met.
+the functional budgets, which ``fpin_top_func.sdc`` sets and run 61 met.
 
 =======================  ========  ============  ============  ===========
 Ports                    Clock     Outside max   Outside min   Load
@@ -312,7 +314,7 @@ Ports                    Clock     Outside max   Outside min   Load
 
 In functional mode the scan ports carry hold checks only. In shift every port
 has an outside delay of 3.0 ns against a 10 ns period
-(``fpin_top_shift.sdc``). In functional mode run 59 found the worst output
+(``fpin_top_shift.sdc``). In functional mode run 61 found the worst output
 setup slack at 324 ps (``ll_cong_level[25]``, SS) and the worst output hold
 slack at 53 ps (``els_desc_data[26]``, FF).
 
@@ -353,7 +355,7 @@ Scan is mux-D with ``scan_en`` high in shift, 20 chains in all. Chain
 ``4p+c`` is chain ``c`` of partition ``p`` and runs from ``scan_in[4p+c]`` to
 ``scan_out[4p+c]``. Chains 16 to 18 are the top's ``clk_core`` chains and
 chain 19 its ``clk_axi`` chain. The following table gives the chains as they
-run through the final netlists of runs 58 and 59, which are the hand-off
+run through the final netlists of runs 60 and 61, which are the hand-off
 netlists. ``make check-scan-top`` traced them and shifted data through them
 (``make checks``).
 
@@ -381,14 +383,14 @@ figures are estimates, because the memories' power rests on their typical
 views and the specification's per-macro figures.
 
 =====  ==================  ============  =======  =====
-Rail   Partition (run 58)  Top (run 59)  Sum      Limit
+Rail   Partition (run 60)  Top (run 61)  Sum      Limit
 =====  ==================  ============  =======  =====
 VDD    0.371%              0.612%        0.983%   3%
 VSS    0.385%              0.613%        0.999%   3%
 =====  ==================  ============  =======  =====
 
-The block draws 87.23 mW in all (run 59), of which each partition copy
-19.08 mW (run 58, with its memories 16.24 mW), and the top's own cells and
+The block draws 87.23 mW in all (run 61), of which each partition copy
+19.08 mW (run 60, with its memories 16.24 mW), and the top's own cells and
 memories the remaining 10.91 mW. The top's worst drop is 4.29 mV on each
 rail. The chip's grid must hold its own drop to the block's M9 within the
 rest of the chip's budget.
@@ -476,15 +478,20 @@ pacing memory's ``clk`` by its chip enable. A gate passes an edge in exactly
 the cycles in which its enable is high, so the memories see the same accesses
 as with a free clock. A BUFx8 stands between each gate and its pin, because
 the gate alone would drive the pin's 25 fF too slowly. The clock slew check
-(``make check-clock-slew``) on the layouts of runs 58 and 59 found at most
+(``make check-clock-slew``) on the layouts of runs 60 and 61 found at most
 23.4 ps at the partition's memory clock pins and 36.0 ps at the top's, at SS,
 against a limit of 75 ps.
 
-Each memory clock pin sees its edge after the registers that launch into the
-memory. ``make report-memory-clocks``, run on the release 1.1 build after its
-``make signoff``, found the memory clock pins 2.2 to 13.5 ps behind the
-launching registers in the partition and 17.9 to 24.5 ps at the top at SS,
-and 2.6 to 8.9 ps and 5.4 to 12.8 ps at FF.
+A histogram macro's clock pin sees its edge just after the registers that
+launch into it, while each top memory's gate takes the edge from the top's
+register tree two or three levels above its nearest leaf, so that its clock
+pin sees the edge ahead of its launching registers and its inputs meet the
+memory's 50 ps of hold with few buffers. ``make report-memory-clocks`` on
+the layouts of runs 60 and 61 found the partition's memory clock pins 2.2 to
+13.9 ps behind their launching registers at SS and 2.6 to 9.1 ps at FF, and
+the top's 53.5 to 77.6 ps ahead of them at SS and 29.6 to 47.4 ps at FF. The
+top memories' inputs keep 19.1 ps of hold or more at FF and 582 ps of setup
+or more at SS, and their outputs 641 ps of setup or more at SS.
 
 8 Abstract and layers
 =====================
@@ -506,7 +513,7 @@ margins, 0 ps for setup and 6 ps (partition) or 10 ps (top) for hold
 sized cells and new buffers, routes again only the nets that it touched and
 extracts again, so that the final stage and the views start from the repaired
 layout. A layout that meets both margins passes unchanged. Both layouts of
-runs 58 and 59 missed the hold margin and were repaired. The stage's figures
+runs 60 and 61 missed the hold margin and were repaired. The stage's figures
 on the router's extraction (``5_4_eco.rpt``) are given in the following
 table.
 

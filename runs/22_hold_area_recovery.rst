@@ -122,10 +122,11 @@ the top.
 Memory taps. Each top memory's clock gate now takes the edge from the net
 on the way up the register tree from its nearest leaf that puts its clock
 pin nearest 40 ps before the mean of its launching registers at FF, two or
-three levels up. ``make report-memory-clocks`` then gave memory clocks 31 to
-47 ps before their launch at FF, input hold of 19.6 to 44.5 ps at FF, and at
-SS input setup of at least 564 ps and output setup of at least 657 ps. The
-tree's worst clock-path slew stayed at 65.9 ps of 75 ps.
+three levels up. On the release layouts ``make report-memory-clocks`` gave
+memory clocks 29.6 to 47.4 ps before their launch at FF, input hold of 19.1
+to 43.0 ps at FF, and at SS input setup of at least 582 ps and output setup
+of at least 641 ps. The tree's worst clock-path slew stayed at 65.5 ps of
+75 ps.
 
 Runs
 ====

@@ -58,3 +58,5 @@ run,level,stage,outline_um,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,not
 57,fpin_top,sign-off (--record),600 x 109,100.1,0,5.5,1,0,2380,13462,scan_out paths with logic kept with the old chain end; FAIL only levels: the partition's GDS was rewritten after run 53
 58,fpin_part,sign-off (--record),108 x 95,30.4,0,7.3,0,0,4589,31042,SIGNOFF PASS on the rewritten GDS; same figures as run 53
 59,fpin_top,sign-off (--record),600 x 109,100.1,0,5.5,1,0,2380,13462,SIGNOFF PASS; power 87.23 mW; placed and area goals met; figures recorded
+60,fpin_part,sign-off (release 1.2),108 x 95,30.4,0,7.3,0,0,4589,31042,SIGNOFF PASS in one make signoff from a fresh clone of 0ccd7dd; record 21 of 21; goals 7 of 7
+61,fpin_top,sign-off (release 1.2),600 x 109,100.1,0,5.5,1,0,2380,13462,SIGNOFF PASS in the same run; record 22 of 22; goals 7 of 7; make handoff-signoff and make checks pass

@@ -11,43 +11,51 @@ on ASAP7 at 850 MHz as four hardened partitions (`fpin_part`) under a top
 ![fpin_top routed](doc/img/fpin_top_routed.png)
 
 The routed top of 600 x 109.35 um: the four partitions as abstracts, with the
-record and pacing memories and the top logic in the center (runs 45 and 46,
+record and pacing memories and the top logic in the center (runs 60 and 61,
 drawn by `flow/picture.tcl`).
 
 ## Status
 
-**Main is between releases.** Release 1.1 is commit `9274686`, signed off
-by runs 45 and 46 (`doc/release_1.1.rst`); the table below gives its
-figures. Work towards release 1.2, area recovery at the hold repair, is on
-main and described in `runs/22_hold_area_recovery.rst`.
+**Release 1.2. Both levels are signed off.** One `make signoff` from a fresh
+clone of commit `0ccd7dd`, with `build/` on an empty folder, gave SIGNOFF
+PASS for `fpin_part` (run 60) and then for `fpin_top` (run 61), with the
+area goals of this release (placed cells and cell area) and a 3 ps floor on
+hold at FF, and every one of the project's own checks and the hand-off
+constraints' comparison passed in the same run.
+`runs/23_release_1_2_signoff.rst` gives the summary lines and
+`runs/22_hold_area_recovery.rst` the area recovery. The release note is
+`doc/release_1.2.rst`. Commits after `0ccd7dd` change only documents and run
+records. Release 1.1 is commit `9274686` (`doc/release_1.1.rst`), release
+1.0 is commit `1a5f68b`.
 
 ## Targets and results
 
-The following table gives the targets against the figures of runs 45 and 46
-(`make signoff` at `9274686`). "Own check" marks a figure of `make checks` in
+The following table gives the targets against the figures of runs 60 and 61
+(`make signoff` at `0ccd7dd`). "Own check" marks a figure of `make checks` in
 the same run.
 
 | Target | Limit | fpin_part | fpin_top |
 |---|---|---|---|
-| `clk_core` setup slack at SS, extracted, both modes | >= 0 at 850 MHz | +37.1 ps | +142.9 ps |
-| Hold slack at FF, extracted, both modes | >= 0 | +9.6 ps | +4.8 ps |
-| Flat timing across both levels, func, SS setup and FF hold (own check) | >= 0 | | +37.0 ps, +7.4 ps |
+| `clk_core` setup slack at SS, extracted, both modes | >= 0 at 850 MHz | +30.4 ps | +100.1 ps |
+| Hold slack at FF, extracted, both modes | at least 3 ps | +7.3 ps | +5.5 ps |
+| Flat timing across both levels, func, SS setup and FF hold (own check) | >= 0, hold at least 3 ps | | +30.3 ps, +4.7 ps |
+| Placed cells | at most 31,300 and 14,500 | 31,042 (1.1: 32,365) | 13,462 (1.1: 16,710) |
+| Cell area | at most 4,630 and 2,540 um^2 | 4,589.4 um^2 (1.1: 4,700.7) | 2,379.9 um^2 (1.1: 2,683.0) |
 | Updates per cycle per partition (bench) | at least 4.00 | 4.00 | 4.00 |
 | Sample-to-write latency (bench) | at most 7 cycles | 4 | 4 |
 | Full-load wait, lanes 0 and 1, lanes 2 and 3 (bench) | 19 and 35 cycles | 19, 35 | 19, 35 |
 | Histogram register map | unchanged | `regmap` run passes | `regmap` run passes |
-| Workload power at TT | at most 19.8 and 96.0 mW | 19.08 mW (1.0: 24.83) | 87.27 mW with the partitions (1.0: 128.06) |
+| Workload power at TT | at most 19.8 and 96.0 mW | 19.08 mW | 87.23 mW with the partitions |
 | Static IR drop, worst rail | 1% + 2% = 3% | 0.39% | 0.61%; 1.00% with the partition's (own check) |
-| SLVT share of cells | at most 35% | 1.8% | 1.8% of all 146,170 placed cells (own check) |
-| Clock slew at register pins, TT | at most 60 ps | 39.6 ps | 43.3 ps |
-| Clock-path slew at every tree pin, all corners and modes (own check) | at most 75 ps | 59.2 ps | 66.4 ps |
-| Port skew at port registers | at most 58.8 ps | 9.9 ps | 10.7 ps; 10.5 ps SS, 13.2 ps FF across levels (own check) |
+| SLVT share of cells | at most 35% | 1.7% | 1.8% of all 137,630 placed cells (own check) |
+| Clock slew at register pins, TT | at most 60 ps | 39.4 ps | 43.1 ps |
+| Clock-path slew at every tree pin, all corners and modes (own check) | at most 75 ps | 58.6 ps | 65.5 ps |
+| Port skew at port registers | at most 58.8 ps | 10.3 ps | 16.3 ps; 46.6 ps SS, 8.8 ps FF across levels (own check) |
 | Channels between partitions (own check) | at most 12 um | | 8.0 to 9.2 um |
-| Global route overflow | 0 | 1 track on M3, which detailed routing clears | 1 track at one gcell, which detailed routing clears |
+| Global route overflow | 0 | 0 | 1 track on M2 at one gcell, which detailed routing clears |
 | Router and DRC violations | 0 | 0 | 0 |
 | Die area (outline frozen with the RTL) | at most 10,300 and 65,700 um^2 | 10,269 um^2 | 65,633 um^2, 5.5:1 |
 | Logic cells (sign-off's count) | 25,000 and 16,000 planned, about 116,000 in all | 28,694 | 8,815; 123,591 in all levels |
-| Placed cells | | 32,365 | 16,710 |
 | `EVENT_QUEUE_DEPTH` | 2 to 6, nearest the planned size | 2 | |
 | Mutants caught, all and control | 85% of 30 and 70% of 20 | 29 and 20 | 29 and 20 |
 | Coverage of lines and branches | 90% | 100%, 100% | 99.5%, 99.4% |
@@ -61,7 +69,7 @@ them (power, IR drop and the memory paths) are estimates.
 
 None of these fails a sign-off check or an own check.
 - Size: the logic is 7% over the planned 116,000 cells at the smallest queue
-  depth (123,591), and the placed layout holds 146,170 cells. The
+  depth (123,591), and the placed layouts hold 137,630 cells. The
   specification's section 6 gives the measured count of each unit and why
   the plan was low.
 - Two mutants survive, as in 1.0: a lane clock-gate enable stuck at one (top
@@ -69,13 +77,19 @@ None of these fails a sign-off check or an own check.
   and a lane arbiter's first pointer after reset (partition 28), which
   changes only an order that the specification leaves free
   (`runs/13_top_mutants.rst`).
-- Margins are thinner than in 1.0 after the new placement: the partition's
-  setup slack at SS is +37.1 ps, on the measurement period counter's
-  compare, and the top's hold slack at FF is +4.8 ps in sign-off and +7.4 ps
-  in flat timing across both levels.
-- Both global routes leave one track of overflow at one gcell, which
-  detailed routing clears with no violation: the partition's on M3 near the
-  bank row, and the top's where the corridor meets partition 1's north edge.
+- Margins: the partition's setup slack at SS is +30.4 ps (1.1: +37.1 ps), on
+  the measurement period counter's compare, the top's +100.1 ps (1.1:
+  +142.9 ps), and hold across both levels +4.7 ps at FF. With the trees
+  balanced at FF the partitions' registers lead the top's mean by up to
+  46.6 ps at SS, of 58.8 ps allowed.
+- The top's global route leaves one track of overflow at one gcell, which
+  detailed routing clears with no violation.
+- The placement's repair sees ideal clocks and still puts 105 hold buffers on
+  the top's memory inputs, and the partition's clock tree (about 205 ps at
+  SS) was not made shallower (`runs/22_hold_area_recovery.rst`).
+- The router's extraction reads the partitions' clock pins about 6 ps earlier
+  at FF than sign-off's, which the top's post-route hold margin covers
+  (`tools/README.rst`).
 - The memories are empty cells in the GDS, and fill is filler cells only,
   with no decap or metal fill (`doc/integration.rst`, section 2.3).
 - Sign-off's timer reports output port slacks up to 46 ps higher than the
@@ -101,10 +115,13 @@ each step.
 | `make signoff` | `make`, then the whole sign-off of the partition and the top, `make handoff-signoff` and the project's own checks |
 | `make checks` | the project's own checks on the built layouts |
 | `make test-checks` | each own check on the bad inputs in `tests/cases/`, where it must fail |
+| `make report-buffer-census` | every cell that the layout added to each level, by stage, repair and class of path |
+| `make report-hold-drift` | the hold slack change of the same endpoints from each repair stage to sign-off, which sets the stage margins |
+| `make report-memory-clocks` | each memory's clock arrival against its launching registers, with its input and output slacks |
 
 `build/` must be a link to a folder outside the checkout, for example
 `ln -s /var/cache/fpin/build build`. A stage is redone when the content of
-its inputs changes. A clean `make signoff` takes about 39 minutes on 15
+its inputs changes. A clean `make signoff` takes about 36 minutes on 15
 cores.
 
 ## Layout of the repository
