@@ -248,7 +248,7 @@ the measured counts at synthesis and after routing, both at
 ``EVENT_QUEUE_DEPTH`` 2, from ``scripts/unit_cells.py``. A register belongs
 to its unit by name, and a logic cell to the unit of the first register in
 its fan-out, so the binning logic counts with the queues that it feeds.
-The figures come from the layouts of release 1.2 (runs 53 and 54).
+The figures come from the layouts of release 1.2 (runs 60 and 61).
 
 =====================================  ======  ==========  ======
 Partition unit                         Plan    Synthesis   Routed
