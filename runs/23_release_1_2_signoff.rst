@@ -54,3 +54,8 @@ layouts put the top's memory clock pins 29.6 to 47.4 ps ahead of their
 launching registers at FF, with 19.1 ps of input hold or more. The hand-off
 views were rebuilt in the same run, and the hand-off SDC compared with the
 project's constraints in one session per mode at 0.00 ps.
+
+After the run, ``make test-checks`` passed in the same clone (every own check
+failed on each of its bad inputs, the buffer census and the hold drift
+report included), and ``.ci/run`` passed on a fresh clone of ``85f1455``,
+which adds only documents to ``0ccd7dd``, in 10 min 25 s.
