@@ -53,11 +53,11 @@ max = 19.8                        # release 1.1 power recovery: workload power a
 
 [[goal]]
 figure = "placed_cells"
-max = 31300                       # release 1.2 area recovery: 1.1 placed 32,365 cells, of which about 1,740 hold buffers
+max = 31700                       # release 1.3: 1.2 placed 31,042 cells, plus about 310 spare cells and 1% for the layout's variation
 
 [[goal]]
 figure = "cell_area_um2"
-max = 4630                        # release 1.2 area recovery: 1.1's 4,700.7 um^2 less about half its hold buffers' area
+max = 4690                        # release 1.3: 1.2's 4,589.4 um^2, plus about 42 um^2 of spare cells and 1% for the layout's variation
 
 [[goal]]
 figure = "hold_slack_ns"
