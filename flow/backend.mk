@@ -32,7 +32,7 @@ ECO_SETUP_MARGIN = 0
 # Keys hash the scripts and the settings that a level's stages run with
 backend_scripts = $(PROJECT_ROOT)/tools/layout_stages.mk $(PROJECT_ROOT)/tools/layout_session.tcl \
 	$(PROJECT_ROOT)/flow/stage_report.tcl $(PROJECT_ROOT)/flow/final_timing.tcl $(PROJECT_ROOT)/flow/hold_repair.tcl \
-	$(PROJECT_ROOT)/flow/fpin_part/pre_grt.tcl $(PROJECT_ROOT)/flow/scan_order.tcl
+	$(PROJECT_ROOT)/flow/fpin_part/pre_grt.tcl $(PROJECT_ROOT)/flow/scan_order.tcl $(PROJECT_ROOT)/flow/spare_lock.tcl
 
 # ---------------------------------------------------------------------------
 # Partition

@@ -94,7 +94,8 @@ $(PART_DIR)/floorplan.done: $(PART_DIR)/floorplan.key
 
 # Global placement, scan stitching, repair of slew and load, legal placement
 $(PART_DIR)/place.key: $(PART_DIR)/floorplan.done FORCE
-	$(call write_key,$(PART_DIR)/floorplan.key $(PROJECT_ROOT)/flow/scan_stitch.tcl $(PROJECT_ROOT)/flow/place_checks.tcl,$(FLOW_THREADS))
+	$(call write_key,$(PART_DIR)/floorplan.key $(PROJECT_ROOT)/flow/scan_stitch.tcl $(PROJECT_ROOT)/flow/spare_cells.tcl \
+		$(PROJECT_ROOT)/flow/place_checks.tcl,$(FLOW_THREADS))
 
 $(PART_DIR)/place.done: $(PART_DIR)/place.key
 	$(call layout,$(PART_CONFIG),do-place)
@@ -102,7 +103,8 @@ $(PART_DIR)/place.done: $(PART_DIR)/place.key
 
 # Placement timing repair, the placed DEF and its timing
 $(PART_DIR)/repair.key: $(PART_DIR)/place.done FORCE
-	$(call write_key,$(PART_DIR)/place.key $(PROJECT_ROOT)/flow/place_report.tcl,$(FLOW_THREADS))
+	$(call write_key,$(PART_DIR)/place.key $(PROJECT_ROOT)/flow/place_report.tcl $(PROJECT_ROOT)/flow/place_repair.tcl \
+		$(PROJECT_ROOT)/flow/dont_use.tcl,$(FLOW_THREADS))
 
 $(PART_DIR)/repair.done: $(PART_DIR)/repair.key
 	$(call layout,$(PART_CONFIG),do-3_6_place_repair_timing \
@@ -213,7 +215,8 @@ $(TOP_DIR)/floorplan.done: $(TOP_DIR)/floorplan.key
 
 # Global placement, scan stitching, repair of slew and load, legal placement
 $(TOP_DIR)/place.key: $(TOP_DIR)/floorplan.done FORCE
-	$(call write_key,$(TOP_DIR)/floorplan.key $(PROJECT_ROOT)/flow/scan_stitch.tcl $(PROJECT_ROOT)/flow/place_checks.tcl,$(FLOW_THREADS))
+	$(call write_key,$(TOP_DIR)/floorplan.key $(PROJECT_ROOT)/flow/scan_stitch.tcl $(PROJECT_ROOT)/flow/spare_cells.tcl \
+		$(PROJECT_ROOT)/flow/place_checks.tcl,$(FLOW_THREADS))
 
 $(TOP_DIR)/place.done: $(TOP_DIR)/place.key
 	$(call layout,$(TOP_CONFIG),do-place)
@@ -221,7 +224,8 @@ $(TOP_DIR)/place.done: $(TOP_DIR)/place.key
 
 # Placement timing repair, the placed DEF and its timing
 $(TOP_DIR)/repair.key: $(TOP_DIR)/place.done FORCE
-	$(call write_key,$(TOP_DIR)/place.key $(PROJECT_ROOT)/flow/place_report.tcl,$(FLOW_THREADS))
+	$(call write_key,$(TOP_DIR)/place.key $(PROJECT_ROOT)/flow/place_report.tcl $(PROJECT_ROOT)/flow/place_repair.tcl \
+		$(PROJECT_ROOT)/flow/dont_use.tcl,$(FLOW_THREADS))
 
 $(TOP_DIR)/repair.done: $(TOP_DIR)/repair.key
 	$(call layout,$(TOP_CONFIG),do-3_6_place_repair_timing \

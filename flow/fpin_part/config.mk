@@ -54,11 +54,12 @@ export PLACE_DENSITY                    = 0.62
 export GPL_TIMING_DRIVEN                = 1
 export GPL_ROUTABILITY_DRIVEN           = 1
 export POST_GLOBAL_PLACE_TCL            = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+export PRE_RESIZE_TCL                   = $(PROJECT_ROOT)/flow/spare_cells.tcl
 # Four chains of clk_core on scan_in[3:0] and scan_out[3:0]
 export SCAN_CHAINS                      = clk_core {0 1 2 3}
 export POST_DETAIL_PLACE_TCL            = $(PROJECT_ROOT)/flow/place_checks.tcl
 export TNS_END_PERCENT                  = 100
-export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_ROOT)/flow/dont_use.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_ROOT)/flow/place_repair.tcl
 
 # ---------------------------------------------------------------------------
 # Routing

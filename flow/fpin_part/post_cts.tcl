@@ -7,6 +7,7 @@
 set ::clock_tree_built 1
 source $::env(CTS_SDC_FILE)
 set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] .. spare_lock.tcl]
 
 # ---------------------------------------------------------------------------
 # Scan chains by clock leaf

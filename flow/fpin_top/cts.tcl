@@ -26,7 +26,11 @@ set dbu        [$block getDbUnitsPerMicron]
 set core_clock [[$block findBTerm clk_core] getNet]
 
 proc memory_pin {gate} {
-    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    set net [[$gate findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+        return ""
+    }
+    foreach iterm [$net getITerms] {
         if {[string match fakeram* [[[$iterm getInst] getMaster] getName]]} {
             return $iterm
         }

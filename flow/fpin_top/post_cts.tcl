@@ -9,6 +9,7 @@ set dbu   [$block getDbUnitsPerMicron]
 set ::clock_tree_built 1
 source $::env(CTS_SDC_FILE)
 set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] .. spare_lock.tcl]
 
 # ---------------------------------------------------------------------------
 # Helpers
