@@ -111,6 +111,29 @@ proc scan_microns {value} {
 set chain_flops   [dict create]
 set chain_entry   [dict create]
 set between_cells {}
+
+# The placement step's setup repair may rebuild a scan_out buffer as a
+# string of new buffers. The one next to the chain's last flop then takes
+# the stitch's name again.
+dict for {clock ports} $::env(SCAN_CHAINS) {
+    foreach port $ports {
+        if {[$block findInst scan_out_buffer_$port] ne "NULL"} {
+            continue
+        }
+        set net  [[$block findBTerm "scan_out\[$port\]"] getNet]
+        set last ""
+        while {[scan_driver $net] ne "" && [scan_is_repeater [[scan_driver $net] getInst]]} {
+            set last [[scan_driver $net] getInst]
+            set net  [[$last findITerm A] getNet]
+        }
+        if {$last eq "" || ![string match BUF* [[$last getMaster] getName]]} {
+            error "scan order: no scan_out_buffer_$port, and no buffer ends the chain"
+        }
+        puts "scan order: [$last getName] ends chain $port and becomes scan_out_buffer_$port"
+        $last rename scan_out_buffer_$port
+    }
+}
+
 dict for {clock ports} $::env(SCAN_CHAINS) {
     foreach port $ports {
         set out_buffer [$block findInst scan_out_buffer_$port]
