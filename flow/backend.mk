@@ -6,7 +6,8 @@ include $(PROJECT_ROOT)/tools/layout_stages.mk
 
 .PHONY: cts-part grt-part route-part eco-part final-part views-final-part picture-final-part
 
-# Filler cells only: decap cells that come after routing can meet its wires
+# Filler cells only. Decap goes in before detailed routing (flow/decap.tcl),
+# since decap cells that come after routing can meet its wires.
 FILL_CELLS_ALL = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 
 # Settings that the stages after placement share at both levels
@@ -18,7 +19,7 @@ backend_settings = LAYOUT_SESSION_TCL=$(LAYOUT_SESSION_TCL) \
 	PRE_GLOBAL_ROUTE_TCL=$(PROJECT_ROOT)/flow/fpin_part/pre_grt.tcl \
 	HOLD_REPAIR_ARGS='$(HOLD_REPAIR_ARGS)' \
 	POST_GLOBAL_ROUTE_TCL=$(PROJECT_ROOT)/flow/stage_report.tcl \
-	PRE_DETAIL_ROUTE_TCL=$(LAYOUT_SESSION_TCL) \
+	PRE_DETAIL_ROUTE_TCL=$(PROJECT_ROOT)/flow/decap.tcl \
 	POST_FINAL_REPORT_TCL=$(PROJECT_ROOT)/flow/final_timing.tcl \
 	FILL_CELLS='$(FILL_CELLS_ALL)'
 
@@ -32,7 +33,8 @@ ECO_SETUP_MARGIN = 0
 # Keys hash the scripts and the settings that a level's stages run with
 backend_scripts = $(PROJECT_ROOT)/tools/layout_stages.mk $(PROJECT_ROOT)/tools/layout_session.tcl \
 	$(PROJECT_ROOT)/flow/stage_report.tcl $(PROJECT_ROOT)/flow/final_timing.tcl $(PROJECT_ROOT)/flow/hold_repair.tcl \
-	$(PROJECT_ROOT)/flow/fpin_part/pre_grt.tcl $(PROJECT_ROOT)/flow/scan_order.tcl $(PROJECT_ROOT)/flow/spare_lock.tcl
+	$(PROJECT_ROOT)/flow/fpin_part/pre_grt.tcl $(PROJECT_ROOT)/flow/scan_order.tcl $(PROJECT_ROOT)/flow/spare_lock.tcl \
+	$(PROJECT_ROOT)/flow/decap.tcl
 
 # ---------------------------------------------------------------------------
 # Partition

@@ -52,14 +52,23 @@ if {$setup_before >= $setup_margin && $hold_before >= $hold_margin} {
 }
 
 # Cells and their nets before the repair, to find what it touches. Filler
-# cells are taken out and put back, so they are left out.
+# cells are taken out and put back, so they are left out. Decap cells share
+# the filler's class but stay, fixed where they stand, since the wires were
+# routed around them.
 proc is_filler {inst} {
-    expr {[[$inst getMaster] getType] eq "CORE_SPACER"}
+    string match FILLER* [[$inst getMaster] getName]
+}
+proc is_decap {inst} {
+    string match DECAP* [[$inst getMaster] getName]
 }
 set placed_before [dict create]
+set decap_before  [dict create]
 foreach inst [$block getInsts] {
     if {[is_filler $inst]} {
         continue
+    }
+    if {[is_decap $inst]} {
+        dict set decap_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
     }
     set nets {}
     foreach iterm [$inst getITerms] {
@@ -73,7 +82,11 @@ foreach inst [$block getInsts] {
 
 source $::env(PLATFORM_DIR)/fastroute.tcl
 source $::env(PRE_GLOBAL_ROUTE_TCL)
-remove_fillers
+foreach inst [$block getInsts] {
+    if {[is_filler $inst]} {
+        odb::dbInst_destroy $inst
+    }
+}
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -verbose
 source [file join [file dirname [info script]] hold_repair.tcl]
@@ -115,6 +128,20 @@ foreach net_name [dict keys $touched] {
     }
 }
 puts $report "repair: $changed_cells cells new, resized, moved or removed, [dict size $touched] nets routed again"
+
+# Every decap cell as it was
+set decap_moved 0
+dict for {name entry} $decap_before {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [list [[$inst getMaster] getName] [$inst getLocation]] ne $entry} {
+        incr decap_moved
+    }
+}
+puts $report "decap: [dict size $decap_before] cells, $decap_moved moved, resized or removed"
+if {$decap_moved} {
+    close $report
+    error "eco: the repair moved, resized or removed $decap_moved decap cells"
+}
 
 global_route -end_incremental
 filler_placement $::env(FILL_CELLS)
