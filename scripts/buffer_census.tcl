@@ -66,8 +66,10 @@ proc is_buffer {master} {
     return $::buffer_masters($master)
 }
 
-# Prefixes in the order that they are tried
+# Prefixes in the order that they are tried. Spare cells are counted apart
+# from the layout's kinds.
 set kind_prefixes {
+    spare_          spare
     hold            hold
     rebuffer        setup
     split           setup
@@ -90,11 +92,19 @@ set kind_prefixes {
 }
 set kinds {hold setup port design clock other}
 
-proc kind_of {name} {
+# Spare cells enter at placement and stay to the end. Their outputs are open
+# by design, until a change takes one into use.
+set spare_stage placement
+set spare_problems {}
+
+proc kind_of {name {strict 1}} {
     foreach {prefix kind} $::kind_prefixes {
         if {[string match $prefix* $name]} {
             return $kind
         }
+    }
+    if {!$strict} {
+        return ""
     }
     error "cannot classify the name $name: no kind has its prefix"
 }
@@ -112,6 +122,9 @@ if {[dict size $netlist_names] == 0} {
     error "no instances in the netlist $netlist"
 }
 puts "netlist $netlist, [dict size $netlist_names] instances"
+foreach name [dict keys $netlist_names spare_*] {
+    lappend spare_problems "spare cell $name is in the synthesized netlist"
+}
 
 # ---------------------------------------------------------------------------
 # Stage differences
@@ -135,6 +148,7 @@ proc add_record {array key area} {
 set first      1
 set stage_list {}
 set entered    [dict create]
+set spares_entered [dict create]
 foreach {stage path} $stages {
     set database $build/$level/$path
     if {!$first} {
@@ -145,6 +159,7 @@ foreach {stage path} $stages {
     set units [$block getDbUnitsPerMicron]
     set current [dict create]
     set netlist_buffers [dict create]
+    set spares [dict create]
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         set master_name [$master getName]
@@ -157,16 +172,21 @@ foreach {stage path} $stages {
         set name [string map {\\ ""} [$inst getName]]
         if {[dict exists $netlist_names $name]} {
             dict set netlist_buffers $name $master_name
+        } elseif {[kind_of $name 0] eq "spare"} {
+            dict set spares $name $master_name
         } else {
             dict set current $name $master_name
         }
     }
-    puts [format "read %-18s %s  %d added cells" $stage $database [dict size $current]]
+    puts [format "read %-18s %s  %d added cells, %d spare cells" $stage $database [dict size $current] [dict size $spares]]
 
     if {$first} {
         set first 0
         set baseline $stage
         set first_added [dict size $current]
+        dict for {name master} $spares {
+            dict set spares_entered $name [list $stage $master]
+        }
     } else {
         lappend stage_list $stage
         dict for {name master} $current {
@@ -191,11 +211,28 @@ foreach {stage path} $stages {
                 add_record removed [list $stage netlist netlist] [area_of $master]
             }
         }
+        dict for {name master} $spares {
+            if {![dict exists $previous_spares $name]} {
+                dict set spares_entered $name [list $stage $master]
+            }
+        }
+        dict for {name master} $previous_spares {
+            if {![dict exists $spares $name]} {
+                lappend spare_problems "spare cell $name ($master) is gone at the $stage stage"
+            }
+        }
     }
     set previous $current
     set previous_netlist $netlist_buffers
+    set previous_spares $spares
 }
 set final_stage $stage
+dict for {name record} $spares_entered {
+    lassign $record entry_stage master
+    if {$entry_stage ne $spare_stage} {
+        lappend spare_problems "spare cell $name ($master) entered at the $entry_stage stage, not at $spare_stage"
+    }
+}
 
 # ---------------------------------------------------------------------------
 # Path classes on the final database
@@ -327,6 +364,13 @@ foreach inst [$block getInsts] {
     if {![is_buffer $master_name] || [dict exists $netlist_names $name]} {
         continue
     }
+    if {[kind_of $name 0] eq "spare"} {
+        set output [output_of $inst]
+        set net [expr {$output eq {} ? {} : [$output getNet]}]
+        set use [expr {$net eq {} || $net eq "NULL" ? "open" : "connected"}]
+        add_record spare [list $master_name $use] [area_of $master_name]
+        continue
+    }
     incr final_added
 
     set counts [loads_of $inst]
@@ -390,7 +434,7 @@ proc record {array key} {
     return {0 0.0}
 }
 
-foreach array {added gone removed hold} {
+foreach array {added gone removed hold spare} {
     if {![array exists $array]} {
         array set $array {}
     }
@@ -492,6 +536,15 @@ foreach class $classes {
 }
 
 puts ""
+lassign [sum_records spare *] spare_count spare_area
+puts "spare buffers, inverters and delay cells in the $final_stage database, apart from the tables above,\
+    by master and output: $spare_count of [format %.2f $spare_area] um2"
+foreach key [lsort [array names spare]] {
+    lassign $spare($key) count area
+    puts [format "  %-24s %-9s %7d %10.2f" {*}$key $count $area]
+}
+
+puts ""
 puts [format "cross-check: %s holds %d placed cells of %.2f um2 without fillers and tap cells, %d added cells of %.2f um2 (%.1f%% of the cells, %.1f%% of the area)" \
     $final_stage $placed_count $placed_area $final_added $survived_area \
     [expr {100.0 * $final_added / $placed_count}] [expr {100.0 * $survived_area / $placed_area}]]
@@ -528,6 +581,10 @@ foreach stage $stage_list {
 dict for {class count} $mixed {
     puts $handle [join [list mixed all all $class $count -] \t]
 }
+foreach key [lsort [array names spare]] {
+    lassign $spare($key) count area
+    puts $handle [join [list spare $final_stage {*}$key $count [format %.4f $area]] \t]
+}
 puts $handle [join [list final $final_stage all all $final_added [format %.4f $survived_area]] \t]
 puts $handle [join [list placed $final_stage all all $placed_count [format %.4f $placed_area]] \t]
 close $handle
@@ -543,3 +600,8 @@ if {$survived != $final_added || $entered_count - $removed_count != $final_added
         database, which holds $first_added cells that are not in the netlist"
 }
 puts "balance: the stages account for all $final_added added cells of the $final_stage database"
+
+if {[llength $spare_problems] > 0} {
+    error "spare cells out of place: [join $spare_problems {; }]"
+}
+puts "spares: all $spare_count spare buffers, inverters and delay cells entered at $spare_stage and stayed"

@@ -35,6 +35,7 @@ LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 FLOP_PATTERN = re.compile(r"^(SDF|DFF|DHL|DLL)")
 SCAN_FLOP_PATTERN = re.compile(r"^SDF[HL]x")
 PASS_THROUGH = re.compile(r"^(BUF|HB|INV)")
+SPARE = "spare_"
 
 
 class CheckError(Exception):
@@ -157,9 +158,12 @@ def read_def(path):
 # ---------------------------------------------------------------------------
 # Checks
 # ---------------------------------------------------------------------------
-def cell_area(design, sizes, classes, names=None):
+def cell_area(design, sizes, classes, spares=None):
+    # spares: None counts every cell, True only the spare cells, False the rest
     total = 0.0
     for name, component in design["components"].items():
+        if spares is not None and name.startswith(SPARE) != spares:
+            continue
         master = component["master"]
         if master not in sizes:
             raise CheckError("no LEF size for %s" % master)
@@ -188,12 +192,16 @@ def macro_boxes(design, sizes, classes):
     return boxes
 
 
+# The floorplan's aims hold the design's own cells. Spare cells came after the
+# outline was frozen and are given apart.
 def check_utilization(design, sizes, classes, target, report):
     x0, y0, x1, y1 = core_box(design)
-    utilization = 100.0 * cell_area(design, sizes, classes) / ((x1 - x0) * (y1 - y0))
+    core = (x1 - x0) * (y1 - y0)
+    utilization = 100.0 * cell_area(design, sizes, classes, spares=False) / core
+    spare = 100.0 * cell_area(design, sizes, classes, spares=True) / core
     aim, band = target
     report("utilization", abs(utilization - aim) <= band,
-           "%.1f%% of the core, aim %.0f%% +/- %.0f" % (utilization, aim, band))
+           "%.1f%% of the core, aim %.0f%% +/- %.0f; spare cells add %.1f%%" % (utilization, aim, band, spare))
 
 
 def check_placed(design, report):
@@ -379,8 +387,13 @@ def check_scan(design, chains_wanted, report):
     counts = {clock: len(lengths) for clock, lengths in chains.items()}
     report("scan chains", counts == chains_wanted and not broken,
            "; ".join(broken[:3]) if broken else "chains by clock %s, wanted %s" % (counts, chains_wanted))
-    off = sorted(flops - on_chain)
-    report("flops on chains", not off, "%d flops on no chain, such as %s" % (len(off), off[0]) if off else "all %d flops on chains" % len(flops))
+    # Spare flops join no chain: inputs tied and outputs open until a metal fix
+    spares = {name for name in flops if name.startswith(SPARE)}
+    off = sorted(flops - on_chain - spares)
+    report("flops on chains", not off and not spares & on_chain,
+           "%d flops on no chain, such as %s" % (len(off), off[0]) if off
+           else "spare flop %s on a chain" % sorted(spares & on_chain)[0] if spares & on_chain
+           else "all %d flops on chains, and %d spare flops on none" % (len(flops - spares), len(spares)))
     for clock, lengths in chains.items():
         if clock == "fpin_part":
             continue
@@ -393,12 +406,17 @@ def check_top_utilization(design, part_design, sizes, classes, target, report):
     core = (x1 - x0) * (y1 - y0)
     parts = [n for n, c in design["components"].items() if c["master"] == "fpin_part"]
     part_width, part_height = sizes["fpin_part"]
-    own = cell_area(design, sizes, classes) - len(parts) * part_width * part_height
-    utilization = 100.0 * own / (core - len(parts) * part_width * part_height)
+    own = cell_area(design, sizes, classes, spares=False) - len(parts) * part_width * part_height
+    spare = cell_area(design, sizes, classes, spares=True)
+    outside = core - len(parts) * part_width * part_height
+    utilization = 100.0 * own / outside
     aim, band = target["utilization"]
     report("own utilization", abs(utilization - aim) <= band,
-           "%.1f%% of the area outside the partitions, aim %.0f%% +/- %.0f" % (utilization, aim, band))
+           "%.1f%% of the area outside the partitions, aim %.0f%% +/- %.0f; spare cells add %.1f%%"
+           % (utilization, aim, band, 100.0 * spare / outside))
 
+    # The die's figure, for its cost, counts every cell
+    own += spare
     inside = cell_area(part_design, sizes, classes)
     die = (design["die"][2] - design["die"][0]) * (design["die"][3] - design["die"][1])
     utilization = 100.0 * (own + len(parts) * inside) / die

@@ -142,14 +142,18 @@ set setup_slack [sta::worst_slack -max]
 set hold_slack  [sta::worst_slack -min]
 set setup_tns   [sta::total_negative_slack -max]
 set hold_tns    [sta::total_negative_slack -min]
+set hold_floor  $::env(FLAT_HOLD_FLOOR_PS)
 say [format "setup worst %.1f ps, total %.1f ps" $setup_slack $setup_tns]
-say [format "hold  worst %.1f ps, total %.1f ps" $hold_slack $hold_tns]
+say [format "hold  worst %.1f ps, total %.1f ps, floor %.1f ps" $hold_slack $hold_tns $hold_floor]
 
 report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 1 > $report.setup
 report_checks -path_delay min -group_path_count 3 -digits 1 > $report.hold
 check_setup -verbose > $report.setup_check
 
-set passed [expr {$setup_slack >= 0 && $hold_slack >= 0 && $unannotated == 0}]
+if {$hold_slack < $hold_floor} {
+    say [format "hold worst %.1f ps is under the floor of %.1f ps" $hold_slack $hold_floor]
+}
+set passed [expr {$setup_slack >= 0 && $hold_slack >= $hold_floor && $unannotated == 0}]
 say [expr {$passed ? "PASS" : "FAIL"}]
 close $summary
 

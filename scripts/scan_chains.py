@@ -10,6 +10,7 @@ import sys
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_(L|R|SL)$")
 BUFFER    = re.compile(r"^(BUFx\d+\w*|HB\dx\w+)_ASAP7_75t_(L|R|SL)$")
 INVERTER  = re.compile(r"^INVx\d+\w*_ASAP7_75t_(L|R|SL)$")
+SPARE     = "spare_"
 STITCH    = re.compile(r"scan stitch: chain (\d+) on (\S+), (\d+) flops")
 
 TOKEN = re.compile(r"""
@@ -451,14 +452,21 @@ def main():
         lines.append(f"chain {chain:3d}  flops {len(flops):6d}  inverting {inversions % 2}  "
                      f"first {flops[0][1]}  last {flops[-1][1]}")
 
-    # Every scan flop of each level on some chain
+    # Every scan flop of each level on some chain. Spare flops join no chain:
+    # their inputs are tied and their outputs open until a metal fix uses them.
     for module_name in design.modules:
         placed = scan_flops(design, module_name)
+        spares = {instance for instance in placed if instance.startswith(SPARE)}
         reached = {instance for _, name, instance in on_chain.values() if name == module_name}
-        missing = placed - reached
+        if spares & reached:
+            errors.append(f"{module_name}: spare flop {sorted(spares & reached)[0]} is on a chain")
+        missing = placed - reached - spares
         if missing:
             errors.append(f"{module_name}: {len(missing)} of {len(placed)} scan flops on no chain, "
                           f"such as {sorted(missing)[0]}")
+        if spares:
+            lines.append(f"{module_name}: {len(spares)} spare flops on no chain, by design: "
+                         + " ".join(sorted(spares)))
 
     lines.append(f"scan flops on chains: {len(on_chain)}")
     for error in errors:
