@@ -19,7 +19,7 @@ include $(PROJECT_ROOT)/flow/handoff.mk
 # Everything that the committed files build
 # ---------------------------------------------------------------------------
 all: check-part equiv-part picture-part check-top picture-top corridor-top handoff \
-	final-part views-final-part picture-final-part final-top picture-final-top
+	final-part views-final-part picture-final-part final-top picture-final-top picture-spares-part picture-spares-top
 
 # ---------------------------------------------------------------------------
 # Continuous integration

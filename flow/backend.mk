@@ -4,7 +4,10 @@
 
 include $(PROJECT_ROOT)/tools/layout_stages.mk
 
-.PHONY: cts-part grt-part route-part eco-part final-part views-final-part picture-final-part
+.PHONY: cts-part grt-part route-part eco-part final-part views-final-part picture-final-part picture-spares-part
+
+# Spare instances in the pictures, grouped by cluster
+SPARE_MARK = ^spare_(c[0-9]+)_
 
 # Filler cells only. Decap goes in before detailed routing (flow/decap.tcl),
 # since decap cells that come after routing can meet its wires.
@@ -65,6 +68,7 @@ eco-part:           $(PART_ROUTE_DIR)/eco.done
 final-part:         $(PART_ROUTE_DIR)/final.done
 views-final-part:   $(PART_ROUTE_DIR)/views.done
 picture-final-part: $(PART_FINAL)/fpin_part.png
+picture-spares-part: $(PART_FINAL)/fpin_part_spares.png
 
 # Clock tree and timing repair on it, from the repaired placement
 $(PART_ROUTE_DIR)/cts.key: $(PART_DIR)/repair.done FORCE
@@ -140,10 +144,16 @@ $(PART_FINAL)/fpin_part.png: $(PART_ROUTE_DIR)/final.done $(PROJECT_ROOT)/flow/p
 		PICTURE_LEFS='$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef' \
 		openroad -exit -no_init -threads $(FLOW_THREADS) $(PROJECT_ROOT)/flow/picture.tcl > $(PART_FINAL)/picture.log 2>&1
 
+# The same with the spare clusters marked and named
+$(PART_FINAL)/fpin_part_spares.png: $(PART_ROUTE_DIR)/final.done $(PROJECT_ROOT)/flow/picture.tcl $(PROJECT_ROOT)/flow/picture_marks.tcl
+	cd $(PART_FINAL) && QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PART_FINAL)/fpin_part.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.2 \
+		PICTURE_LEFS='$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef' PICTURE_MARK='$(SPARE_MARK)' \
+		openroad -exit -no_init -threads $(FLOW_THREADS) $(PROJECT_ROOT)/flow/picture.tcl > $(PART_FINAL)/picture_spares.log 2>&1
+
 # ---------------------------------------------------------------------------
 # Top
 # ---------------------------------------------------------------------------
-.PHONY: cts-top grt-top route-top eco-top final-top picture-final-top
+.PHONY: cts-top grt-top route-top eco-top final-top picture-final-top picture-spares-top
 
 TOP_ROUTE_DIR     = $(TOP_DIR)/route
 TOP_ROUTE_RESULTS = $(TOP_ROUTE_DIR)/results/asap7/fpin_top/base
@@ -182,6 +192,7 @@ route-top:         $(TOP_ROUTE_DIR)/route.done
 eco-top:           $(TOP_ROUTE_DIR)/eco.done
 final-top:         $(TOP_ROUTE_DIR)/final.done
 picture-final-top: $(TOP_FINAL)/fpin_top.png
+picture-spares-top: $(TOP_FINAL)/fpin_top_spares.png
 
 # Trees, corridor trunk and balance, and timing repair on them
 $(TOP_ROUTE_DIR)/cts.key: $(TOP_DIR)/repair.done $(PART_ROUTE_DIR)/views.done FORCE
@@ -240,3 +251,37 @@ $(TOP_FINAL)/fpin_top.png: $(TOP_ROUTE_DIR)/final.done $(PROJECT_ROOT)/flow/pict
 	cd $(TOP_FINAL) && QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_FINAL)/fpin_top.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.5 \
 		PICTURE_LEFS='$(TOP_MACRO_LEFS) $(PART_FINAL)/fpin_part.lef' \
 		openroad -exit -no_init -threads $(FLOW_THREADS) $(PROJECT_ROOT)/flow/picture.tcl > $(TOP_FINAL)/picture.log 2>&1
+
+# The same with the spare clusters marked and named. A cluster spans about
+# 13 pixels at this resolution, so its name is what finds it.
+$(TOP_FINAL)/fpin_top_spares.png: $(TOP_ROUTE_DIR)/final.done $(PROJECT_ROOT)/flow/picture.tcl $(PROJECT_ROOT)/flow/picture_marks.tcl
+	cd $(TOP_FINAL) && QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_FINAL)/fpin_top.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.3 \
+		PICTURE_LEFS='$(TOP_MACRO_LEFS) $(PART_FINAL)/fpin_part.lef' PICTURE_MARK='$(SPARE_MARK)' \
+		openroad -exit -no_init -threads $(FLOW_THREADS) $(PROJECT_ROOT)/flow/picture.tcl > $(TOP_FINAL)/picture_spares.log 2>&1
+
+# ---------------------------------------------------------------------------
+# Spare cell maps
+# ---------------------------------------------------------------------------
+.PHONY: spare-map test-check-spare-map
+
+spare_map = $(PYTHON) $(PROJECT_ROOT)/scripts/spare_map.py --lef $(FLOW_HOME)/platforms/asap7/lef
+
+# Each level's clusters from its placement's list, checked against the routed
+# DEF, with the origins of the top's partition copies
+spare-map: $(PART_ROUTE_DIR)/final.done $(TOP_ROUTE_DIR)/final.done $(PROJECT_ROOT)/scripts/spare_map.py
+	$(spare_map) --level fpin_part --spares $(PART_RESULTS)/spares.tsv --def $(PART_FINAL)/fpin_part.def \
+		--copies fpin_part --copies-def $(TOP_FINAL)/fpin_top.def --output $(PROJECT_ROOT)/doc/spare_map_fpin_part.rst
+	$(spare_map) --level fpin_top --spares $(TOP_RESULTS)/spares.tsv --def $(TOP_FINAL)/fpin_top.def \
+		--copies fpin_part --output $(PROJECT_ROOT)/doc/spare_map_fpin_top.rst
+
+# The map must stop on a list whose cell stands elsewhere in the layout
+test-check-spare-map:
+	@mkdir -p $(BUILD_DIR)/checks
+	! $(spare_map) --level spare_map_part --spares $(PROJECT_ROOT)/tests/cases/spare_map_moved.tsv \
+		--def $(PROJECT_ROOT)/tests/cases/spare_map_part.def --output $(BUILD_DIR)/checks/spare_map_moved.rst \
+		> $(BUILD_DIR)/checks/test_spare_map.log 2>&1
+	@grep -q 'spare_c00_tie stands at 2.700 1.620 in the layout' $(BUILD_DIR)/checks/test_spare_map.log || \
+		{ cat $(BUILD_DIR)/checks/test_spare_map.log; echo "the spare map did not fail as it should"; exit 1; }
+	@echo "spare map failed on its bad input, as it should"
+
+test-checks: test-check-spare-map

@@ -12,10 +12,15 @@ foreach lef $::env(PICTURE_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-# Supply straps would hide the cells, so the picture leaves them out. The
-# resolution is in um per pixel.
-set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.2}]
-save_image -resolution $resolution \
-    -display_option {Nets/Power false} \
-    -display_option {Nets/Ground false} \
-    $::env(PICTURE_PNG)
+# Marks need the layout viewer's own session, which draws the picture too.
+# Supply straps would hide the cells, so the plain picture leaves them out.
+# The resolution is in um per pixel.
+if {[info exists ::env(PICTURE_MARK)]} {
+    gui::show "source [file join [file dirname [file normalize [info script]]] picture_marks.tcl]" false
+} else {
+    set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.2}]
+    save_image -resolution $resolution \
+        -display_option {Nets/Power false} \
+        -display_option {Nets/Ground false} \
+        $::env(PICTURE_PNG)
+}
