@@ -20,12 +20,13 @@ CHECK_CASES  = $(PROJECT_ROOT)/tests/cases
 .PHONY: check-skew test-check-skew check-flat test-check-flat flat-inputs
 .PHONY: check-clock-slew test-check-clock-slew check-handoff-sdc test-check-handoff-sdc
 .PHONY: report-memory-clocks report-buffer-census test-check-buffer-census report-hold-drift test-check-hold-drift
+.PHONY: report-decap test-check-decap report-spares test-check-spares
 
 checks: check-reset-rtl check-reset-netlist check-scan-part check-scan-top check-clock-gating check-vt check-ir-sum \
-	check-channels check-skew check-flat check-clock-slew check-handoff-sdc
+	check-channels check-skew check-flat check-clock-slew check-handoff-sdc report-decap report-spares
 test-checks: test-check-reset test-check-scan test-check-clock-gating test-check-vt test-check-ir-sum \
 	test-check-channels test-check-skew test-check-flat test-check-clock-slew test-check-handoff-sdc \
-	test-check-buffer-census test-check-hold-drift
+	test-check-buffer-census test-check-hold-drift test-check-decap test-check-spares
 
 # A file that a check reads must exist, or the check fails
 # $(call check_inputs,files)
@@ -285,6 +286,11 @@ FLAT_CORNERS      = slow fast
 FLAT_INSTANCES    = u_part0 u_part1 u_part2 u_part3
 FLAT_THREADS      ?= 4
 
+# The specification holds hold slack to at least 3 ps at each level and across
+# both, a margin that area recovery must not spend. The floor applies at every
+# corner timed, and setup is held to zero.
+FLAT_HOLD_FLOOR   = 3
+
 # The router's timer takes seconds here. The same script runs in sta too
 # (FLAT_EXE=sta), in about a minute a run.
 FLAT_EXE          ?= $(PNR_EXE)
@@ -357,7 +363,8 @@ check_flat_run = FLAT_MODE=$(strip $(1)) FLAT_CORNER=$(strip $(2)) FLAT_SDC=$(st
 	FLAT_LIBS='$(FLAT_LIBS_$(strip $(2)))' FLAT_LEFS='$(FLAT_LEFS)' \
 	FLAT_NETLISTS='$(FLAT_PART_NETLIST) $(FLAT_TOP_NETLIST)' \
 	FLAT_TOP_SPEF=$(call check_flat_top_spef,$(strip $(2))) FLAT_BLOCK_SPEF=$(strip $(4)) FLAT_BLOCK_INSTANCES='$(FLAT_INSTANCES)' \
-	FLAT_PROPAGATED=$(FLAT_PROPAGATED) FLAT_PARASITICS='$(FLAT_PARASITICS)' FLAT_REPORT=$(strip $(5)) \
+	FLAT_PROPAGATED=$(FLAT_PROPAGATED) FLAT_PARASITICS='$(FLAT_PARASITICS)' FLAT_HOLD_FLOOR_PS=$(FLAT_HOLD_FLOOR) \
+	FLAT_REPORT=$(strip $(5)) \
 	$(FLAT_EXE) -exit -no_init -threads $(FLAT_THREADS) $(PROJECT_ROOT)/scripts/flat_timing.tcl > $(5).log 2>&1
 
 # $(call check_flat_one,mode,corner,sdc,block parasitics,report): one run, shown
@@ -373,14 +380,26 @@ check-flat: flat-inputs
 		$(PROJECT_ROOT)/constraints/fpin_top_$(mode).sdc,$(call check_flat_part_spef,$(corner)),$(FLAT_DIR)/$(mode)/$(corner).rpt))) \
 	exit $$failed
 
-# Setup uncertainty beyond the slack, and partitions read without parasitics
+# Setup uncertainty beyond the slack, hold uncertainty that leaves half the
+# floor, and partitions read without parasitics. The hold case is written from
+# the slack of a first run, since the parasitics before and after sign-off
+# differ by more than the floor.
 test-check-flat: flat-inputs
 	@failed=0; $(call check_flat_one,func,slow,$(CHECK_CASES)/flat_tight.sdc,$(call check_flat_part_spef,slow),$(FLAT_DIR)/test/tight.rpt) \
 	[ $$failed = 1 ] || { echo "flat timing passed with too little slack"; exit 1; }
+	@mkdir -p $(FLAT_DIR)/test
+	-@$(call check_flat_run,func,fast,$(PROJECT_ROOT)/constraints/fpin_top_func.sdc,$(call check_flat_part_spef,fast),\
+		$(FLAT_DIR)/test/hold_reference.rpt)
+	$(PYTHON) $(CHECK_CASES)/flat_hold_floor.py $(PROJECT_ROOT)/constraints/fpin_top_func.sdc $(FLAT_DIR)/test/hold_reference.rpt \
+		$(FLAT_DIR)/test/hold_floor.sdc --floor $(FLAT_HOLD_FLOOR)
+	@failed=0; $(call check_flat_one,func,fast,$(FLAT_DIR)/test/hold_floor.sdc,$(call check_flat_part_spef,fast),\
+		$(FLAT_DIR)/test/hold_floor.rpt) \
+	[ $$failed = 1 ] || { echo "flat timing passed with hold slack under the floor"; exit 1; }
 	@failed=0; $(call check_flat_one,func,slow,$(PROJECT_ROOT)/constraints/fpin_top_func.sdc,$(CHECK_CASES)/flat_empty.spef,\
 		$(FLAT_DIR)/test/empty.rpt) \
 	[ $$failed = 1 ] || { echo "flat timing passed without the partitions' parasitics"; exit 1; }
 	@$(call check_fails,$(FLAT_DIR)/test/tight.rpt,setup worst -)
+	@$(call check_fails,$(FLAT_DIR)/test/hold_floor.rpt,^hold worst [0-2]\.[0-9] ps is under the floor of 3.0 ps)
 	@$(call check_fails,$(FLAT_DIR)/test/empty.rpt,of them with a load: [1-9])
 	@echo "flat timing failed on each of its bad inputs, as it should"
 
@@ -523,14 +542,16 @@ report-memory-clocks:
 # ---------------------------------------------------------------------------
 # A report, not a check: every buffer, inverter and delay cell that the
 # layout added to each level, by the stage that added it, the repair that
-# named it and the class of path that its loads are on. It fails when a
-# stage database is missing, a name has no kind or a load, or the stages do
-# not account for every added cell of the final database.
+# named it and the class of path that its loads are on. Spare cells (spare_)
+# are counted apart, and only their outputs may be open. It fails when a
+# stage database is missing, a name has no kind, a cell other than a spare
+# has no load, the stages do not account for every added cell of the final
+# database, or a spare cell enters at another stage than placement or goes.
 CENSUS_DIR   = $(CHECK_DIR)/buffer_census
 CENSUS_BUILD ?= $(BUILD_DIR)
 
-# $(call census_run,level,stage list or nothing,table,log)
-census_run = CENSUS_LEVEL=$(1) CENSUS_BUILD=$(CENSUS_BUILD) CENSUS_TSV=$(3) \
+# $(call census_run,level,stage list or nothing,table,log,build folder or nothing)
+census_run = CENSUS_LEVEL=$(1) CENSUS_BUILD=$(or $(5),$(CENSUS_BUILD)) CENSUS_TSV=$(3) \
 	$(if $(2),CENSUS_STAGES=$(2)) $(call layout_script,$(PROJECT_ROOT)/scripts/buffer_census.tcl,$(4))
 
 report-buffer-census:
@@ -540,9 +561,11 @@ report-buffer-census:
 		|| { tail -n 20 $(CENSUS_DIR)/$(level).log; exit 1; }; \
 		sed -n '/^buffer census/,$$p' $(CENSUS_DIR)/$(level).log;)
 
-# A stage list with a misnamed database, and one that starts at the placed
-# database, on the partition
+# A stage list with a misnamed database, one that starts at the placed
+# database, and two whose final database is edited, all on the partition.
+# The edited databases go into a folder of links to the partition's own.
 CENSUS_PART_ROUTE = $(CENSUS_BUILD)/fpin_part/route/results/asap7/fpin_part/base
+CENSUS_CASE_BUILD = $(CENSUS_DIR)/test/build
 
 test-check-buffer-census:
 	$(call check_inputs,$(CENSUS_PART_ROUTE)/4_cts.odb $(CENSUS_PART_ROUTE)/6_final.odb)
@@ -553,7 +576,22 @@ test-check-buffer-census:
 	! $(call census_run,fpin_part,$(CHECK_CASES)/buffer_census_late_start.stages,$(CENSUS_DIR)/test/late_start.tsv,\
 		$(CENSUS_DIR)/test/late_start.log)
 	@$(call check_fails,$(CENSUS_DIR)/test/late_start.log,the stages do not add up)
-	@grep -h 'Error' $(CENSUS_DIR)/test/missing.log $(CENSUS_DIR)/test/late_start.log
+	@rm -rf $(CENSUS_CASE_BUILD)
+	@mkdir -p $(CENSUS_CASE_BUILD)/fpin_part
+	@$(foreach folder,results route synth,ln -s $(abspath $(CENSUS_BUILD))/fpin_part/$(folder) $(CENSUS_CASE_BUILD)/fpin_part/$(folder);)
+	CASE_ODB=$(CENSUS_PART_ROUTE)/6_final.odb CASE_LATE_SPARE=$(CENSUS_CASE_BUILD)/fpin_part/late_spare.odb \
+		CASE_OPEN_OUTPUT=$(CENSUS_CASE_BUILD)/fpin_part/open_output.odb \
+		$(call layout_script,$(CHECK_CASES)/buffer_census_spare.tcl,$(CENSUS_DIR)/test/edit.log) \
+		|| { tail -n 20 $(CENSUS_DIR)/test/edit.log; exit 1; }
+	! $(call census_run,fpin_part,$(CHECK_CASES)/buffer_census_late_spare.stages,$(CENSUS_DIR)/test/late_spare.tsv,\
+		$(CENSUS_DIR)/test/late_spare.log,$(CENSUS_CASE_BUILD))
+	@$(call check_fails,$(CENSUS_DIR)/test/late_spare.log,spare cell spare_c99_buffer (BUFx2_ASAP7_75t_R) entered at the final stage)
+	! $(call census_run,fpin_part,$(CHECK_CASES)/buffer_census_open_output.stages,$(CENSUS_DIR)/test/open_output.tsv,\
+		$(CENSUS_DIR)/test/open_output.log,$(CENSUS_CASE_BUILD))
+	@$(call check_fails,$(CENSUS_DIR)/test/open_output.log,cannot classify hold[0-9]* ([A-Za-z0-9_]*): its output reaches no load)
+	@grep -h 'wrote' $(CENSUS_DIR)/test/edit.log
+	@grep -h 'Error' $(CENSUS_DIR)/test/missing.log $(CENSUS_DIR)/test/late_start.log $(CENSUS_DIR)/test/late_spare.log \
+		$(CENSUS_DIR)/test/open_output.log
 	@echo "buffer census failed on each of its bad inputs, as it should"
 
 # ---------------------------------------------------------------------------
@@ -601,6 +639,93 @@ test-check-hold-drift:
 		--stage global_route=$(CHECK_CASES)/hold_drift_bad.tsv --limit $(DRIFT_LIMIT) > $(CHECK_DIR)/hold_drift_bad.log 2>&1
 	@$(call check_fails,$(CHECK_DIR)/hold_drift_bad.log,cannot read)
 	@echo "hold drift failed on its bad input, as it should"
+
+# ---------------------------------------------------------------------------
+# Decap and filler
+# ---------------------------------------------------------------------------
+# Each level's final database gives its decap cells by type, their share of
+# the free row area, its filler sites and the free sites beside each spare
+# cluster. A share under half, or a cluster with fewer than four free sites
+# beside it, fails.
+DECAP_DIR    = $(CHECK_DIR)/decap
+DECAP_BUILD ?= $(BUILD_DIR)
+DECAP_LEFS   = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef
+decap_odb    = $(DECAP_BUILD)/$(1)/route/results/asap7/$(1)/base/6_final.odb
+
+# $(call decap_run,level,input settings,log)
+decap_run = DECAP_LEVEL=$(1) $(2) $(call layout_script,$(PROJECT_ROOT)/scripts/decap_report.tcl,$(3))
+
+report-decap:
+	$(call check_inputs,$(call decap_odb,fpin_part) $(call decap_odb,fpin_top))
+	@mkdir -p $(DECAP_DIR)
+	@failed=0; $(foreach level,fpin_part fpin_top,\
+		$(call decap_run,$(level),DECAP_ODB=$(call decap_odb,$(level)),$(DECAP_DIR)/$(level).log) || failed=1; \
+		if grep -q '^decap report' $(DECAP_DIR)/$(level).log; then sed -n '/^decap report/,$$p' $(DECAP_DIR)/$(level).log; \
+		else tail -n 20 $(DECAP_DIR)/$(level).log; fi;) \
+	exit $$failed
+
+# Two rows with one small decap cell and a spare cluster boxed in by logic
+test-check-decap:
+	@mkdir -p $(DECAP_DIR)
+	! $(call decap_run,decap_short,DECAP_DEF=$(CHECK_CASES)/decap_short.def DECAP_LEFS='$(DECAP_LEFS)',$(DECAP_DIR)/decap_short.log)
+	@$(call check_fails,$(DECAP_DIR)/decap_short.log,FAIL decap share 2.3% of the free area)
+	@$(call check_fails,$(DECAP_DIR)/decap_short.log,FAIL spare cluster c05 has 2 free sites beside it)
+	@grep '^FAIL' $(DECAP_DIR)/decap_short.log
+	@echo "decap report failed on its bad input, as it should"
+
+# ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+# Each level's spare cells on its final layout against the list that the
+# spare insertion writes at placement: clusters and cells, each function's
+# reach to the registers, tied inputs, clock pins and open outputs. It fails
+# on a spare that is missing, resized, moved, turned, not fixed or not in the
+# list, an input not tied to its cluster's tie cell, a clock pin off the
+# level's clock nets, a connected output, an empty or unreadable list, and a
+# register farther from the nearest spare of a function than the reach.
+SPARES_DIR   = $(CHECK_DIR)/spares
+SPARES_BUILD ?= $(BUILD_DIR)
+
+# The specification's reach from every register to a spare of each function
+SPARES_REACH = 15
+
+spares_clocks_fpin_part = clk_core
+spares_clocks_fpin_top  = clk_core clk_axi
+spares_odb  = $(SPARES_BUILD)/$(1)/route/results/asap7/$(1)/base/6_final.odb
+spares_list = $(SPARES_BUILD)/$(1)/results/asap7/$(1)/base/spares.tsv
+
+# $(call spares_run,level,list,report)
+spares_run = SPARES_LEVEL=$(1) SPARES_ODB=$(call spares_odb,$(1)) SPARES_LIST=$(2) SPARES_REPORT=$(3) \
+	SPARES_REACH_UM=$(SPARES_REACH) SPARES_CLOCK_PORTS='$(spares_clocks_$(1))' \
+	$(call layout_script,$(PROJECT_ROOT)/scripts/spare_report.tcl,$(3:.rpt=.log))
+
+# $(call spares_one,level,list,report): one run, shown, failed on its status
+spares_one = $(call spares_run,$(1),$(2),$(3)) || failed=1; \
+	cat $(3) 2>/dev/null || tail -n 20 $(3:.rpt=.log); [ -f $(3) ] || failed=1;
+
+report-spares:
+	$(call check_inputs,$(foreach level,fpin_part fpin_top,$(call spares_odb,$(level)) $(call spares_list,$(level))))
+	@mkdir -p $(SPARES_DIR)
+	@failed=0; $(foreach level,fpin_part fpin_top,$(call spares_one,$(level),$(call spares_list,$(level)),$(SPARES_DIR)/$(level).rpt)) \
+	exit $$failed
+
+# An unreadable list and an empty one, then the partition's own list with
+# its first flop one drive larger and its first inverter moved
+test-check-spares:
+	@mkdir -p $(SPARES_DIR)/test
+	! $(call spares_run,fpin_part,$(CHECK_CASES)/spares_unparsed.tsv,$(SPARES_DIR)/test/unparsed.rpt)
+	@$(call check_fails,$(SPARES_DIR)/test/unparsed.rpt,cannot parse line 4. position is not a number)
+	@$(call check_fails,$(SPARES_DIR)/test/unparsed.rpt,cannot parse line 5. 6 tab-separated fields for 7)
+	! $(call spares_run,fpin_part,$(CHECK_CASES)/spares_empty.tsv,$(SPARES_DIR)/test/empty.rpt)
+	@$(call check_fails,$(SPARES_DIR)/test/empty.rpt,FAIL no spares in the list)
+	$(call check_inputs,$(call spares_odb,fpin_part) $(call spares_list,fpin_part))
+	$(PYTHON) $(CHECK_CASES)/spares_changed.py $(call spares_list,fpin_part) $(SPARES_DIR)/test/changed.tsv
+	! $(call spares_run,fpin_part,$(SPARES_DIR)/test/changed.tsv,$(SPARES_DIR)/test/changed.rpt)
+	@$(call check_fails,$(SPARES_DIR)/test/changed.rpt,FAIL resized spare spare_[a-z0-9_]*: SDF[A-Za-z0-9_]* in the layout)
+	@$(call check_fails,$(SPARES_DIR)/test/changed.rpt,FAIL moved spare spare_[a-z0-9_]*: origin)
+	@grep -h 'FAIL' $(SPARES_DIR)/test/unparsed.rpt $(SPARES_DIR)/test/empty.rpt $(SPARES_DIR)/test/changed.rpt
+	@echo "spare cells failed on each of its bad inputs, as it should"
 
 # ---------------------------------------------------------------------------
 # Hand-off SDC against the project's
