@@ -16,8 +16,10 @@ reported only faults that a case shows. A second reading of the plan and the
 requirements added cases 11 to 15, and a reading of the release 1.1 plan
 (memory clock gating and stand-alone hand-off constraints) added cases 16 to
 18, and a reading of the release 1.2 plan (area recovery at the hold repair)
-with the logs and routed netlists of a 1.1 build added cases 19 to 23. The
-plan and the interface specification were corrected for every case below.
+with the logs and routed netlists of a 1.1 build added cases 19 to 23, and a
+reading of the release 1.3 plan (spare cells and decap in the base layers)
+with a 1.2 build added cases 24 to 28. The plan and the interface
+specification were corrected for every case below.
 
 2 Findings
 ==========
@@ -265,3 +267,54 @@ run that covers it. Bench runs are named by their ``+test`` argument.
        in both locked limits files, refreshed before any other change.
      - ``signoff lock`` after the refresh, and the ``goals`` check of the
        release run.
+   * - 24
+     - The kit's decap cells share the filler's LEF class (``CORE SPACER``),
+       and the post-route repair removed every cell of that class and
+       refilled with filler only, so no decap would reach the final layouts.
+     - serious
+     - The repair takes out and refills filler cells only, and stops if a
+       decap cell has moved, changed or gone. Decap is counted on each
+       level's final database.
+     - ``make report-decap`` on the release layouts (run record 25), and the
+       repair's own decap count in its report.
+   * - 25
+     - Spare flops with tied clock pins stop the placement stage's
+       ``check_setup`` (unclocked registers), and fail CI's early sign-off and
+       sign-off's ``constrained`` check.
+     - serious
+     - The clock pins of the spare flops and the spare clock gate join the
+       clock of the registers around them at insertion, so the tree builder
+       takes them as sinks.
+     - The placement stage and ``signoff run --early`` with the spares in
+       (run record 24), and the ``constrained`` and ``clocks`` checks of the
+       release run.
+   * - 26
+     - The layout's repairs size, remove and rebuild cells placed by hand,
+       and a report that only counts clusters would not see a lost or
+       resized spare.
+     - serious
+     - Spare gates are dont_touch from their insertion, spare flops and
+       clock gates from the end of the tree stage, and every spare is fixed.
+       The spare report compares every instance, cell, place and orientation
+       with the list that the insertion wrote.
+     - ``make report-spares`` on the release layouts, and its bad inputs
+       (``make test-check-spares``).
+   * - 27
+     - About ten clusters cannot bring every top register within 15 um,
+       since 19 of them lie more than 30 um from each other, and keep-outs on
+       the corridor and the bank channels leave registers 16 to 50 um from
+       any allowed row.
+     - serious
+     - The clusters are counted from the registers' places, by the fewest
+       centers that reach every register, and the corridor rows and the bank
+       channels' rows beside the muxes are allowed.
+     - The spare report's largest register-to-spare distance of each
+       function at each level (run record 25).
+   * - 28
+     - The buffer census stops on spare buffers and inverters, whose outputs
+       are open and whose names no kind holds.
+     - serious
+     - A spare kind on the ``spare_`` prefix, counted apart, with open
+       outputs allowed for it alone.
+     - ``make report-buffer-census`` on the release layouts, and its bad
+       inputs for the spare kind (``make test-check-buffer-census``).

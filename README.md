@@ -16,17 +16,15 @@ drawn by `flow/picture.tcl`).
 
 ## Status
 
-**Release 1.2. Both levels are signed off.** One `make signoff` from a fresh
-clone of commit `0ccd7dd`, with `build/` on an empty folder, gave SIGNOFF
-PASS for `fpin_part` (run 60) and then for `fpin_top` (run 61), with the
-area goals of this release (placed cells and cell area) and a 3 ps floor on
-hold at FF, and every one of the project's own checks and the hand-off
-constraints' comparison passed in the same run.
-`runs/23_release_1_2_signoff.rst` gives the summary lines and
-`runs/22_hold_area_recovery.rst` the area recovery. The release note is
-`doc/release_1.2.rst`. Commits after `0ccd7dd` change only documents and run
-records. Release 1.1 is commit `9274686` (`doc/release_1.1.rst`), release
-1.0 is commit `1a5f68b`.
+**Main is between releases.** It holds the work of release 1.3 (spare cell
+clusters and decap in the base layers of both levels, `runs/24_spares_decap.rst`),
+which is not yet signed off as a release. The figures below are those of
+release 1.2, commit `0ccd7dd`, which is signed off: one `make signoff` from a
+fresh clone of that commit, with `build/` on an empty folder, gave SIGNOFF
+PASS for `fpin_part` (run 60) and then for `fpin_top` (run 61), and every
+one of the project's own checks passed in the same run
+(`runs/23_release_1_2_signoff.rst`, `doc/release_1.2.rst`). Release 1.1 is
+commit `9274686`, release 1.0 is commit `1a5f68b`.
 
 ## Targets and results
 
