@@ -134,7 +134,16 @@ dict for {clock chains} $::env(SCAN_CHAINS) {
             set snake [lreplace $snake $end $last {*}[lrange $snake $end+1 $last] [lindex $snake $end]]
         }
 
-        set previous [scan_port_net $block "scan_in\[$port\]"]
+        # The chain's start takes scan_in through a buffer of its own, since
+        # every port needs one and the port is otherwise unloaded
+        set in_buffer [odb::dbInst_create $block $out_cell "scan_in_buffer_$port"]
+        set previous  [odb::dbNet_create $block "scan_in_$port"]
+        [$in_buffer findITerm A] connect [scan_port_net $block "scan_in\[$port\]"]
+        [$in_buffer findITerm Y] connect $previous
+        lassign [[lindex $snake $first 0] getLocation] x y
+        $in_buffer setLocation $x $y
+        $in_buffer setPlacementStatus PLACED
+
         for {set i $first} {$i <= $last} {incr i} {
             set inst [lindex $snake $i 0]
             set si [$inst findITerm SI]
@@ -175,5 +184,5 @@ dict for {clock chains} $::env(SCAN_CHAINS) {
     }
 }
 
-# The new output buffers join the supplies
+# The new port buffers join the supplies
 global_connect
