@@ -21,7 +21,7 @@ OUTPUT_PINS = {"Y", "Q", "QN", "CON", "SN", "GCLK", "rd_out"}
 SEQUENTIAL = ("DFF", "SDF", "ICG", "DHL", "DLL", "fakeram", "fakereg", "fpin_part")
 MACROS = ("fakeram", "fakereg", "fpin_part")
 LAYOUT_KINDS = ("hold", "input", "output", "rebuffer", "load_slew", "max_length", "remap", "clkbuf", "clkload",
-                "split", "wire", "scan_out_buffer", "scan_out_logic", "place", "clone")
+                "split", "wire", "scan_in_buffer", "scan_out_buffer", "scan_out_logic", "place", "clone", "spare")
 
 
 def read_netlist(path):
