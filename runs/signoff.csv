@@ -25,16 +25,16 @@ fpin_top,bench_sample_to_write_cycles,4
 fpin_top,bench_updates_per_cycle,4
 fpin_top,bench_workload_window_end_ns,2876.5
 fpin_top,bench_workload_window_start_ns,524.5
-fpin_top,cell_area_um2,2424.16
+fpin_top,cell_area_um2,2427.1
 fpin_top,core_area_um2,65633
 fpin_top,die_area_um2,65633
 fpin_top,excepted_endpoints,48
 fpin_top,exceptions,12
-fpin_top,hold_slack_ns,0.009723
+fpin_top,hold_slack_ns,0.010761
 fpin_top,max_delays_ns,13.528
 fpin_top,period_ns,1.176
-fpin_top,power_mw,87.9869
-fpin_top,setup_slack_ns,0.182441
+fpin_top,power_mw,87.9897
+fpin_top,setup_slack_ns,0.042554
 fpin_top,synth_cells,8817
 fpin_top,timed_endpoints,21770
-fpin_top,wire_length_um,267972
+fpin_top,wire_length_um,267868
