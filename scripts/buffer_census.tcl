@@ -86,6 +86,7 @@ set kind_prefixes {
     clk_core_       clock
     clk_axi_        clock
     u_part*_clk_    clock
+    scan_in_buffer  port
     scan_out_buffer other
     scan_out_logic  other
     remap           other

@@ -121,8 +121,9 @@ proc pin_kind {pin} {
     return logic
 }
 
-set tree_pins [dict create]
-set followed  [dict create]
+set tree_pins   [dict create]
+set followed    [dict create]
+set open_spares {}
 
 proc add_pin {pin clock kind} {
     set name [get_full_name $pin]
@@ -160,6 +161,14 @@ proc follow {driver clock} {
                 }
                 add_pin $load $clock $kind
                 foreach output [get_pins -of_objects [get_cells -of_objects $load] -filter "direction == output"] {
+                    # A spare clock gate's output is open until a fix uses
+                    # it, so no tree hangs there
+                    set cell_name [get_name [get_cells -of_objects $output]]
+                    set output_net [get_nets -quiet -of_objects $output]
+                    if {$output_net in {"" NULL} && [string match spare_* $cell_name]} {
+                        lappend ::open_spares [get_full_name $output]
+                        continue
+                    }
                     add_pin $output $clock $kind
                     follow $output $clock
                 }
@@ -196,6 +205,10 @@ foreach clock $clocks {
 }
 if {[dict size $tree_pins] == 0} {
     give_up "no clock tree pins"
+}
+set open_spares [lsort -unique $open_spares]
+if {[llength $open_spares]} {
+    say "[llength $open_spares] spare clock gate outputs open by design, no tree behind them: [lrange $open_spares 0 2] ..."
 }
 
 # ---------------------------------------------------------------------------
