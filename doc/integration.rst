@@ -536,7 +536,10 @@ repair path at work. That layout was not kept.
 =================
 
 No functional ECO has been made. This section gives the way one runs, so that
-a change after hand-off keeps the signed-off layout.
+a change after hand-off keeps the signed-off layout. A fix that the spare
+cells of section 11 can make is made in metal only: its ``[frozen]`` table
+then keeps ``base_layers`` as well, and names the spares it uses under
+``except`` if a check counts them.
 
 The signed-off RTL (frozen at commit ``d2b915b``, with the memory clock gates
 of commit ``9a38de2``) and the layout scripts stay as they are, so that
@@ -578,3 +581,30 @@ The check reports the cells added, removed, resized and moved and the nets
 rerouted. The ECO has make targets of its own that build its layout, its
 hand-off views and its sign-off, while the frozen targets keep building the
 signed-off layout.
+
+11 Spare cells and decap
+========================
+
+Both levels hold clusters of spare cells in their base layers, so that a
+functional fix found after the base masks are made can be made in metal
+only (design specification, section 12). Each cluster holds 13 cells: two
+scan flops, two inverters, a buffer, a NAND2, a NOR2, an XOR2, an AO32, an
+OA332, a hold buffer, a clock gate and the tie cell that holds every other
+spare input low. The spare flops' and the clock gate's clock pins are on the
+clock tree of the registers around them, every output is open, and no spare
+flop is on a scan chain. Every register lies within 15 um of a spare of each
+function. The partition holds 28 clusters, in each of its four copies, and
+the top 29 of its own, 1,833 spare cells in the block. Every spare is named
+``spare_<cluster>_<function>`` and is fixed in place. The cluster maps
+below are generated from each level's insertion list and routed DEF
+(``make spare-map``).
+
+The decap cells fill about two thirds of the partition's free row area and
+three quarters of the top's. They have no Liberty view, so the timing views
+and the netlists leave them out, as they leave out filler.
+
+The macro map of section 7 is unchanged.
+
+.. include:: spare_map_fpin_part.rst
+
+.. include:: spare_map_fpin_top.rst

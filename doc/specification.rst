@@ -248,40 +248,50 @@ the measured counts at synthesis and after routing, both at
 ``EVENT_QUEUE_DEPTH`` 2, from ``scripts/unit_cells.py``. A register belongs
 to its unit by name, and a logic cell to the unit of the first register in
 its fan-out, so the binning logic counts with the queues that it feeds.
-The figures come from the layouts of release 1.2 (runs 60 and 61).
+The figures come from the layouts of release 1.3 (runs 71 and 72), whose
+spare cells are counted apart.
 
 =====================================  ======  ==========  ======
 Partition unit                         Plan    Synthesis   Routed
 =====================================  ======  ==========  ======
-ingress, binning and event queues      5,900   5,072       4,981
-lane arbiters and histogram banks      4,000   2,227       2,169
-link error counters                    6,500   7,155       7,142
-credit-stall and peer monitors         5,000   6,987       6,879
-notifications, registers, clear        3,600   7,115       7,083
+ingress, binning and event queues      5,900   5,072       4,992
+lane arbiters and histogram banks      4,000   2,227       2,029
+link error counters                    6,500   7,155       7,140
+credit-stall and peer monitors         5,000   6,987       6,811
+notifications, registers, clear        3,600   7,115       6,886
 logic that reaches only ports                  142         146
-port buffers                           550                 542
-hold buffers                           1,000               418
-timing repair buffers                                      1,475
-clock tree                                                 207
-total                                  26,550  28,698      31,042
+port buffers                           550                 546
+hold buffers                           1,000               442
+timing repair buffers and remapped                         2,025
+logic
+clock tree                                                 206
+spare cells (28 clusters)                                  364
+total                                  26,550  28,698      31,587
 =====================================  ======  ==========  ======
 
 =====================================  ======  ==========  ======
 Top unit                               Plan    Synthesis   Routed
 =====================================  ======  ==========  ======
-AXI slave, hand-off and resets         1,500   801         836
-registers and time base                1,500   719         635
-notification merge                     800     1,118       1,117
-device lookup and pacing               4,500   2,474       2,357
-descriptor build and FIFO              4,000   2,999       2,994
-partition access                       1,200   243         255
+AXI slave, hand-off and resets         1,500   801         843
+registers and time base                1,500   739         701
+notification merge                     800     1,117       1,117
+device lookup and pacing               4,500   2,448       2,466
+descriptor build and FIFO              4,000   2,999       2,998
+partition access                       1,200   244         255
 logic that reaches only ports                  469         463
-port buffers                           2,000               1,958
-repair buffers and corridor repeaters  1,000               2,443
-hold buffers                           1,200               150
-clock tree                                                 254
-total                                  17,700  8,823       13,462
+port buffers                           2,000               1,945
+repair buffers and corridor repeaters  1,000               2,317
+hold buffers                           1,200               52
+clock tree                                                 190
+spare cells (29 clusters)                                  377
+total                                  17,700  8,817       13,724
 =====================================  ======  ==========  ======
+
+The top's synthesis reads the partition's timing views, so it came out 6
+cells smaller on the 1.3 partition than on 1.2's (8,823). Hold buffers are
+those of the buffer census (``make report-buffer-census``), and the timing
+repair rows hold the rest of the cells that the layout added, remapped
+logic included.
 
 The estimate was low for the units that hold state for every port and read
 or scan it. The notification scan and the register block have 673
@@ -296,9 +306,13 @@ repaired once in the partition, the trees were balanced at FF, the memory
 clocks were tapped ahead of their launching registers, the chains were
 ordered along the clock tree and hold repair took the library's hold
 buffers without keeping slack in hand past its margin (section 9.6). The
-partition's fell from 1,741 to 418. Sign-off counts 123,591 logic cells at
-all levels (four partitions of 28,694 and a top of 8,815), and the layouts
-place 31,042 cells in each partition and 13,462 at the top, 137,630 in all.
+partition's fell from 1,741 to 418. In release 1.3 the top's fell to 52,
+with none left on its memory inputs, and the partition's rose to 442 (run
+record 24). The partition's setup-only repair after placement also remapped
+more logic than the combined repair of 1.2 (718 cells against 208). Sign-off
+counts 123,585 logic cells at all levels (four partitions of 28,694 and a
+top of 8,809), and the layouts place 31,587 cells in each partition and
+13,724 at the top, 140,072 in all, of which 1,833 are spare cells.
 
 ``EVENT_QUEUE_DEPTH`` (2 to 6, planned 4) moves size most and is set to 2,
 the end of its range nearest the planned size. The update rate does not
@@ -542,7 +556,22 @@ top, at a leaf buffer's input.
 --------
 
 Hold is judged at FF, with 8 ps of uncertainty, and sign-off holds each
-level and flat timing across both levels to at least 3 ps. The repair
+level to at least 3 ps. The flat timing check (``make check-flat``) holds
+timing across both levels to the same floor at every corner it times.
+Hold is repaired only once the clock trees are built. The placement step
+repairs setup alone, because hold under ideal clocks is not the hold of the
+built tree: the top's memory taps and the partitions' clock pins are set
+after the tree. In release 1.2 that step put 105 buffers on the top's memory
+inputs, and none of the later stages needs one there.
+
+Flat timing counts the port budgets from the mean clock arrival at the port
+registers of both levels, which the partitions' ``ll_`` capture registers
+hold about 60 ps earlier at SS than the top's own mean (337.8 against
+397.4 ps on the release 1.3 layouts). The top's layout constraints
+therefore give ``els_desc_ready``, whose hold into the descriptor FIFO
+read 3.3 ps short of zero in flat timing at SS without it, a minimum input
+delay of -60 ps, so that the hold repair covers both references. Sign-off and the hand-off keep the
+top's own budget of 0. The repair
 stages keep the following margins, each the floor plus the drift of the
 same endpoints from that stage to sign-off (``make report-hold-drift``,
 endpoints within 20 ps of the floor). The global-route margins were set
@@ -622,4 +651,142 @@ Commit       Change                          Reason
                                              and about 3% (top) of cycles.
 ===========  ==============================  ====================================
 
-Release 1.2 changes no file under ``rtl/``.
+Releases 1.2 and 1.3 change no file under ``rtl/``.
+
+12 Spare cells and decap
+========================
+
+12.1 Spare cells
+----------------
+
+Both levels hold clusters of spare cells in their base layers, so that a
+functional fix found after the base masks are made can be made in metal
+only. A cluster holds the cells that a fix most often needs, each the master
+that the level's netlist uses most for that function, as given in the
+following table. The composition is taken from the netlist when the spares
+are inserted (``flow/spare_cells.tcl``), and both levels come out the same.
+
+=================  ========================  =====  ===========================================
+Function           Master                    Cells  Reason
+=================  ========================  =====  ===========================================
+flop               ``SDFHx1_ASAP7_75t_R``    2      a new state bit or a retimed register, of
+                                                    the design's own scan flop
+inverter           ``INVx1_ASAP7_75t_R``     2      polarity fixes, the most used cell
+buffer             ``BUFx2_ASAP7_75t_R``     1      a load split or a longer wire
+nand2              ``NAND2x1_ASAP7_75t_R``   1      a new term of an enable or a select
+nor2               ``NOR2x1_ASAP7_75t_R``    1      a new term of an enable or a select
+xor2               ``XOR2x2_ASAP7_75t_R``    1      a counter or compare bit
+ao32               ``AO32x1_ASAP7_75t_R``    1      one of the level's two most used complex
+                                                    gates, the shape of its multiplexers
+oa332              ``OA332x1_ASAP7_75t_R``   1      the other one
+hold_buffer        ``HB1xp67_ASAP7_75t_R``   1      hold on a new short path; the smallest hold
+                                                    buffer of the flops' Vt, since the netlist
+                                                    has none before the tree
+clock_gate         ``ICGx1_ASAP7_75t_L``     1      a gated register added by a fix
+tie                ``TIELOx1_ASAP7_75t_R``   1      holds every input of the cluster low
+=================  ========================  =====  ===========================================
+
+A cluster is 13 cells of 1.87 um^2, in three adjacent rows. Every spare
+register and clock gate clock pin joins the clock of the registers around
+the cluster when it is inserted (``clk_core``, or ``clk_axi`` beside the
+AXI registers), so the tree builder takes it as a sink and a fix needs no
+clock wiring. Every other input is tied to the cluster's tie cell and every
+output is open. Spare flops join no scan chain. Every spare instance is
+named ``spare_<cluster>_<function>`` (``spare_c07_flop0``), and the
+project's own checks that count registers, chains, gates or buffers list the
+spares apart by that prefix.
+
+The clusters are placed after global placement and before detailed
+placement, fixed. A first legalisation gives the registers their legal
+places, and the fewest cluster centers that reach every register within
+13 um are chosen (``flow/spare_centers.py``: a greedy cover, improved by
+exchanging two centers for one and three for two). A cluster's cells stand
+within about 1.1 um of its center, and detailed placement moves registers
+by up to about 1 um after this step, so every register lies within 15 um of
+a spare of each function. A center is allowed where three whole rows stand
+beside it. That keeps clusters out of the macros' and partitions' halos,
+where the floorplan cuts the rows, and out of the eight rows under the south
+pins (within 5 um of a pin), which hold the port buffers and ingress flops.
+The rows of the bank channels and of the corridor are allowed, since the
+registers there lie far from any other row that fits a cluster. The number
+of clusters thus follows from the registers' places: 28 in the partition
+and 29 at the top. Four sites beside each cluster row are held by a
+blockage through placement and the repairs, and left free for filler at the
+decap step.
+
+Spare gates are dont_touch from their insertion. Spare flops and the spare
+clock gate become dont_touch once the tree has wired their clock pins
+(``flow/spare_lock.tcl``), since the tree builder stops on a dont_touch
+sink. ``make report-spares`` compares every spare of each final layout with
+the list that the insertion wrote, and fails on a spare that is missing,
+resized, moved or turned, an input that is not tied, an output that drives
+a net, or a register beyond the 15 um reach.
+
+Sign-off's checks take the spares with no entry in its configuration, and
+pass at both levels. Its equivalence checks (``equiv`` against the
+synthesized netlist, ``rtl`` against the RTL) compare registers, outputs and
+clocks, and leave no point unproved: the spare flops feed no compared point.
+Its ``structure`` check passes with every spare input on a tie net and
+every spare output without one, and its gate-level simulation (``gatesim``)
+runs the bench on the final netlist with the spares in. Its ``constrained`` and
+``clocks`` checks pass with the spare flops and clock gates on the built
+tree and their data inputs tied. The own checks list the spares
+apart: the scan check and the floorplan check by name, the buffer census as
+a kind of its own, and the floorplan's utilization aims hold the design's
+own cells with the spares' share beside them.
+
+12.2 Decap
+----------
+
+Decap cells go in before detailed routing (``flow/decap.tcl``), never
+after it, since decap placed after routing can meet its wires. They are
+placed by a rule, not by the static drop: decap serves the dynamic drop of
+switching cells, which no analysis on this machine gives, and the static
+drop follows the mean current that the straps already carry. Each gap of a
+row takes decap of its neighbour's Vt from its west end, and keeps a fifth
+of its sites, at least two, free for filler at its east end, so that the
+post-route repair finds free sites in every part of the rows. A gap beside
+a spare cell keeps all its sites free. The decap cells are locked in place,
+and the post-route repair (``flow/eco.tcl``) removes and refills filler
+only. It stops if a decap cell has moved or changed, because the kit's decap
+and filler cells share one LEF class.
+
+The kit's decap cells (``DECAPx1`` to ``DECAPx10``) have no Liberty view, so
+neither sign-off's power nor its timing sees them, and no view gives their
+capacitance. ``make report-decap`` gives an estimate from the kit's cell
+netlist, in which ``DECAPxN`` has a gate of 3N fins per device, and from
+``INVx1``'s 0.62 fF input pin of 3 + 3 such fins in the TT Liberty.
+
+12.3 Figures and cost
+---------------------
+
+The spare and decap figures of the release 1.3 layouts (runs 71 and 72,
+``make report-spares`` and ``make report-decap``) are given in the following
+table.
+
+====================================================  ==============  ==============
+Figure                                                fpin_part       fpin_top
+====================================================  ==============  ==============
+spare clusters                                        28              29
+spare cells, area                                     364, 52.3 um^2  377, 54.1 um^2
+largest register-to-spare distance, any function      13.82 um        14.67 um
+                                                      (buffer)        (buffer)
+decap cells                                           12,880          40,392
+decap area                                            1,430.9 um^2    9,706.4 um^2
+free row area (no cell, spare or tap)                 2,212.9 um^2    12,523.5 um^2
+decap share of the free row area                      64.7%           77.5%
+fewest free sites beside a spare cluster              13              20
+decap capacitance, estimate                           22.4 pF         181.3 pF
+====================================================  ==============  ==============
+
+The spare flops and clock gates add 84 clock sinks in the partition and 87
+at the top. Against release 1.2, the workload's clock power at TT rose
+from 1.416 to 1.489 mW in the partition and from 0.617 to 0.726 mW at the
+top, and the clock slew at the register pins at TT went from 39.4 to
+37.5 ps in the partition and from 43.1 to 42.7 ps at the top, against
+60 ps. The register clock skew went from 21.0 to 22.6 ps in the
+partition and from 39.9 to 24.7 ps at the top. These figures are sign-off's
+and hold every change of the release, not the spares alone. The spare cells
+leak and are counted in the level's power. No dynamic drop analysis is
+available on this machine, so the decap's effect on the supply was not
+measured.

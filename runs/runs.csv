@@ -60,3 +60,14 @@ run,level,stage,outline_um,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,not
 59,fpin_top,sign-off (--record),600 x 109,100.1,0,5.5,1,0,2380,13462,SIGNOFF PASS; power 87.23 mW; placed and area goals met; figures recorded
 60,fpin_part,sign-off (release 1.2),108 x 95,30.4,0,7.3,0,0,4589,31042,SIGNOFF PASS in one make signoff from a fresh clone of 0ccd7dd; record 21 of 21; goals 7 of 7
 61,fpin_top,sign-off (release 1.2),600 x 109,100.1,0,5.5,1,0,2380,13462,SIGNOFF PASS in the same run; record 22 of 22; goals 7 of 7; make handoff-signoff and make checks pass
+62,fpin_part,sign-off,108 x 95,54.5,0,5.1,3,0,4656,31466,33 two-row spare clusters and no decap; every check passes but record (setup +54.5 ps against the recorded +30.4 ps)
+63,fpin_part,sign-off (--record),108 x 95,82.9,0,-1.3,0,0,4643,31447,spares and decap; FAIL slack and goals on hold -1.3 ps at SS from scan_in[1] to its first SI and electrical on scan_in[1] without a port buffer
+64,fpin_part,sign-off (--record),108 x 95,72.4,0,9.0,0,0,4658,31587,SIGNOFF PASS with a buffer behind every scan_in port; 28 spare clusters; decap on 64.7% of the free row area; figures recorded
+65,fpin_top,sign-off (--record),600 x 109,182.4,0,9.7,4,0,2424,13700,SIGNOFF PASS; 29 spare clusters; decap on 77.5% of the free row area; power 87.99 mW; figures recorded
+66,fpin_part,sign-off (release attempt),108 x 95,72.4,0,9.0,0,0,4658,31587,SIGNOFF PASS in a make signoff from a fresh clone of eb95472; record 21 of 21; goals 7 of 7
+67,fpin_top,sign-off (release attempt),600 x 109,182.4,0,9.7,4,0,2424,13700,SIGNOFF PASS in the same run; make checks fails the flat timing hold floor at SS (-3.3 ps from els_desc_ready to u_desc_fifo.read_select[0])
+68,fpin_top,sign-off (--record),600 x 109,42.6,0,10.8,0,0,2427,13724,SIGNOFF PASS after the ELS input's flow hold margin of 60 ps; flat hold +27.4 ps SS and +9.6 ps FF; figures recorded
+69,fpin_part,sign-off (release attempt),108 x 95,72.4,0,9.0,0,0,4658,31587,SIGNOFF PASS in a make signoff from a fresh clone of bae8d5b; record 21 of 21; goals 7 of 7
+70,fpin_top,sign-off (release attempt),600 x 109,42.6,0,10.8,0,0,2427,13724,SIGNOFF PASS in the same run; make checks fails the clock slew check on the 29 spare clock gates' open outputs
+71,fpin_part,sign-off (release 1.3),108 x 95,72.4,0,9.0,0,0,4658,31587,SIGNOFF PASS in one make signoff from a fresh clone of c1fc274; record 21 of 21; goals 7 of 7
+72,fpin_top,sign-off (release 1.3),600 x 109,42.6,0,10.8,0,0,2427,13724,SIGNOFF PASS in the same run; record 22 of 22; goals 7 of 7; make handoff-signoff and make checks pass

@@ -11,53 +11,60 @@ on ASAP7 at 850 MHz as four hardened partitions (`fpin_part`) under a top
 ![fpin_top routed](doc/img/fpin_top_routed.png)
 
 The routed top of 600 x 109.35 um: the four partitions as abstracts, with the
-record and pacing memories and the top logic in the center (runs 60 and 61,
+record and pacing memories and the top logic in the center (runs 71 and 72,
 drawn by `flow/picture.tcl`).
 
 ## Status
 
-**Main is between releases.** It holds the work of release 1.3 (spare cell
-clusters and decap in the base layers of both levels, `runs/24_spares_decap.rst`),
-which is not yet signed off as a release. The figures below are those of
-release 1.2, commit `0ccd7dd`, which is signed off: one `make signoff` from a
-fresh clone of that commit, with `build/` on an empty folder, gave SIGNOFF
-PASS for `fpin_part` (run 60) and then for `fpin_top` (run 61), and every
-one of the project's own checks passed in the same run
-(`runs/23_release_1_2_signoff.rst`, `doc/release_1.2.rst`). Release 1.1 is
-commit `9274686`, release 1.0 is commit `1a5f68b`.
+**Release 1.3. Both levels are signed off.** Release 1.3 adds spare cell
+clusters within 15 um of every register and decap in at least half of the
+free row area of both levels, so that a fix found after the base masks are
+made can be made in metal only. One `make signoff` from a fresh clone of
+commit `c1fc274`, with `build/` on an empty folder, gave SIGNOFF PASS for
+`fpin_part` (run 71) and then for `fpin_top` (run 72), with the goals of
+this release (placed cells, cell area and a 3 ps floor on hold), and every
+one of the project's own checks and the hand-off constraints' comparison
+passed in the same run. `runs/25_release_1_3_signoff.rst` gives the summary
+lines and `runs/24_spares_decap.rst` the work. The release note is
+`doc/release_1.3.rst`, and the design specification's section 12 gives the
+spare and decap rules. Commits after `c1fc274` change only documents and run
+records. Release 1.2 is commit `0ccd7dd` (`doc/release_1.2.rst`), release
+1.1 is commit `9274686`, release 1.0 is commit `1a5f68b`.
 
 ## Targets and results
 
-The following table gives the targets against the figures of runs 60 and 61
-(`make signoff` at `0ccd7dd`). "Own check" marks a figure of `make checks` in
+The following table gives the targets against the figures of runs 71 and 72
+(`make signoff` at `c1fc274`). "Own check" marks a figure of `make checks` in
 the same run.
 
 | Target | Limit | fpin_part | fpin_top |
 |---|---|---|---|
-| `clk_core` setup slack at SS, extracted, both modes | >= 0 at 850 MHz | +30.4 ps | +100.1 ps |
-| Hold slack at FF, extracted, both modes | at least 3 ps | +7.3 ps | +5.5 ps |
-| Flat timing across both levels, func, SS setup and FF hold (own check) | >= 0, hold at least 3 ps | | +30.3 ps, +4.7 ps |
-| Placed cells | at most 31,300 and 14,500 | 31,042 (1.1: 32,365) | 13,462 (1.1: 16,710) |
-| Cell area | at most 4,630 and 2,540 um^2 | 4,589.4 um^2 (1.1: 4,700.7) | 2,379.9 um^2 (1.1: 2,683.0) |
+| `clk_core` setup slack at SS, extracted, both modes | >= 0 at 850 MHz | +72.4 ps | +42.6 ps |
+| Hold slack, extracted, both modes, every corner | at least 3 ps | +9.0 ps | +10.8 ps |
+| Flat timing across both levels, func, setup at SS and hold at every corner (own check) | >= 0, hold at least 3 ps | | +72.4 ps; hold +27.4 ps SS, +9.6 ps FF |
+| Placed cells | at most 31,700 and 14,500 | 31,587 (1.2: 31,042) | 13,724 (1.2: 13,462) |
+| Cell area | at most 4,690 and 2,540 um^2 | 4,657.9 um^2 (1.2: 4,589.4) | 2,427.1 um^2 (1.2: 2,379.9) |
+| Spare clusters within 15 um of every register, each function (own check) | at most 15 um | 28 clusters, 13.82 um | 29 clusters, 14.67 um |
+| Decap share of the free row area, free sites beside each cluster (own check) | at least 50%, at least 4 | 64.7%, 13 or more | 77.5%, 20 or more |
 | Updates per cycle per partition (bench) | at least 4.00 | 4.00 | 4.00 |
 | Sample-to-write latency (bench) | at most 7 cycles | 4 | 4 |
 | Full-load wait, lanes 0 and 1, lanes 2 and 3 (bench) | 19 and 35 cycles | 19, 35 | 19, 35 |
 | Histogram register map | unchanged | `regmap` run passes | `regmap` run passes |
-| Workload power at TT | at most 19.8 and 96.0 mW | 19.08 mW | 87.23 mW with the partitions |
-| Static IR drop, worst rail | 1% + 2% = 3% | 0.39% | 0.61%; 1.00% with the partition's (own check) |
-| SLVT share of cells | at most 35% | 1.7% | 1.8% of all 137,630 placed cells (own check) |
-| Clock slew at register pins, TT | at most 60 ps | 39.4 ps | 43.1 ps |
-| Clock-path slew at every tree pin, all corners and modes (own check) | at most 75 ps | 58.6 ps | 65.5 ps |
-| Port skew at port registers | at most 58.8 ps | 10.3 ps | 16.3 ps; 46.6 ps SS, 8.8 ps FF across levels (own check) |
+| Workload power at TT | at most 19.8 and 96.0 mW | 19.22 mW | 87.99 mW with the partitions |
+| Static IR drop, worst rail | 1% + 2% = 3% | 0.25% | 0.62%; 0.87% with the partition's (own check) |
+| SLVT share of cells | at most 35% | 2.5% (own check) | 2.5% of all 140,072 placed cells (own check) |
+| Clock slew at register pins, TT | at most 60 ps | 37.5 ps | 42.7 ps |
+| Clock-path slew at every tree pin, all corners and modes (own check) | at most 75 ps | 53.0 ps | 74.3 ps |
+| Port skew at port registers | at most 58.8 ps | 10.2 ps | 8.0 ps; 49.2 ps SS, 14.0 ps FF across levels (own check) |
 | Channels between partitions (own check) | at most 12 um | | 8.0 to 9.2 um |
-| Global route overflow | 0 | 0 | 1 track on M2 at one gcell, which detailed routing clears |
+| Global route overflow | 0 | 0 | 0 |
 | Router and DRC violations | 0 | 0 | 0 |
 | Die area (outline frozen with the RTL) | at most 10,300 and 65,700 um^2 | 10,269 um^2 | 65,633 um^2, 5.5:1 |
-| Logic cells (sign-off's count) | 25,000 and 16,000 planned, about 116,000 in all | 28,694 | 8,815; 123,591 in all levels |
+| Logic cells (sign-off's count) | 25,000 and 16,000 planned, about 116,000 in all | 28,694 | 8,809; 123,585 in all levels |
 | `EVENT_QUEUE_DEPTH` | 2 to 6, nearest the planned size | 2 | |
 | Mutants caught, all and control | 85% of 30 and 70% of 20 | 29 and 20 | 29 and 20 |
 | Coverage of lines and branches | 90% | 100%, 100% | 99.5%, 99.4% |
-| Clock gates still while idle (own check) | every gate | | all 1,170 gates of both levels, counted at their outputs |
+| Clock gates still while idle (own check) | every gate | | all 1,170 gates of both levels' RTL, counted at their outputs |
 | Hand-off SDC against the project's constraints, one session, every corner and mode (own check) | within 1 ps | | 0.00 ps |
 
 The memories have typical-only views, derated by 10%, so figures that rest on
@@ -67,29 +74,34 @@ them (power, IR drop and the memory paths) are estimates.
 
 None of these fails a sign-off check or an own check.
 - Size: the logic is 7% over the planned 116,000 cells at the smallest queue
-  depth (123,591), and the placed layouts hold 137,630 cells. The
-  specification's section 6 gives the measured count of each unit and why
-  the plan was low.
+  depth (123,585), and the placed layouts hold 140,072 cells, 1,833 of them
+  spare cells. The specification's section 6 gives the measured count of
+  each unit and why the plan was low.
 - Two mutants survive, as in 1.0: a lane clock-gate enable stuck at one (top
   19), which changes no output and which `make check-clock-gating` catches,
   and a lane arbiter's first pointer after reset (partition 28), which
   changes only an order that the specification leaves free
   (`runs/13_top_mutants.rst`).
-- Margins: the partition's setup slack at SS is +30.4 ps (1.1: +37.1 ps), on
-  the measurement period counter's compare, the top's +100.1 ps (1.1:
-  +142.9 ps), and hold across both levels +4.7 ps at FF. With the trees
-  balanced at FF the partitions' registers lead the top's mean by up to
-  46.6 ps at SS, of 58.8 ps allowed.
-- The top's global route leaves one track of overflow at one gcell, which
-  detailed routing clears with no violation.
-- The placement's repair sees ideal clocks and still puts 105 hold buffers on
-  the top's memory inputs, and the partition's clock tree (about 205 ps at
-  SS) was not made shallower (`runs/22_hold_area_recovery.rst`).
+- Margins: the top's setup slack at SS fell to +42.6 ps (1.2: +100.1 ps),
+  on the ELS input's path into the descriptor FIFO, which the layout's
+  60 ps hold margin on that input lengthens. Flat timing counts the input
+  budgets from a mean over both levels that the partitions' `ll_`
+  registers hold about 60 ps earlier at SS than the top's own, and the
+  margin covers it (`runs/24_spares_decap.rst`).
+- The top's balance adds delay in steps of about 14 ps, so its hold buffers
+  on the partitions' `ll_` pins can come back with a small change of its
+  tree (272 on one layout of this release, none on the release layout). The
+  partition's clock tree (about 200 ps at SS) was not made shallower.
+- The top's worst clock-path slew is 74.3 ps of the 75 ps limit, at SS at
+  a pacing memory's clock gate (1.2: 65.5 ps).
+- No dynamic drop analysis is available, so the decap's effect was not
+  measured, and its capacitance is an estimate. No metal-only fix has been
+  tried on the spares yet.
 - The router's extraction reads the partitions' clock pins about 6 ps earlier
   at FF than sign-off's, which the top's post-route hold margin covers
   (`tools/README.rst`).
-- The memories are empty cells in the GDS, and fill is filler cells only,
-  with no decap or metal fill (`doc/integration.rst`, section 2.3).
+- The memories are empty cells in the GDS, and the layout holds no metal
+  fill (`doc/integration.rst`, section 2.3).
 - Sign-off's timer reports output port slacks up to 46 ps higher than the
   router's timer on the same constraints and layout, which the hand-off SDC
   comparison uses (`doc/integration.rst`, section 2.3).
@@ -116,6 +128,9 @@ each step.
 | `make report-buffer-census` | every cell that the layout added to each level, by stage, repair and class of path |
 | `make report-hold-drift` | the hold slack change of the same endpoints from each repair stage to sign-off, which sets the stage margins |
 | `make report-memory-clocks` | each memory's clock arrival against its launching registers, with its input and output slacks |
+| `make report-spares` | every spare cell of both final layouts against the insertion's list, and each function's reach to the registers (part of `make checks`) |
+| `make report-decap` | decap cells, their share of the free row area and the free sites beside each spare cluster (part of `make checks`) |
+| `make spare-map` | the spare cluster maps of `doc/` from the built layouts |
 
 `build/` must be a link to a folder outside the checkout, for example
 `ln -s /var/cache/fpin/build build`. A stage is redone when the content of
