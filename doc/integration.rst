@@ -17,9 +17,9 @@ logic, and runs ``clk_core`` at 850 MHz (1.176 ns) and ``clk_axi`` at
 425 MHz (2.352 ns). Its ports and registers are those of the interface
 specification.
 
-Every figure below names its source. Release 1.2 was built and signed off
-by one ``make signoff`` of commit ``0ccd7dd`` on a clean clone, and the
-figures come from its runs 60 (``fpin_part``) and 61 (``fpin_top``), whose
+Every figure below names its source. Release 1.3 was built and signed off
+by one ``make signoff`` of commit ``c1fc274`` on a clean clone, and the
+figures come from its runs 71 (``fpin_part``) and 72 (``fpin_top``), whose
 reports are
 ``build/signoff/fpin_part/report.json`` and
 ``build/signoff/fpin_top/report.json``, and the sign-off figures come from
@@ -47,23 +47,23 @@ and what the integrator does with it.
 File                              Made by                             Use
 ================================  ==================================  =========================================
 ``fpin_top.gds``                  top's final stage, layout of        stream into the chip, with the
-                                  run 61                              partitions' GDS merged in and the
+                                  run 72                              partitions' GDS merged in and the
                                                                       memories to be added (section 2.3)
 ``fpin_top.lef``                  ``make handoff``, layout of         place and route the chip around the
-                                  run 61                              block
+                                  run 72                              block
 ``fpin_top_slow.lib``,            ``make handoff``, layout of         time the chip in functional mode at SS,
-``fpin_top_typical.lib``,         run 61, one session each            TT and FF
+``fpin_top_typical.lib``,         run 72, one session each            TT and FF
 ``fpin_top_fast.lib``
 ``fpin_top_shift_slow.lib``,      ``make handoff``, layout of         time scan shift at the chip
-``fpin_top_shift_typical.lib``,   run 61, one session each
+``fpin_top_shift_typical.lib``,   run 72, one session each
 ``fpin_top_shift_fast.lib``
-``fpin_top.v``,                   final stages, layouts of runs 61    chip netlist, LVS, gate simulation and
-``fpin_part.v``                   and 60                              scan pattern generation
-``fpin_top_slow.spef``,           sign-off's extraction in run 61,    flat timing of the chip with the block's
+``fpin_top.v``,                   final stages, layouts of runs 72    chip netlist, LVS, gate simulation and
+``fpin_part.v``                   and 71                              scan pattern generation
+``fpin_top_slow.spef``,           sign-off's extraction in run 72,    flat timing of the chip with the block's
 ``fpin_top_typical.spef``,        one file for each corner            netlists at each corner
 ``fpin_top_fast.spef``                                                (``read_spef -path`` for each partition
                                                                       copy)
-``fpin_part_slow.spef``,          sign-off's extraction in run 60,
+``fpin_part_slow.spef``,          sign-off's extraction in run 71,
 ``fpin_part_typical.spef``,       one file for each corner
 ``fpin_part_fast.spef``
 ``fpin_top_func.sdc``,            ``make handoff-signoff``, written   port budgets and exceptions of each mode,
@@ -119,7 +119,7 @@ setup and hold slack agrees within 1 ps at each corner (section 2.3).
 
 The views' timing figures were not compared here with a timing run on the
 netlists and SPEF, and LVS and DRC of the GDS are not run by ``make
-handoff``. Sign-off ran both on the same GDS in run 61. Its DRC deck ran on
+handoff``. Sign-off ran both on the same GDS in run 72. Its DRC deck ran on
 135 of the die's 671 windows and found no violation.
 
 2.3 Open points of the views
@@ -138,16 +138,18 @@ project's constraints take the register nearest the mean arrival of the one
 corner that is loaded, a different one at each corner. The hand-off files
 take the register nearest the mean at every corner. The following table gives
 it and how far it lies from the register that each corner alone takes, as
-``make handoff-signoff`` measured them after runs 60 and 61.
+``make handoff-signoff`` measured them after runs 71 and 72.
 
 ========  ================================================================  =======  =======  =======
 Clock     Reference register                                                SS (ps)  TT (ps)  FF (ps)
 ========  ================================================================  =======  =======  =======
-clk_core  ``u_ntf_merge.g_buffer[1].u_buffer.g_entry[1].held[24]$_DFF_P_``  +0.06    +0.10    -0.05
-clk_axi   ``u_axi_slave.handoff_wdata[16]$_DFF_P_``                         -0.09    +0.09    +0.11
+clk_core  ``u_desc_fifo.g_entry[6].held[38]$_DFF_P_``                       -0.07    +0.02    +0.13
+clk_axi   ``spare_c21_flop0``                                               +0.00    -0.18    -0.11
 ========  ================================================================  =======  =======  =======
 
-Neither hand-off register is the one that any corner alone takes.
+The ``clk_core`` register is not the one that any corner alone takes. The
+``clk_axi`` register is a spare flop (section 11), and the SS corner alone
+takes the same one.
 
 The timer also credits the clock path that the reference register shares
 with each port's register, so a port's slack depends on which register is the
@@ -160,45 +162,47 @@ Sign-off times one corner in each session and takes the register of that
 corner. Which register that is also depends on the timer. For ``clk_core``,
 sign-off's timer took other registers than the router's timer did on the
 same layout and parasitics, at all three corners. For ``clk_axi`` both timers
-took the same register at each corner.
+took the same register at SS and FF, but at TT sign-off's timer took
+``u_axi_slave.axi_rdata[13]$_DFF_P_`` and the router's timer
+``u_axi_slave.handoff_wdata[11]$_DFF_P_``.
 The check therefore also times the constraints that sign-off wrote at each
 corner against the hand-off files, one corner in each session, and reports
 the difference without judging it. The following table gives the largest
 difference at each corner in functional mode and how many of the some 4,000
 port checks of each mode moved by more than 1 ps. It was measured by ``make
-check-handoff-sdc`` on the layouts and parasitics of runs 60 and 61.
+check-handoff-sdc`` on the layouts and parasitics of runs 71 and 72.
 
 ======  ==========  ======================  =========  ======================  =======================
 Corner  Setup (ps)  Port                    Hold (ps)  Port                    Over 1 ps
 ======  ==========  ======================  =========  ======================  =======================
-SS      -29.93      ``els_desc_data[111]``  -29.85     ``els_desc_data[111]``  261 func, 262 shift
-TT      -8.21       ``axi_rdata[15]``       -8.38      ``axi_rdata[15]``       65 func, 66 shift
-FF      +1.00       ``ll_ev_data[1534]``    +3.49      ``scan_out[18]``        1,879 func, 1,883 shift
+SS      +10.53      ``els_desc_valid``      +10.96     ``els_desc_valid``      3,757 func, 3,780 shift
+TT      +8.96       ``els_desc_valid``      +9.09      ``els_desc_valid``      3,822 func, 3,844 shift
+FF      +7.18       ``els_desc_valid``      +7.09      ``els_desc_valid``      66 func, 66 shift
 ======  ==========  ======================  =========  ======================  =======================
 
-At SS sign-off took ``u_desc_fifo.els_desc_data[111]$_DFF_P_`` for
-``clk_core`` and ``u_axi_slave.handoff_wdata[0]$_DFF_P_`` for ``clk_axi``,
-and in functional mode the checks that moved by more than 1 ps are on the
-``els_desc_*`` outputs and one scan output. At TT it took
-``u_ntf_merge.g_buffer[0].u_buffer.g_entry[0].held[9]$_DFF_P_`` for
-``clk_core`` and ``u_axi_slave.axi_rdata[15]$_DFF_P_`` for ``clk_axi``, and
-they are on the ``axi_rdata`` outputs and one scan output. At FF it took
-``u_top_regs.li_threshold[17]$_DFF_P_`` for ``clk_core`` and
-``u_axi_slave.handoff_wdata[10]$_DFF_P_`` for ``clk_axi``. The setup checks
-of the ``ll_ev_*`` inputs and the hold checks of the ``els_desc_*``,
-``ll_cong_level`` and scan outputs then move by just over 1 ps (1.00 ps as
-reported), and only the hold check of ``scan_out[18]`` moves by more. Shift
-mode gives the same largest changes, except that its largest setup change at
-FF is +3.29 ps on ``scan_out[18]``.
+At SS sign-off took ``u_core_access.g_staging[0].held[4]$_DFF_P_`` for
+``clk_core`` and ``spare_c21_flop0`` for ``clk_axi``. In functional mode
+the checks of every ``clk_core`` port besides ``els_desc_valid`` then move by
+1.53 to 1.96 ps, while the ``clk_axi`` ports keep their slack. At TT it took
+``u_ntf_merge.g_buffer[1].u_buffer.g_entry[1].held[5]$_DFF_P_`` for
+``clk_core`` and ``u_axi_slave.axi_rdata[13]$_DFF_P_`` for ``clk_axi``. The
+same ``clk_core`` checks then move by 1.54 to 1.68 ps and those of the
+``axi_rdata`` outputs by -7.41 to -8.37 ps. At FF it took
+``u_ntf_merge.g_buffer[3].u_buffer.g_entry[0].held[20]$_DFF_P_`` for
+``clk_core`` and ``u_axi_slave.axi_rdata[5]$_DFF_P_`` for ``clk_axi``, and
+besides ``els_desc_valid`` only the checks of the ``axi_rdata`` outputs move
+by more than 1 ps (-5.96 to -6.70 ps). Shift mode gives the same largest
+changes.
 
 Sign-off's own timer reports higher output slacks than the router's timer
-does on the same constraints, by up to 52.43 ps at SS, 38.15 ps at TT and
-30.99 ps at FF in functional mode, the most on the hold check of
-``scan_out[8]`` at every corner. The check reports this gap too. Against
+does on the same constraints, by up to 56.84 ps at SS, 41.88 ps at TT and
+31.62 ps at FF in functional mode, the most on the hold check of
+``scan_out[3]`` at SS and on the setup checks of ``ll_cong_level[19]`` at TT
+and ``ll_cong_level[47]`` at FF. The check reports this gap too. Against
 sign-off's own report, the hand-off's output slacks as the router times them
-lie up to 52.91 ps, 38.18 ps and 30.15 ps lower. Most of that comes from the
+lie up to 55.24 ps, 40.34 ps and 30.98 ps lower. Most of that comes from the
 timers, since the router's timer moves the checks with these largest gaps by
-less than 1 ps between the two files.
+less than 2 ps between the two files.
 
 The partitions' own views are written in functional mode, where their scan
 inputs carry hold arcs only. The shift views, and the top's sign-off in
@@ -240,32 +244,33 @@ part too, or it would join a first beat to the next descriptor.
 The Liberty views carry the latency from each clock pin to the registers,
 the partitions' included, as their minimum and maximum clock tree paths. The
 following table gives them at 0 ps input slew, rising edge, with the mean
-arrival at the port registers that sign-off measured in run 61. The Liberty
+arrival at the port registers that sign-off measured in run 72. The Liberty
 figures are those that the content check of ``make handoff`` read from the
 views, at 0 ps input slew, while sign-off's means are timed with the
 constraints' BUFx2 driver on the clock pin. On ``clk_axi`` the mean lies
-0.9 ps, 1.8 ps and 2.1 ps above the Liberty maximum at SS, TT and FF.
+2.3 ps and 1.5 ps above the Liberty maximum at SS and TT, and 0.01 ps below
+it at FF.
 
 ========  ==========  =================  ========================  ==========================
 Corner    Clock       Liberty min (ps)   Liberty max (ps)          Mean at port registers (ps)
 ========  ==========  =================  ========================  ==========================
-SS        clk_core    314.9              412.3                     398.0
-SS        clk_axi     350.9              371.8                     372.7
-TT        clk_core    230.2              300.8                     291.9
-TT        clk_axi     265.5              279.5                     281.3
-FF        clk_core    181.6              238.8                     231.6
-FF        clk_axi     215.3              225.7                     227.8
+SS        clk_core    306.4              402.1                     394.4
+SS        clk_axi     352.9              369.0                     371.3
+TT        clk_core    224.9              299.6                     291.5
+TT        clk_axi     265.4              277.0                     278.5
+FF        clk_core    178.1              241.5                     232.8
+FF        clk_axi     213.5              224.5                     224.5
 ========  ==========  =================  ========================  ==========================
 
 The chip's tree must balance its own sinks against these latencies at the
-block's pins. Run 61 measured a port skew of 13.9 ps on ``clk_core`` and
-5.5 ps on ``clk_axi`` at SS, against 58.8 ps and 117.6 ps allowed, and a
-clock skew of 39.9 ps over the top's registers.
+block's pins. Run 72 measured a port skew of 7.0 ps on ``clk_core`` and
+2.2 ps on ``clk_axi`` at SS, against 58.8 ps and 117.6 ps allowed, and a
+clock skew of 24.7 ps over the top's registers.
 
 The top's trees are balanced at FF. The partitions' ``ll_`` registers see the
-clock 7.5 to 8.8 ps before the mean arrival of the top's ``clk_core`` tree at
-FF and 34.8 to 46.6 ps before it at SS, within the 58.8 ps port skew, as
-``make check-skew`` measured them on the layouts of runs 60 and 61. The
+clock 12.4 to 14.0 ps before the mean arrival of the top's ``clk_core`` tree
+at FF and 37.0 to 49.2 ps before it at SS, within the 58.8 ps port skew, as
+``make check-skew`` measured them on the layouts of runs 71 and 72. The
 partition's ``ll_`` inputs carry no minimum input delay.
 
 4 Pins and port budgets
@@ -301,7 +306,7 @@ down to y = 64.0 um. The LEF gives every pin's shape.
 Port budgets count from the mean clock arrival at the port registers, with
 35 ps of setup and 8 ps of hold uncertainty. The outside delay is the chip's
 share of the period, and the block keeps the rest. The following table gives
-the functional budgets, which ``fpin_top_func.sdc`` sets and run 61 met.
+the functional budgets, which ``fpin_top_func.sdc`` sets and run 72 met.
 
 =======================  ========  ============  ============  ===========
 Ports                    Clock     Outside max   Outside min   Load
@@ -314,9 +319,14 @@ Ports                    Clock     Outside max   Outside min   Load
 
 In functional mode the scan ports carry hold checks only. In shift every port
 has an outside delay of 3.0 ns against a 10 ns period
-(``fpin_top_shift.sdc``). In functional mode run 61 found the worst output
-setup slack at 324 ps (``ll_cong_level[25]``, SS) and the worst output hold
-slack at 53 ps (``els_desc_data[26]``, FF).
+(``fpin_top_shift.sdc``). In functional mode run 72 found the worst output
+setup slack at 338 ps (``els_desc_data[42]``, SS) and the worst output hold
+slack at 60 ps (``els_desc_data[25]``, FF).
+
+The layout flow gives ``els_desc_ready`` a minimum input delay of -60 ps, so
+that its hold is also met in flat timing across both levels, whose mean
+clock arrival over both levels' port registers lies about 60 ps earlier at
+SS. Sign-off and ``fpin_top_func.sdc`` keep the 0 of the table.
 
 4.3 Link layer pin order
 ------------------------
@@ -355,7 +365,7 @@ Scan is mux-D with ``scan_en`` high in shift, 20 chains in all. Chain
 ``4p+c`` is chain ``c`` of partition ``p`` and runs from ``scan_in[4p+c]`` to
 ``scan_out[4p+c]``. Chains 16 to 18 are the top's ``clk_core`` chains and
 chain 19 its ``clk_axi`` chain. The following table gives the chains as they
-run through the final netlists of runs 60 and 61, which are the hand-off
+run through the final netlists of runs 71 and 72, which are the hand-off
 netlists. ``make check-scan-top`` traced them and shifted data through them
 (``make checks``).
 
@@ -383,17 +393,17 @@ figures are estimates, because the memories' power rests on their typical
 views and the specification's per-macro figures.
 
 =====  ==================  ============  =======  =====
-Rail   Partition (run 60)  Top (run 61)  Sum      Limit
+Rail   Partition (run 71)  Top (run 72)  Sum      Limit
 =====  ==================  ============  =======  =====
-VDD    0.371%              0.612%        0.983%   3%
-VSS    0.385%              0.613%        0.999%   3%
+VDD    0.253%              0.617%        0.870%   3%
+VSS    0.245%              0.618%        0.863%   3%
 =====  ==================  ============  =======  =====
 
-The block draws 87.23 mW in all (run 61), of which each partition copy
-19.08 mW (run 60, with its memories 16.24 mW), and the top's own cells and
-memories the remaining 10.91 mW. The top's worst drop is 4.29 mV on each
-rail. The chip's grid must hold its own drop to the block's M9 within the
-rest of the chip's budget.
+The block draws 87.99 mW in all (run 72), of which each partition copy
+19.22 mW (run 71, with its memories 16.24 mW), and the top's own cells and
+memories the remaining 11.11 mW. The top's worst drop is 4.32 mV on VDD and
+4.33 mV on VSS. The chip's grid must hold its own drop to the block's M9
+within the rest of the chip's budget.
 
 Every memory clock pin is gated by its port's enable (section 7), so a
 memory is clocked only in the cycles in which that port reads or writes. The
@@ -478,8 +488,8 @@ pacing memory's ``clk`` by its chip enable. A gate passes an edge in exactly
 the cycles in which its enable is high, so the memories see the same accesses
 as with a free clock. A BUFx8 stands between each gate and its pin, because
 the gate alone would drive the pin's 25 fF too slowly. The clock slew check
-(``make check-clock-slew``) on the layouts of runs 60 and 61 found at most
-23.4 ps at the partition's memory clock pins and 36.0 ps at the top's, at SS,
+(``make check-clock-slew``) on the layouts of runs 71 and 72 found at most
+23.2 ps at the partition's memory clock pins and 36.2 ps at the top's, at SS,
 against a limit of 75 ps.
 
 A histogram macro's clock pin sees its edge just after the registers that
@@ -487,11 +497,13 @@ launch into it, while each top memory's gate takes the edge from the top's
 register tree two or three levels above its nearest leaf, so that its clock
 pin sees the edge ahead of its launching registers and its inputs meet the
 memory's 50 ps of hold with few buffers. ``make report-memory-clocks`` on
-the layouts of runs 60 and 61 found the partition's memory clock pins 2.2 to
-13.9 ps behind their launching registers at SS and 2.6 to 9.1 ps at FF, and
-the top's 53.5 to 77.6 ps ahead of them at SS and 29.6 to 47.4 ps at FF. The
-top memories' inputs keep 19.1 ps of hold or more at FF and 582 ps of setup
-or more at SS, and their outputs 641 ps of setup or more at SS.
+the layouts of release 1.2 (commit ``0ccd7dd``, runs 60 and 61) found the
+partition's memory clock pins 2.2 to 13.9 ps behind their launching
+registers at SS and 2.6 to 9.1 ps at FF, and the top's 53.5 to 77.6 ps ahead
+of them at SS and 29.6 to 47.4 ps at FF. The top memories' inputs keep
+19.1 ps of hold or more at FF and 582 ps of setup or more at SS, and their
+outputs 641 ps of setup or more at SS. It has not been run on the layouts of
+release 1.3.
 
 8 Abstract and layers
 =====================
@@ -513,19 +525,19 @@ margins, 0 ps for setup and 6 ps (partition) or 10 ps (top) for hold
 sized cells and new buffers, routes again only the nets that it touched and
 extracts again, so that the final stage and the views start from the repaired
 layout. A layout that meets both margins passes unchanged. Both layouts of
-runs 60 and 61 missed the hold margin and were repaired. The stage's figures
+runs 71 and 72 met both margins and passed unchanged. The stage's figures
 on the router's extraction (``5_4_eco.rpt``) are given in the following
 table.
 
 =====================================  ==============  ==============
 Figure                                 fpin_part       fpin_top
 =====================================  ==============  ==============
-setup slack at SS before repair        +24.6 ps        +130.3 ps
-hold slack at FF before repair         +4.6 ps         +7.9 ps
-cells new, resized, moved or removed   1               2
-nets routed again                      2               4
-setup slack at SS after repair         +24.6 ps        +92.0 ps
-hold slack at FF after repair          +6.5 ps         +11.2 ps
+setup slack at SS before repair        +63.4 ps        +38.5 ps
+hold slack at FF before repair         +10.4 ps        +11.0 ps
+cells new, resized, moved or removed   0               0
+nets routed again                      0               0
+setup slack at SS after repair         unchanged       unchanged
+hold slack at FF after repair          unchanged       unchanged
 =====================================  ==============  ==============
 
 A trial at a hold margin of 20 ps on the partition (run 29) inserted 1,008
