@@ -149,7 +149,10 @@ clk_axi   ``spare_c21_flop0``                                               +0.0
 
 The ``clk_core`` register is not the one that any corner alone takes. The
 ``clk_axi`` register is a spare flop (section 11), and the SS corner alone
-takes the same one.
+takes the same one. Spare flops are sinks of the clock trees like any other
+register. A metal-only fix that takes this flop into use keeps its clock
+pin on the same tree leaf, so the reference stays, but a fix that moves its
+clock must write the hand-off constraints again.
 
 The timer also credits the clock path that the reference register shares
 with each port's register, so a port's slack depends on which register is the
