@@ -500,13 +500,12 @@ launch into it, while each top memory's gate takes the edge from the top's
 register tree two or three levels above its nearest leaf, so that its clock
 pin sees the edge ahead of its launching registers and its inputs meet the
 memory's 50 ps of hold with few buffers. ``make report-memory-clocks`` on
-the layouts of release 1.2 (commit ``0ccd7dd``, runs 60 and 61) found the
-partition's memory clock pins 2.2 to 13.9 ps behind their launching
-registers at SS and 2.6 to 9.1 ps at FF, and the top's 53.5 to 77.6 ps ahead
-of them at SS and 29.6 to 47.4 ps at FF. The top memories' inputs keep
-19.1 ps of hold or more at FF and 582 ps of setup or more at SS, and their
-outputs 641 ps of setup or more at SS. It has not been run on the layouts of
-release 1.3.
+the layouts of release 1.3 (runs 71 and 72) found the partition's memory
+clock pins 7.1 to 15.3 ps behind their launching registers at SS and 5.8 to
+10.9 ps at FF, and the top's 67.0 to 71.2 ps ahead of them at SS and 38.7 to
+44.2 ps at FF. The top memories' inputs keep 27.7 ps of hold or more at FF
+and 559 ps of setup or more at SS, and their outputs 591 ps of setup or
+more at SS.
 
 8 Abstract and layers
 =====================

@@ -578,16 +578,16 @@ endpoints within 20 ps of the floor). The global-route margins were set
 where 99% of these endpoints drifted by at most 8.0 ps in the partition
 (run 47) and 9.4 ps at the top (release 1.1). The post-route repair, whose
 margin covers the
-largest drift of its stage, holds the floor. The drifts of the release
-layouts are given with the margins.
+largest drift of its stage, holds the floor. The drifts of the release 1.3
+layouts (runs 71 and 72) are given with the margins.
 
 =====================  ==========  ==========  ===================================
 Stage                  Partition   Top         Drift to sign-off, release layouts
 =====================  ==========  ==========  ===================================
-clock tree and         11 ps       11 ps       99% within 8.4 ps (partition) and
-global route                                   17.4 ps (top)
-post-route repair      6 ps        10 ps       at most 2.9 ps (partition) and
-                                               6.8 ps (top)
+clock tree and         11 ps       11 ps       99% within 9.3 ps (partition) and
+global route                                   16.1 ps (top)
+post-route repair      6 ps        10 ps       at most 3.4 ps (partition) and
+                                               4.4 ps (top)
 =====================  ==========  ==========  ===================================
 
 The top's post-route drift is at the partitions' pins, whose clock the
