@@ -89,5 +89,10 @@ same run, and the hand-off SDC compared with the project's constraints in
 one session per mode at 0.00 ps. The README's pictures and the spare
 cluster maps of ``doc/`` come from these layouts.
 
-Not run in this record: ``make test-checks`` and ``.ci/run``, whose results
-are added below once run.
+After the run, ``make test-checks`` passed in the same clone: every own
+check failed on each of its bad inputs, the spare report, the decap report,
+the spare map and the flat timing's hold floor included. ``make
+report-hold-drift`` and ``make report-memory-clocks`` ran on the same build
+(design specification, section 9.6, and integration notes, section 7).
+``.ci/run`` passed on a fresh clone of ``f1ddffa`` (documents only on top of
+``c1fc274``) in 11 min 39 s.
