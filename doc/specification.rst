@@ -605,9 +605,9 @@ inputs then meet the macro's 50 ps hold with few buffers, and keep over
 The top's trees are balanced at FF: the partitions' registers, at their
 pins plus the fast view's tree latency, stand at or just before the top's
 mean. The top's delay chain grows 1.8 times from FF to SS and the
-partitions' clock path 1.6 times, so on the release layouts they lead by 7.5
-to 8.8 ps at FF and by 34.8 to 46.6 ps at SS, within the 58.8 ps port skew
-(``make check-skew``). The partition's ``ll_`` inputs keep a
+partitions' clock path 1.6 times, so on the release 1.3 layouts they lead
+by 12.4 to 14.0 ps at FF and by 37.0 to 49.2 ps at SS, within the 58.8 ps
+port skew (``make check-skew``). The partition's ``ll_`` inputs keep a
 minimum delay of 0. The top's south port buffer and wire give at least
 12.1 ps in front of each pin at FF, but the ingress registers also take the
 5% derates on the top's part of their clock path, about 10 ps, which the
