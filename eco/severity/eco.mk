@@ -66,3 +66,76 @@ $(ECO_SEVERITY_DIR)/synth.done: $(ECO_SEVERITY_DIR)/synth.key
 		$(call synthesize,fpin_top,constraints/fpin_top_func.sdc,$(ECO_SEVERITY_NET),$(ECO_SEVERITY_DIR)/synth/stages,\
 		$(ECO_SEVERITY_DIR)/synth/reports,$(eco_severity_files)) > $(ECO_SEVERITY_DIR)/synth/synth.log 2>&1
 	touch $@
+
+# ---------------------------------------------------------------------------
+# Register inputs that the patch changes
+# ---------------------------------------------------------------------------
+# Both syntheses compared by function; the edits are derived from this list
+ECO_SEVERITY_CHANGED = $(ECO_SEVERITY_DIR)/changed.tsv
+eco_cone_compare = $(PYTHON) $(ECO_SEVERITY)/cone_compare.py $(addprefix --lib ,$(SS_LIBS))
+
+$(ECO_SEVERITY_CHANGED): $(ECO_SEVERITY_DIR)/synth.done $(TOP_DIR)/synth.done $(ECO_SEVERITY)/cone_compare.py
+	$(eco_cone_compare) $(TOP_NETLIST) $(ECO_SEVERITY_NET) --output $@.new
+	mv $@.new $@
+
+# ---------------------------------------------------------------------------
+# Metal-only edit of the routed base top
+# ---------------------------------------------------------------------------
+# The base's layer digests are checked first, so that no metal is drawn for
+# a base other than the release's. The edit moves pins, the held wiring of
+# each touched net is trimmed, the new branches are routed in a scratch
+# layout and spliced in, and the final stage writes the reports, netlist,
+# parasitics and GDS from the result. No filler or decap step runs.
+.PHONY: eco-severity-layout
+eco-severity-layout: $(ECO_SEVERITY_DIR)/layout.done
+
+ECO_SEVERITY_ROUTE   = $(ECO_SEVERITY_DIR)/route
+ECO_SEVERITY_RESULTS = $(ECO_SEVERITY_ROUTE)/results/asap7/fpin_top/base
+ECO_SEVERITY_FINAL   = $(ECO_SEVERITY_DIR)/final
+ECO_SEVERITY_WORK    = $(ECO_SEVERITY_DIR)/work
+
+# The new branches on the lowest layers that reach
+ECO_BOTTOM_LAYER = M2
+ECO_TOP_LAYER    = M4
+
+ECO_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+	asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef) $(TOP_MACRO_LEFS) $(PART_FINAL)/fpin_part.lef
+
+eco_scripts = $(ECO_SEVERITY)/edit.tcl $(PROJECT_ROOT)/flow/eco_wiring.py $(PROJECT_ROOT)/flow/eco_route.tcl \
+	$(PROJECT_ROOT)/flow/eco_db.tcl
+
+$(ECO_SEVERITY_DIR)/layout.key: $(ECO_SEVERITY_CHANGED) $(TOP_ROUTE_DIR)/final.done FORCE
+	$(call write_key,$(TOP_ROUTE_DIR)/final.key $(ECO_SEVERITY_CHANGED) $(eco_scripts),\
+		$(FLOW_THREADS) $(ECO_BOTTOM_LAYER) $(ECO_TOP_LAYER))
+
+$(ECO_SEVERITY_DIR)/layout.done: $(ECO_SEVERITY_DIR)/layout.key
+	$(MAKE) --no-print-directory check-eco-base
+	rm -rf $(ECO_SEVERITY_ROUTE) $(ECO_SEVERITY_WORK) $(ECO_SEVERITY_FINAL)
+	mkdir -p $(ECO_SEVERITY_RESULTS) $(ECO_SEVERITY_WORK) $(ECO_SEVERITY_FINAL)
+	ECO_BASE_ODB=$(TOP_ROUTE_RESULTS)/6_final.odb ECO_CHANGED=$(ECO_SEVERITY_CHANGED) \
+		ECO_EDITS=$(ECO_SEVERITY_WORK)/edits.tsv ECO_PINS=$(ECO_SEVERITY_WORK)/pins.tsv \
+		ECO_EDITED_DEF=$(ECO_SEVERITY_WORK)/edited.def \
+		$(call layout_script,$(ECO_SEVERITY)/edit.tcl,$(ECO_SEVERITY_WORK)/edit.log) \
+		|| { tail -n 20 $(ECO_SEVERITY_WORK)/edit.log; exit 1; }
+	$(PYTHON) $(PROJECT_ROOT)/flow/eco_wiring.py trim --def $(ECO_SEVERITY_WORK)/edited.def --pins $(ECO_SEVERITY_WORK)/pins.tsv \
+		--output $(ECO_SEVERITY_WORK)/trimmed.def --report $(ECO_SEVERITY_WORK)/trim.tsv
+	$(PYTHON) $(PROJECT_ROOT)/flow/eco_wiring.py plan --pins $(ECO_SEVERITY_WORK)/pins.tsv --output $(ECO_SEVERITY_WORK)/plan.tsv
+	ECO_LEFS='$(ECO_LEFS)' ECO_TRIMMED_DEF=$(ECO_SEVERITY_WORK)/trimmed.def ECO_PLAN=$(ECO_SEVERITY_WORK)/plan.tsv \
+		ECO_BOTTOM_LAYER=$(ECO_BOTTOM_LAYER) ECO_TOP_LAYER=$(ECO_TOP_LAYER) ECO_ROUTE_DRC=$(ECO_SEVERITY_WORK)/scratch_drc.rpt \
+		ECO_SCRATCH_DEF=$(ECO_SEVERITY_WORK)/scratch.def \
+		$(call layout_script,$(PROJECT_ROOT)/flow/eco_route.tcl,$(ECO_SEVERITY_WORK)/route.log) \
+		|| { tail -n 20 $(ECO_SEVERITY_WORK)/route.log; exit 1; }
+	$(PYTHON) $(PROJECT_ROOT)/flow/eco_wiring.py splice --def $(ECO_SEVERITY_WORK)/trimmed.def \
+		--scratch $(ECO_SEVERITY_WORK)/scratch.def --plan $(ECO_SEVERITY_WORK)/plan.tsv \
+		--output $(ECO_SEVERITY_WORK)/eco.def --report $(ECO_SEVERITY_WORK)/splice.tsv
+	ECO_LEFS='$(ECO_LEFS)' ECO_DEF=$(ECO_SEVERITY_WORK)/eco.def ECO_DRC=$(ECO_SEVERITY_WORK)/eco_drc.rpt \
+		ECO_ODB=$(ECO_SEVERITY_RESULTS)/6_1_fill.odb \
+		$(call layout_script,$(PROJECT_ROOT)/flow/eco_db.tcl,$(ECO_SEVERITY_WORK)/db.log) \
+		|| { tail -n 20 $(ECO_SEVERITY_WORK)/db.log; exit 1; }
+	cp $(TOP_ROUTE_RESULTS)/5_route.sdc $(TOP_ROUTE_RESULTS)/6_1_fill.sdc $(ECO_SEVERITY_RESULTS)/
+	$(call top_backend,do-6_final.sdc do-6_report do-gds STAGE_REPORT=6_final_timing) WORK_HOME=$(ECO_SEVERITY_ROUTE)
+	cp $(ECO_SEVERITY_RESULTS)/6_final.def $(ECO_SEVERITY_FINAL)/fpin_top.def
+	cp $(ECO_SEVERITY_RESULTS)/6_final.gds $(ECO_SEVERITY_FINAL)/fpin_top.gds
+	cp $(ECO_SEVERITY_RESULTS)/6_final.v $(ECO_SEVERITY_FINAL)/fpin_top.v
+	cp $(ECO_SEVERITY_WORK)/edits.tsv $(ECO_SEVERITY_WORK)/trim.tsv $(ECO_SEVERITY_WORK)/splice.tsv $(ECO_SEVERITY_FINAL)/
+	touch $@
