@@ -131,6 +131,29 @@ if {[dict size $listed] == 0} {
 }
 say "list: [dict size $listed] spare cells"
 
+# An ECO's edit list names the spares that it takes. Those keep their place
+# and master but may have connected inputs and outputs; every other spare is
+# checked as before.
+set used {}
+if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
+    set handle [open $::env(SPARES_USED)]
+    foreach line [split [read $handle] \n] {
+        if {$line eq "" || [string match #* $line] || [string match instance\t* $line]} {
+            continue
+        }
+        set name [lindex [split $line \t] 0]
+        if {![string match spare_* $name] || $name in $used} {
+            continue
+        }
+        if {![dict exists $listed $name]} {
+            fail "the edit list takes $name, which is not a spare of the list"
+        }
+        lappend used $name
+    }
+    close $handle
+    say "edit list $::env(SPARES_USED): [expr {[llength $used] == 0 ? {no spare used} : "[llength $used] spares used: [join $used {, }]"}]"
+}
+
 # ---------------------------------------------------------------------------
 # Layout
 # ---------------------------------------------------------------------------
@@ -261,6 +284,9 @@ dict for {name entry} $listed {
     }
     set inst [dict get $spares $name]
     set function [dict get $entry function]
+    if {$name in $used} {
+        continue
+    }
     foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
         if {[$mterm getSigType] in {POWER GROUND}} {
