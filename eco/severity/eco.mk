@@ -139,3 +139,20 @@ $(ECO_SEVERITY_DIR)/layout.done: $(ECO_SEVERITY_DIR)/layout.key
 	cp $(ECO_SEVERITY_RESULTS)/6_final.v $(ECO_SEVERITY_FINAL)/fpin_top.v
 	cp $(ECO_SEVERITY_WORK)/edits.tsv $(ECO_SEVERITY_WORK)/trim.tsv $(ECO_SEVERITY_WORK)/splice.tsv $(ECO_SEVERITY_FINAL)/
 	touch $@
+
+# ---------------------------------------------------------------------------
+# Pictures of the edits
+# ---------------------------------------------------------------------------
+# One close picture for each place where cells were edited, with the edited
+# cells and the nets whose pins moved marked, other wiring hidden
+.PHONY: eco-severity-picture
+eco-severity-picture: $(ECO_SEVERITY_FINAL)/pictures.done
+
+$(ECO_SEVERITY_FINAL)/pictures.done: $(ECO_SEVERITY_DIR)/layout.done $(PROJECT_ROOT)/flow/eco_picture.tcl
+	rm -f $(ECO_SEVERITY_FINAL)/edit_*.png
+	cd $(ECO_SEVERITY_FINAL) && QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_SEVERITY_FINAL)/fpin_top.def \
+		PICTURE_LEFS='$(TOP_MACRO_LEFS) $(PART_FINAL)/fpin_part.lef' PICTURE_EDITS=$(ECO_SEVERITY_FINAL)/edits.tsv \
+		PICTURE_MARGIN_UM=1.5 PICTURE_RESOLUTION=0.01 PICTURE_PNG=$(ECO_SEVERITY_FINAL)/edit.png \
+		openroad -exit -no_init -threads $(FLOW_THREADS) $(PROJECT_ROOT)/flow/eco_picture.tcl > $(ECO_SEVERITY_FINAL)/picture.log 2>&1
+	ls $(ECO_SEVERITY_FINAL)/edit_*.png
+	touch $@
