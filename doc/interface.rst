@@ -231,8 +231,10 @@ The fields are filled as follows.
   6 invalid CRC). Event count: the notification's 16-bit value, zero
   extended. Event threshold: ``LI_THRESHOLD_TIME``.
 * Congestion event type: 0 (clear) for level 0, else 2 (credit stall).
-  Severity: 0x00 for level 0, 0xF7 (warning) for level 1, 0xF8 (alarm) for
-  levels 2 and 3. Event period: ``EVENT_PERIOD``.
+  Severity: 0x00 for level 0, 0xF1 (warning) for level 1 and 0xF7 (error)
+  for levels 2 and 3, the codes of FC-LS-5, Congestion descriptor, Severity
+  field. Event period: ``EVENT_PERIOD``. Release 1.3, the base layers
+  without ECO 1, sends 0xF7 for level 1 and 0xF8 for levels 2 and 3.
 * Peer congestion event type 2 (credit stall). Event period:
   ``EVENT_PERIOD``.
 
