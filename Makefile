@@ -12,6 +12,7 @@ include $(PROJECT_ROOT)/flow/backend.mk
 include $(PROJECT_ROOT)/flow/handoff.mk
 include $(PROJECT_ROOT)/eco/severity/eco.mk
 -include $(PROJECT_ROOT)/tools/checks.mk
+include $(PROJECT_ROOT)/flow/eco_checks.mk
 
 .DEFAULT_GOAL := all
 .PHONY: all ci ci-function ci-flow ci-early signoff handoff handoff-signoff

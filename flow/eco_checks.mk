@@ -1,0 +1,91 @@
+# ---------------------------------------------------------------------------
+# eco_checks.mk  Own checks of a metal-only ECO on the base layout
+# ---------------------------------------------------------------------------
+# Included by the Makefile after the other fragments, whose build folders
+# it uses.
+
+.PHONY: eco-base-digest check-eco-base test-check-eco-base
+
+# The layout scripts need the layout database module, which the machine's
+# Python of the EDA tools carries, so that one is taken where the environment
+# names it.
+LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
+
+KIT_LAYERS      = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+ECO_CHECK_DIR   = $(BUILD_DIR)/checks
+ECO_CHECK_CASES = $(PROJECT_ROOT)/tests/cases
+
+# $(call eco_inputs,files)
+eco_inputs = @for file in $(1); do [ -f "$$file" ] || { echo "missing input: $$file" >&2; exit 1; }; done
+
+# $(call eco_fails,log,message): a bad input must fail with its own message
+eco_fails = grep -q '$(2)' $(1) || { cat $(1); echo "the bad input did not fail as it should, see $(1)"; exit 1; }
+
+# ---------------------------------------------------------------------------
+# Base layer digest
+# ---------------------------------------------------------------------------
+# Release 1.3's final layouts of both levels, digested layer by layer. The
+# committed files pin the base that a metal ECO must leave alone.
+ECO_BASE_DIR    = $(PROJECT_ROOT)/eco/base
+ECO_BASE_LEVELS = fpin_part fpin_top
+eco_base_gds    = $(BUILD_DIR)/$(1)/final/$(1).gds
+
+layout_digest = $(LAYOUT_PYTHON) $(PROJECT_ROOT)/scripts/layout_digest.py $(addprefix --layers ,$(KIT_LAYERS))
+
+eco-base-digest:
+	$(call eco_inputs,$(foreach level,$(ECO_BASE_LEVELS),$(call eco_base_gds,$(level))))
+	@mkdir -p $(ECO_BASE_DIR)
+	$(foreach level,$(ECO_BASE_LEVELS),\
+		$(layout_digest) $(call eco_base_gds,$(level)) --level $(level) --write $(ECO_BASE_DIR)/$(level).tsv || exit 1;)
+
+check-eco-base:
+	$(call eco_inputs,$(foreach level,$(ECO_BASE_LEVELS),$(call eco_base_gds,$(level)) $(ECO_BASE_DIR)/$(level).tsv))
+	@failed=0; $(foreach level,$(ECO_BASE_LEVELS),\
+		$(layout_digest) $(call eco_base_gds,$(level)) --level $(level) --check $(ECO_BASE_DIR)/$(level).tsv || failed=1;) \
+	exit $$failed
+
+# A tiny layout as reference, and copies with one inverter moved by one
+# database unit, one filler swapped for its other Vt flavour and one via
+# more, each of which must fail on the layers it touches alone. The same
+# layout under other cell names and in another order must pass. The
+# reference itself with a layer dropped and one added, and with a count
+# that is not a number, must fail too.
+ECO_BASE_TEST = $(ECO_CHECK_DIR)/eco_base/test
+eco_base_case = $(layout_digest) $(ECO_BASE_TEST)/$(1).gds --level tiny_top --check $(ECO_BASE_TEST)/$(2).tsv \
+	> $(ECO_BASE_TEST)/$(1)_$(2).log 2>&1
+
+test-check-eco-base:
+	@rm -rf $(ECO_BASE_TEST)
+	@mkdir -p $(ECO_BASE_TEST)
+	$(LAYOUT_PYTHON) $(ECO_CHECK_CASES)/layout_digest_cases.py $(ECO_BASE_TEST)
+	$(layout_digest) $(ECO_BASE_TEST)/base.gds --level tiny_top --write $(ECO_BASE_TEST)/base.tsv
+	$(call eco_base_case,renamed,base)
+	! $(call eco_base_case,moved,base)
+	@$(call eco_fails,$(ECO_BASE_TEST)/moved_base.log,FAIL Active 11/0: digest differs)
+	@$(call eco_fails,$(ECO_BASE_TEST)/moved_base.log,FAIL Gate 7/0: digest differs)
+	@$(call eco_fails,$(ECO_BASE_TEST)/moved_base.log,FAIL M1 19/0: digest differs)
+	@$(call eco_fails,$(ECO_BASE_TEST)/moved_base.log,layout digest tiny_top: FAIL. 6 layers differ)
+	@! grep -q '^FAIL \(well\|M2\|V1\|SLVT\) ' $(ECO_BASE_TEST)/moved_base.log || \
+		{ cat $(ECO_BASE_TEST)/moved_base.log; echo "a layer that the inverter does not touch changed"; exit 1; }
+	! $(call eco_base_case,swapped,base)
+	@$(call eco_fails,$(ECO_BASE_TEST)/swapped_base.log,FAIL SLVT 97/0: digest differs. shapes 1 in the reference. 2 in the layout)
+	@$(call eco_fails,$(ECO_BASE_TEST)/swapped_base.log,FAIL LVT 98/0: digest differs. shapes 5 in the reference. 4 in the layout)
+	@$(call eco_fails,$(ECO_BASE_TEST)/swapped_base.log,layout digest tiny_top: FAIL. 2 layers differ)
+	! $(call eco_base_case,extra_via,base)
+	@$(call eco_fails,$(ECO_BASE_TEST)/extra_via_base.log,FAIL V1 21/0: digest differs. shapes 2 in the reference. 3 in the layout)
+	@$(call eco_fails,$(ECO_BASE_TEST)/extra_via_base.log,FAIL M1 19/0: digest differs. shapes 14 in the reference. 15 in the layout)
+	@$(call eco_fails,$(ECO_BASE_TEST)/extra_via_base.log,FAIL M2 20/0: digest differs. shapes 4 in the reference. 5 in the layout)
+	@$(call eco_fails,$(ECO_BASE_TEST)/extra_via_base.log,layout digest tiny_top: FAIL. 3 layers differ)
+	sed -e '/^V1\t/d' $(ECO_BASE_TEST)/base.tsv > $(ECO_BASE_TEST)/edited.tsv
+	printf 'M9\t90/0\t4\t%064d\n' 0 >> $(ECO_BASE_TEST)/edited.tsv
+	! $(call eco_base_case,base,edited)
+	@$(call eco_fails,$(ECO_BASE_TEST)/base_edited.log,FAIL V1 21/0: added. 2 shapes not in the reference)
+	@$(call eco_fails,$(ECO_BASE_TEST)/base_edited.log,FAIL M9 90/0: missing from the layout. 4 shapes in the reference)
+	sed -e 's/^\(M2\t20\/0\t\)[0-9]*/\1many/' $(ECO_BASE_TEST)/base.tsv > $(ECO_BASE_TEST)/unparsed.tsv
+	! $(call eco_base_case,base,unparsed)
+	@$(call eco_fails,$(ECO_BASE_TEST)/base_unparsed.log,cannot parse .*unparsed.tsv line 8)
+	@grep -h 'FAIL\|PASS\|cannot' $(addprefix $(ECO_BASE_TEST)/,renamed_base.log moved_base.log swapped_base.log \
+		extra_via_base.log base_edited.log base_unparsed.log)
+	@echo "base layer digest failed on each of its bad inputs, as it should"
+
+test-checks: test-check-eco-base
