@@ -4,7 +4,7 @@
 # Included by the Makefile after the other fragments, whose build folders
 # it uses.
 
-.PHONY: eco-base-digest check-eco-base test-check-eco-base
+.PHONY: eco-base-digest check-eco-base test-check-eco-base check-eco-masks test-check-eco-masks
 
 # The layout scripts need the layout database module, which the machine's
 # Python of the EDA tools carries, so that one is taken where the environment
@@ -88,4 +88,54 @@ test-check-eco-base:
 		extra_via_base.log base_edited.log base_unparsed.log)
 	@echo "base layer digest failed on each of its bad inputs, as it should"
 
-test-checks: test-check-eco-base
+# ---------------------------------------------------------------------------
+# Mask XOR
+# ---------------------------------------------------------------------------
+# The ECO's top against the base, layer by layer. A difference on a layer
+# outside the allowed list, or a layer in one file alone, fails.
+ECO_MASKS_BASE    ?= $(TOP_FINAL)/fpin_top.gds
+ECO_MASKS_ECO     ?= $(ECO_SEVERITY_DIR)/final/fpin_top.gds
+ECO_MASKS_ALLOW   ?= M1 M2 M3 M4 V1 V2 V3
+ECO_MASKS_THREADS ?= $(FLOW_THREADS)
+ECO_MASKS_TILE    ?= 40
+ECO_MASKS_DIR      = $(ECO_CHECK_DIR)/eco_masks
+
+mask_xor = $(LAYOUT_PYTHON) $(PROJECT_ROOT)/scripts/mask_xor.py $(addprefix --layers ,$(KIT_LAYERS))
+
+check-eco-masks:
+	$(call eco_inputs,$(ECO_MASKS_BASE) $(ECO_MASKS_ECO))
+	@mkdir -p $(ECO_MASKS_DIR)
+	@$(mask_xor) --base $(ECO_MASKS_BASE) --eco $(ECO_MASKS_ECO) --allow $(ECO_MASKS_ALLOW) \
+		--tile $(ECO_MASKS_TILE) --threads $(ECO_MASKS_THREADS) > $(ECO_MASKS_DIR)/report.txt 2>&1; \
+	status=$$?; cat $(ECO_MASKS_DIR)/report.txt; \
+	[ $$status -eq 0 ] && tail -n 1 $(ECO_MASKS_DIR)/report.txt | grep -q '^mask xor PASS'
+
+# A small base layout and three copies: an extra shape on the active layer,
+# a strap on M6 and a label moved, a new M2 wire across three tile edges
+# with its via, and a shape on a layer that the base lacks. Tiles of 2 um cut
+# the new wire, so the merge of the tiles' parts is checked as well.
+ECO_MASKS_TEST       = $(ECO_MASKS_DIR)/test
+ECO_MASKS_TEST_ALLOW = M1 M2 M3 M4 V1 V2 V3
+eco_masks_case = $(mask_xor) --base $(ECO_MASKS_TEST)/base.gds --eco $(ECO_MASKS_TEST)/$(1).gds \
+	--allow $(ECO_MASKS_TEST_ALLOW) --tile 2 --threads 2 > $(ECO_MASKS_TEST)/$(1).log 2>&1
+
+test-check-eco-masks:
+	@rm -rf $(ECO_MASKS_TEST)
+	@mkdir -p $(ECO_MASKS_TEST)
+	$(LAYOUT_PYTHON) $(ECO_CHECK_CASES)/mask_xor_cases.py $(ECO_MASKS_TEST)
+	! $(call eco_masks_case,base_layers)
+	@$(call eco_fails,$(ECO_MASKS_TEST)/base_layers.log,FAIL Active 11/0: changed. not in the allowed layers)
+	@$(call eco_fails,$(ECO_MASKS_TEST)/base_layers.log,FAIL M6 60/0: changed. not in the allowed layers)
+	@$(call eco_fails,$(ECO_MASKS_TEST)/base_layers.log,FAIL M2.LABEL 20/2: changed. not in the allowed layers)
+	@$(call eco_fails,$(ECO_MASKS_TEST)/base_layers.log,mask xor FAIL on Active. M2.LABEL. M6$$)
+	! $(call eco_masks_case,new_layer)
+	@$(call eco_fails,$(ECO_MASKS_TEST)/new_layer.log,FAIL SLVT 97/0: only in the ECO layout)
+	$(call eco_masks_case,metal) || { cat $(ECO_MASKS_TEST)/metal.log; exit 1; }
+	@grep -q '^M2  *20/0  *1  *0.108 ' $(ECO_MASKS_TEST)/metal.log || \
+		{ cat $(ECO_MASKS_TEST)/metal.log; echo "the new M2 wire is not one polygon of 0.108 um^2"; exit 1; }
+	@grep -q '^mask xor PASS: differences on allowed layers only, M2, V1$$' $(ECO_MASKS_TEST)/metal.log || \
+		{ cat $(ECO_MASKS_TEST)/metal.log; echo "the metal change did not pass as it should"; exit 1; }
+	@grep -h '^Active\|^M6\|^M2\|^V1 \|FAIL\|PASS' $(addprefix $(ECO_MASKS_TEST)/,base_layers.log new_layer.log metal.log)
+	@echo "mask xor failed on its bad inputs and passed the metal change, as it should"
+
+test-checks: test-check-eco-base test-check-eco-masks

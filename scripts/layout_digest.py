@@ -69,9 +69,11 @@ def sorted_digest(records):
 # they differ. Cell names and file order do not enter. The hierarchy does,
 # so the same geometry under another hierarchy (a flattened copy, say) gives
 # another digest, and such a layout must be digested afresh.
-def layout_digest(layout):
+def layout_digest(layout, keys=None):
     layers = {index: (layout.get_info(index).layer, layout.get_info(index).datatype)
               for index in layout.layer_indexes()}
+    if keys is not None:
+        layers = {index: key for index, key in layers.items() if key in keys}
     digests = {}
     counts = {}
 
