@@ -18,8 +18,10 @@ requirements added cases 11 to 15, and a reading of the release 1.1 plan
 18, and a reading of the release 1.2 plan (area recovery at the hold repair)
 with the logs and routed netlists of a 1.1 build added cases 19 to 23, and a
 reading of the release 1.3 plan (spare cells and decap in the base layers)
-with a 1.2 build added cases 24 to 28. The plan and the interface
-specification were corrected for every case below.
+with a 1.2 build added cases 24 to 28, and a reading of the release 1.4
+plan (ECO 1, the congestion severity codes in metal only) with a rebuild of
+1.3 added cases 29 to 33. The plan and the interface specification were
+corrected for every case below.
 
 2 Findings
 ==========
@@ -318,3 +320,51 @@ run that covers it. Bench runs are named by their ``+test`` argument.
        outputs allowed for it alone.
      - ``make report-buffer-census`` on the release layouts, and its bad
        inputs for the spare kind (``make test-check-buffer-census``).
+   * - 29
+     - The correct fix moves four pins on nets that already run on M5 to M7.
+       Destroying and routing those nets again removes their upper segments,
+       so either the ``frozen`` check fails on M7 or M5 to M7 must be
+       declared, which leaves six masks unguarded, and the router also moves
+       neighbours and clock trunks whatever their wire type.
+     - serious
+     - Every net keeps its wiring. The touched nets lose only the stubs to
+       the pins that left them, the new branches are routed in a scratch
+       layout where every other net is held as special wiring, and only
+       those branches are spliced in. ``nets_rerouted`` is held to the edit
+       list's nets, and nothing above M4 and V3 may change.
+     - The ``frozen`` check of layers M5 to M9 and V4 to V9 and the
+       ``nets_rerouted`` goal in the release run, and ``make
+       check-eco-masks`` on the release layouts (run record 26).
+   * - 30
+     - The ``[frozen]`` start and the mask comparison's base both come from
+       the rebuild, so a rebuilt base that differs from the 1.3 masks by one
+       moved cell or filler would pass every check, and the metal would be
+       drawn for the wrong base. ``record`` allows 2%.
+     - serious
+     - Layer-by-layer geometry digests of the 1.3 layouts of both levels,
+       taken from a build of commit ``c1fc274``, are committed, and the ECO
+       stage checks the rebuilt base against them before it edits anything.
+     - The digest check in the release run, and its bad inputs (``make
+       test-check-eco-base``).
+   * - 31
+     - The scoreboard decodes the congestion level from the byte that the
+       design sent and builds the expected descriptor from it, so a half fix
+       that left level 1 at F7h would pass every per-descriptor check.
+     - minor
+     - The patched scoreboard compares the severity byte with the code of
+       the level that the model computed, and the expected failures are
+       shown on the 1.3 RTL and on a half-fix patch.
+     - ``make test-eco-severity-bench``, run once and recorded (run record
+       26).
+   * - 32
+     - CI of the ECO ran only the lock, design and bench checks, while the
+       top's CI also runs coverage and mutants.
+     - minor
+     - CI runs coverage and mutants on the patched copy as well.
+     - The CI run (``make ci``).
+   * - 33
+     - The bad input of the mask comparison would have been a committed
+       GDS, which the project does not commit.
+     - minor
+     - A committed script draws the bad layouts when the test runs.
+     - ``make test-check-eco-masks``.
