@@ -11,6 +11,7 @@ include $(PROJECT_ROOT)/flow/flow.mk
 include $(PROJECT_ROOT)/flow/backend.mk
 include $(PROJECT_ROOT)/flow/handoff.mk
 include $(PROJECT_ROOT)/eco/severity/eco.mk
+include $(PROJECT_ROOT)/eco/severity/checks.mk
 -include $(PROJECT_ROOT)/tools/checks.mk
 
 .DEFAULT_GOAL := all
