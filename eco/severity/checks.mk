@@ -47,8 +47,10 @@ $(ECO_SEVERITY_VIEW)/view.done: $(ECO_SEVERITY_ODB) $(ECO_SEVERITY_RESULTS)/6_1_
 # ---------------------------------------------------------------------------
 # The checks of tools/checks.mk with every input of the top taken from the
 # ECO and the partition's kept, one sub-make a check so that each runs and
-# any failure fails the target. Scan chains are traced on the ECO's final
-# netlist with the base's tree stage log, since the ECO orders no chain.
+# any failure fails the target. Flat timing reads the top from the sign-off
+# run alone, so that a missing run fails it instead of falling back to the
+# router's extraction. Scan chains are traced on the ECO's final netlist
+# with the base's tree stage log, since the ECO orders no chain.
 # The buffer census compares the base's stage databases, which the ECO did
 # not change, and judges only its final database and the loads of its cells.
 # The hold drift report is left out, as the ECO has no repair stage.
@@ -60,7 +62,7 @@ ECO_SEVERITY_CHECKS = check-flat check-clock-slew check-skew check-ir-sum check-
 eco_severity_rtl  = $(addprefix $(PROJECT_ROOT)/,$(eco_severity_files))
 eco_severity_copy = $(patsubst $(PROJECT_ROOT)/tb/%,$(ECO_SEVERITY_SRC)/tb/%,$(1))
 
-eco_severity_check_settings = CHECK_DIR=$(ECO_SEVERITY_CHECK_DIR) SIGNOFF_TOP_OUT=$(eco_severity_signoff) \
+eco_severity_check_settings = CHECK_DIR=$(ECO_SEVERITY_CHECK_DIR) SIGNOFF_TOP_OUT=$(eco_severity_signoff) FLAT_TOP_SOURCE=signoff \
 	FLAT_TOP_ODB=$(ECO_SEVERITY_ODB) SKEW_TOP_ODB=$(ECO_SEVERITY_ODB) SLEW_TOP_ODB=$(ECO_SEVERITY_ODB) \
 	CHECK_TOP_LAYOUT=$(ECO_SEVERITY_FINAL)/fpin_top.def IR_TOP_REPORT=$(eco_severity_signoff)/report.json \
 	SCAN_TOP_NETLIST=$(ECO_SEVERITY_FINAL)/fpin_top.v SCAN_TOP_LOG=$(TOP_ROUTE_DIR)/logs/asap7/fpin_top/base/4_1_cts.log \
