@@ -71,3 +71,5 @@ run,level,stage,outline_um,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,not
 70,fpin_top,sign-off (release attempt),600 x 109,42.6,0,10.8,0,0,2427,13724,SIGNOFF PASS in the same run; make checks fails the clock slew check on the 29 spare clock gates' open outputs
 71,fpin_part,sign-off (release 1.3),108 x 95,72.4,0,9.0,0,0,4658,31587,SIGNOFF PASS in one make signoff from a fresh clone of c1fc274; record 21 of 21; goals 7 of 7
 72,fpin_top,sign-off (release 1.3),600 x 109,42.6,0,10.8,0,0,2427,13724,SIGNOFF PASS in the same run; record 22 of 22; goals 7 of 7; make handoff-signoff and make checks pass
+73,fpin_top_eco1,sign-off (trial without function),600 x 109,42.6,0,10.8,0,0,2427,13724,ECO 1 (four pin moves on seven nets) on the rebuilt 1.3 top; logic timing layout and decks pass; frozen 17 of 17 with nets_rerouted 7 and no cell added removed resized or moved; fails only levels (no partition run on this build) record (no row yet) and the bench goals (function not run)
+74,fpin_part,sign-off,108 x 95,72.4,0,9.0,0,0,4658,31587,SIGNOFF PASS on the rebuild of 1.3 in the working build (GDS rewritten by the rebuild; same geometry by the base digests); record 21 of 21; goals 7 of 7
