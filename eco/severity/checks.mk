@@ -129,3 +129,17 @@ test-check-spares-edit-list:
 	@echo "spare report failed on its bad edit list, as it should"
 
 test-checks: test-check-spares-edit-list
+
+# ---------------------------------------------------------------------------
+# Slack at the edited endpoints
+# ---------------------------------------------------------------------------
+# The descriptor FIFO's entries of the severity byte, whose data inputs the
+# edits feed, from the base's and the ECO's sign-off runs
+.PHONY: report-eco-severity-slacks
+ECO_SEVERITY_ENDPOINTS = u_desc_fifo\.g_entry\[\d+\]\.(held\[(?:8[89]|9[0-5])\])\$$
+
+report-eco-severity-slacks:
+	@mkdir -p $(ECO_SEVERITY_CHECK_DIR)
+	$(PYTHON) $(PROJECT_ROOT)/scripts/endpoint_slacks.py --before $(SIGNOFF_TOP_OUT) --after $(eco_severity_signoff) \
+		--endpoints '$(ECO_SEVERITY_ENDPOINTS)' --corners SS FF > $(ECO_SEVERITY_CHECK_DIR)/endpoint_slacks.txt
+	@cat $(ECO_SEVERITY_CHECK_DIR)/endpoint_slacks.txt
