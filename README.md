@@ -16,6 +16,11 @@ drawn by `flow/picture.tcl`).
 
 ## Status
 
+**Main is between releases.** Release 1.3 is commit `c1fc274`, signed off as
+below. Work toward release 1.4, the 1.3 base layers with a metal-only fix
+of the congestion descriptor's severity codes at the top (ECO 1,
+`eco/severity/`), is on main and not yet signed off.
+
 **Release 1.3. Both levels are signed off.** Release 1.3 adds spare cell
 clusters within 15 um of every register and decap in at least half of the
 free row area of both levels, so that a fix found after the base masks are
