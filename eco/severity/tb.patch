@@ -99,7 +99,7 @@
    task check_congestion_descriptors(string what);
      for (int d = 0; d < 1024; d++) begin
        for (int level = 0; level < 3; level++)
-@@ -134,6 +163,68 @@
+@@ -134,14 +163,79 @@
      return classes | 3'(random.chance(30));
    endfunction
  
@@ -168,7 +168,9 @@
    task test_congestion();
      int unsigned     period;
      longint unsigned end_seen [4];
-@@ -142,6 +233,8 @@
+     longint unsigned reference;
++    longint unsigned start;
+     int unsigned     periods;
      logic [31:0]     ntf_before;
      logic [31:0]     data;
      int unsigned     saturating_port;
@@ -177,7 +179,7 @@
  
      bring_up();
      program_fields();
-@@ -176,6 +269,11 @@
+@@ -176,16 +270,48 @@
            device = 16 * port + random.below(16);
            write_record(device, make_record(device, congestion_classes()));
          end
@@ -189,21 +191,46 @@
      set_ntf_enable(1);
      reg_read(top_address(TOP_NTF_COUNT), ntf_before);
  
-@@ -186,6 +284,13 @@
+     // Period ends found from the level of port 0 of each partition
+     period = 2000 + random.below(100);
++    start  = fpin_macro_log_pkg::core_cycle;
      for (int p = 0; p < 4; p++)
-       post_event(16 * p, 2'd2, 22'(congestion.cz_warn[p]));
-     @(posedge clk_core);
+       reg_write(part_address(p, PART_PERIOD), period);
++
++    // First period: one credit-zero sample on every port and every total read
++    // back. Port 0 of each partition gets the warning threshold and the others
++    // less, so that only those four raise a notification at the first end.
++    // Each total is a single add from zero, because two adds through a wrong
++    // input bit of the adder can cancel.
++    period_list.delete();
++    for (int port = 0; port < 64; port++) begin
++      sample_t sample;
++      sample.port  = port;
++      sample.kind  = 2'd2;
++      sample.value = (port % 16 == 0) ? 22'(congestion.cz_warn[port / 16])
++                                      : 22'(1 + random.below(congestion.cz_warn[port / 16] - 1));
++      period_list.push_back(sample);
++    end
++    spread_samples(period_list, 32);
++    core_cycles(40);
++    for (int port = 0; port < 64; port++)
++      reg_expect(port_address(port, PORT_CZ_TOTAL), congestion.total[port], $sformatf("first period port %0d CZ_TOTAL", port));
++    if (fpin_macro_log_pkg::core_cycle + 100 > start + period)
++      fail($sformatf("bench behind its schedule after the first totals: core cycle %0d, first period end near %0d",
++                     fpin_macro_log_pkg::core_cycle, start + period));
 +
 +    // The model's levels are owed before the design can send a descriptor.
 +    // Nothing is paced with PACE_INTERVAL 0.
 +    raised_total = 0;
-+    for (int p = 0; p < 4; p++)
+     for (int p = 0; p < 4; p++)
+-      post_event(16 * p, 2'd2, 22'(congestion.cz_warn[p]));
+-    @(posedge clk_core);
 +      model_period_end(p);
 +    owe_raised(0);
      for (int p = 0; p < 4; p++)
        end_seen[p] = 0;
      begin
-@@ -208,11 +313,12 @@
+@@ -208,11 +334,12 @@
        if (end_seen[p] > reference)
          reference = end_seen[p];
      end
@@ -220,7 +247,7 @@
  
      // Periods with random totals and latency counts
      periods = 6;
-@@ -250,9 +356,11 @@
+@@ -250,9 +377,11 @@
          reg_expect(port_address(probe, PORT_PEER_COUNT), congestion.peer_count[probe], $sformatf("period %0d port %0d PEER_COUNT", k, probe));
        end
  
@@ -233,7 +260,7 @@
      end
      wait_until_cycle(reference + longint'(periods) * period + 30, "last level check");
      for (int port = 0; port < 64; port++)
-@@ -262,44 +370,53 @@
+@@ -262,44 +391,53 @@
      wait_notifications(ntf_before + raised_total, "last period", period / 2);
      check_congestion_descriptors("last period");
  
