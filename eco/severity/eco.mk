@@ -156,3 +156,38 @@ $(ECO_SEVERITY_FINAL)/pictures.done: $(ECO_SEVERITY_DIR)/layout.done $(PROJECT_R
 		openroad -exit -no_init -threads $(FLOW_THREADS) $(PROJECT_ROOT)/flow/eco_picture.tcl > $(ECO_SEVERITY_FINAL)/picture.log 2>&1
 	ls $(ECO_SEVERITY_FINAL)/edit_*.png
 	touch $@
+
+# ---------------------------------------------------------------------------
+# Bad input of the ECO's rule check
+# ---------------------------------------------------------------------------
+# The edited DEF before its stubs are cut: the moved pins still touch the
+# old nets' wiring, which the rule check must stop on
+.PHONY: test-eco-severity-rule-check
+test-eco-severity-rule-check: $(ECO_SEVERITY_DIR)/layout.done
+	@mkdir -p $(ECO_SEVERITY_WORK)/test
+	! ECO_LEFS='$(ECO_LEFS)' ECO_DEF=$(ECO_SEVERITY_WORK)/edited.def ECO_DRC=$(ECO_SEVERITY_WORK)/test/edited_drc.rpt \
+		ECO_ODB=$(ECO_SEVERITY_WORK)/test/edited.odb \
+		$(call layout_script,$(PROJECT_ROOT)/flow/eco_db.tcl,$(ECO_SEVERITY_WORK)/test/edited_db.log)
+	@$(call check_fails,$(ECO_SEVERITY_WORK)/test/edited_db.log,^ECO STOP: the spliced layout has [0-9]* rule violations)
+	@grep -c 'violation type: Short' $(ECO_SEVERITY_WORK)/test/edited_drc.rpt
+	@grep '^ECO STOP' $(ECO_SEVERITY_WORK)/test/edited_db.log
+	@[ ! -f $(ECO_SEVERITY_WORK)/test/edited.odb ] || { echo "a database was written for the bad input"; exit 1; }
+	@echo "ECO rule check stopped on its bad input, as it should"
+
+test-checks: test-eco-severity-rule-check
+
+# The edit script on a comparison that also names a register outside the
+# descriptor FIFO, which it must refuse before any edit
+.PHONY: test-eco-severity-edit
+test-eco-severity-edit: $(TOP_ROUTE_DIR)/final.done
+	@mkdir -p $(ECO_SEVERITY_DIR)/test_edit
+	! ECO_BASE_ODB=$(TOP_ROUTE_RESULTS)/6_final.odb ECO_CHANGED=$(PROJECT_ROOT)/tests/cases/eco_changed_outside.tsv \
+		ECO_EDITS=$(ECO_SEVERITY_DIR)/test_edit/edits.tsv ECO_PINS=$(ECO_SEVERITY_DIR)/test_edit/pins.tsv \
+		ECO_EDITED_DEF=$(ECO_SEVERITY_DIR)/test_edit/edited.def \
+		$(call layout_script,$(ECO_SEVERITY)/edit.tcl,$(ECO_SEVERITY_DIR)/test_edit/edit.log)
+	@$(call check_fails,$(ECO_SEVERITY_DIR)/test_edit/edit.log,^ECO STOP: a register outside the descriptor FIFO.s entries changed: u_top_regs.time_value)
+	@grep '^ECO STOP' $(ECO_SEVERITY_DIR)/test_edit/edit.log
+	@[ ! -f $(ECO_SEVERITY_DIR)/test_edit/edited.def ] || { echo "an edited layout was written for the bad input"; exit 1; }
+	@echo "ECO edit script stopped on its bad input, as it should"
+
+test-checks: test-eco-severity-edit
