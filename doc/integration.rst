@@ -546,55 +546,141 @@ A trial at a hold margin of 20 ps on the partition (run 29) inserted 1,008
 hold buffers and routed 2,192 nets again with no violation, which shows the
 repair path at work. That layout was not kept.
 
-10 Functional ECO
-=================
+10 Functional ECO 1
+===================
 
-No functional ECO has been made. This section gives the way one runs, so that
-a change after hand-off keeps the signed-off layout. A fix that the spare
-cells of section 11 can make is made in metal only: its ``[frozen]`` table
-then keeps ``base_layers`` as well, and names the spares it uses under
-``except`` if a check counts them.
+10.1 Change at the descriptor stream
+------------------------------------
 
-The signed-off RTL (frozen at commit ``d2b915b``, with the memory clock gates
-of commit ``9a38de2``) and the layout scripts stay as they are, so that
-``make`` still rebuilds the routed database that was signed off. An ECO is a
-patch in ``eco/``, which make applies to a copy of the frozen RTL in the
-build folder and synthesizes, so the frozen files never change. No tool
-computes the functional patch: the changed registers' fan-in cones are taken
-from the new synthesis into the routed database, where register names match,
-and the gates left dead are swept.
+Release 1.4 is the release 1.3 base layers with ECO 1 at the top, which
+fixes the severity byte of the congestion descriptor (interface
+specification, section 3.4). The byte is 0x00 for level 0, 0xF1 (warning)
+for level 1 and 0xF7 (error) for levels 2 and 3, as FC-LS-5 defines them.
+The release 1.3 layout sent 0xF7 for level 1 and 0xF8 for levels 2 and 3.
+Nothing else changes: the other fields and descriptors, the congestion
+levels at ``ll_cong_level``, pacing, latency, update rate, register map,
+ports, pins, the abstract's outline and the clocks.
 
-The ECO itself is a script on the routed database of the level it touches.
-The new cells are placed with every unchanged cell locked, the nets whose pins
-changed lose their wires and are routed again incrementally (global routing
-started and ended incrementally around the edits, then detailed routing), and
-the layout is filled and extracted again. Antenna repair and detailed routing
-may need to be repeated ahead of fill for nets rerouted over long distances.
+The fix is made in metal only. The severity byte is bits 95 to 88 of the
+second beat, formed in front of the descriptor FIFO. Four input pins of
+existing cells move to other existing nets, and no cell is added, removed,
+resized or moved. The edits are given in the following table, which
+``eco/severity/edit.tcl`` writes as ``edits.tsv``.
+
+=========  ==============  ====  ===========  ===========  ======================================
+Cell       Master          Pin   From net     To net       Effect
+=========  ==============  ====  ===========  ===========  ======================================
+_13670_    OAI21x1 (R)     B     net3706      net3707      bit 88 set for levels 1 to 3
+_13669_    OR3x1 (R)       B     _08847_      _03331_      bits 89 and 90 set for levels 2 and 3:
+                                                           the inverse of ``ntf_type[1]``
+_13669_    OR3x1 (R)       C     _03330_      _08846_      bits 89 and 90 no longer read
+                                                           ``ntf_type[0]``
+_13673_    OAI22x1 (L)     B1    _03331_      _05533_      bit 91 clear in congestion
+                                                           descriptors
+=========  ==============  ====  ===========  ===========  ======================================
+
+The inverter ``_13668_`` lost its only load with the second edit and stays
+in place with its output open.
+
+10.2 Masks
+----------
+
+Every net keeps its wiring. The seven nets of the table lose only the stubs
+to the pins that left them, and four new branches, 4 um of wire in all,
+join the moved pins to their new nets on M2 to M4. The masks that changed
+and those that did not are listed in the following table, from the XOR of
+the two GDS files (``make check-eco-masks``).
+
+==========================================  ==================================
+Layers                                      ECO 1
+==========================================  ==================================
+M2, M3, M4, V1, V2, V3                      changed, around the edited cells
+                                            at x = 300 to 303 um, y = 39 to
+                                            41 um and 88 to 90 um
+M1, M5 to M9, V0, V4 to V9, Pad             unchanged
+every base layer (wells, implants, Vt,      unchanged
+active, gate)
+==========================================  ==================================
+
+The partitions, the memories and their places are unchanged, so the macro
+map of section 7 holds as it is. No spare cell is used: every one of the 29
+clusters of the top and the 28 of each partition copy keeps its 13 cells
+(section 11).
+
+10.3 What the chip owner replaces
+---------------------------------
+
+The release 1.4 views come from ``make handoff-eco-severity`` into
+``build/handoff_eco1/``, with the same files and checks as section 2, from
+the ECO's layout and sign-off run 78 and the partition's run 76. The content
+check passed, and the hand-off SDC times every port within 0.00 ps of the
+project's constraints at every corner and mode. The following table says
+which files differ from release 1.3.
+
+======================================  =====================================================
+File                                    Against release 1.3
+======================================  =====================================================
+``fpin_top.gds``                        M2 to M4 and V1 to V3 changed as above
+``fpin_top.v``                          four pin connections moved; the wires are declared
+                                        in another order
+``fpin_top_*.lib``                      written again from the new layout, with the same
+                                        pins and arcs
+``fpin_top.lef``                        the same pins, shapes and obstructions, with the
+                                        supply pins in another order
+``fpin_top_*.spef``                     sign-off's extraction of the new layout
+``fpin_top_func.sdc``,                  the same files
+``fpin_top_shift.sdc``,
+``fpin_part.v``
+``fpin_part_*.spef``                    the same parasitics (sign-off's extraction of the
+                                        same partition layout)
+======================================  =====================================================
+
+The chip owner replaces the top's GDS, netlist, SPEF and Liberty views. A
+chip whose base masks were made from release 1.3 keeps them and takes the
+new M2 to M4 and V1 to V3 masks.
+
+10.4 How a functional ECO runs
+------------------------------
+
+The signed-off RTL (frozen at commit ``d2b915b``, with the memory clock
+gates of commit ``9a38de2``), the testbench, the model and the layout
+scripts stay as they are, so that ``make`` still rebuilds the routed
+database that was signed off. An ECO is a set of patches in ``eco/NAME/``,
+which make applies to a copy of the RTL, model and testbench in the build
+folder. The copy is synthesized with the project's own script, and the two
+syntheses are compared by function to find the register inputs that the
+patch changes. The ECO's edit script then finds the cells and nets of that
+logic in the routed database by query and changes them.
+
+Before anything is edited, the rebuilt base is checked against the
+committed geometry digests of the release's layouts (``eco/base/``), so
+that no metal is drawn for a base that differs from the masks by one cell
+or filler. For a fix in metal only, every net keeps its wiring, since
+routing a net again moves its upper segments and the router also moves
+neighbours and clock trunks. The nets whose pins move keep their wiring
+less the stubs to the pins that left. The new branches are routed in a
+scratch layout in which every other net is held as special wiring, and
+spliced into the ECO's DEF (``flow/eco_wiring.py``, ``flow/eco_route.tcl``).
+No filler or decap step runs, and the final stage writes the reports,
+parasitics and GDS.
 
 Each ECO has its own sign-off configuration beside the frozen one, which
-includes the same limits file and names the ECO's netlist, DEF and GDS, with
-the new synthesis as ``files.synth`` for the equivalence check. Its
-``[frozen]`` table compares the ECO's layout with the frozen start:
+includes the same limits file and names the ECO's synthesis, copy and
+layout. Its ``[frozen]`` table compares the ECO's layout with the rebuilt
+start, as the following table shows for ECO 1.
 
 =========  ===================================================================
 Key        Content
 =========  ===================================================================
-start      the frozen routed DEF or database of the level
-keep       what must not change, among ``ports``, ``netlist``, ``clock_tree``,
-           ``logic``, ``placement``, ``base_layers``, ``pins``, ``pin_order``
-           and ``outline``, for example ``ports``, ``pins``, ``pin_order``,
-           ``outline`` and ``placement`` for a change that the LEF must not
-           see
-layers     layers whose wires, vias and fill must stay, such as the M8 and M9
-           mesh
-except     cells that may differ, named as the failure prints them, such as
-           a removed cell or an added flop, with a reason
+start      ``build/fpin_top/final/fpin_top.def``, the rebuilt release 1.3 top
+keep       ``ports``, ``pins``, ``pin_order``, ``outline``, ``base_layers``
+           and ``clock_tree``
+layers     M5 to M9 and V4 to V9
+except     none
 =========  ===================================================================
 
-The check reports the cells added, removed, resized and moved and the nets
-rerouted. The ECO has make targets of its own that build its layout, its
-hand-off views and its sign-off, while the frozen targets keep building the
-signed-off layout.
+Its goals hold the cells added, removed, resized and moved at 0 and the nets
+rerouted at the seven of the edit list.
 
 11 Spare cells and decap
 ========================

@@ -651,7 +651,10 @@ Commit       Change                          Reason
                                              and about 3% (top) of cycles.
 ===========  ==============================  ====================================
 
-Releases 1.2 and 1.3 change no file under ``rtl/``.
+Releases 1.2 and 1.3 change no file under ``rtl/``. Release 1.4 changes
+none either: its fix of the congestion severity codes is a patch in
+``eco/severity/``, made in metal only on the release 1.3 base layers of the
+top (section 13).
 
 12 Spare cells and decap
 ========================
@@ -790,3 +793,87 @@ and hold every change of the release, not the spares alone. The spare cells
 leak and are counted in the level's power. No dynamic drop analysis is
 available on this machine, so the decap's effect on the supply was not
 measured.
+
+13 Functional ECO 1
+===================
+
+13.1 Fix
+--------
+
+The congestion descriptor's severity byte takes the codes of FC-LS-5,
+Congestion descriptor, Severity field: 0x00 for level 0, 0xF1 (warning) for
+level 1 and 0xF7 (error) for levels 2 and 3, where release 1.3 sent 0xF7 and
+0xF8 (interface specification, section 3.4). The byte is bits 95 to 88 of
+the second beat, formed in front of the descriptor FIFO with the attached
+port name of the other descriptors. Per bit the fix reads as follows.
+
+=========  ==========================  ==========================
+Bits       Release 1.3                 ECO 1
+=========  ==========================  ==========================
+95 to 92   level nonzero               level nonzero
+91         level 2 or 3                0
+90, 89     level 1                     level 2 or 3
+88         level 1                     level nonzero
+=========  ==========================  ==========================
+
+Bits 89 to 91 and 92 to 95 already had the terms that the new bits need, so
+the fix is rewiring. In the routed top the level-1 term of bits 88 to 90 is
+an OR3 of the inverted congestion-beat term, ``ntf_type[1]`` and the
+inverse of ``ntf_type[0]``. Taking the inverse of ``ntf_type[1]`` and the
+congestion-beat term again on its second and third inputs makes it the
+level 2-or-3 term, bit 88 takes the level-nonzero term of bits 92 to 95, and
+bit 91's OAI22 takes the congestion-beat term beside its inverse, which
+clears the bit in congestion descriptors. These are four pin moves, and no
+spare cell is needed.
+
+13.2 Rules of a metal-only fix
+------------------------------
+
+The frozen RTL, model, testbench, constraints and scripts stay as they are,
+and ``make`` rebuilds the release 1.3 databases of both levels. The fix
+follows these rules.
+
+* The patches in ``eco/severity/`` (RTL, model and bench) are applied to a
+  copy in the build folder, which is synthesized with the project's own
+  script. The register inputs whose function differs between the two
+  syntheses (``eco/severity/cone_compare.py``: 4,096 random patterns on
+  every register input, equal names in both) name the logic to edit: the
+  data inputs of bits 88 to 91 in the FIFO's eleven entries, 44 in all.
+* The rebuilt base must match the committed layer digests of the release
+  1.3 layouts of both levels (``eco/base/``, taken from a build of commit
+  ``c1fc274`` at 8 threads) before any edit.
+* The edit script finds every cell, pin and net by query from the register
+  names that synthesis kept, checks the structure around them and stops on
+  any difference. It may move pins between existing nets, tie pins to a
+  cluster's tie cell and use spare cells of the insertion's list, and never
+  adds, removes, resizes or moves a cell.
+* Every net keeps its wiring. A net whose pin leaves it loses the stub to
+  that pin, cut back to the nearest branch or kept pin. New branches are
+  routed on M2 to M4 in a scratch layout in which every other net is held
+  as special wiring, and spliced in. The router's rule check of the whole
+  spliced layout must find nothing.
+* The base's filler and decap stay as they are, and no repair runs.
+* No layer above M4 and V3 may change, checked by the ``frozen`` layers of
+  sign-off and by ``make check-eco-masks``.
+
+13.3 Figures
+------------
+
+The edit and its layout are given in the following table (``make
+eco-severity-layout``, sign-off of ``signoff/fpin_top_eco1.toml``).
+
+====================================  ==========================================
+Figure                                ECO 1
+====================================  ==========================================
+register inputs changed by the patch  44 of 4,069
+pin moves                             4
+cells added, removed, resized, moved  0, 0, 0, 0
+nets rerouted                         7
+spare cells used                      0
+wiring statements cut as stubs        12, of 169 on the four nets that
+                                      lost a pin
+new branches                          24 wiring statements, 4 um of wire,
+                                      14 vias
+layers changed                        M2, M3, M4, V1, V2, V3
+====================================  ==========================================
+

@@ -74,3 +74,6 @@ run,level,stage,outline_um,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,not
 73,fpin_top_eco1,sign-off (trial without function),600 x 109,42.6,0,10.8,0,0,2427,13724,ECO 1 (four pin moves on seven nets) on the rebuilt 1.3 top; logic timing layout and decks pass; frozen 17 of 17 with nets_rerouted 7 and no cell added removed resized or moved; fails only levels (no partition run on this build) record (no row yet) and the bench goals (function not run)
 74,fpin_part,sign-off,108 x 95,72.4,0,9.0,0,0,4658,31587,SIGNOFF PASS on the rebuild of 1.3 in the working build (GDS rewritten by the rebuild; same geometry by the base digests); record 21 of 21; goals 7 of 7
 75,fpin_top_eco1,sign-off (--record),600 x 109,42.6,0,10.8,0,0,2427,13724,SIGNOFF PASS of the ECO 1 top on the working build; frozen 17 of 17; nets_rerouted 7; no cell added removed resized or moved; mutants 29 of 30 (survivor 19 as in 1.3); power 87.99 mW; figures recorded
+76,fpin_part,sign-off (release 1.4),108 x 95,72.4,0,9.0,0,0,4658,31587,SIGNOFF PASS in one make signoff from a fresh clone of bf8b945; record 21 of 21; goals 7 of 7; layer digests of the rebuilt base equal release 1.3's
+77,fpin_top,sign-off (release 1.4 base),600 x 109,42.6,0,10.8,0,0,2427,13724,SIGNOFF PASS in the same run; record 22 of 22; goals 7 of 7; the release 1.3 top rebuilt
+78,fpin_top_eco1,sign-off (release 1.4),600 x 109,42.6,0,10.8,0,0,2427,13724,SIGNOFF PASS in the same run; record 22 of 22; goals 12 of 12; frozen 17 of 17; nets_rerouted 7; mask XOR on M2 to M4 and V1 to V3 only; both hand-offs and every own check of base and ECO pass

@@ -16,34 +16,41 @@ drawn by `flow/picture.tcl`).
 
 ## Status
 
-**Main is between releases.** Release 1.3 is commit `c1fc274`, signed off as
-below. Work toward release 1.4, the 1.3 base layers with a metal-only fix
-of the congestion descriptor's severity codes at the top (ECO 1,
-`eco/severity/`), is on main and not yet signed off.
-
-**Release 1.3. Both levels are signed off.** Release 1.3 adds spare cell
-clusters within 15 um of every register and decap in at least half of the
-free row area of both levels, so that a fix found after the base masks are
-made can be made in metal only. One `make signoff` from a fresh clone of
-commit `c1fc274`, with `build/` on an empty folder, gave SIGNOFF PASS for
-`fpin_part` (run 71) and then for `fpin_top` (run 72), with the goals of
-this release (placed cells, cell area and a 3 ps floor on hold), and every
-one of the project's own checks and the hand-off constraints' comparison
-passed in the same run. `runs/25_release_1_3_signoff.rst` gives the summary
-lines and `runs/24_spares_decap.rst` the work. The release note is
-`doc/release_1.3.rst`, and the design specification's section 12 gives the
-spare and decap rules. Commits after `c1fc274` change only documents and run
-records. Release 1.2 is commit `0ccd7dd` (`doc/release_1.2.rst`), release
-1.1 is commit `9274686`, release 1.0 is commit `1a5f68b`.
+**Release 1.4. All three configurations are signed off.** Release 1.4 is
+the release 1.3 base layers with ECO 1 at the top: the congestion
+descriptor's severity byte now carries the codes of FC-LS-5 (0xF1 for a
+warning, 0xF7 for levels 2 and 3), made in metal only by four pin moves on
+seven nets, with no cell added, removed, resized or moved and no mask above
+M4 and V3 changed (`eco/severity/`). One `make signoff` from a fresh clone
+of commit `bf8b945`, with `build/` on an empty folder, rebuilt both
+levels of release 1.3, checked them against the committed layer digests of
+release 1.3, built the ECO and gave SIGNOFF PASS for `fpin_part` (run
+76), `fpin_top` (run 77) and `fpin_top_eco1` (run 78), and
+every one of the project's own checks of the base and of the ECO, the mask
+XOR and both hand-off constraint comparisons passed in the same run.
+`runs/27_release_1_4_signoff.rst` gives the summary lines and
+`runs/26_eco1_severity.rst` the work. The release note is
+`doc/release_1.4.rst`, the design specification's section 13 gives the rules
+of the fix, and the integration notes' section 10 what the chip owner
+replaces. Commits after `bf8b945` change only documents, run records and
+two bad-input tests of the ECO stage. Release 1.3 is commit `c1fc274` (`doc/release_1.3.rst`), release
+1.2 is commit `0ccd7dd`, release 1.1 is commit `9274686`, release 1.0 is
+commit `1a5f68b`.
 
 ## Targets and results
 
-The following table gives the targets against the figures of runs 71 and 72
-(`make signoff` at `c1fc274`). "Own check" marks a figure of `make checks` in
-the same run.
+The following table gives the targets against the figures of runs 76 and 78
+(`make signoff` at `bf8b945`): the partition, unchanged since release 1.3,
+and the top with ECO 1, whose figures equal those of the rebuilt release 1.3
+top (run 77) but where the ECO rows say otherwise. "Own check" marks a
+figure of the project's own checks in the same run.
 
-| Target | Limit | fpin_part | fpin_top |
+| Target | Limit | fpin_part | fpin_top with ECO 1 |
 |---|---|---|---|
+| Congestion severity codes of FC-LS-5 (patched bench) | 0x00, 0xF1, 0xF7 for levels 0, 1, 2 and 3 | | every level checked; the patched bench fails on the 1.3 RTL and on a half fix |
+| Metal-only fix: cells added, removed, resized, moved; nets rerouted | 0; at most the edit list's 7 | | 0, 0, 0, 0; 7 |
+| Masks changed (own check, XOR against the base) | none above M4 and V3 | | M2, M3, M4, V1, V2, V3 |
+| Rebuilt base as release 1.3 (own check, layer digests) and base layers held by the ECO (sign-off's `frozen`) | every layer equal | every layer equal | every layer equal before the edit; base layers, pins, outline and clock tree held |
 | `clk_core` setup slack at SS, extracted, both modes | >= 0 at 850 MHz | +72.4 ps | +42.6 ps |
 | Hold slack, extracted, both modes, every corner | at least 3 ps | +9.0 ps | +10.8 ps |
 | Flat timing across both levels, func, setup at SS and hold at every corner (own check) | >= 0, hold at least 3 ps | | +72.4 ps; hold +27.4 ps SS, +9.6 ps FF |
@@ -65,12 +72,12 @@ the same run.
 | Global route overflow | 0 | 0 | 0 |
 | Router and DRC violations | 0 | 0 | 0 |
 | Die area (outline frozen with the RTL) | at most 10,300 and 65,700 um^2 | 10,269 um^2 | 65,633 um^2, 5.5:1 |
-| Logic cells (sign-off's count) | 25,000 and 16,000 planned, about 116,000 in all | 28,694 | 8,809; 123,585 in all levels |
+| Logic cells (sign-off's count of the synthesis) | 25,000 and 16,000 planned, about 116,000 in all | 28,694 | 8,805 of the patched synthesis (1.3: 8,809); 123,581 in all levels |
 | `EVENT_QUEUE_DEPTH` | 2 to 6, nearest the planned size | 2 | |
-| Mutants caught, all and control | 85% of 30 and 70% of 20 | 29 and 20 | 29 and 20 |
+| Mutants caught, all and control | 85% of 30 and 70% of 20 | 29 and 20 | 29 and 20, patched bench |
 | Coverage of lines and branches | 90% | 100%, 100% | 99.5%, 99.4% |
 | Clock gates still while idle (own check) | every gate | | all 1,170 gates of both levels' RTL, counted at their outputs |
-| Hand-off SDC against the project's constraints, one session, every corner and mode (own check) | within 1 ps | | 0.00 ps |
+| Hand-off SDC against the project's constraints, one session, every corner and mode (own check) | within 1 ps | | 0.00 ps, base and ECO |
 
 The memories have typical-only views, derated by 10%, so figures that rest on
 them (power, IR drop and the memory paths) are estimates.
@@ -100,8 +107,16 @@ None of these fails a sign-off check or an own check.
 - The top's worst clock-path slew is 74.3 ps of the 75 ps limit, at SS at
   a pacing memory's clock gate (1.2: 65.5 ps).
 - No dynamic drop analysis is available, so the decap's effect was not
-  measured, and its capacitance is an estimate. No metal-only fix has been
-  tried on the spares yet.
+  measured, and its capacitance is an estimate. ECO 1 needed no spare cell,
+  so the spares' own wiring has not been tried.
+- ECO 1 leaves the inverter `_13668_` of the base layers with its output
+  open, since its only load moved (`doc/release_1.4.rst`).
+- The ECO's patched bench runs take 45 to 47 s in all on this machine, over
+  the 40 s that sign-off advises for gate simulation and mutants (a note,
+  not a failure).
+- The layout stages' content keys hold the checkout's absolute path, so a
+  build folder moved to another checkout redoes the stages from the clock
+  tree on; the layer digests showed the result equal.
 - The router's extraction reads the partitions' clock pins about 6 ps earlier
   at FF than sign-off's, which the top's post-route hold margin covers
   (`tools/README.rst`).
@@ -123,11 +138,11 @@ each step.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: function, coverage and mutants of the bench, the partition through placement with its equivalence and floorplan checks, and the early constraint checks of both levels |
+| `make ci` | the test command: function, coverage and mutants of the bench on the RTL and on ECO 1's patched copy, the partition through placement with its equivalence and floorplan checks, and the early constraint checks of both levels |
 | `make` | both levels from RTL to GDS, with the post-route repair stage, the partition's views and the hand-off views of the layouts |
 | `make handoff` | the views of the layouts for chip integration in `build/handoff/`, checked |
 | `make handoff-signoff` | the hand-off's parasitics and constraints, which rest on both sign-off runs, checked and compared with the project's constraints, and the manifest of all views |
-| `make signoff` | `make`, then the whole sign-off of the partition and the top, `make handoff-signoff` and the project's own checks |
+| `make signoff` | `make`, then the whole sign-off of the partition, the top and the ECO'd top, both hand-offs and the project's own checks of the base and the ECO |
 | `make checks` | the project's own checks on the built layouts |
 | `make test-checks` | each own check on the bad inputs in `tests/cases/`, where it must fail |
 | `make report-buffer-census` | every cell that the layout added to each level, by stage, repair and class of path |
@@ -136,10 +151,15 @@ each step.
 | `make report-spares` | every spare cell of both final layouts against the insertion's list, and each function's reach to the registers (part of `make checks`) |
 | `make report-decap` | decap cells, their share of the free row area and the free sites beside each spare cluster (part of `make checks`) |
 | `make spare-map` | the spare cluster maps of `doc/` from the built layouts |
+| `make eco-severity-layout` | ECO 1 on the rebuilt release 1.3 top: the base's layer digests checked, the patched copy synthesized, the pin moves, the held wiring with its new branches, and the final stage to GDS (part of `make`) |
+| `make handoff-eco-severity` | the hand-off views of the ECO'd top in `build/handoff_eco1/`, checked, with the constraints' comparison |
+| `make checks-eco-severity` | the project's own checks on the ECO'd top |
+| `make check-eco-base`, `make check-eco-masks` | the layer digests of the rebuilt base against release 1.3's, and the XOR of the ECO's GDS against the base's |
+| `make test-eco-severity-bench` | the patched bench on the release 1.3 RTL and on a half fix, where it must fail, and on the ECO's RTL, where it must pass |
 
 `build/` must be a link to a folder outside the checkout, for example
 `ln -s /var/cache/fpin/build build`. A stage is redone when the content of
-its inputs changes. A clean `make signoff` takes about 36 minutes on 15
+its inputs changes. A clean `make signoff` takes about 61 minutes on 15
 cores.
 
 ## Layout of the repository
@@ -153,6 +173,7 @@ cores.
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence programs |
 | `scripts/` | the project's own checks and layout figures |
 | `signoff/` | sign-off configurations and limits |
+| `eco/` | ECO 1's patches, edit script and make fragments, and the layer digests of release 1.3 |
 | `doc/` | specifications, review, integration notes and release note |
 | `runs/` | the runs table and a record of each run that decided something |
 | `tests/cases/` | inputs that the project's checks were seen to fail on |
