@@ -210,8 +210,8 @@ Bytes     Link integrity        Congestion          Peer congestion     Source
 1 to 3    destination ID        destination ID      destination ID      record ``[23:0]``
 4 to 7    tag 0x00020001        tag 0x00020004      tag 0x00020003
 8 to 11   length 32             length 12           length 28
-12 to 19  detecting port name   event type (2),     detecting port name see below
-                                modifier 0 (2),
+12 to 19  detecting port name   event type (2),     detecting port      see below
+                                modifier 0 (2),     name
                                 event period (4)
 20 to 27  attached port name    severity (1),       attached port name  record
                                 zero (3), pad (4)   ``[95:32]``
