@@ -81,3 +81,12 @@ the release build, in the same clone moved to commit ``a81bce2`` (which adds
 only the two bad-input tests of the ECO stage, so no stage key changed), in
 1 min 57 s: each of its 21 targets failed on its bad inputs as it should,
 and none redid a stage.
+
+Continuous integration
+======================
+
+``.ci/run`` passed on a fresh clone of commit ``a81bce2`` with an empty
+``HOME`` and build folder in 18 min 40 s (release 1.3: 11 min 39 s). The
+ECO configuration's lock, design, bench, coverage and mutants checks on the
+patched copy are the new part, with its mutants taking 422 s (29 of 30,
+survivor 19).
