@@ -8,6 +8,11 @@ class fpin_descriptor;
   localparam logic [31:0] TAG_PEER           = 32'h0002_0003;
   localparam logic [31:0] TAG_CONGESTION     = 32'h0002_0004;
 
+  // Congestion severity codes of FC-LS-5
+  localparam logic [7:0]  SEVERITY_NONE      = 8'h00;
+  localparam logic [7:0]  SEVERITY_WARNING   = 8'hF1;
+  localparam logic [7:0]  SEVERITY_ALARM     = 8'hF7;
+
   // Registers that descriptors carry
   typedef struct {
     logic [31:0] switch_name_hi;
@@ -69,11 +74,7 @@ class fpin_descriptor;
         put16(12, (event_type == 0) ? 16'd0 : 16'd2);
         put16(14, 0);
         put32(16, fields.event_period);
-        case (event_type)
-          0:       bytes[20] = 8'h00;
-          1:       bytes[20] = 8'hF7;
-          default: bytes[20] = 8'hF8;
-        endcase
+        bytes[20] = severity(event_type);
       end
       default: begin
         beats = 3;
@@ -85,6 +86,15 @@ class fpin_descriptor;
         put16(30, 0);
         put32(32, fields.event_period);
       end
+    endcase
+  endfunction
+
+  // Severity byte of a congestion level
+  static function logic [7:0] severity(logic [3:0] level);
+    case (level)
+      0:       return SEVERITY_NONE;
+      1:       return SEVERITY_WARNING;
+      default: return SEVERITY_ALARM;
     endcase
   endfunction
 

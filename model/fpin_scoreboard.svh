@@ -24,12 +24,17 @@ class fpin_scoreboard;
   bit       keep_arrivals;
   arrival_t arrivals[$];
 
+  // Levels that the congestion model gave each device's notifications, in
+  // order, each owed one descriptor
+  logic [1:0] congestion_owed [DEVICES][$];
+
   // Accounting by device, class and type (congestion: level 0, 1, or 2 for 2 and 3)
   int unsigned     received [DEVICES][3][6];
   longint unsigned li_value_sum [DEVICES][6];
   int unsigned     li_value_min [DEVICES][6];
   int unsigned     total;
   int              last_login [64][3][6];
+  int unsigned     severity_checked [4];
 
   function new(fpin_device_model devices);
     this.devices  = devices;
@@ -57,7 +62,33 @@ class fpin_scoreboard;
         li_value_min[d][t] = 32'hFFFF_FFFF;
       end
     total = 0;
+    for (int level = 0; level < 4; level++)
+      severity_checked[level] = 0;
     restart_order();
+  endfunction
+
+  // Congestion descriptors owed by the model
+  function void owe_congestion(int unsigned device, logic [1:0] level);
+    congestion_owed[device].push_back(level);
+  endfunction
+
+  function void clear_owed();
+    for (int d = 0; d < DEVICES; d++)
+      congestion_owed[d].delete();
+  endfunction
+
+  function int unsigned owed_total();
+    int unsigned sum;
+    sum = 0;
+    for (int d = 0; d < DEVICES; d++)
+      sum += congestion_owed[d].size();
+    return sum;
+  endfunction
+
+  static function string code_text(logic [7:0] code);
+    string text;
+    text = $sformatf("%02h", code);
+    return {text.toupper(), "h"};
   endfunction
 
   function void restart_order();
@@ -77,6 +108,7 @@ class fpin_scoreboard;
     logic [15:0]  value;
     logic [15:0]  li_type_field;
     logic [7:0]   severity;
+    logic [1:0]   level;
     logic [127:0] record;
 
     id  = fpin_descriptor::destination(beat[0]);
@@ -96,16 +128,19 @@ class fpin_scoreboard;
         event_type = 4'(li_type_field - 1);
         value      = beat[2][127 - 8 * 6 -: 16];
       end
+      // The level comes from the model, never from the byte the design sent
       fpin_descriptor::TAG_CONGESTION: begin
         notification_class = 1;
         severity           = beat[1][127 - 8 * 4 -: 8];
-        case (severity)
-          8'h00:   event_type = 0;
-          8'hF7:   event_type = 1;
-          8'hF8:   event_type = 2;
-          default: return $sformatf("device %0d congestion severity %02h", device, severity);
-        endcase
-        value = 0;
+        if (congestion_owed[device].size() == 0)
+          return $sformatf("device %0d congestion severity %s, but the model raised no congestion notification for it",
+                           device, code_text(severity));
+        level = congestion_owed[device].pop_front();
+        if (severity !== fpin_descriptor::severity(4'(level)))
+          return $sformatf("device %0d congestion severity %s, expected %s (level %0d)", device,
+                           code_text(severity), code_text(fpin_descriptor::severity(4'(level))), level);
+        event_type = (level > 2) ? 4'd2 : 4'(level);
+        value      = 0;
       end
       fpin_descriptor::TAG_PEER: begin
         notification_class = 2;
@@ -120,7 +155,7 @@ class fpin_scoreboard;
       return $sformatf("device %0d got class %0d but is not registered for it", device, notification_class);
 
     // Byte for byte against the model
-    expected.build(device, record, notification_class, event_type, value, fields);
+    expected.build(device, record, notification_class, (notification_class == 1) ? 4'(level) : event_type, value, fields);
     if (beat_count != expected.beats)
       return $sformatf("device %0d class %0d: %0d beats, expected %0d", device, notification_class, beat_count, expected.beats);
     for (int k = 0; k < beat_count; k++)
@@ -156,6 +191,8 @@ class fpin_scoreboard;
       if (value < li_value_min[device][event_type])
         li_value_min[device][event_type] = value;
     end
+    if (notification_class == 1)
+      severity_checked[level]++;
     total++;
     if (keep_arrivals)
       arrivals.push_back('{device, notification_class, event_type, value});

@@ -53,11 +53,11 @@ max = 19.8                        # release 1.1 power recovery: workload power a
 
 [[goal]]
 figure = "placed_cells"
-max = 31700                       # release 1.3: 1.2 placed 31,042 cells, plus about 310 spare cells and 1% for the layout's variation
+max = 32900                       # release 1.5: release 1.3's 31,587 placed cells plus about 4% for the 1 GHz grade's repairs, on the same layout
 
 [[goal]]
 figure = "cell_area_um2"
-max = 4690                        # release 1.3: 1.2's 4,589.4 um^2, plus about 42 um^2 of spare cells and 1% for the layout's variation
+max = 4850                        # release 1.5: release 1.3's 4,657.9 um^2 plus about 4% for the 1 GHz grade's repairs, on the same layout
 
 [[goal]]
 figure = "hold_slack_ns"

@@ -128,6 +128,8 @@ class fpin_bench;
 
   task finish_run();
     drain_received();
+    if (scoreboard.owed_total() != 0)
+      fail($sformatf("%0d congestion descriptors that the model raised never came", scoreboard.owed_total()));
     $display("NOTE %0d core cycles, %0d histogram writes, %0d descriptors checked",
              fpin_macro_log_pkg::core_cycle, fpin_macro_log_pkg::hist_write_total, scoreboard.total);
     if (failures == 0) begin

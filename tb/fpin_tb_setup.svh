@@ -76,6 +76,8 @@
     devices.clear();
     scoreboard.clear_fields();
     scoreboard.restart_order();
+    scoreboard.clear_owed();
+    forget_raised();
     staging_known = 0;
     pace_interval = 0;
   endfunction

@@ -27,17 +27,15 @@
   function void pace_phase(logic [23:0] now, int unsigned expected_li [1024][6]);
     for (int d = 0; d < 1024; d++) begin
       int unsigned sent [3][6];
+      int unsigned sent_congestion [3];
       for (int t = 0; t < 6; t++) begin
         sent[0][t] = 0;
         repeat (expected_li[d][t])
           sent[0][t] += devices.pace(d, now, pace_interval, 2'd0, 2'd0);
       end
-      for (int level = 0; level < 3; level++) begin
-        sent[1][level] = 0;
-        repeat (expected_congestion[d][level])
-          sent[1][level] += devices.pace(d, now, pace_interval, 2'd1, 2'(level));
-        expected_congestion[d][level] = sent[1][level];
-      end
+      owe_device(d, now, sent_congestion);
+      for (int level = 0; level < 3; level++)
+        expected_congestion[d][level] = sent_congestion[level];
       sent[2][0] = 0;
       repeat (expected_peer[d])
         sent[2][0] += devices.pace(d, now, pace_interval, 2'd2, 2'd0);

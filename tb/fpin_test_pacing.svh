@@ -197,6 +197,7 @@
       longint unsigned seen;
       int unsigned     expected_clear;
       int unsigned     expected_alarm;
+      logic [23:0]     time_start;
 
       do
         congested = random.below(64);
@@ -208,12 +209,19 @@
         write_record(device, make_record(device, 3'b010));
         cleared.push_back(device);
       end
+      congestion.cz_alarm[partition] = 1000;
       reg_write(part_address(partition, PART_CZ_ALARM), 1000);
       set_pace_interval(3);
       reg_read(top_address(TOP_SUPPRESS_COUNT), suppressed);
+      read_time(time_start);
       reg_write(part_address(partition, PART_PERIOD), TIME_UNIT_CYCLES);
       post_event(congested, 2'd2, 22'd2000);
       @(posedge clk_core);
+
+      // Period end k is owed ahead of the design's, paced at time_start + k.
+      // Periods are one time unit long, so the ages between ends are exact.
+      model_period_end(partition);
+      owe_raised(time_start + 24'd1);
       wait_level(congested, 2'd2, 3 * TIME_UNIT_CYCLES, first_end);
       expected_alarm = 1;
       expected_clear = 0;
@@ -242,6 +250,11 @@
           wait_until_cycle(first_end + longint'(k - 1) * TIME_UNIT_CYCLES + TIME_UNIT_CYCLES / 2, "pacing alarm sample");
           post_event(congested, 2'd2, 22'd2000);
           @(posedge clk_core);
+        end
+        if (k < 9) begin
+          wait_until_cycle(first_end + longint'(k) * TIME_UNIT_CYCLES - 64, "pacing period levels");
+          model_period_end(partition);
+          owe_raised(time_start + 24'(k + 1));
         end
       end
       check_suppress_count(suppressed + 2, "after one paced alarm per device");
