@@ -5,7 +5,11 @@
 # ---------------------------------------------------------------------------
 # clk_core
 # ---------------------------------------------------------------------------
-create_clock -name clk_core -period 1176 [get_ports clk_core]
+# The 850 MHz grade, unless a grade's own file sets the period first
+if {![info exists core_period]} {
+    set core_period 1176
+}
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 set_clock_uncertainty -setup 35 [get_clocks clk_core]
 set_clock_uncertainty -hold  8  [get_clocks clk_core]
 
@@ -78,3 +82,6 @@ set_output_delay {*}$outside -min 0   $top_outputs
 # timed in shift mode, and their hold checks stay.
 set_false_path -setup -from [get_ports {scan_in[*]}]
 set_false_path -setup -to   [get_ports {scan_out[*]}]
+
+# A later file in the same session starts from the 850 MHz grade again
+unset core_period

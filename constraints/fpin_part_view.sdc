@@ -3,4 +3,4 @@
 # ---------------------------------------------------------------------------
 
 set partition_view 1
-source [file join [file dirname [info script]] fpin_part_func.sdc]
+source [file join [file dirname [info script]] fpin_part_func_1g.sdc]

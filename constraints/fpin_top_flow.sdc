@@ -11,7 +11,7 @@ if {![info exists ::clock_tree_built] && ![info exists ::clock_tree_building]} {
 
 # scan_en stays free here, so that placement and repair also see the shift
 # paths from scan flop to scan flop, at the functional clocks
-source [file join [file dirname [info script]] fpin_top_func.sdc]
+source [file join [file dirname [info script]] fpin_top_func_1g.sdc]
 unset_case_analysis [get_ports scan_en]
 
 # scan_en changes only between shift and capture, with test clock cycles to

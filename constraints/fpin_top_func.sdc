@@ -8,8 +8,13 @@
 # clk_axi is divided from clk_core outside the block, and each of its rising
 # edges meets one of clk_core, so the two stay related and paths between them
 # are timed as synchronous paths.
-create_clock -name clk_core -period 1176 [get_ports clk_core]
-create_clock -name clk_axi  -period 2352 [get_ports clk_axi]
+# The 850 MHz grade, unless a grade's own file sets the period first
+if {![info exists core_period]} {
+    set core_period 1176
+}
+set axi_period [expr {2 * $core_period}]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+create_clock -name clk_axi  -period $axi_period  [get_ports clk_axi]
 set_clock_uncertainty -setup 35 [get_clocks {clk_core clk_axi}]
 set_clock_uncertainty -hold  8  [get_clocks {clk_core clk_axi}]
 
@@ -104,7 +109,10 @@ set_false_path -setup -to   [get_ports {scan_out[*]}]
 # first stage, and no hold check. The input delay only names the clock.
 set_input_delay {*}$core_outside 0 [get_ports rst_core_n]
 set_input_delay {*}$axi_outside  0 [get_ports rst_axi_n]
-set_max_delay 1176 -ignore_clock_latency -from [get_ports rst_core_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]
-set_max_delay 2352 -ignore_clock_latency -from [get_ports rst_axi_n]
+set_max_delay $axi_period -ignore_clock_latency -from [get_ports rst_axi_n]
 set_false_path -hold -from [get_ports rst_axi_n]
+
+# A later file in the same session starts from the 850 MHz grade again
+unset core_period

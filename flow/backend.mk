@@ -33,7 +33,11 @@ backend_settings = LAYOUT_SESSION_TCL=$(LAYOUT_SESSION_TCL) \
 # the floor. Setup keeps no margin there, since the layouts meet it widely.
 ECO_SETUP_MARGIN = 0
 
-# Keys hash the scripts and the settings that a level's stages run with
+# Keys hash the scripts and the settings that a level's stages run with.
+# The settings are hashed without the checkout's own path, so that a second
+# checkout of the same commit finds the stages of its build folder done.
+backend_settings_key = $(subst $(PROJECT_ROOT)/,,$(subst ',,$(backend_settings)))
+
 backend_scripts = $(PROJECT_ROOT)/tools/layout_stages.mk $(PROJECT_ROOT)/tools/layout_session.tcl \
 	$(PROJECT_ROOT)/flow/stage_report.tcl $(PROJECT_ROOT)/flow/final_timing.tcl $(PROJECT_ROOT)/flow/hold_repair.tcl \
 	$(PROJECT_ROOT)/flow/fpin_part/pre_grt.tcl $(PROJECT_ROOT)/flow/scan_order.tcl $(PROJECT_ROOT)/flow/spare_lock.tcl \
@@ -74,7 +78,7 @@ picture-spares-part: $(PART_FINAL)/fpin_part_spares.png
 $(PART_ROUTE_DIR)/cts.key: $(PART_DIR)/repair.done FORCE
 	$(call write_key,$(PART_DIR)/repair.key $(backend_scripts) $(PROJECT_ROOT)/flow/fpin_part/cts.tcl \
 		$(PROJECT_ROOT)/flow/fpin_part/post_cts.tcl $(PROJECT_ROOT)/constraints/fpin_part_flow.sdc \
-		$(PROJECT_ROOT)/constraints/fpin_part_func.sdc,$(FLOW_THREADS) $(PNR_DONT_USE) $(subst ',,$(backend_settings)) \
+		$(PROJECT_ROOT)/constraints/fpin_part_func.sdc $(PROJECT_ROOT)/constraints/fpin_part_func_1g.sdc,$(FLOW_THREADS) $(PNR_DONT_USE) $(backend_settings_key) \
 		$(PART_HOLD_MARGIN) $(PART_SETUP_MARGIN))
 
 $(PART_ROUTE_DIR)/cts.done: $(PART_ROUTE_DIR)/cts.key
@@ -132,7 +136,7 @@ part_final_view = VIEW_LIBS='$(2) $(PART_MACROS)' VIEW_ODB=$(PART_ROUTE_RESULTS)
 	$(call layout_script,$(PROJECT_ROOT)/flow/fpin_part/views.tcl,$(PART_FINAL)/views_$(1).log)
 
 $(PART_ROUTE_DIR)/views.done: $(PART_ROUTE_DIR)/final.done $(PROJECT_ROOT)/flow/fpin_part/views.tcl \
-		$(PROJECT_ROOT)/constraints/fpin_part_view.sdc $(PROJECT_ROOT)/constraints/fpin_part_func.sdc
+		$(PROJECT_ROOT)/constraints/fpin_part_view.sdc $(PROJECT_ROOT)/constraints/fpin_part_func.sdc $(PROJECT_ROOT)/constraints/fpin_part_func_1g.sdc
 	$(call part_final_view,slow,$(SS_LIBS),VIEW_LEF=$(PART_FINAL)/fpin_part.lef)
 	$(call part_final_view,typical,$(TT_LIBS))
 	$(call part_final_view,fast,$(FF_LIBS))
@@ -184,7 +188,7 @@ top_backend = $(call layout,$(TOP_CONFIG),$(1) WORK_HOME=$(TOP_ROUTE_DIR) $(back
 
 top_scripts = $(PROJECT_ROOT)/flow/fpin_top/cts.tcl $(PROJECT_ROOT)/flow/fpin_top/post_cts.tcl \
 	$(PROJECT_ROOT)/flow/fpin_top/post_grt.tcl $(PROJECT_ROOT)/flow/fpin_top/corridor_usage.tcl \
-	$(PROJECT_ROOT)/constraints/fpin_top_flow.sdc $(PROJECT_ROOT)/constraints/fpin_top_func.sdc
+	$(PROJECT_ROOT)/constraints/fpin_top_flow.sdc $(PROJECT_ROOT)/constraints/fpin_top_func.sdc $(PROJECT_ROOT)/constraints/fpin_top_func_1g.sdc
 
 cts-top:           $(TOP_ROUTE_DIR)/cts.done
 grt-top:           $(TOP_ROUTE_DIR)/grt.done
@@ -198,7 +202,7 @@ picture-spares-top: $(TOP_FINAL)/fpin_top_spares.png
 $(TOP_ROUTE_DIR)/cts.key: $(TOP_DIR)/repair.done $(PART_ROUTE_DIR)/views.done FORCE
 	$(call write_key,$(TOP_DIR)/repair.key $(PART_FINAL)/fpin_part.lef $(PART_FINAL)/fpin_part_slow.lib \
 		$(PART_FINAL)/fpin_part_fast.lib $(backend_scripts) $(top_scripts),$(FLOW_THREADS) $(PNR_DONT_USE) \
-		$(subst ',,$(backend_settings)) $(TOP_HOLD_MARGIN) $(TOP_SETUP_MARGIN))
+		$(backend_settings_key) $(TOP_HOLD_MARGIN) $(TOP_SETUP_MARGIN))
 
 $(TOP_ROUTE_DIR)/cts.done: $(TOP_ROUTE_DIR)/cts.key
 	rm -rf $(TOP_ROUTE_DIR)/results $(TOP_ROUTE_DIR)/logs $(TOP_ROUTE_DIR)/reports $(TOP_ROUTE_DIR)/objects

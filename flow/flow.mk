@@ -65,14 +65,14 @@ views-part:     $(PART_DIR)/views.done
 # Synthesis
 $(PART_DIR)/synth.key: FORCE
 	$(call write_key,$(addprefix $(PROJECT_ROOT)/,$(call design_files,fpin_part)) \
-		$(PROJECT_ROOT)/tools/synth.tcl $(PROJECT_ROOT)/constraints/fpin_part_func.sdc $(PART_MACROS),\
+		$(PROJECT_ROOT)/tools/synth.tcl $(PROJECT_ROOT)/constraints/fpin_part_func.sdc $(PROJECT_ROOT)/constraints/fpin_part_func_1g.sdc $(PART_MACROS),\
 		$(FLOW_THREADS) $(shell $(SYNTH_EXE) --version))
 
 $(PART_DIR)/synth.done: $(PART_DIR)/synth.key
 	rm -rf $(PART_DIR)/synth
 	mkdir -p $(PART_DIR)/synth
 	cd $(PROJECT_ROOT) && MACRO_LIBS='$(PART_MACROS)' MACRO_LEFS='$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef' \
-		$(call synthesize,fpin_part,constraints/fpin_part_func.sdc,$(PART_NETLIST),$(PART_DIR)/synth/stages,$(PART_DIR)/synth/reports,\
+		$(call synthesize,fpin_part,constraints/fpin_part_func_1g.sdc,$(PART_NETLIST),$(PART_DIR)/synth/stages,$(PART_DIR)/synth/reports,\
 		$(call design_files,fpin_part)) > $(PART_DIR)/synth/synth.log 2>&1
 	touch $@
 
@@ -80,7 +80,7 @@ $(PART_DIR)/synth.done: $(PART_DIR)/synth.key
 $(PART_DIR)/floorplan.key: $(PART_DIR)/synth.done FORCE
 	$(call write_key,$(PART_DIR)/synth.key $(PART_CONFIG) $(PROJECT_ROOT)/flow/fpin_part/floorplan.tcl \
 		$(PROJECT_ROOT)/flow/fpin_part/pdn.tcl $(PROJECT_ROOT)/flow/scan_swap.tcl \
-		$(PROJECT_ROOT)/constraints/fpin_part_flow.sdc $(PROJECT_ROOT)/constraints/fpin_part_func.sdc,\
+		$(PROJECT_ROOT)/constraints/fpin_part_flow.sdc $(PROJECT_ROOT)/constraints/fpin_part_func.sdc $(PROJECT_ROOT)/constraints/fpin_part_func_1g.sdc,\
 		$(FLOW_THREADS) $(PNR_DONT_USE))
 
 $(PART_DIR)/floorplan.done: $(PART_DIR)/floorplan.key
@@ -144,7 +144,7 @@ part_view  = VIEW_LIBS='$(2) $(PART_MACROS)' VIEW_ODB=$(PART_RESULTS)/3_6_place_
 	VIEW_LIB=$(PART_VIEWS)/fpin_part_$(1).lib FLOW_HOME=$(FLOW_HOME) $(3) \
 	$(call layout_script,$(PROJECT_ROOT)/flow/abstract.tcl,$(PART_VIEWS)/$(1).log)
 $(PART_DIR)/views.done: $(PART_DIR)/repair.done $(PROJECT_ROOT)/flow/abstract.tcl \
-		$(PROJECT_ROOT)/constraints/fpin_part_view.sdc $(PROJECT_ROOT)/constraints/fpin_part_func.sdc
+		$(PROJECT_ROOT)/constraints/fpin_part_view.sdc $(PROJECT_ROOT)/constraints/fpin_part_func.sdc $(PROJECT_ROOT)/constraints/fpin_part_func_1g.sdc
 	rm -rf $(PART_VIEWS)
 	mkdir -p $(PART_VIEWS)
 	$(call part_view,slow,$(SS_LIBS),VIEW_LEF=$(PART_VIEWS)/fpin_part.lef)
@@ -183,7 +183,7 @@ corridor-top:  $(TOP_DIR)/corridor.done
 # Synthesis, with the partitions as instances timed by their slow view
 $(TOP_DIR)/synth.key: $(PART_DIR)/views.done FORCE
 	$(call write_key,$(addprefix $(PROJECT_ROOT)/,$(call design_files,fpin_top)) \
-		$(PROJECT_ROOT)/tools/synth.tcl $(PROJECT_ROOT)/constraints/fpin_top_func.sdc $(TOP_MACRO_LIBS) \
+		$(PROJECT_ROOT)/tools/synth.tcl $(PROJECT_ROOT)/constraints/fpin_top_func.sdc $(PROJECT_ROOT)/constraints/fpin_top_func_1g.sdc $(TOP_MACRO_LIBS) \
 		$(PART_VIEWS)/fpin_part.lef $(PART_VIEWS)/fpin_part_slow.lib $(PART_VIEWS)/fpin_part_fast.lib,\
 		$(FLOW_THREADS) $(shell $(SYNTH_EXE) --version))
 
@@ -193,7 +193,7 @@ $(TOP_DIR)/synth.done: $(TOP_DIR)/synth.key
 	cd $(PROJECT_ROOT) && BLACKBOXES=fpin_part \
 		MACRO_LIBS='$(TOP_MACRO_LIBS) $(PART_VIEWS)/fpin_part_slow.lib' \
 		MACRO_LEFS='$(TOP_MACRO_LEFS) $(PART_VIEWS)/fpin_part.lef' \
-		$(call synthesize,fpin_top,constraints/fpin_top_func.sdc,$(TOP_NETLIST),$(TOP_DIR)/synth/stages,$(TOP_DIR)/synth/reports,\
+		$(call synthesize,fpin_top,constraints/fpin_top_func_1g.sdc,$(TOP_NETLIST),$(TOP_DIR)/synth/stages,$(TOP_DIR)/synth/reports,\
 		$(call design_files,fpin_top)) > $(TOP_DIR)/synth/synth.log 2>&1
 	touch $@
 
@@ -201,7 +201,7 @@ $(TOP_DIR)/synth.done: $(TOP_DIR)/synth.key
 $(TOP_DIR)/floorplan.key: $(TOP_DIR)/synth.done FORCE
 	$(call write_key,$(TOP_DIR)/synth.key $(TOP_CONFIG) $(PROJECT_ROOT)/flow/fpin_top/floorplan.tcl \
 		$(PROJECT_ROOT)/flow/fpin_top/pdn.tcl $(PROJECT_ROOT)/flow/scan_swap.tcl $(PROJECT_ROOT)/flow/dont_use.tcl \
-		$(PROJECT_ROOT)/constraints/fpin_top_flow.sdc $(PROJECT_ROOT)/constraints/fpin_top_func.sdc,\
+		$(PROJECT_ROOT)/constraints/fpin_top_flow.sdc $(PROJECT_ROOT)/constraints/fpin_top_func.sdc $(PROJECT_ROOT)/constraints/fpin_top_func_1g.sdc,\
 		$(FLOW_THREADS) $(PNR_DONT_USE))
 
 $(TOP_DIR)/floorplan.done: $(TOP_DIR)/floorplan.key

@@ -51,9 +51,11 @@ model = ["tb/macros/fakeram7_256x32.sv"]
 name  = "fakeregfile_128x64"
 model = ["tb/macros/fpin_macro_log_pkg.sv", "tb/macros/fakeregfile_128x64.sv"]
 
-# Partition views from its own sign-off build, written from the routed partition
+# Partition views from its own sign-off build, written from the routed
+# partition. The partition's run of the same grade gives its power and level.
 [[macro]]
 name = "fpin_part"
+report = "build/signoff/fpin_part/report.json"
 lef  = "build/fpin_part/final/fpin_part.lef"
 gds  = "build/fpin_part/final/fpin_part.gds"
 lib  = { slow = "build/fpin_part/final/fpin_part_slow.lib", fast = "build/fpin_part/final/fpin_part_fast.lib", typical = "build/fpin_part/final/fpin_part_typical.lib" }
