@@ -1,5 +1,5 @@
 // ---------------------------------------------------------------------------
-// fpin_desc_fifo.sv  Twelve-beat descriptor output FIFO
+// fpin_desc_fifo.sv  Twelve-beat descriptor output FIFO with skid
 // ---------------------------------------------------------------------------
 
 module fpin_desc_fifo
@@ -23,26 +23,30 @@ module fpin_desc_fifo
   output logic         els_desc_last
 );
 
-  // The output register is the twelfth beat, so the port is driven from flops
-  localparam int STORED = DESC_FIFO_BEATS - 1;
+  // The output register and the skid register are the last two of the
+  // twelve beats, so the port is driven from flops
+  localparam int STORED = DESC_FIFO_BEATS - 2;
 
   // ---------------------------------------------------------------------------
   // Stored beats
   // ---------------------------------------------------------------------------
 
-  // One-hot pointers, because eleven entries leave a binary pointer with
-  // codes that select nothing
+  // One-hot pointers, because ten entries leave a binary pointer with codes
+  // that select nothing
   logic [128:0]      entry [STORED];
   logic [STORED-1:0] write_select;
   logic [STORED-1:0] read_select;
   logic [3:0]        stored;
   logic [STORED-1:0] entry_clk;
   logic [128:0]      head;
-  logic              load_out;
-  logic              beat_leaves;
+  logic              pop;
+  logic              skid_valid;
+  logic              beat_left;
 
-  assign load_out    = (stored != 4'd0) && (!els_desc_valid || els_desc_ready);
-  assign beat_leaves = els_desc_valid && els_desc_ready;
+  // The stored beats move on only by registered state. els_desc_ready
+  // reaches no further than the output and skid registers, so the port's
+  // input has the cycle to itself.
+  assign pop = (stored != 4'd0) && !skid_valid;
 
   for (genvar slot = 0; slot < STORED; slot++) begin : g_entry
     logic [128:0] held;
@@ -70,27 +74,43 @@ module fpin_desc_fifo
     end
   end
 
+  // A beat that left the port frees its place one cycle later, which only
+  // delays the builder by that cycle
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_select <= STORED'(1);
       read_select  <= STORED'(1);
       stored       <= 4'd0;
       free         <= 4'(DESC_FIFO_BEATS);
+      beat_left    <= 1'b0;
     end else begin
       if (beat_valid)
         write_select <= {write_select[STORED-2:0], write_select[STORED-1]};
-      if (load_out)
+      if (pop)
         read_select <= {read_select[STORED-2:0], read_select[STORED-1]};
-      stored <= stored + {3'd0, beat_valid} - {3'd0, load_out};
-      free   <= free - {3'd0, beat_valid} + {3'd0, beat_leaves};
+      stored    <= stored + {3'd0, beat_valid} - {3'd0, pop};
+      free      <= free - {3'd0, beat_valid} + {3'd0, beat_left};
+      beat_left <= els_desc_valid && els_desc_ready;
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Output register
+  // Output and skid registers
   // ---------------------------------------------------------------------------
+  // The output register takes the skid beat first, then the head. A head
+  // beat that finds the output register held goes to the skid register,
+  // which stops the pops until it has moved on, so beats keep their order.
 
-  logic out_clk;
+  logic         take;
+  logic         load_out;
+  logic         load_skid;
+  logic [128:0] skid_beat;
+  logic         out_clk;
+  logic         skid_clk;
+
+  assign take      = !els_desc_valid || els_desc_ready;
+  assign load_out  = take && (skid_valid || pop);
+  assign load_skid = !take && pop;
 
   fpin_clock_gate u_out_gate (
     .clk       (clk),
@@ -100,22 +120,41 @@ module fpin_desc_fifo
     .gated_clk (out_clk)
   );
 
+  fpin_clock_gate u_skid_gate (
+    .clk       (clk),
+    .enable    (load_skid),
+    .reset     (!rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (skid_clk)
+  );
+
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       els_desc_valid <= 1'b0;
-    else if (load_out)
-      els_desc_valid <= 1'b1;
-    else if (els_desc_ready)
-      els_desc_valid <= 1'b0;
+      skid_valid     <= 1'b0;
+    end else begin
+      if (take)
+        els_desc_valid <= skid_valid || pop;
+      if (take)
+        skid_valid <= 1'b0;
+      else if (pop)
+        skid_valid <= 1'b1;
+    end
   end
 
   always_ff @(posedge out_clk) begin
     if (!rst_n)
       {els_desc_last, els_desc_data} <= 129'd0;
+    else if (skid_valid)
+      {els_desc_last, els_desc_data} <= skid_beat;
     else
       {els_desc_last, els_desc_data} <= head;
   end
 
-  assign empty = (stored == 4'd0) && !els_desc_valid;
+  always_ff @(posedge skid_clk) begin
+    skid_beat <= head;
+  end
+
+  assign empty = (stored == 4'd0) && !skid_valid && !els_desc_valid;
 
 endmodule
