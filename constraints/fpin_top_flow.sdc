@@ -17,13 +17,3 @@ unset_case_analysis [get_ports scan_en]
 # scan_en changes only between shift and capture, with test clock cycles to
 # settle, so its setup is timed in shift mode alone
 set_false_path -setup -from [get_ports scan_en]
-
-# Flat timing across both levels counts the port budgets from the mean clock
-# arrival at the port registers of both levels. The partitions' ll_ capture
-# registers, four times as many as the top's, lead the top's own registers
-# at SS and pull that mean about 60 ps earlier than the top's own mean
-# (337.8 against 397.4 ps on the release 1.3 layouts), where the hold of the
-# ELS input into the descriptor FIFO read 3.3 ps short of zero. The layout
-# flow keeps that difference as hold margin on the ELS input, so its repair
-# covers both references.
-set_input_delay {*}$core_outside -min -60 $els_inputs

@@ -72,6 +72,15 @@ proc mean {values} {
 # outputs more setup, and their hold has the memory's clock-to-output.
 set memory_lead 40.0
 
+# Largest slew at a memory gate's clock pin at SS, 10 ps under the limit
+set memory_tap_slew 65.0
+
+# Slew at a gate's clock pin, the worst of the loaded corners
+proc tap_slew {iterm} {
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    expr {[get_property $pin slew_max]}
+}
+
 proc tree_leaves {net} {
     set leaves {}
     set registers 0
@@ -165,21 +174,40 @@ foreach pin $::memory_clock_pins iterm $::memory_clock_iterms {
     }
     set launch      [mean $launches]
 
-    # Tap on the path whose arrival comes nearest the aim
+    # Tap on the path whose arrival comes nearest the aim, among the nets
+    # that still keep the gate's clock pin within the tap slew. A tap high
+    # in the tree hangs a long branch on a net that drives other branches,
+    # and its slew at SS read up to 74.3 ps against the 75 ps limit.
     set through [expr {$memory_clock - [net_arrival [lindex $path 0] fast]}]
     set aim     [expr {$launch - $memory_lead - $through}]
-    set tap     ""
+    set ranked  {}
     foreach net $path {
-        set off [expr {abs([net_arrival $net fast] - $aim)}]
-        if {$tap eq "" || $off < $tap_off} {
-            set tap $net
-            set tap_off $off
+        lappend ranked [list [expr {abs([net_arrival $net fast] - $aim)}] $net]
+    }
+    set tap      ""
+    set tap_slew 0.0
+    foreach entry [lsort -real -index 0 $ranked] {
+        set net [lindex $entry 1]
+        $iterm disconnect
+        $iterm connect $net
+        estimate_parasitics -placement
+        set slew [tap_slew $iterm]
+        if {$tap eq "" || $slew < $tap_slew} {
+            set tap      $net
+            set tap_off  [lindex $entry 0]
+            set tap_slew $slew
+        }
+        if {$slew <= $memory_tap_slew} {
+            set tap      $net
+            set tap_off  [lindex $entry 0]
+            set tap_slew $slew
+            break
         }
     }
     $iterm disconnect
     $iterm connect $tap
-    lappend tap_report [format "%-44s on %-24s launch %6.1f ps, clock pin aimed at %6.1f ps, %d levels up, FF" \
-        $pin [$tap getName] $launch [expr {[net_arrival $tap fast] + $through}] [lsearch -exact $path $tap]]
+    lappend tap_report [format "%-44s on %-24s launch %6.1f ps, clock pin aimed at %6.1f ps, %d levels up, FF, slew %5.1f ps" \
+        $pin [$tap getName] $launch [expr {[net_arrival $tap fast] + $through}] [lsearch -exact $path $tap] $tap_slew]
 }
 estimate_parasitics -placement
 foreach line $tap_report {
