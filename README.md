@@ -16,30 +16,21 @@ drawn by `flow/picture.tcl`).
 
 ## Status
 
-**Release 1.4. All three configurations are signed off.** Release 1.4 is
-the release 1.3 base layers with ECO 1 at the top: the congestion
-descriptor's severity byte now carries the codes of FC-LS-5 (0xF1 for a
-warning, 0xF7 for levels 2 and 3), made in metal only by four pin moves on
-seven nets, with no cell added, removed, resized or moved and no mask above
-M4 and V3 changed (`eco/severity/`). One `make signoff` from a fresh clone
-of commit `bf8b945`, with `build/` on an empty folder, rebuilt both
-levels of release 1.3, checked them against the committed layer digests of
-release 1.3, built the ECO and gave SIGNOFF PASS for `fpin_part` (run
-76), `fpin_top` (run 77) and `fpin_top_eco1` (run 78), and
-every one of the project's own checks of the base and of the ECO, the mask
-XOR and both hand-off constraint comparisons passed in the same run.
-`runs/27_release_1_4_signoff.rst` gives the summary lines and
-`runs/26_eco1_severity.rst` the work. The release note is
-`doc/release_1.4.rst`, the design specification's section 13 gives the rules
-of the fix, and the integration notes' section 10 what the chip owner
-replaces. Commits after `bf8b945` change only documents, run records and
-two bad-input tests of the ECO stage. Release 1.3 is commit `c1fc274` (`doc/release_1.3.rst`), release
-1.2 is commit `0ccd7dd`, release 1.1 is commit `9274686`, release 1.0 is
-commit `1a5f68b`.
+**Main is between releases.** It holds the work of release 1.5, a new base
+spin of both levels closed at 1 GHz and to be signed off at two grades on the
+same layouts (850 MHz as `fpin_part` and `fpin_top`, 1 GHz as `fpin_part_1g`
+and `fpin_top_1g`). The congestion severity codes of FC-LS-5 are now in the
+RTL. Nothing on main is signed off until the release run. The last signed-off
+release is release 1.4, commit `bf8b945`: the release 1.3 base layers with
+ECO 1 made in metal only at the top, signed off in runs 76 to 78
+(`doc/release_1.4.rst`, `runs/27_release_1_4_signoff.rst`). It builds from
+its own commit, since main no longer carries the ECO stage. Release 1.3 is
+commit `c1fc274`, release 1.2 is commit `0ccd7dd`, release 1.1 is commit
+`9274686`, release 1.0 is commit `1a5f68b`.
 
 ## Targets and results
 
-The following table gives the targets against the figures of runs 76 and 78
+The following table gives release 1.4's targets against the figures of runs 76 and 78
 (`make signoff` at `bf8b945`): the partition, unchanged since release 1.3,
 and the top with ECO 1, whose figures equal those of the rebuilt release 1.3
 top (run 77) but where the ECO rows say otherwise. "Own check" marks a
