@@ -5,6 +5,7 @@
 # it uses.
 
 .PHONY: eco-base-digest check-eco-base test-check-eco-base check-eco-masks test-check-eco-masks
+.PHONY: test-check-spares-edit-list
 
 # The layout scripts need the layout database module, which the machine's
 # Python of the EDA tools carries, so that one is taken where the environment
@@ -14,6 +15,10 @@ LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 KIT_LAYERS      = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 ECO_CHECK_DIR   = $(BUILD_DIR)/checks
 ECO_CHECK_CASES = $(PROJECT_ROOT)/tests/cases
+
+# Views of the routed top, as the ECO's layout scripts read them
+ECO_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+	asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef) $(TOP_MACRO_LEFS) $(PART_FINAL)/fpin_part.lef
 
 # $(call eco_inputs,files)
 eco_inputs = @for file in $(1); do [ -f "$$file" ] || { echo "missing input: $$file" >&2; exit 1; }; done
@@ -139,3 +144,21 @@ test-check-eco-masks:
 	@echo "mask xor failed on its bad inputs and passed the metal change, as it should"
 
 test-checks: test-check-eco-base test-check-eco-masks
+
+# ---------------------------------------------------------------------------
+# Edit list of the spare report
+# ---------------------------------------------------------------------------
+# On the partition's own list and layout, an edit list that takes a spare
+# of the list and one of a cluster that the list does not hold. The spare
+# report's macros come from tools/checks.mk.
+test-check-spares-edit-list:
+	$(call check_inputs,$(call spares_odb,fpin_part) $(call spares_list,fpin_part))
+	@mkdir -p $(SPARES_DIR)/test
+	! SPARES_USED=$(ECO_CHECK_CASES)/spares_edit_list_unknown.tsv \
+		$(call spares_run,fpin_part,$(call spares_list,fpin_part),$(SPARES_DIR)/test/edit_list.rpt)
+	@$(call check_fails,$(SPARES_DIR)/test/edit_list.rpt,^FAIL the edit list takes spare_c40_nand2. which is not a spare of the list)
+	@$(call check_fails,$(SPARES_DIR)/test/edit_list.rpt,^FAIL 1 problem$$)
+	@grep -h '^edit list\|^FAIL' $(SPARES_DIR)/test/edit_list.rpt
+	@echo "spare report failed on its bad edit list, as it should"
+
+test-checks: test-check-spares-edit-list

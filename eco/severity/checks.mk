@@ -11,7 +11,7 @@
 # stamps: the ECO's own files are the prerequisites, and the hand-off's
 # sub-make takes the base's stamps as old (-o).
 
-.PHONY: checks-eco-severity handoff-eco-severity eco-severity-spares test-check-spares-edit-list
+.PHONY: checks-eco-severity handoff-eco-severity eco-severity-spares
 
 ECO_SEVERITY_SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/fpin_top_eco1
 ECO_SEVERITY_CHECK_DIR    = $(BUILD_DIR)/checks_eco1
@@ -112,23 +112,6 @@ handoff-eco-severity: $(ECO_SEVERITY_DIR)/handoff.done
 		SIGNOFF_TOP_OUT=$(eco_severity_signoff) CHECK_DIR=$(ECO_SEVERITY_CHECK_DIR) \
 		HANDOFF_SDC_DIR=$(ECO_SEVERITY_CHECK_DIR)/handoff_sdc \
 		-o $(TOP_ROUTE_DIR)/final.done -o $(PART_ROUTE_DIR)/final.done -o $(PART_ROUTE_DIR)/views.done
-
-# ---------------------------------------------------------------------------
-# Edit list of the spare report
-# ---------------------------------------------------------------------------
-# On the partition's own list and layout, an edit list that takes a spare
-# of the list and one of a cluster that the list does not hold
-test-check-spares-edit-list:
-	$(call check_inputs,$(call spares_odb,fpin_part) $(call spares_list,fpin_part))
-	@mkdir -p $(SPARES_DIR)/test
-	! SPARES_USED=$(CHECK_CASES)/spares_edit_list_unknown.tsv \
-		$(call spares_run,fpin_part,$(call spares_list,fpin_part),$(SPARES_DIR)/test/edit_list.rpt)
-	@$(call check_fails,$(SPARES_DIR)/test/edit_list.rpt,^FAIL the edit list takes spare_c40_nand2. which is not a spare of the list)
-	@$(call check_fails,$(SPARES_DIR)/test/edit_list.rpt,^FAIL 1 problem$$)
-	@grep -h '^edit list\|^FAIL' $(SPARES_DIR)/test/edit_list.rpt
-	@echo "spare report failed on its bad edit list, as it should"
-
-test-checks: test-check-spares-edit-list
 
 # ---------------------------------------------------------------------------
 # Slack at the edited endpoints

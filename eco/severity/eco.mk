@@ -98,9 +98,6 @@ ECO_SEVERITY_WORK    = $(ECO_SEVERITY_DIR)/work
 ECO_BOTTOM_LAYER = M2
 ECO_TOP_LAYER    = M4
 
-ECO_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
-	asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef) $(TOP_MACRO_LEFS) $(PART_FINAL)/fpin_part.lef
-
 eco_scripts = $(ECO_SEVERITY)/edit.tcl $(PROJECT_ROOT)/flow/eco_wiring.py $(PROJECT_ROOT)/flow/eco_route.tcl \
 	$(PROJECT_ROOT)/flow/eco_db.tcl
 
