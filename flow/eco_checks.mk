@@ -97,9 +97,10 @@ test-check-eco-base:
 # Mask XOR
 # ---------------------------------------------------------------------------
 # The ECO's top against the base, layer by layer. A difference on a layer
-# outside the allowed list, or a layer in one file alone, fails.
+# outside the allowed list, or a layer in one file alone, fails. The ECO's
+# GDS has no default and must be given (make check-eco-masks
+# ECO_MASKS_ECO=path).
 ECO_MASKS_BASE    ?= $(TOP_FINAL)/fpin_top.gds
-ECO_MASKS_ECO     ?= $(ECO_SEVERITY_DIR)/final/fpin_top.gds
 ECO_MASKS_ALLOW   ?= M1 M2 M3 M4 V1 V2 V3
 ECO_MASKS_THREADS ?= $(FLOW_THREADS)
 ECO_MASKS_TILE    ?= 40
@@ -108,6 +109,7 @@ ECO_MASKS_DIR      = $(ECO_CHECK_DIR)/eco_masks
 mask_xor = $(LAYOUT_PYTHON) $(PROJECT_ROOT)/scripts/mask_xor.py $(addprefix --layers ,$(KIT_LAYERS))
 
 check-eco-masks:
+	@[ -n "$(strip $(ECO_MASKS_ECO))" ] || { echo "check-eco-masks needs ECO_MASKS_ECO, the GDS of the ECO's top" >&2; exit 1; }
 	$(call eco_inputs,$(ECO_MASKS_BASE) $(ECO_MASKS_ECO))
 	@mkdir -p $(ECO_MASKS_DIR)
 	@$(mask_xor) --base $(ECO_MASKS_BASE) --eco $(ECO_MASKS_ECO) --allow $(ECO_MASKS_ALLOW) \
@@ -118,9 +120,13 @@ check-eco-masks:
 # A small base layout and three copies: an extra shape on the active layer,
 # a strap on M6 and a label moved, a new M2 wire across three tile edges
 # with its via, and a shape on a layer that the base lacks. Tiles of 2 um cut
-# the new wire, so the merge of the tiles' parts is checked as well.
+# the new wire, so the merge of the tiles' parts is checked as well. The
+# check itself must also refuse to run without the ECO's GDS.
 ECO_MASKS_TEST       = $(ECO_MASKS_DIR)/test
 ECO_MASKS_TEST_ALLOW = M1 M2 M3 M4 V1 V2 V3
+# Taken when this file is read, so that make -n does not run the sub-make
+eco_masks_make := $(MAKE) --no-print-directory -f $(PROJECT_ROOT)/Makefile
+
 eco_masks_case = $(mask_xor) --base $(ECO_MASKS_TEST)/base.gds --eco $(ECO_MASKS_TEST)/$(1).gds \
 	--allow $(ECO_MASKS_TEST_ALLOW) --tile 2 --threads 2 > $(ECO_MASKS_TEST)/$(1).log 2>&1
 
@@ -140,7 +146,10 @@ test-check-eco-masks:
 		{ cat $(ECO_MASKS_TEST)/metal.log; echo "the new M2 wire is not one polygon of 0.108 um^2"; exit 1; }
 	@grep -q '^mask xor PASS: differences on allowed layers only, M2, V1$$' $(ECO_MASKS_TEST)/metal.log || \
 		{ cat $(ECO_MASKS_TEST)/metal.log; echo "the metal change did not pass as it should"; exit 1; }
-	@grep -h '^Active\|^M6\|^M2\|^V1 \|FAIL\|PASS' $(addprefix $(ECO_MASKS_TEST)/,base_layers.log new_layer.log metal.log)
+	! $(eco_masks_make) check-eco-masks ECO_MASKS_ECO= > $(ECO_MASKS_TEST)/no_eco.log 2>&1
+	@$(call eco_fails,$(ECO_MASKS_TEST)/no_eco.log,check-eco-masks needs ECO_MASKS_ECO)
+	@grep -h '^Active\|^M6\|^M2\|^V1 \|FAIL\|PASS\|needs' $(addprefix $(ECO_MASKS_TEST)/,base_layers.log new_layer.log metal.log \
+		no_eco.log)
 	@echo "mask xor failed on its bad inputs and passed the metal change, as it should"
 
 test-checks: test-check-eco-base test-check-eco-masks
