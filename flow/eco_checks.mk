@@ -5,7 +5,7 @@
 # it uses.
 
 .PHONY: eco-base-digest check-eco-base test-check-eco-base check-eco-masks test-check-eco-masks
-.PHONY: test-check-spares-edit-list
+.PHONY: test-check-eco-rule-check test-check-spares-edit-list
 
 # The layout scripts need the layout database module, which the machine's
 # Python of the EDA tools carries, so that one is taken where the environment
@@ -153,6 +153,34 @@ test-check-eco-masks:
 	@echo "mask xor failed on its bad inputs and passed the metal change, as it should"
 
 test-checks: test-check-eco-base test-check-eco-masks
+
+# ---------------------------------------------------------------------------
+# Rule check of a spliced layout
+# ---------------------------------------------------------------------------
+# The routed top's final DEF with one M2 segment of a net copied onto the
+# next net of the file, a short that flow/eco_db.tcl must stop on before it
+# writes a database. The target reads the DEF and the views alone and never
+# reaches the layout's stage stamps.
+ECO_RULE_DEF ?= $(TOP_FINAL)/fpin_top.def
+ECO_RULE_TEST = $(ECO_CHECK_DIR)/eco_rule/test
+
+test-check-eco-rule-check:
+	$(call eco_inputs,$(ECO_RULE_DEF) $(ECO_LEFS))
+	@rm -rf $(ECO_RULE_TEST)
+	@mkdir -p $(ECO_RULE_TEST)
+	$(PYTHON) $(ECO_CHECK_CASES)/eco_short_case.py $(ECO_RULE_DEF) $(ECO_RULE_TEST)/short.def --nets $(ECO_RULE_TEST)/nets.tsv
+	! ECO_LEFS='$(ECO_LEFS)' ECO_DEF=$(ECO_RULE_TEST)/short.def ECO_DRC=$(ECO_RULE_TEST)/short_drc.rpt \
+		ECO_ODB=$(ECO_RULE_TEST)/short.odb \
+		$(call layout_script,$(PROJECT_ROOT)/flow/eco_db.tcl,$(ECO_RULE_TEST)/short_db.log)
+	@$(call eco_fails,$(ECO_RULE_TEST)/short_db.log,^ECO STOP: the spliced layout has [1-9][0-9]* rule violations)
+	@read owner other < $(ECO_RULE_TEST)/nets.tsv; \
+		grep -A 1 '^violation type: Short' $(ECO_RULE_TEST)/short_drc.rpt | grep -w "net:$$owner" | grep -qw "net:$$other" || \
+		{ echo "no short of $$owner and $$other in $(ECO_RULE_TEST)/short_drc.rpt"; exit 1; }
+	@[ ! -e $(ECO_RULE_TEST)/short.odb ] || { echo "a database was written for the bad input"; exit 1; }
+	@grep '^ECO STOP' $(ECO_RULE_TEST)/short_db.log
+	@echo "ECO rule check stopped on its bad input, as it should"
+
+test-checks: test-check-eco-rule-check
 
 # ---------------------------------------------------------------------------
 # Edit list of the spare report
