@@ -549,6 +549,10 @@ repair path at work. That layout was not kept.
 10 Functional ECO 1
 ===================
 
+This section describes release 1.4, which builds from commit ``bf8b945``.
+Release 1.5 carries the fix in its RTL, so the ECO's stage and targets are
+no longer on main.
+
 10.1 Change at the descriptor stream
 ------------------------------------
 
@@ -610,9 +614,10 @@ clusters of the top and the 28 of each partition copy keeps its 13 cells
 10.3 What the chip owner replaces
 ---------------------------------
 
-The release 1.4 views come from ``make handoff-eco-severity`` into
-``build/handoff_eco1/``, with the same files and checks as section 2, from
-the ECO's layout and sign-off run 78 and the partition's run 76. The content
+The release 1.4 views come from ``make handoff-eco-severity`` at commit
+``bf8b945`` into ``build/handoff_eco1/``, with the same files and checks as
+section 2, from the ECO's layout and sign-off run 78 and the partition's run
+76. The content
 check passed, and the hand-off SDC times every port within 0.00 ps of the
 project's constraints at every corner and mode. The following table says
 which files differ from release 1.3.
@@ -681,6 +686,12 @@ except     none
 
 Its goals hold the cells added, removed, resized and moved at 0 and the nets
 rerouted at the seven of the edit list.
+
+Main keeps the parts that a later ECO of this kind reuses: the held wiring
+and splice, the branch routing and the rule check (``flow/eco_wiring.py``,
+``flow/eco_route.tcl``, ``flow/eco_db.tcl``), the layer digests and mask
+XOR of ``flow/eco_checks.mk``, and the spare report's edit list
+(``scripts/spare_report.tcl`` with ``SPARES_USED``).
 
 11 Spare cells and decap
 ========================

@@ -652,9 +652,9 @@ Commit       Change                          Reason
 ===========  ==============================  ====================================
 
 Releases 1.2 and 1.3 change no file under ``rtl/``. Release 1.4 changes
-none either: its fix of the congestion severity codes is a patch in
-``eco/severity/``, made in metal only on the release 1.3 base layers of the
-top (section 13).
+none either: its fix of the congestion severity codes was made in metal only
+on the release 1.3 base layers of the top (section 13). Release 1.5 carries
+the fix in ``rtl/fpin_desc_build.sv``.
 
 12 Spare cells and decap
 ========================
@@ -796,6 +796,12 @@ measured.
 
 13 Functional ECO 1
 ===================
+
+This section describes release 1.4, which builds from commit ``bf8b945``,
+where ``eco/severity/`` and the targets named below stand. Release 1.5 has
+the fix in its RTL and keeps only the scripts and checks that serve any
+metal-only change (``flow/eco_wiring.py``, ``flow/eco_route.tcl``,
+``flow/eco_db.tcl`` and ``flow/eco_checks.mk``).
 
 13.1 Fix
 --------

@@ -21,9 +21,9 @@ the release 1.3 base layers with ECO 1 at the top: the congestion
 descriptor's severity byte now carries the codes of FC-LS-5 (0xF1 for a
 warning, 0xF7 for levels 2 and 3), made in metal only by four pin moves on
 seven nets, with no cell added, removed, resized or moved and no mask above
-M4 and V3 changed (`eco/severity/`). One `make signoff` from a fresh clone
-of commit `bf8b945`, with `build/` on an empty folder, rebuilt both
-levels of release 1.3, checked them against the committed layer digests of
+M4 and V3 changed. One `make signoff` from a fresh clone of commit
+`bf8b945`, with `build/` on an empty folder, rebuilt both levels of release
+1.3, checked them against the committed layer digests of
 release 1.3, built the ECO and gave SIGNOFF PASS for `fpin_part` (run
 76), `fpin_top` (run 77) and `fpin_top_eco1` (run 78), and
 every one of the project's own checks of the base and of the ECO, the mask
@@ -32,8 +32,10 @@ XOR and both hand-off constraint comparisons passed in the same run.
 `runs/26_eco1_severity.rst` the work. The release note is
 `doc/release_1.4.rst`, the design specification's section 13 gives the rules
 of the fix, and the integration notes' section 10 what the chip owner
-replaces. Commits after `bf8b945` change only documents, run records and
-two bad-input tests of the ECO stage. Release 1.3 is commit `c1fc274` (`doc/release_1.3.rst`), release
+replaces. Release 1.4 builds from commit `bf8b945`, which holds the ECO's
+stage (`eco/severity/`) and its sign-off configuration. Main has since taken
+the fix into the RTL (commit `7c81100`) and no longer holds the ECO's stage.
+Release 1.3 is commit `c1fc274` (`doc/release_1.3.rst`), release
 1.2 is commit `0ccd7dd`, release 1.1 is commit `9274686`, release 1.0 is
 commit `1a5f68b`.
 
@@ -138,11 +140,11 @@ each step.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: function, coverage and mutants of the bench on the RTL and on ECO 1's patched copy, the partition through placement with its equivalence and floorplan checks, and the early constraint checks of both levels |
+| `make ci` | the test command: function, coverage and mutants of the bench on the RTL, the partition through placement with its equivalence and floorplan checks, and the early constraint checks of both levels |
 | `make` | both levels from RTL to GDS, with the post-route repair stage, the partition's views and the hand-off views of the layouts |
 | `make handoff` | the views of the layouts for chip integration in `build/handoff/`, checked |
 | `make handoff-signoff` | the hand-off's parasitics and constraints, which rest on both sign-off runs, checked and compared with the project's constraints, and the manifest of all views |
-| `make signoff` | `make`, then the whole sign-off of the partition, the top and the ECO'd top, both hand-offs and the project's own checks of the base and the ECO |
+| `make signoff` | `make`, then the whole sign-off of the partition and the top, the hand-off and the project's own checks |
 | `make checks` | the project's own checks on the built layouts |
 | `make test-checks` | each own check on the bad inputs in `tests/cases/`, where it must fail |
 | `make report-buffer-census` | every cell that the layout added to each level, by stage, repair and class of path |
@@ -151,11 +153,7 @@ each step.
 | `make report-spares` | every spare cell of both final layouts against the insertion's list, and each function's reach to the registers (part of `make checks`) |
 | `make report-decap` | decap cells, their share of the free row area and the free sites beside each spare cluster (part of `make checks`) |
 | `make spare-map` | the spare cluster maps of `doc/` from the built layouts |
-| `make eco-severity-layout` | ECO 1 on the rebuilt release 1.3 top: the base's layer digests checked, the patched copy synthesized, the pin moves, the held wiring with its new branches, and the final stage to GDS (part of `make`) |
-| `make handoff-eco-severity` | the hand-off views of the ECO'd top in `build/handoff_eco1/`, checked, with the constraints' comparison |
-| `make checks-eco-severity` | the project's own checks on the ECO'd top |
-| `make check-eco-base`, `make check-eco-masks` | the layer digests of the rebuilt base against release 1.3's, and the XOR of the ECO's GDS against the base's |
-| `make test-eco-severity-bench` | the patched bench on the release 1.3 RTL and on a half fix, where it must fail, and on the ECO's RTL, where it must pass |
+| `make check-eco-base`, `make check-eco-masks ECO_MASKS_ECO=file` | the layer digests of the rebuilt base against release 1.3's, and the XOR of an ECO's GDS against the base's |
 
 `build/` must be a link to a folder outside the checkout, for example
 `ln -s /var/cache/fpin/build build`. A stage is redone when the content of
@@ -173,7 +171,7 @@ cores.
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence programs |
 | `scripts/` | the project's own checks and layout figures |
 | `signoff/` | sign-off configurations and limits |
-| `eco/` | ECO 1's patches, edit script and make fragments, and the layer digests of release 1.3 |
+| `eco/` | the layer digests of release 1.3, against which a metal-only ECO's base is checked |
 | `doc/` | specifications, review, integration notes and release note |
 | `runs/` | the runs table and a record of each run that decided something |
 | `tests/cases/` | inputs that the project's checks were seen to fail on |
