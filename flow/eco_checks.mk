@@ -5,6 +5,7 @@
 # it uses.
 
 .PHONY: eco-base-digest check-eco-base test-check-eco-base check-eco-masks test-check-eco-masks
+.PHONY: test-check-eco-rule-check test-check-spares-edit-list
 
 # The layout scripts need the layout database module, which the machine's
 # Python of the EDA tools carries, so that one is taken where the environment
@@ -14,6 +15,10 @@ LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 KIT_LAYERS      = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 ECO_CHECK_DIR   = $(BUILD_DIR)/checks
 ECO_CHECK_CASES = $(PROJECT_ROOT)/tests/cases
+
+# Views of the routed top, as the ECO's layout scripts read them
+ECO_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+	asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef) $(TOP_MACRO_LEFS) $(PART_FINAL)/fpin_part.lef
 
 # $(call eco_inputs,files)
 eco_inputs = @for file in $(1); do [ -f "$$file" ] || { echo "missing input: $$file" >&2; exit 1; }; done
@@ -92,9 +97,10 @@ test-check-eco-base:
 # Mask XOR
 # ---------------------------------------------------------------------------
 # The ECO's top against the base, layer by layer. A difference on a layer
-# outside the allowed list, or a layer in one file alone, fails.
+# outside the allowed list, or a layer in one file alone, fails. The ECO's
+# GDS has no default and must be given (make check-eco-masks
+# ECO_MASKS_ECO=path).
 ECO_MASKS_BASE    ?= $(TOP_FINAL)/fpin_top.gds
-ECO_MASKS_ECO     ?= $(ECO_SEVERITY_DIR)/final/fpin_top.gds
 ECO_MASKS_ALLOW   ?= M1 M2 M3 M4 V1 V2 V3
 ECO_MASKS_THREADS ?= $(FLOW_THREADS)
 ECO_MASKS_TILE    ?= 40
@@ -103,6 +109,7 @@ ECO_MASKS_DIR      = $(ECO_CHECK_DIR)/eco_masks
 mask_xor = $(LAYOUT_PYTHON) $(PROJECT_ROOT)/scripts/mask_xor.py $(addprefix --layers ,$(KIT_LAYERS))
 
 check-eco-masks:
+	@[ -n "$(strip $(ECO_MASKS_ECO))" ] || { echo "check-eco-masks needs ECO_MASKS_ECO, the GDS of the ECO's top" >&2; exit 1; }
 	$(call eco_inputs,$(ECO_MASKS_BASE) $(ECO_MASKS_ECO))
 	@mkdir -p $(ECO_MASKS_DIR)
 	@$(mask_xor) --base $(ECO_MASKS_BASE) --eco $(ECO_MASKS_ECO) --allow $(ECO_MASKS_ALLOW) \
@@ -113,9 +120,13 @@ check-eco-masks:
 # A small base layout and three copies: an extra shape on the active layer,
 # a strap on M6 and a label moved, a new M2 wire across three tile edges
 # with its via, and a shape on a layer that the base lacks. Tiles of 2 um cut
-# the new wire, so the merge of the tiles' parts is checked as well.
+# the new wire, so the merge of the tiles' parts is checked as well. The
+# check itself must also refuse to run without the ECO's GDS.
 ECO_MASKS_TEST       = $(ECO_MASKS_DIR)/test
 ECO_MASKS_TEST_ALLOW = M1 M2 M3 M4 V1 V2 V3
+# Taken when this file is read, so that make -n does not run the sub-make
+eco_masks_make := $(MAKE) --no-print-directory -f $(PROJECT_ROOT)/Makefile
+
 eco_masks_case = $(mask_xor) --base $(ECO_MASKS_TEST)/base.gds --eco $(ECO_MASKS_TEST)/$(1).gds \
 	--allow $(ECO_MASKS_TEST_ALLOW) --tile 2 --threads 2 > $(ECO_MASKS_TEST)/$(1).log 2>&1
 
@@ -135,7 +146,56 @@ test-check-eco-masks:
 		{ cat $(ECO_MASKS_TEST)/metal.log; echo "the new M2 wire is not one polygon of 0.108 um^2"; exit 1; }
 	@grep -q '^mask xor PASS: differences on allowed layers only, M2, V1$$' $(ECO_MASKS_TEST)/metal.log || \
 		{ cat $(ECO_MASKS_TEST)/metal.log; echo "the metal change did not pass as it should"; exit 1; }
-	@grep -h '^Active\|^M6\|^M2\|^V1 \|FAIL\|PASS' $(addprefix $(ECO_MASKS_TEST)/,base_layers.log new_layer.log metal.log)
+	! $(eco_masks_make) check-eco-masks ECO_MASKS_ECO= > $(ECO_MASKS_TEST)/no_eco.log 2>&1
+	@$(call eco_fails,$(ECO_MASKS_TEST)/no_eco.log,check-eco-masks needs ECO_MASKS_ECO)
+	@grep -h '^Active\|^M6\|^M2\|^V1 \|FAIL\|PASS\|needs' $(addprefix $(ECO_MASKS_TEST)/,base_layers.log new_layer.log metal.log \
+		no_eco.log)
 	@echo "mask xor failed on its bad inputs and passed the metal change, as it should"
 
 test-checks: test-check-eco-base test-check-eco-masks
+
+# ---------------------------------------------------------------------------
+# Rule check of a spliced layout
+# ---------------------------------------------------------------------------
+# The routed top's final DEF with one M2 segment of a net copied onto the
+# next net of the file, a short that flow/eco_db.tcl must stop on before it
+# writes a database. The target reads the DEF and the views alone and never
+# reaches the layout's stage stamps.
+ECO_RULE_DEF ?= $(TOP_FINAL)/fpin_top.def
+ECO_RULE_TEST = $(ECO_CHECK_DIR)/eco_rule/test
+
+test-check-eco-rule-check:
+	$(call eco_inputs,$(ECO_RULE_DEF) $(ECO_LEFS))
+	@rm -rf $(ECO_RULE_TEST)
+	@mkdir -p $(ECO_RULE_TEST)
+	$(PYTHON) $(ECO_CHECK_CASES)/eco_short_case.py $(ECO_RULE_DEF) $(ECO_RULE_TEST)/short.def --nets $(ECO_RULE_TEST)/nets.tsv
+	! ECO_LEFS='$(ECO_LEFS)' ECO_DEF=$(ECO_RULE_TEST)/short.def ECO_DRC=$(ECO_RULE_TEST)/short_drc.rpt \
+		ECO_ODB=$(ECO_RULE_TEST)/short.odb \
+		$(call layout_script,$(PROJECT_ROOT)/flow/eco_db.tcl,$(ECO_RULE_TEST)/short_db.log)
+	@$(call eco_fails,$(ECO_RULE_TEST)/short_db.log,^ECO STOP: the spliced layout has [1-9][0-9]* rule violations)
+	@read owner other < $(ECO_RULE_TEST)/nets.tsv; \
+		grep -A 1 '^violation type: Short' $(ECO_RULE_TEST)/short_drc.rpt | grep -w "net:$$owner" | grep -qw "net:$$other" || \
+		{ echo "no short of $$owner and $$other in $(ECO_RULE_TEST)/short_drc.rpt"; exit 1; }
+	@[ ! -e $(ECO_RULE_TEST)/short.odb ] || { echo "a database was written for the bad input"; exit 1; }
+	@grep '^ECO STOP' $(ECO_RULE_TEST)/short_db.log
+	@echo "ECO rule check stopped on its bad input, as it should"
+
+test-checks: test-check-eco-rule-check
+
+# ---------------------------------------------------------------------------
+# Edit list of the spare report
+# ---------------------------------------------------------------------------
+# On the partition's own list and layout, an edit list that takes a spare
+# of the list and one of a cluster that the list does not hold. The spare
+# report's macros come from tools/checks.mk.
+test-check-spares-edit-list:
+	$(call check_inputs,$(call spares_odb,fpin_part) $(call spares_list,fpin_part))
+	@mkdir -p $(SPARES_DIR)/test
+	! SPARES_USED=$(ECO_CHECK_CASES)/spares_edit_list_unknown.tsv \
+		$(call spares_run,fpin_part,$(call spares_list,fpin_part),$(SPARES_DIR)/test/edit_list.rpt)
+	@$(call check_fails,$(SPARES_DIR)/test/edit_list.rpt,^FAIL the edit list takes spare_c40_nand2. which is not a spare of the list)
+	@$(call check_fails,$(SPARES_DIR)/test/edit_list.rpt,^FAIL 1 problem$$)
+	@grep -h '^edit list\|^FAIL' $(SPARES_DIR)/test/edit_list.rpt
+	@echo "spare report failed on its bad edit list, as it should"
+
+test-checks: test-check-spares-edit-list

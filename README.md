@@ -129,11 +129,11 @@ each step.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: function, coverage and mutants of the bench on the RTL and on ECO 1's patched copy, the partition through placement with its equivalence and floorplan checks, and the early constraint checks of both levels |
+| `make ci` | the test command: function, coverage and mutants of the bench on the RTL, the partition through placement with its equivalence and floorplan checks, and the early constraint checks of both levels |
 | `make` | both levels from RTL to GDS, with the post-route repair stage, the partition's views and the hand-off views of the layouts |
 | `make handoff` | the views of the layouts for chip integration in `build/handoff/`, checked |
 | `make handoff-signoff` | the hand-off's parasitics and constraints, which rest on both sign-off runs, checked and compared with the project's constraints, and the manifest of all views |
-| `make signoff` | `make`, then the whole sign-off of the partition, the top and the ECO'd top, both hand-offs and the project's own checks of the base and the ECO |
+| `make signoff` | `make`, then the whole sign-off of the partition and the top, the hand-off and the project's own checks |
 | `make checks` | the project's own checks on the built layouts |
 | `make test-checks` | each own check on the bad inputs in `tests/cases/`, where it must fail |
 | `make report-buffer-census` | every cell that the layout added to each level, by stage, repair and class of path |
@@ -142,11 +142,7 @@ each step.
 | `make report-spares` | every spare cell of both final layouts against the insertion's list, and each function's reach to the registers (part of `make checks`) |
 | `make report-decap` | decap cells, their share of the free row area and the free sites beside each spare cluster (part of `make checks`) |
 | `make spare-map` | the spare cluster maps of `doc/` from the built layouts |
-| `make eco-severity-layout` | ECO 1 on the rebuilt release 1.3 top: the base's layer digests checked, the patched copy synthesized, the pin moves, the held wiring with its new branches, and the final stage to GDS (part of `make`) |
-| `make handoff-eco-severity` | the hand-off views of the ECO'd top in `build/handoff_eco1/`, checked, with the constraints' comparison |
-| `make checks-eco-severity` | the project's own checks on the ECO'd top |
-| `make check-eco-base`, `make check-eco-masks` | the layer digests of the rebuilt base against release 1.3's, and the XOR of the ECO's GDS against the base's |
-| `make test-eco-severity-bench` | the patched bench on the release 1.3 RTL and on a half fix, where it must fail, and on the ECO's RTL, where it must pass |
+| `make check-eco-base`, `make check-eco-masks ECO_MASKS_ECO=file` | the layer digests of the rebuilt base against release 1.3's, and the XOR of an ECO's GDS against the base's |
 
 `build/` must be a link to a folder outside the checkout, for example
 `ln -s /var/cache/fpin/build build`. A stage is redone when the content of
@@ -164,7 +160,7 @@ cores.
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence programs |
 | `scripts/` | the project's own checks and layout figures |
 | `signoff/` | sign-off configurations and limits |
-| `eco/` | ECO 1's patches, edit script and make fragments, and the layer digests of release 1.3 |
+| `eco/` | the layer digests of release 1.3, against which a metal-only ECO's base is checked |
 | `doc/` | specifications, review, integration notes and release note |
 | `runs/` | the runs table and a record of each run that decided something |
 | `tests/cases/` | inputs that the project's checks were seen to fail on |
