@@ -25,10 +25,12 @@ all: check-part equiv-part picture-part check-top picture-top corridor-top hando
 # ---------------------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------------------
-# Function of both levels, with coverage and mutants on the top's bench,
-# which drives every partition copy; the partition through placement with
-# its equivalence, floorplan and early constraint checks; and the top's
-# early checks on its synthesized netlist.
+# Function of both levels once, since both grades share the RTL and the
+# bench, with coverage and mutants on the top's bench, which drives every
+# partition copy; the partition through placement at 1 GHz with its
+# equivalence, floorplan and early constraint checks; and the early checks
+# of all four configurations, the partition's on its placed DEF and the
+# top's on its synthesized netlist.
 ci: ci-function ci-flow ci-early
 
 ci-function:
@@ -39,18 +41,23 @@ ci-flow: check-part equiv-part test-check-floorplan
 
 ci-early: repair-part synth-top
 	$(SIGNOFF) run signoff/fpin_part.toml -j $(SIGNOFF_JOBS) --early $(PART_DEF) --out $(BUILD_DIR)/signoff/early_part
+	$(SIGNOFF) run signoff/fpin_part_1g.toml -j $(SIGNOFF_JOBS) --early $(PART_DEF) --out $(BUILD_DIR)/signoff/early_part_1g
 	$(SIGNOFF) run signoff/fpin_top.toml -j $(SIGNOFF_JOBS) --early $(TOP_NETLIST) --out $(BUILD_DIR)/signoff/early_top
+	$(SIGNOFF) run signoff/fpin_top_1g.toml -j $(SIGNOFF_JOBS) --early $(TOP_NETLIST) --out $(BUILD_DIR)/signoff/early_top_1g
 
 # ---------------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------------
-# Both levels from a clean checkout to GDS, the sign-off of each, partition
-# first, the hand-off views that rest on sign-off's parasitics, then the
-# project's own checks. Every part runs, and any failure fails the target.
+# Both levels from a clean checkout to GDS once, the sign-off of each at
+# both grades, each partition before its top, the hand-off views that rest
+# on sign-off's parasitics, then the project's own checks. Every part runs,
+# and any failure fails the target.
 signoff: all
 	status=0; \
 	$(SIGNOFF) run signoff/fpin_part.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run signoff/fpin_part_1g.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(SIGNOFF) run signoff/fpin_top.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run signoff/fpin_top_1g.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) --no-print-directory handoff-signoff || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
