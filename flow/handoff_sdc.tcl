@@ -136,6 +136,80 @@ proc commands_of {file} {
 }
 set commands [commands_of $raw]
 
+# ---------------------------------------------------------------------------
+# Functional reference registers
+# ---------------------------------------------------------------------------
+# The constraints may take a spare flop, whose clock pin a metal fix can
+# move. Such a clock takes instead the functional register whose arrival
+# lies nearest the mean at every corner, with the mean over all of its
+# registers as before.
+if {[info commands ::clock_arrival::sinks] eq ""} {
+    error "the sign-off helper has no ::clock_arrival::sinks here, so the registers can't be measured"
+}
+
+proc instance_of {pin} {
+    string range $pin 0 [expr {[string last / $pin] - 1}]
+}
+
+proc is_spare {pin} {
+    regexp -- $::env(SDC_SPARE_MARK) [instance_of $pin]
+}
+
+set reference_pattern {\-clock \[get_clocks \{?([^\s\}\]]+)\}?\].*-reference_pin \[get_pins \{([^\}]+)\}\]}
+set taken [dict create]
+foreach command $commands {
+    if {[regexp $reference_pattern $command -> clock pin]} {
+        dict set taken $clock $pin 1
+    }
+}
+set moves [dict create]
+dict for {clock pins} $taken {
+    if {[dict size $pins] != 1} {
+        error "$clock has [dict size $pins] reference registers in the constraints: [dict keys $pins]"
+    }
+    set pin [lindex [dict keys $pins] 0]
+    if {![is_spare $pin]} {
+        continue
+    }
+    set gaps [dict create]
+    dict for {corner latencies} [::clock_arrival::sinks $clock] {
+        set mean [::clock_arrival::mean $latencies]
+        dict for {sink time} $latencies {
+            set name [get_full_name $sink]
+            if {![is_spare $name]} {
+                dict lappend gaps $name [expr {abs($time - $mean)}]
+            }
+        }
+    }
+    if {![dict size $gaps]} {
+        error "$clock reaches no functional register to count its port delays from"
+    }
+    set ranked [lmap {name values} $gaps {list [tcl::mathfunc::max {*}$values] $name}]
+    set functional [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 1]
+    dict set moves $clock [list $pin $functional]
+    set commands [lmap command $commands {
+        string map [list "-reference_pin \[get_pins \{$pin\}\]" "-reference_pin \[get_pins \{$functional\}\]"] $command
+    }]
+    say "$clock: the constraints take the spare flop $pin, the hand-off the functional register $functional"
+}
+
+# Ports whose delays count from a register that moved, and the clock's
+# own port, whose slack the timer takes from every path of the clock. The
+# timer credits the clock path that a port's register shares with the
+# reference, so these ports time otherwise than by the constraints.
+set moved_ports [dict create]
+foreach command $commands {
+    if {[regexp {^set_(?:input|output)_delay .*-clock \[get_clocks \{?([^\s\}\]]+)\}?\].* \[get_ports \{?([^\}\]]+\]?)\}?\]$} \
+            $command -> clock port] && [dict exists $moves $clock]} {
+        dict set moved_ports $port 1
+    }
+}
+foreach clock [dict keys $moves] {
+    foreach source [get_property [get_clocks $clock] sources] {
+        dict set moved_ports [get_full_name $source] 1
+    }
+}
+
 # What the written form loses or ties to one corner is stated again:
 #   the library of one corner in set_driving_cell is left out;
 #   a design derate without a type is set on cells and nets, as the
@@ -193,9 +267,6 @@ close $out
 # Reference registers and their spread
 # ---------------------------------------------------------------------------
 # Each corner alone would take the register nearest its own mean
-if {[info commands ::clock_arrival::sinks] eq ""} {
-    error "the sign-off helper has no ::clock_arrival::sinks here, so the spread can't be measured"
-}
 set handle [open $::env(SDC_OUT)]
 set written [read $handle]
 close $handle
@@ -211,6 +282,9 @@ foreach clock [lsort [dict keys $references]] {
         error "$clock has [llength $pins] reference registers: $pins"
     }
     set common [lindex $pins 0]
+    if {[is_spare $common]} {
+        error "the reference register of $clock, $common, is a spare flop"
+    }
     dict for {corner latencies} [::clock_arrival::sinks $clock] {
         set mean [::clock_arrival::mean $latencies]
         set times [dict create]
@@ -242,22 +316,33 @@ set lost   [lmap command $before {expr {$command in $after ? [continue] : $comma
 set gained [lmap command $after {expr {$command in $before ? [continue] : $command}}]
 say "read back: [llength $before] constraints as written, [llength $lost] missing and [llength $gained] new"
 set read_back [port_slacks]
-set worst 0.0
+set worst   {0.0 ""}
+set shifted {0.0 ""}
 set faults {}
 dict for {port values} $sourced {
     foreach side {setup hold} mine $values theirs [dict get $read_back $port] {
         if {($mine eq "") != ($theirs eq "")} {
             lappend faults "$port $side"
-        } elseif {$mine ne "" && abs($theirs - $mine) > abs($worst)} {
-            set worst [expr {$theirs - $mine}]
+            continue
+        } elseif {$mine eq ""} {
+            continue
+        }
+        set kind [expr {[dict exists $moved_ports $port] ? "shifted" : "worst"}]
+        if {abs($theirs - $mine) > abs([lindex [set $kind] 0])} {
+            set $kind [list [expr {$theirs - $mine}] "$port $side"]
         }
     }
 }
-say [format "read back: worst port slack difference %+.3f ps over %d ports" $worst [dict size $sourced]]
+say [format "read back: worst port slack difference %+.3f ps over %d ports%s" [lindex $worst 0] \
+    [expr {[dict size $sourced] - [dict size $moved_ports]}] [expr {[lindex $worst 1] eq "" ? "" : ", at [lindex $worst 1]"}]]
+if {[dict size $moves]} {
+    say [format "read back: %d ports count from a functional register in place of a spare, slack changed by up to %+.3f ps at %s" \
+        [dict size $moved_ports] {*}$shifted]
+}
 close $report
 if {[llength $lost] || [llength $gained]} {
     error "the timer holds other constraints from the plain SDC: missing [lrange $lost 0 2], new [lrange $gained 0 2]"
 }
-if {[llength $faults] || abs($worst) > 0.01} {
+if {[llength $faults] || abs([lindex $worst 0]) > 0.01} {
     error "the plain SDC times differently: [llength $faults] port checks on one side only [lrange $faults 0 4]"
 }

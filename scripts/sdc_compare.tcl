@@ -119,18 +119,22 @@ proc port_slacks {mode} {
     return $found
 }
 
-# {clock pins}: the reference pins of each clock's port delays
-proc references {file} {
-    set found [dict create]
-    set handle [open $file]
-    foreach line [split [read $handle] \n] {
-        if {[regexp {\-clock \[get_clocks (\{[^\}]+\}|[^\s\]]+)\].*-reference_pin \[get_pins (\{[^\}]+\}|[^\s\]]+)\]} \
-                 $line -> clock pin]} {
-            dict lappend found [string trim $clock "{}"] [string trim $pin "{}"]
+# Reference registers of port delays, read and moved
+source [file join [file dirname [info script]] sdc_references.tcl]
+
+proc is_spare {pin} {
+    regexp -- $::env(COMPARE_SPARE_MARK) [string range $pin 0 [expr {[string last / $pin] - 1}]]
+}
+
+# A spare flop's clock pin can move in a metal fix, so the hand-off must
+# count its port delays from functional registers
+set handoff_references [sdc_references $::env(COMPARE_HANDOFF)]
+dict for {clock pins} $handoff_references {
+    foreach pin $pins {
+        if {[is_spare $pin]} {
+            fail "$clock counts from the spare flop $pin in the hand-off SDC"
         }
     }
-    close $handle
-    return [dict map {clock pins} $found {lsort -unique $pins}]
 }
 
 # ---------------------------------------------------------------------------
@@ -138,8 +142,9 @@ proc references {file} {
 # ---------------------------------------------------------------------------
 # The project's constraints are sourced as sign-off reads them. With every
 # corner loaded, at_mean_arrival resolves one register for each clock, as
-# the hand-off writer did. Sign-off's own constraints of one corner, as it
-# wrote them after sourcing, keep the register that it took there.
+# the hand-off writer did before it replaced a spare flop by a functional
+# register. Sign-off's own constraints of one corner, as it wrote them after
+# sourcing, keep the register that it took there.
 # The parasitics are read again after either, because the timer keeps each
 # net's reduced model from the first arrival asked for, which a later
 # set_load does not reach.
@@ -168,8 +173,40 @@ if {$signoff} {
 }
 set own_sdc [file rootname $report]_constraints.sdc
 write_sdc -digits 6 $own_sdc
-set own_references [references $own_sdc]
+set own_references [sdc_references $own_sdc]
 set own [port_slacks default]
+
+# Where the project's constraints take a spare flop and the hand-off a
+# functional register, the hand-off must hold the project's constraints with
+# that register in place of the spare, command for command as the timer
+# writes them. The ports that count from it, and the clock's own port, are
+# then timed otherwise, since the timer credits the clock path that a port's
+# register shares with the reference, so their slack change is reported, not
+# judged.
+set moves [dict create]
+set moved_ports [dict create]
+if {!$signoff} {
+    dict for {clock pins} $own_references {
+        if {[llength $pins] == 1 && [is_spare [lindex $pins 0]] && [dict exists $handoff_references $clock]} {
+            set theirs [dict get $handoff_references $clock]
+            if {[llength $theirs] == 1 && ![is_spare [lindex $theirs 0]]} {
+                dict set moves $clock [lindex $theirs 0]
+            }
+        }
+    }
+}
+if {[dict size $moves]} {
+    set stem [file rootname $report]_functional
+    write_sdc -digits 3 $stem.written.sdc
+    if {[catch {move_in_file $stem.written.sdc $moves $stem.moved.sdc} moved]} {
+        give_up "cannot move the project's port delays off the spare flops: $moved"
+    }
+    set moved_ports [ports_of_clocks $stem.written.sdc [dict keys $moves]]
+    dict for {clock registers} $moved {
+        say "$clock: the project's constraints take the spare flop [lindex $registers 0],\
+            the hand-off [lindex $registers 1], for [dict size $moved_ports] ports"
+    }
+}
 
 # Sign-off's own report of the output ports' slacks, in ns, which this
 # timer need not repeat on the same constraints
@@ -225,8 +262,16 @@ if {[catch {
 } message]} {
     give_up "cannot read [file tail $::env(COMPARE_HANDOFF)]: $message"
 }
-set handoff_references [references $::env(COMPARE_HANDOFF)]
 set written [port_slacks handoff]
+if {[dict size $moves]} {
+    write_sdc -digits 3 $stem.handoff.sdc
+    set difference [command_difference $stem.moved.sdc $stem.handoff.sdc]
+    if {$difference eq ""} {
+        say "the hand-off holds the project's constraints with the functional reference registers, command for command"
+    } else {
+        fail "the hand-off holds other constraints than the project's with the functional reference registers: $difference"
+    }
+}
 if {$signoff} {
     against_report "its own constraints" $own
     against_report "the hand-off" $written
@@ -242,6 +287,9 @@ foreach clock [lsort [dict keys [dict merge $own_references $handoff_references]
         say [format "reference %-8s %s in sign-off, %s in the hand-off" $clock [join $ours] [join $theirs]]
     } elseif {[llength $ours] == 1 && $ours eq $theirs} {
         say [format "reference %-8s %s in both" $clock [lindex $ours 0]]
+    } elseif {[llength $ours] == 1 && [llength $theirs] == 1 && [is_spare [lindex $ours 0]] \
+            && ![is_spare [lindex $theirs 0]]} {
+        say [format "reference %-8s %s here, a spare flop, and %s in the hand-off" $clock [lindex $ours 0] [lindex $theirs 0]]
     } else {
         fail "$clock has the reference registers {[join $ours]} here and {[join $theirs]} in the hand-off SDC"
     }
@@ -258,6 +306,7 @@ proc compare {corner} {
     set count [dict create setup 0 hold 0]
     set over {}
     set one_way {}
+    set ::shifted {0 ""}
     dict for {port corners} $::own {
         set others [expr {[dict exists $::written $port $corner] ? [dict get $::written $port $corner] : {"" ""}}]
         foreach side {setup hold} mine [dict get $corners $corner] theirs $others {
@@ -266,6 +315,12 @@ proc compare {corner} {
                 continue
             }
             if {$mine eq ""} {
+                continue
+            }
+            if {[dict exists $::moved_ports $port]} {
+                if {abs($theirs - $mine) > abs([lindex $::shifted 0])} {
+                    set ::shifted [list [expr {$theirs - $mine}] "$port $side"]
+                }
                 continue
             }
             dict incr count $side
@@ -319,6 +374,11 @@ foreach corner $corners {
         say [format "%-5s %-2s %-5s %s worst difference %+6.2f ps%s, %d of %d over %s ps" $label $corner $side $name \
             $difference [expr {$port eq "" ? "" : " at $port"}] [llength [lsearch -all -inline $over "* $side"]] \
             [dict get $count $side] $limit]
+    }
+    if {[dict size $moved_ports]} {
+        say [format "%-5s %-2s %d ports from the functional register in place of the spare: slack change up to %+.2f ps%s" \
+            $label $corner [dict size $moved_ports] [lindex $shifted 0] \
+            [expr {[lindex $shifted 1] eq "" ? "" : " at [lindex $shifted 1]"}]]
     }
     if {[dict get $count setup] + [dict get $count hold] == 0} {
         fail "nothing is timed at $corner"
