@@ -78,6 +78,30 @@ if {$::env(FLAT_PROPAGATED)} {
 read_sdc $::env(FLAT_SDC)
 say "read constraints $::env(FLAT_SDC)"
 
+# Read flat, the constraints take the register nearest the mean of both
+# levels. The port budgets are moved to the hand-off's reference registers,
+# which the chip times them from, in a new mode.
+if {[info exists ::env(FLAT_HANDOFF_SDC)] && $::env(FLAT_HANDOFF_SDC) ne ""} {
+    source [file join [file dirname [info script]] sdc_references.tcl]
+    set moves [dict create]
+    dict for {clock pins} [sdc_references $::env(FLAT_HANDOFF_SDC)] {
+        if {[llength $pins] != 1} {
+            give_up "$::env(FLAT_HANDOFF_SDC) names [llength $pins] reference registers for $clock"
+        }
+        dict set moves $clock [lindex $pins 0]
+    }
+    if {![dict size $moves]} {
+        give_up "$::env(FLAT_HANDOFF_SDC) names no reference register"
+    }
+    if {[catch {move_references $moves handoff_references $report} moved]} {
+        give_up "cannot count the port budgets from the hand-off's reference registers: $moved"
+    }
+    dict for {clock registers} $moved {
+        say "port budgets of $clock from [lindex $registers 1] of $::env(FLAT_HANDOFF_SDC),\
+            read flat from [lindex $registers 0]"
+    }
+}
+
 # The top's constraints derate only its own macros. The histogram macros of
 # the partitions have a typical view alone too, so they get the same 10%.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]

@@ -121,12 +121,40 @@ if {[dict size $sinks] == 0} {
     fail "no register clock pin has a clock"
 }
 
+# The bar is a share of the period that the grade's constraints give
 set bars [dict create]
 dict for {clock values} $sinks {
     lassign [spread $values] count mean low high
     set period [get_property [get_clocks $clock] period]
-    dict set bars $clock [list $mean [expr {max($::env(SKEW_SHARE) * $period, $::env(SKEW_LEAST_PS))}]]
-    say [format "clock %-9s %6d sinks  insertion mean %6.1f  min %6.1f  max %6.1f ps" $clock $count $mean $low $high]
+    dict set bars $clock [expr {max($::env(SKEW_SHARE) * $period, $::env(SKEW_LEAST_PS))}]
+    say [format "clock %-9s %6d sinks  insertion mean %6.1f  min %6.1f  max %6.1f ps, period %.1f ps, bar %.1f ps" \
+             $clock $count $mean $low $high $period [dict get $bars $clock]]
+}
+
+# ---------------------------------------------------------------------------
+# Reference registers of the hand-off
+# ---------------------------------------------------------------------------
+# The hand-off's port delays count from the clock's arrival at one register,
+# so each block copy's port registers are held to that arrival here
+set references [dict create]
+if {$::env(SKEW_BLOCK) ne ""} {
+    source [file join [file dirname [info script]] sdc_references.tcl]
+    set named [sdc_references $::env(SKEW_HANDOFF_SDC)]
+    foreach clock [dict keys $bars] {
+        set pins [expr {[dict exists $named $clock] ? [dict get $named $clock] : {}}]
+        if {[llength $pins] != 1} {
+            fail "$::env(SKEW_HANDOFF_SDC) names [llength $pins] reference registers for $clock[expr {[llength $pins] ? ": $pins" : ""}]"
+            continue
+        }
+        set pin [get_pins -quiet [lindex $pins 0]]
+        if {[llength $pin] != 1} {
+            fail "reference register [lindex $pins 0] of $clock is not a pin of this layout"
+            continue
+        }
+        dict set references $clock [list [lindex $pins 0] [arrival $pin]]
+        say [format "clock %-9s reference %s at %.1f ps, from %s" $clock [lindex $pins 0] [arrival $pin] \
+                 $::env(SKEW_HANDOFF_SDC)]
+    }
 }
 
 # ---------------------------------------------------------------------------
@@ -191,11 +219,16 @@ foreach group $::env(SKEW_GROUPS) {
             fail "[get_full_name $cell]: its own run gives no insertion for $group on $clock"
             continue
         }
+        if {![dict exists $references $clock]} {
+            fail "[get_full_name $cell]: no reference register for $clock"
+            continue
+        }
         set effective [expr {[arrival $pin] + [dict get $inside $group,$clock]}]
-        lassign [dict get $bars $clock] mean bar
-        set apart [expr {abs($effective - $mean)}]
-        set line [format "ports %-6s %-9s %-8s at pin %6.1f + inside %6.1f = %6.1f ps, %5.1f from the mean %6.1f (at most %.1f)" \
-                      $group $clock [get_full_name $cell] [arrival $pin] [dict get $inside $group,$clock] $effective $apart $mean $bar]
+        set bar [dict get $bars $clock]
+        lassign [dict get $references $clock] reference at
+        set apart [expr {abs($effective - $at)}]
+        set line [format "ports %-6s %-9s %-8s at pin %6.1f + inside %6.1f = %6.1f ps, %5.1f from the reference %6.1f (at most %.1f)" \
+                      $group $clock [get_full_name $cell] [arrival $pin] [dict get $inside $group,$clock] $effective $apart $at $bar]
         if {$apart <= $bar} {
             say "PASS $line"
         } else {
