@@ -6,6 +6,7 @@ set level  $::env(SLEW_LEVEL)
 set mode   $::env(SLEW_MODE)
 set corner $::env(SLEW_CORNER)
 set report $::env(SLEW_REPORT)
+set margin $::env(SLEW_MARGIN_PS)
 
 file mkdir [file dirname $report]
 set summary [open $report w]
@@ -85,7 +86,8 @@ foreach clock [all_clocks] {
         continue
     }
     lappend clocks $name
-    say [format "clock %-9s limit %6.1f ps on the clock path" $name [dict get $limits $name]]
+    say [format "clock %-9s limit %6.1f ps on the clock path, each pin held to %.1f ps" $name [dict get $limits $name] \
+        [expr {[dict get $limits $name] - $margin}]]
 }
 if {[llength [all_clocks]] == 0} {
     give_up "no clock in $::env(SLEW_SDC)"
@@ -236,8 +238,10 @@ if {[llength $bare]} {
 # ---------------------------------------------------------------------------
 # Slew at every pin
 # ---------------------------------------------------------------------------
+# Every pin must stay the margin under its limit, so that a small change of
+# the tree or its parasitics after this check cannot reach the limit
 set details [open [file rootname $report].pins w]
-puts $details [format "%-8s %-9s %8s %8s  %s" kind clock "slew ps" "limit ps" pin]
+puts $details [format "%-8s %-9s %8s %8s  %s" kind clock "slew ps" "held ps" pin]
 set worst [dict create]
 set over  0
 set worst_pin ""
@@ -250,7 +254,7 @@ dict for {name entry} $tree_pins {
         continue
     }
     set slew [expr {max($rise, $fall)}]
-    set limit [tcl::mathfunc::min {*}[lmap clock $pin_clocks {dict get $limits $clock}]]
+    set limit [expr {[tcl::mathfunc::min {*}[lmap clock $pin_clocks {dict get $limits $clock}]] - $margin}]
     set clock [lindex $pin_clocks 0]
     puts $details [format "%-8s %-9s %8.1f %8.1f  %s%s" $kind $clock $slew $limit $name \
         [expr {$slew > $limit ? "  OVER" : ""}]]
@@ -275,25 +279,26 @@ dict for {name entry} $tree_pins {
 close $details
 
 say ""
-say [format "%-9s %-8s %6s %9s %9s  %s" clock kind pins "worst ps" "limit ps" "worst pin"]
+say [format "%-9s %-8s %6s %9s %9s  %s" clock kind pins "worst ps" "held ps" "worst pin"]
 foreach clock $clocks {
     foreach kind {source buffer gate logic register macro block} {
         if {![dict exists $worst "$clock $kind"]} {
             continue
         }
         lassign [dict get $worst "$clock $kind"] count high high_pin
-        set limit [dict get $limits $clock]
+        set limit [expr {[dict get $limits $clock] - $margin}]
         say [format "%-9s %-8s %6d %9.1f %9.1f  %s%s" $clock $kind $count $high $limit $high_pin \
             [expr {$high > $limit ? "  OVER" : ""}]]
     }
 }
 say ""
-say "[dict size $tree_pins] clock tree pins, $over over the limit, listed in [file rootname $report].pins"
+say [format "%d clock tree pins, %d over the limit less %.1f ps, listed in %s" [dict size $tree_pins] $over $margin \
+    [file rootname $report].pins]
 if {$worst_pin ne ""} {
-    say [format "worst against its limit: %.1f ps of %.1f ps at %s" $worst_slew $worst_limit $worst_pin]
+    say [format "worst against its limit less the margin: %.1f ps of %.1f ps at %s" $worst_slew $worst_limit $worst_pin]
 }
 if {$over} {
-    fail "$over clock tree pins over the limit"
+    fail "$over clock tree pins over the limit less the margin"
 }
 
 say [expr {$failed ? "FAIL" : "PASS"}]
