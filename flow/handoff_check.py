@@ -48,11 +48,11 @@ MACHINE_PATH = re.compile(r"(?<![\w.\-/\\])/(?:opt|work|var|home|tmp|root|usr|et
                           r"[^\s\"'{}\[\];,)]*")
 
 
-def check_paths(checks, path, found=None):
+def check_paths(checks, path, found=None, name=None):
     if found is None:
         found = MACHINE_PATH.findall(read(path))
-    checks.result(not found, f"{file_name(path)}: " + (f"{len(found)} paths of the build machine, e.g. {found[0]}"
-                                                 if found else "no path of the build machine"))
+    checks.result(not found, f"{name or file_name(path)}: " + (f"{len(found)} paths of the build machine, e.g. {found[0]}"
+                                                         if found else "no path of the build machine"))
 
 
 # ---------------------------------------------------------------------------
@@ -391,8 +391,8 @@ def check_gds(checks, args):
 # Netlists, parasitics and constraints
 # ---------------------------------------------------------------------------
 def check_netlists(checks, args):
-    top = os.path.join(args.folder, f"{args.top}.v")
-    block = os.path.join(args.folder, f"{args.block}.v")
+    top = os.path.join(args.netlist_folder, f"{args.top}.v")
+    block = os.path.join(args.netlist_folder, f"{args.block}.v")
     ports = netlist_ports(top, args.top)
     checks.result(bool(ports), f"{file_name(top)} defines module {args.top} with {len(ports)} port bits")
     check_paths(checks, top)
@@ -478,21 +478,58 @@ def check_plain_sdc(checks, path, text):
                                                  if found else "no variable substitution"))
 
 
+# Port delays count from one register for each clock. A spare flop's clock
+# pin can move in a metal fix, so that register must be a functional one.
+REFERENCE = re.compile(r"-clock \[get_clocks \{?([^\s}\]]+)\}?\][^\n]*-reference_pin \[get_pins (?:\{([^}]+)\}|([^\s\]]+))\]")
+
+
+def check_references(checks, args, path, text):
+    found = {}
+    for clock, braced, bare in REFERENCE.findall(text):
+        found.setdefault(clock, set()).add(braced or bare)
+    for clock in args.clocks:
+        pins = sorted(found.get(clock, ()))
+        if not checks.result(len(pins) <= 1, f"{file_name(path)}: {clock} counts from one register"
+                             + (f", not from {len(pins)}: {pins[:3]}" if len(pins) > 1 else "")):
+            continue
+        if not pins:
+            checks.note(f"{file_name(path)}: {clock} has no reference register")
+            continue
+        instance = pins[0].rpartition("/")[0]
+        checks.result(args.spare_mark is None or not re.search(args.spare_mark, instance),
+                      f"{file_name(path)}: reference register of {clock} {pins[0]}"
+                      + (", a spare flop" if args.spare_mark and re.search(args.spare_mark, instance) else ""))
+
+
 def check_constraints(checks, args):
     for mode in args.modes:
         path = os.path.join(args.folder, f"{args.top}_{mode}.sdc")
         if not checks.result(os.path.exists(path), f"{file_name(path)} is handed off"):
             continue
         text = read(path)
-        clocks = set(re.findall(r"create_clock\s+-name\s+(\S+)", text))
-        checks.result(set(args.clocks) <= clocks, f"{file_name(path)} creates {sorted(clocks)}")
+        clocks = {}
+        for line in re.findall(r"^\s*create_clock\s.*$", text, re.M):
+            name = re.search(r"-name\s+(\S+)", line)
+            period = re.search(r"-period\s+(\S+)", line)
+            if name:
+                clocks[name.group(1)] = period.group(1) if period else "not given"
+        checks.result(set(args.clocks) <= set(clocks), f"{file_name(path)} creates {sorted(clocks)}")
+        checks.note(f"{file_name(path)}: " + ", ".join(f"{clock} period {period}" for clock, period in sorted(clocks.items())))
         check_plain_sdc(checks, path, text)
+        check_references(checks, args, path, text)
         check_paths(checks, path, MACHINE_PATH.findall(text))
+
+
+# A grade's constraints source the file of the other grade beside them,
+# which counts as part of them here
+SOURCED_BESIDE = re.compile(r"^\s*source\s+\[file join \[file dirname \[info script\]\] (\S+)\]", re.M)
 
 
 def check_view_constraints(checks, args):
     for path in args.view_sdc:
         text = read(path)
+        for name in SOURCED_BESIDE.findall(text):
+            text += read(os.path.join(os.path.dirname(path), name))
         checks.result("set_driving_cell" not in text and "create_clock" in text,
                       f"{os.path.basename(path)}, from which the views were written, has clocks and no driving cell")
 
@@ -503,8 +540,9 @@ def check_manifest(checks, args):
     if not checks.result(os.path.exists(path), f"{file_name(path)} is handed off"):
         return
     check_paths(checks, path)
-    for report in sorted(glob.glob(os.path.join(args.folder, "check*.txt"))):
-        check_paths(checks, report)
+    for report in sorted(glob.glob(os.path.join(args.folder, "check*.txt"))
+                         + glob.glob(os.path.join(args.folder, "*", "check*.txt"))):
+        check_paths(checks, report, name=os.path.relpath(report, args.folder))
 
 
 VIEWS = ["lef", "liberty", "gds", "spef", "sdc", "manifest"]
@@ -513,6 +551,7 @@ VIEWS = ["lef", "liberty", "gds", "spef", "sdc", "manifest"]
 def main():
     parser = argparse.ArgumentParser(description="Check the hand-off views of a hardened top")
     parser.add_argument("--folder", required=True)
+    parser.add_argument("--netlist-folder", help="the folder of the netlists, if not --folder")
     parser.add_argument("--top", required=True)
     parser.add_argument("--block", required=True)
     parser.add_argument("--block-count", type=int, required=True)
@@ -530,9 +569,11 @@ def main():
     parser.add_argument("--setup-only", nargs="*", default=[], help="MODE:PATTERN")
     parser.add_argument("--hold-only", nargs="*", default=[], help="MODE:PATTERN")
     parser.add_argument("--view-sdc", nargs="*", default=[])
+    parser.add_argument("--spare-mark", help="regular expression that a spare cell's instance name matches")
     parser.add_argument("--views", nargs="+", default=VIEWS, choices=VIEWS,
                         help="views to check besides the netlists, which give the ports")
     args = parser.parse_args()
+    args.netlist_folder = args.netlist_folder or args.folder
 
     checks = Checks()
     try:
