@@ -1,7 +1,8 @@
 # ---------------------------------------------------------------------------
 # checks.mk  The project's own checks beside sign-off
 # ---------------------------------------------------------------------------
-# Included after flow/flow.mk, whose library lists and build folders it uses.
+# Included after flow/flow.mk, flow/backend.mk and flow/handoff.mk, whose
+# library lists, build folders, sign-off runs and hand-off files it uses.
 
 PROJECT_ROOT ?= $(abspath .)
 BUILD_DIR    ?= $(PROJECT_ROOT)/build
@@ -9,10 +10,36 @@ FLOW_HOME    ?= /opt/orfs/flow
 PYTHON       ?= python3
 SIM_EXE      ?= poppy
 PNR_EXE      ?= /usr/local/bin/laypnr
-CHECK_DIR    ?= $(BUILD_DIR)/checks
 CHECK_CASES  = $(PROJECT_ROOT)/tests/cases
 
-.PHONY: checks test-checks
+# ---------------------------------------------------------------------------
+# Grade
+# ---------------------------------------------------------------------------
+# The checks run at one grade, 850 (MHz) or 1g. The grade gives the
+# functional constraints, the sign-off runs, the hand-off SDC and the check
+# folder. The layouts, the shift constraints and the partition's views serve
+# both grades.
+CHECK_GRADE  ?= 850
+check_suffix_850 =
+check_suffix_1g  = _1g
+CHECK_SUFFIX = $(if $(filter 850 1g,$(CHECK_GRADE)),$(check_suffix_$(CHECK_GRADE)),\
+	$(error CHECK_GRADE is 850 or 1g, not $(CHECK_GRADE)))
+CHECK_DIR    ?= $(BUILD_DIR)/checks$(CHECK_SUFFIX)
+
+check_part_run_850 = $(SIGNOFF_PART_OUT)
+check_top_run_850  = $(SIGNOFF_TOP_OUT)
+check_part_run_1g  = $(SIGNOFF_PART_1G_OUT)
+check_top_run_1g   = $(SIGNOFF_TOP_1G_OUT)
+CHECK_PART_RUN     = $(check_part_run_$(CHECK_GRADE))
+CHECK_TOP_RUN      = $(check_top_run_$(CHECK_GRADE))
+
+# $(call check_sdc,level,mode): the project's constraints of a mode at the grade
+check_sdc = $(PROJECT_ROOT)/constraints/$(1)_$(2)$(if $(filter func,$(2)),$(CHECK_SUFFIX)).sdc
+
+# $(call check_handoff_sdc,mode): the hand-off SDC of a mode at the grade
+check_handoff_sdc = $(call handoff_sdc_file,$(CHECK_GRADE),$(1))
+
+.PHONY: checks checks-1g test-checks
 .PHONY: check-reset-rtl check-reset-netlist test-check-reset
 .PHONY: check-scan-part check-scan-top test-check-scan
 .PHONY: check-clock-gating test-check-clock-gating
@@ -22,8 +49,28 @@ CHECK_CASES  = $(PROJECT_ROOT)/tests/cases
 .PHONY: report-memory-clocks report-buffer-census test-check-buffer-census report-hold-drift test-check-hold-drift
 .PHONY: report-decap test-check-decap report-spares test-check-spares
 
-checks: check-reset-rtl check-reset-netlist check-scan-part check-scan-top check-clock-gating check-vt check-ir-sum \
+CHECK_LIST = check-reset-rtl check-reset-netlist check-scan-part check-scan-top check-clock-gating check-vt check-ir-sum \
 	check-channels check-skew check-flat check-clock-slew check-handoff-sdc report-decap report-spares
+
+checks: $(CHECK_LIST)
+
+# The same list at 1 GHz, one sub-make a check so that each runs and any
+# failure fails the target. A single check runs at 1 GHz as its name with
+# -1g added, such as check-skew-1g.
+checks-1g:
+	@passed=; failed=; for check in $(CHECK_LIST); do \
+		echo "== $$check, 1 GHz"; \
+		if $(MAKE) --no-print-directory $$check CHECK_GRADE=1g; then passed="$$passed $$check"; \
+		else failed="$$failed $$check"; fi; \
+	done; \
+	echo "1 GHz checks passed:$${passed:- none}"; echo "1 GHz checks failed:$${failed:- none}"; [ -z "$$failed" ]
+
+check-%-1g:
+	$(MAKE) --no-print-directory check-$* CHECK_GRADE=1g
+
+report-%-1g:
+	$(MAKE) --no-print-directory report-$* CHECK_GRADE=1g
+
 test-checks: test-check-reset test-check-scan test-check-clock-gating test-check-vt test-check-ir-sum \
 	test-check-channels test-check-skew test-check-flat test-check-clock-slew test-check-handoff-sdc \
 	test-check-buffer-census test-check-hold-drift test-check-decap test-check-spares
@@ -228,8 +275,8 @@ test-check-vt:
 
 # Static IR drop of the partition and the top added per rail, at most 3%
 IR_LIMIT       = 3.0
-IR_PART_REPORT ?= $(BUILD_DIR)/signoff/fpin_part/report.json
-IR_TOP_REPORT  ?= $(BUILD_DIR)/signoff/fpin_top/report.json
+IR_PART_REPORT ?= $(CHECK_PART_RUN)/report.json
+IR_TOP_REPORT  ?= $(CHECK_TOP_RUN)/report.json
 
 # $(call check_ir_sum,block report,top report)
 check_ir_sum = $(PYTHON) $(PROJECT_ROOT)/scripts/ir_sum.py --block $(1) --top $(2) --block-name fpin_part --limit $(IR_LIMIT)
@@ -279,8 +326,6 @@ test-check-channels:
 # and parasitics, extracted when it is routed and estimated from placement
 # before. Clocks are ideal until both levels have their trees.
 FLAT_DIR          = $(CHECK_DIR)/flat
-SIGNOFF_PART_OUT  ?= $(BUILD_DIR)/signoff/fpin_part
-SIGNOFF_TOP_OUT   ?= $(BUILD_DIR)/signoff/fpin_top
 FLAT_MODES        = func shift
 FLAT_CORNERS      = slow fast
 FLAT_INSTANCES    = u_part0 u_part1 u_part2 u_part3
@@ -303,8 +348,8 @@ check_latest_odb = $(firstword $(wildcard $(addprefix $(BUILD_DIR)/$(1)/route/re
 FLAT_PART_ODB     ?= $(call check_latest_odb,fpin_part)
 FLAT_TOP_ODB      ?= $(call check_latest_odb,fpin_top)
 
-FLAT_PART_SOURCE  ?= $(if $(wildcard $(SIGNOFF_PART_OUT)/layout/final.v),signoff,database)
-FLAT_TOP_SOURCE   ?= $(if $(wildcard $(SIGNOFF_TOP_OUT)/layout/final.v),signoff,database)
+FLAT_PART_SOURCE  ?= $(if $(wildcard $(CHECK_PART_RUN)/layout/final.v),signoff,database)
+FLAT_TOP_SOURCE   ?= $(if $(wildcard $(CHECK_TOP_RUN)/layout/final.v),signoff,database)
 FLAT_PARASITICS   = partition $(FLAT_PART_SOURCE), top $(FLAT_TOP_SOURCE)
 
 # A level has its tree once sign-off has run on it, or past placement
@@ -327,8 +372,8 @@ FLAT_SPEF_fast    ?= FF
 # $(call check_level_spef,level,source,corner)
 check_level_netlist = $(if $(filter signoff,$(2)),$(SIGNOFF_$(1)_OUT)/layout/final.v,$(FLAT_DIR)/$(1).v)
 check_level_spef    = $(if $(filter signoff,$(2)),$(SIGNOFF_$(1)_OUT)/parasitics/$(FLAT_SPEF_$(strip $(3))).spef,$(FLAT_DIR)/$(1).spef)
-SIGNOFF_fpin_part_OUT = $(SIGNOFF_PART_OUT)
-SIGNOFF_fpin_top_OUT  = $(SIGNOFF_TOP_OUT)
+SIGNOFF_fpin_part_OUT = $(CHECK_PART_RUN)
+SIGNOFF_fpin_top_OUT  = $(CHECK_TOP_RUN)
 
 FLAT_PART_NETLIST = $(call check_level_netlist,fpin_part,$(FLAT_PART_SOURCE))
 FLAT_TOP_NETLIST  = $(call check_level_netlist,fpin_top,$(FLAT_TOP_SOURCE))
@@ -341,8 +386,13 @@ check_level_parasitics = LEVEL_ODB=$(strip $(1)) LEVEL_LIBS='$(2)' LEVEL_SPEF=$(
 	$(PNR_EXE) -exit -no_init -threads $(FLAT_THREADS) $(PROJECT_ROOT)/scripts/level_parasitics.tcl > $(5) 2>&1 \
 	|| { tail -n 20 $(5); exit 1; }
 
+# With the top's sign-off run and both trees, the port budgets count from
+# the hand-off's reference register of each clock, as the chip times them
+flat_handoff_sdc = $(if $(filter 1,$(FLAT_PROPAGATED)),$(if $(filter signoff,$(FLAT_TOP_SOURCE)),$(call check_handoff_sdc,$(1))))
+
 flat-inputs:
 	@mkdir -p $(FLAT_DIR)
+	$(call check_inputs,$(foreach mode,$(FLAT_MODES),$(call flat_handoff_sdc,$(mode))))
 ifeq ($(FLAT_PART_SOURCE),signoff)
 	$(call check_inputs,$(FLAT_PART_NETLIST) $(foreach corner,$(FLAT_CORNERS),$(call check_flat_part_spef,$(corner))))
 else
@@ -364,6 +414,7 @@ check_flat_run = FLAT_MODE=$(strip $(1)) FLAT_CORNER=$(strip $(2)) FLAT_SDC=$(st
 	FLAT_NETLISTS='$(FLAT_PART_NETLIST) $(FLAT_TOP_NETLIST)' \
 	FLAT_TOP_SPEF=$(call check_flat_top_spef,$(strip $(2))) FLAT_BLOCK_SPEF=$(strip $(4)) FLAT_BLOCK_INSTANCES='$(FLAT_INSTANCES)' \
 	FLAT_PROPAGATED=$(FLAT_PROPAGATED) FLAT_PARASITICS='$(FLAT_PARASITICS)' FLAT_HOLD_FLOOR_PS=$(FLAT_HOLD_FLOOR) \
+	FLAT_HANDOFF_SDC=$(call flat_handoff_sdc,$(strip $(1))) \
 	FLAT_REPORT=$(strip $(5)) \
 	$(FLAT_EXE) -exit -no_init -threads $(FLAT_THREADS) $(PROJECT_ROOT)/scripts/flat_timing.tcl > $(5).log 2>&1
 
@@ -377,7 +428,7 @@ check_flat_one = mkdir -p $(dir $(5)); $(call check_flat_run,$(1),$(2),$(3),$(4)
 check-flat: flat-inputs
 	@echo "flat timing with parasitics of the $(FLAT_PARASITICS)"
 	@failed=0; $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call check_flat_one,$(mode),$(corner),\
-		$(PROJECT_ROOT)/constraints/fpin_top_$(mode).sdc,$(call check_flat_part_spef,$(corner)),$(FLAT_DIR)/$(mode)/$(corner).rpt))) \
+		$(call check_sdc,fpin_top,$(mode)),$(call check_flat_part_spef,$(corner)),$(FLAT_DIR)/$(mode)/$(corner).rpt))) \
 	exit $$failed
 
 # Setup uncertainty beyond the slack, hold uncertainty that leaves half the
@@ -407,13 +458,16 @@ test-check-flat: flat-inputs
 # Clock insertion at port registers
 # ---------------------------------------------------------------------------
 # Each partition copy's port registers are clocked at its pin and then the
-# partition's own insertion later. That sum is held to the top's mean arrival
-# with the bar that sign-off sets for each level alone: 5% of the period, at
-# least 30 ps. Both levels need a built tree, or the check fails.
+# partition's own insertion later. That sum is held to the clock's arrival at
+# the reference register of the grade's hand-off SDC, from which the port
+# budgets count, with the bar that sign-off sets for each level alone: 5% of
+# the period of the grade's constraints, at least 30 ps. Both levels need a
+# built tree, or the check fails.
 SKEW_DIR      = $(CHECK_DIR)/skew
 SKEW_PART_ODB ?= $(FLAT_PART_ODB)
 SKEW_TOP_ODB  ?= $(FLAT_TOP_ODB)
 SKEW_BAR      = SKEW_SHARE=0.05 SKEW_LEAST_PS=30
+SKEW_HANDOFF  ?= $(call check_handoff_sdc,func)
 
 # $(call check_port_skew,layout settings,libraries,sdc,groups,block settings,report)
 check_port_skew = $(strip $(1)) SKEW_LIBS='$(2)' SKEW_SDC=$(strip $(3)) SKEW_GROUPS='$(4)' $(strip $(5)) $(SKEW_BAR) \
@@ -427,37 +481,52 @@ check_port_skew = $(strip $(1)) SKEW_LIBS='$(2)' SKEW_SDC=$(strip $(3)) SKEW_GRO
 check_skew_levels = $(call check_port_skew,SKEW_ODB=$(SKEW_PART_ODB),$(FLAT_LIBS_$(1)),$(PROJECT_ROOT)/constraints/fpin_part_view.sdc,\
 		ll csr ntf rst,SKEW_BLOCK=,$(SKEW_DIR)/fpin_part_$(1).rpt) && \
 	$(call check_port_skew,SKEW_ODB=$(SKEW_TOP_ODB),$(FLAT_LIBS_$(1)) $(CHECK_PART_VIEWS)/fpin_part_$(1).lib,\
-		$(PROJECT_ROOT)/constraints/fpin_top_func.sdc,ll els axi rst,\
-		SKEW_BLOCK=fpin_part SKEW_BLOCK_FIGURES=$(SKEW_DIR)/fpin_part_$(1).figures,$(SKEW_DIR)/fpin_top_$(1).rpt)
+		$(call check_sdc,fpin_top,func),ll els axi rst,SKEW_BLOCK=fpin_part \
+		SKEW_BLOCK_FIGURES=$(SKEW_DIR)/fpin_part_$(1).figures SKEW_HANDOFF_SDC=$(SKEW_HANDOFF),$(SKEW_DIR)/fpin_top_$(1).rpt)
 
 check-skew:
-	$(call check_inputs,$(SKEW_PART_ODB) $(SKEW_TOP_ODB) $(CHECK_PART_VIEWS)/fpin_part_slow.lib $(CHECK_PART_VIEWS)/fpin_part_fast.lib)
+	$(call check_inputs,$(SKEW_PART_ODB) $(SKEW_TOP_ODB) $(CHECK_PART_VIEWS)/fpin_part_slow.lib $(CHECK_PART_VIEWS)/fpin_part_fast.lib \
+		$(SKEW_HANDOFF))
 	@mkdir -p $(SKEW_DIR)
-	@echo "partition $(SKEW_PART_ODB), top $(SKEW_TOP_ODB)"
+	@echo "partition $(SKEW_PART_ODB), top $(SKEW_TOP_ODB), reference registers of $(SKEW_HANDOFF)"
 	@failed=0; ( $(call check_skew_levels,slow) ) || failed=1; ( $(call check_skew_levels,fast) ) || failed=1; exit $$failed
 
-# A clock port on the flops themselves, and a block copy whose own insertion
-# puts its port registers far after the top's mean
+# A clock port on the flops themselves, a block copy whose own insertion
+# puts its port registers far after the reference register, the same block
+# timed from a hand-off SDC without a reference register, and a block copy
+# 54 ps after it, which passes the bar at 850 MHz and fails it at 1 GHz
+SKEW_CASE_LEFS = SKEW_LEFS='$(CHECK_KIT_LEFS)/asap7_tech_1x_201209.lef $(CHECK_KIT_LEFS)/asap7sc7p5t_28_R_1x_220121a.lef \
+	$(CHECK_CASES)/skew_block.lef'
+
+# $(call skew_block_case,sdc,figures,hand-off sdc,report)
+skew_block_case = $(call check_port_skew,SKEW_DEF=$(CHECK_CASES)/skew_block_late.def $(SKEW_CASE_LEFS),\
+	$(FLAT_LIBS_slow) $(CHECK_CASES)/skew_block.lib,$(CHECK_CASES)/$(1),ll,SKEW_BLOCK=fpin_part \
+	SKEW_BLOCK_FIGURES=$(CHECK_CASES)/$(2) SKEW_HANDOFF_SDC=$(CHECK_CASES)/$(3),$(SKEW_DIR)/test/$(4))
+
 test-check-skew:
 	@mkdir -p $(SKEW_DIR)/test
 	! $(call check_port_skew,SKEW_DEF=$(CHECK_CASES)/skew_no_tree.def SKEW_LEFS='$(CHECK_KIT_LEFS)/asap7_tech_1x_201209.lef \
 		$(CHECK_KIT_LEFS)/asap7sc7p5t_28_R_1x_220121a.lef',$(FLAT_LIBS_slow),$(CHECK_CASES)/skew_no_tree.sdc,ll,SKEW_BLOCK=,\
 		$(SKEW_DIR)/test/no_tree.rpt)
 	@$(call check_fails,$(SKEW_DIR)/test/no_tree.rpt,no clock tree: clk_core drives 3)
-	! $(call check_port_skew,SKEW_DEF=$(CHECK_CASES)/skew_block_late.def SKEW_LEFS='$(CHECK_KIT_LEFS)/asap7_tech_1x_201209.lef \
-		$(CHECK_KIT_LEFS)/asap7sc7p5t_28_R_1x_220121a.lef $(CHECK_CASES)/skew_block.lef',$(FLAT_LIBS_slow) $(CHECK_CASES)/skew_block.lib,\
-		$(CHECK_CASES)/skew_block.sdc,ll,SKEW_BLOCK=fpin_part SKEW_BLOCK_FIGURES=$(CHECK_CASES)/skew_block_late.figures,\
-		$(SKEW_DIR)/test/block_late.rpt)
-	@$(call check_fails,$(SKEW_DIR)/test/block_late.rpt,FAIL ports ll .*u_part0 .*from the mean)
+	! $(call skew_block_case,skew_block.sdc,skew_block_late.figures,skew_block_handoff.sdc,block_late.rpt)
+	@$(call check_fails,$(SKEW_DIR)/test/block_late.rpt,FAIL ports ll .*u_part0 .*from the reference .*(at most 58.8))
+	! $(call skew_block_case,skew_block.sdc,skew_block_late.figures,skew_block.sdc,no_reference.rpt)
+	@$(call check_fails,$(SKEW_DIR)/test/no_reference.rpt,FAIL .*skew_block.sdc names 0 reference registers for clk_core)
+	$(call skew_block_case,skew_block.sdc,skew_block_near.figures,skew_block_handoff.sdc,near_850.rpt)
+	! $(call skew_block_case,skew_block_1g.sdc,skew_block_near.figures,skew_block_handoff.sdc,near_1g.rpt)
+	@$(call check_fails,$(SKEW_DIR)/test/near_1g.rpt,FAIL ports ll .*u_part0 .* 5[0-9]\.[0-9] from the reference .*(at most 50.0))
 	@echo "port skew failed on each of its bad inputs, as it should"
 
 # ---------------------------------------------------------------------------
 # Clock tree slew
 # ---------------------------------------------------------------------------
 # Every pin of each level's final tree against the clock-path limit of each
-# mode's constraints, one corner and mode a session. The kit has one set of
-# RC rules, so the flow's extraction serves every corner.
+# mode's constraints at the grade, one corner and mode a session. The kit has
+# one set of RC rules, so the flow's extraction serves every corner. Each pin
+# must stay the margin under the limit.
 SLEW_DIR        = $(CHECK_DIR)/clock_slew
+SLEW_MARGIN     = 5
 SLEW_MODES      = func shift
 SLEW_CORNERS    = slow typical fast
 SLEW_SDC_DIR    ?= $(PROJECT_ROOT)/constraints
@@ -475,7 +544,7 @@ SLEW_ODB_fpin_top   = $(SLEW_TOP_ODB)
 
 # $(call check_slew_run,level,mode,corner,sdc,parasitics,report)
 check_slew_run = SLEW_LEVEL=$(1) SLEW_MODE=$(2) SLEW_CORNER=$(3) SLEW_SDC=$(strip $(4)) SLEW_ODB=$(SLEW_ODB_$(1)) \
-	SLEW_SPEF=$(strip $(5)) SLEW_LIBS='$(call slew_libs_$(1),$(3))' SLEW_REPORT=$(strip $(6)) \
+	SLEW_SPEF=$(strip $(5)) SLEW_LIBS='$(call slew_libs_$(1),$(3))' SLEW_REPORT=$(strip $(6)) SLEW_MARGIN_PS=$(SLEW_MARGIN) \
 	$(PNR_EXE) -exit -no_init -threads $(FLAT_THREADS) $(PROJECT_ROOT)/scripts/clock_slew.tcl > $(strip $(6:.rpt=.log)) 2>&1
 
 # $(call check_slew_one,level,mode,corner,sdc,parasitics,report): one run,
@@ -488,18 +557,28 @@ check-clock-slew:
 	$(call check_inputs,$(SLEW_PART_ODB) $(SLEW_PART_ODB:.odb=.spef) $(SLEW_TOP_ODB) $(SLEW_TOP_ODB:.odb=.spef) \
 		$(foreach corner,$(SLEW_CORNERS),$(CHECK_PART_VIEWS)/fpin_part_$(corner).lib))
 	@failed=0; $(foreach level,fpin_part fpin_top,$(foreach mode,$(SLEW_MODES),$(foreach corner,$(SLEW_CORNERS),\
-		$(call check_slew_one,$(level),$(mode),$(corner),$(SLEW_SDC_DIR)/$(level)_$(mode).sdc,$(SLEW_ODB_$(level):.odb=.spef),\
+		$(call check_slew_one,$(level),$(mode),$(corner),$(SLEW_SDC_DIR)/$(notdir $(call check_sdc,$(level),$(mode))),\
+		$(SLEW_ODB_$(level):.odb=.spef),\
 		$(SLEW_DIR)/$(level)/$(mode)_$(corner).rpt)))) \
 	exit $$failed
 
-# A limit below the built tree, constraints without a limit, a clock with
-# no source, and a tree read without its parasitics, all on the partition
+# A limit below the built tree, a limit above the worst pin by half the
+# margin, constraints without a limit, a clock with no source, and a tree
+# read without its parasitics, all on the partition. The limit inside the
+# margin is written from the worst pin of a first run.
 test-check-clock-slew:
 	$(call check_inputs,$(SLEW_PART_ODB) $(SLEW_PART_ODB:.odb=.spef))
 	@mkdir -p $(SLEW_DIR)/test
 	! $(call check_slew_run,fpin_part,func,slow,$(CHECK_CASES)/clock_slew_tight.sdc,$(SLEW_PART_ODB:.odb=.spef),\
 		$(SLEW_DIR)/test/tight.rpt)
 	@$(call check_fails,$(SLEW_DIR)/test/tight.rpt,FAIL [0-9]* clock tree pins over the limit)
+	-$(call check_slew_run,fpin_part,func,slow,$(SLEW_SDC_DIR)/fpin_part_func.sdc,$(SLEW_PART_ODB:.odb=.spef),\
+		$(SLEW_DIR)/test/margin_reference.rpt)
+	$(PYTHON) $(CHECK_CASES)/clock_slew_margin.py $(SLEW_SDC_DIR)/fpin_part_func.sdc $(SLEW_DIR)/test/margin_reference.rpt \
+		$(SLEW_DIR)/test/margin.sdc --margin $(SLEW_MARGIN)
+	! $(call check_slew_run,fpin_part,func,slow,$(SLEW_DIR)/test/margin.sdc,$(SLEW_PART_ODB:.odb=.spef),\
+		$(SLEW_DIR)/test/margin.rpt)
+	@$(call check_fails,$(SLEW_DIR)/test/margin.rpt,FAIL [0-9]* clock tree pins over the limit less the margin)
 	! $(call check_slew_run,fpin_part,func,slow,$(CHECK_CASES)/clock_slew_no_limit.sdc,$(SLEW_PART_ODB:.odb=.spef),\
 		$(SLEW_DIR)/test/no_limit.rpt)
 	@$(call check_fails,$(SLEW_DIR)/test/no_limit.rpt,FAIL clock clk_core has no clock-path slew limit)
@@ -509,8 +588,8 @@ test-check-clock-slew:
 	! $(call check_slew_run,fpin_part,func,slow,$(SLEW_SDC_DIR)/fpin_part_func.sdc,$(CHECK_CASES)/flat_empty.spef,\
 		$(SLEW_DIR)/test/no_parasitics.rpt)
 	@$(call check_fails,$(SLEW_DIR)/test/no_parasitics.rpt,FAIL [0-9]* tree drivers have no parasitics)
-	@grep -h -m 3 'FAIL' $(SLEW_DIR)/test/tight.rpt $(SLEW_DIR)/test/no_limit.rpt $(SLEW_DIR)/test/no_source.rpt \
-		$(SLEW_DIR)/test/no_parasitics.rpt
+	@grep -h -m 3 'FAIL' $(SLEW_DIR)/test/tight.rpt $(SLEW_DIR)/test/margin.rpt $(SLEW_DIR)/test/no_limit.rpt \
+		$(SLEW_DIR)/test/no_source.rpt $(SLEW_DIR)/test/no_parasitics.rpt
 	@echo "clock slew failed on each of its bad inputs, as it should"
 
 # ---------------------------------------------------------------------------
@@ -532,7 +611,7 @@ report-memory-clocks:
 	@$(foreach level,fpin_part fpin_top,$(foreach corner,$(MEMORY_CORNERS),\
 		MEMORY_CORNER=$(corner) MEMORY_LIBS='$(call memory_libs_$(level),$(corner))' \
 		MEMORY_ODB=$(call memory_odb,$(level)) MEMORY_SPEF=$(patsubst %.odb,%.spef,$(call memory_odb,$(level))) \
-		MEMORY_SDC=$(PROJECT_ROOT)/constraints/$(level)_func.sdc \
+		MEMORY_SDC=$(call check_sdc,$(level),func) \
 		$(PNR_EXE) -exit -no_init -threads $(FLAT_THREADS) $(PROJECT_ROOT)/scripts/memory_clocks.tcl \
 		> $(MEMORY_DIR)/$(level)_$(corner).log 2>&1 || { tail -n 20 $(MEMORY_DIR)/$(level)_$(corner).log; exit 1; }; \
 		grep -A 40 '^memory clocks' $(MEMORY_DIR)/$(level)_$(corner).log;))
@@ -609,8 +688,8 @@ DRIFT_WINDOW = 20
 drift_libs_fpin_part = $(FLAT_LIBS_fast)
 drift_libs_fpin_top  = $(FLAT_LIBS_fast) $(DRIFT_BUILD)/fpin_part/final/fpin_part_fast.lib
 drift_results = $(DRIFT_BUILD)/$(1)/route/results/asap7/$(1)/base
-drift_spef_fpin_part = $(SIGNOFF_PART_OUT)/parasitics/FF.spef
-drift_spef_fpin_top  = $(SIGNOFF_TOP_OUT)/parasitics/FF.spef
+drift_spef_fpin_part = $(CHECK_PART_RUN)/parasitics/FF.spef
+drift_spef_fpin_top  = $(CHECK_TOP_RUN)/parasitics/FF.spef
 
 # $(call drift_run,level,model,database,name,more settings)
 drift_run = HOLD_LIBS='$(drift_libs_$(1))' HOLD_SDC=$(PROJECT_ROOT)/constraints/$(1)_flow.sdc \
@@ -730,14 +809,16 @@ test-check-spares:
 # ---------------------------------------------------------------------------
 # Hand-off SDC against the project's
 # ---------------------------------------------------------------------------
-# On sign-off's own layout and parasitics of the top, with the partition's
-# views that its report lists, one session for each mode loads the three
-# corners and times every port by the project's SDC, sourced as sign-off
-# reads it, then by the hand-off SDC. Both must name the same reference
-# registers and give every port's setup and hold slack within the limit at
-# every corner. One session for each mode and corner then times sign-off's
-# own constraints of that corner against the hand-off SDC, which only
-# reports how far the common reference register moves the slacks.
+# On the grade's sign-off layout and parasitics of the top, with the
+# partition's views that its report lists, one session for each mode loads
+# the three corners and times every port by the project's SDC of the grade,
+# sourced as sign-off reads it, then by the grade's hand-off SDC. Both must
+# name the same reference registers, except that a spare flop of the
+# project's SDC is a functional register in the hand-off's, which never
+# counts from a spare. Every port's setup and hold slack must agree within
+# the limit at every corner. One session for each mode and corner then times
+# sign-off's own constraints of that corner against the hand-off SDC, which
+# only reports how far the common reference register moves the slacks.
 HANDOFF_SDC_DIR     = $(CHECK_DIR)/handoff_sdc
 HANDOFF_SDC_MODES   = func shift
 HANDOFF_SDC_CORNERS = SS TT FF
@@ -745,14 +826,14 @@ HANDOFF_SDC_LIMIT   = 1
 HANDOFF_SDC_LIBS_SS = $(SS_LIBS) $(CHECK_MACRO_LIBS)
 HANDOFF_SDC_LIBS_TT = $(TT_LIBS) $(CHECK_MACRO_LIBS)
 HANDOFF_SDC_LIBS_FF = $(FF_LIBS) $(CHECK_MACRO_LIBS)
-HANDOFF_SDC_INPUTS  = $(SIGNOFF_TOP_OUT)/report.json $(SIGNOFF_TOP_OUT)/layout/final.odb $(SIGNOFF_TOP_OUT)/layout/final.def \
-	$(foreach corner,$(HANDOFF_SDC_CORNERS),$(SIGNOFF_TOP_OUT)/parasitics/$(corner).spef) \
+HANDOFF_SDC_INPUTS  = $(CHECK_TOP_RUN)/report.json $(CHECK_TOP_RUN)/layout/final.odb $(CHECK_TOP_RUN)/layout/final.def \
+	$(foreach corner,$(HANDOFF_SDC_CORNERS),$(CHECK_TOP_RUN)/parasitics/$(corner).spef) \
 	$(foreach mode,$(HANDOFF_SDC_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),\
-	$(SIGNOFF_TOP_OUT)/timing/$(mode)/$(corner)/effective.sdc $(SIGNOFF_TOP_OUT)/timing/$(mode)/$(corner)/sta.tsv))
+	$(CHECK_TOP_RUN)/timing/$(mode)/$(corner)/effective.sdc $(CHECK_TOP_RUN)/timing/$(mode)/$(corner)/sta.tsv))
 
 # The partition's LEF and views, as sign-off read them, into part_lef and
 # part_slow, part_typical and part_fast
-handoff_sdc_part_views = views=$$($(PYTHON) $(PROJECT_ROOT)/scripts/signoff_inputs.py $(SIGNOFF_TOP_OUT)/report.json \
+handoff_sdc_part_views = views=$$($(PYTHON) $(PROJECT_ROOT)/scripts/signoff_inputs.py $(CHECK_TOP_RUN)/report.json \
 	--root $(PROJECT_ROOT) fpin_part.lef fpin_part_slow.lib fpin_part_typical.lib fpin_part_fast.lib) || exit 1; \
 	set -- $$views; part_lef=$$1; part_slow=$$2; part_typical=$$3; part_fast=$$4
 
@@ -760,23 +841,24 @@ handoff_sdc_view = $(if $(filter SS,$(1)),slow,$(if $(filter TT,$(1)),typical,fa
 
 # What each session compares with: the project's SDC of the mode, or
 # sign-off's constraints and report of one mode and corner
-handoff_sdc_project = COMPARE_SDC=$(PROJECT_ROOT)/constraints/fpin_top_$(1).sdc COMPARE_ROOT=$(PROJECT_ROOT)
-handoff_sdc_signoff = COMPARE_SIGNOFF_SDC=$(SIGNOFF_TOP_OUT)/timing/$(1)/$(2)/effective.sdc \
-	COMPARE_SIGNOFF_SLACKS=$(SIGNOFF_TOP_OUT)/timing/$(1)/$(2)/sta.tsv
+handoff_sdc_project = COMPARE_SDC=$(call check_sdc,fpin_top,$(1)) COMPARE_ROOT=$(PROJECT_ROOT)
+handoff_sdc_signoff = COMPARE_SIGNOFF_SDC=$(CHECK_TOP_RUN)/timing/$(1)/$(2)/effective.sdc \
+	COMPARE_SIGNOFF_SLACKS=$(CHECK_TOP_RUN)/timing/$(1)/$(2)/sta.tsv
 
 # The router reads no database of sign-off's program, whose schema is older,
 # so it reads the DEF that sign-off exported beside that database.
 # $(call check_handoff_sdc_run,mode,corners,hand-off sdc,report,compared with)
 check_handoff_sdc_run = COMPARE_LABEL=$(1) COMPARE_CORNERS='$(2)' COMPARE_REPORT=$(4) COMPARE_LIMIT_PS=$(HANDOFF_SDC_LIMIT) \
-	COMPARE_LEFS="$(FLAT_LEFS) $$part_lef" COMPARE_DEF=$(SIGNOFF_TOP_OUT)/layout/final.def COMPARE_HANDOFF=$(3) $(5) \
+	COMPARE_SPARE_MARK='$(SPARE_MARK)' \
+	COMPARE_LEFS="$(FLAT_LEFS) $$part_lef" COMPARE_DEF=$(CHECK_TOP_RUN)/layout/final.def COMPARE_HANDOFF=$(3) $(5) \
 	$(foreach corner,$(2),COMPARE_LIBS_$(corner)="$(HANDOFF_SDC_LIBS_$(corner)) $$part_$(call handoff_sdc_view,$(corner))" \
-	COMPARE_SPEF_$(corner)=$(SIGNOFF_TOP_OUT)/parasitics/$(corner).spef) \
+	COMPARE_SPEF_$(corner)=$(CHECK_TOP_RUN)/parasitics/$(corner).spef) \
 	$(PNR_EXE) -exit -no_init -threads $(FLAT_THREADS) $(PROJECT_ROOT)/scripts/sdc_compare.tcl > $(4:.rpt=.log) 2>&1
 
 # $(call check_handoff_sdc_one,mode,corners,report,compared with): one run,
 # shown and judged by the report's last line
 check_handoff_sdc_one = mkdir -p $(dir $(3)); \
-	$(call check_handoff_sdc_run,$(1),$(2),$(HANDOFF_DIR)/fpin_top_$(1).sdc,$(3),$(4)) || failed=1; \
+	$(call check_handoff_sdc_run,$(1),$(2),$(call check_handoff_sdc,$(1)),$(3),$(4)) || failed=1; \
 	echo "== $(1) $(2)"; cat $(3) 2>/dev/null || tail -n 20 $(3:.rpt=.log); \
 	tail -n 1 $(3) 2>/dev/null | grep -q '^PASS' || failed=1;
 
@@ -785,8 +867,9 @@ HANDOFF_SDC_REPORTS = $(foreach mode,$(HANDOFF_SDC_MODES),$(HANDOFF_SDC_DIR)/$(m
 
 check-handoff-sdc: $(HANDOFF_SDC_DIR)/summary.txt
 
-$(HANDOFF_SDC_DIR)/summary.txt: $(HANDOFF_SDCS) $(wildcard $(HANDOFF_SDC_INPUTS)) \
-		$(foreach mode,$(HANDOFF_SDC_MODES),$(PROJECT_ROOT)/constraints/fpin_top_$(mode).sdc) \
+$(HANDOFF_SDC_DIR)/summary.txt: $(foreach mode,$(HANDOFF_SDC_MODES),$(call check_handoff_sdc,$(mode))) \
+		$(wildcard $(HANDOFF_SDC_INPUTS)) $(PROJECT_ROOT)/constraints/fpin_top_func.sdc \
+		$(foreach mode,$(HANDOFF_SDC_MODES),$(call check_sdc,fpin_top,$(mode))) \
 		$(PROJECT_ROOT)/scripts/sdc_compare.tcl $(PROJECT_ROOT)/scripts/signoff_inputs.py
 	$(call check_inputs,$(HANDOFF_SDC_INPUTS))
 	@$(handoff_sdc_part_views); failed=0; \
@@ -796,15 +879,18 @@ $(HANDOFF_SDC_DIR)/summary.txt: $(HANDOFF_SDCS) $(wildcard $(HANDOFF_SDC_INPUTS)
 		$(foreach corner,$(HANDOFF_SDC_CORNERS),$(call check_handoff_sdc_one,$(mode),$(corner),$(HANDOFF_SDC_DIR)/$(mode)/signoff_$(corner).rpt,\
 		$(call handoff_sdc_signoff,$(mode),$(corner))))) \
 	exit $$failed
-	grep -h 'worst\|reference\|PASS\|FAIL' $(HANDOFF_SDC_REPORTS) > $@.new
+	grep -h 'worst\|reference\|spare\|PASS\|FAIL' $(HANDOFF_SDC_REPORTS) > $@.new
 	mv $@.new $@
 
-# The built functional hand-off SDC with the max output delay of
-# els_desc_last 5 ps longer
-HANDOFF_SDC_BAD = $(HANDOFF_SDC_DIR)/test/port_delay.sdc
+# The built functional hand-off SDC of the grade with the max output delay
+# of els_desc_last 5 ps longer, and with the port delays of clk_core counted
+# from the first spare flop of the top's spare list
+HANDOFF_SDC_BAD   = $(HANDOFF_SDC_DIR)/test/port_delay.sdc
+HANDOFF_SDC_SPARE = $(HANDOFF_SDC_DIR)/test/spare_reference.sdc
 
-test-check-handoff-sdc: $(HANDOFF_DIR)/fpin_top_func.sdc $(CHECK_CASES)/handoff_sdc_port_delay.py
-	$(call check_inputs,$(HANDOFF_SDC_INPUTS))
+test-check-handoff-sdc: $(call check_handoff_sdc,func) $(CHECK_CASES)/handoff_sdc_port_delay.py \
+		$(CHECK_CASES)/handoff_sdc_spare_reference.py
+	$(call check_inputs,$(HANDOFF_SDC_INPUTS) $(call spares_list,fpin_top))
 	@mkdir -p $(HANDOFF_SDC_DIR)/test
 	$(PYTHON) $(CHECK_CASES)/handoff_sdc_port_delay.py $< $(HANDOFF_SDC_BAD) --port els_desc_last --longer 5
 	@$(handoff_sdc_part_views); \
@@ -813,5 +899,12 @@ test-check-handoff-sdc: $(HANDOFF_DIR)/fpin_top_func.sdc $(CHECK_CASES)/handoff_
 	@$(foreach corner,$(HANDOFF_SDC_CORNERS),\
 		$(call check_fails,$(HANDOFF_SDC_DIR)/test/port_delay.rpt,func  $(corner) setup same session worst difference  -5.00 ps at els_desc_last);\
 		$(call check_fails,$(HANDOFF_SDC_DIR)/test/port_delay.rpt,FAIL 1 port slacks at $(corner) differ by more than 1 ps);)
+	$(PYTHON) $(CHECK_CASES)/handoff_sdc_spare_reference.py $< $(HANDOFF_SDC_SPARE) --clock clk_core \
+		--spares $(call spares_list,fpin_top)
+	@$(handoff_sdc_part_views); \
+	! $(call check_handoff_sdc_run,func,$(HANDOFF_SDC_CORNERS),$(HANDOFF_SDC_SPARE),$(HANDOFF_SDC_DIR)/test/spare_reference.rpt,\
+		$(call handoff_sdc_project,func))
+	@$(call check_fails,$(HANDOFF_SDC_DIR)/test/spare_reference.rpt,FAIL clk_core counts from the spare flop spare_c[0-9]*_flop[0-9]*/CLK in the hand-off SDC)
 	@grep 'worst difference\|FAIL' $(HANDOFF_SDC_DIR)/test/port_delay.rpt
-	@echo "hand-off SDC comparison failed on its bad input, as it should"
+	@grep 'spare\|^FAIL$$' $(HANDOFF_SDC_DIR)/test/spare_reference.rpt
+	@echo "hand-off SDC comparison failed on each of its bad inputs, as it should"
