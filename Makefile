@@ -63,5 +63,6 @@ signoff: all
 	$(MAKE) --no-print-directory handoff-signoff || status=1; \
 	$(MAKE) --no-print-directory handoff-eco-severity || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory checks-1g || status=1; \
 	$(MAKE) --no-print-directory checks-eco-severity check-eco-masks report-eco-severity-slacks || status=1; \
 	exit $$status
