@@ -60,4 +60,5 @@ signoff: all
 	$(SIGNOFF) run signoff/fpin_top_1g.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) --no-print-directory handoff-signoff || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory checks-1g || status=1; \
 	exit $$status
