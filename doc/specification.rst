@@ -21,7 +21,9 @@ The block is built in two levels on ASAP7. The partition ``fpin_part`` is
 hardened once and placed four times (``u_part0`` to ``u_part3``), each copy
 serving 16 ports. The top ``fpin_top`` holds the four partitions, the
 notification merge, the device and pacing tables, the descriptor path and the
-AXI4-Lite slave. The top is the block handed to chip integration.
+AXI4-Lite slave. The top is the block handed to chip integration. One
+layout of each level is signed off at two grades, 850 MHz and 1 GHz
+(section 2).
 
 Ports, registers and behaviour are specified in the interface specification
 (``doc/interface.rst``). This document gives the structure behind them, the
@@ -30,19 +32,37 @@ memory map of the new release, the floorplan, clocking and the budgets.
 2 Clocks, modes and resets
 ==========================
 
-``clk_core`` runs at 850 MHz (1.176 ns) and is the switch core's clock.
-``clk_axi`` runs at 425 MHz (2.352 ns). It is divided from ``clk_core`` outside
-the block, and its rising edges coincide with every other rising edge of
-``clk_core``, so paths between the two are timed as synchronous paths. The
-partitions run on ``clk_core`` alone.
+``clk_core`` is the switch core's clock. ``clk_axi`` runs at half its
+frequency. It is divided from ``clk_core`` outside the block, and its rising
+edges coincide with every other rising edge of ``clk_core``, so paths between
+the two are timed as synchronous paths. The partitions run on ``clk_core``
+alone.
+
+One layout of each level, and one set of masks, is signed off at the two
+grades given in the following table. Synthesis and the layouts of both
+levels are built with the 1 GHz constraints. Each grade's sign-off reads its
+own functional constraints, and the shift constraints of each level serve
+both grades.
+
+=======  ==================================  ============  ===========  ========================
+Grade    Sign-off configurations             ``clk_core``  ``clk_axi``  Functional constraints
+=======  ==================================  ============  ===========  ========================
+850 MHz  ``fpin_part``, ``fpin_top``         1.176 ns      2.352 ns     ``fpin_*_func.sdc``
+1 GHz    ``fpin_part_1g``, ``fpin_top_1g``   1.000 ns      2.000 ns     ``fpin_*_func_1g.sdc``
+=======  ==================================  ============  ===========  ========================
+
+The 1 GHz file sets the period and reads the 850 MHz file, so the two
+grades' constraints differ in their periods alone. The budgets and skew
+bars of each grade are given in section 9.1.
 
 The two modes are listed in the following table.
 
 =========  ============================================  ====================
 Mode       Clocks                                        ``scan_en``
 =========  ============================================  ====================
-``func``   ``clk_core`` 1.176 ns, ``clk_axi`` 2.352 ns   0
-``shift``  both 10 ns from the tester                    1
+``func``   ``clk_core`` and ``clk_axi`` at the grade's   0
+           periods
+``shift``  both 10 ns from the tester, at both grades    1
 =========  ============================================  ====================
 
 Resets are synchronous inside the design, because the kit's scan flops have no
@@ -113,9 +133,11 @@ Edge  Stage      Work
                  write with mask
 ====  =========  ===========================================================
 
-That is four cycles against a limit of seven. Up to three stages can be added
-ahead of the read stage where placed timing asks for them. A stage inside the
-read-to-write loop would lose counts, so the loop closes in one cycle.
+That is four cycles against a limit of seven. The testbench checks a
+latency of exactly four cycles and full-load waits of 19 and 35 cycles
+(interface specification, section 5.2), so no stage can be added at either
+grade, since both share the RTL. A stage inside the read-to-write loop would
+also lose counts, so the loop closes in one cycle.
 
 3.3 Banks and the new macro map
 -------------------------------
@@ -319,6 +341,11 @@ the end of its range nearest the planned size. The update rate does not
 depend on it. The burst that a port absorbs while its lane serves other ports
 does. No logic was added or removed to move the count.
 
+One layout serves both grades, so each level has one placed-cell goal and
+one cell-area goal. The partition's are 32,900 cells and 4,850 um^2, release
+1.3's 31,587 cells and 4,657.9 um^2 plus about 4% for the repairs of the
+faster layout. The top's stay at 14,500 cells and 2,540 um^2.
+
 7 Floorplan
 ===========
 
@@ -440,37 +467,79 @@ The top's figure counts each partition copy at the partition's own power.
 What remains in the memories is mostly their fixed figures of section 5,
 9.6 mW in each partition and 8.4 mW at the top.
 
+The 850 MHz grade keeps these goals. The goals of the 1 GHz grade hold the
+memories' fixed figures, scale the rest by 1000/850 and add the leakage of
+SLVT cells at their limit of 35% (section 9.4), as the following table
+derives.
+
+==========  ========  ===========  ===========  ========  ========
+Level       850 MHz   Fixed        Rest at      Leakage   1 GHz
+            goal      memories     1 GHz                  goal
+==========  ========  ===========  ===========  ========  ========
+partition   19.8 mW   9.6 mW       12.0 mW      0.2 mW    21.8 mW
+top         96.0 mW   46.8 mW      57.9 mW      0.9 mW    105.6 mW
+==========  ========  ===========  ===========  ========  ========
+
+The top's figures count its four partition copies, so its fixed figure is
+its own 8.4 mW and the partitions' 38.4 mW.
+
 9 Timing
 ========
 
 9.1 Budgets
 -----------
 
-Port budgets count from the mean clock arrival at the port registers. The
-outside delays are given in the following table. Every period carries 35 ps of
-setup and 8 ps of hold uncertainty and 5% OCV, at SS (0.63 V, 100 C) and FF.
+At the top, port budgets count from the mean clock arrival at the top's own
+port registers. Sign-off, the hand-off constraints and flat timing all take
+this reference, which the hand-off constraints name as one reference
+register (integration notes, section 2.3). The partition's own sign-off
+counts from its own port registers. Every period carries 35 ps of setup and
+8 ps of hold uncertainty and 5% OCV, at SS (0.63 V, 100 C) and FF.
 
-=====================  =========  ===============  ===========================
-Ports                  Clock      Outside (ns)     Level
-=====================  =========  ===============  ===========================
-``ll_*``               clk_core   0.470            top
-``els_*``              clk_core   0.530            top
-``axi_*``              clk_axi    1.100            top
-``ll_*``               clk_core   0.500            partition (top buffer added)
-``csr_*``, ``ntf_*``   clk_core   0.600            partition (registered
-                                                   corridor)
-every port, shift      both       3.0              both
-=====================  =========  ===============  ===========================
+The outside delays are the same at both grades, since the neighbours'
+register-to-pin delays do not shrink with the clock. The following table
+gives them with the window that each leaves inside the block after setup
+uncertainty.
+
+====================  ========  ========  ========  ========  ============================
+Ports                 Clock     Outside   Inside,   Inside,   Level
+                                          850 MHz   1 GHz
+====================  ========  ========  ========  ========  ============================
+``ll_*``              clk_core  470 ps    671 ps    495 ps    top
+``els_*``             clk_core  530 ps    611 ps    435 ps    top
+``axi_*``             clk_axi   1,100 ps  1,217 ps  865 ps    top
+``ll_*``              clk_core  500 ps    641 ps    465 ps    partition (top buffer added)
+``csr_*``, ``ntf_*``  clk_core  600 ps    541 ps    365 ps    partition (registered
+                                                              corridor)
+every port, shift     both      3.0 ns    6.97 ns   6.97 ns   both
+====================  ========  ========  ========  ========  ============================
+
+Port registers must stand within 5% of their clock's period of the
+reference, which gives the skew bars in the following table. Sign-off's
+``clocks`` check holds each level to them, and ``make check-skew`` holds
+the partitions' ``ll_`` registers to the top's bar across both levels.
+
+==========  ========  ========
+Clock       850 MHz   1 GHz
+==========  ========  ========
+clk_core    58.8 ps   50.0 ps
+clk_axi     117.6 ps  100.0 ps
+==========  ========  ========
 
 9.2 Bin loop
 ------------
 
-The read-increment-write loop starts at the macro's clock edge and ends at its
-write data pins. Of the 1,141 ps left after setup uncertainty, the macro's
-clock-to-output takes 240 ps, the A/B and half muxes and the forward mux about
-90 ps, the 32-bit saturating increment about 250 ps and the macro's setup 50
-ps, about 650 ps in all. The mux sits between the two macros' pin edges, in
-the bank channel.
+The read-increment-write loop runs from the macro's clock edge through its
+clock-to-output (240 ps with the derate), the A/B and half muxes, the
+forward mux and the 32-bit saturating increment to the bank's write and
+forward registers. The muxes sit between the two macros' pin edges, in the
+bank channel. The loop is the partition's binding path. Release 1.1's
+sign-off read about 1,100 ps for it at SS, and release 1.4's kept +105.9 ps
+of slack at 850 MHz, about 1,070 ps of path. At 1 GHz it must lose about
+140 ps, with no pipeline stage (section 3.2). The levers are the cells'
+threshold voltage (section 9.4), then sizing in the layout's repairs,
+placement and the clock trees. On the release layouts the loop keeps
+FIGURE(bin loop setup slack 1g SS) of slack at SS at 1 GHz.
 
 9.3 Corridor
 ------------
@@ -481,20 +550,22 @@ The corridor buses are registered at both ends. A partition bus of about
 9.4 Threshold voltages
 ----------------------
 
-Clock tree buffers are LVT. Synthesis and the layout's repairs choose the
-flavour of every other cell by slack, and take RVT
-wherever timing allows, since RVT leaks least. SLVT is used only where timing needs it, for at most
-35% of cells, to stay within the chip's leakage budget. No limit applies to
-RVT or LVT. ``make check-vt`` counts the flavours on the routed layouts. The
-release run at commit ``1a5f68b`` gave the following shares.
+Clock tree buffers are LVT. Synthesis at 1 GHz takes LVT and SLVT cells
+where timing needs them and RVT elsewhere, since RVT leaks least, and the
+layout's repairs then size by slack. SLVT is held to at most 35% of cells,
+to stay within the chip's leakage budget. No limit applies to RVT or LVT.
+Up to release 1.4 about 95% of the cells were RVT, so the flavour was the
+first lever for the 1 GHz grade. ``make check-vt`` counts the flavours on
+the routed layouts. The release layouts gave the shares in the following
+table.
 
-==========  =======  ======  ======  ======
-Level       Cells    LVT     RVT     SLVT
-==========  =======  ======  ======  ======
-fpin_part   32,351   2.9%    95.2%   1.9%
-fpin_top    17,290   4.3%    92.5%   3.2%
-all levels  146,694  3.1%    94.9%   2.1%
-==========  =======  ======  ======  ======
+==========  ==========================================================
+Level       Cells, LVT, RVT, SLVT
+==========  ==========================================================
+fpin_part   FIGURE(Vt shares fpin_part)
+fpin_top    FIGURE(Vt shares fpin_top)
+all levels  FIGURE(Vt shares all levels)
+==========  ==========================================================
 
 9.5 Clock slew
 --------------
@@ -549,37 +620,47 @@ top        fast     38.1            92.2       42.8            47.6
 =========  =======  ==============  =========  ==============  =========
 
 With the memory clock gates, on the layouts of runs 43 and 44, the worst
-tree pin at the slow corner is 59.2 ps in the partition and 66.4 ps at the
+tree pin at the slow corner was 59.2 ps in the partition and 66.4 ps at the
 top, at a leaf buffer's input.
+
+A memory tap high in the top's tree (section 9.6) hangs a long branch on a
+net that drives other branches, and release 1.4's top read 74.3 ps at a
+pacing memory's clock gate at SS. The taps are therefore taken only from
+nets that keep the gate's clock pin at 65 ps or less at SS on the
+placement's estimate. ``make check-clock-slew`` fails on any tree pin above
+70 ps at any corner and mode, so that every pin stays at least 5 ps under
+the limit. On the release layouts the worst tree pin at SS is
+FIGURE(clock slew worst tree pin fpin_part SS) in the partition and
+FIGURE(clock slew worst tree pin fpin_top SS) at the top.
 
 9.6 Hold
 --------
 
 Hold is judged at FF, with 8 ps of uncertainty, and sign-off holds each
-level to at least 3 ps. The flat timing check (``make check-flat``) holds
-timing across both levels to the same floor at every corner it times.
-Hold is repaired only once the clock trees are built. The placement step
+level to at least 3 ps at both grades. The flat timing check (``make
+check-flat``) holds timing across both levels to the same floor at every
+corner it times. Hold is repaired only once the clock trees are built. The placement step
 repairs setup alone, because hold under ideal clocks is not the hold of the
 built tree: the top's memory taps and the partitions' clock pins are set
 after the tree. In release 1.2 that step put 105 buffers on the top's memory
 inputs, and none of the later stages needs one there.
 
-Flat timing counts the port budgets from the mean clock arrival at the port
-registers of both levels, which the partitions' ``ll_`` capture registers
-hold about 60 ps earlier at SS than the top's own mean (337.8 against
-397.4 ps on the release 1.3 layouts). The top's layout constraints
-therefore give ``els_desc_ready``, whose hold into the descriptor FIFO
-read 3.3 ps short of zero in flat timing at SS without it, a minimum input
-delay of -60 ps, so that the hold repair covers both references. Sign-off and the hand-off keep the
-top's own budget of 0. The repair
-stages keep the following margins, each the floor plus the drift of the
-same endpoints from that stage to sign-off (``make report-hold-drift``,
-endpoints within 20 ps of the floor). The global-route margins were set
-where 99% of these endpoints drifted by at most 8.0 ps in the partition
-(run 47) and 9.4 ps at the top (release 1.1). The post-route repair, whose
-margin covers the
-largest drift of its stage, holds the floor. The drifts of the release 1.3
-layouts (runs 71 and 72) are given with the margins.
+Flat timing counts the port budgets from the reference of sign-off and the
+hand-off constraints (section 9.1), and measures the partitions' ``ll_``
+registers against it. The layout constraints keep no hold margin of their
+own on any input. Those of release 1.4 gave ``els_desc_ready`` a minimum
+input delay of -60 ps, because flat timing then counted from the mean over
+both levels' port registers, which the partitions' ``ll_`` registers pulled
+about 60 ps earlier at SS.
+
+The repair stages keep the following margins, each the floor plus the drift
+of the same endpoints from that stage to sign-off (``make
+report-hold-drift``, endpoints within 20 ps of the floor). The global-route
+margins were set where 99% of these endpoints drifted by at most 8.0 ps in
+the partition (run 47) and 9.4 ps at the top (release 1.1). The post-route
+repair, whose margin covers the largest drift of its stage, holds the floor.
+The drifts of the release 1.3 layouts (runs 71 and 72) are given with the
+margins.
 
 =====================  ==========  ==========  ===================================
 Stage                  Partition   Top         Drift to sign-off, release layouts
@@ -598,21 +679,33 @@ in hand at endpoints that meet its margin.
 
 Each top memory's clock gate takes the edge from the register tree at the
 net that puts the memory's clock pin nearest 40 ps before the mean of its
-launching registers at FF, two or three levels above the nearest leaf. Its
-inputs then meet the macro's 50 ps hold with few buffers, and keep over
-500 ps of setup at SS.
+launching registers at FF, a few levels above the nearest leaf, among the
+nets that keep the gate's clock slew within 65 ps (section 9.5). Its inputs
+then meet the macro's 50 ps hold with few buffers, and keep
+FIGURE(top memory input setup slack 1g SS) of setup at SS at 1 GHz.
 
-The top's trees are balanced at FF: the partitions' registers, at their
-pins plus the fast view's tree latency, stand at or just before the top's
-mean. The top's delay chain grows 1.8 times from FF to SS and the
-partitions' clock path 1.6 times, so on the release 1.3 layouts they lead
-by 12.4 to 14.0 ps at FF and by 37.0 to 49.2 ps at SS, within the 58.8 ps
-port skew (``make check-skew``). The partition's ``ll_`` inputs keep a
-minimum delay of 0. The top's south port buffer and wire give at least
-12.1 ps in front of each pin at FF, but the ingress registers also take the
-5% derates on the top's part of their clock path, about 10 ps, which the
-partition's own timing does not see. So the ``ll_`` path is repaired once,
-in the partition, mostly by sizing its port buffers up to hold buffers.
+The top's trees are balanced at FF against the partitions' fast views
+(``flow/fpin_top/post_cts.tcl``): the partitions' registers, at their pins
+plus the view's tree latency, stand at or just before the top's mean.
+Cells' delays grow about 1.6 to 1.8 times from FF to SS and the trunk's
+wires less, so a balance at one corner leaves the other apart. FF is the
+corner that is balanced, because there every ps that the partitions'
+registers stand after the top's mean costs hold buffers on every ``ll_``
+bit. On the first 1 GHz layouts the partitions' ``ll_`` registers stood 16
+to 29 ps before the top's mean at SS and 1.2 to 2.5 ps before it at FF,
+where releases 1.3 and 1.4 had them 37 to 49 ps before it at SS. On the
+release layouts they stand FIGURE(ll registers before top mean SS) before
+it at SS and FIGURE(ll registers before top mean FF) at FF, within the
+50 ps port skew of the 1 GHz grade (``make check-skew``).
+
+The partition's ``ll_`` inputs keep a minimum delay of 0. The top's south
+port buffer and wire give at least 12.1 ps in front of each pin at FF, but
+the ingress registers also take the 5% derates on the top's part of their
+clock path, about 10 ps, which the partition's own timing does not see. So
+the ``ll_`` path is repaired once, in the partition, mostly by sizing its
+port buffers up to hold buffers. On the release layouts the hold at the
+partitions' ``ll_`` pins is FIGURE(hold slack at ll pins FF flat) at FF in
+flat timing.
 
 10 Test
 =======
