@@ -231,6 +231,18 @@ The output FIFO holds 12 beats, four of the longest descriptor, so one
 lookup read of four devices always fits once the FIFO has drained to room
 for four.
 
+Ten of the beats are stored in entries. The other two are the output
+register, which drives ``els_desc_*``, and a skid register beside it
+(``rtl/fpin_desc_fifo.sv``). The entries move on by registered state only,
+and the head leaves its entry whenever beats are stored and the skid
+register is empty. The output register takes the skid beat first, then the
+head. A head beat that finds the output register held goes to the skid
+register, which stops the entries until it has moved on, so beats keep their
+order and the beats of a descriptor stay together. ``els_desc_ready`` thus
+reaches only the output and skid registers and one flop, which returns a
+beat's place to the builder's free count one cycle after the beat has left.
+The valid/ready behaviour at the port is unchanged.
+
 4.4 Register access
 -------------------
 
@@ -742,12 +754,21 @@ Commit       Change                          Reason
                                              every clock edge, while the enables
                                              are high in 14 to 15% (histogram)
                                              and about 3% (top) of cycles.
+``7c81100``  The congestion severity codes   ECO 1 of release 1.4, which made the
+             of FC-LS-5 in the descriptor    fix in metal only, taken into the
+             builder (section 13)            RTL of the new base.
+``140592b``  A skid register at the ELS      In release 1.4's sign-off of the top
+             port of the descriptor FIFO     (functional mode, SS),
+             (section 4.3)                   ``els_desc_ready`` to the FIFO's
+                                             stored count was the worst path, at
+                                             +42.6 ps of 1,176 ps, so 133 ps
+                                             short at 1 GHz.
 ===========  ==============================  ====================================
 
 Releases 1.2 and 1.3 change no file under ``rtl/``. Release 1.4 changes
-none either: its fix of the congestion severity codes is a patch in
-``eco/severity/``, made in metal only on the release 1.3 base layers of the
-top (section 13).
+none either: its fix of the congestion severity codes was made in metal
+only on the release 1.3 base layers of the top (section 13). Release 1.5 is
+a new base of both levels with the last two changes of the table.
 
 12 Spare cells and decap
 ========================
@@ -890,6 +911,10 @@ measured.
 13 Functional ECO 1
 ===================
 
+Release 1.5 carries this fix in its RTL (section 11), so its base layers
+send the codes below. This section records how release 1.4, which builds
+from commit ``bf8b945``, made the fix in metal only on the release 1.3 base.
+
 13.1 Fix
 --------
 
@@ -922,9 +947,9 @@ spare cell is needed.
 13.2 Rules of a metal-only fix
 ------------------------------
 
-The frozen RTL, model, testbench, constraints and scripts stay as they are,
-and ``make`` rebuilds the release 1.3 databases of both levels. The fix
-follows these rules.
+The frozen RTL, model, testbench, constraints and scripts of release 1.3
+stayed as they were, and ``make`` at commit ``bf8b945`` rebuilds the release
+1.3 databases of both levels before the edit. The fix follows these rules.
 
 * The patches in ``eco/severity/`` (RTL, model and bench) are applied to a
   copy in the build folder, which is synthesized with the project's own
