@@ -28,14 +28,17 @@ of both levels. Figures that verification needs are given once, here.
 2.1 Clocks
 ----------
 
-The clocks are listed in the following table.
+The block is signed off at two grades, which differ at the ports in their
+clock periods alone. The clocks are listed in the following table.
 
-=============  ==========  =========  =======================================
-Clock          Frequency   Period     Notes
-=============  ==========  =========  =======================================
-``clk_core``   850 MHz     1.176 ns   switch core clock, all partitions
-``clk_axi``    425 MHz     2.352 ns   divided from ``clk_core`` outside
-=============  ==========  =========  =======================================
+=============  ===================  ===================  ==============================
+Clock          850 MHz grade        1 GHz grade          Notes
+=============  ===================  ===================  ==============================
+``clk_core``   850 MHz, 1.176 ns    1 GHz, 1.000 ns      switch core clock, all
+                                                         partitions
+``clk_axi``    425 MHz, 2.352 ns    500 MHz, 2.000 ns    divided from ``clk_core``
+                                                         outside
+=============  ===================  ===================  ==============================
 
 Every rising edge of ``clk_axi`` coincides with a rising edge of
 ``clk_core``, so paths between the two are synchronous. In scan shift both
@@ -46,14 +49,15 @@ clocks run at 100 MHz.
 
 Both resets are asynchronous at the pins, active low, and are synchronized
 inside by two flops on their own clock. Every flop inside is reset
-synchronously. The following table gives each reset's minimum assertion.
+synchronously. The following table gives each reset's minimum assertion,
+which is the same number of cycles at both grades.
 
-===============  ===========================  ================================
-Reset            Minimum low time             Clears
-===============  ===========================  ================================
-``rst_core_n``   8 cycles of ``clk_core``     partitions, top core logic
-``rst_axi_n``    4 cycles of ``clk_axi``      AXI4-Lite slave
-===============  ===========================  ================================
+===============  ===========================  =======  =======  ==========================
+Reset            Minimum low time             850 MHz  1 GHz    Clears
+===============  ===========================  =======  =======  ==========================
+``rst_core_n``   8 cycles of ``clk_core``     9.41 ns  8.00 ns  partitions, top core logic
+``rst_axi_n``    4 cycles of ``clk_axi``      9.41 ns  8.00 ns  AXI4-Lite slave
+===============  ===========================  =======  =======  ==========================
 
 The partition's ``rst_n`` is synchronous and active low. It is driven by the
 top from the synchronized ``rst_core_n`` through one register, and is
@@ -233,8 +237,8 @@ The fields are filled as follows.
 * Congestion event type: 0 (clear) for level 0, else 2 (credit stall).
   Severity: 0x00 for level 0, 0xF1 (warning) for level 1 and 0xF7 (error)
   for levels 2 and 3, the codes of FC-LS-5, Congestion descriptor, Severity
-  field. Event period: ``EVENT_PERIOD``. Release 1.3, the base layers
-  without ECO 1, sends 0xF7 for level 1 and 0xF8 for levels 2 and 3.
+  field. Event period: ``EVENT_PERIOD``. Releases 1.0 to 1.3 sent 0xF7 for
+  level 1 and 0xF8 for levels 2 and 3.
 * Peer congestion event type 2 (credit stall). Event period:
   ``EVENT_PERIOD``.
 
@@ -542,6 +546,9 @@ Descriptors are written beat by beat into a 12-beat output FIFO, which holds
 four of the longest descriptor. When it has no room for the next descriptor,
 the lookup stalls, notifications wait in the buffers and then in the
 partitions, and nothing is lost. ``DESC_COUNT`` counts descriptors written.
+The last two beats of the FIFO are registers, so the ``els_desc_*`` outputs
+come from flops and ``els_desc_ready`` reaches no further than those two
+registers. The port keeps the valid/ready behaviour of section 3.4.
 
 7 Register map
 ==============
