@@ -20,8 +20,11 @@ with the logs and routed netlists of a 1.1 build added cases 19 to 23, and a
 reading of the release 1.3 plan (spare cells and decap in the base layers)
 with a 1.2 build added cases 24 to 28, and a reading of the release 1.4
 plan (ECO 1, the congestion severity codes in metal only) with a rebuild of
-1.3 added cases 29 to 33. The plan and the interface specification were
-corrected for every case below.
+1.3 added cases 29 to 33. A reading of the release 1.5 plan (the 1 GHz
+grade) with the four limits files, the 1.4 repository, the locked testbench
+and the sign-off command's source added cases 34 to 40. The plan and the
+interface specification were corrected for every case below, and for cases
+34 to 40 the 1 GHz limits as well.
 
 2 Findings
 ==========
@@ -368,3 +371,59 @@ run that covers it. Bench runs are named by their ``+test`` argument.
      - minor
      - A committed script draws the bad layouts when the test runs.
      - ``make test-check-eco-masks``.
+   * - 34
+     - A pipeline stage added for 1 GHz fails the locked bench, which checks
+       a sample-to-write latency of exactly four cycles and bounds each
+       full-load wait at ``D*Q + 3`` cycles (19 and 35). One stage ahead of
+       the read stage fails the latency and workload runs at both grades,
+       which share the RTL.
+     - serious
+     - No stage is added. Speed comes from threshold voltage, sizing,
+       placement and the clock trees.
+     - The bench's latency and workload runs in CI and in each grade's
+       sign-off.
+   * - 35
+     - The first 1 GHz power goals scaled the memories' fixed figures
+       (9.6 mW a partition, 46.8 mW with the top's) with the clock, which
+       left 15% and 22% of slack that bounds nothing.
+     - serious
+     - Only the rest is scaled, and the leakage of 35% SLVT is added:
+       21.8 and 105.6 mW.
+     - The ``power_mw`` goals of ``fpin_part_1g`` and ``fpin_top_1g``.
+   * - 36
+     - Counting the flat check's ``ll_`` budgets from the partitions' own
+       registers makes their skew small by definition, while sign-off and
+       the hand-off count from the top's own registers, about 60 ps later at
+       SS. The chip owner would get 60 ps less than the flat check shows.
+     - serious
+     - One reference, the hand-off's reference register, for sign-off, the
+       hand-off and the flat check. The trees bring the partitions' ``ll_``
+       registers toward the top's mean, and the ELS hold margin goes.
+     - The flat check's port skew across levels (at most 50 ps at 1 GHz)
+       and hold at the ``ll_`` pins at FF.
+   * - 37
+     - The partition's area goals in the 850 MHz limits rise with the
+       faster layout, while the plan said that the grade kept its limits.
+     - minor
+     - The plan names the raised goals.
+     - The goals of the release run.
+   * - 38
+     - The plan gave a port skew bar of 50 ps at 1 GHz for both clocks,
+       while 5% of ``clk_axi``'s 2 ns is 100 ps.
+     - minor
+     - The bar is stated per clock.
+     - Sign-off's ``clocks`` check at both grades.
+   * - 39
+     - The plan's 650 ps for the bin loop disagreed with release 1.1's
+       +36.5 ps of slack on the loop at SS, about 1,100 ps of path. Without
+       a stage the loop must lose about 140 ps at 1 GHz.
+     - minor
+     - The plan gives the measured figure and the levers.
+     - The trial's worst paths by class (run record 28).
+   * - 40
+     - A missed grade would still be promised by its hand-off SDC at
+       1.000 ns, and a pending row never reaches the chip owner.
+     - minor
+     - The grade's hand-off gives the period that closed, and the
+       integration notes say that the grade is not signed off.
+     - Each grade's hand-off SDC comparison, and the integration notes.
