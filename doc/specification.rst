@@ -502,10 +502,10 @@ its own 8.4 mW and the partitions' 38.4 mW.
 -----------
 
 At the top, port budgets count from the mean clock arrival at the top's own
-port registers. Sign-off, the hand-off constraints and flat timing all take
-this reference, which the hand-off constraints name as one reference
-register (integration notes, section 2.3). The partition's own sign-off
-counts from its own port registers. Every period carries 35 ps of setup and
+registers, without the partitions'. Sign-off, the hand-off constraints and
+flat timing all take this reference, which the hand-off constraints name as
+one reference register (integration notes, section 2.3). The partition's
+own sign-off counts from its own registers. Every period carries 35 ps of setup and
 8 ps of hold uncertainty and 5% OCV, at SS (0.63 V, 100 C) and FF.
 
 The outside delays are the same at both grades, since the neighbours'
