@@ -13,21 +13,34 @@ Integration notes
 ``fpin_top`` is handed over as a hardened block of 600.21 x 109.35 um on
 ASAP7. It holds four copies of the hardened partition ``fpin_part``
 (``u_part0`` to ``u_part3``), eight record and pacing memories and its own
-logic, and runs ``clk_core`` at 850 MHz (1.176 ns) and ``clk_axi`` at
-425 MHz (2.352 ns). Its ports and registers are those of the interface
-specification.
+logic. Its ports and registers are those of the interface specification.
 
-Every figure below names its source. Release 1.3 was built and signed off
-by one ``make signoff`` of commit ``c1fc274`` on a clean clone, and the
-figures come from its runs 71 (``fpin_part``) and 72 (``fpin_top``), whose
-reports are
-``build/signoff/fpin_part/report.json`` and
-``build/signoff/fpin_top/report.json``, and the sign-off figures come from
-them. The hand-off views come from the same build, written by ``make
-handoff`` ahead of the two runs and by ``make handoff-signoff`` after them,
-and so do the figures of the project's checks (``make checks``). The
-memories have typical views only, derated by 10% at the slow and fast
-corners, so figures that rest on them are estimates and are marked so.
+Release 1.5 is a new base of both levels. One layout and one set of masks
+are signed off at the two grades given in the following table. The chip
+takes the functional constraints and Liberty views of the grade at which it
+runs the block, and every other view serves both grades (section 2.1).
+
+=======  ===================  ===================  ===============================================
+Grade    ``clk_core``         ``clk_axi``          Sign-off runs, partition and top
+=======  ===================  ===================  ===============================================
+850 MHz  850 MHz, 1.176 ns    425 MHz, 2.352 ns    FIGURE(run numbers fpin_part and fpin_top)
+1 GHz    1 GHz, 1.000 ns      500 MHz, 2.000 ns    FIGURE(run numbers fpin_part_1g and fpin_top_1g)
+=======  ===================  ===================  ===============================================
+
+Both grades are signed off. A grade that a release does not sign off is
+named here as such, and its hand-off constraints then give the period that
+closed rather than the grade's.
+
+Every figure below names its source. Release 1.5 was built and signed off
+by one ``make signoff`` of commit FIGURE(release commit) on a clean clone.
+The sign-off figures come from the four runs of the table, whose reports are
+``build/signoff/<configuration>/report.json``. The hand-off views come from
+the same build, written by ``make handoff`` ahead of the runs and by ``make
+handoff-signoff`` after them, and so do the figures of the project's checks
+(``make checks`` at 850 MHz and ``make checks-1g`` at 1 GHz). Figures that
+do not depend on the clock period are given once. The memories have typical
+views only, derated by 10% at the slow and fast corners, so figures that
+rest on them are estimates and are marked so.
 
 2 Deliverables
 ==============
@@ -38,41 +51,51 @@ corners, so figures that rest on them are estimates and are marked so.
 ``make handoff`` builds the views of the layouts from a clean checkout into
 ``build/handoff/``, redoing only the views whose inputs changed. The
 parasitics and constraints rest on the sign-off runs, so ``make
-handoff-signoff`` adds them once both runs are done, compares the constraints
-with the project's and writes the manifest. ``make signoff`` runs it after
-both sign-off runs. The following table lists the files, where each came from
-and what the integrator does with it.
+handoff-signoff`` adds them once the runs of both grades are done, compares
+each grade's constraints with the project's and writes the manifest. ``make
+signoff`` runs it after the four sign-off runs. The layout views are one set.
+The functional constraints and Liberty views of the 1 GHz grade stand in
+``1g/``, and those of the 850 MHz grade beside the layout views. The
+following table lists the files, where each came from and what the
+integrator does with it.
 
 ================================  ==================================  =========================================
 File                              Made by                             Use
 ================================  ==================================  =========================================
-``fpin_top.gds``                  top's final stage, layout of        stream into the chip, with the
-                                  run 72                              partitions' GDS merged in and the
+``fpin_top.gds``                  top's final stage                   stream into the chip, with the
+                                                                      partitions' GDS merged in and the
                                                                       memories to be added (section 2.3)
-``fpin_top.lef``                  ``make handoff``, layout of         place and route the chip around the
-                                  run 72                              block
-``fpin_top_slow.lib``,            ``make handoff``, layout of         time the chip in functional mode at SS,
-``fpin_top_typical.lib``,         run 72, one session each            TT and FF
-``fpin_top_fast.lib``
-``fpin_top_shift_slow.lib``,      ``make handoff``, layout of         time scan shift at the chip
-``fpin_top_shift_typical.lib``,   run 72, one session each
+``fpin_top.lef``                  ``make handoff``                    place and route the chip around the
+                                                                      block
+``fpin_top_slow.lib``,            ``make handoff``, one session for   time the chip at 850 MHz in functional
+``fpin_top_typical.lib``,         each corner, from the 850 MHz       mode at SS, TT and FF
+``fpin_top_fast.lib``             constraints
+``1g/fpin_top_slow.lib``,         ``make handoff``, one session for   time the chip at 1 GHz in functional
+``1g/fpin_top_typical.lib``,      each corner, from the 1 GHz         mode at SS, TT and FF
+``1g/fpin_top_fast.lib``          constraints
+``fpin_top_shift_slow.lib``,      ``make handoff``, one session for   time scan shift at the chip, at both
+``fpin_top_shift_typical.lib``,   each corner                         grades
 ``fpin_top_shift_fast.lib``
-``fpin_top.v``,                   final stages, layouts of runs 72    chip netlist, LVS, gate simulation and
-``fpin_part.v``                   and 71                              scan pattern generation
-``fpin_top_slow.spef``,           sign-off's extraction in run 72,    flat timing of the chip with the block's
-``fpin_top_typical.spef``,        one file for each corner            netlists at each corner
-``fpin_top_fast.spef``                                                (``read_spef -path`` for each partition
+``fpin_top.v``,                   final stages of both levels         chip netlist, LVS, gate simulation and
+``fpin_part.v``                                                       scan pattern generation
+``fpin_top_slow.spef``,           sign-off's extraction in the        flat timing of the chip with the block's
+``fpin_top_typical.spef``,        850 MHz top run, one file for each  netlists at each corner
+``fpin_top_fast.spef``            corner                              (``read_spef -path`` for each partition
                                                                       copy)
-``fpin_part_slow.spef``,          sign-off's extraction in run 71,
-``fpin_part_typical.spef``,       one file for each corner
-``fpin_part_fast.spef``
-``fpin_top_func.sdc``,            ``make handoff-signoff``, written   port budgets and exceptions of each mode,
-``fpin_top_shift.sdc``            from ``constraints/`` with every    as plain SDC (section 2.3)
+``fpin_part_slow.spef``,          sign-off's extraction in the
+``fpin_part_typical.spef``,       850 MHz partition run, one file
+``fpin_part_fast.spef``           for each corner
+``fpin_top_func.sdc``,            ``make handoff-signoff``, written   port budgets and exceptions at 850 MHz
+``fpin_top_shift.sdc``            from ``constraints/`` with every    and in shift, as plain SDC (section 2.3)
                                   corner loaded
-``check.txt``,                    ``make handoff``,                   what the content check found
-``check_signoff.txt``             ``make handoff-signoff``
-``MANIFEST.txt``                  ``make handoff-signoff``            size and sha256 of each file above, and
-                                                                      the commit that wrote it
+``1g/fpin_top_func.sdc``          ``make handoff-signoff``, on the    port budgets and exceptions at 1 GHz
+                                  1 GHz top run's parasitics
+``check.txt``,                    ``make handoff``                    what the content check found in the
+``1g/check.txt``                                                      views of each grade
+``check_signoff.txt``,            ``make handoff-signoff``            what the content check found in the
+``1g/check_signoff.txt``                                              parasitics and constraints
+``MANIFEST.txt``                  ``make handoff-signoff``            size and sha256 of each file above, by
+                                                                      grade, and the commit that wrote it
 ================================  ==================================  =========================================
 
 The Liberty views are written with the partitions timed by their own view of
@@ -110,17 +133,19 @@ same.
 * No view, check report or manifest names a path of the build machine, such
   as one under ``/opt``, ``/work``, ``/var``, ``/home`` or ``/tmp``.
 
-``make checks`` compares the SDC files with the project's constraints
-(``check-handoff-sdc``). For each mode, one session loads sign-off's layout,
-the partition's views and sign-off's parasitics at SS, TT and FF, sources
-``constraints/`` as sign-off reads it and then reads the hand-off file. The
-check fails unless both name the same reference registers and every port's
-setup and hold slack agrees within 1 ps at each corner (section 2.3).
+``make checks`` and ``make checks-1g`` compare each grade's SDC files with
+the project's constraints of that grade (``check-handoff-sdc``). For each
+mode, one session loads sign-off's layout, the partition's views and the
+grade's sign-off parasitics at SS, TT and FF, sources ``constraints/`` as
+sign-off reads it and then reads the hand-off file. The check fails unless
+every port's setup and hold slack agrees within 1 ps at each corner
+(section 2.3).
 
 The views' timing figures were not compared here with a timing run on the
 netlists and SPEF, and LVS and DRC of the GDS are not run by ``make
-handoff``. Sign-off ran both on the same GDS in run 72. Its DRC deck ran on
-135 of the die's 671 windows and found no violation.
+handoff``. Sign-off ran both on the same GDS in the top run of each grade.
+Its DRC deck ran on FIGURE(DRC windows checked in the top run) of the die's
+671 windows and found no violation.
 
 2.3 Open points of the views
 ----------------------------
@@ -130,82 +155,58 @@ The kit has no layout for its memories, so ``fakeram_256x128``,
 and the chip's GDS must take them from the memory release.
 
 The SDC files are written by the timer from ``constraints/``, in one session
-for each mode with the slow, typical and fast libraries, the partition's
-views and sign-off's parasitics of each corner loaded. Their port delays
-count from the clock's arrival at one reference register
+for each mode and grade with the slow, typical and fast libraries, the
+partition's views and the grade's sign-off parasitics of each corner loaded.
+Their port delays count from the clock's arrival at one reference register
 (``-reference_pin``), which a timer reads on each corner's own tree. The
 project's constraints take the register nearest the mean arrival of the one
 corner that is loaded, a different one at each corner. The hand-off files
-take the register nearest the mean at every corner. The following table gives
-it and how far it lies from the register that each corner alone takes, as
-``make handoff-signoff`` measured them after runs 71 and 72.
+take the register nearest the mean at every corner, and always a functional
+register. A spare flop is never taken, because a metal-only fix that puts it
+to use may move its clock pin to another leaf. The following table gives the
+register of each clock and grade and how far it lies from the register that
+each corner alone takes, as ``make handoff-signoff`` measured them.
 
-========  ================================================================  =======  =======  =======
-Clock     Reference register                                                SS (ps)  TT (ps)  FF (ps)
-========  ================================================================  =======  =======  =======
-clk_core  ``u_desc_fifo.g_entry[6].held[38]$_DFF_P_``                       -0.07    +0.02    +0.13
-clk_axi   ``spare_c21_flop0``                                               +0.00    -0.18    -0.11
-========  ================================================================  =======  =======  =======
+=======  ========  ============================================  ===================================================
+Grade    Clock     Reference register                            SS, TT and FF (ps)
+=======  ========  ============================================  ===================================================
+850 MHz  clk_core  FIGURE(handoff reference clk_core 850)        FIGURE(reference offsets SS TT FF clk_core 850)
+850 MHz  clk_axi   FIGURE(handoff reference clk_axi 850)         FIGURE(reference offsets SS TT FF clk_axi 850)
+1 GHz    clk_core  FIGURE(handoff reference clk_core 1g)         FIGURE(reference offsets SS TT FF clk_core 1g)
+1 GHz    clk_axi   FIGURE(handoff reference clk_axi 1g)          FIGURE(reference offsets SS TT FF clk_axi 1g)
+=======  ========  ============================================  ===================================================
 
-The ``clk_core`` register is not the one that any corner alone takes. The
-``clk_axi`` register is a spare flop (section 11), and the SS corner alone
-takes the same one. Spare flops are sinks of the clock trees like any other
-register. A metal-only fix that takes this flop into use keeps its clock
-pin on the same tree leaf, so the reference stays, but a fix that moves its
-clock must write the hand-off constraints again.
-
-The timer also credits the clock path that the reference register shares
-with each port's register, so a port's slack depends on which register is the
-reference. With the three corners loaded, the project's constraints resolve
-the same registers as the hand-off files, and ``check-handoff-sdc`` found
-every port's setup and hold slack the same to 0.01 ps in both modes at all
-three corners.
+The top's own registers set this mean, and sign-off, the hand-off files
+and the flat timing check all count the port budgets from it, so the chip
+gets the budgets that the project's checks time. The timer also credits the
+clock path that the reference register shares with each port's register, so
+a port's slack depends on which register is the reference.
+``check-handoff-sdc`` found every port's setup and hold slack the same to
+FIGURE(largest hand-off SDC slack difference 850) at 850 MHz and
+FIGURE(largest hand-off SDC slack difference 1g) at 1 GHz, in every mode at
+all three corners.
 
 Sign-off times one corner in each session and takes the register of that
-corner. Which register that is also depends on the timer. For ``clk_core``,
-sign-off's timer took other registers than the router's timer did on the
-same layout and parasitics, at all three corners. For ``clk_axi`` both timers
-took the same register at SS and FF, but at TT sign-off's timer took
-``u_axi_slave.axi_rdata[13]$_DFF_P_`` and the router's timer
-``u_axi_slave.handoff_wdata[11]$_DFF_P_``.
-The check therefore also times the constraints that sign-off wrote at each
-corner against the hand-off files, one corner in each session, and reports
-the difference without judging it. The following table gives the largest
-difference at each corner in functional mode and how many of the some 4,000
-port checks of each mode moved by more than 1 ps. It was measured by ``make
-check-handoff-sdc`` on the layouts and parasitics of runs 71 and 72.
+corner, and which register that is also depends on the timer. The check
+therefore also times the constraints that sign-off wrote at each corner
+against the hand-off files, one corner in each session, and reports the
+difference without judging it. The following table gives the largest
+difference at each corner in functional mode at 850 MHz and how many of the
+some 4,000 port checks of each mode moved by more than 1 ps, as ``make
+check-handoff-sdc`` measured them.
 
-======  ==========  ======================  =========  ======================  =======================
-Corner  Setup (ps)  Port                    Hold (ps)  Port                    Over 1 ps
-======  ==========  ======================  =========  ======================  =======================
-SS      +10.53      ``els_desc_valid``      +10.96     ``els_desc_valid``      3,757 func, 3,780 shift
-TT      +8.96       ``els_desc_valid``      +9.09      ``els_desc_valid``      3,822 func, 3,844 shift
-FF      +7.18       ``els_desc_valid``      +7.09      ``els_desc_valid``      66 func, 66 shift
-======  ==========  ======================  =========  ======================  =======================
-
-At SS sign-off took ``u_core_access.g_staging[0].held[4]$_DFF_P_`` for
-``clk_core`` and ``spare_c21_flop0`` for ``clk_axi``. In functional mode
-the checks of every ``clk_core`` port besides ``els_desc_valid`` then move by
-1.53 to 1.96 ps, while the ``clk_axi`` ports keep their slack. At TT it took
-``u_ntf_merge.g_buffer[1].u_buffer.g_entry[1].held[5]$_DFF_P_`` for
-``clk_core`` and ``u_axi_slave.axi_rdata[13]$_DFF_P_`` for ``clk_axi``. The
-same ``clk_core`` checks then move by 1.54 to 1.68 ps and those of the
-``axi_rdata`` outputs by -7.41 to -8.37 ps. At FF it took
-``u_ntf_merge.g_buffer[3].u_buffer.g_entry[0].held[20]$_DFF_P_`` for
-``clk_core`` and ``u_axi_slave.axi_rdata[5]$_DFF_P_`` for ``clk_axi``, and
-besides ``els_desc_valid`` only the checks of the ``axi_rdata`` outputs move
-by more than 1 ps (-5.96 to -6.70 ps). Shift mode gives the same largest
-changes.
+======  ===================================================  =============================================
+Corner  Largest setup and hold difference, port              Checks over 1 ps, func and shift
+======  ===================================================  =============================================
+SS      FIGURE(sign-off reference difference SS 850)         FIGURE(checks over 1 ps SS 850)
+TT      FIGURE(sign-off reference difference TT 850)         FIGURE(checks over 1 ps TT 850)
+FF      FIGURE(sign-off reference difference FF 850)         FIGURE(checks over 1 ps FF 850)
+======  ===================================================  =============================================
 
 Sign-off's own timer reports higher output slacks than the router's timer
-does on the same constraints, by up to 56.84 ps at SS, 41.88 ps at TT and
-31.62 ps at FF in functional mode, the most on the hold check of
-``scan_out[3]`` at SS and on the setup checks of ``ll_cong_level[19]`` at TT
-and ``ll_cong_level[47]`` at FF. The check reports this gap too. Against
-sign-off's own report, the hand-off's output slacks as the router times them
-lie up to 55.24 ps, 40.34 ps and 30.98 ps lower. Most of that comes from the
-timers, since the router's timer moves the checks with these largest gaps by
-less than 2 ps between the two files.
+does on the same constraints, by up to
+FIGURE(output slack gap of the timers SS TT FF func 850) in functional
+mode. The check reports this gap too.
 
 The partitions' own views are written in functional mode, where their scan
 inputs carry hold arcs only. The shift views, and the top's sign-off in
@@ -217,6 +218,32 @@ both levels' netlists and parasitics, so they are timed there.
 The LEF's supply pins are cut down to the M9 stripes in the hand-off session.
 The power grid also leaves supply pins where its M1, M2, M6 and M8 shapes meet
 the die edge, which stay in the database and the DEF.
+
+2.4 Changes against release 1.4
+-------------------------------
+
+Release 1.5 is a new base spin of both levels, so the chip owner replaces
+every mask and every view. The RTL changes in two places (design
+specification, section 11). The congestion descriptors' severity codes of
+FC-LS-5, which release 1.4 made in metal (section 10), are now in the base,
+and the descriptor FIFO has a skid register at the ELS port. Both levels
+were synthesized and laid out again with the 1 GHz constraints. The
+following table says what holds and what changes.
+
+==========================================  ==================================================
+Item                                        Against release 1.4
+==========================================  ==================================================
+outline, pins, pin order, macro map         the same
+register map, update rate, latency          the same
+severity codes (0x00, 0xF1, 0xF7)           the same at the port, now from the base
+``els_desc_*`` valid/ready protocol         the same, with ``els_desc_ready`` into registers
+                                            only (interface specification, section 6.5)
+masks, base layers included                 all new
+GDS, LEF, netlists, SPEF                    written from the new layouts
+functional SDC and Liberty views            one set for each grade, the 1 GHz set in ``1g/``
+shift SDC and Liberty views                 one set for both grades
+hand-off reference registers                functional registers, never a spare flop
+==========================================  ==================================================
 
 3 Clocks and resets
 ===================
@@ -232,8 +259,9 @@ shift both clocks run at 100 MHz with their edges together.
 
 Both resets are asynchronous and active low at the pins, and each passes a
 two-flop synchronizer on its own clock. The Liberty views bound each reset
-pin to its first stage by one period of its clock (1176 ps for
-``rst_core_n``, 2352 ps for ``rst_axi_n``) and give it no hold check. ``rst_core_n``
+pin to its first stage by one period of its clock and give it no hold
+check. That is 1,176 ps for ``rst_core_n`` and 2,352 ps for ``rst_axi_n`` in
+the 850 MHz views, and 1,000 ps and 2,000 ps in those of 1 GHz. ``rst_core_n``
 must be held low for at least 8 cycles of ``clk_core`` and ``rst_axi_n`` for
 at least 4 cycles of ``clk_axi`` (interface specification, section 2.2).
 
@@ -245,36 +273,39 @@ part too, or it would join a first beat to the next descriptor.
 -----------------
 
 The Liberty views carry the latency from each clock pin to the registers,
-the partitions' included, as their minimum and maximum clock tree paths. The
-following table gives them at 0 ps input slew, rising edge, with the mean
-arrival at the port registers that sign-off measured in run 72. The Liberty
-figures are those that the content check of ``make handoff`` read from the
-views, at 0 ps input slew, while sign-off's means are timed with the
-constraints' BUFx2 driver on the clock pin. On ``clk_axi`` the mean lies
-2.3 ps and 1.5 ps above the Liberty maximum at SS and TT, and 0.01 ps below
-it at FF.
+the partitions' included, as their minimum and maximum clock tree paths.
+Both grades' views are written from the same layout and parasitics, so they
+carry the same latencies. The following table gives them at 0 ps input
+slew, rising edge, with the mean arrival at the port registers that sign-off
+measured in the 850 MHz top run. The Liberty figures are those that the
+content check of ``make handoff`` read from the views, while sign-off's
+means are timed with the constraints' BUFx2 driver on the clock pin.
 
-========  ==========  =================  ========================  ==========================
-Corner    Clock       Liberty min (ps)   Liberty max (ps)          Mean at port registers (ps)
-========  ==========  =================  ========================  ==========================
-SS        clk_core    306.4              402.1                     394.4
-SS        clk_axi     352.9              369.0                     371.3
-TT        clk_core    224.9              299.6                     291.5
-TT        clk_axi     265.4              277.0                     278.5
-FF        clk_core    178.1              241.5                     232.8
-FF        clk_axi     213.5              224.5                     224.5
-========  ==========  =================  ========================  ==========================
+========  ==========  ================================================================
+Corner    Clock       Liberty min, Liberty max, mean at port registers (ps)
+========  ==========  ================================================================
+SS        clk_core    FIGURE(clock latency SS clk_core: Liberty min, max, port mean)
+SS        clk_axi     FIGURE(clock latency SS clk_axi: Liberty min, max, port mean)
+TT        clk_core    FIGURE(clock latency TT clk_core: Liberty min, max, port mean)
+TT        clk_axi     FIGURE(clock latency TT clk_axi: Liberty min, max, port mean)
+FF        clk_core    FIGURE(clock latency FF clk_core: Liberty min, max, port mean)
+FF        clk_axi     FIGURE(clock latency FF clk_axi: Liberty min, max, port mean)
+========  ==========  ================================================================
 
 The chip's tree must balance its own sinks against these latencies at the
-block's pins. Run 72 measured a port skew of 7.0 ps on ``clk_core`` and
-2.2 ps on ``clk_axi`` at SS, against 58.8 ps and 117.6 ps allowed, and a
-clock skew of 24.7 ps over the top's registers.
+block's pins. Sign-off measured a port skew of
+FIGURE(port skew clk_core SS top) on ``clk_core`` and
+FIGURE(port skew clk_axi SS top) on ``clk_axi`` at SS, against 50 ps and
+100 ps at 1 GHz (58.8 ps and 117.6 ps at 850 MHz), and a clock skew of
+FIGURE(clock skew over the top's registers) over the top's registers.
 
-The top's trees are balanced at FF. The partitions' ``ll_`` registers see the
-clock 12.4 to 14.0 ps before the mean arrival of the top's ``clk_core`` tree
-at FF and 37.0 to 49.2 ps before it at SS, within the 58.8 ps port skew, as
-``make check-skew`` measured them on the layouts of runs 71 and 72. The
-partition's ``ll_`` inputs carry no minimum input delay.
+The top's trees are balanced at FF against the partitions' timing views.
+The partitions' ``ll_`` registers see the clock
+FIGURE(ll registers before top mean FF) before the mean arrival of the top's
+``clk_core`` tree at FF and FIGURE(ll registers before top mean SS) before
+it at SS, within the 50 ps port skew of the 1 GHz grade, as ``make
+check-skew`` measured them. This mean is the reference of the hand-off files
+(section 2.3). The partition's ``ll_`` inputs carry no minimum input delay.
 
 4 Pins and port budgets
 =======================
@@ -306,30 +337,33 @@ down to y = 64.0 um. The LEF gives every pin's shape.
 4.2 Budgets
 -----------
 
-Port budgets count from the mean clock arrival at the port registers, with
-35 ps of setup and 8 ps of hold uncertainty. The outside delay is the chip's
-share of the period, and the block keeps the rest. The following table gives
-the functional budgets, which ``fpin_top_func.sdc`` sets and run 72 met.
+Port budgets count from the mean clock arrival at the top's own registers
+(section 2.3), with 35 ps of setup and 8 ps of hold uncertainty. The
+outside delay is the chip's share of the period, and the block keeps the
+rest. The outside delays are the same at both grades, so the block's share
+shrinks with the period at 1 GHz (design specification, section 9.1). The
+following table gives the functional budgets, which the
+``fpin_top_func.sdc`` of each grade sets.
 
 =======================  ========  ============  ============  ===========
 Ports                    Clock     Outside max   Outside min   Load
 =======================  ========  ============  ============  ===========
 ``ll_*``                 clk_core  470 ps        0             5 fF
 ``els_*``                clk_core  530 ps        0             5 fF
-``axi_*``                clk_axi   1100 ps       0             10 fF
+``axi_*``                clk_axi   1,100 ps      0             10 fF
 ``scan_*``               chain's   530 ps        0             5 fF
 =======================  ========  ============  ============  ===========
 
 In functional mode the scan ports carry hold checks only. In shift every port
-has an outside delay of 3.0 ns against a 10 ns period
-(``fpin_top_shift.sdc``). In functional mode run 72 found the worst output
-setup slack at 338 ps (``els_desc_data[42]``, SS) and the worst output hold
-slack at 60 ps (``els_desc_data[25]``, FF).
+has an outside delay of 3.0 ns against a 10 ns period at both grades
+(``fpin_top_shift.sdc``). In functional mode the worst output setup slack is
+FIGURE(worst output setup slack and port SS 1g) at 1 GHz and
+FIGURE(worst output setup slack and port SS 850) at 850 MHz, and the worst
+output hold slack FIGURE(worst output hold slack and port FF).
 
-The layout flow gives ``els_desc_ready`` a minimum input delay of -60 ps, so
-that its hold is also met in flat timing across both levels, whose mean
-clock arrival over both levels' port registers lies about 60 ps earlier at
-SS. Sign-off and ``fpin_top_func.sdc`` keep the 0 of the table.
+The layout flow keeps these budgets as they are, with no hold margin of its
+own on any input, so the layout, sign-off, the hand-off files and the flat
+timing check all time the same budgets.
 
 4.3 Link layer pin order
 ------------------------
@@ -368,45 +402,47 @@ Scan is mux-D with ``scan_en`` high in shift, 20 chains in all. Chain
 ``4p+c`` is chain ``c`` of partition ``p`` and runs from ``scan_in[4p+c]`` to
 ``scan_out[4p+c]``. Chains 16 to 18 are the top's ``clk_core`` chains and
 chain 19 its ``clk_axi`` chain. The following table gives the chains as they
-run through the final netlists of runs 71 and 72, which are the hand-off
+run through the final netlists of the release, which are the hand-off
 netlists. ``make check-scan-top`` traced them and shifted data through them
 (``make checks``).
 
-======================  =========  =====  =========
-Chains                  Clock      Flops  Inverting
-======================  =========  =====  =========
-0, 4, 8, 12             clk_core   1,344  no
-1-3, 5-7, 9-11, 13-15   clk_core   1,345  yes
-16, 17                  clk_core   1,301  yes
-18                      clk_core   1,302  no
-19                      clk_axi    95     yes
-======================  =========  =====  =========
+========  =========  ================================================================
+Chains    Clock      Flops and inverting, by chain
+========  =========  ================================================================
+0 to 15   clk_core   FIGURE(scan chains 0 to 15: flops and inverting)
+16 to 18  clk_core   FIGURE(scan chains 16 to 18: flops and inverting)
+19        clk_axi    FIGURE(scan chain 19: flops and inverting)
+========  =========  ================================================================
 
-The chains hold 25,515 flops, and the longest 1,345.
+The chains hold FIGURE(scan flops in all) flops, and the longest
+FIGURE(flops of the longest scan chain).
 
 6 Power
 =======
 
 The static IR limit of 3% per rail is shared as 1% inside each partition and
 2% from the top's M9 feed points. Each partition copy loads the top's grid
-with the power of its own sign-off workload. The following table gives each
-level's drop per rail from its workload run (TT, functional mode, 0.70 V)
-and their sum from ``make check-ir-sum`` (``make checks``). All
-figures are estimates, because the memories' power rests on their typical
-views and the specification's per-macro figures.
+with the power of its own sign-off workload at the same grade. The following
+table gives each level's drop per rail from its workload run (TT, functional
+mode, 0.70 V) and their sum from ``make check-ir-sum`` (``make checks`` and
+``make checks-1g``). All figures are estimates, because the memories' power
+rests on their typical views and the specification's per-macro figures.
 
-=====  ==================  ============  =======  =====
-Rail   Partition (run 71)  Top (run 72)  Sum      Limit
-=====  ==================  ============  =======  =====
-VDD    0.253%              0.617%        0.870%   3%
-VSS    0.245%              0.618%        0.863%   3%
-=====  ==================  ============  =======  =====
+=====  =======  =====  ==============================================
+Rail   Grade    Limit  Partition, top and sum
+=====  =======  =====  ==============================================
+VDD    850 MHz  3%     FIGURE(IR drop VDD 850: partition, top, sum)
+VSS    850 MHz  3%     FIGURE(IR drop VSS 850: partition, top, sum)
+VDD    1 GHz    3%     FIGURE(IR drop VDD 1g: partition, top, sum)
+VSS    1 GHz    3%     FIGURE(IR drop VSS 1g: partition, top, sum)
+=====  =======  =====  ==============================================
 
-The block draws 87.99 mW in all (run 72), of which each partition copy
-19.22 mW (run 71, with its memories 16.24 mW), and the top's own cells and
-memories the remaining 11.11 mW. The top's worst drop is 4.32 mV on VDD and
-4.33 mV on VSS. The chip's grid must hold its own drop to the block's M9
-within the rest of the chip's budget.
+The block draws FIGURE(workload power fpin_top 850) in all at 850 MHz and
+FIGURE(workload power fpin_top 1g) at 1 GHz, against goals of 96.0 mW and
+105.6 mW, of which each partition copy FIGURE(workload power fpin_part 850)
+and FIGURE(workload power fpin_part 1g). The top's worst drop is
+FIGURE(top worst drop VDD and VSS 1g) at 1 GHz. The chip's grid must hold
+its own drop to the block's M9 within the rest of the chip's budget.
 
 Every memory clock pin is gated by its port's enable (section 7), so a
 memory is clocked only in the cycles in which that port reads or writes. The
@@ -491,21 +527,26 @@ pacing memory's ``clk`` by its chip enable. A gate passes an edge in exactly
 the cycles in which its enable is high, so the memories see the same accesses
 as with a free clock. A BUFx8 stands between each gate and its pin, because
 the gate alone would drive the pin's 25 fF too slowly. The clock slew check
-(``make check-clock-slew``) on the layouts of runs 71 and 72 found at most
-23.2 ps at the partition's memory clock pins and 36.2 ps at the top's, at SS,
-against a limit of 75 ps.
+(``make check-clock-slew``) on the release layouts found at most
+FIGURE(memory clock pin slew fpin_part SS) at the partition's memory clock
+pins and FIGURE(memory clock pin slew fpin_top SS) at the top's, at SS,
+against a limit of 75 ps, which the check holds 5 ps under at every tree
+pin.
 
 A histogram macro's clock pin sees its edge just after the registers that
 launch into it, while each top memory's gate takes the edge from the top's
-register tree two or three levels above its nearest leaf, so that its clock
-pin sees the edge ahead of its launching registers and its inputs meet the
-memory's 50 ps of hold with few buffers. ``make report-memory-clocks`` on
-the layouts of release 1.3 (runs 71 and 72) found the partition's memory
-clock pins 7.1 to 15.3 ps behind their launching registers at SS and 5.8 to
-10.9 ps at FF, and the top's 67.0 to 71.2 ps ahead of them at SS and 38.7 to
-44.2 ps at FF. The top memories' inputs keep 27.7 ps of hold or more at FF
-and 559 ps of setup or more at SS, and their outputs 591 ps of setup or
-more at SS.
+register tree a few levels above its nearest leaf, on a net that keeps the
+gate's clock slew within 65 ps at SS. Its clock pin then sees the edge ahead
+of its launching registers, and its inputs meet the memory's 50 ps of hold
+with few buffers. ``make report-memory-clocks`` on the release layouts found
+the partition's memory clock pins
+FIGURE(partition memory clock pins behind launching registers SS and FF)
+and the top's
+FIGURE(top memory clock pins ahead of launching registers SS and FF). The
+top memories' inputs keep FIGURE(top memory input hold slack FF) of hold or
+more at FF and FIGURE(top memory input setup slack 1g SS) of setup or more
+at SS at 1 GHz, and their outputs
+FIGURE(top memory output setup slack 1g SS) at SS at 1 GHz.
 
 8 Abstract and layers
 =====================
@@ -521,26 +562,26 @@ joins from above.
 
 After detailed routing and before the final stage, make runs the post-route
 repair stage (``flow/eco.tcl``) on the routed database of each level. It
-extracts the routed layout and compares setup at SS and hold at FF with its
-margins, 0 ps for setup and 6 ps (partition) or 10 ps (top) for hold
+extracts the routed layout and compares setup at SS and hold at FF, under
+the 1 GHz constraints with which the layouts are built, with its margins,
+0 ps for setup and 6 ps (partition) or 10 ps (top) for hold
 (``flow/backend.mk``). Where a level misses them, it repairs the paths with
 sized cells and new buffers, routes again only the nets that it touched and
-extracts again, so that the final stage and the views start from the repaired
-layout. A layout that meets both margins passes unchanged. Both layouts of
-runs 71 and 72 met both margins and passed unchanged. The stage's figures
-on the router's extraction (``5_4_eco.rpt``) are given in the following
-table.
+extracts again, so that the final stage and the views start from the
+repaired layout. A layout that meets both margins passes unchanged. The
+stage's figures on the router's extraction (``5_4_eco.rpt``) of the release
+layouts are given in the following table.
 
-=====================================  ==============  ==============
-Figure                                 fpin_part       fpin_top
-=====================================  ==============  ==============
-setup slack at SS before repair        +63.4 ps        +38.5 ps
-hold slack at FF before repair         +10.4 ps        +11.0 ps
-cells new, resized, moved or removed   0               0
-nets routed again                      0               0
-setup slack at SS after repair         unchanged       unchanged
-hold slack at FF after repair          unchanged       unchanged
-=====================================  ==============  ==============
+=====================================  ================================================
+Figure                                 fpin_part, fpin_top
+=====================================  ================================================
+setup slack at SS before repair        FIGURE(post-route setup slack SS before repair)
+hold slack at FF before repair         FIGURE(post-route hold slack FF before repair)
+cells new, resized, moved or removed   FIGURE(post-route cells changed)
+nets routed again                      FIGURE(post-route nets routed again)
+setup slack at SS after repair         FIGURE(post-route setup slack SS after repair)
+hold slack at FF after repair          FIGURE(post-route hold slack FF after repair)
+=====================================  ================================================
 
 A trial at a hold margin of 20 ps on the partition (run 29) inserted 1,008
 hold buffers and routed 2,192 nets again with no violation, which shows the
@@ -548,6 +589,10 @@ repair path at work. That layout was not kept.
 
 10 Functional ECO 1
 ===================
+
+Release 1.5 carries this fix in the RTL of its new base, so its layouts
+send the codes of FC-LS-5 without an ECO (section 2.4). This section
+records release 1.4, which builds from commit ``bf8b945``.
 
 10.1 Change at the descriptor stream
 ------------------------------------
@@ -604,16 +649,15 @@ active, gate)
 
 The partitions, the memories and their places are unchanged, so the macro
 map of section 7 holds as it is. No spare cell is used: every one of the 29
-clusters of the top and the 28 of each partition copy keeps its 13 cells
-(section 11).
+clusters of the top and the 28 of each partition copy keeps its 13 cells.
 
 10.3 What the chip owner replaces
 ---------------------------------
 
-The release 1.4 views come from ``make handoff-eco-severity`` into
-``build/handoff_eco1/``, with the same files and checks as section 2, from
-the ECO's layout and sign-off run 78 and the partition's run 76. The content
-check passed, and the hand-off SDC times every port within 0.00 ps of the
+The release 1.4 views come from ``make handoff-eco-severity`` at commit
+``bf8b945`` into ``build/handoff_eco1/``, with the same files and checks as
+the release 1.3 hand-off, from the ECO's layout and sign-off run 78 and the
+partition's run 76. The content check passed, and the hand-off SDC times every port within 0.00 ps of the
 project's constraints at every corner and mode. The following table says
 which files differ from release 1.3.
 
@@ -642,12 +686,11 @@ new M2 to M4 and V1 to V3 masks.
 10.4 How a functional ECO runs
 ------------------------------
 
-The signed-off RTL (frozen at commit ``d2b915b``, with the memory clock
-gates of commit ``9a38de2``), the testbench, the model and the layout
-scripts stay as they are, so that ``make`` still rebuilds the routed
-database that was signed off. An ECO is a set of patches in ``eco/NAME/``,
-which make applies to a copy of the RTL, model and testbench in the build
-folder. The copy is synthesized with the project's own script, and the two
+The signed-off RTL (design specification, section 11), the testbench, the
+model and the layout scripts stay as they are, so that ``make`` still
+rebuilds the routed database that was signed off. An ECO is a set of
+patches in ``eco/NAME/``, which make applies to a copy of the RTL, model
+and testbench in the build folder. The copy is synthesized with the project's own script, and the two
 syntheses are compared by function to find the register inputs that the
 patch changes. The ECO's edit script then finds the cells and nets of that
 logic in the routed database by query and changes them.
@@ -693,14 +736,17 @@ OA332, a hold buffer, a clock gate and the tie cell that holds every other
 spare input low. The spare flops' and the clock gate's clock pins are on the
 clock tree of the registers around them, every output is open, and no spare
 flop is on a scan chain. Every register lies within 15 um of a spare of each
-function. The partition holds 28 clusters, in each of its four copies, and
-the top 29 of its own, 1,833 spare cells in the block. Every spare is named
+function. The partition holds FIGURE(spare clusters fpin_part) clusters,
+in each of its four copies, and the top FIGURE(spare clusters fpin_top) of
+its own, FIGURE(spare cells in the block) spare cells in the block. Every
+spare is named
 ``spare_<cluster>_<function>`` and is fixed in place. The cluster maps
 below are generated from each level's insertion list and routed DEF
 (``make spare-map``).
 
-The decap cells fill about two thirds of the partition's free row area and
-three quarters of the top's. They have no Liberty view, so the timing views
+The decap cells fill FIGURE(decap share of free row area fpin_part) of the
+partition's free row area and
+FIGURE(decap share of free row area fpin_top) of the top's. They have no Liberty view, so the timing views
 and the netlists leave them out, as they leave out filler.
 
 The macro map of section 7 is unchanged.
