@@ -73,7 +73,9 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # ---------------------------------------------------------------------------
 # Synthesis
 # ---------------------------------------------------------------------------
-synthesize -effort medium -stages $stages
+# Effort of the level's settings, medium unless given
+set effort [expr {[info exists ::env(SYNTH_EFFORT)] ? $::env(SYNTH_EFFORT) : "medium"}]
+synthesize -effort $effort -stages $stages
 
 file mkdir $report_dir
 report_cell_usage -flat  > $report_dir/synth_cells.rpt
