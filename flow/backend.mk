@@ -135,21 +135,27 @@ part_final_view = VIEW_LIBS='$(2) $(PART_MACROS)' VIEW_ODB=$(PART_ROUTE_RESULTS)
 	VIEW_NAME=fpin_part_$(1) VIEW_LIB=$(PART_FINAL)/fpin_part_$(1).lib $(3) \
 	$(call layout_script,$(PROJECT_ROOT)/flow/fpin_part/views.tcl,$(PART_FINAL)/views_$(1).log)
 
-$(PART_ROUTE_DIR)/views.done: $(PART_ROUTE_DIR)/final.done $(PROJECT_ROOT)/flow/fpin_part/views.tcl \
-		$(PROJECT_ROOT)/constraints/fpin_part_view.sdc $(PROJECT_ROOT)/constraints/fpin_part_func.sdc $(PROJECT_ROOT)/constraints/fpin_part_func_1g.sdc
+$(PART_ROUTE_DIR)/views.key: $(PART_ROUTE_DIR)/final.done FORCE
+	$(call write_key,$(PART_ROUTE_DIR)/final.key $(PROJECT_ROOT)/flow/fpin_part/views.tcl $(PROJECT_ROOT)/constraints/fpin_part_view.sdc \
+		$(PROJECT_ROOT)/constraints/fpin_part_func.sdc $(PROJECT_ROOT)/constraints/fpin_part_func_1g.sdc,$(FLOW_THREADS))
+
+$(PART_ROUTE_DIR)/views.done: $(PART_ROUTE_DIR)/views.key
 	$(call part_final_view,slow,$(SS_LIBS),VIEW_LEF=$(PART_FINAL)/fpin_part.lef)
 	$(call part_final_view,typical,$(TT_LIBS))
 	$(call part_final_view,fast,$(FF_LIBS))
 	touch $@
 
 # Picture of the routed partition
-$(PART_FINAL)/fpin_part.png: $(PART_ROUTE_DIR)/final.done $(PROJECT_ROOT)/flow/picture.tcl
+$(PART_ROUTE_DIR)/picture.key: $(PART_ROUTE_DIR)/final.done FORCE
+	$(call write_key,$(PART_ROUTE_DIR)/final.key $(PROJECT_ROOT)/flow/picture.tcl $(PROJECT_ROOT)/flow/picture_marks.tcl,$(FLOW_THREADS))
+
+$(PART_FINAL)/fpin_part.png: $(PART_ROUTE_DIR)/picture.key
 	cd $(PART_FINAL) && QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PART_FINAL)/fpin_part.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.25 \
 		PICTURE_LEFS='$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef' \
 		openroad -exit -no_init -threads $(FLOW_THREADS) $(PROJECT_ROOT)/flow/picture.tcl > $(PART_FINAL)/picture.log 2>&1
 
 # The same with the spare clusters marked and named
-$(PART_FINAL)/fpin_part_spares.png: $(PART_ROUTE_DIR)/final.done $(PROJECT_ROOT)/flow/picture.tcl $(PROJECT_ROOT)/flow/picture_marks.tcl
+$(PART_FINAL)/fpin_part_spares.png: $(PART_ROUTE_DIR)/picture.key
 	cd $(PART_FINAL) && QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PART_FINAL)/fpin_part.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.2 \
 		PICTURE_LEFS='$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef' PICTURE_MARK='$(SPARE_MARK)' \
 		openroad -exit -no_init -threads $(FLOW_THREADS) $(PROJECT_ROOT)/flow/picture.tcl > $(PART_FINAL)/picture_spares.log 2>&1
@@ -251,14 +257,17 @@ $(TOP_ROUTE_DIR)/final.done: $(TOP_ROUTE_DIR)/final.key
 	touch $@
 
 # Picture of the routed top
-$(TOP_FINAL)/fpin_top.png: $(TOP_ROUTE_DIR)/final.done $(PROJECT_ROOT)/flow/picture.tcl
+$(TOP_ROUTE_DIR)/picture.key: $(TOP_ROUTE_DIR)/final.done FORCE
+	$(call write_key,$(TOP_ROUTE_DIR)/final.key $(PROJECT_ROOT)/flow/picture.tcl $(PROJECT_ROOT)/flow/picture_marks.tcl,$(FLOW_THREADS))
+
+$(TOP_FINAL)/fpin_top.png: $(TOP_ROUTE_DIR)/picture.key
 	cd $(TOP_FINAL) && QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_FINAL)/fpin_top.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.5 \
 		PICTURE_LEFS='$(TOP_MACRO_LEFS) $(PART_FINAL)/fpin_part.lef' \
 		openroad -exit -no_init -threads $(FLOW_THREADS) $(PROJECT_ROOT)/flow/picture.tcl > $(TOP_FINAL)/picture.log 2>&1
 
 # The same with the spare clusters marked and named. A cluster spans about
 # 13 pixels at this resolution, so its name is what finds it.
-$(TOP_FINAL)/fpin_top_spares.png: $(TOP_ROUTE_DIR)/final.done $(PROJECT_ROOT)/flow/picture.tcl $(PROJECT_ROOT)/flow/picture_marks.tcl
+$(TOP_FINAL)/fpin_top_spares.png: $(TOP_ROUTE_DIR)/picture.key
 	cd $(TOP_FINAL) && QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_FINAL)/fpin_top.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.3 \
 		PICTURE_LEFS='$(TOP_MACRO_LEFS) $(PART_FINAL)/fpin_part.lef' PICTURE_MARK='$(SPARE_MARK)' \
 		openroad -exit -no_init -threads $(FLOW_THREADS) $(PROJECT_ROOT)/flow/picture.tcl > $(TOP_FINAL)/picture_spares.log 2>&1

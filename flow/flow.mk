@@ -62,16 +62,20 @@ check-part:     $(PART_DIR)/check.done
 equiv-part:     $(PART_DIR)/equiv.done
 views-part:     $(PART_DIR)/views.done
 
-# Synthesis
+# Synthesis. At 1 GHz the medium effort left the placed partition at 70.2%
+# of its core, over the floorplan's band, and the higher effort takes 1.4%
+# less area.
+PART_SYNTH_EFFORT = high
+
 $(PART_DIR)/synth.key: FORCE
 	$(call write_key,$(addprefix $(PROJECT_ROOT)/,$(call design_files,fpin_part)) \
 		$(PROJECT_ROOT)/tools/synth.tcl $(PROJECT_ROOT)/constraints/fpin_part_func.sdc $(PROJECT_ROOT)/constraints/fpin_part_func_1g.sdc $(PART_MACROS),\
-		$(FLOW_THREADS) $(shell $(SYNTH_EXE) --version))
+		$(FLOW_THREADS) $(PART_SYNTH_EFFORT) $(shell $(SYNTH_EXE) --version))
 
 $(PART_DIR)/synth.done: $(PART_DIR)/synth.key
 	rm -rf $(PART_DIR)/synth
 	mkdir -p $(PART_DIR)/synth
-	cd $(PROJECT_ROOT) && MACRO_LIBS='$(PART_MACROS)' MACRO_LEFS='$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef' \
+	cd $(PROJECT_ROOT) && SYNTH_EFFORT=$(PART_SYNTH_EFFORT) MACRO_LIBS='$(PART_MACROS)' MACRO_LEFS='$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef' \
 		$(call synthesize,fpin_part,constraints/fpin_part_func_1g.sdc,$(PART_NETLIST),$(PART_DIR)/synth/stages,$(PART_DIR)/synth/reports,\
 		$(call design_files,fpin_part)) > $(PART_DIR)/synth/synth.log 2>&1
 	touch $@
@@ -113,7 +117,10 @@ $(PART_DIR)/repair.done: $(PART_DIR)/repair.key
 	touch $@
 
 # Picture of the placed partition
-$(PART_DIR)/fpin_part_placed.png: $(PART_DIR)/repair.done $(PROJECT_ROOT)/flow/picture.tcl
+$(PART_DIR)/picture.key: $(PART_DIR)/repair.done FORCE
+	$(call write_key,$(PART_DIR)/repair.key $(PROJECT_ROOT)/flow/picture.tcl,$(FLOW_THREADS))
+
+$(PART_DIR)/fpin_part_placed.png: $(PART_DIR)/picture.key
 	cd $(PART_DIR) && QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PART_DEF) PICTURE_PNG=$@ \
 		PICTURE_LEFS='$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef' \
 		openroad -exit -no_init -threads $(FLOW_THREADS) $(PROJECT_ROOT)/flow/picture.tcl > $(PART_DIR)/picture.log 2>&1
@@ -125,7 +132,10 @@ $(PART_DIR)/check.done: $(PART_DIR)/repair.done $(PROJECT_ROOT)/scripts/check_fl
 	touch $@
 
 # Placed netlist against the RTL, scan held off
-$(PART_DIR)/equiv.done: $(PART_DIR)/repair.done $(PROJECT_ROOT)/tools/equiv_job.py $(PROJECT_ROOT)/tools/strip_ports.py
+$(PART_DIR)/equiv.key: $(PART_DIR)/repair.done FORCE
+	$(call write_key,$(PART_DIR)/repair.key $(PROJECT_ROOT)/tools/equiv_job.py $(PROJECT_ROOT)/tools/strip_ports.py,$(FLOW_THREADS))
+
+$(PART_DIR)/equiv.done: $(PART_DIR)/equiv.key
 	rm -rf $(PART_DIR)/equiv
 	mkdir -p $(PART_DIR)/equiv
 	$(PYTHON) $(PROJECT_ROOT)/tools/strip_ports.py $(PART_PLACED) $(PART_DIR)/equiv/net.v scan_out
@@ -143,8 +153,11 @@ part_view  = VIEW_LIBS='$(2) $(PART_MACROS)' VIEW_ODB=$(PART_RESULTS)/3_6_place_
 	VIEW_SDC=$(PROJECT_ROOT)/constraints/fpin_part_view.sdc VIEW_NAME=fpin_part_$(1) \
 	VIEW_LIB=$(PART_VIEWS)/fpin_part_$(1).lib FLOW_HOME=$(FLOW_HOME) $(3) \
 	$(call layout_script,$(PROJECT_ROOT)/flow/abstract.tcl,$(PART_VIEWS)/$(1).log)
-$(PART_DIR)/views.done: $(PART_DIR)/repair.done $(PROJECT_ROOT)/flow/abstract.tcl \
-		$(PROJECT_ROOT)/constraints/fpin_part_view.sdc $(PROJECT_ROOT)/constraints/fpin_part_func.sdc $(PROJECT_ROOT)/constraints/fpin_part_func_1g.sdc
+$(PART_DIR)/views.key: $(PART_DIR)/repair.done FORCE
+	$(call write_key,$(PART_DIR)/repair.key $(PROJECT_ROOT)/flow/abstract.tcl $(PROJECT_ROOT)/constraints/fpin_part_view.sdc \
+		$(PROJECT_ROOT)/constraints/fpin_part_func.sdc $(PROJECT_ROOT)/constraints/fpin_part_func_1g.sdc,$(FLOW_THREADS))
+
+$(PART_DIR)/views.done: $(PART_DIR)/views.key
 	rm -rf $(PART_VIEWS)
 	mkdir -p $(PART_VIEWS)
 	$(call part_view,slow,$(SS_LIBS),VIEW_LEF=$(PART_VIEWS)/fpin_part.lef)
@@ -234,8 +247,11 @@ $(TOP_DIR)/repair.done: $(TOP_DIR)/repair.key
 	touch $@
 
 # Global route of the placed top, for the corridor's load
-$(TOP_DIR)/corridor.done: $(TOP_DIR)/repair.done $(PROJECT_ROOT)/flow/fpin_top/corridor.tcl \
-		$(PROJECT_ROOT)/flow/fpin_top/corridor_usage.tcl
+$(TOP_DIR)/corridor.key: $(TOP_DIR)/repair.done FORCE
+	$(call write_key,$(TOP_DIR)/repair.key $(PROJECT_ROOT)/flow/fpin_top/corridor.tcl \
+		$(PROJECT_ROOT)/flow/fpin_top/corridor_usage.tcl,$(FLOW_THREADS))
+
+$(TOP_DIR)/corridor.done: $(TOP_DIR)/corridor.key
 	rm -rf $(TOP_DIR)/corridor
 	mkdir -p $(TOP_DIR)/corridor
 	CORRIDOR_ODB=$(TOP_RESULTS)/3_6_place_repair_timing.odb CORRIDOR_DIR=$(TOP_DIR)/corridor \
@@ -244,7 +260,10 @@ $(TOP_DIR)/corridor.done: $(TOP_DIR)/repair.done $(PROJECT_ROOT)/flow/fpin_top/c
 	touch $@
 
 # Picture of the placed top
-$(TOP_DIR)/fpin_top_placed.png: $(TOP_DIR)/repair.done $(PROJECT_ROOT)/flow/picture.tcl
+$(TOP_DIR)/picture.key: $(TOP_DIR)/repair.done FORCE
+	$(call write_key,$(TOP_DIR)/repair.key $(PROJECT_ROOT)/flow/picture.tcl,$(FLOW_THREADS))
+
+$(TOP_DIR)/fpin_top_placed.png: $(TOP_DIR)/picture.key
 	cd $(TOP_DIR) && QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_DEF) PICTURE_PNG=$@ \
 		PICTURE_LEFS='$(TOP_MACRO_LEFS) $(PART_VIEWS)/fpin_part.lef' \
 		openroad -exit -no_init -threads $(FLOW_THREADS) $(PROJECT_ROOT)/flow/picture.tcl > $(TOP_DIR)/picture.log 2>&1
