@@ -17,3 +17,11 @@ unset_case_analysis [get_ports scan_en]
 # scan_en changes only between shift and capture, with test clock cycles to
 # settle, so its setup is timed in shift mode alone
 set_false_path -setup -from [get_ports scan_en]
+
+# The top's repair keeps 11 ps of hold at the partitions' ll_ pins, as the
+# partition's view gives it, and with the partitions' registers a few ps
+# before the top's mean at FF it added 418 hold buffers there at global
+# route on the first 1 GHz layouts. The partition's own repair therefore
+# keeps 10 ps more at its ll_ inputs, where its port buffers take the delay,
+# and sign-off keeps the budget of 0.
+set_input_delay {*}$outside -min -10 $link_inputs

@@ -410,14 +410,20 @@ dict for {port order} $chain_order {
     # Repairs may have put buffers between the scan_out buffer and its port,
     # and hung logic of the old chain end on that path. Logic loads are the
     # loads of the path's nets that are not the path's next cell.
+    # A repair that removed buffers can also leave the port on a net of the
+    # logic, with the scan_out buffer elsewhere. The port then leaves that
+    # net for a buffer of its own, as with logic on the path.
     set port_term [$block findBTerm "scan_out\[$port\]"]
     set port_net  [$port_term getNet]
     set path_nets [list $port_net]
+    set off_path  0
     set net $port_net
     while {[[scan_driver $net] getInst] ne $buffer} {
         set repeater [[scan_driver $net] getInst]
         if {![scan_is_repeater $repeater]} {
-            error "scan order: scan_out\[$port\] is driven through [$repeater getName]"
+            puts "scan order: scan_out\[$port\] is driven through [$repeater getName], off its buffer's path"
+            set off_path 1
+            break
         }
         set net [[$repeater findITerm A] getNet]
         lappend path_nets $net
@@ -425,6 +431,9 @@ dict for {port order} $chain_order {
     set logic_loads [expr {[scan_loads $port_net] - 1}]
     foreach net [lrange $path_nets 1 end] {
         incr logic_loads [expr {[scan_loads $net] - 1}]
+    }
+    if {$off_path} {
+        set logic_loads [expr {max($logic_loads, 1)}]
     }
 
     # With logic on the path, the old scan_out buffer and its path stay with
@@ -442,7 +451,7 @@ dict for {port order} $chain_order {
         [$buffer findITerm Y] connect $new_net
         set input [$buffer findITerm A]
         set net $port_net
-        while {[scan_loads $net] == 0 && [scan_driver $net] ne ""} {
+        while {[scan_loads $net] == 0 && [scan_driver $net] ne "" && [scan_is_repeater [[scan_driver $net] getInst]]} {
             set dead [[scan_driver $net] getInst]
             set next [[$dead findITerm A] getNet]
             odb::dbInst_destroy $dead

@@ -278,14 +278,15 @@ estimate_parasitics -placement
 # own tree, which its timing view gives as the clock tree path. Hold is
 # judged at FF, where every ll_ bit pays in hold buffers for each ps that
 # the partitions' registers stand after the top's mean, so the trees are
-# balanced there: the partitions' registers at or up to one step before the
-# top's registers, as sign-off reads them. On the placement's estimates the
+# balanced there: the partitions' registers a few ps before the top's
+# registers, as sign-off reads them. On the placement's estimates the
 # partitions' registers read 8 ps later against the top's at FF than on
-# sign-off's parasitics, so the estimate may show them up to 8 ps late. A
-# step more would put them over 45 ps early at SS, where the port skew
-# across both levels allows 58.8 ps. The east half of the trunk is longer,
-# so the west half first waits for it. Setup is judged at SS after the
-# repair.
+# sign-off's parasitics, so the estimate may show them up to 8 ps late.
+# Cells' delays grow 1.6 to 1.8 times from FF to SS and the trunk's wires
+# less, so the partitions then stand some 20 to 30 ps early at SS, within
+# the 50 ps that the port skew across both levels allows at 1 GHz. The east
+# half of the trunk is longer, so the west half first waits for it. Setup is
+# judged at SS after the repair.
 set balance_corner fast
 set estimate_offset 8.0
 
@@ -324,10 +325,10 @@ proc pin_arrivals {pins corner} {
 
 set pin_slew      [tcl::mathfunc::max {*}[lmap pin $::partition_clock_pins {get_property [get_pins $pin] slew_max}]]
 set view_latency  [view_latency $::env(PART_VIEW_FAST) $pin_slew]
+set slow_latency  [view_latency $::env(PART_VIEW_SLOW) $pin_slew]
 
-# A BUFx4 step adds about 13 ps at FF
+# A BUFx4 step adds about 14 ps at FF
 set balance_cell  BUFx4_ASAP7_75t_L
-set trunk_cell    BUFx12f_ASAP7_75t_L
 set balance_limit 12.0
 set west_pins [lmap entry [lrange $pins 0 1] {lindex $entry 1}]
 set east_pins [lmap entry [lrange $pins 2 3] {lindex $entry 1}]
@@ -349,31 +350,70 @@ for {set step 0} {$step < 6} {incr step} {
     estimate_parasitics -placement
 }
 
-# Trunk against the register trees
-set trunk_loads {}
-foreach iterm [$root_net getITerms] {
-    if {![$iterm isOutputSignal] && [lsearch -exact $tree_loads $iterm] < 0} {
-        lappend trunk_loads $iterm
-    }
+# Register trees against the partitions, by delay steps at the trees' root
+set tree_net $root_net
+proc balance_gap {corner latency} {
+    expr {[mean [pin_arrivals $::partition_clock_pins $corner]] + $latency - [mean_clock_arrival clk_core $corner]}
 }
-set tree_net  $root_net
-set trunk_net $root_net
-for {set step 0} {$step < 12} {incr step} {
-    set partitions [expr {[mean [pin_arrivals $::partition_clock_pins $balance_corner]] + $view_latency}]
-    set registers  [mean_clock_arrival clk_core $balance_corner]
-    set gap [expr {$partitions - $registers}]
-    puts $report [format "trees  step %2d  partition registers %6.1f ps  top registers %6.1f ps  gap %6.1f ps" \
-        $step $partitions $registers $gap]
-    if {$gap <= $estimate_offset && $gap >= $estimate_offset - $balance_limit} {
-        break
+
+# A BUFx4 step moves the top's registers by about 14 ps at FF, more than the
+# window. The partitions' leaf drivers are therefore sized last, which moves
+# their registers by up to about 6 ps: the steps stop within that reach of
+# the window, and the size that puts the estimate nearest balance_aim is
+# kept. Where no size reaches the window, one more step is taken.
+set leaf_sizes  {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set leaf_reach  6.0
+set balance_aim [expr {$estimate_offset - 4.0}]
+set leaves [lmap pin $::partition_clock_pins {$block findInst "[lindex [split $pin /] 0]_clk_core"}]
+
+proc size_leaves {leaves sizes aim corner latency report} {
+    set best ""
+    foreach size $sizes {
+        foreach leaf $leaves {
+            $leaf swapMaster [[ord::get_db] findMaster $size]
+        }
+        estimate_parasitics -placement
+        set gap [balance_gap $corner $latency]
+        puts $report [format "leaves %-20s partition registers late by %6.1f ps" $size $gap]
+        if {$best eq "" || abs($gap - $aim) < abs($best_gap - $aim)} {
+            set best     $size
+            set best_gap $gap
+        }
     }
-    if {$gap > 0} {
-        set tree_net [delay_loads clk_core_tree_delay_$step $balance_cell $tree_net $tree_loads]
-    } else {
-        set trunk_net [delay_loads clk_core_trunk_delay_$step $trunk_cell $trunk_net $trunk_loads]
+    foreach leaf $leaves {
+        $leaf swapMaster [[ord::get_db] findMaster $best]
     }
     detailed_placement
     estimate_parasitics -placement
+    return $best
+}
+
+set tree_steps 0
+for {set step 0} {$step < 12} {incr step} {
+    set gap [balance_gap $balance_corner $view_latency]
+    puts $report [format "trees  step %2d  partition registers late by %6.1f ps" $step $gap]
+    if {$gap <= $estimate_offset + $leaf_reach} {
+        break
+    }
+    set tree_net [delay_loads clk_core_tree_delay_$step $balance_cell $tree_net $tree_loads]
+    incr tree_steps
+    detailed_placement
+    estimate_parasitics -placement
+}
+set best [size_leaves $leaves $leaf_sizes $balance_aim $balance_corner $view_latency $report]
+set gap  [balance_gap $balance_corner $view_latency]
+if {$gap > $estimate_offset} {
+    set tree_net [delay_loads clk_core_tree_delay_$tree_steps $balance_cell $tree_net $tree_loads]
+    incr tree_steps
+    detailed_placement
+    estimate_parasitics -placement
+    set best [size_leaves $leaves $leaf_sizes $balance_aim $balance_corner $view_latency $report]
+    set gap  [balance_gap $balance_corner $view_latency]
+}
+puts $report [format "trees  %d steps, leaves %s, partition registers late by %6.1f ps at FF, %6.1f ps at SS on the estimate" \
+    $tree_steps $best $gap [balance_gap slow $slow_latency]]
+if {$gap > $estimate_offset || $gap < $estimate_offset - $balance_limit} {
+    error "post cts: partition registers late by [format %.1f $gap] ps at FF, outside the window"
 }
 
 foreach pin $::partition_clock_pins {
