@@ -357,8 +357,10 @@ run that covers it. Bench runs are named by their ``+test`` argument.
      - The patched scoreboard compares the severity byte with the code of
        the level that the model computed, and the expected failures are
        shown on the 1.3 RTL and on a half-fix patch.
-     - ``make test-eco-severity-bench``, run once and recorded (run record
-       26).
+     - ``make test-eco-severity-bench`` at release 1.4's commit ``bf8b945``,
+       run once and recorded (run record 26). The locked bench of release
+       1.5 is the patched one, and its congestion runs check the codes on
+       the base.
    * - 32
      - CI of the ECO ran only the lock, design and bench checks, while the
        top's CI also runs coverage and mutants.
