@@ -57,3 +57,52 @@ add_pdn_stripe -grid center_macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2
 
 add_pdn_connect -grid center_macros -layers {M4 M5}
 add_pdn_connect -grid center_macros -layers {M5 M6}
+
+# ---------------------------------------------------------------------------
+# Top row under the north pins
+# ---------------------------------------------------------------------------
+# The north pins take the M5 tracks over their field, so the M5 straps stop
+# short of the top row there and that row's rail is fed from the field's
+# ends alone. The clock root buffer in it read 2.2% of drop on VSS at 1 GHz.
+# The row holds no cells under the field but its tap cells, between which
+# the blockages stand.
+set block  [ord::get_db_block]
+set dbu    [$block getDbUnitsPerMicron]
+set die    [$block getDieArea]
+set field_x0 [$die xMax]
+set field_x1 [$die xMin]
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[$box yMax] == [$die yMax]} {
+                set field_x0 [expr {min($field_x0, [$box xMin])}]
+                set field_x1 [expr {max($field_x1, [$box xMax])}]
+            }
+        }
+    }
+}
+set field_x0 [expr {$field_x0 - $dbu}]
+set field_x1 [expr {$field_x1 + $dbu}]
+set row_y0   [expr {[$die yMax] - [[[lindex [$block getRows] 0] getSite] getHeight]}]
+
+set taps {}
+foreach inst [$block getInsts] {
+    if {[string match TAP* [$inst getName]]} {
+        set box [$inst getBBox]
+        if {[$box yMin] >= $row_y0 && [$box xMax] > $field_x0 && [$box xMin] < $field_x1} {
+            lappend taps [list [$box xMin] [$box xMax]]
+        }
+    }
+}
+set start $field_x0
+foreach tap [lsort -integer -index 0 $taps] {
+    if {[lindex $tap 0] > $start} {
+        odb::dbBlockage_create $block $start $row_y0 [lindex $tap 0] [$die yMax]
+    }
+    set start [lindex $tap 1]
+}
+if {$start < $field_x1} {
+    odb::dbBlockage_create $block $start $row_y0 $field_x1 [$die yMax]
+}
+puts [format "pdn: no cells in the top row from %.1f to %.1f um, %d tap cells kept" \
+    [expr {$field_x0 / double($dbu)}] [expr {$field_x1 / double($dbu)}] [llength $taps]]
