@@ -191,6 +191,11 @@ module fpin_gating_tb;
   always @(posedge clk_core)
     cycle++;
 
+  // The ELS receiver stalls one cycle in four in the busy window, so that
+  // the descriptor FIFO's skid register takes beats as well
+  always @(negedge clk_core)
+    els_desc_ready <= (window != BUSY) || (cycle % 4 != 3);
+
   fpin_top dut (
     .clk_core       (clk_core),
     .clk_axi        (clk_axi),
