@@ -77,3 +77,20 @@ run,level,stage,outline_um,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,not
 76,fpin_part,sign-off (release 1.4),108 x 95,72.4,0,9.0,0,0,4658,31587,SIGNOFF PASS in one make signoff from a fresh clone of bf8b945; record 21 of 21; goals 7 of 7; layer digests of the rebuilt base equal release 1.3's
 77,fpin_top,sign-off (release 1.4 base),600 x 109,42.6,0,10.8,0,0,2427,13724,SIGNOFF PASS in the same run; record 22 of 22; goals 7 of 7; the release 1.3 top rebuilt
 78,fpin_top_eco1,sign-off (release 1.4),600 x 109,42.6,0,10.8,0,0,2427,13724,SIGNOFF PASS in the same run; record 22 of 22; goals 12 of 12; frozen 17 of 17; nets_rerouted 7; mask XOR on M2 to M4 and V1 to V3 only; both hand-offs and every own check of base and ECO pass
+79,fpin_part,placement (1 GHz trial),108 x 95,43.7,0,,,,,31523,synthesis and placement at 1 GHz with the 1.3 RTL and the severity codes; ideal clocks; 9.4% LVT and 3.6% SLVT
+80,fpin_top,placement (1 GHz trial),600 x 109,101.7,0,-36.0,,,,,ideal clocks; before the skid register
+81,fpin_part,final (1 GHz),108 x 95,28.7,0,6.4,0,0,,32180,router's extraction; placed utilization 70.2% failed the floorplan check
+82,fpin_top,final (1 GHz),600 x 109,21.7,0,10.9,0,0,,14110,skid register at the ELS port; clock slew 70.4 ps at a pacing memory gate
+83,fpin_top,final (1 GHz),600 x 109,103.6,0,10.3,0,0,,14506,tree slew aim 50 ps; balance overshot into a trunk step; 82.9 ps at a trunk buffer; taken back
+84,fpin_top,final (1 GHz),600 x 109,64.7,0,10.3,0,0,,14054,memory taps within 65 ps; worst tree pin 60.9 ps; ll_ registers 19.6 to 33.3 ps early at SS and 3.7 to 5.3 ps at FF
+85,fpin_part_1g,sign-off,108 x 95,39.8,0,4.3,0,0,4701,32180,SIGNOFF PASS on run 81's partition; superseded by the new synthesis
+86,fpin_part,sign-off,108 x 95,215.8,0,4.3,0,0,4701,32180,SIGNOFF PASS on run 81's partition; superseded by the new synthesis
+87,fpin_part,final (1 GHz),108 x 95,45.8,0,6.6,0,0,,29994,partition synthesis at the higher effort; placed utilization 69.2%; the top's balance overshot (14907 cells)
+88,fpin_top,final (1 GHz),600 x 109,97.5,0,10.9,0,0,,14499,balance by tree steps and leaf driver sizes; 418 hold buffers at the partition pins
+89,fpin_part,final (1 GHz),108 x 95,27.1,0,7.4,0,0,,29987,10 ps more hold at the ll_ inputs in the layout; the top at 113.3 / 11.2 ps and 14304 cells with no hold buffer at the partition pins
+90,fpin_part_1g,sign-off (--record),108 x 95,34.4,0,7.3,0,0,4629,29987,SIGNOFF PASS; 20.86 mW; figures recorded
+91,fpin_part,sign-off (--record),108 x 95,210.4,0,7.3,0,0,4629,29987,SIGNOFF PASS; 19.33 mW; figures recorded
+92,fpin_top_1g,sign-off (--record),600 x 109,118.8,0,11.1,0,0,2482,14304,SIGNOFF FAIL on ir only: VSS 2.175% (at most 2) at the clock root buffer in the top row under the north pins
+93,fpin_top,final (1 GHz),600 x 109,112.8,0,10.9,0,0,,14251,no cells in the top row under the north pins; root buffer at 96.93 um; worst tree pin 67.0 ps
+94,fpin_top_1g,sign-off (--record),600 x 109,119.2,0,8.9,0,0,2477,14251,SIGNOFF PASS; 94.88 mW; IR 0.67%; all levels 116810 logic cells; figures recorded
+95,fpin_top,sign-off (--record),600 x 109,295.2,0,8.9,0,0,2477,14251,SIGNOFF PASS; 88.47 mW; IR 0.62%; figures recorded

@@ -6,18 +6,37 @@ fpin_part,bench_sample_to_write_cycles,4
 fpin_part,bench_updates_per_cycle,4
 fpin_part,bench_workload_window_end_ns,2876.5
 fpin_part,bench_workload_window_start_ns,524.5
-fpin_part,cell_area_um2,4657.93
+fpin_part,cell_area_um2,4628.83
 fpin_part,core_area_um2,9835.43
 fpin_part,die_area_um2,10269.5
 fpin_part,excepted_endpoints,8
 fpin_part,exceptions,4
-fpin_part,hold_slack_ns,0.009049
+fpin_part,hold_slack_ns,0.007263
 fpin_part,period_ns,1.176
-fpin_part,power_mw,19.2204
-fpin_part,setup_slack_ns,0.072422
-fpin_part,synth_cells,28699
+fpin_part,power_mw,19.3341
+fpin_part,setup_slack_ns,0.210433
+fpin_part,synth_cells,26914
 fpin_part,timed_endpoints,24548
-fpin_part,wire_length_um,216171
+fpin_part,wire_length_um,217484
+fpin_part_1g,bench_full_load_wait_coarse_cycles,35
+fpin_part_1g,bench_full_load_wait_frame_cycles,19
+fpin_part_1g,bench_ntf_scan_wait_max,95
+fpin_part_1g,bench_sample_to_write_cycles,4
+fpin_part_1g,bench_updates_per_cycle,4
+fpin_part_1g,bench_workload_window_end_ns,2446
+fpin_part_1g,bench_workload_window_start_ns,446
+fpin_part_1g,cell_area_um2,4628.83
+fpin_part_1g,core_area_um2,9835.43
+fpin_part_1g,die_area_um2,10269.5
+fpin_part_1g,excepted_endpoints,8
+fpin_part_1g,exceptions,4
+fpin_part_1g,hold_slack_ns,0.007263
+fpin_part_1g,period_ns,1
+fpin_part_1g,power_mw,20.861
+fpin_part_1g,setup_slack_ns,0.034433
+fpin_part_1g,synth_cells,26914
+fpin_part_1g,timed_endpoints,24548
+fpin_part_1g,wire_length_um,217484
 fpin_top,bench_full_load_wait_coarse_cycles,35
 fpin_top,bench_full_load_wait_frame_cycles,19
 fpin_top,bench_ntf_scan_wait_max,95
@@ -25,36 +44,36 @@ fpin_top,bench_sample_to_write_cycles,4
 fpin_top,bench_updates_per_cycle,4
 fpin_top,bench_workload_window_end_ns,2876.5
 fpin_top,bench_workload_window_start_ns,524.5
-fpin_top,cell_area_um2,2427.1
+fpin_top,cell_area_um2,2476.81
 fpin_top,core_area_um2,65633
 fpin_top,die_area_um2,65633
 fpin_top,excepted_endpoints,48
 fpin_top,exceptions,12
-fpin_top,hold_slack_ns,0.010761
+fpin_top,hold_slack_ns,0.008905
 fpin_top,max_delays_ns,13.528
 fpin_top,period_ns,1.176
-fpin_top,power_mw,87.9897
-fpin_top,setup_slack_ns,0.042554
-fpin_top,synth_cells,8817
+fpin_top,power_mw,88.4709
+fpin_top,setup_slack_ns,0.295227
+fpin_top,synth_cells,9182
 fpin_top,timed_endpoints,21770
-fpin_top,wire_length_um,267868
-fpin_top_eco1,bench_full_load_wait_coarse_cycles,35
-fpin_top_eco1,bench_full_load_wait_frame_cycles,19
-fpin_top_eco1,bench_ntf_scan_wait_max,95
-fpin_top_eco1,bench_sample_to_write_cycles,4
-fpin_top_eco1,bench_updates_per_cycle,4
-fpin_top_eco1,bench_workload_window_end_ns,2876.5
-fpin_top_eco1,bench_workload_window_start_ns,524.5
-fpin_top_eco1,cell_area_um2,2427.1
-fpin_top_eco1,core_area_um2,65633
-fpin_top_eco1,die_area_um2,65633
-fpin_top_eco1,excepted_endpoints,48
-fpin_top_eco1,exceptions,12
-fpin_top_eco1,hold_slack_ns,0.010761
-fpin_top_eco1,max_delays_ns,13.528
-fpin_top_eco1,period_ns,1.176
-fpin_top_eco1,power_mw,87.9897
-fpin_top_eco1,setup_slack_ns,0.042554
-fpin_top_eco1,synth_cells,8813
-fpin_top_eco1,timed_endpoints,21770
-fpin_top_eco1,wire_length_um,267870
+fpin_top,wire_length_um,270394
+fpin_top_1g,bench_full_load_wait_coarse_cycles,35
+fpin_top_1g,bench_full_load_wait_frame_cycles,19
+fpin_top_1g,bench_ntf_scan_wait_max,95
+fpin_top_1g,bench_sample_to_write_cycles,4
+fpin_top_1g,bench_updates_per_cycle,4
+fpin_top_1g,bench_workload_window_end_ns,2446
+fpin_top_1g,bench_workload_window_start_ns,446
+fpin_top_1g,cell_area_um2,2476.81
+fpin_top_1g,core_area_um2,65633
+fpin_top_1g,die_area_um2,65633
+fpin_top_1g,excepted_endpoints,48
+fpin_top_1g,exceptions,12
+fpin_top_1g,hold_slack_ns,0.008905
+fpin_top_1g,max_delays_ns,13
+fpin_top_1g,period_ns,1
+fpin_top_1g,power_mw,94.8756
+fpin_top_1g,setup_slack_ns,0.119227
+fpin_top_1g,synth_cells,9182
+fpin_top_1g,timed_endpoints,21770
+fpin_top_1g,wire_length_um,270394
