@@ -20,19 +20,19 @@ are signed off at the two grades given in the following table. The chip
 takes the functional constraints and Liberty views of the grade at which it
 runs the block, and every other view serves both grades (section 2.1).
 
-=======  ===================  ===================  ===============================================
+=======  ===================  ===================  ================================
 Grade    ``clk_core``         ``clk_axi``          Sign-off runs, partition and top
-=======  ===================  ===================  ===============================================
-850 MHz  850 MHz, 1.176 ns    425 MHz, 2.352 ns    FIGURE(run numbers fpin_part and fpin_top)
-1 GHz    1 GHz, 1.000 ns      500 MHz, 2.000 ns    FIGURE(run numbers fpin_part_1g and fpin_top_1g)
-=======  ===================  ===================  ===============================================
+=======  ===================  ===================  ================================
+850 MHz  850 MHz, 1.176 ns    425 MHz, 2.352 ns    96 and 98
+1 GHz    1 GHz, 1.000 ns      500 MHz, 2.000 ns    97 and 99
+=======  ===================  ===================  ================================
 
 Both grades are signed off. A grade that a release does not sign off is
 named here as such, and its hand-off constraints then give the period that
 closed rather than the grade's.
 
 Every figure below names its source. Release 1.5 was built and signed off
-by one ``make signoff`` of commit FIGURE(release commit) on a clean clone.
+by one ``make signoff`` of commit ``cfa7cc3`` on a clean clone.
 The sign-off figures come from the four runs of the table, whose reports are
 ``build/signoff/<configuration>/report.json``. The hand-off views come from
 the same build, written by ``make handoff`` ahead of the runs and by ``make
@@ -144,8 +144,7 @@ every port's setup and hold slack agrees within 1 ps at each corner
 The views' timing figures were not compared here with a timing run on the
 netlists and SPEF, and LVS and DRC of the GDS are not run by ``make
 handoff``. Sign-off ran both on the same GDS in the top run of each grade.
-Its DRC deck ran on FIGURE(DRC windows checked in the top run) of the die's
-671 windows and found no violation.
+Its DRC deck ran on 135 of the die's 671 windows and found no violation.
 
 2.3 Open points of the views
 ----------------------------
@@ -165,16 +164,17 @@ take the register nearest the mean at every corner, and always a functional
 register. A spare flop is never taken, because a metal-only fix that puts it
 to use may move its clock pin to another leaf. The following table gives the
 register of each clock and grade and how far it lies from the register that
-each corner alone takes, as ``make handoff-signoff`` measured them.
+each corner alone takes, as ``make handoff-signoff`` measured them. A
+negative figure means that the hand-off register sees the clock earlier.
 
-=======  ========  ============================================  ===================================================
-Grade    Clock     Reference register                            SS, TT and FF (ps)
-=======  ========  ============================================  ===================================================
-850 MHz  clk_core  FIGURE(handoff reference clk_core 850)        FIGURE(reference offsets SS TT FF clk_core 850)
-850 MHz  clk_axi   FIGURE(handoff reference clk_axi 850)         FIGURE(reference offsets SS TT FF clk_axi 850)
-1 GHz    clk_core  FIGURE(handoff reference clk_core 1g)         FIGURE(reference offsets SS TT FF clk_core 1g)
-1 GHz    clk_axi   FIGURE(handoff reference clk_axi 1g)          FIGURE(reference offsets SS TT FF clk_axi 1g)
-=======  ========  ============================================  ===================================================
+=======  ========  ===================================================================  ===================
+Grade    Clock     Reference register                                                   SS, TT and FF (ps)
+=======  ========  ===================================================================  ===================
+850 MHz  clk_core  ``u_ntf_merge.g_buffer[3].u_buffer.g_entry[0].held[8]$_DFF_P_/CLK``  -0.16, -0.04, +0.17
+850 MHz  clk_axi   ``u_axi_slave.handoff_wdata[4]$_DFF_P_/CLK``                         -0.24, -0.20, +0.31
+1 GHz    clk_core  ``u_ntf_merge.g_buffer[3].u_buffer.g_entry[0].held[8]$_DFF_P_/CLK``  -0.16, -0.04, +0.17
+1 GHz    clk_axi   ``u_axi_slave.handoff_wdata[4]$_DFF_P_/CLK``                         -0.24, -0.20, +0.31
+=======  ========  ===================================================================  ===================
 
 The top's own registers set this mean, and sign-off, the hand-off files
 and the flat timing check all count the port budgets from it, so the chip
@@ -182,9 +182,7 @@ gets the budgets that the project's checks time. The timer also credits the
 clock path that the reference register shares with each port's register, so
 a port's slack depends on which register is the reference.
 ``check-handoff-sdc`` found every port's setup and hold slack the same to
-FIGURE(largest hand-off SDC slack difference 850) at 850 MHz and
-FIGURE(largest hand-off SDC slack difference 1g) at 1 GHz, in every mode at
-all three corners.
+0.00 ps at both grades, in every mode at all three corners.
 
 Sign-off times one corner in each session and takes the register of that
 corner, and which register that is also depends on the timer. The check
@@ -195,18 +193,22 @@ difference at each corner in functional mode at 850 MHz and how many of the
 some 4,000 port checks of each mode moved by more than 1 ps, as ``make
 check-handoff-sdc`` measured them.
 
-======  ===================================================  =============================================
-Corner  Largest setup and hold difference, port              Checks over 1 ps, func and shift
-======  ===================================================  =============================================
-SS      FIGURE(sign-off reference difference SS 850)         FIGURE(checks over 1 ps SS 850)
-TT      FIGURE(sign-off reference difference TT 850)         FIGURE(checks over 1 ps TT 850)
-FF      FIGURE(sign-off reference difference FF 850)         FIGURE(checks over 1 ps FF 850)
-======  ===================================================  =============================================
+======  ===================================================  ================================
+Corner  Largest setup and hold difference (ps), port         Checks over 1 ps, func and shift
+======  ===================================================  ================================
+SS      -5.65 (``axi_arready``), +9.39 (``scan_out[16]``)    18 and 22
+TT      -10.59 and -10.19 (``axi_wready``)                   18 and 20
+FF      -0.34 (``axi_araddr[8]``), -5.81 (``scan_out[16]``)  1 and 2
+======  ===================================================  ================================
+
+At SS sign-off takes the spare flop ``spare_c10_flop0`` as the reference of
+``clk_axi``, which the hand-off files never do. The 1 GHz check found the
+same largest differences and counts.
 
 Sign-off's own timer reports higher output slacks than the router's timer
-does on the same constraints, by up to
-FIGURE(output slack gap of the timers SS TT FF func 850) in functional
-mode. The check reports this gap too.
+does on the same constraints, by up to 51.2 ps at SS, 36.8 ps at TT and
+29.2 ps at FF in functional mode, at both grades. The check reports this gap
+too.
 
 The partitions' own views are written in functional mode, where their scan
 inputs carry hold arcs only. The shift views, and the top's sign-off in
@@ -281,28 +283,25 @@ measured in the 850 MHz top run. The Liberty figures are those that the
 content check of ``make handoff`` read from the views, while sign-off's
 means are timed with the constraints' BUFx2 driver on the clock pin.
 
-========  ==========  ================================================================
-Corner    Clock       Liberty min, Liberty max, mean at port registers (ps)
-========  ==========  ================================================================
-SS        clk_core    FIGURE(clock latency SS clk_core: Liberty min, max, port mean)
-SS        clk_axi     FIGURE(clock latency SS clk_axi: Liberty min, max, port mean)
-TT        clk_core    FIGURE(clock latency TT clk_core: Liberty min, max, port mean)
-TT        clk_axi     FIGURE(clock latency TT clk_axi: Liberty min, max, port mean)
-FF        clk_core    FIGURE(clock latency FF clk_core: Liberty min, max, port mean)
-FF        clk_axi     FIGURE(clock latency FF clk_axi: Liberty min, max, port mean)
-========  ==========  ================================================================
+======  ========  ================  ================  ===========================
+Corner  Clock     Liberty min (ps)  Liberty max (ps)  Mean at port registers (ps)
+======  ========  ================  ================  ===========================
+SS      clk_core  283.3             386.4             374.7
+SS      clk_axi   327.5             342.8             345.3
+TT      clk_core  208.2             285.6             277.4
+TT      clk_axi   247.2             258.9             261.0
+FF      clk_core  165.3             231.5             222.4
+FF      clk_axi   200.6             211.3             212.0
+======  ========  ================  ================  ===========================
 
 The chip's tree must balance its own sinks against these latencies at the
-block's pins. Sign-off measured a port skew of
-FIGURE(port skew clk_core SS top) on ``clk_core`` and
-FIGURE(port skew clk_axi SS top) on ``clk_axi`` at SS, against 50 ps and
-100 ps at 1 GHz (58.8 ps and 117.6 ps at 850 MHz), and a clock skew of
-FIGURE(clock skew over the top's registers) over the top's registers.
+block's pins. Sign-off measured a port skew of 11.5 ps on ``clk_core`` and
+2.9 ps on ``clk_axi`` at SS, against 50 ps and 100 ps at 1 GHz (58.8 ps and
+117.6 ps at 850 MHz), and a clock skew of 29.2 ps over the top's registers.
 
 The top's trees are balanced at FF against the partitions' timing views.
-The partitions' ``ll_`` registers see the clock
-FIGURE(ll registers before top mean FF) before the mean arrival of the top's
-``clk_core`` tree at FF and FIGURE(ll registers before top mean SS) before
+The partitions' ``ll_`` registers see the clock 3.2 to 5.8 ps before the
+mean arrival of the top's ``clk_core`` tree at FF and 24.7 to 35.6 ps before
 it at SS, within the 50 ps port skew of the 1 GHz grade, as ``make
 check-skew`` measured them. This mean is the reference of the hand-off files
 (section 2.3). The partition's ``ll_`` inputs carry no minimum input delay.
@@ -356,10 +355,10 @@ Ports                    Clock     Outside max   Outside min   Load
 
 In functional mode the scan ports carry hold checks only. In shift every port
 has an outside delay of 3.0 ns against a 10 ns period at both grades
-(``fpin_top_shift.sdc``). In functional mode the worst output setup slack is
-FIGURE(worst output setup slack and port SS 1g) at 1 GHz and
-FIGURE(worst output setup slack and port SS 850) at 850 MHz, and the worst
-output hold slack FIGURE(worst output hold slack and port FF).
+(``fpin_top_shift.sdc``). In functional mode the worst output setup slack
+is +188.4 ps at 1 GHz and +364.4 ps at 850 MHz, both at SS on
+``ll_cong_level[3]``, and the worst output hold slack is +44.8 ps at FF on
+``els_desc_data[29]`` at both grades.
 
 The layout flow keeps these budgets as they are, with no hold margin of its
 own on any input, so the layout, sign-off, the hand-off files and the flat
@@ -406,16 +405,17 @@ run through the final netlists of the release, which are the hand-off
 netlists. ``make check-scan-top`` traced them and shifted data through them
 (``make checks``).
 
-========  =========  ================================================================
-Chains    Clock      Flops and inverting, by chain
-========  =========  ================================================================
-0 to 15   clk_core   FIGURE(scan chains 0 to 15: flops and inverting)
-16 to 18  clk_core   FIGURE(scan chains 16 to 18: flops and inverting)
-19        clk_axi    FIGURE(scan chain 19: flops and inverting)
-========  =========  ================================================================
+=================================  ========  ==========  =========
+Chains                             Clock     Flops each  Inverting
+=================================  ========  ==========  =========
+0, 4, 8, 12                        clk_core  1,344       no
+1 to 3, 5 to 7, 9 to 11, 13 to 15  clk_core  1,345       yes
+16, 17                             clk_core  1,301       yes
+18                                 clk_core  1,302       no
+19                                 clk_axi   95          yes
+=================================  ========  ==========  =========
 
-The chains hold FIGURE(scan flops in all) flops, and the longest
-FIGURE(flops of the longest scan chain).
+The chains hold 25,515 flops, and the longest holds 1,345.
 
 6 Power
 =======
@@ -428,20 +428,19 @@ mode, 0.70 V) and their sum from ``make check-ir-sum`` (``make checks`` and
 ``make checks-1g``). All figures are estimates, because the memories' power
 rests on their typical views and the specification's per-macro figures.
 
-=====  =======  =====  ==============================================
-Rail   Grade    Limit  Partition, top and sum
-=====  =======  =====  ==============================================
-VDD    850 MHz  3%     FIGURE(IR drop VDD 850: partition, top, sum)
-VSS    850 MHz  3%     FIGURE(IR drop VSS 850: partition, top, sum)
-VDD    1 GHz    3%     FIGURE(IR drop VDD 1g: partition, top, sum)
-VSS    1 GHz    3%     FIGURE(IR drop VSS 1g: partition, top, sum)
-=====  =======  =====  ==============================================
+====  =======  =====  =========  ======  ======
+Rail  Grade    Limit  Partition  Top     Sum
+====  =======  =====  =========  ======  ======
+VDD   850 MHz  3%     0.397%     0.621%  1.018%
+VSS   850 MHz  3%     0.504%     0.622%  1.125%
+VDD   1 GHz    3%     0.467%     0.670%  1.137%
+VSS   1 GHz    3%     0.593%     0.671%  1.263%
+====  =======  =====  =========  ======  ======
 
-The block draws FIGURE(workload power fpin_top 850) in all at 850 MHz and
-FIGURE(workload power fpin_top 1g) at 1 GHz, against goals of 96.0 mW and
-105.6 mW, of which each partition copy FIGURE(workload power fpin_part 850)
-and FIGURE(workload power fpin_part 1g). The top's worst drop is
-FIGURE(top worst drop VDD and VSS 1g) at 1 GHz. The chip's grid must hold
+The block draws 88.47 mW in all at 850 MHz and 94.88 mW at 1 GHz, against
+goals of 96.0 mW and 105.6 mW, of which each partition copy draws 19.33 mW
+and 20.86 mW. The top's worst drop at 1 GHz is 4.69 mV on VDD and 4.70 mV on
+VSS, both within a partition copy's outline. The chip's grid must hold
 its own drop to the block's M9 within the rest of the chip's budget.
 
 Every memory clock pin is gated by its port's enable (section 7), so a
@@ -527,11 +526,9 @@ pacing memory's ``clk`` by its chip enable. A gate passes an edge in exactly
 the cycles in which its enable is high, so the memories see the same accesses
 as with a free clock. A BUFx8 stands between each gate and its pin, because
 the gate alone would drive the pin's 25 fF too slowly. The clock slew check
-(``make check-clock-slew``) on the release layouts found at most
-FIGURE(memory clock pin slew fpin_part SS) at the partition's memory clock
-pins and FIGURE(memory clock pin slew fpin_top SS) at the top's, at SS,
-against a limit of 75 ps, which the check holds 5 ps under at every tree
-pin.
+(``make check-clock-slew``) on the release layouts found at most 23.5 ps at
+the partition's memory clock pins and 36.0 ps at the top's, at SS, against a
+limit of 75 ps, which the check holds 5 ps under at every tree pin.
 
 A histogram macro's clock pin sees its edge just after the registers that
 launch into it, while each top memory's gate takes the edge from the top's
@@ -539,14 +536,13 @@ register tree a few levels above its nearest leaf, on a net that keeps the
 gate's clock slew within 65 ps at SS. Its clock pin then sees the edge ahead
 of its launching registers, and its inputs meet the memory's 50 ps of hold
 with few buffers. ``make report-memory-clocks`` on the release layouts found
-the partition's memory clock pins
-FIGURE(partition memory clock pins behind launching registers SS and FF)
-and the top's
-FIGURE(top memory clock pins ahead of launching registers SS and FF). The
-top memories' inputs keep FIGURE(top memory input hold slack FF) of hold or
-more at FF and FIGURE(top memory input setup slack 1g SS) of setup or more
-at SS at 1 GHz, and their outputs
-FIGURE(top memory output setup slack 1g SS) at SS at 1 GHz.
+the partition's memory clock pins 1.5 to 12.8 ps behind the mean of their
+launching registers at SS and 0.7 to 7.5 ps behind it at FF, and the top's
+19.6 to 72.6 ps ahead of it at SS and 14.0 to 48.6 ps ahead at FF. On the
+router's extraction the top memories' inputs keep at least +10.9 ps of hold
+at FF and +408.5 ps of setup at SS at 1 GHz, and their outputs at least
++497.7 ps of setup at SS at 1 GHz. Sign-off reads +8.9 ps of hold at FF on
+a pacing memory's write data input.
 
 8 Abstract and layers
 =====================
@@ -572,20 +568,22 @@ repaired layout. A layout that meets both margins passes unchanged. The
 stage's figures on the router's extraction (``5_4_eco.rpt``) of the release
 layouts are given in the following table.
 
-=====================================  ================================================
-Figure                                 fpin_part, fpin_top
-=====================================  ================================================
-setup slack at SS before repair        FIGURE(post-route setup slack SS before repair)
-hold slack at FF before repair         FIGURE(post-route hold slack FF before repair)
-cells new, resized, moved or removed   FIGURE(post-route cells changed)
-nets routed again                      FIGURE(post-route nets routed again)
-setup slack at SS after repair         FIGURE(post-route setup slack SS after repair)
-hold slack at FF after repair          FIGURE(post-route hold slack FF after repair)
-=====================================  ================================================
+====================================  =========  =========
+Figure                                fpin_part  fpin_top
+====================================  =========  =========
+setup slack at SS before repair       +27.1 ps   +112.8 ps
+hold slack at FF before repair        -0.5 ps    +10.9 ps
+cells new, resized, moved or removed  2          0
+nets routed again                     4          0
+setup slack at SS after repair        +27.1 ps   +112.8 ps
+hold slack at FF after repair         +7.4 ps    +10.9 ps
+====================================  =========  =========
 
-A trial at a hold margin of 20 ps on the partition (run 29) inserted 1,008
-hold buffers and routed 2,192 nets again with no violation, which shows the
-repair path at work. That layout was not kept.
+On the partition one endpoint had negative hold slack at FF, and the stage
+changed two cells and routed four nets again to repair it. The top met both
+margins and passed unchanged. A trial at a hold margin of 20 ps on the
+partition (run 29) inserted 1,008 hold buffers and routed 2,192 nets again
+with no violation. That layout was not kept.
 
 10 Functional ECO 1
 ===================
@@ -742,18 +740,15 @@ OA332, a hold buffer, a clock gate and the tie cell that holds every other
 spare input low. The spare flops' and the clock gate's clock pins are on the
 clock tree of the registers around them, every output is open, and no spare
 flop is on a scan chain. Every register lies within 15 um of a spare of each
-function. The partition holds FIGURE(spare clusters fpin_part) clusters,
-in each of its four copies, and the top FIGURE(spare clusters fpin_top) of
-its own, FIGURE(spare cells in the block) spare cells in the block. Every
-spare is named
+function. The partition holds 30 clusters, in each of its four copies, and the
+top 29 of its own, 1,937 spare cells in the block. Every spare is named
 ``spare_<cluster>_<function>`` and is fixed in place. The cluster maps
 below are generated from each level's insertion list and routed DEF
 (``make spare-map``).
 
-The decap cells fill FIGURE(decap share of free row area fpin_part) of the
-partition's free row area and
-FIGURE(decap share of free row area fpin_top) of the top's. They have no Liberty view, so the timing views
-and the netlists leave them out, as they leave out filler.
+The decap cells fill 65.3% of the partition's free row area and 77.6% of
+the top's. They have no Liberty view, so the timing views and the netlists
+leave them out, as they leave out filler.
 
 The macro map of section 7 is unchanged.
 
