@@ -571,13 +571,13 @@ first lever for the 1 GHz grade. ``make check-vt`` counts the flavours on
 the routed layouts. The release layouts gave the shares in the following
 table.
 
-==========  ==========================================================
-Level       Cells, LVT, RVT, SLVT
-==========  ==========================================================
-fpin_part   FIGURE(Vt shares fpin_part)
-fpin_top    FIGURE(Vt shares fpin_top)
-all levels  FIGURE(Vt shares all levels)
-==========  ==========================================================
+==========  =======  ====  =====  ====
+Level       Cells    LVT   RVT    SLVT
+==========  =======  ====  =====  ====
+fpin_part   29,987   7.8%  89.0%  3.2%
+fpin_top    14,251   5.5%  89.9%  4.6%
+all levels  134,199  7.6%  89.1%  3.4%
+==========  =======  ====  =====  ====
 
 9.5 Clock slew
 --------------
@@ -641,9 +641,10 @@ pacing memory's clock gate at SS. The taps are therefore taken only from
 nets that keep the gate's clock pin at 65 ps or less at SS on the
 placement's estimate. ``make check-clock-slew`` fails on any tree pin above
 70 ps at any corner and mode, so that every pin stays at least 5 ps under
-the limit. On the release layouts the worst tree pin at SS is
-FIGURE(clock slew worst tree pin fpin_part SS) in the partition and
-FIGURE(clock slew worst tree pin fpin_top SS) at the top.
+the limit. On the release layouts the worst tree pin at SS is 55.6 ps in
+the partition, at a register clock pin, and 67.0 ps at the top, at the input
+of a buffer near the root of the ``clk_core`` tree
+(``clkbuf_1_0__f_clk_core``).
 
 9.6 Hold
 --------
@@ -693,8 +694,8 @@ Each top memory's clock gate takes the edge from the register tree at the
 net that puts the memory's clock pin nearest 40 ps before the mean of its
 launching registers at FF, a few levels above the nearest leaf, among the
 nets that keep the gate's clock slew within 65 ps (section 9.5). Its inputs
-then meet the macro's 50 ps hold with few buffers, and keep
-FIGURE(top memory input setup slack 1g SS) of setup at SS at 1 GHz.
+then meet the macro's 50 ps hold with few buffers, and keep at least
+408.5 ps of setup slack at SS at 1 GHz (``make report-memory-clocks-1g``).
 
 The top's trees are balanced at FF against the partitions' fast views
 (``flow/fpin_top/post_cts.tcl``): the partitions' registers, at their pins
@@ -706,18 +707,21 @@ registers stand after the top's mean costs hold buffers on every ``ll_``
 bit. On the first 1 GHz layouts the partitions' ``ll_`` registers stood 16
 to 29 ps before the top's mean at SS and 1.2 to 2.5 ps before it at FF,
 where releases 1.3 and 1.4 had them 37 to 49 ps before it at SS. On the
-release layouts they stand FIGURE(ll registers before top mean SS) before
-it at SS and FIGURE(ll registers before top mean FF) at FF, within the
-50 ps port skew of the 1 GHz grade (``make check-skew``).
+release layouts they stand 24.7 to 35.6 ps before it at SS and 3.2 to
+5.8 ps at FF, within the 50 ps port skew of the 1 GHz grade (``make
+check-skew``).
 
 The partition's ``ll_`` inputs keep a minimum delay of 0. The top's south
 port buffer and wire give at least 12.1 ps in front of each pin at FF, but
 the ingress registers also take the 5% derates on the top's part of their
 clock path, about 10 ps, which the partition's own timing does not see. So
 the ``ll_`` path is repaired once, in the partition, mostly by sizing its
-port buffers up to hold buffers. On the release layouts the hold at the
-partitions' ``ll_`` pins is FIGURE(hold slack at ll pins FF flat) at FF in
-flat timing.
+port buffers up to hold buffers. On the release layouts the top's sign-off,
+which times the partitions by their views, reads +14.7 ps of hold at the
+partitions' ``ll_`` pins at FF. Flat timing's worst hold at FF over the
+whole block is +8.9 ps, on a top memory input, so the ``ll_`` paths keep at
+least that. The flat check does not report the ``ll_`` pins apart, and their
+own worst hold in flat timing was not measured.
 
 10 Test
 =======
