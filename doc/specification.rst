@@ -545,13 +545,16 @@ The read-increment-write loop runs from the macro's clock edge through its
 clock-to-output (240 ps with the derate), the A/B and half muxes, the
 forward mux and the 32-bit saturating increment to the bank's write and
 forward registers. The muxes sit between the two macros' pin edges, in the
-bank channel. The loop is the partition's binding path. Release 1.1's
-sign-off read about 1,100 ps for it at SS, and release 1.4's kept +105.9 ps
-of slack at 850 MHz, about 1,070 ps of path. At 1 GHz it must lose about
-140 ps, with no pipeline stage (section 3.2). The levers are the cells'
-threshold voltage (section 9.4), then sizing in the layout's repairs,
-placement and the clock trees. On the release layouts the loop keeps
-FIGURE(bin loop setup slack 1g SS) of slack at SS at 1 GHz.
+bank channel. Release 1.1's sign-off read about 1,100 ps for it at SS.
+Release 1.4's kept +105.9 ps of slack at 850 MHz, which leaves 1,035 ps of
+path and setup time in the 1,176 ps period after the 35 ps of uncertainty.
+The 1 GHz period is 176 ps shorter, so against release 1.4 the loop had to
+lose about 70 ps (105.9 ps of slack less 176 ps), with no pipeline stage
+(section 3.2). The levers are the cells' threshold voltage (section 9.4),
+then sizing in the layout's repairs, placement and the clock trees. On the
+release layouts the loop keeps +49.8 ps of slack at SS at 1 GHz. The
+partition's worst path at that grade is not in the loop but in the
+congestion monitor (``u_congestion_monitor``), at +34.4 ps.
 
 9.3 Corridor
 ------------
