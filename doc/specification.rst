@@ -833,8 +833,8 @@ where the floorplan cuts the rows, and out of the eight rows under the south
 pins (within 5 um of a pin), which hold the port buffers and ingress flops.
 The rows of the bank channels and of the corridor are allowed, since the
 registers there lie far from any other row that fits a cluster. The number
-of clusters thus follows from the registers' places: 28 in the partition
-and 29 at the top. Four sites beside each cluster row are held by a
+of clusters thus follows from the registers' places: 30 in the partition
+and 29 at the top on the release 1.5 layouts (28 and 29 in release 1.3). Four sites beside each cluster row are held by a
 blockage through placement and the repairs, and left free for filler at the
 decap step.
 
