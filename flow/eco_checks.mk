@@ -29,7 +29,7 @@ eco_fails = grep -q '$(2)' $(1) || { cat $(1); echo "the bad input did not fail 
 # ---------------------------------------------------------------------------
 # Base layer digest
 # ---------------------------------------------------------------------------
-# Release 1.3's final layouts of both levels, digested layer by layer. The
+# Release 1.5's final layouts of both levels, digested layer by layer. The
 # committed files pin the base that a metal ECO must leave alone.
 ECO_BASE_DIR    = $(PROJECT_ROOT)/eco/base
 ECO_BASE_LEVELS = fpin_part fpin_top
