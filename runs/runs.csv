@@ -94,3 +94,7 @@ run,level,stage,outline_um,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,not
 93,fpin_top,final (1 GHz),600 x 109,112.8,0,10.9,0,0,,14251,no cells in the top row under the north pins; root buffer at 96.93 um; worst tree pin 67.0 ps
 94,fpin_top_1g,sign-off (--record),600 x 109,119.2,0,8.9,0,0,2477,14251,SIGNOFF PASS; 94.88 mW; IR 0.67%; all levels 116810 logic cells; figures recorded
 95,fpin_top,sign-off (--record),600 x 109,295.2,0,8.9,0,0,2477,14251,SIGNOFF PASS; 88.47 mW; IR 0.62%; figures recorded
+96,fpin_part,sign-off (release 1.5),108 x 95,210.4,0,7.3,0,0,4629,29987,SIGNOFF PASS in one make signoff from a fresh clone of cfa7cc3 (70 min 16 s); record 21 of 21; goals 7 of 7
+97,fpin_part_1g,sign-off (release 1.5),108 x 95,34.4,0,7.3,0,0,4629,29987,SIGNOFF PASS in the same run; record 21 of 21; goals 7 of 7; 20.86 mW
+98,fpin_top,sign-off (release 1.5),600 x 109,295.2,0,8.9,0,0,2477,14251,SIGNOFF PASS in the same run; record 22 of 22; goals 7 of 7; levels 1 of 1
+99,fpin_top_1g,sign-off (release 1.5),600 x 109,119.2,0,8.9,0,0,2477,14251,SIGNOFF PASS in the same run; record 22 of 22; goals 7 of 7; levels 1 of 1; both hand-offs and the own checks of both grades pass

@@ -5,70 +5,70 @@ Bakerite-FPIN is the fabric performance impact notification engine of a
 completion and credit-zero latency into per-port histograms, counts link
 errors and credit stalls, and sends FPIN link integrity, congestion and peer
 congestion descriptors to the ELS transmit path, paced per device. It is built
-on ASAP7 at 850 MHz as four hardened partitions (`fpin_part`) under a top
+on ASAP7 at 850 MHz and at 1 GHz as four hardened partitions (`fpin_part`) under a top
 (`fpin_top`), with 40 SRAM macros.
 
 ![fpin_top routed](doc/img/fpin_top_routed.png)
 
 The routed top of 600 x 109.35 um: the four partitions as abstracts, with the
-record and pacing memories and the top logic in the center (runs 71 and 72,
+record and pacing memories and the top logic in the center (release 1.5,
 drawn by `flow/picture.tcl`).
 
 ## Status
 
-**Main is between releases.** It holds the work of release 1.5, a new base
-spin of both levels closed at 1 GHz and to be signed off at two grades on the
-same layouts (850 MHz as `fpin_part` and `fpin_top`, 1 GHz as `fpin_part_1g`
-and `fpin_top_1g`). The congestion severity codes of FC-LS-5 are now in the
-RTL. Nothing on main is signed off until the release run. The last signed-off
-release is release 1.4, commit `bf8b945`: the release 1.3 base layers with
-ECO 1 made in metal only at the top, signed off in runs 76 to 78
-(`doc/release_1.4.rst`, `runs/27_release_1_4_signoff.rst`). It builds from
-its own commit, since main no longer carries the ECO stage. Release 1.3 is
-commit `c1fc274`, release 1.2 is commit `0ccd7dd`, release 1.1 is commit
+**Release 1.5. All four configurations are signed off.** Release 1.5 is a
+new base spin of both levels, closed at 1 GHz and signed off at two grades
+on the same layouts: the 850 MHz grade (`fpin_part`, `fpin_top`) and the
+1 GHz grade (`fpin_part_1g`, `fpin_top_1g`). It carries the congestion
+severity codes of FC-LS-5 in its RTL and a skid register on the descriptor
+FIFO's ELS port, with no pipeline stage added. One `make signoff` from a
+fresh clone of commit `cfa7cc3`, with `build/` on an empty folder, built
+both levels once and gave SIGNOFF PASS for `fpin_part` (run 96),
+`fpin_part_1g` (run 97), `fpin_top` (run 98) and `fpin_top_1g` (run 99),
+and both grades' hand-offs and own checks passed in the same run
+(`runs/29_release_1_5_signoff.rst`). The work is in
+`runs/28_one_gigahertz.rst` and the release note in `doc/release_1.5.rst`.
+Commits after `cfa7cc3` change only documents, run records and the
+release build's layer digests in `eco/base/`. Release 1.4
+is commit `bf8b945` (the release 1.3 base with ECO 1 in metal), release 1.3
+is commit `c1fc274`, release 1.2 is commit `0ccd7dd`, release 1.1 is commit
 `9274686`, release 1.0 is commit `1a5f68b`.
 
 ## Targets and results
 
-The following table gives release 1.4's targets against the figures of runs 76 and 78
-(`make signoff` at `bf8b945`): the partition, unchanged since release 1.3,
-and the top with ECO 1, whose figures equal those of the rebuilt release 1.3
-top (run 77) but where the ECO rows say otherwise. "Own check" marks a
-figure of the project's own checks in the same run.
+The following table gives the targets against the figures of runs 96 to 99
+(`make signoff` at `cfa7cc3`). A figure given once holds at both grades,
+since the layouts are the same. "Own check" marks a figure of the project's
+own checks in the same run.
 
-| Target | Limit | fpin_part | fpin_top with ECO 1 |
-|---|---|---|---|
-| Congestion severity codes of FC-LS-5 (patched bench) | 0x00, 0xF1, 0xF7 for levels 0, 1, 2 and 3 | | every level checked; the patched bench fails on the 1.3 RTL and on a half fix |
-| Metal-only fix: cells added, removed, resized, moved; nets rerouted | 0; at most the edit list's 7 | | 0, 0, 0, 0; 7 |
-| Masks changed (own check, XOR against the base) | none above M4 and V3 | | M2, M3, M4, V1, V2, V3 |
-| Rebuilt base as release 1.3 (own check, layer digests) and base layers held by the ECO (sign-off's `frozen`) | every layer equal | every layer equal | every layer equal before the edit; base layers, pins, outline and clock tree held |
-| `clk_core` setup slack at SS, extracted, both modes | >= 0 at 850 MHz | +72.4 ps | +42.6 ps |
-| Hold slack, extracted, both modes, every corner | at least 3 ps | +9.0 ps | +10.8 ps |
-| Flat timing across both levels, func, setup at SS and hold at every corner (own check) | >= 0, hold at least 3 ps | | +72.4 ps; hold +27.4 ps SS, +9.6 ps FF |
-| Placed cells | at most 31,700 and 14,500 | 31,587 (1.2: 31,042) | 13,724 (1.2: 13,462) |
-| Cell area | at most 4,690 and 2,540 um^2 | 4,657.9 um^2 (1.2: 4,589.4) | 2,427.1 um^2 (1.2: 2,379.9) |
-| Spare clusters within 15 um of every register, each function (own check) | at most 15 um | 28 clusters, 13.82 um | 29 clusters, 14.67 um |
-| Decap share of the free row area, free sites beside each cluster (own check) | at least 50%, at least 4 | 64.7%, 13 or more | 77.5%, 20 or more |
-| Updates per cycle per partition (bench) | at least 4.00 | 4.00 | 4.00 |
-| Sample-to-write latency (bench) | at most 7 cycles | 4 | 4 |
-| Full-load wait, lanes 0 and 1, lanes 2 and 3 (bench) | 19 and 35 cycles | 19, 35 | 19, 35 |
-| Histogram register map | unchanged | `regmap` run passes | `regmap` run passes |
-| Workload power at TT | at most 19.8 and 96.0 mW | 19.22 mW | 87.99 mW with the partitions |
-| Static IR drop, worst rail | 1% + 2% = 3% | 0.25% | 0.62%; 0.87% with the partition's (own check) |
-| SLVT share of cells | at most 35% | 2.5% (own check) | 2.5% of all 140,072 placed cells (own check) |
-| Clock slew at register pins, TT | at most 60 ps | 37.5 ps | 42.7 ps |
-| Clock-path slew at every tree pin, all corners and modes (own check) | at most 75 ps | 53.0 ps | 74.3 ps |
-| Port skew at port registers | at most 58.8 ps | 10.2 ps | 8.0 ps; 49.2 ps SS, 14.0 ps FF across levels (own check) |
-| Channels between partitions (own check) | at most 12 um | | 8.0 to 9.2 um |
-| Global route overflow | 0 | 0 | 0 |
-| Router and DRC violations | 0 | 0 | 0 |
-| Die area (outline frozen with the RTL) | at most 10,300 and 65,700 um^2 | 10,269 um^2 | 65,633 um^2, 5.5:1 |
-| Logic cells (sign-off's count of the synthesis) | 25,000 and 16,000 planned, about 116,000 in all | 28,694 | 8,805 of the patched synthesis (1.3: 8,809); 123,581 in all levels |
-| `EVENT_QUEUE_DEPTH` | 2 to 6, nearest the planned size | 2 | |
-| Mutants caught, all and control | 85% of 30 and 70% of 20 | 29 and 20 | 29 and 20, patched bench |
-| Coverage of lines and branches | 90% | 100%, 100% | 99.5%, 99.4% |
-| Clock gates still while idle (own check) | every gate | | all 1,170 gates of both levels' RTL, counted at their outputs |
-| Hand-off SDC against the project's constraints, one session, every corner and mode (own check) | within 1 ps | | 0.00 ps, base and ECO |
+| Target | Limit, 850 MHz and 1 GHz | fpin_part 850 MHz | fpin_part 1 GHz | fpin_top 850 MHz | fpin_top 1 GHz |
+|---|---|---|---|---|---|
+| `clk_core` setup slack at SS, extracted, both modes | >= 0 at 1.176 and 1.000 ns | +210.4 ps | +34.4 ps | +295.2 ps | +119.2 ps |
+| Hold slack, extracted, both modes, every corner | at least 3 ps | +7.3 ps | +7.3 ps | +8.9 ps | +8.9 ps |
+| Flat timing across both levels, func, setup at SS and hold at every corner (own check) | >= 0, hold at least 3 ps | | | +210.2 ps; hold +20.3 ps SS, +8.9 ps FF | +34.2 ps; hold +20.3 ps SS, +8.9 ps FF |
+| Placed cells | at most 32,900 and 14,500 | 29,987 | 29,987 | 14,251 | 14,251 |
+| Cell area | at most 4,850 and 2,540 um^2 | 4,628.8 um^2 | 4,628.8 um^2 | 2,476.8 um^2 | 2,476.8 um^2 |
+| Workload power at TT, at the grade's period | 19.8 / 21.8 and 96.0 / 105.6 mW | 19.33 mW | 20.86 mW | 88.47 mW | 94.88 mW |
+| Static IR drop, worst rail | 1% + 2% = 3% | 0.50% | 0.59% | 0.62%; 1.13% with the partition's (own check) | 0.67%; 1.26% with the partition's (own check) |
+| Port skew at port registers | 58.8 and 50 ps (`clk_axi` 117.6 and 100 ps) | 5.3 ps | 5.3 ps | 13.1 ps; across levels 24.7 to 35.6 ps SS, 3.2 to 5.8 ps FF (own check) | the same, against 50 ps |
+| Clock slew at register pins, TT | at most 60 ps | 41.3 ps | 41.3 ps | 39.4 ps | 39.4 ps |
+| Clock-path slew at every tree pin, all corners and modes (own check) | at most 75 ps, 5 ps kept | 55.6 ps | 55.6 ps | 67.0 ps | 67.0 ps |
+| SLVT share of cells (own check) | at most 35% | 3.2% | 3.2% | 4.6%; 3.4% of all 134,199 | 3.4% of all 134,199 |
+| Updates per cycle per partition (bench) | at least 4.00 | 4.00 | 4.00 | 4.00 | 4.00 |
+| Sample-to-write latency (bench) | exactly 4, at most 7 cycles | 4 | 4 | 4 | 4 |
+| Full-load wait, lanes 0 and 1, lanes 2 and 3 (bench) | 19 and 35 cycles | 19, 35 | 19, 35 | 19, 35 | 19, 35 |
+| Histogram register map | unchanged | `regmap` run passes | passes | passes | passes |
+| Congestion severity codes of FC-LS-5 (bench) | 0x00, 0xF1, 0xF7 for levels 0, 1, 2 and 3 | | | every level checked | every level checked |
+| Channels between partitions (own check) | at most 12 um | | | 8.0 to 9.2 um | |
+| Global route overflow, router and DRC violations | 0 | 0 | 0 | 0 | 0 |
+| Die area (outline frozen with the RTL) | at most 10,300 and 65,700 um^2 | 10,269 um^2 | | 65,633 um^2, 5.5:1 | |
+| Logic cells (sign-off's count of the synthesis) | 25,000 and 16,000 planned, about 116,000 in all | 26,909 | | 9,174; 116,810 in all levels | |
+| `EVENT_QUEUE_DEPTH` | 2 to 6, nearest the planned size | 2 | | | |
+| Mutants caught, all and control | 85% of 30 and 70% of 20 | 29 and 19 | | 29 and 20 | |
+| Coverage of lines and branches | 90% | 100%, 100% | | 99.6%, 99.4% | |
+| Spare clusters within 15 um of every register, decap share of free rows (own check) | at most 15 um, at least 50% | 30 clusters, 13.57 um; 65.3% | | 29 clusters, 14.82 um; 77.6% | |
+| Clock gates still while idle (own check) | every gate | | | all 1,170 gates of both levels' RTL | |
+| Hand-off SDC against the project's constraints, one session, every corner and mode (own check) | within 1 ps | | | 0.00 ps | 0.00 ps |
 
 The memories have typical-only views, derated by 10%, so figures that rest on
 them (power, IR drop and the memory paths) are estimates.
@@ -76,46 +76,38 @@ them (power, IR drop and the memory paths) are estimates.
 ## Open items
 
 None of these fails a sign-off check or an own check.
-- Size: the logic is 7% over the planned 116,000 cells at the smallest queue
-  depth (123,585), and the placed layouts hold 140,072 cells, 1,833 of them
-  spare cells. The specification's section 6 gives the measured count of
-  each unit and why the plan was low.
-- Two mutants survive, as in 1.0: a lane clock-gate enable stuck at one (top
-  19), which changes no output and which `make check-clock-gating` catches,
-  and a lane arbiter's first pointer after reset (partition 28), which
-  changes only an order that the specification leaves free
-  (`runs/13_top_mutants.rst`).
-- Margins: the top's setup slack at SS fell to +42.6 ps (1.2: +100.1 ps),
-  on the ELS input's path into the descriptor FIFO, which the layout's
-  60 ps hold margin on that input lengthens. Flat timing counts the input
-  budgets from a mean over both levels that the partitions' `ll_`
-  registers hold about 60 ps earlier at SS than the top's own, and the
-  margin covers it (`runs/24_spares_decap.rst`).
-- The top's balance adds delay in steps of about 14 ps, so its hold buffers
-  on the partitions' `ll_` pins can come back with a small change of its
-  tree (272 on one layout of this release, none on the release layout). The
-  partition's clock tree (about 200 ps at SS) was not made shallower.
-- The top's worst clock-path slew is 74.3 ps of the 75 ps limit, at SS at
-  a pacing memory's clock gate (1.2: 65.5 ps).
+- The partitions' `ll_` registers stand 24.7 to 35.6 ps before the top's
+  reference at SS and 3.2 to 5.8 ps before it at FF. The trees are balanced
+  at FF, where lateness costs hold delay on every `ll_` bit, and cells'
+  delays grow more from FF to SS than the trunk's wires, so the two corners
+  cannot both be held near zero with the present trunk
+  (`runs/28_one_gigahertz.rst`).
+- The partition keeps 10 ps more hold than its sign-off budget at its `ll_`
+  inputs in the layout, so that the top adds no hold buffers at the
+  partition pins; its hold at FF is +7.3 ps against the 3 ps floor.
+- Mutants: the top's survivor is a lane clock-gate enable stuck at one,
+  which changes no output and which `make check-clock-gating` catches. The
+  partition's run leaves two: a lane arbiter's first pointer after reset,
+  which changes only an order that the specification leaves free, as
+  before, and, new with the locked bench of this release, control mutant 99,
+  bit 4 of a port's peer-congestion hit count (`hits + 1`) inverted, which
+  the bench does not reach, since no port gets 16 hits in one measurement
+  period. It needs a better test; none was written in this release.
+- The bench's runs take 47 to 50 s in all on this machine, over the 40 s
+  that sign-off advises for gate simulation and mutants (a note, not a
+  failure).
+- Sign-off picks its reference register per corner from every register,
+  spare flops included, so its port slacks at one corner can differ from
+  the hand-off's by up to about 10 ps; the hand-off names functional
+  registers and equals the project's constraints within 0.00 ps in one
+  session (`doc/integration.rst`, section 2.3).
+- The metal-only ECO scripts (`flow/eco_wiring.py`, `flow/eco_route.tcl`)
+  have no test of their own; they were exercised by ECO 1 of release 1.4.
+  The new base's layer digests are in `eco/base/`.
 - No dynamic drop analysis is available, so the decap's effect was not
-  measured, and its capacitance is an estimate. ECO 1 needed no spare cell,
-  so the spares' own wiring has not been tried.
-- ECO 1 leaves the inverter `_13668_` of the base layers with its output
-  open, since its only load moved (`doc/release_1.4.rst`).
-- The ECO's patched bench runs take 45 to 47 s in all on this machine, over
-  the 40 s that sign-off advises for gate simulation and mutants (a note,
-  not a failure).
-- The layout stages' content keys hold the checkout's absolute path, so a
-  build folder moved to another checkout redoes the stages from the clock
-  tree on; the layer digests showed the result equal.
-- The router's extraction reads the partitions' clock pins about 6 ps earlier
-  at FF than sign-off's, which the top's post-route hold margin covers
-  (`tools/README.rst`).
+  measured, and its capacitance is an estimate.
 - The memories are empty cells in the GDS, and the layout holds no metal
   fill (`doc/integration.rst`, section 2.3).
-- Sign-off's timer reports output port slacks up to 46 ps higher than the
-  router's timer on the same constraints and layout, which the hand-off SDC
-  comparison uses (`doc/integration.rst`, section 2.3).
 - The partitions' timing views are functional, so shift-mode paths into the
   partitions' scan inputs are timed only by the flat timing check.
 
@@ -129,12 +121,12 @@ each step.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: function, coverage and mutants of the bench on the RTL, the partition through placement with its equivalence and floorplan checks, and the early constraint checks of both levels |
+| `make ci` | the test command: function, coverage and mutants of the bench on the RTL, the partition through placement at 1 GHz with its equivalence and floorplan checks, and the early constraint checks of all four configurations |
 | `make` | both levels from RTL to GDS, with the post-route repair stage, the partition's views and the hand-off views of the layouts |
 | `make handoff` | the views of the layouts for chip integration in `build/handoff/`, checked |
-| `make handoff-signoff` | the hand-off's parasitics and constraints, which rest on both sign-off runs, checked and compared with the project's constraints, and the manifest of all views |
-| `make signoff` | `make`, then the whole sign-off of the partition and the top, the hand-off and the project's own checks |
-| `make checks` | the project's own checks on the built layouts |
+| `make handoff-signoff` | the hand-off's parasitics and each grade's constraints and timing views, which rest on the sign-off runs, checked and compared with the project's constraints, and the manifest of all views |
+| `make signoff` | `make`, then the whole sign-off of the partition and the top at both grades, the hand-off of both grades and the project's own checks at both grades |
+| `make checks`, `make checks-1g` | the project's own checks on the built layouts, at 850 MHz and at 1 GHz |
 | `make test-checks` | each own check on the bad inputs in `tests/cases/`, where it must fail |
 | `make report-buffer-census` | every cell that the layout added to each level, by stage, repair and class of path |
 | `make report-hold-drift` | the hold slack change of the same endpoints from each repair stage to sign-off, which sets the stage margins |
@@ -142,12 +134,12 @@ each step.
 | `make report-spares` | every spare cell of both final layouts against the insertion's list, and each function's reach to the registers (part of `make checks`) |
 | `make report-decap` | decap cells, their share of the free row area and the free sites beside each spare cluster (part of `make checks`) |
 | `make spare-map` | the spare cluster maps of `doc/` from the built layouts |
-| `make check-eco-base`, `make check-eco-masks ECO_MASKS_ECO=file` | the layer digests of the rebuilt base against release 1.3's, and the XOR of an ECO's GDS against the base's |
+| `make check-eco-base`, `make check-eco-masks ECO_MASKS_ECO=file` | the layer digests of the rebuilt base against release 1.5's, and the XOR of an ECO's GDS against the base's |
 
 `build/` must be a link to a folder outside the checkout, for example
 `ln -s /var/cache/fpin/build build`. A stage is redone when the content of
-its inputs changes. A clean `make signoff` takes about 61 minutes on 15
-cores.
+its inputs changes. A clean `make signoff` takes about 70 minutes on 15
+cores (run record 29).
 
 ## Layout of the repository
 
@@ -160,7 +152,7 @@ cores.
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence programs |
 | `scripts/` | the project's own checks and layout figures |
 | `signoff/` | sign-off configurations and limits |
-| `eco/` | the layer digests of release 1.3, against which a metal-only ECO's base is checked |
+| `eco/` | the layer digests of release 1.5, against which a metal-only ECO's base is checked |
 | `doc/` | specifications, review, integration notes and release note |
 | `runs/` | the runs table and a record of each run that decided something |
 | `tests/cases/` | inputs that the project's checks were seen to fail on |
