@@ -93,8 +93,8 @@ Other runs
 
 ``make test-checks`` on the working build at commit ``8f75506`` took 2 min
 10 s, and each of its 20 targets failed on its bad inputs as it should.
-``.ci/run`` passed on a fresh clone of commit ``d2acd60``, which differs
-from the release commit in run records, spare maps and pictures only, in
-21 min 40 s with an empty ``HOME`` and build folder, at the lowest priority
-beside sign-off runs on the same machine (mutants 835 s against 422 s
-alone in release 1.4).
+``.ci/run`` passed on a fresh clone of commit ``befcbff`` (the release
+commit plus documents, run records and the layer digests) in 16 min 30 s,
+alone on the machine, with an empty ``HOME`` and build folder (mutants
+460 s). An earlier run on commit ``d2acd60``, at the lowest priority beside
+sign-off runs, took 21 min 40 s.
