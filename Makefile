@@ -14,23 +14,37 @@ include $(PROJECT_ROOT)/flow/handoff.mk
 include $(PROJECT_ROOT)/flow/eco_checks.mk
 
 .DEFAULT_GOAL := all
-.PHONY: all ci ci-function ci-flow ci-early signoff handoff handoff-signoff
+.PHONY: all layouts ci ci-function ci-flow ci-early ci-early-outline signoff signoff-outline signoff-deep handoff handoff-signoff
 
 # ---------------------------------------------------------------------------
 # Everything that the committed files build
 # ---------------------------------------------------------------------------
-all: check-part equiv-part picture-part check-top picture-top corridor-top handoff \
-	final-part views-final-part picture-final-part final-top picture-final-top picture-spares-part picture-spares-top
+# Both outlines from the one synthesis of each level, the deep outline's
+# stages in a second make. The placed partition's equivalence with the RTL
+# is checked once, on the row outline; sign-off checks each final netlist.
+LAYOUT_TARGETS = check-part picture-part check-top picture-top corridor-top handoff final-part views-final-part \
+	picture-final-part final-top picture-final-top picture-spares-part picture-spares-top
+
+layouts: $(LAYOUT_TARGETS) $(if $(filter row,$(OUTLINE)),equiv-part,check-floorplan-part)
+
+ifeq ($(OUTLINE),row)
+all: layouts
+	$(MAKE) --no-print-directory OUTLINE=deep layouts
+else
+all: layouts
+endif
 
 # ---------------------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------------------
-# Function of both levels once, since both grades share the RTL and the
-# bench, with coverage and mutants on the top's bench, which drives every
-# partition copy; the partition through placement at 1 GHz with its
-# equivalence, floorplan and early constraint checks; and the early checks
-# of all four configurations, the partition's on its placed DEF and the
-# top's on its synthesized netlist.
+# Function of both levels once, since both grades and both outlines share
+# the RTL and the bench, with coverage and mutants on the top's bench, which
+# drives every partition copy; the row partition through placement at 1 GHz
+# with its equivalence, floorplan and early constraint checks; the deep
+# partition's floorplan and its check; and the early checks of all eight
+# configurations, side by side. The partitions' early checks read their
+# placed DEF (the deep one its floorplan), the tops' their synthesized
+# netlist.
 ci: ci-function ci-flow ci-early
 
 ci-function:
@@ -38,26 +52,60 @@ ci-function:
 	$(SIGNOFF) run signoff/fpin_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/ci_top
 
 ci-flow: check-part equiv-part test-check-floorplan
+	$(MAKE) --no-print-directory OUTLINE=deep check-floorplan-part
+
+# $(call early_run,configuration,DEF or netlist): one early check in the
+# background, its log kept beside its report
+early_run = { $(SIGNOFF) run signoff/$(1).toml -j $(EARLY_JOBS) --early $(2) --out $(BUILD_DIR)/signoff/early_$(1) \
+	> $(BUILD_DIR)/signoff/early_$(1).log 2>&1; echo $$? > $(BUILD_DIR)/signoff/early_$(1).status; } &
+
+EARLY_JOBS = 2
+EARLY_DEEP_PART_DEF = $(BUILD_DIR)/fpin_part_deep/fpin_part_floorplan.def
 
 ci-early: repair-part synth-top
-	$(SIGNOFF) run signoff/fpin_part.toml -j $(SIGNOFF_JOBS) --early $(PART_DEF) --out $(BUILD_DIR)/signoff/early_part
-	$(SIGNOFF) run signoff/fpin_part_1g.toml -j $(SIGNOFF_JOBS) --early $(PART_DEF) --out $(BUILD_DIR)/signoff/early_part_1g
-	$(SIGNOFF) run signoff/fpin_top.toml -j $(SIGNOFF_JOBS) --early $(TOP_NETLIST) --out $(BUILD_DIR)/signoff/early_top
-	$(SIGNOFF) run signoff/fpin_top_1g.toml -j $(SIGNOFF_JOBS) --early $(TOP_NETLIST) --out $(BUILD_DIR)/signoff/early_top_1g
+	$(MAKE) --no-print-directory OUTLINE=deep check-floorplan-part
+	@mkdir -p $(BUILD_DIR)/signoff
+	@rm -f $(BUILD_DIR)/signoff/early_*.status
+	$(call early_run,fpin_part,$(PART_DEF)) \
+	$(call early_run,fpin_part_1g,$(PART_DEF)) \
+	$(call early_run,fpin_part_deep,$(EARLY_DEEP_PART_DEF)) \
+	$(call early_run,fpin_part_deep_1g,$(EARLY_DEEP_PART_DEF)) \
+	$(call early_run,fpin_top,$(TOP_NETLIST)) \
+	$(call early_run,fpin_top_1g,$(TOP_NETLIST)) \
+	$(call early_run,fpin_top_deep,$(TOP_NETLIST)) \
+	$(call early_run,fpin_top_deep_1g,$(TOP_NETLIST)) \
+	wait
+	@failed=0; for config in fpin_part fpin_part_1g fpin_part_deep fpin_part_deep_1g \
+		fpin_top fpin_top_1g fpin_top_deep fpin_top_deep_1g; do \
+		echo "== early check of $$config"; tail -n 3 $(BUILD_DIR)/signoff/early_$$config.log; \
+		[ "$$(cat $(BUILD_DIR)/signoff/early_$$config.status 2>/dev/null)" = 0 ] || { echo "early check of $$config failed"; failed=1; }; \
+	done; exit $$failed
 
 # ---------------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------------
-# Both levels from a clean checkout to GDS once, the sign-off of each at
-# both grades, each partition before its top, the hand-off views that rest
-# on sign-off's parasitics, then the project's own checks. Every part runs,
-# and any failure fails the target.
+# Both outlines from a clean checkout to GDS once, then for each outline the
+# sign-off of each level at both grades, each partition before its top, the
+# hand-off views that rest on sign-off's parasitics and the project's own
+# checks at both grades, and last the row outline's layers against release
+# 1.5's digests. Every part runs, and any failure fails the target.
 signoff: all
 	status=0; \
-	$(SIGNOFF) run signoff/fpin_part.toml -j $(SIGNOFF_JOBS) || status=1; \
-	$(SIGNOFF) run signoff/fpin_part_1g.toml -j $(SIGNOFF_JOBS) || status=1; \
-	$(SIGNOFF) run signoff/fpin_top.toml -j $(SIGNOFF_JOBS) || status=1; \
-	$(SIGNOFF) run signoff/fpin_top_1g.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory signoff-outline || status=1; \
+	$(MAKE) --no-print-directory OUTLINE=deep signoff-outline || status=1; \
+	$(MAKE) --no-print-directory check-eco-base || status=1; \
+	exit $$status
+
+# One outline alone, on layouts already built
+signoff-deep:
+	$(MAKE) --no-print-directory OUTLINE=deep layouts signoff-outline
+
+signoff-outline:
+	status=0; \
+	$(SIGNOFF) run signoff/fpin_part$(OUTLINE_SUFFIX).toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run signoff/fpin_part$(OUTLINE_SUFFIX)_1g.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run signoff/fpin_top$(OUTLINE_SUFFIX).toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run signoff/fpin_top$(OUTLINE_SUFFIX)_1g.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) --no-print-directory handoff-signoff || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory checks-1g || status=1; \

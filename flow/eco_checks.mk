@@ -13,7 +13,7 @@
 LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 
 KIT_LAYERS      = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
-ECO_CHECK_DIR   = $(BUILD_DIR)/checks
+ECO_CHECK_DIR   = $(BUILD_DIR)/checks$(OUTLINE_SUFFIX)
 ECO_CHECK_CASES = $(PROJECT_ROOT)/tests/cases
 
 # Views of the routed top, as the ECO's layout scripts read them
@@ -29,11 +29,13 @@ eco_fails = grep -q '$(2)' $(1) || { cat $(1); echo "the bad input did not fail 
 # ---------------------------------------------------------------------------
 # Base layer digest
 # ---------------------------------------------------------------------------
-# Release 1.5's final layouts of both levels, digested layer by layer. The
-# committed files pin the base that a metal ECO must leave alone.
-ECO_BASE_DIR    = $(PROJECT_ROOT)/eco/base
+# The final layouts of both levels, digested layer by layer: release 1.5's
+# for the row outline in eco/base, release 1.6's for the deep outline in
+# eco/base_deep. The committed files pin the base that a metal ECO must
+# leave alone.
+ECO_BASE_DIR    = $(PROJECT_ROOT)/eco/base$(OUTLINE_SUFFIX)
 ECO_BASE_LEVELS = fpin_part fpin_top
-eco_base_gds    = $(BUILD_DIR)/$(1)/final/$(1).gds
+eco_base_gds    = $(BUILD_DIR)/$(1)$(OUTLINE_SUFFIX)/final/$(1).gds
 
 layout_digest = $(LAYOUT_PYTHON) $(PROJECT_ROOT)/scripts/layout_digest.py $(addprefix --layers ,$(KIT_LAYERS))
 

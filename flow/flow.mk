@@ -43,17 +43,32 @@ design_files = $(shell $(PYTHON) -c 'import json,sys; d = json.load(open(sys.arg
 	$(call design_description,$(1)) $(1))
 
 # ---------------------------------------------------------------------------
+# Outline
+# ---------------------------------------------------------------------------
+# The row outline (5.5:1) and the deep outline (about 3:1) share the RTL and
+# both levels' synthesized netlists, which the row outline's folders hold.
+# Each outline's layout stages, from the floorplan on, have folders of their
+# own, and each level's settings name the outline that its scripts follow.
+OUTLINE ?= row
+ifeq ($(filter row deep,$(OUTLINE)),)
+$(error OUTLINE is row or deep, not $(OUTLINE))
+endif
+OUTLINE_SUFFIX = $(if $(filter deep,$(OUTLINE)),_deep)
+
+# ---------------------------------------------------------------------------
 # Partition
 # ---------------------------------------------------------------------------
-PART_DIR     = $(BUILD_DIR)/fpin_part
-PART_CONFIG  = $(PROJECT_ROOT)/flow/fpin_part/config.mk
+PART_SYNTH_DIR = $(BUILD_DIR)/fpin_part
+PART_DIR     = $(BUILD_DIR)/fpin_part$(OUTLINE_SUFFIX)
+PART_CONFIG  = $(PROJECT_ROOT)/flow/fpin_part/config$(OUTLINE_SUFFIX).mk
+PART_CONFIG_FILES = $(sort $(PROJECT_ROOT)/flow/fpin_part/config.mk $(PART_CONFIG))
 PART_RESULTS = $(PART_DIR)/results/asap7/fpin_part/base
-PART_NETLIST = $(PART_DIR)/synth/fpin_part.v
+PART_NETLIST = $(PART_SYNTH_DIR)/synth/fpin_part.v
 PART_DEF     = $(PART_DIR)/fpin_part_placed.def
 PART_PLACED  = $(PART_DIR)/fpin_part_placed.v
 PART_MACROS  = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
 
-synth-part:     $(PART_DIR)/synth.done
+synth-part:     $(PART_SYNTH_DIR)/synth.done
 floorplan-part: $(PART_DIR)/floorplan.done
 place-part:     $(PART_DIR)/place.done
 repair-part:    $(PART_DIR)/repair.done
@@ -67,6 +82,7 @@ views-part:     $(PART_DIR)/views.done
 # less area.
 PART_SYNTH_EFFORT = high
 
+ifeq ($(OUTLINE),row)
 $(PART_DIR)/synth.key: FORCE
 	$(call write_key,$(addprefix $(PROJECT_ROOT)/,$(call design_files,fpin_part)) \
 		$(PROJECT_ROOT)/tools/synth.tcl $(PROJECT_ROOT)/constraints/fpin_part_func.sdc $(PROJECT_ROOT)/constraints/fpin_part_func_1g.sdc $(PART_MACROS),\
@@ -79,10 +95,11 @@ $(PART_DIR)/synth.done: $(PART_DIR)/synth.key
 		$(call synthesize,fpin_part,constraints/fpin_part_func_1g.sdc,$(PART_NETLIST),$(PART_DIR)/synth/stages,$(PART_DIR)/synth/reports,\
 		$(call design_files,fpin_part)) > $(PART_DIR)/synth/synth.log 2>&1
 	touch $@
+endif
 
 # Floorplan, macros, taps, grid and scan swap
-$(PART_DIR)/floorplan.key: $(PART_DIR)/synth.done FORCE
-	$(call write_key,$(PART_DIR)/synth.key $(PART_CONFIG) $(PROJECT_ROOT)/flow/fpin_part/floorplan.tcl \
+$(PART_DIR)/floorplan.key: $(PART_SYNTH_DIR)/synth.done FORCE
+	$(call write_key,$(PART_SYNTH_DIR)/synth.key $(PART_CONFIG_FILES) $(PROJECT_ROOT)/flow/fpin_part/floorplan.tcl \
 		$(PROJECT_ROOT)/flow/fpin_part/pdn.tcl $(PROJECT_ROOT)/flow/scan_swap.tcl \
 		$(PROJECT_ROOT)/constraints/fpin_part_flow.sdc $(PROJECT_ROOT)/constraints/fpin_part_func.sdc $(PROJECT_ROOT)/constraints/fpin_part_func_1g.sdc,\
 		$(FLOW_THREADS) $(PNR_DONT_USE))
@@ -165,19 +182,47 @@ $(PART_DIR)/views.done: $(PART_DIR)/views.key
 	$(call part_view,fast,$(FF_LIBS))
 	touch $@
 
-# The floorplan check must fail on a layout that breaks its targets
+# The floorplan's targets before placement: macros, pins, keep-outs, layers
+# and the utilization that the netlist will have
+.PHONY: check-floorplan-part
+check-floorplan-part: $(PART_DIR)/floorplan_check.done
+
+$(PART_DIR)/floorplan_check.done: $(PART_DIR)/floorplan.done $(PROJECT_ROOT)/flow/floorplan_def.tcl $(PROJECT_ROOT)/scripts/check_floorplan.py
+	FLOORPLAN_ODB=$(PART_RESULTS)/2_floorplan.odb FLOORPLAN_DEF=$(PART_DIR)/fpin_part_floorplan.def \
+		$(call layout_script,$(PROJECT_ROOT)/flow/floorplan_def.tcl,$(PART_DIR)/floorplan_def.log)
+	$(PYTHON) $(PROJECT_ROOT)/scripts/check_floorplan.py --level fpin_part --stage floorplan \
+		--def $(PART_DIR)/fpin_part_floorplan.def --config $(PART_CONFIG) --lef $(FLOW_HOME)/platforms/asap7/lef
+	touch $@
+
+# The floorplan check must fail on a layout that breaks its targets, in each
+# outline on that outline's own bars
 test-check-floorplan:
+	@mkdir -p $(BUILD_DIR)/checks
 	! $(PYTHON) $(PROJECT_ROOT)/scripts/check_floorplan.py --level fpin_part \
-		--def $(PROJECT_ROOT)/tests/cases/floorplan_bad_part.def --config $(PART_CONFIG) \
-		--lef $(FLOW_HOME)/platforms/asap7/lef
+		--def $(PROJECT_ROOT)/tests/cases/floorplan_bad_part.def --config $(PROJECT_ROOT)/flow/fpin_part/config.mk \
+		--lef $(FLOW_HOME)/platforms/asap7/lef > $(BUILD_DIR)/checks/test_floorplan_row.log
+	grep -q "FAIL macro orientation .*u_lane1.u_bank.u_ram_a.u_macro is N" $(BUILD_DIR)/checks/test_floorplan_row.log
+	! $(PYTHON) $(PROJECT_ROOT)/scripts/check_floorplan.py --level fpin_part --stage floorplan \
+		--def $(PROJECT_ROOT)/tests/cases/floorplan_bad_part_deep.def --config $(PROJECT_ROOT)/flow/fpin_part/config_deep.mk \
+		--lef $(FLOW_HOME)/platforms/asap7/lef > $(BUILD_DIR)/checks/test_floorplan_deep.log
+	grep -q "FAIL macro rows .*row 1 (lanes \[2, 3\]) 1.35 um below row 0" $(BUILD_DIR)/checks/test_floorplan_deep.log
+	grep -q "FAIL pin sides .*west of the east end" $(BUILD_DIR)/checks/test_floorplan_deep.log
+	! $(PYTHON) $(PROJECT_ROOT)/scripts/check_floorplan.py --level fpin_part --stage floorplan \
+		--def $(PROJECT_ROOT)/tests/cases/floorplan_bad_part_deep.def --config $(PROJECT_ROOT)/flow/fpin_part/config.mk \
+		--lef $(FLOW_HOME)/platforms/asap7/lef > $(BUILD_DIR)/checks/test_floorplan_deep_row_bars.log
+	grep -q "FAIL macro rows .*row 0 (lanes \[0, 1, 2, 3\]) is not level" $(BUILD_DIR)/checks/test_floorplan_deep_row_bars.log
+	@cat $(BUILD_DIR)/checks/test_floorplan_row.log $(BUILD_DIR)/checks/test_floorplan_deep.log
+	@echo "the floorplan check failed on its bad inputs of both outlines, as it should"
 
 # ---------------------------------------------------------------------------
 # Top
 # ---------------------------------------------------------------------------
-TOP_DIR     = $(BUILD_DIR)/fpin_top
-TOP_CONFIG  = $(PROJECT_ROOT)/flow/fpin_top/config.mk
+TOP_SYNTH_DIR = $(BUILD_DIR)/fpin_top
+TOP_DIR     = $(BUILD_DIR)/fpin_top$(OUTLINE_SUFFIX)
+TOP_CONFIG  = $(PROJECT_ROOT)/flow/fpin_top/config$(OUTLINE_SUFFIX).mk
+TOP_CONFIG_FILES = $(sort $(PROJECT_ROOT)/flow/fpin_top/config.mk $(TOP_CONFIG))
 TOP_RESULTS = $(TOP_DIR)/results/asap7/fpin_top/base
-TOP_NETLIST = $(TOP_DIR)/synth/fpin_top.v
+TOP_NETLIST = $(TOP_SYNTH_DIR)/synth/fpin_top.v
 TOP_DEF     = $(TOP_DIR)/fpin_top_placed.def
 TOP_PLACED  = $(TOP_DIR)/fpin_top_placed.v
 TOP_MACRO_LIBS = $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram7_256x32.lib
@@ -185,7 +230,7 @@ TOP_MACRO_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOM
 
 .PHONY: synth-top floorplan-top place-top repair-top picture-top check-top corridor-top
 
-synth-top:     $(TOP_DIR)/synth.done
+synth-top:     $(TOP_SYNTH_DIR)/synth.done
 floorplan-top: $(TOP_DIR)/floorplan.done
 place-top:     $(TOP_DIR)/place.done
 repair-top:    $(TOP_DIR)/repair.done
@@ -193,7 +238,9 @@ picture-top:   $(TOP_DIR)/fpin_top_placed.png
 check-top:     $(TOP_DIR)/check.done
 corridor-top:  $(TOP_DIR)/corridor.done
 
-# Synthesis, with the partitions as instances timed by their slow view
+# Synthesis, with the partitions as instances timed by the row outline's
+# placed partition, whose netlist serves both outlines
+ifeq ($(OUTLINE),row)
 $(TOP_DIR)/synth.key: $(PART_DIR)/views.done FORCE
 	$(call write_key,$(addprefix $(PROJECT_ROOT)/,$(call design_files,fpin_top)) \
 		$(PROJECT_ROOT)/tools/synth.tcl $(PROJECT_ROOT)/constraints/fpin_top_func.sdc $(PROJECT_ROOT)/constraints/fpin_top_func_1g.sdc $(TOP_MACRO_LIBS) \
@@ -209,10 +256,11 @@ $(TOP_DIR)/synth.done: $(TOP_DIR)/synth.key
 		$(call synthesize,fpin_top,constraints/fpin_top_func_1g.sdc,$(TOP_NETLIST),$(TOP_DIR)/synth/stages,$(TOP_DIR)/synth/reports,\
 		$(call design_files,fpin_top)) > $(TOP_DIR)/synth/synth.log 2>&1
 	touch $@
+endif
 
 # Floorplan, partitions, macros, taps, grid and scan swap
-$(TOP_DIR)/floorplan.key: $(TOP_DIR)/synth.done FORCE
-	$(call write_key,$(TOP_DIR)/synth.key $(TOP_CONFIG) $(PROJECT_ROOT)/flow/fpin_top/floorplan.tcl \
+$(TOP_DIR)/floorplan.key: $(TOP_SYNTH_DIR)/synth.done $(PART_DIR)/views.done FORCE
+	$(call write_key,$(TOP_SYNTH_DIR)/synth.key $(PART_DIR)/views.key $(TOP_CONFIG_FILES) $(PROJECT_ROOT)/flow/fpin_top/floorplan.tcl \
 		$(PROJECT_ROOT)/flow/fpin_top/pdn.tcl $(PROJECT_ROOT)/flow/scan_swap.tcl $(PROJECT_ROOT)/flow/dont_use.tcl \
 		$(PROJECT_ROOT)/constraints/fpin_top_flow.sdc $(PROJECT_ROOT)/constraints/fpin_top_func.sdc $(PROJECT_ROOT)/constraints/fpin_top_func_1g.sdc,\
 		$(FLOW_THREADS) $(PNR_DONT_USE))

@@ -4,13 +4,17 @@
 
 .PHONY: handoff handoff-signoff test-check-handoff
 
-HANDOFF_DIR          = $(BUILD_DIR)/handoff
+# Each outline has its own hand-off, from its own layouts and sign-off runs
+HANDOFF_DIR          = $(BUILD_DIR)/handoff$(OUTLINE_SUFFIX)
 HANDOFF_LOGS         = $(HANDOFF_DIR)/logs
 HANDOFF_CORNERS      = slow typical fast
 HANDOFF_MODES        = func shift
 HANDOFF_SUPPLY_LAYER = M9
-SIGNOFF_PART_OUT     ?= $(BUILD_DIR)/signoff/fpin_part
-SIGNOFF_TOP_OUT      ?= $(BUILD_DIR)/signoff/fpin_top
+SIGNOFF_PART_OUT     ?= $(BUILD_DIR)/signoff/fpin_part$(OUTLINE_SUFFIX)
+SIGNOFF_TOP_OUT      ?= $(BUILD_DIR)/signoff/fpin_top$(OUTLINE_SUFFIX)
+
+# The die as the top's layout settings give it, width x height in um
+HANDOFF_DIE = $(shell sed -n 's/^export *DIE_AREA *= *0 0 \([0-9.]*\) \([0-9.]*\) *$$/\1x\2/p' $(TOP_CONFIG))
 
 # The 1 GHz grade's runs of the same layouts, named after those of 850 MHz
 SIGNOFF_PART_1G_OUT  ?= $(SIGNOFF_PART_OUT)_1g
@@ -180,7 +184,7 @@ handoff_check_options = $(handoff_check_common) --modes $(HANDOFF_MODES)
 
 $(HANDOFF_DIR)/check.txt: $(HANDOFF_VIEWS) $(HANDOFF_VIEW_SDC)/fpin_top_func.sdc $(HANDOFF_VIEW_SDC)/fpin_top_shift.sdc \
 		$(PART_ROUTE_DIR)/final.done $(PROJECT_ROOT)/flow/handoff_check.py
-	$(call check_handoff,$(HANDOFF_DIR),fpin_top,fpin_part,$(PART_FINAL)/fpin_part.gds,600.21x109.35,\
+	$(call check_handoff,$(HANDOFF_DIR),fpin_top,fpin_part,$(PART_FINAL)/fpin_part.gds,$(HANDOFF_DIE),\
 		$(handoff_check_options) --views lef liberty gds \
 		--view-sdc $(HANDOFF_VIEW_SDC)/fpin_top_func.sdc $(HANDOFF_VIEW_SDC)/fpin_top_shift.sdc) > $@.new 2>&1 \
 		|| { cat $@.new; exit 1; }
@@ -188,7 +192,7 @@ $(HANDOFF_DIR)/check.txt: $(HANDOFF_VIEWS) $(HANDOFF_VIEW_SDC)/fpin_top_func.sdc
 	@cat $@
 
 $(HANDOFF_DIR)/check_signoff.txt: $(HANDOFF_SIGNOFF_VIEWS) $(HANDOFF_COPIES) $(PROJECT_ROOT)/flow/handoff_check.py
-	$(call check_handoff,$(HANDOFF_DIR),fpin_top,fpin_part,,600.21x109.35,$(handoff_check_options) --views spef sdc) \
+	$(call check_handoff,$(HANDOFF_DIR),fpin_top,fpin_part,,$(HANDOFF_DIE),$(handoff_check_options) --views spef sdc) \
 		> $@.new 2>&1 || { cat $@.new; exit 1; }
 	mv $@.new $@
 	@cat $@
@@ -199,13 +203,13 @@ handoff_1g_check_options = $(handoff_check_common) --modes func --netlist-folder
 
 $(HANDOFF_1G_DIR)/check.txt: $(HANDOFF_1G_LIBS) $(HANDOFF_COPIES) $(HANDOFF_VIEW_SDC)/fpin_top_func_1g.sdc \
 		$(PROJECT_ROOT)/flow/handoff_check.py
-	$(call check_handoff,$(HANDOFF_1G_DIR),fpin_top,fpin_part,,600.21x109.35,$(handoff_1g_check_options) --views liberty \
+	$(call check_handoff,$(HANDOFF_1G_DIR),fpin_top,fpin_part,,$(HANDOFF_DIE),$(handoff_1g_check_options) --views liberty \
 		--view-sdc $(HANDOFF_VIEW_SDC)/fpin_top_func_1g.sdc) > $@.new 2>&1 || { cat $@.new; exit 1; }
 	mv $@.new $@
 	@cat $@
 
 $(HANDOFF_1G_DIR)/check_signoff.txt: $(HANDOFF_1G_SDC) $(HANDOFF_COPIES) $(PROJECT_ROOT)/flow/handoff_check.py
-	$(call check_handoff,$(HANDOFF_1G_DIR),fpin_top,fpin_part,,600.21x109.35,$(handoff_1g_check_options) --views sdc) \
+	$(call check_handoff,$(HANDOFF_1G_DIR),fpin_top,fpin_part,,$(HANDOFF_DIE),$(handoff_1g_check_options) --views sdc) \
 		> $@.new 2>&1 || { cat $@.new; exit 1; }
 	mv $@.new $@
 	@cat $@
@@ -223,7 +227,7 @@ $(HANDOFF_DIR)/MANIFEST.txt: $(HANDOFF_CHECKS) $(PROJECT_ROOT)/flow/handoff_mani
 		--grade 850MHz $(HANDOFF_850_FILES) --grade 1GHz $(HANDOFF_1G_FILES) --output $@ \
 		--commit "$$(git -C $(PROJECT_ROOT) rev-parse --short HEAD 2>/dev/null || echo unknown)$$(git -C $(PROJECT_ROOT) \
 		diff --quiet HEAD 2>/dev/null || echo ' with changes not committed')"
-	$(call check_handoff,$(HANDOFF_DIR),fpin_top,fpin_part,,600.21x109.35,$(handoff_check_options) --views manifest) \
+	$(call check_handoff,$(HANDOFF_DIR),fpin_top,fpin_part,,$(HANDOFF_DIE),$(handoff_check_options) --views manifest) \
 		> $(HANDOFF_LOGS)/manifest_check.txt 2>&1 || { cat $(HANDOFF_LOGS)/manifest_check.txt; rm -f $@; exit 1; }
 
 # ---------------------------------------------------------------------------

@@ -4,9 +4,9 @@
 
 set started [clock milliseconds]
 set level   $::env(CENSUS_LEVEL)
-set build   [file normalize $::env(CENSUS_BUILD)]
+set build   [file normalize $::env(CENSUS_FOLDER)]
 set table   $::env(CENSUS_TSV)
-set netlist [expr {[info exists ::env(CENSUS_NETLIST)] ? $::env(CENSUS_NETLIST) : "$build/$level/synth/$level.v"}]
+set netlist $::env(CENSUS_NETLIST)
 set partition_master fpin_part
 
 # ---------------------------------------------------------------------------
@@ -41,8 +41,8 @@ if {[info exists ::env(CENSUS_STAGES)]} {
 
 set missing {}
 foreach {stage path} $stages {
-    if {![file isfile $build/$level/$path]} {
-        lappend missing "$stage ($build/$level/$path)"
+    if {![file isfile $build/$path]} {
+        lappend missing "$stage ($build/$path)"
     }
 }
 if {![file isfile $netlist]} {
@@ -151,7 +151,7 @@ set stage_list {}
 set entered    [dict create]
 set spares_entered [dict create]
 foreach {stage path} $stages {
-    set database $build/$level/$path
+    set database $build/$path
     if {!$first} {
         ord::clear
     }

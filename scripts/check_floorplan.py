@@ -14,20 +14,48 @@ from collections import defaultdict
 # Targets
 # ---------------------------------------------------------------------------
 # Utilization is cells, taps and macros over the core, in percent, with the
-# band that the floorplan allows around its starting figure.
+# band that the floorplan allows around its starting figure. Both outlines
+# share the design's names, so the targets follow the OUTLINE setting of the
+# level's layout settings. The row partition stands its four macro pairs in
+# one row 3.5 to 5 um below the north edge, the deep partition in two rows
+# of two, the second 4.5 to 6.5 um under the first, with its north pins in
+# the east half of its narrower edge.
 TARGETS = {
-    "fpin_part": {
+    ("fpin_part", "row"): {
         "utilization":     (60.0, 10.0),
         "max_layer":       "M6",
         "chains":          {"clk_core": 4},
         "channel_um":      (6.5, 8.0),
         "north_east_part": 0.35,
+        "macro_rows":      [[0, 1, 2, 3]],
+        "north_gap_um":    (3.5, 5.0),
+        "row_gap_um":      None,
     },
-    "fpin_top": {
+    ("fpin_part", "deep"): {
+        "utilization":     (60.0, 10.0),
+        "max_layer":       "M6",
+        "chains":          {"clk_core": 4},
+        "channel_um":      (6.5, 8.0),
+        "north_east_part": 0.50,
+        "macro_rows":      [[0, 1], [2, 3]],
+        "north_gap_um":    (3.5, 5.0),
+        "row_gap_um":      (4.5, 6.5),
+    },
+    ("fpin_top", "row"): {
         "utilization":     (40.0, 10.0),
         "die_utilization": (52.0, 10.0),
         "max_layer":       "M7",
         "chains":          {"clk_core": 3, "clk_axi": 1, "fpin_part": 16},
+        "pacing":          "stacks",
+        "aspect":          (5.5, 0.25),
+    },
+    ("fpin_top", "deep"): {
+        "utilization":     (40.0, 10.0),
+        "die_utilization": (52.0, 10.0),
+        "max_layer":       "M7",
+        "chains":          {"clk_core": 3, "clk_axi": 1, "fpin_part": 16},
+        "pacing":          "pairs",
+        "aspect":          (3.0, 0.25),
     },
 }
 
@@ -76,10 +104,20 @@ def read_lef_sizes(paths):
     return sizes, classes, pins
 
 
-def read_config(path):
-    settings = {}
+# Settings files include others by the project's root, as the flow runs them
+PROJECT_ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+
+
+def read_config(path, settings=None, depth=0):
+    settings = {} if settings is None else settings
+    if depth > 4:
+        raise CheckError("settings include themselves: %s" % path)
     with open(path) as config:
         for line in config:
+            include = re.match(r"^\s*include\s+(\S+)\s*$", line)
+            if include:
+                read_config(include.group(1).replace("$(PROJECT_ROOT)", PROJECT_ROOT), settings, depth + 1)
+                continue
             match = re.match(r"^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
             if match:
                 settings[match.group(1)] = match.group(2)
@@ -256,11 +294,34 @@ def check_partition_macros(design, sizes, classes, target, report):
         channel = boxes[b][0] - boxes[a][2]
         if not low <= channel <= high:
             problems.append("lane %d channel %.2f um, not %.1f to %.1f with A west of B" % (lane, channel, low, high))
-        die_top = design["die"][3]
-        gap = die_top - boxes[a][3]
-        if not 3.5 <= gap <= 5.0:
-            problems.append("lane %d macros %.2f um below the north edge" % (lane, gap))
     report("macro orientation", not problems, "; ".join(problems) if problems else "four facing pairs, A mirrored west of B")
+
+    # Rows of pairs from the north, each pair's two macros level, lanes in
+    # order from the west
+    problems = []
+    edge = design["die"][3]
+    for index, lanes in enumerate(target["macro_rows"]):
+        names = [pairs[lane][half] for lane in lanes for half in ("a", "b") if half in pairs[lane]]
+        if len(names) != 2 * len(lanes):
+            problems.append("row %d lacks macros" % index)
+            continue
+        tops = sorted({round(boxes[n][3], 3) for n in names})
+        bottoms = {round(boxes[n][1], 3) for n in names}
+        if len(tops) != 1 or len(bottoms) != 1:
+            problems.append("row %d (lanes %s) is not level: tops %s" % (index, lanes, tops))
+            continue
+        gap = edge - tops[0]
+        low, high = target["north_gap_um"] if index == 0 else target["row_gap_um"]
+        where = "the north edge" if index == 0 else "row %d" % (index - 1)
+        if not low <= gap <= high:
+            problems.append("row %d (lanes %s) %.2f um below %s, not %.1f to %.1f" % (index, lanes, gap, where, low, high))
+        west = [boxes[pairs[lane]["a"]][0] for lane in lanes]
+        if west != sorted(west):
+            problems.append("row %d lanes %s not in order from the west" % (index, lanes))
+        edge = min(bottoms)
+    rows = len(target["macro_rows"])
+    report("macro rows", not problems, "; ".join(problems) if problems else
+           "%d row%s of pairs under the north edge" % (rows, "" if rows == 1 else "s"))
 
 
 def pin_edge(design, pin):
@@ -425,7 +486,15 @@ def check_top_utilization(design, part_design, sizes, classes, target, report):
            "%.1f%% of the die with the partitions' cells, aim %.0f%% +/- %.0f" % (utilization, aim, band))
 
 
-def check_top_macros(design, sizes, classes, report):
+def check_aspect(design, target, report):
+    x0, y0, x1, y1 = design["die"]
+    aspect = (x1 - x0) / (y1 - y0)
+    aim, band = target["aspect"]
+    report("aspect ratio", abs(aspect - aim) <= band,
+           "die %.2f x %.2f um, %.2f:1, aim %.1f:1 +/- %.2f" % (x1 - x0, y1 - y0, aspect, aim, band))
+
+
+def check_top_macros(design, sizes, classes, target, report):
     components = design["components"]
     problems = []
     parts = sorted((c["x"], n) for n, c in components.items() if c["master"] == "fpin_part")
@@ -437,19 +506,35 @@ def check_top_macros(design, sizes, classes, report):
     if [components[n]["orient"] for _, n in records] != ["FN", "N", "FN", "N"]:
         problems.append("record macros from the west are %s, not two facing pairs FN N FN N"
                         % [components[n]["orient"] for _, n in records])
-    pacing = defaultdict(list)
-    for name, component in components.items():
-        if component["master"] == "fakeram7_256x32":
-            pacing[component["x"]].append(component["orient"])
-    columns = sorted(pacing)
-    if len(columns) != 2 or [len(pacing[x]) for x in columns] != [2, 2]:
-        problems.append("pacing macros stand in columns %s, not two stacks of two" % {x: len(v) for x, v in pacing.items()})
-    elif set(pacing[columns[0]]) != {"FN"} or set(pacing[columns[1]]) != {"N"}:
-        problems.append("pacing stacks are %s and %s, not facing each other" % (pacing[columns[0]], pacing[columns[1]]))
-    elif records and not records[1][0] < columns[0] < columns[1] < records[2][0]:
-        problems.append("pacing stacks are not between the record pairs")
+    if target["pacing"] == "stacks":
+        pacing = defaultdict(list)
+        for name, component in components.items():
+            if component["master"] == "fakeram7_256x32":
+                pacing[component["x"]].append(component["orient"])
+        columns = sorted(pacing)
+        if len(columns) != 2 or [len(pacing[x]) for x in columns] != [2, 2]:
+            problems.append("pacing macros stand in columns %s, not two stacks of two" % {x: len(v) for x, v in pacing.items()})
+        elif set(pacing[columns[0]]) != {"FN"} or set(pacing[columns[1]]) != {"N"}:
+            problems.append("pacing stacks are %s and %s, not facing each other" % (pacing[columns[0]], pacing[columns[1]]))
+        elif records and not records[1][0] < columns[0] < columns[1] < records[2][0]:
+            problems.append("pacing stacks are not between the record pairs")
+        arrangement = "pacing stacks facing the lookup logic"
+    else:
+        # Two facing pairs in one row above the record macros
+        boxes = macro_boxes(design, sizes, classes)
+        pacing = sorted((c["x"], n) for n, c in components.items() if c["master"] == "fakeram7_256x32")
+        if [components[n]["orient"] for _, n in pacing] != ["FN", "N", "FN", "N"]:
+            problems.append("pacing macros from the west are %s, not two facing pairs FN N FN N"
+                            % [components[n]["orient"] for _, n in pacing])
+        if len({components[n]["y"] for _, n in pacing}) != 1:
+            problems.append("pacing macros are not in one row")
+        record_top = max([boxes[n][3] for _, n in records] or [0.0])
+        low = [n for _, n in pacing if boxes[n][1] < record_top]
+        if low:
+            problems.append("pacing macro %s is not above the record macros" % low[0])
+        arrangement = "pacing pairs facing above them"
     report("macro orientation", not problems, "; ".join(problems) if problems else
-           "partitions upright, record pairs facing, pacing stacks facing the lookup logic")
+           "partitions upright, record pairs facing, " + arrangement)
 
 
 def check_top_pins(design, lef_pins, report):
@@ -520,11 +605,13 @@ def check_layers(settings, max_layer, report):
 # ---------------------------------------------------------------------------
 def main():
     parser = argparse.ArgumentParser(description="Hold a placed DEF to the floorplan and scan targets.")
-    parser.add_argument("--level", required=True, choices=sorted(TARGETS))
+    parser.add_argument("--level", required=True, choices=sorted({level for level, _ in TARGETS}))
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--lef", action="append", default=[], help="LEF file or folder, repeatable")
     parser.add_argument("--part-def", help="the placed partition, for the top's die utilization")
+    parser.add_argument("--stage", choices=["floorplan", "placed"], default="placed",
+                        help="a floorplan has no placed cells or scan chains yet")
     args = parser.parse_args()
 
     results = []
@@ -540,9 +627,14 @@ def main():
         sizes, classes, lef_pins = read_lef_sizes(lef_files)
         settings = read_config(args.config)
         design = read_def(args.def_file)
-        target = TARGETS[args.level]
+        outline = settings.get("OUTLINE")
+        if (args.level, outline) not in TARGETS:
+            raise CheckError("%s names no outline of %s (OUTLINE %s)" % (args.config, args.level, outline))
+        target = TARGETS[(args.level, outline)]
+        print("%s, %s outline, %s" % (args.level, outline, args.stage))
 
-        check_placed(design, report)
+        if args.stage == "placed":
+            check_placed(design, report)
         check_halos(design, sizes, classes, settings, report)
         check_layers(settings, target["max_layer"], report)
         check_pin_layers(design, target["max_layer"], report)
@@ -554,9 +646,11 @@ def main():
             if not args.part_def:
                 raise CheckError("the top needs --part-def for its die utilization")
             check_top_utilization(design, read_def(args.part_def), sizes, classes, target, report)
-            check_top_macros(design, sizes, classes, report)
+            check_aspect(design, target, report)
+            check_top_macros(design, sizes, classes, target, report)
             check_top_pins(design, lef_pins, report)
-        check_scan(design, target["chains"], report)
+        if args.stage == "placed":
+            check_scan(design, target["chains"], report)
     except (CheckError, OSError, ValueError, KeyError, IndexError) as error:
         print("FAIL %-22s %s" % ("read", error))
         results.append(False)

@@ -8,6 +8,7 @@
 export PLATFORM                         = asap7
 export DESIGN_NAME                      = fpin_part
 export DESIGN_NICKNAME                  = fpin_part
+export OUTLINE                          = row
 export WORK_HOME                        = $(BUILD_DIR)/fpin_part
 export SDC_FILE                         = $(PROJECT_ROOT)/constraints/fpin_part_flow.sdc
 

@@ -14,13 +14,26 @@ set core_y0    [expr {[[$block getCoreArea] yMin] / double($dbu)}]
 # ---------------------------------------------------------------------------
 # Histogram macros
 # ---------------------------------------------------------------------------
-# Eight macros stand in one row 4 um below the north edge, one facing pair for
-# each lane. The view has every pin on its west edge, so macro A (rows 0 to
-# 127) is mirrored (MY) and its pins face those of macro B across the channel
-# that holds the bank's select, forward, increment and write registers.
+# One facing pair for each lane, 4 um below the north edge. The view has
+# every pin on its west edge, so macro A (rows 0 to 127) is mirrored (MY) and
+# its pins face those of macro B across the channel that holds the bank's
+# select, forward, increment and write registers.
+#
+# The row outline stands the four pairs in one row. The deep outline is too
+# narrow for that and stands them in two rows of two, lanes 0 and 1 to the
+# north. The pairs are not turned there, since the pins under the macro's M3
+# obstruction would then face north under the M5 straps, and the macro's M4
+# supply bars would run parallel to those straps.
 set bank_pattern  {lane\[?(\d)\]?\..*ram_([ab])\.}
 set channel_width 7.02
 set north_gap     4.0
+set row_gap       5.4
+
+switch $::env(OUTLINE) {
+    row     { set macro_rows {{0 1 2 3}} }
+    deep    { set macro_rows {{0 1} {2 3}} }
+    default { error "floorplan: unknown outline $::env(OUTLINE)" }
+}
 
 set banks [dict create]
 foreach inst [$block getInsts] {
@@ -40,23 +53,33 @@ set macro_master [[dict get $banks 0 a] getMaster]
 set macro_width  [expr {[$macro_master getWidth] / double($dbu)}]
 set macro_height [expr {[$macro_master getHeight] / double($dbu)}]
 
-# The macro row stands on a row boundary, its top at least 4 um below the north edge
-set macro_y [expr {$core_y0 + floor(($die_height - $north_gap - $macro_height - $core_y0) / $row_height) * $row_height}]
+# The north row stands on a row boundary, its top at least 4 um below the
+# north edge, and each further row one macro and the gap below it
+set macro_y    [expr {$core_y0 + floor(($die_height - $north_gap - $macro_height - $core_y0) / $row_height) * $row_height}]
+set row_step   [expr {ceil(($macro_height + $row_gap) / $row_height) * $row_height}]
 
-# Pairs are spread evenly, with the backs of neighbouring pairs facing.
-# Macro A stands on a 0.432 um grid, the common pitch of the sites and of
-# the M3, M4 and M5 tracks, so that every pair meets the tracks alike. A
-# pair 0.054 um off it had M3 and M5 tracks across its 24 nm M4 pins, and
-# the router's vias there broke spacing to the macros' M4 supply bars.
+# Pairs are spread evenly across each row, with the backs of neighbouring
+# pairs facing. Macro A stands on a 0.432 um grid, the common pitch of the
+# sites and of the M3, M4 and M5 tracks, so that every pair meets the tracks
+# alike. A pair 0.054 um off it had M3 and M5 tracks across its 24 nm M4
+# pins, and the router's vias there broke spacing to the macros' M4 supply
+# bars.
 set pair_width [expr {2 * $macro_width + $channel_width}]
-set pair_gap   [expr {($die_width - 4 * $pair_width) / 5.0}]
 set macro_grid 0.432
 
-foreach lane {0 1 2 3} {
-    set x_a [expr {round(($pair_gap + $lane * ($pair_width + $pair_gap)) / $macro_grid) * $macro_grid}]
-    set x_b [expr {round(($x_a + $macro_width + $channel_width) / $site_width) * $site_width}]
-    place_macro -macro_name [[dict get $banks $lane a] getName] -location [list $x_a $macro_y] -orientation MY
-    place_macro -macro_name [[dict get $banks $lane b] getName] -location [list $x_b $macro_y] -orientation R0
+set y $macro_y
+foreach lanes $macro_rows {
+    set pairs    [llength $lanes]
+    set pair_gap [expr {($die_width - $pairs * $pair_width) / ($pairs + 1.0)}]
+    set slot 0
+    foreach lane $lanes {
+        set x_a [expr {round(($pair_gap + $slot * ($pair_width + $pair_gap)) / $macro_grid) * $macro_grid}]
+        set x_b [expr {round(($x_a + $macro_width + $channel_width) / $site_width) * $site_width}]
+        place_macro -macro_name [[dict get $banks $lane a] getName] -location [list $x_a $y] -orientation MY
+        place_macro -macro_name [[dict get $banks $lane b] getName] -location [list $x_b $y] -orientation R0
+        incr slot
+    }
+    set y [expr {$y - $row_step}]
 }
 
 foreach inst [$block getInsts] {
@@ -70,11 +93,15 @@ foreach inst [$block getInsts] {
 # ---------------------------------------------------------------------------
 # The link layer's ports in its order, port 0 at the west end, each port's
 # valid, event word and congestion level together over its ingress flops.
-# Pins are on M3, which carries no supply straps, so no pin meets one.
+# Pins are on M3, which carries no supply straps, so no pin meets one. The
+# row outline spaces them six tracks apart. The deep outline's 77 um edge
+# takes the 432 pins at four tracks (62 um), since M4, the only other layer
+# without supply, runs along the edge.
 set pin_layer   M3
 set track_x0    0.009
 set track_pitch 0.036
-set pin_pitch   [expr {6 * $track_pitch}]
+set pin_tracks  [dict get {row 6 deep 4} $::env(OUTLINE)]
+set pin_pitch   [expr {$pin_tracks * $track_pitch}]
 set pin_size    {0.018 0.384}
 
 set port_names [lmap bterm [$block getBTerms] {$bterm getName}]

@@ -8,6 +8,7 @@
 export PLATFORM                         = asap7
 export DESIGN_NAME                      = fpin_top
 export DESIGN_NICKNAME                  = fpin_top
+export OUTLINE                          = row
 export WORK_HOME                        = $(BUILD_DIR)/fpin_top
 export SDC_FILE                         = $(PROJECT_ROOT)/constraints/fpin_top_flow.sdc
 

@@ -33,7 +33,7 @@ proc pins_on_grid {x width orient} {
 # south port buffers, with the corridor of about 12 um above them.
 set west_margin  5.0
 set part_gap     8.0
-set center_width 126.0
+set center_width [dict get {row 126.0 deep 93.0} $::env(OUTLINE)]
 set part_y       [expr {8 * $row_height}]
 
 set parts {}
@@ -69,9 +69,12 @@ foreach entry $parts part_x [list $x_part0 $x_part1 $x_part2 $x_part3] {
 # Center macros
 # ---------------------------------------------------------------------------
 # Every view has its pins on the west edge. The record macros stand in two
-# facing pairs, A mirrored (MY) beside B across a pin channel. The pacing
-# macros stand in two stacked pairs on either side of the lookup logic,
-# their pins towards it.
+# facing pairs at both ends of the center, A mirrored (MY) beside B across a
+# pin channel. In the row outline the pacing macros stand in two stacked
+# pairs between them, on either side of the lookup logic, their pins towards
+# it. The deep outline's center is too narrow for those stacks and taller,
+# so there the pacing macros stand in two facing pairs above the record
+# pairs, with the lookup logic between them and the output FIFO above it.
 set records {}
 set pacing  {}
 foreach inst [$block getInsts] {
@@ -104,15 +107,36 @@ foreach {entry macro_x orient} [list [lindex $records 0] $west_a MY [lindex $rec
     place_macro -macro_name [[lindex $entry 1] getName] -location [list $macro_x $part_y] -orientation $orient
 }
 
-# Pacing stacks beside the record pairs, facing the lookup logic between them
-set pacing_west [pins_on_grid [expr {$west_b + $record_width + $edge_gap}] $pacing_width MY]
-set pacing_east [pins_on_grid [expr {$east_a - $edge_gap - $pacing_width}] $pacing_width R0]
-set upper_y     [expr {$part_y + $pacing_height + $stack_gap}]
-set upper_y     [expr {ceil($upper_y / $row_height) * $row_height}]
-foreach {entry macro_x macro_y orient} [list [lindex $pacing 0] $pacing_west $part_y  MY \
-                                             [lindex $pacing 1] $pacing_west $upper_y MY \
-                                             [lindex $pacing 2] $pacing_east $part_y  R0 \
-                                             [lindex $pacing 3] $pacing_east $upper_y R0] {
+switch $::env(OUTLINE) {
+    row {
+        # Pacing stacks beside the record pairs, facing the lookup logic between them
+        set pacing_west [pins_on_grid [expr {$west_b + $record_width + $edge_gap}] $pacing_width MY]
+        set pacing_east [pins_on_grid [expr {$east_a - $edge_gap - $pacing_width}] $pacing_width R0]
+        set upper_y     [expr {$part_y + $pacing_height + $stack_gap}]
+        set upper_y     [expr {ceil($upper_y / $row_height) * $row_height}]
+        set pacing_places [list [lindex $pacing 0] $pacing_west $part_y  MY \
+                                [lindex $pacing 1] $pacing_west $upper_y MY \
+                                [lindex $pacing 2] $pacing_east $part_y  R0 \
+                                [lindex $pacing 3] $pacing_east $upper_y R0]
+    }
+    deep {
+        # Pacing pairs over the outer ends of the record pairs. Their keep-out
+        # meets the record macros' one, since a row left between the two had
+        # rails that no strap reached. They stand on the 0.048 um grid of the
+        # M4 tracks, as the record macros do, for their M4 pins.
+        set record_height [expr {[[[lindex $records 0 1] getMaster] getHeight] / double($dbu)}]
+        set upper_y   [expr {ceil(($part_y + $record_height + $stack_gap) / 0.048) * 0.048}]
+        set west_pa   [pins_on_grid [expr {$center_x + $edge_gap}] $pacing_width MY]
+        set west_pb   [pins_on_grid [expr {$west_pa + $pacing_width + $record_channel}] $pacing_width R0]
+        set east_pb   [pins_on_grid [expr {$center_x + $center_width - $edge_gap - $pacing_width}] $pacing_width R0]
+        set east_pa   [pins_on_grid [expr {$east_pb - $record_channel - $pacing_width}] $pacing_width MY]
+        set pacing_places [list [lindex $pacing 0] $west_pa $upper_y MY \
+                                [lindex $pacing 1] $west_pb $upper_y R0 \
+                                [lindex $pacing 2] $east_pa $upper_y MY \
+                                [lindex $pacing 3] $east_pb $upper_y R0]
+    }
+}
+foreach {entry macro_x macro_y orient} $pacing_places {
     place_macro -macro_name [[lindex $entry 1] getName] -location [list $macro_x $macro_y] -orientation $orient
 }
 

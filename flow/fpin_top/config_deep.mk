@@ -1,0 +1,24 @@
+# ---------------------------------------------------------------------------
+# config_deep.mk  Layout settings of fpin_top in the deep outline
+# ---------------------------------------------------------------------------
+
+# Every setting of the row outline holds but those below
+include $(PROJECT_ROOT)/flow/fpin_top/config.mk
+
+# ---------------------------------------------------------------------------
+# Design
+# ---------------------------------------------------------------------------
+export OUTLINE                          = deep
+export WORK_HOME                        = $(BUILD_DIR)/fpin_top_deep
+
+# The deep outline's placed partition
+export PART_VIEWS                       = $(BUILD_DIR)/fpin_part_deep/views
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+# 443 x 148 um (3:1): four partitions of 77 x 133.65 um 2 um above the south
+# edge, the center region of 93 um, margins of 5 um and gaps of 8 um, and
+# the corridor of 12 um above the partitions
+export DIE_AREA                         = 0 0 443.016 147.96
+export CORE_AREA                        = 0 0 443.016 147.96
