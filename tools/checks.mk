@@ -24,7 +24,7 @@ check_suffix_850 =
 check_suffix_1g  = _1g
 CHECK_SUFFIX = $(if $(filter 850 1g,$(CHECK_GRADE)),$(check_suffix_$(CHECK_GRADE)),\
 	$(error CHECK_GRADE is 850 or 1g, not $(CHECK_GRADE)))
-CHECK_DIR    ?= $(BUILD_DIR)/checks$(CHECK_SUFFIX)
+CHECK_DIR    ?= $(BUILD_DIR)/checks$(OUTLINE_SUFFIX)$(CHECK_SUFFIX)
 
 check_part_run_850 = $(SIGNOFF_PART_OUT)
 check_top_run_850  = $(SIGNOFF_TOP_OUT)
@@ -111,8 +111,8 @@ check_design_files = $(addprefix $(PROJECT_ROOT)/,$(shell $(PYTHON) -c 'import j
 # ---------------------------------------------------------------------------
 RESET_BENCH        = $(PROJECT_ROOT)/tb/reset/fpin_reset_tb.sv
 RESET_RTL          = $(call check_design_files,$(PROJECT_ROOT)/design.json)
-RESET_TOP_NETLIST  ?= $(BUILD_DIR)/fpin_top/synth/fpin_top.v
-RESET_PART_NETLIST ?= $(BUILD_DIR)/fpin_part/synth/fpin_part.v
+RESET_TOP_NETLIST  ?= $(TOP_SYNTH_DIR)/synth/fpin_top.v
+RESET_PART_NETLIST ?= $(PART_SYNTH_DIR)/synth/fpin_part.v
 
 # Every bin is read back, on the RTL and on a netlist
 RESET_RTL_BINS     ?= 1
@@ -148,14 +148,14 @@ test-check-reset: $(CHECK_MODELS)
 # clock tree stage orders the chains again, so a final netlist's lengths are
 # read from that stage's log and a placed one's from the stitch's.
 SCAN_CHECKER      = $(PROJECT_ROOT)/tb/scan/fpin_scan_checker.sv
-SCAN_PART_FINAL   = $(wildcard $(BUILD_DIR)/fpin_part/final/fpin_part.v)
-SCAN_TOP_FINAL    = $(wildcard $(BUILD_DIR)/fpin_top/final/fpin_top.v)
-SCAN_PART_NETLIST ?= $(firstword $(SCAN_PART_FINAL) $(BUILD_DIR)/fpin_part/fpin_part_placed.v)
-SCAN_TOP_NETLIST  ?= $(firstword $(SCAN_TOP_FINAL) $(BUILD_DIR)/fpin_top/fpin_top_placed.v)
-SCAN_PART_LOG     ?= $(if $(SCAN_PART_FINAL),$(BUILD_DIR)/fpin_part/route/logs/asap7/fpin_part/base/4_1_cts.log,\
-	$(BUILD_DIR)/fpin_part/logs/asap7/fpin_part/base/3_3_place_gp.log)
-SCAN_TOP_LOG      ?= $(if $(SCAN_TOP_FINAL),$(BUILD_DIR)/fpin_top/route/logs/asap7/fpin_top/base/4_1_cts.log,\
-	$(BUILD_DIR)/fpin_top/logs/asap7/fpin_top/base/3_3_place_gp.log)
+SCAN_PART_FINAL   = $(wildcard $(PART_DIR)/final/fpin_part.v)
+SCAN_TOP_FINAL    = $(wildcard $(TOP_DIR)/final/fpin_top.v)
+SCAN_PART_NETLIST ?= $(firstword $(SCAN_PART_FINAL) $(PART_DIR)/fpin_part_placed.v)
+SCAN_TOP_NETLIST  ?= $(firstword $(SCAN_TOP_FINAL) $(TOP_DIR)/fpin_top_placed.v)
+SCAN_PART_LOG     ?= $(if $(SCAN_PART_FINAL),$(PART_DIR)/route/logs/asap7/fpin_part/base/4_1_cts.log,\
+	$(PART_DIR)/logs/asap7/fpin_part/base/3_3_place_gp.log)
+SCAN_TOP_LOG      ?= $(if $(SCAN_TOP_FINAL),$(TOP_DIR)/route/logs/asap7/fpin_top/base/4_1_cts.log,\
+	$(TOP_DIR)/logs/asap7/fpin_top/base/3_3_place_gp.log)
 
 # $(call check_trace_chains,top,chains,netlists,stitch logs,folder)
 check_trace_chains = $(PYTHON) $(PROJECT_ROOT)/scripts/scan_chains.py --top $(1) --chains $(2) \
@@ -249,12 +249,12 @@ test-check-clock-gating: $(CHECK_MODELS)
 CHECK_KIT_LEFS      = $(FLOW_HOME)/platforms/asap7/lef
 
 # Each level's final DEF once it exists, its placed DEF until then
-CHECK_PART_LAYOUT   ?= $(firstword $(wildcard $(BUILD_DIR)/fpin_part/final/fpin_part.def) $(BUILD_DIR)/fpin_part/fpin_part_placed.def)
-CHECK_TOP_LAYOUT    ?= $(firstword $(wildcard $(BUILD_DIR)/fpin_top/final/fpin_top.def) $(BUILD_DIR)/fpin_top/fpin_top_placed.def)
+CHECK_PART_LAYOUT   ?= $(firstword $(wildcard $(PART_DIR)/final/fpin_part.def) $(PART_DIR)/fpin_part_placed.def)
+CHECK_TOP_LAYOUT    ?= $(firstword $(wildcard $(TOP_DIR)/final/fpin_top.def) $(TOP_DIR)/fpin_top_placed.def)
 
 # The partition's abstract and timing views, from its final layout once that
 # exists, which is what the top's layout then uses too
-CHECK_PART_VIEWS    ?= $(if $(wildcard $(BUILD_DIR)/fpin_part/final/fpin_part_slow.lib),$(BUILD_DIR)/fpin_part/final,$(BUILD_DIR)/fpin_part/views)
+CHECK_PART_VIEWS    ?= $(if $(wildcard $(PART_DIR)/final/fpin_part_slow.lib),$(PART_DIR)/final,$(PART_DIR)/views)
 CHECK_PART_ABSTRACT ?= $(CHECK_PART_VIEWS)/fpin_part.lef
 
 # SLVT at most 35% of cells, the partition alone and the whole block
@@ -342,9 +342,9 @@ FLAT_EXE          ?= $(PNR_EXE)
 
 # $(call check_latest_odb,level): the newest stage after placement, or the
 # placed one, named even where it is missing so that the check can say so
-check_latest_odb = $(firstword $(wildcard $(addprefix $(BUILD_DIR)/$(1)/route/results/asap7/$(1)/base/,6_final.odb \
+check_latest_odb = $(firstword $(wildcard $(addprefix $(BUILD_DIR)/$(1)$(OUTLINE_SUFFIX)/route/results/asap7/$(1)/base/,6_final.odb \
 	6_1_fill.odb 5_route.odb 5_3_fillcell.odb 5_2_route.odb 5_1_grt.odb 4_cts.odb 4_1_cts.odb)) \
-	$(BUILD_DIR)/$(1)/results/asap7/$(1)/base/3_6_place_repair_timing.odb)
+	$(BUILD_DIR)/$(1)$(OUTLINE_SUFFIX)/results/asap7/$(1)/base/3_6_place_repair_timing.odb)
 FLAT_PART_ODB     ?= $(call check_latest_odb,fpin_part)
 FLAT_TOP_ODB      ?= $(call check_latest_odb,fpin_top)
 
@@ -530,8 +530,8 @@ SLEW_MARGIN     = 5
 SLEW_MODES      = func shift
 SLEW_CORNERS    = slow typical fast
 SLEW_SDC_DIR    ?= $(PROJECT_ROOT)/constraints
-SLEW_PART_ODB   ?= $(BUILD_DIR)/fpin_part/route/results/asap7/fpin_part/base/6_final.odb
-SLEW_TOP_ODB    ?= $(BUILD_DIR)/fpin_top/route/results/asap7/fpin_top/base/6_final.odb
+SLEW_PART_ODB   ?= $(PART_DIR)/route/results/asap7/fpin_part/base/6_final.odb
+SLEW_TOP_ODB    ?= $(TOP_DIR)/route/results/asap7/fpin_top/base/6_final.odb
 SLEW_LIBS_slow    = $(SS_LIBS) $(CHECK_MACRO_LIBS)
 SLEW_LIBS_typical = $(TT_LIBS) $(CHECK_MACRO_LIBS)
 SLEW_LIBS_fast    = $(FF_LIBS) $(CHECK_MACRO_LIBS)
@@ -603,8 +603,8 @@ MEMORY_DIR       = $(CHECK_DIR)/memory_clocks
 MEMORY_BUILD    ?= $(BUILD_DIR)
 MEMORY_CORNERS   = slow fast
 memory_libs_fpin_part = $(SLEW_LIBS_$(1))
-memory_libs_fpin_top  = $(SLEW_LIBS_$(1)) $(MEMORY_BUILD)/fpin_part/final/fpin_part_$(1).lib
-memory_odb = $(MEMORY_BUILD)/$(1)/route/results/asap7/$(1)/base/6_final.odb
+memory_libs_fpin_top  = $(SLEW_LIBS_$(1)) $(MEMORY_BUILD)/fpin_part$(OUTLINE_SUFFIX)/final/fpin_part_$(1).lib
+memory_odb = $(MEMORY_BUILD)/$(1)$(OUTLINE_SUFFIX)/route/results/asap7/$(1)/base/6_final.odb
 
 report-memory-clocks:
 	@mkdir -p $(MEMORY_DIR)
@@ -630,7 +630,10 @@ CENSUS_DIR   = $(CHECK_DIR)/buffer_census
 CENSUS_BUILD ?= $(BUILD_DIR)
 
 # $(call census_run,level,stage list or nothing,table,log,build folder or nothing)
-census_run = CENSUS_LEVEL=$(1) CENSUS_BUILD=$(or $(5),$(CENSUS_BUILD)) CENSUS_TSV=$(3) \
+# The level's folder of the outline, and the synthesized netlist that both
+# outlines share
+census_run = CENSUS_LEVEL=$(1) CENSUS_FOLDER=$(or $(5),$(CENSUS_BUILD))/$(1)$(OUTLINE_SUFFIX) CENSUS_TSV=$(3) \
+	CENSUS_NETLIST=$(CENSUS_BUILD)/$(1)/synth/$(1).v \
 	$(if $(2),CENSUS_STAGES=$(2)) $(call layout_script,$(PROJECT_ROOT)/scripts/buffer_census.tcl,$(4))
 
 report-buffer-census:
@@ -643,7 +646,7 @@ report-buffer-census:
 # A stage list with a misnamed database, one that starts at the placed
 # database, and two whose final database is edited, all on the partition.
 # The edited databases go into a folder of links to the partition's own.
-CENSUS_PART_ROUTE = $(CENSUS_BUILD)/fpin_part/route/results/asap7/fpin_part/base
+CENSUS_PART_ROUTE = $(CENSUS_BUILD)/fpin_part$(OUTLINE_SUFFIX)/route/results/asap7/fpin_part/base
 CENSUS_CASE_BUILD = $(CENSUS_DIR)/test/build
 
 test-check-buffer-census:
@@ -656,10 +659,10 @@ test-check-buffer-census:
 		$(CENSUS_DIR)/test/late_start.log)
 	@$(call check_fails,$(CENSUS_DIR)/test/late_start.log,the stages do not add up)
 	@rm -rf $(CENSUS_CASE_BUILD)
-	@mkdir -p $(CENSUS_CASE_BUILD)/fpin_part
-	@$(foreach folder,results route synth,ln -s $(abspath $(CENSUS_BUILD))/fpin_part/$(folder) $(CENSUS_CASE_BUILD)/fpin_part/$(folder);)
-	CASE_ODB=$(CENSUS_PART_ROUTE)/6_final.odb CASE_LATE_SPARE=$(CENSUS_CASE_BUILD)/fpin_part/late_spare.odb \
-		CASE_OPEN_OUTPUT=$(CENSUS_CASE_BUILD)/fpin_part/open_output.odb \
+	@mkdir -p $(CENSUS_CASE_BUILD)/fpin_part$(OUTLINE_SUFFIX)
+	@$(foreach folder,results route,ln -s $(abspath $(CENSUS_BUILD))/fpin_part$(OUTLINE_SUFFIX)/$(folder) $(CENSUS_CASE_BUILD)/fpin_part$(OUTLINE_SUFFIX)/$(folder);)
+	CASE_ODB=$(CENSUS_PART_ROUTE)/6_final.odb CASE_LATE_SPARE=$(CENSUS_CASE_BUILD)/fpin_part$(OUTLINE_SUFFIX)/late_spare.odb \
+		CASE_OPEN_OUTPUT=$(CENSUS_CASE_BUILD)/fpin_part$(OUTLINE_SUFFIX)/open_output.odb \
 		$(call layout_script,$(CHECK_CASES)/buffer_census_spare.tcl,$(CENSUS_DIR)/test/edit.log) \
 		|| { tail -n 20 $(CENSUS_DIR)/test/edit.log; exit 1; }
 	! $(call census_run,fpin_part,$(CHECK_CASES)/buffer_census_late_spare.stages,$(CENSUS_DIR)/test/late_spare.tsv,\
@@ -686,8 +689,8 @@ DRIFT_BUILD ?= $(BUILD_DIR)
 DRIFT_LIMIT  = 60
 DRIFT_WINDOW = 20
 drift_libs_fpin_part = $(FLAT_LIBS_fast)
-drift_libs_fpin_top  = $(FLAT_LIBS_fast) $(DRIFT_BUILD)/fpin_part/final/fpin_part_fast.lib
-drift_results = $(DRIFT_BUILD)/$(1)/route/results/asap7/$(1)/base
+drift_libs_fpin_top  = $(FLAT_LIBS_fast) $(DRIFT_BUILD)/fpin_part$(OUTLINE_SUFFIX)/final/fpin_part_fast.lib
+drift_results = $(DRIFT_BUILD)/$(1)$(OUTLINE_SUFFIX)/route/results/asap7/$(1)/base
 drift_spef_fpin_part = $(CHECK_PART_RUN)/parasitics/FF.spef
 drift_spef_fpin_top  = $(CHECK_TOP_RUN)/parasitics/FF.spef
 
@@ -730,7 +733,7 @@ DECAP_DIR    = $(CHECK_DIR)/decap
 DECAP_BUILD ?= $(BUILD_DIR)
 DECAP_LEFS   = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef
-decap_odb    = $(DECAP_BUILD)/$(1)/route/results/asap7/$(1)/base/6_final.odb
+decap_odb    = $(DECAP_BUILD)/$(1)$(OUTLINE_SUFFIX)/route/results/asap7/$(1)/base/6_final.odb
 
 # $(call decap_run,level,input settings,log)
 decap_run = DECAP_LEVEL=$(1) $(2) $(call layout_script,$(PROJECT_ROOT)/scripts/decap_report.tcl,$(3))
@@ -771,8 +774,8 @@ SPARES_REACH = 15
 
 spares_clocks_fpin_part = clk_core
 spares_clocks_fpin_top  = clk_core clk_axi
-spares_odb  = $(SPARES_BUILD)/$(1)/route/results/asap7/$(1)/base/6_final.odb
-spares_list = $(SPARES_BUILD)/$(1)/results/asap7/$(1)/base/spares.tsv
+spares_odb  = $(SPARES_BUILD)/$(1)$(OUTLINE_SUFFIX)/route/results/asap7/$(1)/base/6_final.odb
+spares_list = $(SPARES_BUILD)/$(1)$(OUTLINE_SUFFIX)/results/asap7/$(1)/base/spares.tsv
 
 # $(call spares_run,level,list,report)
 spares_run = SPARES_LEVEL=$(1) SPARES_ODB=$(call spares_odb,$(1)) SPARES_LIST=$(2) SPARES_REPORT=$(3) \
