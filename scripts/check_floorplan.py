@@ -19,7 +19,9 @@ from collections import defaultdict
 # level's layout settings. The row partition stands its four macro pairs in
 # one row 3.5 to 5 um below the north edge, the deep partition in two rows
 # of two, the second 4.5 to 6.5 um under the first, with its north pins in
-# the east half of its narrower edge.
+# the east half of its narrower edge. The row top stands its pacing macros
+# in two stacks between the record pairs, the deep top in two facing pairs
+# under them.
 TARGETS = {
     ("fpin_part", "row"): {
         "utilization":     (60.0, 10.0),
@@ -520,7 +522,7 @@ def check_top_macros(design, sizes, classes, target, report):
             problems.append("pacing stacks are not between the record pairs")
         arrangement = "pacing stacks facing the lookup logic"
     else:
-        # Two facing pairs in one row above the record macros
+        # Two facing pairs in one row under the record macros
         boxes = macro_boxes(design, sizes, classes)
         pacing = sorted((c["x"], n) for n, c in components.items() if c["master"] == "fakeram7_256x32")
         if [components[n]["orient"] for _, n in pacing] != ["FN", "N", "FN", "N"]:
@@ -528,11 +530,11 @@ def check_top_macros(design, sizes, classes, target, report):
                             % [components[n]["orient"] for _, n in pacing])
         if len({components[n]["y"] for _, n in pacing}) != 1:
             problems.append("pacing macros are not in one row")
-        record_top = max([boxes[n][3] for _, n in records] or [0.0])
-        low = [n for _, n in pacing if boxes[n][1] < record_top]
-        if low:
-            problems.append("pacing macro %s is not above the record macros" % low[0])
-        arrangement = "pacing pairs facing above them"
+        record_bottom = min([boxes[n][1] for _, n in records] or [0.0])
+        high = [n for _, n in pacing if boxes[n][3] > record_bottom]
+        if high:
+            problems.append("pacing macro %s is not under the record macros" % high[0])
+        arrangement = "pacing pairs facing under them"
     report("macro orientation", not problems, "; ".join(problems) if problems else
            "partitions upright, record pairs facing, " + arrangement)
 

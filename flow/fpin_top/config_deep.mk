@@ -22,3 +22,12 @@ export PART_VIEWS                       = $(BUILD_DIR)/fpin_part_deep/views
 # the corridor of 12 um above the partitions
 export DIE_AREA                         = 0 0 443.016 147.96
 export CORE_AREA                        = 0 0 443.016 147.96
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+# The deep center is taller, and at the row outline's density the top's own
+# logic spread over it, with about 600 more buffers on long wires and eight
+# more spare clusters than in the row outline. A closer placement keeps the
+# top under its placed-cell goal.
+export PLACE_DENSITY                    = 0.55

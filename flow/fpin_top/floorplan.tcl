@@ -72,9 +72,12 @@ foreach entry $parts part_x [list $x_part0 $x_part1 $x_part2 $x_part3] {
 # facing pairs at both ends of the center, A mirrored (MY) beside B across a
 # pin channel. In the row outline the pacing macros stand in two stacked
 # pairs between them, on either side of the lookup logic, their pins towards
-# it. The deep outline's center is too narrow for those stacks and taller,
-# so there the pacing macros stand in two facing pairs above the record
-# pairs, with the lookup logic between them and the output FIFO above it.
+# it. The deep outline's center is too narrow for those stacks and taller.
+# There the pacing macros stand in two facing pairs at the south, under the
+# outer ends of the record pairs, and the record pairs stand above them,
+# next to the output FIFO and the corridor, which the record data and the
+# notifications reach. With the record pairs at the south instead, the top
+# placed 300 more buffers on the record and FIFO buses.
 set records {}
 set pacing  {}
 foreach inst [$block getInsts] {
@@ -102,9 +105,18 @@ set west_a [pins_on_grid [expr {$center_x + $edge_gap}] $record_width MY]
 set west_b [pins_on_grid [expr {$west_a + $record_width + $record_channel}] $record_width R0]
 set east_b [pins_on_grid [expr {$center_x + $center_width - $edge_gap - $record_width}] $record_width R0]
 set east_a [pins_on_grid [expr {$east_b - $record_channel - $record_width}] $record_width MY]
+# In the deep outline the record macros' keep-out meets the pacing macros'
+# one, since a row left between the two had rails that no strap reached.
+# They stand on the 0.048 um grid of the M4 tracks, as the pacing macros do,
+# for their M4 pins.
+switch $::env(OUTLINE) {
+    row     { set record_y $part_y }
+    deep    { set record_y [expr {ceil(($part_y + $pacing_height + $stack_gap) / 0.048) * 0.048}] }
+    default { error "floorplan: unknown outline $::env(OUTLINE)" }
+}
 foreach {entry macro_x orient} [list [lindex $records 0] $west_a MY [lindex $records 1] $west_b R0 \
                                      [lindex $records 2] $east_a MY [lindex $records 3] $east_b R0] {
-    place_macro -macro_name [[lindex $entry 1] getName] -location [list $macro_x $part_y] -orientation $orient
+    place_macro -macro_name [[lindex $entry 1] getName] -location [list $macro_x $record_y] -orientation $orient
 }
 
 switch $::env(OUTLINE) {
@@ -120,20 +132,15 @@ switch $::env(OUTLINE) {
                                 [lindex $pacing 3] $pacing_east $upper_y R0]
     }
     deep {
-        # Pacing pairs over the outer ends of the record pairs. Their keep-out
-        # meets the record macros' one, since a row left between the two had
-        # rails that no strap reached. They stand on the 0.048 um grid of the
-        # M4 tracks, as the record macros do, for their M4 pins.
-        set record_height [expr {[[[lindex $records 0 1] getMaster] getHeight] / double($dbu)}]
-        set upper_y   [expr {ceil(($part_y + $record_height + $stack_gap) / 0.048) * 0.048}]
+        # Pacing pairs under the outer ends of the record pairs
         set west_pa   [pins_on_grid [expr {$center_x + $edge_gap}] $pacing_width MY]
         set west_pb   [pins_on_grid [expr {$west_pa + $pacing_width + $record_channel}] $pacing_width R0]
         set east_pb   [pins_on_grid [expr {$center_x + $center_width - $edge_gap - $pacing_width}] $pacing_width R0]
         set east_pa   [pins_on_grid [expr {$east_pb - $record_channel - $pacing_width}] $pacing_width MY]
-        set pacing_places [list [lindex $pacing 0] $west_pa $upper_y MY \
-                                [lindex $pacing 1] $west_pb $upper_y R0 \
-                                [lindex $pacing 2] $east_pa $upper_y MY \
-                                [lindex $pacing 3] $east_pb $upper_y R0]
+        set pacing_places [list [lindex $pacing 0] $west_pa $part_y MY \
+                                [lindex $pacing 1] $west_pb $part_y R0 \
+                                [lindex $pacing 2] $east_pa $part_y MY \
+                                [lindex $pacing 3] $east_pb $part_y R0]
     }
 }
 foreach {entry macro_x macro_y orient} $pacing_places {
