@@ -24,7 +24,9 @@ plan (ECO 1, the congestion severity codes in metal only) with a rebuild of
 grade) with the four limits files, the 1.4 repository, the locked testbench
 and the sign-off command's source added cases 34 to 40. The plan and the
 interface specification were corrected for every case below, and for cases
-34 to 40 the 1 GHz limits as well.
+34 to 40 the 1 GHz limits as well. A reading of the release 1.6 plan (the
+deep outline) with its four limits files, the 1.5 repository and the kit's
+macro views added cases 41 to 45.
 
 2 Findings
 ==========
@@ -429,3 +431,56 @@ run that covers it. Bench runs are named by their ``+test`` argument.
      - The grade's hand-off gives the period that closed, and the
        integration notes say that the grade is not signed off.
      - Each grade's hand-off SDC comparison, and the integration notes.
+   * - 41
+     - The deep partition's core was smaller than the row's. The row core is
+       105.894 x 92.88 = 9,835 um^2, and the placed 1 GHz netlist fills
+       69.2% of it against the floorplan band of 60 +/- 10%. A 76 x 133.65 um
+       partition has a 9,713 um^2 core, where the same netlist starts at
+       70.1%, outside the band before any repeater of the taller block.
+     - serious
+     - The deep partition is 77.004 x 133.65 um (10,292 um^2), with a core
+       of 9,841 um^2.
+     - The deep partition's floorplan check at its placement (69.3%) and
+       the ``die_area_um2`` goal.
+   * - 42
+     - Turned macro pairs lose pin access and supply. Every signal pin of
+       the 128x64 register file is an M4 square on its west edge under an
+       M3 obstruction over the whole macro. Turned by 90 degrees, the pin
+       edge runs under the M5 straps, and the macro's M4 supply bars run
+       parallel to them, so the M4 to M5 connection joins them only by
+       chance.
+     - serious
+     - The pins keep facing east and west (A mirrored, B unturned), in two
+       rows of two facing pairs at the north.
+     - The floorplan check's macro orientation, pin access at global route,
+       sign-off's ``macros`` and ``grid`` checks, and CI's unconnected
+       supply check.
+   * - 43
+     - The floorplan check picked its targets by design name, which both
+       outlines share. The deep partition's 119 north pins at eight tracks
+       span 34 um against the row's east 35% bar (26.6 um at 77 um), and its
+       second macro row stands 39 um below the north edge against the row's
+       3.5 to 5.0 um band.
+     - minor
+     - The check takes its targets from the ``OUTLINE`` setting of the
+       level's layout settings, with the deep outline's own bars for the
+       north pins and the macro rows.
+     - CI's floorplan check of the deep partition, and
+       ``make test-check-floorplan`` with a bad input per outline.
+   * - 44
+     - A second south pin layer has no clean direction. Of M1 to M6 only M3
+       and M4 carry no supply, and M4 runs along the south edge. The 432
+       pins need 62.1 um of the 77 um edge at four M3 tracks and 77.6 um at
+       five.
+     - minor
+     - South pins on M3 at four tracks only.
+     - Pin access at global route at both levels, and the hand-off content
+       check of pin layers.
+   * - 45
+     - CI took 16 min 30 s alone and 21 min 40 s beside other runs with
+       four early checks. Four more early checks and a deep placement add
+       about 5 minutes.
+     - minor
+     - The eight early checks run side by side, and the deep partition is
+       floorplanned, not placed, in CI.
+     - The CI time on a fresh clone.
