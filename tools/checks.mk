@@ -50,7 +50,7 @@ check_handoff_sdc = $(call handoff_sdc_file,$(CHECK_GRADE),$(1))
 .PHONY: report-decap test-check-decap report-spares test-check-spares
 
 CHECK_LIST = check-reset-rtl check-reset-netlist check-scan-part check-scan-top check-clock-gating check-vt check-ir-sum \
-	check-channels check-skew check-flat check-clock-slew check-handoff-sdc report-decap report-spares
+	check-channels check-skew check-flat check-clock-slew check-handoff-sdc report-decap report-spares report-buffer-census
 
 checks: $(CHECK_LIST)
 
