@@ -214,6 +214,8 @@ test-check-floorplan:
 	@cat $(BUILD_DIR)/checks/test_floorplan_row.log $(BUILD_DIR)/checks/test_floorplan_deep.log
 	@echo "the floorplan check failed on its bad inputs of both outlines, as it should"
 
+test-checks: test-check-floorplan
+
 # ---------------------------------------------------------------------------
 # Top
 # ---------------------------------------------------------------------------
