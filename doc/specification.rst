@@ -38,18 +38,23 @@ edges coincide with every other rising edge of ``clk_core``, so paths between
 the two are timed as synchronous paths. The partitions run on ``clk_core``
 alone.
 
-One layout of each level, and one set of masks, is signed off at the two
-grades given in the following table. Synthesis and the layouts of both
-levels are built with the 1 GHz constraints. Each grade's sign-off reads its
-own functional constraints, and the shift constraints of each level serve
-both grades.
+The design is laid out in two outlines, each with one layout of each level
+and one set of masks, and each layout is signed off at the two grades given
+in the following table. The row outline (5.5:1) serves the first switch and
+the deep outline (about 3:1) a second switch with a wider switching core
+(section 7). Both outlines share the RTL and both levels' synthesized
+netlists. Synthesis and the layouts of both levels are built with the 1 GHz
+constraints. Each grade's sign-off reads its own functional constraints, and
+the shift constraints of each level serve both grades.
 
-=======  ==================================  ============  ===========  ========================
-Grade    Sign-off configurations             ``clk_core``  ``clk_axi``  Functional constraints
-=======  ==================================  ============  ===========  ========================
-850 MHz  ``fpin_part``, ``fpin_top``         1.176 ns      2.352 ns     ``fpin_*_func.sdc``
-1 GHz    ``fpin_part_1g``, ``fpin_top_1g``   1.000 ns      2.000 ns     ``fpin_*_func_1g.sdc``
-=======  ==================================  ============  ===========  ========================
+=======  ============================================  ============  ===========  ========================
+Grade    Sign-off configurations, row and deep         ``clk_core``  ``clk_axi``  Functional constraints
+=======  ============================================  ============  ===========  ========================
+850 MHz  ``fpin_part``, ``fpin_top``,                  1.176 ns      2.352 ns     ``fpin_*_func.sdc``
+         ``fpin_part_deep``, ``fpin_top_deep``
+1 GHz    ``fpin_part_1g``, ``fpin_top_1g``,            1.000 ns      2.000 ns     ``fpin_*_func_1g.sdc``
+         ``fpin_part_deep_1g``, ``fpin_top_deep_1g``
+=======  ============================================  ============  ===========  ========================
 
 The 1 GHz file sets the period and reads the 850 MHz file, so the two
 grades' constraints differ in their periods alone. The budgets and skew
@@ -446,6 +451,82 @@ The four record macros stand in two facing pairs with a pin channel each, and
 the four pacing macros in two stacked pairs facing the lookup logic between
 the groups. The output FIFO sits at the north edge under the ``els_`` pins.
 Every macro's pin edge faces a logic channel.
+
+7.5 Deep outline
+----------------
+
+A second switch of the family leaves the block a strip about 148 um deep and
+at most 445 um wide between its link layer and its switching core. The deep
+outline hardens the same netlists there. Its levels are given in the
+following table, beside the row outline's.
+
+=========  ========  ====================  ===========  ===========  =============
+Level      Outline   Die (um)              Area (um^2)  Core (um^2)  Limit (um^2)
+=========  ========  ====================  ===========  ===========  =============
+fpin_top   row       600.21 x 109.35       65,633                    65,700
+fpin_top   deep      443.016 x 147.96      65,548                    65,700
+fpin_part  row       108.054 x 95.04       10,269       9,835        10,300
+fpin_part  deep      77.004 x 133.65       10,292       9,841        10,300
+=========  ========  ====================  ===========  ===========  =============
+
+The placed 1 GHz netlist fills 69.2% of the row partition's core, against
+the floorplan band of 60 +/- 10%, so the deep partition keeps at least the
+row's core area. A partition 76 um wide would have started at 70.1%. The
+deep partition places at 69.3% of its core.
+
+The top's regions from west to east are a west margin of 5 um with the AXI
+and scan pins, P0 and P1, the center of 93 um, P2 and P3, and an east margin
+of 5 um, with channels of 8 um between them. The partitions stand 2.16 um
+above the south edge over the strip of the south port buffers, and the
+corridor above them is 12.15 um tall, as in the row outline. Each
+partition's north pins stay at the east end of its north edge, and all four
+copies are unflipped.
+
+The deep partition is too narrow for the row of four facing pairs (about
+95 um). Its pairs stand in two rows of two at the north, lanes 0 and 1 in
+the north row 4.2 um below the edge and lanes 2 and 3 in the south row
+5.5 um under it. Each row is 47.5 um of the 74.8 um core wide and both rows
+take 77 um of the height. Macro A is mirrored and B unturned, and each
+bank's select, forward, increment and write registers stay in the 7 um
+channel between their pin edges, as in the row outline. The pairs are not
+turned. Every signal pin of the macro is an M4 square on its west edge
+under an M3 obstruction over the whole macro, so a turned pair would put
+its pin edge under the M5 straps and its M4 supply bars parallel to them.
+The ingress flops stay under the south pins, and the queues, arbiters and
+counters fill the 55 um between them and the banks.
+
+The south edge carries the same 432 pins in the link layer's port order on
+M3 at four tracks (0.144 um), 62 um of the 77 um edge. M4, the only other
+layer of M1 to M6 without supply, runs along the edge, and five tracks
+would need 77.6 um. The 119 north pins at eight tracks span 34 um of the
+north edge's east half.
+
+In the deep center the pacing macros stand in two facing pairs at the south,
+under the outer ends of the record pairs, and the two facing record pairs
+stand above them, next to the output FIFO under the ``els_`` pins and the
+corridor. Each pin edge faces a channel. With the record pairs at the south
+and the pacing pairs above them the record and FIFO buses took about 300
+more buffers. The top's own logic is placed at a target density of 55%
+(45% in the row outline), because at 45% it spread over the taller center
+with about 600 more buffers on long wires and more spare clusters, over its
+placed-cell goal (run record 30).
+
+The floorplan check (``scripts/check_floorplan.py``) takes its targets from
+the ``OUTLINE`` setting of the level's layout settings, since both outlines
+share the design's names. The targets that differ are given in the following
+table.
+
+=============================  ==================================  ==================================
+Target                         Row outline                         Deep outline
+=============================  ==================================  ==================================
+partition macro rows           one row of four pairs, 3.5 to 5 um  two rows of two pairs, the north
+                               below the north edge                row 3.5 to 5 um below the edge,
+                                                                   the south row 4.5 to 6.5 um under it
+partition north pins           east 35% of the edge                east 50% of the edge
+top pacing macros              two stacks of two between the       two facing pairs under the record
+                               record pairs                        pairs
+top aspect ratio               5.5:1 +/- 0.25                      3.0:1 +/- 0.25
+=============================  ==================================  ==================================
 
 8 Power
 =======
