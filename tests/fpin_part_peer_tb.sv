@@ -7,7 +7,7 @@
 module fpin_part_peer_tb;
 
   // =========================================================================
-  // Register map
+  // Register words
   // =========================================================================
 
   localparam logic [7:0]  PART_STATUS      = 8'h00;
@@ -168,7 +168,7 @@ module fpin_part_peer_tb;
     return 4 * (leading - 1) + int'(value[leading - 1 -: 2]);
   endfunction
 
-  // A value of the given frame transit bin, its free low bits from the seed
+  // A value of the given frame transit bin, with pseudo-random low bits
   logic [31:0] random_state = 32'h2545_F491;
 
   function automatic logic [31:0] next_random();
@@ -259,7 +259,7 @@ module fpin_part_peer_tb;
     plan[port].push_back(sample);
   endtask
 
-  // Each port's planned samples in a seeded order
+  // Each port's planned samples in a pseudo-random order
   task automatic shuffle_plan();
     for (int port = 0; port < PORTS; port++)
       for (int i = plan[port].size() - 1; i > 0; i--) begin
@@ -292,7 +292,7 @@ module fpin_part_peer_tb;
     end while (more);
   endtask
 
-  // One port streams hits, one every cycle
+  // Two ports stream hits, one every cycle
   task automatic stream_hits(int port_a, int port_b, int count, logic [21:0] value);
     repeat (count) begin
       @(negedge clk_core);
