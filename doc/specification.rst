@@ -729,6 +729,9 @@ own worst hold in flat timing was not measured.
 10 Test
 =======
 
+10.1 Scan
+---------
+
 Scan is mux-D. Flops are swapped to scan flops after the floorplan and the
 chains are stitched by location, one clock domain per chain: four chains in
 each partition and three ``clk_core`` chains and one ``clk_axi`` chain in the
@@ -738,6 +741,30 @@ moves on to a leaf of the same branch, with the ports and chain lengths of the
 stitch. A hop between two leaves is a hold path across their skew, and the
 new order leaves about one such hop for each leaf. ``scan_en`` gets a buffer
 tree. Clock gates take ``scan_en`` on their test enable.
+
+10.2 Benches
+------------
+
+The locked testbench (``tb/``, with its reference model in ``model/``)
+drives the whole block and judges the partitions through it. Its runs are
+named by their ``+test`` argument in the design files of ``designs/``.
+
+The partition also has a directed bench of its own,
+``tests/fpin_part_peer_tb.sv``, which drives ``fpin_part`` directly. Sign-off
+of both partition grades runs it beside the locked bench in its coverage and
+mutant checks (``[[extra_bench]]``), but not in the bench check. It covers
+the peer congestion count of the interface specification (section 5.4),
+which the locked bench keeps below 16 hits of one port in one period. Its
+``threshold`` run gives every port between 0 and 64 hits in each of four
+periods, at ``PEER_THRESH`` 17, 17, 0 and 16 and ``PEER_BIN`` 20 and 63,
+mixed with frame transit samples below ``PEER_BIN`` and with exchange and
+credit-zero samples. Its ``saturate`` run gives ports 7 and 14 a hit in
+every cycle for 65,575 cycles of one period, against ``PEER_THRESH``
+0xFFFF. Both runs read ``PEER_COUNT`` and ``CZ_TOTAL`` before each period
+end, and ``LAST_PERIOD``, ``PEER_COUNT`` and ``PORT_STATUS`` after it, and
+require a peer notification that carries the count from every port whose
+count reached a nonzero threshold and from no other port. No sample may be
+dropped.
 
 11 RTL freeze
 =============
