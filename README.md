@@ -87,15 +87,21 @@ None of these fails a sign-off check or an own check.
   partition pins; its hold at FF is +7.3 ps against the 3 ps floor.
 - Mutants: the top's survivor is a lane clock-gate enable stuck at one,
   which changes no output and which `make check-clock-gating` catches. The
-  partition's run leaves two: a lane arbiter's first pointer after reset,
-  which changes only an order that the specification leaves free, as
-  before, and, new with the locked bench of this release, control mutant 99,
-  bit 4 of a port's peer-congestion hit count (`hits + 1`) inverted, which
-  the bench does not reach, since no port gets 16 hits in one measurement
-  period. It needs a better test; none was written in this release.
+  partition's run leaves one, a lane arbiter's first pointer after reset,
+  which changes only an order that the specification leaves free. Control
+  mutant 99, bit 4 of a port's peer-congestion hit count (`hits + 1`)
+  inverted, is not reached by the locked bench, which gives no port 16 hits
+  in one measurement period. The partition's peer congestion bench
+  (`tests/fpin_part_peer_tb.sv`, design specification section 10.2), an
+  extra bench of both partition configurations, catches it: the partition's
+  mutant run catches 29 of 30 and 20 of 20 control mutants at both grades
+  (`build/signoff/mut_part` and `mut_part_1g`), against 29 and 19 without
+  that bench. A `--release` run counts the locked bench alone, so it still
+  gives 19 of 20 there.
 - The bench's runs take 47 to 50 s in all on this machine, over the 40 s
   that sign-off advises for gate simulation and mutants (a note, not a
-  failure).
+  failure). The peer congestion bench adds about 2 s to the partition's
+  coverage and mutant runs.
 - Sign-off picks its reference register per corner from every register,
   spare flops included, so its port slacks at one corner can differ from
   the hand-off's by up to about 10 ps; the hand-off names functional
@@ -155,4 +161,5 @@ cores (run record 29).
 | `eco/` | the layer digests of release 1.5, against which a metal-only ECO's base is checked |
 | `doc/` | specifications, review, integration notes and release note |
 | `runs/` | the runs table and a record of each run that decided something |
+| `tests/` | the partition's directed peer congestion bench |
 | `tests/cases/` | inputs that the project's checks were seen to fail on |
