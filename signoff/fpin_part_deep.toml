@@ -61,6 +61,17 @@ input_ns  = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 
 # ---------------------------------------------------------------------------
+# Benches
+# ---------------------------------------------------------------------------
+
+# Peer congestion counts past 16 hits and up to saturation in one period,
+# which the locked bench never reaches on one port
+[[extra_bench]]
+top      = "fpin_part_peer_tb"
+files    = ["tests/fpin_part_peer_tb.sv"]
+plusargs = ["+test=threshold", "+test=saturate"]
+
+# ---------------------------------------------------------------------------
 # Macros
 # ---------------------------------------------------------------------------
 
