@@ -37,6 +37,25 @@ fpin_part_1g,setup_slack_ns,0.034433
 fpin_part_1g,synth_cells,26914
 fpin_part_1g,timed_endpoints,24548
 fpin_part_1g,wire_length_um,217484
+fpin_part_deep,bench_full_load_wait_coarse_cycles,35
+fpin_part_deep,bench_full_load_wait_frame_cycles,19
+fpin_part_deep,bench_ntf_scan_wait_max,95
+fpin_part_deep,bench_sample_to_write_cycles,4
+fpin_part_deep,bench_updates_per_cycle,4
+fpin_part_deep,bench_workload_window_end_ns,2876.5
+fpin_part_deep,bench_workload_window_start_ns,524.5
+fpin_part_deep,cell_area_um2,4675.4
+fpin_part_deep,core_area_um2,9841.24
+fpin_part_deep,die_area_um2,10291.6
+fpin_part_deep,excepted_endpoints,8
+fpin_part_deep,exceptions,4
+fpin_part_deep,hold_slack_ns,0.00752
+fpin_part_deep,period_ns,1.176
+fpin_part_deep,power_mw,19.3055
+fpin_part_deep,setup_slack_ns,0.21827
+fpin_part_deep,synth_cells,26914
+fpin_part_deep,timed_endpoints,24548
+fpin_part_deep,wire_length_um,234369
 fpin_top,bench_full_load_wait_coarse_cycles,35
 fpin_top,bench_full_load_wait_frame_cycles,19
 fpin_top,bench_ntf_scan_wait_max,95
