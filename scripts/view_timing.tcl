@@ -1,0 +1,263 @@
+# ---------------------------------------------------------------------------
+# view_timing.tcl  Port slacks of a netlist or of its view
+# ---------------------------------------------------------------------------
+
+set side   $::env(VIEW_SIDE)
+set top    $::env(VIEW_TOP)
+set folder $::env(VIEW_FOLDER)
+set sdc    $::env(VIEW_SDC)
+
+proc give_up {text} {
+    puts "VIEW ERROR $text"
+    exit 1
+}
+
+if {$side ni {netlist view}} {
+    give_up "VIEW_SIDE is netlist or view, not $side"
+}
+file mkdir $folder
+
+foreach lib $::env(VIEW_LIBS) {
+    read_liberty $lib
+}
+
+# ---------------------------------------------------------------------------
+# Design
+# ---------------------------------------------------------------------------
+# The view side links a wrapper whose ports carry the names of the view's
+# pins, each bus with the view's own range, and one instance of the view
+if {$side eq "netlist"} {
+    read_verilog $::env(VIEW_NETLIST)
+    link_design $top
+} else {
+    set before [lmap lib [get_libs *] {get_name $lib}]
+    read_liberty $::env(VIEW_LIB)
+    set added [lmap lib [get_libs *] {expr {[get_name $lib] in $before ? [continue] : [get_name $lib]}}]
+    if {[llength $added] != 1} {
+        give_up "[file tail $::env(VIEW_LIB)] adds [llength $added] libraries"
+    }
+    set cell [get_lib_cells -quiet [lindex $added 0]/$top]
+    if {$cell eq ""} {
+        give_up "[file tail $::env(VIEW_LIB)] holds no cell $top"
+    }
+
+    set names {}
+    set declarations {}
+    set connections {}
+    set ports [$cell liberty_port_iterator]
+    while {[$ports has_next]} {
+        set port [$ports next]
+        if {[$port is_pwr_gnd]} {
+            continue
+        }
+        set name [$port name]
+        set direction [get_property $port direction]
+        if {$direction ni {input output inout}} {
+            give_up "pin $name of the view is of direction $direction"
+        }
+        set range ""
+        if {[$port is_bus]} {
+            set bits {}
+            set members [$port member_iterator]
+            while {[$members has_next]} {
+                lappend bits [[$members next] name]
+            }
+            $members finish
+            regexp {\[(\d+)\]$} [lindex $bits 0] -> first
+            regexp {\[(\d+)\]$} [lindex $bits end] -> last
+            set range "\[$first:$last\] "
+        }
+        lappend names $name
+        lappend declarations "  $direction $range$name;"
+        lappend connections ".$name\($name\)"
+    }
+    $ports finish
+
+    set wrapper [file join $folder ${top}_view.v]
+    set out [open $wrapper w]
+    puts $out "module ${top}_view ([join $names {, }]);"
+    puts $out [join $declarations \n]
+    puts $out "  $top view ([join $connections {, }]);"
+    puts $out "endmodule"
+    close $out
+    read_verilog $wrapper
+    link_design ${top}_view
+}
+
+# ---------------------------------------------------------------------------
+# Constraints and parasitics
+# ---------------------------------------------------------------------------
+# As the views are written: the mode's constraints before the clocks are
+# propagated, then the parasitics, and no source latency. A Liberty cell
+# has no clock path that a reference register could share with a port's
+# register, so common-path credit is off on both sides.
+if {$side eq "netlist"} {
+    read_sdc $sdc
+    read_spef $::env(VIEW_SPEF)
+} else {
+    read_sdc [file join $folder view.sdc]
+}
+set_propagated_clock [all_clocks]
+set_clock_latency -source 0 [all_clocks]
+sta::set_crpr_enabled 0
+
+# ---------------------------------------------------------------------------
+# Port figures
+# ---------------------------------------------------------------------------
+proc figure {value} {
+    if {![string is double -strict $value] || abs($value) > 1e20} {
+        return none
+    }
+    format %.3f $value
+}
+
+# The check and the register or port at the far end of a port's worst
+# setup and hold path, for the report
+proc far_ends {port direction} {
+    set side [expr {$direction eq "input" ? "-from" : "-to"}]
+    set worst [dict create]
+    foreach path [find_timing_paths $side $port -path_delay min_max -group_path_count 1] {
+        set kind [$path min_max]
+        set slack [get_property $path slack]
+        if {[dict exists $worst $kind] && [lindex [dict get $worst $kind] 0] <= $slack} {
+            continue
+        }
+        set pin [get_property $path [expr {$direction eq "input" ? "endpoint" : "startpoint"}]]
+        set role [expr {[$path is_path_delay] ? "max_delay" : [string map {" " _} [$path check_role]]}]
+        set cell [get_cells -quiet -of_objects $pin]
+        set master [expr {$cell eq "" ? "port" : [get_property $cell ref_name]}]
+        dict set worst $kind [list $slack "$role [get_full_name $pin] $master"]
+    }
+    lmap kind {max min} {expr {[dict exists $worst $kind] ? [lindex [dict get $worst $kind] 1] : "-"}}
+}
+
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach pin [get_property $clock sources] {
+        lappend clock_ports [get_full_name $pin]
+    }
+}
+set out [open [file join $folder $side.tsv] w]
+foreach name [lsort -dictionary [lmap port [get_ports *] {get_full_name $port}]] {
+    set port [get_ports $name]
+    set direction [get_property $port direction]
+    set kind [expr {$name in $clock_ports ? "clock" : $direction}]
+    set setup [figure [get_property $port slack_max]]
+    set hold  [figure [get_property $port slack_min]]
+    set ends {- -}
+    if {$side eq "netlist" && $kind ne "clock"} {
+        set ends [far_ends $port $direction]
+    }
+    puts $out [join [list $name $kind $setup $hold {*}$ends] \t]
+}
+puts $out "# end"
+close $out
+if {$side eq "view"} {
+    exit 0
+}
+
+# ---------------------------------------------------------------------------
+# Constraints of the view side
+# ---------------------------------------------------------------------------
+# Port delays that count from a reference register, whose clock pin the
+# view's wrapper has not, count from the clock's edge instead, with the
+# register's clock arrival that this run measured added: the late one to
+# max delays and the early one to min delays, as the timer takes it.
+# Without reference registers the view side reads the constraints as given.
+proc commands_of {file} {
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    set commands {}
+    set command ""
+    foreach line [split $text \n] {
+        if {[string index $line end] eq "\\"} {
+            append command [string range $line 0 end-1] " "
+            continue
+        }
+        append command $line
+        lappend commands [string trim [regsub -all {\s+} $command " "]]
+        set command ""
+    }
+    return $commands
+}
+
+# The options hold bracketed commands, which are no Tcl list
+proc has_word {text word} {
+    regexp -- "(^| )[string map {- \\-} $word]( |\$)" $text
+}
+
+# Early and late arrival of a clock's rising edge at a register clock pin
+proc clock_arrival {pin clock} {
+    set object [get_pins -quiet $pin]
+    if {$object eq ""} {
+        give_up "reference register pin $pin is not in the netlist"
+    }
+    with_output_to_variable text [list report_arrival -digits 6 $object]
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.e\]+):(\[-0-9.e\]+)" $text -> early late]} {
+        give_up "the reference register $pin has no arrival of the rising edge of $clock, only: [string trim $text]"
+    }
+    set edge [sta::time_sta_ui [lindex [[get_clocks $clock] waveform] 0]]
+    list [expr {$early - $edge}] [expr {$late - $edge}]
+}
+
+set reference_pattern {^(set_input_delay|set_output_delay) (-?[0-9.]+) (.*) -reference_pin \[get_pins (?:\{([^\}]+)\}|([^\s\]\{]+))\](.*)$}
+set lines {}
+set references [dict create]
+foreach command [commands_of $sdc] {
+    if {[string index $command 0] eq "#" || ![string match "*-reference_pin*" $command]} {
+        lappend lines $command
+        continue
+    }
+    if {![regexp $reference_pattern $command -> name delay before braced bare after]} {
+        give_up "reference register in a form the check does not take: $command"
+    }
+    set pin "$braced$bare"
+    set options "$before$after"
+    foreach flag {-clock_fall -rise -fall -network_latency_included -source_latency_included -reference_pin} {
+        if {[has_word $options $flag]} {
+            give_up "$flag beside a reference register: $command"
+        }
+    }
+    if {![regexp {\-clock \[get_clocks \{?([^\s\}\]]+)\}?\]} $options -> clock]} {
+        give_up "reference register without a clock: $command"
+    }
+    if {![dict exists $references $pin]} {
+        dict set references $pin [list $clock {*}[clock_arrival $pin $clock]]
+    }
+    lassign [dict get $references $pin] taken early late
+    if {$taken ne $clock} {
+        give_up "$pin is the reference of both $taken and $clock"
+    }
+    set sign [expr {$name eq "set_input_delay" ? 1 : -1}]
+    set limits [lmap limit {-max -min} {expr {[has_word $options $limit] ? $limit : [continue]}}]
+    if {![llength $limits]} {
+        lappend lines "$name [format %.6f [expr {$delay + $sign * $late}]] $options -max"
+        set options [expr {[has_word $options -add_delay] ? $options : "$options -add_delay"}]
+        lappend lines "$name [format %.6f [expr {$delay + $sign * $early}]] $options -min"
+    } else {
+        set arrival [expr {$limits eq "-max" ? $late : $early}]
+        lappend lines "$name [format %.6f [expr {$delay + $sign * $arrival}]] $options"
+    }
+}
+
+# The timer must hold no reference register that the text did not name
+write_sdc -no_timestamp [file join $folder netlist_written.sdc]
+foreach command [commands_of [file join $folder netlist_written.sdc]] {
+    if {[regexp {\-reference_pin \[get_pins (?:\{([^\}]+)\}|([^\s\]\{]+))\]} $command -> braced bare]
+            && ![dict exists $references "$braced$bare"]} {
+        give_up "the constraints gave $braced$bare as a reference register in a form the check does not read"
+    }
+}
+
+set out [open [file join $folder view.sdc] w]
+if {[dict size $references]} {
+    dict for {pin values} $references {
+        lassign $values clock early late
+        puts $out [format "# %s counts from %s, early %.3f late %.3f" $clock $pin $early $late]
+    }
+    puts $out [join $lines \n]
+} else {
+    puts $out "source [list [file normalize $sdc]]"
+}
+close $out
