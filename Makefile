@@ -10,6 +10,7 @@ SIGNOFF_JOBS ?= 8
 include $(PROJECT_ROOT)/flow/flow.mk
 include $(PROJECT_ROOT)/flow/backend.mk
 include $(PROJECT_ROOT)/flow/handoff.mk
+include $(PROJECT_ROOT)/flow/view_check.mk
 -include $(PROJECT_ROOT)/tools/checks.mk
 include $(PROJECT_ROOT)/flow/eco_checks.mk
 
@@ -59,6 +60,7 @@ signoff: all
 	$(SIGNOFF) run signoff/fpin_top.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(SIGNOFF) run signoff/fpin_top_1g.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) --no-print-directory handoff-signoff || status=1; \
+	$(MAKE) --no-print-directory check-views || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory checks-1g || status=1; \
 	exit $$status
