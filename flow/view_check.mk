@@ -4,12 +4,13 @@
 # Included by the Makefile after flow/handoff.mk, whose folders, corners and
 # library lists it uses.
 
-.PHONY: check-views
+.PHONY: check-views test-check-views
 
-STA_EXE          ?= sta
-VIEW_CHECK_DIR    = $(BUILD_DIR)/checks/views
-VIEW_CHECK_LIMIT  = 5
-VIEW_CHECK_SCRIPTS = $(PROJECT_ROOT)/scripts/view_timing.tcl $(PROJECT_ROOT)/scripts/view_compare.py
+STA_EXE            ?= sta
+VIEW_CHECK_DIR      = $(BUILD_DIR)/checks/views
+VIEW_CHECK_LIMIT    = 5
+VIEW_CHECK_CASES    = $(PROJECT_ROOT)/tests/cases
+VIEW_CHECK_SCRIPTS  = $(PROJECT_ROOT)/scripts/view_timing.tcl $(PROJECT_ROOT)/scripts/view_compare.py
 
 # $(call view_inputs,files)
 view_inputs = @for file in $(1); do [ -f "$$file" ] || { echo "missing input: $$file" >&2; exit 1; }; done
@@ -116,3 +117,26 @@ $(call view_check_outline,$(VIEW_CHECK_DIR),$(PART_FINAL),$(PART_ROUTE_RESULTS),
 
 check-views:
 	$(call view_check_judge,$(call view_check_reports,$(VIEW_CHECK_DIR)),$(VIEW_CHECK_DIR)/summary.txt)
+
+# ---------------------------------------------------------------------------
+# Bad input
+# ---------------------------------------------------------------------------
+# The partition's slow view with the setup constraint of csr_req_valid and
+# the clock-to-output delay of ntf_valid each 10 ps longer
+VIEW_CHECK_TEST = $(VIEW_CHECK_DIR)/test
+
+test-check-views:
+	$(call view_inputs,$(PART_FINAL)/fpin_part_slow.lib)
+	@mkdir -p $(VIEW_CHECK_TEST)
+	$(PYTHON) $(VIEW_CHECK_CASES)/view_arc_shift.py $(PART_FINAL)/fpin_part_slow.lib $(VIEW_CHECK_TEST)/fpin_part_slow.lib \
+		--shift 10 --arc csr_req_valid:setup_rising --arc ntf_valid:rising_edge
+	! ( $(call view_check,$(VIEW_CHECK_TEST)/fpin_part_shifted,fpin_part,$(VIEW_CHECK_TEST)/fpin_part_slow.lib,\
+		$(PART_FINAL)/fpin_part.v,$(PART_ROUTE_RESULTS)/6_final.spef,$(firstword $(view_check_part_sdc)),\
+		$(call view_check_part_libs,slow)) ) > $(VIEW_CHECK_TEST)/check.log 2>&1
+	@$(call view_fails,$(VIEW_CHECK_TEST)/fpin_part_shifted/report.txt,^FAIL csr_req_valid: setup -\(9\|10\)\.[0-9]* ps)
+	@$(call view_fails,$(VIEW_CHECK_TEST)/fpin_part_shifted/report.txt,^FAIL ntf_valid: setup -\(9\|10\)\.[0-9]* ps.* hold +\(9\|10\)\.[0-9]* ps)
+	@$(call view_fails,$(VIEW_CHECK_TEST)/fpin_part_shifted/report.txt,^VIEW FAIL fpin_part_shifted: .* 2 outside)
+	@grep '^FAIL\|^VIEW' $(VIEW_CHECK_TEST)/fpin_part_shifted/report.txt
+	@echo "view check failed on its bad input, as it should"
+
+test-checks: test-check-views
