@@ -104,16 +104,11 @@ sta::set_crpr_enabled 0
 # ---------------------------------------------------------------------------
 # Port figures
 # ---------------------------------------------------------------------------
-proc figure {value} {
-    if {![string is double -strict $value] || abs($value) > 1e20} {
-        return none
-    }
-    format %.3f $value
-}
-
-# The check and the register or port at the far end of a port's worst
-# setup and hold path, for the report
-proc far_ends {port direction} {
+# Each port's worst setup and hold slack over the paths from an input or to
+# an output, with the check and the register or port at the far end. A port
+# that case analysis holds constant has no path, whatever slack the timer
+# keeps on its pin.
+proc port_figures {port direction} {
     set side [expr {$direction eq "input" ? "-from" : "-to"}]
     set worst [dict create]
     foreach path [find_timing_paths $side $port -path_delay min_max -group_path_count 1] {
@@ -128,7 +123,19 @@ proc far_ends {port direction} {
         set master [expr {$cell eq "" ? "port" : [get_property $cell ref_name]}]
         dict set worst $kind [list $slack "$role [get_full_name $pin] $master"]
     }
-    lmap kind {max min} {expr {[dict exists $worst $kind] ? [lindex [dict get $worst $kind] 1] : "-"}}
+    set slacks {}
+    set ends {}
+    foreach kind {max min} {
+        if {[dict exists $worst $kind]} {
+            lassign [dict get $worst $kind] slack end
+            lappend slacks [format %.3f $slack]
+            lappend ends $end
+        } else {
+            lappend slacks none
+            lappend ends -
+        }
+    }
+    concat $slacks $ends
 }
 
 set clock_ports {}
@@ -141,14 +148,11 @@ set out [open [file join $folder $side.tsv] w]
 foreach name [lsort -dictionary [lmap port [get_ports *] {get_full_name $port}]] {
     set port [get_ports $name]
     set direction [get_property $port direction]
-    set kind [expr {$name in $clock_ports ? "clock" : $direction}]
-    set setup [figure [get_property $port slack_max]]
-    set hold  [figure [get_property $port slack_min]]
-    set ends {- -}
-    if {$side eq "netlist" && $kind ne "clock"} {
-        set ends [far_ends $port $direction]
+    if {$name in $clock_ports} {
+        puts $out [join [list $name clock none none - -] \t]
+    } else {
+        puts $out [join [list $name $direction {*}[port_figures $port $direction]] \t]
     }
-    puts $out [join [list $name $kind $setup $hold {*}$ends] \t]
 }
 puts $out "# end"
 close $out

@@ -125,7 +125,8 @@ each step.
 | `make` | both levels from RTL to GDS, with the post-route repair stage, the partition's views and the hand-off views of the layouts |
 | `make handoff` | the views of the layouts for chip integration in `build/handoff/`, checked |
 | `make handoff-signoff` | the hand-off's parasitics and each grade's constraints and timing views, which rest on the sign-off runs, checked and compared with the project's constraints, and the manifest of all views |
-| `make signoff` | `make`, then the whole sign-off of the partition and the top at both grades, the hand-off of both grades and the project's own checks at both grades |
+| `make signoff` | `make`, then the whole sign-off of the partition and the top at both grades, the hand-off of both grades, the check of its timing views and the project's own checks at both grades |
+| `make check-views` | each Liberty view of the partition and of the hand-off timed against the netlist and parasitics that it models, every port's setup and hold slack within 5 ps |
 | `make checks`, `make checks-1g` | the project's own checks on the built layouts, at 850 MHz and at 1 GHz |
 | `make test-checks` | each own check on the bad inputs in `tests/cases/`, where it must fail |
 | `make report-buffer-census` | every cell that the layout added to each level, by stage, repair and class of path |
