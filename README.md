@@ -16,23 +16,28 @@ drawn by `flow/picture.tcl`).
 
 ## Status
 
-**Release 1.5. All four configurations are signed off.** Release 1.5 is a
-new base spin of both levels, closed at 1 GHz and signed off at two grades
-on the same layouts: the 850 MHz grade (`fpin_part`, `fpin_top`) and the
-1 GHz grade (`fpin_part_1g`, `fpin_top_1g`). It carries the congestion
-severity codes of FC-LS-5 in its RTL and a skid register on the descriptor
-FIFO's ELS port, with no pipeline stage added. One `make signoff` from a
-fresh clone of commit `cfa7cc3`, with `build/` on an empty folder, built
-both levels once and gave SIGNOFF PASS for `fpin_part` (run 96),
-`fpin_part_1g` (run 97), `fpin_top` (run 98) and `fpin_top_1g` (run 99),
-and both grades' hand-offs and own checks passed in the same run
+**Main is between releases: release 1.6 is in progress, and release 1.5
+(commit `cfa7cc3`) is the signed-off release.** Release 1.6 hardens the
+same RTL and synthesized netlists in a second outline, the deep outline of
+about 3:1 (a 77.004 x 133.65 um partition under a 443.016 x 147.96 um top,
+configurations `fpin_part_deep`, `fpin_part_deep_1g`, `fpin_top_deep` and
+`fpin_top_deep_1g`), beside the row outline of release 1.5, which stays as
+released. Until its release run, the figures below are release 1.5's.
+
+Release 1.5 is a new base spin of both levels, closed at 1 GHz and signed
+off at two grades on the same layouts: the 850 MHz grade (`fpin_part`,
+`fpin_top`) and the 1 GHz grade (`fpin_part_1g`, `fpin_top_1g`). It carries
+the congestion severity codes of FC-LS-5 in its RTL and a skid register on
+the descriptor FIFO's ELS port, with no pipeline stage added. One `make
+signoff` from a fresh clone of commit `cfa7cc3`, with `build/` on an empty
+folder, built both levels once and gave SIGNOFF PASS for `fpin_part` (run
+96), `fpin_part_1g` (run 97), `fpin_top` (run 98) and `fpin_top_1g` (run
+99), and both grades' hand-offs and own checks passed in the same run
 (`runs/29_release_1_5_signoff.rst`). The work is in
 `runs/28_one_gigahertz.rst` and the release note in `doc/release_1.5.rst`.
-Commits after `cfa7cc3` change only documents, run records and the
-release build's layer digests in `eco/base/`. Release 1.4
-is commit `bf8b945` (the release 1.3 base with ECO 1 in metal), release 1.3
-is commit `c1fc274`, release 1.2 is commit `0ccd7dd`, release 1.1 is commit
-`9274686`, release 1.0 is commit `1a5f68b`.
+Release 1.4 is commit `bf8b945` (the release 1.3 base with ECO 1 in metal),
+release 1.3 is commit `c1fc274`, release 1.2 is commit `0ccd7dd`, release
+1.1 is commit `9274686`, release 1.0 is commit `1a5f68b`.
 
 ## Targets and results
 
