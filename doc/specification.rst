@@ -502,14 +502,18 @@ would need 77.6 um. The 119 north pins at eight tracks span 34 um of the
 north edge's east half.
 
 In the deep center the pacing macros stand in two facing pairs at the south,
-under the outer ends of the record pairs, and the two facing record pairs
-stand above them, next to the output FIFO under the ``els_`` pins and the
-corridor. Each pin edge faces a channel. With the record pairs at the south
-and the pacing pairs above them the record and FIFO buses took about 300
-more buffers. The top's own logic is placed at a target density of 55%
-(45% in the row outline), because at 45% it spread over the taller center
-with about 600 more buffers on long wires and more spare clusters, over its
-placed-cell goal (run record 30).
+each pair's pin channel in line with the pin channel of the record pair
+above it, so that the pins of the four macros of a lookup half face one
+channel of logic that opens to the corridor at the north. The two facing
+record pairs stand next to the output FIFO under the ``els_`` pins and the
+corridor. With the record pairs at the south and the pacing pairs above
+them the record and FIFO buses took about 300 more buffers, and with the
+pacing pairs under the outer ends of the record pairs both pairs' pin
+channels were closed at one end and the top took about 460 more buffers.
+The top's own logic is placed at a target density of 55% (45% in the row
+outline), because at 45% it spread over the taller center with about 600
+more buffers on long wires and more spare clusters, over its placed-cell
+goal (run record 30).
 
 The floorplan check (``scripts/check_floorplan.py``) takes its targets from
 the ``OUTLINE`` setting of the level's layout settings, since both outlines

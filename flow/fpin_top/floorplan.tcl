@@ -73,11 +73,16 @@ foreach entry $parts part_x [list $x_part0 $x_part1 $x_part2 $x_part3] {
 # pin channel. In the row outline the pacing macros stand in two stacked
 # pairs between them, on either side of the lookup logic, their pins towards
 # it. The deep outline's center is too narrow for those stacks and taller.
-# There the pacing macros stand in two facing pairs at the south, under the
-# outer ends of the record pairs, and the record pairs stand above them,
+# There the pacing macros stand in two facing pairs at the south, each
+# pair's pin channel in line with the pin channel of the record pair above
+# it, so that the pins of all four macros of a lookup half face one channel
+# of logic that opens to the corridor at the north. The record pairs stand
 # next to the output FIFO and the corridor, which the record data and the
 # notifications reach. With the record pairs at the south instead, the top
-# placed 300 more buffers on the record and FIFO buses.
+# placed 300 more buffers on the record and FIFO buses; with the pacing
+# pairs under the outer ends of the record pairs, their pin channels were
+# closed at the north and the record channels at the south, and the top
+# placed 460 more buffers.
 set records {}
 set pacing  {}
 foreach inst [$block getInsts] {
@@ -132,11 +137,12 @@ switch $::env(OUTLINE) {
                                 [lindex $pacing 3] $pacing_east $upper_y R0]
     }
     deep {
-        # Pacing pairs under the outer ends of the record pairs
-        set west_pa   [pins_on_grid [expr {$center_x + $edge_gap}] $pacing_width MY]
-        set west_pb   [pins_on_grid [expr {$west_pa + $pacing_width + $record_channel}] $pacing_width R0]
-        set east_pb   [pins_on_grid [expr {$center_x + $center_width - $edge_gap - $pacing_width}] $pacing_width R0]
-        set east_pa   [pins_on_grid [expr {$east_pb - $record_channel - $pacing_width}] $pacing_width MY]
+        # Pacing pairs under the record pairs, each pair's pin channel in
+        # line with the record pair's, so that both open into one channel
+        set west_pa   [pins_on_grid [expr {$west_a + $record_width - $pacing_width}] $pacing_width MY]
+        set west_pb   $west_b
+        set east_pa   [pins_on_grid [expr {$east_a + $record_width - $pacing_width}] $pacing_width MY]
+        set east_pb   $east_b
         set pacing_places [list [lindex $pacing 0] $west_pa $part_y MY \
                                 [lindex $pacing 1] $west_pb $part_y R0 \
                                 [lindex $pacing 2] $east_pa $part_y MY \
