@@ -143,23 +143,23 @@ every port's setup and hold slack agrees within 1 ps at each corner
 
 ``make check-views`` times each Liberty view against the netlist and
 parasitics that it models, and ``make signoff`` runs it after the hand-off
-(``flow/view_check.mk``). For each view one OpenSTA session reads the
-netlist with the router's extraction that the view was written from, and a
-second reads a wrapper that holds one instance of the view, each pin on a
-port of the same name. Both read the same constraints before the clocks are
-propagated, as the views are written: the partition's views
-``fpin_part_view.sdc``, and the top's views the hand-off SDC of their mode
-and grade. The top's netlist keeps the partitions as their own views of
+(``flow/view_check.mk``). For each view one session of the layout program's
+timer reads the netlist with the router's extraction that the view was
+written from, and a second reads a wrapper that holds one instance of the
+view, each pin on a port of the same name. Both read the same constraints
+before the clocks are propagated, as the views are written: the partition's
+views ``fpin_part_view.sdc``, and the top's views the hand-off SDC of their
+mode and grade. The top's netlist keeps the partitions as their own views of
 the corner, since the top's views were written so, and no partition netlist
 is flattened in. A port delay that counts from a reference register counts
 from the clock's edge in the wrapper, with the register's late or early
 clock arrival from the netlist session added, and neither session takes
 common-path credit, which a Liberty cell cannot carry. The check fails a
 port whose worst setup or hold slack differs by more than 5 ps between the
-two sessions, or that one session times and the other does not. Each
-view's report in ``build/checks/views/`` (``build/checks_deep/views/`` for
-the deep outline) gives every port's figures and
-verdict, and ``summary.txt`` a line for each view (section 2.3).
+two sessions, or that one session times and the other does not. Each view's
+report in ``build/checks/views/`` (``build/checks_deep/views/`` for the deep
+outline) gives every port's figures and verdict, and ``summary.txt`` a line
+for each view (section 2.3).
 
 LVS and DRC of the GDS are not run by ``make handoff``. Sign-off ran both
 on the same GDS in the top run of each grade. Its DRC deck ran on 135 of

@@ -6,7 +6,9 @@
 
 .PHONY: check-views test-check-views
 
-STA_EXE            ?= sta
+# The layout program's timer, which wrote the views; OpenSTA runs the same
+# script (VIEW_EXE=sta)
+VIEW_EXE           ?= $(PNR_EXE)
 VIEW_CHECK_DIR      = $(BUILD_DIR)/checks$(OUTLINE_SUFFIX)/views
 VIEW_CHECK_LIMIT    = 5
 VIEW_CHECK_CASES    = $(PROJECT_ROOT)/tests/cases
@@ -31,7 +33,7 @@ view_fails = grep -q '$(2)' $(1) || { tail -n 40 $(1); echo "the bad input did n
 view_path = $(patsubst $(PROJECT_ROOT)/%,%,$(1))
 
 view_check_session = VIEW_TOP=$(2) VIEW_FOLDER=$(1) VIEW_SDC=$(6) VIEW_LIBS='$(7)' \
-	$(STA_EXE) -no_init -no_splash -exit -threads $(FLOW_THREADS) $(PROJECT_ROOT)/scripts/view_timing.tcl
+	$(VIEW_EXE) -no_init -no_splash -exit -threads $(FLOW_THREADS) $(PROJECT_ROOT)/scripts/view_timing.tcl
 
 # A session that stops leaves its reason in error.txt and no report, so
 # that the next run tries again

@@ -41,37 +41,66 @@ if {$side eq "netlist"} {
         give_up "[file tail $::env(VIEW_LIB)] holds no cell $top"
     }
 
+    # The timer gives a bus either as one port with members or as its bits,
+    # so both are taken as bits and gathered again by name
     set names {}
-    set declarations {}
-    set connections {}
+    set bits [dict create]
+    set directions [dict create]
     set ports [$cell liberty_port_iterator]
     while {[$ports has_next]} {
         set port [$ports next]
         if {[$port is_pwr_gnd]} {
             continue
         }
-        set name [$port name]
         set direction [get_property $port direction]
         if {$direction ni {input output inout}} {
-            give_up "pin $name of the view is of direction $direction"
+            give_up "pin [$port name] of the view is of direction $direction"
         }
-        set range ""
+        set members [list [$port name]]
         if {[$port is_bus]} {
-            set bits {}
-            set members [$port member_iterator]
-            while {[$members has_next]} {
-                lappend bits [[$members next] name]
+            set members {}
+            set iterator [$port member_iterator]
+            while {[$iterator has_next]} {
+                lappend members [[$iterator next] name]
             }
-            $members finish
-            regexp {\[(\d+)\]$} [lindex $bits 0] -> first
-            regexp {\[(\d+)\]$} [lindex $bits end] -> last
-            set range "\[$first:$last\] "
+            $iterator finish
         }
-        lappend names $name
-        lappend declarations "  $direction $range$name;"
-        lappend connections ".$name\($name\)"
+        foreach member $members {
+            set base $member
+            set index ""
+            regexp {^(.*)\[(\d+)\]$} $member -> base index
+            if {![dict exists $directions $base]} {
+                lappend names $base
+                dict set directions $base $direction
+                dict set bits $base {}
+            } elseif {[dict get $directions $base] ne $direction} {
+                give_up "bits of $base of the view differ in direction"
+            }
+            if {$index ne ""} {
+                dict lappend bits $base $index
+            }
+        }
     }
     $ports finish
+
+    set declarations {}
+    set connections {}
+    foreach name $names {
+        set range ""
+        set indices [dict get $bits $name]
+        if {[llength $indices]} {
+            set low  [tcl::mathfunc::min {*}$indices]
+            set high [tcl::mathfunc::max {*}$indices]
+            if {[llength [lsort -unique -integer $indices]] != [llength $indices]
+                    || [llength $indices] != $high - $low + 1} {
+                give_up "bus $name of the view has bits [lsort -integer $indices], not one range"
+            }
+            # The range runs the way the view gives its bits
+            set range [expr {[lindex $indices 0] >= [lindex $indices end] ? "\[$high:$low\] " : "\[$low:$high\] "}]
+        }
+        lappend declarations "  [dict get $directions $name] $range$name;"
+        lappend connections ".$name\($name\)"
+    }
 
     set wrapper [file join $folder ${top}_view.v]
     set out [open $wrapper w]
