@@ -774,3 +774,76 @@ The macro map of section 7 is unchanged.
 .. include:: spare_map_fpin_part.rst
 
 .. include:: spare_map_fpin_top.rst
+
+12 Deep outline
+===============
+
+The deep outline hardens the same netlists, constraints and memories in a
+die of 443.016 x 147.96 um for a chip whose strip between its link layer
+and its switching core is about 148 um deep (design specification, section
+7.5). Its four sign-off configurations are ``fpin_part_deep``,
+``fpin_part_deep_1g``, ``fpin_top_deep`` and ``fpin_top_deep_1g``. What this
+section does not name is as for the row outline.
+
+12.1 Files and cell names
+-------------------------
+
+``make OUTLINE=deep handoff`` and ``make OUTLINE=deep handoff-signoff``
+write the deep outline's hand-off into ``build/handoff_deep/``, with the
+files, grades and folders of section 2.1, and ``make signoff`` writes both
+outlines' hand-offs. The cells keep their names in both outlines: the top is
+``fpin_top`` in the LEF, the Liberty views, the GDS and ``fpin_top.v``, and
+its four copies ``u_part0`` to ``u_part3`` of the partition are cells
+``fpin_part`` in ``fpin_part.v`` and the GDS. The second chip takes the deep
+outline's files alone; a library that held both outlines' views would hold
+two different cells of each name. The manifest names the outline's files
+and the commit that wrote them.
+
+The content check of ``make OUTLINE=deep handoff`` read the following clock
+latencies from the deep views, rising edge at 0 ps input slew. The shift
+views carry the same figures.
+
+======  ==================  ==================
+Corner  clk_core (ps)       clk_axi (ps)
+======  ==================  ==================
+SS      269.9 to 377.0      312.6 to 327.4
+TT      198.5 to 278.6      234.7 to 245.4
+FF      157.2 to 222.8      188.9 to 198.0
+======  ==================  ==================
+
+12.2 Pins
+---------
+
+The deep outline has the same 2,018 signal pins on the same edges and
+layers as the row outline (section 4.1), with the port budgets of section
+4.2. The following table gives where they stand.
+
+=====  ========================================  =====  ========================
+Edge   Ports                                     Layer  Span (um)
+=====  ========================================  =====  ========================
+south  ``ll_*``, 1,728 pins                      M3     x = 5.589 to 437.481
+north  ``els_desc_*``, clocks and resets,        M3     x = 207.045 to 235.989
+       135 pins
+west   ``axi_*``                                 M4     y = 146.940 to 114.4
+west   ``scan_en``, ``scan_in``, ``scan_out``    M4     y = 114.1 to 102.588
+=====  ========================================  =====  ========================
+
+The north pins run from west to east in the order of section 4.1, over the
+center between P1 and P2. The link layer's pins keep the group order of
+section 4.3 at a pitch of 0.144 um, each port's 27 pins one group and the
+groups 1.044 or 1.080 um apart, each under its partition's own pins, which
+stand at four M3 tracks on the deep partition's south edge. The following
+table gives each partition's span.
+
+=========  ======  ====================================
+Partition  Ports   x of first and last pin (um)
+=========  ======  ====================================
+u_part0    0-15    5.589 to 81.513
+u_part1    16-31   90.585 to 166.509
+u_part2    32-47   276.561 to 352.485
+u_part3    48-63   361.557 to 437.481
+=========  ======  ====================================
+
+The chip's link layer buses reach the block from the south as in the row
+outline, over 432 um instead of 589 um, and its ELS path from the north at
+the center.
