@@ -152,14 +152,20 @@ views ``fpin_part_view.sdc``, and the top's views the hand-off SDC of their
 mode and grade. The top's netlist keeps the partitions as their own views of
 the corner, since the top's views were written so, and no partition netlist
 is flattened in. A port delay that counts from a reference register counts
-from the clock's edge in the wrapper, with the register's late or early
-clock arrival from the netlist session added, and neither session takes
-common-path credit, which a Liberty cell cannot carry. The check fails a
-port whose worst setup or hold slack differs by more than 5 ps between the
-two sessions, or that one session times and the other does not. Each view's
-report in ``build/checks/views/`` (``build/checks_deep/views/`` for the deep
-outline) gives every port's figures and verdict, and ``summary.txt`` a line
-for each view (section 2.3).
+from the clock's edge in the wrapper, with the register's clock arrival from
+the netlist session added as the timer takes it (an input's late arrival for
+setup and early one for hold, an output's the other way round), and neither
+session takes common-path credit, which a Liberty cell cannot carry. The
+check fails a port whose worst setup or hold slack differs by more than 5 ps
+between the two sessions, or that one session times and the other does not.
+A side of a port whose worst path in the netlist is a ``set_max_delay``
+bound from the port is listed with both figures and not judged, since the
+view's arc counts from its clock pin with the latency inside it: these are
+the setup sides of ``rst_core_n`` and ``rst_axi_n`` at the top, whose bound
+of one period into their synchronizers the views carry as setup arcs
+(section 2.3). Each view's report in ``build/checks/views/``
+(``build/checks_deep/views/`` for the deep outline) gives every port's
+figures and verdict, and ``summary.txt`` a line for each view (section 2.3).
 
 LVS and DRC of the GDS are not run by ``make handoff``. Sign-off ran both
 on the same GDS in the top run of each grade. Its DRC deck ran on 135 of
@@ -239,6 +245,16 @@ both levels' netlists and parasitics, so they are timed there.
 The LEF's supply pins are cut down to the M9 stripes in the hand-off session.
 The power grid also leaves supply pins where its M1, M2, M6 and M8 shapes meet
 the die edge, which stay in the database and the DEF.
+
+The views time ``rst_core_n`` and ``rst_axi_n`` as setup arcs at their
+synchronizers' first flops, counted from the clock pin with the tree's
+latency inside. The project's constraints bound the same paths by
+``set_max_delay -ignore_clock_latency`` of one period from the port, which
+no Liberty arc carries, and the hand-off SDC carries that bound. ``make
+check-views`` lists both ports with their figures: on the row outline's
+850 MHz slow view their setup slack through the view is 343.1 and 317.6 ps
+above the netlist's. The chip must meet the hand-off SDC's bound on these
+two inputs, which the views alone do not check.
 
 2.4 Changes against release 1.4
 -------------------------------

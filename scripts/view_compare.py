@@ -9,8 +9,11 @@ import sys
 SIDES = ("setup", "hold")
 
 # A view's check arc counts from its clock pin, with the clock latency to
-# the register inside it
-BOUND = " (a max_delay bound, which the view's arc, latency and all, cannot carry)"
+# the register inside it, so a path that the constraints bound by
+# set_max_delay from the port (the resets into their synchronizers) has no
+# counterpart in it. Such a side is listed with both figures and its cause,
+# and not judged against the limit; every other side of the port is.
+BOUND = "a max_delay bound from the port, which the view's arc, counted from its clock pin, cannot carry"
 
 
 class Unreadable(Exception):
@@ -50,13 +53,15 @@ def text(value):
 # The verdict of one port and its differences (view less netlist)
 def judge(name, netlist, view, limit):
     if netlist is None or view is None:
-        return "FAIL", {}, f"only in the {'view' if netlist is None else 'netlist'}"
+        return "FAIL", {}, f"only in the {'view' if netlist is None else 'netlist'}", set()
     if netlist[0] != view[0]:
-        return "FAIL", {}, f"{netlist[0]} in the netlist, {view[0]} in the view"
+        return "FAIL", {}, f"{netlist[0]} in the netlist, {view[0]} in the view", set()
     if netlist[0] == "clock":
-        return "clock", {}, "clock, judged through the other ports"
+        return "clock", {}, "clock, judged through the other ports", set()
     differences = {}
     faults = []
+    bounds = []
+    bounded = set()
     for side in SIDES:
         mine, theirs = netlist[1][side], view[1][side]
         if mine is None and theirs is None:
@@ -67,14 +72,18 @@ def judge(name, netlist, view, limit):
             faults.append(f"{side} path in the netlist, no arc in the view")
         else:
             differences[side] = theirs - mine
-            if abs(differences[side]) > limit:
-                faults.append(f"{side} {differences[side]:+.2f} ps, netlist path {netlist[2][side]}"
-                              + (BOUND if netlist[2][side].startswith("max_delay ") else ""))
+            if netlist[2][side].startswith("max_delay "):
+                bounded.add(side)
+                bounds.append(f"{side} {differences[side]:+.2f} ps not judged, netlist path {netlist[2][side]}: {BOUND}")
+            elif abs(differences[side]) > limit:
+                faults.append(f"{side} {differences[side]:+.2f} ps, netlist path {netlist[2][side]}")
     if faults:
-        return "FAIL", differences, "; ".join(faults)
+        return "FAIL", differences, "; ".join(faults + bounds), bounded
+    if bounds:
+        return "bound", differences, "; ".join(bounds), bounded
     if not differences:
-        return "none", differences, "no path in the netlist and no arc in the view"
-    return "pass", differences, ""
+        return "none", differences, "no path in the netlist and no arc in the view", bounded
+    return "pass", differences, "", bounded
 
 
 def main():
@@ -95,13 +104,13 @@ def main():
         return 2
 
     rows = []
-    counts = {"pass": 0, "none": 0, "clock": 0, "FAIL": 0}
+    counts = {"pass": 0, "none": 0, "clock": 0, "bound": 0, "FAIL": 0}
     worst = (0.0, "")
     for name in sorted(set(netlist) | set(view)):
-        verdict, differences, note = judge(name, netlist.get(name), view.get(name), args.limit)
+        verdict, differences, note, bounded = judge(name, netlist.get(name), view.get(name), args.limit)
         counts[verdict] += 1
         for side, difference in differences.items():
-            if abs(difference) > abs(worst[0]):
+            if side not in bounded and abs(difference) > abs(worst[0]):
                 worst = (difference, f"{name} {side}")
         kind = (netlist.get(name) or view.get(name))[0]
         mine = netlist[name][1] if name in netlist else {}
@@ -111,8 +120,9 @@ def main():
 
     failed = counts["FAIL"] > 0
     summary = (f"VIEW {'FAIL' if failed else 'PASS'} {args.name}: {counts['pass']} ports within {args.limit:g} ps, "
-               f"{counts['none']} untimed on both sides, {counts['clock']} clock, {counts['FAIL']} outside; "
-               f"worst difference {worst[0]:+.2f} ps" + (f" at {worst[1]}" if worst[1] else ""))
+               f"{counts['none']} untimed on both sides, {counts['clock']} clock, "
+               f"{counts['bound']} bound by set_max_delay and listed, {counts['FAIL']} outside; "
+               f"worst judged difference {worst[0]:+.2f} ps" + (f" at {worst[1]}" if worst[1] else ""))
 
     heading = ["port", "kind", "setup net", "setup view", "diff", "hold net", "hold view", "diff", "verdict", "note"]
     widths = [max(len(row[column]) for row in rows + [heading]) for column in range(len(heading) - 1)]
@@ -127,8 +137,8 @@ def main():
             handle.write("  ".join(cells + [row[-1]]).rstrip() + "\n")
         handle.write("\n")
         for row in rows:
-            if row[8] == "FAIL":
-                handle.write(f"FAIL {row[0]}: {row[9]}\n")
+            if row[8] in ("FAIL", "bound"):
+                handle.write(f"{row[8].upper()} {row[0]}: {row[9]}\n")
         handle.write(summary + "\n")
     print(summary)
     return 1 if failed else 0

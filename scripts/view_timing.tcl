@@ -194,8 +194,10 @@ if {$side eq "view"} {
 # ---------------------------------------------------------------------------
 # Port delays that count from a reference register, whose clock pin the
 # view's wrapper has not, count from the clock's edge instead, with the
-# register's clock arrival that this run measured added: the late one to
-# max delays and the early one to min delays, as the timer takes it.
+# register's clock arrival that this run measured added, as the timer takes
+# it: for an input the late one to max delays and the early one to min
+# delays, for an output the early one to max delays and the late one to min
+# delays.
 # Without reference registers the view side reads the constraints as given.
 proc commands_of {file} {
     set handle [open $file]
@@ -262,14 +264,25 @@ foreach command [commands_of $sdc] {
     if {$taken ne $clock} {
         give_up "$pin is the reference of both $taken and $clock"
     }
-    set sign [expr {$name eq "set_input_delay" ? 1 : -1}]
+    # An input's register launches its data, so its late arrival counts for
+    # setup and its early one for hold; an output's register captures, so
+    # the other way round
+    if {$name eq "set_input_delay"} {
+        set sign 1
+        set for_max $late
+        set for_min $early
+    } else {
+        set sign -1
+        set for_max $early
+        set for_min $late
+    }
     set limits [lmap limit {-max -min} {expr {[has_word $options $limit] ? $limit : [continue]}}]
     if {![llength $limits]} {
-        lappend lines "$name [format %.6f [expr {$delay + $sign * $late}]] $options -max"
+        lappend lines "$name [format %.6f [expr {$delay + $sign * $for_max}]] $options -max"
         set options [expr {[has_word $options -add_delay] ? $options : "$options -add_delay"}]
-        lappend lines "$name [format %.6f [expr {$delay + $sign * $early}]] $options -min"
+        lappend lines "$name [format %.6f [expr {$delay + $sign * $for_min}]] $options -min"
     } else {
-        set arrival [expr {$limits eq "-max" ? $late : $early}]
+        set arrival [expr {$limits eq "-max" ? $for_max : $for_min}]
         lappend lines "$name [format %.6f [expr {$delay + $sign * $arrival}]] $options"
     }
 }
