@@ -56,6 +56,25 @@ fpin_part_deep,setup_slack_ns,0.21827
 fpin_part_deep,synth_cells,26914
 fpin_part_deep,timed_endpoints,24548
 fpin_part_deep,wire_length_um,234369
+fpin_part_deep_1g,bench_full_load_wait_coarse_cycles,35
+fpin_part_deep_1g,bench_full_load_wait_frame_cycles,19
+fpin_part_deep_1g,bench_ntf_scan_wait_max,95
+fpin_part_deep_1g,bench_sample_to_write_cycles,4
+fpin_part_deep_1g,bench_updates_per_cycle,4
+fpin_part_deep_1g,bench_workload_window_end_ns,2446
+fpin_part_deep_1g,bench_workload_window_start_ns,446
+fpin_part_deep_1g,cell_area_um2,4675.4
+fpin_part_deep_1g,core_area_um2,9841.24
+fpin_part_deep_1g,die_area_um2,10291.6
+fpin_part_deep_1g,excepted_endpoints,8
+fpin_part_deep_1g,exceptions,4
+fpin_part_deep_1g,hold_slack_ns,0.00752
+fpin_part_deep_1g,period_ns,1
+fpin_part_deep_1g,power_mw,20.8275
+fpin_part_deep_1g,setup_slack_ns,0.04227
+fpin_part_deep_1g,synth_cells,26914
+fpin_part_deep_1g,timed_endpoints,24548
+fpin_part_deep_1g,wire_length_um,234369
 fpin_top,bench_full_load_wait_coarse_cycles,35
 fpin_top,bench_full_load_wait_frame_cycles,19
 fpin_top,bench_ntf_scan_wait_max,95
@@ -96,3 +115,43 @@ fpin_top_1g,setup_slack_ns,0.119227
 fpin_top_1g,synth_cells,9182
 fpin_top_1g,timed_endpoints,21770
 fpin_top_1g,wire_length_um,270394
+fpin_top_deep,bench_full_load_wait_coarse_cycles,35
+fpin_top_deep,bench_full_load_wait_frame_cycles,19
+fpin_top_deep,bench_ntf_scan_wait_max,95
+fpin_top_deep,bench_sample_to_write_cycles,4
+fpin_top_deep,bench_updates_per_cycle,4
+fpin_top_deep,bench_workload_window_end_ns,2876.5
+fpin_top_deep,bench_workload_window_start_ns,524.5
+fpin_top_deep,cell_area_um2,2431.54
+fpin_top_deep,core_area_um2,65548.6
+fpin_top_deep,die_area_um2,65548.6
+fpin_top_deep,excepted_endpoints,48
+fpin_top_deep,exceptions,12
+fpin_top_deep,hold_slack_ns,0.007788
+fpin_top_deep,max_delays_ns,13.528
+fpin_top_deep,period_ns,1.176
+fpin_top_deep,power_mw,88.3453
+fpin_top_deep,setup_slack_ns,0.226369
+fpin_top_deep,synth_cells,9182
+fpin_top_deep,timed_endpoints,21770
+fpin_top_deep,wire_length_um,239277
+fpin_top_deep_1g,bench_full_load_wait_coarse_cycles,35
+fpin_top_deep_1g,bench_full_load_wait_frame_cycles,19
+fpin_top_deep_1g,bench_ntf_scan_wait_max,95
+fpin_top_deep_1g,bench_sample_to_write_cycles,4
+fpin_top_deep_1g,bench_updates_per_cycle,4
+fpin_top_deep_1g,bench_workload_window_end_ns,2446
+fpin_top_deep_1g,bench_workload_window_start_ns,446
+fpin_top_deep_1g,cell_area_um2,2431.54
+fpin_top_deep_1g,core_area_um2,65548.6
+fpin_top_deep_1g,die_area_um2,65548.6
+fpin_top_deep_1g,excepted_endpoints,48
+fpin_top_deep_1g,exceptions,12
+fpin_top_deep_1g,hold_slack_ns,0.007788
+fpin_top_deep_1g,max_delays_ns,13
+fpin_top_deep_1g,period_ns,1
+fpin_top_deep_1g,power_mw,94.7289
+fpin_top_deep_1g,setup_slack_ns,0.050369
+fpin_top_deep_1g,synth_cells,9182
+fpin_top_deep_1g,timed_endpoints,21770
+fpin_top_deep_1g,wire_length_um,239277
