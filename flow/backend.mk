@@ -83,6 +83,7 @@ $(PART_ROUTE_DIR)/cts.key: $(PART_DIR)/repair.done FORCE
 
 $(PART_ROUTE_DIR)/cts.done: $(PART_ROUTE_DIR)/cts.key
 	rm -rf $(PART_ROUTE_DIR)/results $(PART_ROUTE_DIR)/logs $(PART_ROUTE_DIR)/reports $(PART_ROUTE_DIR)/objects
+	find $(PART_ROUTE_DIR) -maxdepth 1 -name '*.key' ! -name cts.key -delete
 	mkdir -p $(PART_ROUTE_RESULTS)
 	cp $(PART_RESULTS)/3_6_place_repair_timing.odb $(PART_ROUTE_RESULTS)/3_place.odb
 	cp $(PART_RESULTS)/3_place.sdc $(PART_ROUTE_RESULTS)/3_place.sdc
@@ -212,6 +213,7 @@ $(TOP_ROUTE_DIR)/cts.key: $(TOP_DIR)/repair.done $(PART_ROUTE_DIR)/views.done FO
 
 $(TOP_ROUTE_DIR)/cts.done: $(TOP_ROUTE_DIR)/cts.key
 	rm -rf $(TOP_ROUTE_DIR)/results $(TOP_ROUTE_DIR)/logs $(TOP_ROUTE_DIR)/reports $(TOP_ROUTE_DIR)/objects
+	find $(TOP_ROUTE_DIR) -maxdepth 1 -name '*.key' ! -name cts.key -delete
 	mkdir -p $(TOP_ROUTE_RESULTS)
 	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_ROUTE_RESULTS)/3_place.odb
 	cp $(TOP_RESULTS)/3_place.sdc $(TOP_ROUTE_RESULTS)/3_place.sdc
