@@ -98,3 +98,16 @@ run,level,stage,outline_um,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,not
 97,fpin_part_1g,sign-off (release 1.5),108 x 95,34.4,0,7.3,0,0,4629,29987,SIGNOFF PASS in the same run; record 21 of 21; goals 7 of 7; 20.86 mW
 98,fpin_top,sign-off (release 1.5),600 x 109,295.2,0,8.9,0,0,2477,14251,SIGNOFF PASS in the same run; record 22 of 22; goals 7 of 7; levels 1 of 1
 99,fpin_top_1g,sign-off (release 1.5),600 x 109,119.2,0,8.9,0,0,2477,14251,SIGNOFF PASS in the same run; record 22 of 22; goals 7 of 7; levels 1 of 1; both hand-offs and the own checks of both grades pass
+100,fpin_part_deep,placement (deep trial at 1 GHz),77 x 134,60.6,0,,,,,,ideal clocks; utilization 69.3% of the core (floorplan 67.6%); worst end in the congestion monitor; row +48.0
+101,fpin_top_deep,placement (deep trial at 1 GHz),443 x 148,119.9,0,,,,,,record pairs at the south and pacing pairs above; corridor global route overflow 3
+102,fpin_part_deep,final (1 GHz),77 x 134,30.3,0,7.4,18,0,,30458,global route overflow 18 on adjusted capacity with free tracks (M6 17 M3 1) at the north row's macro edges; detailed route clean; pin access 0 missing
+103,fpin_top_deep,final (1 GHz),443 x 148,,,,,,,14797,first arrangement at density 0.45; 575 rebuffers and 43 spare clusters; over the goal of 14500
+104,fpin_top_deep,final (1 GHz),443 x 148,,,,,,,14786,pacing pairs in the middle of the center
+105,fpin_top_deep,final (1 GHz),443 x 148,,,,,,,14521,record pairs above the pacing pairs next to the FIFO and the corridor
+106,fpin_top_deep,final (1 GHz),443 x 148,56.5,0,10.3,17,0,,14291,placement density 0.55; pacing channels closed at the north and record channels at the south
+107,fpin_top_deep,final (1 GHz),443 x 148,,,,,,,14272,placement density 0.65; not taken
+108,fpin_top_deep,final (1 GHz),443 x 148,50.9,0,10.3,9,0,,14192,pacing pair channels in line with the record pair channels; router buffers 4380 -> 3921
+109,fpin_part_deep,sign-off (--record),77 x 134,218.3,0,7.5,0,0,4675,30493,SIGNOFF PASS; 19.31 mW; IR 0.36%; figures recorded
+110,fpin_part_deep_1g,sign-off (--record),77 x 134,42.3,0,7.5,0,0,4675,30493,SIGNOFF PASS; 20.83 mW; IR 0.42%; figures recorded
+111,fpin_top_deep,sign-off (--record),443 x 148,226.4,0,7.8,0,0,2432,14192,SIGNOFF PASS; 88.35 mW; IR 0.90%; figures recorded
+112,fpin_top_deep_1g,sign-off (--record),443 x 148,50.4,0,7.8,0,0,2432,14192,SIGNOFF PASS; 94.73 mW; IR 1.06%; figures recorded
