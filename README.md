@@ -11,40 +11,48 @@ on ASAP7 at 850 MHz and at 1 GHz as four hardened partitions (`fpin_part`) under
 ![fpin_top routed](doc/img/fpin_top_routed.png)
 
 The routed top of 600 x 109.35 um: the four partitions as abstracts, with the
-record and pacing memories and the top logic in the center (release 1.5,
+record and pacing memories and the top logic in the center (row outline,
+releases 1.5 and 1.6,
 drawn by `flow/picture.tcl`).
 
 ## Status
 
-**Main is between releases: release 1.6 is in progress, and release 1.5
-(commit `cfa7cc3`) is the signed-off release.** Release 1.6 hardens the
-same RTL and synthesized netlists in a second outline, the deep outline of
-about 3:1 (a 77.004 x 133.65 um partition under a 443.016 x 147.96 um top,
-configurations `fpin_part_deep`, `fpin_part_deep_1g`, `fpin_top_deep` and
-`fpin_top_deep_1g`), beside the row outline of release 1.5, which stays as
-released. Until its release run, the figures below are release 1.5's.
-
-Release 1.5 is a new base spin of both levels, closed at 1 GHz and signed
-off at two grades on the same layouts: the 850 MHz grade (`fpin_part`,
-`fpin_top`) and the 1 GHz grade (`fpin_part_1g`, `fpin_top_1g`). It carries
-the congestion severity codes of FC-LS-5 in its RTL and a skid register on
-the descriptor FIFO's ELS port, with no pipeline stage added. One `make
-signoff` from a fresh clone of commit `cfa7cc3`, with `build/` on an empty
-folder, built both levels once and gave SIGNOFF PASS for `fpin_part` (run
-96), `fpin_part_1g` (run 97), `fpin_top` (run 98) and `fpin_top_1g` (run
-99), and both grades' hand-offs and own checks passed in the same run
-(`runs/29_release_1_5_signoff.rst`). The work is in
-`runs/28_one_gigahertz.rst` and the release note in `doc/release_1.5.rst`.
-Release 1.4 is commit `bf8b945` (the release 1.3 base with ECO 1 in metal),
+**Release 1.6. All eight configurations are signed off.** Release 1.6
+hardens release 1.5's RTL and synthesized netlists in two outlines: the row
+outline of release 1.5 (5.5:1, `fpin_part`, `fpin_part_1g`, `fpin_top`,
+`fpin_top_1g`), unchanged, and the deep outline for a second chip of the
+family (about 3:1, a 77.004 x 133.65 um partition under a 443.016 x
+147.96 um top, `fpin_part_deep`, `fpin_part_deep_1g`, `fpin_top_deep`,
+`fpin_top_deep_1g`), each signed off at 850 MHz and at 1 GHz. One `make
+signoff` from a fresh clone of commit `502c4be`, with `build/` on an empty
+folder, built both outlines once and gave SIGNOFF PASS for all eight
+configurations (runs 113 to 120), both outlines' hand-offs, timing view
+checks and own checks at both grades passed, and the rebuilt row layouts
+matched release 1.5's layer digests on all 34 and 48 layers, in 2 h 30 min
+(`runs/31_release_1_6_signoff.rst`). The deep outline's work is in
+`runs/30_deep_outline.rst`, the release note in `doc/release_1.6.rst`.
+Commits after `502c4be` change only documents, run records and the deep
+base's layer digests in `eco/base_deep/`. Release 1.5 is commit `cfa7cc3`,
+release 1.4 is commit `bf8b945` (the release 1.3 base with ECO 1 in metal),
 release 1.3 is commit `c1fc274`, release 1.2 is commit `0ccd7dd`, release
 1.1 is commit `9274686`, release 1.0 is commit `1a5f68b`.
 
+![fpin_top_deep routed](doc/img/fpin_top_deep_routed.png)
+
+The routed deep top of 443.016 x 147.96 um: the four partitions as
+abstracts, with the record pairs above the pacing pairs in the center, each
+pacing pair's pin channel in line with its record pair's (release 1.6,
+drawn by `flow/picture.tcl`).
+
 ## Targets and results
 
-The following table gives the targets against the figures of runs 96 to 99
-(`make signoff` at `cfa7cc3`). A figure given once holds at both grades,
-since the layouts are the same. "Own check" marks a figure of the project's
-own checks in the same run.
+The following tables give the targets against the figures of the release
+run (runs 113 to 120, `make signoff` at `502c4be`), first of the row outline,
+then of the deep outline. A figure given once holds at both grades, since
+the layouts are the same. "Own check" marks a figure of the project's own
+checks in the same run. The targets are the same in both outlines.
+
+### Row outline (5.5:1)
 
 | Target | Limit, 850 MHz and 1 GHz | fpin_part 850 MHz | fpin_part 1 GHz | fpin_top 850 MHz | fpin_top 1 GHz |
 |---|---|---|---|---|---|
@@ -69,11 +77,45 @@ own checks in the same run.
 | Die area (outline frozen with the RTL) | at most 10,300 and 65,700 um^2 | 10,269 um^2 | | 65,633 um^2, 5.5:1 | |
 | Logic cells (sign-off's count of the synthesis) | 25,000 and 16,000 planned, about 116,000 in all | 26,909 | | 9,174; 116,810 in all levels | |
 | `EVENT_QUEUE_DEPTH` | 2 to 6, nearest the planned size | 2 | | | |
-| Mutants caught, all and control | 85% of 30 and 70% of 20 | 29 and 19 | | 29 and 20 | |
+| Mutants caught, all and control | 85% of 30 and 70% of 20 | 29 and 20, with the peer congestion bench | | 29 and 20 | |
 | Coverage of lines and branches | 90% | 100%, 100% | | 99.6%, 99.4% | |
 | Spare clusters within 15 um of every register, decap share of free rows (own check) | at most 15 um, at least 50% | 30 clusters, 13.57 um; 65.3% | | 29 clusters, 14.82 um; 77.6% | |
 | Clock gates still while idle (own check) | every gate | | | all 1,170 gates of both levels' RTL | |
 | Hand-off SDC against the project's constraints, one session, every corner and mode (own check) | within 1 ps | | | 0.00 ps | 0.00 ps |
+| Hand-off Liberty views against their netlists and parasitics, every corner, mode and grade (own check) | every port within 5 ps | 3 views, worst 0.80 ps | | 9 views, worst 4.38 ps; the resets' set_max_delay listed | |
+
+### Deep outline (3.0:1)
+
+| Target | Limit, 850 MHz and 1 GHz | fpin_part_deep 850 MHz | fpin_part_deep 1 GHz | fpin_top_deep 850 MHz | fpin_top_deep 1 GHz |
+|---|---|---|---|---|---|
+| `clk_core` setup slack at SS, extracted, both modes | >= 0 at 1.176 and 1.000 ns | +218.3 ps | +42.3 ps | +226.4 ps | +50.4 ps |
+| Hold slack, extracted, both modes, every corner | at least 3 ps | +7.5 ps | +7.5 ps | +7.8 ps | +7.8 ps |
+| Flat timing across both levels, func, setup at SS and hold at every corner (own check) | >= 0, hold at least 3 ps | | | +212.8 ps; hold +30.2 ps SS, +8.1 ps FF | +36.8 ps; hold +30.2 ps SS, +8.1 ps FF |
+| Placed cells | at most 32,900 and 14,500 | 30,493 | 30,493 | 14,192 | 14,192 |
+| Cell area | at most 4,850 and 2,540 um^2 | 4,675.4 um^2 | 4,675.4 um^2 | 2,431.5 um^2 | 2,431.5 um^2 |
+| Workload power at TT, at the grade's period | 19.8 / 21.8 and 96.0 / 105.6 mW | 19.31 mW | 20.83 mW | 88.35 mW | 94.73 mW |
+| Static IR drop, worst rail | 1% + 2% = 3% | 0.36% | 0.42% | 0.90%; 1.26% with the partition's (own check) | 1.06%; 1.47% with the partition's (own check) |
+| Port skew at port registers | 58.8 and 50 ps (`clk_axi` 117.6 and 100 ps) | 9.3 ps | 9.3 ps | 8.4 ps; across levels 13.8 to 33.4 ps SS, 1.5 to 5.4 ps FF (own check) | the same, against 50 ps |
+| Clock slew at register pins, TT | at most 60 ps | 40.5 ps | 40.5 ps | 42.0 ps | 42.0 ps |
+| Clock-path slew at every tree pin, all corners and modes (own check) | at most 75 ps, 5 ps kept | 57.2 ps | 57.2 ps | 68.7 ps | 68.7 ps |
+| SLVT share of cells (own check) | at most 35% | 3.5% | 3.5% | 3.9%; 3.5% of all 136,164 | 3.5% of all 136,164 |
+| Updates per cycle per partition (bench) | at least 4.00 | 4.00 | 4.00 | 4.00 | 4.00 |
+| Sample-to-write latency (bench) | exactly 4, at most 7 cycles | 4 | 4 | 4 | 4 |
+| Full-load wait, lanes 0 and 1, lanes 2 and 3 (bench) | 19 and 35 cycles | 19, 35 | 19, 35 | 19, 35 | 19, 35 |
+| Histogram register map | unchanged | `regmap` run passes | passes | passes | passes |
+| Congestion severity codes of FC-LS-5 (bench) | 0x00, 0xF1, 0xF7 for levels 0, 1, 2 and 3 | | | every level checked | every level checked |
+| Channels between partitions (own check) | at most 12 um | | | 8.0 to 9.1 um | |
+| Router and DRC violations | 0 | 0 | 0 | 0 | 0 |
+| Global route overflow | 0 (project's aim before detailed route) | 18 edges one track over the adjusted capacity, all with free tracks | | 9 such edges | |
+| Die area and aspect ratio | at most 10,300 and 65,700 um^2, 3.0:1 +/- 0.25 | 10,292 um^2, core 9,841 um^2 (at least 9,835) | | 65,549 um^2, 2.99:1 | |
+| Logic cells (sign-off's count of the synthesis) | 25,000 and 16,000 planned, about 116,000 in all | 26,909 | | 9,174; 116,810 in all levels | |
+| `EVENT_QUEUE_DEPTH` | 2 to 6, nearest the planned size | 2 | | | |
+| Mutants caught, all and control | 85% of 30 and 70% of 20 | 29 and 20, with the peer congestion bench | | 29 and 20 | |
+| Coverage of lines and branches | 90% | 100%, 100% | | 99.6%, 99.4% | |
+| Spare clusters within 15 um of every register, decap share of free rows (own check) | at most 15 um, at least 50% | 31 clusters, 13.58 um; 65.0% | | 33 clusters, 14.40 um; 77.7% | |
+| Clock gates still while idle (own check) | every gate | | | all 1,170 gates of both levels' RTL | |
+| Hand-off SDC against the project's constraints, one session, every corner and mode (own check) | within 1 ps | | | 0.00 ps | 0.00 ps |
+| Hand-off Liberty views against their netlists and parasitics, every corner, mode and grade (own check) | every port within 5 ps | 3 views, worst 0.79 ps | | 9 views, worst 2.94 ps; the resets' set_max_delay listed | |
 
 The memories have typical-only views, derated by 10%, so figures that rest on
 them (power, IR drop and the memory paths) are estimates.
@@ -82,14 +124,16 @@ them (power, IR drop and the memory paths) are estimates.
 
 None of these fails a sign-off check or an own check.
 - The partitions' `ll_` registers stand 24.7 to 35.6 ps before the top's
-  reference at SS and 3.2 to 5.8 ps before it at FF. The trees are balanced
+  reference at SS and 3.2 to 5.8 ps before it at FF in the row outline, and
+  13.8 to 33.4 ps and 1.5 to 5.4 ps in the deep outline. The trees are balanced
   at FF, where lateness costs hold delay on every `ll_` bit, and cells'
   delays grow more from FF to SS than the trunk's wires, so the two corners
   cannot both be held near zero with the present trunk
   (`runs/28_one_gigahertz.rst`).
 - The partition keeps 10 ps more hold than its sign-off budget at its `ll_`
   inputs in the layout, so that the top adds no hold buffers at the
-  partition pins; its hold at FF is +7.3 ps against the 3 ps floor.
+  partition pins; its hold at FF is +7.3 ps (row) and +7.5 ps (deep)
+  against the 3 ps floor.
 - Mutants: the top's survivor is a lane clock-gate enable stuck at one,
   which changes no output and which `make check-clock-gating` catches. The
   partition's run leaves one, a lane arbiter's first pointer after reset,
@@ -101,8 +145,10 @@ None of these fails a sign-off check or an own check.
   extra bench of both partition configurations, catches it: the partition's
   mutant run catches 29 of 30 and 20 of 20 control mutants at both grades
   (`build/signoff/mut_part` and `mut_part_1g`), against 29 and 19 without
-  that bench. A `--release` run counts the locked bench alone, so it still
-  gives 19 of 20 there.
+  that bench; the release run's partition runs of both outlines, which
+  take that bench as well, caught 29 of 30 and 20 of 20. A `--release` run
+  counts the locked bench alone, so it still gives 19 of 20 there, and
+  `make ci` runs the partition's locked bench only.
 - The bench's runs take 47 to 50 s in all on this machine, over the 40 s
   that sign-off advises for gate simulation and mutants (a note, not a
   failure). The peer congestion bench adds about 2 s to the partition's
@@ -114,13 +160,30 @@ None of these fails a sign-off check or an own check.
   session (`doc/integration.rst`, section 2.3).
 - The metal-only ECO scripts (`flow/eco_wiring.py`, `flow/eco_route.tcl`)
   have no test of their own; they were exercised by ECO 1 of release 1.4.
-  The new base's layer digests are in `eco/base/`.
+  The row base's layer digests are in `eco/base/`, the deep base's in
+  `eco/base_deep/`.
 - No dynamic drop analysis is available, so the decap's effect was not
   measured, and its capacitance is an estimate.
 - The memories are empty cells in the GDS, and the layout holds no metal
   fill (`doc/integration.rst`, section 2.3).
 - The partitions' timing views are functional, so shift-mode paths into the
   partitions' scan inputs are timed only by the flat timing check.
+- Global route of the deep outline leaves edges one track over their
+  adjusted capacity, each with free tracks: 18 in the partition, at the
+  north row's macro edges, mostly M6 over the macros, and 9 at the top, on
+  the west record pair's pin edge. The detailed router closes both with no
+  violation and sign-off's routing and DRC checks pass; the row outline's
+  global routes end with none (`runs/30_deep_outline.rst`).
+- The deep top's worst path is `els_desc_ready` into the descriptor FIFO's
+  gates (+50.4 ps at 1 GHz, row top +119.2 ps on another path): a hold
+  buffer of 52 to 78 ps sits on that input in the taller tree.
+- The hand-off timing view check lists the setup side of `rst_core_n` and
+  `rst_axi_n` without judging it: the constraints bound those paths by
+  `set_max_delay` from the port, which no Liberty arc carries, and the
+  views are 318 to 343 ps more lenient there. The chip must meet the
+  hand-off SDC's bound on both resets (`doc/integration.rst`, section 2.3).
+  The partition's view is one per corner for both grades, since its arcs do
+  not depend on the period.
 
 ## Use
 
@@ -132,13 +195,14 @@ each step.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: function, coverage and mutants of the bench on the RTL, the partition through placement at 1 GHz with its equivalence and floorplan checks, and the early constraint checks of all four configurations |
-| `make` | both levels from RTL to GDS, with the post-route repair stage, the partition's views and the hand-off views of the layouts |
-| `make handoff` | the views of the layouts for chip integration in `build/handoff/`, checked |
+| `make ci` | the test command: function, coverage and mutants of the bench on the RTL, the row partition through placement at 1 GHz with its equivalence and floorplan checks, the deep partition's floorplan and its check, and the early constraint checks of all eight configurations side by side |
+| `make` | both levels of both outlines from RTL to GDS, from one synthesis of each level, with the post-route repair stage, the partition's views and the hand-off views of the layouts |
+| `make handoff` | the views of the layouts for chip integration in `build/handoff/` (`build/handoff_deep/` with `OUTLINE=deep`), checked |
 | `make handoff-signoff` | the hand-off's parasitics and each grade's constraints and timing views, which rest on the sign-off runs, checked and compared with the project's constraints, and the manifest of all views |
-| `make signoff` | `make`, then the whole sign-off of the partition and the top at both grades, the hand-off of both grades, the check of its timing views and the project's own checks at both grades |
+| `make signoff` | `make`, then for each outline the whole sign-off of the partition and the top at both grades, the hand-off of both grades, the check of its timing views and the project's own checks at both grades, and last the row layouts' layer digests against release 1.5's |
+| `make signoff-outline`, `make signoff-deep` | the sign-off, hand-off, view check and own checks of one outline on its built layouts (`OUTLINE=row` or `deep`); `signoff-deep` builds the deep layouts first |
 | `make check-views` | each Liberty view of the partition and of the hand-off timed against the netlist and parasitics that it models, every port's setup and hold slack within 5 ps |
-| `make checks`, `make checks-1g` | the project's own checks on the built layouts, at 850 MHz and at 1 GHz |
+| `make checks`, `make checks-1g` | the project's own checks on the built layouts, at 850 MHz and at 1 GHz, in `build/checks*/` (`build/checks_deep*/` with `OUTLINE=deep`) |
 | `make test-checks` | each own check on the bad inputs in `tests/cases/`, where it must fail |
 | `make report-buffer-census` | every cell that the layout added to each level, by stage, repair and class of path |
 | `make report-hold-drift` | the hold slack change of the same endpoints from each repair stage to sign-off, which sets the stage margins |
@@ -146,12 +210,16 @@ each step.
 | `make report-spares` | every spare cell of both final layouts against the insertion's list, and each function's reach to the registers (part of `make checks`) |
 | `make report-decap` | decap cells, their share of the free row area and the free sites beside each spare cluster (part of `make checks`) |
 | `make spare-map` | the spare cluster maps of `doc/` from the built layouts |
-| `make check-eco-base`, `make check-eco-masks ECO_MASKS_ECO=file` | the layer digests of the rebuilt base against release 1.5's, and the XOR of an ECO's GDS against the base's |
+| `make check-eco-base`, `make check-eco-masks ECO_MASKS_ECO=file` | the layer digests of the rebuilt base against release 1.5's (`eco/base/`, or with `OUTLINE=deep` release 1.6's deep base in `eco/base_deep/`), and the XOR of an ECO's GDS against the base's |
 
 `build/` must be a link to a folder outside the checkout, for example
 `ln -s /var/cache/fpin/build build`. A stage is redone when the content of
-its inputs changes. A clean `make signoff` takes about 70 minutes on 15
-cores (run record 29).
+its inputs changes, and the thread count (`FLOW_THREADS`, 8 for every
+release) is one of those inputs, so a build is made at one count. Each
+target takes `OUTLINE=row` (the default) or `OUTLINE=deep`; the deep
+outline's stages have their own folders (`build/fpin_part_deep/`,
+`build/fpin_top_deep/`) and share the synthesis of the row outline. A clean
+`make signoff` of both outlines takes 2 h 30 min on 15 cores (run record 31).
 
 ## Layout of the repository
 
@@ -160,12 +228,12 @@ cores (run record 29).
 | `rtl/` | SystemVerilog of both levels, one module per file |
 | `tb/`, `model/` | self-checking testbench and its reference model, reset, scan and clock gating benches |
 | `constraints/` | SDC by level and mode |
-| `flow/` | floorplan, power grid, scan, clock tree, repair, layout and hand-off scripts by level |
+| `flow/` | floorplan, power grid, scan, clock tree, repair, layout, hand-off and view check scripts by level, with each level's layout settings of both outlines (`config.mk`, `config_deep.mk`) |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence programs |
 | `scripts/` | the project's own checks and layout figures |
 | `signoff/` | sign-off configurations and limits |
-| `eco/` | the layer digests of release 1.5, against which a metal-only ECO's base is checked |
-| `doc/` | specifications, review, integration notes and release note |
+| `eco/` | the layer digests of the row base (release 1.5) and the deep base (release 1.6), against which a metal-only ECO's base is checked |
+| `doc/` | specifications, review, integration notes and release notes |
 | `runs/` | the runs table and a record of each run that decided something |
 | `tests/` | the partition's directed peer congestion bench |
 | `tests/cases/` | inputs that the project's checks were seen to fail on |
