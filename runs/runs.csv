@@ -111,3 +111,11 @@ run,level,stage,outline_um,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,not
 110,fpin_part_deep_1g,sign-off (--record),77 x 134,42.3,0,7.5,0,0,4675,30493,SIGNOFF PASS; 20.83 mW; IR 0.42%; figures recorded
 111,fpin_top_deep,sign-off (--record),443 x 148,226.4,0,7.8,0,0,2432,14192,SIGNOFF PASS; 88.35 mW; IR 0.90%; figures recorded
 112,fpin_top_deep_1g,sign-off (--record),443 x 148,50.4,0,7.8,0,0,2432,14192,SIGNOFF PASS; 94.73 mW; IR 1.06%; figures recorded
+113,fpin_part,sign-off (release 1.6),108 x 95,210.4,0,7.3,0,0,4629,29987,SIGNOFF PASS in one make signoff of both outlines from a fresh clone of 502c4be (2 h 30 min); record 21 of 21; goals 7 of 7; row layouts match release 1.5's layer digests
+114,fpin_part_1g,sign-off (release 1.6),108 x 95,34.4,0,7.3,0,0,4629,29987,SIGNOFF PASS in the same run; record 21 of 21; 20.86 mW
+115,fpin_top,sign-off (release 1.6),600 x 109,295.2,0,8.9,0,0,2477,14251,SIGNOFF PASS in the same run; record 22 of 22; levels 1 of 1; 88.47 mW
+116,fpin_top_1g,sign-off (release 1.6),600 x 109,119.2,0,8.9,0,0,2477,14251,SIGNOFF PASS in the same run; record 22 of 22; levels 1 of 1; 94.88 mW; row hand-offs views and own checks pass
+117,fpin_part_deep,sign-off (release 1.6),77 x 134,218.3,0,7.5,0,0,4675,30493,SIGNOFF PASS in the same run; record 21 of 21; goals 7 of 7; 19.31 mW; IR 0.36%
+118,fpin_part_deep_1g,sign-off (release 1.6),77 x 134,42.3,0,7.5,0,0,4675,30493,SIGNOFF PASS in the same run; record 21 of 21; 20.83 mW
+119,fpin_top_deep,sign-off (release 1.6),443 x 148,226.4,0,7.8,0,0,2432,14192,SIGNOFF PASS in the same run; record 22 of 22; levels 1 of 1; 88.35 mW; IR 0.90%
+120,fpin_top_deep_1g,sign-off (release 1.6),443 x 148,50.4,0,7.8,0,0,2432,14192,SIGNOFF PASS in the same run; record 22 of 22; levels 1 of 1; 94.73 mW; deep hand-offs views and own checks pass
