@@ -13,6 +13,7 @@ include $(PROJECT_ROOT)/flow/handoff.mk
 include $(PROJECT_ROOT)/flow/view_check.mk
 -include $(PROJECT_ROOT)/tools/checks.mk
 include $(PROJECT_ROOT)/flow/eco_checks.mk
+include $(PROJECT_ROOT)/eco/escalation/eco.mk
 
 .DEFAULT_GOAL := all
 .PHONY: all layouts ci ci-function ci-flow ci-early ci-early-outline signoff signoff-outline signoff-deep handoff handoff-signoff

@@ -515,22 +515,56 @@ unregistered device gets nothing and its pacing state is not changed.
 The time base counts in units of 1,024 core cycles. It is 24 bits wide and
 skips 0, so it runs from 1 to 2^24-1 and then to 1 again. It restarts at 1
 after a core reset. Each device's pacing state holds the time of the last
-descriptor sent to it in bits 23 to 0, where 0 means never sent or expired,
-and a count of suppressed descriptors in bits 31 to 24, saturating at 255.
+descriptor sent to it in bits 23 to 0, where 0 means never sent or expired.
+The upper byte differs between the two chips that use the block, as the
+following table shows. The row chip (row outline, releases 1.0 to 1.6) keeps
+the first rule. The deep chip (deep outline) takes the escalation rule from
+release 1.7 (ECO 2).
+
+==========  ===========================  ===================================
+Bits        Row chip                     Deep chip, release 1.7
+==========  ===========================  ===================================
+31 to 30    suppressed count bits 7, 6   severity of the last congestion
+                                         descriptor sent: 0 none or clear,
+                                         1 warning, 2 error, 3 (written only
+                                         by software) counts as error
+29 to 24    count bits 5 to 0            suppressed count, saturating at 63
+23 to 0     time of the last descriptor  time of the last descriptor
+==========  ===========================  ===================================
+
+In the row chip the count in bits 31 to 24 saturates at 255.
 
 The age of a nonzero time ``t`` is ``(TIME - t) mod 2^24``. A descriptor is
-suppressed when the time is nonzero and its age is below ``PACE_INTERVAL``,
-except a congestion descriptor of level 0, which is never suppressed. A
-suppressed descriptor raises the device's count and ``SUPPRESS_COUNT``. A
-descriptor that is sent stores ``TIME`` as the device's time.
+recent when the time is nonzero and its age is below ``PACE_INTERVAL``. A
+recent descriptor is suppressed, except in the following cases, in which it
+is sent:
+
+* a congestion descriptor of level 0 (clear), in both chips, because no
+  later notification would repeat it;
+* in the deep chip, a congestion descriptor whose severity (level 1 warning,
+  levels 2 and 3 error) is above the stored severity, so that a warning
+  followed by an alarm within the interval reaches the host at once.
+
+A suppressed descriptor raises the device's count and ``SUPPRESS_COUNT`` and
+leaves the rest of the pacing state as it is. A descriptor that is sent
+stores ``TIME`` as the device's time and keeps the count. In the deep chip a
+sent congestion descriptor also stores its severity (0 for a clear), while a
+sent link integrity or peer congestion descriptor leaves the severity as it
+is.
+
+Because every sent descriptor stores ``TIME``, an escalation that is sent in
+the deep chip restarts the device's interval. A link integrity or peer
+congestion descriptor that follows it within the interval is then
+suppressed, where the row chip's rule would have sent it after the earlier
+warning's interval had passed.
 
 At every step of the time base, a background sweep visits one row of the four
 pacing memories, so every device is visited once per 256 steps. The sweep
 starts at row 0 after a core reset and moves on by one row at each step. Row
 ``r`` of pacing memory ``m`` holds device ``{r, m}`` (``d[9:2]`` is the row and
 ``d[1:0]`` the memory). A nonzero time
-whose age is 2^23 or more is set to 0, so a stale time never suppresses.
-``PACE_INTERVAL`` must be below 2^23.
+whose age is 2^23 or more is set to 0, so a stale time never suppresses. The
+sweep leaves bits 31 to 24 as they are. ``PACE_INTERVAL`` must be below 2^23.
 
 6.4 Table clear
 ---------------
@@ -579,7 +613,8 @@ words 0 to 2 go to a 96-bit staging register shared by all devices. A write to
 word 3 commits the staging register and the written word to the device's
 record in one write. Reads return the record.
 
-Pacing state reads and writes whole 32-bit entries.
+Pacing state reads and writes whole 32-bit entries, in the layout of
+section 6.3 for the chip.
 
 7.2 Top registers
 -----------------
