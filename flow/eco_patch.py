@@ -630,9 +630,16 @@ def main():
     if differ:
         fail(f"{len(differ)} sinks differ on the verification patterns: {' '.join(differ[:10])}")
 
+    # Edits on cells that were removed in the end, and nets left with no pin
+    removed_cells = set(removed)
+    final_nets = {net for _, connections in base.instances.values() for net in connections.values()}
+    edits = [edit for edit in patch.edits
+             if not (edit[0] == "connect" and edit[1] in removed_cells)
+             and not (edit[0] == "net" and edit[1] not in final_nets)]
+
     with open(args.output, "w") as out:
         out.write("# edit\tobject\tdetail\treason\n")
-        for edit in patch.edits:
+        for edit in edits:
             out.write("\t".join(edit) + "\n")
     added = sum(1 for edit in patch.edits if edit[0] == "add")
     print(f"eco patch: {points} points, {added} cells added, {len(removed)} removed", file=log)

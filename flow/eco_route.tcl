@@ -74,6 +74,26 @@ foreach net [$block getNets] {
 puts "ECO route: $held_nets nets held as special wiring, $held_shapes shapes, [dict size $branch_pins] nets to route"
 
 # ---------------------------------------------------------------------------
+# Places to avoid
+# ---------------------------------------------------------------------------
+# A held wire is a special wire, against which the router checks plain
+# spacing but not the end-of-line rules. Where a spliced branch broke one,
+# an obstruction keeps the next pass's branches away.
+set avoided 0
+if {[info exists ::env(ECO_AVOID)] && [file exists $::env(ECO_AVOID)]} {
+  set tech [ord::get_db_tech]
+  set avoid [open $::env(ECO_AVOID) r]
+  while {[gets $avoid line] >= 0} {
+    lassign [split $line "\t"] kind layer_name x0 y0 x1 y1
+    if {$kind ne "box"} { continue }
+    odb::dbObstruction_create $block [$tech findLayer $layer_name] $x0 $y0 $x1 $y1
+    incr avoided
+  }
+  close $avoid
+}
+puts "ECO route: $avoided places avoided"
+
+# ---------------------------------------------------------------------------
 # Branches on the lowest layers that reach
 # ---------------------------------------------------------------------------
 set_routing_layers -signal $::env(ECO_BOTTOM_LAYER)-$::env(ECO_TOP_LAYER)

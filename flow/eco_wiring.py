@@ -1,13 +1,16 @@
 # ---------------------------------------------------------------------------
-# eco_wiring.py  Held wiring of a metal-only ECO, in DEF
+# eco_wiring.py  Held wiring of an ECO, in DEF
 # ---------------------------------------------------------------------------
 # trim:   each net that a pin left keeps its wiring less the stub that led
-#         to that pin, cut back to the nearest branch point or kept pin
+#         to that pin, cut back to the nearest branch point or kept pin; a net
+#         named in the avoid file loses all of its wiring
 # plan:   for each pin that joined a net, the net's nearest kept pin, which
 #         the branch is routed to
 # splice: the new branches, routed in a scratch layout, added to the nets
+# avoid:  boxes around the violations of a spliced layout, for the next pass
 
 import argparse
+import os
 import re
 import sys
 from collections import defaultdict
@@ -227,17 +230,41 @@ def center(shapes):
 # ---------------------------------------------------------------------------
 # Steps
 # ---------------------------------------------------------------------------
+def read_full(path):
+    """Nets whose whole wiring is routed again, from the avoid file."""
+    full = set()
+    if path:
+        for line in open(path):
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] == "full":
+                full.add(fields[1])
+    return full
+
+
 def trim(args):
     shapes, members, moves = read_pins(args.pins)
+    full = read_full(args.avoid)
     text = open(args.defin).read()
     before, order, nets, after = split_nets(text)
     report = ["net\tstatements_before\tstatements_after\tremoved"]
+    for net in sorted(full):
+        head, statements, tail = net_parts(nets[net])
+        nets[net] = join_net(head, [], tail)
+        report.append(f"{net}\t{len(statements)}\t0\twhole wiring, routed again")
     leaving = defaultdict(list)
     for source, pin, _ in moves:
-        leaving[source].append(pin)
+        # A new cell's pin left no net, and a net that lost every pin is gone
+        if source != "-" and source in nets and source not in full:
+            leaving[source].append(pin)
+    # Pins that joined a net get branches of their own, so the wiring is cut
+    # back to the pins that were there before, even where a new cell's pin
+    # now lies over a pin that left
+    joined = defaultdict(set)
+    for _, pin, target in moves:
+        joined[target].add(pin)
     for net, pins in leaving.items():
         head, statements, tail = net_parts(nets[net])
-        kept_pins = members[net]
+        kept_pins = members[net] - joined[net]
         if len(kept_pins) < 2:
             remaining = []
         else:
@@ -260,12 +287,30 @@ def trim(args):
 
 def plan(args):
     shapes, members, moves = read_pins(args.pins)
+    passed = set()
+    if args.avoid:
+        for line in open(args.avoid):
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] == "pass":
+                passed.add((fields[1], fields[2]))
     rows = ["net\tnew_pin\ttarget_pin\tdistance_um"]
+    full = read_full(args.avoid)
+    for net in sorted(full):
+        for pin in sorted(members[net]):
+            rows.append(f"{net}\t{pin}\t-\t0.000")
     for _, pin, target_net in moves:
+        if target_net in full:
+            continue
+        if target_net == "-":
+            continue
         joined = center(shapes[pin])
         others = [p for p in members[target_net] if p != pin and p not in {m[1] for m in moves if m[2] == target_net}]
+        if any((target_net, p) not in passed for p in others):
+            others = [p for p in others if (target_net, p) not in passed]
+        # A new net has no kept pin, so all of its pins are routed together
         if not others:
-            fail(f"{target_net} has no kept pin to route {pin} to")
+            rows.append(f"{target_net}\t{pin}\t-\t0.000")
+            continue
         nearest = min(others, key=lambda p: abs(center(shapes[p])[0] - joined[0]) + abs(center(shapes[p])[1] - joined[1]))
         far = center(shapes[nearest])
         distance = (abs(far[0] - joined[0]) + abs(far[1] - joined[1])) / 1000
@@ -298,17 +343,74 @@ def splice(args):
     print(f"eco wiring: spliced branches of {len(branch_nets)} nets")
 
 
+def near(shapes, box, reach):
+    layer, x0, y0, x1, y1 = box
+    return any(s[1] - reach <= x1 and s[3] + reach >= x0 and s[2] - reach <= y1 and s[4] + reach >= y0 for s in shapes)
+
+
+def avoid(args):
+    """Boxes around the rule violations that a routed net takes part in, and
+    the kept pins where such a branch landed, which the next plan passes by."""
+    plan_rows = [row.split("\t") for row in open(args.plan).read().splitlines()[1:]]
+    routed = {row[0] for row in plan_rows}
+    shapes, members, moves = read_pins(args.pins)
+    touched = {move[0] for move in moves} | {move[2] for move in moves}
+    report = open(args.drc).read().split("violation type:")[1:]
+    boxes = []
+    passed = set()
+    full = set()
+    earlier = set()
+    if os.path.exists(args.output):
+        for line in open(args.output):
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] == "box":
+                earlier.add((fields[1],) + tuple(int(value) for value in fields[2:6]))
+    for entry in report:
+        sources = set(re.findall(r"net:(\S+)", entry))
+        found = re.search(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)", entry)
+        if not found:
+            fail(f"unparsed violation: {entry.strip()}")
+        x0, y0, x1, y1 = (round(float(value) * args.dbu) for value in found.groups()[:4])
+        margin = round(args.margin * args.dbu)
+        box = (found.group(5), x0 - margin, y0 - margin, x1 + margin, y1 + margin)
+        # A violation that no routed branch takes part in, or that a pass
+        # kept away from already, lies between wiring that trimming left:
+        # the touched net with the fewest pins is routed again whole
+        if not sources & routed or box in earlier:
+            trimmed = sorted(sources & touched, key=lambda net: (len(members[net]), net))
+            if trimmed:
+                full.add(trimmed[0])
+            continue
+        boxes.append(box)
+        for net, _, target, _ in plan_rows:
+            if net in sources and target != "-" and near(shapes[target], box, round(0.3 * args.dbu)):
+                passed.add((net, target))
+    if not boxes and not full:
+        fail(f"no violation in {args.drc} touches a routed or trimmed net")
+    with open(args.output, "a") as out:
+        for net in sorted(full):
+            out.write(f"full\t{net}\n")
+        for box in sorted(set(boxes)):
+            out.write("box\t" + "\t".join(str(value) for value in box) + "\n")
+        for net, target in sorted(passed):
+            out.write(f"pass\t{net}\t{target}\n")
+    print(f"eco wiring: {len(set(boxes))} places to avoid, {len(passed)} landing pins passed by, "
+          f"{len(full)} nets routed again whole")
+
+
 def main():
     parser = argparse.ArgumentParser()
     steps = parser.add_subparsers(dest="step", required=True)
     step = steps.add_parser("trim")
     step.add_argument("--def", dest="defin", required=True)
     step.add_argument("--pins", required=True)
+    step.add_argument("--avoid")
     step.add_argument("--output", required=True)
     step.add_argument("--report", required=True)
     step.set_defaults(run=trim)
     step = steps.add_parser("plan")
     step.add_argument("--pins", required=True)
+    step.add_argument("--avoid")
     step.add_argument("--output", required=True)
     step.set_defaults(run=plan)
     step = steps.add_parser("splice")
@@ -318,6 +420,14 @@ def main():
     step.add_argument("--output", required=True)
     step.add_argument("--report", required=True)
     step.set_defaults(run=splice)
+    step = steps.add_parser("avoid")
+    step.add_argument("--drc", required=True)
+    step.add_argument("--plan", required=True)
+    step.add_argument("--pins", required=True)
+    step.add_argument("--output", required=True)
+    step.add_argument("--dbu", type=int, default=1000)
+    step.add_argument("--margin", type=float, default=0.05)
+    step.set_defaults(run=avoid)
     args = parser.parse_args()
     args.run(args)
 

@@ -60,7 +60,7 @@ eco_escalation_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(js
 	$(ECO_ESCALATION_SRC)/design.json 2>/dev/null)
 
 $(ECO_ESCALATION_DIR)/synth.key: $(ECO_ESCALATION_DIR)/src.done FORCE
-	$(call write_key,$(ECO_ESCALATION_DIR)/src.key $(PROJECT_ROOT)/tools/synth.tcl \
+	$(call write_key,$(wildcard $(ECO_ESCALATION_SRC)/rtl/*) $(PROJECT_ROOT)/tools/synth.tcl \
 		$(PROJECT_ROOT)/constraints/fpin_top_func.sdc $(PROJECT_ROOT)/constraints/fpin_top_func_1g.sdc $(TOP_MACRO_LIBS) \
 		$(addprefix $(ECO_ESCALATION_PART_VIEWS)/,fpin_part.lef fpin_part_slow.lib fpin_part_fast.lib),\
 		$(FLOW_THREADS) $(shell $(SYNTH_EXE) --version))
@@ -74,3 +74,113 @@ $(ECO_ESCALATION_DIR)/synth.done: $(ECO_ESCALATION_DIR)/synth.key
 		$(call synthesize,fpin_top,constraints/fpin_top_func_1g.sdc,$(ECO_ESCALATION_NET),$(ECO_ESCALATION_DIR)/synth/stages,\
 		$(ECO_ESCALATION_DIR)/synth/reports,$(eco_escalation_files)) > $(ECO_ESCALATION_DIR)/synth/synth.log 2>&1
 	touch $@
+
+# ---------------------------------------------------------------------------
+# Logic patch
+# ---------------------------------------------------------------------------
+# The base deep top's final netlist against the patched synthesis. The scan
+# outputs are left out, since the base's chains are stitched by place.
+.PHONY: eco-escalation-patch
+eco-escalation-patch: $(ECO_ESCALATION_DIR)/patch.done
+
+ECO_ESCALATION_BASE_NET = $(BUILD_DIR)/fpin_top_deep/final/fpin_top.v
+ECO_ESCALATION_EDITS    = $(ECO_ESCALATION_DIR)/patch/edits.tsv
+ECO_ESCALATION_PATTERNS = 65536
+
+$(ECO_ESCALATION_DIR)/patch.key: $(ECO_ESCALATION_DIR)/synth.done FORCE
+	$(call write_key,$(ECO_ESCALATION_DIR)/synth.key $(ECO_ESCALATION_BASE_NET) $(PROJECT_ROOT)/flow/eco_patch.py,\
+		$(ECO_ESCALATION_PATTERNS))
+
+$(ECO_ESCALATION_DIR)/patch.done: $(ECO_ESCALATION_DIR)/patch.key
+	rm -rf $(ECO_ESCALATION_DIR)/patch
+	mkdir -p $(ECO_ESCALATION_DIR)/patch
+	$(PYTHON) $(PROJECT_ROOT)/flow/eco_patch.py --base $(ECO_ESCALATION_BASE_NET) --patched $(ECO_ESCALATION_NET) \
+		$(addprefix --lib ,$(SS_LIBS)) --scope u_lookup. --prefix eco2_ --patterns $(ECO_ESCALATION_PATTERNS) \
+		--ignore 'port scan_out\[.*\]' --output $(ECO_ESCALATION_EDITS) --report $(ECO_ESCALATION_DIR)/patch/patch.log
+	touch $@
+
+# ---------------------------------------------------------------------------
+# Patch placed and routed on the routed base deep top
+# ---------------------------------------------------------------------------
+# The base's layer digests are checked first, so that nothing is drawn for a
+# base other than the release's. The edit step places the new cells on
+# filler; the touched nets keep their wiring less the stubs to pins that
+# left, the new branches and new nets are routed in a scratch layout with
+# every other net held, and spliced in; the final stage writes the reports,
+# netlist, parasitics and GDS.
+.PHONY: eco-escalation eco-escalation-layout
+eco-escalation:
+	$(MAKE) --no-print-directory OUTLINE=deep eco-escalation-layout
+
+ECO_ESCALATION_ROUTE   = $(ECO_ESCALATION_DIR)/route
+ECO_ESCALATION_RESULTS = $(ECO_ESCALATION_ROUTE)/results/asap7/fpin_top/base
+ECO_ESCALATION_FINAL   = $(ECO_ESCALATION_DIR)/final
+ECO_ESCALATION_WORK    = $(ECO_ESCALATION_DIR)/work
+
+# Route passes: each later one keeps away from the places where the spliced
+# wiring of the one before broke a rule against held wiring
+ECO_ESCALATION_PASSES = 1 2 3 4
+
+# New branches and nets on M2 to M4, with vias down to the cells' M1 pins
+ECO_ESCALATION_BOTTOM = M2
+ECO_ESCALATION_TOP    = M4
+
+ECO_ESCALATION_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+	asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef) $(TOP_MACRO_LEFS) $(PART_FINAL)/fpin_part.lef
+
+eco_escalation_scripts = $(PROJECT_ROOT)/flow/eco_edit.tcl $(PROJECT_ROOT)/flow/eco_wiring.py \
+	$(PROJECT_ROOT)/flow/eco_route.tcl $(PROJECT_ROOT)/flow/eco_db.tcl $(PROJECT_ROOT)/flow/eco_base_drc.tcl
+
+ifeq ($(OUTLINE),deep)
+eco-escalation-layout: $(ECO_ESCALATION_DIR)/layout.done
+
+$(ECO_ESCALATION_DIR)/layout.key: $(ECO_ESCALATION_DIR)/patch.done $(TOP_ROUTE_DIR)/final.done FORCE
+	$(call write_key,$(TOP_ROUTE_DIR)/final.key $(ECO_ESCALATION_DIR)/patch.key $(eco_escalation_scripts),\
+		$(FLOW_THREADS) $(ECO_ESCALATION_BOTTOM) $(ECO_ESCALATION_TOP) $(ECO_ESCALATION_PASSES) $(FILL_CELLS_ALL))
+
+$(ECO_ESCALATION_DIR)/layout.done: $(ECO_ESCALATION_DIR)/layout.key
+	$(MAKE) --no-print-directory check-eco-base
+	rm -rf $(ECO_ESCALATION_ROUTE) $(ECO_ESCALATION_WORK) $(ECO_ESCALATION_FINAL)
+	mkdir -p $(ECO_ESCALATION_RESULTS) $(ECO_ESCALATION_WORK) $(ECO_ESCALATION_FINAL)
+	ECO_BASE_ODB=$(TOP_ROUTE_RESULTS)/6_final.odb ECO_EDITS=$(ECO_ESCALATION_EDITS) FILL_CELLS='$(FILL_CELLS_ALL)' \
+		ECO_PINS=$(ECO_ESCALATION_WORK)/pins.tsv ECO_PLACED=$(ECO_ESCALATION_WORK)/placed.tsv \
+		ECO_EDITED_DEF=$(ECO_ESCALATION_WORK)/edited.def \
+		$(call layout_script,$(PROJECT_ROOT)/flow/eco_edit.tcl,$(ECO_ESCALATION_WORK)/edit.log) \
+		|| { tail -n 20 $(ECO_ESCALATION_WORK)/edit.log; exit 1; }
+	ECO_LEFS='$(ECO_ESCALATION_LEFS)' ECO_DEF=$(TOP_FINAL)/fpin_top.def ECO_DRC=$(ECO_ESCALATION_WORK)/base_drc.rpt \
+		$(call layout_script,$(PROJECT_ROOT)/flow/eco_base_drc.tcl,$(ECO_ESCALATION_WORK)/base_drc.log) \
+		|| { tail -n 20 $(ECO_ESCALATION_WORK)/base_drc.log; exit 1; }
+	touch $(ECO_ESCALATION_WORK)/avoid.tsv
+	for pass in $(ECO_ESCALATION_PASSES); do \
+		echo "ECO route pass $$pass"; \
+		$(PYTHON) $(PROJECT_ROOT)/flow/eco_wiring.py trim --def $(ECO_ESCALATION_WORK)/edited.def \
+			--pins $(ECO_ESCALATION_WORK)/pins.tsv --avoid $(ECO_ESCALATION_WORK)/avoid.tsv \
+			--output $(ECO_ESCALATION_WORK)/trimmed.def --report $(ECO_ESCALATION_WORK)/trim.tsv || exit 1; \
+		$(PYTHON) $(PROJECT_ROOT)/flow/eco_wiring.py plan --pins $(ECO_ESCALATION_WORK)/pins.tsv \
+			--avoid $(ECO_ESCALATION_WORK)/avoid.tsv --output $(ECO_ESCALATION_WORK)/plan.tsv || exit 1; \
+		ECO_LEFS='$(ECO_ESCALATION_LEFS)' ECO_TRIMMED_DEF=$(ECO_ESCALATION_WORK)/trimmed.def ECO_PLAN=$(ECO_ESCALATION_WORK)/plan.tsv \
+			ECO_BOTTOM_LAYER=$(ECO_ESCALATION_BOTTOM) ECO_TOP_LAYER=$(ECO_ESCALATION_TOP) ECO_AVOID=$(ECO_ESCALATION_WORK)/avoid.tsv \
+			ECO_ROUTE_DRC=$(ECO_ESCALATION_WORK)/scratch_drc.rpt ECO_SCRATCH_DEF=$(ECO_ESCALATION_WORK)/scratch.def \
+			$(call layout_script,$(PROJECT_ROOT)/flow/eco_route.tcl,$(ECO_ESCALATION_WORK)/route_$$pass.log) \
+			|| { tail -n 20 $(ECO_ESCALATION_WORK)/route_$$pass.log; exit 1; }; \
+		$(PYTHON) $(PROJECT_ROOT)/flow/eco_wiring.py splice --def $(ECO_ESCALATION_WORK)/trimmed.def \
+			--scratch $(ECO_ESCALATION_WORK)/scratch.def --plan $(ECO_ESCALATION_WORK)/plan.tsv \
+			--output $(ECO_ESCALATION_WORK)/eco.def --report $(ECO_ESCALATION_WORK)/splice.tsv || exit 1; \
+		ECO_LEFS='$(ECO_ESCALATION_LEFS)' ECO_DEF=$(ECO_ESCALATION_WORK)/eco.def ECO_DRC=$(ECO_ESCALATION_WORK)/eco_drc_$$pass.rpt \
+			ECO_BASE_DRC=$(ECO_ESCALATION_WORK)/base_drc.rpt ECO_ODB=$(ECO_ESCALATION_RESULTS)/6_1_fill.odb \
+			$(call layout_script,$(PROJECT_ROOT)/flow/eco_db.tcl,$(ECO_ESCALATION_WORK)/db_$$pass.log) && break; \
+		grep 'ECO STOP' $(ECO_ESCALATION_WORK)/db_$$pass.log || { tail -n 20 $(ECO_ESCALATION_WORK)/db_$$pass.log; exit 1; }; \
+		$(PYTHON) $(PROJECT_ROOT)/flow/eco_wiring.py avoid --drc $(ECO_ESCALATION_WORK)/eco_drc_$$pass.rpt \
+			--plan $(ECO_ESCALATION_WORK)/plan.tsv --pins $(ECO_ESCALATION_WORK)/pins.tsv \
+			--output $(ECO_ESCALATION_WORK)/avoid.tsv || exit 1; \
+	done
+	test -f $(ECO_ESCALATION_RESULTS)/6_1_fill.odb
+	cp $(TOP_ROUTE_RESULTS)/5_route.sdc $(TOP_ROUTE_RESULTS)/6_1_fill.sdc $(ECO_ESCALATION_RESULTS)/
+	$(call top_backend,do-6_final.sdc do-6_report do-gds STAGE_REPORT=6_final_timing) WORK_HOME=$(ECO_ESCALATION_ROUTE)
+	cp $(ECO_ESCALATION_RESULTS)/6_final.def $(ECO_ESCALATION_FINAL)/fpin_top.def
+	cp $(ECO_ESCALATION_RESULTS)/6_final.gds $(ECO_ESCALATION_FINAL)/fpin_top.gds
+	cp $(ECO_ESCALATION_RESULTS)/6_final.v $(ECO_ESCALATION_FINAL)/fpin_top.v
+	cp $(ECO_ESCALATION_EDITS) $(addprefix $(ECO_ESCALATION_WORK)/,placed.tsv trim.tsv plan.tsv splice.tsv avoid.tsv) \
+		$(ECO_ESCALATION_FINAL)/
+	touch $@
+endif
