@@ -282,6 +282,7 @@ proc target_of {inst} {
   return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
 }
 
+set base_spans $spans
 set reach [expr {20 * $dbu}]
 set placed_report {}
 set waiting $new_cells
@@ -310,6 +311,89 @@ while {[llength $waiting]} {
   if {[llength $next] == [llength $waiting]} { fail "cells with no placed neighbour: $next" }
   set waiting $next
 }
+
+# ---------------------------------------------------------------------------
+# Timing repair of the patch
+# ---------------------------------------------------------------------------
+# Every cell and net of the base is held, so the repair can only size the
+# new cells and buffer the new nets. The cells are then placed again, the
+# buffers with them, from where the repair left them.
+foreach lib $::env(ECO_LIBS) {
+  read_liberty $lib
+}
+read_sdc $::env(ECO_SDC)
+source $::env(ECO_RC_TCL)
+set base_nets [dict create]
+foreach net [$block getNets] {
+  dict set base_nets [$net getName] 1
+}
+foreach edit $edits {
+  if {[lindex $edit 0] eq "net"} { dict unset base_nets [lindex $edit 1] }
+}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $new_cells [$inst getName]] < 0} { $inst setDoNotTouch 1 }
+}
+dict for {name -} $base_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} { $net setDoNotTouch 1 }
+}
+estimate_parasitics -placement
+puts "ECO repair: worst setup [format %.1f [worst_slack -max]] ps before"
+repair_design
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "sizeup,buffer"
+puts "ECO repair: worst setup [format %.1f [worst_slack -max]] ps after"
+
+set repaired {}
+foreach inst [$block getInsts] {
+  if {![$inst isDoNotTouch]} {
+    lappend repaired [$inst getName]
+    if {[lsearch -exact $new_cells [$inst getName]] < 0} { lappend new_cells [$inst getName] }
+  }
+}
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
+
+# Pins of new cells, buffers included, join their nets as they stand now
+set kept_moves {}
+foreach move $moves {
+  if {[lsearch -exact $new_cells [lindex [split [lindex $move 1] /] 0]] < 0} { lappend kept_moves $move }
+}
+set moves $kept_moves
+foreach name $new_cells {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} { continue }
+    lappend moves [list - [pin_name $iterm] [$net getName]]
+    touch [$net getName]
+  }
+}
+
+set spans $base_spans
+set placed_report {}
+foreach name $new_cells {
+  set inst [$block findInst $name]
+  set box [$inst getBBox]
+  set target_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set target_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set width [[$inst getMaster] getWidth]
+  set place [find_place $width $target_x $target_y $reach]
+  if {$place eq ""} { set place [find_place $width $target_x $target_y [expr {4 * $reach}]] }
+  if {$place eq ""} { fail "no free run for $name after the repair" }
+  lassign $place x y orient
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  dict lappend spans $y [list $x [expr {$x + $width}] cell]
+  lappend placed_report [list $name [[$inst getMaster] getName] $x $y \
+    [expr {(abs($x + $width / 2 - $target_x) + abs($y + $row_height / 2 - $target_y)) / double($dbu)}]]
+}
+estimate_parasitics -placement
+puts "ECO repair: worst setup [format %.1f [worst_slack -max]] ps placed again, [llength $new_cells] cells new"
+report_checks -path_delay max -group_path_count 2 -fields {cap slew fanout} -digits 1
 
 # ---------------------------------------------------------------------------
 # Filler

@@ -34,6 +34,11 @@ JOIN_CELLS = {
 }
 INVERTER = "INVx1_ASAP7_75t_R"
 
+# Logic levels that a base net may lie deeper than the resynthesized net it
+# stands in for, and the levels that count as one step in the choice
+DEPTH_SLACK = 2
+DEPTH_STEP = 3
+
 
 def fail(message):
     sys.exit(f"eco patch: {message}")
@@ -198,6 +203,32 @@ class Evaluator:
         return self.values[net]
 
 
+def logic_depth(netlist, net, memo):
+    """Gates between a net and the registers, ports and blocks before it."""
+    stack = [net]
+    while stack:
+        current = stack[-1]
+        if current in memo:
+            stack.pop()
+            continue
+        driver = netlist.drivers.get(current)
+        if driver is None or netlist.kind(driver[0]) != "gate":
+            memo[current] = 0
+            stack.pop()
+            continue
+        name = driver[0]
+        inputs = [n for p, n in netlist.instances[name][1].items() if p not in netlist.outputs(name)]
+        missing = [n for n in inputs if n not in memo]
+        if missing:
+            stack.extend(missing)
+            continue
+        # Buffers are repeaters, not logic levels
+        step = 0 if netlist.instances[name][0].startswith(("BUF", "HB")) else 1
+        memo[current] = step + max((memo[n] for n in inputs), default=0)
+        stack.pop()
+    return memo[net]
+
+
 def sinks(netlist, outputs, scope=""):
     """Register data and enable pins, block inputs and output ports."""
     result = []
@@ -264,6 +295,16 @@ def forced_values(netlist, evaluator, order, net, forced):
 # ---------------------------------------------------------------------------
 # Patch
 # ---------------------------------------------------------------------------
+def read_positions(path):
+    """Placed instances of a DEF, by name, in database units."""
+    text = open(path).read()
+    section = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
+    positions = {}
+    for match in re.finditer(r"- (\S+) \S+ .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", section):
+        positions[match.group(1).replace("\\", "")] = (int(match.group(2)), int(match.group(3)))
+    return positions
+
+
 class Patch:
     def __init__(self, base, patched, patterns, prefix, outputs, scope):
         self.outputs = outputs
@@ -272,6 +313,9 @@ class Patch:
         self.patched = patched
         self.patterns = patterns
         self.prefix = prefix
+        self.reference_depths = {}
+        self.positions = {}
+        self.anchor = None
         self.count = 0
         self.edits = []
         self.new_cells = []
@@ -287,6 +331,7 @@ class Patch:
 
     def refresh(self):
         self.base.index()
+        self.base_depths = {}
         self.evaluator = Evaluator(self.base, self.patterns)
         self.sink_nets = dict(sinks(self.base, self.outputs))
 
@@ -354,36 +399,79 @@ class Patch:
                 continue
             yield net, value
 
+    def base_depth(self, net):
+        return logic_depth(self.base, net, self.base_depths)
+
+    def reference_depth(self, net):
+        return logic_depth(self.patched, net, self.reference_depths)
+
+    def usable(self, reference_net, known):
+        """A base net stands in for a reference net only where it is no
+        deeper than the reference net plus the slack, so that the patch
+        does not hang fast logic behind slow base logic."""
+        value = self.reference.value(reference_net)
+        if value not in known:
+            return False
+        driver = self.patched.drivers.get(reference_net)
+        if driver is None or self.patched.kind(driver[0]) != "gate":
+            return True
+        return self.base_depth(known[value]) <= self.reference_depth(reference_net) + DEPTH_SLACK
+
     def cone_cost(self, net, blocked, known):
-        """Cells needed to build a reference net from base nets."""
-        cost = 0
+        """Cells and depth of a reference net built on base nets."""
+        cells = set()
+        depths = {}
         stack = [net]
-        seen = set()
         while stack:
-            current = stack.pop()
-            if current in seen:
+            current = stack[-1]
+            if current in depths:
+                stack.pop()
                 continue
-            seen.add(current)
-            value = self.reference.value(current)
-            if value in known:
+            if self.usable(current, known):
+                depths[current] = self.base_depth(known[self.reference.value(current)])
+                stack.pop()
                 continue
             driver = self.patched.drivers.get(current)
             if driver is None or self.patched.kind(driver[0]) != "gate":
                 return None
-            cost += 1
             name, _ = driver
-            for pin, input_net in self.patched.instances[name][1].items():
-                if pin not in self.patched.outputs(name):
-                    stack.append(input_net)
-            if cost > 200:
+            inputs = [n for p, n in self.patched.instances[name][1].items() if p not in self.patched.outputs(name)]
+            missing = [n for n in inputs if n not in depths]
+            if missing:
+                stack.extend(missing)
+                continue
+            cells.add(name)
+            if len(cells) > 200:
                 return None
-        return cost
+            depths[current] = 1 + max((depths[n] for n in inputs), default=0)
+            stack.pop()
+        return len(cells), depths[net]
+
+    def place_of(self, net):
+        driver = self.base.drivers.get(net)
+        if driver is None:
+            return None
+        return self.positions.get(driver[0])
+
+    def nearest(self, nets):
+        """Of equal nets, the one whose driver lies nearest the point."""
+        if self.anchor is None:
+            return nets[0]
+
+        def distance(net):
+            place = self.place_of(net)
+            if place is None:
+                return float("inf")
+            return abs(place[0] - self.anchor[0]) + abs(place[1] - self.anchor[1])
+        return min(nets, key=lambda net: (distance(net), net))
 
     def implement(self, net, on, off, blocked):
         mask = self.evaluator.mask
-        known = {}
+        self.anchor = self.place_of(net)
+        candidates = defaultdict(list)
         for base_net, value in self.usable_base_nets(blocked):
-            known.setdefault(value, base_net)
+            candidates[value].append(base_net)
+        known = {value: self.nearest(nets) for value, nets in candidates.items()}
         choices = []
         old = self.evaluator.value(net)
 
@@ -392,30 +480,32 @@ class Patch:
 
         for value, base_net in known.items():
             if fits(value):
-                choices.append((0, "net", base_net, None))
+                choices.append((0, self.base_depth(base_net), "net", base_net, None))
             elif fits(~value & mask):
-                choices.append((1, "inverted", base_net, None))
+                choices.append((1, self.base_depth(base_net) + 1, "inverted", base_net, None))
         for reference_net, value in self.reference.values.items():
             if reference_net in CONSTANTS or not fits(value):
                 continue
-            cost = self.cone_cost(reference_net, blocked, known)
-            if cost is not None:
-                choices.append((cost, "copy", reference_net, None))
-        if not any(choice[0] <= 1 for choice in choices):
-            for reference_net, value in self.reference.values.items():
-                if reference_net in CONSTANTS:
-                    continue
-                for join, (_, inverted) in JOIN_CELLS.items():
-                    operand = ~value & mask if inverted else value
-                    joined = (old & operand) if join.startswith("and") else (old | operand)
-                    if fits(joined):
-                        cost = self.cone_cost(reference_net, blocked, known)
-                        if cost is not None:
-                            choices.append((cost + 1 + (1 if inverted else 0), "join", reference_net, join))
+            found = self.cone_cost(reference_net, blocked, known)
+            if found is not None:
+                choices.append((found[0], found[1], "copy", reference_net, None))
+        old_depth = self.base_depth(net)
+        for reference_net, value in self.reference.values.items():
+            if reference_net in CONSTANTS:
+                continue
+            for join, (_, inverted) in JOIN_CELLS.items():
+                operand = ~value & mask if inverted else value
+                joined = (old & operand) if join.startswith("and") else (old | operand)
+                if fits(joined):
+                    found = self.cone_cost(reference_net, blocked, known)
+                    if found is not None:
+                        extra = 1 + (1 if inverted else 0)
+                        choices.append((found[0] + extra, max(old_depth + 1, found[1] + extra), "join", reference_net, join))
         if not choices:
             return None
-        choices.sort(key=lambda choice: (choice[0], choice[1], choice[2]))
-        return choices[0], known
+        choices.sort(key=lambda choice: (choice[1] // DEPTH_STEP, choice[0], choice[2], choice[3]))
+        best = choices[0]
+        return (best[0], best[2], best[3], best[4], best[1]), known
 
     # Edits on the base netlist
     def add_cell(self, cell, connections, reason):
@@ -439,7 +529,7 @@ class Patch:
     def build(self, reference_net, known, reason, output=None):
         """Copy of a reference net's cone onto base nets; returns its net."""
         value = self.reference.value(reference_net)
-        if value in known and output is None:
+        if output is None and self.usable(reference_net, known):
             return known[value]
         name, pin = self.patched.drivers[reference_net]
         cell, connections = self.patched.instances[name]
@@ -460,13 +550,15 @@ class Patch:
                     result = wiring[output_pin]
         self.add_cell(cell, wiring, f"{reason}, as resynthesized {name}")
         self.evaluator.values[result] = value
-        known.setdefault(value, result)
+        self.base_depths[result] = 1 + max((self.base_depth(n) for p, n in wiring.items() if p not in outputs), default=0)
+        if value not in known or not self.usable(reference_net, known):
+            known[value] = result
         return result
 
     def drive(self, net, choice, known, reason):
         """The point's loads get the new function; the old driver keeps its
         output on a net of its own, which is dropped if nothing reads it."""
-        cost, kind, source, join = choice
+        cost, kind, source, join, _ = choice
         old_driver, old_pin = self.base.drivers[net]
         loads = list(self.base.loads[net])
         if kind == "net":
@@ -524,6 +616,7 @@ def main():
     parser.add_argument("--lib", action="append", required=True)
     parser.add_argument("--patterns", type=int, default=1 << 16)
     parser.add_argument("--scope", required=True, help="instance prefix of the changed unit")
+    parser.add_argument("--def", dest="defin", help="placed base, so that of equal nets the nearest is taken")
     parser.add_argument("--prefix", required=True)
     parser.add_argument("--output", required=True)
     parser.add_argument("--report", required=True)
@@ -541,6 +634,8 @@ def main():
         fail(f"no output ports in {args.base}")
     loaded = {net for net, loads in base.loads.items() if loads}
     patch = Patch(base, patched, args.patterns, args.prefix, outputs, args.scope)
+    if args.defin:
+        patch.positions = read_positions(args.defin)
     for pin in list(patch.target_values):
         if any(re.fullmatch(pattern, pin) for pattern in args.ignore):
             del patch.target_values[pin]
@@ -593,14 +688,15 @@ def main():
             if found is None:
                 continue
             choice, known = found
-            score = (count, -choice[0])
-            if best is None or score > (best[0], -best[2][0]):
-                best = (count, net, choice, known, fixed)
+            score = (count, -(choice[4] // DEPTH_STEP), -choice[0])
+            if best is None or score > best[5]:
+                best = (count, net, choice, known, fixed, score)
         if best is None:
             fail("no implementation found for the best points")
-        count, net, choice, known, fixed = best
+        count, net, choice, known, fixed, _ = best
         reason = f"point {points}: {net} fixes {count} register inputs"
-        print(f"point\t{points}\t{net}\t{choice[1]}\t{choice[2]}\t{choice[3] or ''}\tcost {choice[0]}\tfixes {count}", file=log)
+        print(f"point\t{points}\t{net}\t{choice[1]}\t{choice[2]}\t{choice[3] or ''}\tcost {choice[0]}\t"
+              f"depth {choice[4]}\tfixes {count}", file=log)
         patch.drive(net, choice, known, reason)
         patch.refresh()
         before = len(targets)

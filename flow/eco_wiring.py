@@ -355,6 +355,19 @@ def avoid(args):
     routed = {row[0] for row in plan_rows}
     shapes, members, moves = read_pins(args.pins)
     touched = {move[0] for move in moves} | {move[2] for move in moves}
+    if args.route_log:
+        # Kept pins that the router found no access to, with held wiring
+        # round them, are passed by in the next plan
+        blocked = set(re.findall(r"No access point for (\S+)/(\w+) ", open(args.route_log).read()))
+        passed = {(net, target) for net, _, target, _ in plan_rows
+                  if tuple(target.replace("\\", "").rsplit("/", 1)) in {(i.replace("\\", ""), p) for i, p in blocked}}
+        if not passed:
+            fail(f"no kept pin to pass by in {args.route_log}")
+        with open(args.output, "a") as out:
+            for net, target in sorted(passed):
+                out.write(f"pass\t{net}\t{target}\n")
+        print(f"eco wiring: {len(passed)} landing pins without access passed by")
+        return
     report = open(args.drc).read().split("violation type:")[1:]
     boxes = []
     passed = set()
@@ -421,7 +434,8 @@ def main():
     step.add_argument("--report", required=True)
     step.set_defaults(run=splice)
     step = steps.add_parser("avoid")
-    step.add_argument("--drc", required=True)
+    step.add_argument("--drc")
+    step.add_argument("--route-log")
     step.add_argument("--plan", required=True)
     step.add_argument("--pins", required=True)
     step.add_argument("--output", required=True)

@@ -84,17 +84,20 @@ $(ECO_ESCALATION_DIR)/synth.done: $(ECO_ESCALATION_DIR)/synth.key
 eco-escalation-patch: $(ECO_ESCALATION_DIR)/patch.done
 
 ECO_ESCALATION_BASE_NET = $(BUILD_DIR)/fpin_top_deep/final/fpin_top.v
+ECO_ESCALATION_BASE_DEF = $(BUILD_DIR)/fpin_top_deep/final/fpin_top.def
 ECO_ESCALATION_EDITS    = $(ECO_ESCALATION_DIR)/patch/edits.tsv
 ECO_ESCALATION_PATTERNS = 65536
 
 $(ECO_ESCALATION_DIR)/patch.key: $(ECO_ESCALATION_DIR)/synth.done FORCE
-	$(call write_key,$(ECO_ESCALATION_DIR)/synth.key $(ECO_ESCALATION_BASE_NET) $(PROJECT_ROOT)/flow/eco_patch.py,\
+	$(call write_key,$(ECO_ESCALATION_DIR)/synth.key $(ECO_ESCALATION_BASE_NET) $(ECO_ESCALATION_BASE_DEF) \
+		$(PROJECT_ROOT)/flow/eco_patch.py,\
 		$(ECO_ESCALATION_PATTERNS))
 
 $(ECO_ESCALATION_DIR)/patch.done: $(ECO_ESCALATION_DIR)/patch.key
 	rm -rf $(ECO_ESCALATION_DIR)/patch
 	mkdir -p $(ECO_ESCALATION_DIR)/patch
 	$(PYTHON) $(PROJECT_ROOT)/flow/eco_patch.py --base $(ECO_ESCALATION_BASE_NET) --patched $(ECO_ESCALATION_NET) \
+		--def $(ECO_ESCALATION_BASE_DEF) \
 		$(addprefix --lib ,$(SS_LIBS)) --scope u_lookup. --prefix eco2_ --patterns $(ECO_ESCALATION_PATTERNS) \
 		--ignore 'port scan_out\[.*\]' --output $(ECO_ESCALATION_EDITS) --report $(ECO_ESCALATION_DIR)/patch/patch.log
 	touch $@
@@ -117,9 +120,13 @@ ECO_ESCALATION_RESULTS = $(ECO_ESCALATION_ROUTE)/results/asap7/fpin_top/base
 ECO_ESCALATION_FINAL   = $(ECO_ESCALATION_DIR)/final
 ECO_ESCALATION_WORK    = $(ECO_ESCALATION_DIR)/work
 
+# Setup margin of the patch's repair on placement parasitics, in ps, at the
+# 1 GHz grade that the layout is built for
+ECO_ESCALATION_SETUP_MARGIN = 30
+
 # Route passes: each later one keeps away from the places where the spliced
 # wiring of the one before broke a rule against held wiring
-ECO_ESCALATION_PASSES = 1 2 3 4
+ECO_ESCALATION_PASSES = 1 2 3 4 5 6
 
 # New branches and nets on M2 to M4, with vias down to the cells' M1 pins
 ECO_ESCALATION_BOTTOM = M2
@@ -136,13 +143,16 @@ eco-escalation-layout: $(ECO_ESCALATION_DIR)/layout.done
 
 $(ECO_ESCALATION_DIR)/layout.key: $(ECO_ESCALATION_DIR)/patch.done $(TOP_ROUTE_DIR)/final.done FORCE
 	$(call write_key,$(TOP_ROUTE_DIR)/final.key $(ECO_ESCALATION_DIR)/patch.key $(eco_escalation_scripts),\
-		$(FLOW_THREADS) $(ECO_ESCALATION_BOTTOM) $(ECO_ESCALATION_TOP) $(ECO_ESCALATION_PASSES) $(FILL_CELLS_ALL))
+		$(FLOW_THREADS) $(ECO_ESCALATION_BOTTOM) $(ECO_ESCALATION_TOP) $(ECO_ESCALATION_PASSES) $(FILL_CELLS_ALL) \
+		$(ECO_ESCALATION_SETUP_MARGIN))
 
 $(ECO_ESCALATION_DIR)/layout.done: $(ECO_ESCALATION_DIR)/layout.key
 	$(MAKE) --no-print-directory check-eco-base
 	rm -rf $(ECO_ESCALATION_ROUTE) $(ECO_ESCALATION_WORK) $(ECO_ESCALATION_FINAL)
 	mkdir -p $(ECO_ESCALATION_RESULTS) $(ECO_ESCALATION_WORK) $(ECO_ESCALATION_FINAL)
 	ECO_BASE_ODB=$(TOP_ROUTE_RESULTS)/6_final.odb ECO_EDITS=$(ECO_ESCALATION_EDITS) FILL_CELLS='$(FILL_CELLS_ALL)' \
+		ECO_LIBS='$(SS_LIBS) $(TOP_MACRO_LIBS) $(PART_FINAL)/fpin_part_slow.lib' ECO_SDC=$(TOP_ROUTE_RESULTS)/5_route.sdc \
+		ECO_RC_TCL=$(FLOW_HOME)/platforms/asap7/setRC.tcl ECO_SETUP_MARGIN=$(ECO_ESCALATION_SETUP_MARGIN) \
 		ECO_PINS=$(ECO_ESCALATION_WORK)/pins.tsv ECO_PLACED=$(ECO_ESCALATION_WORK)/placed.tsv \
 		ECO_EDITED_DEF=$(ECO_ESCALATION_WORK)/edited.def \
 		$(call layout_script,$(PROJECT_ROOT)/flow/eco_edit.tcl,$(ECO_ESCALATION_WORK)/edit.log) \
@@ -162,7 +172,10 @@ $(ECO_ESCALATION_DIR)/layout.done: $(ECO_ESCALATION_DIR)/layout.key
 			ECO_BOTTOM_LAYER=$(ECO_ESCALATION_BOTTOM) ECO_TOP_LAYER=$(ECO_ESCALATION_TOP) ECO_AVOID=$(ECO_ESCALATION_WORK)/avoid.tsv \
 			ECO_ROUTE_DRC=$(ECO_ESCALATION_WORK)/scratch_drc.rpt ECO_SCRATCH_DEF=$(ECO_ESCALATION_WORK)/scratch.def \
 			$(call layout_script,$(PROJECT_ROOT)/flow/eco_route.tcl,$(ECO_ESCALATION_WORK)/route_$$pass.log) \
-			|| { tail -n 20 $(ECO_ESCALATION_WORK)/route_$$pass.log; exit 1; }; \
+			|| { tail -n 5 $(ECO_ESCALATION_WORK)/route_$$pass.log; grep -q 'DRT-0073' $(ECO_ESCALATION_WORK)/route_$$pass.log || exit 1; \
+			$(PYTHON) $(PROJECT_ROOT)/flow/eco_wiring.py avoid --route-log $(ECO_ESCALATION_WORK)/route_$$pass.log \
+				--plan $(ECO_ESCALATION_WORK)/plan.tsv --pins $(ECO_ESCALATION_WORK)/pins.tsv \
+				--output $(ECO_ESCALATION_WORK)/avoid.tsv || exit 1; continue; }; \
 		$(PYTHON) $(PROJECT_ROOT)/flow/eco_wiring.py splice --def $(ECO_ESCALATION_WORK)/trimmed.def \
 			--scratch $(ECO_ESCALATION_WORK)/scratch.def --plan $(ECO_ESCALATION_WORK)/plan.tsv \
 			--output $(ECO_ESCALATION_WORK)/eco.def --report $(ECO_ESCALATION_WORK)/splice.tsv || exit 1; \
