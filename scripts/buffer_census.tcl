@@ -67,7 +67,8 @@ proc is_buffer {master} {
 }
 
 # Prefixes in the order that they are tried. Spare cells are counted apart
-# from the layout's kinds.
+# from the layout's kinds. Cells that an ECO's edit list adds carry the
+# ECO's number (eco2_) and count as its kind.
 set kind_prefixes {
     spare_          spare
     hold            hold
@@ -90,8 +91,9 @@ set kind_prefixes {
     scan_out_buffer other
     scan_out_logic  other
     remap           other
+    eco[0-9]_       eco
 }
-set kinds {hold setup port design clock other}
+set kinds {hold setup port design clock other eco}
 
 # Spare cells enter at placement and stay to the end. Their outputs are open
 # by design, until a change takes one into use.
