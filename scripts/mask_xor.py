@@ -91,7 +91,9 @@ def main():
     parser = argparse.ArgumentParser(description="Layer-by-layer XOR of a base and an ECO layout")
     parser.add_argument("--base", required=True)
     parser.add_argument("--eco", required=True)
-    parser.add_argument("--allow", nargs="+", required=True, help="kit layer names the ECO may change")
+    rule = parser.add_mutually_exclusive_group(required=True)
+    rule.add_argument("--allow", nargs="+", help="kit layer names the ECO may change")
+    rule.add_argument("--hold", nargs="+", help="kit layer names the ECO must leave, any other may change")
     parser.add_argument("--layers", action="append", default=[], metavar="FILE", help="kit .lyp or .lyt file that names the layers")
     parser.add_argument("--tile", type=float, default=40.0, help="tile size in um")
     parser.add_argument("--threads", type=int, default=4)
@@ -102,14 +104,19 @@ def main():
         names = LayerNames(arguments.layers)
     except (OSError, ValueError, ParseError) as error:
         fail(f"cannot read the layer names: {error}")
-    allowed = set()
-    for name in (word for entry in arguments.allow for word in entry.split(",") if word):
+    # The rule names either the layers that may change or those held
+    named = set()
+    kind = "allowed" if arguments.allow else "held"
+    for name in (word for entry in arguments.allow or arguments.hold for word in entry.split(",") if word):
         try:
-            allowed.add(names.key(name))
+            named.add(names.key(name))
         except KeyError:
-            fail(f"allowed layer {name} is not a layer of the kit")
-    if not allowed:
-        fail("no allowed layer given")
+            fail(f"{kind} layer {name} is not a layer of the kit")
+    if not named:
+        fail(f"no {kind} layer given")
+
+    def may_change(key):
+        return key in named if arguments.allow else key not in named
 
     base = read_layout(arguments.base)
     eco = read_layout(arguments.eco)
@@ -122,7 +129,7 @@ def main():
 
     print(f"mask xor base {arguments.base} top {base.top_cell().name}")
     print(f"mask xor eco  {arguments.eco} top {eco.top_cell().name}")
-    print(f"allowed layers {', '.join(sorted(names.name(key) for key in allowed))}")
+    print(f"{kind} layers {', '.join(sorted(names.name(key) for key in named))}")
 
     faults = []
     for key in sorted(set(base_layers) ^ set(eco_layers)):
@@ -137,7 +144,7 @@ def main():
     eco_digests = layout_digest(eco, label_layers)
 
     changed = []
-    print(f"{'layer':<12} {'gds':<8} {'polygons':>9} {'area um^2':>12} {'labels':>7}  bounding box um")
+    print(f"{'layer':<12} {'gds':<8} {'polygons':>9} {'area um^2':>12} {'box um^2':>10} {'labels':>7}  bounding box um")
     for key in common:
         region = differences[key]
         label_changes = 0
@@ -148,13 +155,15 @@ def main():
         if region.is_empty() and not label_changes:
             continue
         box = str(region.bbox().to_dtype(dbu)) if not region.is_empty() else "-"
-        verdict = "allowed" if key in allowed else "FAIL"
+        box_area = region.bbox().area() * dbu * dbu if not region.is_empty() else 0.0
+        verdict = "allowed" if may_change(key) else "FAIL"
         gds = f"{key[0]}/{key[1]}"
         print(f"{names.name(key):<12} {gds:<8} {region.count():>9} {region.area() * dbu * dbu:>12.6g} "
-              f"{label_changes:>7}  {box:<40} {verdict}")
+              f"{box_area:>10.6g} {label_changes:>7}  {box:<40} {verdict}")
         changed.append(key)
-        if key not in allowed:
-            faults.append(f"FAIL {names.name(key)} {key[0]}/{key[1]}: changed, not in the allowed layers")
+        if not may_change(key):
+            reason = "not in the allowed layers" if arguments.allow else "a held layer"
+            faults.append(f"FAIL {names.name(key)} {key[0]}/{key[1]}: changed, {reason}")
 
     print(f"{len(common)} common layers, read in {read_seconds:.1f} s, all in {time.time() - start:.1f} s")
     for fault in faults:
@@ -163,7 +172,8 @@ def main():
         print(f"mask xor FAIL on {', '.join(fault.split()[1] for fault in faults)}")
         sys.exit(1)
     if changed:
-        print(f"mask xor PASS: differences on allowed layers only, {', '.join(names.name(key) for key in changed)}")
+        where = "allowed layers only" if arguments.allow else "layers not held"
+        print(f"mask xor PASS: differences on {where}, {', '.join(names.name(key) for key in changed)}")
     else:
         print(f"mask xor PASS: no difference on any of {len(common)} layers")
 
