@@ -397,3 +397,5 @@ picture-eco-escalation:
 		> $(ECO_PICTURE_PNG:.png=.log) 2>&1 || { tail -n 20 $(ECO_PICTURE_PNG:.png=.log); exit 1; }
 	@grep '^picture' $(ECO_PICTURE_PNG:.png=.log)
 	@ls -l $(ECO_PICTURE_PNG) $(ECO_PICTURE_PNG:.png=_close.png)
+
+test-checks: test-check-eco-rerouted test-check-eco-escalation-lef test-check-eco-escalation-masks
