@@ -161,16 +161,22 @@ eco_escalation_handoff_settings = OUTLINE=deep HANDOFF_DIR=$(ECO_ESCALATION_HAND
 	SIGNOFF_TOP_OUT=$(ECO_ESCALATION_SIGNOFF) SIGNOFF_TOP_1G_OUT=$(ECO_ESCALATION_SIGNOFF_1G) \
 	'CHECK_DIR=$(ECO_ESCALATION_CHECKS)$$(CHECK_SUFFIX)' VIEW_CHECK_DIR=$(ECO_ESCALATION_CHECKS)/views
 
-eco_escalation_base_stamps = $(addprefix -o ,$(BUILD_DIR)/fpin_top_deep/route/final.done \
-	$(BUILD_DIR)/fpin_part_deep/route/final.done $(BUILD_DIR)/fpin_part_deep/route/views.done)
+# The deep outline's stamps, and those of the folders that TOP_DIR and
+# PART_DIR name when they are set by hand
+eco_escalation_base_stamps = $(addprefix -o ,$(sort $(addsuffix /route/final.done,$(BUILD_DIR)/fpin_top_deep $(TOP_DIR) \
+	$(BUILD_DIR)/fpin_part_deep $(PART_DIR)) $(addsuffix /route/views.done,$(BUILD_DIR)/fpin_part_deep $(PART_DIR))))
 
 $(ECO_ESCALATION_DIR)/handoff.done: $(eco_escalation_handoff_layout)
 	rm -rf $(ECO_ESCALATION_HANDOFF)
 	touch $@
 
+# handoff-signoff is spelled out, since its 1 GHz comparison runs in a
+# sub-make of its own, which the -o options do not reach
 handoff-eco-escalation: $(ECO_ESCALATION_DIR)/handoff.done
 	@status=0; \
-	$(MAKE) --no-print-directory handoff handoff-signoff $(eco_escalation_handoff_settings) \
+	$(MAKE) --no-print-directory handoff $(ECO_ESCALATION_HANDOFF)/MANIFEST.txt check-handoff-sdc \
+		$(eco_escalation_handoff_settings) $(eco_escalation_base_stamps) || status=1; \
+	$(MAKE) --no-print-directory check-handoff-sdc CHECK_GRADE=1g $(eco_escalation_handoff_settings) \
 		$(eco_escalation_base_stamps) || status=1; \
 	$(MAKE) --no-print-directory check-views $(eco_escalation_handoff_settings) || status=1; \
 	$(MAKE) --no-print-directory check-eco-escalation-lef || status=1; \
