@@ -14,6 +14,7 @@
 # sub-make takes the base's stamps as old (-o).
 
 .PHONY: checks-eco-escalation checks-eco-escalation-1g eco-escalation-census eco-escalation-spares
+.PHONY: eco-escalation-decap test-check-eco-escalation-decap
 .PHONY: handoff-eco-escalation check-eco-escalation-lef test-check-eco-escalation-lef
 .PHONY: check-eco-rerouted test-check-eco-rerouted report-eco-escalation-masks test-check-eco-escalation-masks
 .PHONY: report-eco-escalation-slacks picture-eco-escalation
@@ -85,7 +86,7 @@ $(ECO_ESCALATION_VIEW)/view.done: $(ECO_ESCALATION_ODB) $(ECO_ESCALATION_RESULTS
 # and the hold drift report are left to the base, as the ECO keeps the
 # partition and has no repair stage.
 ECO_ESCALATION_CHECK_LIST = check-flat check-clock-slew check-skew check-ir-sum check-vt check-channels check-scan-top \
-	check-clock-gating check-reset-rtl check-reset-netlist eco-escalation-census report-decap eco-escalation-spares
+	check-clock-gating check-reset-rtl check-reset-netlist eco-escalation-census eco-escalation-decap eco-escalation-spares
 
 # The patched copy's RTL, and its benches and memory models in place of the
 # project's, so that a bench patch of the ECO is read as well
@@ -132,6 +133,52 @@ eco-escalation-census:
 	@$(call census_run,fpin_top,$(ECO_ESCALATION_CENSUS_STAGES),$(CENSUS_DIR)/fpin_top.tsv,$(CENSUS_DIR)/fpin_top.log) \
 		|| { tail -n 20 $(CENSUS_DIR)/fpin_top.log; exit 1; }
 	@sed -n '/^buffer census/,$$p' $(CENSUS_DIR)/fpin_top.log
+
+# The decap report of both levels on the view, then the free sites beside
+# each of the top's spare clusters against the base's own layout, since a
+# new cell may take no site beside a cluster even where four stay free
+# $(call eco_escalation_clusters,base report,ECO report)
+eco_escalation_clusters = awk 'FNR == 1 { file++ } $$1 == "spare" && $$2 == "cluster" { \
+		if (file == 1) { base[$$3] = $$6 + 0; next } \
+		seen[$$3] = 1; \
+		if (!($$3 in base)) { print "FAIL spare cluster " $$3 ": not in the base"; bad++ } \
+		else if ($$6 + 0 < base[$$3]) { print "FAIL spare cluster " $$3 ": " $$6 " free sites beside it, " base[$$3] " in the base"; bad++ } \
+		else kept++ } \
+	END { for (cluster in base) if (!(cluster in seen)) { print "FAIL spare cluster " cluster ": not in the ECO"; bad++ } \
+		if (!length(base)) { print "FAIL no spare cluster in " ARGV[1]; bad++ } \
+		print "spare clusters: " kept + 0 " keep the free sites beside them, " bad + 0 " problems"; exit bad > 0 }' $(1) $(2)
+
+eco-escalation-decap: report-decap
+	$(call check_inputs,$(ECO_ESCALATION_BASE_RESULTS)/6_final.odb)
+	@$(call decap_run,fpin_top,DECAP_ODB=$(ECO_ESCALATION_BASE_RESULTS)/6_final.odb,$(DECAP_DIR)/fpin_top_base.log) \
+		|| { tail -n 20 $(DECAP_DIR)/fpin_top_base.log; exit 1; }
+	@$(call eco_escalation_clusters,$(DECAP_DIR)/fpin_top_base.log,$(DECAP_DIR)/fpin_top.log)
+
+# The base's own report against copies with one cluster's free sites one
+# fewer and with one cluster gone, which must fail on that cluster, and
+# against itself, which must pass
+ECO_ESCALATION_DECAP_TEST = $(ECO_ESCALATION_CHECKS)/decap_test
+
+test-check-eco-escalation-decap:
+	$(call eco_inputs,$(ECO_ESCALATION_BASE_RESULTS)/6_final.odb)
+	@rm -rf $(ECO_ESCALATION_DECAP_TEST)
+	@mkdir -p $(ECO_ESCALATION_DECAP_TEST)
+	$(call decap_run,fpin_top,DECAP_ODB=$(ECO_ESCALATION_BASE_RESULTS)/6_final.odb,$(ECO_ESCALATION_DECAP_TEST)/base.log) \
+		|| { tail -n 20 $(ECO_ESCALATION_DECAP_TEST)/base.log; exit 1; }
+	awk '!done && $$1 == "spare" && $$2 == "cluster" { sub(/ [0-9]+ free/, " " $$6 - 1 " free"); done = 1 } {print}' \
+		$(ECO_ESCALATION_DECAP_TEST)/base.log > $(ECO_ESCALATION_DECAP_TEST)/taken.log
+	awk '!done && $$1 == "spare" && $$2 == "cluster" { done = 1; next } {print}' $(ECO_ESCALATION_DECAP_TEST)/base.log \
+		> $(ECO_ESCALATION_DECAP_TEST)/gone.log
+	$(call eco_escalation_clusters,$(ECO_ESCALATION_DECAP_TEST)/base.log,$(ECO_ESCALATION_DECAP_TEST)/base.log) \
+		> $(ECO_ESCALATION_DECAP_TEST)/same.txt || { cat $(ECO_ESCALATION_DECAP_TEST)/same.txt; exit 1; }
+	! $(call eco_escalation_clusters,$(ECO_ESCALATION_DECAP_TEST)/base.log,$(ECO_ESCALATION_DECAP_TEST)/taken.log) \
+		> $(ECO_ESCALATION_DECAP_TEST)/taken.txt
+	@$(call eco_fails,$(ECO_ESCALATION_DECAP_TEST)/taken.txt,^FAIL spare cluster c00: [0-9]* free sites beside it. [0-9]* in the base$$)
+	! $(call eco_escalation_clusters,$(ECO_ESCALATION_DECAP_TEST)/base.log,$(ECO_ESCALATION_DECAP_TEST)/gone.log) \
+		> $(ECO_ESCALATION_DECAP_TEST)/gone.txt
+	@$(call eco_fails,$(ECO_ESCALATION_DECAP_TEST)/gone.txt,^FAIL spare cluster c00: not in the ECO$$)
+	@cat $(addprefix $(ECO_ESCALATION_DECAP_TEST)/,same.txt taken.txt gone.txt)
+	@echo "spare cluster comparison failed on its bad inputs and passed the base, as it should"
 
 # The top's spares against the base's list. A spare that a connect line of
 # the edit list names counts as used; the edit list's other lines name no
@@ -404,4 +451,5 @@ picture-eco-escalation:
 	@grep '^picture' $(ECO_PICTURE_PNG:.png=.log)
 	@ls -l $(ECO_PICTURE_PNG) $(ECO_PICTURE_PNG:.png=_close.png)
 
-test-checks: test-check-eco-rerouted test-check-eco-escalation-lef test-check-eco-escalation-masks
+test-checks: test-check-eco-rerouted test-check-eco-escalation-lef test-check-eco-escalation-masks \
+	test-check-eco-escalation-decap
