@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# checks.mk  Own checks, hand-off and picture of the ECO 2 top
+# checks.mk  Own checks, hand-off and picture of ECO 2
 # ---------------------------------------------------------------------------
 # Included by the Makefile after eco/escalation/eco.mk. The targets read what
 # eco-escalation-layout and the sign-off runs of fpin_top_deep_eco2 and
