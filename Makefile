@@ -14,6 +14,7 @@ include $(PROJECT_ROOT)/flow/view_check.mk
 -include $(PROJECT_ROOT)/tools/checks.mk
 include $(PROJECT_ROOT)/flow/eco_checks.mk
 include $(PROJECT_ROOT)/eco/escalation/eco.mk
+include $(PROJECT_ROOT)/eco/escalation/bench.mk
 
 .DEFAULT_GOAL := all
 .PHONY: all layouts ci ci-function ci-flow ci-early ci-early-outline signoff signoff-outline signoff-deep handoff handoff-signoff
