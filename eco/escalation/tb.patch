@@ -18,7 +18,7 @@
      if (suppress_after - suppress_before != total_suppressed)
 --- a/tb/fpin_test_pacing.svh
 +++ b/tb/fpin_test_pacing.svh
-@@ -43,6 +43,215 @@
+@@ -43,6 +43,253 @@
        seen = fpin_macro_log_pkg::core_cycle;
    endtask
  
@@ -33,6 +33,7 @@
 +  localparam int unsigned ESCALATION_PERIOD = 400;
 +  localparam int unsigned ESCALATION_WARN   = 1000;
 +  localparam int unsigned ESCALATION_ALARM  = 3000;
++  localparam int unsigned ESCALATION_BIN    = 20;
 +
 +  int unsigned escalation_devices [$];
 +  bit          escalation_expected [1024];
@@ -139,6 +140,34 @@
 +    escalation_check(2'd1, level, what, time_before, time_after);
 +  endtask
 +
++  // One period end on the escalation port with a frame latency over the
++  // peer bin and no congestion level, which gives peer congestion alone
++  task escalation_peer(string what);
++    int unsigned partition;
++    logic [23:0] time_before;
++    logic [23:0] time_after;
++    partition = ESCALATION_PORT / 16;
++    post_event(ESCALATION_PORT, 2'd0, fpin_binning::value_for_bin(ESCALATION_BIN + random.below(64 - ESCALATION_BIN), random));
++    settle_samples();
++    read_time(time_before);
++    escalation_mark(2'd2);
++    model_period_end(partition);
++    foreach (escalation_devices[i]) begin
++      int unsigned device;
++      device = escalation_devices[i];
++      if (raised_level[device].size() != 0)
++        fail($sformatf("escalation, %s: the model raised congestion for device %0d", what, device));
++      if (devices.registered(device, 2'd2))
++        escalation_expected[device] = devices.pace(device, time_before, pace_interval, 2'd2, 2'd0);
++    end
++    reg_write(part_address(partition, PART_PERIOD), ESCALATION_PERIOD);
++    core_cycles(ESCALATION_PERIOD + ESCALATION_PERIOD / 4);
++    reg_write(part_address(partition, PART_PERIOD), 0);
++    wait_descriptors_idle(48);
++    read_time(time_after);
++    escalation_check(2'd2, 0, what, time_before, time_after);
++  endtask
++
 +  // One link error of one type on the escalation port
 +  task escalation_link(int unsigned type_index, string what);
 +    logic [23:0] time_before;
@@ -155,28 +184,29 @@
 +    escalation_check(2'd0, type_index, what, time_before, time_after);
 +  endtask
 +
-+  // Five devices of one port, a five-second interval, so that every
++  // Six devices of one port, a five-second interval, so that every
 +  // descriptor after the first is within it:
-+  //   A congestion; B link integrity, congestion and peer congestion;
++  //   A congestion; B link integrity and congestion;
 +  //   C link integrity and congestion, written with severity 3 and a time;
 +  //   D congestion, written with severity 2, count 62 and a time;
 +  //   E link integrity and congestion, written with severity 2 and no time,
-+  //   as the sweep leaves an aged entry.
++  //   as the sweep leaves an aged entry;
++  //   F all three classes, written with severity 1 and no time.
 +  task escalation_cases();
 +    int unsigned partition;
 +    int unsigned logins [$];
-+    logic [2:0]  classes [5];
-+    logic [31:0] written [5];
++    logic [2:0]  classes [6];
++    logic [31:0] written [6];
 +    logic [23:0] now;
 +    logic [23:0] later;
 +
 +    partition = ESCALATION_PORT / 16;
-+    classes   = '{3'b010, 3'b111, 3'b011, 3'b010, 3'b011};
++    classes   = '{3'b010, 3'b011, 3'b011, 3'b010, 3'b011, 3'b111};
 +    for (int login = 0; login < 16; login++)
 +      logins.push_back(login);
 +    logins.shuffle();
 +    escalation_devices.delete();
-+    for (int i = 0; i < 5; i++) begin
++    for (int i = 0; i < 6; i++) begin
 +      int unsigned device;
 +      device = 16 * ESCALATION_PORT + logins[i];
 +      write_record(device, make_record(device, classes[i]));
@@ -186,18 +216,25 @@
 +    congestion.cz_alarm[partition] = 24'(ESCALATION_ALARM);
 +    reg_write(part_address(partition, PART_CZ_WARN), ESCALATION_WARN);
 +    reg_write(part_address(partition, PART_CZ_ALARM), ESCALATION_ALARM);
++    congestion.peer_bin[partition]    = 6'(ESCALATION_BIN);
++    congestion.peer_thresh[partition] = 1;
++    reg_write(part_address(partition, PART_PEER_BIN), ESCALATION_BIN);
++    reg_write(part_address(partition, PART_PEER_THRESH), 1);
 +    set_le_thresh(partition, 0, 1);
 +    set_le_thresh(partition, 2, 1);
 +    set_pace_interval(FIVE_SECONDS);
 +    read_time(now);
-+    written = '{32'd0, 32'd0, {2'd3, 6'd5, now}, {2'd2, 6'd62, now}, {2'd2, 6'd0, 24'd0}};
-+    for (int i = 2; i < 5; i++) begin
++    written = '{32'd0, 32'd0, {2'd3, 6'd5, now}, {2'd2, 6'd62, now}, {2'd2, 6'd0, 24'd0}, {2'd1, 6'd0, 24'd0}};
++    for (int i = 2; i < 6; i++) begin
 +      reg_write(pace_address(escalation_devices[i]), written[i]);
 +      devices.set_pace_entry(escalation_devices[i], written[i]);
 +    end
 +    set_ntf_enable(1);
 +
-+    // Link integrity first: B and E sent, E keeping severity 2; C suppressed
++    // Peer congestion first: F sent, keeping severity 1
++    escalation_peer("peer congestion first");
++
++    // Link integrity: B and E sent, E keeping severity 2; C and F suppressed
 +    escalation_link(0, "link integrity first");
 +
 +    // TIME moves on, so that the escalation's time differs from B's first
@@ -208,15 +245,16 @@
 +    end while (later == now);
 +
 +    // Warning: A sent, B sent although within the interval of its link
-+    // integrity descriptor; C (3), D and E (2) suppressed
++    // integrity descriptor; C (3), D and E (2), F (1) suppressed
 +    escalation_congestion(2'd1, "warning within the interval");
 +
 +    // Link integrity after B's escalation: suppressed, since the escalation
-+    // restarted the interval. Type 2, whose low bits read as an error.
++    // restarted the interval. Type 2, whose type code would read as an
++    // error if it were taken for a congestion level.
 +    escalation_link(2, "link integrity after an escalation");
 +
-+    // Alarm: A and B sent as escalations to error, C (3) and D suppressed,
-+    // D's count at 63 with its severity kept
++    // Alarm: A, B and F sent as escalations to error, C (3), D and E
++    // suppressed, D's count at 63 with its severity kept
 +    escalation_congestion(2'd2, "alarm after a warning within the interval");
 +
 +    // Warning after the error: suppressed and counted everywhere
@@ -234,7 +272,7 @@
    task test_pacing();
      int unsigned     port;
      int unsigned     registered [$];
-@@ -59,11 +268,12 @@
+@@ -59,11 +306,12 @@
  
      bring_up();
      program_fields();
@@ -249,7 +287,7 @@
  
      // Records written, a five-second interval, processing enabled: the first link failure goes out at once
      arm_link_integrity(port, 3);
-@@ -84,11 +294,11 @@
+@@ -84,11 +332,11 @@
          fail($sformatf("device %0d pacing entry %08h after a descriptor sent between times %0d and %0d",
                         registered[i], entry, time_before, time_after));
      end
@@ -263,7 +301,7 @@
      foreach (registered[i]) begin
        if (scoreboard.received[registered[i]][0][0] != 1)
          fail($sformatf("device %0d: link failure inside the pacing interval was sent", registered[i]));
-@@ -110,13 +320,13 @@
+@@ -110,13 +358,13 @@
      reg_expect(pace_address(others[1]), {8'd77, time_after}, "entry of an unregistered device");
      check_suppress_count(suppressed, "after a second suppression per device");
  
@@ -280,7 +318,7 @@
      check_suppress_count(suppressed, "after the saturating suppressions");
  
      // Age across the wrap of the time base
-@@ -163,14 +373,18 @@
+@@ -163,14 +411,18 @@
      for (int w = 0; w < 4; w++)
        reg_expect(record_address(700, w), 0, $sformatf("device 700 record word %0d after the core reset", w));
      reg_expect(pace_address(700), 0, "device 700 pacing entry after the core reset");
@@ -302,7 +340,7 @@
      aged_entry[4] = {8'd1,   time_minus(time_before, 24'h80_0000 + 40)};
      for (int m = 0; m < 4; m++) begin
        reg_write(pace_address(4 * aged_row + m), aged_entry[m]);
-@@ -188,7 +402,10 @@
+@@ -188,7 +440,10 @@
      if (scoreboard.received[700][0][0] != 1)
        fail("device 700: a notification after the core reset gave no descriptor");
  
@@ -314,7 +352,7 @@
      begin
        int unsigned     congested;
        int unsigned     partition;
-@@ -227,15 +444,15 @@
+@@ -227,15 +482,15 @@
        expected_clear = 0;
        for (int k = 1; k <= 9; k++) begin
          logic [1:0] level;
@@ -333,7 +371,7 @@
            expected_alarm++;
          wait_descriptors_idle(32, 300);
          foreach (cleared[i]) begin
-@@ -246,7 +463,7 @@
+@@ -246,7 +501,7 @@
              fail($sformatf("period %0d: device %0d got %0d alarm descriptors, expected %0d", k, cleared[i],
                             scoreboard.received[cleared[i]][1][2], expected_alarm));
          end
@@ -342,7 +380,7 @@
            wait_until_cycle(first_end + longint'(k - 1) * TIME_UNIT_CYCLES + TIME_UNIT_CYCLES / 2, "pacing alarm sample");
            post_event(congested, 2'd2, 22'd2000);
            @(posedge clk_core);
-@@ -257,11 +474,14 @@
+@@ -257,11 +512,14 @@
            owe_raised(time_start + 24'(k + 1));
          end
        end
