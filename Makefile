@@ -19,6 +19,7 @@ include $(PROJECT_ROOT)/eco/escalation/checks.mk
 
 .DEFAULT_GOAL := all
 .PHONY: all layouts ci ci-function ci-flow ci-early ci-early-outline signoff signoff-outline signoff-deep handoff handoff-signoff
+.PHONY: signoff-eco-escalation
 
 # ---------------------------------------------------------------------------
 # Everything that the committed files build
@@ -33,7 +34,7 @@ layouts: $(LAYOUT_TARGETS) $(if $(filter row,$(OUTLINE)),equiv-part,check-floorp
 
 ifeq ($(OUTLINE),row)
 all: layouts
-	$(MAKE) --no-print-directory OUTLINE=deep layouts
+	$(MAKE) --no-print-directory OUTLINE=deep layouts eco-escalation-layout
 else
 all: layouts
 endif
@@ -43,7 +44,8 @@ endif
 # ---------------------------------------------------------------------------
 # Function of both levels once, since both grades and both outlines share
 # the RTL and the bench, with coverage and mutants on the top's bench, which
-# drives every partition copy; the row partition through placement at 1 GHz
+# drives every partition copy; the same on ECO 2's patched copy, and its
+# bench's expected failures on the release 1.6 RTL and two half fixes; the row partition through placement at 1 GHz
 # with its equivalence, floorplan and early constraint checks; the deep
 # partition's floorplan and its check; and the early checks of all eight
 # configurations, side by side. The partitions' early checks read their
@@ -51,9 +53,12 @@ endif
 # netlist.
 ci: ci-function ci-flow ci-early
 
-ci-function:
+ci-function: eco-escalation-src
 	$(SIGNOFF) run signoff/fpin_part.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD_DIR)/signoff/ci_part
 	$(SIGNOFF) run signoff/fpin_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/ci_top
+	$(SIGNOFF) run signoff/fpin_top_deep_eco2.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
+		--out $(BUILD_DIR)/signoff/ci_top_eco2
+	$(MAKE) --no-print-directory test-eco-escalation-bench
 
 ci-flow: check-part equiv-part test-check-floorplan
 	$(MAKE) --no-print-directory OUTLINE=deep check-floorplan-part
@@ -98,6 +103,22 @@ signoff: all
 	$(MAKE) --no-print-directory signoff-outline || status=1; \
 	$(MAKE) --no-print-directory OUTLINE=deep signoff-outline || status=1; \
 	$(MAKE) --no-print-directory check-eco-base || status=1; \
+	$(MAKE) --no-print-directory signoff-eco-escalation || status=1; \
+	exit $$status
+
+# ECO 2 on the deep top: its layout, the sign-off of both grades, the
+# hand-off, the own checks of both grades, the rerouted-net check, the mask
+# changes, the slack of the patched registers and the picture
+signoff-eco-escalation:
+	status=0; \
+	$(MAKE) --no-print-directory eco-escalation || status=1; \
+	$(SIGNOFF) run signoff/fpin_top_deep_eco2.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run signoff/fpin_top_deep_eco2_1g.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory OUTLINE=deep handoff-eco-escalation || status=1; \
+	for target in checks-eco-escalation checks-eco-escalation-1g check-eco-rerouted report-eco-escalation-masks \
+		report-eco-escalation-slacks picture-eco-escalation; do \
+		$(MAKE) --no-print-directory OUTLINE=deep $$target || status=1; \
+	done; \
 	exit $$status
 
 # One outline alone, on layouts already built

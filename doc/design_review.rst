@@ -26,7 +26,10 @@ and the sign-off command's source added cases 34 to 40. The plan and the
 interface specification were corrected for every case below, and for cases
 34 to 40 the 1 GHz limits as well. A reading of the release 1.6 plan (the
 deep outline) with its four limits files, the 1.5 repository and the kit's
-macro views added cases 41 to 45.
+macro views added cases 41 to 45. A reading of the release 1.7 plan (ECO 2,
+congestion escalation past pacing, in all layers on the deep top) with the
+lookup's RTL, the interface specification, the release 1.4 ECO scripts and
+the sign-off command's freeze check added cases 46 to 51.
 
 2 Findings
 ==========
@@ -484,3 +487,65 @@ run that covers it. Bench runs are named by their ``+test`` argument.
      - The eight early checks run side by side, and the deep partition is
        floorplanned, not placed, in CI.
      - The CI time on a fresh clone.
+   * - 46
+     - The ECO's cell goals were looser than the locked placed-cell goal.
+       The deep top has 14,192 placed cells against 14,500. A patch of 300
+       cells that removes 70, with 80 repair and hold buffers, meets 400
+       added and 200 removed and ends at 14,502. The send decision also
+       selects all 128 time bits of the write data, so a patch that rebuilds
+       the write data grows far past the estimate.
+     - serious
+     - A formula goal on the growth, ``cells_added - cells_removed`` at most
+       300, the locked goal's margin. The patch re-drives the existing send
+       nets (the join points of ``flow/eco_patch.py``).
+     - The ``goals`` check and ``placed_cells`` of both ECO configurations.
+       Not yet run on a closed ECO layout, see ``runs/32_eco2_escalation.rst``.
+   * - 47
+     - Untouched wiring was guarded only by a count. The router moves
+       neighbours and clock trunks whatever their wire type, and
+       ``clock_tree`` compares drivers and places, not wires. An edit list of
+       120 nets with a goal of 240 passes when the route rips up 90
+       neighbours, clock nets among them.
+     - serious
+     - Every untouched net is held as special wiring while the patch is
+       routed, the layers above M4 are frozen, and an own check lists every
+       rerouted net and fails outside the edit list, its repairs and the
+       named neighbours, and on any clock net.
+     - ``make check-eco-rerouted`` and its bad input
+       (``make test-check-eco-rerouted``), ``frozen`` with its layers.
+   * - 48
+     - A needed register would fail the freeze. ``frozen.except`` could name
+       only removed cells, so ``clock_tree`` would fail on an added sink.
+     - minor
+     - ``frozen.except`` also names any new register. The patch needs none.
+     - ``frozen`` on both ECO configurations.
+   * - 49
+     - One pacing layout served two chips. Main keeps the row chip's layout,
+       in which a count of 200 (0xC8) reads as severity 3 and count 8 under
+       the new text, and severity 3, which software can write, was
+       undefined.
+     - minor
+     - The interface specification (section 6.3) gives the layout and rule
+       of each chip, and 3 counts as error.
+     - ``+test=pacing`` of the patched bench (device C with a written
+       severity 3), and the row bench on main.
+   * - 50
+     - New cells could take the filler sites beside the spare clusters, which
+       the decap report needs and which are most of the top's free filler.
+     - minor
+     - The ECO's placement keeps the filler gap at each side of every spare
+       cell out of reach, and the decap report of the ECO compares every
+       cluster's free sites with the base's.
+     - ``make checks-eco-escalation`` (decap and spare reports) and
+       ``make test-check-eco-escalation-decap``.
+   * - 51
+     - An escalation restarts the device's interval. With an interval of
+       2.5 periods, a warning at E0, an alarm at E1 and a link failure
+       between E2.5 and E3, the old rule suppressed the alarm and sent the
+       link failure. The new one sends the alarm and suppresses the link
+       failure.
+     - minor
+     - Kept, since pacing limits the rate per device. The interface
+       specification states the consequence.
+     - ``+test=pacing`` of the patched bench, link integrity after an
+       escalation (device B).

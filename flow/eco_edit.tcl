@@ -339,9 +339,11 @@ dict for {name -} $base_nets {
 }
 estimate_parasitics -placement
 puts "ECO repair: worst setup [format %.1f [worst_slack -max]] ps before"
-repair_design
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "sizeup,buffer"
-puts "ECO repair: worst setup [format %.1f [worst_slack -max]] ps after"
+if {$::env(ECO_REPAIR)} {
+  repair_design
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "sizeup,buffer"
+  puts "ECO repair: worst setup [format %.1f [worst_slack -max]] ps after"
+}
 
 set repaired {}
 foreach inst [$block getInsts] {

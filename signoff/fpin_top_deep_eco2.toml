@@ -26,6 +26,16 @@ start  = "build/fpin_top_deep/final/fpin_top.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8", "V9"]
 reason = "an all-layer fix placed on free sites of the release 1.6 deep top; untouched wiring, the grid above M4 and the clock tree stay as drawn"
+# The 35 cells of the edit list's remove lines, which read only the pacing
+# decision that the patch replaced; no register is added
+except = [
+  "_12228_", "_12261_", "_12264_", "_12326_", "_12353_", "_12356_",
+  "_12415_", "_12444_", "_12446_", "_12506_", "_12536_", "_12538_",
+  "_12259_", "_12263_", "_12351_", "_12352_", "_12355_", "_12414_",
+  "_12442_", "_12445_", "_12533_", "_12534_", "_12535_", "_12537_",
+  "_12227_", "_12257_", "_12262_", "_12350_", "_12354_", "_12505_",
+  "_12532_", "rebuffer6326", "_12325_", "rebuffer6325", "_12258_"
+]
 
 # ---------------------------------------------------------------------------
 # Goals of the change
@@ -53,9 +63,11 @@ figure = "cell_growth"
 value  = "cells_added - cells_removed"
 max    = 300
 
+# The 187 nets that the rerouted-net check lists: the edit list's nets, the
+# nets that removed cells left, and no named neighbour
 [[goal]]
 figure = "nets_rerouted"
-max    = 0
+max    = 187
 
 # ---------------------------------------------------------------------------
 # Modes

@@ -121,7 +121,10 @@ ECO_ESCALATION_FINAL   = $(ECO_ESCALATION_DIR)/final
 ECO_ESCALATION_WORK    = $(ECO_ESCALATION_DIR)/work
 
 # Setup margin of the patch's repair on placement parasitics, in ps, at the
-# 1 GHz grade that the layout is built for
+# 1 GHz grade that the layout is built for. The repair is off: its buffers
+# left the spliced layout with shorts and end-of-line violations that four
+# route passes did not clear (runs/32_eco2_escalation.rst).
+ECO_ESCALATION_REPAIR       = 0
 ECO_ESCALATION_SETUP_MARGIN = 30
 
 # Route passes: each later one keeps away from the places where the spliced
@@ -144,7 +147,7 @@ eco-escalation-layout: $(ECO_ESCALATION_DIR)/layout.done
 $(ECO_ESCALATION_DIR)/layout.key: $(ECO_ESCALATION_DIR)/patch.done $(TOP_ROUTE_DIR)/final.done FORCE
 	$(call write_key,$(TOP_ROUTE_DIR)/final.key $(ECO_ESCALATION_DIR)/patch.key $(eco_escalation_scripts),\
 		$(FLOW_THREADS) $(ECO_ESCALATION_BOTTOM) $(ECO_ESCALATION_TOP) $(ECO_ESCALATION_PASSES) $(FILL_CELLS_ALL) \
-		$(ECO_ESCALATION_SETUP_MARGIN))
+		$(ECO_ESCALATION_REPAIR) $(ECO_ESCALATION_SETUP_MARGIN))
 
 $(ECO_ESCALATION_DIR)/layout.done: $(ECO_ESCALATION_DIR)/layout.key
 	$(MAKE) --no-print-directory check-eco-base
@@ -153,6 +156,7 @@ $(ECO_ESCALATION_DIR)/layout.done: $(ECO_ESCALATION_DIR)/layout.key
 	ECO_BASE_ODB=$(TOP_ROUTE_RESULTS)/6_final.odb ECO_EDITS=$(ECO_ESCALATION_EDITS) FILL_CELLS='$(FILL_CELLS_ALL)' \
 		ECO_LIBS='$(SS_LIBS) $(TOP_MACRO_LIBS) $(PART_FINAL)/fpin_part_slow.lib' ECO_SDC=$(TOP_ROUTE_RESULTS)/5_route.sdc \
 		ECO_RC_TCL=$(FLOW_HOME)/platforms/asap7/setRC.tcl ECO_SETUP_MARGIN=$(ECO_ESCALATION_SETUP_MARGIN) \
+		ECO_REPAIR=$(ECO_ESCALATION_REPAIR) \
 		ECO_PINS=$(ECO_ESCALATION_WORK)/pins.tsv ECO_PLACED=$(ECO_ESCALATION_WORK)/placed.tsv \
 		ECO_EDITED_DEF=$(ECO_ESCALATION_WORK)/edited.def \
 		$(call layout_script,$(PROJECT_ROOT)/flow/eco_edit.tcl,$(ECO_ESCALATION_WORK)/edit.log) \
