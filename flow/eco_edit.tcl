@@ -161,9 +161,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Signal wiring on M1 and M2 over a site would leave a new cell's pins with
+# Signal wiring on M1 to M3 over a site would leave a new cell's pins with
 # no access, so a new cell only goes where none runs
-set pin_layers {M1 M2}
+set pin_layers {M1 M2 M3}
 set row_base [lindex [lsort -integer [dict keys $row_by_y]] 0]
 set shapes [odb::dbWireShapeItr]
 set shape [odb::dbShape]
@@ -264,15 +264,22 @@ proc find_place {width target_x target_y reach} {
 # ---------------------------------------------------------------------------
 # A cell's target is the mean of the placed pins on its nets. Cells whose
 # nets reach only unplaced cells wait for a later pass.
-proc target_of {inst} {
+# A cell goes next to the pins that it drives, so that its own output wire
+# stays short; the sinks are placed first and each cell follows its loads.
+# A cell whose loads are all unplaced new cells waits, and one that reads
+# only unplaced cells takes the mean of its placed inputs.
+proc target_of {inst outputs_only} {
   set xs {}
   set ys {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} { continue }
+    set driven [$iterm isOutputSignal]
+    if {$outputs_only && !$driven} { continue }
     foreach other [$net getITerms] {
       set other_inst [$other getInst]
       if {$other_inst eq $inst || ![$other_inst isPlaced]} { continue }
+      if {!$driven && ![$other isOutputSignal]} { continue }
       lassign [pin_center $other] x y
       lappend xs $x
       lappend ys $y
@@ -286,11 +293,12 @@ set base_spans $spans
 set reach [expr {20 * $dbu}]
 set placed_report {}
 set waiting $new_cells
+set outputs_only 1
 while {[llength $waiting]} {
   set next {}
   foreach name $waiting {
     set inst [$block findInst $name]
-    set target [target_of $inst]
+    set target [target_of $inst $outputs_only]
     if {$target eq ""} {
       lappend next $name
       continue
@@ -308,16 +316,73 @@ while {[llength $waiting]} {
     lappend placed_report [list $name [[$inst getMaster] getName] $x $y \
       [expr {(abs($x + $width / 2 - $target_x) + abs($y + $row_height / 2 - $target_y)) / double($dbu)}]]
   }
-  if {[llength $next] == [llength $waiting]} { fail "cells with no placed neighbour: $next" }
+  if {[llength $next] == [llength $waiting]} {
+    if {!$outputs_only} { fail "cells with no placed neighbour: $next" }
+    set outputs_only 0
+  } else {
+    set outputs_only 1
+  }
   set waiting $next
 }
+
+# ---------------------------------------------------------------------------
+# Tap buffers
+# ---------------------------------------------------------------------------
+# New cells sit by their loads, so a base net that feeds them gains a long
+# branch, which its driver, sized for its old loads, cannot drive. A buffer
+# next to the driver takes the new loads onto a net of its own.
+set tap_cell  $::env(ECO_TAP_CELL)
+set tap_reach [expr {$::env(ECO_TAP_UM) * $dbu}]
+set taps {}
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [string match $::env(ECO_PREFIX)* $name]} { continue }
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[lsearch -exact $new_cells [[$iterm getInst] getName]] >= 0} {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || ![llength $loads]} { continue }
+  lassign [pin_center $driver] driver_x driver_y
+  set far 0
+  foreach iterm $loads {
+    lassign [pin_center $iterm] x y
+    set far [expr {max($far, abs($x - $driver_x) + abs($y - $driver_y))}]
+  }
+  if {$far < $tap_reach} { continue }
+  set tap_name "$::env(ECO_PREFIX)tap[llength $taps]"
+  set tap_net [odb::dbNet_create $block "$::env(ECO_PREFIX)tapnet[llength $taps]"]
+  set tap [odb::dbInst_create $block [$db findMaster $tap_cell] $tap_name]
+  [$tap findITerm A] connect $net
+  [$tap findITerm Y] connect $tap_net
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $tap_net
+  }
+  set width [[$tap getMaster] getWidth]
+  set place [find_place $width $driver_x $driver_y $reach]
+  if {$place eq ""} { set place [find_place $width $driver_x $driver_y [expr {4 * $reach}]] }
+  if {$place eq ""} { fail "no free run for $tap_name" }
+  lassign $place x y orient
+  $tap setOrient $orient
+  $tap setLocation $x $y
+  $tap setPlacementStatus PLACED
+  dict lappend spans $y [list $x [expr {$x + $width}] cell]
+  lappend new_cells $tap_name
+  touch [$tap_net getName]
+  lappend taps [list $tap_name $name [llength $loads] [expr {$far / double($dbu)}]]
+}
+puts "ECO taps: [llength $taps] buffers on base nets whose new loads lie $::env(ECO_TAP_UM) um or more from the driver"
 
 # ---------------------------------------------------------------------------
 # Timing repair of the patch
 # ---------------------------------------------------------------------------
 # Every cell and net of the base is held, so the repair can only size the
-# new cells and buffer the new nets. The cells are then placed again, the
-# buffers with them, from where the repair left them.
+# new cells. The cells are then placed again from where they stood.
 foreach lib $::env(ECO_LIBS) {
   read_liberty $lib
 }
@@ -339,9 +404,11 @@ dict for {name -} $base_nets {
 }
 estimate_parasitics -placement
 puts "ECO repair: worst setup [format %.1f [worst_slack -max]] ps before"
+# Sizes only: buffers that the repair adds split new nets where the later
+# placement cannot follow them, and their wiring did not close
 if {$::env(ECO_REPAIR)} {
-  repair_design
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "sizeup,buffer"
+  set_opt_config -area_per_period 30
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence $::env(ECO_REPAIR_SEQUENCE)
   puts "ECO repair: worst setup [format %.1f [worst_slack -max]] ps after"
 }
 
@@ -481,8 +548,45 @@ foreach move $moves {
 }
 close $out
 
+# Edit list of the layout: the patch's, with every new cell at the size
+# that the repair left and the tap buffers with their nets
+set patch_cells [dict create]
+foreach edit $edits {
+  if {[lindex $edit 0] eq "add"} { dict set patch_cells [lindex $edit 1] [list [lindex $edit 2] [lindex $edit 3]] }
+}
+set out [open $::env(ECO_FINAL_EDITS) w]
+puts $out "# edit\tobject\tdetail\treason"
+foreach edit $edits {
+  if {[lindex $edit 0] in {net remove} && [lindex $edit 0] eq "net" && [$block findNet [lindex $edit 1]] eq "NULL"} { continue }
+  if {[lindex $edit 0] eq "add" || ([lindex $edit 0] eq "connect" && [dict exists $patch_cells [lindex $edit 1]])} { continue }
+  puts $out [join $edit \t]
+}
+foreach entry $taps {
+  lassign $entry tap_name net_name count far
+  puts $out "net\t[[[[$block findInst $tap_name] findITerm Y] getNet] getName]\ttap of $net_name"
+}
+foreach name $new_cells {
+  set inst [$block findInst $name]
+  set master [[$inst getMaster] getName]
+  if {[dict exists $patch_cells $name]} {
+    lassign [dict get $patch_cells $name] synthesized reason
+    if {$synthesized ne $master} { append reason ", sized by the repair from $synthesized" }
+  } else {
+    set entry [lsearch -inline -index 0 $taps $name]
+    set reason [format "tap buffer by the driver of %s, whose %d new loads lie up to %.1f um away" \
+      [lindex $entry 1] [lindex $entry 2] [lindex $entry 3]]
+  }
+  puts $out "add\t$name\t$master\t$reason"
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} { continue }
+    puts $out "connect\t$name\t[[$iterm getMTerm] getName]\t[$net getName]\t$reason"
+  }
+}
+close $out
+
 write_def $::env(ECO_EDITED_DEF)
-puts "ECO edits: [llength $new_cells] cells placed, [llength $removed] removed, $fillers_removed fillers and\
+puts "ECO edits: [llength $new_cells] cells placed ([llength $taps] taps), [llength $removed] removed, $fillers_removed fillers and\
  [tcl::mathop::+ 0 {*}[dict values $decap_removed]] decap cells ($decap_removed) removed, $reserved_sites sites beside spares kept,\
  filler cells $filler_before before refill and $filler_after after, [dict size $touched] nets touched,\
  [llength $nets_removed] nets removed"

@@ -85,7 +85,7 @@ eco-escalation-patch: $(ECO_ESCALATION_DIR)/patch.done
 
 ECO_ESCALATION_BASE_NET = $(BUILD_DIR)/fpin_top_deep/final/fpin_top.v
 ECO_ESCALATION_BASE_DEF = $(BUILD_DIR)/fpin_top_deep/final/fpin_top.def
-ECO_ESCALATION_EDITS    = $(ECO_ESCALATION_DIR)/patch/edits.tsv
+ECO_ESCALATION_PATCH_EDITS = $(ECO_ESCALATION_DIR)/patch/edits.tsv
 ECO_ESCALATION_PATTERNS = 65536
 
 $(ECO_ESCALATION_DIR)/patch.key: $(ECO_ESCALATION_DIR)/synth.done FORCE
@@ -99,7 +99,7 @@ $(ECO_ESCALATION_DIR)/patch.done: $(ECO_ESCALATION_DIR)/patch.key
 	$(PYTHON) $(PROJECT_ROOT)/flow/eco_patch.py --base $(ECO_ESCALATION_BASE_NET) --patched $(ECO_ESCALATION_NET) \
 		--def $(ECO_ESCALATION_BASE_DEF) \
 		$(addprefix --lib ,$(SS_LIBS)) --scope u_lookup. --prefix eco2_ --patterns $(ECO_ESCALATION_PATTERNS) \
-		--ignore 'port scan_out\[.*\]' --output $(ECO_ESCALATION_EDITS) --report $(ECO_ESCALATION_DIR)/patch/patch.log
+		--ignore 'port scan_out\[.*\]' --output $(ECO_ESCALATION_PATCH_EDITS) --report $(ECO_ESCALATION_DIR)/patch/patch.log
 	touch $@
 
 # ---------------------------------------------------------------------------
@@ -121,10 +121,14 @@ ECO_ESCALATION_FINAL   = $(ECO_ESCALATION_DIR)/final
 ECO_ESCALATION_WORK    = $(ECO_ESCALATION_DIR)/work
 
 # Setup margin of the patch's repair on placement parasitics, in ps, at the
-# 1 GHz grade that the layout is built for. The repair is off: its buffers
-# left the spliced layout with shorts and end-of-line violations that four
-# route passes did not clear (runs/32_eco2_escalation.rst).
-ECO_ESCALATION_REPAIR       = 0
+# 1 GHz grade that the layout is built for. The repair sizes the new cells
+# and adds no buffer (runs/32_eco2_escalation.rst).
+ECO_ESCALATION_REPAIR          = 1
+ECO_ESCALATION_REPAIR_SEQUENCE = sizeup
+
+# A base net whose new loads lie this far from its driver gets a tap buffer
+ECO_ESCALATION_TAP_CELL = BUFx4f_ASAP7_75t_R
+ECO_ESCALATION_TAP_UM   = 15
 ECO_ESCALATION_SETUP_MARGIN = 30
 
 # Route passes: each later one keeps away from the places where the spliced
@@ -133,7 +137,7 @@ ECO_ESCALATION_PASSES = 1 2 3 4 5 6
 
 # New branches and nets on M2 to M4, with vias down to the cells' M1 pins
 ECO_ESCALATION_BOTTOM = M2
-ECO_ESCALATION_TOP    = M4
+ECO_ESCALATION_TOP    = M7
 
 ECO_ESCALATION_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
 	asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef) $(TOP_MACRO_LEFS) $(PART_FINAL)/fpin_part.lef
@@ -147,16 +151,19 @@ eco-escalation-layout: $(ECO_ESCALATION_DIR)/layout.done
 $(ECO_ESCALATION_DIR)/layout.key: $(ECO_ESCALATION_DIR)/patch.done $(TOP_ROUTE_DIR)/final.done FORCE
 	$(call write_key,$(TOP_ROUTE_DIR)/final.key $(ECO_ESCALATION_DIR)/patch.key $(eco_escalation_scripts),\
 		$(FLOW_THREADS) $(ECO_ESCALATION_BOTTOM) $(ECO_ESCALATION_TOP) $(ECO_ESCALATION_PASSES) $(FILL_CELLS_ALL) \
-		$(ECO_ESCALATION_REPAIR) $(ECO_ESCALATION_SETUP_MARGIN))
+		$(ECO_ESCALATION_REPAIR) $(ECO_ESCALATION_REPAIR_SEQUENCE) $(ECO_ESCALATION_SETUP_MARGIN) \
+		$(ECO_ESCALATION_TAP_CELL) $(ECO_ESCALATION_TAP_UM))
 
 $(ECO_ESCALATION_DIR)/layout.done: $(ECO_ESCALATION_DIR)/layout.key
 	$(MAKE) --no-print-directory check-eco-base
 	rm -rf $(ECO_ESCALATION_ROUTE) $(ECO_ESCALATION_WORK) $(ECO_ESCALATION_FINAL)
 	mkdir -p $(ECO_ESCALATION_RESULTS) $(ECO_ESCALATION_WORK) $(ECO_ESCALATION_FINAL)
-	ECO_BASE_ODB=$(TOP_ROUTE_RESULTS)/6_final.odb ECO_EDITS=$(ECO_ESCALATION_EDITS) FILL_CELLS='$(FILL_CELLS_ALL)' \
+	ECO_BASE_ODB=$(TOP_ROUTE_RESULTS)/6_final.odb ECO_EDITS=$(ECO_ESCALATION_PATCH_EDITS) FILL_CELLS='$(FILL_CELLS_ALL)' \
 		ECO_LIBS='$(SS_LIBS) $(TOP_MACRO_LIBS) $(PART_FINAL)/fpin_part_slow.lib' ECO_SDC=$(TOP_ROUTE_RESULTS)/5_route.sdc \
 		ECO_RC_TCL=$(FLOW_HOME)/platforms/asap7/setRC.tcl ECO_SETUP_MARGIN=$(ECO_ESCALATION_SETUP_MARGIN) \
-		ECO_REPAIR=$(ECO_ESCALATION_REPAIR) \
+		ECO_REPAIR=$(ECO_ESCALATION_REPAIR) ECO_REPAIR_SEQUENCE=$(ECO_ESCALATION_REPAIR_SEQUENCE) \
+		ECO_PREFIX=eco2_ ECO_TAP_CELL=$(ECO_ESCALATION_TAP_CELL) ECO_TAP_UM=$(ECO_ESCALATION_TAP_UM) \
+		ECO_FINAL_EDITS=$(ECO_ESCALATION_WORK)/edits.tsv \
 		ECO_PINS=$(ECO_ESCALATION_WORK)/pins.tsv ECO_PLACED=$(ECO_ESCALATION_WORK)/placed.tsv \
 		ECO_EDITED_DEF=$(ECO_ESCALATION_WORK)/edited.def \
 		$(call layout_script,$(PROJECT_ROOT)/flow/eco_edit.tcl,$(ECO_ESCALATION_WORK)/edit.log) \
@@ -197,7 +204,7 @@ $(ECO_ESCALATION_DIR)/layout.done: $(ECO_ESCALATION_DIR)/layout.key
 	cp $(ECO_ESCALATION_RESULTS)/6_final.def $(ECO_ESCALATION_FINAL)/fpin_top.def
 	cp $(ECO_ESCALATION_RESULTS)/6_final.gds $(ECO_ESCALATION_FINAL)/fpin_top.gds
 	cp $(ECO_ESCALATION_RESULTS)/6_final.v $(ECO_ESCALATION_FINAL)/fpin_top.v
-	cp $(ECO_ESCALATION_EDITS) $(addprefix $(ECO_ESCALATION_WORK)/,placed.tsv trim.tsv plan.tsv splice.tsv avoid.tsv) \
+	cp $(addprefix $(ECO_ESCALATION_WORK)/,edits.tsv placed.tsv trim.tsv plan.tsv splice.tsv avoid.tsv) \
 		$(ECO_ESCALATION_FINAL)/
 	touch $@
 endif
