@@ -863,3 +863,46 @@ u_part3    48-63   361.557 to 437.481
 The chip's link layer buses reach the block from the south as in the row
 outline, over 432 um instead of 589 um, and its ELS path from the north at
 the center.
+
+13 ECO 2 on the deep top
+========================
+
+ECO 2 changes the pacing rule of the deep chip (interface specification,
+section 6.3). It is made in all layers on the deep top of release 1.6 and
+leaves the partitions, the macro map, the pins, the outline and the clock
+tree as they are. The row chip's hand-off keeps the old rule and layout of
+the pacing state.
+
+13.1 What changes at the registers
+----------------------------------
+
+Each device's pacing state, at byte addresses 0xC000 to 0xCFFF, keeps the
+severity of the last congestion descriptor sent to the device in bits 31
+and 30 and its suppressed count in bits 29 to 24, which saturates at 63.
+Software that reads the count of the row chip as bits 31 to 24 must mask
+bits 31 and 30 on the deep chip. A write of severity 3 is taken as error.
+``SUPPRESS_COUNT`` and every other register are unchanged.
+
+13.2 What the chip owner replaces
+---------------------------------
+
+The deep chip takes the ECO'd top's GDS, netlist, parasitics and Liberty
+views of both grades, which ``make signoff-eco-escalation`` writes into
+``build/handoff_deep_eco2/`` with the content check, the SDC comparison and
+the view timing check of section 12. The base's folder ``build/handoff_deep/``
+keeps release 1.6's views for the base's own checks. The LEF abstract is
+compared with the base's and must be equal, so the floorplan of the chip
+does not change. The constraints and the partitions' views are the same
+files as in release 1.6.
+
+13.3 Sign-off configurations
+----------------------------
+
+The ECO'd top is judged by ``fpin_top_deep_eco2`` and
+``fpin_top_deep_eco2_1g``, which include the deep top's locked limits of
+their grade. Their ``[frozen]`` tables keep the ports, pins, pin order,
+outline, clock tree and the place of every base cell but the 35 that the
+patch removes, and the layers M8, M9 and the cuts V7 to V9, since the new
+nets are routed on M2 to M7. Their goals bound the cells added (400),
+removed (200) and resized (40), the growth (300, the locked placed-cell
+goal's margin over release 1.6) and the rerouted nets.

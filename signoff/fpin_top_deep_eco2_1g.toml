@@ -18,14 +18,15 @@ gds   = "build/eco/escalation/final/fpin_top.gds"
 # Base held
 # ---------------------------------------------------------------------------
 # Every cell of the base stays where it is but the removed ones, which fed
-# only the old pacing decision. New cells sit on filler sites and their
-# nets are routed on M1 to M4 with every other net held, so the layers
-# above M4 and their cuts keep the base's shapes.
+# only the old pacing decision. New cells sit on filler and decap sites,
+# and the touched and new nets are routed on M2 to M7 with every other net
+# held, so the supply layers M8 and M9 and the cuts V7 to V9 keep the
+# base's shapes.
 [frozen]
 start  = "build/fpin_top_deep/final/fpin_top.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8", "V9"]
-reason = "an all-layer fix placed on free sites of the release 1.6 deep top; untouched wiring, the grid above M4 and the clock tree stay as drawn"
+layers = ["M8", "M9", "V7", "V8", "V9"]
+reason = "an all-layer fix placed on free sites of the release 1.6 deep top; the patch's wiring uses M1 to M7 and V1 to V6, untouched wiring, the M8 and M9 grid and the clock tree stay as drawn"
 # The 35 cells of the edit list's remove lines, which read only the pacing
 # decision that the patch replaced; no register is added
 except = [
@@ -63,11 +64,12 @@ figure = "cell_growth"
 value  = "cells_added - cells_removed"
 max    = 300
 
-# The 187 nets that the rerouted-net check lists: the edit list's nets, the
-# nets that removed cells left, and no named neighbour
+# The 231 nets that the rerouted-net check lists: the edit list's nets and
+# its tap buffers' nets, the nets that removed cells left, and no named
+# neighbour
 [[goal]]
 figure = "nets_rerouted"
-max    = 187
+max    = 231
 
 # ---------------------------------------------------------------------------
 # Modes

@@ -354,9 +354,11 @@ test-check-eco-rerouted:
 # ---------------------------------------------------------------------------
 # The ECO's GDS against the base's, layer by layer, with the XOR area and
 # the bounding area of each layer's change. The layers that the sign-off
-# configurations hold (M5 to M9 and their cuts) must not change; every
-# other layer may.
-ECO_ESCALATION_MASKS_HOLD = M5 M6 M7 M8 M9 V4 V5 V6 V7 V8 V9
+# configurations hold (M8, M9 and the cuts V7 to V9) must not change; every
+# other layer may. The bad inputs hold M5 to M9 and their cuts, whatever
+# the ECO holds, since they change M6.
+ECO_ESCALATION_MASKS_HOLD = M8 M9 V7 V8 V9
+ECO_ESCALATION_MASKS_TEST_HOLD = M5 M6 M7 M8 M9 V4 V5 V6 V7 V8 V9
 ECO_ESCALATION_MASKS_DIR  = $(ECO_ESCALATION_CHECKS)/masks
 
 report-eco-escalation-masks:
@@ -380,11 +382,11 @@ test-check-eco-escalation-masks:
 	@rm -rf $(ECO_ESCALATION_MASKS_TEST)
 	@mkdir -p $(ECO_ESCALATION_MASKS_TEST)
 	$(LAYOUT_PYTHON) $(ECO_CHECK_CASES)/mask_xor_cases.py $(ECO_ESCALATION_MASKS_TEST)
-	! $(call eco_escalation_masks_case,base_layers,$(ECO_ESCALATION_MASKS_HOLD),base_layers)
+	! $(call eco_escalation_masks_case,base_layers,$(ECO_ESCALATION_MASKS_TEST_HOLD),base_layers)
 	@$(call eco_fails,$(ECO_ESCALATION_MASKS_TEST)/base_layers.log,^Active .* allowed$$)
 	@$(call eco_fails,$(ECO_ESCALATION_MASKS_TEST)/base_layers.log,FAIL M6 60/0: changed. a held layer)
 	@$(call eco_fails,$(ECO_ESCALATION_MASKS_TEST)/base_layers.log,^mask xor FAIL on M6$$)
-	$(call eco_escalation_masks_case,metal,$(ECO_ESCALATION_MASKS_HOLD),metal) || { cat $(ECO_ESCALATION_MASKS_TEST)/metal.log; exit 1; }
+	$(call eco_escalation_masks_case,metal,$(ECO_ESCALATION_MASKS_TEST_HOLD),metal) || { cat $(ECO_ESCALATION_MASKS_TEST)/metal.log; exit 1; }
 	@$(call eco_fails,$(ECO_ESCALATION_MASKS_TEST)/metal.log,^mask xor PASS: differences on layers not held. M2. V1$$)
 	! $(call eco_escalation_masks_case,metal,M5 M10,unknown_layer)
 	@$(call eco_fails,$(ECO_ESCALATION_MASKS_TEST)/unknown_layer.log,held layer M10 is not a layer of the kit)

@@ -1,0 +1,122 @@
+..
+   ---------------------------------------------------------------------------
+   32_eco2_escalation.rst  ECO 2 on the deep top, attempts and closing
+   ---------------------------------------------------------------------------
+
+========================================================
+Runs 121 to 136: ECO 2, congestion escalation, deep top
+========================================================
+
+ECO 2 changes the pacing rule of the deep chip (interface specification,
+section 6.3): a congestion descriptor whose severity is above the one stored
+for the device is sent within the interval, the stored severity takes bits
+31 and 30 and the suppressed count bits 29 to 24. The change is
+``eco/escalation/rtl.patch`` on ``rtl/fpin_lookup.sv`` alone, applied to a
+copy under ``build/`` with the model and bench patches, and synthesized
+there with the base top's script. It is made in all layers on the release
+1.6 deep top, rebuilt by ``make`` and checked against ``eco/base_deep/``
+(34 and 48 layers) before every layout run below. Every layout run is
+``make OUTLINE=deep eco-escalation-layout`` at 8 threads. Slacks of layout
+runs are the router's, at the 1 GHz grade that the layout is built for,
+slow corner, on its own extraction. Sign-off runs give sign-off's.
+
+Logic patch
+===========
+
+The two syntheses differ at 134 register inputs, all in ``u_lookup``: the
+128 pacing write data bits, three ``build_mask`` bits and three
+``suppress_add`` bits (``flow/eco_patch.py``, 65,536 random patterns,
+checked again on 262,144 others). The time bits differ because the send
+decision selects them, so the patch re-drives the send nets instead of the
+write data.
+
+The patch search takes 16 rectification points. The first four are the
+four memories' send nets, each re-driven by an OR or AND of its old
+function with the escalation term (25 to 27 register inputs each). Points 5
+to 8 repair the count's saturation (six inputs each) and points 9 to 16
+the eight severity bits, one each. It adds 74 cells and removes 35 that
+fed only the old decision. Sign-off's ``equiv`` check proved the patched
+layout's netlist equal to the patched synthesis (run 132), and its ``rtl``
+check equal to the patched RTL.
+
+Attempts
+========
+
+The first routed patch missed the 1 GHz period by 866 ps. The following
+table gives each attempt, the cause that it answered and its result. Runs
+122, 123, 127 and 129 were stopped where the route passes did not close.
+
+====  ===========================================  ======================  ===============  ==================
+Run   Change                                       Placement estimate      Route            Final WNS / TNS
+====  ===========================================  ======================  ===============  ==================
+121   patch of fewest cells, each cell at the      not measured            clean, pass 3    -866.5 / -19,382.1
+      mean of its pins, branches on M2 to M4
+122   equal base nets taken nearest the point;     -397.4, -473.3 after    66 violations    not routed
+      the router's repair on the patch alone                               after 4 passes
+      (sizes and buffers)
+123   base nets used only where no deeper than     -432.2, -302.3 after    67 violations    not routed
+      the resynthesis allows, repair as in 122                             after 4 passes
+124   as 123 without the repair                    -432.2                  clean, pass 6    -485.3 / -7,179.6
+125   124 with the repair sizing new cells only    -432.2, -295.9 after    clean, pass 5    -465.8 / -4,917.6
+126   125 with a cell's loads counted three times  -424.8, -285.2 after    clean, pass 5    -367.1 / -6,223.8
+      in its place
+127   126 with buffers and branches on M2 to M7    -424.8, -317.9 after    45 violations    not routed
+                                                                           after 4 passes
+128   126 with branches on M2 to M7                -424.8, -285.2 after    clean, pass 5    -342.6 / -4,492.8
+129   each cell by its loads, sinks first          -109.1                  5,682 after 4    not routed
+                                                                           passes, growing
+130   129 on sites clear of M1 to M3 wiring        -199.3, -181.7 after    clean, pass 5    -146.1 / -9,006.5
+131   130 with tap buffers on base nets whose new  -14.8, +10.5 after      clean, pass 4    +3.0 / 0
+      loads lie 15 um or more from the driver
+====  ===========================================  ======================  ===============  ==================
+
+The causes, read from the worst paths of each run:
+
+* Run 121. The severity bits' new logic sat at the mean of its pins,
+  between the notification registers at the top of the center and the
+  pacing registers 100 um below, so x1 cells drove 15 to 29 fF. The worst
+  path ran from ``u_ntf_merge.out_data[17]`` through 12 new cells, with
+  slews up to 348 ps.
+* Runs 122 and 123. The router's buffers split new nets where the later
+  placement on free sites could not follow them, and their wiring left
+  shorts and minimum-area violations that the route passes did not clear.
+  The logic depth was not the cause: the patched deep top's severity bits
+  are 22 levels deep against 21 in the patched synthesis and 24 in the base
+  synthesis.
+* Runs 124 to 128. Sizing and routing on M2 to M7 gained about 140 ps. The
+  last two cells of each severity bit still drove 14 fF each, because their
+  other inputs (the software write data from ``u_core_access``, 100 um to
+  the west) pulled them away from the register.
+* Runs 129 and 130. Placing each cell by its loads, sinks first, brought the
+  estimate to -109 ps, but the cells then stood among the registers' own
+  wiring, where the route diverged. Keeping new cells off sites with M1 to
+  M3 wiring above let it close.
+* Run 130's worst path started at ``_14348_``, a base INVx1 on the
+  notification type, which now drove 34.4 fF and a 433 ps slew to the new
+  cells by the pacing registers, and at ``rebuffer4979``, a BUFx2 on the
+  notification class with 34.1 fF. Both are base cells, which the repair
+  holds. Run 131 puts a BUFx4f next to the driver of each base net whose
+  new loads lie 15 um or more away (44 nets) and moves the new loads onto
+  it.
+
+Run 131 is the ECO layout. Its worst setup paths end at
+``u_lookup.pacing_wdata[0][30]`` (+3.0 ps), ``build_mask[1]`` (+46.0 ps) and
+``pacing_wdata[2][31]`` (+50.3 ps); hold is +31.1 ps at the slow corner and
++10.6 ps at the fast corner.
+
+Layout of run 131
+=================
+
+The following table gives the layout's figures against the base.
+
+=================================  ==================  ==================
+Figure                             Base (release 1.6)  ECO 2 (run 131)
+=================================  ==================  ==================
+cells added, removed                                   118 (74 logic, 44
+                                                       taps), 35
+cells moved, base cells resized                        0, 0
+filler and decap removed under                         80 filler, 126
+new cells                                              decap cells
+sites kept beside spare clusters                       5,761
+route passes                                           4
+=================================  ==================  ==================
