@@ -119,3 +119,14 @@ run,level,stage,outline_um,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,not
 118,fpin_part_deep_1g,sign-off (release 1.6),77 x 134,42.3,0,7.5,0,0,4675,30493,SIGNOFF PASS in the same run; record 21 of 21; 20.83 mW
 119,fpin_top_deep,sign-off (release 1.6),443 x 148,226.4,0,7.8,0,0,2432,14192,SIGNOFF PASS in the same run; record 22 of 22; levels 1 of 1; 88.35 mW; IR 0.90%
 120,fpin_top_deep_1g,sign-off (release 1.6),443 x 148,50.4,0,7.8,0,0,2432,14192,SIGNOFF PASS in the same run; record 22 of 22; levels 1 of 1; 94.73 mW; deep hand-offs views and own checks pass
+121,fpin_top_deep_eco2,ECO layout (patch at pin means; M2-M4),443 x 148,-866.5,-19382.1,31.1,,0,,,1 GHz router extraction; 66 added 35 removed; severity bits' x1 cells on 15-29 fF
+122,fpin_top_deep_eco2,ECO layout (nearest equal nets; sizes and buffers),443 x 148,-473.3,,,,66,,,placement estimate after repair; route passes did not close; stopped
+123,fpin_top_deep_eco2,ECO layout (depth-bounded patch; sizes and buffers),443 x 148,-302.7,,,,67,,,placement estimate; route passes did not close; stopped
+124,fpin_top_deep_eco2,ECO layout (depth-bounded patch; no repair),443 x 148,-485.3,-7179.6,31.1,,0,,,74 added 35 removed; whole sign-off at 850 MHz is run 132
+125,fpin_top_deep_eco2,ECO layout (124 with new cells sized),443 x 148,-465.8,-4917.6,31.1,,0,,,
+126,fpin_top_deep_eco2,ECO layout (125 with loads weighted),443 x 148,-367.1,-6223.8,31.1,,0,,,
+127,fpin_top_deep_eco2,ECO layout (126 with buffers; M2-M7),443 x 148,-317.9,,,,45,,,placement estimate; route passes did not close; stopped
+128,fpin_top_deep_eco2,ECO layout (126 on M2-M7),443 x 148,-342.6,-4492.8,31.1,,0,,,
+129,fpin_top_deep_eco2,ECO layout (cells by their loads; sinks first),443 x 148,-109.1,,,,5682,,,placement estimate; route diverged; stopped
+130,fpin_top_deep_eco2,ECO layout (129 on sites clear of M1-M3 wiring),443 x 148,-146.1,-9006.5,31.1,,0,,,
+131,fpin_top_deep_eco2,ECO layout (130 with 44 tap buffers),443 x 148,3.0,0,31.1,,0,,,118 added 35 removed; 231 nets rerouted; the ECO layout
