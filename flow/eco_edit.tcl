@@ -388,6 +388,7 @@ foreach lib $::env(ECO_LIBS) {
 }
 read_sdc $::env(ECO_SDC)
 source $::env(ECO_RC_TCL)
+set_dont_use $::env(DONT_USE_CELLS)
 set base_nets [dict create]
 foreach net [$block getNets] {
   dict set base_nets [$net getName] 1
@@ -412,18 +413,10 @@ if {$::env(ECO_REPAIR)} {
   puts "ECO repair: worst setup [format %.1f [worst_slack -max]] ps after"
 }
 
-set repaired {}
 foreach inst [$block getInsts] {
-  if {![$inst isDoNotTouch]} {
-    lappend repaired [$inst getName]
-    if {[lsearch -exact $new_cells [$inst getName]] < 0} { lappend new_cells [$inst getName] }
+  if {![$inst isDoNotTouch] && [lsearch -exact $new_cells [$inst getName]] < 0} {
+    fail "the repair made [$inst getName], which the edit list does not hold"
   }
-}
-foreach inst [$block getInsts] {
-  $inst setDoNotTouch 0
-}
-foreach net [$block getNets] {
-  $net setDoNotTouch 0
 }
 
 # Pins of new cells, buffers included, join their nets as they stand now
@@ -462,6 +455,23 @@ foreach name $new_cells {
 }
 estimate_parasitics -placement
 puts "ECO repair: worst setup [format %.1f [worst_slack -max]] ps placed again, [llength $new_cells] cells new"
+
+# Placing the sized cells again costs some of the repair's gain, which a
+# second pass takes back with cells of the same footprint, so that nothing
+# moves again
+if {$::env(ECO_REPAIR)} {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -match_cell_footprint -skip_cell_moves -skip_buffering
+  puts "ECO repair: worst setup [format %.1f [worst_slack -max]] ps after the same-footprint pass"
+}
+foreach inst [$block getInsts] {
+  if {![$inst isDoNotTouch] && [lsearch -exact $new_cells [$inst getName]] < 0} {
+    fail "the repair made [$inst getName], which the edit list does not hold"
+  }
+  $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
 report_checks -path_delay max -group_path_count 2 -fields {cap slew fanout} -digits 1
 
 # ---------------------------------------------------------------------------

@@ -152,7 +152,7 @@ $(ECO_ESCALATION_DIR)/layout.key: $(ECO_ESCALATION_DIR)/patch.done $(TOP_ROUTE_D
 	$(call write_key,$(TOP_ROUTE_DIR)/final.key $(ECO_ESCALATION_DIR)/patch.key $(eco_escalation_scripts),\
 		$(FLOW_THREADS) $(ECO_ESCALATION_BOTTOM) $(ECO_ESCALATION_TOP) $(ECO_ESCALATION_PASSES) $(FILL_CELLS_ALL) \
 		$(ECO_ESCALATION_REPAIR) $(ECO_ESCALATION_REPAIR_SEQUENCE) $(ECO_ESCALATION_SETUP_MARGIN) \
-		$(ECO_ESCALATION_TAP_CELL) $(ECO_ESCALATION_TAP_UM))
+		$(ECO_ESCALATION_TAP_CELL) $(ECO_ESCALATION_TAP_UM) $(PNR_DONT_USE))
 
 $(ECO_ESCALATION_DIR)/layout.done: $(ECO_ESCALATION_DIR)/layout.key
 	$(MAKE) --no-print-directory check-eco-base
@@ -163,6 +163,7 @@ $(ECO_ESCALATION_DIR)/layout.done: $(ECO_ESCALATION_DIR)/layout.key
 		ECO_RC_TCL=$(FLOW_HOME)/platforms/asap7/setRC.tcl ECO_SETUP_MARGIN=$(ECO_ESCALATION_SETUP_MARGIN) \
 		ECO_REPAIR=$(ECO_ESCALATION_REPAIR) ECO_REPAIR_SEQUENCE=$(ECO_ESCALATION_REPAIR_SEQUENCE) \
 		ECO_PREFIX=eco2_ ECO_TAP_CELL=$(ECO_ESCALATION_TAP_CELL) ECO_TAP_UM=$(ECO_ESCALATION_TAP_UM) \
+		DONT_USE_CELLS='$(PNR_DONT_USE)' \
 		ECO_FINAL_EDITS=$(ECO_ESCALATION_WORK)/edits.tsv \
 		ECO_PINS=$(ECO_ESCALATION_WORK)/pins.tsv ECO_PLACED=$(ECO_ESCALATION_WORK)/placed.tsv \
 		ECO_EDITED_DEF=$(ECO_ESCALATION_WORK)/edited.def \
