@@ -498,8 +498,9 @@ run that covers it. Bench runs are named by their ``+test`` argument.
      - A formula goal on the growth, ``cells_added - cells_removed`` at most
        300, the locked goal's margin. The patch re-drives the existing send
        nets (the join points of ``flow/eco_patch.py``).
-     - The ``goals`` check and ``placed_cells`` of both ECO configurations.
-       Not yet run on a closed ECO layout, see ``runs/32_eco2_escalation.rst``.
+     - The ``goals`` check and ``placed_cells`` of both ECO configurations
+       (runs 139 and 140: 118 added, 35 removed, growth 83, 14,275 placed
+       cells).
    * - 47
      - Untouched wiring was guarded only by a count. The router moves
        neighbours and clock trunks whatever their wire type, and

@@ -4,7 +4,7 @@
    ---------------------------------------------------------------------------
 
 ========================================================
-Runs 121 to 136: ECO 2, congestion escalation, deep top
+Runs 121 to 140: ECO 2, congestion escalation, deep top
 ========================================================
 
 ECO 2 changes the pacing rule of the deep chip (interface specification,
@@ -68,6 +68,10 @@ Run   Change                                       Placement estimate      Route
 130   129 on sites clear of M1 to M3 wiring        -199.3, -181.7 after    clean, pass 5    -146.1 / -9,006.5
 131   130 with tap buffers on base nets whose new  -14.8, +10.5 after      clean, pass 4    +3.0 / 0
       loads lie 15 um or more from the driver
+132   131 with the layout's dont-use list kept by  -14.8, +10.5 after,     clean, pass 4    -3.2 / -3.2
+      the repair                                   -19.6 placed again
+133   132 with a second pass of same-footprint     -19.6, +43.0 after      clean, pass 4    +50.8 / 0
+      cells after the second placement
 ====  ===========================================  ======================  ===============  ==================
 
 The causes, read from the worst paths of each run:
@@ -99,24 +103,74 @@ The causes, read from the worst paths of each run:
   new loads lie 15 um or more away (44 nets) and moves the new loads onto
   it.
 
-Run 131 is the ECO layout. Its worst setup paths end at
-``u_lookup.pacing_wdata[0][30]`` (+3.0 ps), ``build_mask[1]`` (+46.0 ps) and
-``pacing_wdata[2][31]`` (+50.3 ps); hold is +31.1 ps at the slow corner and
-+10.6 ps at the fast corner.
+* Run 131 met the period, but its repair had used NOR2x1p5, a size that
+  the layout's dont-use list (``PNR_DONT_USE``) bars, since the ECO's
+  session had not read that list. Run 132 keeps it and misses by 3.2 ps.
+* In runs 131 and 132 the repair reached +10.5 ps, and placing the sized
+  cells again on free sites cost 30 ps. Run 133 adds a second repair pass
+  after that placement that may only choose cells of the same footprint and
+  moves nothing (33 of the new cells became SLVT). It gains 63 ps.
 
-Layout of run 131
+Run 133 is the ECO layout. Its worst setup path is the base's own, from
+``els_desc_ready`` into the descriptor FIFO's skid gate (+50.8 ps, +50.4 ps in
+the base's sign-off at 1 GHz); the lookup's worst is an age register at
++92.7 ps. Hold is +31.1 ps at the slow corner and +10.6 ps at the fast
+corner on the router's extraction.
+
+Layout of run 133
 =================
 
-The following table gives the layout's figures against the base.
+The layout adds 118 cells (74 of the patch, 44 tap buffers) and removes
+35. No base cell moves or changes size. The new cells took the sites of 38
+filler and 89 decap cells, and the 5,761 filler sites beside the spare
+clusters stayed out of reach. The touched nets were trimmed and their
+branches routed on M2 to M7 in four passes. In the first the router found
+no access to one kept pin, which the next plan passed by. The second left
+13 violations, end-of-line and spacing rules that a spliced branch broke
+against held wiring, and the third kept away from those places and passed
+by five kept pins near them. It left two, between line ends that trimming
+had left facing each other, so the fourth routed one of those nets again
+whole and left no violation that the base does not have (the base has one, an M6 spacing at ``u_part2``'s supply pin,
+which the router's check reports and sign-off's DRC passes).
 
-=================================  ==================  ==================
-Figure                             Base (release 1.6)  ECO 2 (run 131)
-=================================  ==================  ==================
-cells added, removed                                   118 (74 logic, 44
-                                                       taps), 35
-cells moved, base cells resized                        0, 0
-filler and decap removed under                         80 filler, 126
-new cells                                              decap cells
-sites kept beside spare clusters                       5,761
-route passes                                           4
-=================================  ==================  ==================
+Bench and its expected failures
+===============================
+
+The patched bench holds the escalation cases in ``+test=pacing``: six
+devices of one port, some with pacing states written by software (severity
+3 with a recent time, severity 2 with count 62), through peer congestion,
+link integrity, a warning, link integrity, an alarm, a warning, a clear and
+a warning, each step checked device by device against the patched model
+and every pacing entry read back by field. ``make
+test-eco-escalation-bench`` ran in the CI run on a fresh clone of commit
+``48598d1`` and printed, among others:
+
+.. code-block:: text
+
+   bench on the release 1.6 RTL
+   BENCH FAIL at core cycle 2748: escalation, warning within the interval: device 643
+     congestion level 1 (warning): expected sent, seen suppressed; ...
+   BENCH FAIL at core cycle 3710: escalation, alarm after a warning within the interval:
+     device 649 congestion level 2 (alarm): expected sent, seen suppressed; ...
+   BENCH FAIL: 65 failures in test pacing
+   bench on the bypass half fix
+   BENCH FAIL at core cycle 2748: escalation, warning within the interval: device 649
+     pacing entry 00000003 (severity 0, count 0, time 000003), expected 40000003 ...
+   BENCH FAIL: 46 failures in test pacing
+   bench on the count8 half fix
+   BENCH FAIL at core cycle 3780: escalation, alarm after a warning within the interval:
+     device 646 pacing entry c0000001 (severity 3, count 0, time 000001), expected bf000001 ...
+   BENCH FAIL: 5 failures in test pacing
+   bench on the fixed RTL
+   BENCH PASS
+
+Sign-off's mutant run of the patched RTL (run 137) caught 29 of 30 mutants
+and 20 of 20 control mutants; the survivor is the lane clock gate's enable
+stuck at one, release 1.6's survivor, outside the new logic. Its draw held
+one mutant in the new pacing decision, which the bench caught. A further 38
+mutants of the new lines, each run on ``+test=pacing`` alone, were caught
+but two. Both are equivalent: with no notification severity above 2, a
+stored 2 and a stored 3 behave alike, so the rank of a stored 3 (its low
+bit forced to 0, or the constant 2 changed to 3) changes no output. A peer
+congestion descriptor taken for a congestion descriptor first went through;
+the bench then gained its peer congestion step and sixth device.

@@ -162,17 +162,17 @@ fpin_top_deep_eco2,bench_sample_to_write_cycles,4
 fpin_top_deep_eco2,bench_updates_per_cycle,4
 fpin_top_deep_eco2,bench_workload_window_end_ns,2876.5
 fpin_top_deep_eco2,bench_workload_window_start_ns,524.5
-fpin_top_deep_eco2,cell_area_um2,2443.1
+fpin_top_deep_eco2,cell_area_um2,2440.2
 fpin_top_deep_eco2,cell_growth,83
 fpin_top_deep_eco2,core_area_um2,65548.6
 fpin_top_deep_eco2,die_area_um2,65548.6
 fpin_top_deep_eco2,excepted_endpoints,48
 fpin_top_deep_eco2,exceptions,12
-fpin_top_deep_eco2,hold_slack_ns,0.008029
+fpin_top_deep_eco2,hold_slack_ns,0.008365
 fpin_top_deep_eco2,max_delays_ns,13.528
 fpin_top_deep_eco2,period_ns,1.176
 fpin_top_deep_eco2,power_mw,88.3477
-fpin_top_deep_eco2,setup_slack_ns,0.196389
+fpin_top_deep_eco2,setup_slack_ns,0.224173
 fpin_top_deep_eco2,synth_cells,9022
 fpin_top_deep_eco2,timed_endpoints,21770
-fpin_top_deep_eco2,wire_length_um,242781
+fpin_top_deep_eco2,wire_length_um,242883

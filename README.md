@@ -195,11 +195,11 @@ each step.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: function, coverage and mutants of the bench on the RTL, the row partition through placement at 1 GHz with its equivalence and floorplan checks, the deep partition's floorplan and its check, and the early constraint checks of all eight configurations side by side |
-| `make` | both levels of both outlines from RTL to GDS, from one synthesis of each level, with the post-route repair stage, the partition's views and the hand-off views of the layouts |
+| `make ci` | the test command: function, coverage and mutants of the bench on the RTL and on ECO 2's patched copy, the ECO 2 bench's expected failures, the row partition through placement at 1 GHz with its equivalence and floorplan checks, the deep partition's floorplan and its check, and the early constraint checks of all eight base configurations side by side |
+| `make` | both levels of both outlines from RTL to GDS, from one synthesis of each level, with the post-route repair stage, the partition's views and the hand-off views of the layouts, and ECO 2 on the deep top |
 | `make handoff` | the views of the layouts for chip integration in `build/handoff/` (`build/handoff_deep/` with `OUTLINE=deep`), checked |
 | `make handoff-signoff` | the hand-off's parasitics and each grade's constraints and timing views, which rest on the sign-off runs, checked and compared with the project's constraints, and the manifest of all views |
-| `make signoff` | `make`, then for each outline the whole sign-off of the partition and the top at both grades, the hand-off of both grades, the check of its timing views and the project's own checks at both grades, and last the row layouts' layer digests against release 1.5's |
+| `make signoff` | `make`, then for each outline the whole sign-off of the partition and the top at both grades, the hand-off of both grades, the check of its timing views and the project's own checks at both grades, the row layouts' layer digests against release 1.5's, and last `make signoff-eco-escalation` |
 | `make signoff-outline`, `make signoff-deep` | the sign-off, hand-off, view check and own checks of one outline on its built layouts (`OUTLINE=row` or `deep`); `signoff-deep` builds the deep layouts first |
 | `make check-views` | each Liberty view of the partition and of the hand-off timed against the netlist and parasitics that it models, every port's setup and hold slack within 5 ps |
 | `make checks`, `make checks-1g` | the project's own checks on the built layouts, at 850 MHz and at 1 GHz, in `build/checks*/` (`build/checks_deep*/` with `OUTLINE=deep`) |
@@ -210,6 +210,9 @@ each step.
 | `make report-spares` | every spare cell of both final layouts against the insertion's list, and each function's reach to the registers (part of `make checks`) |
 | `make report-decap` | decap cells, their share of the free row area and the free sites beside each spare cluster (part of `make checks`) |
 | `make spare-map` | the spare cluster maps of `doc/` from the built layouts |
+| `make eco-escalation` | ECO 2 on the deep top: the patched copy and its synthesis, the logic patch (`build/eco/escalation/patch/`), and the patch placed and routed on the rebuilt deep base after its layer digests pass (`build/eco/escalation/final/`) |
+| `make signoff-eco-escalation` | ECO 2's layout, the sign-off of `fpin_top_deep_eco2` and `fpin_top_deep_eco2_1g`, its hand-off in `build/handoff_deep_eco2/`, the own checks at both grades, the rerouted-net check, the mask changes, the slack of the patched registers and the picture (part of `make signoff`) |
+| `make test-eco-escalation-bench` | the ECO 2 bench on the release 1.6 RTL and on two half fixes, where it must fail with its own messages, and on the patched RTL, where it must pass |
 | `make check-eco-base`, `make check-eco-masks ECO_MASKS_ECO=file` | the layer digests of the rebuilt base against release 1.5's (`eco/base/`, or with `OUTLINE=deep` release 1.6's deep base in `eco/base_deep/`), and the XOR of an ECO's GDS against the base's |
 
 `build/` must be a link to a folder outside the checkout, for example
