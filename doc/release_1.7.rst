@@ -108,7 +108,27 @@ and the new branches use them.
 6 Margins before and after
 ==========================
 
-@@MARGINS@@
+The following table gives the worst slack at the registers that the patch
+feeds, before (release 1.6's deep top) and after (ECO 2), from one timing
+session of each layout with the router's extraction (``make
+report-eco-escalation-slacks``). Hold did not change by more than 5 ps at
+any of them.
+
+==================  ==============  ==============  ==============  ==============
+Registers           850 MHz, SS     1 GHz, SS       850 MHz, FF     1 GHz, FF
+==================  ==============  ==============  ==============  ==============
+pacing write data   +313.4, +287.7  +137.4, +111.7  +665.6, +652.6  +489.6, +476.6
+(128)
+``build_mask`` (4)  +349.2, +295.6  +173.2, +119.6  +702.1, +687.8  +526.1, +511.8
+``suppress_add``    +311.1, +286.6  +135.1, +110.6  +679.9, +667.7  +503.9, +491.7
+(3)
+==================  ==============  ==============  ==============  ==============
+
+The worst setup path of the ECO'd top at both grades stays the base's own,
+from ``els_desc_ready`` into the descriptor FIFO's skid gate, and the
+lookup's worst is an age register (+275.0 ps at 850 MHz in sign-off). The
+worst hold path at FF is a pacing memory's write data (+8.4 ps), as in the
+base.
 
 7 Sign-off
 ==========

@@ -176,3 +176,24 @@ fpin_top_deep_eco2,setup_slack_ns,0.224173
 fpin_top_deep_eco2,synth_cells,9022
 fpin_top_deep_eco2,timed_endpoints,21770
 fpin_top_deep_eco2,wire_length_um,242883
+fpin_top_deep_eco2_1g,bench_full_load_wait_coarse_cycles,35
+fpin_top_deep_eco2_1g,bench_full_load_wait_frame_cycles,19
+fpin_top_deep_eco2_1g,bench_ntf_scan_wait_max,95
+fpin_top_deep_eco2_1g,bench_sample_to_write_cycles,4
+fpin_top_deep_eco2_1g,bench_updates_per_cycle,4
+fpin_top_deep_eco2_1g,bench_workload_window_end_ns,2446
+fpin_top_deep_eco2_1g,bench_workload_window_start_ns,446
+fpin_top_deep_eco2_1g,cell_area_um2,2440.2
+fpin_top_deep_eco2_1g,cell_growth,83
+fpin_top_deep_eco2_1g,core_area_um2,65548.6
+fpin_top_deep_eco2_1g,die_area_um2,65548.6
+fpin_top_deep_eco2_1g,excepted_endpoints,48
+fpin_top_deep_eco2_1g,exceptions,12
+fpin_top_deep_eco2_1g,hold_slack_ns,0.008365
+fpin_top_deep_eco2_1g,max_delays_ns,13
+fpin_top_deep_eco2_1g,period_ns,1
+fpin_top_deep_eco2_1g,power_mw,94.7317
+fpin_top_deep_eco2_1g,setup_slack_ns,0.048173
+fpin_top_deep_eco2_1g,synth_cells,9022
+fpin_top_deep_eco2_1g,timed_endpoints,21770
+fpin_top_deep_eco2_1g,wire_length_um,242883
