@@ -230,8 +230,9 @@ handoff-eco-escalation: $(ECO_ESCALATION_DIR)/handoff.done
 	exit $$status
 
 # The ECO changes no pin, edge or outline, so its abstract must equal the
-# base's line for line. Comment lines, such as the writer's version, are
-# left out.
+# base's line for line, with the pin blocks in name order, since reading
+# the ECO's DEF back reorders the pins (scripts/lef_pins.py). Comment
+# lines, such as the writer's version, are left out.
 ECO_ESCALATION_LEF_BASE ?= $(ECO_ESCALATION_BASE_HANDOFF)/fpin_top.lef
 ECO_ESCALATION_LEF      ?= $(ECO_ESCALATION_HANDOFF)/fpin_top.lef
 ECO_ESCALATION_LEF_DIFF ?= $(ECO_ESCALATION_CHECKS)/abstract.diff
@@ -239,9 +240,11 @@ ECO_ESCALATION_LEF_DIFF ?= $(ECO_ESCALATION_CHECKS)/abstract.diff
 check-eco-escalation-lef:
 	$(call eco_inputs,$(ECO_ESCALATION_LEF_BASE) $(ECO_ESCALATION_LEF))
 	@mkdir -p $(dir $(ECO_ESCALATION_LEF_DIFF))
-	@diff -I '^#' $(ECO_ESCALATION_LEF_BASE) $(ECO_ESCALATION_LEF) > $(ECO_ESCALATION_LEF_DIFF); status=$$?; \
+	@$(PYTHON) $(PROJECT_ROOT)/scripts/lef_pins.py $(ECO_ESCALATION_LEF_BASE) > $(ECO_ESCALATION_LEF_DIFF).base || exit 1; \
+	$(PYTHON) $(PROJECT_ROOT)/scripts/lef_pins.py $(ECO_ESCALATION_LEF) > $(ECO_ESCALATION_LEF_DIFF).eco || exit 1; \
+	diff $(ECO_ESCALATION_LEF_DIFF).base $(ECO_ESCALATION_LEF_DIFF).eco > $(ECO_ESCALATION_LEF_DIFF); status=$$?; \
 	if [ $$status -eq 0 ]; then \
-		echo "abstract PASS: $(ECO_ESCALATION_LEF) equals $(ECO_ESCALATION_LEF_BASE) but for comments"; \
+		echo "abstract PASS: $(ECO_ESCALATION_LEF) equals $(ECO_ESCALATION_LEF_BASE) but for comments and pin order"; \
 	elif [ $$status -eq 1 ]; then \
 		head -n 20 $(ECO_ESCALATION_LEF_DIFF); \
 		echo "abstract FAIL: $$(grep -c '^<' $(ECO_ESCALATION_LEF_DIFF)) lines of the base and" \
@@ -267,14 +270,17 @@ test-check-eco-escalation-lef:
 		$(ECO_ESCALATION_LEF_BASE) > $(ECO_ESCALATION_LEF_TEST)/wider.lef
 	awk '!done && /^#/ {$$0 = "# written again"; done = 1} {print}' $(ECO_ESCALATION_LEF_BASE) \
 		> $(ECO_ESCALATION_LEF_TEST)/comment.lef
+	$(PYTHON) $(PROJECT_ROOT)/tests/cases/lef_pins_moved.py $(ECO_ESCALATION_LEF_BASE) $(ECO_ESCALATION_LEF_TEST)/moved.lef
 	! $(call eco_escalation_lef_case,wider)
 	@$(call eco_fails,$(ECO_ESCALATION_LEF_TEST)/wider.log,^abstract FAIL: 1 lines of the base and 1 of the ECO differ)
 	$(call eco_escalation_lef_case,comment) || { cat $(ECO_ESCALATION_LEF_TEST)/comment.log; exit 1; }
 	@$(call eco_fails,$(ECO_ESCALATION_LEF_TEST)/comment.log,^abstract PASS)
+	$(call eco_escalation_lef_case,moved) || { cat $(ECO_ESCALATION_LEF_TEST)/moved.log; exit 1; }
+	@$(call eco_fails,$(ECO_ESCALATION_LEF_TEST)/moved.log,^abstract PASS)
 	! $(call eco_escalation_lef_case,missing)
 	@$(call eco_fails,$(ECO_ESCALATION_LEF_TEST)/missing.log,missing input: .*missing.lef)
-	@grep -h '^[<>]\|abstract\|missing' $(addprefix $(ECO_ESCALATION_LEF_TEST)/,wider.log comment.log missing.log)
-	@echo "abstract comparison failed on its bad inputs and passed the comment, as it should"
+	@grep -h '^[<>]\|abstract\|missing' $(addprefix $(ECO_ESCALATION_LEF_TEST)/,wider.log comment.log moved.log missing.log)
+	@echo "abstract comparison failed on its bad inputs and passed the comment and the moved pin, as it should"
 
 # ---------------------------------------------------------------------------
 # Rerouted nets

@@ -17,25 +17,33 @@ drawn by `flow/picture.tcl`).
 
 ## Status
 
-**Release 1.6. All eight configurations are signed off.** Release 1.6
-hardens release 1.5's RTL and synthesized netlists in two outlines: the row
-outline of release 1.5 (5.5:1, `fpin_part`, `fpin_part_1g`, `fpin_top`,
-`fpin_top_1g`), unchanged, and the deep outline for a second chip of the
-family (about 3:1, a 77.004 x 133.65 um partition under a 443.016 x
-147.96 um top, `fpin_part_deep`, `fpin_part_deep_1g`, `fpin_top_deep`,
-`fpin_top_deep_1g`), each signed off at 850 MHz and at 1 GHz. One `make
-signoff` from a fresh clone of commit `502c4be`, with `build/` on an empty
-folder, built both outlines once and gave SIGNOFF PASS for all eight
-configurations (runs 113 to 120), both outlines' hand-offs, timing view
-checks and own checks at both grades passed, and the rebuilt row layouts
-matched release 1.5's layer digests on all 34 and 48 layers, in 2 h 30 min
-(`runs/31_release_1_6_signoff.rst`). The deep outline's work is in
-`runs/30_deep_outline.rst`, the release note in `doc/release_1.6.rst`.
-Commits after `502c4be` change only documents, run records and the deep
-base's layer digests in `eco/base_deep/`. Release 1.5 is commit `cfa7cc3`,
-release 1.4 is commit `bf8b945` (the release 1.3 base with ECO 1 in metal),
-release 1.3 is commit `c1fc274`, release 1.2 is commit `0ccd7dd`, release
-1.1 is commit `9274686`, release 1.0 is commit `1a5f68b`.
+**Main is between releases. Release 1.6 at commit `502c4be` is the
+signed-off release of both outlines.** Release 1.6 hardens release 1.5's
+RTL and synthesized netlists in two outlines: the row outline of release
+1.5 (5.5:1, `fpin_part`, `fpin_part_1g`, `fpin_top`, `fpin_top_1g`) and the
+deep outline for a second chip of the family (about 3:1, a 77.004 x 133.65
+um partition under a 443.016 x 147.96 um top, `fpin_part_deep`,
+`fpin_part_deep_1g`, `fpin_top_deep`, `fpin_top_deep_1g`), each signed off
+at 850 MHz and at 1 GHz. One `make signoff` from a fresh clone of commit
+`502c4be` gave SIGNOFF PASS for all eight configurations (runs 113 to 120)
+in 2 h 30 min (`runs/31_release_1_6_signoff.rst`, `doc/release_1.6.rst`).
+
+**ECO 2, the candidate of release 1.7, is signed off in the working build
+but has no release run yet.** ECO 2 changes the pacing rule of the deep
+chip, so that a congestion alarm after a warning is never held back by
+pacing (`doc/interface.rst`, section 6.3). It is made in all layers on the
+rebuilt release 1.6 deep top: 118 cells added (74 of the logic patch, 44
+tap buffers) and 35 removed, no base cell moved or resized, 231 nets
+rerouted on M2 to M7, M8, M9 and V7 to V9 unchanged. `fpin_top_deep_eco2`
+and `fpin_top_deep_eco2_1g` gave SIGNOFF PASS on it (runs 139 and 140,
+beside fresh runs 135 and 136 of the deep partition), and its hand-off and
+own checks at both grades passed (`runs/32_eco2_escalation.rst`,
+`doc/release_1.7.rst`). The clean-clone `make signoff` of the ten
+configurations that a release needs was not run. The row chip keeps
+release 1.6's rule. Release 1.5 is commit `cfa7cc3`, release 1.4 is commit
+`bf8b945` (the release 1.3 base with ECO 1 in metal), release 1.3 is commit
+`c1fc274`, release 1.2 is commit `0ccd7dd`, release 1.1 is commit
+`9274686`, release 1.0 is commit `1a5f68b`.
 
 ![fpin_top_deep routed](doc/img/fpin_top_deep_routed.png)
 
@@ -43,6 +51,13 @@ The routed deep top of 443.016 x 147.96 um: the four partitions as
 abstracts, with the record pairs above the pacing pairs in the center, each
 pacing pair's pin channel in line with its record pair's (release 1.6,
 drawn by `flow/picture.tcl`).
+
+![fpin_top_deep after ECO 2](doc/img/fpin_top_deep_eco2.png)
+
+The deep top after ECO 2, with the memories outlined and the standard cells
+and untouched wiring hidden: the new cells, counted by group, stand by the
+pacing memories' registers, the tap buffers by the drivers near the north
+edge, and the rerouted nets are drawn in green (`flow/eco_picture.tcl`).
 
 ## Targets and results
 
