@@ -174,3 +174,46 @@ stored 2 and a stored 3 behave alike, so the rank of a stored 3 (its low
 bit forced to 0, or the constant 2 changed to 3) changes no output. A peer
 congestion descriptor taken for a congestion descriptor first went through;
 the bench then gained its peer congestion step and sixth device.
+
+Sign-off
+========
+
+Run 134 judged run 124's layout at 850 MHz, to see every check's verdict on
+a routed patch before timing closed. ``equiv``, ``rtl``, ``bench``,
+``coverage``, ``mutants``, ``gatesim``, ``drc`` and ``lvs`` passed. It
+failed ``slack`` (-257.0 ps at SS into ``pacing_wdata[2][30]``),
+``electrical`` (35 pins over the 320 ps slew at SS, the worst 505 ps at a
+new cell's input driven by a base cell), ``frozen`` (M5 to M7 and V4 to V6
+changed, which the first configurations held while the trimmed nets lost
+stubs there), ``levels`` (the working build's deep partition GDS had been
+written again since its last sign-off run) and ``record``. Runs 135 and
+136 signed off the deep partition again in the working build, with the same
+figures as release 1.6's runs 117 and 118.
+
+Run 137 signed off run 131's layout at 850 MHz (SIGNOFF PASS, +196.4 ps);
+run 138 on the same layout at 1 GHz had passed ``slack``, ``frozen`` and
+``electrical`` when it was stopped for the final layout. Runs 139 and 140,
+both with ``--record``, signed off run 133's layout. The following table
+gives their main figures against release 1.6's runs 119 and 120.
+
+==============================  =============  =============  =============  =============
+Figure                          Base 850 MHz   ECO 2 850 MHz  Base 1 GHz     ECO 2 1 GHz
+==============================  =============  =============  =============  =============
+run                             119            139            120            140
+verdict                         PASS           PASS           PASS           PASS
+setup slack, SS                 +226.4 ps      +224.2 ps      +50.4 ps       +48.2 ps
+hold slack, FF (3 ps floor)     +7.8 ps        +8.4 ps        +7.8 ps        +8.4 ps
+placed cells (14,500)           14,192         14,275         14,192         14,275
+cell area (2,540 um^2)          2,431.5        2,440.2        2,431.5        2,440.2
+workload power, TT              88.35 mW       88.35 mW       94.73 mW       94.73 mW
+IR drop, worst rail             0.90%          0.85%          1.06%          1.00%
+cells added, removed, growth                   118, 35, 83                   118, 35, 83
+nets rerouted (goal 231)                       231                           231
+mutants, all and control        29, 20         29, 20         29, 20         29, 20
+run time                                       18 min 40 s                   15 min 56 s
+==============================  =============  =============  =============  =============
+
+The worst setup path of both grades is the base's, from ``els_desc_ready``
+into the descriptor FIFO's skid gate; the lookup's worst is an age register
+(+275.0 ps and +99.0 ps). The worst hold path is a pacing memory's write
+data at FF (+8.4 ps).

@@ -132,6 +132,34 @@ checks in the same run. The targets are the same in both outlines.
 | Hand-off SDC against the project's constraints, one session, every corner and mode (own check) | within 1 ps | | | 0.00 ps | 0.00 ps |
 | Hand-off Liberty views against their netlists and parasitics, every corner, mode and grade (own check) | every port within 5 ps | 3 views, worst 0.79 ps | | 9 views, worst 2.94 ps; the resets' set_max_delay listed | |
 
+### Deep top after ECO 2
+
+The following table gives the targets of the deep top against the figures
+of the ECO'd layout in the working build (runs 139 and 140 at commit
+`d417695`'s layout scripts, with the deep partition's runs 135 and 136).
+Rows that the ECO does not change (bench figures other than pacing, die,
+channels, partition figures) are as in the deep outline's table above.
+
+| Target | Limit, 850 MHz and 1 GHz | fpin_top_deep_eco2 850 MHz | fpin_top_deep_eco2 1 GHz |
+|---|---|---|---|
+| `clk_core` setup slack at SS, extracted, both modes | >= 0 at 1.176 and 1.000 ns | +224.2 ps (base +226.4) | +48.2 ps (base +50.4) |
+| Hold slack, extracted, both modes, every corner | at least 3 ps | +8.4 ps | +8.4 ps |
+| Flat timing across both levels (own check) | >= 0, hold at least 3 ps | @@FLAT850@@ | @@FLAT1G@@ |
+| Placed cells | at most 14,500 | 14,275 | 14,275 |
+| Cells added, removed, resized, moved; growth (ECO goals) | 400, 200, 40, 0; 300 | 118, 35, 0, 0; 83 | the same |
+| Nets rerouted (ECO goal, own check) | 231, no clock net, none outside the edit list | 231 (106 new, 23 gone, 102 changed) | the same |
+| Cell area | at most 2,540 um^2 | 2,440.2 um^2 | 2,440.2 um^2 |
+| Workload power at TT, at the grade's period | 96.0 / 105.6 mW | 88.35 mW | 94.73 mW |
+| Static IR drop, worst rail | 2% at the top, 3% in all | 0.85%; @@IR850@@ | 1.00%; @@IR1G@@ |
+| Layers unchanged (`frozen`) | M8, M9, V7 to V9 | unchanged; M1 to M7 and the front-end layers changed in x 166 to 271 um | the same |
+| Equivalence with the patched synthesis, RTL check with the patched RTL | proved | `equiv` and `rtl` pass | pass |
+| Pacing escalation cases and their expected failures (bench) | every case; fails on release 1.6 and two half fixes | `+test=pacing` passes; `make test-eco-escalation-bench` fails as it should | |
+| Mutants caught, all and control | 85% of 30 and 70% of 20 | 29 and 20 | 29 and 20 |
+| Clock-path slew at every tree pin (own check) | at most 75 ps, 5 ps kept | @@SLEW@@ | |
+| Hand-off views against netlist and parasitics (own check) | every port within 5 ps | 12 views, worst 2.94 ps | |
+| Hand-off SDC against the project's constraints (own check) | within 1 ps | 0.00 ps | 0.00 ps |
+| LEF abstract against release 1.6's (own check) | equal | equal but for pin order | |
+
 The memories have typical-only views, derated by 10%, so figures that rest on
 them (power, IR drop and the memory paths) are estimates.
 
