@@ -16,7 +16,12 @@ row outline, the deep partitions and every other part of the design stay as
 in release 1.6 (commit ``502c4be``), whose RTL, bench, model, constraints
 and layout scripts main keeps, so that ``make`` rebuilds both outlines'
 release 1.6 layouts. The change is carried in ``eco/escalation/`` and built
-by ``make eco-escalation``. @@STATUS@@
+by ``make eco-escalation``. Both ECO configurations, ``fpin_top_deep_eco2``
+and ``fpin_top_deep_eco2_1g``, gave SIGNOFF PASS on the ECO'd layout in the
+working build (runs 139 and 140), with its hand-off and the own checks of
+both grades. The clean-clone ``make signoff`` that makes a release was not
+run, so release 1.7 has no release commit yet and release 1.6 stays the
+deep chip's signed-off layout until that run passes.
 
 2 The defect
 ============
@@ -133,14 +138,63 @@ base.
 7 Sign-off
 ==========
 
-@@SIGNOFF@@
+The following table gives the main figures of the two sign-off runs
+against release 1.6's deep top (runs 119 and 120), and of the own checks.
+
+====================================  ==============  ==============  ==============  ==============
+Figure                                Base 850 MHz    ECO 2 850 MHz   Base 1 GHz      ECO 2 1 GHz
+====================================  ==============  ==============  ==============  ==============
+run                                   119             139             120             140
+verdict                               PASS            PASS            PASS            PASS
+setup slack, SS                       +226.4 ps       +224.2 ps       +50.4 ps        +48.2 ps
+hold slack, FF (3 ps floor)           +7.8 ps         +8.4 ps         +7.8 ps         +8.4 ps
+placed cells (14,500)                 14,192          14,275          14,192          14,275
+workload power, TT                    88.35 mW        88.35 mW        94.73 mW        94.73 mW
+IR drop, top; with the partition's    0.90%; 1.26%    0.85%; 1.205%   1.06%; 1.47%    1.00%; 1.415%
+flat timing, setup at SS (own check)  +212.8 ps       +212.8 ps       +36.8 ps        +36.8 ps
+clock-path slew (own check, 70 ps)    68.7 ps         68.9 ps         68.7 ps         68.9 ps
+====================================  ==============  ==============  ==============  ==============
+
+The ``frozen`` check found the ports, pins, pin order, outline, clock tree
+and the place of every base cell unchanged, but the 35 removed cells that
+``frozen.except`` names, and M8, M9 and V7 to V9 unchanged. The goals gave
+118 cells added, 35 removed, none resized or moved, a growth of 83 and 231
+nets rerouted. The rerouted-net check lists the same 231 (106 new, 23 gone,
+102 changed), all named by the edit list, none a clock net.
+
+The hand-off of the ECO'd top (``build/handoff_deep_eco2/``) passed its
+content check at both grades, its SDC comparison within 0.00 ps in one
+session at every corner and mode, and the timing view check (12 views, the
+worst 2.94 ps at the top and 0.79 ps in the partition). Its LEF abstract
+equals release 1.6's but for the order of its pin blocks.
 
 8 Open items
 ============
 
-@@OPEN@@
+None of the following fails a check. Each is also listed in the README.
+
+* The clean-clone release run was not made (section 9).
+* The ECO's hand-off has its own folder, so that the base's checks keep
+  release 1.6's views.
+* The clock-path slew at a pacing memory's gate rose by 0.2 ps, to 68.9 ps
+  of 70 ps, with the tree unchanged.
+* The ECO's scripts have no test of their own beyond the checks that judge
+  their result.
+* Two mutants of the new severity rank are equivalent, since no
+  notification severity is above 2.
 
 9 Not run or not checked
 ========================
 
-@@NOTRUN@@
+The following was not run or not checked for this release.
+
+* ``make signoff`` from a fresh clone, which builds both outlines and the
+  ECO and signs off the ten configurations. The ECO's sign-off runs were
+  made in the working build on the layout that ``make eco-escalation``
+  rebuilt there, byte for byte the layout of the run that closed it.
+* The row chip's metal-only fix, a later job.
+* No timed run shows the old interval expiring while the restarted one
+  still suppresses; the case of another class after an escalation is shown
+  by the suppressed link integrity descriptor and the stored time.
+* Power and IR drop rest on the memories' typical-only views and on the
+  workload run without cell delays, so they are estimates.

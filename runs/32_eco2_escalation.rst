@@ -36,7 +36,7 @@ function with the escalation term (25 to 27 register inputs each). Points 5
 to 8 repair the count's saturation (six inputs each) and points 9 to 16
 the eight severity bits, one each. It adds 74 cells and removes 35 that
 fed only the old decision. Sign-off's ``equiv`` check proved the patched
-layout's netlist equal to the patched synthesis (run 132), and its ``rtl``
+layout's netlist equal to the patched synthesis (runs 134, 139 and 140), and its ``rtl``
 check equal to the patched RTL.
 
 Attempts
@@ -164,7 +164,7 @@ test-eco-escalation-bench`` ran in the CI run on a fresh clone of commit
    bench on the fixed RTL
    BENCH PASS
 
-Sign-off's mutant run of the patched RTL (run 137) caught 29 of 30 mutants
+Sign-off's mutant runs of the patched RTL (runs 137, 139 and 140) caught 29 of 30 mutants
 and 20 of 20 control mutants; the survivor is the lane clock gate's enable
 stuck at one, release 1.6's survivor, outside the new logic. Its draw held
 one mutant in the new pacing decision, which the bench caught. A further 38
@@ -217,3 +217,43 @@ The worst setup path of both grades is the base's, from ``els_desc_ready``
 into the descriptor FIFO's skid gate; the lookup's worst is an age register
 (+275.0 ps and +99.0 ps). The worst hold path is a pacing memory's write
 data at FF (+8.4 ps).
+
+Own checks, hand-off and masks
+==============================
+
+``make OUTLINE=deep checks-eco-escalation`` and ``checks-eco-escalation-1g``
+passed all 13 checks at each grade on the ECO'd top with the deep partition
+kept. Flat timing across both levels gave +212.8 ps and +36.8 ps setup at
+SS, and hold +30.2 ps at SS and +8.7 ps at FF, the base's figures but for
+0.6 ps of hold at FF. The clock-path slew at the pacing memories' gate rose
+from 68.7 to 68.9 ps of the 70 ps allowed; the tree's cells and wires are
+unchanged, and the coupling of the new wiring beside it is the cause. Port
+skew across levels is 13.9 to 33.5 ps at SS, IR drop summed 1.205% and
+1.415%, SLVT 4.1% of the top's cells, channels 8.0 to 9.1 um. The decap
+report keeps every spare cluster's free sites as in the base, 77.5% of the
+free rows hold decap (77.7% in the base), and the buffer census counts 57 of
+the new cells as buffers and inverters between registers. No spare cell was
+used.
+
+``make OUTLINE=deep handoff-eco-escalation`` wrote the ECO'd top's views of
+both grades into ``build/handoff_deep_eco2/``. The content checks, the SDC
+comparison (0.00 ps in one session) and the 12 timing views (worst 2.94 ps)
+passed. The abstract comparison first failed: the ECO's LEF lists the
+supply pins first, since the ECO's database was read from its DEF, and the
+base's last. The comparison now puts the pin blocks in name order
+(``scripts/lef_pins.py``), and a bad input with a pin block moved passes
+while one with a rectangle 1 nm wider fails; the abstract then equals the
+base's.
+
+``make OUTLINE=deep report-eco-escalation-masks`` found every front-end
+layer and M1 to M7 with V0 to V6 changed within x = 166 to 271 um and y =
+22 to 143 um, and M8, M9 and V7 to V9 unchanged (``doc/release_1.7.rst``,
+section 5).
+
+Not run
+=======
+
+The clean-clone ``make signoff`` of the ten configurations was not run. The
+sign-off runs above were made one at a time in the working build, where
+``make`` had rebuilt the deep base that ``eco/base_deep/`` pins and the ECO
+stage had written the same DEF as run 133.

@@ -130,3 +130,12 @@ run,level,stage,outline_um,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,not
 129,fpin_top_deep_eco2,ECO layout (cells by their loads; sinks first),443 x 148,-109.1,,,,5682,,,placement estimate; route diverged; stopped
 130,fpin_top_deep_eco2,ECO layout (129 on sites clear of M1-M3 wiring),443 x 148,-146.1,-9006.5,31.1,,0,,,
 131,fpin_top_deep_eco2,ECO layout (130 with 44 tap buffers),443 x 148,3.0,0,31.1,,0,,,118 added 35 removed; 231 nets rerouted; the ECO layout
+132,fpin_top_deep_eco2,ECO layout (131 with the dont-use list kept),443 x 148,-3.2,-3.2,31.1,,0,,,
+133,fpin_top_deep_eco2,ECO layout (132 with a same-footprint pass),443 x 148,50.8,0,31.1,,0,,,118 added 35 removed; 231 nets rerouted; the ECO layout
+134,fpin_top_deep_eco2,sign-off (on run 124),443 x 148,-257.0,,,,,,,SIGNOFF FAIL: slack electrical frozen levels record; equiv rtl bench coverage mutants drc lvs pass
+135,fpin_part_deep,sign-off (working build),77 x 134,218.3,0,7.5,0,0,4675,30493,SIGNOFF PASS; release 1.6's figures; for levels of the ECO runs
+136,fpin_part_deep_1g,sign-off (working build),77 x 134,42.3,0,7.5,0,0,4675,30493,SIGNOFF PASS; release 1.6's figures
+137,fpin_top_deep_eco2,sign-off (on run 131),443 x 148,196.4,0,8.0,0,0,2443,14275,SIGNOFF PASS; superseded by run 139
+138,fpin_top_deep_eco2_1g,sign-off (on run 131),443 x 148,,,,,,,,stopped after slack frozen and electrical passed
+139,fpin_top_deep_eco2,sign-off (on run 133),443 x 148,224.2,0,8.4,0,0,2440,14275,SIGNOFF PASS --record; 88.35 mW; IR 0.85%; 118 added 35 removed 231 rerouted
+140,fpin_top_deep_eco2_1g,sign-off (on run 133),443 x 148,48.2,0,8.4,0,0,2440,14275,SIGNOFF PASS --record; 94.73 mW; IR 1.00%

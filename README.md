@@ -144,18 +144,21 @@ channels, partition figures) are as in the deep outline's table above.
 |---|---|---|---|
 | `clk_core` setup slack at SS, extracted, both modes | >= 0 at 1.176 and 1.000 ns | +224.2 ps (base +226.4) | +48.2 ps (base +50.4) |
 | Hold slack, extracted, both modes, every corner | at least 3 ps | +8.4 ps | +8.4 ps |
-| Flat timing across both levels (own check) | >= 0, hold at least 3 ps | @@FLAT850@@ | @@FLAT1G@@ |
+| Flat timing across both levels (own check) | >= 0, hold at least 3 ps | +212.8 ps; hold +30.2 ps SS, +8.7 ps FF | +36.8 ps; hold +30.2 ps SS, +8.7 ps FF |
 | Placed cells | at most 14,500 | 14,275 | 14,275 |
 | Cells added, removed, resized, moved; growth (ECO goals) | 400, 200, 40, 0; 300 | 118, 35, 0, 0; 83 | the same |
 | Nets rerouted (ECO goal, own check) | 231, no clock net, none outside the edit list | 231 (106 new, 23 gone, 102 changed) | the same |
 | Cell area | at most 2,540 um^2 | 2,440.2 um^2 | 2,440.2 um^2 |
 | Workload power at TT, at the grade's period | 96.0 / 105.6 mW | 88.35 mW | 94.73 mW |
-| Static IR drop, worst rail | 2% at the top, 3% in all | 0.85%; @@IR850@@ | 1.00%; @@IR1G@@ |
+| Static IR drop, worst rail | 2% at the top, 3% in all | 0.85%; 1.205% with the partition's (own check) | 1.00%; 1.415% with the partition's (own check) |
 | Layers unchanged (`frozen`) | M8, M9, V7 to V9 | unchanged; M1 to M7 and the front-end layers changed in x 166 to 271 um | the same |
 | Equivalence with the patched synthesis, RTL check with the patched RTL | proved | `equiv` and `rtl` pass | pass |
 | Pacing escalation cases and their expected failures (bench) | every case; fails on release 1.6 and two half fixes | `+test=pacing` passes; `make test-eco-escalation-bench` fails as it should | |
 | Mutants caught, all and control | 85% of 30 and 70% of 20 | 29 and 20 | 29 and 20 |
-| Clock-path slew at every tree pin (own check) | at most 75 ps, 5 ps kept | @@SLEW@@ | |
+| Clock-path slew at every tree pin (own check) | at most 75 ps, 5 ps kept | 68.9 ps (base 68.7 ps), the tree unchanged | 68.9 ps |
+| Port skew across levels (own check) | 58.8 and 50 ps | 13.9 to 33.5 ps SS, 1.5 to 4.7 ps FF | the same, against 50 ps |
+| Spare clusters, decap share (own check) | every cluster keeps its free sites, at least 50% | 33 clusters as in the base, none used, 14.40 um; 77.5% | |
+| Scan chains, clock gates, resets (own checks) | every chain, gate and reset | 20 chains; 1,170 gates; reset RTL and netlist pass | the same |
 | Hand-off views against netlist and parasitics (own check) | every port within 5 ps | 12 views, worst 2.94 ps | |
 | Hand-off SDC against the project's constraints (own check) | within 1 ps | 0.00 ps | 0.00 ps |
 | LEF abstract against release 1.6's (own check) | equal | equal but for pin order | |
@@ -166,6 +169,30 @@ them (power, IR drop and the memory paths) are estimates.
 ## Open items
 
 None of these fails a sign-off check or an own check.
+- ECO 2 has no release run: the clean-clone `make signoff` of the ten
+  configurations, which would build both outlines and the ECO and take
+  about 3 h 20 min (release 1.6's 2 h 30 min, the ECO's layout of about
+  6 min and its two sign-off runs of 16 and 19 min), was not run. Its
+  sign-off runs 139 and 140 were made in the working build, whose deep
+  partition runs (135, 136) were made again for the `levels` check there.
+- The ECO's hand-off is written to `build/handoff_deep_eco2/` and not over
+  `build/handoff_deep/`, so that the base's own checks keep reading release
+  1.6's views; the deep chip takes the former (`doc/integration.rst`,
+  section 13).
+- The ECO's new cells took the sites of 38 filler and 89 decap cells; the
+  decap share of the top's free rows went from 77.7% to 77.5%.
+- The clock-path slew at the pacing memories' gate rose from 68.7 to 68.9
+  ps of the 70 ps that the check allows, with the tree's cells and wiring
+  unchanged, from the coupling of new wiring beside it.
+- The logic patch (`flow/eco_patch.py`), the placement on free sites
+  (`flow/eco_edit.tcl`) and the route passes have no test of their own;
+  sign-off's equivalence, frozen and DRC checks and the rerouted-net check
+  judge what they made. The router's own check reports one violation in
+  the deep base (M6 spacing at `u_part2`'s supply pin), which sign-off's
+  DRC passes, and the ECO's route passes count only violations beyond it.
+- The RTL patch's severity rank treats a stored 3 as 2 in a mux that no
+  input can tell apart, since no notification severity is above 2; two
+  mutants of it are equivalent and survive a bench of the new lines.
 - The partitions' `ll_` registers stand 24.7 to 35.6 ps before the top's
   reference at SS and 3.2 to 5.8 ps before it at FF in the row outline, and
   13.8 to 33.4 ps and 1.5 to 5.4 ps in the deep outline. The trees are balanced
@@ -201,10 +228,10 @@ None of these fails a sign-off check or an own check.
   the hand-off's by up to about 10 ps; the hand-off names functional
   registers and equals the project's constraints within 0.00 ps in one
   session (`doc/integration.rst`, section 2.3).
-- The metal-only ECO scripts (`flow/eco_wiring.py`, `flow/eco_route.tcl`)
-  have no test of their own; they were exercised by ECO 1 of release 1.4.
-  The row base's layer digests are in `eco/base/`, the deep base's in
-  `eco/base_deep/`.
+- The ECO wiring scripts (`flow/eco_wiring.py`, `flow/eco_route.tcl`) have
+  no test of their own; they were exercised by ECO 1 of release 1.4 and by
+  ECO 2. The row base's layer digests are in `eco/base/`, the deep base's
+  in `eco/base_deep/`.
 - No dynamic drop analysis is available, so the decap's effect was not
   measured, and its capacitance is an estimate.
 - The memories are empty cells in the GDS, and the layout holds no metal
@@ -265,7 +292,8 @@ release) is one of those inputs, so a build is made at one count. Each
 target takes `OUTLINE=row` (the default) or `OUTLINE=deep`; the deep
 outline's stages have their own folders (`build/fpin_part_deep/`,
 `build/fpin_top_deep/`) and share the synthesis of the row outline. A clean
-`make signoff` of both outlines takes 2 h 30 min on 15 cores (run record 31).
+`make signoff` of both outlines took 2 h 30 min on 15 cores before ECO 2
+(run record 31); ECO 2 adds its layout and two sign-off runs.
 
 ## Layout of the repository
 
