@@ -45,7 +45,8 @@ endif
 # Function of both levels once, since both grades and both outlines share
 # the RTL and the bench, with coverage and mutants on the top's bench, which
 # drives every partition copy; the same on ECO 2's patched copy, and its
-# bench's expected failures on the release 1.6 RTL and two half fixes; the row partition through placement at 1 GHz
+# bench's expected failures on the release 1.6 RTL and two half fixes, all
+# four side by side; the row partition through placement at 1 GHz
 # with its equivalence, floorplan and early constraint checks; the deep
 # partition's floorplan and its check; and the early checks of all eight
 # configurations, side by side. The partitions' early checks read their
@@ -53,12 +54,32 @@ endif
 # netlist.
 ci: ci-function ci-flow ci-early
 
+# The four function runs go side by side, each with a share of the cores
+FUNCTION_JOBS = 5
+comma        := ,
+
+# $(call function_run,configuration,checks,name): one function run in the
+# background, its log kept beside its report
+function_run = { $(SIGNOFF) run signoff/$(1).toml -j $(FUNCTION_JOBS) --only $(2) --out $(BUILD_DIR)/signoff/$(3) \
+	> $(BUILD_DIR)/signoff/$(3).log 2>&1; echo $$? > $(BUILD_DIR)/signoff/$(3).status; } &
+
 ci-function: eco-escalation-src
-	$(SIGNOFF) run signoff/fpin_part.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD_DIR)/signoff/ci_part
-	$(SIGNOFF) run signoff/fpin_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/ci_top
-	$(SIGNOFF) run signoff/fpin_top_deep_eco2.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
-		--out $(BUILD_DIR)/signoff/ci_top_eco2
-	$(MAKE) --no-print-directory test-eco-escalation-bench
+	@mkdir -p $(BUILD_DIR)/signoff $(ECO_ESCALATION_DIR)
+	@rm -f $(BUILD_DIR)/signoff/ci_*.status $(ECO_ESCALATION_DIR)/bench_test.status
+	$(call function_run,fpin_part,lock$(comma)design$(comma)bench,ci_part) \
+	$(call function_run,fpin_top,lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants,ci_top) \
+	$(call function_run,fpin_top_deep_eco2,lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants,ci_top_eco2) \
+	{ $(MAKE) --no-print-directory test-eco-escalation-bench > $(ECO_ESCALATION_DIR)/bench_test.log 2>&1; \
+		echo $$? > $(ECO_ESCALATION_DIR)/bench_test.status; } & \
+	wait
+	@failed=0; for run in ci_part ci_top ci_top_eco2; do \
+		echo "== $$run"; tail -n 8 $(BUILD_DIR)/signoff/$$run.log; \
+		[ "$$(cat $(BUILD_DIR)/signoff/$$run.status 2>/dev/null)" = 0 ] || { echo "$$run failed"; failed=1; }; \
+	done; \
+	echo "== test-eco-escalation-bench"; grep '^bench on\|^BENCH\|as it should' $(ECO_ESCALATION_DIR)/bench_test.log; \
+	[ "$$(cat $(ECO_ESCALATION_DIR)/bench_test.status 2>/dev/null)" = 0 ] || { tail -n 20 $(ECO_ESCALATION_DIR)/bench_test.log; \
+		echo "test-eco-escalation-bench failed"; failed=1; }; \
+	exit $$failed
 
 ci-flow: check-part equiv-part test-check-floorplan
 	$(MAKE) --no-print-directory OUTLINE=deep check-floorplan-part
