@@ -250,6 +250,20 @@ layer and M1 to M7 with V0 to V6 changed within x = 166 to 271 um and y =
 22 to 143 um, and M8, M9 and V7 to V9 unchanged (``doc/release_1.7.rst``,
 section 5).
 
+Continuous integration
+======================
+
+``make ci`` now runs the ECO's patched bench with coverage and mutants
+(``signoff run signoff/fpin_top_deep_eco2.toml --only
+lock,design,bench,coverage,mutants``) and ``make
+test-eco-escalation-bench``, and ``.ci/run`` installs ``patch``. On a fresh
+clone of commit ``c178a9f``, alone on the machine, ``.ci/run`` passed in 21
+min 41 s (1,301 s), over the 20 minutes that CI aims at: the four function
+runs took about 16 minutes one after another. With the four side by side at
+five jobs each, a fresh clone of commit ``ff33655`` passed in 13 min 1 s
+(781 s), alone on the machine. A run beside sign-off and layout runs, on
+commit ``48598d1``, had taken 26 min 14 s.
+
 Not run
 =======
 
