@@ -111,8 +111,10 @@ $(ECO_ESCALATION_DIR)/patch.done: $(ECO_ESCALATION_DIR)/patch.key
 # left, the new branches and new nets are routed in a scratch layout with
 # every other net held, and spliced in; the final stage writes the reports,
 # netlist, parasitics and GDS.
+# The deep outline's stages start from the row outline's syntheses, whose
+# rules only a make of the row outline holds, so those come first
 .PHONY: eco-escalation eco-escalation-layout
-eco-escalation:
+eco-escalation: synth-top
 	$(MAKE) --no-print-directory OUTLINE=deep eco-escalation-layout
 
 ECO_ESCALATION_ROUTE   = $(ECO_ESCALATION_DIR)/route
