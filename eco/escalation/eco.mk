@@ -150,6 +150,9 @@ eco_escalation_scripts = $(PROJECT_ROOT)/flow/eco_edit.tcl $(PROJECT_ROOT)/flow/
 ifeq ($(OUTLINE),deep)
 eco-escalation-layout: $(ECO_ESCALATION_DIR)/layout.done
 
+# The patch reads the base's final netlist and DEF
+$(ECO_ESCALATION_DIR)/patch.key: $(TOP_ROUTE_DIR)/final.done
+
 $(ECO_ESCALATION_DIR)/layout.key: $(ECO_ESCALATION_DIR)/patch.done $(TOP_ROUTE_DIR)/final.done FORCE
 	$(call write_key,$(TOP_ROUTE_DIR)/final.key $(ECO_ESCALATION_DIR)/patch.key $(eco_escalation_scripts),\
 		$(FLOW_THREADS) $(ECO_ESCALATION_BOTTOM) $(ECO_ESCALATION_TOP) $(ECO_ESCALATION_PASSES) $(FILL_CELLS_ALL) \
