@@ -264,6 +264,19 @@ five jobs each, a fresh clone of commit ``ff33655`` passed in 13 min 1 s
 (781 s), alone on the machine. A run beside sign-off and layout runs, on
 commit ``48598d1``, had taken 26 min 14 s.
 
+Rebuild from a fresh clone
+==========================
+
+``make FLOW_THREADS=8 eco-escalation`` in a fresh clone with an empty build
+folder stopped twice on a missing prerequisite, which the working build had
+hidden: the ECO's synthesis ran before the row partition's views existed,
+and the patch before the deep base's final netlist. Both were fixed
+(commits ``3d23a6e`` and ``51e5bbe``) and the same clone's make went on from
+where it stopped. It rebuilt the deep base, which passed ``eco/base_deep/``
+on all 34 and 48 layers, and wrote the ECO's final DEF, netlist and edit
+list byte for byte as the working build's run 133. The build was not made
+again from empty after the fixes.
+
 Not run
 =======
 
