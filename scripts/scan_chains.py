@@ -324,6 +324,37 @@ def trace_enable(design, module, net, stack, cache):
     return result
 
 
+def source_port(design, module, net, stack):
+    # The top port that drives a net through buffers and inverters, if any
+    for _ in range(10000):
+        if net == "<constant>":
+            return None
+        driver = design.drivers[module.name].get(net)
+        if driver is None:
+            base = net.split("[")[0]
+            if module.ports.get(base) != "input":
+                return None
+            if not stack:
+                return net
+            parent, _, connections = stack[-1]
+            stack = stack[:-1]
+            net = connections[base][module.bits(base).index(net)]
+            module = parent
+            continue
+        master, instance, pin, connections = driver
+        if master == "<assign>":
+            net = pin
+        elif master in design.modules:
+            stack = stack + [(module, instance, connections)]
+            module = design.modules[master]
+            net = pin
+        elif BUFFER.match(master) or INVERTER.match(master):
+            net = single_bit(connections, "A", instance)
+        else:
+            return None
+    return None
+
+
 def trace_chain(design, top, port_bit):
     # Back from a scan output to the scan input that feeds it
     module = design.modules[top]
@@ -333,6 +364,7 @@ def trace_chain(design, top, port_bit):
     inversions = 0
     path = ""
     enable_cache = {}
+    last_data = None
     for _ in range(1_000_000):
         if net == "<constant>":
             raise ChainError(f"{port_bit}: chain tied to a constant after {len(flops)} flops")
@@ -342,7 +374,7 @@ def trace_chain(design, top, port_bit):
             if module.ports.get(base) != "input":
                 raise ChainError(f"{port_bit}: net {path}{net} has no driver after {len(flops)} flops")
             if not stack:
-                return net, list(reversed(flops)), inversions
+                return net, list(reversed(flops)), inversions, last_data
             parent, instance_name, connections = stack.pop()
             bits = connections.get(base)
             if bits is None:
@@ -370,6 +402,8 @@ def trace_chain(design, top, port_bit):
             enable = single_bit(connections, "SE", where)
             if not trace_enable(design, module, enable, stack, enable_cache):
                 raise ChainError(f"{port_bit}: SE of {where} is not scan_en through buffers and inverter pairs")
+            if not flops:
+                last_data = (module, single_bit(connections, "D", where), list(stack))
             flops.append((module.name, where, instance))
             if pin == "QN":
                 inversions += 1
@@ -412,6 +446,8 @@ def main():
     parser.add_argument("--stitch-log", action="append", default=[], help="log with the chain lengths that were stitched")
     parser.add_argument("--bench", help="chain table for the shift simulation")
     parser.add_argument("--report", help="chain report")
+    parser.add_argument("--async-input", action="append", default=[],
+                        help="asynchronous top input, whose synchronizer's first stage must not end a chain")
     arguments = parser.parse_args()
 
     lines = []
@@ -433,7 +469,8 @@ def main():
     on_chain = {}
     for chain in range(arguments.chains):
         try:
-            source, flops, inversions = trace_chain(design, arguments.top, f"scan_out[{chain}]")
+            source, flops, inversions, last_data = trace_chain(design, arguments.top, f"scan_out[{chain}]")
+            data_port = source_port(design, *last_data) if last_data else None
         except ChainError as error:
             errors.append(str(error))
             continue
@@ -442,6 +479,10 @@ def main():
         if not flops:
             errors.append(f"scan_out[{chain}] passes no flop")
             continue
+        # A first synchronizer stage at the end would put its unsettled
+        # capture straight on scan_out
+        if data_port in arguments.async_input:
+            errors.append(f"chain {chain} ends on {flops[-1][1]}, whose D is the asynchronous input {data_port}")
         if chain in expected and expected[chain] != len(flops):
             errors.append(f"chain {chain} has {len(flops)} flops, the stitch log says {expected[chain]}")
         for module_name, where, instance in flops:

@@ -60,7 +60,9 @@ export POST_GLOBAL_PLACE_TCL            = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 export PRE_RESIZE_TCL                   = $(PROJECT_ROOT)/flow/spare_cells.tcl
 # Three chains of clk_core and one of clk_axi; chains 0 to 15 are the partitions'
 export SCAN_CHAINS                      = clk_core {16 17 18} clk_axi {19}
-export SCAN_NOT_LAST                    = u_sync\.stage
+# No chain ends on a synchronizer's first stage, the register named stage
+# in each fpin_sync, whose D is an asynchronous reset pin
+export SCAN_NOT_LAST                    = \mstage\M
 export POST_DETAIL_PLACE_TCL            = $(PROJECT_ROOT)/flow/place_checks.tcl
 export TNS_END_PERCENT                  = 100
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_ROOT)/flow/place_repair.tcl
