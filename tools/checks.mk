@@ -91,7 +91,7 @@ $(CHECK_MODELS): $(PROJECT_ROOT)/scripts/kit_models.sh
 	FLOW_HOME=$(FLOW_HOME) sh $< $(@D)
 
 # $(call check_simulate,top,files,log,plusargs)
-check_simulate = $(SIM_EXE) sim -nospecify -v $(CHECK_MODELS) $(2) --top $(1) --seed 1 $(4) > $(3) 2>&1
+check_simulate = $(SIM_EXE) sim -nospecify $(addprefix -D,$(TOP_DEFINES)) -v $(CHECK_MODELS) $(2) --top $(1) --seed 1 $(4) > $(3) 2>&1
 
 # $(call check_bench,top,files,log,plusargs,pass line): a pass needs both the
 # exit code and the bench's pass line, so a run that stops early fails
@@ -157,9 +157,13 @@ SCAN_PART_LOG     ?= $(if $(SCAN_PART_FINAL),$(PART_DIR)/route/logs/asap7/fpin_p
 SCAN_TOP_LOG      ?= $(if $(SCAN_TOP_FINAL),$(TOP_DIR)/route/logs/asap7/fpin_top/base/4_1_cts.log,\
 	$(TOP_DIR)/logs/asap7/fpin_top/base/3_3_place_gp.log)
 
-# $(call check_trace_chains,top,chains,netlists,stitch logs,folder)
+# Asynchronous inputs of the top, each taken by a synchronizer whose first
+# stage must not end a chain
+SCAN_ASYNC_INPUTS = rst_core_n rst_axi_n
+
+# $(call check_trace_chains,top,chains,netlists,stitch logs,folder[,asynchronous inputs])
 check_trace_chains = $(PYTHON) $(PROJECT_ROOT)/scripts/scan_chains.py --top $(1) --chains $(2) \
-	$(addprefix --netlist ,$(3)) $(addprefix --stitch-log ,$(4)) \
+	$(addprefix --netlist ,$(3)) $(addprefix --stitch-log ,$(4)) $(addprefix --async-input ,$(6)) \
 	--models $(CHECK_MODELS) $(addprefix --models ,$(CHECK_MACRO_MODELS)) \
 	--bench $(5)/chains.txt --report $(5)/chains.rpt
 
@@ -177,20 +181,24 @@ check-scan-top: $(CHECK_MODELS)
 	$(call check_inputs,$(SCAN_TOP_NETLIST) $(SCAN_PART_NETLIST) $(SCAN_TOP_LOG))
 	@rm -rf $(CHECK_DIR)/scan_top
 	@mkdir -p $(CHECK_DIR)/scan_top
-	$(call check_trace_chains,fpin_top,20,$(SCAN_TOP_NETLIST) $(SCAN_PART_NETLIST),$(SCAN_TOP_LOG),$(CHECK_DIR)/scan_top)
+	$(call check_trace_chains,fpin_top,20,$(SCAN_TOP_NETLIST) $(SCAN_PART_NETLIST),$(SCAN_TOP_LOG),$(CHECK_DIR)/scan_top,\
+		$(SCAN_ASYNC_INPUTS))
 	$(call check_bench,fpin_scan_top_tb,$(SCAN_TOP_NETLIST) $(SCAN_PART_NETLIST) $(CHECK_MACRO_MODELS) $(SCAN_CHECKER) \
 		$(PROJECT_ROOT)/tb/scan/fpin_scan_top_tb.sv,$(CHECK_DIR)/scan_top/shift.log,\
 		+chains=$(CHECK_DIR)/scan_top/chains.txt,SCAN PASS)
 	@grep '^NOTE\|^SCAN' $(CHECK_DIR)/scan_top/shift.log
 
-# A chain through a logic gate, a flop that shift never clocks, and a chain
-# table one flop too long
+# A chain through a logic gate, a chain that ends on a synchronizer's first
+# stage, a flop that shift never clocks, and a chain table one flop too long
 test-check-scan: $(CHECK_MODELS)
 	@rm -rf $(CHECK_DIR)/test_scan
-	@mkdir -p $(CHECK_DIR)/test_scan/broken $(CHECK_DIR)/test_scan/unclocked
+	@mkdir -p $(CHECK_DIR)/test_scan/broken $(CHECK_DIR)/test_scan/sync_last $(CHECK_DIR)/test_scan/unclocked
 	! $(call check_trace_chains,fpin_part,4,$(CHECK_CASES)/scan_broken_part.v,,$(CHECK_DIR)/test_scan/broken) \
 		> $(CHECK_DIR)/test_scan/broken/trace.log 2>&1
 	@$(call check_fails,$(CHECK_DIR)/test_scan/broken/trace.log,chain broken at chain2_gate)
+	! $(call check_trace_chains,fpin_top,2,$(CHECK_CASES)/scan_sync_last_top.v,,$(CHECK_DIR)/test_scan/sync_last,\
+		$(SCAN_ASYNC_INPUTS)) > $(CHECK_DIR)/test_scan/sync_last/trace.log 2>&1
+	@$(call check_fails,$(CHECK_DIR)/test_scan/sync_last/trace.log,chain 1 ends on u_axi_reset.stage.*asynchronous input rst_axi_n)
 	$(call check_trace_chains,fpin_part,4,$(CHECK_CASES)/scan_unclocked_part.v,,$(CHECK_DIR)/test_scan/unclocked)
 	! $(call check_simulate,fpin_scan_part_tb,$(CHECK_CASES)/scan_unclocked_part.v $(SCAN_CHECKER) \
 		$(PROJECT_ROOT)/tb/scan/fpin_scan_part_tb.sv,$(CHECK_DIR)/test_scan/unclocked/shift.log,\
@@ -200,7 +208,7 @@ test-check-scan: $(CHECK_MODELS)
 		$(PROJECT_ROOT)/tb/scan/fpin_scan_part_tb.sv,$(CHECK_DIR)/test_scan/length.log,\
 		+chains=$(CHECK_CASES)/scan_wrong_length.txt)
 	@$(call check_fails,$(CHECK_DIR)/test_scan/length.log,chain 0 of 4 flops.*shifts like a chain of 3 flops)
-	@grep -h 'ERROR' $(CHECK_DIR)/test_scan/broken/trace.log
+	@grep -h 'ERROR' $(CHECK_DIR)/test_scan/broken/trace.log $(CHECK_DIR)/test_scan/sync_last/trace.log
 	@grep -h -A0 'chain . of' $(CHECK_DIR)/test_scan/unclocked/shift.log $(CHECK_DIR)/test_scan/length.log
 	@echo "scan check failed on each of its bad inputs, as it should"
 

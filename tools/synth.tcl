@@ -66,6 +66,10 @@ set_design_rules -same_polarity
 foreach box [env_words BLACKBOXES] {
     read_rtl -blackbox $box
 }
+# Defines that pick a chip's variant of the RTL
+foreach define [env_words RTL_DEFINES] {
+    read_rtl -define $define
+}
 read_rtl -top $top {*}$rtl_files
 link_design $top
 read_sdc -read_dir /opt/signoff $sdc_file
