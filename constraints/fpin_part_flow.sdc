@@ -15,7 +15,8 @@ source [file join [file dirname [info script]] fpin_part_func_1g.sdc]
 unset_case_analysis [get_ports scan_en]
 
 # scan_en changes only between shift and capture, with test clock cycles to
-# settle, so its setup is timed in shift mode alone
+# settle, so its setup is timed in shift mode alone, against the tester's
+# budget
 set_false_path -setup -from [get_ports scan_en]
 
 # The top's repair keeps 11 ps of hold at the partitions' ll_ pins, as the

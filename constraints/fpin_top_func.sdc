@@ -18,6 +18,23 @@ create_clock -name clk_axi  -period $axi_period  [get_ports clk_axi]
 set_clock_uncertainty -setup 35 [get_clocks {clk_core clk_axi}]
 set_clock_uncertainty -hold  8  [get_clocks {clk_core clk_axi}]
 
+# The chip may bring clk_axi to its pin up to axi_window ps before or after
+# clk_core (integration notes, section 3.1). Sign-off times each end of the
+# window in a mode of its own, in which AXI_WINDOW_END moves clk_axi early
+# or late by the whole window. Every other reader takes the window as
+# uncertainty on the paths between the two clocks, both ways, so the layout
+# repairs them for it and the hand-off carries it.
+set axi_window 50
+if {[info exists ::env(AXI_WINDOW_END)]} {
+    set axi_offset [dict get {early -1 late 1} $::env(AXI_WINDOW_END)]
+    set_clock_latency -source [expr {$axi_offset * $axi_window}] [get_clocks clk_axi]
+} else {
+    foreach {from to} {clk_core clk_axi clk_axi clk_core} {
+        set_clock_uncertainty -setup [expr {35 + $axi_window}] -from [get_clocks $from] -to [get_clocks $to]
+        set_clock_uncertainty -hold  [expr {8 + $axi_window}]  -from [get_clocks $from] -to [get_clocks $to]
+    }
+}
+
 # Sign-off's 60 ps at the clock pins at typical, carried to the slow corner.
 # The layout flow leaves it out while the clocks are ideal.
 if {![info exists ideal_clocks]} {

@@ -14,8 +14,9 @@ set_clock_uncertainty -hold  8  [get_clocks {clk_core clk_axi}]
 # Sign-off's 60 ps at the clock pins at typical, carried to the slow corner
 set_max_transition -clock_path 75 [all_clocks]
 
-# The tester holds scan_en high through the shift
-set_case_analysis 1 [get_ports scan_en]
+# The tester holds scan_en high through the shift and changes it between
+# shift and capture. It is left free here, so that its paths to every scan
+# flop and clock gate are timed against the tester's budget below.
 
 # ---------------------------------------------------------------------------
 # Derates

@@ -164,12 +164,13 @@ $(HANDOFF_1G_SDC): $(PROJECT_ROOT)/constraints/fpin_top_func_1g.sdc $(PROJECT_RO
 # ---------------------------------------------------------------------------
 # Port edges and layers from the specification's floorplan. In functional
 # mode scan_en is held low and scan_in is false for setup, the resets are
-# bounded for setup only, and the responses' low bits are constant.
+# bounded for setup only, and the responses' low bits are constant. In shift
+# scan_en is timed to the top's own scan flops and clock gates.
 # The partitions' own views are functional, so in shift the partitions'
 # chains (scan_in 0 to 15) keep their hold checks and lose their setup.
 HANDOFF_EDGES = 'll_*=S:M3' 'els_*=N:M3' 'clk_*=N:M3' 'rst_*=N:M3' 'axi_*=W:M4' 'scan_*=W:M4'
 HANDOFF_ARCS  = --no-arcs 'func:scan_en' 'func:axi_bresp[[]0]' 'func:axi_rresp[[]0]' 'shift:axi_bresp[[]0]' \
-		'shift:axi_rresp[[]0]' 'shift:scan_en' \
+		'shift:axi_rresp[[]0]' \
 	--setup-only 'func:rst_*' 'shift:rst_*' \
 	--hold-only 'func:scan_in*' 'shift:scan_in[[]?]' 'shift:scan_in[[]1[0-5]]'
 

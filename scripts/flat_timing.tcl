@@ -174,6 +174,51 @@ report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -dig
 report_checks -path_delay min -group_path_count 3 -digits 1 > $report.hold
 check_setup -verbose > $report.setup_check
 
+# ---------------------------------------------------------------------------
+# Paths between the clocks
+# ---------------------------------------------------------------------------
+# Worst setup and hold slack from each clock to each other one, as the
+# window of clk_axi against clk_core in the constraints leaves them
+proc worst_path_slack {args} {
+    set paths [find_timing_paths {*}$args -group_path_count 1]
+    if {[llength $paths] == 0} {
+        return "none"
+    }
+    return [format "%.1f ps" [get_property [lindex $paths 0] slack]]
+}
+
+set clock_names [lsort [lmap clock [all_clocks] {get_full_name $clock}]]
+foreach from $clock_names {
+    foreach to $clock_names {
+        if {$from eq $to} {
+            continue
+        }
+        set ends [list -from [get_clocks $from] -to [get_clocks $to]]
+        say "from $from to $to: setup worst [worst_path_slack {*}$ends -path_delay max],\
+            hold worst [worst_path_slack {*}$ends -path_delay min]"
+    }
+}
+
+# ---------------------------------------------------------------------------
+# Scan enable
+# ---------------------------------------------------------------------------
+# Where scan_en is free, the time from its pin to the last scan flop or
+# clock gate that it reaches, through both levels
+set scan_enable [get_ports -quiet scan_en]
+if {$scan_enable ne ""} {
+    set paths [find_timing_paths -from $scan_enable -path_delay max -group_path_count 1]
+    if {[llength $paths] == 0} {
+        say "scan_en: no timed path, held by the constraints"
+    } else {
+        set path   [lindex $paths 0]
+        set points [get_property $path points]
+        set settle [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+        say [format "scan_en settles %.1f ps after its pin at %s, setup slack %.1f ps, hold worst %s" \
+            $settle [get_full_name [get_property [lindex $points end] pin]] [get_property $path slack] \
+            [worst_path_slack -from $scan_enable -path_delay min]]
+    }
+}
+
 if {$hold_slack < $hold_floor} {
     say [format "hold worst %.1f ps is under the floor of %.1f ps" $hold_slack $hold_floor]
 }

@@ -23,6 +23,18 @@ sdc  = ["constraints/fpin_top_func.sdc"]
 name = "shift"
 sdc  = ["constraints/fpin_top_shift.sdc"]
 
+# The two ends of the window by which clk_axi's pin edge may lead or lag
+# clk_core's, each with clk_axi's source latency moved by the whole window
+[[mode]]
+name = "func_axi_early"
+sdc  = ["constraints/fpin_top_func.sdc"]
+vars = { AXI_WINDOW_END = "early" }
+
+[[mode]]
+name = "func_axi_late"
+sdc  = ["constraints/fpin_top_func.sdc"]
+vars = { AXI_WINDOW_END = "late" }
+
 # ---------------------------------------------------------------------------
 # Port budgets beyond the specification's
 # ---------------------------------------------------------------------------
@@ -31,7 +43,7 @@ sdc  = ["constraints/fpin_top_shift.sdc"]
 
 [[timing.port]]
 name      = "scan_*"
-modes     = ["func"]
+modes     = ["func", "func_axi_early", "func_axi_late"]
 input_ns  = [0.0, 0.530]
 output_ns = [0.0, 0.530]
 
@@ -67,7 +79,7 @@ lib  = { slow = "build/fpin_part/final/fpin_part_slow.lib", fast = "build/fpin_p
 [[crossing]]
 scheme = "reset"
 from   = ["rst_core_n", "rst_axi_n"]
-modes  = ["func"]
+modes  = ["func", "func_axi_early", "func_axi_late"]
 reason = "outside pins, each synchronized by two flops on its own clock"
 
 # In functional mode scan_en holds every scan flop on its D input, so the
@@ -76,7 +88,7 @@ reason = "outside pins, each synchronized by two flops on its own clock"
 scheme = "static"
 from   = ["scan_in"]
 to     = ["u_part*.scan_in"]
-modes  = ["func"]
+modes  = ["func", "func_axi_early", "func_axi_late"]
 reason = "scan_in is false for setup in functional mode, and scan_en low keeps it out of every register"
 
 # AXI4-Lite responses are OKAY (0) or SLVERR (2), so their low bit never rises
