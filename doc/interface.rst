@@ -66,8 +66,9 @@ same register's output.
 
 A reset thus acts at the third rising edge of ``clk_axi`` after ``rst_axi_n``
 falls, at the fourth of ``clk_core`` in the top's core logic and at the fifth
-in the partitions, and ends the same number of edges after its pin rises.
-Outputs take their reset values at that edge.
+in the partitions, and ends the same number of edges after its pin rises,
+which is the first edge at which that logic runs and takes its inputs.
+Outputs take their reset values at the edge at which the reset acts.
 
 2.3 Core reset alone
 --------------------
@@ -197,9 +198,9 @@ Level  Meaning
 
 ``els_desc_*`` is a valid/ready stream of 128-bit beats. A beat moves on a
 rising edge where both ``els_desc_valid`` and ``els_desc_ready`` are high.
-While ``els_desc_valid`` is high and ``els_desc_ready`` is low, data and last
-hold. ``els_desc_last`` marks the last beat of each descriptor. A descriptor
-is never interleaved with another.
+Once a beat is offered, valid, data and last hold until the beat moves.
+``els_desc_last`` marks the last beat of each descriptor. A descriptor is
+never interleaved with another.
 
 Byte ``i`` of a beat is ``els_desc_data[127-8i -: 8]``, and byte ``16k+i`` of
 a descriptor is byte ``i`` of beat ``k``. Multi-byte fields are big-endian.
@@ -248,20 +249,24 @@ The fields are filled as follows.
 The slave takes one transaction at a time. The ready outputs are low while a
 transaction is in progress, from its acceptance to the end of its response
 handshake. A write needs both its address and data, which may come in either
-order or together. A read and a write presented in the same cycle are taken
-write first.
+order or together. A write is accepted when the second of its address and
+data is taken, and between the two only the missing one is taken. When the
+slave turns to a new transaction, a write whose address or data is valid is
+taken before a read.
 
 An access answers SLVERR, with no effect and read data 0, when:
 
 * its address is not word aligned (``addr[1:0]`` not 0),
 * a write has ``axi_wstrb`` other than 4'hF,
 * its address maps to nothing in section 7,
-* the core is in reset when it is accepted, or enters reset before it
-  completes.
+* the core (its top logic, section 2.2) is in reset when it is accepted, or
+  enters reset before it completes.
 
 Writes to read-only registers are ignored and answer OKAY. Response latency is
-not fixed. A bin access waits behind at most one sample in its lane; a table
-access waits behind at most one lookup step.
+not fixed, but outside the clears (sections 5.6 and 6.4) the response's valid
+rises at most 14 ``clk_core`` cycles after the access is accepted. A bin
+access waits behind at most one sample in its lane; a table access waits
+behind at most one lookup step.
 
 4 Ports of ``fpin_part``
 ========================
@@ -385,8 +390,8 @@ Lane    Samples                                 Queues
 
 Each lane picks a queue by round robin, in ascending port order from the
 queue after the last one served. A partition thus sustains four updates per
-cycle, back to back on one bin, and a port offered at most one sample per
-cycle on one lane never drops.
+cycle, back to back on one bin, and a lane offered at most one sample per
+cycle in all never drops while no bin access takes its slots (section 5.7).
 
 The sample-to-write latency is four cycles. With cycle 0 the rising edge that
 captures a valid sample at ``ll_ev_valid``, an uncontended sample is written
@@ -417,13 +422,16 @@ once, unless a counter saturates.
 -----------------------
 
 A period counter in each partition ends a measurement period every
-``PERIOD`` core cycles. ``PERIOD`` 0 stops it, which is its reset value.
+``PERIOD`` core cycles. ``PERIOD`` 0 stops it, which is its reset value. A
+nonzero ``PERIOD`` write keeps the running count, so the period ends when the
+count reaches the new value, or at once if the count has passed it.
 
 Each port accumulates its credit-zero samples (kind 2) in a 24-bit sum that
 saturates at 2^24-1, and counts its frame transit samples whose bin is at or
-above ``PEER_BIN`` in a 16-bit count that saturates. At the end of a period
-both are copied to ``LAST_PERIOD`` and restart from zero, and the level is
-decided from the total:
+above ``PEER_BIN`` in a 16-bit count that saturates. The sum and the count
+take every captured sample, including one that its queue or the bank clear
+drops. At the end of a period both are copied to ``LAST_PERIOD`` and restart
+from zero, and the level is decided from the total:
 
 * alarm (2) if ``CZ_ALARM`` is nonzero and the total is at or above it. The
   port's alarm run counts up, saturating at 255, and the level is 3 if
@@ -432,8 +440,8 @@ decided from the total:
   with the run reset to 0,
 * else clear (0), with the run reset to 0.
 
-A sample captured within four cycles of the end of a period may count in
-either period.
+A sample captured within four cycles of the end of a period, the edge at
+which ``ll_cong_level`` takes the new level, may count in either period.
 
 At the end of a period a congestion notification is raised when the new level
 is not clear, or when it is clear and the old level was not. A peer
@@ -462,9 +470,10 @@ three notifications.
 --------------
 
 After ``rst_n`` ends, the partition writes zero to every bin in 128 cycles.
-``PART_STATUS.CLEAR_BUSY`` is high meanwhile. Samples captured during the
-clear are dropped and counted in ``DROP_COUNT``. Bin accesses wait for the
-end of the clear.
+``PART_STATUS.CLEAR_BUSY`` is high meanwhile. The clear drops the samples of
+kinds 0 to 2 captured meanwhile and counts them in ``DROP_COUNT``. Link error
+events are counted during the clear. Bin accesses wait for the end of the
+clear.
 
 5.7 Bin access
 --------------
@@ -534,10 +543,11 @@ Bits        Row chip                     Deep chip, release 1.7
 
 In the row chip the count in bits 31 to 24 saturates at 255.
 
-The age of a nonzero time ``t`` is ``(TIME - t) mod 2^24``. A descriptor is
-recent when the time is nonzero and its age is below ``PACE_INTERVAL``. A
-recent descriptor is suppressed, except in the following cases, in which it
-is sent:
+The age of a nonzero time ``t`` is ``(TIME - t) mod 2^24``. ``TIME`` is taken
+at the lookup step of the descriptor, both for the age and for the time that a
+sent descriptor stores. A descriptor is recent when the time is nonzero and
+its age is below ``PACE_INTERVAL``. A recent descriptor is suppressed, except
+in the following cases, in which it is sent:
 
 * a congestion descriptor of level 0 (clear), in both chips, because no
   later notification would repeat it;
@@ -560,9 +570,9 @@ warning's interval had passed.
 
 At every step of the time base, a background sweep visits one row of the four
 pacing memories, so every device is visited once per 256 steps. The sweep
-starts at row 0 after a core reset and moves on by one row at each step. Row
-``r`` of pacing memory ``m`` holds device ``{r, m}`` (``d[9:2]`` is the row and
-``d[1:0]`` the memory). A nonzero time
+starts at row 0 after a core reset, visits row 0 at the first step and moves
+on by one row at each step. Row ``r`` of pacing memory ``m`` holds device
+``{r, m}`` (``d[9:2]`` is the row and ``d[1:0]`` the memory). A nonzero time
 whose age is 2^23 or more is set to 0, so a stale time never suppresses. The
 sweep leaves bits 31 to 24 as they are. ``PACE_INTERVAL`` must be below 2^23.
 
@@ -611,7 +621,8 @@ Histogram bins read and write whole 32-bit values.
 A device record word ``w`` holds record bits ``32w+31`` to ``32w``. Writes to
 words 0 to 2 go to a 96-bit staging register shared by all devices. A write to
 word 3 commits the staging register and the written word to the device's
-record in one write. Reads return the record.
+record in one write. The staging register keeps its value after a commit.
+Reads return the record.
 
 Pacing state reads and writes whole 32-bit entries, in the layout of
 section 6.3 for the chip.
@@ -630,8 +641,9 @@ Offset  Name                Type  Reset         Content
 0x008   STATUS              RO                  bit 0 CLEAR_BUSY, bit 1
                                                 output FIFO empty, bit 2
                                                 lookup busy
-0x00C   TIME                RW    1             bits 23 to 0, a write of 0
-                                                loads 1
+0x00C   TIME                RW    1             bits 23 to 0. A write of 0
+                                                loads 1, and no write moves
+                                                the 1,024-cycle step.
 0x010   PACE_INTERVAL       RW    0             bits 23 to 0, time base units
 0x014   SWITCH_NAME_HI      RW    0             port name bits 63 to 32
 0x018   SWITCH_NAME_LO      RW    0             port name bits 31 to 6
@@ -674,8 +686,11 @@ Offset         Name            Type  Reset   Content
                                              to 0, its latency count in bits
                                              31 to 16
 +0x14          PEER_COUNT      RO    0       bits 15 to 0, current period
-+0x18          DROP_COUNT      RW    0       bits 15 to 0, saturating, a
-                                             write clears it
++0x18          DROP_COUNT      RW    0       bits 15 to 0, saturating. A
+                                             drop counts one edge after its
+                                             capture. A write clears it but
+                                             keeps a drop counted at the
+                                             same edge.
 +0x1C          PORT_STATUS     RO    0       bits 1 to 0 level, bits 15 to 8
                                              pending bits, bits 23 to 16
                                              alarm run
