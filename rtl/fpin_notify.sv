@@ -37,6 +37,7 @@ module fpin_notify
   logic [2:0]        flight_bit;
   logic [15:0]       flight_port_select;
   logic [7:0]        flight_bit_select;
+  logic [15:0][7:0]  in_flight;
 
   logic [5:0][15:0]  port_count;
   logic [1:0]        port_level;
@@ -111,17 +112,21 @@ module fpin_notify
   // Pending bits
   // -------------------------------------------------------------------------
 
-  // A link error bit follows its counter's compare, which still reads the
-  // old count while the notification is in flight, so the compare is masked
-  // for that cycle. Congestion and peer raises are pulses and always set.
+  // Every set is masked for the bit in flight. A link error bit follows its
+  // counter's compare, which still reads the old count in that cycle. A
+  // congestion or peer raise reaches its bit one edge after the level and
+  // LAST_PERIOD change, when a word in flight already carries them, so the
+  // raise is merged into that word instead of being sent twice.
   for (genvar port = 0; port < PART_PORTS; port++) begin : g_pending
+    logic [7:0] raised;
     logic [7:0] set;
     logic [7:0] granted;
 
-    assign set[5:0]                = over_threshold[port] & ~restart[port];
-    assign set[PENDING_CONGESTION] = raise_congestion[port];
-    assign set[PENDING_PEER]       = raise_peer[port];
-    assign granted                 = bit_grant[port] & {8{send & port_grant[port]}};
+    assign raised[5:0]                = over_threshold[port];
+    assign raised[PENDING_CONGESTION] = raise_congestion[port];
+    assign raised[PENDING_PEER]       = raise_peer[port];
+    assign set                        = raised & ~in_flight[port];
+    assign granted                    = bit_grant[port] & {8{send & port_grant[port]}};
 
     always_ff @(posedge clk) begin
       if (reset)
@@ -154,9 +159,10 @@ module fpin_notify
       flight_bit_select[slot] = (flight_bit == 3'(slot));
   end
 
-  // The counter restarts in the cycle its value leaves
-  for (genvar port = 0; port < PART_PORTS; port++) begin : g_restart
-    assign restart[port] = {6{flight_valid & flight_port_select[port]}} & flight_bit_select[5:0];
+  // Bit in flight, whose link error counter restarts as its value leaves
+  for (genvar port = 0; port < PART_PORTS; port++) begin : g_in_flight
+    assign in_flight[port] = {8{flight_valid & flight_port_select[port]}} & flight_bit_select;
+    assign restart[port]   = in_flight[port][5:0];
   end
 
   // -------------------------------------------------------------------------
