@@ -6,7 +6,7 @@ module fpin_ingress
   import fpin_pkg::*;
 (
   input  logic                   clk,
-  input  logic                   rst_n,
+  input  logic                   reset,
   input  logic [15:0]            ll_ev_valid,
   input  logic [383:0]           ll_ev_data,
   output logic [15:0]            frame_valid,
@@ -25,11 +25,13 @@ module fpin_ingress
   // Capture
   // -------------------------------------------------------------------------
 
-  // Qualified by the pin reset, not the registered one, so that a sample in
-  // the first cycle after reset is dropped and counted like the rest of the
-  // clear instead of being lost
+  // Qualified by the registered reset. The rst_n pin rises one edge earlier
+  // and would let an event in while the partition is still in reset.
   always_ff @(posedge clk) begin
-    capture_valid <= ll_ev_valid & {16{rst_n}};
+    if (reset)
+      capture_valid <= '0;
+    else
+      capture_valid <= ll_ev_valid;
   end
 
   always_ff @(posedge clk) begin

@@ -107,7 +107,7 @@ module fpin_part
 
   fpin_ingress u_ingress (
     .clk            (clk_core),
-    .rst_n          (rst_n),
+    .reset          (reset),
     .ll_ev_valid    (ll_ev_valid),
     .ll_ev_data     (ll_ev_data),
     .frame_valid    (frame_valid),
@@ -309,7 +309,6 @@ module fpin_part
 
   fpin_part_regs u_regs (
     .clk           (clk_core),
-    .rst_n         (rst_n),
     .reset         (reset),
     .scan_en       (scan_en),
     .csr_req_valid (csr_req_valid),

@@ -6,7 +6,6 @@ module fpin_part_regs
   import fpin_pkg::*;
 (
   input  logic                   clk,
-  input  logic                   rst_n,
   input  logic                   reset,
   input  logic                   scan_en,
 
@@ -112,10 +111,11 @@ module fpin_part_regs
   // Request capture
   // -------------------------------------------------------------------------
 
-  // The strobe is taken from the first cycle in which rst_n is high, one
-  // cycle before the registered reset falls, so none is lost at the edge.
   always_ff @(posedge clk) begin
-    request_valid <= csr_req_valid & rst_n;
+    if (reset)
+      request_valid <= 1'b0;
+    else
+      request_valid <= csr_req_valid;
   end
 
   // The strobe lasts one cycle and the shared bus may move after it, so
