@@ -78,6 +78,9 @@ module fpin_axi_slave (
   // Readies open one cycle after a valid is seen, so that a write and a read
   // offered together are taken write first. A core transaction still running
   // from before an AXI reset keeps them closed until it ends.
+  // The core reset is tested where the access is accepted, at the read's
+  // handshake or the write's last one, and again at the issue for a reset
+  // that starts in between.
   always_ff @(posedge clk_axi) begin
     if (!rst_n) begin
       state          <= IDLE;
@@ -126,14 +129,17 @@ module fpin_axi_slave (
             if (axi_wstrb != 4'hF)
               access_error <= 1'b1;
           end
-          if (write_complete)
+          if (write_complete) begin
             state <= ISSUE;
+            if (core_in_reset)
+              access_error <= 1'b1;
+          end
         end
 
         READ: begin
           if (ar_handshake) begin
             axi_arready <= 1'b0;
-            if (axi_araddr[1:0] != 2'b00)
+            if ((axi_araddr[1:0] != 2'b00) || core_in_reset)
               access_error <= 1'b1;
             state <= ISSUE;
           end
