@@ -286,7 +286,16 @@ module fpin_top
   logic [63:0] job_port_name;
   logic        job_take;
 
-  fpin_lookup u_lookup (
+  // Pacing rule of the chip
+`ifdef FPIN_PACE_ESCALATION
+  localparam bit PACE_ESCALATION = 1'b1;
+`else
+  localparam bit PACE_ESCALATION = 1'b0;
+`endif
+
+  fpin_lookup #(
+    .PACE_ESCALATION (PACE_ESCALATION)
+  ) u_lookup (
     .clk           (clk_core),
     .rst_n         (core_rst_n[0]),
     .scan_en       (scan_en),
