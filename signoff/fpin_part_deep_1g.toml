@@ -71,6 +71,13 @@ top      = "fpin_part_peer_tb"
 files    = ["tests/fpin_part_peer_tb.sv"]
 plusargs = ["+test=threshold", "+test=saturate"]
 
+# Notification credit at a period end, and events at the edges where the
+# partition's reset ends
+[[extra_bench]]
+top      = "fpin_part_ports_tb"
+files    = ["tests/fpin_part_ports_tb.sv"]
+plusargs = ["+test=congestion_credit", "+test=peer_credit", "+test=reset_edge"]
+
 # ---------------------------------------------------------------------------
 # Macros
 # ---------------------------------------------------------------------------
