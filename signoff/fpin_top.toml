@@ -48,6 +48,17 @@ input_ns  = [0.0, 0.530]
 output_ns = [0.0, 0.530]
 
 # ---------------------------------------------------------------------------
+# Benches
+# ---------------------------------------------------------------------------
+
+# AXI accesses and events at the edges where the core reset ends, and the
+# enable write that returns a partition's credit at a period end
+[[extra_bench]]
+top      = "fpin_top_ports_tb"
+files    = ["tests/fpin_top_ports_tb.sv"]
+plusargs = ["+test=axi_reset", "+test=reset_edge", "+test=congestion_credit"]
+
+# ---------------------------------------------------------------------------
 # Macros
 # ---------------------------------------------------------------------------
 
