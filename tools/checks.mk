@@ -335,7 +335,7 @@ test-check-channels:
 # before. Clocks are ideal until both levels have their trees.
 FLAT_DIR          = $(CHECK_DIR)/flat
 FLAT_MODES        = func shift
-FLAT_CORNERS      = slow fast
+FLAT_CORNERS      = slow typical fast
 FLAT_INSTANCES    = u_part0 u_part1 u_part2 u_part3
 FLAT_THREADS      ?= 4
 
@@ -370,10 +370,12 @@ FLAT_LEFS         = $(addprefix $(CHECK_KIT_LEFS)/,asap7_tech_1x_201209.lef asap
 	asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_128x64.lef \
 	fakeram_256x128.lef fakeram7_256x32.lef)
 FLAT_LIBS_slow    = $(SS_LIBS) $(CHECK_MACRO_LIBS)
+FLAT_LIBS_typical = $(TT_LIBS) $(CHECK_MACRO_LIBS)
 FLAT_LIBS_fast    = $(FF_LIBS) $(CHECK_MACRO_LIBS)
 
 # Sign-off names its parasitics by the kit's corner
 FLAT_SPEF_slow    ?= SS
+FLAT_SPEF_typical ?= TT
 FLAT_SPEF_fast    ?= FF
 
 # $(call check_level_netlist,level,source)
