@@ -7,34 +7,37 @@ BUILD_DIR    ?= $(PROJECT_ROOT)/build
 SIGNOFF      ?= signoff
 SIGNOFF_JOBS ?= 8
 
+# More options of every whole sign-off run, such as --record after a change
+# that moves the recorded figures
+SIGNOFF_ARGS ?=
+
 include $(PROJECT_ROOT)/flow/flow.mk
 include $(PROJECT_ROOT)/flow/backend.mk
 include $(PROJECT_ROOT)/flow/handoff.mk
 include $(PROJECT_ROOT)/flow/view_check.mk
 -include $(PROJECT_ROOT)/tools/checks.mk
 include $(PROJECT_ROOT)/flow/eco_checks.mk
-include $(PROJECT_ROOT)/eco/escalation/eco.mk
-include $(PROJECT_ROOT)/eco/escalation/bench.mk
-include $(PROJECT_ROOT)/eco/escalation/checks.mk
 
 .DEFAULT_GOAL := all
 .PHONY: all layouts ci ci-function ci-flow ci-early ci-early-outline signoff signoff-outline signoff-deep handoff handoff-signoff
-.PHONY: signoff-eco-escalation
+.PHONY: test-deep-bench
 
 # ---------------------------------------------------------------------------
 # Everything that the committed files build
 # ---------------------------------------------------------------------------
-# Both outlines from the one synthesis of each level, the deep outline's
-# stages in a second make. The placed partition's equivalence with the RTL
-# is checked once, on the row outline; sign-off checks each final netlist.
+# Both outlines from the one synthesis of the partition and each outline's
+# synthesis of the top, the deep outline's stages in a second make. The
+# placed partition's equivalence with the RTL is checked once, on the row
+# outline; sign-off checks each final netlist. The deep outline's top
+# sign-off reads the deep chip's design lists.
 LAYOUT_TARGETS = check-part picture-part check-top picture-top corridor-top handoff final-part views-final-part \
 	picture-final-part final-top picture-final-top picture-spares-part picture-spares-top
 
-layouts: $(LAYOUT_TARGETS) $(if $(filter row,$(OUTLINE)),equiv-part,check-floorplan-part)
+layouts: $(LAYOUT_TARGETS) $(if $(filter row,$(OUTLINE)),equiv-part,check-floorplan-part deep-design)
 
 ifeq ($(OUTLINE),row)
 all: layouts
-	$(MAKE) --no-print-directory OUTLINE=deep layouts eco-escalation-layout
+	$(MAKE) --no-print-directory OUTLINE=deep layouts
 else
 all: layouts
 endif
@@ -42,16 +45,15 @@ endif
 # ---------------------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------------------
-# Function of both levels once, since both grades and both outlines share
-# the RTL and the bench, with coverage and mutants on the top's bench, which
-# drives every partition copy; the same on ECO 2's patched copy, and its
-# bench's expected failures on the release 1.6 RTL and two half fixes, all
-# four side by side; the row partition through placement at 1 GHz
-# with its equivalence, floorplan and early constraint checks; the deep
-# partition's floorplan and its check; and the early checks of all eight
-# configurations, side by side. The partitions' early checks read their
-# placed DEF (the deep one its floorplan), the tops' their synthesized
-# netlist.
+# Function of both levels once, since both grades share the RTL and the
+# bench, with coverage and mutants on the top's bench, which drives every
+# partition copy; the same on the deep chip's design list, and the deep
+# chip's bench's expected failures on the row chip's rule, all four side by
+# side; the row partition through placement at 1 GHz with its equivalence,
+# floorplan and early constraint checks; the deep partition's floorplan and
+# its check; and the early checks of all eight configurations, side by side.
+# The partitions' early checks read their placed DEF (the deep one its
+# floorplan), the tops' their outline's synthesized netlist.
 ci: ci-function ci-flow ci-early
 
 # The four function runs go side by side, each with a share of the cores
@@ -63,23 +65,44 @@ comma        := ,
 function_run = { $(SIGNOFF) run signoff/$(1).toml -j $(FUNCTION_JOBS) --only $(2) --out $(BUILD_DIR)/signoff/$(3) \
 	> $(BUILD_DIR)/signoff/$(3).log 2>&1; echo $$? > $(BUILD_DIR)/signoff/$(3).status; } &
 
-ci-function: eco-escalation-src
-	@mkdir -p $(BUILD_DIR)/signoff $(ECO_ESCALATION_DIR)
-	@rm -f $(BUILD_DIR)/signoff/ci_*.status $(ECO_ESCALATION_DIR)/bench_test.status
+ci-function: deep-design
+	@mkdir -p $(BUILD_DIR)/signoff $(DEEP_DIR)
+	@rm -f $(BUILD_DIR)/signoff/ci_*.status $(DEEP_DIR)/bench_test.status
 	$(call function_run,fpin_part,lock$(comma)design$(comma)bench,ci_part) \
 	$(call function_run,fpin_top,lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants,ci_top) \
-	$(call function_run,fpin_top_deep_eco2,lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants,ci_top_eco2) \
-	{ $(MAKE) --no-print-directory test-eco-escalation-bench > $(ECO_ESCALATION_DIR)/bench_test.log 2>&1; \
-		echo $$? > $(ECO_ESCALATION_DIR)/bench_test.status; } & \
+	$(call function_run,fpin_top_deep,lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants,ci_top_deep) \
+	{ $(MAKE) --no-print-directory test-deep-bench > $(DEEP_DIR)/bench_test.log 2>&1; \
+		echo $$? > $(DEEP_DIR)/bench_test.status; } & \
 	wait
-	@failed=0; for run in ci_part ci_top ci_top_eco2; do \
+	@failed=0; for run in ci_part ci_top ci_top_deep; do \
 		echo "== $$run"; tail -n 8 $(BUILD_DIR)/signoff/$$run.log; \
 		[ "$$(cat $(BUILD_DIR)/signoff/$$run.status 2>/dev/null)" = 0 ] || { echo "$$run failed"; failed=1; }; \
 	done; \
-	echo "== test-eco-escalation-bench"; grep '^bench on\|^BENCH\|as it should' $(ECO_ESCALATION_DIR)/bench_test.log; \
-	[ "$$(cat $(ECO_ESCALATION_DIR)/bench_test.status 2>/dev/null)" = 0 ] || { tail -n 20 $(ECO_ESCALATION_DIR)/bench_test.log; \
-		echo "test-eco-escalation-bench failed"; failed=1; }; \
+	echo "== test-deep-bench"; grep '^BENCH\|as it should' $(DEEP_DIR)/bench_test.log; \
+	[ "$$(cat $(DEEP_DIR)/bench_test.status 2>/dev/null)" = 0 ] || { tail -n 20 $(DEEP_DIR)/bench_test.log; \
+		echo "test-deep-bench failed"; failed=1; }; \
 	exit $$failed
+
+# The deep chip's bench must fail on the RTL without the chip's define, where
+# pacing holds back a warning after a link failure and an alarm after a
+# warning, as the row chip's rule does
+DEEP_BENCH_DIR     = $(DEEP_DIR)/bench_row_rule
+DEEP_BENCH_WARNING = BENCH FAIL.*escalation, warning within the interval: device [0-9]* congestion level 1 (warning): expected sent, seen suppressed
+DEEP_BENCH_ALARM   = BENCH FAIL.*escalation, alarm after a warning within the interval: device [0-9]* congestion level 2 (alarm): expected sent, seen suppressed
+
+deep_bench_paths = $(shell $(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	print(" ".join(sys.argv[3] + p for p in d["bench"][sys.argv[2]]))' $(DEEP_DIR)/design.json $(1) $(2) 2>/dev/null)
+
+test-deep-bench: deep-design $(CHECK_MODELS)
+	@rm -rf $(DEEP_BENCH_DIR)
+	@mkdir -p $(DEEP_BENCH_DIR)
+	! $(call check_simulate,fpin_tb,$(call deep_bench_paths,inc,+incdir+$(PROJECT_ROOT)/) \
+		$(call check_design_files,$(PROJECT_ROOT)/design.json) $(CHECK_MACRO_MODELS) \
+		$(call deep_bench_paths,files,$(PROJECT_ROOT)/),$(DEEP_BENCH_DIR)/bench.log,+test=pacing)
+	@$(call check_fails,$(DEEP_BENCH_DIR)/bench.log,$(DEEP_BENCH_WARNING))
+	@$(call check_fails,$(DEEP_BENCH_DIR)/bench.log,$(DEEP_BENCH_ALARM))
+	@grep -m 4 '^BENCH' $(DEEP_BENCH_DIR)/bench.log
+	@echo "the deep chip's bench failed on the row chip's rule, as it should"
 
 ci-flow: check-part equiv-part test-check-floorplan
 	$(MAKE) --no-print-directory OUTLINE=deep check-floorplan-part
@@ -91,9 +114,10 @@ early_run = { $(SIGNOFF) run signoff/$(1).toml -j $(EARLY_JOBS) --early $(2) --o
 
 EARLY_JOBS = 2
 EARLY_DEEP_PART_DEF = $(BUILD_DIR)/fpin_part_deep/fpin_part_floorplan.def
+EARLY_DEEP_TOP_NET  = $(BUILD_DIR)/fpin_top_deep/synth/fpin_top.v
 
 ci-early: repair-part synth-top
-	$(MAKE) --no-print-directory OUTLINE=deep check-floorplan-part
+	$(MAKE) --no-print-directory OUTLINE=deep check-floorplan-part synth-top deep-design
 	@mkdir -p $(BUILD_DIR)/signoff
 	@rm -f $(BUILD_DIR)/signoff/early_*.status
 	$(call early_run,fpin_part,$(PART_DEF)) \
@@ -102,8 +126,8 @@ ci-early: repair-part synth-top
 	$(call early_run,fpin_part_deep_1g,$(EARLY_DEEP_PART_DEF)) \
 	$(call early_run,fpin_top,$(TOP_NETLIST)) \
 	$(call early_run,fpin_top_1g,$(TOP_NETLIST)) \
-	$(call early_run,fpin_top_deep,$(TOP_NETLIST)) \
-	$(call early_run,fpin_top_deep_1g,$(TOP_NETLIST)) \
+	$(call early_run,fpin_top_deep,$(EARLY_DEEP_TOP_NET)) \
+	$(call early_run,fpin_top_deep_1g,$(EARLY_DEEP_TOP_NET)) \
 	wait
 	@failed=0; for config in fpin_part fpin_part_1g fpin_part_deep fpin_part_deep_1g \
 		fpin_top fpin_top_1g fpin_top_deep fpin_top_deep_1g; do \
@@ -117,29 +141,13 @@ ci-early: repair-part synth-top
 # Both outlines from a clean checkout to GDS once, then for each outline the
 # sign-off of each level at both grades, each partition before its top, the
 # hand-off views that rest on sign-off's parasitics and the project's own
-# checks at both grades, and last the row outline's layers against release
-# 1.5's digests. Every part runs, and any failure fails the target.
+# checks at both grades. Every part runs, and any failure fails the target.
+# The layers' digests for a later metal-only ECO are written from the
+# result (make eco-base-digest), not checked against older ones.
 signoff: all
 	status=0; \
 	$(MAKE) --no-print-directory signoff-outline || status=1; \
 	$(MAKE) --no-print-directory OUTLINE=deep signoff-outline || status=1; \
-	$(MAKE) --no-print-directory check-eco-base || status=1; \
-	$(MAKE) --no-print-directory signoff-eco-escalation || status=1; \
-	exit $$status
-
-# ECO 2 on the deep top: its layout, the sign-off of both grades, the
-# hand-off, the own checks of both grades, the rerouted-net check, the mask
-# changes, the slack of the patched registers and the picture
-signoff-eco-escalation:
-	status=0; \
-	$(MAKE) --no-print-directory eco-escalation || status=1; \
-	$(SIGNOFF) run signoff/fpin_top_deep_eco2.toml -j $(SIGNOFF_JOBS) || status=1; \
-	$(SIGNOFF) run signoff/fpin_top_deep_eco2_1g.toml -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) --no-print-directory OUTLINE=deep handoff-eco-escalation || status=1; \
-	for target in checks-eco-escalation checks-eco-escalation-1g check-eco-rerouted report-eco-escalation-masks \
-		report-eco-escalation-slacks picture-eco-escalation; do \
-		$(MAKE) --no-print-directory OUTLINE=deep $$target || status=1; \
-	done; \
 	exit $$status
 
 # One outline alone, on layouts already built
@@ -148,10 +156,10 @@ signoff-deep:
 
 signoff-outline:
 	status=0; \
-	$(SIGNOFF) run signoff/fpin_part$(OUTLINE_SUFFIX).toml -j $(SIGNOFF_JOBS) || status=1; \
-	$(SIGNOFF) run signoff/fpin_part$(OUTLINE_SUFFIX)_1g.toml -j $(SIGNOFF_JOBS) || status=1; \
-	$(SIGNOFF) run signoff/fpin_top$(OUTLINE_SUFFIX).toml -j $(SIGNOFF_JOBS) || status=1; \
-	$(SIGNOFF) run signoff/fpin_top$(OUTLINE_SUFFIX)_1g.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run signoff/fpin_part$(OUTLINE_SUFFIX).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	$(SIGNOFF) run signoff/fpin_part$(OUTLINE_SUFFIX)_1g.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	$(SIGNOFF) run signoff/fpin_top$(OUTLINE_SUFFIX).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	$(SIGNOFF) run signoff/fpin_top$(OUTLINE_SUFFIX)_1g.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory handoff-signoff || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \

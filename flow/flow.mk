@@ -43,12 +43,46 @@ design_files = $(shell $(PYTHON) -c 'import json,sys; d = json.load(open(sys.arg
 	$(call design_description,$(1)) $(1))
 
 # ---------------------------------------------------------------------------
+# Deep chip's design lists
+# ---------------------------------------------------------------------------
+# The deep chip's model and bench are the project's with the escalation rule
+# of pacing. They are copied under build/ with the chip's patches applied,
+# and its design lists name the copies, the project's RTL and the chip's
+# define, as its sign-off configurations read them.
+.PHONY: deep-design
+
+DEEP_DIR     = $(BUILD_DIR)/deep
+DEEP_SRC     = $(DEEP_DIR)/src
+DEEP_SRC_REL = $(patsubst $(PROJECT_ROOT)/%,%,$(DEEP_SRC))
+DEEP_PATCHES = $(addprefix $(PROJECT_ROOT)/designs/deep/,model.patch tb.patch)
+deep_sources = $(sort $(wildcard $(PROJECT_ROOT)/model/* $(PROJECT_ROOT)/tb/*.* $(PROJECT_ROOT)/tb/*/*))
+
+deep-design: $(DEEP_DIR)/design.done
+
+$(DEEP_DIR)/design.key: FORCE
+	$(call write_key,$(deep_sources) $(PROJECT_ROOT)/design.json $(PROJECT_ROOT)/designs/fpin_top_1g.json \
+		$(DEEP_PATCHES) $(PROJECT_ROOT)/scripts/deep_design.py,$(DEEP_SRC_REL))
+
+$(DEEP_DIR)/design.done: $(DEEP_DIR)/design.key
+	rm -rf $(DEEP_SRC)
+	mkdir -p $(DEEP_SRC)
+	cp -r $(PROJECT_ROOT)/model $(PROJECT_ROOT)/tb $(DEEP_SRC)/
+	for patch in $(DEEP_PATCHES); do \
+		patch -p1 --batch --forward --no-backup-if-mismatch -d $(DEEP_SRC) < $$patch || exit 1; \
+	done
+	$(PYTHON) $(PROJECT_ROOT)/scripts/deep_design.py $(PROJECT_ROOT)/design.json $(DEEP_SRC_REL) $(DEEP_DIR)/design.json
+	$(PYTHON) $(PROJECT_ROOT)/scripts/deep_design.py $(PROJECT_ROOT)/designs/fpin_top_1g.json $(DEEP_SRC_REL) \
+		$(DEEP_DIR)/design_1g.json
+	touch $@
+
+# ---------------------------------------------------------------------------
 # Outline
 # ---------------------------------------------------------------------------
 # The row outline (5.5:1) and the deep outline (about 3:1) share the RTL and
-# both levels' synthesized netlists, which the row outline's folders hold.
-# Each outline's layout stages, from the floorplan on, have folders of their
-# own, and each level's settings name the outline that its scripts follow.
+# the partition's synthesized netlist, which the row outline's folder holds.
+# The deep chip's top is synthesized with its own pacing rule. Each
+# outline's layout stages, from the floorplan on, have folders of their own,
+# and each level's settings name the outline that its scripts follow.
 OUTLINE ?= row
 ifeq ($(filter row deep,$(OUTLINE)),)
 $(error OUTLINE is row or deep, not $(OUTLINE))
@@ -219,8 +253,8 @@ test-checks: test-check-floorplan
 # ---------------------------------------------------------------------------
 # Top
 # ---------------------------------------------------------------------------
-TOP_SYNTH_DIR = $(BUILD_DIR)/fpin_top
 TOP_DIR     = $(BUILD_DIR)/fpin_top$(OUTLINE_SUFFIX)
+TOP_SYNTH_DIR = $(TOP_DIR)
 TOP_CONFIG  = $(PROJECT_ROOT)/flow/fpin_top/config$(OUTLINE_SUFFIX).mk
 TOP_CONFIG_FILES = $(sort $(PROJECT_ROOT)/flow/fpin_top/config.mk $(TOP_CONFIG))
 TOP_RESULTS = $(TOP_DIR)/results/asap7/fpin_top/base
@@ -240,25 +274,29 @@ picture-top:   $(TOP_DIR)/fpin_top_placed.png
 check-top:     $(TOP_DIR)/check.done
 corridor-top:  $(TOP_DIR)/corridor.done
 
-# Synthesis, with the partitions as instances timed by the row outline's
-# placed partition, whose netlist serves both outlines
-ifeq ($(OUTLINE),row)
-$(TOP_DIR)/synth.key: $(PART_DIR)/views.done FORCE
+# The deep chip takes the escalation rule of pacing
+TOP_DEFINES = $(if $(filter deep,$(OUTLINE)),FPIN_PACE_ESCALATION)
+
+# Synthesis of each outline's top with its chip's rule, the partitions as
+# instances timed by the row outline's placed partition, whose views serve
+# both outlines
+ROW_PART_VIEWS = $(BUILD_DIR)/fpin_part/views
+
+$(TOP_DIR)/synth.key: $(BUILD_DIR)/fpin_part/views.done FORCE
 	$(call write_key,$(addprefix $(PROJECT_ROOT)/,$(call design_files,fpin_top)) \
 		$(PROJECT_ROOT)/tools/synth.tcl $(PROJECT_ROOT)/constraints/fpin_top_func.sdc $(PROJECT_ROOT)/constraints/fpin_top_func_1g.sdc $(TOP_MACRO_LIBS) \
-		$(PART_VIEWS)/fpin_part.lef $(PART_VIEWS)/fpin_part_slow.lib $(PART_VIEWS)/fpin_part_fast.lib,\
-		$(FLOW_THREADS) $(shell $(SYNTH_EXE) --version))
+		$(ROW_PART_VIEWS)/fpin_part.lef $(ROW_PART_VIEWS)/fpin_part_slow.lib $(ROW_PART_VIEWS)/fpin_part_fast.lib,\
+		$(FLOW_THREADS) $(TOP_DEFINES) $(shell $(SYNTH_EXE) --version))
 
 $(TOP_DIR)/synth.done: $(TOP_DIR)/synth.key
 	rm -rf $(TOP_DIR)/synth
 	mkdir -p $(TOP_DIR)/synth
-	cd $(PROJECT_ROOT) && BLACKBOXES=fpin_part \
-		MACRO_LIBS='$(TOP_MACRO_LIBS) $(PART_VIEWS)/fpin_part_slow.lib' \
-		MACRO_LEFS='$(TOP_MACRO_LEFS) $(PART_VIEWS)/fpin_part.lef' \
+	cd $(PROJECT_ROOT) && BLACKBOXES=fpin_part RTL_DEFINES='$(TOP_DEFINES)' \
+		MACRO_LIBS='$(TOP_MACRO_LIBS) $(ROW_PART_VIEWS)/fpin_part_slow.lib' \
+		MACRO_LEFS='$(TOP_MACRO_LEFS) $(ROW_PART_VIEWS)/fpin_part.lef' \
 		$(call synthesize,fpin_top,constraints/fpin_top_func_1g.sdc,$(TOP_NETLIST),$(TOP_DIR)/synth/stages,$(TOP_DIR)/synth/reports,\
 		$(call design_files,fpin_top)) > $(TOP_DIR)/synth/synth.log 2>&1
 	touch $@
-endif
 
 # Floorplan, partitions, macros, taps, grid and scan swap
 $(TOP_DIR)/floorplan.key: $(TOP_SYNTH_DIR)/synth.done $(PART_DIR)/views.done FORCE

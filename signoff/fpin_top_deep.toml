@@ -3,11 +3,13 @@
 # ---------------------------------------------------------------------------
 
 include = "signoff/fpin_top_deep.limits.toml"
-design  = "design.json"
+# The deep chip: the project's RTL with the escalation rule of pacing, and
+# the model and bench with the same rule (make deep-design)
+design  = "build/deep/design.json"
 related_clocks = [["clk_core", "clk_axi"]]
 
 [files]
-synth = "build/fpin_top/synth/fpin_top.v"
+synth = "build/fpin_top_deep/synth/fpin_top.v"
 def   = "build/fpin_top_deep/final/fpin_top.def"
 gds   = "build/fpin_top_deep/final/fpin_top.gds"
 
@@ -23,6 +25,18 @@ sdc  = ["constraints/fpin_top_func.sdc"]
 name = "shift"
 sdc  = ["constraints/fpin_top_shift.sdc"]
 
+# The two ends of the window by which clk_axi's pin edge may lead or lag
+# clk_core's, each with clk_axi's source latency moved by the whole window
+[[mode]]
+name = "func_axi_early"
+sdc  = ["constraints/fpin_top_func.sdc"]
+vars = { AXI_WINDOW_END = "early" }
+
+[[mode]]
+name = "func_axi_late"
+sdc  = ["constraints/fpin_top_func.sdc"]
+vars = { AXI_WINDOW_END = "late" }
+
 # ---------------------------------------------------------------------------
 # Port budgets beyond the specification's
 # ---------------------------------------------------------------------------
@@ -31,7 +45,7 @@ sdc  = ["constraints/fpin_top_shift.sdc"]
 
 [[timing.port]]
 name      = "scan_*"
-modes     = ["func"]
+modes     = ["func", "func_axi_early", "func_axi_late"]
 input_ns  = [0.0, 0.530]
 output_ns = [0.0, 0.530]
 
@@ -78,7 +92,7 @@ lib  = { slow = "build/fpin_part_deep/final/fpin_part_slow.lib", fast = "build/f
 [[crossing]]
 scheme = "reset"
 from   = ["rst_core_n", "rst_axi_n"]
-modes  = ["func"]
+modes  = ["func", "func_axi_early", "func_axi_late"]
 reason = "outside pins, each synchronized by two flops on its own clock"
 
 # In functional mode scan_en holds every scan flop on its D input, so the
@@ -87,7 +101,7 @@ reason = "outside pins, each synchronized by two flops on its own clock"
 scheme = "static"
 from   = ["scan_in"]
 to     = ["u_part*.scan_in"]
-modes  = ["func"]
+modes  = ["func", "func_axi_early", "func_axi_late"]
 reason = "scan_in is false for setup in functional mode, and scan_en low keeps it out of every register"
 
 # AXI4-Lite responses are OKAY (0) or SLVERR (2), so their low bit never rises

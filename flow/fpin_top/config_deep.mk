@@ -10,6 +10,7 @@ include $(PROJECT_ROOT)/flow/fpin_top/config.mk
 # ---------------------------------------------------------------------------
 export OUTLINE                          = deep
 export WORK_HOME                        = $(BUILD_DIR)/fpin_top_deep
+export SYNTH_NETLIST_FILES              = $(BUILD_DIR)/fpin_top_deep/synth/fpin_top.v
 
 # The deep outline's placed partition
 export PART_VIEWS                       = $(BUILD_DIR)/fpin_part_deep/views
