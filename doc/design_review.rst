@@ -550,3 +550,63 @@ run that covers it. Bench runs are named by their ``+test`` argument.
        specification states the consequence.
      - ``+test=pacing`` of the patched bench, link integrity after an
        escalation (device B).
+   * - 52
+     - A congestion or peer notification granted at the period end edge
+       carried that period's level or count, and the period's raise set its
+       pending bit again one edge later, so every registered device got a
+       second descriptor with the same state.
+     - serious
+     - A raise for the bit in flight is merged into that word, as the link
+       error bits already were. No register is added.
+     - ``+test=congestion_credit`` and ``+test=peer_credit`` of
+       ``tests/fpin_part_ports_tb.sv``, credit swept from E-5 to E+1, and
+       ``+test=congestion_credit`` of ``tests/fpin_top_ports_tb.sv``.
+   * - 53
+     - The partition took an event, and a register strobe, at the edge at
+       which its ``rst_n`` pin first read high, one edge before its
+       registered reset ended, so a sample was counted in ``DROP_COUNT``
+       and a link error in ``LE_COUNT01``.
+     - minor
+     - Both captures are qualified by the registered reset.
+     - ``+test=reset_edge`` of both port benches, events at edges 1 to 7.
+   * - 54
+     - The AXI slave tested the core reset one ``clk_axi`` edge after the
+       handshake, so an access accepted in the last cycle of a core reset
+       answered OKAY and took effect.
+     - minor
+     - The reset is tested at the read's handshake and at the write's last
+       handshake, and again at the issue.
+     - ``+test=axi_reset`` of ``tests/fpin_top_ports_tb.sv``, accesses at
+       edges 0 to 5.
+   * - 55
+     - ``scan_en`` was held at 1 in shift and at 0 in functional mode, so no
+       path from it was timed at any corner, and its buffer tree to about
+       26,700 scan flops and clock gates had no bound.
+     - minor
+     - Shift mode leaves ``scan_en`` free, so its paths are timed against
+       the tester's 3 ns at every corner, in each level's sign-off and flat
+       across both.
+     - ``slack`` in shift mode of every configuration, ``make check-flat``
+       (``scan_en`` settling time), the hand-off check of the shift views'
+       arcs.
+   * - 56
+     - The paths between ``clk_core`` and ``clk_axi`` were timed only with
+       both pin edges together, and no document bounded how far apart the
+       chip may bring them.
+     - minor
+     - The integration notes (section 3.1) require the pins within 50 ps.
+       The layout and the hand-off SDC take the window as uncertainty
+       between the clocks, and sign-off times both ends of it.
+     - Modes ``func_axi_early`` and ``func_axi_late`` of the four top
+       configurations, ``make check-flat`` (slack between the clocks at
+       every corner).
+   * - 57
+     - The scan stitch's guard named only the core reset synchronizer, so a
+       chain could end on the AXI reset synchronizer's first stage, whose D
+       is the asynchronous ``rst_axi_n``.
+     - minor
+     - The guard takes the first stage of every synchronizer, and the chain
+       check fails when a chain ends on a flop whose D is an asynchronous
+       input.
+     - ``make check-scan-top`` and its bad input ``scan_sync_last_top.v``
+       (``make test-check-scan``).

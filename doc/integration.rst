@@ -424,10 +424,13 @@ u_part3    48-63   487.737 to 594.621
 The functional views give ``scan_en`` no arc (it is held low), the scan
 inputs hold arcs only, the resets setup arcs only, and ``axi_bresp[0]`` and
 ``axi_rresp[0]`` no arc, since both bits are always 0. The shift views give
-``scan_en`` no arc (it is held high) and ``scan_in[0]`` to ``[15]`` hold arcs
-only (section 2.3), and treat the resets and both response bits as the
-functional views do. Every other input has setup and hold arcs and every other
-output a clock-to-output arc on its clock.
+``scan_en`` setup and hold arcs on ``clk_core`` to the top's own scan flops
+and clock gates, and ``scan_in[0]`` to ``[15]`` hold arcs only (section
+2.3), and treat the resets and both response bits as the functional views
+do. The partitions' views are functional, so the shift views' ``scan_en``
+arcs leave out the partitions' scan flops, whose settling time section 5
+gives. Every other input has setup and hold arcs and every other output a
+clock-to-output arc on its clock.
 
 5 Scan
 ======
@@ -864,16 +867,16 @@ The chip's link layer buses reach the block from the south as in the row
 outline, over 432 um instead of 589 um, and its ELS path from the north at
 the center.
 
-13 ECO 2 on the deep top
-========================
+13 Pacing rule of the deep chip
+===============================
 
-ECO 2 changes the pacing rule of the deep chip (interface specification,
-section 6.3). It is made in all layers on the deep top of release 1.6 and
-leaves the partitions, the macro map, the pins, the outline and the clock
-tree as they are. The row chip's hand-off keeps the old rule and layout of
-the pacing state.
+The deep chip keeps the pacing rule that ECO 2 gave it in release 1.7
+(interface specification, section 6.3), now from the RTL. Its top is
+synthesized with the define ``FPIN_PACE_ESCALATION`` and laid out in the
+deep outline. The row chip's top is synthesized without it and keeps the
+first rule.
 
-13.1 What changes at the registers
+13.1 What differs at the registers
 ----------------------------------
 
 Each device's pacing state, at byte addresses 0xC000 to 0xCFFF, keeps the
@@ -881,28 +884,16 @@ severity of the last congestion descriptor sent to the device in bits 31
 and 30 and its suppressed count in bits 29 to 24, which saturates at 63.
 Software that reads the count of the row chip as bits 31 to 24 must mask
 bits 31 and 30 on the deep chip. A write of severity 3 is taken as error.
-``SUPPRESS_COUNT`` and every other register are unchanged.
+``SUPPRESS_COUNT`` and every other register are the same in both chips.
 
-13.2 What the chip owner replaces
----------------------------------
-
-The deep chip takes the ECO'd top's GDS, netlist, parasitics and Liberty
-views of both grades, which ``make signoff-eco-escalation`` writes into
-``build/handoff_deep_eco2/`` with the content check, the SDC comparison and
-the view timing check of section 12. The base's folder ``build/handoff_deep/``
-keeps release 1.6's views for the base's own checks. The LEF abstract is
-compared with the base's and must be equal, so the floorplan of the chip
-does not change. The constraints and the partitions' views are the same
-files as in release 1.6.
-
-13.3 Sign-off configurations
+13.2 Sign-off configurations
 ----------------------------
 
-The ECO'd top is judged by ``fpin_top_deep_eco2`` and
-``fpin_top_deep_eco2_1g``, which include the deep top's locked limits of
-their grade. Their ``[frozen]`` tables keep the ports, pins, pin order,
-outline, clock tree and the place of every base cell but the 35 that the
-patch removes, and the layers M8, M9 and the cuts V7 to V9, since the new
-nets are routed on M2 to M7. Their goals bound the cells added (400),
-removed (200) and resized (40), the growth (300, the locked placed-cell
-goal's margin over release 1.6) and the rerouted nets.
+``fpin_top_deep`` and ``fpin_top_deep_1g`` read the deep chip's design
+lists, which ``make deep-design`` writes under ``build/deep/``. They name the
+project's RTL with the define, and copies of the reference model and the
+testbench with the deep chip's changes (``designs/deep/``), whose pacing
+test covers the escalation cases. ``make test-deep-bench`` shows that this
+bench fails on the RTL without the define. The deep partition's
+configurations are those of the row outline's partition, since the
+partition's RTL is the same in both chips.

@@ -526,9 +526,8 @@ skips 0, so it runs from 1 to 2^24-1 and then to 1 again. It restarts at 1
 after a core reset. Each device's pacing state holds the time of the last
 descriptor sent to it in bits 23 to 0, where 0 means never sent or expired.
 The upper byte differs between the two chips that use the block, as the
-following table shows. The row chip (row outline, releases 1.0 to 1.6) keeps
-the first rule. The deep chip (deep outline) takes the escalation rule from
-release 1.7 (ECO 2).
+following table shows. The row chip (row outline) keeps the first rule. The
+deep chip (deep outline) takes the escalation rule from release 1.7.
 
 ==========  ===========================  ===================================
 Bits        Row chip                     Deep chip, release 1.7

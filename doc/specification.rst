@@ -35,17 +35,22 @@ memory map of the new release, the floorplan, clocking and the budgets.
 ``clk_core`` is the switch core's clock. ``clk_axi`` runs at half its
 frequency. It is divided from ``clk_core`` outside the block, and its rising
 edges coincide with every other rising edge of ``clk_core``, so paths between
-the two are timed as synchronous paths. The partitions run on ``clk_core``
-alone.
+the two are timed as synchronous paths. The chip must hold the pin edge of
+``clk_axi`` within 50 ps of that of ``clk_core``, early or late, and the
+paths between the two clocks are signed off at both ends of that window
+(integration notes, section 3.1). The partitions run on ``clk_core`` alone.
 
 The design is laid out in two outlines, each with one layout of each level
 and one set of masks, and each layout is signed off at the two grades given
 in the following table. The row outline (5.5:1) serves the first switch and
 the deep outline (about 3:1) a second switch with a wider switching core
-(section 7). Both outlines share the RTL and both levels' synthesized
-netlists. Synthesis and the layouts of both levels are built with the 1 GHz
-constraints. Each grade's sign-off reads its own functional constraints, and
-the shift constraints of each level serve both grades.
+(section 7). Both outlines share the RTL and the partition's synthesized
+netlist. The deep chip's top is synthesized with the define
+``FPIN_PACE_ESCALATION``, which selects its pacing rule (interface
+specification, section 6.3). Synthesis and the layouts of both levels are
+built with the 1 GHz constraints. Each grade's sign-off reads its own
+functional constraints, and the shift constraints of each level serve both
+grades.
 
 =======  ============================================  ============  ===========  ========================
 Grade    Sign-off configurations, row and deep         ``clk_core``  ``clk_axi``  Functional constraints
@@ -60,15 +65,20 @@ The 1 GHz file sets the period and reads the 850 MHz file, so the two
 grades' constraints differ in their periods alone. The budgets and skew
 bars of each grade are given in section 9.1.
 
-The two modes are listed in the following table.
+The modes are listed in the following table. In shift mode ``scan_en`` is
+not held by the constraints, so that its paths to every scan flop and clock
+gate are timed against the tester's budget of 3 ns.
 
-=========  ============================================  ====================
-Mode       Clocks                                        ``scan_en``
-=========  ============================================  ====================
-``func``   ``clk_core`` and ``clk_axi`` at the grade's   0
-           periods
-``shift``  both 10 ns from the tester, at both grades    1
-=========  ============================================  ====================
+==================  ============================================  ====================
+Mode                Clocks                                        ``scan_en``
+==================  ============================================  ====================
+``func``            ``clk_core`` and ``clk_axi`` at the grade's   0
+                    periods, the window of ``clk_axi`` as
+                    uncertainty between the clocks
+``func_axi_early``  as ``func``, with ``clk_axi`` 50 ps early      0
+``func_axi_late``   as ``func``, with ``clk_axi`` 50 ps late       0
+``shift``           both 10 ns from the tester, at both grades    1 in shift, timed
+==================  ============================================  ====================
 
 Resets are synchronous inside the design, because the kit's scan flops have no
 asynchronous reset. ``rst_core_n`` passes a two-flop synchronizer in the top,
