@@ -47,6 +47,39 @@ modes     = ["func", "func_axi_early", "func_axi_late"]
 input_ns  = [0.0, 0.530]
 output_ns = [0.0, 0.530]
 
+# The two ends of clk_axi's window keep the specification's functional
+# periods and port budgets
+[[timing.clock]]
+name           = "clk_core"
+modes          = ["func_axi_early", "func_axi_late"]
+period_ns      = 1.176
+uncertainty_ns = [0.008, 0.035]
+
+[[timing.clock]]
+name           = "clk_axi"
+modes          = ["func_axi_early", "func_axi_late"]
+period_ns      = 2.352
+uncertainty_ns = [0.008, 0.035]
+
+[[timing.port]]
+name      = "ll_*"
+modes     = ["func_axi_early", "func_axi_late"]
+input_ns  = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name      = "els_*"
+modes     = ["func_axi_early", "func_axi_late"]
+input_ns  = [0.0, 0.530]
+output_ns = [0.0, 0.530]
+
+[[timing.port]]
+name      = "axi_*"
+modes     = ["func_axi_early", "func_axi_late"]
+input_ns  = [0.0, 1.100]
+output_ns = [0.0, 1.100]
+load_ff   = 10.0
+
 # ---------------------------------------------------------------------------
 # Benches
 # ---------------------------------------------------------------------------
