@@ -47,7 +47,8 @@ endif
 # ---------------------------------------------------------------------------
 # Function of both levels once, since both grades share the RTL and the
 # bench, with coverage and mutants on the top's bench, which drives every
-# partition copy; the same on the deep chip's design list, and the deep
+# partition copy, and coverage on the partition's, whose extra benches run
+# only there; the same on the deep chip's design list, and the deep
 # chip's bench's expected failures on the row chip's rule, all four side by
 # side; the row partition through placement at 1 GHz with its equivalence,
 # floorplan and early constraint checks; the deep partition's floorplan and
@@ -68,7 +69,7 @@ function_run = { $(SIGNOFF) run signoff/$(1).toml -j $(FUNCTION_JOBS) --only $(2
 ci-function: deep-design
 	@mkdir -p $(BUILD_DIR)/signoff $(DEEP_DIR)
 	@rm -f $(BUILD_DIR)/signoff/ci_*.status $(DEEP_DIR)/bench_test.status
-	$(call function_run,fpin_part,lock$(comma)design$(comma)bench,ci_part) \
+	$(call function_run,fpin_part,lock$(comma)design$(comma)bench$(comma)coverage,ci_part) \
 	$(call function_run,fpin_top,lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants,ci_top) \
 	$(call function_run,fpin_top_deep,lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants,ci_top_deep) \
 	{ $(MAKE) --no-print-directory test-deep-bench > $(DEEP_DIR)/bench_test.log 2>&1; \
