@@ -120,10 +120,12 @@ lib  = { slow = "build/fpin_part/final/fpin_part_slow.lib", fast = "build/fpin_p
 # Resets and scan
 # ---------------------------------------------------------------------------
 
+# In shift too, where scan_en is free, the reset pins reach their
+# synchronizers' first stages
 [[crossing]]
 scheme = "reset"
 from   = ["rst_core_n", "rst_axi_n"]
-modes  = ["func", "func_axi_early", "func_axi_late"]
+modes  = ["func", "func_axi_early", "func_axi_late", "shift"]
 reason = "outside pins, each synchronized by two flops on its own clock"
 
 # In functional mode scan_en holds every scan flop on its D input, so the
