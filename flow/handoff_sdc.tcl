@@ -215,13 +215,14 @@ foreach clock [dict keys $moves] {
 #   a design derate without a type is set on cells and nets, as the
 #   project's constraints do, so that no reader's default derates checks;
 #   lib cell derates, once for each corner's library, name the cell in any;
-#   a clock given by its bare name is given by get_clocks.
+#   a clock given by its bare name is given by get_clocks, where the
+#   uncertainty between two clocks already names both.
 set port_pattern {\[get_ports (?:\{([^\}]+)\}|([^\s\]\{]+))\]}
 set plain {}
 set groups [dict create]
 foreach command $commands {
     regsub { -library \S+} $command "" command
-    regsub {^(set_clock_uncertainty .*) ([^\s\[\]\{\}]+)$} $command {\1 [get_clocks {\2}]} command
+    regsub {^(set_clock_uncertainty .*) ([A-Za-z_][^\s\[\]\{\}]*)$} $command {\1 [get_clocks {\2}]} command
     regsub -all {\[get_lib_cells \{?[^/\s\}]+/([^\s\}\]]+)\}?\]} $command {[get_lib_cells {*/\1}]} command
     if {[regexp {^set_timing_derate (-early|-late) (\S+)$} $command -> side value]} {
         lappend plain "set_timing_derate $side -cell_delay $value" "set_timing_derate $side -net_delay $value"
