@@ -640,10 +640,10 @@ CENSUS_DIR   = $(CHECK_DIR)/buffer_census
 CENSUS_BUILD ?= $(BUILD_DIR)
 
 # $(call census_run,level,stage list or nothing,table,log,build folder or nothing)
-# The level's folder of the outline, and the synthesized netlist that both
-# outlines share
+# The level's folder of the outline, and its synthesized netlist: the
+# partition's serves both outlines, and each outline's top has its own
 census_run = CENSUS_LEVEL=$(1) CENSUS_FOLDER=$(or $(5),$(CENSUS_BUILD))/$(1)$(OUTLINE_SUFFIX) CENSUS_TSV=$(3) \
-	CENSUS_NETLIST=$(CENSUS_BUILD)/$(1)/synth/$(1).v \
+	CENSUS_NETLIST=$(CENSUS_BUILD)/$(1)$(if $(filter fpin_top,$(1)),$(OUTLINE_SUFFIX))/synth/$(1).v \
 	$(if $(2),CENSUS_STAGES=$(2)) $(call layout_script,$(PROJECT_ROOT)/scripts/buffer_census.tcl,$(4))
 
 report-buffer-census:
