@@ -15,32 +15,43 @@ ASAP7. It holds four copies of the hardened partition ``fpin_part``
 (``u_part0`` to ``u_part3``), eight record and pacing memories and its own
 logic. Its ports and registers are those of the interface specification.
 
-Release 1.5 is a new base of both levels. One layout and one set of masks
-are signed off at the two grades given in the following table. The chip
-takes the functional constraints and Liberty views of the grade at which it
-runs the block, and every other view serves both grades (section 2.1).
+Release 1.7 is a new layout of every level of both outlines. One layout
+and one set of masks of each outline are signed off at the two grades given
+in the following table. The chip takes the functional constraints and
+Liberty views of the grade at which it runs the block, and every other view
+serves both grades (section 2.1).
 
-=======  ===================  ===================  ================================
-Grade    ``clk_core``         ``clk_axi``          Sign-off runs, partition and top
-=======  ===================  ===================  ================================
-850 MHz  850 MHz, 1.176 ns    425 MHz, 2.352 ns    96 and 98
-1 GHz    1 GHz, 1.000 ns      500 MHz, 2.000 ns    97 and 99
-=======  ===================  ===================  ================================
+=======  ===================  ===================  ===================  ===================
+Grade    ``clk_core``         ``clk_axi``          Row runs, partition  Deep runs, partition
+                                                   and top              and top
+=======  ===================  ===================  ===================  ===================
+850 MHz  850 MHz, 1.176 ns    425 MHz, 2.352 ns    143 and 145          147 and 149
+1 GHz    1 GHz, 1.000 ns      500 MHz, 2.000 ns    144 and 146          148 and 150
+=======  ===================  ===================  ===================  ===================
 
 Both grades are signed off. A grade that a release does not sign off is
 named here as such, and its hand-off constraints then give the period that
 closed rather than the grade's.
 
-Every figure below names its source. Release 1.5 was built and signed off
-by one ``make signoff`` of commit ``cfa7cc3`` on a clean clone.
-The sign-off figures come from the four runs of the table, whose reports are
-``build/signoff/<configuration>/report.json``. The hand-off views come from
-the same build, written by ``make handoff`` ahead of the runs and by ``make
-handoff-signoff`` after them, and so do the figures of the project's checks
-(``make checks`` at 850 MHz and ``make checks-1g`` at 1 GHz). Figures that
-do not depend on the clock period are given once. The memories have typical
-views only, derated by 10% at the slow and fast corners, so figures that
-rest on them are estimates and are marked so.
+Every figure below names its source. Release 1.7 was built and signed off by
+one ``make signoff`` of commit ``ff379ab`` on a clean clone, which built
+both outlines and made runs 143 to 146. During that run the checkout was
+brought to commit ``08e72c4``, which lists the top's reset crossings in
+shift mode too and keeps the value of the uncertainty between the clocks in
+the hand-off SDC, and changes nothing that the layouts are built from. Run
+145, which had failed on the two unlisted crossings, was made again at that
+commit, and so were the row outline's hand-off, view check and project's
+checks, since the first hand-off had stopped on its SDC. The deep outline
+was signed off at the same commit by ``make OUTLINE=deep signoff-outline``
+(runs 147 to 150). The sign-off figures come from the eight runs of the
+table, whose reports are ``build/signoff/<configuration>/report.json``. The
+hand-off views come from the same build, written by ``make handoff`` ahead
+of the runs and by ``make handoff-signoff`` after them, and so do the
+figures of the project's checks (``make checks`` at 850 MHz and ``make
+checks-1g`` at 1 GHz). Figures that do not depend on the clock period are
+given once. The memories have typical views only, derated by 10% at the slow
+and fast corners, so figures that rest on them are estimates and are marked
+so.
 
 2 Deliverables
 ==============
@@ -192,14 +203,14 @@ register of each clock and grade and how far it lies from the register that
 each corner alone takes, as ``make handoff-signoff`` measured them. A
 negative figure means that the hand-off register sees the clock earlier.
 
-=======  ========  ===================================================================  ===================
-Grade    Clock     Reference register                                                   SS, TT and FF (ps)
-=======  ========  ===================================================================  ===================
-850 MHz  clk_core  ``u_ntf_merge.g_buffer[3].u_buffer.g_entry[0].held[8]$_DFF_P_/CLK``  -0.16, -0.04, +0.17
-850 MHz  clk_axi   ``u_axi_slave.handoff_wdata[4]$_DFF_P_/CLK``                         -0.24, -0.20, +0.31
-1 GHz    clk_core  ``u_ntf_merge.g_buffer[3].u_buffer.g_entry[0].held[8]$_DFF_P_/CLK``  -0.16, -0.04, +0.17
-1 GHz    clk_axi   ``u_axi_slave.handoff_wdata[4]$_DFF_P_/CLK``                         -0.24, -0.20, +0.31
-=======  ========  ===================================================================  ===================
+=======  ========  ============================================  ===================
+Grade    Clock     Reference register                            SS, TT and FF (ps)
+=======  ========  ============================================  ===================
+850 MHz  clk_core  ``u_lookup.state[0]$_DFFE_PP_/CLK``           +0.09, +0.00, -0.18
+850 MHz  clk_axi   ``u_axi_slave.handoff_wdata[3]$_DFF_P_/CLK``  -0.62, -0.15, +0.47
+1 GHz    clk_core  ``u_lookup.state[0]$_DFFE_PP_/CLK``           +0.09, +0.00, -0.18
+1 GHz    clk_axi   ``u_axi_slave.handoff_wdata[3]$_DFF_P_/CLK``  -0.62, -0.15, +0.47
+=======  ========  ============================================  ===================
 
 The top's own registers set this mean, and sign-off, the hand-off files
 and the flat timing check all count the port budgets from it, so the chip
@@ -218,21 +229,24 @@ difference at each corner in functional mode at 850 MHz and how many of the
 some 4,000 port checks of each mode moved by more than 1 ps, as ``make
 check-handoff-sdc`` measured them.
 
-======  ===================================================  ================================
-Corner  Largest setup and hold difference (ps), port         Checks over 1 ps, func and shift
-======  ===================================================  ================================
-SS      -5.65 (``axi_arready``), +9.39 (``scan_out[16]``)    18 and 22
-TT      -10.59 and -10.19 (``axi_wready``)                   18 and 20
-FF      -0.34 (``axi_araddr[8]``), -5.81 (``scan_out[16]``)  1 and 2
-======  ===================================================  ================================
+======  =========================================================  ================================
+Corner  Largest setup and hold difference (ps), port               Checks over 1 ps, func and shift
+======  =========================================================  ================================
+SS      -9.25 (``els_desc_data[117]``), -20.11 (``scan_out[16]``)  263 and 266
+TT      -0.66 (``els_desc_last``), -0.66 (``scan_in[14]``)         0 and 0
+FF      -5.79 and -6.72 (``axi_rdata[27]``)                        1,944 and 1,949
+======  =========================================================  ================================
 
-At SS sign-off takes the spare flop ``spare_c10_flop0`` as the reference of
-``clk_axi``, which the hand-off files never do. The 1 GHz check found the
-same largest differences and counts.
+At TT sign-off takes the spare flop ``spare_c07_flop0`` as the reference of
+``clk_core``, which the hand-off files never do. At FF it takes
+``u_lookup.sweep_row[7]`` and ``u_axi_slave.axi_rdata[27]``, and 1,634 of
+the 1,975 setup checks of functional mode move by more than 1 ps. The 1 GHz
+check found the same largest differences and counts, the setup figures at SS
+and TT on ``els_desc_data[127]`` and ``ll_cong_level[12]``.
 
 Sign-off's own timer reports higher output slacks than the router's timer
-does on the same constraints, by up to 51.2 ps at SS, 36.8 ps at TT and
-29.2 ps at FF in functional mode, at both grades. The check reports this gap
+does on the same constraints, by up to 51.9 ps at SS, 36.3 ps at TT and
+31.4 ps at FF in functional mode, at both grades. The check reports this gap
 too.
 
 The partitions' own views are written in functional mode, where their scan
@@ -252,35 +266,52 @@ latency inside. The project's constraints bound the same paths by
 ``set_max_delay -ignore_clock_latency`` of one period from the port, which
 no Liberty arc carries, and the hand-off SDC carries that bound. ``make
 check-views`` lists both ports with their figures: on the row outline's
-850 MHz slow view their setup slack through the view is 343.1 and 317.6 ps
+850 MHz slow view their setup slack through the view is 342.7 and 310.3 ps
 above the netlist's. The chip must meet the hand-off SDC's bound on these
 two inputs, which the views alone do not check.
 
-2.4 Changes against release 1.4
+2.4 Changes against release 1.6
 -------------------------------
 
-Release 1.5 is a new base spin of both levels, so the chip owner replaces
-every mask and every view. The RTL changes in two places (design
-specification, section 11). The congestion descriptors' severity codes of
-FC-LS-5, which release 1.4 made in metal (section 10), are now in the base,
-and the descriptor FIFO has a skid register at the ELS port. Both levels
-were synthesized and laid out again with the 1 GHz constraints. The
-following table says what holds and what changes.
+Release 1.7 is a new layout of every level of both outlines, so the chip
+owner of either outline replaces every mask and every view. The RTL changes
+in three places at the ports (design review, cases 52 to 54), and the deep
+chip's top takes the pacing rule of ECO 2 from the RTL (section 13). Shift
+mode now times ``scan_en``, and the paths between the two clocks are signed
+off across the pin window of ``clk_axi`` (section 3.1). The following table
+says what holds and what changes.
 
 ==========================================  ==================================================
-Item                                        Against release 1.4
+Item                                        Against release 1.6
 ==========================================  ==================================================
-outline, pins, pin order, macro map         the same
-register map, update rate, latency          the same
-severity codes (0x00, 0xF1, 0xF7)           the same at the port, now from the base
-``els_desc_*`` valid/ready protocol         the same, with ``els_desc_ready`` into registers
-                                            only (interface specification, section 6.5)
-masks, base layers included                 all new
-GDS, LEF, netlists, SPEF                    written from the new layouts
-functional SDC and Liberty views            one set for each grade, the 1 GHz set in ``1g/``
-shift SDC and Liberty views                 one set for both grades
-hand-off reference registers                functional registers, never a spare flop
+outline, pins, pin order                    the same (note below)
+macro map, register map                     the same, but for the deep chip's pacing state
+                                            (section 13)
+notification raised at a period end         merged into the word in flight, so a device gets
+                                            one descriptor (case 52)
+event or register strobe at the             taken only once the partition's registered reset
+partition's reset release                   has ended (case 53)
+AXI access accepted in the last             answered SLVERR without effect (case 54)
+``clk_axi`` cycle of a core reset
+deep chip's pacing rule                     from the RTL, with ``FPIN_PACE_ESCALATION``
+``scan_en`` in shift                        timed against the tester's 3 ns, with setup and
+                                            hold arcs in the top's shift views (section 4.4)
+``clk_axi`` pin window                      50 ps either way, signed off at both ends
+                                            (section 3.1)
+scan chains                                 stitched again in the new layouts, and none ends
+                                            on a synchronizer's first stage (section 5)
+masks, base layers included                 all new in both outlines
+GDS, LEF, netlists, SPEF, SDC and Liberty   written from the new layouts
+views
 ==========================================  ==================================================
+
+The outline and pins were checked on the GDS of both levels. Their die area
+and their pin shapes and labels on M3 and M4 give the same layer digests as
+release 1.6's layouts in both outlines, as do M8 and M9 of the top
+(``eco/base_deep/``, and ``eco/base/`` from the row layouts of release 1.5,
+which release 1.6 kept). The hand-off netlists of both outlines hold the
+memory instances of section 7. No LEF of release 1.6 was at hand, so the LEF
+files were not compared.
 
 3 Clocks and resets
 ===================
@@ -293,6 +324,73 @@ rising edges coincides with a rising edge of ``clk_core``. Paths between the
 two clocks are timed as synchronous paths, and the block has no synchronizer
 between them. Both clock pins sit at the center of the north edge. In scan
 shift both clocks run at 100 MHz with their edges together.
+
+The chip must bring the edge of ``clk_axi`` to its pin at most 50 ps before
+or after that of ``clk_core``, at every corner. The window holds the
+clock-to-output of the chip's divider and the skew of the chip's tree
+between the two pins. Sign-off times the paths between the two clocks in
+modes ``func_axi_early`` and ``func_axi_late``, in which the source latency
+of ``clk_axi`` is moved 50 ps early and 50 ps late. The hand-off SDC of
+each grade (``fpin_top_func.sdc`` and ``1g/fpin_top_func.sdc``) carries the
+window as 50 ps of uncertainty on the paths between the clocks beyond each
+clock's own. It holds 16 such lines, one for each direction, pair of edges
+and check, with 85 ps of setup and 58 ps of hold against the 35 ps and 8 ps
+of each clock alone, for example::
+
+    set_clock_uncertainty -rise_from [get_clocks {clk_axi}] -rise_to [get_clocks {clk_core}] -setup 85.000
+    set_clock_uncertainty -rise_from [get_clocks {clk_axi}] -rise_to [get_clocks {clk_core}] -hold 58.000
+
+The shift SDC carries no window, since the tester drives both clocks. The
+following table gives the worst setup and hold slack of the paths between
+the clocks in each direction, from the flat timing check of each outline
+and grade (``make check-flat``, ``build/checks*/flat/func/``). These slacks
+include the window as uncertainty.
+
+=======  =======  ======  =========================  =========================
+Outline  Grade    Corner  clk_core to clk_axi,       clk_axi to clk_core,
+                          setup and hold (ps)        setup and hold (ps)
+=======  =======  ======  =========================  =========================
+row      850 MHz  SS      +355.4, +123.3             +398.8, +63.1
+row      850 MHz  TT      +603.5, +67.4              +634.3, +40.1
+row      850 MHz  FF      +737.9, +29.4              +764.8, +12.2
+row      1 GHz    SS      +179.4, +123.3             +222.8, +63.1
+row      1 GHz    TT      +427.5, +67.4              +458.3, +40.1
+row      1 GHz    FF      +561.9, +29.4              +588.8, +12.2
+deep     850 MHz  SS      +432.0, +92.1              +592.1, +88.3
+deep     850 MHz  TT      +648.6, +40.6              +758.9, +39.7
+deep     850 MHz  FF      +767.6, +15.1              +847.6, +8.1
+deep     1 GHz    SS      +256.0, +92.1              +416.1, +88.3
+deep     1 GHz    TT      +472.6, +40.6              +582.9, +39.7
+deep     1 GHz    FF      +591.6, +15.1              +671.6, +8.1
+=======  =======  ======  =========================  =========================
+
+Sign-off's reports give the worst slack of each mode over all its paths
+(``report.json``). In both window modes it equals that of ``func`` at every
+corner in runs 145 and 146, where the worst paths lie within one clock. In
+runs 149 and 150 the worst hold at FF of ``func`` and ``func_axi_early`` is
++8.1 ps on a path from ``clk_axi`` to ``clk_core``
+(``u_axi_slave.handoff_wdata[5]`` to ``u_core_access.access_wdata[5]``),
+and that of ``func_axi_late`` +8.8 ps at a pacing memory's input. Every
+other figure of the window modes equals that of ``func``.
+
+The path reports of sign-off (``timing/<mode>/SS/setup.rpt``) give the
+worst setup path into ``clk_axi`` at SS, which comes from ``clk_core`` in
+every run and mode. The following table gives its slack.
+
+===  =======  =======  ===========  ==================  =================
+Run  Outline  Grade    ``func``     ``func_axi_early``  ``func_axi_late``
+===  =======  =======  ===========  ==================  =================
+145  row      850 MHz  +356.2 ps    +356.2 ps           +456.2 ps
+146  row      1 GHz    +180.2 ps    +180.2 ps           +280.2 ps
+149  deep     850 MHz  +432.1 ps    +432.1 ps           +532.1 ps
+150  deep     1 GHz    +256.1 ps    +256.1 ps           +356.1 ps
+===  =======  =======  ===========  ==================  =================
+
+The path reports list no setup path from ``clk_axi`` to ``clk_core``. Of
+the hold paths between the clocks they list only those of runs 149 and 150
+at FF, the +8.1 ps above and +15.2 ps from ``clk_core`` to ``clk_axi``
+(``u_core_reset.rst_n[0]`` to ``u_axi_slave.access_error``) in ``func`` and
+``func_axi_late``.
 
 Both resets are asynchronous and active low at the pins, and each passes a
 two-flop synchronizer on its own clock. The Liberty views bound each reset
@@ -321,22 +419,22 @@ means are timed with the constraints' BUFx2 driver on the clock pin.
 ======  ========  ================  ================  ===========================
 Corner  Clock     Liberty min (ps)  Liberty max (ps)  Mean at port registers (ps)
 ======  ========  ================  ================  ===========================
-SS      clk_core  283.3             386.4             374.7
-SS      clk_axi   327.5             342.8             345.3
-TT      clk_core  208.2             285.6             277.4
-TT      clk_axi   247.2             258.9             261.0
-FF      clk_core  165.3             231.5             222.4
-FF      clk_axi   200.6             211.3             212.0
+SS      clk_core  279.3             398.4             389.4
+SS      clk_axi   312.2             334.4             341.5
+TT      clk_core  204.9             295.6             286.1
+TT      clk_axi   236.8             254.3             260.5
+FF      clk_core  162.1             239.0             227.5
+FF      clk_axi   193.0             208.5             213.2
 ======  ========  ================  ================  ===========================
 
 The chip's tree must balance its own sinks against these latencies at the
-block's pins. Sign-off measured a port skew of 11.5 ps on ``clk_core`` and
-2.9 ps on ``clk_axi`` at SS, against 50 ps and 100 ps at 1 GHz (58.8 ps and
-117.6 ps at 850 MHz), and a clock skew of 29.2 ps over the top's registers.
+block's pins. Sign-off measured a port skew of 14.9 ps on ``clk_core`` and
+6.5 ps on ``clk_axi`` at SS, against 50 ps and 100 ps at 1 GHz (58.8 ps and
+117.6 ps at 850 MHz), and a clock skew of 34.7 ps over the top's registers.
 
 The top's trees are balanced at FF against the partitions' timing views.
-The partitions' ``ll_`` registers see the clock 3.2 to 5.8 ps before the
-mean arrival of the top's ``clk_core`` tree at FF and 24.7 to 35.6 ps before
+The partitions' ``ll_`` registers see the clock 2.3 to 5.2 ps before the
+mean arrival of the top's ``clk_core`` tree at FF and 27.3 to 38.7 ps before
 it at SS, within the 50 ps port skew of the 1 GHz grade, as ``make
 check-skew`` measured them. This mean is the reference of the hand-off files
 (section 2.3). The partition's ``ll_`` inputs carry no minimum input delay.
@@ -391,9 +489,9 @@ Ports                    Clock     Outside max   Outside min   Load
 In functional mode the scan ports carry hold checks only. In shift every port
 has an outside delay of 3.0 ns against a 10 ns period at both grades
 (``fpin_top_shift.sdc``). In functional mode the worst output setup slack
-is +188.4 ps at 1 GHz and +364.4 ps at 850 MHz, both at SS on
-``ll_cong_level[3]``, and the worst output hold slack is +44.8 ps at FF on
-``els_desc_data[29]`` at both grades.
+is +164.6 ps at 1 GHz and +340.6 ps at 850 MHz, both at SS on
+``ll_cong_level[34]``, and the worst output hold slack is +52.9 ps at FF on
+``els_desc_data[14]`` at both grades.
 
 The layout flow keeps these budgets as they are, with no hold margin of its
 own on any input, so the layout, sign-off, the hand-off files and the flat
@@ -436,12 +534,14 @@ clock-to-output arc on its clock.
 ======
 
 Scan is mux-D with ``scan_en`` high in shift, 20 chains in all. Chain
-``4p+c`` is chain ``c`` of partition ``p`` and runs from ``scan_in[4p+c]`` to
-``scan_out[4p+c]``. Chains 16 to 18 are the top's ``clk_core`` chains and
+``4p+c`` is chain ``c`` of partition ``p`` and runs from ``scan_in[4p+c]``
+to ``scan_out[4p+c]``. Chains 16 to 18 are the top's ``clk_core`` chains and
 chain 19 its ``clk_axi`` chain. The following table gives the chains as they
 run through the final netlists of the release, which are the hand-off
-netlists. ``make check-scan-top`` traced them and shifted data through them
-(``make checks``).
+netlists. Both outlines have the same chains. ``make check-scan-top`` traced
+them and shifted data through them (``make checks``,
+``build/checks/scan_top/chains.rpt`` and
+``build/checks_deep/scan_top/chains.rpt``).
 
 =================================  ========  ==========  =========
 Chains                             Clock     Flops each  Inverting
@@ -454,6 +554,32 @@ Chains                             Clock     Flops each  Inverting
 =================================  ========  ==========  =========
 
 The chains hold 25,515 flops, and the longest holds 1,345.
+No chain ends on the first stage of a synchronizer, whose D is an
+asynchronous reset pin, and the chain check fails on a chain that does.
+
+Shift mode times ``scan_en`` against the tester's budget of the shift
+constraints, which let it change ``scan_en`` up to 3.0 ns after a clock
+edge of the 10 ns period. The following table gives the time that
+``scan_en`` takes from its pin to the scan flop or clock gate of least
+setup slack, through both levels, from the flat timing check in shift mode
+(``build/checks*/flat/shift/``), which serves both grades. The chip must
+leave at least this time between a change of ``scan_en`` at the pin and the
+next active clock edge.
+
+=======  ======  ============  =================================  ===========
+Outline  Corner  Settles (ps)  At the SE pin of                   Setup slack
+                                                                  (ps)
+=======  ======  ============  =================================  ===========
+row      SS      809.5         ``u_axi_slave.axi_rdata[19]``      +5,998.9
+row      TT      538.8         ``u_axi_slave.axi_rdata[19]``      +6,324.6
+row      FF      390.4         ``u_axi_slave.axi_rdata[19]``      +6,495.4
+deep     SS      1,006.4       ``u_axi_slave.handoff_addr[9]``    +5,814.0
+deep     TT      665.5         ``u_axi_slave.handoff_addr[3]``    +6,202.8
+deep     FF      479.7         ``u_axi_slave.handoff_addr[9]``    +6,410.2
+=======  ======  ============  =================================  ===========
+
+The longest figure, 1,006.4 ps at SS in the deep outline, is a third of the
+7.0 ns that the tester's 3 ns leave of the shift period.
 
 6 Power
 =======
@@ -469,15 +595,15 @@ rests on their typical views and the specification's per-macro figures.
 ====  =======  =====  =========  ======  ======
 Rail  Grade    Limit  Partition  Top     Sum
 ====  =======  =====  =========  ======  ======
-VDD   850 MHz  3%     0.397%     0.621%  1.018%
-VSS   850 MHz  3%     0.504%     0.622%  1.125%
-VDD   1 GHz    3%     0.467%     0.670%  1.137%
-VSS   1 GHz    3%     0.593%     0.671%  1.263%
+VDD   850 MHz  3%     0.381%     0.617%  0.999%
+VSS   850 MHz  3%     0.399%     0.618%  1.017%
+VDD   1 GHz    3%     0.448%     0.665%  1.114%
+VSS   1 GHz    3%     0.469%     0.666%  1.136%
 ====  =======  =====  =========  ======  ======
 
-The block draws 88.47 mW in all at 850 MHz and 94.88 mW at 1 GHz, against
-goals of 96.0 mW and 105.6 mW, of which each partition copy draws 19.33 mW
-and 20.86 mW. The top's worst drop at 1 GHz is 4.69 mV on VDD and 4.70 mV on
+The block draws 87.98 mW in all at 850 MHz and 94.30 mW at 1 GHz, against
+goals of 96.0 mW and 105.6 mW, of which each partition copy draws 19.22 mW
+and 20.73 mW. The top's worst drop at 1 GHz is 4.66 mV on VDD and 4.67 mV on
 VSS, both within a partition copy's outline. The chip's grid must hold
 its own drop to the block's M9 within the rest of the chip's budget.
 
@@ -564,7 +690,7 @@ pacing memory's ``clk`` by its chip enable. A gate passes an edge in exactly
 the cycles in which its enable is high, so the memories see the same accesses
 as with a free clock. A BUFx8 stands between each gate and its pin, because
 the gate alone would drive the pin's 25 fF too slowly. The clock slew check
-(``make check-clock-slew``) on the release layouts found at most 23.5 ps at
+(``make check-clock-slew``) on the release layouts found at most 23.3 ps at
 the partition's memory clock pins and 36.0 ps at the top's, at SS, against a
 limit of 75 ps, which the check holds 5 ps under at every tree pin.
 
@@ -574,13 +700,13 @@ register tree a few levels above its nearest leaf, on a net that keeps the
 gate's clock slew within 65 ps at SS. Its clock pin then sees the edge ahead
 of its launching registers, and its inputs meet the memory's 50 ps of hold
 with few buffers. ``make report-memory-clocks`` on the release layouts found
-the partition's memory clock pins 1.5 to 12.8 ps behind the mean of their
-launching registers at SS and 0.7 to 7.5 ps behind it at FF, and the top's
-19.6 to 72.6 ps ahead of it at SS and 14.0 to 48.6 ps ahead at FF. On the
-router's extraction the top memories' inputs keep at least +10.9 ps of hold
-at FF and +408.5 ps of setup at SS at 1 GHz, and their outputs at least
-+497.7 ps of setup at SS at 1 GHz. Sign-off reads +8.9 ps of hold at FF on
-a pacing memory's write data input.
+the partition's memory clock pins 15.0 to 29.1 ps behind the mean of their
+launching registers at SS and 7.3 to 18.5 ps behind it at FF, and the top's
+50.9 to 98.3 ps ahead of it at SS and 30.9 to 60.0 ps ahead at FF. On the
+router's extraction the top memories' inputs keep at least +17.6 ps of hold
+at FF and +320.7 ps of setup at SS at 1 GHz, and their outputs at least
++489.1 ps of setup at SS at 1 GHz. Sign-off reads +16.5 ps of hold at FF on
+a pacing memory's chip enable input.
 
 8 Abstract and layers
 =====================
@@ -609,26 +735,30 @@ layouts are given in the following table.
 ====================================  =========  =========
 Figure                                fpin_part  fpin_top
 ====================================  =========  =========
-setup slack at SS before repair       +27.1 ps   +112.8 ps
-hold slack at FF before repair        -0.5 ps    +10.9 ps
-cells new, resized, moved or removed  2          0
-nets routed again                     4          0
-setup slack at SS after repair        +27.1 ps   +112.8 ps
-hold slack at FF after repair         +7.4 ps    +10.9 ps
+setup slack at SS before repair       +61.0 ps   +98.3 ps
+hold slack at FF before repair        +4.2 ps    -11.0 ps
+cells new, resized, moved or removed  3          8
+nets routed again                     6          16
+setup slack at SS after repair        +61.0 ps   +98.3 ps
+hold slack at FF after repair         +6.7 ps    +10.3 ps
 ====================================  =========  =========
 
-On the partition one endpoint had negative hold slack at FF, and the stage
-changed two cells and routed four nets again to repair it. The top met both
-margins and passed unchanged. A trial at a hold margin of 20 ps on the
-partition (run 29) inserted 1,008 hold buffers and routed 2,192 nets again
-with no violation. That layout was not kept.
+The partition met setup but held 4.2 ps of hold at FF, under its 6 ps
+margin, and the stage changed three cells and routed six nets again. At the
+top five endpoints had negative hold slack at FF, and the stage changed
+eight cells and routed 16 nets again. Setup did not move at either level. In
+the deep outline the partition met both margins and passed unchanged, and
+the top went from +2.4 to +10.9 ps of hold with three cells and six nets. A
+trial at a hold margin of 20 ps on the partition (run 29) inserted 1,008
+hold buffers and routed 2,192 nets again with no violation. That layout was
+not kept.
 
 10 Functional ECO 1
 ===================
 
-Release 1.5 carries this fix in the RTL of its new base, so its layouts
-send the codes of FC-LS-5 without an ECO (section 2.4). This section
-records release 1.4, which builds from commit ``bf8b945``.
+Since release 1.5 this fix is in the RTL of the base, so the layouts send
+the codes of FC-LS-5 without an ECO. This section records release 1.4,
+which builds from commit ``bf8b945``.
 
 10.1 Change at the descriptor stream
 ------------------------------------
@@ -779,12 +909,12 @@ spare input low. The spare flops' and the clock gate's clock pins are on the
 clock tree of the registers around them, every output is open, and no spare
 flop is on a scan chain. Every register lies within 15 um of a spare of each
 function. The partition holds 30 clusters, in each of its four copies, and the
-top 29 of its own, 1,937 spare cells in the block. Every spare is named
+top 30 of its own, 1,950 spare cells in the block. Every spare is named
 ``spare_<cluster>_<function>`` and is fixed in place. The cluster maps
 below are generated from each level's insertion list and routed DEF
 (``make spare-map``).
 
-The decap cells fill 65.3% of the partition's free row area and 77.6% of
+The decap cells fill 65.2% of the partition's free row area and 77.7% of
 the top's. They have no Liberty view, so the timing views and the netlists
 leave them out, as they leave out filler.
 
@@ -797,8 +927,9 @@ The macro map of section 7 is unchanged.
 12 Deep outline
 ===============
 
-The deep outline hardens the same netlists, constraints and memories in a
-die of 443.016 x 147.96 um for a chip whose strip between its link layer
+The deep outline hardens the same partition netlist, constraints and
+memories, with the deep chip's own top (section 13), in a die of
+443.016 x 147.96 um for a chip whose strip between its link layer
 and its switching core is about 148 um deep (design specification, section
 7.5). Its four sign-off configurations are ``fpin_part_deep``,
 ``fpin_part_deep_1g``, ``fpin_top_deep`` and ``fpin_top_deep_1g``. What this
@@ -825,10 +956,24 @@ views carry the same figures.
 ======  ==================  ==================
 Corner  clk_core (ps)       clk_axi (ps)
 ======  ==================  ==================
-SS      269.9 to 377.0      312.6 to 327.4
-TT      198.5 to 278.6      234.7 to 245.4
-FF      157.2 to 222.8      188.9 to 198.0
+SS      276.1 to 395.8      327.6 to 344.0
+TT      202.9 to 294.4      244.6 to 258.9
+FF      160.8 to 236.9      196.2 to 210.0
 ======  ==================  ==================
+
+The clock slew check (``make check-clock-slew``) fails on the deep top at
+SS, in both modes and at both grades. The clock pin of the gate of pacing
+memory 2 (``u_lookup.g_ram[2].u_pace_ram.u_clock_gate.u_icg/CLK``) sees
+71.5 ps, over the 70 ps to which the check holds every tree pin and within
+the constraints' limit of 75 ps. Every other tree pin of both deep levels
+is under 70 ps, and the memory clock pins see at most 36.4 ps at the top
+and 23.1 ps in the partition.
+
+``make checks`` stops at the first check that fails, so at 850 MHz the deep
+outline's hand-off SDC comparison and its decap, spare and buffer reports
+did not run. ``make checks-1g`` ran them all. There the buffer census
+stopped on the deep top, whose cell names it could not classify, and every
+check but these two passed.
 
 12.2 Pins
 ---------
@@ -870,9 +1015,9 @@ the center.
 13 Pacing rule of the deep chip
 ===============================
 
-The deep chip keeps the pacing rule that ECO 2 gave it in release 1.7
-(interface specification, section 6.3), now from the RTL. Its top is
-synthesized with the define ``FPIN_PACE_ESCALATION`` and laid out in the
+The deep chip keeps the pacing rule that ECO 2 gave it (interface
+specification, section 6.3), which release 1.7 builds from the RTL. Its top
+is synthesized with the define ``FPIN_PACE_ESCALATION`` and laid out in the
 deep outline. The row chip's top is synthesized without it and keeps the
 first rule.
 
