@@ -139,3 +139,13 @@ run,level,stage,outline_um,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,not
 138,fpin_top_deep_eco2_1g,sign-off (on run 131),443 x 148,,,,,,,,stopped after slack frozen and electrical passed
 139,fpin_top_deep_eco2,sign-off (on run 133),443 x 148,224.2,0,8.4,0,0,2440,14275,SIGNOFF PASS --record; 88.35 mW; IR 0.85%; 118 added 35 removed 231 rerouted
 140,fpin_top_deep_eco2_1g,sign-off (on run 133),443 x 148,48.2,0,8.4,0,0,2440,14275,SIGNOFF PASS --record; 94.73 mW; IR 1.00%
+141,fpin_top_1g,sign-off --only timing (release 1.6 row top rebuilt; new constraints),600 x 109,,,-26.5,,,,,window of 50 ps: 6 hold endpoints AXI hand-off to core access miss at FF; func_axi_late passes
+142,fpin_top,flat check (release 1.6 row; new constraints; layout parasitics),600 x 109,203.1,0,-26.3,,,,,window as uncertainty: clk_axi to clk_core hold -26.3 ps FF (+23.7 ps without); scan_en settles 1728.2 ps SS
+143,fpin_part,sign-off (release 1.7),108 x 95,251.0,0,6.0,5,0,4633,29951,SIGNOFF PASS --record; 19.22 mW; IR 0.40%
+144,fpin_part_1g,sign-off (release 1.7),108 x 95,75.0,0,6.0,5,0,4633,29951,SIGNOFF PASS --record; 20.73 mW; IR 0.47%
+145,fpin_top,sign-off (release 1.7),600 x 109,278.1,0,8.9,2,0,2492,14207,SIGNOFF PASS --record (second run; the first failed crossings in shift); 87.98 mW; IR 0.62%
+146,fpin_top_1g,sign-off (release 1.7),600 x 109,102.1,0,8.9,2,0,2492,14207,SIGNOFF PASS --record; 94.30 mW; IR 0.67%
+147,fpin_part_deep,sign-off (release 1.7),77 x 134,218.1,0,10.1,1,0,4649,30168,SIGNOFF PASS --record; 19.31 mW; IR 0.39%
+148,fpin_part_deep_1g,sign-off (release 1.7),77 x 134,42.1,0,10.1,1,0,4649,30168,SIGNOFF PASS --record; 20.83 mW; IR 0.46%
+149,fpin_top_deep,sign-off (release 1.7),443 x 148,277.9,0,8.1,2,0,2463,14249,SIGNOFF PASS --record; 88.28 mW; IR 0.60%
+150,fpin_top_deep_1g,sign-off (release 1.7),443 x 148,101.9,0,8.1,2,0,2463,14249,SIGNOFF PASS --record; 94.65 mW; IR 0.70%
