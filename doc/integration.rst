@@ -33,18 +33,18 @@ Both grades are signed off. A grade that a release does not sign off is
 named here as such, and its hand-off constraints then give the period that
 closed rather than the grade's.
 
-Every figure below names its source. Release 1.7 was built and signed off by
-one ``make signoff`` of commit ``ff379ab`` on a clean clone, which built
-both outlines and made runs 143 to 146. During that run the checkout was
-brought to commit ``08e72c4``, which lists the top's reset crossings in
-shift mode too and keeps the value of the uncertainty between the clocks in
-the hand-off SDC, and changes nothing that the layouts are built from. Run
-145, which had failed on the two unlisted crossings, was made again at that
-commit, and so were the row outline's hand-off, view check and project's
-checks, since the first hand-off had stopped on its SDC. The deep outline
-was signed off at the same commit by ``make OUTLINE=deep signoff-outline``
-(runs 147 to 150). The sign-off figures come from the eight runs of the
-table, whose reports are ``build/signoff/<configuration>/report.json``. The
+Every figure below names its source. Release 1.7 was built from a clean
+clone of commit ``ff379ab`` by ``make signoff``, which built both outlines
+and made runs 143, 144 and 146. During that run the checkout was brought to
+commit ``08e72c4``, which lists the top's reset crossings in shift mode too
+and keeps the value of the uncertainty between the clocks in the hand-off
+SDC, and changes nothing that the layouts are built from. The run was then
+stopped by mistake. Run 145, which had failed on the two unlisted
+crossings, was made again at that commit, and so were the row outline's
+hand-off, view check and project's checks, since the first hand-off had
+stopped on its SDC. The deep outline was signed off at the same commit by
+``make OUTLINE=deep signoff-outline`` (runs 147 to 150). The sign-off
+figures come from the eight runs of the table, whose reports are ``build/signoff/<configuration>/report.json``. The
 hand-off views come from the same build, written by ``make handoff`` ahead
 of the runs and by ``make handoff-signoff`` after them, and so do the
 figures of the project's checks (``make checks`` at 850 MHz and ``make
@@ -969,11 +969,11 @@ the constraints' limit of 75 ps. Every other tree pin of both deep levels
 is under 70 ps, and the memory clock pins see at most 36.4 ps at the top
 and 23.1 ps in the partition.
 
-``make checks`` stops at the first check that fails, so at 850 MHz the deep
-outline's hand-off SDC comparison and its decap, spare and buffer reports
-did not run. ``make checks-1g`` ran them all. There the buffer census
-stopped on the deep top, whose cell names it could not classify, and every
-check but these two passed.
+The buffer census of the deep top first read the row top's synthesis and
+stopped on the deep top's cell names. It reads each outline's own top
+synthesis now (commit ``6142dce``), and it passed on the release build at
+both grades, as did every other own check of the deep outline but the
+clock slew check. The miss stands in ``signoff/pending``.
 
 12.2 Pins
 ---------

@@ -12,36 +12,47 @@ on ASAP7 at 850 MHz and at 1 GHz as four hardened partitions (`fpin_part`) under
 
 The routed top of 600 x 109.35 um: the four partitions as abstracts, with the
 record and pacing memories and the top logic in the center (row outline,
-releases 1.5 and 1.6,
-drawn by `flow/picture.tcl`).
+release 1.7, drawn by `flow/picture.tcl`).
 
 ## Status
 
-**Main is between releases. Release 1.6 at commit `502c4be` is the
-signed-off release of both outlines.** Release 1.6 hardens release 1.5's
-RTL and synthesized netlists in two outlines: the row outline of release
-1.5 (5.5:1, `fpin_part`, `fpin_part_1g`, `fpin_top`, `fpin_top_1g`) and the
-deep outline for a second chip of the family (about 3:1, a 77.004 x 133.65
-um partition under a 443.016 x 147.96 um top, `fpin_part_deep`,
-`fpin_part_deep_1g`, `fpin_top_deep`, `fpin_top_deep_1g`), each signed off
-at 850 MHz and at 1 GHz. One `make signoff` from a fresh clone of commit
-`502c4be` gave SIGNOFF PASS for all eight configurations (runs 113 to 120)
-in 2 h 30 min (`runs/31_release_1_6_signoff.rst`, `doc/release_1.6.rst`).
+**Release 1.7 at commit `08e72c4` gives SIGNOFF PASS in all eight
+configurations of both outlines. The row outline is signed off; the deep
+outline misses one own check by 1.5 ps (the clock-path slew margin at one
+pin of the deep top, `signoff/pending`), so it is not fully signed off.** Release 1.7 is a new layout of every level of the row outline
+(5.5:1, `fpin_part`, `fpin_part_1g`, `fpin_top`, `fpin_top_1g`) and of the
+deep outline for the second chip (about 3:1, a 77.004 x 133.65 um partition
+under a 443.016 x 147.96 um top, `fpin_part_deep`, `fpin_part_deep_1g`,
+`fpin_top_deep`, `fpin_top_deep_1g`), each signed off at 850 MHz and at 1
+GHz. Against release 1.6 it mends three faults at the ports (a congestion
+or peer notification granted at a period end was sent twice, the partitions
+took an event one edge before their reset ended, and an AXI access
+accepted in the last `clk_axi` cycle of a core reset took effect), times
+`scan_en` in shift mode, requires and signs off a window of 50 ps between
+the pin edges of `clk_axi` and `clk_core`, keeps every scan chain off a
+synchronizer's first stage, and builds the deep chip's pacing rule from the
+RTL with the define `FPIN_PACE_ESCALATION` (`doc/release_1.7.rst`).
 
-**ECO 2, the candidate of release 1.7, is signed off in the working build
-but has no release run yet.** ECO 2 changes the pacing rule of the deep
-chip, so that a congestion alarm after a warning is never held back by
-pacing (`doc/interface.rst`, section 6.3). It is made in all layers on the
-rebuilt release 1.6 deep top: 118 cells added (74 of the logic patch, 44
-tap buffers) and 35 removed, no base cell moved or resized, 231 nets
-rerouted on M2 to M7, M8, M9 and V7 to V9 unchanged. `fpin_top_deep_eco2`
-and `fpin_top_deep_eco2_1g` gave SIGNOFF PASS on it (runs 139 and 140,
-beside fresh runs 135 and 136 of the deep partition), and its hand-off and
-own checks at both grades passed (`runs/32_eco2_escalation.rst`,
-`doc/release_1.7.rst`). The clean-clone `make signoff` of the ten
-configurations that a release needs was not run. The row chip keeps
-release 1.6's rule. Release 1.5 is commit `cfa7cc3`, release 1.4 is commit
-`bf8b945` (the release 1.3 base with ECO 1 in metal), release 1.3 is commit
+A fresh clone of commit `ff379ab` with an empty build folder was built by
+`make signoff FLOW_THREADS=8 SIGNOFF_JOBS=12 SIGNOFF_ARGS=--record`, and the
+two fixes that the run showed (the reset crossings in shift, commit
+`0db9dc7`, and the hand-off SDC's uncertainty between the clocks, commit
+`08e72c4`, neither read by a layout stage) were taken into the clone during
+the run. After the run was stopped by mistake, the remaining make targets
+ran on the same build. All eight configurations gave SIGNOFF PASS (runs 143
+to 150), and the hand-offs and the view checks of both outlines passed, as
+did the own checks at both grades but the deep top's clock-path slew, where
+the clock gate of pacing memory 2 sees 71.5 ps at SS against the 70 ps that
+the check holds every tree pin to, within the constraints' 75 ps
+(`runs/33_release_1_7.rst`). The figures
+below come from that build. Commits after `08e72c4` change documents,
+pictures, layer digests and records only.
+
+Release 1.6 is commit `502c4be`. ECO 2, the deep chip's pacing rule made in
+all layers on release 1.6's deep top, was signed off in a working build at
+commit `e15a57a` (runs 139 and 140) and never released; its rule is now in
+the RTL. Release 1.5 is commit `cfa7cc3`, release 1.4 is commit `bf8b945`
+(the release 1.3 base with ECO 1 in metal), release 1.3 is commit
 `c1fc274`, release 1.2 is commit `0ccd7dd`, release 1.1 is commit
 `9274686`, release 1.0 is commit `1a5f68b`.
 
@@ -49,211 +60,170 @@ release 1.6's rule. Release 1.5 is commit `cfa7cc3`, release 1.4 is commit
 
 The routed deep top of 443.016 x 147.96 um: the four partitions as
 abstracts, with the record pairs above the pacing pairs in the center, each
-pacing pair's pin channel in line with its record pair's (release 1.6,
+pacing pair's pin channel in line with its record pair's (release 1.7,
 drawn by `flow/picture.tcl`).
-
-![fpin_top_deep after ECO 2](doc/img/fpin_top_deep_eco2.png)
-
-The deep top after ECO 2, with the memories outlined and the standard cells
-and untouched wiring hidden: the new cells, counted by group, stand by the
-pacing memories' registers, the tap buffers by the drivers near the north
-edge, and the rerouted nets are drawn in green (`flow/eco_picture.tcl`).
 
 ## Targets and results
 
 The following tables give the targets against the figures of the release
-run (runs 113 to 120, `make signoff` at `502c4be`), first of the row outline,
-then of the deep outline. A figure given once holds at both grades, since
-the layouts are the same. "Own check" marks a figure of the project's own
-checks in the same run. The targets are the same in both outlines.
+runs (runs 143 to 150), first of the row outline, then of the deep outline.
+A figure given once holds at both grades, since the layouts are the same.
+"Own check" marks a figure of the project's own checks on the same build.
+The targets are the same in both outlines.
 
 ### Row outline (5.5:1)
 
 | Target | Limit, 850 MHz and 1 GHz | fpin_part 850 MHz | fpin_part 1 GHz | fpin_top 850 MHz | fpin_top 1 GHz |
 |---|---|---|---|---|---|
-| `clk_core` setup slack at SS, extracted, both modes | >= 0 at 1.176 and 1.000 ns | +210.4 ps | +34.4 ps | +295.2 ps | +119.2 ps |
-| Hold slack, extracted, both modes, every corner | at least 3 ps | +7.3 ps | +7.3 ps | +8.9 ps | +8.9 ps |
-| Flat timing across both levels, func, setup at SS and hold at every corner (own check) | >= 0, hold at least 3 ps | | | +210.2 ps; hold +20.3 ps SS, +8.9 ps FF | +34.2 ps; hold +20.3 ps SS, +8.9 ps FF |
-| Placed cells | at most 32,900 and 14,500 | 29,987 | 29,987 | 14,251 | 14,251 |
-| Cell area | at most 4,850 and 2,540 um^2 | 4,628.8 um^2 | 4,628.8 um^2 | 2,476.8 um^2 | 2,476.8 um^2 |
-| Workload power at TT, at the grade's period | 19.8 / 21.8 and 96.0 / 105.6 mW | 19.33 mW | 20.86 mW | 88.47 mW | 94.88 mW |
-| Static IR drop, worst rail | 1% + 2% = 3% | 0.50% | 0.59% | 0.62%; 1.13% with the partition's (own check) | 0.67%; 1.26% with the partition's (own check) |
-| Port skew at port registers | 58.8 and 50 ps (`clk_axi` 117.6 and 100 ps) | 5.3 ps | 5.3 ps | 13.1 ps; across levels 24.7 to 35.6 ps SS, 3.2 to 5.8 ps FF (own check) | the same, against 50 ps |
-| Clock slew at register pins, TT | at most 60 ps | 41.3 ps | 41.3 ps | 39.4 ps | 39.4 ps |
-| Clock-path slew at every tree pin, all corners and modes (own check) | at most 75 ps, 5 ps kept | 55.6 ps | 55.6 ps | 67.0 ps | 67.0 ps |
-| SLVT share of cells (own check) | at most 35% | 3.2% | 3.2% | 4.6%; 3.4% of all 134,199 | 3.4% of all 134,199 |
+| `clk_core` setup slack at SS, extracted, every mode | >= 0 at 1.176 and 1.000 ns | +251.0 ps | +75.0 ps | +278.1 ps | +102.1 ps |
+| Hold slack, extracted, every mode and corner | at least 3 ps | +6.0 ps | +6.0 ps | +8.9 ps | +8.9 ps |
+| Paths between `clk_core` and `clk_axi` with `clk_axi` 50 ps early and late (modes `func_axi_early`, `func_axi_late`) | >= 0, hold at least 3 ps |  |  | setup +278.1 ps, hold +8.9 ps (whole design) | setup +102.1 ps, hold +8.9 ps (whole design) |
+| Flat timing across both levels, func, setup at SS and hold at every corner (own check) | >= 0, hold at least 3 ps |  |  | +246.0 ps; hold +25.8 ps SS, +17.0 ps TT, +6.6 ps FF | +70.0 ps; hold +25.8 ps SS, +17.0 ps TT, +6.6 ps FF |
+| Paths between the clocks, the window as uncertainty, worst of both ways (own check, flat) | >= 0, hold at least 3 ps |  |  | setup +355.4 ps SS; hold +63.1 ps SS, +40.1 ps TT, +12.2 ps FF | setup +179.4 ps SS; hold as at 850 MHz |
+| `scan_en` settling time through both levels in shift, SS, TT, FF (own check, flat) | within the tester's 7 ns |  |  | 809.5, 538.8, 390.4 ps | the same |
+| Placed cells | at most 32,900 and 14,500 | 29,951 | 29,951 | 14,207 | 14,207 |
+| Cell area | at most 4,850 and 2,540 um^2 | 4,633.2 um^2 | 4,633.2 um^2 | 2,492.4 um^2 | 2,492.4 um^2 |
+| Workload power at TT, at the grade's period | 19.8 / 21.8 and 96.0 / 105.6 mW | 19.22 mW | 20.73 mW | 87.98 mW | 94.30 mW |
+| Static IR drop, worst rail | 1% + 2% = 3% | 0.40% | 0.47% | 0.62%; 1.02% with the partition's (own check) | 0.67%; 1.14% with the partition's (own check) |
+| Port skew at port registers | 58.8 and 50 ps (`clk_axi` 117.6 and 100 ps) | 19.8 ps | 19.8 ps | 17.9 ps; across levels 27.3 to 38.7 ps SS, 2.3 to 5.2 ps FF (own check) | the same, against 50 ps |
+| Clock slew at register pins, TT | at most 60 ps | 41.3 ps | 41.3 ps | 40.6 ps | 40.6 ps |
+| Clock-path slew at every tree pin, all corners and modes (own check) | at most 75 ps, 5 ps kept | 61.2 ps | 61.2 ps | 68.2 ps | 68.2 ps |
+| SLVT share of cells (own check) | at most 35% | 4.9% | 4.9% | 4.1%; 4.8% of all 134,011 | 4.8% of all 134,011 |
 | Updates per cycle per partition (bench) | at least 4.00 | 4.00 | 4.00 | 4.00 | 4.00 |
 | Sample-to-write latency (bench) | exactly 4, at most 7 cycles | 4 | 4 | 4 | 4 |
 | Full-load wait, lanes 0 and 1, lanes 2 and 3 (bench) | 19 and 35 cycles | 19, 35 | 19, 35 | 19, 35 | 19, 35 |
 | Histogram register map | unchanged | `regmap` run passes | passes | passes | passes |
-| Congestion severity codes of FC-LS-5 (bench) | 0x00, 0xF1, 0xF7 for levels 0, 1, 2 and 3 | | | every level checked | every level checked |
-| Channels between partitions (own check) | at most 12 um | | | 8.0 to 9.2 um | |
-| Global route overflow, router and DRC violations | 0 | 0 | 0 | 0 | 0 |
-| Die area (outline frozen with the RTL) | at most 10,300 and 65,700 um^2 | 10,269 um^2 | | 65,633 um^2, 5.5:1 | |
-| Logic cells (sign-off's count of the synthesis) | 25,000 and 16,000 planned, about 116,000 in all | 26,909 | | 9,174; 116,810 in all levels | |
-| `EVENT_QUEUE_DEPTH` | 2 to 6, nearest the planned size | 2 | | | |
-| Mutants caught, all and control | 85% of 30 and 70% of 20 | 29 and 20, with the peer congestion bench | | 29 and 20 | |
-| Coverage of lines and branches | 90% | 100%, 100% | | 99.6%, 99.4% | |
-| Spare clusters within 15 um of every register, decap share of free rows (own check) | at most 15 um, at least 50% | 30 clusters, 13.57 um; 65.3% | | 29 clusters, 14.82 um; 77.6% | |
-| Clock gates still while idle (own check) | every gate | | | all 1,170 gates of both levels' RTL | |
-| Hand-off SDC against the project's constraints, one session, every corner and mode (own check) | within 1 ps | | | 0.00 ps | 0.00 ps |
-| Hand-off Liberty views against their netlists and parasitics, every corner, mode and grade (own check) | every port within 5 ps | 3 views, worst 0.80 ps | | 9 views, worst 4.38 ps; the resets' set_max_delay listed | |
+| Congestion severity codes of FC-LS-5 (bench) | 0x00, 0xF1, 0xF7 for levels 0, 1, 2 and 3 |  |  | every level checked | every level checked |
+| Port cases: period-end grant, reset release, AXI acceptance in reset (extra benches) | every case | `fpin_part_ports_tb` passes | passes | `fpin_top_ports_tb` passes | passes |
+| Channels between partitions (own check) | at most 12 um |  |  | 8.0 to 9.2 um |  |
+| Router and DRC violations (global route: 5 edges of the partition and 2 of the top one track over, each with free tracks) | 0 | 0 | 0 | 0 | 0 |
+| Die area (outline frozen with the RTL) | at most 10,300 and 65,700 um^2 | 10,269 um^2 |  | 65,633 um^2, 5.5:1 |  |
+| Logic cells (sign-off's count of the synthesis) | 25,000 and 16,000 planned, about 116,000 in all | 26,656 |  | 9,113; 115,709 in all levels |  |
+| `EVENT_QUEUE_DEPTH` | 2 to 6, nearest the planned size | 2 |  |  |  |
+| Mutants caught, all and control | 85% of 30 and 70% of 20 | 29 and 20, with the extra benches |  | 29 and 19 |  |
+| Coverage of lines and branches | 90% | 100%, 100% |  | 99.6%, 99.4% |  |
+| Spare clusters within 15 um of every register, decap share of free rows (own check) | at most 15 um, at least 50% | 30 clusters, 13.60 um; 65.2% |  | 30 clusters, 14.67 um; 77.7% |  |
+| Clock gates still while idle (own check) | every gate |  |  | all 1,170 gates of both levels' RTL |  |
+| Scan chains, the top's ending on no synchronizer's first stage (own check) | every chain shifts | 4 chains |  | 20 chains |  |
+| Hand-off SDC against the project's constraints, one session, every corner and mode (own check) | within 1 ps |  |  | 0.00 ps | 0.00 ps |
+| Hand-off Liberty views against their netlists and parasitics, every corner, mode and grade (own check) | every port within 5 ps | 3 views, worst 0.69 ps |  | 9 views, worst 4.29 ps; the resets' set_max_delay listed |  |
 
 ### Deep outline (3.0:1)
 
 | Target | Limit, 850 MHz and 1 GHz | fpin_part_deep 850 MHz | fpin_part_deep 1 GHz | fpin_top_deep 850 MHz | fpin_top_deep 1 GHz |
 |---|---|---|---|---|---|
-| `clk_core` setup slack at SS, extracted, both modes | >= 0 at 1.176 and 1.000 ns | +218.3 ps | +42.3 ps | +226.4 ps | +50.4 ps |
-| Hold slack, extracted, both modes, every corner | at least 3 ps | +7.5 ps | +7.5 ps | +7.8 ps | +7.8 ps |
-| Flat timing across both levels, func, setup at SS and hold at every corner (own check) | >= 0, hold at least 3 ps | | | +212.8 ps; hold +30.2 ps SS, +8.1 ps FF | +36.8 ps; hold +30.2 ps SS, +8.1 ps FF |
-| Placed cells | at most 32,900 and 14,500 | 30,493 | 30,493 | 14,192 | 14,192 |
-| Cell area | at most 4,850 and 2,540 um^2 | 4,675.4 um^2 | 4,675.4 um^2 | 2,431.5 um^2 | 2,431.5 um^2 |
-| Workload power at TT, at the grade's period | 19.8 / 21.8 and 96.0 / 105.6 mW | 19.31 mW | 20.83 mW | 88.35 mW | 94.73 mW |
-| Static IR drop, worst rail | 1% + 2% = 3% | 0.36% | 0.42% | 0.90%; 1.26% with the partition's (own check) | 1.06%; 1.47% with the partition's (own check) |
-| Port skew at port registers | 58.8 and 50 ps (`clk_axi` 117.6 and 100 ps) | 9.3 ps | 9.3 ps | 8.4 ps; across levels 13.8 to 33.4 ps SS, 1.5 to 5.4 ps FF (own check) | the same, against 50 ps |
-| Clock slew at register pins, TT | at most 60 ps | 40.5 ps | 40.5 ps | 42.0 ps | 42.0 ps |
-| Clock-path slew at every tree pin, all corners and modes (own check) | at most 75 ps, 5 ps kept | 57.2 ps | 57.2 ps | 68.7 ps | 68.7 ps |
-| SLVT share of cells (own check) | at most 35% | 3.5% | 3.5% | 3.9%; 3.5% of all 136,164 | 3.5% of all 136,164 |
+| `clk_core` setup slack at SS, extracted, every mode | >= 0 at 1.176 and 1.000 ns | +218.1 ps | +42.1 ps | +277.9 ps | +101.9 ps |
+| Hold slack, extracted, every mode and corner | at least 3 ps | +10.1 ps | +10.1 ps | +8.1 ps | +8.1 ps |
+| Paths between `clk_core` and `clk_axi` with `clk_axi` 50 ps early and late (modes `func_axi_early`, `func_axi_late`) | >= 0, hold at least 3 ps |  |  | setup +277.9 ps, hold +8.1 ps (whole design) | setup +101.9 ps, hold +8.1 ps (whole design) |
+| Flat timing across both levels, func, setup at SS and hold at every corner (own check) | >= 0, hold at least 3 ps |  |  | +214.5 ps; hold +31.9 ps SS, +19.2 ps TT, +8.1 ps FF | +38.5 ps; hold +31.9 ps SS, +19.2 ps TT, +8.1 ps FF |
+| Paths between the clocks, the window as uncertainty, worst of both ways (own check, flat) | >= 0, hold at least 3 ps |  |  | setup +432.0 ps SS; hold +88.3 ps SS, +39.7 ps TT, +8.1 ps FF | setup +256.0 ps SS; hold as at 850 MHz |
+| `scan_en` settling time through both levels in shift, SS, TT, FF (own check, flat) | within the tester's 7 ns |  |  | 1,006.4, 665.5, 479.7 ps | the same |
+| Placed cells | at most 32,900 and 14,500 | 30,168 | 30,168 | 14,249 | 14,249 |
+| Cell area | at most 4,850 and 2,540 um^2 | 4,649.3 um^2 | 4,649.3 um^2 | 2,463.1 um^2 | 2,463.1 um^2 |
+| Workload power at TT, at the grade's period | 19.8 / 21.8 and 96.0 / 105.6 mW | 19.31 mW | 20.83 mW | 88.28 mW | 94.65 mW |
+| Static IR drop, worst rail | 1% + 2% = 3% | 0.39% | 0.46% | 0.60%; 0.93% with the partition's (own check) | 0.70%; 1.09% with the partition's (own check) |
+| Port skew at port registers | 58.8 and 50 ps (`clk_axi` 117.6 and 100 ps) | 15.8 ps | 15.8 ps | 21.6 ps; across levels 10.3 to 31.7 ps SS, 1.1 to 7.6 ps FF (own check) | the same, against 50 ps |
+| Clock slew at register pins, TT | at most 60 ps | 35.8 ps | 35.8 ps | 42.5 ps | 42.5 ps |
+| Clock-path slew at every tree pin, all corners and modes (own check) | at most 75 ps, 5 ps kept | 58.2 ps | 58.2 ps | 71.5 ps, over by 1.5 ps (pending) | 71.5 ps, over by 1.5 ps (pending) |
+| SLVT share of cells (own check) | at most 35% | 3.7% | 3.7% | 2.0%; 3.5% of all 134,921 | 3.5% of all 134,921 |
 | Updates per cycle per partition (bench) | at least 4.00 | 4.00 | 4.00 | 4.00 | 4.00 |
 | Sample-to-write latency (bench) | exactly 4, at most 7 cycles | 4 | 4 | 4 | 4 |
 | Full-load wait, lanes 0 and 1, lanes 2 and 3 (bench) | 19 and 35 cycles | 19, 35 | 19, 35 | 19, 35 | 19, 35 |
 | Histogram register map | unchanged | `regmap` run passes | passes | passes | passes |
-| Congestion severity codes of FC-LS-5 (bench) | 0x00, 0xF1, 0xF7 for levels 0, 1, 2 and 3 | | | every level checked | every level checked |
-| Channels between partitions (own check) | at most 12 um | | | 8.0 to 9.1 um | |
-| Router and DRC violations | 0 | 0 | 0 | 0 | 0 |
-| Global route overflow | 0 (project's aim before detailed route) | 18 edges one track over the adjusted capacity, all with free tracks | | 9 such edges | |
-| Die area and aspect ratio | at most 10,300 and 65,700 um^2, 3.0:1 +/- 0.25 | 10,292 um^2, core 9,841 um^2 (at least 9,835) | | 65,549 um^2, 2.99:1 | |
-| Logic cells (sign-off's count of the synthesis) | 25,000 and 16,000 planned, about 116,000 in all | 26,909 | | 9,174; 116,810 in all levels | |
-| `EVENT_QUEUE_DEPTH` | 2 to 6, nearest the planned size | 2 | | | |
-| Mutants caught, all and control | 85% of 30 and 70% of 20 | 29 and 20, with the peer congestion bench | | 29 and 20 | |
-| Coverage of lines and branches | 90% | 100%, 100% | | 99.6%, 99.4% | |
-| Spare clusters within 15 um of every register, decap share of free rows (own check) | at most 15 um, at least 50% | 31 clusters, 13.58 um; 65.0% | | 33 clusters, 14.40 um; 77.7% | |
-| Clock gates still while idle (own check) | every gate | | | all 1,170 gates of both levels' RTL | |
-| Hand-off SDC against the project's constraints, one session, every corner and mode (own check) | within 1 ps | | | 0.00 ps | 0.00 ps |
-| Hand-off Liberty views against their netlists and parasitics, every corner, mode and grade (own check) | every port within 5 ps | 3 views, worst 0.79 ps | | 9 views, worst 2.94 ps; the resets' set_max_delay listed | |
-
-### Deep top after ECO 2
-
-The following table gives the targets of the deep top against the figures
-of the ECO'd layout in the working build (runs 139 and 140 at commit
-`d417695`'s layout scripts, with the deep partition's runs 135 and 136).
-Rows that the ECO does not change (bench figures other than pacing, die,
-channels, partition figures) are as in the deep outline's table above.
-
-| Target | Limit, 850 MHz and 1 GHz | fpin_top_deep_eco2 850 MHz | fpin_top_deep_eco2 1 GHz |
-|---|---|---|---|
-| `clk_core` setup slack at SS, extracted, both modes | >= 0 at 1.176 and 1.000 ns | +224.2 ps (base +226.4) | +48.2 ps (base +50.4) |
-| Hold slack, extracted, both modes, every corner | at least 3 ps | +8.4 ps | +8.4 ps |
-| Flat timing across both levels (own check) | >= 0, hold at least 3 ps | +212.8 ps; hold +30.2 ps SS, +8.7 ps FF | +36.8 ps; hold +30.2 ps SS, +8.7 ps FF |
-| Placed cells | at most 14,500 | 14,275 | 14,275 |
-| Cells added, removed, resized, moved; growth (ECO goals) | 400, 200, 40, 0; 300 | 118, 35, 0, 0; 83 | the same |
-| Nets rerouted (ECO goal, own check) | 231, no clock net, none outside the edit list | 231 (106 new, 23 gone, 102 changed) | the same |
-| Cell area | at most 2,540 um^2 | 2,440.2 um^2 | 2,440.2 um^2 |
-| Workload power at TT, at the grade's period | 96.0 / 105.6 mW | 88.35 mW | 94.73 mW |
-| Static IR drop, worst rail | 2% at the top, 3% in all | 0.85%; 1.205% with the partition's (own check) | 1.00%; 1.415% with the partition's (own check) |
-| Layers unchanged (`frozen`) | M8, M9, V7 to V9 | unchanged; M1 to M7 and the front-end layers changed in x 166 to 271 um | the same |
-| Equivalence with the patched synthesis, RTL check with the patched RTL | proved | `equiv` and `rtl` pass | pass |
-| Pacing escalation cases and their expected failures (bench) | every case; fails on release 1.6 and two half fixes | `+test=pacing` passes; `make test-eco-escalation-bench` fails as it should | |
-| Mutants caught, all and control | 85% of 30 and 70% of 20 | 29 and 20 | 29 and 20 |
-| Clock-path slew at every tree pin (own check) | at most 75 ps, 5 ps kept | 68.9 ps (base 68.7 ps), the tree unchanged | 68.9 ps |
-| Port skew across levels (own check) | 58.8 and 50 ps | 13.9 to 33.5 ps SS, 1.5 to 4.7 ps FF | the same, against 50 ps |
-| Spare clusters, decap share (own check) | every cluster keeps its free sites, at least 50% | 33 clusters as in the base, none used, 14.40 um; 77.5% | |
-| Scan chains, clock gates, resets (own checks) | every chain, gate and reset | 20 chains; 1,170 gates; reset RTL and netlist pass | the same |
-| Hand-off views against netlist and parasitics (own check) | every port within 5 ps | 12 views, worst 2.94 ps | |
-| Hand-off SDC against the project's constraints (own check) | within 1 ps | 0.00 ps | 0.00 ps |
-| LEF abstract against release 1.6's (own check) | equal | equal but for pin order | |
+| Congestion severity codes of FC-LS-5 (bench) | 0x00, 0xF1, 0xF7 for levels 0, 1, 2 and 3 |  |  | every level checked | every level checked |
+| Port cases: period-end grant, reset release, AXI acceptance in reset (extra benches) | every case | `fpin_part_ports_tb` passes | passes | `fpin_top_ports_tb` passes | passes |
+| Channels between partitions (own check) | at most 12 um |  |  | 8.0 to 9.1 um |  |
+| Router and DRC violations (global route: 1 edge of the partition and 2 of the top one track over, each with free tracks) | 0 | 0 | 0 | 0 | 0 |
+| Die area (outline frozen with the RTL) | at most 10,300 and 65,700 um^2, 3.0:1 +/- 0.25 | 10,292 um^2 |  | 65,549 um^2, 2.99:1 |  |
+| Logic cells (sign-off's count of the synthesis) | 25,000 and 16,000 planned, about 116,000 in all | 26,656 |  | 9,109; 115,705 in all levels |  |
+| `EVENT_QUEUE_DEPTH` | 2 to 6, nearest the planned size | 2 |  |  |  |
+| Mutants caught, all and control | 85% of 30 and 70% of 20 | 29 and 20, with the extra benches |  | 29 and 19 |  |
+| Coverage of lines and branches | 90% | 100%, 100% |  | 99.6%, 99.5% |  |
+| Spare clusters within 15 um of every register, decap share of free rows (own check) | at most 15 um, at least 50% | 30 clusters, 13.56 um; 65.3% |  | 35 clusters, 14.91 um; 77.2% |  |
+| Clock gates still while idle (own check) | every gate |  |  | all 1,170 gates of both levels' RTL |  |
+| Scan chains, the top's ending on no synchronizer's first stage (own check) | every chain shifts | 4 chains |  | 20 chains |  |
+| Hand-off SDC against the project's constraints, one session, every corner and mode (own check) | within 1 ps |  |  | 0.00 ps | 0.00 ps |
+| Hand-off Liberty views against their netlists and parasitics, every corner, mode and grade (own check) | every port within 5 ps | 3 views, worst 0.89 ps |  | 9 views, worst 1.56 ps; the resets' set_max_delay listed |  |
 
 The memories have typical-only views, derated by 10%, so figures that rest on
-them (power, IR drop and the memory paths) are estimates.
+them (power, IR drop and the memory paths) are estimates. The own checks'
+figures are those of `make checks` and `make checks-1g` on the release
+build; each passed but the deep top's clock-path slew, which
+`signoff/pending` lists.
 
 ## Open items
 
-None of these fails a sign-off check or an own check.
-- ECO 2 has no release run: the clean-clone `make signoff` of the ten
-  configurations, which would build both outlines and the ECO and take
-  about 3 h 20 min (release 1.6's 2 h 30 min, the ECO's layout of about
-  6 min and its two sign-off runs of 16 and 19 min), was not run. Its
-  sign-off runs 139 and 140 were made in the working build, whose deep
-  partition runs (135, 136) were made again for the `levels` check there.
-- The ECO's hand-off is written to `build/handoff_deep_eco2/` and not over
-  `build/handoff_deep/`, so that the base's own checks keep reading release
-  1.6's views; the deep chip takes the former (`doc/integration.rst`,
-  section 13).
-- The ECO's new cells took the sites of 38 filler and 89 decap cells; the
-  decap share of the top's free rows went from 77.7% to 77.5%.
-- The clock-path slew at the pacing memories' gate rose from 68.7 to 68.9
-  ps of the 70 ps that the check allows, with the tree's cells and wiring
-  unchanged, from the coupling of new wiring beside it.
-- The logic patch (`flow/eco_patch.py`), the placement on free sites
-  (`flow/eco_edit.tcl`) and the route passes have no test of their own;
-  sign-off's equivalence, frozen and DRC checks and the rerouted-net check
-  judge what they made. The router's own check reports one violation in
-  the deep base (M6 spacing at `u_part2`'s supply pin), which sign-off's
-  DRC passes, and the ECO's route passes count only violations beyond it.
-- The RTL patch's severity rank treats a stored 3 as 2 in a mux that no
-  input can tell apart, since no notification severity is above 2; two
-  mutants of it are equivalent and survive a bench of the new lines.
-- The partitions' `ll_` registers stand 24.7 to 35.6 ps before the top's
-  reference at SS and 3.2 to 5.8 ps before it at FF in the row outline, and
-  13.8 to 33.4 ps and 1.5 to 5.4 ps in the deep outline. The trees are balanced
-  at FF, where lateness costs hold delay on every `ll_` bit, and cells'
-  delays grow more from FF to SS than the trunk's wires, so the two corners
-  cannot both be held near zero with the present trunk
+None of these fails a sign-off check. The first fails an own check.
+- The deep top's clock-path slew check fails at one pin: the clock gate of
+  pacing memory 2 (`u_lookup.g_ram[2].u_pace_ram.u_clock_gate.u_icg/CLK`)
+  sees 71.5 ps at SS in both modes and grades, over the 70 ps to which the
+  check holds every tree pin (the constraints' 75 ps less 5 ps kept), where
+  release 1.6's deep top had 68.7 ps. Sign-off's electrical check passes
+  against 75 ps. It is listed in `signoff/pending`; a stronger driver for
+  that gate's clock net on the routed top, as a scripted ECO stage, would
+  close it, and was not made for lack of time.
+- Release 1.7 was not signed off by one uninterrupted `make signoff`: the
+  release run at `ff379ab` was stopped by mistake after the row outline's
+  sign-off runs, and the two fixes that it had shown (the reset crossings
+  in shift and the hand-off SDC's uncertainty between the clocks, commits
+  `0db9dc7` and `08e72c4`, neither read by a layout stage) were taken in
+  before the remaining make targets ran on the same clean-clone build
+  (`runs/33_release_1_7.rst`).
+- The top's mutant run leaves a control mutant that the bench does not
+  reach: the reset value of a histogram bank's store strobe
+  (`fpin_hist_bank.sv`, `write_store`) inverted, which writes one bin while
+  the partition is in reset. The bank clear that follows the reset
+  overwrites every bin, so no output can show it; sign-off could not prove
+  that on the whole design. The top's run catches 19 of 20 control mutants
+  against the bar of 14. Its other survivor is a lane clock-gate enable
+  stuck at one, which changes no output and which `make check-clock-gating`
+  catches. The partition's survivor is a lane arbiter's first pointer after
+  reset, which changes only an order that the specification leaves free.
+- A `--release` run counts the locked bench alone, so the peer congestion
+  bench and the port benches, which are extra benches of every
+  configuration, do not count there.
+- Global route of every level leaves a few edges one track over their
+  adjusted capacity, each with free tracks (row partition 5, row top 2,
+  deep partition 1, deep top 2). The detailed router closes all of them
+  with no violation, and sign-off's routing and DRC checks pass.
+- The top's clock-path slew reaches 68.2 ps of the 70 ps that the own check
+  holds each pin to, at the root buffer `clkbuf_1_1_0_clk_core` at SS.
+- The partitions' `ll_` registers stand 27.3 to 38.7 ps before the top's
+  reference at SS and 2.3 to 5.2 ps before it at FF in the row outline. The
+  trees are balanced at FF, where lateness costs hold delay on every `ll_`
+  bit, and cells' delays grow more from FF to SS than the trunk's wires, so
+  the two corners cannot both be held near zero with the present trunk
   (`runs/28_one_gigahertz.rst`).
 - The partition keeps 10 ps more hold than its sign-off budget at its `ll_`
   inputs in the layout, so that the top adds no hold buffers at the
-  partition pins; its hold at FF is +7.3 ps (row) and +7.5 ps (deep)
-  against the 3 ps floor.
-- Mutants: the top's survivor is a lane clock-gate enable stuck at one,
-  which changes no output and which `make check-clock-gating` catches. The
-  partition's run leaves one, a lane arbiter's first pointer after reset,
-  which changes only an order that the specification leaves free. Control
-  mutant 99, bit 4 of a port's peer-congestion hit count (`hits + 1`)
-  inverted, is not reached by the locked bench, which gives no port 16 hits
-  in one measurement period. The partition's peer congestion bench
-  (`tests/fpin_part_peer_tb.sv`, design specification section 10.2), an
-  extra bench of both partition configurations, catches it: the partition's
-  mutant run catches 29 of 30 and 20 of 20 control mutants at both grades
-  (`build/signoff/mut_part` and `mut_part_1g`), against 29 and 19 without
-  that bench; the release run's partition runs of both outlines, which
-  take that bench as well, caught 29 of 30 and 20 of 20. A `--release` run
-  counts the locked bench alone, so it still gives 19 of 20 there, and
-  `make ci` runs the partition's locked bench only.
-- The bench's runs take 47 to 50 s in all on this machine, over the 40 s
+  partition pins.
+- The partitions' timing views are functional, so the top's shift views
+  carry `scan_en`'s arcs to the top's own flops only, and shift-mode paths
+  into the partitions' scan inputs and scan enables are timed only by the
+  flat timing check; the integration notes give `scan_en`'s settling time
+  through both levels (section 5).
+- The bench's runs take 45 to 50 s in all on this machine, over the 40 s
   that sign-off advises for gate simulation and mutants (a note, not a
-  failure). The peer congestion bench adds about 2 s to the partition's
-  coverage and mutant runs.
+  failure).
 - Sign-off picks its reference register per corner from every register,
   spare flops included, so its port slacks at one corner can differ from
-  the hand-off's by up to about 10 ps; the hand-off names functional
+  the hand-off's by up to about 20 ps; the hand-off names functional
   registers and equals the project's constraints within 0.00 ps in one
   session (`doc/integration.rst`, section 2.3).
-- The ECO wiring scripts (`flow/eco_wiring.py`, `flow/eco_route.tcl`) have
-  no test of their own; they were exercised by ECO 1 of release 1.4 and by
-  ECO 2. The row base's layer digests are in `eco/base/`, the deep base's
-  in `eco/base_deep/`.
+- The ECO scripts (`flow/eco_*`, `eco/escalation/`) have no test of their
+  own beyond their checks' bad inputs; they were exercised by ECO 1 of
+  release 1.4 and by ECO 2. The layer digests in `eco/base/` and
+  `eco/base_deep/` are release 1.7's (`make eco-base-digest` on the release
+  build).
 - No dynamic drop analysis is available, so the decap's effect was not
   measured, and its capacitance is an estimate.
 - The memories are empty cells in the GDS, and the layout holds no metal
   fill (`doc/integration.rst`, section 2.3).
-- The partitions' timing views are functional, so shift-mode paths into the
-  partitions' scan inputs are timed only by the flat timing check.
-- Global route of the deep outline leaves edges one track over their
-  adjusted capacity, each with free tracks: 18 in the partition, at the
-  north row's macro edges, mostly M6 over the macros, and 9 at the top, on
-  the west record pair's pin edge. The detailed router closes both with no
-  violation and sign-off's routing and DRC checks pass; the row outline's
-  global routes end with none (`runs/30_deep_outline.rst`).
-- The deep top's worst path is `els_desc_ready` into the descriptor FIFO's
-  gates (+50.4 ps at 1 GHz, row top +119.2 ps on another path): a hold
-  buffer of 52 to 78 ps sits on that input in the taller tree.
 - The hand-off timing view check lists the setup side of `rst_core_n` and
   `rst_axi_n` without judging it: the constraints bound those paths by
-  `set_max_delay` from the port, which no Liberty arc carries, and the
-  views are 318 to 343 ps more lenient there. The chip must meet the
-  hand-off SDC's bound on both resets (`doc/integration.rst`, section 2.3).
-  The partition's view is one per corner for both grades, since its arcs do
-  not depend on the period.
+  `set_max_delay` from the port, which no Liberty arc carries. The chip
+  must meet the hand-off SDC's bound on both resets (`doc/integration.rst`,
+  section 2.3).
 
 ## Use
 
@@ -265,11 +235,11 @@ each step.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: function, coverage and mutants of the bench on the RTL and on ECO 2's patched copy, the ECO 2 bench's expected failures, the row partition through placement at 1 GHz with its equivalence and floorplan checks, the deep partition's floorplan and its check, and the early constraint checks of all eight base configurations side by side |
-| `make` | both levels of both outlines from RTL to GDS, from one synthesis of each level, with the post-route repair stage, the partition's views and the hand-off views of the layouts, and ECO 2 on the deep top |
+| `make ci` | the test command: function, coverage and mutants of the bench on the RTL and on the deep chip's design list, the deep chip's bench on the row rule (where it must fail), the row partition through placement at 1 GHz with its equivalence and floorplan checks, the deep partition's floorplan and its check, and the early constraint checks of all eight base configurations side by side |
+| `make` | both levels of both outlines from RTL to GDS, from one synthesis of the partition and each outline's synthesis of the top, with the post-route repair stage, the partition's views and the hand-off views of the layouts |
 | `make handoff` | the views of the layouts for chip integration in `build/handoff/` (`build/handoff_deep/` with `OUTLINE=deep`), checked |
 | `make handoff-signoff` | the hand-off's parasitics and each grade's constraints and timing views, which rest on the sign-off runs, checked and compared with the project's constraints, and the manifest of all views |
-| `make signoff` | `make`, then for each outline the whole sign-off of the partition and the top at both grades, the hand-off of both grades, the check of its timing views and the project's own checks at both grades, the row layouts' layer digests against release 1.5's, and last `make signoff-eco-escalation` |
+| `make signoff` | `make`, then for each outline the whole sign-off of the partition and the top at both grades, the hand-off of both grades, the check of its timing views and the project's own checks at both grades; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make signoff-outline`, `make signoff-deep` | the sign-off, hand-off, view check and own checks of one outline on its built layouts (`OUTLINE=row` or `deep`); `signoff-deep` builds the deep layouts first |
 | `make check-views` | each Liberty view of the partition and of the hand-off timed against the netlist and parasitics that it models, every port's setup and hold slack within 5 ps |
 | `make checks`, `make checks-1g` | the project's own checks on the built layouts, at 850 MHz and at 1 GHz, in `build/checks*/` (`build/checks_deep*/` with `OUTLINE=deep`) |
@@ -280,10 +250,8 @@ each step.
 | `make report-spares` | every spare cell of both final layouts against the insertion's list, and each function's reach to the registers (part of `make checks`) |
 | `make report-decap` | decap cells, their share of the free row area and the free sites beside each spare cluster (part of `make checks`) |
 | `make spare-map` | the spare cluster maps of `doc/` from the built layouts |
-| `make eco-escalation` | ECO 2 on the deep top: the patched copy and its synthesis, the logic patch (`build/eco/escalation/patch/`), and the patch placed and routed on the rebuilt deep base after its layer digests pass (`build/eco/escalation/final/`) |
-| `make signoff-eco-escalation` | ECO 2's layout, the sign-off of `fpin_top_deep_eco2` and `fpin_top_deep_eco2_1g`, its hand-off in `build/handoff_deep_eco2/`, the own checks at both grades, the rerouted-net check, the mask changes, the slack of the patched registers and the picture (part of `make signoff`) |
-| `make test-eco-escalation-bench` | the ECO 2 bench on the release 1.6 RTL and on two half fixes, where it must fail with its own messages, and on the patched RTL, where it must pass |
-| `make check-eco-base`, `make check-eco-masks ECO_MASKS_ECO=file` | the layer digests of the rebuilt base against release 1.5's (`eco/base/`, or with `OUTLINE=deep` release 1.6's deep base in `eco/base_deep/`), and the XOR of an ECO's GDS against the base's |
+| `make deep-design`, `make test-deep-bench` | the deep chip's design lists in `build/deep/` (the RTL with `FPIN_PACE_ESCALATION`, the model and bench with `designs/deep/`), and that bench on the RTL without the define, where it must fail at the escalation cases |
+| `make eco-base-digest`, `make check-eco-base`, `make check-eco-masks ECO_MASKS_ECO=file` | the layer digests of the built layouts written to `eco/base/` (`eco/base_deep/` with `OUTLINE=deep`), the rebuilt layouts checked against them before a metal-only ECO, and the XOR of an ECO's GDS against the base's |
 
 `build/` must be a link to a folder outside the checkout, for example
 `ln -s /var/cache/fpin/build build`. A stage is redone when the content of
@@ -291,9 +259,11 @@ its inputs changes, and the thread count (`FLOW_THREADS`, 8 for every
 release) is one of those inputs, so a build is made at one count. Each
 target takes `OUTLINE=row` (the default) or `OUTLINE=deep`; the deep
 outline's stages have their own folders (`build/fpin_part_deep/`,
-`build/fpin_top_deep/`) and share the synthesis of the row outline. A clean
-`make signoff` of both outlines took 2 h 30 min on 15 cores before ECO 2
-(run record 31); ECO 2 adds its layout and two sign-off runs.
+`build/fpin_top_deep/`), share the partition's synthesis of the row outline
+and synthesize the deep chip's top. ECO 2's scripts, patches and sign-off
+configurations (`eco/escalation/`, `signoff/fpin_top_deep_eco2*.toml`) stay
+in the tree outside the build and CI; they run at commit `e15a57a`, on
+release 1.6's deep top.
 
 ## Layout of the repository
 
