@@ -19,7 +19,8 @@ release 1.7, drawn by `flow/picture.tcl`).
 **Release 1.7 at commit `08e72c4` gives SIGNOFF PASS in all eight
 configurations of both outlines. The row outline is signed off; the deep
 outline misses one own check by 1.5 ps (the clock-path slew margin at one
-pin of the deep top, `signoff/pending`), so it is not fully signed off.** Release 1.7 is a new layout of every level of the row outline
+pin of the deep top, `signoff/pending`), so it is not fully signed off.**
+Release 1.7 is a new layout of every level of the row outline
 (5.5:1, `fpin_part`, `fpin_part_1g`, `fpin_top`, `fpin_top_1g`) and of the
 deep outline for the second chip (about 3:1, a 77.004 x 133.65 um partition
 under a 443.016 x 147.96 um top, `fpin_part_deep`, `fpin_part_deep_1g`,
@@ -44,9 +45,10 @@ to 150), and the hand-offs and the view checks of both outlines passed, as
 did the own checks at both grades but the deep top's clock-path slew, where
 the clock gate of pacing memory 2 sees 71.5 ps at SS against the 70 ps that
 the check holds every tree pin to, within the constraints' 75 ps
-(`runs/33_release_1_7.rst`). The figures
-below come from that build. Commits after `08e72c4` change documents,
-pictures, layer digests and records only.
+(`runs/33_release_1_7.rst`). The figures below come from that build.
+Commits after `08e72c4` change documents, pictures, layer digests and
+records, and the buffer census's netlist of the deep top (`6142dce`), with
+which the deep outline's census was run again on the same build.
 
 Release 1.6 is commit `502c4be`. ECO 2, the deep chip's pacing rule made in
 all layers on release 1.6's deep top, was signed off in a working build at
