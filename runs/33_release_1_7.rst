@@ -225,3 +225,18 @@ The release was not made by one uninterrupted ``make signoff``. The top's
 new control mutant survivor (the reset value of a bank's store strobe) was
 not given a test, since the bank clear after every reset overwrites what
 it writes; that reasoning is not a proof.
+
+Continuous integration
+======================
+
+``.ci/run`` passed on a fresh clone of commit ``c9c5648`` (the release
+commit with the census fix, documents, digests and records) in 16 min 2 s
+(962 s), alone on the machine, with an empty ``HOME`` and build folder. It
+now holds the partition's function with coverage, so that its extra
+benches run, the top's and the deep chip's function with coverage and
+mutants, the deep chip's bench on the row rule, the row partition through
+placement with its equivalence and floorplan checks, and the early checks
+of all eight configurations on each outline's top synthesis. Earlier runs
+beside the release runs passed in 41 min 23 s (``435c904``) and 18 min
+28 s (``35eab1a``); one on ``40cd26b`` failed its four top early checks on
+the window modes' missing port budgets, which ``ff379ab`` gave.
