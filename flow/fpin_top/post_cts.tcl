@@ -72,8 +72,11 @@ proc mean {values} {
 # outputs more setup, and their hold has the memory's clock-to-output.
 set memory_lead 40.0
 
-# Largest slew at a memory gate's clock pin at SS, 10 ps under the limit
-set memory_tap_slew 65.0
+# Largest slew at a memory gate's clock pin at SS, on placement's estimate.
+# The routed slew of these pins read up to 8.1 ps above that estimate, and
+# the clock slew check holds each pin 5 ps under the 75 ps limit, so the
+# bound is 61 ps.
+set memory_tap_slew 61.0
 
 # Slew at a gate's clock pin, the worst of the loaded corners
 proc tap_slew {iterm} {
