@@ -149,3 +149,15 @@ run,level,stage,outline_um,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,not
 148,fpin_part_deep_1g,sign-off (release 1.7),77 x 134,42.1,0,10.1,1,0,4649,30168,SIGNOFF PASS --record; 20.83 mW; IR 0.46%
 149,fpin_top_deep,sign-off (release 1.7),443 x 148,277.9,0,8.1,2,0,2463,14249,SIGNOFF PASS --record; 88.28 mW; IR 0.60%
 150,fpin_top_deep_1g,sign-off (release 1.7),443 x 148,101.9,0,8.1,2,0,2463,14249,SIGNOFF PASS --record; 94.65 mW; IR 0.70%
+151,fpin_top_deep,post-route driver sizing trial (release 1.7 layout),443 x 148,,,,,,,,clkbuf_leaf_1_clk_core BUFx12f to BUFx16f: pacing memory 2 gate 66.5 ps on the old wiring and 72.6 ps with its net routed again (69.4 ps with BUFx24); not kept
+152,fpin_top_deep,post-route wide-wire trial (release 1.7 layout),443 x 148,,,,,,,,twice width M4 to M7 and twice spacing on clknet_leaf_1_clk_core: pacing memory 2 gate 81.4 ps; not kept
+153,fpin_top_deep,final (1 GHz),443 x 148,81.6,0,10.6,,,,14203,memory taps within 61 ps; worst tree pin 69.6 ps; sign-off --only slack electrical +264.4 ps setup and +10.0 ps hold; the release 1.8 layout
+154,fpin_top_deep,final (1 GHz),443 x 148,93.4,0,11.3,,,,14714,tree slew aim 55 ps at the top and taps within 61 ps; worst tree pin 63.7 ps; 5021 buffers; over the 14500 cell goal; not kept
+155,fpin_part,sign-off (release 1.8),108 x 95,251.0,0,6.0,5,0,4633,29951,SIGNOFF PASS --record; 19.22 mW; IR 0.40%; layout as release 1.7
+156,fpin_part_1g,sign-off (release 1.8),108 x 95,75.0,0,6.0,5,0,4633,29951,SIGNOFF PASS --record; 20.73 mW; IR 0.47%
+157,fpin_top,sign-off (release 1.8),600 x 109,278.1,0,8.9,2,0,2492,14207,SIGNOFF PASS --record; 87.98 mW; IR 0.62%; layout as release 1.7
+158,fpin_top_1g,sign-off (release 1.8),600 x 109,102.1,0,8.9,2,0,2492,14207,SIGNOFF PASS --record; 94.30 mW; IR 0.67%
+159,fpin_part_deep,sign-off (release 1.8),77 x 134,218.1,0,10.1,1,0,4649,30168,SIGNOFF PASS --record; 19.31 mW; IR 0.39%; layout as release 1.7
+160,fpin_part_deep_1g,sign-off (release 1.8),77 x 134,42.1,0,10.1,1,0,4649,30168,SIGNOFF PASS --record; 20.83 mW; IR 0.46%
+161,fpin_top_deep,sign-off (release 1.8),443 x 148,264.4,0,10.0,4,0,2472,14240,SIGNOFF PASS --record; 88.27 mW; IR 0.54%; worst tree pin 69.6 ps (own check)
+162,fpin_top_deep_1g,sign-off (release 1.8),443 x 148,88.4,0,10.0,4,0,2472,14240,SIGNOFF PASS --record; 94.64 mW; IR 0.64%

@@ -122,19 +122,19 @@ fpin_top_deep,bench_sample_to_write_cycles,4
 fpin_top_deep,bench_updates_per_cycle,4
 fpin_top_deep,bench_workload_window_end_ns,2876.5
 fpin_top_deep,bench_workload_window_start_ns,524.5
-fpin_top_deep,cell_area_um2,2463.06
+fpin_top_deep,cell_area_um2,2471.73
 fpin_top_deep,core_area_um2,65548.6
 fpin_top_deep,die_area_um2,65548.6
 fpin_top_deep,excepted_endpoints,136
 fpin_top_deep,exceptions,11
-fpin_top_deep,hold_slack_ns,0.008111
+fpin_top_deep,hold_slack_ns,0.010006
 fpin_top_deep,max_delays_ns,13.528
 fpin_top_deep,period_ns,1.176
-fpin_top_deep,power_mw,88.2803
-fpin_top_deep,setup_slack_ns,0.277931
+fpin_top_deep,power_mw,88.2732
+fpin_top_deep,setup_slack_ns,0.264428
 fpin_top_deep,synth_cells,9109
 fpin_top_deep,timed_endpoints,47585
-fpin_top_deep,wire_length_um,240930
+fpin_top_deep,wire_length_um,242697
 fpin_top_deep_1g,bench_full_load_wait_coarse_cycles,35
 fpin_top_deep_1g,bench_full_load_wait_frame_cycles,19
 fpin_top_deep_1g,bench_ntf_scan_wait_max,95
@@ -142,19 +142,19 @@ fpin_top_deep_1g,bench_sample_to_write_cycles,4
 fpin_top_deep_1g,bench_updates_per_cycle,4
 fpin_top_deep_1g,bench_workload_window_end_ns,2446
 fpin_top_deep_1g,bench_workload_window_start_ns,446
-fpin_top_deep_1g,cell_area_um2,2463.06
+fpin_top_deep_1g,cell_area_um2,2471.73
 fpin_top_deep_1g,core_area_um2,65548.6
 fpin_top_deep_1g,die_area_um2,65548.6
 fpin_top_deep_1g,excepted_endpoints,136
 fpin_top_deep_1g,exceptions,11
-fpin_top_deep_1g,hold_slack_ns,0.008111
+fpin_top_deep_1g,hold_slack_ns,0.010006
 fpin_top_deep_1g,max_delays_ns,13
 fpin_top_deep_1g,period_ns,1
-fpin_top_deep_1g,power_mw,94.6526
-fpin_top_deep_1g,setup_slack_ns,0.101931
+fpin_top_deep_1g,power_mw,94.6444
+fpin_top_deep_1g,setup_slack_ns,0.088428
 fpin_top_deep_1g,synth_cells,9109
 fpin_top_deep_1g,timed_endpoints,47585
-fpin_top_deep_1g,wire_length_um,240930
+fpin_top_deep_1g,wire_length_um,242697
 fpin_top_deep_eco2,bench_full_load_wait_coarse_cycles,35
 fpin_top_deep_eco2,bench_full_load_wait_frame_cycles,19
 fpin_top_deep_eco2,bench_ntf_scan_wait_max,95
