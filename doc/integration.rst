@@ -15,7 +15,7 @@ ASAP7. It holds four copies of the hardened partition ``fpin_part``
 (``u_part0`` to ``u_part3``), eight record and pacing memories and its own
 logic. Its ports and registers are those of the interface specification.
 
-Release 1.7 is a new layout of every level of both outlines. One layout
+Release 1.8 holds one layout of each level of both outlines. One layout
 and one set of masks of each outline are signed off at the two grades given
 in the following table. The chip takes the functional constraints and
 Liberty views of the grade at which it runs the block, and every other view
@@ -25,33 +25,25 @@ serves both grades (section 2.1).
 Grade    ``clk_core``         ``clk_axi``          Row runs, partition  Deep runs, partition
                                                    and top              and top
 =======  ===================  ===================  ===================  ===================
-850 MHz  850 MHz, 1.176 ns    425 MHz, 2.352 ns    143 and 145          147 and 149
-1 GHz    1 GHz, 1.000 ns      500 MHz, 2.000 ns    144 and 146          148 and 150
+850 MHz  850 MHz, 1.176 ns    425 MHz, 2.352 ns    155 and 157          159 and 161
+1 GHz    1 GHz, 1.000 ns      500 MHz, 2.000 ns    156 and 158          160 and 162
 =======  ===================  ===================  ===================  ===================
 
 Both grades are signed off. A grade that a release does not sign off is
 named here as such, and its hand-off constraints then give the period that
 closed rather than the grade's.
 
-Every figure below names its source. Release 1.7 was built from a clean
-clone of commit ``ff379ab`` by ``make signoff``, which built both outlines
-and made runs 143, 144 and 146. During that run the checkout was brought to
-commit ``08e72c4``, which lists the top's reset crossings in shift mode too
-and keeps the value of the uncertainty between the clocks in the hand-off
-SDC, and changes nothing that the layouts are built from. The run was then
-stopped by mistake. Run 145, which had failed on the two unlisted
-crossings, was made again at that commit, and so were the row outline's
-hand-off, view check and project's checks, since the first hand-off had
-stopped on its SDC. The deep outline was signed off at the same commit by
-``make OUTLINE=deep signoff-outline`` (runs 147 to 150). The sign-off
-figures come from the eight runs of the table, whose reports are ``build/signoff/<configuration>/report.json``. The
-hand-off views come from the same build, written by ``make handoff`` ahead
-of the runs and by ``make handoff-signoff`` after them, and so do the
-figures of the project's checks (``make checks`` at 850 MHz and ``make
-checks-1g`` at 1 GHz). Figures that do not depend on the clock period are
-given once. The memories have typical views only, derated by 10% at the slow
-and fast corners, so figures that rest on them are estimates and are marked
-so.
+Every figure below names its source. Release 1.8 was built from a fresh
+clone of commit ``fcaefdf`` with an empty build folder by one ``make
+signoff``, which built both outlines and made the runs of the table. The
+sign-off figures come from those eight runs, whose reports are
+``build/signoff/<configuration>/report.json``. The hand-off views come from
+the same build, written by ``make handoff`` ahead of the runs and by ``make
+handoff-signoff`` after them, and so do the figures of the project's checks
+(``make checks`` at 850 MHz and ``make checks-1g`` at 1 GHz). Figures that
+do not depend on the clock period are given once. The memories have typical
+views only, derated by 10% at the slow and fast corners, so figures that
+rest on them are estimates and are marked so.
 
 2 Deliverables
 ==============
@@ -270,14 +262,42 @@ check-views`` lists both ports with their figures: on the row outline's
 above the netlist's. The chip must meet the hand-off SDC's bound on these
 two inputs, which the views alone do not check.
 
-2.4 Changes against release 1.6
+2.4 Changes against release 1.7
 -------------------------------
 
-Release 1.7 is a new layout of every level of both outlines, so the chip
-owner of either outline replaces every mask and every view. The RTL changes
+Release 1.8 lays out the deep outline's top again from its clock tree
+stage, with each memory gate's tap chosen for a lower clock slew
+(specification, section 9.5). The RTL, the constraints and the other
+layouts are those of release 1.7. The following table says which files
+change.
+
+==========================================  ==================================================
+Item                                        Against release 1.7
+==========================================  ==================================================
+row outline, every file                     the same, but the SPEF header's date and the
+                                            manifest's commit
+deep partition: GDS, netlist, SPEF          the same, but the SPEF header's date
+deep top: LEF                               the same
+deep top: GDS, masks of every layer,        new
+netlist, SPEF, Liberty views
+deep top: hand-off SDC                      the same constraints, with ``clk_core``'s
+                                            reference register moved from
+                                            ``u_desc_fifo.skid_beat[11]`` to
+                                            ``u_desc_fifo.skid_beat[103]``
+==========================================  ==================================================
+
+The row outline's layer digests and the deep partition's are those of
+release 1.7 (``eco/base/``, ``eco/base_deep/``), and the row outline's
+Liberty views and hand-off SDC are the same files.
+
+2.5 Changes from release 1.6 to release 1.7
+-------------------------------------------
+
+Release 1.7 was a new layout of every level of both outlines, so the chip
+owner of either outline replaced every mask and every view. The RTL changes
 in three places at the ports (design review, cases 52 to 54), and the deep
 chip's top takes the pacing rule of ECO 2 from the RTL (section 13). Shift
-mode now times ``scan_en``, and the paths between the two clocks are signed
+mode times ``scan_en``, and the paths between the two clocks are signed
 off across the pin window of ``clk_axi`` (section 3.1). The following table
 says what holds and what changes.
 
@@ -356,22 +376,20 @@ row      850 MHz  FF      +737.9, +29.4              +764.8, +12.2
 row      1 GHz    SS      +179.4, +123.3             +222.8, +63.1
 row      1 GHz    TT      +427.5, +67.4              +458.3, +40.1
 row      1 GHz    FF      +561.9, +29.4              +588.8, +12.2
-deep     850 MHz  SS      +432.0, +92.1              +592.1, +88.3
-deep     850 MHz  TT      +648.6, +40.6              +758.9, +39.7
-deep     850 MHz  FF      +767.6, +15.1              +847.6, +8.1
-deep     1 GHz    SS      +256.0, +92.1              +416.1, +88.3
-deep     1 GHz    TT      +472.6, +40.6              +582.9, +39.7
-deep     1 GHz    FF      +591.6, +15.1              +671.6, +8.1
+deep     850 MHz  SS      +353.1, +106.7             +587.5, +85.5
+deep     850 MHz  TT      +591.8, +57.4              +750.7, +41.0
+deep     850 MHz  FF      +726.8, +25.1              +841.9, +11.2
+deep     1 GHz    SS      +177.1, +106.7             +411.5, +85.5
+deep     1 GHz    TT      +415.8, +57.4              +574.7, +41.0
+deep     1 GHz    FF      +550.8, +25.1              +665.9, +11.2
 =======  =======  ======  =========================  =========================
 
 Sign-off's reports give the worst slack of each mode over all its paths
 (``report.json``). In both window modes it equals that of ``func`` at every
-corner in runs 145 and 146, where the worst paths lie within one clock. In
-runs 149 and 150 the worst hold at FF of ``func`` and ``func_axi_early`` is
-+8.1 ps on a path from ``clk_axi`` to ``clk_core``
-(``u_axi_slave.handoff_wdata[5]`` to ``u_core_access.access_wdata[5]``),
-and that of ``func_axi_late`` +8.8 ps at a pacing memory's input. Every
-other figure of the window modes equals that of ``func``.
+corner in all four top runs, where the worst paths lie within one clock. In
+runs 161 and 162 the worst hold at FF is +10.0 ps in every functional mode,
+at pacing memory 2's write data input (from
+``u_lookup.pacing_wdata[2][24]``).
 
 The path reports of sign-off (``timing/<mode>/SS/setup.rpt``) give the
 worst setup path into ``clk_axi`` at SS, which comes from ``clk_core`` in
@@ -380,17 +398,14 @@ every run and mode. The following table gives its slack.
 ===  =======  =======  ===========  ==================  =================
 Run  Outline  Grade    ``func``     ``func_axi_early``  ``func_axi_late``
 ===  =======  =======  ===========  ==================  =================
-145  row      850 MHz  +356.2 ps    +356.2 ps           +456.2 ps
-146  row      1 GHz    +180.2 ps    +180.2 ps           +280.2 ps
-149  deep     850 MHz  +432.1 ps    +432.1 ps           +532.1 ps
-150  deep     1 GHz    +256.1 ps    +256.1 ps           +356.1 ps
+157  row      850 MHz  +356.2 ps    +356.2 ps           +456.2 ps
+158  row      1 GHz    +180.2 ps    +180.2 ps           +280.2 ps
+161  deep     850 MHz  +357.3 ps    +357.3 ps           +457.3 ps
+162  deep     1 GHz    +181.3 ps    +181.3 ps           +281.3 ps
 ===  =======  =======  ===========  ==================  =================
 
-The path reports list no setup path from ``clk_axi`` to ``clk_core``. Of
-the hold paths between the clocks they list only those of runs 149 and 150
-at FF, the +8.1 ps above and +15.2 ps from ``clk_core`` to ``clk_axi``
-(``u_core_reset.rst_n[0]`` to ``u_axi_slave.access_error``) in ``func`` and
-``func_axi_late``.
+The path reports list no setup path from ``clk_axi`` to ``clk_core``, and
+no hold path between the clocks.
 
 Both resets are asynchronous and active low at the pins, and each passes a
 two-flop synchronizer on its own clock. The Liberty views bound each reset
@@ -573,13 +588,13 @@ Outline  Corner  Settles (ps)  At the SE pin of                   Setup slack
 row      SS      809.5         ``u_axi_slave.axi_rdata[19]``      +5,998.9
 row      TT      538.8         ``u_axi_slave.axi_rdata[19]``      +6,324.6
 row      FF      390.4         ``u_axi_slave.axi_rdata[19]``      +6,495.4
-deep     SS      1,006.4       ``u_axi_slave.handoff_addr[9]``    +5,814.0
-deep     TT      665.5         ``u_axi_slave.handoff_addr[3]``    +6,202.8
-deep     FF      479.7         ``u_axi_slave.handoff_addr[9]``    +6,410.2
+deep     SS      957.7         ``u_axi_slave.handoff_addr[9]``    +5,863.6
+deep     TT      631.5         ``u_axi_slave.handoff_addr[3]``    +6,237.5
+deep     FF      452.0         ``u_axi_slave.handoff_addr[9]``    +6,438.7
 =======  ======  ============  =================================  ===========
 
-The longest figure, 1,006.4 ps at SS in the deep outline, is a third of the
-7.0 ns that the tester's 3 ns leave of the shift period.
+The longest figure, 957.7 ps at SS in the deep outline, is about a seventh
+of the 7.0 ns that the tester's 3 ns leave of the shift period.
 
 6 Power
 =======
@@ -696,17 +711,16 @@ limit of 75 ps, which the check holds 5 ps under at every tree pin.
 
 A histogram macro's clock pin sees its edge just after the registers that
 launch into it, while each top memory's gate takes the edge from the top's
-register tree a few levels above its nearest leaf, on a net that keeps the
-gate's clock slew within 65 ps at SS. Its clock pin then sees the edge ahead
-of its launching registers, and its inputs meet the memory's 50 ps of hold
-with few buffers. ``make report-memory-clocks`` on the release layouts found
-the partition's memory clock pins 15.0 to 29.1 ps behind the mean of their
-launching registers at SS and 7.3 to 18.5 ps behind it at FF, and the top's
-50.9 to 98.3 ps ahead of it at SS and 30.9 to 60.0 ps ahead at FF. On the
-router's extraction the top memories' inputs keep at least +17.6 ps of hold
-at FF and +320.7 ps of setup at SS at 1 GHz, and their outputs at least
-+489.1 ps of setup at SS at 1 GHz. Sign-off reads +16.5 ps of hold at FF on
-a pacing memory's chip enable input.
+register tree a few levels above its nearest leaf, on a net chosen for the
+gate's clock slew (specification, section 9.5). Its clock pin then sees the edge ahead of its launching registers, and its inputs meet the
+memory's 50 ps of hold with few buffers. ``make report-memory-clocks`` on
+the release layouts found the partition's memory clock pins 15.0 to 29.1 ps
+behind the mean of their launching registers at SS and 7.3 to 18.5 ps behind
+it at FF, and the top's 50.9 to 98.3 ps ahead of it at SS and 30.9 to 60.0
+ps ahead at FF. On the router's extraction the top memories' inputs keep at
+least +17.6 ps of hold at FF and +320.7 ps of setup at SS at 1 GHz, and
+their outputs at least +489.1 ps of setup at SS at 1 GHz. Sign-off reads
++16.5 ps of hold at FF on a pacing memory's chip enable input.
 
 8 Abstract and layers
 =====================
@@ -748,7 +762,7 @@ margin, and the stage changed three cells and routed six nets again. At the
 top five endpoints had negative hold slack at FF, and the stage changed
 eight cells and routed 16 nets again. Setup did not move at either level. In
 the deep outline the partition met both margins and passed unchanged, and
-the top went from +2.4 to +10.9 ps of hold with three cells and six nets. A
+the top went from +8.4 to +10.6 ps of hold with two cells and four nets. A
 trial at a hold margin of 20 ps on the partition (run 29) inserted 1,008
 hold buffers and routed 2,192 nets again with no violation. That layout was
 not kept.
@@ -956,24 +970,18 @@ views carry the same figures.
 ======  ==================  ==================
 Corner  clk_core (ps)       clk_axi (ps)
 ======  ==================  ==================
-SS      276.1 to 395.8      327.6 to 344.0
-TT      202.9 to 294.4      244.6 to 258.9
-FF      160.8 to 236.9      196.2 to 210.0
+SS      276.5 to 392.0      328.7 to 345.7
+TT      203.3 to 291.0      245.4 to 259.6
+FF      161.2 to 233.8      196.7 to 210.5
 ======  ==================  ==================
 
-The clock slew check (``make check-clock-slew``) fails on the deep top at
-SS, in both modes and at both grades. The clock pin of the gate of pacing
-memory 2 (``u_lookup.g_ram[2].u_pace_ram.u_clock_gate.u_icg/CLK``) sees
-71.5 ps, over the 70 ps to which the check holds every tree pin and within
-the constraints' limit of 75 ps. Every other tree pin of both deep levels
-is under 70 ps, and the memory clock pins see at most 36.4 ps at the top
-and 23.1 ps in the partition.
-
-The buffer census of the deep top first read the row top's synthesis and
-stopped on the deep top's cell names. It reads each outline's own top
-synthesis now (commit ``6142dce``), and it passed on the release build at
-both grades, as did every other own check of the deep outline but the
-clock slew check. The miss stands in ``signoff/pending``.
+The clock slew check (``make check-clock-slew``) passes on both deep levels
+in both modes, at every corner and at both grades. The worst tree pin sees
+69.6 ps at SS at the top, at the clock gate of the core access requests
+(``u_core_access.u_request_gate.u_icg/CLK``), and 58.2 ps in the partition,
+against the 70 ps to which the check holds every tree pin within the
+constraints' limit of 75 ps. The memory clock pins see at most 36.4 ps at
+the top and 23.1 ps in the partition.
 
 12.2 Pins
 ---------
@@ -1016,10 +1024,9 @@ the center.
 ===============================
 
 The deep chip keeps the pacing rule that ECO 2 gave it (interface
-specification, section 6.3), which release 1.7 builds from the RTL. Its top
-is synthesized with the define ``FPIN_PACE_ESCALATION`` and laid out in the
-deep outline. The row chip's top is synthesized without it and keeps the
-first rule.
+specification, section 6.3), now built from the RTL. Its top is synthesized
+with the define ``FPIN_PACE_ESCALATION`` and laid out in the deep outline.
+The row chip's top is synthesized without it and keeps the first rule.
 
 13.1 What differs at the registers
 ----------------------------------

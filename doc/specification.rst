@@ -735,14 +735,15 @@ top, at a leaf buffer's input.
 
 A memory tap high in the top's tree (section 9.6) hangs a long branch on a
 net that drives other branches, and release 1.4's top read 74.3 ps at a
-pacing memory's clock gate at SS. The taps are therefore taken only from
-nets that keep the gate's clock pin at 65 ps or less at SS on the
-placement's estimate. ``make check-clock-slew`` fails on any tree pin above
+pacing memory's clock gate at SS. The routed slew at the memory gates' clock
+pins also reads up to 8.1 ps above placement's estimate, from which the taps
+are chosen. A gate therefore takes its tap only from nets that keep its
+clock pin at 61 ps or less at SS on that estimate, or from the net of least
+slew where none does. ``make check-clock-slew`` fails on any tree pin above
 70 ps at any corner and mode, so that every pin stays at least 5 ps under
-the limit. On the release layouts the worst tree pin at SS is 55.6 ps in
-the partition, at a register clock pin, and 67.0 ps at the top, at the input
-of a buffer near the root of the ``clk_core`` tree
-(``clkbuf_1_0__f_clk_core``).
+the limit. On the release layouts the worst tree pin at SS is 61.2 ps in the
+row partition, 68.2 ps at the row top, 58.2 ps in the deep partition and
+69.6 ps at the deep top.
 
 9.6 Hold
 --------
@@ -791,9 +792,10 @@ in hand at endpoints that meet its margin.
 Each top memory's clock gate takes the edge from the register tree at the
 net that puts the memory's clock pin nearest 40 ps before the mean of its
 launching registers at FF, a few levels above the nearest leaf, among the
-nets that keep the gate's clock slew within 65 ps (section 9.5). Its inputs
-then meet the macro's 50 ps hold with few buffers, and keep at least
-408.5 ps of setup slack at SS at 1 GHz (``make report-memory-clocks-1g``).
+nets that keep the gate's clock slew within 61 ps on placement's estimate
+(section 9.5). Its inputs then meet the macro's 50 ps hold with few buffers,
+and keep at least 408.5 ps of setup slack at SS at 1 GHz (``make
+report-memory-clocks-1g``).
 
 The top's trees are balanced at FF against the partitions' fast views
 (``flow/fpin_top/post_cts.tcl``): the partitions' registers, at their pins

@@ -12,46 +12,39 @@ on ASAP7 at 850 MHz and at 1 GHz as four hardened partitions (`fpin_part`) under
 
 The routed top of 600 x 109.35 um: the four partitions as abstracts, with the
 record and pacing memories and the top logic in the center (row outline,
-release 1.7, drawn by `flow/picture.tcl`).
+release 1.8, drawn by `flow/picture.tcl`).
 
 ## Status
 
-**Release 1.7 at commit `08e72c4` gives SIGNOFF PASS in all eight
-configurations of both outlines. The row outline is signed off; the deep
-outline misses one own check by 1.5 ps (the clock-path slew margin at one
-pin of the deep top, `signoff/pending`), so it is not fully signed off.**
-Release 1.7 is a new layout of every level of the row outline
-(5.5:1, `fpin_part`, `fpin_part_1g`, `fpin_top`, `fpin_top_1g`) and of the
-deep outline for the second chip (about 3:1, a 77.004 x 133.65 um partition
-under a 443.016 x 147.96 um top, `fpin_part_deep`, `fpin_part_deep_1g`,
-`fpin_top_deep`, `fpin_top_deep_1g`), each signed off at 850 MHz and at 1
-GHz. Against release 1.6 it mends three faults at the ports (a congestion
-or peer notification granted at a period end was sent twice, the partitions
-took an event one edge before their reset ended, and an AXI access
-accepted in the last `clk_axi` cycle of a core reset took effect), times
-`scan_en` in shift mode, requires and signs off a window of 50 ps between
-the pin edges of `clk_axi` and `clk_core`, keeps every scan chain off a
-synchronizer's first stage, and builds the deep chip's pacing rule from the
-RTL with the define `FPIN_PACE_ESCALATION` (`doc/release_1.7.rst`).
+**Release 1.8 at commit `fcaefdf` is signed off in both outlines. One
+`make signoff FLOW_THREADS=8 SIGNOFF_JOBS=12 SIGNOFF_ARGS=--record` on a
+fresh clone with an empty build folder gave SIGNOFF PASS in all eight
+configurations (runs 155 to 162), and the hand-offs, the view checks and
+the own checks of both outlines at both grades passed
+(`runs/34_deep_top_clock_slew.rst`).** The figures below come from that
+build.
 
-A fresh clone of commit `ff379ab` with an empty build folder was built by
-`make signoff FLOW_THREADS=8 SIGNOFF_JOBS=12 SIGNOFF_ARGS=--record`, and the
-two fixes that the run showed (the reset crossings in shift, commit
-`0db9dc7`, and the hand-off SDC's uncertainty between the clocks, commit
-`08e72c4`, neither read by a layout stage) were taken into the clone during
-the run. After the run was stopped by mistake, the remaining make targets
-ran on the same build. All eight configurations gave SIGNOFF PASS (runs 143
-to 150), and the hand-offs and the view checks of both outlines passed, as
-did the own checks at both grades but the deep top's clock-path slew, where
-the clock gate of pacing memory 2 sees 71.5 ps at SS against the 70 ps that
-the check holds every tree pin to, within the constraints' 75 ps
-(`runs/33_release_1_7.rst`). The figures below come from that build.
-Commits after `08e72c4` change documents, pictures, layer digests and
-records, and the buffer census's netlist of the deep top (`6142dce`), with
-which the deep outline's census was run again on the same build.
+The design has two outlines: the row outline (5.5:1, `fpin_part`,
+`fpin_part_1g`, `fpin_top`, `fpin_top_1g`) and the deep outline for the
+second chip (about 3:1, a 77.004 x 133.65 um partition under a 443.016 x
+147.96 um top, `fpin_part_deep`, `fpin_part_deep_1g`, `fpin_top_deep`,
+`fpin_top_deep_1g`), each signed off at 850 MHz and at 1 GHz. Release 1.8
+is release 1.7 with the deep top laid out again from its clock tree stage,
+where each top memory's clock gate now takes its tap only from nets that
+keep its clock pin at 61 ps or less on placement's estimate (65 ps before).
+The row outline and the deep partition are built as in release 1.7, shape
+for shape (`doc/release_1.8.rst`). Release 1.7 mended three faults at the
+ports (a congestion or peer notification granted at a period end was sent
+twice, the partitions took an event one edge before their reset ended, and
+an AXI access accepted in the last `clk_axi` cycle of a core reset took
+effect), timed `scan_en` in shift mode, required and signed off a window of
+50 ps between the pin edges of `clk_axi` and `clk_core`, kept every scan
+chain off a synchronizer's first stage, and built the deep chip's pacing
+rule from the RTL with the define `FPIN_PACE_ESCALATION`
+(`doc/release_1.7.rst`).
 
-Release 1.6 is commit `502c4be`. ECO 2, the deep chip's pacing rule made in
-all layers on release 1.6's deep top, was signed off in a working build at
+Release 1.7 is commit `08e72c4` and release 1.6 is commit `502c4be`.
+ECO 2, the deep chip's pacing rule made in all layers on release 1.6's deep top, was signed off in a working build at
 commit `e15a57a` (runs 139 and 140) and never released; its rule is now in
 the RTL. Release 1.5 is commit `cfa7cc3`, release 1.4 is commit `bf8b945`
 (the release 1.3 base with ECO 1 in metal), release 1.3 is commit
@@ -62,13 +55,13 @@ the RTL. Release 1.5 is commit `cfa7cc3`, release 1.4 is commit `bf8b945`
 
 The routed deep top of 443.016 x 147.96 um: the four partitions as
 abstracts, with the record pairs above the pacing pairs in the center, each
-pacing pair's pin channel in line with its record pair's (release 1.7,
+pacing pair's pin channel in line with its record pair's (release 1.8,
 drawn by `flow/picture.tcl`).
 
 ## Targets and results
 
 The following tables give the targets against the figures of the release
-runs (runs 143 to 150), first of the row outline, then of the deep outline.
+runs (runs 155 to 162), first of the row outline, then of the deep outline.
 A figure given once holds at both grades, since the layouts are the same.
 "Own check" marks a figure of the project's own checks on the same build.
 The targets are the same in both outlines.
@@ -114,20 +107,20 @@ The targets are the same in both outlines.
 
 | Target | Limit, 850 MHz and 1 GHz | fpin_part_deep 850 MHz | fpin_part_deep 1 GHz | fpin_top_deep 850 MHz | fpin_top_deep 1 GHz |
 |---|---|---|---|---|---|
-| `clk_core` setup slack at SS, extracted, every mode | >= 0 at 1.176 and 1.000 ns | +218.1 ps | +42.1 ps | +277.9 ps | +101.9 ps |
-| Hold slack, extracted, every mode and corner | at least 3 ps | +10.1 ps | +10.1 ps | +8.1 ps | +8.1 ps |
-| Paths between `clk_core` and `clk_axi` with `clk_axi` 50 ps early and late (modes `func_axi_early`, `func_axi_late`) | >= 0, hold at least 3 ps |  |  | setup +277.9 ps, hold +8.1 ps (whole design) | setup +101.9 ps, hold +8.1 ps (whole design) |
-| Flat timing across both levels, func, setup at SS and hold at every corner (own check) | >= 0, hold at least 3 ps |  |  | +214.5 ps; hold +31.9 ps SS, +19.2 ps TT, +8.1 ps FF | +38.5 ps; hold +31.9 ps SS, +19.2 ps TT, +8.1 ps FF |
-| Paths between the clocks, the window as uncertainty, worst of both ways (own check, flat) | >= 0, hold at least 3 ps |  |  | setup +432.0 ps SS; hold +88.3 ps SS, +39.7 ps TT, +8.1 ps FF | setup +256.0 ps SS; hold as at 850 MHz |
-| `scan_en` settling time through both levels in shift, SS, TT, FF (own check, flat) | within the tester's 7 ns |  |  | 1,006.4, 665.5, 479.7 ps | the same |
-| Placed cells | at most 32,900 and 14,500 | 30,168 | 30,168 | 14,249 | 14,249 |
-| Cell area | at most 4,850 and 2,540 um^2 | 4,649.3 um^2 | 4,649.3 um^2 | 2,463.1 um^2 | 2,463.1 um^2 |
-| Workload power at TT, at the grade's period | 19.8 / 21.8 and 96.0 / 105.6 mW | 19.31 mW | 20.83 mW | 88.28 mW | 94.65 mW |
-| Static IR drop, worst rail | 1% + 2% = 3% | 0.39% | 0.46% | 0.60%; 0.93% with the partition's (own check) | 0.70%; 1.09% with the partition's (own check) |
-| Port skew at port registers | 58.8 and 50 ps (`clk_axi` 117.6 and 100 ps) | 15.8 ps | 15.8 ps | 21.6 ps; across levels 10.3 to 31.7 ps SS, 1.1 to 7.6 ps FF (own check) | the same, against 50 ps |
-| Clock slew at register pins, TT | at most 60 ps | 35.8 ps | 35.8 ps | 42.5 ps | 42.5 ps |
-| Clock-path slew at every tree pin, all corners and modes (own check) | at most 75 ps, 5 ps kept | 58.2 ps | 58.2 ps | 71.5 ps, over by 1.5 ps (pending) | 71.5 ps, over by 1.5 ps (pending) |
-| SLVT share of cells (own check) | at most 35% | 3.7% | 3.7% | 2.0%; 3.5% of all 134,921 | 3.5% of all 134,921 |
+| `clk_core` setup slack at SS, extracted, every mode | >= 0 at 1.176 and 1.000 ns | +218.1 ps | +42.1 ps | +264.4 ps | +88.4 ps |
+| Hold slack, extracted, every mode and corner | at least 3 ps | +10.1 ps | +10.1 ps | +10.0 ps | +10.0 ps |
+| Paths between `clk_core` and `clk_axi` with `clk_axi` 50 ps early and late (modes `func_axi_early`, `func_axi_late`) | >= 0, hold at least 3 ps |  |  | setup +264.4 ps, hold +10.0 ps (whole design) | setup +88.4 ps, hold +10.0 ps (whole design) |
+| Flat timing across both levels, func, setup at SS and hold at every corner (own check) | >= 0, hold at least 3 ps |  |  | +214.5 ps; hold +29.5 ps SS, +17.5 ps TT, +10.1 ps FF | +38.5 ps; hold +29.5 ps SS, +17.5 ps TT, +10.1 ps FF |
+| Paths between the clocks, the window as uncertainty, worst of both ways (own check, flat) | >= 0, hold at least 3 ps |  |  | setup +353.1 ps SS; hold +85.5 ps SS, +41.0 ps TT, +11.2 ps FF | setup +177.1 ps SS; hold as at 850 MHz |
+| `scan_en` settling time through both levels in shift, SS, TT, FF (own check, flat) | within the tester's 7 ns |  |  | 957.7, 631.5, 452.0 ps | the same |
+| Placed cells | at most 32,900 and 14,500 | 30,168 | 30,168 | 14,240 | 14,240 |
+| Cell area | at most 4,850 and 2,540 um^2 | 4,649.3 um^2 | 4,649.3 um^2 | 2,471.7 um^2 | 2,471.7 um^2 |
+| Workload power at TT, at the grade's period | 19.8 / 21.8 and 96.0 / 105.6 mW | 19.31 mW | 20.83 mW | 88.27 mW | 94.64 mW |
+| Static IR drop, worst rail | 1% + 2% = 3% | 0.39% | 0.46% | 0.54%; 0.87% with the partition's (own check) | 0.64%; 1.02% with the partition's (own check) |
+| Port skew at port registers | 58.8 and 50 ps (`clk_axi` 117.6 and 100 ps) | 15.8 ps | 15.8 ps | 16.6 ps; across levels 7.5 to 30.6 ps SS, 2.8 to 6.2 ps FF (own check) | the same, against 50 ps |
+| Clock slew at register pins, TT | at most 60 ps | 35.8 ps | 35.8 ps | 42.3 ps | 42.3 ps |
+| Clock-path slew at every tree pin, all corners and modes (own check) | at most 75 ps, 5 ps kept | 58.2 ps | 58.2 ps | 69.6 ps | 69.6 ps |
+| SLVT share of cells (own check) | at most 35% | 3.7% | 3.7% | 1.5%; 3.4% of all 134,912 | 3.4% of all 134,912 |
 | Updates per cycle per partition (bench) | at least 4.00 | 4.00 | 4.00 | 4.00 | 4.00 |
 | Sample-to-write latency (bench) | exactly 4, at most 7 cycles | 4 | 4 | 4 | 4 |
 | Full-load wait, lanes 0 and 1, lanes 2 and 3 (bench) | 19 and 35 cycles | 19, 35 | 19, 35 | 19, 35 | 19, 35 |
@@ -135,7 +128,7 @@ The targets are the same in both outlines.
 | Congestion severity codes of FC-LS-5 (bench) | 0x00, 0xF1, 0xF7 for levels 0, 1, 2 and 3 |  |  | every level checked | every level checked |
 | Port cases: period-end grant, reset release, AXI acceptance in reset (extra benches) | every case | `fpin_part_ports_tb` passes | passes | `fpin_top_ports_tb` passes | passes |
 | Channels between partitions (own check) | at most 12 um |  |  | 8.0 to 9.1 um |  |
-| Router and DRC violations (global route: 1 edge of the partition and 2 of the top one track over, each with free tracks) | 0 | 0 | 0 | 0 | 0 |
+| Router and DRC violations (global route: 1 edge of the partition and 4 of the top one track over, each with free tracks) | 0 | 0 | 0 | 0 | 0 |
 | Die area (outline frozen with the RTL) | at most 10,300 and 65,700 um^2, 3.0:1 +/- 0.25 | 10,292 um^2 |  | 65,549 um^2, 2.99:1 |  |
 | Logic cells (sign-off's count of the synthesis) | 25,000 and 16,000 planned, about 116,000 in all | 26,656 |  | 9,109; 115,705 in all levels |  |
 | `EVENT_QUEUE_DEPTH` | 2 to 6, nearest the planned size | 2 |  |  |  |
@@ -145,32 +138,16 @@ The targets are the same in both outlines.
 | Clock gates still while idle (own check) | every gate |  |  | all 1,170 gates of both levels' RTL |  |
 | Scan chains, the top's ending on no synchronizer's first stage (own check) | every chain shifts | 4 chains |  | 20 chains |  |
 | Hand-off SDC against the project's constraints, one session, every corner and mode (own check) | within 1 ps |  |  | 0.00 ps | 0.00 ps |
-| Hand-off Liberty views against their netlists and parasitics, every corner, mode and grade (own check) | every port within 5 ps | 3 views, worst 0.89 ps |  | 9 views, worst 1.56 ps; the resets' set_max_delay listed |  |
+| Hand-off Liberty views against their netlists and parasitics, every corner, mode and grade (own check) | every port within 5 ps | 3 views, worst 0.89 ps |  | 9 views, worst 1.75 ps; the resets' set_max_delay listed |  |
 
 The memories have typical-only views, derated by 10%, so figures that rest on
 them (power, IR drop and the memory paths) are estimates. The own checks'
 figures are those of `make checks` and `make checks-1g` on the release
-build; each passed but the deep top's clock-path slew, which
-`signoff/pending` lists.
+build; each passed.
 
 ## Open items
 
-None of these fails a sign-off check. The first fails an own check.
-- The deep top's clock-path slew check fails at one pin: the clock gate of
-  pacing memory 2 (`u_lookup.g_ram[2].u_pace_ram.u_clock_gate.u_icg/CLK`)
-  sees 71.5 ps at SS in both modes and grades, over the 70 ps to which the
-  check holds every tree pin (the constraints' 75 ps less 5 ps kept), where
-  release 1.6's deep top had 68.7 ps. Sign-off's electrical check passes
-  against 75 ps. It is listed in `signoff/pending`; a stronger driver for
-  that gate's clock net on the routed top, as a scripted ECO stage, would
-  close it, and was not made for lack of time.
-- Release 1.7 was not signed off by one uninterrupted `make signoff`: the
-  release run at `ff379ab` was stopped by mistake after the row outline's
-  sign-off runs, and the two fixes that it had shown (the reset crossings
-  in shift and the hand-off SDC's uncertainty between the clocks, commits
-  `0db9dc7` and `08e72c4`, neither read by a layout stage) were taken in
-  before the remaining make targets ran on the same clean-clone build
-  (`runs/33_release_1_7.rst`).
+None of these fails a sign-off check or an own check.
 - The top's mutant run leaves a control mutant that the bench does not
   reach: the reset value of a histogram bank's store strobe
   (`fpin_hist_bank.sv`, `write_store`) inverted, which writes one bin while
@@ -186,10 +163,19 @@ None of these fails a sign-off check. The first fails an own check.
   configuration, do not count there.
 - Global route of every level leaves a few edges one track over their
   adjusted capacity, each with free tracks (row partition 5, row top 2,
-  deep partition 1, deep top 2). The detailed router closes all of them
+  deep partition 1, deep top 4). The detailed router closes all of them
   with no violation, and sign-off's routing and DRC checks pass.
-- The top's clock-path slew reaches 68.2 ps of the 70 ps that the own check
-  holds each pin to, at the root buffer `clkbuf_1_1_0_clk_core` at SS.
+- The tops' clock-path slew comes near the 70 ps that the own check holds
+  each pin to at SS: 68.2 ps in the row outline, at the root buffer
+  `clkbuf_1_1_0_clk_core`, and 69.6 ps in the deep outline, at the clock
+  gate of the core access requests (`u_core_access.u_request_gate`). The
+  tree builder aims at 60 ps on placement's estimate, and the routed slew
+  reads up to 9.6 ps above that aim. On the deep top the gates of pacing memories 2
+  and 3 find no tap within the 61 ps bound on that estimate and take the
+  net of least slew (63.7 and 62.9 ps estimated, 60.3 and 66.3 ps routed).
+  A slew aim of 55 ps for the top's tree builder kept every pin under
+  64 ps but took the deep top over its placed-cell goal
+  (`runs/34_deep_top_clock_slew.rst`).
 - The partitions' `ll_` registers stand 27.3 to 38.7 ps before the top's
   reference at SS and 2.3 to 5.2 ps before it at FF in the row outline. The
   trees are balanced at FF, where lateness costs hold delay on every `ll_`
@@ -215,7 +201,7 @@ None of these fails a sign-off check. The first fails an own check.
 - The ECO scripts (`flow/eco_*`, `eco/escalation/`) have no test of their
   own beyond their checks' bad inputs; they were exercised by ECO 1 of
   release 1.4 and by ECO 2. The layer digests in `eco/base/` and
-  `eco/base_deep/` are release 1.7's (`make eco-base-digest` on the release
+  `eco/base_deep/` are release 1.8's (`make eco-base-digest` on the release
   build).
 - No dynamic drop analysis is available, so the decap's effect was not
   measured, and its capacitance is an estimate.
@@ -278,7 +264,7 @@ release 1.6's deep top.
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence programs |
 | `scripts/` | the project's own checks and layout figures |
 | `signoff/` | sign-off configurations and limits |
-| `eco/` | the layer digests of the row base (release 1.5) and the deep base (release 1.6), against which a metal-only ECO's base is checked |
+| `eco/` | the layer digests of release 1.8's layouts of both outlines, against which a metal-only ECO's base is checked, and ECO 2's patches (`eco/escalation/`) |
 | `doc/` | specifications, review, integration notes and release notes |
 | `runs/` | the runs table and a record of each run that decided something |
 | `tests/` | the partition's directed peer congestion bench |
