@@ -155,3 +155,11 @@ have moved the latency of three subtrees by about 15 ps and needed hold
 repair. The worst tree pin of the deep top, at 69.6 ps, keeps 0.4 ps to the
 check's bound, and pacing memories 2 and 3's gates keep taps above the
 61 ps bound on the estimate, since their paths offer none within it.
+
+Continuous integration
+======================
+
+``.ci/run`` passed on a fresh clone of commit ``5f3eca9`` (the release
+commit with its records, digest and documents) in 18 min 34 s (1,114 s),
+alone on the machine, with an empty environment but ``PATH``, its own
+``HOME`` and an empty build folder.
