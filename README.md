@@ -22,7 +22,8 @@ fresh clone with an empty build folder gave SIGNOFF PASS in all eight
 configurations (runs 155 to 162), and the hand-offs, the view checks and
 the own checks of both outlines at both grades passed
 (`runs/34_deep_top_clock_slew.rst`).** The figures below come from that
-build.
+build. Commits after `fcaefdf` change documents, records and the deep top's
+layer digest only.
 
 The design has two outlines: the row outline (5.5:1, `fpin_part`,
 `fpin_part_1g`, `fpin_top`, `fpin_top_1g`) and the deep outline for the
