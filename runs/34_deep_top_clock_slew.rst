@@ -47,8 +47,9 @@ the flow's own extraction before and after.
   the spacing, with the BUFx12f. The extraction read 2.79 kOhm on the new
   wiring, and the gate 81.4 ps.
 
-Neither left the pin more than 0.6 ps under the check's bound, since the new wiring of a rerouted clock net is not held to
-the old one, so the post-route stage was dropped.
+Neither left the pin more than 0.6 ps under the check's bound, since the
+new wiring of a rerouted clock net is not held to the old one, so the
+post-route stage was dropped and its script was not kept.
 
 Cause and mend (run 153)
 ========================
