@@ -83,6 +83,7 @@ set kind_prefixes {
     fanout          design
     wire            design
     clkbuf_         clock
+    clk_tree_       clock
     clkload         clock
     clk_core_       clock
     clk_axi_        clock

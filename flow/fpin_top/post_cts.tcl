@@ -46,6 +46,15 @@ proc delay_loads {name master net loads} {
     return $output
 }
 
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
 # Clock latency at a pin, mid-way between early and late, at one corner
 proc clock_arrival {pin corner} {
     with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
@@ -102,15 +111,6 @@ proc tree_leaves {net} {
         lappend leaves $net
     }
     return $leaves
-}
-
-proc net_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return ""
 }
 
 # The memory clock pin behind a memory's gate and the driver beside it
@@ -216,6 +216,100 @@ estimate_parasitics -placement
 foreach line $tap_report {
     puts "post cts: $line"
 }
+
+# ---------------------------------------------------------------------------
+# Long wires of the register trees
+# ---------------------------------------------------------------------------
+# Sign-off's extraction gives a long straight wire one resistor, with its
+# coupling at one end, so the slew at the far pin reads well above the tree
+# builder's estimate. At SS, 130 um of M7 to one buffer read 80.4 ps against
+# 57.8 ps on the flow's extraction, and an 83 um branch to a clock gate read
+# 70.8 ps. A repeater half way serves each load that lies more than
+# tree_reach um from its driver in the builder's trees. The memory gates
+# keep their taps, which the tap slew bounds, and the repeaters come after
+# them, since a repeater on a tap's path would move the memory's lead.
+set tree_reach    80.0
+set tree_repeater BUFx12f_ASAP7_75t_L
+
+proc inside_block {x y} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Half way along one of the two L-shaped routes, or on the straight line,
+# whichever is first off the memories and partitions
+proc half_way {x0 y0 x1 y1} {
+    set half [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / 2}]
+    set step_x [expr {$x1 >= $x0 ? 1 : -1}]
+    set step_y [expr {$y1 >= $y0 ? 1 : -1}]
+    set candidates {}
+    if {$half <= abs($x1 - $x0)} {
+        lappend candidates [list [expr {$x0 + $step_x * $half}] $y0]
+    } else {
+        lappend candidates [list $x1 [expr {$y0 + $step_y * ($half - abs($x1 - $x0))}]]
+    }
+    if {$half <= abs($y1 - $y0)} {
+        lappend candidates [list $x0 [expr {$y0 + $step_y * $half}]]
+    } else {
+        lappend candidates [list [expr {$x0 + $step_x * ($half - abs($y1 - $y0))}] $y1]
+    }
+    lappend candidates [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+    foreach point $candidates {
+        if {![inside_block {*}$point]} {
+            return $point
+        }
+    }
+    error "post cts: no place for a repeater between $x0 $y0 and $x1 $y1"
+}
+
+set reach_dbu [to_dbu $tree_reach]
+set work {}
+foreach net [$block getNets] {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match clkbuf_* [[$iterm getInst] getName]]} {
+            lappend work $net
+        }
+    }
+}
+set repeaters 0
+while {[llength $work]} {
+    set net  [lindex $work 0]
+    set work [lrange $work 1 end]
+    set driver [net_driver $net]
+    lassign [$driver getAvgXY] found driver_x driver_y
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || "[[$iterm getInst] getName]/CLK" in $::memory_clock_pins} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found load_x load_y
+        if {abs($load_x - $driver_x) + abs($load_y - $driver_y) <= $reach_dbu} {
+            continue
+        }
+        lassign [half_way $driver_x $driver_y $load_x $load_y] x y
+        set name clk_tree_repeat_$repeaters
+        $iterm disconnect
+        set output [clock_buffer $name $tree_repeater [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $net]
+        $iterm connect $output
+        lappend work $output
+        puts [format "post cts: %s on %s to %s, %.1f um from its driver" $name [$net getName] \
+            "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" \
+            [expr {(abs($load_x - $driver_x) + abs($load_y - $driver_y)) / double($dbu)}]]
+        incr repeaters
+    }
+}
+puts "post cts: $repeaters repeaters on long tree wires"
+if {$repeaters} {
+    detailed_placement
+}
+estimate_parasitics -placement
 
 # ---------------------------------------------------------------------------
 # Corridor trunk
@@ -468,7 +562,7 @@ source $::env(SCAN_ORDER_TCL)
 # constraints are read again for the port budgets of the final latency
 foreach inst [$block getInsts] {
     if {[string match clk_core_* [$inst getName]] || [string match clk_axi_* [$inst getName]]
-        || [string match *_clk_core [$inst getName]]} {
+        || [string match clk_tree_* [$inst getName]] || [string match *_clk_core [$inst getName]]} {
         set_dont_touch [get_cells [$inst getName]]
     }
 }
