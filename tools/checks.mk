@@ -532,19 +532,22 @@ test-check-skew:
 # Clock tree slew
 # ---------------------------------------------------------------------------
 # Every pin of each level's final tree against the clock-path limit of each
-# mode's constraints at the grade, one corner and mode a session. The kit has
-# one set of RC rules, so the flow's extraction serves every corner. Each pin
-# must stay the margin under the limit.
-SLEW_DIR        = $(CHECK_DIR)/clock_slew
-SLEW_MARGIN     = 5
-SLEW_MODES      = func shift
-SLEW_CORNERS    = slow typical fast
-SLEW_SDC_DIR    ?= $(PROJECT_ROOT)/constraints
-SLEW_PART_ODB   ?= $(PART_DIR)/route/results/asap7/fpin_part/base/6_final.odb
-SLEW_TOP_ODB    ?= $(TOP_DIR)/route/results/asap7/fpin_top/base/6_final.odb
-SLEW_LIBS_slow    = $(SS_LIBS) $(CHECK_MACRO_LIBS)
-SLEW_LIBS_typical = $(TT_LIBS) $(CHECK_MACRO_LIBS)
-SLEW_LIBS_fast    = $(FF_LIBS) $(CHECK_MACRO_LIBS)
+# mode's constraints at the grade, one corner and mode a session, on the
+# parasitics that the grade's sign-off run extracted at that corner. The
+# flow's own extraction splits a long straight wire into many sections, and
+# read a 130 um tree wire's far pin 22.6 ps below sign-off's. Each pin must
+# stay the margin under the limit.
+SLEW_DIR             = $(CHECK_DIR)/clock_slew
+SLEW_MARGIN          = 5
+SLEW_MODES_fpin_part = func shift
+SLEW_MODES_fpin_top  = func shift func_axi_early func_axi_late
+SLEW_CORNERS         = slow typical fast
+SLEW_SDC_DIR         ?= $(PROJECT_ROOT)/constraints
+SLEW_PART_ODB        ?= $(PART_DIR)/route/results/asap7/fpin_part/base/6_final.odb
+SLEW_TOP_ODB         ?= $(TOP_DIR)/route/results/asap7/fpin_top/base/6_final.odb
+SLEW_LIBS_slow       = $(SS_LIBS) $(CHECK_MACRO_LIBS)
+SLEW_LIBS_typical    = $(TT_LIBS) $(CHECK_MACRO_LIBS)
+SLEW_LIBS_fast       = $(FF_LIBS) $(CHECK_MACRO_LIBS)
 
 # The top times each partition copy by the view of the same corner
 slew_libs_fpin_part = $(SLEW_LIBS_$(1))
@@ -552,8 +555,16 @@ slew_libs_fpin_top  = $(SLEW_LIBS_$(1)) $(CHECK_PART_VIEWS)/fpin_part_$(1).lib
 SLEW_ODB_fpin_part  = $(SLEW_PART_ODB)
 SLEW_ODB_fpin_top   = $(SLEW_TOP_ODB)
 
+# $(call slew_spef,level,corner): sign-off's parasitics of the level
+slew_spef = $(if $(filter fpin_part,$(1)),$(CHECK_PART_RUN),$(CHECK_TOP_RUN))/parasitics/$(FLAT_SPEF_$(2)).spef
+
+# The top's two modes at the ends of the clk_axi window read the functional
+# constraints, as in sign-off
+slew_sdc_mode = $(if $(filter func_axi_%,$(1)),func,$(1))
+slew_window   = $(if $(filter func_axi_%,$(1)),AXI_WINDOW_END=$(patsubst func_axi_%,%,$(1)))
+
 # $(call check_slew_run,level,mode,corner,sdc,parasitics,report)
-check_slew_run = SLEW_LEVEL=$(1) SLEW_MODE=$(2) SLEW_CORNER=$(3) SLEW_SDC=$(strip $(4)) SLEW_ODB=$(SLEW_ODB_$(1)) \
+check_slew_run = $(call slew_window,$(2)) SLEW_LEVEL=$(1) SLEW_MODE=$(2) SLEW_CORNER=$(3) SLEW_SDC=$(strip $(4)) SLEW_ODB=$(SLEW_ODB_$(1)) \
 	SLEW_SPEF=$(strip $(5)) SLEW_LIBS='$(call slew_libs_$(1),$(3))' SLEW_REPORT=$(strip $(6)) SLEW_MARGIN_PS=$(SLEW_MARGIN) \
 	$(PNR_EXE) -exit -no_init -threads $(FLAT_THREADS) $(PROJECT_ROOT)/scripts/clock_slew.tcl > $(strip $(6:.rpt=.log)) 2>&1
 
@@ -564,11 +575,13 @@ check_slew_one = mkdir -p $(dir $(strip $(6))); $(call check_slew_run,$(1),$(2),
 	tail -n 1 $(6) 2>/dev/null | grep -q '^PASS' || failed=1;
 
 check-clock-slew:
-	$(call check_inputs,$(SLEW_PART_ODB) $(SLEW_PART_ODB:.odb=.spef) $(SLEW_TOP_ODB) $(SLEW_TOP_ODB:.odb=.spef) \
+	$(call check_inputs,$(SLEW_PART_ODB) $(SLEW_TOP_ODB) \
+		$(foreach level,fpin_part fpin_top,$(foreach corner,$(SLEW_CORNERS),$(call slew_spef,$(level),$(corner)))) \
 		$(foreach corner,$(SLEW_CORNERS),$(CHECK_PART_VIEWS)/fpin_part_$(corner).lib))
-	@failed=0; $(foreach level,fpin_part fpin_top,$(foreach mode,$(SLEW_MODES),$(foreach corner,$(SLEW_CORNERS),\
-		$(call check_slew_one,$(level),$(mode),$(corner),$(SLEW_SDC_DIR)/$(notdir $(call check_sdc,$(level),$(mode))),\
-		$(SLEW_ODB_$(level):.odb=.spef),\
+	@failed=0; $(foreach level,fpin_part fpin_top,$(foreach mode,$(SLEW_MODES_$(level)),$(foreach corner,$(SLEW_CORNERS),\
+		$(call check_slew_one,$(level),$(mode),$(corner),\
+		$(SLEW_SDC_DIR)/$(notdir $(call check_sdc,$(level),$(call slew_sdc_mode,$(mode)))),\
+		$(call slew_spef,$(level),$(corner)),\
 		$(SLEW_DIR)/$(level)/$(mode)_$(corner).rpt)))) \
 	exit $$failed
 
@@ -577,22 +590,22 @@ check-clock-slew:
 # read without its parasitics, all on the partition. The limit inside the
 # margin is written from the worst pin of a first run.
 test-check-clock-slew:
-	$(call check_inputs,$(SLEW_PART_ODB) $(SLEW_PART_ODB:.odb=.spef))
+	$(call check_inputs,$(SLEW_PART_ODB) $(call slew_spef,fpin_part,slow))
 	@mkdir -p $(SLEW_DIR)/test
-	! $(call check_slew_run,fpin_part,func,slow,$(CHECK_CASES)/clock_slew_tight.sdc,$(SLEW_PART_ODB:.odb=.spef),\
+	! $(call check_slew_run,fpin_part,func,slow,$(CHECK_CASES)/clock_slew_tight.sdc,$(call slew_spef,fpin_part,slow),\
 		$(SLEW_DIR)/test/tight.rpt)
 	@$(call check_fails,$(SLEW_DIR)/test/tight.rpt,FAIL [0-9]* clock tree pins over the limit)
-	-$(call check_slew_run,fpin_part,func,slow,$(SLEW_SDC_DIR)/fpin_part_func.sdc,$(SLEW_PART_ODB:.odb=.spef),\
+	-$(call check_slew_run,fpin_part,func,slow,$(SLEW_SDC_DIR)/fpin_part_func.sdc,$(call slew_spef,fpin_part,slow),\
 		$(SLEW_DIR)/test/margin_reference.rpt)
 	$(PYTHON) $(CHECK_CASES)/clock_slew_margin.py $(SLEW_SDC_DIR)/fpin_part_func.sdc $(SLEW_DIR)/test/margin_reference.rpt \
 		$(SLEW_DIR)/test/margin.sdc --margin $(SLEW_MARGIN)
-	! $(call check_slew_run,fpin_part,func,slow,$(SLEW_DIR)/test/margin.sdc,$(SLEW_PART_ODB:.odb=.spef),\
+	! $(call check_slew_run,fpin_part,func,slow,$(SLEW_DIR)/test/margin.sdc,$(call slew_spef,fpin_part,slow),\
 		$(SLEW_DIR)/test/margin.rpt)
 	@$(call check_fails,$(SLEW_DIR)/test/margin.rpt,FAIL [0-9]* clock tree pins over the limit less the margin)
-	! $(call check_slew_run,fpin_part,func,slow,$(CHECK_CASES)/clock_slew_no_limit.sdc,$(SLEW_PART_ODB:.odb=.spef),\
+	! $(call check_slew_run,fpin_part,func,slow,$(CHECK_CASES)/clock_slew_no_limit.sdc,$(call slew_spef,fpin_part,slow),\
 		$(SLEW_DIR)/test/no_limit.rpt)
 	@$(call check_fails,$(SLEW_DIR)/test/no_limit.rpt,FAIL clock clk_core has no clock-path slew limit)
-	! $(call check_slew_run,fpin_part,func,slow,$(CHECK_CASES)/clock_slew_no_source.sdc,$(SLEW_PART_ODB:.odb=.spef),\
+	! $(call check_slew_run,fpin_part,func,slow,$(CHECK_CASES)/clock_slew_no_source.sdc,$(call slew_spef,fpin_part,slow),\
 		$(SLEW_DIR)/test/no_source.rpt)
 	@$(call check_fails,$(SLEW_DIR)/test/no_source.rpt,FAIL no clock tree pins)
 	! $(call check_slew_run,fpin_part,func,slow,$(SLEW_SDC_DIR)/fpin_part_func.sdc,$(CHECK_CASES)/flat_empty.spef,\
