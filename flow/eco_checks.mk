@@ -29,8 +29,8 @@ eco_fails = grep -q '$(2)' $(1) || { cat $(1); echo "the bad input did not fail 
 # ---------------------------------------------------------------------------
 # Base layer digest
 # ---------------------------------------------------------------------------
-# The final layouts of both levels, digested layer by layer: release 1.5's
-# for the row outline in eco/base, release 1.6's for the deep outline in
+# The final layouts of both levels, digested layer by layer, from the last
+# release build: the row outline's in eco/base, the deep outline's in
 # eco/base_deep. The committed files pin the base that a metal ECO must
 # leave alone.
 ECO_BASE_DIR    = $(PROJECT_ROOT)/eco/base$(OUTLINE_SUFFIX)
