@@ -161,3 +161,16 @@ run,level,stage,outline_um,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,not
 160,fpin_part_deep_1g,sign-off (release 1.8),77 x 134,42.1,0,10.1,1,0,4649,30168,SIGNOFF PASS --record; 20.83 mW; IR 0.46%
 161,fpin_top_deep,sign-off (release 1.8),443 x 148,264.4,0,10.0,4,0,2472,14240,SIGNOFF PASS --record; 88.27 mW; IR 0.54%; worst tree pin 69.6 ps (own check)
 162,fpin_top_deep_1g,sign-off (release 1.8),443 x 148,88.4,0,10.0,4,0,2472,14240,SIGNOFF PASS --record; 94.64 mW; IR 0.64%
+163,fpin_top,clock slew check on sign-off's parasitics (release 1.8 layout),600 x 109,,,,,,,,worst tree pin 80.4 ps SS / 75.1 ps TT / 72.8 ps FF at clkbuf_2_1_0_clk_core/A against 70 ps held; 57.8 ps on the layout's extraction; check fails
+164,fpin_top_deep,clock slew check on sign-off's parasitics (release 1.8 layout),443 x 148,,,,,,,,worst tree pin 70.8 ps SS at u_core_access.u_request_gate; 69.6 ps on the layout's extraction; check fails
+165,fpin_top_deep,final (1 GHz),443 x 148,83.9,0,10.4,,,,14543,tree repeaters over 80 um placed before the memory taps; pacing memory 3 gate tapped at its leaf; 4974 buffers; over the 14500 cell goal; not kept
+166,fpin_top,final (1 GHz),600 x 109,67.5,0,10.3,,,,14212,nine tree repeaters after the memory taps; worst tree pin 60.6 ps on sign-off's parasitics; sign-off --only timing +247.5 / +71.5 ps setup and +9.4 ps hold
+167,fpin_top_deep,final (1 GHz),443 x 148,57.6,0,11.4,,,,14277,three tree repeaters after the memory taps; worst tree pin 63.6 ps on sign-off's parasitics; sign-off --only timing +241.2 / +65.2 ps setup and +9.9 ps hold
+168,fpin_part,sign-off (release 1.9),108 x 95,251.0,0,6.0,5,0,4633,29951,SIGNOFF PASS --record; 19.22 mW; IR 0.40%; layout as release 1.8; lock not applicable outside the checkout
+169,fpin_part_1g,sign-off (release 1.9),108 x 95,75.0,0,6.0,5,0,4633,29951,SIGNOFF PASS --record; 20.73 mW; IR 0.47%
+170,fpin_top,sign-off (release 1.9),600 x 109,247.5,0,9.4,1,0,2492,14244,SIGNOFF PASS --record; 88.04 mW; IR 0.62%; worst tree pin 60.6 ps (own check)
+171,fpin_top_1g,sign-off (release 1.9),600 x 109,71.5,0,9.4,1,0,2492,14244,SIGNOFF PASS --record; 94.36 mW; IR 0.67%
+172,fpin_part_deep,sign-off (release 1.9),77 x 134,218.1,0,10.1,1,0,4649,30168,SIGNOFF PASS --record; 19.31 mW; IR 0.39%; layout as release 1.8
+173,fpin_part_deep_1g,sign-off (release 1.9),77 x 134,42.1,0,10.1,1,0,4649,30168,SIGNOFF PASS --record; 20.83 mW; IR 0.46%
+174,fpin_top_deep,sign-off (release 1.9),443 x 148,241.2,0,9.9,4,0,2461,14314,SIGNOFF PASS --record; 88.29 mW; IR 0.55%; worst tree pin 63.6 ps (own check)
+175,fpin_top_deep_1g,sign-off (release 1.9),443 x 148,65.2,0,9.9,4,0,2461,14314,SIGNOFF PASS --record; 94.66 mW; IR 0.64%

@@ -82,19 +82,19 @@ fpin_top,bench_sample_to_write_cycles,4
 fpin_top,bench_updates_per_cycle,4
 fpin_top,bench_workload_window_end_ns,2876.5
 fpin_top,bench_workload_window_start_ns,524.5
-fpin_top,cell_area_um2,2492.39
+fpin_top,cell_area_um2,2491.87
 fpin_top,core_area_um2,65633
 fpin_top,die_area_um2,65633
 fpin_top,excepted_endpoints,136
 fpin_top,exceptions,11
-fpin_top,hold_slack_ns,0.008942
+fpin_top,hold_slack_ns,0.009355
 fpin_top,max_delays_ns,13.528
 fpin_top,period_ns,1.176
-fpin_top,power_mw,87.9843
-fpin_top,setup_slack_ns,0.278065
+fpin_top,power_mw,88.0377
+fpin_top,setup_slack_ns,0.247546
 fpin_top,synth_cells,9113
 fpin_top,timed_endpoints,47585
-fpin_top,wire_length_um,275076
+fpin_top,wire_length_um,275219
 fpin_top_1g,bench_full_load_wait_coarse_cycles,35
 fpin_top_1g,bench_full_load_wait_frame_cycles,19
 fpin_top_1g,bench_ntf_scan_wait_max,95
@@ -102,19 +102,19 @@ fpin_top_1g,bench_sample_to_write_cycles,4
 fpin_top_1g,bench_updates_per_cycle,4
 fpin_top_1g,bench_workload_window_end_ns,2446
 fpin_top_1g,bench_workload_window_start_ns,446
-fpin_top_1g,cell_area_um2,2492.39
+fpin_top_1g,cell_area_um2,2491.87
 fpin_top_1g,core_area_um2,65633
 fpin_top_1g,die_area_um2,65633
 fpin_top_1g,excepted_endpoints,136
 fpin_top_1g,exceptions,11
-fpin_top_1g,hold_slack_ns,0.008942
+fpin_top_1g,hold_slack_ns,0.009355
 fpin_top_1g,max_delays_ns,13
 fpin_top_1g,period_ns,1
-fpin_top_1g,power_mw,94.2988
-fpin_top_1g,setup_slack_ns,0.102065
+fpin_top_1g,power_mw,94.3617
+fpin_top_1g,setup_slack_ns,0.071546
 fpin_top_1g,synth_cells,9113
 fpin_top_1g,timed_endpoints,47585
-fpin_top_1g,wire_length_um,275076
+fpin_top_1g,wire_length_um,275219
 fpin_top_deep,bench_full_load_wait_coarse_cycles,35
 fpin_top_deep,bench_full_load_wait_frame_cycles,19
 fpin_top_deep,bench_ntf_scan_wait_max,95
@@ -122,19 +122,19 @@ fpin_top_deep,bench_sample_to_write_cycles,4
 fpin_top_deep,bench_updates_per_cycle,4
 fpin_top_deep,bench_workload_window_end_ns,2876.5
 fpin_top_deep,bench_workload_window_start_ns,524.5
-fpin_top_deep,cell_area_um2,2471.73
+fpin_top_deep,cell_area_um2,2460.64
 fpin_top_deep,core_area_um2,65548.6
 fpin_top_deep,die_area_um2,65548.6
 fpin_top_deep,excepted_endpoints,136
 fpin_top_deep,exceptions,11
-fpin_top_deep,hold_slack_ns,0.010006
+fpin_top_deep,hold_slack_ns,0.009908
 fpin_top_deep,max_delays_ns,13.528
 fpin_top_deep,period_ns,1.176
-fpin_top_deep,power_mw,88.2732
-fpin_top_deep,setup_slack_ns,0.264428
+fpin_top_deep,power_mw,88.2907
+fpin_top_deep,setup_slack_ns,0.241223
 fpin_top_deep,synth_cells,9109
 fpin_top_deep,timed_endpoints,47585
-fpin_top_deep,wire_length_um,242697
+fpin_top_deep,wire_length_um,242826
 fpin_top_deep_1g,bench_full_load_wait_coarse_cycles,35
 fpin_top_deep_1g,bench_full_load_wait_frame_cycles,19
 fpin_top_deep_1g,bench_ntf_scan_wait_max,95
@@ -142,19 +142,19 @@ fpin_top_deep_1g,bench_sample_to_write_cycles,4
 fpin_top_deep_1g,bench_updates_per_cycle,4
 fpin_top_deep_1g,bench_workload_window_end_ns,2446
 fpin_top_deep_1g,bench_workload_window_start_ns,446
-fpin_top_deep_1g,cell_area_um2,2471.73
+fpin_top_deep_1g,cell_area_um2,2460.64
 fpin_top_deep_1g,core_area_um2,65548.6
 fpin_top_deep_1g,die_area_um2,65548.6
 fpin_top_deep_1g,excepted_endpoints,136
 fpin_top_deep_1g,exceptions,11
-fpin_top_deep_1g,hold_slack_ns,0.010006
+fpin_top_deep_1g,hold_slack_ns,0.009908
 fpin_top_deep_1g,max_delays_ns,13
 fpin_top_deep_1g,period_ns,1
-fpin_top_deep_1g,power_mw,94.6444
-fpin_top_deep_1g,setup_slack_ns,0.088428
+fpin_top_deep_1g,power_mw,94.6645
+fpin_top_deep_1g,setup_slack_ns,0.065223
 fpin_top_deep_1g,synth_cells,9109
 fpin_top_deep_1g,timed_endpoints,47585
-fpin_top_deep_1g,wire_length_um,242697
+fpin_top_deep_1g,wire_length_um,242826
 fpin_top_deep_eco2,bench_full_load_wait_coarse_cycles,35
 fpin_top_deep_eco2,bench_full_load_wait_frame_cycles,19
 fpin_top_deep_eco2,bench_ntf_scan_wait_max,95
