@@ -15,7 +15,7 @@ ASAP7. It holds four copies of the hardened partition ``fpin_part``
 (``u_part0`` to ``u_part3``), eight record and pacing memories and its own
 logic. Its ports and registers are those of the interface specification.
 
-Release 1.8 holds one layout of each level of both outlines. One layout
+Release 1.9 holds one layout of each level of both outlines. One layout
 and one set of masks of each outline are signed off at the two grades given
 in the following table. The chip takes the functional constraints and
 Liberty views of the grade at which it runs the block, and every other view
@@ -25,16 +25,16 @@ serves both grades (section 2.1).
 Grade    ``clk_core``         ``clk_axi``          Row runs, partition  Deep runs, partition
                                                    and top              and top
 =======  ===================  ===================  ===================  ===================
-850 MHz  850 MHz, 1.176 ns    425 MHz, 2.352 ns    155 and 157          159 and 161
-1 GHz    1 GHz, 1.000 ns      500 MHz, 2.000 ns    156 and 158          160 and 162
+850 MHz  850 MHz, 1.176 ns    425 MHz, 2.352 ns    168 and 170          172 and 174
+1 GHz    1 GHz, 1.000 ns      500 MHz, 2.000 ns    169 and 171          173 and 175
 =======  ===================  ===================  ===================  ===================
 
 Both grades are signed off. A grade that a release does not sign off is
 named here as such, and its hand-off constraints then give the period that
 closed rather than the grade's.
 
-Every figure below names its source. Release 1.8 was built from a fresh
-clone of commit ``fcaefdf`` with an empty build folder by one ``make
+Every figure below names its source. Release 1.9 was built from a fresh
+clone of commit ``4789f03`` with an empty build folder by one ``make
 signoff``, which built both outlines and made the runs of the table. The
 sign-off figures come from those eight runs, whose reports are
 ``build/signoff/<configuration>/report.json``. The hand-off views come from
@@ -198,10 +198,10 @@ negative figure means that the hand-off register sees the clock earlier.
 =======  ========  ============================================  ===================
 Grade    Clock     Reference register                            SS, TT and FF (ps)
 =======  ========  ============================================  ===================
-850 MHz  clk_core  ``u_lookup.state[0]$_DFFE_PP_/CLK``           +0.09, +0.00, -0.18
-850 MHz  clk_axi   ``u_axi_slave.handoff_wdata[3]$_DFF_P_/CLK``  -0.62, -0.15, +0.47
-1 GHz    clk_core  ``u_lookup.state[0]$_DFFE_PP_/CLK``           +0.09, +0.00, -0.18
-1 GHz    clk_axi   ``u_axi_slave.handoff_wdata[3]$_DFF_P_/CLK``  -0.62, -0.15, +0.47
+850 MHz  clk_core  ``u_desc_fifo.g_entry[2].held[48]$_DFF_P_``  -0.27, +0.18, +0.28
+850 MHz  clk_axi   ``u_axi_slave.handoff_wdata[5]$_DFF_P_/CLK``  -0.52, +0.00, +0.62
+1 GHz    clk_core  ``u_desc_fifo.g_entry[2].held[48]$_DFF_P_``  -0.27, +0.18, +0.28
+1 GHz    clk_axi   ``u_axi_slave.handoff_wdata[5]$_DFF_P_/CLK``  -0.52, +0.00, +0.62
 =======  ========  ============================================  ===================
 
 The top's own registers set this mean, and sign-off, the hand-off files
@@ -217,28 +217,29 @@ corner, and which register that is also depends on the timer. The check
 therefore also times the constraints that sign-off wrote at each corner
 against the hand-off files, one corner in each session, and reports the
 difference without judging it. The following table gives the largest
-difference at each corner in functional mode at 850 MHz and how many of the
-some 4,000 port checks of each mode moved by more than 1 ps, as ``make
+difference at each corner in functional mode at 850 MHz and how many of its
+1,975 setup and 2,013 hold checks moved by more than 1 ps, as ``make
 check-handoff-sdc`` measured them.
 
-======  =========================================================  ================================
-Corner  Largest setup and hold difference (ps), port               Checks over 1 ps, func and shift
-======  =========================================================  ================================
-SS      -9.25 (``els_desc_data[117]``), -20.11 (``scan_out[16]``)  263 and 266
-TT      -0.66 (``els_desc_last``), -0.66 (``scan_in[14]``)         0 and 0
-FF      -5.79 and -6.72 (``axi_rdata[27]``)                        1,944 and 1,949
-======  =========================================================  ================================
+======  ===========================================================  =====================
+Corner  Largest setup and hold difference (ps), port                 Setup and hold checks
+                                                                     over 1 ps
+======  ===========================================================  =====================
+SS      -9.61 and -8.57 (``axi_rdata[2]``)                           32 and 33
+TT      -7.15 (``axi_rdata[0]``), -14.17 (``scan_out[17]``)          162 and 165
+FF      -5.56 and -6.79 (``axi_rdata[5]``)                           291 and 1,654
+======  ===========================================================  =====================
 
-At TT sign-off takes the spare flop ``spare_c07_flop0`` as the reference of
-``clk_core``, which the hand-off files never do. At FF it takes
-``u_lookup.sweep_row[7]`` and ``u_axi_slave.axi_rdata[27]``, and 1,634 of
-the 1,975 setup checks of functional mode move by more than 1 ps. The 1 GHz
-check found the same largest differences and counts, the setup figures at SS
-and TT on ``els_desc_data[127]`` and ``ll_cong_level[12]``.
+Sign-off takes ``u_axi_slave.axi_rdata[2]``, ``[0]`` and ``[5]`` as the
+reference of ``clk_axi`` at SS, TT and FF, and for ``clk_core``
+``u_desc_fifo.g_entry[2].held[45]``, ``u_desc_fifo.g_entry[0].held[35]`` and
+``u_ntf_merge.g_buffer[1].u_buffer.g_entry[0].held[1]``. Shift mode moves
+by the same largest figures, and the 1 GHz check found the same figures and
+counts as at 850 MHz.
 
 Sign-off's own timer reports higher output slacks than the router's timer
-does on the same constraints, by up to 51.9 ps at SS, 36.3 ps at TT and
-31.4 ps at FF in functional mode, at both grades. The check reports this gap
+does on the same constraints, by up to 53.3 ps at SS, 36.6 ps at TT and
+31.6 ps at FF in functional mode, at both grades. The check reports this gap
 too.
 
 The partitions' own views are written in functional mode, where their scan
@@ -258,12 +259,44 @@ latency inside. The project's constraints bound the same paths by
 ``set_max_delay -ignore_clock_latency`` of one period from the port, which
 no Liberty arc carries, and the hand-off SDC carries that bound. ``make
 check-views`` lists both ports with their figures: on the row outline's
-850 MHz slow view their setup slack through the view is 342.7 and 310.3 ps
+850 MHz slow view their setup slack through the view is 337.2 and 338.4 ps
 above the netlist's. The chip must meet the hand-off SDC's bound on these
 two inputs, which the views alone do not check.
 
-2.4 Changes against release 1.7
+2.4 Changes against release 1.8
 -------------------------------
+
+Release 1.9 lays out the top of both outlines again from its clock tree
+stage, with a repeater half way on every long wire of the register trees
+(specification, section 9.5). The RTL, the constraints and the partitions'
+layouts are those of release 1.8. The following table says which files
+change.
+
+==========================================  ==================================================
+Item                                        Against release 1.8
+==========================================  ==================================================
+partitions of both outlines: GDS, netlist,  the same, but the SPEF header's date
+SPEF, Liberty views
+tops of both outlines: LEF                  the same
+tops of both outlines: GDS, masks of        new
+every layer, netlist, SPEF, Liberty views
+row top: hand-off SDC                       the same constraints, with the reference
+                                            registers moved to
+                                            ``u_desc_fifo.g_entry[2].held[48]``
+                                            (``clk_core``) and
+                                            ``u_axi_slave.handoff_wdata[5]`` (``clk_axi``)
+deep top: hand-off SDC                      the same constraints, with the reference
+                                            registers moved to
+                                            ``u_desc_fifo.g_entry[5].held[4]``
+                                            (``clk_core``) and ``u_axi_slave.axi_rvalid``
+                                            (``clk_axi``)
+==========================================  ==================================================
+
+The partitions' layer digests of both outlines are those of release 1.8,
+and the tops' digests are new (``eco/base/``, ``eco/base_deep/``).
+
+2.5 Changes from release 1.7 to release 1.8
+-------------------------------------------
 
 Release 1.8 lays out the deep outline's top again from its clock tree
 stage, with each memory gate's tap chosen for a lower clock slew
@@ -290,7 +323,7 @@ The row outline's layer digests and the deep partition's are those of
 release 1.7 (``eco/base/``, ``eco/base_deep/``), and the row outline's
 Liberty views and hand-off SDC are the same files.
 
-2.5 Changes from release 1.6 to release 1.7
+2.6 Changes from release 1.6 to release 1.7
 -------------------------------------------
 
 Release 1.7 was a new layout of every level of both outlines, so the chip
@@ -370,26 +403,26 @@ include the window as uncertainty.
 Outline  Grade    Corner  clk_core to clk_axi,       clk_axi to clk_core,
                           setup and hold (ps)        setup and hold (ps)
 =======  =======  ======  =========================  =========================
-row      850 MHz  SS      +355.4, +123.3             +398.8, +63.1
-row      850 MHz  TT      +603.5, +67.4              +634.3, +40.1
-row      850 MHz  FF      +737.9, +29.4              +764.8, +12.2
-row      1 GHz    SS      +179.4, +123.3             +222.8, +63.1
-row      1 GHz    TT      +427.5, +67.4              +458.3, +40.1
-row      1 GHz    FF      +561.9, +29.4              +588.8, +12.2
-deep     850 MHz  SS      +353.1, +106.7             +587.5, +85.5
-deep     850 MHz  TT      +591.8, +57.4              +750.7, +41.0
-deep     850 MHz  FF      +726.8, +25.1              +841.9, +11.2
-deep     1 GHz    SS      +177.1, +106.7             +411.5, +85.5
-deep     1 GHz    TT      +415.8, +57.4              +574.7, +41.0
-deep     1 GHz    FF      +550.8, +25.1              +665.9, +11.2
+row      850 MHz  SS      +383.1, +122.3             +421.6, +72.5
+row      850 MHz  TT      +613.6, +59.2              +647.2, +41.3
+row      850 MHz  FF      +740.9, +21.6              +762.5, +13.9
+row      1 GHz    SS      +207.1, +122.3             +245.6, +72.5
+row      1 GHz    TT      +437.6, +59.2              +471.2, +41.3
+row      1 GHz    FF      +564.9, +21.6              +586.5, +13.9
+deep     850 MHz  SS      +442.5, +118.4             +592.8, +101.4
+deep     850 MHz  TT      +652.7, +53.0              +761.8, +46.3
+deep     850 MHz  FF      +763.9, +19.4              +850.4, +12.1
+deep     1 GHz    SS      +266.5, +118.4             +416.8, +101.4
+deep     1 GHz    TT      +476.7, +53.0              +585.8, +46.3
+deep     1 GHz    FF      +587.9, +19.4              +674.4, +12.1
 =======  =======  ======  =========================  =========================
 
 Sign-off's reports give the worst slack of each mode over all its paths
 (``report.json``). In both window modes it equals that of ``func`` at every
 corner in all four top runs, where the worst paths lie within one clock. In
-runs 161 and 162 the worst hold at FF is +10.0 ps in every functional mode,
-at pacing memory 2's write data input (from
-``u_lookup.pacing_wdata[2][24]``).
+runs 174 and 175 the worst hold at FF is +9.9 ps in every functional mode,
+at pacing memory 3's write data input (from
+``u_lookup.pacing_wdata[3][8]``).
 
 The path reports of sign-off (``timing/<mode>/SS/setup.rpt``) give the
 worst setup path into ``clk_axi`` at SS, which comes from ``clk_core`` in
@@ -398,10 +431,10 @@ every run and mode. The following table gives its slack.
 ===  =======  =======  ===========  ==================  =================
 Run  Outline  Grade    ``func``     ``func_axi_early``  ``func_axi_late``
 ===  =======  =======  ===========  ==================  =================
-157  row      850 MHz  +356.2 ps    +356.2 ps           +456.2 ps
-158  row      1 GHz    +180.2 ps    +180.2 ps           +280.2 ps
-161  deep     850 MHz  +357.3 ps    +357.3 ps           +457.3 ps
-162  deep     1 GHz    +181.3 ps    +181.3 ps           +281.3 ps
+170  row      850 MHz  +388.7 ps    +388.7 ps           +488.7 ps
+171  row      1 GHz    +212.7 ps    +212.7 ps           +312.7 ps
+174  deep     850 MHz  +446.5 ps    +446.5 ps           +546.5 ps
+175  deep     1 GHz    +270.5 ps    +270.5 ps           +370.5 ps
 ===  =======  =======  ===========  ==================  =================
 
 The path reports list no setup path from ``clk_axi`` to ``clk_core``, and
@@ -434,22 +467,23 @@ means are timed with the constraints' BUFx2 driver on the clock pin.
 ======  ========  ================  ================  ===========================
 Corner  Clock     Liberty min (ps)  Liberty max (ps)  Mean at port registers (ps)
 ======  ========  ================  ================  ===========================
-SS      clk_core  279.3             398.4             389.4
-SS      clk_axi   312.2             334.4             341.5
-TT      clk_core  204.9             295.6             286.1
-TT      clk_axi   236.8             254.3             260.5
-FF      clk_core  162.1             239.0             227.5
-FF      clk_axi   193.0             208.5             213.2
+SS      clk_core  276.8             428.3             382.0
+SS      clk_axi   342.1             371.7             365.2
+TT      clk_core  203.3             316.4             280.6
+TT      clk_axi   256.8             279.6             275.0
+FF      clk_core  160.9             253.1             223.0
+FF      clk_axi   207.9             226.3             222.9
 ======  ========  ================  ================  ===========================
 
 The chip's tree must balance its own sinks against these latencies at the
-block's pins. Sign-off measured a port skew of 14.9 ps on ``clk_core`` and
-6.5 ps on ``clk_axi`` at SS, against 50 ps and 100 ps at 1 GHz (58.8 ps and
-117.6 ps at 850 MHz), and a clock skew of 34.7 ps over the top's registers.
+block's pins. Sign-off measured a port skew of 14.5 ps on ``clk_core`` and
+6.3 ps on ``clk_axi`` at SS in functional mode, against 50 ps and 100 ps at
+1 GHz (58.8 ps and 117.6 ps at 850 MHz), and a clock skew of 71.4 ps over
+the top's registers.
 
 The top's trees are balanced at FF against the partitions' timing views.
-The partitions' ``ll_`` registers see the clock 2.3 to 5.2 ps before the
-mean arrival of the top's ``clk_core`` tree at FF and 27.3 to 38.7 ps before
+The partitions' ``ll_`` registers see the clock 3.1 to 5.7 ps before the
+mean arrival of the top's ``clk_core`` tree at FF and 29.4 to 39.5 ps before
 it at SS, within the 50 ps port skew of the 1 GHz grade, as ``make
 check-skew`` measured them. This mean is the reference of the hand-off files
 (section 2.3). The partition's ``ll_`` inputs carry no minimum input delay.
@@ -504,8 +538,8 @@ Ports                    Clock     Outside max   Outside min   Load
 In functional mode the scan ports carry hold checks only. In shift every port
 has an outside delay of 3.0 ns against a 10 ns period at both grades
 (``fpin_top_shift.sdc``). In functional mode the worst output setup slack
-is +164.6 ps at 1 GHz and +340.6 ps at 850 MHz, both at SS on
-``ll_cong_level[34]``, and the worst output hold slack is +52.9 ps at FF on
+is +169.5 ps at 1 GHz and +345.5 ps at 850 MHz, both at SS on
+``ll_cong_level[2]``, and the worst output hold slack is +53.5 ps at FF on
 ``els_desc_data[14]`` at both grades.
 
 The layout flow keeps these budgets as they are, with no hold margin of its
@@ -585,15 +619,15 @@ next active clock edge.
 Outline  Corner  Settles (ps)  At the SE pin of                   Setup slack
                                                                   (ps)
 =======  ======  ============  =================================  ===========
-row      SS      809.5         ``u_axi_slave.axi_rdata[19]``      +5,998.9
-row      TT      538.8         ``u_axi_slave.axi_rdata[19]``      +6,324.6
-row      FF      390.4         ``u_axi_slave.axi_rdata[19]``      +6,495.4
-deep     SS      957.7         ``u_axi_slave.handoff_addr[9]``    +5,863.6
-deep     TT      631.5         ``u_axi_slave.handoff_addr[3]``    +6,237.5
-deep     FF      452.0         ``u_axi_slave.handoff_addr[9]``    +6,438.7
+row      SS      805.6         ``u_axi_slave.axi_rdata[27]``      +6,031.4
+row      TT      527.4         ``u_axi_slave.axi_rdata[27]``      +6,343.8
+row      FF      393.3         ``u_axi_slave.axi_rdata[27]``      +6,505.4
+deep     SS      1,000.3       ``u_axi_slave.handoff_addr[9]``    +5,811.1
+deep     TT      664.5         ``u_axi_slave.handoff_addr[3]``    +6,196.7
+deep     FF      481.9         ``u_axi_slave.handoff_addr[9]``    +6,401.8
 =======  ======  ============  =================================  ===========
 
-The longest figure, 957.7 ps at SS in the deep outline, is about a seventh
+The longest figure, 1,000.3 ps at SS in the deep outline, is about a seventh
 of the 7.0 ns that the tester's 3 ns leave of the shift period.
 
 6 Power
@@ -616,7 +650,7 @@ VDD   1 GHz    3%     0.448%     0.665%  1.114%
 VSS   1 GHz    3%     0.469%     0.666%  1.136%
 ====  =======  =====  =========  ======  ======
 
-The block draws 87.98 mW in all at 850 MHz and 94.30 mW at 1 GHz, against
+The block draws 88.04 mW in all at 850 MHz and 94.36 mW at 1 GHz, against
 goals of 96.0 mW and 105.6 mW, of which each partition copy draws 19.22 mW
 and 20.73 mW. The top's worst drop at 1 GHz is 4.66 mV on VDD and 4.67 mV on
 VSS, both within a partition copy's outline. The chip's grid must hold
@@ -705,9 +739,10 @@ pacing memory's ``clk`` by its chip enable. A gate passes an edge in exactly
 the cycles in which its enable is high, so the memories see the same accesses
 as with a free clock. A BUFx8 stands between each gate and its pin, because
 the gate alone would drive the pin's 25 fF too slowly. The clock slew check
-(``make check-clock-slew``) on the release layouts found at most 23.3 ps at
-the partition's memory clock pins and 36.0 ps at the top's, at SS, against a
-limit of 75 ps, which the check holds 5 ps under at every tree pin.
+(``make check-clock-slew``) on the release layouts and sign-off's parasitics
+found at most 23.3 ps at the partition's memory clock pins and 36.0 ps at
+the top's, at SS, against a limit of 75 ps, which the check holds 5 ps under
+at every tree pin.
 
 A histogram macro's clock pin sees its edge just after the registers that
 launch into it, while each top memory's gate takes the edge from the top's
@@ -716,11 +751,10 @@ gate's clock slew (specification, section 9.5). Its clock pin then sees the edge
 memory's 50 ps of hold with few buffers. ``make report-memory-clocks`` on
 the release layouts found the partition's memory clock pins 15.0 to 29.1 ps
 behind the mean of their launching registers at SS and 7.3 to 18.5 ps behind
-it at FF, and the top's 50.9 to 98.3 ps ahead of it at SS and 30.9 to 60.0
+it at FF, and the top's 50.0 to 92.7 ps ahead of it at SS and 30.4 to 57.3
 ps ahead at FF. On the router's extraction the top memories' inputs keep at
-least +17.6 ps of hold at FF and +320.7 ps of setup at SS at 1 GHz, and
-their outputs at least +489.1 ps of setup at SS at 1 GHz. Sign-off reads
-+16.5 ps of hold at FF on a pacing memory's chip enable input.
+least +17.3 ps of hold at FF and +309.6 ps of setup at SS at 1 GHz, and
+their outputs at least +487.0 ps of setup at SS at 1 GHz.
 
 8 Abstract and layers
 =====================
@@ -749,20 +783,20 @@ layouts are given in the following table.
 ====================================  =========  =========
 Figure                                fpin_part  fpin_top
 ====================================  =========  =========
-setup slack at SS before repair       +61.0 ps   +98.3 ps
-hold slack at FF before repair        +4.2 ps    -11.0 ps
-cells new, resized, moved or removed  3          8
-nets routed again                     6          16
-setup slack at SS after repair        +61.0 ps   +98.3 ps
+setup slack at SS before repair       +61.0 ps   +67.5 ps
+hold slack at FF before repair        +4.2 ps    -3.3 ps
+cells new, resized, moved or removed  3          6
+nets routed again                     6          12
+setup slack at SS after repair        +61.0 ps   +67.5 ps
 hold slack at FF after repair         +6.7 ps    +10.3 ps
 ====================================  =========  =========
 
 The partition met setup but held 4.2 ps of hold at FF, under its 6 ps
 margin, and the stage changed three cells and routed six nets again. At the
-top five endpoints had negative hold slack at FF, and the stage changed
-eight cells and routed 16 nets again. Setup did not move at either level. In
-the deep outline the partition met both margins and passed unchanged, and
-the top went from +8.4 to +10.6 ps of hold with two cells and four nets. A
+top three endpoints had negative hold slack at FF, and the stage changed six
+cells and routed 12 nets again. Setup did not move at either level. In the
+deep outline the partition met both margins and passed unchanged, and the
+top went from +1.9 to +11.4 ps of hold with three cells and six nets. A
 trial at a hold margin of 20 ps on the partition (run 29) inserted 1,008
 hold buffers and routed 2,192 nets again with no violation. That layout was
 not kept.
@@ -970,18 +1004,18 @@ views carry the same figures.
 ======  ==================  ==================
 Corner  clk_core (ps)       clk_axi (ps)
 ======  ==================  ==================
-SS      276.5 to 392.0      328.7 to 345.7
-TT      203.3 to 291.0      245.4 to 259.6
-FF      161.2 to 233.8      196.7 to 210.5
+SS      274.7 to 408.7      318.6 to 334.8
+TT      202.2 to 302.9      237.8 to 252.1
+FF      160.4 to 242.8      190.9 to 204.7
 ======  ==================  ==================
 
 The clock slew check (``make check-clock-slew``) passes on both deep levels
-in both modes, at every corner and at both grades. The worst tree pin sees
-69.6 ps at SS at the top, at the clock gate of the core access requests
-(``u_core_access.u_request_gate.u_icg/CLK``), and 58.2 ps in the partition,
-against the 70 ps to which the check holds every tree pin within the
-constraints' limit of 75 ps. The memory clock pins see at most 36.4 ps at
-the top and 23.1 ps in the partition.
+in every mode, at every corner and at both grades, on sign-off's parasitics.
+The worst tree pin sees 63.6 ps at SS at the top, at the clock gate of the
+time base (``u_top_regs.u_time_gate.u_icg/CLK``), and 57.6 ps in the
+partition, against the 70 ps to which the check holds every tree pin within
+the constraints' limit of 75 ps. The memory clock pins see at most 36.4 ps
+at the top and 23.3 ps in the partition.
 
 12.2 Pins
 ---------

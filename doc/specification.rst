@@ -739,11 +739,25 @@ pacing memory's clock gate at SS. The routed slew at the memory gates' clock
 pins also reads up to 8.1 ps above placement's estimate, from which the taps
 are chosen. A gate therefore takes its tap only from nets that keep its
 clock pin at 61 ps or less at SS on that estimate, or from the net of least
-slew where none does. ``make check-clock-slew`` fails on any tree pin above
-70 ps at any corner and mode, so that every pin stays at least 5 ps under
-the limit. On the release layouts the worst tree pin at SS is 61.2 ps in the
-row partition, 68.2 ps at the row top, 58.2 ps in the deep partition and
-69.6 ps at the deep top.
+slew where none does.
+
+Sign-off's extraction makes a long straight wire one resistor and puts its
+coupling capacitance on the far node, so the far pin of a long tree wire
+reads well above the tree builder's estimate and the layout's own
+extraction, which both spread the wire evenly. On release 1.8's row top a
+buffer 130 um from its driver along M7 read 80.4 ps at SS on sign-off's
+parasitics and 57.8 ps on the layout's. After the memory taps are chosen,
+each load of the tops' register trees that lies more than 80 um from its
+driver therefore gets a BUFx12f half way, off the memories and partitions.
+Every tree pin of the tree builder's nets that read over 68 ps on release
+1.8's layouts was such a load.
+
+``make check-clock-slew`` reads the parasitics that each grade's sign-off
+run extracted at each corner, and fails on any tree pin above 70 ps at any
+corner and mode that sign-off times, so that every pin stays at least 5 ps
+under the limit. On the release layouts the worst tree pin at SS is
+58.2 ps in the row partition, 60.6 ps at the row top, 57.6 ps in the deep
+partition and 63.6 ps at the deep top.
 
 9.6 Hold
 --------
